@@ -243,3 +243,16 @@ integrated, with the change each one made.
        launched before a reset completes its data cycle.
      - SRAM unit tests sram_reset_sram_mid_traffic,
        sram_reset_corr_mid_traffic and sram_reset_both
+   * - D7
+     - The image packed at 81.7% of the LUT sites, 19,554 of them in
+       distributed RAM, and neither router converged. Half of that RAM was
+       the lag cells' dump stages, and every reflected sample fanned out to
+       43 cells through eleven group registers.
+     - high
+     - Each cell delays the reflected stream by one slot and has four line
+       stages, so the cells dump one after another through the OR tree into
+       one EBR per track, and the dump RAM and read token are gone (344
+       TRELLIS_DPR16X4 fewer per track). The design now needs a strobe
+       exactly every third cycle, which a simulation check enforces.
+     - tb/unit/lag (29,352 checks); make sim; runs/ooc-lag-array.md,
+       section 6

@@ -651,8 +651,11 @@ swap is expected about 55 us after the PPS edge that ends the second
 
 The image is built from the units in the following table. Types are those
 of ``rtl/common/irc_pkg.sv``. All corr-domain streams carry one strobe per
-slot (every third cycle) with their timeline tag. The RTL column gives the
-state of each unit's source.
+slot (every third cycle) with their timeline tag. The lag array depends on
+this cadence, because each cell delays the reflected stream by three cycles,
+which is one slot only while every strobe follows the last by exactly three
+cycles. A simulation check in ``lag_correlator`` flags any other spacing.
+The RTL column gives the state of each unit's source.
 
 ==================  ===================  ==========================  ===========
 Module              Domains              Role                        RTL
@@ -752,15 +755,18 @@ SRAM delay line                         1      36-bit words, 20-bit          non
 Fine-lag correlator, 128 lags           4      43 cells of 3 folded lags     exact, no saturation    read k of a block at edge e +
                                                (cell c forms lags 3c + 2,    needed (section 5.2)    19 + 4k, where e samples the
                                                3c + 1 and 3c from line                               strobe of the block's slot
-                                               stage 3c + 2, taking r[n],                            199, k from 0 to 128, in lag
-                                               r[n - 1] and r[n - 2] in                              order 2, 5 to 128, 1, 4 to
-                                               turn); products fused into                            127, 0, 3 to 126 (read 42, lag
-                                               CCU2C carry chains, exact in                          128, is not sent), so the
-                                               9 bits; 16-bit block sums;                            readout ends at e + 531
-                                               accumulator ring and dump
-                                               stages in distributed RAM;
-                                               an OR tree of per-cell read
-                                               registers gated by a token
+                                               stage 4c + 2, taking                                  199, k from 0 to 128, in lag
+                                               r[n - c], r[n - c - 1] and                            order 2, 5 to 128, 1, 4 to
+                                               r[n - c - 2] in turn, so the                          127, 0, 3 to 126 (read 42, lag
+                                               reflected stream is delayed                           128, is not sent), so the
+                                               one slot per cell); products                          readout ends at e + 531; cell
+                                               fused into CCU2C carry                                c writes phase p's last sum
+                                               chains, exact in 9 bits;                              to its read register at edge
+                                               16-bit block sums; the                                e + 6 + 3c + 4p
+                                               accumulator ring in
+                                               distributed RAM; an OR tree
+                                               of read registers into one
+                                               EBR of 129 x 32
 Doppler NCOs and rotators, 16 bins      4      32-bit phases, 12-bit table   (x + 2^16) >> 17 with   NCO about 38 cycles per block,
                                                address, 18-bit phasors       an arithmetic shift     covered by a 16-entry lag sum
                                                (+/-131,071); 16 x 18-bit     (section 5.4); never    FIFO; rotation 6 cycles from
@@ -874,7 +880,7 @@ its planned 16 EBRs will be added to the irc_top row when it is.
 ==================  =========  =============  =====  ==========
 Unit                Instances  Basis          EBR    MULT18X18D
 ==================  =========  =============  =====  ==========
-lag_correlator      4          synthesis      0      0
+lag_correlator      4          synthesis      1      0
 beam_align          1          synthesis      8      0
 sram_delay          1          synthesis      8      0
 steering            1          synthesis      0      0
@@ -882,7 +888,7 @@ track_dsp           4          synthesis      25     18
 snapshot            0          not built      0      0
 host_port           1          synthesis      0      0
 clock_monitor       1          synthesis      0      0
-irc_top             1          sum            116    72
+irc_top             1          sum            120    72
 ==================  =========  =============  =====  ==========
 
 A track_dsp instance holds 16 EBRs of coherent banks (8 banks of 512 x 48,
@@ -904,19 +910,20 @@ Unit                                     EBR (req.,   MULT (req.,  Note
 =======================================  ===========  ===========  ===========
 Beam capture and alignment               8, 8         0, 0
 SRAM delay line                          8, 8         0, 0
-Fine-lag correlator                      0, 0         0, 0         note 1
+Fine-lag correlator                      0, 4         0, 0         note 1
 Doppler NCOs and rotators                4, 4         96, 64       note 2
 Coherent accumulators                    64, 64       0, 0
 Power detection                          32, 32       8, 8
 Delay and Doppler steering               0, 0         4, 0         note 3
 PPS tagging, raw snapshot                16, 16       0, 0         planned
 QSPI host port, map readout              4, 0         0, 0         note 4
-Total                                    136, 132     108, 72
+Total                                    136, 136     108, 72
 =======================================  ===========  ===========  ===========
 
 Note 1: the lag products are written as selected partial products on carry
 chains, because synth_ecp5 would map each of the 688 small multiplies to a
-MULT18X18D. Note 2: the NCO forms its phases by shift and add and reads its
+MULT18X18D. Each array holds its block sums for the readout in one EBR
+(section 11.3). Note 2: the NCO forms its phases by shift and add and reads its
 phasors from a table, so only the rotators use multipliers, 4 tracks x 4
 lanes x 4 = 64, against the requirements' 96. Note 3: the forward
 differences of section 4.1 need only adders. Note 4: the host port
@@ -936,7 +943,7 @@ device has 83,640 LUTs and 83,640 flip-flops.
 ==============================  =========  ==========  ============  ==========
 Unit                            Instances  LUTs each   DPR16X4 each  FFs each
 ==============================  =========  ==========  ============  ==========
-lag_correlator                  4          6,031       688           4,726
+lag_correlator                  4          6,127       344           6,112
 track_dsp                       4          3,644       106           4,676
 beam_align                      1          2,101       0             2,034
 sram_delay                      1          2,415       83            4,576
@@ -945,20 +952,22 @@ host_port                       1          1,906       0             3,391
 clock_monitor                   1          125         0             117
 ==============================  =========  ==========  ============  ==========
 
-A lag cell (three lags) holds 63 CCU2C, 2 LUT4, 91 flip-flops and 16
-TRELLIS_DPR16X4 (``runs/ooc-lag-array.md``). Its accumulator ring and its
-dump stages are 4 x 32 memories in distributed RAM, eight TRELLIS_DPR16X4
-each, which replaced 192 flip-flops per cell. A track's array is 2,717
-CCU2C, 597 LUT4, 688 TRELLIS_DPR16X4 and 4,726 flip-flops, so the four
-arrays hold 18,904 flip-flops.
+A lag cell (three lags) holds 63 CCU2C, 125 flip-flops and eight
+TRELLIS_DPR16X4 for its accumulator ring, a 4 x 32 memory. The cells dump
+one after another (section 9.4), so a block's sums go from each cell's
+read register through the OR tree into one EBR, and no cell keeps a copy.
+This replaced eight TRELLIS_DPR16X4 per cell (48 LUT sites when placed)
+by 38 flip-flops for the one-slot stream delay and the fourth line stage.
+A track's array is 2,732 CCU2C, 663 LUT4, 344 TRELLIS_DPR16X4, 6,112
+flip-flops and one EBR.
 
-The whole image (``make synth``) comes to 13,893 CCU2C, 18,399 LUT4,
-3,259 TRELLIS_DPR16X4 and 50,017 flip-flops, which is 46,185 LUTs (55% of
-the device) and 60% of the flip-flops, before the snapshot is added. Each
+The whole image (``make synth``) comes to 13,948 CCU2C, 18,633 LUT4,
+1,883 TRELLIS_DPR16X4 and 55,561 flip-flops, which is 46,529 LUTs (56% of
+the device) and 66% of the flip-flops, before the snapshot is added. Each
 TRELLIS_DPR16X4 takes six LUT sites when placed (four in RAM mode and two
-blocked by its TRELLIS_RAMW), so the distributed RAM adds 19,554 LUT sites
-and the image needs 65,739 (79%) in all. LUT sites rather than flip-flops
-are now the resource most likely to limit placement.
+blocked by its TRELLIS_RAMW), so the distributed RAM adds 11,298 LUT sites
+and the image needs 57,827 (69%) in all. nextpnr's packer reports 60,517
+TRELLIS_COMB (72%), which includes the feed cells of the carry chains.
 
 12 Clocks
 =========

@@ -1,22 +1,16 @@
 // ============================================================================
-// lag_cell.sv -- three folded lags with accumulator and dump RAMs
+// lag_cell.sv -- three folded lags with an accumulator ring
 // ============================================================================
 
 module lag_cell (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic [3:0]  refl_i,
-  input  logic [3:0]  refl_q,
+  input  logic [9:0]  stream_in,
   input  logic        line_shift,
   input  logic [7:0]  line_in,
-  input  logic        clear,
-  input  logic        dump,
   input  logic [1:0]  phase,
-  input  logic [1:0]  read_entry,
-  input  logic        tick,
-  input  logic        token_in,
+  output logic [9:0]  stream_out,
   output logic [7:0]  line_out,
-  output logic        token_out,
   output logic [31:0] read_out
 );
 
@@ -33,33 +27,57 @@ module lag_cell (
   // ---------------------------------------------------------------- local controls
   // One copy per cell keeps each control net inside the cell. The keep
   // attribute stops synthesis from merging the copies of all cells.
-  logic       shift_q, clear_q, dump_q, tick_q;
+  logic       shift_q;
   logic [1:0] phase_q;
 
   (* keep *)
   always_ff @(posedge clk) begin
     shift_q <= line_shift;
-    clear_q <= clear;
-    dump_q  <= dump;
     phase_q <= phase;
-    tick_q  <= tick;
   end
 
-  // ---------------------------------------------------------------- line stages
-  logic [7:0] stage [3];
+  // ---------------------------------------------------------------- reflected stream
+  // The stream carries {r, clear, dump} one sample per cycle and is delayed
+  // by one slot in every cell, so cell c works c slots behind cell 0 and
+  // the cells dump one after another. This holds only because the slot
+  // strobe comes exactly every third cycle.
+  logic [9:0] delay [3];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      stage[0] <= '0;
-      stage[1] <= '0;
-      stage[2] <= '0;
-    end else if (shift_q) begin
-      stage[0] <= line_in;
-      stage[1] <= stage[0];
-      stage[2] <= stage[1];
+      delay[0] <= '0;
+      delay[1] <= '0;
+      delay[2] <= '0;
+    end else begin
+      delay[0] <= stream_in;
+      delay[1] <= delay[0];
+      delay[2] <= delay[1];
     end
 
-  assign line_out = stage[2];
+  assign stream_out = delay[2];
+
+  logic [3:0] refl_i, refl_q;
+  logic       clear_q, dump_q;
+
+  assign refl_i  = delay[0][9:6];
+  assign refl_q  = delay[0][5:2];
+  assign clear_q = delay[1][1];
+  assign dump_q  = delay[1][0];
+
+  // ---------------------------------------------------------------- line stages
+  // Four stages per cell, so the tap of cell c is stage 4c + 2, which holds
+  // the sample that its delayed stream needs.
+  logic [7:0] stage [4];
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      for (int depth = 0; depth < 4; depth++) stage[depth] <= '0;
+    end else if (shift_q) begin
+      stage[0] <= line_in;
+      for (int depth = 1; depth < 4; depth++) stage[depth] <= stage[depth-1];
+    end
+
+  assign line_out = stage[3];
 
   logic [4:0] line_i, line_q;
   assign line_i = {stage[2][7], stage[2][7:4]};
@@ -186,26 +204,10 @@ module lag_cell (
   assign link_end_back  = link_back[3];
   // verilator lint_on UNUSEDSIGNAL
 
-  // ---------------------------------------------------------------- dump RAM
-  // The last sums of a block are written from the ring adder, one entry
-  // per phase, and read by round during the next block.
-  logic [31:0] held [4];
-
-  always_ff @(posedge clk)
-    if (dump_q) held[phase_q] <= {ring_sum[RE], ring_sum[IM]};
-
   // ---------------------------------------------------------------- read register
-  // The read register is zero unless the cell holds the read token, so the
-  // readout tree is a plain OR. The token moves one cell per tick.
-  logic token;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)      token <= 1'b0;
-    else if (tick_q) token <= token_in;
-
+  // The last sums of a block go straight to the read register, which is
+  // zero in every other cycle, so the readout tree is a plain OR.
   always_ff @(posedge clk)
-    read_out <= token ? held[read_entry] : '0;
-
-  assign token_out = token;
+    read_out <= dump_q ? {ring_sum[RE], ring_sum[IM]} : '0;
 
 endmodule

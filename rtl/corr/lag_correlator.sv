@@ -21,23 +21,27 @@ module lag_correlator
   localparam int GROUP  = 4;
   localparam int GROUPS = (CELLS + GROUP - 1) / GROUP;
 
-  // Cell c computes lags 3c + 2, 3c + 1 and 3c from line stage 3c + 2. In
-  // phase p of slot n it takes r[n - p], so the three lags share the line
-  // tap and the reflected sample history is broadcast instead.
+  // Cell c computes lags 3c + 2, 3c + 1 and 3c. The reflected stream is
+  // delayed by one slot in every cell, so cell c takes r[n - c - p] in
+  // phase p of slot n against line stage 4c + 2, and dumps its three sums
+  // of a block one slot after cell c - 1.
 
-  // Timing in cycles after the input strobe of a block's last slot n:
-  //   3 + 4p   the broadcast carries r[n] to ring entry p of every cell
-  //   7 + 4p   the last sum of ring entry p is written to dump entry p
-  //   13 + 4k  read tick k, round k / CELLS, cell k % CELLS
-  //   20 + 4k  the lag sum of read k is at the output
-  // Round q reads dump entry q, lag 3c + 2 - q of cell c, so lags leave in
-  // the order 2, 5, ..., 1, 4, ..., 0, 3, ..., and a read above LAGS - 1
-  // leaves nothing.
+  // Timing in cycles after the edge e that samples the strobe of a block's
+  // last slot:
+  //   e + 6 + 3c + 4p  cell c writes its last sum of phase p (lag 3c + 2 - p)
+  //   e + 9 + 3c + 4p  the sum is written to the buffer at address 3c + 2 - p
+  //   e + 12 + 4k      read k starts, round k / CELLS, cell k % CELLS
+  //   e + 19 + 4k      the lag sum of read k is at the output
+  // Round q reads lag 3c + 2 - q of cell c, so lags leave in the order
+  // 2, 5, ..., 1, 4, ..., 0, 3, ..., and a read above LAGS - 1 leaves nothing.
   localparam int READ_LEAD    = 10;
   localparam int READ_LATENCY = 7;
+  localparam int WRITE_LEAD   = 6;
+  localparam int ENTRIES      = 3 * CELLS;
+  localparam int ADDRESS      = $clog2(ENTRIES);
 
-  // Every read must leave before the next block's last slot restarts the
-  // readout and replaces the tags, 600 cycles later, so at most 48 cells.
+  // Every read must leave before the next block's writes start, 600 cycles
+  // after this block's, so at most 48 cells.
   if (CELLS > 48) begin : g_too_many_lags
     $error("lag_correlator: the readout does not fit one block");
   end
@@ -69,6 +73,29 @@ module lag_correlator
         slot_line  <= {line.i, line.q};
       end
     end
+
+  // ---------------------------------------------------------------- strobe cadence
+  // The cells' stream delays equal one slot only if every strobe after the
+  // first comes exactly three cycles after the one before.
+`ifndef SYNTHESIS
+  logic [1:0] cadence_gap;
+  logic       cadence_on;
+
+  always_ff @(posedge corr_clk or negedge corr_rst_n)
+    if (!corr_rst_n) begin
+      cadence_gap <= '0;
+      cadence_on  <= 1'b0;
+    end else begin
+      if (timeline.strobe) begin
+        cadence_gap <= '0;
+        cadence_on  <= 1'b1;
+      end else if (cadence_gap != 2'd3) begin
+        cadence_gap <= cadence_gap + 2'd1;
+      end
+      if (cadence_on && (timeline.strobe != (cadence_gap == 2'd2)))
+        $error("lag_correlator: slot strobe out of cadence");
+    end
+`endif
 
   // ---------------------------------------------------------------- block tags
   // Tags and steering are taken at the first slot. A block is emitted only
@@ -132,8 +159,8 @@ module lag_correlator
   // the ring address are used one cycle after the sample they belong to,
   // in the cycle that its product enters the ring.
   logic [7:0] source_refl, source_line;
-  logic       source_shift, source_clear, source_dump, source_tick, source_start;
-  logic [1:0] source_phase, source_entry;
+  logic       source_shift, source_clear, source_dump;
+  logic [1:0] source_phase;
   logic       clear_early, dump_early;
   logic [1:0] phase_early;
 
@@ -176,13 +203,7 @@ module lag_correlator
       read_cell     <= '0;
       read_round    <= '0;
       read_lag      <= '0;
-      source_tick   <= 1'b0;
-      source_start  <= 1'b0;
-      source_entry  <= '0;
     end else begin
-      source_tick  <= 1'b0;
-      source_start <= 1'b0;
-
       if (slot_strobe && slot_last && started) begin
         reading    <= 1'b1;
         read_wait  <= 4'(READ_LEAD);
@@ -196,14 +217,7 @@ module lag_correlator
         end else begin
           quarter <= quarter + 2'd1;
 
-          // One tick every fourth cycle. The tick after the last read only
-          // moves the token out of the array. The dump entry follows the
-          // round one tick late, after the last cell of the old round has
-          // been read and before the first cell of the new one is.
           if (quarter == 2'd0) begin
-            source_tick  <= 1'b1;
-            source_start <= read_cell == '0 && read_round != 2'd3;
-            if (read_round != 2'd3) source_entry <= read_round;
             if (read_round == 2'd3) begin
               reading <= 1'b0;
             end else if (read_cell == 6'(CELLS - 1)) begin
@@ -240,93 +254,68 @@ module lag_correlator
     if (!corr_rst_n)                                 finished <= '0;
     else if (slot_strobe && slot_last && started)    finished <= running;
 
-  // ---------------------------------------------------------------- broadcast tree
-  // One register per group of cells, and one control register per cell
-  // inside the cell. The reflected sample and the first line sample take
-  // an extra central register to stay aligned with the controls.
+  // ---------------------------------------------------------------- stream head
+  // The reflected sample and the first line sample take an extra central
+  // register to stay aligned with the group controls.
   logic [7:0] refl_delayed, line_delayed, line_head;
-  logic       start_delayed, token_head;
 
   always_ff @(posedge corr_clk or negedge corr_rst_n)
     if (!corr_rst_n) begin
-      refl_delayed  <= '0;
-      line_delayed  <= '0;
-      line_head     <= '0;
-      start_delayed <= 1'b0;
-      token_head    <= 1'b0;
+      refl_delayed <= '0;
+      line_delayed <= '0;
+      line_head    <= '0;
     end else begin
-      refl_delayed  <= source_refl;
-      line_delayed  <= source_line;
-      line_head     <= line_delayed;
-      start_delayed <= source_start;
-      token_head    <= start_delayed;
+      refl_delayed <= source_refl;
+      line_delayed <= source_line;
+      line_head    <= line_delayed;
     end
 
-  logic [7:0] group_refl  [GROUPS];
+  // ---------------------------------------------------------------- group controls
+  // One register per group of cells, and one per cell inside the cell. The
+  // keep attribute stops synthesis from merging the group copies.
   logic       group_shift [GROUPS];
-  logic       group_clear [GROUPS];
-  logic       group_dump  [GROUPS];
   logic [1:0] group_phase [GROUPS];
-  logic [1:0] group_entry [GROUPS];
-  logic       group_tick  [GROUPS];
 
-  // The keep attribute stops synthesis from merging the group copies.
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     (* keep *)
     always_ff @(posedge corr_clk or negedge corr_rst_n)
       if (!corr_rst_n) begin
-        group_refl[group]  <= '0;
         group_shift[group] <= 1'b0;
-        group_clear[group] <= 1'b0;
-        group_dump[group]  <= 1'b0;
         group_phase[group] <= 2'd3;
-        group_entry[group] <= '0;
-        group_tick[group]  <= 1'b0;
       end else begin
-        group_refl[group]  <= refl_delayed;
         group_shift[group] <= source_shift;
-        group_clear[group] <= source_clear;
-        group_dump[group]  <= source_dump;
         group_phase[group] <= source_phase;
-        group_entry[group] <= source_entry;
-        group_tick[group]  <= source_tick;
       end
   end
 
   // ---------------------------------------------------------------- cells
-  logic [7:0]  cell_line  [CELLS+1];
-  logic        cell_token [CELLS+1];
-  logic [31:0] cell_read  [CELLS];
+  logic [9:0]  cell_stream [CELLS+1];
+  logic [7:0]  cell_line   [CELLS+1];
+  logic [31:0] cell_read   [CELLS];
 
-  assign cell_line[0]  = line_head;
-  assign cell_token[0] = token_head;
+  assign cell_stream[0] = {refl_delayed, source_clear, source_dump};
+  assign cell_line[0]   = line_head;
 
   for (genvar index = 0; index < CELLS; index++) begin : g_cell
     lag_cell u_cell (
       .clk        (corr_clk),
       .rst_n      (corr_rst_n),
-      .refl_i     (group_refl[index / GROUP][7:4]),
-      .refl_q     (group_refl[index / GROUP][3:0]),
+      .stream_in  (cell_stream[index]),
       .line_shift (group_shift[index / GROUP]),
       .line_in    (cell_line[index]),
-      .clear      (group_clear[index / GROUP]),
-      .dump       (group_dump[index / GROUP]),
       .phase      (group_phase[index / GROUP]),
-      .read_entry (group_entry[index / GROUP]),
-      .tick       (group_tick[index / GROUP]),
-      .token_in   (cell_token[index]),
+      .stream_out (cell_stream[index+1]),
       .line_out   (cell_line[index+1]),
-      .token_out  (cell_token[index+1]),
       .read_out   (cell_read[index])
     );
   end
 
   // verilator lint_off UNUSEDSIGNAL
-  // The line and the token end at the last cell.
+  // The stream and the line end at the last cell.
+  logic [9:0] stream_end;
   logic [7:0] line_end;
-  logic       token_end;
-  assign line_end  = cell_line[CELLS];
-  assign token_end = cell_token[CELLS];
+  assign stream_end = cell_stream[CELLS];
+  assign line_end   = cell_line[CELLS];
   // verilator lint_on UNUSEDSIGNAL
 
   // ---------------------------------------------------------------- readout
@@ -337,6 +326,71 @@ module lag_correlator
     .cell_value (cell_read),
     .value      (read_value)
   );
+
+  // ---------------------------------------------------------------- buffer write
+  // Cell c dumps phase p at offset 3c + 4p of the write window, because
+  // r[n - p] of the last slot n comes p slots late. The offsets of the
+  // three phases differ modulo 3, so the tree carries at most one sum per
+  // cycle, and offset o holds lag o + 2 - 5 (o mod 3) where that lag exists.
+  localparam int WINDOW = 3 * CELLS + 6;
+
+  logic [3:0]         write_wait;
+  logic               write_run;
+  logic [ADDRESS:0]   write_offset;
+  logic [1:0]         write_phase;
+
+  always_ff @(posedge corr_clk or negedge corr_rst_n)
+    if (!corr_rst_n) begin
+      write_wait   <= '0;
+      write_run    <= 1'b0;
+      write_offset <= '0;
+      write_phase  <= '0;
+    end else if (slot_strobe && slot_last) begin
+      write_wait <= 4'(WRITE_LEAD);
+      write_run  <= 1'b0;
+    end else if (write_wait != '0) begin
+      write_wait   <= write_wait - 4'd1;
+      write_run    <= write_wait == 4'd1;
+      write_offset <= '0;
+      write_phase  <= '0;
+    end else if (write_run) begin
+      write_offset <= write_offset + 1'b1;
+      write_phase  <= (write_phase == 2'd2) ? 2'd0 : write_phase + 2'd1;
+      write_run    <= write_offset != (ADDRESS+1)'(WINDOW - 1);
+    end
+
+  logic signed [ADDRESS+1:0] offset_lag, phase_back;
+  logic                      write_enable;
+  logic [ADDRESS-1:0]        write_lag;
+
+  always_comb
+    case (write_phase)
+      2'd0:    phase_back = (ADDRESS+2)'(-2);
+      2'd1:    phase_back = (ADDRESS+2)'(3);
+      default: phase_back = (ADDRESS+2)'(8);
+    endcase
+
+  assign offset_lag = $signed({1'b0, write_offset}) - phase_back;
+
+  always_ff @(posedge corr_clk or negedge corr_rst_n)
+    if (!corr_rst_n) begin
+      write_enable <= 1'b0;
+      write_lag    <= '0;
+    end else begin
+      write_enable <= write_run && offset_lag >= 0 && offset_lag < (ADDRESS+2)'(ENTRIES);
+      write_lag    <= offset_lag[ADDRESS-1:0];
+    end
+
+  // ---------------------------------------------------------------- buffer
+  // One block RAM holds a block's sums from the dump to the last read.
+  logic [31:0] buffer [2**ADDRESS];
+  logic [31:0] buffer_value;
+
+  always_ff @(posedge corr_clk)
+    if (write_enable) buffer[write_lag] <= read_value;
+
+  always_ff @(posedge corr_clk)
+    buffer_value <= buffer[read_lags[READ_LATENCY-2][ADDRESS-1:0]];
 
   // ---------------------------------------------------------------- output
   logic [8:0] out_lag;
@@ -349,8 +403,8 @@ module lag_correlator
       lagsum.valid <= read_pending[READ_LATENCY-1] && out_lag < 9'(LAGS);
       if (read_pending[READ_LATENCY-1]) begin
         lagsum.lag            <= out_lag[7:0];
-        lagsum.i              <= read_value[31:16];
-        lagsum.q              <= read_value[15:0];
+        lagsum.i              <= buffer_value[31:16];
+        lagsum.q              <= buffer_value[15:0];
         lagsum.block          <= finished.block;
         lagsum.interval       <= finished.interval;
         lagsum.first_block    <= finished.first_block;

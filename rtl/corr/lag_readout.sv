@@ -10,7 +10,7 @@ module lag_readout #(
   output logic [31:0] value
 );
 
-  // Only the cell holding the read token has a nonzero read register.
+  // At most one read register is nonzero in any cycle.
   localparam int GROUP  = 16;
   localparam int GROUPS = (CELLS + GROUP - 1) / GROUP;
 

@@ -60,7 +60,7 @@ carry_cells=$(grep -c '^ *) .*\.u_ccu2c  *($' "$out/lag_correlator_netlist.v" ||
 echo "run.sh: netlist with $carry_cells CCU2C cells of carry_chain.sv"
 
 # ---------------------------------------------------------------- build
-bench=(tb/unit/lag/tb_lag_lockstep.sv tb/ecp5/cells.v "$out/lag_correlator_netlist.v")
+bench=(tb/unit/lag/tb_lag_lockstep.sv tb/ecp5/cells.v tb/ecp5/dp16kd.v "$out/lag_correlator_netlist.v")
 if [ "$sim" = verilator ]; then
   verilator --binary --timing --top-module tb_lag_lockstep --timescale 1ns/1ps -O1 \
     -j "$(nproc)" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-SPECIFYIGN \

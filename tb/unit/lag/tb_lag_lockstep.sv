@@ -23,9 +23,10 @@ module tb_lag_lockstep;
   localparam int EXTREMES      = 4;
   localparam int RESET_LONG    = EXTREME_FIRST + 9 * BLOCK_SLOTS;
   localparam int RESET_SHORT   = RESET_LONG + 3 * BLOCK_SLOTS + 90;
-  localparam int SLOTS         = RESET_LONG + 7 * BLOCK_SLOTS + 20;
-  localparam int TAIL          = 3 * BLOCK_SLOTS;
-  localparam int CYCLES        = 3 * SLOTS + TAIL;
+  // The plan ends at slot 198 of the block after the last one read, so
+  // strobes keep their cadence until the last readout ends.
+  localparam int SLOTS         = RESET_LONG + 8 * BLOCK_SLOTS - 1;
+  localparam int CYCLES        = 3 * SLOTS;
   localparam int PREPARE_LEAD  = 520;
 
   // ---------------------------------------------------------------- devices
