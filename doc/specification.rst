@@ -943,7 +943,7 @@ device has 83,640 LUTs and 83,640 flip-flops.
 ==============================  =========  ==========  ============  ==========
 Unit                            Instances  LUTs each   DPR16X4 each  FFs each
 ==============================  =========  ==========  ============  ==========
-lag_correlator                  4          6,127       344           6,112
+lag_correlator                  4          6,171       344           6,249
 track_dsp                       4          3,644       106           4,676
 beam_align                      1          2,101       0             2,034
 sram_delay                      1          2,415       83            4,576
@@ -952,21 +952,22 @@ host_port                       1          1,906       0             3,391
 clock_monitor                   1          125         0             117
 ==============================  =========  ==========  ============  ==========
 
-A lag cell (three lags) holds 63 CCU2C, 125 flip-flops and eight
-TRELLIS_DPR16X4 for its accumulator ring, a 4 x 32 memory. The cells dump
-one after another (section 9.4), so a block's sums go from each cell's
+A lag cell (three lags) holds 63 CCU2C, one LUT4, 129 flip-flops and
+eight TRELLIS_DPR16X4 for its accumulator ring, a 4 x 32 memory. The cells
+dump one after another (section 9.4), so a block's sums go from each cell's
 read register through the OR tree into one EBR, and no cell keeps a copy.
 This replaced eight TRELLIS_DPR16X4 per cell (48 LUT sites when placed)
-by 38 flip-flops for the one-slot stream delay and the fourth line stage.
-A track's array is 2,732 CCU2C, 663 LUT4, 344 TRELLIS_DPR16X4, 6,112
-flip-flops and one EBR.
+by 42 flip-flops for the one-slot stream delay, the fourth line stage and
+the cell's reset register. The phase travels in the stream, so no control
+net leaves a cell. A track's array is 2,732 CCU2C, 707 LUT4, 344
+TRELLIS_DPR16X4, 6,249 flip-flops and one EBR.
 
-The whole image (``make synth``) comes to 13,948 CCU2C, 18,633 LUT4,
-1,883 TRELLIS_DPR16X4 and 55,561 flip-flops, which is 46,529 LUTs (56% of
-the device) and 66% of the flip-flops, before the snapshot is added. Each
+The whole image (``make synth``) comes to 13,949 CCU2C, 18,790 LUT4,
+1,883 TRELLIS_DPR16X4 and 55,980 flip-flops, which is 46,688 LUTs (56% of
+the device) and 67% of the flip-flops, before the snapshot is added. Each
 TRELLIS_DPR16X4 takes six LUT sites when placed (four in RAM mode and two
 blocked by its TRELLIS_RAMW), so the distributed RAM adds 11,298 LUT sites
-and the image needs 57,827 (69%) in all. nextpnr's packer reports 60,517
+and the image needs 57,986 (69%) in all. nextpnr's packer reports 60,676
 TRELLIS_COMB (72%), which includes the feed cells of the carry chains.
 
 12 Clocks
@@ -1120,6 +1121,14 @@ qspi_rst_n            configuration only                     first mon_clk edge,
 cycles. In the current RTL that state is set once, so the corr, ctrl and
 sram domains are reset only at power-up, and a later lock loss is reported
 without a reset. Section 14.3 gives the rule specified for a later build.
+
+Inside each lag array, corr_rst_n sets one register at the head, and a
+register per cell carries that reset down the cells with the reflected
+stream. Cell c therefore enters and leaves its synchronous reset c + 2
+cycles after the rest of the domain. The first sample after a release that
+falls on a strobe reaches cell c 3c + 4 cycles after it, so every cell has
+left reset by then. The lag array's own outputs come from the head and are
+reset at once.
 
 13.2 Each reset alone
 ---------------------

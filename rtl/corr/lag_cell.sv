@@ -4,12 +4,11 @@
 
 module lag_cell (
   input  logic        clk,
-  input  logic        rst_n,
-  input  logic [9:0]  stream_in,
-  input  logic        line_shift,
+  input  logic        reset_in,
+  input  logic [11:0] stream_in,
   input  logic [7:0]  line_in,
-  input  logic [1:0]  phase,
-  output logic [9:0]  stream_out,
+  output logic        reset_out,
+  output logic [11:0] stream_out,
   output logic [7:0]  line_out,
   output logic [31:0] read_out
 );
@@ -24,30 +23,31 @@ module lag_cell (
   localparam logic [15:0] PLAIN_DIFF = 16'hA5A5;  // c - a, carry in 1
   localparam logic [15:0] RING_SUM   = 16'hD2D2;  // (a & ~b) + c
 
-  // ---------------------------------------------------------------- local controls
-  // One copy per cell keeps each control net inside the cell. The keep
-  // attribute stops synthesis from merging the copies of all cells.
-  logic       shift_q;
-  logic [1:0] phase_q;
+  // ---------------------------------------------------------------- local reset
+  // The reset moves down the cells with the stream, one cycle per cell, so
+  // no reset net spans the array. A cell leaves reset long before the first
+  // sample after the reset reaches it.
+  logic reset_q;
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    shift_q <= line_shift;
-    phase_q <= phase;
-  end
+  always_ff @(posedge clk)
+    reset_q <= reset_in;
+
+  assign reset_out = reset_q;
 
   // ---------------------------------------------------------------- reflected stream
-  // The stream carries {r, clear, dump} one sample per cycle and is delayed
-  // by one slot in every cell, so cell c works c slots behind cell 0 and
-  // the cells dump one after another. This holds only because the slot
+  // The stream carries {r, clear, dump, phase} one sample per cycle and is
+  // delayed by one slot in every cell, so cell c works c slots behind cell 0
+  // and the cells dump one after another. This holds only because the slot
   // strobe comes exactly every third cycle.
-  logic [9:0] delay [3];
+  localparam logic [11:0] IDLE = 12'h003;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      delay[0] <= '0;
-      delay[1] <= '0;
-      delay[2] <= '0;
+  logic [11:0] delay [3];
+
+  always_ff @(posedge clk)
+    if (reset_q) begin
+      delay[0] <= IDLE;
+      delay[1] <= IDLE;
+      delay[2] <= IDLE;
     end else begin
       delay[0] <= stream_in;
       delay[1] <= delay[0];
@@ -58,21 +58,28 @@ module lag_cell (
 
   logic [3:0] refl_i, refl_q;
   logic       clear_q, dump_q;
+  logic [1:0] phase_q;
 
-  assign refl_i  = delay[0][9:6];
-  assign refl_q  = delay[0][5:2];
-  assign clear_q = delay[1][1];
-  assign dump_q  = delay[1][0];
+  assign refl_i  = delay[0][11:8];
+  assign refl_q  = delay[0][7:4];
+  assign clear_q = delay[1][3];
+  assign dump_q  = delay[1][2];
+  assign phase_q = delay[1][1:0];
 
   // ---------------------------------------------------------------- line stages
   // Four stages per cell, so the tap of cell c is stage 4c + 2, which holds
-  // the sample that its delayed stream needs.
+  // the sample that its delayed stream needs. The line shifts as the phase-0
+  // sample enters the cell, so after a reset a cell starts shifting c slots
+  // after cell 0, while the stages above it still hold their reset zeros.
   logic [7:0] stage [4];
+  logic       shift;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  assign shift = stream_in[1:0] == 2'd0;
+
+  always_ff @(posedge clk)
+    if (reset_q) begin
       for (int depth = 0; depth < 4; depth++) stage[depth] <= '0;
-    end else if (shift_q) begin
+    end else if (shift) begin
       stage[0] <= line_in;
       for (int depth = 1; depth < 4; depth++) stage[depth] <= stage[depth-1];
     end

@@ -18,8 +18,6 @@ module lag_correlator
 );
 
   localparam int CELLS  = (LAGS + 2) / 3;
-  localparam int GROUP  = 4;
-  localparam int GROUPS = (CELLS + GROUP - 1) / GROUP;
 
   // Cell c computes lags 3c + 2, 3c + 1 and 3c. The reflected stream is
   // delayed by one slot in every cell, so cell c takes r[n - c - p] in
@@ -159,7 +157,7 @@ module lag_correlator
   // the ring address are used one cycle after the sample they belong to,
   // in the cycle that its product enters the ring.
   logic [7:0] source_refl, source_line;
-  logic       source_shift, source_clear, source_dump;
+  logic       source_clear, source_dump;
   logic [1:0] source_phase;
   logic       clear_early, dump_early;
   logic [1:0] phase_early;
@@ -168,7 +166,6 @@ module lag_correlator
     if (!corr_rst_n) begin
       source_refl  <= '0;
       source_line  <= '0;
-      source_shift <= 1'b0;
       clear_early  <= 1'b0;
       dump_early   <= 1'b0;
       phase_early  <= 2'd3;
@@ -178,7 +175,6 @@ module lag_correlator
     end else begin
       source_refl  <= (phase != 2'd3) ? history[phase] : '0;
       source_line  <= slot_line;
-      source_shift <= slot_strobe;
       clear_early  <= (phase != 2'd3) && history_first[phase];
       dump_early   <= (phase != 2'd3) && history_last[phase];
       phase_early  <= phase;
@@ -255,8 +251,8 @@ module lag_correlator
     else if (slot_strobe && slot_last && started)    finished <= running;
 
   // ---------------------------------------------------------------- stream head
-  // The reflected sample and the first line sample take an extra central
-  // register to stay aligned with the group controls.
+  // The reflected sample and the first line sample take an extra register
+  // to stay aligned with the controls.
   logic [7:0] refl_delayed, line_delayed, line_head;
 
   always_ff @(posedge corr_clk or negedge corr_rst_n)
@@ -270,40 +266,29 @@ module lag_correlator
       line_head    <= line_delayed;
     end
 
-  // ---------------------------------------------------------------- group controls
-  // One register per group of cells, and one per cell inside the cell. The
-  // keep attribute stops synthesis from merging the group copies.
-  logic       group_shift [GROUPS];
-  logic [1:0] group_phase [GROUPS];
-
-  for (genvar group = 0; group < GROUPS; group++) begin : g_group
-    (* keep *)
-    always_ff @(posedge corr_clk or negedge corr_rst_n)
-      if (!corr_rst_n) begin
-        group_shift[group] <= 1'b0;
-        group_phase[group] <= 2'd3;
-      end else begin
-        group_shift[group] <= source_shift;
-        group_phase[group] <= source_phase;
-      end
-  end
-
   // ---------------------------------------------------------------- cells
-  logic [9:0]  cell_stream [CELLS+1];
+  logic        cell_reset  [CELLS+1];
+  logic [11:0] cell_stream [CELLS+1];
   logic [7:0]  cell_line   [CELLS+1];
   logic [31:0] cell_read   [CELLS];
 
-  assign cell_stream[0] = {refl_delayed, source_clear, source_dump};
+  logic reset_head;
+
+  always_ff @(posedge corr_clk or negedge corr_rst_n)
+    if (!corr_rst_n) reset_head <= 1'b1;
+    else             reset_head <= 1'b0;
+
+  assign cell_reset[0]  = reset_head;
+  assign cell_stream[0] = {refl_delayed, source_clear, source_dump, source_phase};
   assign cell_line[0]   = line_head;
 
   for (genvar index = 0; index < CELLS; index++) begin : g_cell
     lag_cell u_cell (
       .clk        (corr_clk),
-      .rst_n      (corr_rst_n),
+      .reset_in   (cell_reset[index]),
       .stream_in  (cell_stream[index]),
-      .line_shift (group_shift[index / GROUP]),
       .line_in    (cell_line[index]),
-      .phase      (group_phase[index / GROUP]),
+      .reset_out  (cell_reset[index+1]),
       .stream_out (cell_stream[index+1]),
       .line_out   (cell_line[index+1]),
       .read_out   (cell_read[index])
@@ -311,9 +296,11 @@ module lag_correlator
   end
 
   // verilator lint_off UNUSEDSIGNAL
-  // The stream and the line end at the last cell.
-  logic [9:0] stream_end;
-  logic [7:0] line_end;
+  // The reset, the stream and the line end at the last cell.
+  logic        reset_end;
+  logic [11:0] stream_end;
+  logic [7:0]  line_end;
+  assign reset_end  = cell_reset[CELLS];
   assign stream_end = cell_stream[CELLS];
   assign line_end   = cell_line[CELLS];
   // verilator lint_on UNUSEDSIGNAL

@@ -183,38 +183,44 @@ Elaboration now stops with an error above 48 cells.
 The first full-image placement (`runs/pnr-1/record.md`) packed at 81.7% of the LUT sites and
 did not route. Half of every cell's 16 TRELLIS_DPR16X4 were dump stages, and every reflected
 sample still fanned out to 43 cells through eleven group registers. Now each cell delays the
-stream {r, clear, dump} by three cycles and the line has four stages per cell, with the tap
-at stage 4c + 2. Cell c then works exactly c slots behind cell 0, so the cells write their
+stream {r, clear, dump, phase} by three cycles and the line has four stages per cell, with the
+tap at stage 4c + 2. Cell c then works exactly c slots behind cell 0, so the cells write their
 last sums one after another, phase p of cell c at offset 3c + 4p, and the offsets of the three
 phases never share a cycle. The read register takes the ring adder's output in that cycle and
 is zero otherwise, the OR tree carries one sum per cycle, and one EBR (256 x 32) holds the
 block for the unchanged read sequence. The dump RAM, the read token, the tick and the entry
-broadcast are gone. The design now needs the slot strobe every third cycle, which the timeline
+broadcast are gone. In a second step the phase joined the stream, and each cell shifts its line
+as the phase-0 sample enters it, so the group registers are gone as well and no control net
+leaves a cell. A third step gave every cell a reset register fed from the one before, so the
+corr reset net of the image falls from 21,075 to 10,383 flip-flops. That step was checked in
+the lockstep test and was not placed alone. The design now needs the slot strobe every third cycle, which the timeline
 guarantees, and a simulation check in `lag_correlator` flags any other spacing.
 
 The following table compares one 128-lag track before and after the change, synthesized
-alone (`synth_ecp5 -nowidelut`) and placed in its shell (`scripts/ooc.sh`, 160 MHz).
+alone (`synth_ecp5 -nowidelut`) and placed and routed in its shell (`scripts/ooc.sh`,
+160 MHz). FF and COMB include the 247 shell registers.
 
-| Version | CCU2C | LUT4 | DPR16X4 | FF | EBR | COMB (placed) | Fmax seed 1 | Fmax seed 2 |
+| Version | CCU2C | LUT4 | DPR16X4 | EBR | FF | COMB | Fmax seed 1 | Fmax seed 2 |
 |---|---|---|---|---|---|---|---|---|
-| Dump RAM and read token | 2,717 | 597 | 688 | 4,726 | 0 | 10,514 | 184.54 MHz | 171.17 MHz |
-| Staggered dump into one EBR | 2,732 | 663 | 344 | 6,112 | 1 | 8,557 | 162.63 MHz | 181.46 MHz |
+| Dump RAM and read token | 2,717 | 597 | 688 | 0 | 4,970 | 10,514 | 184.54 MHz | 171.17 MHz |
+| Staggered dump, group controls | 2,732 | 663 | 344 | 1 | 6,356 | 8,557 | 181.46 MHz | 177.18 MHz |
+| Staggered dump, controls in the stream | 2,732 | 708 | 344 | 1 | 6,449 | 8,600 | 180.38 MHz | 177.05 MHz |
 
-    Info:           TRELLIS_COMB:    8557/  83640    10%
+    Info:           TRELLIS_COMB:    8600/  83640    10%
     Info:           TRELLIS_RAMW:     344/  10455     3%
-    Info: Max frequency for clock 'corr_clk': 162.63 MHz (PASS at 160.00 MHz)
-    Info: Max frequency for clock 'corr_clk': 181.46 MHz (PASS at 160.00 MHz)
+    Info: Max frequency for clock 'corr_clk': 180.38 MHz (PASS at 160.00 MHz)
+    Info: Max frequency for clock 'corr_clk': 177.05 MHz (PASS at 160.00 MHz)
 
-A track saves 1,957 placed LUT sites and needs 1,386 more flip-flops, 38 per cell for the
-stream delay and the fourth line stage less the token and the dropped controls. The worst path
-on seed 1 is again a row chain from a line stage through the linked chain into a pair
-register. The lockstep test of `tb/unit/lag` (RTL against its synthesized netlist, every lag
-sum against the direct sum) passes with 29,352 checks. Its stimulus now keeps the strobe
-cadence until the last readout ends, because with the strobes stopped the later cells never
-reach their last slot. The first run after the change wrote phase 1 and 2 sums to the wrong
-buffer addresses and failed 4,448 checks, and the run with the strobes stopped failed 138.
-The 140-lag configuration (47 cells, 141 buffer entries, last read 579 cycles after the block,
-before the next block's first write at 609) passes lint and was not simulated.
+A track saves 1,914 placed LUT sites and needs 1,479 more flip-flops, 38 per cell for the
+stream delay and the fourth line stage, three more for the phase, less the token and the local
+controls. The lockstep test of `tb/unit/lag` (RTL against its synthesized netlist, every lag
+sum against the direct sum) passes with 29,352 checks on both versions. Its stimulus now keeps
+the strobe cadence until the last readout ends, because with the strobes stopped the later
+cells never reach their last slot. The first run after the change wrote phase 1 and 2 sums to
+the wrong buffer addresses and failed 4,448 checks, and the run with the strobes stopped
+failed 138. The 140-lag configuration (47 cells, 141 buffer entries, last read 579 cycles
+after the block, before the next block's first write at 609) passes lint and was not
+simulated.
 
 ## 7 Steering
 
