@@ -43,6 +43,11 @@ lint:
 	verilator --lint-only -Wall -Wno-SPECIFYIGN --timing --top-module irc_top \
 	  -I$(CELLS) syn/lint.vlt $(LINT_CELLS) $(RTL)
 	@echo "lint: irc_top clean under -Wall"
+	@for shell in $(wildcard rtl/*/ooc/*_ooc.sv); do \
+	  verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module $$(basename $$shell .sv) \
+	    $(filter-out rtl/top/%,$(RTL)) $$shell || exit 1; \
+	done
+	@echo "lint: out-of-context shells clean under -Wall"
 
 # ============================================================================
 # Tests

@@ -1464,6 +1464,11 @@ SRAM read queue       16         up to 8 reads per group, drained within 13
 SRAM response queue   16         limited by the credit rule of section 7.5
 slot line             64 slots   32 slots of prefetch (800 ns) against a
                                  round trip of about 20 sram_clk cycles
+lag sum buffer        129 x 32   a block's sums, written at most one per
+                                 cycle from e + 9, read one per 4 cycles with
+                                 the last leaving at e + 531, before the
+                                 next block's first write at e + 609 (141
+                                 entries and e + 579 at 140 lags)
 lag sum FIFO          16         the NCO's 38 cycles at the head of a block,
                                  one lag sum per 4 cycles
 power requests        4          at most one live pass per bank
@@ -1722,7 +1727,7 @@ coherent bank            512 x 48, two EBRs          560 x 48 in three 1,024 x 1
 power buffer             2,048 x 32, four EBRs       2,240 x 32, six EBRs (48 in
                                                      all)
 track_dsp EBRs           25                          37 (synthesis, LAGS = 140)
-image EBRs               132                         180 of 208 (184 with an EBR
+image EBRs               136                         184 of 208 (188 with an EBR
                                                      FIFO in the host port)
 map                      2,080 words                 16 + 2,240 + 16 = 2,272 words
 =======================  ==========================  ============================

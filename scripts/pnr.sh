@@ -23,8 +23,11 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
 # summary, whatever the outcome
 python3 scripts/pnr_summary.py "$out" "$seed" "$*" > "$out/summary.md" || status=1
 cat "$out/summary.md"
-[ $status = 0 ] || { echo "pnr.sh: seed $seed failed (status $status)"; exit 1; }
 
-# bitstream and picture
-ecppack --compress "$out/irc_top.config" "$out/irc_top.bit"
-python3 scripts/placement_png.py "$out/routed.json" "$out/placement.png" --scale 4
+# A routed run that misses timing still gets its bitstream and picture, so a
+# diagnostic run can be inspected, but the run fails.
+if [ -f "$out/routed.json" ] && [ -f "$out/irc_top.config" ]; then
+  ecppack --compress "$out/irc_top.config" "$out/irc_top.bit" || status=1
+  python3 scripts/placement_png.py "$out/routed.json" "$out/placement.png" --scale 4 || status=1
+fi
+[ $status = 0 ] || { echo "pnr.sh: seed $seed failed (status $status)"; exit 1; }

@@ -77,12 +77,39 @@ module carry_chain #(
   function automatic logic [15:0] half_init(input int half);
     for (int segment = 0; segment < SEGMENTS; segment++) begin
       if (half == segment_base(segment) + segment)
-        return CARRY_INS[segment] ? 16'h0001 : 16'h0000;
+        return CARRY_INS[segment] ? 16'h00FF : 16'h0000;
       if (half > segment_base(segment) + segment &&
           half <= segment_base(segment) + segment + segment_width(segment))
         return segment_init(segment);
     end
     return 16'h0000;
+  endfunction
+
+  // An input that a half's function ignores takes a signal that the cell
+  // already uses, because nextpnr routes every constant input from one
+  // driver across the whole device.
+  function automatic bit depends(input int half, input int input_index);
+    logic [15:0] table_bits;
+    table_bits = half_init(half);
+    for (int index = 0; index < 16; index++)
+      if (table_bits[index] != table_bits[index ^ (1 << input_index)]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A carry start half holds a constant, so the spare comes from a data half.
+  function automatic bit starts_segment(input int half);
+    for (int segment = 0; segment < SEGMENTS; segment++)
+      if (half == segment_base(segment) + segment) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int spare_input(input int carry_cell);
+    for (int half = 0; half < 2; half++)
+      for (int input_index = 0; input_index < 4; input_index++)
+        if (!starts_segment(carry_cell + carry_cell + half)
+            && depends(carry_cell + carry_cell + half, input_index))
+          return (half << 2) + input_index;
+    return -1;
   endfunction
 
   logic [SPAN-1:0] half_a, half_b, half_c, half_d, half_sum;
@@ -114,8 +141,20 @@ module carry_chain #(
   assign link_out = carry[CELLS];
 
   for (genvar index = 0; index < CELLS; index++) begin : g_cell
-    localparam int LOW  = index + index;
-    localparam int HIGH = index + index + 1;
+    localparam int LOW   = index + index;
+    localparam int HIGH  = index + index + 1;
+    localparam int SPARE = spare_input(index);
+
+    if (SPARE < 0) begin : g_no_input
+      $error("carry_chain: a carry cell uses no input");
+    end
+
+    logic [7:0] used;
+    logic       spare;
+
+    assign used  = {half_d[HIGH], half_c[HIGH], half_b[HIGH], half_a[HIGH],
+                    half_d[LOW],  half_c[LOW],  half_b[LOW],  half_a[LOW]};
+    assign spare = used[SPARE];
 
     CCU2C #(
       .INIT0     (half_init(LOW)),
@@ -124,8 +163,14 @@ module carry_chain #(
       .INJECT1_1 ("NO")
     ) u_ccu2c (
       .CIN  (carry[index]),
-      .A0   (half_a[LOW]),  .B0 (half_b[LOW]),  .C0 (half_c[LOW]),  .D0 (half_d[LOW]),
-      .A1   (half_a[HIGH]), .B1 (half_b[HIGH]), .C1 (half_c[HIGH]), .D1 (half_d[HIGH]),
+      .A0   (depends(LOW, 0)  ? half_a[LOW]  : spare),
+      .B0   (depends(LOW, 1)  ? half_b[LOW]  : spare),
+      .C0   (depends(LOW, 2)  ? half_c[LOW]  : spare),
+      .D0   (depends(LOW, 3)  ? half_d[LOW]  : spare),
+      .A1   (depends(HIGH, 0) ? half_a[HIGH] : spare),
+      .B1   (depends(HIGH, 1) ? half_b[HIGH] : spare),
+      .C1   (depends(HIGH, 2) ? half_c[HIGH] : spare),
+      .D1   (depends(HIGH, 3) ? half_d[HIGH] : spare),
       .S0   (half_sum[LOW]),
       .S1   (half_sum[HIGH]),
       .COUT (carry[index+1])

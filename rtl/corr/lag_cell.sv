@@ -177,14 +177,21 @@ module lag_cell (
 
   // ---------------------------------------------------------------- accumulator ring
   // One entry per folded lag in distributed RAM. The entry of the phase is
-  // read asynchronously and written back in the same cycle, and entry 3
-  // takes the idle phase. The clear term zeroes the entry that enters the
+  // read asynchronously and written back in the same cycle, and the idle
+  // phase writes nothing. The clear term zeroes the entry that enters the
   // adder, so the first product of a block is written.
-  logic [31:0] ring [4];
+  // The phase drives both halves of the address and the idle phase drives
+  // the write enable, so no RAM input is a constant that nextpnr would route
+  // from its one driver.
+  logic [31:0] ring [16];
   logic [31:0] ring_entry;
   logic [15:0] ring_sum [2];
+  logic [3:0]  ring_address;
+  logic        ring_write;
 
-  assign ring_entry = ring[phase_q];
+  assign ring_address = {phase_q, phase_q};
+  assign ring_write   = phase_q != 2'd3;
+  assign ring_entry   = ring[ring_address];
 
   carry_chain #(
     .WIDTH          (32),
@@ -202,7 +209,7 @@ module lag_cell (
   );
 
   always_ff @(posedge clk)
-    ring[phase_q] <= {ring_sum[IM], ring_sum[RE]};
+    if (ring_write) ring[ring_address] <= {ring_sum[IM], ring_sum[RE]};
 
   // verilator lint_off UNUSEDSIGNAL
   // Both linked chains end open.

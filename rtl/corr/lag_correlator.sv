@@ -38,8 +38,8 @@ module lag_correlator
   localparam int ENTRIES      = 3 * CELLS;
   localparam int ADDRESS      = $clog2(ENTRIES);
 
-  // Every read must leave before the next block's writes start, 600 cycles
-  // after this block's, so at most 48 cells.
+  // Every read must leave before the next block's last slot restarts the
+  // readout and replaces the tags, 600 cycles later, so at most 48 cells.
   if (CELLS > 48) begin : g_too_many_lags
     $error("lag_correlator: the readout does not fit one block");
   end
@@ -91,7 +91,7 @@ module lag_correlator
         cadence_gap <= cadence_gap + 2'd1;
       end
       if (cadence_on && (timeline.strobe != (cadence_gap == 2'd2)))
-        $error("lag_correlator: slot strobe out of cadence");
+        $fatal(1, "lag_correlator: slot strobe out of cadence");
     end
 `endif
 
