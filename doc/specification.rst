@@ -1122,7 +1122,12 @@ cycles. In the current RTL that state is set once, so the corr, ctrl and
 sram domains are reset only at power-up, and a later lock loss is reported
 without a reset. Section 14.3 gives the rule specified for a later build.
 
-Inside each lag array, corr_rst_n sets one register at the head, and a
+The units do not take corr_rst_n itself. Each alignment, delay line,
+steering and host unit and each track has its own registered copy, which
+asserts with corr_rst_n and releases one corr_clk edge after it, so every
+unit leaves reset on the same edge and no reset net spans the device.
+
+Inside each lag array, the track's copy sets one register at the head, and a
 register per cell carries that reset down the cells with the reflected
 stream. Cell c therefore enters and leaves its synchronous reset c + 2
 cycles after the rest of the domain. The first sample after a release that

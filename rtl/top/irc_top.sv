@@ -223,6 +223,24 @@ module irc_top
   logic [11:0]         map_addr;
   logic [31:0]         map_data [TRACKS];
 
+  // ---------------------------------------------------------------- corr reset copies
+  // One registered copy per unit keeps each reset net near its unit, where a
+  // single net would span the device. Every copy releases one edge after
+  // corr_rst_n, so the units leave reset together.
+  localparam int ALIGN_RESET = TRACKS;
+  localparam int DELAY_RESET = TRACKS + 1;
+  localparam int STEER_RESET = TRACKS + 2;
+  localparam int HOST_RESET  = TRACKS + 3;
+
+  logic [TRACKS+3:0] corr_reset_copy;
+
+  for (genvar copy = 0; copy < TRACKS + 4; copy++) begin : g_corr_reset
+    (* keep *)
+    always_ff @(posedge corr_clk or negedge corr_rst_n)
+      if (!corr_rst_n) corr_reset_copy[copy] <= 1'b0;
+      else             corr_reset_copy[copy] <= 1'b1;
+  end
+
   // ---------------------------------------------------------------- capture and alignment
   beam_align align (
     .fe_up_clk,
@@ -233,7 +251,7 @@ module irc_top
     .fe_dn_d,
     .pps,
     .corr_clk,
-    .corr_rst_n,
+    .corr_rst_n    (corr_reset_copy[ALIGN_RESET]),
     .frame_cfg,
     .ref_lost,
     .up_lost,
@@ -253,7 +271,7 @@ module irc_top
   // ---------------------------------------------------------------- SRAM delay line
   sram_delay delay_line (
     .corr_clk,
-    .corr_rst_n,
+    .corr_rst_n    (corr_reset_copy[DELAY_RESET]),
     .sram_clk      (sram_pll_clk),
     .sram_rst_n,
     .direct_strobe,
@@ -284,7 +302,7 @@ module irc_top
   // ---------------------------------------------------------------- steering
   steering steer (
     .corr_clk,
-    .corr_rst_n,
+    .corr_rst_n    (corr_reset_copy[STEER_RESET]),
     .timeline,
     .committed,
     .commit_req,
@@ -296,7 +314,7 @@ module irc_top
   for (genvar t = 0; t < TRACKS; t++) begin : track
     lag_correlator correlator (
       .corr_clk,
-      .corr_rst_n,
+      .corr_rst_n     (corr_reset_copy[t]),
       .timeline       (track_timeline),
       .refl           (track_refl[t]),
       .line           (track_line[t]),
@@ -306,7 +324,7 @@ module irc_top
 
     track_dsp #(.TRACK(t)) dsp (
       .corr_clk,
-      .corr_rst_n,
+      .corr_rst_n     (corr_reset_copy[t]),
       .ctrl_clk,
       .ctrl_rst_n,
       .frame_cfg,
@@ -335,7 +353,7 @@ module irc_top
     .ctrl_clk,
     .ctrl_rst_n,
     .corr_clk,
-    .corr_rst_n,
+    .corr_rst_n    (corr_reset_copy[HOST_RESET]),
     .up_present,
     .dn_present,
     .ref_present,

@@ -192,8 +192,9 @@ block for the unchanged read sequence. The dump RAM, the read token, the tick an
 broadcast are gone. In a second step the phase joined the stream, and each cell shifts its line
 as the phase-0 sample enters it, so the group registers are gone as well and no control net
 leaves a cell. A third step gave every cell a reset register fed from the one before, so the
-corr reset net of the image falls from 21,075 to 10,383 flip-flops. That step was checked in
-the lockstep test and was not placed alone. The design now needs the slot strobe every third cycle, which the timeline
+corr reset net of the image falls from 21,075 to 10,383 flip-flops. A last step took every
+constant off the cells' carry and RAM inputs (`runs/pnr-2/record.md`, section 2), which adds
+42 LUT4 per track for the ring's write enable and address. The design now needs the slot strobe every third cycle, which the timeline
 guarantees, and a simulation check in `lag_correlator` flags any other spacing.
 
 The following table compares one 128-lag track before and after the change, synthesized
@@ -205,11 +206,12 @@ alone (`synth_ecp5 -nowidelut`) and placed and routed in its shell (`scripts/ooc
 | Dump RAM and read token | 2,717 | 597 | 688 | 0 | 4,970 | 10,514 | 184.54 MHz | 171.17 MHz |
 | Staggered dump, group controls | 2,732 | 663 | 344 | 1 | 6,356 | 8,557 | 181.46 MHz | 177.18 MHz |
 | Staggered dump, controls in the stream | 2,732 | 708 | 344 | 1 | 6,449 | 8,600 | 180.38 MHz | 177.05 MHz |
+| Reset register per cell, no constant inputs (final) | 2,732 | 750 | 344 | 1 | 6,493 | 8,644 | 181.55 MHz | 184.67 MHz |
 
-    Info:           TRELLIS_COMB:    8600/  83640    10%
+    Info:           TRELLIS_COMB:    8644/  83640    10%
     Info:           TRELLIS_RAMW:     344/  10455     3%
-    Info: Max frequency for clock 'corr_clk': 180.38 MHz (PASS at 160.00 MHz)
-    Info: Max frequency for clock 'corr_clk': 177.05 MHz (PASS at 160.00 MHz)
+    Info: Max frequency for clock 'corr_clk': 181.55 MHz (PASS at 160.00 MHz)
+    Info: Max frequency for clock 'corr_clk': 184.67 MHz (PASS at 160.00 MHz)
 
 A track saves 1,914 placed LUT sites and needs 1,479 more flip-flops, 38 per cell for the
 stream delay and the fourth line stage, three more for the phase, less the token and the local
