@@ -255,4 +255,18 @@ integrated, with the change each one made.
        TRELLIS_DPR16X4 fewer per track). The design now needs a strobe
        exactly every third cycle, which a simulation check enforces.
      - tb/unit/lag (29,352 checks); make sim; runs/ooc-lag-array.md,
-       section 6
+       section 6; runs/pnr-2/record.md
+   * - D8
+     - One strobe a cycle late breaks the cells' one-slot delay. The check
+       in lag_correlator reported it with $error, which stops Verilator but
+       lets an Icarus run exit with success.
+     - low
+     - The check is fatal in every simulator.
+     - make sim-icarus; tb/unit/lag --sim icarus
+   * - D9
+     - An upset in the timeline's one-hot phase ring breaks the three-cycle
+       strobe cadence, and with it the lag arrays, until the next reset.
+     - low
+     - None yet. It affects every corr-domain unit, predates the staggered
+       dump and is listed in the README's known issues.
+     - none

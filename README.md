@@ -51,27 +51,28 @@ inputs changes, never because of a file date.
 
 The figures below come from the commit named in each row and from the runs
 named there; every run can be repeated from the committed files with the
-target shown. The rows at commit 58578d5 come from one `.ci/run` on a clean
-clone with an empty HOME, which passed in 11 min 11 s on this machine.
+target shown. The rows at commit c7ecbcc come from one `.ci/run` on a clean
+clone with an empty HOME, which passed in 11 min 46 s on this machine while
+place-and-route runs shared it.
 "Met" means the check ran and passed; "open" means it did not run or did
 not pass.
 
 | Item | State | Figure | Source |
 |---|---|---|---|
-| Main path at full size (8 beams, 4 tracks, 128 lags, 16 bins) through the pins, every map bit for bit against the model | met | main_path 16 of 16 maps; delay_steps, falling_delay, qspi_cut_frame, saturation 12 of 12 each; smoke 12 of 12; commit_latch 24 of 24; pps_at_sample_edge 24 of 24 | `make test`, commit 58578d5 |
-| Fault cases through the pins (gap, runt, clock stop, return after PPS, PPS step, reference loss fast and slow) | met | 7 of 7 cases pass; flags of the damaged seconds checked, later maps bit-exact | `make test`, commit 58578d5 |
-| Lag array RTL against its synthesized netlist | met | 29,415 checks, 0 failed | `tb/unit/lag/run.sh`, commit 58578d5 |
-| SRAM delay line unit tests from the model-checking counterexamples | partly met | 13 pass, 1 listed miss (sram_clock_hold_low, see known issues) | `make unit`, commit 58578d5 |
-| Four-state run (Icarus), no unknown control output after reset | met | smoke, 20 us after acquisition | `make sim-icarus`, commit 58578d5 |
-| Line coverage of the RTL (target 90%) | met on main_path | 95.4% (2,221 of 2,329 lines) | `make sim`, commit 58578d5 |
-| Bit-exact model | met | one full second (40,000,000 samples, four tracks) in 2.7 s on 15 processes, 18.7 s on one (commit d3fbe50); 69 unit tests pass | `model/bench_second.py`, `make model-test`, commit 58578d5 |
+| Main path at full size (8 beams, 4 tracks, 128 lags, 16 bins) through the pins, every map bit for bit against the model | met | main_path 16 of 16 maps; delay_steps, falling_delay, qspi_cut_frame, saturation, smoke, commit_latch and pps_at_sample_edge pass with every map compared | `make test`, commit c7ecbcc |
+| Fault cases through the pins (gap, runt, clock stop, return after PPS, PPS step, reference loss fast and slow) | met | 7 of 7 cases pass; flags of the damaged seconds checked, later maps bit-exact | `make test`, commit c7ecbcc |
+| Lag array RTL against its synthesized netlist | met | 29,352 checks, 0 failed, in Verilator and in Icarus | `tb/unit/lag/run.sh`, commit c7ecbcc (Icarus at 019b506) |
+| SRAM delay line unit tests from the model-checking counterexamples | partly met | 13 pass, 1 listed miss (sram_clock_hold_low, see known issues) | `make unit`, commit c7ecbcc |
+| Four-state run (Icarus), no unknown control output after reset | met | smoke, 20 us after acquisition | `make sim-icarus`, commit c7ecbcc |
+| Line coverage of the RTL (target 90%) | met on main_path | 95.4% (2,239 of 2,346 lines) | `make sim`, commit c7ecbcc |
+| Bit-exact model | met | one full second (40,000,000 samples, four tracks) in 2.7 s on 15 processes, 18.7 s on one (commit d3fbe50); 69 unit tests pass | `model/bench_second.py`, `make model-test`, commit c7ecbcc |
 | SRAM ordering model-checked in Murphi | met | 2 models, 3 correct configurations (16.1 M, 7.8 M and 2.6 M states) and 22 broken variants that must fail; all 25 as expected in 6 min 4 s | `make model`, commit 40ef516 |
-| Primitive counts against the specification | met | 116 EBR and 72 MULT18X18D in the image, 0 and 0 in the lag array; a lag array with a `*` product gives 42 MULT18X18D and fails | `make primitives primitives-star`, commit 58578d5 |
-| Every port on its pin and I/O standard | met | 142 ports, 60 SRAM signals on the 60 pins of banks 0 and 1 | `make constraints pack`, commit 58578d5 |
-| Planted faults caught | met | M01 and M04 (RTL) and M03 (constraints) caught, M02 shown equivalent | `make mutants`, commit 58578d5 |
-| Units timed out of context a third above their clocks | met | lag array 184.5/171.2 MHz, track DSP 165.0/167.1/167.2 MHz (in a track region), alignment 171.9/175.2 MHz, SRAM delay line 174.4/176.9 MHz corr and 188.1/186.4 MHz sram, steering 215/238 MHz, host 165/167 MHz qspi and 131/128 MHz ctrl | `runs/ooc-*.md` |
-| Full-image place and route | open | placed at 81.7% LUT fill; routing did not converge on any run | `runs/pnr-1/record.md` |
-| corr_clk 120 MHz, sram_clk 133.33 MHz, all clocks with hold, on four seeds | open | best placement estimate 73.4 MHz corr_clk, 112.0 MHz sram_clk; no routed figure | `runs/pnr-1/record.md` |
+| Primitive counts against the specification | met | 120 EBR and 72 MULT18X18D in the image, 1 and 0 in the lag array; a lag array with a `*` product gives 42 MULT18X18D and fails | `make primitives primitives-star`, commit c7ecbcc |
+| Every port on its pin and I/O standard | met | 142 ports, 60 SRAM signals on the 60 pins of banks 0 and 1 | `make constraints pack`, commit c7ecbcc |
+| Planted faults caught | met | M01 and M04 (RTL) and M03 (constraints) caught, M02 shown equivalent | `make mutants`, commit c7ecbcc |
+| Units timed out of context a third above their clocks | met | lag array 181.6/184.7 MHz (commit c7ecbcc), track DSP 165.0/167.1/167.2 MHz (in a track region), alignment 171.9/175.2 MHz, SRAM delay line 174.4/176.9 MHz corr and 188.1/186.4 MHz sram, steering 215/238 MHz, host 165/167 MHz qspi and 131/128 MHz ctrl | `runs/ooc-*.md` |
+| Full-image place and route | open | placed at 72% LUT fill (60,940 TRELLIS_COMB) and 67% flip-flops; best router2 overuse 5,210 wires, no run finished routing | `runs/pnr-2/record.md` |
+| corr_clk 120 MHz, sram_clk 133.33 MHz, all clocks with hold, on four seeds | open | placement estimates 64 to 76 MHz corr_clk, 77 to 112 MHz sram_clk; no routed figure | `runs/pnr-2/record.md` |
 | Full-length one-second runs in Verilator at the stated rates | open | not run | |
 | Netlist smoke test of the whole image | open | not run (the lag array's netlist test above runs) | |
 | Crossing delays against their bounds from routed delays | open | no routed run | |
@@ -84,19 +85,21 @@ not pass.
 This is the one list of known issues: missed targets, failing tests, parts
 not built and weaknesses found by tests or by reasoning.
 
-1. **Full-image routing does not converge.** The image packs at 81.7% LUT
-   sites (68,335 of 83,640, of which 19,554 are distributed RAM) and 59.5%
-   flip-flops. router1 stalled and router2's overused wires stopped falling
-   near 21,800. The placement puts each track's DSP far from its lag array
-   (`runs/pnr-1/placement.png`), and keeping each track in a stripe
-   (`make pnr FLOORPLAN=1`) did not legalise at this fill, nor did a variant
-   with the lag ring back in flip-flops (79% flip-flops). The lag array's
-   storage (688 distributed RAMs per track) has to leave the fabric, for
-   example through a staggered dump into EBR.
+1. **Full-image routing does not converge.** The image packs at 72% of the
+   LUT sites (60,940 TRELLIS_COMB, 8,256 sites of them the lag arrays'
+   accumulator rings in distributed RAM) and 67% of the flip-flops. After the
+   staggered dump removed half the lag arrays' RAM, the constants came off the
+   lag cells' inputs, the corr reset was split per unit and each track's
+   multipliers and block RAMs were kept to a quarter of the columns, router2's
+   overused wires fell from about 21,800 to 5,210 at best (seed 1) and 8,000
+   to 9,800 on other seeds, then rose again on every run. Router1 stalls near
+   290,000 unrouted arcs. Stripes of whole tracks or of the lag arrays do not
+   legalise, and a heap or timing-blind static placement is worse
+   (`runs/pnr-2/record.md`).
 2. **Timing at 120 MHz is not shown on the device.** Every unit meets its
-   out-of-context target, but the best full-image placement estimate is
-   73.4 MHz on corr_clk and 112.0 MHz on sram_clk, and no routed figure, hold
-   report or crossing-delay check exists.
+   out-of-context target, but the full-image placement estimates are 64 to
+   76 MHz on corr_clk and 77 to 112 MHz on sram_clk, and no routed figure,
+   critical path, hold report or crossing-delay check exists.
 3. **sram_clk held low without a reset corrupts reads.** With sram_clk held
    low for two slot groups, read capture takes the next read's word under the
    right address tag (unit test sram_clock_hold_low, a listed miss). A PLL B
@@ -123,11 +126,12 @@ not built and weaknesses found by tests or by reasoning.
     ctrl reset between request and acknowledge has no top-level test yet.
 11. **POWER_SHIFT written 2 to 19 us after a PPS** applies one second earlier
     in the RTL than in the model; no case writes it mid-run.
-12. **Resources against the requirements' estimates.** The image uses 116 EBR
+12. **Resources against the requirements' estimates.** The image uses 120 EBR
     and 72 MULT18X18D against the estimates of 136 and 108 (steering needs no
-    multiplier and the snapshot's 16 EBRs are not built), and about 65,700
-    LUT sites against the estimate of 50,500: the lag arrays alone take about
-    42,000 with their distributed RAM.
+    multiplier and the snapshot's 16 EBRs are not built, which would bring the
+    EBRs to the ceiling of 136), and 60,940 placed LUT sites against the
+    estimate of 50,500: the four lag arrays take about 34,500 of them, 8,256 for
+    their accumulator rings.
 13. **Planted faults are drawn from the datapath folders only** (`rtl/align`,
     `rtl/sram`, `rtl/steer`, `rtl/corr`, `rtl/dsp`) and the constraints,
     because the host, monitor and top have no case that would catch a fault
@@ -141,4 +145,13 @@ not built and weaknesses found by tests or by reasoning.
     write pipeline on different sides of that edge, so in the worst case the
     FPGA and the SRAM drive DQ together for one cycle (`doc/sram_budget.rst`,
     section 8); simulation does not model it.
+16. **The lag array needs a strobe every third cycle.** Each cell delays the
+    reflected stream by three cycles as one slot, which the timeline's
+    free-running phase ring guarantees after reset. An upset in that one-hot
+    ring would shift the cells against the line until the next reset, and
+    nothing detects it in the image; simulation stops on any other spacing.
+17. **The lag array's unit test runs 128 lags only.** A 140-lag run of the
+    lockstep test (30,048 checks) and reset sweeps over the dump and readout
+    windows passed on scratch copies of the testbench that are not committed,
+    and neither committed reset falls inside a dump or write window.
 
