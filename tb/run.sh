@@ -89,6 +89,7 @@ elif [ "$top" = netlist ]; then
   [ -f "$netlist" ] || { echo "run.sh: no netlist $netlist" >&2; exit 1; }
   dut_files=("$netlist")
   defines+=(-DTB_NETLIST)
+  tb_files=("${tb_files[@]/tb\/ecp5\/cells.v/tb/ecp5/netlist_cells.v}")
 elif [ -n "${RTL_FILES:-}" ]; then
   read -r -a dut_files <<< "$RTL_FILES"
 else
@@ -104,6 +105,9 @@ if [ -z "$out" ]; then
   out=build/tb/$name
   [ "$sim" = icarus ] && out=$out/icarus
 fi
+# A netlist is built in its output folder, because two netlists run at the
+# same time must not share one object folder.
+[ "$top" = netlist ] && obj=$out/obj_$tag
 mkdir -p "$obj" "$out"
 rm -f "$out"/map_t*_tag*.hex "$out"/tb_summary.txt "$out"/markers_*.txt
 

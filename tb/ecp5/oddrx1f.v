@@ -4,7 +4,9 @@
 
 `timescale 1ns/1ps
 
-module ODDRX1F (
+module ODDRX1F #(
+  parameter GSR = "ENABLED"
+) (
   input  SCLK,
   input  RST,
   input  D0,
