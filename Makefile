@@ -18,7 +18,7 @@ STAGE   := scripts/stage.sh
 
 .PHONY: all ci lint test model-test unit cases sim sim-directed sim-icarus synth \
         primitives primitives-star pack constraints model pnr pnr-diagnostic \
-        mutants mutant-check-rtl mutant-check-constraints clean
+        mutants mutant-check-rtl mutant-check-constraints sim-netlist clean
 
 all: test synth pack
 
@@ -64,13 +64,13 @@ cases:
 	    "tests/cases/$$name/direct.hex" python3 model/gen_case.py tests/cases/$$name; \
 	done
 
-SRAM_TESTS := sram_steady sram_window_step_down sram_window_jump sram_read_late_phase \
+SRAM_TESTS := sram_steady sram_window_step_down sram_window_jump sram_steer_restart sram_read_late_phase \
               sram_read_bunching sram_late_response_lap sram_clock_hold_low sram_credit_stall \
               sram_turnaround sram_write_overflow sram_reset_sram_mid_traffic \
               sram_reset_corr_mid_traffic sram_reset_both sram_nobl_forward
 
 unit:
-	python3 scripts/run_cases.py unit/lag $(addprefix unit/sram/,$(SRAM_TESTS))
+	python3 scripts/run_cases.py unit/lag unit/lag140 $(addprefix unit/sram/,$(SRAM_TESTS))
 
 sim: cases
 	tb/run.sh --coverage main_path
@@ -140,6 +140,15 @@ pnr: synth constraints
 
 pnr-diagnostic: synth constraints
 	scripts/pnr.sh $(SEED) --timing-allow-fail
+
+# ============================================================================
+# Netlist smoke test (outside CI)
+# ============================================================================
+
+sim-netlist: synth
+	mkdir -p build/tb_netlist
+	yosys -q -p "read_json build/synth/irc_top.json; write_verilog -noattr build/tb_netlist/irc_top_netlist.v"
+	tb/run.sh --netlist build/tb_netlist/irc_top_netlist.v --out build/tb_netlist/smoke --opt -O1 smoke
 
 # ============================================================================
 # Planted faults

@@ -7,8 +7,9 @@ tests/known_misses.csv.
 
 usage: run_cases.py CASE...
 
-CASE is a top-level case for tb/run.sh, unit/lag for the lag array's
-lockstep test, or unit/sram/NAME for one SRAM delay line unit test.
+CASE is a top-level case for tb/run.sh, unit/lag or unit/lag140 for the lag
+array's lockstep test at 128 or 140 lags, or unit/sram/NAME for one SRAM
+delay line unit test.
 
 A case passes when tb/run.sh passes. A failing case that is listed in the
 known misses is reported as a listed miss; a failing case that is not
@@ -40,6 +41,8 @@ def main():
         started = time.time()
         if case == "unit/lag":
             command = ["tb/unit/lag/run.sh"]
+        elif case == "unit/lag140":
+            command = ["tb/unit/lag/run.sh", "--lags", "140", "--out", "build/tb_unit_lag140"]
         elif case.startswith("unit/sram/"):
             command = ["tb/unit/sram/run.sh", case[len("unit/sram/"):]]
         else:

@@ -58,7 +58,7 @@ plant() {
 }
 
 # ---------------------------------------------------------------- faults
-plant upper_bound synthesis 'half <= segment_base' 'half < segment_base' netlist
+plant carry_start synthesis "16'h00FF : 16'h0000" "16'h0000 : 16'h0000" netlist
 plant carry_in    model     "first + second + SPAN'(CARRY_INS[segment])" 'first + second' rtl
 
 echo "$passed passed, $failed failed"

@@ -3,8 +3,8 @@
 # run.sh -- lag correlator RTL against its synthesized netlist
 # ============================================================================
 #
-# tb/unit/lag/run.sh [--sim verilator|icarus] [--carry-chain FILE] [--seed HEX]
-#                    [--out DIR]
+# tb/unit/lag/run.sh [--sim verilator|icarus] [--lags 128|140]
+#                    [--carry-chain FILE] [--seed HEX] [--out DIR]
 #
 # FILE replaces rtl/corr/carry_chain.sv in both the synthesis and the RTL
 # build. The last line is "N passed, M failed", counted per check.
@@ -16,6 +16,7 @@ cd "$root"
 cells=${YOSYS_ECP5:-/usr/local/share/yosys/ecp5}
 
 sim=verilator
+lags=128
 carry=rtl/corr/carry_chain.sv
 out=build/tb_unit_lag
 seed=
@@ -23,6 +24,7 @@ seed=
 while [ $# -gt 0 ]; do
   case $1 in
     --sim)         sim=$2; shift 2 ;;
+    --lags)        lags=$2; shift 2 ;;
     --carry-chain) carry=$2; shift 2 ;;
     --seed)        seed=$2; shift 2 ;;
     --out)         out=$2; shift 2 ;;
@@ -42,13 +44,14 @@ abort() {
 }
 
 [ -f "$carry" ] || abort "no file $carry"
+[ "$lags" = 128 ] || [ "$lags" = 140 ] || abort "lag count $lags is not 128 or 140"
 sources=(rtl/common/irc_pkg.sv)
 for file in rtl/corr/*.sv; do
   if [ "$file" = rtl/corr/carry_chain.sv ]; then sources+=("$carry"); else sources+=("$file"); fi
 done
 
 # ---------------------------------------------------------------- synthesis
-yosys -q -l "$out/synth.log" -p "read_slang -D SYNTHESIS ${sources[*]} --top lag_correlator; \
+yosys -q -l "$out/synth.log" -p "read_slang -D SYNTHESIS -G LAGS=$lags ${sources[*]} --top lag_correlator; \
   synth_ecp5 -nowidelut -top lag_correlator; rename lag_correlator lag_correlator_netlist; \
   write_verilog -noattr $out/lag_correlator_netlist.v" > /dev/null 2>&1 \
   || abort "synthesis failed ($out/synth.log)"
@@ -57,19 +60,20 @@ yosys -q -l "$out/synth.log" -p "read_slang -D SYNTHESIS ${sources[*]} --top lag
 # instance name shows that the synthesized branch was taken.
 carry_cells=$(grep -c '^ *) .*\.u_ccu2c  *($' "$out/lag_correlator_netlist.v" || true)
 [ "$carry_cells" -gt 0 ] || abort "netlist has no CCU2C cell of carry_chain.sv"
-echo "run.sh: netlist with $carry_cells CCU2C cells of carry_chain.sv"
+echo "run.sh: $lags lags, netlist with $carry_cells CCU2C cells of carry_chain.sv"
 
 # ---------------------------------------------------------------- build
 bench=(tb/unit/lag/tb_lag_lockstep.sv tb/ecp5/cells.v tb/ecp5/dp16kd.v "$out/lag_correlator_netlist.v")
 if [ "$sim" = verilator ]; then
   verilator --binary --timing --top-module tb_lag_lockstep --timescale 1ns/1ps -O1 \
     -j "$(nproc)" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-SPECIFYIGN \
-    -I"$cells" --Mdir "$out/obj" -o tb_lag_lockstep \
+    -GLAGS="$lags" -I"$cells" --Mdir "$out/obj" -o tb_lag_lockstep \
     "${sources[@]}" "${bench[@]}" > "$out/build.log" 2>&1 \
     || abort "verilator build failed ($out/build.log)"
   command=("$out/obj/tb_lag_lockstep")
 elif [ "$sim" = icarus ]; then
-  iverilog -g2012 -s tb_lag_lockstep -I"$cells" -o "$out/tb_lag_lockstep.vvp" \
+  iverilog -g2012 -s tb_lag_lockstep -Ptb_lag_lockstep.LAGS="$lags" -I"$cells" \
+    -o "$out/tb_lag_lockstep.vvp" \
     "${sources[@]}" "${bench[@]}" > "$out/build.log" 2>&1 \
     || abort "iverilog build failed ($out/build.log)"
   command=(vvp -n "$out/tb_lag_lockstep.vvp")

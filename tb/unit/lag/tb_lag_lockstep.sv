@@ -4,15 +4,24 @@
 
 `timescale 1ns/1ps
 
-module tb_lag_lockstep;
+module tb_lag_lockstep #(
+  parameter int LAGS = 128
+);
   import irc_pkg::*;
 
   // ---------------------------------------------------------------- frame and plan
   localparam int COH_BLOCKS    = 8;
   localparam int SEC_INTERVALS = 2;
-  localparam int READS         = 129;
+  localparam int CELLS         = (LAGS + 2) / 3;
+  localparam int READS         = 3 * CELLS;
   localparam int READ_DELAY    = 19;
   localparam int BOUND         = 25600;
+
+  // Edges after the strobe of slot 199 that bound the cells' dump and the
+  // buffer writes, and the last read
+  localparam int WRITE_FIRST   = 6;
+  localparam int WRITE_LAST    = 9 + 3 * (CELLS - 1) + 8;
+  localparam int READ_LAST     = READ_DELAY + 4 * (READS - 1);
 
   // Slot 0 of the first whole block is slot 50 of the plan.
   localparam int FIRST_BLOCK   = 50;
@@ -23,9 +32,12 @@ module tb_lag_lockstep;
   localparam int EXTREMES      = 4;
   localparam int RESET_LONG    = EXTREME_FIRST + 9 * BLOCK_SLOTS;
   localparam int RESET_SHORT   = RESET_LONG + 3 * BLOCK_SLOTS + 90;
+  localparam int RESET_WRITE   = RESET_LONG + 5 * BLOCK_SLOTS + 23;
+  localparam int READ_CUT      = (READ_DELAY + 4 * (READS - 6)) / 3;
+  localparam int RESET_READ    = RESET_LONG + 8 * BLOCK_SLOTS + READ_CUT - 1;
   // The plan ends at slot 198 of the block after the last one read, so
   // strobes keep their cadence until the last readout ends.
-  localparam int SLOTS         = RESET_LONG + 8 * BLOCK_SLOTS - 1;
+  localparam int SLOTS         = RESET_LONG + 11 * BLOCK_SLOTS - 1;
   localparam int CYCLES        = 3 * SLOTS;
   localparam int PREPARE_LEAD  = 520;
 
@@ -38,7 +50,7 @@ module tb_lag_lockstep;
   steer_t    steer      = '0;
   lagsum_t   rtl_sum, net_sum;
 
-  lag_correlator u_rtl (
+  lag_correlator #(.LAGS(LAGS)) u_rtl (
     .corr_clk   (corr_clk),
     .corr_rst_n (corr_rst_n),
     .timeline   (timeline),
@@ -159,7 +171,7 @@ module tb_lag_lockstep;
     end
 
     // Extreme constant blocks, every second block. The line holds each
-    // pattern from 127 slots before its block to the block's end, so every
+    // pattern from LAGS slots before its block to the block's end, so every
     // lag sees the pattern alone. The reflected samples of the block after
     // the first are all invalid.
     refl_pattern[0] = constant_sample(-8, -8);  line_pattern[0] = constant_sample(-8, -8);
@@ -180,9 +192,13 @@ module tb_lag_lockstep;
 
     // Resets in cycles, low from the first to before the second. Each
     // releases onto a strobe, the long one onto the first slot of a block.
+    // The last two start on a strobe and one cycle before a strobe, 72
+    // cycles into the dump and five reads before the readout ends.
     reset_from.push_back(0);                            reset_to.push_back(9);
     reset_from.push_back(3 * (RESET_LONG - 40) + 1);    reset_to.push_back(3 * RESET_LONG);
     reset_from.push_back(3 * RESET_SHORT + 1);          reset_to.push_back(3 * RESET_SHORT + 3);
+    reset_from.push_back(3 * RESET_WRITE);              reset_to.push_back(3 * RESET_WRITE + 3);
+    reset_from.push_back(3 * RESET_READ + 2);           reset_to.push_back(3 * RESET_READ + 6);
   endtask
 
   function automatic bit in_reset(input int cycle);
@@ -203,6 +219,9 @@ module tb_lag_lockstep;
 
   // Expected reads by the edge that registers them
   localparam int MAX_BLOCKS = 64;
+  localparam int MAX_RESETS = 8;
+  localparam int WRITE_CASE = 3;
+  localparam int READ_CASE  = 4;
 
   bit          expected_here  [CYCLES];
   lagsum_t     expected_value [CYCLES];
@@ -213,14 +232,19 @@ module tb_lag_lockstep;
   int          block_matched [2][MAX_BLOCKS];
   int          lag_order     [READS];
 
+  // Per reset: the edge and number of the last block closed before it, the
+  // block whose reads it cancelled and the first block to start after it
+  int          last_close;
+  int          pending_reset;
+  int          reset_close [MAX_RESETS];
+  int          reset_last  [MAX_RESETS];
+  int          reset_cut   [MAX_RESETS];
+  int          reset_next  [MAX_RESETS];
+
   function automatic void build_order();
-    int index;
-    index = 0;
     for (int round = 0; round < 3; round++)
-      for (int lag = 2 - round; lag <= 2 - round + 3 * 42; lag += 3) begin
-        lag_order[index] = lag;
-        index++;
-      end
+      for (int cell_index = 0; cell_index < CELLS; cell_index++)
+        lag_order[round * CELLS + cell_index] = 3 * cell_index + 2 - round;
   endfunction
 
   // Returns {real, imaginary}
@@ -245,6 +269,8 @@ module tb_lag_lockstep;
     seen_line[seen_count] = plan_line[position];
 
     if (tag.slot == 8'd0) begin
+      if (pending_reset >= 0) reset_next[pending_reset] = blocks;
+      pending_reset             = -1;
       block_open                = 1'b1;
       block_start               = seen_count;
       block_tags                = '0;
@@ -280,6 +306,7 @@ module tb_lag_lockstep;
           end
         end
       end
+      last_close = cycle;
       blocks++;
     end
 
@@ -288,13 +315,36 @@ module tb_lag_lockstep;
 
   // A reset clears the line and the open block, and cuts the readout.
   function automatic void reset_model(input int cycle);
+    int index;
+    index = 0;
+    foreach (reset_from[number])
+      if (reset_from[number] == cycle) index = number;
+    reset_close[index] = last_close;
+    reset_last[index]  = blocks - 1;
+    pending_reset      = index;
+
     line_base  = seen_count;
     block_open = 1'b0;
     for (int edge_index = cycle; edge_index < CYCLES; edge_index++)
       if (expected_here[edge_index]) begin
+        if (reset_cut[index] < 0) reset_cut[index] = expected_block[edge_index];
         block_reads[expected_block[edge_index]]--;
         expected_here[edge_index] = 1'b0;
       end
+  endfunction
+
+  // The reset starts within the window after the last close, cuts that
+  // block's readout, and the next block is complete on both sides.
+  function automatic bit reset_case_held(input int index, input int first, input int last);
+    int offset, cut, next;
+    offset = reset_from[index] - reset_close[index];
+    cut    = reset_cut[index];
+    next   = reset_next[index];
+    return offset >= first && offset <= last &&
+           cut >= 0 && cut == reset_last[index] &&
+           block_reads[cut] > 0 && block_reads[cut] < LAGS &&
+           next >= 0 && next < blocks && block_reads[next] == LAGS &&
+           block_matched[0][next] == LAGS && block_matched[1][next] == LAGS;
   endfunction
 
   // ---------------------------------------------------------------- checks
@@ -401,6 +451,14 @@ module tb_lag_lockstep;
     line_base        = 0;
     block_open       = 1'b0;
     long_reset_block = -1;
+    last_close       = -1;
+    pending_reset    = -1;
+    for (int index = 0; index < MAX_RESETS; index++) begin
+      reset_close[index] = -1;
+      reset_last[index]  = -1;
+      reset_cut[index]   = -1;
+      reset_next[index]  = -1;
+    end
 
     #1 corr_rst_n = 1'b0;
 
@@ -472,11 +530,20 @@ module tb_lag_lockstep;
     end
     tally(COVERAGE, blocks >= 30, $sformatf("only %0d blocks closed", blocks));
 
-    // Both mid-traffic resets fall inside a readout
+    // Every mid-traffic reset falls inside a readout
     cut_blocks = 0;
     for (int block = 0; block < blocks; block++)
       if (block_reads[block] > 0 && block_reads[block] < LAGS) cut_blocks++;
-    tally(COVERAGE, cut_blocks == 2, $sformatf("%0d readouts cut by a reset, not 2", cut_blocks));
+    tally(COVERAGE, cut_blocks == reset_from.size() - 1,
+          $sformatf("%0d readouts cut by a reset, not %0d", cut_blocks, reset_from.size() - 1));
+
+    // Resets in the dump and in the read window
+    tally(COVERAGE, reset_case_held(WRITE_CASE, WRITE_FIRST, WRITE_LAST),
+          $sformatf("reset at e + %0d: dump not cut, or block %0d after it not complete",
+                    reset_from[WRITE_CASE] - reset_close[WRITE_CASE], reset_next[WRITE_CASE]));
+    tally(COVERAGE, reset_case_held(READ_CASE, WRITE_LAST + 1, READ_LAST),
+          $sformatf("reset at e + %0d: readout not cut, or block %0d after it not complete",
+                    reset_from[READ_CASE] - reset_close[READ_CASE], reset_next[READ_CASE]));
 
     // Summary
     begin

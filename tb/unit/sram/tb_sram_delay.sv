@@ -151,6 +151,7 @@ module tb_sram_delay;
   int     refl_invalid_rate, direct_invalid_rate;
   logic [3:0] realign_request;
   bit     release_request;
+  bit     restart_request;
   int     release_delay;
   bit     starting;
   int     start_countdown;
@@ -176,6 +177,7 @@ module tb_sram_delay;
     direct_invalid_rate = int'(plus_int("direct_invalid_rate", 0));
     realign_request   = '0;
     release_request   = 1'b0;
+    restart_request   = 1'b0;
     release_delay     = 0;
     starting          = 1'b0;
     start_countdown   = 0;
@@ -225,6 +227,11 @@ module tb_sram_delay;
   task automatic drive_slot();
     longint position, in_second, interval;
     int     interval_in_second, block;
+
+    // A restart starts a new second at this slot, as an acquisition does.
+    if (restart_request)
+      timeline_offset = ((slot_next + timeline_offset) / second_slots + 1) * second_slots - slot_next;
+
     position           = slot_next + timeline_offset;
     in_second          = position % second_slots;
     interval_in_second = int'(in_second / interval_slots);
@@ -239,8 +246,9 @@ module tb_sram_delay;
     timeline.last_block     = (block == blocks - 1);
     timeline.first_interval = (interval_in_second == 0);
     timeline.last_interval  = (interval_in_second == intervals - 1);
-    timeline.restart        = 1'b0;
+    timeline.restart        = restart_request;
     timeline.prepare        = 1'b0;
+    restart_request         = 1'b0;
 
     direct_strobe  = 1'b1;
     direct_slot    = 32'(slot_next);
@@ -325,6 +333,7 @@ module tb_sram_delay;
   // These name the unit's own registers, only to show that a test reached
   // the state it was written for. No check depends on them.
   longint cover_first_push, cover_overflow, cover_credit_stall, cover_reads_at_reset, cover_idle_turn;
+  longint cover_two_steer;
   int     reads_since_write, most_reads_between_writes, most_read_fill, most_response_fill;
 
   initial begin
@@ -333,6 +342,7 @@ module tb_sram_delay;
     cover_credit_stall        = 0;
     cover_reads_at_reset      = 0;
     cover_idle_turn           = 0;
+    cover_two_steer           = 0;
     reads_since_write         = 0;
     most_reads_between_writes = 0;
     most_read_fill            = 0;
@@ -347,6 +357,7 @@ module tb_sram_delay;
     if (dut.core.read_push === 1'b1) reads_since_write++;
     if (dut.core.write_push === 1'b1 && dut.core.path_flush === 1'b1) cover_first_push++;
     if (dut.core.overflow === 1'b1) cover_overflow++;
+    if (dut.core.steer_waiting === 2'b11) cover_two_steer++;
     if (dut.core.ready === 1'b1 && 16 - int'(dut.core.read_space) > most_read_fill)
       most_read_fill = 16 - int'(dut.core.read_space);
   end
@@ -493,6 +504,21 @@ module tb_sram_delay;
     quiet_tail();
     require(check.line_valid_count > 0, "valid line samples");
     require(check.line_invalid_count > 0, "invalid line samples");
+  endtask
+
+  // ---------------------------------------------------------------- restart soon after a boundary
+  // A restart 10 slots after an interval boundary starts a new interval while
+  // the boundary's slots are still in the slot line, so the unit holds two
+  // steering values at once and must hand each to its own slots.
+  task automatic test_steer_restart();
+    window_base = '{300, 341, 382, 423};
+    for (int t = 0; t < 4; t++) plan(6, t, window_base[t] + 7);
+    power_up();
+    wait_slot(interval_start(5) + 10);
+    restart_request = 1'b1;
+    wait_slots(2 * interval_slots);
+    quiet_tail();
+    require(cover_two_steer > 0, $sformatf("two steering values waiting (%0d cycles)", cover_two_steer));
   endtask
 
   // ---------------------------------------------------------------- all four windows down by one
@@ -806,6 +832,7 @@ module tb_sram_delay;
         if (test_name == "sram_steady") test_steady();
         else if (test_name == "sram_window_step_down") test_window_step_down();
         else if (test_name == "sram_window_jump") test_window_jump();
+        else if (test_name == "sram_steer_restart") test_steer_restart();
         else if (test_name == "sram_read_late_phase") test_read_late_phase();
         else if (test_name == "sram_read_bunching") test_read_bunching();
         else if (test_name == "sram_late_response_lap") test_late_response_lap();

@@ -61,7 +61,7 @@ not pass.
 |---|---|---|---|
 | Main path at full size (8 beams, 4 tracks, 128 lags, 16 bins) through the pins, every map bit for bit against the model | met | main_path 16 of 16 maps; delay_steps, falling_delay, qspi_cut_frame, saturation, smoke, commit_latch and pps_at_sample_edge pass with every map compared | `make test`, commit c7ecbcc |
 | Fault cases through the pins (gap, runt, clock stop, return after PPS, PPS step, reference loss fast and slow) | met | 7 of 7 cases pass; flags of the damaged seconds checked, later maps bit-exact | `make test`, commit c7ecbcc |
-| Lag array RTL against its synthesized netlist | met | 29,352 checks, 0 failed, in Verilator and in Icarus | `tb/unit/lag/run.sh`, commit c7ecbcc (Icarus at 019b506) |
+| Lag array RTL against its synthesized netlist | met | 31,174 checks at 128 lags and 31,870 at 140 lags, 0 failed, with resets inside the dump and read windows; 140 lags also in Icarus | `tb/unit/lag/run.sh --lags N`, working tree after c7ecbcc (see the run record in `tb/unit/lag/README.rst`) |
 | SRAM delay line unit tests from the model-checking counterexamples | partly met | 13 pass, 1 listed miss (sram_clock_hold_low, see known issues) | `make unit`, commit c7ecbcc |
 | Four-state run (Icarus), no unknown control output after reset | met | smoke, 20 us after acquisition | `make sim-icarus`, commit c7ecbcc |
 | Line coverage of the RTL (target 90%) | met on main_path | 95.4% (2,239 of 2,346 lines) | `make sim`, commit c7ecbcc |
@@ -69,12 +69,12 @@ not pass.
 | SRAM ordering model-checked in Murphi | met | 2 models, 3 correct configurations (16.1 M, 7.8 M and 2.6 M states) and 22 broken variants that must fail; all 25 as expected in 6 min 4 s | `make model`, commit 40ef516 |
 | Primitive counts against the specification | met | 120 EBR and 72 MULT18X18D in the image, 1 and 0 in the lag array; a lag array with a `*` product gives 42 MULT18X18D and fails | `make primitives primitives-star`, commit c7ecbcc |
 | Every port on its pin and I/O standard | met | 142 ports, 60 SRAM signals on the 60 pins of banks 0 and 1 | `make constraints pack`, commit c7ecbcc |
-| Planted faults caught | met | M01 and M04 (RTL) and M03 (constraints) caught, M02 shown equivalent | `make mutants`, commit c7ecbcc |
+| Planted faults caught | met | M01, M04 and M05 (RTL) and M03 (constraints) caught, M02 shown equivalent; M05 first survived and is caught by the new SRAM unit test sram_steer_restart | `make mutants`, commit c7ecbcc for M01 to M04, M05 in the working tree after it |
 | Units timed out of context a third above their clocks | met | lag array 181.6/184.7 MHz (commit c7ecbcc), track DSP 165.0/167.1/167.2 MHz (in a track region), alignment 171.9/175.2 MHz, SRAM delay line 174.4/176.9 MHz corr and 188.1/186.4 MHz sram, steering 215/238 MHz, host 165/167 MHz qspi and 131/128 MHz ctrl | `runs/ooc-*.md` |
 | Full-image place and route | open | placed at 72% LUT fill (60,940 TRELLIS_COMB) and 67% flip-flops; best router2 overuse 5,210 wires, no run finished routing | `runs/pnr-2/record.md` |
 | corr_clk 120 MHz, sram_clk 133.33 MHz, all clocks with hold, on four seeds | open | placement estimates 64 to 76 MHz corr_clk, 77 to 112 MHz sram_clk; no routed figure | `runs/pnr-2/record.md` |
 | Full-length one-second runs in Verilator at the stated rates | open | not run | |
-| Netlist smoke test of the whole image | open | not run (the lag array's netlist test above runs) | |
+| Netlist smoke test of the whole image | met | smoke 12 of 12 maps on the synthesized netlist of 165cd7c, built in 38 min and run in 11 min; fails on a netlist with one lag sum bit inverted | `make sim-netlist` (outside CI), `tb/README.rst` section 10 |
 | Crossing delays against their bounds from routed delays | open | no routed run | |
 | Raw snapshot unit | open | not built; registers exist | |
 | 140-lag configuration | partly | lag array and DSP elaborate with the planned memories (track DSP 37 EBR); DSP at 140 lags meets 160 MHz on seed 1 and misses on seed 2 | `runs/ooc-dsp.md`, `runs/ooc-lag-array.md` |
@@ -150,8 +150,9 @@ not built and weaknesses found by tests or by reasoning.
     free-running phase ring guarantees after reset. An upset in that one-hot
     ring would shift the cells against the line until the next reset, and
     nothing detects it in the image; simulation stops on any other spacing.
-17. **The lag array's unit test runs 128 lags only.** A 140-lag run of the
-    lockstep test (30,048 checks) and reset sweeps over the dump and readout
-    windows passed on scratch copies of the testbench that are not committed,
-    and neither committed reset falls inside a dump or write window.
+17. **Planted fault M04 is caught by an elaboration check.** Since the carry
+    chains choose a spare input per cell, M04 (`==` made `!=` in
+    `half_init`) leaves carry cells with no used input, and synthesis stops at
+    the check in `carry_chain.sv` before the lockstep comparison runs. The
+    fault still lints, so the row stays in `tests/mutants.csv`.
 
