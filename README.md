@@ -51,27 +51,27 @@ inputs changes, never because of a file date.
 
 The figures below come from the commit named in each row and from the runs
 named there; every run can be repeated from the committed files with the
-target shown. The rows at commit c7ecbcc come from one `.ci/run` on a clean
-clone with an empty HOME, which passed in 11 min 46 s on this machine while
+target shown. The rows at commit eeba55d come from one `.ci/run` on a clean
+clone with an empty HOME, which passed in 10 min 2 s on this machine while
 place-and-route runs shared it.
 "Met" means the check ran and passed; "open" means it did not run or did
 not pass.
 
 | Item | State | Figure | Source |
 |---|---|---|---|
-| Main path at full size (8 beams, 4 tracks, 128 lags, 16 bins) through the pins, every map bit for bit against the model | met | main_path 16 of 16 maps; delay_steps, falling_delay, qspi_cut_frame, saturation, smoke, commit_latch and pps_at_sample_edge pass with every map compared | `make test`, commit c7ecbcc |
-| Fault cases through the pins (gap, runt, clock stop, return after PPS, PPS step, reference loss fast and slow) | met | 7 of 7 cases pass; flags of the damaged seconds checked, later maps bit-exact | `make test`, commit c7ecbcc |
-| Lag array RTL against its synthesized netlist | met | 31,174 checks at 128 lags and 31,870 at 140 lags, 0 failed, with resets inside the dump and read windows; 140 lags also in Icarus | `tb/unit/lag/run.sh --lags N`, working tree after c7ecbcc (see the run record in `tb/unit/lag/README.rst`) |
-| SRAM delay line unit tests from the model-checking counterexamples | partly met | 13 pass, 1 listed miss (sram_clock_hold_low, see known issues) | `make unit`, commit c7ecbcc |
-| Four-state run (Icarus), no unknown control output after reset | met | smoke, 20 us after acquisition | `make sim-icarus`, commit c7ecbcc |
-| Line coverage of the RTL (target 90%) | met on main_path | 95.4% (2,239 of 2,346 lines) | `make sim`, commit c7ecbcc |
-| Bit-exact model | met | one full second (40,000,000 samples, four tracks) in 2.7 s on 15 processes, 18.7 s on one (commit d3fbe50); 69 unit tests pass | `model/bench_second.py`, `make model-test`, commit c7ecbcc |
+| Main path at full size (8 beams, 4 tracks, 128 lags, 16 bins) through the pins, every map bit for bit against the model | met | main_path 16 of 16 maps; delay_steps, falling_delay, qspi_cut_frame, saturation, smoke, commit_latch and pps_at_sample_edge pass with every map compared | `make test`, commit eeba55d |
+| Fault cases through the pins (gap, runt, clock stop, return after PPS, PPS step, reference loss fast and slow) | met | 7 of 7 cases pass; flags of the damaged seconds checked, later maps bit-exact | `make test`, commit eeba55d |
+| Lag array RTL against its synthesized netlist | met | 31,174 checks at 128 lags and 31,870 at 140 lags, 0 failed, with resets inside the dump and read windows; 140 lags also in Icarus | `make unit`, commit eeba55d; Icarus run in `tb/unit/lag/README.rst` |
+| SRAM delay line unit tests from the model-checking counterexamples | partly met | 14 pass, 1 listed miss (sram_clock_hold_low, see known issues) | `make unit`, commit eeba55d |
+| Four-state run (Icarus), no unknown control output after reset | met | smoke, 20 us after acquisition | `make sim-icarus`, commit eeba55d |
+| Line coverage of the RTL (target 90%) | met on main_path | 95.4% (2,239 of 2,346 lines) | `make sim`, commit eeba55d |
+| Bit-exact model | met | one full second (40,000,000 samples, four tracks) in 2.7 s on 15 processes, 18.7 s on one (commit d3fbe50); 69 unit tests pass | `model/bench_second.py`, `make model-test`, commit eeba55d |
 | SRAM ordering model-checked in Murphi | met | 2 models, 3 correct configurations (16.1 M, 7.8 M and 2.6 M states) and 22 broken variants that must fail; all 25 as expected in 6 min 4 s | `make model`, commit 40ef516 |
-| Primitive counts against the specification | met | 120 EBR and 72 MULT18X18D in the image, 1 and 0 in the lag array; a lag array with a `*` product gives 42 MULT18X18D and fails | `make primitives primitives-star`, commit c7ecbcc |
-| Every port on its pin and I/O standard | met | 142 ports, 60 SRAM signals on the 60 pins of banks 0 and 1 | `make constraints pack`, commit c7ecbcc |
-| Planted faults caught | met | M01, M04 and M05 (RTL) and M03 (constraints) caught, M02 shown equivalent; M05 first survived and is caught by the new SRAM unit test sram_steer_restart | `make mutants`, commit c7ecbcc for M01 to M04, M05 in the working tree after it |
+| Primitive counts against the specification | met | 120 EBR and 72 MULT18X18D in the image, 1 and 0 in the lag array; a lag array with a `*` product gives 42 MULT18X18D and fails | `make primitives primitives-star`, commit eeba55d |
+| Every port on its pin and I/O standard | met | 142 ports, 60 SRAM signals on the 60 pins of banks 0 and 1 | `make constraints pack`, commit eeba55d |
+| Planted faults caught | met | M01, M04 and M05 (RTL) and M03 (constraints) caught, M02 shown equivalent; M05 first survived and is caught by the new SRAM unit test sram_steer_restart | `make mutants`, commit eeba55d |
 | Units timed out of context a third above their clocks | met | lag array 181.6/184.7 MHz (commit c7ecbcc), track DSP 165.0/167.1/167.2 MHz (in a track region), alignment 171.9/175.2 MHz, SRAM delay line 174.4/176.9 MHz corr and 188.1/186.4 MHz sram, steering 215/238 MHz, host 165/167 MHz qspi and 131/128 MHz ctrl | `runs/ooc-*.md` |
-| Full-image place and route | open | placed at 72% LUT fill (60,940 TRELLIS_COMB) and 67% flip-flops; best router2 overuse 5,210 wires, no run finished routing | `runs/pnr-2/record.md` |
+| Full-image place and route | open | placed at 72% LUT fill (60,940 TRELLIS_COMB) and 67% flip-flops; best router2 overuse 3,836 wires, no run finished routing | `runs/pnr-2/record.md` |
 | corr_clk 120 MHz, sram_clk 133.33 MHz, all clocks with hold, on four seeds | open | placement estimates 64 to 76 MHz corr_clk, 77 to 112 MHz sram_clk; no routed figure | `runs/pnr-2/record.md` |
 | Full-length one-second runs in Verilator at the stated rates | open | not run | |
 | Netlist smoke test of the whole image | met | smoke 12 of 12 maps on the synthesized netlist of 165cd7c, built in 38 min and run in 11 min; fails on a netlist with one lag sum bit inverted | `make sim-netlist` (outside CI), `tb/README.rst` section 10 |
@@ -92,8 +92,11 @@ not built and weaknesses found by tests or by reasoning.
    lag cells' inputs, the corr reset was split per unit and each track's
    multipliers and block RAMs were kept to a quarter of the columns, router2's
    overused wires fell from about 21,800 to 5,210 at best (seed 1) and 8,000
-   to 9,800 on other seeds, then rose again on every run. Router1 stalls near
-   290,000 unrouted arcs. Stripes of whole tracks or of the lag arrays do not
+   to 9,800 on other seeds, then rose again on every run. With router2's
+   alternate weights the best run reached 3,836 and levelled off between 4,400
+   and 5,200 over 440 iterations. Router1 stalls near 290,000 unrouted arcs.
+   The remaining overuse sits where the host port and its map readout meet
+   the DSPs of tracks 2 and 3. Stripes of whole tracks or of the lag arrays do not
    legalise, and a heap or timing-blind static placement is worse
    (`runs/pnr-2/record.md`).
 2. **Timing at 120 MHz is not shown on the device.** Every unit meets its

@@ -35,9 +35,19 @@ estimates after placement, and "overuse" is router2's count of overused wires.
 | n12, n14 | E | as n5, seeds 1 and 2, `--no-tmdriv` | | | the analytic placer did not settle in 40 min, stopped |
 | n24, n26 | E | as n5, seeds 4 and 6 | | | strict legalisation did not finish in 30 min, stopped |
 | r1, r3 | E | static, lanes and power on fixed rows of their quarter | | | the analytic placer did not settle in 30 min, stopped |
+| D1alt | D | as n5, `--router2-alt-weights` | 68.4 MHz | 90.1 MHz | 3,836 at best, 4,400 to 5,200 from iteration 110 to 440, stopped |
+| D2alt | D | as D1alt, seed 2 | 61.6 MHz | 115.2 MHz | 6,053 at best in 228 iterations, stopped |
+| D3alt | D | as D1alt, seed 3 | 67.5 MHz | 103.4 MHz | 6,443 at best in 260 iterations, stopped |
+| A1 | E | as D1alt | 76.4 MHz | 77.2 MHz | 10,142 at best in 109 iterations, stopped |
+| A5 | E | as D1alt, seed 5 | 70.5 MHz | 90.1 MHz | 6,828 at best in 133 iterations, stopped |
 
 Router1 on the placement of n5 (run n9) still had 290,361 of about 400,000 arcs to route
-after 140,000 iterations and was stopped. A heap placement with a density limit of 0.75 gave
+after 140,000 iterations and was stopped. With the default weights router2's overuse fell
+for 13 to 16 iterations and then rose on every run. The alternate weights use about 5% fewer
+wires and keep falling for longer, but they too level off, at 3,800 to 5,200 overused wires
+on the best placement:
+
+    Info:     iter=433 wires=1497431 overused=4637 overuse=4640 archfail=NA A heap placement with a density limit of 0.75 gave
 a placed wirelength 30% above the static placer's and was stopped.
 
 ## 2 Cause
@@ -66,12 +76,21 @@ has 2,568 sinks and the supply net 402. Netlist E gives every corr-domain unit i
 registered reset copy. The floorplan option (`make pnr FLOORPLAN=1`, `syn/floorplan.py`)
 keeps each track's multipliers and block RAMs in one quarter of the columns and leaves
 everything else to the placer. It legalises, where stripes of whole tracks or of the lag
-arrays did not, and it brought the best overuse from 15,150 to 5,210.
+arrays did not, and it brought the best overuse from 15,150 to 5,210, and to 3,836 with
+router2's alternate weights.
 
 ## 4 Open
 
 No run has finished routing, so there is no routed Fmax, hold report, bitstream or crossing
-check yet. The placement estimates of corr_clk (64 to 76 MHz) and sram_clk (77 to 112 MHz)
+check yet. The picture (`placement.png`, colours as in `runs/pnr-1/`) is the placement of
+D1alt, repeated with the same netlist, seed and floorplan and `--no-route`, which gives the
+same estimates (68.35 MHz corr_clk, 90.11 MHz sram_clk). Each DSP now sits in its quarter,
+but the lag array of track 1 (light red) lies at the bottom left, far from its DSP (light
+blue) at the top of the second quarter, and the host port (cyan) and alignment (green)
+crowd the upper right. The last heat maps put the remaining overuse in the upper right
+quarter, where the host port, its map readout from the four tracks and the ctrl reset meet
+the DSPs of tracks 2 and 3, so the next change is there: the map readout and the host
+registers are the densest logic left outside the tracks. The placement estimates of corr_clk (64 to 76 MHz) and sram_clk (77 to 112 MHz)
 are far below 120 and 133.33 MHz although every unit meets 160 and 178 MHz alone, so the
 critical paths are long routes between units or across spread units. They will be read from
 the first routed report.
