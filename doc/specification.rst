@@ -943,7 +943,7 @@ device has 83,640 LUTs and 83,640 flip-flops.
 ==============================  =========  ==========  ============  ==========
 Unit                            Instances  LUTs each   DPR16X4 each  FFs each
 ==============================  =========  ==========  ============  ==========
-lag_correlator                  4          6,171       344           6,249
+lag_correlator                  4          6,214       344           6,249
 track_dsp                       4          3,644       106           4,676
 beam_align                      1          2,101       0             2,034
 sram_delay                      1          2,415       83            4,576
@@ -952,23 +952,41 @@ host_port                       1          1,906       0             3,391
 clock_monitor                   1          125         0             117
 ==============================  =========  ==========  ============  ==========
 
-A lag cell (three lags) holds 63 CCU2C, one LUT4, 129 flip-flops and
-eight TRELLIS_DPR16X4 for its accumulator ring, a 4 x 32 memory. The cells
+A lag cell (three lags) holds 63 CCU2C, 129 flip-flops and eight
+TRELLIS_DPR16X4 for its accumulator ring, a 4 x 32 memory addressed by the
+phase on all four address bits. The cells
 dump one after another (section 9.4), so a block's sums go from each cell's
 read register through the OR tree into one EBR, and no cell keeps a copy.
 This replaced eight TRELLIS_DPR16X4 per cell (48 LUT sites when placed)
 by 42 flip-flops for the one-slot stream delay, the fourth line stage and
 the cell's reset register. The phase travels in the stream, so no control
-net leaves a cell. A track's array is 2,732 CCU2C, 707 LUT4, 344
-TRELLIS_DPR16X4, 6,249 flip-flops and one EBR.
+net leaves a cell. No carry or RAM input of a cell is tied to a constant,
+because nextpnr routes every constant input from one driver across the
+device; an input that a carry cell's function ignores takes a signal the
+cell already uses. A track's array is 2,732 CCU2C, 750 LUT4 (most of them
+in the OR tree), 344 TRELLIS_DPR16X4, 6,249 flip-flops and one EBR.
 
-The whole image (``make synth``) comes to 13,949 CCU2C, 18,790 LUT4,
-1,883 TRELLIS_DPR16X4 and 55,980 flip-flops, which is 46,688 LUTs (56% of
+The whole image (``make synth``) comes to 13,949 CCU2C, 19,054 LUT4,
+1,883 TRELLIS_DPR16X4 and 56,289 flip-flops, which is 46,952 LUTs (56% of
 the device) and 67% of the flip-flops, before the snapshot is added. Each
 TRELLIS_DPR16X4 takes six LUT sites when placed (four in RAM mode and two
 blocked by its TRELLIS_RAMW), so the distributed RAM adds 11,298 LUT sites
-and the image needs 57,986 (69%) in all. nextpnr's packer reports 60,676
-TRELLIS_COMB (72%), which includes the feed cells of the carry chains.
+and the image needs 58,250 (70%) in all. nextpnr's packer reports 60,940
+TRELLIS_COMB (72%) and 56,095 TRELLIS_FF (67%), and the COMB count includes
+the feed cells of the carry chains.
+
+11.4 Floorplan
+--------------
+
+The only floorplan constraint keeps each track's multipliers and block RAMs
+in one quarter of the columns (``syn/floorplan.py``, applied with
+``make pnr FLOORPLAN=1``), track t in columns 32t to 32t + 31. A quarter
+holds 39 MULT18X18D and 52 EBR sites against the 18 and 26 that a track
+uses, so its rotator lanes sit together and no multiplier row takes the DSPs
+of all four tracks. All other logic is placed freely around these blocks and
+the fixed pins (the SRAM on the top edge, the front ends on the left and
+right, the host port on the right). Regions that held whole tracks or the
+lag arrays did not legalise at the image's fill.
 
 12 Clocks
 =========

@@ -40,7 +40,7 @@ Other targets are listed in the following table.
 | `make primitives-star` | the same check on a lag array with a `*` product, which must fail |
 | `make pack` | constraint checks and nextpnr packing with every port on its pin |
 | `make model` | Murphi model checks of the SRAM ordering (outside CI) |
-| `make pnr SEED=n` | full place and route, timing report and bitstream (outside CI); `FLOORPLAN=1` keeps each track in a stripe |
+| `make pnr SEED=n` | full place and route, timing report and bitstream (outside CI); `FLOORPLAN=1` keeps each track's multipliers and block RAMs in a quarter of the columns |
 | `make mutants` | the planted faults of `tests/mutants.csv`, each of which must be caught |
 | `make ci` | everything CI runs (`.ci/run` installs the Python packages first) |
 
