@@ -234,6 +234,9 @@ module irc_top
 
   logic [TRACKS+3:0] corr_reset_copy;
 
+  // register stages of the streams between the delay line and each track
+  localparam int TRACK_STAGES = 2;
+
   for (genvar copy = 0; copy < TRACKS + 4; copy++) begin : g_corr_reset
     (* keep *)
     always_ff @(posedge corr_clk or negedge corr_rst_n)
@@ -312,13 +315,52 @@ module irc_top
 
   // ---------------------------------------------------------------- tracks
   for (genvar t = 0; t < TRACKS; t++) begin : track
+    // Track inputs. Every track takes its own registered copy of what it
+    // reads from the shared units, so each of these nets runs from one
+    // register to one track, and no logic of one track is shared with
+    // another: identical control logic fed by one shared net would be merged
+    // by synthesis into one copy that spans all four tracks. The streams
+    // pass two stages, which the placer spreads over the distance from the
+    // delay line; the timeline, samples and steering values of a track stay
+    // in step, so the track works as before, two cycles later. The
+    // per-second status and frame values pass one stage; the track reads
+    // them hundreds of cycles after they change (the reflected offset of the
+    // delay line), so the extra cycle does not change what it reads.
+    timeline_t    in_timeline [TRACK_STAGES];
+    sample_t      in_refl     [TRACK_STAGES];
+    sample_t      in_line     [TRACK_STAGES];
+    steer_t       in_steer    [TRACK_STAGES];
+    frame_cfg_t   in_frame_cfg;
+    align_status_t in_align_status;
+    path_status_t in_path_status;
+
+    (* keep *)
+    always_ff @(posedge corr_clk) begin
+      in_timeline[0]  <= track_timeline;
+      in_refl[0]      <= track_refl[t];
+      in_line[0]      <= track_line[t];
+      in_steer[0]     <= track_steer[t];
+      in_frame_cfg    <= frame_cfg;
+      in_align_status <= align_status[t];
+      in_path_status  <= path_status[t];
+    end
+
+    for (genvar stage = 1; stage < TRACK_STAGES; stage++) begin : g_stage
+      always_ff @(posedge corr_clk) begin
+        in_timeline[stage] <= in_timeline[stage-1];
+        in_refl[stage]     <= in_refl[stage-1];
+        in_line[stage]     <= in_line[stage-1];
+        in_steer[stage]    <= in_steer[stage-1];
+      end
+    end
+
     lag_correlator correlator (
       .corr_clk,
       .corr_rst_n     (corr_reset_copy[t]),
-      .timeline       (track_timeline),
-      .refl           (track_refl[t]),
-      .line           (track_line[t]),
-      .steer          (track_steer[t]),
+      .timeline       (in_timeline[TRACK_STAGES-1]),
+      .refl           (in_refl[TRACK_STAGES-1]),
+      .line           (in_line[TRACK_STAGES-1]),
+      .steer          (in_steer[TRACK_STAGES-1]),
       .lagsum         (lagsum[t])
     );
 
@@ -327,10 +369,10 @@ module irc_top
       .corr_rst_n     (corr_reset_copy[t]),
       .ctrl_clk,
       .ctrl_rst_n,
-      .frame_cfg,
+      .frame_cfg      (in_frame_cfg),
       .lagsum         (lagsum[t]),
-      .align_status   (align_status[t]),
-      .path_status    (path_status[t]),
+      .align_status   (in_align_status),
+      .path_status    (in_path_status),
       .map_rd         (map_rd[t]),
       .map_addr,
       .map_data       (map_data[t])
