@@ -713,6 +713,19 @@ map port                       host_port          track_dsp          ctrl_clk re
                                                                      data 32 bits, two-cycle latency
 =============================  =================  =================  ==========================================
 
+Each track takes its own registered copy of the signals it reads from
+the shared units (``irc_top.sv``): track_timeline, track_refl, track_line
+and track_steer pass two register stages, and frame_cfg one. Synthesis keeps
+the four copies apart, so the tracks' identical control logic is not merged
+into one copy whose nets span all four tracks, and every net from the delay
+line to a track runs from one register to one track. The streams of a track
+stay in step, so the track works as the table gives, two corr_clk cycles
+later. A track reads frame_cfg when the first lag sums of a second reach
+its DSP, which is more than one block (600 cycles) after the boundary at
+which the frame values change (section 2), so the extra cycle does not
+change what it reads. align_status and path_status are read directly; each
+is per track.
+
 9.3 Per-second status
 ---------------------
 

@@ -331,8 +331,6 @@ module irc_top
     sample_t      in_line     [TRACK_STAGES];
     steer_t       in_steer    [TRACK_STAGES];
     frame_cfg_t   in_frame_cfg;
-    align_status_t in_align_status;
-    path_status_t in_path_status;
 
     (* keep *)
     always_ff @(posedge corr_clk) begin
@@ -341,8 +339,6 @@ module irc_top
       in_line[0]      <= track_line[t];
       in_steer[0]     <= track_steer[t];
       in_frame_cfg    <= frame_cfg;
-      in_align_status <= align_status[t];
-      in_path_status  <= path_status[t];
     end
 
     for (genvar stage = 1; stage < TRACK_STAGES; stage++) begin : g_stage
@@ -371,8 +367,8 @@ module irc_top
       .ctrl_rst_n,
       .frame_cfg      (in_frame_cfg),
       .lagsum         (lagsum[t]),
-      .align_status   (in_align_status),
-      .path_status    (in_path_status),
+      .align_status   (align_status[t]),
+      .path_status    (path_status[t]),
       .map_rd         (map_rd[t]),
       .map_addr,
       .map_data       (map_data[t])
