@@ -17,7 +17,7 @@ JOBS    ?= 4
 STAGE   := scripts/stage.sh
 
 .PHONY: all ci lint test model-test unit cases sim sim-directed sim-icarus synth \
-        primitives primitives-star pack constraints model pnr pnr-diagnostic \
+        primitives primitives-star pack constraints model pnr pnr-diagnostic synth-hier \
         mutants mutant-check-rtl mutant-check-constraints sim-netlist clean
 
 all: test synth pack
@@ -91,6 +91,13 @@ synth:
 	printf '%s\n' $(CELLS)/cells_bb.v $(RTL) > build/synth/files.f
 	$(STAGE) build/stamps/synth "$(RTL) $(DATA) syn/synth.ys build/synth/files.f" build/synth/irc_top.json \
 	  yosys -q -l build/synth/synth.log -s syn/synth.ys
+
+# the same image with its units kept apart (runs/pnr-3/record.md; outside CI)
+synth-hier:
+	mkdir -p build/synth_hier
+	printf '%s\n' $(CELLS)/cells_bb.v $(RTL) > build/synth_hier/files.f
+	$(STAGE) build/stamps/synth_hier "$(RTL) $(DATA) syn/synth_hier.ys build/synth_hier/files.f" \
+	  build/synth_hier/irc_top.json yosys -q -l build/synth_hier/synth.log -s syn/synth_hier.ys
 
 primitives: synth
 	mkdir -p build/unit

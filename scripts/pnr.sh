@@ -3,22 +3,50 @@
 # pnr.sh -- place, route and pack the full image
 # ============================================================================
 # usage: scripts/pnr.sh SEED [extra nextpnr options]
+#
+# Placement and routing run as two nextpnr invocations: the first places and
+# writes the placed netlist, scripts/route_settings.py stores the image's
+# router2 settings in it (nextpnr's command line does not reach them), and
+# the second routes that netlist without packing or placing it again.
+# Extra options go to both invocations. FLOORPLAN selects a plan of
+# syn/floorplan.py (none by default), NETLIST another synthesized netlist,
+# ROUTE_SETTINGS adds KEY=VALUE router settings, and ROUTE_ONLY=1 routes an
+# existing placed netlist again. Routing stops after ROUTE_TIMEOUT (4 hours
+# by default), because router2 does not stop by itself while wires stay
+# overused; a stopped run writes no report and fails.
 set -euo pipefail
 
 seed=$1
 shift
 out=build/pnr/${PNR_NAME:-seed$seed}
 mkdir -p "$out"
-rm -f "$out"/{report.json,routed.json,irc_top.config,irc_top.bit,summary.md}
+rm -f "$out"/{report.json,routed.json,irc_top.config,irc_top.bit,summary.md,route_in.json}
 
-# place and route
+common=(--85k --package CABGA381 --speed 8 --lpf constraints/irc.lpf)
 status=0
-nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
-  --json build/synth/irc_top.json --lpf constraints/irc.lpf \
-  ${FLOORPLAN:+--pre-place syn/floorplan.py} \
-  --placer "${PLACER:-static}" --seed "$seed" "$@" \
-  --report "$out/report.json" --write "$out/routed.json" \
-  --textcfg "$out/irc_top.config" -l "$out/pnr.log" -q || status=$?
+
+# placement
+if [ "${ROUTE_ONLY:-0}" != 1 ] || [ ! -f "$out/placed.json" ]; then
+  rm -f "$out/placed.json"
+  FLOORPLAN=${FLOORPLAN:-} nextpnr-ecp5 "${common[@]}" --json "${NETLIST:-build/synth/irc_top.json}" \
+    ${FLOORPLAN:+--pre-place syn/floorplan.py} \
+    --placer "${PLACER:-static}" --seed "$seed" "$@" --no-route \
+    --write "$out/placed.json" -l "$out/place.log" -q || status=$?
+fi
+
+# router settings, then routing
+if [ $status = 0 ]; then
+  # shellcheck disable=SC2086
+  python3 scripts/route_settings.py "$out/placed.json" "$out/route_in.json" \
+    ${ROUTE_SETTINGS:-} > "$out/route_settings.txt" || status=1
+fi
+if [ $status = 0 ]; then
+  timeout "${ROUTE_TIMEOUT:-4h}" \
+    nextpnr-ecp5 "${common[@]}" --json "$out/route_in.json" --no-pack --no-place "$@" \
+    --report "$out/report.json" --write "$out/routed.json" \
+    --textcfg "$out/irc_top.config" -l "$out/pnr.log" -q || status=$?
+fi
+rm -f "$out/route_in.json"
 
 # summary, whatever the outcome
 python3 scripts/pnr_summary.py "$out" "$seed" "$*" > "$out/summary.md" || status=1

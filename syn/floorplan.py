@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.py -- track stripes for the hard blocks
+# floorplan.py -- track stripes for the hard blocks, and the variants tried
 # ============================================================================
 
 # Each track's multipliers and block RAMs are kept to one quarter of the
@@ -8,15 +8,63 @@
 # against the 18 and 26 a track uses. Only these blocks are constrained and
 # the placer draws the logic around them. Stripes of whole tracks or of the
 # lag arrays alone did not legalise at this fill.
-STRIPES = [(0, 31), (32, 63), (64, 95), (96, 126)]
-HARD_BLOCKS = ("MULT18X18D", "DP16KD")
+#
+# FLOORPLAN selects the plan (scripts/pnr.sh passes it through; nextpnr runs
+# this file with --pre-place). "1" or "columns" is the image's plan. The
+# other values are the variants recorded in runs/pnr-3/record.md, kept so
+# that those runs can be repeated:
+#   low   the stripes start at row 30, below the SRAM delay line and host
+#   mid   the stripes of tracks 1 and 2 start at row 30
+#   quad  track t's hard blocks in one quadrant of the device
+#   dsp   the columns plan, and each track's DSP logic in its stripe too
+#   host  the columns plan, and the host register file in the lower right
+#   sram  the columns plan, and the SRAM controller and queues by their pins
+#   lag   the columns plan, and the four lag arrays below row 24
+# Variants join with "+" (sram+host).
+import os
 
-for track, (left, right) in enumerate(STRIPES):
-    ctx.createRectangularRegion(f"track{track}", left, 0, right, 95)
+HARD_BLOCKS = ("MULT18X18D", "DP16KD")
+PLAN = set(os.environ.get("FLOORPLAN", "1").replace("1", "columns").split("+"))
+if not PLAN <= {"columns", "low", "mid", "quad", "dsp", "host", "sram", "lag"}:
+    raise ValueError(f"floorplan.py: unknown FLOORPLAN {os.environ.get('FLOORPLAN')!r}")
+
+COLUMNS = [(0, 31), (32, 63), (64, 95), (96, 126)]
+
+if "quad" in PLAN:
+    REGIONS = [(0, 0, 63, 47), (64, 0, 126, 47), (0, 48, 63, 95), (64, 48, 126, 95)]
+else:
+    REGIONS = []
+    for track, (left, right) in enumerate(COLUMNS):
+        top = 0
+        if "low" in PLAN or ("mid" in PLAN and track in (1, 2)):
+            top = 30
+        REGIONS.append((left, top, right, 95))
+
+for track, (x0, y0, x1, y1) in enumerate(REGIONS):
+    ctx.createRectangularRegion(f"track{track}", x0, y0, x1, y1)
+
+SRAM_UNITS = ("delay_line.core.controller.", "delay_line.core.read_queue.",
+              "delay_line.core.write_queue.", "delay_line.core.response_queue.",
+              "delay_line.pins.")
+if "host" in PLAN:
+    ctx.createRectangularRegion("host_regs", 64, 64, 126, 95)
+if "sram" in PLAN:
+    ctx.createRectangularRegion("sram_ctrl", 56, 0, 126, 23)
+if "lag" in PLAN:
+    ctx.createRectangularRegion("lag_arrays", 0, 24, 126, 95)
 
 for name, cell in ctx.cells:
-    if str(cell.type) not in HARD_BLOCKS:
-        continue
-    for track in range(len(STRIPES)):
-        if name.startswith(f"track[{track}]."):
+    kind = str(cell.type)
+    for track in range(len(REGIONS)):
+        prefix = f"track[{track}]."
+        if name.startswith(prefix) and kind in HARD_BLOCKS:
             ctx.constrainCellToRegion(name, f"track{track}")
+        elif "dsp" in PLAN and name.startswith(prefix + "dsp."):
+            ctx.constrainCellToRegion(name, f"track{track}")
+        elif "lag" in PLAN and name.startswith(prefix + "correlator.") and kind not in HARD_BLOCKS:
+            ctx.constrainCellToRegion(name, "lag_arrays")
+    if "host" in PLAN and name.startswith("host.registers."):
+        ctx.constrainCellToRegion(name, "host_regs")
+    if ("sram" in PLAN and name.startswith(SRAM_UNITS)
+            and kind not in ("TRELLIS_IO", "SIOLOGIC", "IOLOGIC")):
+        ctx.constrainCellToRegion(name, "sram_ctrl")
