@@ -713,6 +713,12 @@ map port                       host_port          track_dsp          ctrl_clk re
                                                                      data 32 bits, two-cycle latency
 =============================  =================  =================  ==========================================
 
+The alignment unit drives timeline from two kept copies of one register,
+one for steering and one for the delay line, because both decode the same
+slot events and synthesis would otherwise merge the two decodes into one
+copy whose enables span both units. For the same reason steering keeps a
+copy of its evaluation stages for each track.
+
 Each track takes its own registered copy of the signals it reads from
 the shared units (``irc_top.sv``): track_timeline, track_refl, track_line
 and track_steer pass two register stages, and frame_cfg one. Synthesis keeps
@@ -979,14 +985,15 @@ device; an input that a carry cell's function ignores takes a signal the
 cell already uses. A track's array is 2,732 CCU2C, 750 LUT4 (most of them
 in the OR tree), 344 TRELLIS_DPR16X4, 6,249 flip-flops and one EBR.
 
-The whole image (``make synth``) comes to 13,949 CCU2C, 19,054 LUT4,
-1,883 TRELLIS_DPR16X4 and 56,289 flip-flops, which is 46,952 LUTs (56% of
-the device) and 67% of the flip-flops, before the snapshot is added. Each
+The whole image (``make synth``) comes to 13,949 CCU2C, 19,011 LUT4,
+1,883 TRELLIS_DPR16X4 and 57,121 flip-flops, which is 46,909 LUTs (56% of
+the device) and 68% of the flip-flops, before the snapshot is added. Each
 TRELLIS_DPR16X4 takes six LUT sites when placed (four in RAM mode and two
 blocked by its TRELLIS_RAMW), so the distributed RAM adds 11,298 LUT sites
-and the image needs 58,250 (70%) in all. nextpnr's packer reports 60,940
-TRELLIS_COMB (72%) and 56,095 TRELLIS_FF (67%), and the COMB count includes
-the feed cells of the carry chains.
+and the image needs 58,207 (70%) in all. nextpnr's packer reports 60,897
+TRELLIS_COMB (72.8%) and 56,927 TRELLIS_FF (68.1%), and the COMB count
+includes the feed cells of the carry chains. The tracks' input stages
+(section 9.2) added 832 of the flip-flops.
 
 11.4 Floorplan
 --------------
@@ -1000,6 +1007,32 @@ of all four tracks. All other logic is placed freely around these blocks and
 the fixed pins (the SRAM on the top edge, the front ends on the left and
 right, the host port on the right). Regions that held whole tracks or the
 lag arrays did not legalise at the image's fill.
+
+11.5 Place-and-route flow
+-------------------------
+
+``make pnr`` places and routes in two nextpnr runs (``scripts/pnr.sh``).
+The first places with the static placer and writes the placed netlist. The
+second reads that netlist back and only routes it, with router2 settings
+that nextpnr's command line does not reach; ``scripts/route_settings.py``
+stores them in the placed netlist, where nextpnr takes its settings from:
+
+======================================  =========  ========
+Setting                                 Image      Default
+======================================  =========  ========
+router2/bbMargin/x, router2/bbMargin/y  15 tiles   3 tiles
+router2/initCurrCongWeight              5.0        0.5
+router2/histCongWeight                  0.5        1.0
+router2/currCongWeightMult              0.0        2.0
+router2/estimateWeight                  1.0        0.8
+======================================  =========  ========
+
+The four weights are router2's alternate weights. The margin widens the
+window around each net in which router2 searches, so that nets can leave
+the congested region above the SRAM delay line and the host port; with the
+default margin of 3 tiles the lowest overuse on the same placement was
+4,841 wires, and with 8, 15 and 25 tiles 2,200 to 2,600; no margin
+converged (``runs/pnr-3/record.md``).
 
 12 Clocks
 =========
