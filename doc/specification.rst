@@ -1017,22 +1017,33 @@ second reads that netlist back and only routes it, with router2 settings
 that nextpnr's command line does not reach; ``scripts/route_settings.py``
 stores them in the placed netlist, where nextpnr takes its settings from:
 
-======================================  =========  ========
-Setting                                 Image      Default
-======================================  =========  ========
-router2/bbMargin/x, router2/bbMargin/y  15 tiles   3 tiles
-router2/initCurrCongWeight              5.0        0.5
-router2/histCongWeight                  0.5        1.0
-router2/currCongWeightMult              0.0        2.0
-router2/estimateWeight                  1.0        0.8
-======================================  =========  ========
+======================================  =========  ==================
+Setting                                 Image      router2's default
+======================================  =========  ==================
+router2/bbMargin/x, router2/bbMargin/y  50 tiles   3 tiles
+router2/initCurrCongWeight              0.5        0.5
+router2/histCongWeight                  1.0        1.0
+router2/currCongWeightMult              2.0        2.0
+router2/estimateWeight                  0.8        version-dependent
+======================================  =========  ==================
 
-The four weights are router2's alternate weights. The margin widens the
-window around each net in which router2 searches, so that nets can leave
-the congested region above the SRAM delay line and the host port; with the
-default margin of 3 tiles the lowest overuse on the same placement was
-4,841 wires, and with 8, 15 and 25 tiles 2,200 to 2,600; no margin
-converged (``runs/pnr-3/record.md``).
+The margin widens the window around each net in which router2 searches,
+so that nets can leave the congested region between the SRAM pins and the
+host port. The present-congestion weight starts at 0.5 and doubles in every
+iteration, so a wire that two nets share grows dearer until one leaves it.
+With router2's alternate weights (initial 5.0, multiplier 0.0) that cost
+falls to zero after the first iteration and only the history cost
+separates the nets: on the same placement those runs levelled off at 2,000
+to 5,000 overused wires, and with the doubling weight and a margin of 25
+tiles the count fell to 421 and rose again; with a margin of 50 tiles the
+routing converged (``runs/pnr-3/record.md``).
+
+The routing run reads the placed netlist, whose global clock nets the
+packer of the placing run made; the LPF's FREQUENCY lines and the PLL
+constraints do not reach them again. ``scripts/route_clocks.py`` therefore
+takes every clock and its constraint from the placing run's timing report
+and constrains the same nets before routing; it stops the run when the log
+has no clock or names a net the netlist lacks.
 
 12 Clocks
 =========

@@ -41,8 +41,9 @@ if [ $status = 0 ]; then
     ${ROUTE_SETTINGS:-} > "$out/route_settings.txt" || status=1
 fi
 if [ $status = 0 ]; then
-  timeout "${ROUTE_TIMEOUT:-4h}" \
+  ROUTE_CLOCKS_LOG="$out/place.log" timeout "${ROUTE_TIMEOUT:-4h}" \
     nextpnr-ecp5 "${common[@]}" --json "$out/route_in.json" --no-pack --no-place "$@" \
+    --pre-route scripts/route_clocks.py \
     --report "$out/report.json" --write "$out/routed.json" \
     --textcfg "$out/irc_top.config" -l "$out/pnr.log" -q || status=$?
 fi

@@ -19,7 +19,7 @@ import sys
 CLOCKS = [
     ("corr_clk", "corr_clk", 120.0),
     ("ctrl_clk", "ctrl_clk", 60.0),
-    ("sram_clk", "sram_clk", 133.33),
+    ("sram_pll_clk", "sram_clk", 133.33),
     ("fe_up_clk", "fe_up_clk", 40.0),
     ("fe_dn_clk", "fe_dn_clk", 40.0),
     ("qspi_sck", "qspi_sck", 50.0),

@@ -13,15 +13,16 @@ from it when it reads that netlist again, and its command line reaches only
 some of router2's settings. The image needs a wider routing window than the
 default (section 11.5 of the specification):
 
-  router2/bbMargin/x, router2/bbMargin/y   15 tiles (default 3)
-  router2/initCurrCongWeight               5.0 (default 0.5)
-  router2/histCongWeight                   0.5 (default 1.0)
-  router2/currCongWeightMult               0.0 (default 2.0)
-  router2/estimateWeight                   1.0 (default 0.8)
+  router2/bbMargin/x, router2/bbMargin/y   50 tiles (default 3)
 
-The four weights are the values of router2's alternate weights
-(--router2-alt-weights), given here one by one so that each can be
-overridden.
+and router2's own congestion weights, which double the cost of a shared
+wire in every iteration, with the delay estimate weighted 0.8, all written
+out so that each can be overridden:
+
+  router2/initCurrCongWeight               0.5 (router2's default)
+  router2/histCongWeight                   1.0 (router2's default)
+  router2/currCongWeightMult               2.0 (router2's default)
+  router2/estimateWeight                   0.8
 
 KEY=VALUE arguments override or add settings. The script stops with an
 error when the netlist has no settings block or no router setting, so a
@@ -33,12 +34,12 @@ import sys
 
 ROUTE_SETTINGS = {
     "router": "router2",
-    "router2/bbMargin/x": "15",
-    "router2/bbMargin/y": "15",
-    "router2/initCurrCongWeight": "5.000000",
-    "router2/histCongWeight": "0.500000",
-    "router2/currCongWeightMult": "0.000000",
-    "router2/estimateWeight": "1.000000",
+    "router2/bbMargin/x": "50",
+    "router2/bbMargin/y": "50",
+    "router2/initCurrCongWeight": "0.500000",
+    "router2/histCongWeight": "1.000000",
+    "router2/currCongWeightMult": "2.000000",
+    "router2/estimateWeight": "0.800000",
 }
 
 # The settings block sits at the head of nextpnr's output; only that head is
