@@ -24,6 +24,7 @@ CLOCKS = [
     ("fe_dn_clk", "fe_dn_clk", 40.0),
     ("qspi_sck", "qspi_sck", 50.0),
     ("mon_clk", "mon_clk", 62.0),
+    ("ref_10m", "ref_10m", 10.0),
 ]
 
 RESOURCES = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D",
