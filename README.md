@@ -40,7 +40,8 @@ Other targets are listed in the following table.
 | `make primitives-star` | the same check on a lag array with a `*` product, which must fail |
 | `make pack` | constraint checks and nextpnr packing with every port on its pin |
 | `make model` | Murphi model checks of the SRAM ordering (outside CI) |
-| `make pnr SEED=n` | full place and route, timing report and bitstream (outside CI); `FLOORPLAN=1` keeps each track's multipliers and block RAMs in a quarter of the columns |
+| `make pnr SEED=n` | full place and route, timing report and bitstream (outside CI): placement, then routing of the placed netlist with the router settings of `scripts/route_settings.py`; `FLOORPLAN=1` keeps each track's multipliers and block RAMs in a quarter of the columns (other plans in `syn/floorplan.py`), `ROUTE_SETTINGS` and `ROUTE_TIMEOUT` change the routing; `make pnr-diagnostic` adds `--timing-allow-fail` |
+| `make synth-hier` | the image synthesized with every unit kept apart (`build/synth_hier/`; `NETLIST=build/synth_hier/irc_top.json` places it) |
 | `make mutants` | the planted faults of `tests/mutants.csv`, each of which must be caught |
 | `make ci` | everything CI runs (`.ci/run` installs the Python packages first) |
 
@@ -51,31 +52,32 @@ inputs changes, never because of a file date.
 
 The figures below come from the commit named in each row and from the runs
 named there; every run can be repeated from the committed files with the
-target shown. The rows at commit eeba55d come from one `.ci/run` on a clean
-clone with an empty HOME, which passed in 10 min 2 s on this machine while
-place-and-route runs shared it.
+target shown. The rows at commit 4f29cd6 come from one `.ci/run` on a clean
+clone with an empty HOME, which passed in 38 min 44 s on this machine while
+nine place-and-route runs shared its 15 cores (on a quiet machine the run
+of commit eeba55d took 10 min 2 s).
 "Met" means the check ran and passed; "open" means it did not run or did
 not pass.
 
 | Item | State | Figure | Source |
 |---|---|---|---|
-| Main path at full size (8 beams, 4 tracks, 128 lags, 16 bins) through the pins, every map bit for bit against the model | met | main_path 16 of 16 maps; delay_steps, falling_delay, qspi_cut_frame, saturation, smoke, commit_latch and pps_at_sample_edge pass with every map compared | `make test`, commit eeba55d |
-| Fault cases through the pins (gap, runt, clock stop, return after PPS, PPS step, reference loss fast and slow) | met | 7 of 7 cases pass; flags of the damaged seconds checked, later maps bit-exact | `make test`, commit eeba55d |
-| Lag array RTL against its synthesized netlist | met | 31,174 checks at 128 lags and 31,870 at 140 lags, 0 failed, with resets inside the dump and read windows; 140 lags also in Icarus | `make unit`, commit eeba55d; Icarus run in `tb/unit/lag/README.rst` |
-| SRAM delay line unit tests from the model-checking counterexamples | partly met | 14 pass, 1 listed miss (sram_clock_hold_low, see known issues) | `make unit`, commit eeba55d |
-| Four-state run (Icarus), no unknown control output after reset | met | smoke, 20 us after acquisition | `make sim-icarus`, commit eeba55d |
-| Line coverage of the RTL (target 90%) | met on main_path | 95.4% (2,239 of 2,346 lines) | `make sim`, commit eeba55d |
-| Bit-exact model | met | one full second (40,000,000 samples, four tracks) in 2.7 s on 15 processes, 18.7 s on one (commit d3fbe50); 69 unit tests pass | `model/bench_second.py`, `make model-test`, commit eeba55d |
+| Main path at full size (8 beams, 4 tracks, 128 lags, 16 bins) through the pins, every map bit for bit against the model | met | main_path 16 of 16 maps; delay_steps, falling_delay, qspi_cut_frame, saturation, smoke, commit_latch and pps_at_sample_edge pass with every map compared | `make test`, commit 4f29cd6 |
+| Fault cases through the pins (gap, runt, clock stop, return after PPS, PPS step, reference loss fast and slow) | met | 7 of 7 cases pass; flags of the damaged seconds checked, later maps bit-exact | `make test`, commit 4f29cd6 |
+| Lag array RTL against its synthesized netlist | met | 31,174 checks at 128 lags and 31,870 at 140 lags, 0 failed, with resets inside the dump and read windows; 140 lags also in Icarus | `make unit`, commit 4f29cd6; Icarus run in `tb/unit/lag/README.rst` |
+| SRAM delay line unit tests from the model-checking counterexamples | partly met | 14 pass, 1 listed miss (sram_clock_hold_low, see known issues) | `make unit`, commit 4f29cd6 |
+| Four-state run (Icarus), no unknown control output after reset | met | smoke, 20 us after acquisition | `make sim-icarus`, commit 4f29cd6 |
+| Line coverage of the RTL (target 90%) | met on main_path | 95.5% (2,255 of 2,362 lines) | `make sim`, commit 4f29cd6 |
+| Bit-exact model | met | one full second (40,000,000 samples, four tracks) in 2.7 s on 15 processes, 18.7 s on one (commit d3fbe50); 69 unit tests pass | `model/bench_second.py`, `make model-test`, commit 4f29cd6 |
 | SRAM ordering model-checked in Murphi | met | 2 models, 3 correct configurations (16.1 M, 7.8 M and 2.6 M states) and 22 broken variants that must fail; all 25 as expected in 6 min 4 s | `make model`, commit 40ef516 |
-| Primitive counts against the specification | met | 120 EBR and 72 MULT18X18D in the image, 1 and 0 in the lag array; a lag array with a `*` product gives 42 MULT18X18D and fails | `make primitives primitives-star`, commit eeba55d |
-| Every port on its pin and I/O standard | met | 142 ports, 60 SRAM signals on the 60 pins of banks 0 and 1 | `make constraints pack`, commit eeba55d |
-| Planted faults caught | met | M01, M04 and M05 (RTL) and M03 (constraints) caught, M02 shown equivalent; M05 first survived and is caught by the new SRAM unit test sram_steer_restart | `make mutants`, commit eeba55d |
+| Primitive counts against the specification | met | 120 EBR and 72 MULT18X18D in the image, 1 and 0 in the lag array; a lag array with a `*` product gives 42 MULT18X18D and fails | `make primitives primitives-star`, commit 4f29cd6 |
+| Every port on its pin and I/O standard | met | 142 ports, 60 SRAM signals on the 60 pins of banks 0 and 1 | `make constraints pack`, commit 4f29cd6 |
+| Planted faults caught | met | M01, M04 and M05 (RTL) and M03 (constraints) caught, M02 shown equivalent; M05 first survived and is caught by the new SRAM unit test sram_steer_restart | `make mutants`, commit 4f29cd6 |
 | Units timed out of context a third above their clocks | met | lag array 181.6/184.7 MHz (commit c7ecbcc), track DSP 165.0/167.1/167.2 MHz (in a track region), alignment 171.9/175.2 MHz, SRAM delay line 174.4/176.9 MHz corr and 188.1/186.4 MHz sram, steering 215/238 MHz, host 165/167 MHz qspi and 131/128 MHz ctrl | `runs/ooc-*.md` |
-| Full-image place and route | open | placed at 72% LUT fill (60,940 TRELLIS_COMB) and 67% flip-flops; best router2 overuse 3,836 wires, no run finished routing | `runs/pnr-2/record.md` |
-| corr_clk 120 MHz, sram_clk 133.33 MHz, all clocks with hold, on four seeds | open | placement estimates 64 to 76 MHz corr_clk, 77 to 112 MHz sram_clk; no routed figure | `runs/pnr-2/record.md` |
+| Full-image place and route | met (diagnostic) | routed completely with bitstream: netlist F2 at 72.8% TRELLIS_COMB and 68.1% flip-flops, 120 EBR, 72 MULT18X18D; router2 converged in 89 iterations (1,175 s) with a 50-tile window | run fK, `runs/pnr-3/record.md`; netlist of commit d429e75, flow of commit 3ad230b |
+| corr_clk 120 MHz, sram_clk 133.33 MHz, all clocks with hold, on four seeds | open | routed on one seed: corr_clk 73.72 MHz, sram_clk 128.57 MHz, ctrl_clk 61.60 of 60 MHz, the other clocks met; no hold violation reported | run fK, `runs/pnr-3/record.md` |
 | Full-length one-second runs in Verilator at the stated rates | open | not run | |
 | Netlist smoke test of the whole image | met | smoke 12 of 12 maps on the synthesized netlist of 165cd7c, built in 38 min and run in 11 min; fails on a netlist with one lag sum bit inverted | `make sim-netlist` (outside CI), `tb/README.rst` section 10 |
-| Crossing delays against their bounds from routed delays | open | no routed run | |
+| Crossing delays against their bounds from routed delays | open | routed crossing delays up to 9.41 ns reported, not yet compared with the bounds | run fK, `runs/pnr-3/record.md` |
 | Raw snapshot unit | open | not built; registers exist | |
 | 140-lag configuration | partly | lag array and DSP elaborate with the planned memories (track DSP 37 EBR); DSP at 140 lags meets 160 MHz on seed 1 and misses on seed 2 | `runs/ooc-dsp.md`, `runs/ooc-lag-array.md` |
 
@@ -85,24 +87,34 @@ not pass.
 This is the one list of known issues: missed targets, failing tests, parts
 not built and weaknesses found by tests or by reasoning.
 
-1. **Full-image routing does not converge.** The image packs at 72% of the
-   LUT sites (60,940 TRELLIS_COMB, 8,256 sites of them the lag arrays'
-   accumulator rings in distributed RAM) and 67% of the flip-flops. After the
-   staggered dump removed half the lag arrays' RAM, the constants came off the
-   lag cells' inputs, the corr reset was split per unit and each track's
-   multipliers and block RAMs were kept to a quarter of the columns, router2's
-   overused wires fell from about 21,800 to 5,210 at best (seed 1) and 8,000
-   to 9,800 on other seeds, then rose again on every run. With router2's
-   alternate weights the best run reached 3,836 and levelled off between 4,400
-   and 5,200 over 440 iterations. Router1 stalls near 290,000 unrouted arcs.
-   The remaining overuse sits where the host port and its map readout meet
-   the DSPs of tracks 2 and 3. Stripes of whole tracks or of the lag arrays do not
-   legalise, and a heap or timing-blind static placement is worse
-   (`runs/pnr-2/record.md`).
-2. **Timing at 120 MHz is not shown on the device.** Every unit meets its
-   out-of-context target, but the full-image placement estimates are 64 to
-   76 MHz on corr_clk and 77 to 112 MHz on sram_clk, and no routed figure,
-   critical path, hold report or crossing-delay check exists.
+1. **Full-image routing converges only with a wide window, and the
+   committed netlist has not been routed.** The image packs at 72% of the
+   LUT sites (60,897 TRELLIS_COMB, 8,256 sites of them the lag arrays'
+   accumulator rings in distributed RAM) and 68% of the flip-flops. Router2
+   converged on netlist F2 (commit d429e75, seed 2) only with its own
+   doubling congestion cost and a 50-tile search window; with a 25-tile
+   window, growing congestion costs fell to between 22 and 1,328 overused
+   wires and rose again, and router2's alternate weights levelled off at
+   2,000 or more. No placement of netlist G' (commit 0476665, steering's
+   decode and stages per track) or of its first form G with the image's
+   `columns` plan has finished: G on seeds 2 to 4 and G' on seed 2 were
+   stopped after 50 to 90 minutes in the static placer's strict
+   legalisation or annealing refinement, and G' on seeds 1, 3, 4 and 5 was
+   still there after 40 minutes when this was written. With the lag-array plan G' placed, and its routing fell to 1,412
+   overused wires and rose again. Runs before commit 3ad230b routed at
+   12 MHz clock targets, because the routing-only run lost the
+   constraints of the global clock nets (`runs/pnr-3/record.md`).
+2. **Timing at 120 MHz is not met on the device.** The routed diagnostic
+   run reaches 73.72 MHz on corr_clk and 128.57 MHz on sram_clk (ctrl_clk
+   61.60 of 60 MHz). The worst corr_clk path is a lag cell's delay register
+   to its accumulator ring (13.56 ns, 11.69 ns of it routing around the
+   congested area between the SRAM pins and the host port); the worst
+   ctrl_clk path runs from a track DSP's map-read handshake through the
+   host register file to another track's model enables (16.24 ns). In the
+   congested area nearly every logic tile's reset takes one of the few
+   length-2 lines that reach a tile's set/reset input, because 38,670
+   flip-flops have an asynchronous reset on general routing. The units all
+   meet their out-of-context targets.
 3. **sram_clk held low without a reset corrupts reads.** With sram_clk held
    low for two slot groups, read capture takes the next read's word under the
    right address tag (unit test sram_clock_hold_low, a listed miss). A PLL B
@@ -132,7 +144,7 @@ not built and weaknesses found by tests or by reasoning.
 12. **Resources against the requirements' estimates.** The image uses 120 EBR
     and 72 MULT18X18D against the estimates of 136 and 108 (steering needs no
     multiplier and the snapshot's 16 EBRs are not built, which would bring the
-    EBRs to the ceiling of 136), and 60,940 placed LUT sites against the
+    EBRs to the ceiling of 136), and 60,897 placed LUT sites against the
     estimate of 50,500: the four lag arrays take about 34,500 of them, 8,256 for
     their accumulator rings.
 13. **Planted faults are drawn from the datapath folders only** (`rtl/align`,
