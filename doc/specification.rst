@@ -1775,17 +1775,21 @@ netlist smoke test                       smoke passes on the synthesized       p
                                          netlist
 four-state run                           short Icarus run, no unknown control  smoke, 20 us after acquisition
                                          output after reset                    (``make sim-icarus``)
-clocks met                               every clock of 12.1, hold too, on     planned; no routed run of the
-                                         the committed seed and on at least    full image recorded
-                                         one of three others, all four
+clocks met                               every clock of 12.1, hold too, on     not met; one diagnostic routed
+                                         the committed seed and on at least    run (``runs/pnr-3/record.md``)
+                                         one of three others, all four         misses corr_clk and sram_clk
                                          reported, with no allow-fail or
                                          allow-unconstrained option
-crossing bounds                          routed delays of section 12.3         planned, no script
+crossing bounds                          routed delays of section 12.3         ``scripts/check_crossings.py``
+                                                                               after each routed run; holds
+                                                                               each domain pair's longest
+                                                                               path to the pair's smallest
+                                                                               bound
 ports                                    every port on its pin and I/O         in CI (``scripts/check_lpf.py``)
                                          standard
 full-length runs                         whole seconds at the stated rates in  planned
                                          Verilator
-bitstream                                ecppack packs the routed image        planned; CI packs the
+bitstream                                ecppack packs the routed image        ``make pnr``; CI packs the
                                                                                synthesized netlist only
 =======================================  ====================================  ===============================
 

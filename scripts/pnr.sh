@@ -20,7 +20,7 @@ seed=$1
 shift
 out=build/pnr/${PNR_NAME:-seed$seed}
 mkdir -p "$out"
-rm -f "$out"/{report.json,routed.json,irc_top.config,irc_top.bit,summary.md,route_in.json}
+rm -f "$out"/{report.json,routed.json,irc_top.config,irc_top.bit,summary.md,crossings.md,route_in.json}
 
 common=(--85k --package CABGA381 --speed 8 --lpf constraints/irc.lpf)
 status=0
@@ -56,6 +56,8 @@ cat "$out/summary.md"
 # A routed run that misses timing still gets its bitstream and picture, so a
 # diagnostic run can be inspected, but the run fails.
 if [ -f "$out/routed.json" ] && [ -f "$out/irc_top.config" ]; then
+  python3 scripts/check_crossings.py "$out/pnr.log" > "$out/crossings.md" || status=1
+  cat "$out/crossings.md"
   ecppack --compress "$out/irc_top.config" "$out/irc_top.bit" || status=1
   python3 scripts/placement_png.py "$out/routed.json" "$out/placement.png" --scale 4 || status=1
 fi

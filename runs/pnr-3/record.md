@@ -179,10 +179,21 @@ check of the result 21 s.
 | ref_10m | 10.00 | 1,154.73 | pass |
 
 nextpnr's final timing analysis reports no hold violation (it prints hold
-violations only when it finds some). The crossing delays it reports run
-up to 8.02 ns (ctrl_clk to qspi_sck) and 9.41 ns (mon_clk to the qspi_cs_n
-edge); they are not yet compared with the bounds of specification section
-12.
+violations only when it finds some).
+
+`scripts/check_crossings.py` (run on fK's log after the run; `scripts/pnr.sh`
+now runs it after every routed run) holds the longest routed path of each
+pair of clock domains to the smallest bound among that pair's crossings in
+specification section 12.3. Every bounded pair passes; the closest are
+mon_clk to the qspi_cs_n edge, 9.41 of 10.0 ns (X17), qspi_cs_n to
+qspi_sck, 7.82 of 10.0 ns (X23), ctrl_clk to corr_clk, 7.45 of 8.33 ns (X9,
+X11), and corr_clk to sram_clk, 6.17 of 7.50 ns (X5, X6). The pairs that
+carry only resets (mon_clk to fe_up, fe_dn and sram) and the paths from
+asynchronous inputs are listed without a bound. Because a pair's longest
+path bounds both the routed delay and the skew of each of its crossings,
+a pass holds for every crossing; the check was seen to fail on a copy of
+the log with the ctrl_clk to corr_clk delay raised to 8.45 ns and on one
+with an unknown clock.
 
 Worst paths, from nextpnr's critical path reports:
 
@@ -255,9 +266,8 @@ The image has been routed once (fK, netlist F2), but not at its clock
 targets: corr_clk 73.72 of 120 MHz and sram_clk 128.57 of 133.35 MHz.
 Netlist G' of commit 0476665 has not been routed: with the `columns`
 plan no placement finished in this series, and with the lag-array plan
-its routing diverged. The crossing delays of the routed run are not yet checked
-against their bounds, and no run of the committed netlist has been routed
-on four seeds. On the placement of F2, `scripts/placed_paths.py` puts
+its routing diverged, and no netlist has been routed on four seeds. On
+the placement of F2, `scripts/placed_paths.py` puts
 further estimated corr_clk paths on the reset copies' inverters, which
 reach up to 3,138 flip-flops each (16.4 to 16.9 ns), and each track DSP's
 block start, which reaches its NCO over 36 to 47 columns (16.5 to
