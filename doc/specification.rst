@@ -713,12 +713,6 @@ map port                       host_port          track_dsp          ctrl_clk re
                                                                      data 32 bits, two-cycle latency
 =============================  =================  =================  ==========================================
 
-The alignment unit drives timeline from two kept copies of one register,
-one for steering and one for the delay line, because both decode the same
-slot events and synthesis would otherwise merge the two decodes into one
-copy whose enables span both units. For the same reason steering keeps a
-copy of its evaluation stages for each track.
-
 Each track takes its own registered copy of the signals it reads from
 the shared units (``irc_top.sv``): track_timeline, track_refl, track_line
 and track_steer pass two register stages, and frame_cfg one. Synthesis keeps

@@ -28,7 +28,6 @@ module align_timing
   output logic        strobe,
   output logic [31:0] strobe_slot,
   output timeline_t   timeline,
-  output timeline_t   timeline_steer,
 
   output logic [31:0] second,
   output logic [2:0]  pps_state,
@@ -547,39 +546,17 @@ module align_timing
     if (!rst_n) begin
       strobe      <= 1'b0;
       strobe_slot <= '0;
+      timeline    <= '0;
     end else if (at_phase0) begin
       strobe      <= 1'b1;
       strobe_slot <= slot_stage;
+      timeline    <= tl_stage;
     end else begin
-      strobe      <= 1'b0;
+      strobe           <= 1'b0;
+      timeline.strobe  <= 1'b0;
+      timeline.restart <= 1'b0;
+      timeline.prepare <= 1'b0;
     end
-
-  // The timeline leaves in two kept copies of one register, one for the
-  // delay line and one for steering. Both decode the same slot events; from
-  // one register, synthesis merged the two decodes into one copy whose
-  // enables spanned the device.
-  timeline_t timeline_copy [2];
-
-  for (genvar copy = 0; copy < 2; copy++) begin : g_timeline
-    timeline_t held;
-
-    (* keep *)
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) begin
-        held <= '0;
-      end else if (at_phase0) begin
-        held <= tl_stage;
-      end else begin
-        held.strobe  <= 1'b0;
-        held.restart <= 1'b0;
-        held.prepare <= 1'b0;
-      end
-
-    assign timeline_copy[copy] = held;
-  end
-
-  assign timeline       = timeline_copy[0];
-  assign timeline_steer = timeline_copy[1];
 
   // ---------------------------------------------------------------- per-second status
   logic [15:0] flags_acc, flags_now;

@@ -31,7 +31,6 @@ module beam_align
   output logic [3:0]           direct_realign,
 
   output timeline_t            timeline,
-  output timeline_t            timeline_steer,
   output sample_t [3:0]        reflected,
 
   output align_status_t [3:0]  align_status,
@@ -69,7 +68,6 @@ module beam_align
     .strobe           (direct_strobe),
     .strobe_slot      (direct_slot),
     .timeline         (timeline),
-    .timeline_steer   (timeline_steer),
     .second           (second),
     .pps_state        (pps_state),
     .status_flags     (common_flags),

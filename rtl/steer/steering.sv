@@ -67,33 +67,32 @@ module steering
     else if (strobe_q && prepare_q)                      waiting <= 1'b1;
     else if (strobe_q && interval_start_q && restart_q)  waiting <= 1'b0;
 
+  // ---------------------------------------------------------------- evaluation stages
+  // load: latch a newer model; round: round the delay and advance the
+  // state; offset: subtract the lead; clamp: drive steer_next
+  logic load_stage, round_stage, offset_stage, clamp_stage;
+
+  always_ff @(posedge corr_clk or negedge corr_rst_n)
+    if (!corr_rst_n) begin
+      load_stage   <= 1'b0;
+      round_stage  <= 1'b0;
+      offset_stage <= 1'b0;
+      clamp_stage  <= 1'b0;
+    end else begin
+      load_stage   <= evaluate;
+      round_stage  <= load_stage;
+      offset_stage <= round_stage;
+      clamp_stage  <= offset_stage;
+    end
+
+  logic latch_q;
+
+  always_ff @(posedge corr_clk or negedge corr_rst_n)
+    if (!corr_rst_n) latch_q <= 1'b0;
+    else             latch_q <= latch_slot;
+
   // ---------------------------------------------------------------- tracks
   for (genvar track = 0; track < TRACKS; track++) begin : g_track
-
-    // evaluation stages
-    // load: latch a newer model; round: round the delay and advance the
-    // state; offset: subtract the lead; clamp: drive steer_next. Every
-    // track keeps its own copy of the stages, so each enable net stays with
-    // its track's registers, which the placer draws towards that track's
-    // reader in the delay line.
-    logic load_stage, round_stage, offset_stage, clamp_stage;
-    logic latch_q;
-
-    (* keep *)
-    always_ff @(posedge corr_clk or negedge corr_rst_n)
-      if (!corr_rst_n) begin
-        load_stage   <= 1'b0;
-        round_stage  <= 1'b0;
-        offset_stage <= 1'b0;
-        clamp_stage  <= 1'b0;
-        latch_q      <= 1'b0;
-      end else begin
-        load_stage   <= evaluate;
-        round_stage  <= load_stage;
-        offset_stage <= round_stage;
-        clamp_stage  <= offset_stage;
-        latch_q      <= latch_slot;
-      end
 
     // commit handshake
     // committed[track] crosses from the ctrl domain unsynchronized. It is

@@ -200,7 +200,6 @@ module irc_top
   sample_t [3:0]       direct;
   logic [3:0]          direct_realign;
   timeline_t           timeline;
-  timeline_t           steer_timeline;
   sample_t [3:0]       reflected;
   align_status_t [3:0] align_status;
   logic [31:0]         second;
@@ -265,7 +264,6 @@ module irc_top
     .direct,
     .direct_realign,
     .timeline,
-    .timeline_steer (steer_timeline),
     .reflected,
     .align_status,
     .second,
@@ -308,7 +306,7 @@ module irc_top
   steering steer (
     .corr_clk,
     .corr_rst_n    (corr_reset_copy[STEER_RESET]),
-    .timeline      (steer_timeline),
+    .timeline,
     .committed,
     .commit_req,
     .commit_ack,

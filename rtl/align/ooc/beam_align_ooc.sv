@@ -25,7 +25,6 @@ module beam_align_ooc
   output sample_t [3:0]       direct,
   output logic [3:0]          direct_realign,
   output timeline_t           timeline,
-  output timeline_t           timeline_steer,
   output sample_t [3:0]       reflected,
   output align_status_t [3:0] align_status,
   output logic [31:0]         second,
@@ -54,7 +53,7 @@ module beam_align_ooc
   logic [31:0]         direct_slot_d, second_d;
   sample_t [3:0]       direct_d, reflected_d;
   logic [3:0]          direct_realign_d;
-  timeline_t           timeline_d, timeline_steer_d;
+  timeline_t           timeline_d;
   align_status_t [3:0] align_status_d;
   logic [2:0]          pps_state_d;
   logic [7:0]          stream_locked_d;
@@ -80,7 +79,6 @@ module beam_align_ooc
     .direct         (direct_d),
     .direct_realign (direct_realign_d),
     .timeline       (timeline_d),
-    .timeline_steer (timeline_steer_d),
     .reflected      (reflected_d),
     .align_status   (align_status_d),
     .second         (second_d),
@@ -95,7 +93,6 @@ module beam_align_ooc
     direct         <= direct_d;
     direct_realign <= direct_realign_d;
     timeline       <= timeline_d;
-    timeline_steer <= timeline_steer_d;
     reflected      <= reflected_d;
     align_status   <= align_status_d;
     second         <= second_d;
