@@ -52,29 +52,29 @@ inputs changes, never because of a file date.
 
 The figures below come from the commit named in each row and from the runs
 named there; every run can be repeated from the committed files with the
-target shown. The rows at commit 4f29cd6 come from one `.ci/run` on a clean
-clone with an empty HOME, which passed in 38 min 44 s on this machine while
-nine place-and-route runs shared its 15 cores (on a quiet machine the run
+target shown. The rows at commit e65335a come from one `.ci/run` on a clean
+clone with an empty HOME, which passed in 39 min 3 s on this machine while
+three place-and-route runs shared its 15 cores (on a quiet machine the run
 of commit eeba55d took 10 min 2 s).
 "Met" means the check ran and passed; "open" means it did not run or did
 not pass.
 
 | Item | State | Figure | Source |
 |---|---|---|---|
-| Main path at full size (8 beams, 4 tracks, 128 lags, 16 bins) through the pins, every map bit for bit against the model | met | main_path 16 of 16 maps; delay_steps, falling_delay, qspi_cut_frame, saturation, smoke, commit_latch and pps_at_sample_edge pass with every map compared | `make test`, commit 4f29cd6 |
-| Fault cases through the pins (gap, runt, clock stop, return after PPS, PPS step, reference loss fast and slow) | met | 7 of 7 cases pass; flags of the damaged seconds checked, later maps bit-exact | `make test`, commit 4f29cd6 |
-| Lag array RTL against its synthesized netlist | met | 31,174 checks at 128 lags and 31,870 at 140 lags, 0 failed, with resets inside the dump and read windows; 140 lags also in Icarus | `make unit`, commit 4f29cd6; Icarus run in `tb/unit/lag/README.rst` |
-| SRAM delay line unit tests from the model-checking counterexamples | partly met | 14 pass, 1 listed miss (sram_clock_hold_low, see known issues) | `make unit`, commit 4f29cd6 |
-| Four-state run (Icarus), no unknown control output after reset | met | smoke, 20 us after acquisition | `make sim-icarus`, commit 4f29cd6 |
-| Line coverage of the RTL (target 90%) | met on main_path | 95.5% (2,255 of 2,362 lines) | `make sim`, commit 4f29cd6 |
-| Bit-exact model | met | one full second (40,000,000 samples, four tracks) in 2.7 s on 15 processes, 18.7 s on one (commit d3fbe50); 69 unit tests pass | `model/bench_second.py`, `make model-test`, commit 4f29cd6 |
+| Main path at full size (8 beams, 4 tracks, 128 lags, 16 bins) through the pins, every map bit for bit against the model | met | main_path 16 of 16 maps; delay_steps, falling_delay, qspi_cut_frame, saturation, smoke, commit_latch and pps_at_sample_edge pass with every map compared | `make test`, commit e65335a |
+| Fault cases through the pins (gap, runt, clock stop, return after PPS, PPS step, reference loss fast and slow) | met | 7 of 7 cases pass; flags of the damaged seconds checked, later maps bit-exact | `make test`, commit e65335a |
+| Lag array RTL against its synthesized netlist | met | 31,174 checks at 128 lags and 31,870 at 140 lags, 0 failed, with resets inside the dump and read windows; 140 lags also in Icarus | `make unit`, commit e65335a; Icarus run in `tb/unit/lag/README.rst` |
+| SRAM delay line unit tests from the model-checking counterexamples | partly met | 14 pass, 1 listed miss (sram_clock_hold_low, see known issues) | `make unit`, commit e65335a |
+| Four-state run (Icarus), no unknown control output after reset | met | smoke, 20 us after acquisition | `make sim-icarus`, commit e65335a |
+| Line coverage of the RTL (target 90%) | met on main_path | 95.5% (2,252 of 2,359 lines) | `make sim`, commit e65335a |
+| Bit-exact model | met | one full second (40,000,000 samples, four tracks) in 2.7 s on 15 processes, 18.7 s on one (commit d3fbe50); 69 unit tests pass | `model/bench_second.py`, `make model-test`, commit e65335a |
 | SRAM ordering model-checked in Murphi | met | 2 models, 3 correct configurations (16.1 M, 7.8 M and 2.6 M states) and 22 broken variants that must fail; all 25 as expected in 6 min 4 s | `make model`, commit 40ef516 |
-| Primitive counts against the specification | met | 120 EBR and 72 MULT18X18D in the image, 1 and 0 in the lag array; a lag array with a `*` product gives 42 MULT18X18D and fails | `make primitives primitives-star`, commit 4f29cd6 |
-| Every port on its pin and I/O standard | met | 142 ports, 60 SRAM signals on the 60 pins of banks 0 and 1 | `make constraints pack`, commit 4f29cd6 |
-| Planted faults caught | met | M01, M04 and M05 (RTL) and M03 (constraints) caught, M02 shown equivalent; M05 first survived and is caught by the new SRAM unit test sram_steer_restart | `make mutants`, commit 4f29cd6 |
+| Primitive counts against the specification | met | 120 EBR and 72 MULT18X18D in the image, 1 and 0 in the lag array; a lag array with a `*` product gives 42 MULT18X18D and fails | `make primitives primitives-star`, commit e65335a |
+| Every port on its pin and I/O standard | met | 142 ports, 60 SRAM signals on the 60 pins of banks 0 and 1 | `make constraints pack`, commit e65335a |
+| Planted faults caught | met | M01, M04 and M05 (RTL) and M03 (constraints) caught, M02 shown equivalent; M05 first survived and is caught by the new SRAM unit test sram_steer_restart | `make mutants`, commit e65335a |
 | Units timed out of context a third above their clocks | met | lag array 181.6/184.7 MHz (commit c7ecbcc), track DSP 165.0/167.1/167.2 MHz (in a track region), alignment 171.9/175.2 MHz, SRAM delay line 174.4/176.9 MHz corr and 188.1/186.4 MHz sram, steering 215/238 MHz, host 165/167 MHz qspi and 131/128 MHz ctrl | `runs/ooc-*.md` |
-| Full-image place and route | met (diagnostic) | routed completely with bitstream: netlist F2 at 72.8% TRELLIS_COMB and 68.1% flip-flops, 120 EBR, 72 MULT18X18D; router2 converged in 89 iterations (1,175 s) with a 50-tile window | run fK, `runs/pnr-3/record.md`; netlist of commit d429e75, flow of commit 3ad230b |
-| corr_clk 120 MHz, sram_clk 133.33 MHz, all clocks with hold, on four seeds | open | routed on one seed: corr_clk 73.72 MHz, sram_clk 128.57 MHz, ctrl_clk 61.60 of 60 MHz, the other clocks met; no hold violation reported | run fK, `runs/pnr-3/record.md` |
+| Full-image place and route | met (diagnostic) | routed completely with bitstream: netlist F2 at 72.8% TRELLIS_COMB and 68.1% flip-flops, 120 EBR, 72 MULT18X18D; router2 converged in 89 iterations (1,175 s) with a 50-tile window | run fK, `runs/pnr-3/record.md`; netlist of commit d429e75, whose RTL the current commit has again; flow of commit 3ad230b |
+| corr_clk 120 MHz, sram_clk 133.33 MHz, all clocks with hold, on four seeds | open | routed on one seed: corr_clk 73.72 MHz, sram_clk 128.57 MHz, ctrl_clk 61.60 of 60 MHz, the other clocks met; no hold violation reported; seeds 3, 4 and 5 did not finish routing (lowest 92 to 4,495 overused wires, then rising) | run fK and runs fS3 to fS5, `runs/pnr-3/record.md` |
 | Full-length one-second runs in Verilator at the stated rates | open | not run | |
 | Netlist smoke test of the whole image | met | smoke 12 of 12 maps on the synthesized netlist of 165cd7c, built in 38 min and run in 11 min; fails on a netlist with one lag sum bit inverted | `make sim-netlist` (outside CI), `tb/README.rst` section 10 |
 | Crossing delays against their bounds from routed delays | met on one run | every pair of clock domains within the smallest bound of its crossings; closest mon_clk to qspi_cs_n 9.41 of 10.0 ns (X17), ctrl_clk to corr_clk 7.45 of 8.33 ns | `scripts/check_crossings.py` on run fK, `runs/pnr-3/record.md` |
@@ -87,34 +87,36 @@ not pass.
 This is the one list of known issues: missed targets, failing tests, parts
 not built and weaknesses found by tests or by reasoning.
 
-1. **Full-image routing converges only with a wide window, and the
-   committed netlist has not been routed.** The image packs at 72% of the
-   LUT sites (60,897 TRELLIS_COMB, 8,256 sites of them the lag arrays'
-   accumulator rings in distributed RAM) and 68% of the flip-flops. Router2
-   converged on netlist F2 (commit d429e75, seed 2) only with its own
-   doubling congestion cost and a 50-tile search window; with a 25-tile
-   window, growing congestion costs fell to between 22 and 1,328 overused
-   wires and rose again, and router2's alternate weights levelled off at
-   2,000 or more. No placement of netlist G' (commit 0476665, steering's
-   decode and stages per track) or of its first form G with the image's
-   `columns` plan has finished: G on seeds 2 to 4 and G' on seed 2 were
-   stopped after 50 to 90 minutes in the static placer's strict
-   legalisation or annealing refinement, and G' on seeds 1, 3, 4 and 5 was
-   still there after 40 minutes when this was written. With the lag-array plan G' placed, and its routing fell to 1,412
-   overused wires and rose again. Runs before commit 3ad230b routed at
-   12 MHz clock targets, because the routing-only run lost the
-   constraints of the global clock nets (`runs/pnr-3/record.md`).
+1. **Full-image placement and routing are fragile at this fill.** The
+   image packs at 72% of the LUT sites (60,897 TRELLIS_COMB, 8,256 sites of
+   them the lag arrays' accumulator rings in distributed RAM) and 68% of the
+   flip-flops. Router2 converged on the committed netlist (F2, seed 2) only
+   with its own doubling congestion cost and a 50-tile search window, and
+   with those settings not on seeds 3, 4 and 5 (lowest 92 to 4,495
+   overused wires, then rising); with a 25-tile window, growing congestion
+   costs fell to between 22 and 1,328 overused wires and rose again, and router2's alternate weights levelled
+   off at 2,000 or more. nextpnr's static placer stalls on many variants:
+   a change that kept steering's slot decode and evaluation stages apart
+   per use and per track (35 more flip-flops) did not place with the
+   image's plan in eight attempts on seeds 1 to 5, against four of five
+   seeds for the committed netlist, and was taken back (commit e65335a);
+   the cause was not found. Runs before commit 3ad230b routed at 12 MHz
+   clock targets, because the routing-only run lost the constraints of the
+   global clock nets (`runs/pnr-3/record.md`).
 2. **Timing at 120 MHz is not met on the device.** The routed diagnostic
    run reaches 73.72 MHz on corr_clk and 128.57 MHz on sram_clk (ctrl_clk
    61.60 of 60 MHz). The worst corr_clk path is a lag cell's delay register
    to its accumulator ring (13.56 ns, 11.69 ns of it routing around the
    congested area between the SRAM pins and the host port); the worst
    ctrl_clk path runs from a track DSP's map-read handshake through the
-   host register file to another track's model enables (16.24 ns). In the
-   congested area nearly every logic tile's reset takes one of the few
-   length-2 lines that reach a tile's set/reset input, because 38,670
-   flip-flops have an asynchronous reset on general routing. The units all
-   meet their out-of-context targets.
+   host register file to another track's model enables (16.24 ns). By the
+   Trellis database a logic tile's set/reset input is reached only from
+   two length-2 lines per direction, the V00 lines and a few global lines,
+   and 38,635 flip-flops take an asynchronous reset over general routing,
+   so resets likely crowd those lines (reasoned, not measured). Steering's
+   stage registers still enable all four tracks' result registers across
+   the device (15.26 ns of routing on the same placement routed at 12 MHz
+   targets). The units all meet their out-of-context targets.
 3. **sram_clk held low without a reset corrupts reads.** With sram_clk held
    low for two slot groups, read capture takes the next read's word under the
    right address tag (unit test sram_clock_hold_low, a listed miss). A PLL B

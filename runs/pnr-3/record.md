@@ -118,7 +118,15 @@ iteration.
 
 With the growing present cost and a 25-tile window every run fell far
 below the alternate weights' plateau and then rose again; with a 50-tile
-window the same weights converged. The image's routing settings are now
+window the same weights converged.
+
+The same settings did not converge on the other placements of F2 (seeds
+3, 4 and 5, `columns`, placed and routed by `scripts/pnr.sh` of commit
+2a7c1b2; placement estimates 62.57, 64.28 and 72.30 MHz on corr_clk):
+seed 4 fell to 92 overused wires at iteration 46 and rose to 689 at 101,
+seed 3 to 4,348 at iteration 14 and seed 5 to 4,495 at iteration 14, both
+rising after, at about three minutes per iteration. All three were
+stopped. The routing converges on one placement of four. The image's routing settings are now
 margin 50 with router2's own weights and estimate weight 0.8
 (`scripts/route_settings.py`, specification section 11.5).
 
@@ -138,12 +146,18 @@ the alternate weights at margin 25 and rose again from 5,959 (iteration
 25; with the image's settings (margin 50) it fell to 3,155 (iteration 15)
 and rose to 4,959 (iteration 22). hA2 (G', seed 2; estimates 69.77, 79.80
 and 68.96 MHz) fell to 1,412 (iteration 20) with the image's settings and
-rose to 1,812 (iteration 27). All were stopped. With the `columns` plan,
-G' on seeds 3, 4 and 5 was still in strict legalisation after 40 minutes
-and seed 1 in the annealer's refinement when this record was written;
-G' on seed 2 and G on seeds 2 and 4 were stopped in strict legalisation
-after 50 to 60 minutes, and G on seed 3 after 90 minutes in the
-annealer's refinement.
+rose to 1,812 (iteration 27). All were stopped.
+
+With the image's `columns` plan no placement of G or G' finished: G on
+seeds 2 and 4 and G' on seeds 2, 3, 4 and 5 stayed in strict legalisation
+for 40 to 60 minutes, and G on seed 3 and G' on seed 1 legalised but stayed
+at the fifth iteration of the annealing refinement for 90 and 60 minutes;
+all were stopped. Netlist F2 placed with the same plan on seeds 2, 3, 4
+and 5 in about 15 minutes each (seed 1 stalled in the first half of the
+series). G and G' differ from F2 by 35 flip-flops and 34 to 52 LUT4, and
+their counts of clock, set/reset and enable groups are within 1% of F2's,
+so the cause was not found. Commit e65335a took the change back: the
+image's RTL is again that of d429e75, and `make synth` gives netlist F2.
 
 ## 5 The routed run fK (diagnostic)
 
@@ -211,8 +225,9 @@ Worst paths, from nextpnr's critical path reports:
 
 The same placement routed at 12 MHz targets (fF) gave 63.87 MHz on
 corr_clk, limited by steering's `clamp_stage` register enabling track 3's
-result registers across the device (15.26 ns of routing); netlist G
-removes that path by keeping steering's stages per track.
+result registers across the device (15.26 ns of routing); netlist G kept
+steering's stages per track against that path but did not place (section
+4).
 
 What failed and the fix that follows: corr_clk reaches 61% of its target
 and sram_clk 96%. The corr_clk and ctrl_clk paths are routing, not logic:
@@ -220,9 +235,9 @@ long nets through the congested area between the SRAM pins and the host
 port, and high-fan-out enables that span the device (the host register
 file's per-track enables, steering's stage enables in F2). The fixes that
 follow are to keep each track's enables and handshakes local to the track
-(done for steering in netlist G), to register the host's per-track
-enables near each track, and to lower the demand in the congested area
-(section 6).
+(for steering in a form that places, unlike netlist G), to register the
+host's per-track enables near each track, and to lower the demand in the
+congested area (section 6).
 
 ## 6 What limits routing
 
@@ -239,36 +254,33 @@ length-0 lines and 666 wires that nextpnr gives no type.
 A reason for the length-2 lines: in the Trellis database's logic tile
 (PLC2), a tile's set/reset inputs LSR0 and LSR1 are reached only from the
 length-2 lines H02x0301 and H02x0501, the V00 lines and the global lines
-G_HPBX04 to 08, 14 and 15. 38,670 flip-flops take an asynchronous reset
+G_HPBX04 to 08, 14 and 15. 38,635 flip-flops take an asynchronous reset
 from 24 reset nets (up to 3,138 flip-flops each) and 18,486 a synchronous
 clear, all on general routing, so nearly every logic tile in use draws one
-of those few length-2 lines for its reset (counts of netlist G). Resets that datapath registers
+of those few length-2 lines for its reset (counts of netlist F2). Resets that datapath registers
 do not need, or reset nets carried on global lines, would free them; this
 has not been tried.
 
 The strict legaliser of the static placer stalled on every netlist or plan
 that added flip-flops or placement regions: netlist F (824 more
 flip-flops than F2), the hierarchical netlist H, every plan that
-constrained logic rather than only multipliers and block RAMs, and netlist
-G with the `columns` plan on seeds 2 and 4 (stopped after 60 min) and G'
-on seed 2. G on seed 3 legalised but stayed in the annealer's refinement
-for 90 min. In the ECP5 architecture the eight flip-flops of a logic tile
-share one clock and one set/reset net and each slice one clock enable, and
-nextpnr's legaliser does not rip up a cell that belongs to a cluster (a
-carry chain); at 72% LUT and 68% flip-flop fill with, in netlist G, 432
-distinct clock and set/reset groups and 1,087 clock, set/reset and enable
-combinations, the
-last cells find no legal free site near their targets.
+constrained logic rather than only multipliers and block RAMs, and
+netlists G and G' (section 4). In the ECP5 architecture the eight
+flip-flops of a logic tile share one clock and one set/reset net and each
+slice one clock enable, and nextpnr's legaliser does not rip up a cell
+that belongs to a cluster (a carry chain). At 72% LUT and 68% flip-flop
+fill, with 432 distinct clock and set/reset groups and 1,078 clock,
+set/reset and enable combinations in netlist F2, this is the likely reason
+that the last cells find no legal free site near their targets; it was
+reasoned from the code, not measured.
 
 ## 7 Open
 
-The image has been routed once (fK, netlist F2), but not at its clock
-targets: corr_clk 73.72 of 120 MHz and sram_clk 128.57 of 133.35 MHz.
-Netlist G' of commit 0476665 has not been routed: with the `columns`
-plan no placement finished in this series, and with the lag-array plan
-its routing diverged, and no netlist has been routed on four seeds. On
-the placement of F2, `scripts/placed_paths.py` puts
-further estimated corr_clk paths on the reset copies' inverters, which
+The image has been routed once (fK, netlist F2, which the committed RTL
+synthesizes to), but not at its clock targets: corr_clk 73.72 of 120 MHz
+and sram_clk 128.57 of 133.35 MHz, and on one seed of four tried
+(section 4). Steering's stage enables still span the four tracks. On the
+placement of F2, `scripts/placed_paths.py` puts further estimated corr_clk paths on the reset copies' inverters, which
 reach up to 3,138 flip-flops each (16.4 to 16.9 ns), and each track DSP's
 block start, which reaches its NCO over 36 to 47 columns (16.5 to
 16.7 ns). The host register file holds three copies of each track's
@@ -280,7 +292,9 @@ A routing run is repeated from the committed files with, for example:
     PNR_NAME=p3_s2 FLOORPLAN=1 make pnr-diagnostic SEED=2
 
 and `ROUTE_SETTINGS="router2/bbMargin/x=25 router2/bbMargin/y=25"` for
-another margin. fK is the same with the netlist of commit d429e75.
+another margin. That command with seed 2 repeats fK: the committed RTL
+synthesizes to netlist F2, and the placing step is the one fK's placement
+came from. Router2 was not checked to repeat its iterations exactly.
 
 The picture (`placement.png`, colours as in `runs/pnr-1/`) is the routed
 placement of fK, written by the committed flow.
