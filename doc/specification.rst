@@ -1030,7 +1030,8 @@ falls to zero after the first iteration and only the history cost
 separates the nets: on the same placement those runs levelled off at 2,000
 to 5,000 overused wires, and with the doubling weight and a margin of 25
 tiles the count fell to 421 and rose again; with a margin of 50 tiles the
-routing converged (``runs/pnr-3/record.md``).
+routing of seed 2's placement converged, while those of seeds 3, 4 and 5
+did not (``runs/pnr-3/record.md``).
 
 The routing run reads the placed netlist, whose global clock nets the
 packer of the placing run made; the LPF's FREQUENCY lines and the PLL
