@@ -17,7 +17,7 @@ JOBS    ?= 4
 STAGE   := scripts/stage.sh
 
 .PHONY: all ci lint test model-test unit cases sim sim-directed sim-icarus synth \
-        primitives primitives-star pack constraints model pnr pnr-diagnostic synth-hier \
+        primitives primitives-star pack constraints model pnr pnr-diagnostic synth-hier crossings-check \
         mutants mutant-check-rtl mutant-check-constraints sim-netlist clean
 
 all: test synth pack
@@ -27,7 +27,7 @@ all: test synth pack
 # ============================================================================
 
 ci:
-	$(MAKE) lint constraints
+	$(MAKE) lint constraints crossings-check
 	$(MAKE) -j$(JOBS) test synth-checks mutants
 
 synth-checks: primitives primitives-star pack
@@ -147,6 +147,21 @@ pnr: synth constraints
 
 pnr-diagnostic: synth constraints
 	scripts/pnr.sh $(SEED) --timing-allow-fail
+
+# The crossing check on a routed run's timing lines, and on two copies that
+# must fail (tests/cases/crossings/README.md).
+crossings-check:
+	rm -rf build/crossings && mkdir -p build/crossings
+	python3 scripts/check_crossings.py tests/cases/crossings/routed.log > build/crossings/routed.md
+	sed 's/-> posedge $$glbnet$$corr_clk               : 7.45 ns/-> posedge $$glbnet$$corr_clk               : 8.45 ns/' \
+	  tests/cases/crossings/routed.log > build/crossings/over_bound.log
+	sed 's/$$glbnet$$mon_clk  /$$glbnet$$new_clk  /' tests/cases/crossings/routed.log > build/crossings/unknown_clock.log
+	cmp -s tests/cases/crossings/routed.log build/crossings/over_bound.log && \
+	  { echo "crossings-check: the raised copy is unchanged"; exit 1; } || true
+	for bad in over_bound unknown_clock; do \
+	  if python3 scripts/check_crossings.py build/crossings/$$bad.log > build/crossings/$$bad.md; then \
+	    echo "crossings-check: $$bad passed"; exit 1; fi; done
+	@echo "crossings-check: routed.log passes, over_bound and unknown_clock fail"
 
 # ============================================================================
 # Netlist smoke test (outside CI)

@@ -41,6 +41,7 @@ Other targets are listed in the following table.
 | `make pack` | constraint checks and nextpnr packing with every port on its pin |
 | `make model` | Murphi model checks of the SRAM ordering (outside CI) |
 | `make pnr SEED=n` | full place and route, timing report and bitstream (outside CI): placement, then routing of the placed netlist with the router settings of `scripts/route_settings.py`; `FLOORPLAN=1` keeps each track's multipliers and block RAMs in a quarter of the columns (other plans in `syn/floorplan.py`), `ROUTE_SETTINGS` and `ROUTE_TIMEOUT` change the routing; `make pnr-diagnostic` adds `--timing-allow-fail`; a routed run also gets `scripts/check_crossings.py` |
+| `make crossings-check` | the routed-crossing check on the timing lines of run fK (`tests/cases/crossings/`), and on two copies that must fail (in CI) |
 | `make synth-hier` | the image synthesized with every unit kept apart (`build/synth_hier/`; `NETLIST=build/synth_hier/irc_top.json` places it) |
 | `make mutants` | the planted faults of `tests/mutants.csv`, each of which must be caught |
 | `make ci` | everything CI runs (`.ci/run` installs the Python packages first) |
@@ -77,7 +78,7 @@ not pass.
 | corr_clk 120 MHz, sram_clk 133.33 MHz, all clocks with hold, on four seeds | open | routed on one seed: corr_clk 73.72 MHz, sram_clk 128.57 MHz, ctrl_clk 61.60 of 60 MHz, the other clocks met; no hold violation reported; seeds 3, 4 and 5 did not finish routing (lowest 92 to 4,495 overused wires, then rising) | run fK and runs fS3 to fS5, `runs/pnr-3/record.md` |
 | Full-length one-second runs in Verilator at the stated rates | open | not run | |
 | Netlist smoke test of the whole image | met | smoke 12 of 12 maps on the synthesized netlist of 165cd7c, built in 38 min and run in 11 min; fails on a netlist with one lag sum bit inverted | `make sim-netlist` (outside CI), `tb/README.rst` section 10 |
-| Crossing delays against their bounds from routed delays | met on one run | every pair of clock domains within the smallest bound of its crossings; closest mon_clk to qspi_cs_n 9.41 of 10.0 ns (X17), ctrl_clk to corr_clk 7.45 of 8.33 ns | `scripts/check_crossings.py` on run fK, `runs/pnr-3/record.md` |
+| Crossing delays against their bounds from routed delays | met on one run | every pair of clock domains within the smallest bound of its crossings; closest mon_clk to qspi_cs_n 9.41 of 10.0 ns (X17), ctrl_clk to corr_clk 7.45 of 8.33 ns | `scripts/check_crossings.py` on run fK, `runs/pnr-3/record.md`; the check and its two failing copies in `make crossings-check`, commit @@CI@@ |
 | Raw snapshot unit | open | not built; registers exist | |
 | 140-lag configuration | partly | lag array and DSP elaborate with the planned memories (track DSP 37 EBR); DSP at 140 lags meets 160 MHz on seed 1 and misses on seed 2 | `runs/ooc-dsp.md`, `runs/ooc-lag-array.md` |
 
