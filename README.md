@@ -53,32 +53,31 @@ inputs changes, never because of a file date.
 
 The figures below come from the commit named in each row and from the runs
 named there; every run can be repeated from the committed files with the
-target shown. The rows at commit e65335a come from one `.ci/run` on a clean
-clone with an empty HOME, which passed in 39 min 3 s on this machine while
-three place-and-route runs shared its 15 cores (on a quiet machine the run
-of commit eeba55d took 10 min 2 s).
+target shown. The rows at commit e056b3d come from one `.ci/run` on a clean
+clone with an empty HOME, which passed in 35 min 10 s on this machine with
+no other run sharing it.
 "Met" means the check ran and passed; "open" means it did not run or did
 not pass.
 
 | Item | State | Figure | Source |
 |---|---|---|---|
-| Main path at full size (8 beams, 4 tracks, 128 lags, 16 bins) through the pins, every map bit for bit against the model | met | main_path 16 of 16 maps; delay_steps, falling_delay, qspi_cut_frame, saturation, smoke, commit_latch and pps_at_sample_edge pass with every map compared | `make test`, commit e65335a |
-| Fault cases through the pins (gap, runt, clock stop, return after PPS, PPS step, reference loss fast and slow) | met | 7 of 7 cases pass; flags of the damaged seconds checked, later maps bit-exact | `make test`, commit e65335a |
+| Main path at full size (8 beams, 4 tracks, 128 lags, 16 bins) through the pins, every map bit for bit against the model | met | main_path 16 of 16 maps; delay_steps, falling_delay, qspi_cut_frame, saturation, smoke, commit_latch and pps_at_sample_edge pass with every map compared | `make test`, commit e056b3d |
+| Fault cases through the pins (gap, runt, clock stop, return after PPS, PPS step, reference loss fast and slow) | met | 7 of 7 cases pass; flags of the damaged seconds checked, later maps bit-exact | `make test`, commit e056b3d |
 | Lag array RTL against its synthesized netlist | met | 31,174 checks at 128 lags and 31,870 at 140 lags, 0 failed, with resets inside the dump and read windows; 140 lags also in Icarus | `make unit`, commit e65335a; Icarus run in `tb/unit/lag/README.rst` |
-| SRAM delay line unit tests from the model-checking counterexamples | partly met | 14 pass, 1 listed miss (sram_clock_hold_low, see known issues) | `make unit`, commit e65335a |
-| Four-state run (Icarus), no unknown control output after reset | met | smoke, 20 us after acquisition | `make sim-icarus`, commit e65335a |
-| Line coverage of the RTL (target 90%) | met on main_path | 95.5% (2,252 of 2,359 lines) | `make sim`, commit e65335a |
-| Bit-exact model | met | one full second (40,000,000 samples, four tracks) in 2.7 s on 15 processes, 18.7 s on one (commit d3fbe50); 69 unit tests pass | `model/bench_second.py`, `make model-test`, commit e65335a |
+| SRAM delay line unit tests from the model-checking counterexamples | partly met | 14 pass, 1 listed miss (sram_clock_hold_low, see known issues) | `make unit`, commit e056b3d |
+| Four-state run (Icarus), no unknown control output after reset | met | smoke, 20 us after acquisition | `make sim-icarus`, commit e056b3d |
+| Line coverage of the RTL (target 90%) | met on main_path | 95.5% (2,252 of 2,359 lines) | `make sim`, commit e056b3d |
+| Bit-exact model | met | one full second (40,000,000 samples, four tracks) in 2.7 s on 15 processes, 18.7 s on one (commit d3fbe50); 69 unit tests pass | `model/bench_second.py`, `make model-test`, commit e056b3d |
 | SRAM ordering model-checked in Murphi | met | 2 models, 3 correct configurations (16.1 M, 7.8 M and 2.6 M states) and 22 broken variants that must fail; all 25 as expected in 6 min 4 s | `make model`, commit 40ef516 |
-| Primitive counts against the specification | met | 120 EBR and 72 MULT18X18D in the image, 1 and 0 in the lag array; a lag array with a `*` product gives 42 MULT18X18D and fails | `make primitives primitives-star`, commit e65335a |
-| Every port on its pin and I/O standard | met | 142 ports, 60 SRAM signals on the 60 pins of banks 0 and 1 | `make constraints pack`, commit e65335a |
-| Planted faults caught | met | M01, M04 and M05 (RTL) and M03 (constraints) caught, M02 shown equivalent; M05 first survived and is caught by the new SRAM unit test sram_steer_restart | `make mutants`, commit e65335a |
+| Primitive counts against the specification | met | 120 EBR and 72 MULT18X18D in the image, 1 and 0 in the lag array; a lag array with a `*` product gives 42 MULT18X18D and fails | `make primitives primitives-star`, commit e056b3d |
+| Every port on its pin and I/O standard | met | 142 ports, 60 SRAM signals on the 60 pins of banks 0 and 1 | `make constraints pack`, commit e056b3d |
+| Planted faults caught | met | M01, M04 and M05 (RTL) and M03 (constraints) caught, M02 shown equivalent; M05 first survived and is caught by the new SRAM unit test sram_steer_restart | `make mutants`, commit e056b3d |
 | Units timed out of context a third above their clocks | met | lag array 181.6/184.7 MHz (commit c7ecbcc), track DSP 165.0/167.1/167.2 MHz (in a track region), alignment 171.9/175.2 MHz, SRAM delay line 174.4/176.9 MHz corr and 188.1/186.4 MHz sram, steering 215/238 MHz, host 165/167 MHz qspi and 131/128 MHz ctrl | `runs/ooc-*.md` |
 | Full-image place and route | met (diagnostic) | routed completely with bitstream: netlist F2 at 72.8% TRELLIS_COMB and 68.1% flip-flops, 120 EBR, 72 MULT18X18D; router2 converged in 89 iterations (1,175 s) with a 50-tile window | run fK, `runs/pnr-3/record.md`; netlist of commit d429e75, whose RTL the current commit has again; flow of commit 3ad230b |
 | corr_clk 120 MHz, sram_clk 133.33 MHz, all clocks with hold, on four seeds | open | routed on one seed: corr_clk 73.72 MHz, sram_clk 128.57 MHz, ctrl_clk 61.60 of 60 MHz, the other clocks met; no hold violation reported; seeds 3, 4 and 5 did not finish routing (lowest 92 to 4,495 overused wires, then rising) | run fK and runs fS3 to fS5, `runs/pnr-3/record.md` |
 | Full-length one-second runs in Verilator at the stated rates | open | not run | |
 | Netlist smoke test of the whole image | met | smoke 12 of 12 maps on the synthesized netlist of 165cd7c, built in 38 min and run in 11 min; fails on a netlist with one lag sum bit inverted | `make sim-netlist` (outside CI), `tb/README.rst` section 10 |
-| Crossing delays against their bounds from routed delays | met on one run | every pair of clock domains within the smallest bound of its crossings; closest mon_clk to qspi_cs_n 9.41 of 10.0 ns (X17), ctrl_clk to corr_clk 7.45 of 8.33 ns | `scripts/check_crossings.py` on run fK, `runs/pnr-3/record.md`; the check and its two failing copies in `make crossings-check`, commit @@CI@@ |
+| Crossing delays against their bounds from routed delays | met on one run | every pair of clock domains within the smallest bound of its crossings; closest mon_clk to qspi_cs_n 9.41 of 10.0 ns (X17), ctrl_clk to corr_clk 7.45 of 8.33 ns | `scripts/check_crossings.py` on run fK, `runs/pnr-3/record.md`; the check and its two failing copies in `make crossings-check`, commit e056b3d |
 | Raw snapshot unit | open | not built; registers exist | |
 | 140-lag configuration | partly | lag array and DSP elaborate with the planned memories (track DSP 37 EBR); DSP at 140 lags meets 160 MHz on seed 1 and misses on seed 2 | `runs/ooc-dsp.md`, `runs/ooc-lag-array.md` |
 
