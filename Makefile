@@ -17,7 +17,7 @@ JOBS    ?= 4
 STAGE   := scripts/stage.sh
 
 .PHONY: all ci lint test model-test unit cases sim sim-directed sim-icarus synth \
-        primitives primitives-star pack constraints model pnr pnr-diagnostic synth-hier crossings-check \
+        primitives primitives-star pack constraints model pnr pnr-seed pnr-diagnostic synth-hier crossings-check \
         mutants mutant-check-rtl mutant-check-constraints sim-netlist clean
 
 all: test synth pack
@@ -142,7 +142,16 @@ model:
 # Full place and route (outside CI)
 # ============================================================================
 
+# The committed seed and three others, side by side (one core each).
+PNR_SEED   := 2
+PNR_OTHERS := 1 3 4
+FLOORPLAN  ?= full
+export FLOORPLAN
+
 pnr: synth constraints
+	python3 scripts/pnr_seeds.py $(PNR_SEED) $(PNR_OTHERS)
+
+pnr-seed: synth constraints
 	scripts/pnr.sh $(SEED)
 
 pnr-diagnostic: synth constraints

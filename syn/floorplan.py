@@ -20,15 +20,32 @@
 #   host  the columns plan, and the host register file in the lower right
 #   sram  the columns plan, and the SRAM controller and queues by their pins
 #   lag   the columns plan, and the four lag arrays below row 24
+#   full  every unit in a region: each track's logic and hard blocks in its
+#         column below the SRAM strip, the delay line in the strip along the
+#         top-edge pins, the host beside its pins on the right edge and each
+#         front end's capture beside its pins
 # Variants join with "+" (sram+host).
 import os
 
 HARD_BLOCKS = ("MULT18X18D", "DP16KD")
 PLAN = set(os.environ.get("FLOORPLAN", "1").replace("1", "columns").split("+"))
-if not PLAN <= {"columns", "low", "mid", "quad", "dsp", "host", "sram", "lag"}:
+if not PLAN <= {"columns", "low", "mid", "quad", "dsp", "host", "sram", "lag", "full"}:
     raise ValueError(f"floorplan.py: unknown FLOORPLAN {os.environ.get('FLOORPLAN')!r}")
 
 COLUMNS = [(0, 31), (32, 63), (64, 95), (96, 126)]
+
+# full plan: rows 0 to FULL_STRIP hold the delay line along the SRAM pins.
+# The first block RAM row is row 22 (multiplier rows 10, 34 and 58, block
+# RAM rows 22, 46, 70 and 82), so the delay line's block RAMs may go down to
+# it.
+FULL_STRIP = 11
+FULL_STRIP_RAM = 23
+FULL_UNITS = {
+    "delay_line.": ("sram_strip", (0, 0, 126, FULL_STRIP)),
+    "host.": ("host_port", (102, 24, 126, 60)),
+    "align.g_fe[0].": ("align_up", (0, 14, 12, 62)),
+    "align.g_fe[1].": ("align_dn", (112, 44, 126, 94)),
+}
 
 if "quad" in PLAN:
     REGIONS = [(0, 0, 63, 47), (64, 0, 126, 47), (0, 48, 63, 95), (64, 48, 126, 95)]
@@ -38,6 +55,8 @@ else:
         top = 0
         if "low" in PLAN or ("mid" in PLAN and track in (1, 2)):
             top = 30
+        if "full" in PLAN:
+            top = FULL_STRIP + 1
         REGIONS.append((left, top, right, 95))
 
 for track, (x0, y0, x1, y1) in enumerate(REGIONS):
@@ -52,12 +71,19 @@ if "sram" in PLAN:
     ctx.createRectangularRegion("sram_ctrl", 56, 0, 126, 23)
 if "lag" in PLAN:
     ctx.createRectangularRegion("lag_arrays", 0, 24, 126, 95)
+if "full" in PLAN:
+    for region, box in FULL_UNITS.values():
+        ctx.createRectangularRegion(region, *box)
+    ctx.createRectangularRegion("sram_strip_ram", 0, 0, 126, FULL_STRIP_RAM)
+IO_KINDS = ("TRELLIS_IO", "SIOLOGIC", "IOLOGIC")
 
 for name, cell in ctx.cells:
     kind = str(cell.type)
     for track in range(len(REGIONS)):
         prefix = f"track[{track}]."
         if name.startswith(prefix) and kind in HARD_BLOCKS:
+            ctx.constrainCellToRegion(name, f"track{track}")
+        elif "full" in PLAN and name.startswith(prefix):
             ctx.constrainCellToRegion(name, f"track{track}")
         elif "dsp" in PLAN and name.startswith(prefix + "dsp."):
             ctx.constrainCellToRegion(name, f"track{track}")
@@ -68,3 +94,9 @@ for name, cell in ctx.cells:
     if ("sram" in PLAN and name.startswith(SRAM_UNITS)
             and kind not in ("TRELLIS_IO", "SIOLOGIC", "IOLOGIC")):
         ctx.constrainCellToRegion(name, "sram_ctrl")
+    if "full" in PLAN and kind not in IO_KINDS:
+        for prefix, (region, _) in FULL_UNITS.items():
+            if name.startswith(prefix):
+                if region == "sram_strip" and kind in HARD_BLOCKS:
+                    region = "sram_strip_ram"
+                ctx.constrainCellToRegion(name, region)
