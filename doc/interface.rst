@@ -215,9 +215,31 @@ next map replaces it, one second later.
 ------------
 
 Word 2s of the snapshot space holds direct beams 0 to 3 of slot s and word
-2s + 1 holds reflected beams 0 to 3, beam b in bits 8b+7 to 8b, in the
-layout of the specification's section 3.5. The snapshot unit has no RTL
-yet, and until it has the space reads as zero.
+2s + 1 holds reflected beams 0 to 3, beam b in bits 8b+7 to 8b with I in
+the upper nibble, in the layout of the specification's section 3.5. Slot s
+is aligned sample SNAP_OFFSET + s of the second whose tag is SNAP_SECOND,
+with SNAP_OFFSET clamped to 0 to P - 1 when that second starts, and the
+slots run on into the following seconds where the offset is late. An
+invalid sample reads as zero.
+
+A capture is made as follows:
+
+1. Write the tag to SNAP_SECOND and the first slot to SNAP_OFFSET.
+2. Write 1 to SNAP_CONTROL[0]. SNAP_CONTROL then reads armed.
+3. Poll SNAP_CONTROL until armed clears. Done set means the capture is
+   complete and SNAP_STATUS describes it. Missed set means that SECOND had
+   already reached SNAP_SECOND when the arm reached the corr domain, and
+   the buffer is unchanged.
+4. Read the 8,192 words.
+
+The arm reaches the corr domain within 0.1 us of the write, so an arm for
+the tag after SECOND, written at least 0.1 us before the next boundary, is
+captured. A word keeps the previous snapshot until the new capture writes
+it, at slot SNAP_OFFSET + s (direct) or SNAP_OFFSET + 512 + s (reflected)
+after the boundary, so the previous snapshot can still be read after a
+re-arm until the armed second starts. A word read within 0.1 us of its
+write may return either value. The snapshot unit is not yet wired to the
+QSPI port, and until it is the space reads as zero.
 
 4 Global registers
 ==================
@@ -251,14 +273,19 @@ Addr    Name            Acc     Reset                   Content
                                                         post-shift
 0x07    MAP_SECOND      R       0                       second tag of the newest
                                                         complete maps
-0x08    SNAP_SECOND     RW      0                       snapshot second tag
+0x08    SNAP_SECOND     RW      0                       snapshot second tag,
+                                                        taken at the arm
 0x09    SNAP_OFFSET     RW      0                       snapshot first slot
+                                                        after the boundary,
+                                                        taken at the arm,
+                                                        clamped to 0 to P - 1
 0x0A    SNAP_CONTROL    RW      0                       write 1 to [0] to arm;
                                                         reads [0] armed, [1]
                                                         done, [2] missed
 0x0B    SNAP_STATUS     R       0                       [3:0] direct and [7:4]
                                                         reflected beam had an
-                                                        invalid sample
+                                                        invalid sample in the
+                                                        last completed capture
 0x0C    FAULTS          R/W1C   0                       [4:0] sticky, set while
                                                         the matching STATUS bit
                                                         is clear
@@ -269,9 +296,18 @@ the whole 32-bit value written. A read returns the value written, not the
 clamped one. The PPS state codes are given in section 3.4 of the
 specification. The four lock bits of one front end are equal, because its
 beams share one mapping. A FAULTS bit whose loss persists is set again at once after it
-is cleared. In the current RTL, SNAP_CONTROL keeps [0] set once armed and
-reads zero in [2:1], and SNAP_STATUS reads zero, because the snapshot unit
-has no RTL.
+is cleared.
+
+An arm that is accepted sets SNAP_CONTROL to armed alone and clears
+SNAP_STATUS. A write of 1 to SNAP_CONTROL[0] while armed is ignored, and so
+is a write of 0. SNAP_SECOND and SNAP_OFFSET are taken when the arm is
+accepted, so writing them while armed does not change the capture. When
+the capture ends, armed clears and done sets, or missed sets for a missed
+arm. A ctrl reset clears SNAP_CONTROL and SNAP_STATUS and cancels the arm.
+A corr reset keeps the arm, which is then taken again against the restarted
+second count (specification section 3.5). The snapshot unit is written but
+not yet wired to the register file. Until it is, SNAP_CONTROL keeps [0] set
+once armed and reads zero in [2:1], and SNAP_STATUS reads zero.
 
 5 Steering registers
 ====================

@@ -190,19 +190,64 @@ PPS taken as the boundary without a window).
 3.5 Snapshot
 ------------
 
-A snapshot holds 4,096 consecutive slots of all eight aligned beams. Slot s
-occupies two 32-bit words: word 2s holds direct beams 0 to 3 (beam b in
-bits 8b+7 to 8b) and word 2s+1 holds reflected beams 0 to 3. Each beam's
-slot s is its aligned sample SNAP_OFFSET + s of the armed second, so the
-direct and reflected halves are captured 512 slots apart. Invalid samples
-read as zero, and SNAP_STATUS reports per beam whether any was invalid.
+A snapshot holds 4,096 consecutive slots of all eight aligned beams in 16
+EBRs (4,096 x 64 bits). Slot s occupies two 32-bit words: word 2s holds
+direct beams 0 to 3 (beam b in bits 8b+7 to 8b, I in the upper nibble) and
+word 2s+1 holds reflected beams 0 to 3. Each beam's slot s is its aligned
+sample B + F + s, where B is the boundary of the armed second and F the
+clamped offset, so the direct half is written at slots B + F to B + F +
+4,095 and the reflected half 512 slots later. The aligned index never
+restarts, so slots that run past the end of the armed second, or across a
+restart, are the following aligned samples. An invalid sample is written
+as zero, and bit b (direct) or 4 + b (reflected) of SNAP_STATUS is set when
+any sample of beam b in the snapshot was invalid. A front-end clock stop
+during a capture therefore gives zero words and the status bits of the
+stopped front end's beams, and the capture runs on.
 
-A capture is armed by the host and taken in the second whose tag equals
-SNAP_SECOND. SNAP_OFFSET is clamped to 0 to P - 1 when the capture starts,
-and the 4,096 slots may run on into the next second. An arm whose second has
-already begun when the corr domain takes it is not captured, and
-SNAP_CONTROL reports it as missed. The snapshot unit is not yet written, so
-these rules are specified for a later build.
+The host writes SNAP_SECOND and SNAP_OFFSET and then 1 to SNAP_CONTROL[0].
+An arm that is accepted sets armed, clears done, missed and SNAP_STATUS,
+and hands both values to the corr domain, which keeps its own copy until
+the capture ends. While armed is set, a further arm is ignored, and writes
+to SNAP_SECOND and SNAP_OFFSET do not change the capture. The corr domain
+takes the arm within 0.1 us. If its second count (SECOND) is then equal to
+or greater than SNAP_SECOND, the second has already begun. The arm is
+reported as missed (armed clear, missed set, done clear, SNAP_STATUS zero)
+and the buffer is not written. Otherwise the capture starts at the boundary
+that sets the count to SNAP_SECOND. The offset is clamped at that boundary
+as F = min(SNAP_OFFSET, P - 1), using the whole 32-bit value and the P of
+the frame registers that the corr domain holds at the boundary. A frame
+change that reaches the corr domain within 0.3 us before the boundary may
+or may not be used by the clamp. The capture ends at slot B + F + 4,607, and
+armed clears and done sets within 0.1 us after it. The per-slot events are
+given in the following table.
+
+=====================================  ====================================
+Event                                  Time
+=====================================  ====================================
+direct word 2s written                 one corr_clk cycle after the strobe
+                                       of slot B + F + s
+reflected word 2s+1 written            one corr_clk cycle after the strobe
+                                       of slot B + F + 512 + s
+done set, armed cleared                within 0.1 us of slot B + F + 4,607
+=====================================  ====================================
+
+The host reads the buffer through the ctrl-domain port at any time. A word
+keeps the previous snapshot's value until the capture writes it, and a word
+read within 0.1 us of its write may return either value, so a read that
+starts before a re-arm returns the previous snapshot for every word that the
+new capture has not yet reached. The host reads a complete snapshot after
+done is set. A missed arm leaves the previous snapshot readable. The
+buffer holds zero after configuration and is cleared by no reset.
+
+A ctrl reset clears SNAP_CONTROL and SNAP_STATUS and cancels an arm in
+progress. The corr domain then stops the capture, and the words it has
+written stay in the buffer. The unit takes an arm from the second ctrl_clk
+edge after ctrl_rst_n is released, because its reset copy releases at the
+first. A corr reset stops a capture in progress, and an arm that has not
+completed stays armed. After the release the corr domain takes that arm
+again against the restarted second count, whose tags start again at 1, so
+the capture is of the second with that tag in the new count. Only a ctrl
+reset cancels an arm.
 
 4 Steering
 ==========
@@ -673,8 +718,8 @@ lag_correlator      corr                 128-lag array, readout      written
 track_dsp           corr, ctrl           NCO, rotators, coherent     written
                                          and power accumulation,
                                          map buffer, header
-snapshot            corr, ctrl           snapshot capture and        not written
-                                         buffer
+snapshot            corr, ctrl           snapshot capture and        written, not
+                                         buffer                      wired
 host_port           qspi, ctrl           QSPI target, registers,     written
                                          map readout
 ==================  ===================  ==========================  ===========
@@ -799,8 +844,11 @@ Delay and Doppler steering              4      40-bit tau and rho, 32-bit    rou
                                                                              to 0 to 160,000, state  (latch, round and advance,
                                                                              wraps (section 4.1)     subtract the lead, clamp)
 PPS tagging and raw snapshot            1      32-bit second count, 64 bits  none                    PPS to boundary 32 slots;
-                                               per snapshot slot, 4,096                              snapshot fixed, not measured
-                                               slots
+                                               per snapshot slot, 4,096                              snapshot word written one
+                                               slots, 13-bit read address                            corr_clk cycle after its
+                                                                                                     strobe; read data in the
+                                                                                                     second ctrl_clk cycle after
+                                                                                                     the request (unit test)
 QSPI host port and map readout          1      24-bit word addresses,        none                    register read served 5
                                                32-bit words, 8-bit frame                             ctrl_clk cycles after the
                                                tags                                                  request is seen, map word 2
@@ -887,8 +935,9 @@ PDPW16KD together) and MULT18X18D given in the following table. CI checks
 the image and the lag array against it, so an inferred multiplier or a lost
 memory fails the build. Counts marked synthesis come from Yosys 0.69
 (synth_ecp5) on the unit's RTL at 128 lags, and the irc_top row is the sum
-over the instances in this build. The snapshot unit is not built yet, and
-its planned 16 EBRs will be added to the irc_top row when it is.
+over the instances in this build. The snapshot unit is synthesized alone
+(``runs/ooc-snapshot.md``) and is not yet instantiated in irc_top, so the
+irc_top row does not include its 16 EBRs.
 
 ==================  =========  =============  =====  ==========
 Unit                Instances  Basis          EBR    MULT18X18D
@@ -898,7 +947,7 @@ beam_align          1          synthesis      8      0
 sram_delay          1          synthesis      8      0
 steering            1          synthesis      0      0
 track_dsp           4          synthesis      25     18
-snapshot            0          not built      0      0
+snapshot            0          synthesis      16     0
 host_port           1          synthesis      0      0
 clock_monitor       1          synthesis      0      0
 irc_top             1          sum            120    72
@@ -915,7 +964,7 @@ lanes' 16 rotator products and the two squares of the power detection.
 The requirements' unit table gives 136 RAMs and 108 multipliers, and these
 are kept as the image's ceilings. The following table compares them, row by
 row, with the design's counts of section 11.1. The snapshot's 16 EBRs are
-planned and are counted in the design total.
+counted in the design total, although the unit is not yet in the image.
 
 =======================================  ===========  ===========  ===========
 Unit                                     EBR (req.,   MULT (req.,  Note
@@ -928,7 +977,7 @@ Doppler NCOs and rotators                4, 4         96, 64       note 2
 Coherent accumulators                    64, 64       0, 0
 Power detection                          32, 32       8, 8
 Delay and Doppler steering               0, 0         4, 0         note 3
-PPS tagging, raw snapshot                16, 16       0, 0         planned
+PPS tagging, raw snapshot                16, 16       0, 0         note 5
 QSPI host port, map readout              4, 0         0, 0         note 4
 Total                                    136, 136     108, 72
 =======================================  ===========  ===========  ===========
@@ -940,8 +989,9 @@ MULT18X18D. Each array holds its block sums for the readout in one EBR
 phasors from a table, so only the rotators use multipliers, 4 tracks x 4
 lanes x 4 = 64, against the requirements' 96. Note 3: the forward
 differences of section 4.1 need only adders. Note 4: the host port
-prefetches through two request channels instead of an EBR FIFO. The image
-stays within both ceilings and within the device (208 EBR, 156
+prefetches through two request channels instead of an EBR FIFO. Note 5:
+the snapshot unit is synthesized alone and is not yet wired into irc_top.
+The image stays within both ceilings and within the device (208 EBR, 156
 MULT18X18D).
 
 11.3 Logic
@@ -963,6 +1013,7 @@ sram_delay                      1          2,415       83            4,576
 steering                        1          1,270       0             2,559
 host_port                       1          1,906       0             3,391
 clock_monitor                   1          125         0             117
+snapshot                        0          408         0             459
 ==============================  =========  ==========  ============  ==========
 
 A lag cell (three lags) holds 63 CCU2C, 129 flip-flops and eight
@@ -1150,8 +1201,11 @@ X23  QSPI port reset (qspi_rst_n) and    mon, pin to qspi        asynchronous; t
                                                                  released at CS# falling
 X24  PPS input                           pin to fe_up, fe_dn,    two flops in each domain, 8-cycle   none
                                          corr                    deglitch in corr
-X25  snapshot buffer and its done level  corr to ctrl            dual-clock EBR guarded by a level,  16.67 ns
-     (planned)                                                   two flops
+X25  snapshot buffer and its result     corr to ctrl            dual-clock EBR and result (missed,  16.67 ns
+     (acknowledge, missed, SNAP_STATUS)                          status) held under the acknowledge
+                                                                 level, two flops
+X26  snapshot arm (request, SNAP_SECOND  ctrl to corr            request level, two flops; values    8.33 ns
+     and SNAP_OFFSET)                                            held while armed
 ===  ==================================  ======================  ==================================  ===============
 
 The bounds are to be checked against the routed delays in nextpnr's report

@@ -23,9 +23,13 @@ module snap_ram (
   (* no_rw_check *) logic [31:0] reflected_memory [4096];
 
   // EBRs are configured to zero
-  initial begin
-    direct_memory    = '{default: '0};
-    reflected_memory = '{default: '0};
+  // in quarters, because read_slang unrolls at most 4,000 loop passes
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_zero
+    initial
+      for (int row = 1024 * quarter; row < 1024 * (quarter + 1); row++) begin
+        direct_memory[row]    = '0;
+        reflected_memory[row] = '0;
+      end
   end
 
   // ---------------------------------------------------------------- corr port

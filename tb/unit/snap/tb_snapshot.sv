@@ -56,7 +56,10 @@ module tb_snapshot;
     logic [35:0] up, down;
 
     if (!$value$plusargs("folder=%s", folder)) folder = "build/tb_unit_snap";
-    frame_cfg = '{coh_blocks: 8'd8, sec_intervals: 10'd2, pre_shift: 5'd0, post_shift: 5'd0};
+    frame_cfg.coh_blocks    = 8'd8;
+    frame_cfg.sec_intervals = 10'd2;
+    frame_cfg.pre_shift     = 5'd0;
+    frame_cfg.post_shift    = 5'd0;
 
     file = $fopen({folder, "/stream.hex"}, "r");
     if (file == 0) $fatal(1, "no %s/stream.hex", folder);
@@ -94,8 +97,9 @@ module tb_snapshot;
   endtask
 
   initial begin
-    int next_reset = 0;
+    int next_reset;
 
+    next_reset = 0;
     repeat (5) corr_tick();
     corr_rst_n = 1'b1;
     repeat (5) corr_tick();
@@ -149,9 +153,10 @@ module tb_snapshot;
   // mode 0 compares with buffer first, mode 1 accepts first or second.
   task automatic sweep(int mode, int first, int second_buffer, int arm_word,
                        logic [31:0] tag, logic [31:0] offset);
-    int mismatches = 0;
+    int mismatches;
     logic [31:0] old_word, new_word;
 
+    mismatches = 0;
     for (int word = 0; word <= WORDS; word++) begin
       if (word == arm_word) begin
         arm = 1'b1;
@@ -183,10 +188,11 @@ module tb_snapshot;
 
   initial begin
     int file, strobe, limit, count, value_a, value_b, value_c, value_d;
-    bit ended = 1'b0;
+    bit ended;
     string line, command;
     logic [31:0] tag, offset;
 
+    ended = 1'b0;
     repeat (3) ctrl_tick();
     ctrl_rst_n = 1'b1;
 
@@ -197,49 +203,43 @@ module tb_snapshot;
       $display("strobe %0d: %s", strobe_index, line.substr(0, line.len() - 2));
       if (count != 2) continue;
       wait_strobe(strobe);
-      case (command)
-        "ARM": begin
-          void'($sscanf(line, "%d %s %h %h", strobe, command, tag, offset));
-          check(strobe == 0 || strobe_index <= strobe + 2, $sformatf("arm due at strobe %0d is late", strobe));
-          pulse_arm(tag, offset);
-        end
-        "CHECK": begin
-          void'($sscanf(line, "%d %s %d %d %d %h", strobe, command, value_a, value_b, value_c, value_d));
-          check(armed == 1'(value_a) && done == 1'(value_b) && missed == 1'(value_c) && status == 8'(value_d),
-                $sformatf("control %b%b%b status %h, expected %0d%0d%0d %h", missed, done, armed, status,
-                          value_c, value_b, value_a, 8'(value_d)));
-          ctrl_tick();
-        end
-        "WAIT_DONE": begin
-          void'($sscanf(line, "%d %s %d", strobe, command, limit));
-          while (armed && strobe_index < limit) ctrl_tick();
-          check(!armed, $sformatf("capture not finished by strobe %0d", limit));
-        end
-        "READ": begin
-          void'($sscanf(line, "%d %s %d", strobe, command, value_a));
-          sweep(0, value_a, value_a, -1, '0, '0);
-        end
-        "READ_ARM": begin
-          void'($sscanf(line, "%d %s %d %d %h %h", strobe, command, value_a, value_b, tag, offset));
-          sweep(0, value_a, value_a, value_b, tag, offset);
-        end
-        "READ_ARM_EITHER": begin
-          void'($sscanf(line, "%d %s %d %d %d %h %h", strobe, command, value_a, value_b, value_c, tag,
-                        offset));
-          sweep(1, value_a, value_b, value_c, tag, offset);
-        end
-        "CTRL_RESET": begin
-          void'($sscanf(line, "%d %s %d", strobe, command, value_a));
-          ctrl_rst_n = 1'b0;
-          repeat (value_a) ctrl_tick();
-          ctrl_rst_n = 1'b1;
-          // the unit's reset copy releases at this edge
-          ctrl_tick();
-          check(!armed && !done && !missed && status == '0, "ctrl reset leaves SNAP_CONTROL or SNAP_STATUS set");
-        end
-        "END": ended = 1'b1;
-        default: $fatal(1, "unknown command %s", command);
-      endcase
+      if (command == "ARM") begin
+        void'($sscanf(line, "%d %s %h %h", strobe, command, tag, offset));
+        check(strobe == 0 || strobe_index <= strobe + 2, $sformatf("arm due at strobe %0d is late", strobe));
+        pulse_arm(tag, offset);
+      end else if (command == "CHECK") begin
+        void'($sscanf(line, "%d %s %d %d %d %h", strobe, command, value_a, value_b, value_c, value_d));
+        check(armed == 1'(value_a) && done == 1'(value_b) && missed == 1'(value_c) && status == 8'(value_d),
+              $sformatf("control %b%b%b status %h, expected %0d%0d%0d %h", missed, done, armed, status,
+                        value_c, value_b, value_a, 8'(value_d)));
+        ctrl_tick();
+      end else if (command == "WAIT_DONE") begin
+        void'($sscanf(line, "%d %s %d", strobe, command, limit));
+        while (armed && strobe_index < limit) ctrl_tick();
+        check(!armed, $sformatf("capture not finished by strobe %0d", limit));
+      end else if (command == "READ") begin
+        void'($sscanf(line, "%d %s %d", strobe, command, value_a));
+        sweep(0, value_a, value_a, -1, '0, '0);
+      end else if (command == "READ_ARM") begin
+        void'($sscanf(line, "%d %s %d %d %h %h", strobe, command, value_a, value_b, tag, offset));
+        sweep(0, value_a, value_a, value_b, tag, offset);
+      end else if (command == "READ_ARM_EITHER") begin
+        void'($sscanf(line, "%d %s %d %d %d %h %h", strobe, command, value_a, value_b, value_c, tag,
+                      offset));
+        sweep(1, value_a, value_b, value_c, tag, offset);
+      end else if (command == "CTRL_RESET") begin
+        void'($sscanf(line, "%d %s %d", strobe, command, value_a));
+        ctrl_rst_n = 1'b0;
+        repeat (value_a) ctrl_tick();
+        ctrl_rst_n = 1'b1;
+        // the unit's reset copy releases at this edge
+        ctrl_tick();
+        check(!armed && !done && !missed && status == '0, "ctrl reset leaves SNAP_CONTROL or SNAP_STATUS set");
+      end else if (command == "END") begin
+        ended = 1'b1;
+      end else begin
+        $fatal(1, "unknown command %s", command);
+      end
     end
     if (!ended) begin
       $display("FAIL: command list has no END");
