@@ -213,7 +213,10 @@ takes the arm within 0.1 us. If its second count (SECOND) is then equal to
 or greater than SNAP_SECOND, the second has already begun. The arm is
 reported as missed (armed clear, missed set, done clear, SNAP_STATUS zero)
 and the buffer is not written. Otherwise the capture starts at the boundary
-that sets the count to SNAP_SECOND. The offset is clamped at that boundary
+that sets the count to SNAP_SECOND. The unit finds that boundary from
+beam_align's second output, which changes one corr_clk cycle before the
+direct strobe of slot B - 1, so the first strobe that shows the new count
+is the last one before B. The offset is clamped at that boundary
 as F = min(SNAP_OFFSET, P - 1), using the whole 32-bit value and the P of
 the frame registers that the corr domain holds at the boundary. A frame
 change that reaches the corr domain within 0.3 us before the boundary may
