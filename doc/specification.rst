@@ -849,9 +849,10 @@ Delay and Doppler steering              4      40-bit tau and rho, 32-bit    rou
 PPS tagging and raw snapshot            1      32-bit second count, 64 bits  none                    PPS to boundary 32 slots;
                                                per snapshot slot, 4,096                              snapshot word written one
                                                slots, 13-bit read address                            corr_clk cycle after its
-                                                                                                     strobe; read data in the
-                                                                                                     second ctrl_clk cycle after
-                                                                                                     the request (unit test)
+                                                                                                     strobe (RTL); read data in
+                                                                                                     the second ctrl_clk cycle
+                                                                                                     after the request (unit
+                                                                                                     test)
 QSPI host port and map readout          1      24-bit word addresses,        none                    register read served 5
                                                32-bit words, 8-bit frame                             ctrl_clk cycles after the
                                                tags                                                  request is seen, map word 2
@@ -1204,8 +1205,8 @@ X23  QSPI port reset (qspi_rst_n) and    mon, pin to qspi        asynchronous; t
                                                                  released at CS# falling
 X24  PPS input                           pin to fe_up, fe_dn,    two flops in each domain, 8-cycle   none
                                          corr                    deglitch in corr
-X25  snapshot buffer and its result     corr to ctrl            dual-clock EBR and result (missed,  16.67 ns
-     (acknowledge, missed, SNAP_STATUS)                          status) held under the acknowledge
+X25  snapshot buffer and its result      corr to ctrl            dual-clock EBR and result (missed,  16.67 ns
+     (acknowledge, missed, status)                               status) held under the acknowledge
                                                                  level, two flops
 X26  snapshot arm (request, SNAP_SECOND  ctrl to corr            request level, two flops; values    8.33 ns
      and SNAP_OFFSET)                                            held while armed
