@@ -1549,6 +1549,161 @@ lag sum FIFO          16         the NCO's 38 cycles at the head of a block,
 power requests        4          at most one live pass per bank
 ====================  =========  =============================================
 
+16.5 Peak delay error
+---------------------
+
+The delay of a reflection is read from its map as w + k, the window start
+in header word 12 plus the lag k of the largest bin. No sub-sample estimate
+is defined, so the delay error is that integer minus the true delay. It is
+given here from the bit-exact model against the reflected beam's
+signal-to-noise ratio (SNR), the ratio of its signal power to its noise
+power per sample at 40 Msps. The direct beams are noise-free and every
+component is quantized to 2.5 LSB RMS, as in the model's case generator
+(Reference Model, ``model/README.md``, section 3.2). The model takes both
+beams as aligned on their marker samples. Each marker is the first sample
+after the PPS edge in its own front end's clock (section 6.1), so the two
+front ends' markers can lie up to one sample period apart. That shifts the
+delay of every track alike and is not in these figures.
+
+The maps are of 200 x 10 blocks. Their coherent interval is the image's
+1 ms, and each map sums ten intervals (10 ms) with a pre-shift of 3 and a
+post-shift of 4, so that no map of the runs below saturated. A run holds
+eight such seconds on all four tracks and discards the first, in which the
+direct history is still filling. The tracks carry the delays of the
+following table in every run.
+
+=====  ===============  ============  =====
+Track  Delay (samples)  Window start  Lag
+=====  ===============  ============  =====
+0      150,003          150,000       3
+1      1,000            936           64
+2      20,000.5         19,936        64.5
+3      36,999.5         36,876        123.5
+=====  ===============  ============  =====
+
+The case generator takes whole-sample delays only. For the half-sample
+delays the script passes the reflected beam's source through a 32-tap
+Hann-windowed sinc interpolator with integer taps. A lag is right when it
+lies within half a sample of the delay, so either neighbour of a
+half-sample delay is right.
+
+The runs take the Doppler cases of the following table in turn. Each is
+set in register units, so its position in the map is exact. A bin is right
+when it lies within half a bin of the reflection's Doppler, so between two
+bins either is right.
+
+============  =========  ==========  =======================================
+Case          Steered    Reflection  Position in the map
+============  =========  ==========  =======================================
+bin 8 centre  -6,000 Hz  -5,750 Hz   centre of bin 8
+bins 7 and 8  2,000 Hz   2,000 Hz    between bins 7 and 8
+bin 12.25     15,000 Hz  17,375 Hz   a quarter bin past the centre of bin 12
+============  =========  ==========  =======================================
+
+The following table gives the figures per SNR, with the delays of each
+kind pooled. It was made at commit e337f57 by ``python3
+model/delay_error.py`` in 903 s on two processes. Errors are in samples.
+
+========  ===========  ======  ===========  ==============  =====  ========  =========  ===========
+SNR (dB)  Delay        Trials  Lag and bin  95% interval    Lag    Within 1  RMS error  Worst error
+========  ===========  ======  ===========  ==============  =====  ========  =========  ===========
+-48       integer      168     0.089        0.055 to 0.142  0.107  0.131     52.94      123
+-48       half-sample  168     0.018        0.006 to 0.051  0.042  0.042     56.31      123.5
+-45       integer      168     0.310        0.245 to 0.383  0.351  0.363     45.94      119
+-45       half-sample  168     0.083        0.050 to 0.135  0.107  0.107     54.00      121.5
+-44       integer      168     0.464        0.391 to 0.540  0.506  0.518     44.35      124
+-44       half-sample  168     0.125        0.083 to 0.184  0.167  0.167     53.75      121.5
+-43       integer      168     0.649        0.574 to 0.717  0.679  0.685     32.32      124
+-43       half-sample  168     0.232        0.175 to 0.302  0.250  0.250     49.71      120.5
+-42       integer      168     0.899        0.844 to 0.936  0.929  0.929     14.30      122
+-42       half-sample  168     0.387        0.317 to 0.462  0.423  0.423     41.10      123.5
+-41       integer      168     0.964        0.924 to 0.984  0.982  0.982     6.36       63
+-41       half-sample  168     0.613        0.538 to 0.683  0.631  0.631     36.55      119.5
+-40       integer      168     0.988        0.958 to 0.997  1.000  1.000     0.00       0
+-40       half-sample  168     0.792        0.724 to 0.846  0.815  0.815     25.29      120.5
+-39       integer      168     0.988        0.958 to 0.997  1.000  1.000     0.00       0
+-39       half-sample  168     0.929        0.879 to 0.959  0.952  0.952     17.01      123.5
+-38       integer      168     1.000        0.978 to 1.000  1.000  1.000     0.00       0
+-38       half-sample  168     0.988        0.958 to 0.997  0.994  0.994     0.76       7.5
+-35       integer      168     1.000        0.978 to 1.000  1.000  1.000     0.00       0
+-35       half-sample  168     0.994        0.967 to 0.999  1.000  1.000     0.50       0.5
+-25       integer      168     1.000        0.978 to 1.000  1.000  1.000     0.00       0
+-25       half-sample  168     1.000        0.978 to 1.000  1.000  1.000     0.50       0.5
+0         integer      168     1.000        0.978 to 1.000  1.000  1.000     0.00       0
+0         half-sample  168     1.000        0.978 to 1.000  1.000  1.000     0.50       0.5
+========  ===========  ======  ===========  ==============  =====  ========  =========  ===========
+
+Each row holds 168 maps, 12 runs of 7 seconds on two tracks. The interval
+is the 95% Wilson score interval of the lag-and-bin rate. No interval in
+the table reaches further than 7.6 points from its rate, and a row in which
+every map is right bounds the miss rate below 2.2% with 95% confidence. A
+lost peak falls anywhere in the window, so at low SNR the RMS and worst
+errors show how often the peak is lost rather than how far.
+
+The peak is at the right lag and bin in at least 90% of maps from -41 dB
+for whole-sample delays and from -39 dB for half-sample delays. A
+half-sample delay splits the peak between two lags with about 0.41 of the
+power each, which costs about 3 dB. Every map has a lag error of 0 from
+-40 dB for whole-sample delays, and of 0.5 from -35 dB for half-sample
+delays, which is the resolution of an integer estimate.
+
+The following table splits the lag-and-bin rate of the same run by delay
+(84 maps each) and by Doppler case (112 maps each).
+
+========  =====  ======  ========  =========  ============  ============  =========
+SNR (dB)  lag 3  lag 64  lag 64.5  lag 123.5  bin 8 centre  bins 7 and 8  bin 12.25
+========  =====  ======  ========  =========  ============  ============  =========
+-48       0.071  0.107   0.000     0.036      0.045         0.089         0.027
+-45       0.262  0.357   0.048     0.119      0.196         0.214         0.179
+-44       0.381  0.548   0.155     0.095      0.330         0.277         0.277
+-43       0.595  0.702   0.238     0.226      0.500         0.464         0.357
+-42       0.893  0.905   0.405     0.369      0.652         0.661         0.616
+-41       0.976  0.952   0.607     0.619      0.804         0.866         0.696
+-40       0.988  0.988   0.810     0.774      0.920         0.893         0.857
+-39       0.976  1.000   0.976     0.881      0.991         0.982         0.902
+-38       1.000  1.000   0.976     1.000      1.000         0.991         0.991
+-35       1.000  1.000   1.000     0.988      1.000         1.000         0.991
+-25       1.000  1.000   1.000     1.000      1.000         1.000         1.000
+0         1.000  1.000   1.000     1.000      1.000         1.000         1.000
+========  =====  ======  ========  =========  ============  ============  =========
+
+The lags at the window's ends agree with those in its middle within their
+intervals (about 10 points at 84 maps). A reflection a quarter bin past a
+bin centre is found least often. Its nearest bin holds 0.95 of the power
+and the next bin, which is wrong, still holds 0.62 (the sinc^2 response of
+a 1 ms interval at 125 Hz and 375 Hz). Between two bins each of the pair
+holds 0.81, and either is right.
+
+A second run of 200 x 40 blocks (40 ms maps) shows how the threshold moves
+with the number of intervals summed. It was made at commit e337f57 by
+``python3 model/delay_error.py --intervals 40 --snr -49 -47 -46 -45 -44
+--runs 9 --seconds 5`` in 715 s, with 72 maps per row (intervals within
+11.5 points), and gives the following table.
+
+========  ===========  ======  ===========  ==============  =====  ========  =========  ===========
+SNR (dB)  Delay        Trials  Lag and bin  95% interval    Lag    Within 1  RMS error  Worst error
+========  ===========  ======  ===========  ==============  =====  ========  =========  ===========
+-49       integer      72      0.278        0.188 to 0.390  0.319  0.347     48.15      116
+-49       half-sample  72      0.056        0.022 to 0.134  0.083  0.083     57.15      123.5
+-47       integer      72      0.667        0.552 to 0.765  0.694  0.694     33.29      121
+-47       half-sample  72      0.139        0.077 to 0.237  0.167  0.167     47.88      120.5
+-46       integer      72      0.833        0.731 to 0.902  0.875  0.875     23.82      123
+-46       half-sample  72      0.181        0.109 to 0.285  0.222  0.222     53.03      121.5
+-45       integer      72      0.917        0.830 to 0.961  0.972  0.972     5.48       44
+-45       half-sample  72      0.472        0.361 to 0.586  0.542  0.542     39.06      120.5
+-44       integer      72      1.000        0.949 to 1.000  1.000  1.000     0.00       0
+-44       half-sample  72      0.681        0.566 to 0.777  0.736  0.736     34.55      121.5
+========  ===========  ======  ===========  ==============  =====  ========  =========  ===========
+
+At 40 intervals 90% of maps are right from -45 dB for whole-sample delays,
+against -42 to -41 dB at ten intervals. Four times as many intervals gained
+3 to 4 dB, close to the 5 log10 4 = 3 dB of an incoherent sum. By the same
+rule the image's 1 s maps, which sum 1,000 intervals, are expected to reach
+90% about 10 dB below the ten-interval maps, near -51 dB for whole-sample
+delays and -49 dB for half-sample delays. That frame was not run. Each
+track-second takes about 38 s on one core, so the first table would take
+about 24 hours on two cores at the full frame.
+
 17 Verification
 ===============
 

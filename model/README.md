@@ -200,7 +200,7 @@ from the repository root.
 | `python3 model/compare.py CASE OUT`       | compare the testbench maps in OUT with the model          |
 | `python3 model/run_model.py CASE OUT`     | write the model's maps of a case into OUT (one folder per outcome of a fault case, uncompared bits zero) |
 | `python3 model/run_model.py --markers DIR CASE OUT` | as above, with the marker logs in DIR           |
-| `python3 model/peak_stats.py`             | peak delay error against SNR                              |
+| `python3 model/delay_error.py`            | peak delay error against SNR (section 6)                  |
 | `python3 model/bench_second.py`           | run time of one full second of the default frame          |
 | `python3 -m pytest model/tests`           | unit tests                                                |
 
@@ -410,28 +410,20 @@ interval and track) and the rotations (about 2 ms). `main_path` takes
 
 ## 6 Peak delay statistics
 
-`peak_stats.py` runs four tracks on a frame of 25 x 8 blocks (5,000
-samples coherent, 40,000 per map) with random delays, window offsets and
-Doppler offsets, and takes the delay of the largest bin of each map. The
-direct beams are noise-free and each component is quantized at 2.5 LSB RMS.
-The following table gives the figures of the default run (seed 1, 100 maps
-per SNR, 12 s). The error is the estimated minus the true delay in samples.
+`delay_error.py` runs the model on short frames that keep the 1 ms
+coherent interval, takes the delay of each map from its largest bin, and
+prints the rates and errors per SNR as tables ready for the specification.
+The cases, the scoring rules and the figures of the default run are given
+in specification section 16.5. The default run takes about 15 minutes on
+two processes (`--jobs`), and `--intervals`, `--snr`, `--runs`, `--seconds`
+and `--seed` change the frame and the sweep.
 
-| SNR (dB) | Exact | Within 1 | RMS error | Max error | Bin within 1 | Peak / median |
-|----------|-------|----------|-----------|-----------|--------------|---------------|
-| -40      | 0.09  | 0.11     | 48.75     | 110       | 0.14         | 2.5           |
-| -37      | 0.35  | 0.37     | 35.84     | 91        | 0.24         | 2.6           |
-| -35      | 0.63  | 0.64     | 32.30     | 111       | 0.20         | 2.9           |
-| -33      | 0.91  | 0.92     | 14.86     | 90        | 0.37         | 3.6           |
-| -30      | 1.00  | 1.00     | 0.00      | 0         | 0.56         | 6.0           |
-| -25      | 1.00  | 1.00     | 0.00      | 0         | 0.88         | 17.0          |
-| -20      | 1.00  | 1.00     | 0.00      | 0         | 0.97         | 51.4          |
-
-The source is white at the sample rate, so the correlation peak is one lag
-wide and a detected peak has no delay error. The Doppler bins are 500 Hz
-apart against the 8 kHz resolution of a 125 us interval, so neighbouring
-bins share most of the peak and the bin estimate needs a higher SNR than
-the delay.
+Whole-sample delays use the case generator (section 3.2) unchanged. The
+generator takes no fractional delay, so for a half-sample delay the script
+passes the reflected beam's source through a 32-tap Hann-windowed sinc
+interpolator with 14-bit integer taps scaled to unit power, and advances
+the direct beam by 17 samples to match. The stimulus stays integer, and a
+tap that falls within 10^-6 of a rounding tie stops the script.
 
 ## 7 Tests
 
@@ -439,13 +431,14 @@ The unit tests in `tests/` compute their expected values by hand in the
 test. Tests that need a generated case use the smoke case at the shortest
 frame, 8 x 2 blocks. They are listed in the following table.
 
-| File               | Covers                                                                  |
-|--------------------|-------------------------------------------------------------------------|
-| `test_arith.py`    | single product and conjugate, one block sum, table entries, quadrants, bin increments, rotation rounding, sat18, pre- and post-shift, saturating accumulator |
-| `test_steering.py` | window rounding and clamp, forward differences, wrap, latch rule, sequence numbers, run-on and recommit, frame register timing, register masks, latch time, timed commits before and after the latch slot, a late commit replaced, commits near the latch slot refused, `timed.hex` format |
-| `test_markers.py`  | marker log format, deviations against the held mapping, counts and their wrap, marker-to-marker counts, unmodelled markers refused, header words 7 to 9 |
-| `test_line.py`     | window steps of +1 and -1 at the input and down the line, invalid samples counted and zeroed, coherent restart per interval, vectorized path against a direct loop |
-| `test_engine.py`   | header, trailer, flags, bins as power sums, peak position               |
-| `test_case.py`     | case validation, deterministic stimulus, file layout, PPS margins, stale stimulus, timed models in `timed.hex`, hand-written and stale `timed.hex`, bad timed entries |
-| `test_compare.py`  | comparison passing, failing on corrupted, short and missing maps, on a wrong or unpredicted marker deviation, on missing marker logs and on a case it cannot run |
-| `test_faults.py`   | fault entries and plusargs, gap, runt, loss, return after a PPS edge, reference loss and PPS step plans, refused timings and steering, marker logs that contradict a fault or lack a step, header-only comparison failing on a flag, a count and a bin, healthy maps failing a fault case, one outcome for every map, committed fault cases |
+| File                  | Covers                                                                    |
+|-----------------------|---------------------------------------------------------------------------|
+| `test_arith.py`       | single product and conjugate, one block sum, table entries, quadrants, bin increments, rotation rounding, sat18, pre- and post-shift, saturating accumulator |
+| `test_steering.py`    | window rounding and clamp, forward differences, wrap, latch rule, sequence numbers, run-on and recommit, frame register timing, register masks, latch time, timed commits before and after the latch slot, a late commit replaced, commits near the latch slot refused, `timed.hex` format |
+| `test_markers.py`     | marker log format, deviations against the held mapping, counts and their wrap, marker-to-marker counts, unmodelled markers refused, header words 7 to 9 |
+| `test_line.py`        | window steps of +1 and -1 at the input and down the line, invalid samples counted and zeroed, coherent restart per interval, vectorized path against a direct loop |
+| `test_engine.py`      | header, trailer, flags, bins as power sums, peak position                 |
+| `test_case.py`        | case validation, deterministic stimulus, file layout, PPS margins, stale stimulus, timed models in `timed.hex`, hand-written and stale `timed.hex`, bad timed entries |
+| `test_compare.py`     | comparison passing, failing on corrupted, short and missing maps, on a wrong or unpredicted marker deviation, on missing marker logs and on a case it cannot run |
+| `test_delay_error.py` | scoring of right and wrong peaks and bins, Doppler cases in register units, interpolator taps, half-sample source against the direct beam, Wilson interval, a 200 x 2 frame at 10 dB with every peak right and its table |
+| `test_faults.py`      | fault entries and plusargs, gap, runt, loss, return after a PPS edge, reference loss and PPS step plans, refused timings and steering, marker logs that contradict a fault or lack a step, header-only comparison failing on a flag, a count and a bin, healthy maps failing a fault case, one outcome for every map, committed fault cases |
