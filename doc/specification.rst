@@ -1600,8 +1600,8 @@ bins 7 and 8  2,000 Hz   2,000 Hz    between bins 7 and 8
 bin 12.25     15,000 Hz  17,375 Hz   a quarter bin past the centre of bin 12
 ============  =========  ==========  =======================================
 
-The following table gives the figures per SNR, with the delays of each
-kind pooled. It was made at commit e337f57 by ``python3
+The following table gives the figures per SNR, with the whole-sample
+(integer) and the half-sample delays pooled by kind. It was made at commit e337f57 by ``python3
 model/delay_error.py`` in 903 s on two processes. Each rate is the fraction
 of maps whose peak has a right lag and bin, a right lag, or a lag error of
 at most one sample (Within 1). Errors are in samples.
