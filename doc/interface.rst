@@ -136,10 +136,21 @@ an earlier frame is discarded.
 A READ requests words 0 and 1 at rising edge 9 and each later word as soon
 as its channel's previous word has been sent, so a host that streams words
 at 50 MHz never waits. A word's round trip must fit in 16 SCK cycles (320 ns
-at 50 MHz). Counted from the RTL with ctrl_clk at 60 MHz it takes about 170
-ns: two flip-flops into ctrl, five ctrl_clk cycles of service and two SCK
-cycles back. A WRITE word whose channel still waits for its previous answer
+at 50 MHz). Counted from the RTL with ctrl_clk at 60 MHz it takes at most
+230 ns: up to three ctrl_clk cycles through two flip-flops into ctrl, seven
+ctrl_clk cycles of service and three SCK edges back. A map word spends four
+of the seven cycles in the map port's registers, one at each end and two in
+the track. The 16 dummy cycles of section 2.1 therefore still cover the
+first word. A WRITE word whose channel still waits for its previous answer
 is refused, which cannot happen at 50 MHz while ctrl_clk runs.
+
+A COMMIT occupies the ctrl domain for eight more ctrl_clk cycles (133 ns),
+in which the model is copied and no request is taken. A later word of the
+same WRITE frame waits for the copy. The first request of the next frame
+arrives at least 250 ns after the COMMIT word's last SCK edge (CS# setup
+and hold, CS# high time, eight SCK cycles and two flip-flops), when the copy
+has ended 200 ns after that edge at the latest, so a READ after a commit is
+never delayed.
 
 2.4 I/O timing budget
 ---------------------

@@ -242,9 +242,10 @@ interval is f.
 --------------------
 
 The host writes a track's fields into staging registers and commits them.
-A commit copies the staging registers to the committed model, increments
-the track's sequence number and sends the committed model to the corr
-domain. The corr domain latches the newest model it holds at one fixed slot
+A commit increments the track's sequence number, copies the staging
+registers with the new sequence number into a free bank of the track's
+model store in the steering unit, and names that bank to the corr domain.
+The corr domain latches the newest model it holds at one fixed slot
 per second, the latch slot: the first slot of the last interval of the
 second on the reflected timeline. The steering unit evaluates interval i+1
 at the first slot of interval i, so the latched model is used from the
@@ -256,6 +257,34 @@ in one second leave only the later one. The order of a commit and the latch
 slot within the crossing's synchronizer delay (under 0.2 us) is free, and
 the header's sequence number tells which model a map used. The model in
 force after reset is all zero with sequence number 0.
+
+The staging registers and the model store are distributed RAM, so neither
+has a reset value. A staging word reads as zero until it is written after a
+ctrl reset, and the steering unit loads a zero model in its first pass after
+a corr reset. Each track's store holds four banks of the eight words given
+in the following table. It is written on ctrl_clk, one word a cycle, and
+read by the corr domain without a clock.
+
+====  ==============================================
+Word  Content
+====  ==============================================
+0     DELAY[31:0]
+1     [7:0] DELAY[39:32], [31:16] sequence number
+2     DELAY_RATE[31:0]
+3     [7:0] DELAY_RATE[39:32]
+4     DELAY_ACCEL
+5     DOPPLER
+6     DOPPLER_RATE
+7     [17:0] LEAD
+====  ==============================================
+
+The host takes the banks in turn, so a commit never writes the bank named
+last or the one before it, which are the only banks the corr domain can
+still read. The bank name and the request toggle survive a ctrl reset,
+which therefore neither cuts short a model in flight nor sends one again.
+A latch reads the pending bank in eight corr_clk cycles, and a bank name
+that arrives during them is taken after them, so a commit in the same
+cycle as a latch is kept for the next latch.
 
 4.3 Ranges and latch timing
 ---------------------------
@@ -704,13 +733,17 @@ track_refl[4], track_line[4]   sram_delay         lag_correlator     r[n] and x_
 track_steer[4]                 sram_delay         lag_correlator     steer_t of the interval of slot n
 path_status[4]                 sram_delay         track_dsp          path_status_t, per second
 lagsum[4]                      lag_correlator     track_dsp          lagsum_t, block sums of the last block
-committed[4], commit_req[4]    host_port          steering           steer_model_t held stable while the
-                                                                     toggle commit_req differs from
-                                                                     commit_ack
+model store write port         host_port          steering           ctrl_clk, per track: write enable,
+                                                                     address 5 bits (bank, word), data 32
+                                                                     bits (section 4.2)
+commit_bank[4], commit_req[4]  host_port          steering           bank name held stable while the toggle
+                                                                     commit_req differs from commit_ack
 commit_ack[4]                  steering           host_port          toggle, corr domain
 frame_cfg                      host_port          all corr units     frame_cfg_t, applied at a boundary
-map port                       host_port          track_dsp          ctrl_clk read port, address 12 bits,
-                                                                     data 32 bits, two-cycle latency
+map port                       host_port          track_dsp          ctrl_clk read port per track, address
+                                                                     12 bits, data 32 bits, two-cycle
+                                                                     latency at track_dsp and one register
+                                                                     at each end
 =============================  =================  =================  ==========================================
 
 Each track takes its own registered copy of the signals it reads from
@@ -725,6 +758,15 @@ its DSP, which is more than one block (600 cycles) after the boundary at
 which the frame values change (section 2), so the extra cycle does not
 change what it reads. align_status and path_status are read directly; each
 is per track.
+
+The host and steering units keep the same separation. The host drives each
+track's map port, model store write port and commit toggle from registers
+of that track alone, and takes each track's map data into a register of its
+own before the answer multiplexer, so no enable or acknowledge of one track
+passes through the register file to another. A map request passes a
+register at the track (``irc_top.sv``) before track_dsp. The steering unit
+decodes the timeline and runs its evaluation stages in kept registers for
+each track, so no stage enable is shared between tracks.
 
 9.3 Per-second status
 ---------------------
@@ -795,15 +837,17 @@ Power detection, 1 s accumulators       4      pre-shift 0 to 31, 18-bit     sat
                                                squares, 32-bit power sums,   counted (section 5.6)   and the header 16 more (34.5
                                                two 2,048 x 32 buffers                                us)
 Delay and Doppler steering              4      40-bit tau and rho, 32-bit    rounding (tau + 2^15)   one interval ahead of use;
-                                               f, 18-bit window start        >> 16, window clamped   four cycles per evaluation
-                                                                             to 0 to 160,000, state  (latch, round and advance,
-                                                                             wraps (section 4.1)     subtract the lead, clamp)
+                                               f, 18-bit window start        >> 16, window clamped   eleven cycles per evaluation
+                                                                             to 0 to 160,000, state  (eight model words, round and
+                                                                             wraps (section 4.1)     advance, subtract the lead,
+                                                                                                     clamp); an evaluation that
+                                                                                                     arrives during one follows it
 PPS tagging and raw snapshot            1      32-bit second count, 64 bits  none                    PPS to boundary 32 slots;
                                                per snapshot slot, 4,096                              snapshot fixed, not measured
                                                slots
-QSPI host port and map readout          1      24-bit word addresses,        none                    register read served 5
+QSPI host port and map readout          1      24-bit word addresses,        none                    register read served 7
                                                32-bit words, 8-bit frame                             ctrl_clk cycles after the
-                                               tags                                                  request is seen, map word 2
+                                               tags                                                  request is seen, map word 4
                                                                                                      cycles of that; answer seen 2
                                                                                                      SCK cycles later
 Clock monitor and reset sequencer       1      dividers of 4 (front ends),   none                    loss after 24 mon_clk cycles
@@ -1119,9 +1163,10 @@ X9   frame configuration (frame_cfg_t)   ctrl to corr            push handshake,
                                                                  way, data held
 X10  second count, PPS state, stream     corr to ctrl            push handshake, two flops each      16.67 ns
      locks                                                       way, data held
-X11  steering commit (committed,         ctrl to corr            toggle handshake, two flops each    8.33 ns
-     commit_req, commit_ack)                                     way, model held until the
-                                                                 acknowledge
+X11  steering commit (commit_bank,       ctrl to corr            toggle handshake, two flops each    8.33 ns
+     commit_req, commit_ack) and model                           way, bank name held until the
+     store (LUT RAM, 4 banks of 8 words                          acknowledge, bank words until two
+     per track)                                                  later commits are sent
 X12  map buffer select (host_sel)        corr to ctrl            level, two flops; the buffer given  16.67 ns
                                                                  up is first written 24 corr_clk
                                                                  cycles (200 ns) after the swap

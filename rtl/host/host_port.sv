@@ -35,13 +35,18 @@ module host_port
 
   // ---------------------------------------------------------------- corr units
   output frame_cfg_t         frame_cfg,
-  output steer_model_t       committed [TRACKS],
+
+  // ---------------------------------------------------------------- steering model store, ctrl domain
+  output logic [TRACKS-1:0]  model_write,
+  output logic [4:0]         model_addr  [TRACKS],
+  output logic [31:0]        model_data  [TRACKS],
+  output logic [1:0]         commit_bank [TRACKS],
   output logic [TRACKS-1:0]  commit_req,
   input  logic [TRACKS-1:0]  commit_ack,
 
   // ---------------------------------------------------------------- map port, ctrl domain
   output logic [TRACKS-1:0]  map_rd,
-  output logic [11:0]        map_addr,
+  output logic [11:0]        map_addr [TRACKS],
   input  logic [31:0]        map_data [TRACKS]
 );
 
@@ -95,11 +100,25 @@ module host_port
     .reset_n (receiver_rst_n)
   );
 
+  // Active-high reset copies for the status synchronizer and the two links
+  (* keep *) logic ctrl_reset;
+  (* keep *) logic corr_reset;
+
+  (* keep *)
+  always_ff @(posedge ctrl_clk or negedge ctrl_rst_n)
+    if (!ctrl_rst_n) ctrl_reset <= 1'b1;
+    else             ctrl_reset <= 1'b0;
+
+  (* keep *)
+  always_ff @(posedge corr_clk or negedge corr_rst_n)
+    if (!corr_rst_n) corr_reset <= 1'b1;
+    else             corr_reset <= 1'b0;
+
   logic [4:0] clock_meta;
   logic [4:0] clock_status;
 
-  always_ff @(posedge ctrl_clk or negedge ctrl_rst_n)
-    if (!ctrl_rst_n) begin
+  always_ff @(posedge ctrl_clk or posedge ctrl_reset)
+    if (ctrl_reset) begin
       clock_meta   <= '0;
       clock_status <= '0;
     end else begin
@@ -114,10 +133,10 @@ module host_port
 
   push_link #(.WIDTH(CORR_STATUS_BITS)) status_link (
     .src_clk   (corr_clk),
-    .src_rst_n (corr_rst_n),
+    .src_reset (corr_reset),
     .src_data  ({second, pps_state, stream_locked}),
     .dst_clk   (ctrl_clk),
-    .dst_rst_n (ctrl_rst_n),
+    .dst_reset (ctrl_reset),
     .dst_data  (corr_status)
   );
 
@@ -140,7 +159,10 @@ module host_port
     .pps_state      (corr_status[10:8]),
     .stream_locked  (corr_status[7:0]),
     .frame_regs,
-    .committed,
+    .model_write,
+    .model_addr,
+    .model_data,
+    .commit_bank,
     .commit_req,
     .commit_ack,
     .map_rd,
@@ -154,10 +176,10 @@ module host_port
 
   push_link #(.WIDTH($bits(frame_cfg_t)), .RESET_VALUE(FRAME_RESET)) frame_link (
     .src_clk   (ctrl_clk),
-    .src_rst_n (ctrl_rst_n),
+    .src_reset (ctrl_reset),
     .src_data  (frame_regs),
     .dst_clk   (corr_clk),
-    .dst_rst_n (corr_rst_n),
+    .dst_reset (corr_reset),
     .dst_data  (frame_cfg)
   );
 

@@ -29,13 +29,18 @@ module host_registers
 
   // ---------------------------------------------------------------- configuration
   output frame_cfg_t         frame_regs,
-  output steer_model_t       committed [TRACKS],
+
+  // ---------------------------------------------------------------- model store write ports and commits
+  output logic [TRACKS-1:0]  model_write,
+  output logic [4:0]         model_addr  [TRACKS],
+  output logic [31:0]        model_data  [TRACKS],
+  output logic [1:0]         commit_bank [TRACKS],
   output logic [TRACKS-1:0]  commit_req,
   input  logic [TRACKS-1:0]  commit_ack,
 
   // ---------------------------------------------------------------- map port
   output logic [TRACKS-1:0]  map_rd,
-  output logic [11:0]        map_addr,
+  output logic [11:0]        map_addr [TRACKS],
   input  logic [31:0]        map_data [TRACKS]
 );
 
@@ -43,14 +48,42 @@ module host_registers
   localparam logic [31:0] IMAGE_VERSION = 32'h0001_0000;
   localparam logic [11:0] MAP_LENGTH    = 12'd2080;
 
+  // ---------------------------------------------------------------- reset copies
+  // Active-high copies, each loading at most 64 flip-flops. They release one
+  // clk edge after their source.
+  localparam int GLOBAL_COPIES = 3;
+
+  (* keep *) logic                     receiver_reset;
+  (* keep *) logic [GLOBAL_COPIES-1:0] global_reset;
+  (* keep *) logic [TRACKS-1:0]        track_reset;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge receiver_rst_n)
+    if (!receiver_rst_n) receiver_reset <= 1'b1;
+    else                 receiver_reset <= 1'b0;
+
+  for (genvar copy = 0; copy < GLOBAL_COPIES; copy++) begin : g_global_reset
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) global_reset[copy] <= 1'b1;
+      else        global_reset[copy] <= 1'b0;
+  end
+
+  for (genvar t = 0; t < TRACKS; t++) begin : g_track_reset
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) track_reset[t] <= 1'b1;
+      else        track_reset[t] <= 1'b0;
+  end
+
   // ---------------------------------------------------------------- receiver
   logic [1:0] req_meta;
   logic [1:0] req_sync;
   logic [1:0] settle;
   logic [1:0] waiting;
 
-  always_ff @(posedge clk or negedge receiver_rst_n)
-    if (!receiver_rst_n) begin
+  always_ff @(posedge clk or posedge receiver_reset)
+    if (receiver_reset) begin
       req_meta <= '0;
       req_sync <= '0;
       settle   <= '0;
@@ -66,10 +99,17 @@ module host_registers
   assign waiting = req_sync ^ ack_toggle;
 
   // ---------------------------------------------------------------- server
-  typedef enum logic [2:0] {IDLE, EXEC, READ1, READ2, READ3} state_t;
+  // A read is answered READ_WAIT cycles after EXEC. A map word takes that
+  // long: the host's map registers, the track's input register, the two
+  // cycles of the track's map port and the host's data register.
+  localparam logic [2:0] READ_WAIT = 3'd5;
+
+  typedef enum logic [1:0] {IDLE, EXEC, READ} state_t;
 
   state_t      state;
+  logic [2:0]  read_count;
   logic        channel;
+  logic        copy_busy;
   logic        cur_write;
   logic [23:0] cur_addr;
   logic [31:0] cur_data;
@@ -81,6 +121,7 @@ module host_registers
 
   logic        map_space;
   logic        map_in_range;
+  logic        map_second;
   logic        global_space;
   logic        steer_space;
   logic        write_global;
@@ -90,58 +131,80 @@ module host_registers
   assign steer_space  = cur_addr[23:6] == 18'd1;
   assign map_space    = cur_addr[23:14] == 10'b00_0000_0100;
   assign map_in_range = cur_addr[11:0] < MAP_LENGTH;
+  assign map_second   = global_space && cur_addr[5:0] == 6'h07;
   assign write_global = state == EXEC && cur_write && global_space;
   assign write_steer  = state == EXEC && cur_write && steer_space;
 
-  always_ff @(posedge clk or negedge receiver_rst_n)
-    if (!receiver_rst_n) begin
-      state     <= IDLE;
-      channel   <= 1'b0;
-      cur_write <= 1'b0;
-      cur_addr  <= '0;
-      cur_data  <= '0;
-      cur_tag   <= '0;
-      cur_map   <= 1'b0;
-      cur_track <= '0;
-      read_word <= '0;
-      map_rd    <= '0;
-      map_addr  <= '0;
-    end else begin
-      map_rd <= '0;
-
+  always_ff @(posedge clk or posedge receiver_reset)
+    if (receiver_reset) begin
+      state      <= IDLE;
+      read_count <= '0;
+      channel    <= 1'b0;
+    end else
       case (state)
+        // A commit copy reads the staging store, so no request is taken
+        // until it ends.
         IDLE:
-          if (ready && waiting != 2'b00) begin
-            channel   <= !waiting[0];
-            cur_write <= waiting[0] ? req_write[0] : req_write[1];
-            cur_addr  <= waiting[0] ? req_addr[0]  : req_addr[1];
-            cur_data  <= waiting[0] ? req_data[0]  : req_data[1];
-            cur_tag   <= waiting[0] ? req_tag[0]   : req_tag[1];
-            state     <= EXEC;
+          if (ready && waiting != 2'b00 && !copy_busy) begin
+            channel <= !waiting[0];
+            state   <= EXEC;
           end
 
-        EXEC:
-          if (cur_write) begin
+        EXEC: begin
+          read_count <= READ_WAIT;
+          state      <= cur_write ? IDLE : READ;
+        end
+
+        READ: begin
+          read_count <= read_count - 1'b1;
+          if (read_count == 3'd1)
             state <= IDLE;
-          end else begin
-            // MAP_SECOND is header word 0 of track 0
-            cur_map   <= (map_space && map_in_range) || (global_space && cur_addr[5:0] == 6'h07);
-            cur_track <= map_space ? cur_addr[13:12] : 2'd0;
-            map_addr  <= map_space ? cur_addr[11:0] : 12'd0;
-            if (map_space && map_in_range)
-              map_rd[cur_addr[13:12]] <= 1'b1;
-            else if (global_space && cur_addr[5:0] == 6'h07)
-              map_rd[0] <= 1'b1;
-            read_word <= register_word;
-            state     <= READ1;
-          end
+        end
 
-        READ1: state <= READ2;
-        READ2: state <= READ3;
-        READ3: state <= IDLE;
         default: state <= IDLE;
       endcase
+
+  // request registers
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      cur_write <= waiting[0] ? req_write[0] : req_write[1];
+      cur_addr  <= waiting[0] ? req_addr[0]  : req_addr[1];
+      cur_data  <= waiting[0] ? req_data[0]  : req_data[1];
+      cur_tag   <= waiting[0] ? req_tag[0]   : req_tag[1];
     end
+
+    if (state == EXEC) begin
+      // MAP_SECOND is header word 0 of track 0
+      cur_map   <= (map_space && map_in_range) || map_second;
+      cur_track <= map_space ? cur_addr[13:12] : 2'd0;
+      read_word <= register_word;
+    end
+  end
+
+  // ---------------------------------------------------------------- map port
+  // One request and one data register per track, so no track's map port
+  // shares a register or an enable with another's.
+  logic [31:0] map_word [TRACKS];
+
+  for (genvar t = 0; t < TRACKS; t++) begin : g_map
+    logic select;
+    logic read;
+
+    assign select = state == EXEC && !cur_write
+                    && ((map_space && map_in_range && cur_addr[13:12] == t) || (t == 0 && map_second));
+
+    always_ff @(posedge clk or posedge track_reset[t])
+      if (track_reset[t]) read <= 1'b0;
+      else                read <= select;
+
+    assign map_rd[t] = read;
+
+    always_ff @(posedge clk) begin
+      if (select)
+        map_addr[t] <= map_space ? cur_addr[11:0] : 12'd0;
+      map_word[t] <= map_data[t];
+    end
+  end
 
   // ---------------------------------------------------------------- answers
   // A request that arrives while the receiver is settling after a reset is
@@ -151,8 +214,8 @@ module host_registers
   logic        finish;
   logic [31:0] finish_data;
 
-  assign finish      = (state == EXEC && cur_write) || state == READ3;
-  assign finish_data = state == READ3 ? (cur_map ? map_data[cur_track] : read_word) : 32'h0;
+  assign finish      = (state == EXEC && cur_write) || (state == READ && read_count == 3'd1);
+  assign finish_data = state == READ ? (cur_map ? map_word[cur_track] : read_word) : 32'h0;
 
   always_comb
     for (int c = 0; c < 2; c++) begin
@@ -160,9 +223,9 @@ module host_registers
       answer[c] = refuse[c] || (finish && channel == 1'(c));
     end
 
-  always_ff @(posedge clk or negedge receiver_rst_n)
-    if (!receiver_rst_n) ack_toggle <= '0;
-    else              ack_toggle <= ack_toggle ^ answer;
+  always_ff @(posedge clk or posedge receiver_reset)
+    if (receiver_reset) ack_toggle <= '0;
+    else                ack_toggle <= ack_toggle ^ answer;
 
   // Answer data are never reset, so an answer that crosses just before a
   // receiver reset still carries what was served.
@@ -192,16 +255,13 @@ module host_registers
   logic        snap_armed;
   logic [4:0]  faults;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      coh_blocks    <= 32'd200;
-      sec_intervals <= 32'd1000;
-      pre_shift     <= 5'd6;
-      post_shift    <= 5'd10;
-      snap_second   <= '0;
-      snap_offset   <= '0;
-      snap_armed    <= 1'b0;
-      faults        <= '0;
+  always_ff @(posedge clk or posedge global_reset[0])
+    if (global_reset[0]) begin
+      coh_blocks <= 32'd200;
+      pre_shift  <= 5'd6;
+      post_shift <= 5'd10;
+      snap_armed <= 1'b0;
+      faults     <= '0;
     end else begin
       if (write_global && cur_addr[5:0] == 6'h0C)
         faults <= (faults & ~cur_data[4:0]) | ~clock_status;
@@ -210,18 +270,28 @@ module host_registers
 
       if (write_global)
         case (cur_addr[5:0])
-          6'h04: coh_blocks    <= cur_data;
-          6'h05: sec_intervals <= cur_data;
+          6'h04: coh_blocks <= cur_data;
           6'h06: begin
             pre_shift  <= cur_data[4:0];
             post_shift <= cur_data[12:8];
           end
-          6'h08: snap_second <= cur_data;
-          6'h09: snap_offset <= cur_data;
           6'h0A: if (cur_data[0]) snap_armed <= 1'b1;
           default: ;
         endcase
     end
+
+  always_ff @(posedge clk or posedge global_reset[1])
+    if (global_reset[1]) begin
+      sec_intervals <= 32'd1000;
+      snap_second   <= '0;
+    end else if (write_global) begin
+      if (cur_addr[5:0] == 6'h05) sec_intervals <= cur_data;
+      if (cur_addr[5:0] == 6'h08) snap_second   <= cur_data;
+    end
+
+  always_ff @(posedge clk or posedge global_reset[2])
+    if (global_reset[2])                             snap_offset <= '0;
+    else if (write_global && cur_addr[5:0] == 6'h09) snap_offset <= cur_data;
 
   // ---------------------------------------------------------------- applied frame values
   always_comb begin
@@ -237,91 +307,141 @@ module host_registers
     else                               frame_regs.sec_intervals = sec_intervals[9:0];
   end
 
-  // ---------------------------------------------------------------- steering staging and commit
+  // ---------------------------------------------------------------- steering staging store
+  // Words {track, offset} for offsets 0 to 7, in distributed RAM. A word
+  // reads as zero until it is written after a reset, which stands in for
+  // the reset value the store cannot have. Unused high bits are stored as
+  // zero.
+  logic [31:0] staging [TRACKS*8];
+  logic [31:0] staging_valid;
+  logic [4:0]  staging_read;
+  logic [31:0] staging_word;
+  logic [4:0]  staging_index;
+  logic [31:0] staging_mask;
+  logic        staging_write;
+
+  assign staging_index = {cur_addr[5:4], cur_addr[2:0]};
+  assign staging_write = write_steer && cur_addr[3] == 1'b0;
+
+  always_comb
+    case (cur_addr[2:0])
+      3'h1, 3'h3: staging_mask = 32'h0000_00FF;
+      3'h7:       staging_mask = 32'h0003_FFFF;
+      default:    staging_mask = 32'hFFFF_FFFF;
+    endcase
+
+  always_ff @(posedge clk)
+    if (staging_write)
+      staging[staging_index] <= cur_data & staging_mask;
+
+  assign staging_word = staging_valid[staging_read] ? staging[staging_read] : 32'h0;
+
+  // ---------------------------------------------------------------- commit copy
+  // A commit copies the track's eight staging words into the waiting bank
+  // of the steering unit's model store, one word a cycle, with the new
+  // sequence number in word 1 [31:16].
+  logic [1:0]  copy_track;
+  logic [2:0]  copy_word;
+  logic        commit_write;
+  logic [15:0] seq_number [TRACKS];
+
+  assign commit_write = write_steer && cur_addr[3:0] == 4'h8;
+  assign staging_read = copy_busy ? {copy_track, copy_word} : staging_index;
+
+  always_ff @(posedge clk or posedge global_reset[2])
+    if (global_reset[2]) begin
+      copy_busy <= 1'b0;
+      copy_word <= '0;
+    end else if (commit_write) begin
+      copy_busy <= 1'b1;
+      copy_word <= '0;
+    end else if (copy_busy) begin
+      copy_word <= copy_word + 1'b1;
+      if (copy_word == 3'd7)
+        copy_busy <= 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    if (commit_write)
+      copy_track <= cur_addr[5:4];
+
+  // ---------------------------------------------------------------- per-track staging state and commit link
   logic [31:0] steer_word [TRACKS];
 
   for (genvar t = 0; t < TRACKS; t++) begin : track
-    logic [39:0]  delay;
-    logic [39:0]  delay_rate;
-    logic [31:0]  delay_accel;
-    logic [31:0]  doppler;
-    logic [31:0]  doppler_rate;
-    logic [17:0]  lead;
-    logic [15:0]  seq_number;
-    steer_model_t next_model;
-    steer_model_t sent_model;
-    logic         next_valid;
-    logic         req;
-    logic [1:0]   ack_sync;
-    logic         select;
-    logic         send;
-    logic [31:0]  word;
+    logic        select;
+    logic        copying;
+    logic [7:0]  valid;
+    logic [15:0] commits;
+    logic        store_write;
+    logic        next_valid;
+    logic [1:0]  ack_sync;
+    logic [1:0]  next_bank;
+    logic        send;
 
-    assign select = write_steer && cur_addr[5:4] == t;
-    assign send   = next_valid && req == ack_sync[1];
+    assign select  = write_steer && cur_addr[5:4] == t;
+    assign copying = copy_busy && copy_track == t;
 
-    // A commit waits in next_model while the previous one is in flight, so
-    // sent_model never changes between commit_req and its acknowledge.
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) begin
-        delay        <= '0;
-        delay_rate   <= '0;
-        delay_accel  <= '0;
-        doppler      <= '0;
-        doppler_rate <= '0;
-        lead         <= '0;
-        seq_number   <= '0;
-        next_model   <= '0;
-        sent_model   <= '0;
-        next_valid   <= 1'b0;
-        req          <= 1'b0;
-        ack_sync     <= '0;
+    // staging validity, sequence number and the waiting commit
+    always_ff @(posedge clk or posedge track_reset[t])
+      if (track_reset[t]) begin
+        valid       <= '0;
+        commits     <= '0;
+        next_valid  <= 1'b0;
+        store_write <= 1'b0;
+        ack_sync    <= '0;
       end else begin
-        ack_sync <= {ack_sync[0], commit_ack[t]};
+        ack_sync    <= {ack_sync[0], commit_ack[t]};
+        store_write <= copying;
 
-        if (send) begin
-          sent_model <= next_model;
-          req        <= !req;
-        end
+        if (select && cur_addr[3] == 1'b0)
+          valid[cur_addr[2:0]] <= 1'b1;
 
-        next_valid <= (select && cur_addr[3:0] == 4'h8) || (next_valid && !send);
+        if (select && cur_addr[3:0] == 4'h8)
+          commits <= commits + 1'b1;
 
-        if (select)
-          case (cur_addr[3:0])
-            4'h0: delay[31:0]        <= cur_data;
-            4'h1: delay[39:32]       <= cur_data[7:0];
-            4'h2: delay_rate[31:0]   <= cur_data;
-            4'h3: delay_rate[39:32]  <= cur_data[7:0];
-            4'h4: delay_accel        <= cur_data;
-            4'h5: doppler            <= cur_data;
-            4'h6: doppler_rate       <= cur_data;
-            4'h7: lead               <= cur_data[17:0];
-            4'h8: begin
-              seq_number <= seq_number + 1'b1;
-              next_model <= {delay, delay_rate, delay_accel, doppler, doppler_rate, lead,
-                             seq_number + 16'd1};
-            end
-            default: ;
-          endcase
+        // A further commit replaces the waiting one, so the bank is not
+        // sent while it is being rewritten.
+        if (select && cur_addr[3:0] == 4'h8)
+          next_valid <= 1'b0;
+        else if (store_write && model_addr[t][2:0] == 3'd7)
+          next_valid <= 1'b1;
+        else if (send)
+          next_valid <= 1'b0;
       end
 
-    always_comb
-      case (cur_addr[3:0])
-        4'h0:    word = delay[31:0];
-        4'h1:    word = {24'h0, delay[39:32]};
-        4'h2:    word = delay_rate[31:0];
-        4'h3:    word = {24'h0, delay_rate[39:32]};
-        4'h4:    word = delay_accel;
-        4'h5:    word = doppler;
-        4'h6:    word = doppler_rate;
-        4'h7:    word = {14'h0, lead};
-        4'h9:    word = {16'h0, seq_number};
-        default: word = '0;
-      endcase
+    assign staging_valid[8*t +: 8] = valid;
+    assign seq_number[t]           = commits;
+    assign model_write[t]          = store_write;
 
-    assign steer_word[t] = word;
-    assign committed[t]  = sent_model;
-    assign commit_req[t] = req;
+    // store writes
+    always_ff @(posedge clk)
+      if (copying) begin
+        model_addr[t] <= {next_bank, copy_word};
+        model_data[t] <= copy_word == 3'd1 ? {seq_number[t], staging_word[15:0]} : staging_word;
+      end
+
+    // The request toggle, the bank it names and the next bank are kept
+    // through a ctrl reset, so a model in flight is neither cut short nor
+    // sent again, and no bank that steering may still read is rewritten.
+    // The banks rotate through four, so a new commit never writes the bank
+    // in flight or the one before it.
+    initial begin
+      commit_req[t]  = 1'b0;
+      commit_bank[t] = 2'd0;
+      next_bank      = 2'd1;
+    end
+
+    assign send = next_valid && commit_req[t] == ack_sync[1];
+
+    always_ff @(posedge clk)
+      if (send) begin
+        commit_req[t]  <= !commit_req[t];
+        commit_bank[t] <= next_bank;
+        next_bank      <= next_bank + 1'b1;
+      end
+
+    assign steer_word[t] = cur_addr[3:0] == 4'h9 ? {16'h0, seq_number[t]} : staging_word;
   end
 
   // ---------------------------------------------------------------- register reads
@@ -342,7 +462,9 @@ module host_registers
         6'h0C: register_word = {27'h0, faults};
         default: ;
       endcase
-    else if (steer_space)
+    else if (steer_space && cur_addr[3] == 1'b0)
+      register_word = staging_word;
+    else if (steer_space && cur_addr[3:0] == 4'h9)
       register_word = steer_word[cur_addr[5:4]];
   end
 

@@ -7,11 +7,11 @@ module push_link #(
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             src_clk,
-  input  logic             src_rst_n,
+  input  logic             src_reset,
   input  logic [WIDTH-1:0] src_data,
 
   input  logic             dst_clk,
-  input  logic             dst_rst_n,
+  input  logic             dst_reset,
   output logic [WIDTH-1:0] dst_data
 );
 
@@ -33,8 +33,8 @@ module push_link #(
 
   assign send = src_settle == SETTLE && req == ack_sync[1];
 
-  always_ff @(posedge src_clk or negedge src_rst_n)
-    if (!src_rst_n) begin
+  always_ff @(posedge src_clk or posedge src_reset)
+    if (src_reset) begin
       ack_sync   <= '0;
       src_settle <= '0;
       req        <= 1'b0;
@@ -56,8 +56,8 @@ module push_link #(
   logic [1:0] req_sync;
   logic [1:0] dst_settle;
 
-  always_ff @(posedge dst_clk or negedge dst_rst_n)
-    if (!dst_rst_n) begin
+  always_ff @(posedge dst_clk or posedge dst_reset)
+    if (dst_reset) begin
       req_sync   <= '0;
       dst_settle <= '0;
       ack        <= 1'b0;

@@ -225,36 +225,23 @@ module qspi_target (
       phase        <= CMD;
       count        <= '0;
       is_write     <= 1'b0;
-      shift_in     <= '0;
-      tx           <= '0;
-      live_frame   <= '0;
-      status_low   <= '0;
       returned     <= 1'b0;
       word0_ok     <= 1'b0;
       read_refused <= 1'b0;
       first_word   <= 1'b1;
       read_parity  <= 1'b0;
       write_parity <= 1'b0;
-      write_addr   <= '0;
     end else begin
-      shift_in <= word_in[27:0];
-      count    <= count + 1'b1;
-      tx       <= {tx[27:0], 4'h0};
-
-      if (start_frame)
-        live_frame <= live_capture;
+      count <= count + 1'b1;
 
       if (returning)
         returned <= 1'b1;
 
       case (phase)
-        // tx is loaded whatever the command, which keeps the IO pins out of
-        // its input cone. Only POLL drives it out before it is loaded again.
         CMD:
           if (count == 4'd1) begin
             count    <= '0;
             is_write <= word_in[7:0] == CMD_WRITE;
-            tx       <= {live_frame, 28'h0};
             case (word_in[7:0])
               CMD_WRITE, CMD_READ: phase <= ADDR;
               CMD_STATUS:          phase <= POLL;
@@ -264,23 +251,18 @@ module qspi_target (
 
         ADDR:
           if (addr_done) begin
-            count      <= '0;
-            write_addr <= word_in[23:0];
+            count <= '0;
             if (is_write) phase <= WDATA;
             else          phase <= DUMMY;
           end
 
         DUMMY:
-          if (count == 4'd15) begin
+          if (count == 4'd15)
             phase <= STATUS;
-            tx    <= {live_frame, 28'h0};
-          end
 
         STATUS: begin
           phase        <= RDATA;
           count        <= 4'd7;
-          tx[31:28]    <= low_view;
-          status_low   <= low_view;
           word0_ok     <= low_view[0];
           read_refused <= low_view[1];
         end
@@ -288,7 +270,6 @@ module qspi_target (
         RDATA:
           if (load_word) begin
             count       <= '0;
-            tx          <= use_word ? result_data[read_parity] : '0;
             read_parity <= !read_parity;
             first_word  <= 1'b0;
           end
@@ -296,24 +277,66 @@ module qspi_target (
         WDATA:
           if (write_done) begin
             count        <= '0;
-            write_addr   <= write_addr + 1'b1;
             write_parity <= !write_parity;
           end
 
-        // the status byte repeats unchanged until CS# rises
-        POLL: begin
+        POLL:
           count <= {3'b0, !count[0]};
-          if (count[0]) begin
-            tx <= {live_frame, status_low, 24'h0};
-          end else if (!returned) begin
-            tx[31:28]  <= low_view;
-            status_low <= low_view;
-          end
-        end
 
         default: ;
       endcase
     end
+
+  // shifters and frame data
+  // These are loaded before they are read in every frame, so the frame
+  // clear leaves them alone.
+  always_ff @(posedge sck) begin
+    shift_in <= word_in[27:0];
+    tx       <= {tx[27:0], 4'h0};
+
+    if (start_frame)
+      live_frame <= live_capture;
+
+    case (phase)
+      // tx is loaded whatever the command, which keeps the IO pins out of
+      // its input cone. Only POLL drives it out before it is loaded again.
+      CMD:
+        if (count == 4'd1)
+          tx <= {live_frame, 28'h0};
+
+      ADDR:
+        if (addr_done)
+          write_addr <= word_in[23:0];
+
+      DUMMY:
+        if (count == 4'd15)
+          tx <= {live_frame, 28'h0};
+
+      STATUS: begin
+        tx[31:28]  <= low_view;
+        status_low <= low_view;
+      end
+
+      RDATA:
+        if (load_word)
+          tx <= use_word ? result_data[read_parity] : '0;
+
+      WDATA:
+        if (write_done)
+          write_addr <= write_addr + 1'b1;
+
+      // the status byte repeats unchanged until CS# rises
+      POLL:
+        if (count[0]) begin
+          tx <= {live_frame, status_low, 24'h0};
+        end else if (!returned) begin
+          tx[31:28]  <= low_view;
+          status_low <= low_view;
+        end
+
+      default: ;
+    endcase
+  end
 
   // ---------------------------------------------------------------- read channels
   always_ff @(posedge sck or posedge frame_clear)
@@ -322,14 +345,9 @@ module qspi_target (
       discard        <= '0;
       result_valid   <= '0;
       result_refused <= '0;
-      expect_addr[0] <= '0;
-      expect_addr[1] <= '0;
     end else begin
-      if (addr_done && !is_write) begin
-        want           <= 2'b11;
-        expect_addr[0] <= word_in[23:0];
-        expect_addr[1] <= word_in[23:0] + 1'b1;
-      end
+      if (addr_done && !is_write)
+        want <= 2'b11;
 
       for (int c = 0; c < 2; c++) begin
         if (ack_seen[c] || cancel[c])
@@ -339,7 +357,6 @@ module qspi_target (
 
         if (consume[c]) begin
           result_valid[c] <= 1'b0;
-          expect_addr[c]  <= expect_addr[c] + 24'd2;
         end else if (record[c]) begin
           result_valid[c]   <= 1'b1;
           result_refused[c] <= cancel[c] || ack_refused[c];
@@ -351,9 +368,15 @@ module qspi_target (
     end
 
   always_ff @(posedge sck)
-    for (int c = 0; c < 2; c++)
+    for (int c = 0; c < 2; c++) begin
+      if (addr_done && !is_write)
+        expect_addr[c] <= word_in[23:0] + 24'(c);
+      else if (consume[c])
+        expect_addr[c] <= expect_addr[c] + 24'd2;
+
       if (record[c])
         result_data[c] <= ack_data[c];
+    end
 
   // ---------------------------------------------------------------- requests and sticky bits
   // These outlive the frame: a request can still be in flight when CS#
@@ -363,14 +386,8 @@ module qspi_target (
       frame_tag            <= '0;
       pending              <= '0;
       req_toggle           <= '0;
-      req_write            <= '0;
       underrun_sticky      <= 1'b0;
       write_refused_sticky <= 1'b0;
-      for (int c = 0; c < 2; c++) begin
-        req_addr[c] <= '0;
-        req_data[c] <= '0;
-        req_tag[c]  <= '0;
-      end
     end else begin
       if (start_frame)
         frame_tag <= frame_tag + 1'b1;
@@ -383,16 +400,22 @@ module qspi_target (
       for (int c = 0; c < 2; c++) begin
         if (issue_read[c] || issue_write[c]) begin
           req_toggle[c] <= !req_toggle[c];
-          req_write[c]  <= issue_write[c];
-          req_addr[c]   <= issue_write[c] ? write_addr : expect_addr[c];
-          req_data[c]   <= word_in;
-          req_tag[c]    <= frame_tag;
           pending[c]    <= 1'b1;
         end else if (ack_seen[c] || cancel[c]) begin
           pending[c] <= 1'b0;
         end
       end
     end
+
+  // request data, held while the request is pending
+  always_ff @(posedge sck)
+    for (int c = 0; c < 2; c++)
+      if (issue_read[c] || issue_write[c]) begin
+        req_write[c] <= issue_write[c];
+        req_addr[c]  <= issue_write[c] ? write_addr : expect_addr[c];
+        req_data[c]  <= word_in;
+        req_tag[c]   <= frame_tag;
+      end
 
   // ---------------------------------------------------------------- output, falling edge
   always_ff @(negedge sck or posedge frame_clear)

@@ -1,204 +1,248 @@
 // ============================================================================
-// steering.sv -- steering model latch and per-interval evaluation
+// steering.sv -- steering model store, latch and per-interval evaluation
 // ============================================================================
 
 module steering
-  import irc_pkg::timeline_t, irc_pkg::steer_t, irc_pkg::steer_model_t;
-  import irc_pkg::TRACKS, irc_pkg::WINDOW_MAX;
+  import irc_pkg::timeline_t, irc_pkg::steer_t, irc_pkg::TRACKS, irc_pkg::WINDOW_MAX;
 (
   input  logic         corr_clk,
   input  logic         corr_rst_n,
   input  timeline_t    timeline,
-  input  steer_model_t committed  [TRACKS],
+  input  logic         ctrl_clk,
+  input  logic [3:0]   model_write,
+  input  logic [4:0]   model_addr  [TRACKS],
+  input  logic [31:0]  model_data  [TRACKS],
+  input  logic [1:0]   commit_bank [TRACKS],
   input  logic [3:0]   commit_req,
   output logic [3:0]   commit_ack,
-  output steer_t       steer_next [TRACKS]
+  output steer_t       steer_next  [TRACKS]
 );
 
   localparam logic signed [25:0] WINDOW_LIMIT = 26'(WINDOW_MAX);
 
-  // ---------------------------------------------------------------- timeline events
-  // verilator lint_off UNUSEDSIGNAL
-  // Only the slot, block and second-edge flags matter here.
-  logic unused_tags;
-  assign unused_tags = ^{timeline.interval, timeline.first_block, timeline.last_block,
-                         timeline.first_interval};
-  // verilator lint_on UNUSEDSIGNAL
+  // ---------------------------------------------------------------- tracks
+  // Each track decodes the timeline in its own kept registers.
+  for (genvar track = 0; track < TRACKS; track++) begin : g_track
+    (* keep *) logic track_reset;
+    (* keep *) logic strobe_q, interval_start_q, last_interval_q, prepare_q, restart_q;
 
-  logic strobe_q, interval_start_q, last_interval_q, prepare_q, restart_q;
+    (* keep *)
+    always_ff @(posedge corr_clk or posedge track_reset)
+      if (track_reset) begin
+        strobe_q         <= 1'b0;
+        interval_start_q <= 1'b0;
+        last_interval_q  <= 1'b0;
+        prepare_q        <= 1'b0;
+        restart_q        <= 1'b0;
+      end else begin
+        strobe_q         <= timeline.strobe;
+        interval_start_q <= timeline.slot == 8'd0 && timeline.block == 8'd0;
+        last_interval_q  <= timeline.last_interval;
+        prepare_q        <= timeline.prepare;
+        restart_q        <= timeline.restart;
+      end
 
-  always_ff @(posedge corr_clk or negedge corr_rst_n)
-    if (!corr_rst_n) begin
-      strobe_q         <= 1'b0;
-      interval_start_q <= 1'b0;
-      last_interval_q  <= 1'b0;
-      prepare_q        <= 1'b0;
-      restart_q        <= 1'b0;
-    end else begin
-      strobe_q         <= timeline.strobe;
-      interval_start_q <= timeline.slot == 8'd0 && timeline.block == 8'd0;
-      last_interval_q  <= timeline.last_interval;
-      prepare_q        <= timeline.prepare;
-      restart_q        <= timeline.restart;
-    end
+    (* keep *)
+    always_ff @(posedge corr_clk or negedge corr_rst_n)
+      if (!corr_rst_n) track_reset <= 1'b1;
+      else             track_reset <= 1'b0;
 
-  // A prepare slot evaluates the restarted second's first interval, and
-  // interval starts are ignored from then until the restart slot, which
-  // evaluates interval 1 of the new second. The latch check is the same at
-  // a prepare slot as at the first slot of a second's last interval.
-  logic waiting, evaluate, latch_slot;
+    // A prepare slot evaluates the restarted second's first interval, and
+    // interval starts are ignored from then until the restart slot, which
+    // evaluates interval 1 of the new second. The latch check is the same at
+    // a prepare slot as at the first slot of a second's last interval.
+    logic waiting, evaluate, latch_slot;
 
-  always_comb begin
-    evaluate   = 1'b0;
-    latch_slot = 1'b0;
-    if (strobe_q) begin
-      if (prepare_q) begin
-        evaluate   = 1'b1;
-        latch_slot = 1'b1;
-      end else if (interval_start_q && (!waiting || restart_q)) begin
-        evaluate   = 1'b1;
-        latch_slot = last_interval_q;
+    always_comb begin
+      evaluate   = 1'b0;
+      latch_slot = 1'b0;
+      if (strobe_q) begin
+        if (prepare_q) begin
+          evaluate   = 1'b1;
+          latch_slot = 1'b1;
+        end else if (interval_start_q && (!waiting || restart_q)) begin
+          evaluate   = 1'b1;
+          latch_slot = last_interval_q;
+        end
       end
     end
-  end
 
-  always_ff @(posedge corr_clk or negedge corr_rst_n)
-    if (!corr_rst_n)                                     waiting <= 1'b0;
-    else if (strobe_q && prepare_q)                      waiting <= 1'b1;
-    else if (strobe_q && interval_start_q && restart_q)  waiting <= 1'b0;
+    (* keep *)
+    always_ff @(posedge corr_clk or posedge track_reset)
+      if (track_reset)                                     waiting <= 1'b0;
+      else if (strobe_q && prepare_q)                      waiting <= 1'b1;
+      else if (strobe_q && interval_start_q && restart_q)  waiting <= 1'b0;
 
-  // ---------------------------------------------------------------- evaluation stages
-  // load: latch a newer model; round: round the delay and advance the
-  // state; offset: subtract the lead; clamp: drive steer_next
-  logic load_stage, round_stage, offset_stage, clamp_stage;
+    // ------------------------------------------------------------ model store
+    // Four banks of eight words in distributed RAM, written by the host on
+    // ctrl_clk and read here without a clock. The host fills a bank before
+    // it names it with commit_req and never rewrites the bank named last or
+    // the one before it, so every word read here is stable.
+    logic [31:0] store [32];
+    logic [4:0]  store_read;
+    logic [31:0] store_word;
 
-  always_ff @(posedge corr_clk or negedge corr_rst_n)
-    if (!corr_rst_n) begin
-      load_stage   <= 1'b0;
-      round_stage  <= 1'b0;
-      offset_stage <= 1'b0;
-      clamp_stage  <= 1'b0;
-    end else begin
-      load_stage   <= evaluate;
-      round_stage  <= load_stage;
-      offset_stage <= round_stage;
-      clamp_stage  <= offset_stage;
-    end
+    always_ff @(posedge ctrl_clk)
+      if (model_write[track])
+        store[model_addr[track]] <= model_data[track];
 
-  logic latch_q;
+    assign store_word = store[store_read];
 
-  always_ff @(posedge corr_clk or negedge corr_rst_n)
-    if (!corr_rst_n) latch_q <= 1'b0;
-    else             latch_q <= latch_slot;
+    // ------------------------------------------------------------ evaluation stages
+    // stage[0] to stage[7] read model words 0 to 7, stage[8] rounds the
+    // delay and advances the state, stage[9] subtracts the lead and
+    // stage[10] clamps. An evaluation that arrives while one runs starts
+    // when it ends, which is still within the slot's interval.
+    (* keep *) logic [10:0] stage;
+    logic        start, busy, defer, again, again_latch, loading;
+    logic        latch_now, taking, clearing;
 
-  // ---------------------------------------------------------------- tracks
-  for (genvar track = 0; track < TRACKS; track++) begin : g_track
+    assign busy    = stage != '0;
+    assign start   = !busy && (evaluate || again || clearing);
+    assign defer   = evaluate && (busy || again || clearing);
+    assign loading = stage[7:0] != '0;
+
+    assign latch_now = again ? again_latch : latch_slot;
 
     // commit handshake
-    // committed[track] crosses from the ctrl domain unsynchronized. It is
-    // held stable while commit_req differs from commit_ack, and it is only
-    // sampled then, two synchronizer flops after the request toggled.
-    logic         request_meta, request_sync;
-    steer_model_t pending;
-    logic         pending_new;
-    logic         capture;
+    // The bank name crosses from the ctrl domain unsynchronized. It is held
+    // stable while commit_req differs from commit_ack and only sampled
+    // then, two synchronizer flops after the request toggled. A commit is
+    // not taken while a latch reads the store, so the bank being read
+    // stays the pending one.
+    logic       request_meta, request_sync;
+    logic       acknowledge;
+    logic       capture;
+    logic       pending_new;
+    logic [1:0] pending_bank;
 
-    always_ff @(posedge corr_clk or negedge corr_rst_n)
-      if (!corr_rst_n) begin
-        request_meta <= 1'b0;
-        request_sync <= 1'b0;
+    assign capture = request_sync != acknowledge && !start && !loading;
+
+    (* keep *)
+    always_ff @(posedge corr_clk or posedge track_reset)
+      if (track_reset) begin
+        request_meta      <= 1'b0;
+        request_sync      <= 1'b0;
+        acknowledge  <= 1'b0;
+        pending_new  <= 1'b0;
       end else begin
         request_meta <= commit_req[track];
         request_sync <= request_meta;
+        if (capture) begin
+          acknowledge <= request_sync;
+          pending_new <= 1'b1;
+        end else if (start && latch_now && !clearing) begin
+          pending_new <= 1'b0;
+        end
       end
 
-    assign capture = request_sync != commit_ack[track];
+    assign commit_ack[track] = acknowledge;
 
-    always_ff @(posedge corr_clk or negedge corr_rst_n)
-      if (!corr_rst_n) begin
-        commit_ack[track] <= 1'b0;
-        pending           <= '0;
-      end else if (capture) begin
-        commit_ack[track] <= request_sync;
-        pending           <= committed[track];
+    always_ff @(posedge corr_clk)
+      if (capture)
+        pending_bank <= commit_bank[track];
+
+    // sequencer
+    // After a reset the first pass loads zeros, which gives the all-zero
+    // model and a zero result without a reset on the datapath.
+    (* keep *)
+    always_ff @(posedge corr_clk or posedge track_reset)
+      if (track_reset) begin
+        stage       <= '0;
+        again       <= 1'b0;
+        again_latch <= 1'b0;
+        taking      <= 1'b0;
+        clearing    <= 1'b1;
+      end else begin
+        stage <= {stage[9:0], start};
+
+        if (defer) begin
+          again       <= 1'b1;
+          again_latch <= latch_slot;
+        end else if (start) begin
+          again <= 1'b0;
+        end
+
+        if (start)
+          taking <= !clearing && latch_now && pending_new;
+
+        if (stage[10])
+          clearing <= 1'b0;
       end
 
-    // A commit in the same cycle as the latch is kept for the next latch.
-    always_ff @(posedge corr_clk or negedge corr_rst_n)
-      if (!corr_rst_n)                            pending_new <= 1'b0;
-      else if (capture)                           pending_new <= 1'b1;
-      else if (load_stage && latch_q)             pending_new <= 1'b0;
+    always_comb begin
+      store_read = {pending_bank, 3'd0};
+      for (int k = 0; k < 8; k++)
+        if (stage[k]) store_read[2:0] = 3'(k);
+    end
 
     // model state
     logic signed [39:0] tau, rho;
     logic signed [31:0] doppler, accel, doppler_rate;
     logic        [17:0] lead;
     logic        [15:0] sequence_number;
+    logic        [31:0] word;
+    logic               load;
 
-    always_ff @(posedge corr_clk or negedge corr_rst_n)
-      if (!corr_rst_n) begin
-        tau             <= '0;
-        rho             <= '0;
-        doppler         <= '0;
-        accel           <= '0;
-        doppler_rate    <= '0;
-        lead            <= '0;
-        sequence_number <= '0;
-      end else if (load_stage && latch_q && pending_new) begin
-        tau             <= pending.delay;
-        rho             <= pending.delay_rate;
-        doppler         <= pending.doppler;
-        accel           <= pending.delay_accel;
-        doppler_rate    <= pending.doppler_rate;
-        lead            <= pending.lead;
-        sequence_number <= pending.seq_num;
-      end else if (round_stage) begin
+    assign word = clearing ? 32'h0 : store_word;
+    assign load = taking || clearing;
+
+    always_ff @(posedge corr_clk) begin
+      if (load) begin
+        if (stage[0]) tau[31:0]       <= word;
+        if (stage[1]) begin
+          tau[39:32]      <= word[7:0];
+          sequence_number <= word[31:16];
+        end
+        if (stage[2]) rho[31:0]       <= word;
+        if (stage[3]) rho[39:32]      <= word[7:0];
+        if (stage[4]) accel           <= word;
+        if (stage[5]) doppler         <= word;
+        if (stage[6]) doppler_rate    <= word;
+        if (stage[7]) lead            <= word[17:0];
+      end
+
+      if (stage[8]) begin
         tau     <= tau + rho;
         rho     <= rho + 40'(accel);
         doppler <= doppler + doppler_rate;
       end
+    end
 
     // window start
     // (tau + 2^15) >>> 16 is tau[39:16] plus tau[15], which cannot overflow
     // in 25 bits; the difference with the lead needs 26.
     logic signed [24:0] rounded;
     logic signed [25:0] offset;
-    logic signed [31:0] doppler_out, doppler_held;
-    logic        [15:0] sequence_out, sequence_held;
-
-    always_ff @(posedge corr_clk or negedge corr_rst_n)
-      if (!corr_rst_n) begin
-        rounded       <= '0;
-        offset        <= '0;
-        doppler_out   <= '0;
-        doppler_held  <= '0;
-        sequence_out  <= '0;
-        sequence_held <= '0;
-      end else begin
-        if (round_stage) begin
-          rounded      <= 25'($signed(tau[39:16])) + 25'(tau[15]);
-          doppler_out  <= doppler;
-          sequence_out <= sequence_number;
-        end
-        if (offset_stage) begin
-          offset        <= 26'(rounded) - $signed({8'd0, lead});
-          doppler_held  <= doppler_out;
-          sequence_held <= sequence_out;
-        end
-      end
-
-    logic [17:0] window;
+    logic        [17:0] window;
+    steer_t             result;
 
     assign window = (offset < 26'sd0)       ? '0 :
                     (offset > WINDOW_LIMIT) ? 18'(WINDOW_MAX) : offset[17:0];
 
-    steer_t result;
-
-    always_ff @(posedge corr_clk or negedge corr_rst_n)
-      if (!corr_rst_n)      result <= '0;
-      else if (clamp_stage) result <= {window, doppler_held, sequence_held};
+    // The Doppler and sequence fields are written two cycles before the
+    // window. The delay line samples the result only at the first slot of
+    // the next interval.
+    always_ff @(posedge corr_clk) begin
+      if (stage[8]) begin
+        rounded        <= 25'($signed(tau[39:16])) + 25'(tau[15]);
+        result.doppler <= doppler;
+        result.seq_num <= sequence_number;
+      end
+      if (stage[9])
+        offset <= 26'(rounded) - $signed({8'd0, lead});
+      if (stage[10])
+        result.window <= window;
+    end
 
     assign steer_next[track] = result;
   end
+
+  // verilator lint_off UNUSEDSIGNAL
+  // Only the slot, block and second-edge flags matter here.
+  logic unused_tags;
+  assign unused_tags = ^{timeline.interval, timeline.first_block, timeline.last_block,
+                         timeline.first_interval};
+  // verilator lint_on UNUSEDSIGNAL
 
 endmodule

@@ -213,14 +213,17 @@ module irc_top
   steer_t              track_steer [TRACKS];
   path_status_t [3:0]  path_status;
 
-  steer_model_t        committed [TRACKS];
+  logic [TRACKS-1:0]   model_write;
+  logic [4:0]          model_addr  [TRACKS];
+  logic [31:0]         model_data  [TRACKS];
+  logic [1:0]          commit_bank [TRACKS];
   logic [TRACKS-1:0]   commit_req;
   logic [TRACKS-1:0]   commit_ack;
 
   lagsum_t             lagsum [TRACKS];
 
   logic [TRACKS-1:0]   map_rd;
-  logic [11:0]         map_addr;
+  logic [11:0]         map_addr [TRACKS];
   logic [31:0]         map_data [TRACKS];
 
   // ---------------------------------------------------------------- corr reset copies
@@ -307,7 +310,11 @@ module irc_top
     .corr_clk,
     .corr_rst_n    (corr_reset_copy[STEER_RESET]),
     .timeline,
-    .committed,
+    .ctrl_clk,
+    .model_write,
+    .model_addr,
+    .model_data,
+    .commit_bank,
     .commit_req,
     .commit_ack,
     .steer_next
@@ -350,6 +357,15 @@ module irc_top
       end
     end
 
+    // map port registers at the track, the host's own being at its end
+    logic        map_rd_q;
+    logic [11:0] map_addr_q;
+
+    always_ff @(posedge ctrl_clk) begin
+      map_rd_q   <= map_rd[t];
+      map_addr_q <= map_addr[t];
+    end
+
     lag_correlator correlator (
       .corr_clk,
       .corr_rst_n     (corr_reset_copy[t]),
@@ -369,8 +385,8 @@ module irc_top
       .lagsum         (lagsum[t]),
       .align_status   (align_status[t]),
       .path_status    (path_status[t]),
-      .map_rd         (map_rd[t]),
-      .map_addr,
+      .map_rd         (map_rd_q),
+      .map_addr       (map_addr_q),
       .map_data       (map_data[t])
     );
   end
@@ -403,7 +419,10 @@ module irc_top
     .pps_state,
     .stream_locked,
     .frame_cfg,
-    .committed,
+    .model_write,
+    .model_addr,
+    .model_data,
+    .commit_bank,
     .commit_req,
     .commit_ack,
     .map_rd,

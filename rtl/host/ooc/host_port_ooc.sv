@@ -20,11 +20,14 @@ module host_port_ooc
   input  logic [2:0]         pps_state,
   input  logic [7:0]         stream_locked,
   output frame_cfg_t         frame_cfg,
-  output steer_model_t       committed [TRACKS],
+  output logic [TRACKS-1:0]  model_write,
+  output logic [4:0]         model_addr  [TRACKS],
+  output logic [31:0]        model_data  [TRACKS],
+  output logic [1:0]         commit_bank [TRACKS],
   output logic [TRACKS-1:0]  commit_req,
   input  logic [TRACKS-1:0]  commit_ack,
   output logic [TRACKS-1:0]  map_rd,
-  output logic [11:0]        map_addr,
+  output logic [11:0]        map_addr [TRACKS],
   input  logic [31:0]        map_data [TRACKS]
 );
 
@@ -53,10 +56,13 @@ module host_port_ooc
   logic [3:0]         io_out_d;
   logic               io_oe_d;
   frame_cfg_t         frame_cfg_d;
-  steer_model_t       committed_d [TRACKS];
+  logic [TRACKS-1:0]  model_write_d;
+  logic [4:0]         model_addr_d  [TRACKS];
+  logic [31:0]        model_data_d  [TRACKS];
+  logic [1:0]         commit_bank_d [TRACKS];
   logic [TRACKS-1:0]  commit_req_d;
   logic [TRACKS-1:0]  map_rd_d;
-  logic [11:0]        map_addr_d;
+  logic [11:0]        map_addr_d [TRACKS];
 
   host_port unit (
     .qspi_sck,
@@ -80,7 +86,10 @@ module host_port_ooc
     .pps_state     (pps_state_q),
     .stream_locked (stream_locked_q),
     .frame_cfg     (frame_cfg_d),
-    .committed     (committed_d),
+    .model_write   (model_write_d),
+    .model_addr    (model_addr_d),
+    .model_data    (model_data_d),
+    .commit_bank   (commit_bank_d),
     .commit_req    (commit_req_d),
     .commit_ack    (commit_ack_q),
     .map_rd        (map_rd_d),
@@ -98,11 +107,15 @@ module host_port_ooc
   always_ff @(posedge corr_clk) frame_cfg <= frame_cfg_d;
 
   always_ff @(posedge ctrl_clk) begin
-    for (int t = 0; t < TRACKS; t++)
-      committed[t] <= committed_d[t];
-    commit_req <= commit_req_d;
-    map_rd     <= map_rd_d;
-    map_addr   <= map_addr_d;
+    for (int t = 0; t < TRACKS; t++) begin
+      model_addr[t]  <= model_addr_d[t];
+      model_data[t]  <= model_data_d[t];
+      commit_bank[t] <= commit_bank_d[t];
+      map_addr[t]    <= map_addr_d[t];
+    end
+    model_write <= model_write_d;
+    commit_req  <= commit_req_d;
+    map_rd      <= map_rd_d;
   end
 
 endmodule
