@@ -152,7 +152,8 @@ module host_registers
 
         EXEC: begin
           read_count <= READ_WAIT;
-          state      <= cur_write ? IDLE : READ;
+          if (cur_write) state <= IDLE;
+          else           state <= READ;
         end
 
         READ: begin

@@ -170,11 +170,14 @@ module steering
           clearing <= 1'b0;
       end
 
-    always_comb begin
-      store_read = {pending_bank, 3'd0};
-      for (int k = 0; k < 8; k++)
-        if (stage[k]) store_read[2:0] = 3'(k);
-    end
+    // the store address counts with the stages, so it comes from a register
+    logic [2:0] word_index;
+
+    always_ff @(posedge corr_clk)
+      if (start) word_index <= 3'd0;
+      else       word_index <= word_index + 1'b1;
+
+    assign store_read = {pending_bank, word_index};
 
     // model state
     logic signed [39:0] tau, rho;
