@@ -122,3 +122,103 @@ those figures are known.
 Hold was not reported separately. The pin paths were not re-measured after
 the decoder change, which shortens the input path. The full image was not
 timed with the final RTL of every unit.
+
+## 7 Model storage and per-track registers
+
+The routed image (`runs/pnr-3/record.md`) held three copies of each track's
+steering model in flip-flops with reset in the register file: the staging
+registers, the waiting model and the model in flight. They made 2,472 of
+the port's 3,391 flip-flops and put almost all of them on one reset net. The worst ctrl_clk path of that run
+ran from one track's map port through the shared server registers into
+another track's model enables.
+
+The staging registers are now a 32 x 32 distributed RAM with a valid bit per
+word, which stands in for the reset value. A commit copies the eight words,
+one a cycle, into one of four banks of the track's model store in the
+steering unit and names the bank with the existing toggle. The store is a
+LUT RAM written on ctrl_clk and read by steering, so neither the waiting
+model nor the model in flight needs a register. Each track has its own
+map request, address and data registers, its own store write port and its
+own commit toggle, so no enable or acknowledge passes between tracks. The
+request and answer data of the QSPI target, the server's request
+registers and the answers lost their resets, and the remaining resets come
+from active-high copies that each load at most 64 flip-flops.
+
+The runs below used commit cb94b79, the same flow and shell as section 1
+and the clocks qspi_sck 66.7 MHz, ctrl_clk 80 MHz and corr_clk 160 MHz. The
+first columns repeat the flow on commit e9645e4, which reproduces the
+final figures of section 2.
+
+| Clock    | Target MHz | e9645e4, seed 1 | e9645e4, seed 2 | cb94b79, seed 1 | cb94b79, seed 2 |
+|----------|------------|-----------------|-----------------|-----------------|-----------------|
+| qspi_sck | 66.7       | 164.9           | 166.7           | 188.1           | 188.0           |
+| ctrl_clk | 80         | 131.0           | 127.9           | 143.3           | 143.4           |
+| corr_clk | 160        | 324.7           | 319.2           | 317.1           | 337.5           |
+
+The following table gives the unit alone after `synth_ecp5 -nowidelut`.
+Flip-flops with reset are those with an asynchronous reset. Synthesis
+also uses the LSR input as a synchronous clear where the logic holds a
+register at zero (80 before, 86 after), which is not a reset.
+
+| Commit  | LUT4  | CCU2C | TRELLIS_DPR16X4 | FF    | FF with reset | EBR |
+|---------|-------|-------|-----------------|-------|---------------|-----|
+| e9645e4 | 1,617 | 144   | 0               | 3,391 | 3,170         | 0   |
+| cb94b79 | 1,263 | 144   | 16              | 1,382 | 443           | 0   |
+
+The flip-flops are grouped by content in the following table, counted from
+the source line of each flip-flop in the netlist.
+
+| Group                                    | Before | With reset | After | With reset |
+|------------------------------------------|--------|------------|-------|------------|
+| QSPI frame state, toggles, synchronizers | 320    | 320        | 49    | 49         |
+| QSPI shifters, request and answer data   | 68     | 0          | 338   | 0          |
+| status synchronizer and the two links    | 172    | 101        | 172   | 101        |
+| request server control                   | 14     | 14         | 16    | 16         |
+| request and answer registers             | 182    | 100        | 182   | 0          |
+| global registers                         | 144    | 144        | 144   | 144        |
+| steering staging, commit and link        | 2,472  | 2,472      | 286   | 116        |
+| map port registers                       | 16     | 16         | 182   | 4          |
+| reset release and copies                 | 3      | 3          | 13    | 13         |
+| total                                    | 3,391  | 3,170      | 1,382 | 443        |
+
+The largest asynchronous reset net of the unit now loads 64 flip-flops
+(a global register copy), against 2,679 on the inverted ctrl_rst_n before.
+The QSPI port reset stays active low on 23 flip-flops, because it is
+released at CS# falling rather than on a running clock.
+
+The steering group after the change holds the valid bits (32), sequence
+numbers (64), the copy counter, the per-track store write registers (148),
+the commit toggles and bank names (20) and the acknowledge synchronizers.
+The map port group grew because every track now has its own address and
+data register (48 and 128 flip-flops).
+
+Some lines from the run of cb94b79, seed 1:
+
+```
+Info: Max frequency for clock 'qspi_sck': 188.11 MHz (PASS at 66.70 MHz)
+Info: Max frequency for clock 'corr_clk': 317.06 MHz (PASS at 160.00 MHz)
+Info: Max frequency for clock 'ctrl_clk': 143.27 MHz (PASS at 80.00 MHz)
+Info: Max delay posedge ctrl_clk  -> posedge qspi_sck: 4.63 ns
+Info: Max delay negedge qspi_cs_n -> posedge qspi_sck: 2.29 ns
+```
+
+The ctrl_clk critical path now runs from the server's address register
+through the staging store's read address multiplexer, the LUT RAM and the
+valid mask into a store data register (6.98 ns, 5.51 ns of it routing).
+The routed crossings all remain within the bounds of section 3 (seed 1):
+ctrl_clk to corr_clk 1.13 ns, corr_clk to ctrl_clk 1.19 ns, qspi_sck to
+ctrl_clk 1.76 ns and ctrl_clk to qspi_sck 4.63 ns.
+
+A map word now passes a register at each end of the map port, and the read
+is answered seven ctrl_clk cycles after the request is seen instead of
+five. A word's round trip at 50 MHz is then at most 230 ns against the 320
+ns that the 16 dummy cycles allow (interface document, section 2.3), so the
+protocol and the testbench's host are unchanged.
+
+Not checked: the model store's write-to-read path through the LUT RAM is
+not a timing arc in nextpnr, so that crossing is bounded by the protocol
+alone. The last word is written one ctrl_clk cycle before the toggle,
+which then passes two corr_clk flip-flops before the bank is read. The
+full image was not synthesized or placed with this change, so its effect
+on the routed ctrl_clk and corr_clk paths of `runs/pnr-3/record.md` is not
+known. Hold was not reported.

@@ -226,10 +226,73 @@ simulated.
 
 ## 7 Steering
 
-The steering unit evaluates four tracks in parallel over four cycles (latch, round and
-advance, subtract the lead, clamp). With its shell it uses 1,368 COMB (360 CCU2C, 550 LUT4)
-and 3,691 flip-flops, of which 1,241 belong to the shell, and reaches 215.2 MHz (seed 1) and
+The steering unit evaluated four tracks in parallel over four cycles (latch, round and
+advance, subtract the lead, clamp). With its shell it used 1,368 COMB (360 CCU2C, 550 LUT4)
+and 3,691 flip-flops, of which 1,241 belong to the shell, and reached 215.2 MHz (seed 1) and
 238.4 MHz (seed 2) after routing. It uses no multiplier.
+
+### 7.1 Model store and per-track stages
+
+Each track held 641 flip-flops, all with reset: a pending copy of the committed model (210),
+the model state (210), Doppler and sequence copies that let evaluations overlap (96) and
+the rounding, offset and result registers. Four stage enables were shared by all tracks,
+and the clamp enable reached the result registers of every track, which the placer draws
+towards their readers in the delay line. The critical path of the first run
+above starts at the shared load_stage register (4.64 ns, 3.89 ns of it routing).
+
+The pending copy is now a LUT RAM of four banks of eight words per track, written by the
+host on ctrl_clk (specification, section 4.2). A latch reads the pending bank in eight
+cycles, so an evaluation takes eleven cycles and the next one waits for it. Evaluations are
+at least one slot apart and only the value at the next interval start is read, so the
+overlap copies are gone. Each track decodes the timeline, counts its stages and releases
+its own reset in kept registers. The first pass after a reset loads a zero model, so the
+model state and the results need no reset.
+
+The following table compares the unit alone after `synth_ecp5 -nowidelut`, commit e9645e4
+against cb94b79. Flip-flops with reset are those with an asynchronous reset. Synthesis
+also drives the LSR inputs of 84 flip-flops as a synchronous clear from the logic.
+
+| Commit  | LUT4 | CCU2C | TRELLIS_DPR16X4 | FF    | FF with reset | EBR |
+|---------|------|-------|-----------------|-------|---------------|-----|
+| e9645e4 | 550  | 360   | 0               | 2,559 | 2,559         | 0   |
+| cb94b79 | 914  | 360   | 64              | 1,432 | 104           | 0   |
+
+The flip-flops by content are given in the following table, for all four tracks.
+
+| Group                                   | Before | With reset | After | With reset |
+|-----------------------------------------|--------|------------|-------|------------|
+| timeline decode and stage enables       | 11     | 11         | 84    | 84         |
+| store address counter                   | 0      | 0          | 12    | 0          |
+| commit handshake and pending model      | 856    | 856        | 24    | 16         |
+| model state (tau, rho, f and constants) | 840    | 840        | 840   | 0          |
+| rounding, offset and overlap copies     | 588    | 588        | 204   | 0          |
+| results                                 | 264    | 264        | 264   | 0          |
+| reset copies                            | 0      | 0          | 4     | 4          |
+| total                                   | 2,559  | 2,559      | 1,432 | 104        |
+
+Each track's reset copy loads 25 flip-flops, where the inverted corr_rst_n loaded all
+2,559 before.
+
+With the shell (ctrl_clk 80 MHz, corr_clk 160 MHz, set per net as in
+`runs/ooc-host.md`) the unit reached the following after routing.
+
+| Clock    | Target MHz | e9645e4, seed 1 | e9645e4, seed 2 | cb94b79, seed 1 | cb94b79, seed 2 |
+|----------|------------|-----------------|-----------------|-----------------|-----------------|
+| corr_clk | 160        | 215.2           | 238.4           | 201.1           | 207.5           |
+| ctrl_clk | 80         | none            | none            | 482.2           | 451.5           |
+
+```
+Info: Max frequency for clock 'ctrl_clk': 482.16 MHz (PASS at 80.00 MHz)
+Info: Max frequency for clock 'corr_clk': 201.13 MHz (PASS at 160.00 MHz)
+Info: Max delay posedge ctrl_clk -> posedge corr_clk: 1.40 ns
+```
+
+A first version addressed the store from the one-hot stages through two LUT levels and
+reached 169.6 MHz (seed 1). Its critical path ran from a stage register through the
+address decode, the LUT RAM and the load multiplexer into tau (5.89 ns, 4.60 ns of it
+routing). A counter that runs with the stages now gives the address. The unit uses 364
+more LUT4 and 64 LUT RAMs for 1,127 fewer flip-flops. The store's write-to-read path is not a timing arc in nextpnr, so its crossing
+is bounded by the protocol alone. The unit was not placed with the rest of the image.
 
 ## 8 Not checked
 
