@@ -249,8 +249,7 @@ captured. A word keeps the previous snapshot until the new capture writes
 it, at slot SNAP_OFFSET + s (direct) or SNAP_OFFSET + 512 + s (reflected)
 after the boundary, so the previous snapshot can still be read after a
 re-arm until the armed second starts. A word read within 0.1 us of its
-write may return either value. The snapshot unit is not yet wired to the
-QSPI port, and until it is the space reads as zero.
+write may return either value.
 
 4 Global registers
 ==================
@@ -316,9 +315,7 @@ accepted, so writing them while armed does not change the capture. When
 the capture ends, armed clears and done sets, or missed sets for a missed
 arm. A ctrl reset clears SNAP_CONTROL and SNAP_STATUS and cancels the arm.
 A corr reset keeps the arm, which is then taken again against the restarted
-second count (specification section 3.5). The snapshot unit is written but
-not yet wired to the register file. Until it is, SNAP_CONTROL keeps [0] set
-once armed and reads zero in [2:1], and SNAP_STATUS reads zero.
+second count (specification section 3.5).
 
 5 Steering registers
 ====================
@@ -415,9 +412,6 @@ one address or resource.
        follows at least 9 SCK cycles and the CS# high time later.
    * - FAULTS cleared while the loss persists
      - the bit is set again at once
-
-The commit and snapshot rows are specified for the steering and snapshot
-units, whose corr-domain sides have no RTL yet.
 
 7 Other external interfaces
 ===========================

@@ -983,9 +983,7 @@ PDPW16KD together) and MULT18X18D given in the following table. CI checks
 the image and the lag array against it, so an inferred multiplier or a lost
 memory fails the build. Counts marked synthesis come from Yosys 0.69
 (synth_ecp5) on the unit's RTL at 128 lags, and the irc_top row is the sum
-over the instances in this build. The snapshot unit is synthesized alone
-(``runs/ooc-snapshot.md``) and is not yet instantiated in irc_top, so the
-irc_top row does not include its 16 EBRs.
+over the instances in this build.
 
 ==================  =========  =============  =====  ==========
 Unit                Instances  Basis          EBR    MULT18X18D
@@ -995,10 +993,10 @@ beam_align          1          synthesis      8      0
 sram_delay          1          synthesis      8      0
 steering            1          synthesis      0      0
 track_dsp           4          synthesis      25     18
-snapshot            0          synthesis      16     0
+snapshot            1          synthesis      16     0
 host_port           1          synthesis      0      0
 clock_monitor       1          synthesis      0      0
-irc_top             1          sum            120    72
+irc_top             1          sum            136    72
 ==================  =========  =============  =====  ==========
 
 A track_dsp instance holds 16 EBRs of coherent banks (8 banks of 512 x 48,
@@ -1011,8 +1009,7 @@ lanes' 16 rotator products and the two squares of the power detection.
 
 The requirements' unit table gives 136 RAMs and 108 multipliers, and these
 are kept as the image's ceilings. The following table compares them, row by
-row, with the design's counts of section 11.1. The snapshot's 16 EBRs are
-counted in the design total, although the unit is not yet in the image.
+row, with the design's counts of section 11.1.
 
 =======================================  ===========  ===========  ===========
 Unit                                     EBR (req.,   MULT (req.,  Note
@@ -1038,7 +1035,7 @@ phasors from a table, so only the rotators use multipliers, 4 tracks x 4
 lanes x 4 = 64, against the requirements' 96. Note 3: the forward
 differences of section 4.1 need only adders. Note 4: the host port
 prefetches through two request channels instead of an EBR FIFO. Note 5:
-the snapshot unit is synthesized alone and is not yet wired into irc_top.
+the snapshot's 4,096 slots of 64 bits fill its 16 EBRs exactly.
 The image stays within both ceilings and within the device (208 EBR, 156
 MULT18X18D).
 
@@ -2012,7 +2009,7 @@ the test does not exist yet.
    * - snapshot capture and rearm
      - --
      - snapshot against the aligned samples, an arm during a capture
-     - planned, snapshot not written
+     - unit test passes (``tb/unit/snap``); top-level cases planned
 
 17.3 Release checks
 -------------------

@@ -24,12 +24,17 @@
 #         column below the SRAM strip, the delay line in the strip along the
 #         top-edge pins, the host beside its pins on the right edge and each
 #         front end's capture beside its pins
+#   wide  with full, each track's logic may spread WIDE_MARGIN columns into
+#         its neighbours' columns
+#   units with columns, the delay line, host and capture regions of full
+#         and each track's hard blocks only
+#   free  with full or units, carry chains are left unconstrained
 # Variants join with "+" (sram+host).
 import os
 
 HARD_BLOCKS = ("MULT18X18D", "DP16KD")
 PLAN = set(os.environ.get("FLOORPLAN", "1").replace("1", "columns").split("+"))
-if not PLAN <= {"columns", "low", "mid", "quad", "dsp", "host", "sram", "lag", "full"}:
+if not PLAN <= {"columns", "low", "mid", "quad", "dsp", "host", "sram", "lag", "full", "wide", "units", "free"}:
     raise ValueError(f"floorplan.py: unknown FLOORPLAN {os.environ.get('FLOORPLAN')!r}")
 
 COLUMNS = [(0, 31), (32, 63), (64, 95), (96, 126)]
@@ -40,6 +45,7 @@ COLUMNS = [(0, 31), (32, 63), (64, 95), (96, 126)]
 # it.
 FULL_STRIP = 11
 FULL_STRIP_RAM = 23
+WIDE_MARGIN = 8
 FULL_UNITS = {
     "delay_line.": ("sram_strip", (0, 0, 126, FULL_STRIP)),
     "host.": ("host_port", (102, 24, 126, 60)),
@@ -57,6 +63,8 @@ else:
             top = 30
         if "full" in PLAN:
             top = FULL_STRIP + 1
+        if "wide" in PLAN:
+            left, right = max(0, left - WIDE_MARGIN), min(126, right + WIDE_MARGIN)
         REGIONS.append((left, top, right, 95))
 
 for track, (x0, y0, x1, y1) in enumerate(REGIONS):
@@ -71,14 +79,24 @@ if "sram" in PLAN:
     ctx.createRectangularRegion("sram_ctrl", 56, 0, 126, 23)
 if "lag" in PLAN:
     ctx.createRectangularRegion("lag_arrays", 0, 24, 126, 95)
-if "full" in PLAN:
+UNIT_PLAN = bool(PLAN & {"full", "units"})
+if UNIT_PLAN:
     for region, box in FULL_UNITS.values():
         ctx.createRectangularRegion(region, *box)
     ctx.createRectangularRegion("sram_strip_ram", 0, 0, 126, FULL_STRIP_RAM)
 IO_KINDS = ("TRELLIS_IO", "SIOLOGIC", "IOLOGIC")
 
+def is_chain(cell):
+    try:
+        return str(cell.params["MODE"]) == "CCU2"
+    except (KeyError, IndexError):
+        return False
+
+
 for name, cell in ctx.cells:
     kind = str(cell.type)
+    if "free" in PLAN and is_chain(cell):
+        continue
     for track in range(len(REGIONS)):
         prefix = f"track[{track}]."
         if name.startswith(prefix) and kind in HARD_BLOCKS:
@@ -94,7 +112,7 @@ for name, cell in ctx.cells:
     if ("sram" in PLAN and name.startswith(SRAM_UNITS)
             and kind not in ("TRELLIS_IO", "SIOLOGIC", "IOLOGIC")):
         ctx.constrainCellToRegion(name, "sram_ctrl")
-    if "full" in PLAN and kind not in IO_KINDS:
+    if UNIT_PLAN and kind not in IO_KINDS:
         for prefix, (region, _) in FULL_UNITS.items():
             if name.startswith(prefix):
                 if region == "sram_strip" and kind in HARD_BLOCKS:

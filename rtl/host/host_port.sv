@@ -47,7 +47,19 @@ module host_port
   // ---------------------------------------------------------------- map port, ctrl domain
   output logic [TRACKS-1:0]  map_rd,
   output logic [11:0]        map_addr [TRACKS],
-  input  logic [31:0]        map_data [TRACKS]
+  input  logic [31:0]        map_data [TRACKS],
+
+  // ---------------------------------------------------------------- snapshot, ctrl domain
+  output logic               snap_arm,
+  output logic [31:0]        snap_second,
+  output logic [31:0]        snap_offset,
+  input  logic               snap_armed,
+  input  logic               snap_done,
+  input  logic               snap_missed,
+  input  logic [7:0]         snap_status,
+  output logic               snap_rd,
+  output logic [12:0]        snap_addr,
+  input  logic [31:0]        snap_data
 );
 
   // ---------------------------------------------------------------- request channels
@@ -167,7 +179,17 @@ module host_port
     .commit_ack,
     .map_rd,
     .map_addr,
-    .map_data
+    .map_data,
+    .snap_arm,
+    .snap_second,
+    .snap_offset,
+    .snap_armed,
+    .snap_done,
+    .snap_missed,
+    .snap_status,
+    .snap_rd,
+    .snap_addr,
+    .snap_data
   );
 
   // ---------------------------------------------------------------- frame configuration to corr

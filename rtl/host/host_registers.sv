@@ -41,7 +41,19 @@ module host_registers
   // ---------------------------------------------------------------- map port
   output logic [TRACKS-1:0]  map_rd,
   output logic [11:0]        map_addr [TRACKS],
-  input  logic [31:0]        map_data [TRACKS]
+  input  logic [31:0]        map_data [TRACKS],
+
+  // ---------------------------------------------------------------- snapshot
+  output logic               snap_arm,
+  output logic [31:0]        snap_second,
+  output logic [31:0]        snap_offset,
+  input  logic               snap_armed,
+  input  logic               snap_done,
+  input  logic               snap_missed,
+  input  logic [7:0]         snap_status,
+  output logic               snap_rd,
+  output logic [12:0]        snap_addr,
+  input  logic [31:0]        snap_data
 );
 
   localparam logic [31:0] IMAGE_ID      = 32'h4952_4331;
@@ -120,6 +132,8 @@ module host_registers
   logic [31:0] register_word;
 
   logic        map_space;
+  logic        snap_space;
+  logic        cur_snap;
   logic        map_in_range;
   logic        map_second;
   logic        global_space;
@@ -130,6 +144,7 @@ module host_registers
   assign global_space = cur_addr[23:6] == 18'd0;
   assign steer_space  = cur_addr[23:6] == 18'd1;
   assign map_space    = cur_addr[23:14] == 10'b00_0000_0100;
+  assign snap_space   = cur_addr[23:13] == 11'h010;
   assign map_in_range = cur_addr[11:0] < MAP_LENGTH;
   assign map_second   = global_space && cur_addr[5:0] == 6'h07;
   assign write_global = state == EXEC && cur_write && global_space;
@@ -177,6 +192,7 @@ module host_registers
     if (state == EXEC) begin
       // MAP_SECOND is header word 0 of track 0
       cur_map   <= (map_space && map_in_range) || map_second;
+      cur_snap  <= snap_space;
       cur_track <= map_space ? cur_addr[13:12] : 2'd0;
       read_word <= register_word;
     end
@@ -207,6 +223,21 @@ module host_registers
     end
   end
 
+  // ---------------------------------------------------------------- snapshot port
+  // The snapshot answers in the second cycle after snap_rd, inside the map
+  // words' wait.
+  logic [31:0] snap_word;
+
+  always_ff @(posedge clk or posedge receiver_reset)
+    if (receiver_reset) snap_rd <= 1'b0;
+    else                snap_rd <= state == EXEC && !cur_write && snap_space;
+
+  always_ff @(posedge clk) begin
+    if (state == EXEC)
+      snap_addr <= cur_addr[12:0];
+    snap_word <= snap_data;
+  end
+
   // ---------------------------------------------------------------- answers
   // A request that arrives while the receiver is settling after a reset is
   // answered as refused. It may be stale from before the reset.
@@ -216,7 +247,10 @@ module host_registers
   logic [31:0] finish_data;
 
   assign finish      = (state == EXEC && cur_write) || (state == READ && read_count == 3'd1);
-  assign finish_data = state == READ ? (cur_map ? map_word[cur_track] : read_word) : 32'h0;
+  assign finish_data = state != READ ? 32'h0
+                     : cur_map       ? map_word[cur_track]
+                     : cur_snap      ? snap_word
+                     :                 read_word;
 
   always_comb
     for (int c = 0; c < 2; c++) begin
@@ -251,9 +285,6 @@ module host_registers
   logic [31:0] sec_intervals;
   logic [4:0]  pre_shift;
   logic [4:0]  post_shift;
-  logic [31:0] snap_second;
-  logic [31:0] snap_offset;
-  logic        snap_armed;
   logic [4:0]  faults;
 
   always_ff @(posedge clk or posedge global_reset[0])
@@ -261,7 +292,6 @@ module host_registers
       coh_blocks <= 32'd200;
       pre_shift  <= 5'd6;
       post_shift <= 5'd10;
-      snap_armed <= 1'b0;
       faults     <= '0;
     end else begin
       if (write_global && cur_addr[5:0] == 6'h0C)
@@ -276,7 +306,6 @@ module host_registers
             pre_shift  <= cur_data[4:0];
             post_shift <= cur_data[12:8];
           end
-          6'h0A: if (cur_data[0]) snap_armed <= 1'b1;
           default: ;
         endcase
     end
@@ -293,6 +322,10 @@ module host_registers
   always_ff @(posedge clk or posedge global_reset[2])
     if (global_reset[2])                             snap_offset <= '0;
     else if (write_global && cur_addr[5:0] == 6'h09) snap_offset <= cur_data;
+
+  always_ff @(posedge clk or posedge global_reset[2])
+    if (global_reset[2]) snap_arm <= 1'b0;
+    else                 snap_arm <= write_global && cur_addr[5:0] == 6'h0A && cur_data[0];
 
   // ---------------------------------------------------------------- applied frame values
   always_comb begin
@@ -459,7 +492,8 @@ module host_registers
         6'h06: register_word = {19'h0, post_shift, 3'h0, pre_shift};
         6'h08: register_word = snap_second;
         6'h09: register_word = snap_offset;
-        6'h0A: register_word = {31'h0, snap_armed};
+        6'h0A: register_word = {29'h0, snap_missed, snap_done, snap_armed};
+        6'h0B: register_word = {24'h0, snap_status};
         6'h0C: register_word = {27'h0, faults};
         default: ;
       endcase

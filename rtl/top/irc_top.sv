@@ -234,13 +234,14 @@ module irc_top
   localparam int DELAY_RESET = TRACKS + 1;
   localparam int STEER_RESET = TRACKS + 2;
   localparam int HOST_RESET  = TRACKS + 3;
+  localparam int SNAP_RESET  = TRACKS + 4;
 
-  logic [TRACKS+3:0] corr_reset_copy;
+  logic [TRACKS+4:0] corr_reset_copy;
 
   // register stages of the streams between the delay line and each track
   localparam int TRACK_STAGES = 2;
 
-  for (genvar copy = 0; copy < TRACKS + 4; copy++) begin : g_corr_reset
+  for (genvar copy = 0; copy < TRACKS + 5; copy++) begin : g_corr_reset
     (* keep *)
     always_ff @(posedge corr_clk or negedge corr_rst_n)
       if (!corr_rst_n) corr_reset_copy[copy] <= 1'b0;
@@ -391,6 +392,40 @@ module irc_top
     );
   end
 
+  // ---------------------------------------------------------------- snapshot
+  logic        snap_arm;
+  logic [31:0] snap_second;
+  logic [31:0] snap_offset;
+  logic        snap_armed;
+  logic        snap_done;
+  logic        snap_missed;
+  logic [7:0]  snap_status;
+  logic        snap_rd;
+  logic [12:0] snap_addr;
+  logic [31:0] snap_data;
+
+  snapshot snap (
+    .corr_clk,
+    .corr_rst_n    (corr_reset_copy[SNAP_RESET]),
+    .frame_cfg,
+    .second,
+    .direct_strobe,
+    .direct,
+    .reflected,
+    .ctrl_clk,
+    .ctrl_rst_n,
+    .arm           (snap_arm),
+    .arm_second    (snap_second),
+    .arm_offset    (snap_offset),
+    .armed         (snap_armed),
+    .done          (snap_done),
+    .missed        (snap_missed),
+    .status        (snap_status),
+    .read          (snap_rd),
+    .read_address  (snap_addr),
+    .read_data     (snap_data)
+  );
+
   // ---------------------------------------------------------------- host port
   logic [3:0] qspi_io_out;
   logic       qspi_io_oe;
@@ -427,7 +462,17 @@ module irc_top
     .commit_ack,
     .map_rd,
     .map_addr,
-    .map_data
+    .map_data,
+    .snap_arm,
+    .snap_second,
+    .snap_offset,
+    .snap_armed,
+    .snap_done,
+    .snap_missed,
+    .snap_status,
+    .snap_rd,
+    .snap_addr,
+    .snap_data
   );
 
 endmodule

@@ -28,7 +28,14 @@ module host_port_ooc
   input  logic [TRACKS-1:0]  commit_ack,
   output logic [TRACKS-1:0]  map_rd,
   output logic [11:0]        map_addr [TRACKS],
-  input  logic [31:0]        map_data [TRACKS]
+  input  logic [31:0]        map_data [TRACKS],
+  output logic               snap_arm,
+  output logic [31:0]        snap_second,
+  output logic [31:0]        snap_offset,
+  input  logic [10:0]        snap_result,
+  output logic               snap_rd,
+  output logic [12:0]        snap_addr,
+  input  logic [31:0]        snap_data
 );
 
   // ---------------------------------------------------------------- input registers
@@ -38,6 +45,8 @@ module host_port_ooc
   logic [7:0]         stream_locked_q;
   logic [TRACKS-1:0]  commit_ack_q;
   logic [31:0]        map_data_q [TRACKS];
+  logic [10:0]        snap_result_q;
+  logic [31:0]        snap_data_q;
 
   always_ff @(posedge qspi_sck) io_in_q <= qspi_io_in;
 
@@ -48,9 +57,12 @@ module host_port_ooc
     commit_ack_q    <= commit_ack;
   end
 
-  always_ff @(posedge ctrl_clk)
+  always_ff @(posedge ctrl_clk) begin
     for (int t = 0; t < TRACKS; t++)
       map_data_q[t] <= map_data[t];
+    snap_result_q <= snap_result;
+    snap_data_q   <= snap_data;
+  end
 
   // ---------------------------------------------------------------- unit
   logic [3:0]         io_out_d;
@@ -63,6 +75,11 @@ module host_port_ooc
   logic [TRACKS-1:0]  commit_req_d;
   logic [TRACKS-1:0]  map_rd_d;
   logic [11:0]        map_addr_d [TRACKS];
+  logic               snap_arm_d;
+  logic [31:0]        snap_second_d;
+  logic [31:0]        snap_offset_d;
+  logic               snap_rd_d;
+  logic [12:0]        snap_addr_d;
 
   host_port unit (
     .qspi_sck,
@@ -94,7 +111,17 @@ module host_port_ooc
     .commit_ack    (commit_ack_q),
     .map_rd        (map_rd_d),
     .map_addr      (map_addr_d),
-    .map_data      (map_data_q)
+    .map_data      (map_data_q),
+    .snap_arm      (snap_arm_d),
+    .snap_second   (snap_second_d),
+    .snap_offset   (snap_offset_d),
+    .snap_armed    (snap_result_q[0]),
+    .snap_done     (snap_result_q[1]),
+    .snap_missed   (snap_result_q[2]),
+    .snap_status   (snap_result_q[10:3]),
+    .snap_rd       (snap_rd_d),
+    .snap_addr     (snap_addr_d),
+    .snap_data     (snap_data_q)
   );
 
   // ---------------------------------------------------------------- output registers
@@ -116,6 +143,11 @@ module host_port_ooc
     model_write <= model_write_d;
     commit_req  <= commit_req_d;
     map_rd      <= map_rd_d;
+    snap_arm    <= snap_arm_d;
+    snap_second <= snap_second_d;
+    snap_offset <= snap_offset_d;
+    snap_rd     <= snap_rd_d;
+    snap_addr   <= snap_addr_d;
   end
 
 endmodule
