@@ -7,9 +7,11 @@ module lag_cell (
   input  logic        reset_in,
   input  logic [11:0] stream_in,
   input  logic [7:0]  line_in,
+  input  logic        line_valid_in,
   output logic        reset_out,
   output logic [11:0] stream_out,
   output logic [7:0]  line_out,
+  output logic        line_valid_out,
   output logic [31:0] read_out
 );
 
@@ -24,9 +26,8 @@ module lag_cell (
   localparam logic [15:0] RING_SUM   = 16'hD2D2;  // (a & ~b) + c
 
   // ---------------------------------------------------------------- local reset
-  // The reset moves down the cells with the stream, one cycle per cell, so
-  // no reset net spans the array. A cell leaves reset long before the first
-  // sample after the reset reaches it.
+  // The reset moves down the cells one cycle per cell, so no reset net
+  // spans the array. It clears only the line's valid bits.
   logic reset_q;
 
   always_ff @(posedge clk)
@@ -38,53 +39,62 @@ module lag_cell (
   // The stream carries {r, clear, dump, phase} one sample per cycle and is
   // delayed by one slot in every cell, so cell c works c slots behind cell 0
   // and the cells dump one after another. This holds only because the slot
-  // strobe comes exactly every third cycle.
-  localparam logic [11:0] IDLE = 12'h003;
-
+  // strobe comes exactly every third cycle. The stream has no reset. What a
+  // reset leaves in it drains out of the last cell within one slot per cell,
+  // long before the first write window of a block that starts after the
+  // reset.
   logic [11:0] delay [3];
 
-  always_ff @(posedge clk)
-    if (reset_q) begin
-      delay[0] <= IDLE;
-      delay[1] <= IDLE;
-      delay[2] <= IDLE;
-    end else begin
-      delay[0] <= stream_in;
-      delay[1] <= delay[0];
-      delay[2] <= delay[1];
-    end
+  always_ff @(posedge clk) begin
+    delay[0] <= stream_in;
+    delay[1] <= delay[0];
+    delay[2] <= delay[1];
+  end
 
   assign stream_out = delay[2];
 
   logic [3:0] refl_i, refl_q;
-  logic       clear_q, dump_q;
+  logic       dump_q;
   logic [1:0] phase_q;
 
   assign refl_i  = delay[0][11:8];
   assign refl_q  = delay[0][7:4];
-  assign clear_q = delay[1][3];
   assign dump_q  = delay[1][2];
   assign phase_q = delay[1][1:0];
 
   // ---------------------------------------------------------------- line stages
   // Four stages per cell, so the tap of cell c is stage 4c + 2, which holds
   // the sample that its delayed stream needs. The line shifts as the phase-0
-  // sample enters the cell, so after a reset a cell starts shifting c slots
-  // after cell 0, while the stages above it still hold their reset zeros.
+  // sample enters the cell, so cell c shifts c slots after cell 0.
   logic [7:0] stage [4];
   logic       shift;
 
   assign shift = stream_in[1:0] == 2'd0;
 
   always_ff @(posedge clk)
-    if (reset_q) begin
-      for (int depth = 0; depth < 4; depth++) stage[depth] <= '0;
-    end else if (shift) begin
+    if (shift) begin
       stage[0] <= line_in;
       for (int depth = 1; depth < 4; depth++) stage[depth] <= stage[depth-1];
     end
 
   assign line_out = stage[3];
+
+  // ---------------------------------------------------------------- line valid
+  // The line data has no reset. A valid bit per stage marks the samples that
+  // entered after the reset, and the first slot with a valid tap clears the
+  // ring entries as a block start does, so the samples from before the
+  // reset add nothing, exactly as if the line had been reset to zero.
+  logic [3:0] valid;
+  logic       clear_ring;
+
+  always_ff @(posedge clk)
+    if (reset_q)    valid <= '0;
+    else if (shift) valid <= {valid[2:0], line_valid_in};
+
+  assign line_valid_out = valid[3];
+
+  always_ff @(posedge clk)
+    clear_ring <= delay[0][3] || (valid[2] && !valid[3]);
 
   logic [4:0] line_i, line_q;
   assign line_i = {stage[2][7], stage[2][7:4]};
@@ -200,7 +210,7 @@ module lag_cell (
     .INITS          (64'({RING_SUM, RING_SUM}))
   ) u_ring (
     .a        (ring_entry),
-    .b        ({32{clear_q}}),
+    .b        ({32{clear_ring}}),
     .c        ({{7{product[IM][8]}}, product[IM], {7{product[RE][8]}}, product[RE]}),
     .d        ('0),
     .link_in  (link_back[2]),

@@ -52,24 +52,31 @@ module lag_correlator
   assign unused_inputs = refl.valid ^ line.valid ^ timeline.prepare;
   // verilator lint_on UNUSEDSIGNAL
 
+  // ---------------------------------------------------------------- local resets
+  // Each copy asserts with corr_rst_n and releases one edge after it, and
+  // its loads take an active-high reset without an inverter. The strobe
+  // register leaves reset with the copies, so it takes the strobe that the
+  // first edge after the release samples, and every other register leaves
+  // reset on the next edge, when that strobe reaches it.
+  (* keep *) logic reset_control, reset_read, reset_head;
+
+  always_ff @(posedge corr_clk or negedge corr_rst_n)
+    if (!corr_rst_n) {reset_control, reset_read, reset_head} <= '1;
+    else             {reset_control, reset_read, reset_head} <= '0;
+
   logic       slot_strobe, slot_first, slot_last;
   logic [7:0] slot_refl, slot_line;
 
   always_ff @(posedge corr_clk or negedge corr_rst_n)
-    if (!corr_rst_n) begin
-      slot_strobe <= 1'b0;
-      slot_first  <= 1'b0;
-      slot_last   <= 1'b0;
-      slot_refl   <= '0;
-      slot_line   <= '0;
-    end else begin
-      slot_strobe <= timeline.strobe;
-      if (timeline.strobe) begin
-        slot_first <= timeline.slot == 8'd0;
-        slot_last  <= timeline.slot == 8'(BLOCK_SLOTS - 1);
-        slot_refl  <= {refl.i, refl.q};
-        slot_line  <= {line.i, line.q};
-      end
+    if (!corr_rst_n) slot_strobe <= 1'b0;
+    else             slot_strobe <= timeline.strobe;
+
+  always_ff @(posedge corr_clk)
+    if (timeline.strobe) begin
+      slot_first <= timeline.slot == 8'd0;
+      slot_last  <= timeline.slot == 8'(BLOCK_SLOTS - 1);
+      slot_refl  <= {refl.i, refl.q};
+      slot_line  <= {line.i, line.q};
     end
 
   // ---------------------------------------------------------------- strobe cadence
@@ -79,8 +86,8 @@ module lag_correlator
   logic [1:0] cadence_gap;
   logic       cadence_on;
 
-  always_ff @(posedge corr_clk or negedge corr_rst_n)
-    if (!corr_rst_n) begin
+  always_ff @(posedge corr_clk or posedge reset_control)
+    if (reset_control) begin
       cadence_gap <= '0;
       cadence_on  <= 1'b0;
     end else begin
@@ -97,7 +104,7 @@ module lag_correlator
 
   // ---------------------------------------------------------------- block tags
   // Tags and steering are taken at the first slot. A block is emitted only
-  // if its first slot came after reset; a restart starts a new block, so a
+  // if its first slot came after reset. A restart starts a new block, so a
   // partial block never reaches its last slot.
   typedef struct packed {
     logic [7:0] block;
@@ -113,11 +120,12 @@ module lag_correlator
   block_tags_t running, finished;
   logic        started;
 
-  always_ff @(posedge corr_clk or negedge corr_rst_n)
-    if (!corr_rst_n) begin
-      running <= '0;
-      started <= 1'b0;
-    end else if (timeline.strobe && timeline.slot == 8'd0) begin
+  always_ff @(posedge corr_clk or posedge reset_control)
+    if (reset_control)                     started <= 1'b0;
+    else if (slot_strobe && slot_first)    started <= 1'b1;
+
+  always_ff @(posedge corr_clk)
+    if (timeline.strobe && timeline.slot == 8'd0) begin
       running.block          <= timeline.block;
       running.interval       <= timeline.interval;
       running.first_block    <= timeline.first_block;
@@ -126,7 +134,6 @@ module lag_correlator
       running.last_interval  <= timeline.last_interval;
       running.restart        <= timeline.restart;
       running.steer          <= steer;
-      started                <= 1'b1;
     end
 
   // ---------------------------------------------------------------- reflected history
@@ -134,17 +141,20 @@ module lag_correlator
   logic [2:0] history_first, history_last;
   logic [1:0] phase;
 
-  always_ff @(posedge corr_clk or negedge corr_rst_n)
-    if (!corr_rst_n) begin
-      for (int depth = 0; depth < 3; depth++) history[depth] <= '0;
+  always_ff @(posedge corr_clk)
+    if (slot_strobe) begin
+      history[0] <= slot_refl;
+      history[1] <= history[0];
+      history[2] <= history[1];
+    end
+
+  always_ff @(posedge corr_clk or posedge reset_control)
+    if (reset_control) begin
       history_first <= '0;
       history_last  <= '0;
       phase         <= 2'd3;
     end else begin
       if (slot_strobe) begin
-        history[0]    <= slot_refl;
-        history[1]    <= history[0];
-        history[2]    <= history[1];
         history_first <= {history_first[1:0], slot_first};
         history_last  <= {history_last[1:0],  slot_last};
       end
@@ -162,10 +172,14 @@ module lag_correlator
   logic       clear_early, dump_early;
   logic [1:0] phase_early;
 
-  always_ff @(posedge corr_clk or negedge corr_rst_n)
-    if (!corr_rst_n) begin
-      source_refl  <= '0;
-      source_line  <= '0;
+  // The idle phase writes no ring entry, so its reflected value is free.
+  always_ff @(posedge corr_clk) begin
+    source_refl <= phase[1] ? history[2] : history[{1'b0, phase[0]}];
+    source_line <= slot_line;
+  end
+
+  always_ff @(posedge corr_clk or posedge reset_control)
+    if (reset_control) begin
       clear_early  <= 1'b0;
       dump_early   <= 1'b0;
       phase_early  <= 2'd3;
@@ -173,8 +187,6 @@ module lag_correlator
       source_dump  <= 1'b0;
       source_phase <= 2'd3;
     end else begin
-      source_refl  <= (phase != 2'd3) ? history[phase] : '0;
-      source_line  <= slot_line;
       clear_early  <= (phase != 2'd3) && history_first[phase];
       dump_early   <= (phase != 2'd3) && history_last[phase];
       phase_early  <= phase;
@@ -191,39 +203,34 @@ module lag_correlator
   logic [1:0]  read_round;
   logic [8:0]  read_lag;
 
-  always_ff @(posedge corr_clk or negedge corr_rst_n)
-    if (!corr_rst_n) begin
-      reading       <= 1'b0;
-      read_wait     <= '0;
-      quarter       <= '0;
-      read_cell     <= '0;
-      read_round    <= '0;
-      read_lag      <= '0;
-    end else begin
-      if (slot_strobe && slot_last && started) begin
-        reading    <= 1'b1;
-        read_wait  <= 4'(READ_LEAD);
-        quarter    <= '0;
-        read_cell  <= '0;
-        read_round <= '0;
-        read_lag   <= 9'd2;
-      end else if (reading) begin
-        if (read_wait != '0) begin
-          read_wait <= read_wait - 4'd1;
-        end else begin
-          quarter <= quarter + 2'd1;
+  // Only reading has a reset. The counters are loaded when a readout starts.
+  always_ff @(posedge corr_clk or posedge reset_read)
+    if (reset_read)                               reading <= 1'b0;
+    else if (slot_strobe && slot_last && started) reading <= 1'b1;
+    else if (reading && read_wait == '0 && quarter == 2'd0 && read_round == 2'd3)
+                                                  reading <= 1'b0;
 
-          if (quarter == 2'd0) begin
-            if (read_round == 2'd3) begin
-              reading <= 1'b0;
-            end else if (read_cell == 6'(CELLS - 1)) begin
-              read_cell  <= '0;
-              read_round <= read_round + 2'd1;
-              read_lag   <= 9'd1 - 9'(read_round);
-            end else begin
-              read_cell <= read_cell + 6'd1;
-              read_lag  <= read_lag + 9'd3;
-            end
+  always_ff @(posedge corr_clk)
+    if (slot_strobe && slot_last && started) begin
+      read_wait  <= 4'(READ_LEAD);
+      quarter    <= '0;
+      read_cell  <= '0;
+      read_round <= '0;
+      read_lag   <= 9'd2;
+    end else if (reading) begin
+      if (read_wait != '0) begin
+        read_wait <= read_wait - 4'd1;
+      end else begin
+        quarter <= quarter + 2'd1;
+
+        if (quarter == 2'd0 && read_round != 2'd3) begin
+          if (read_cell == 6'(CELLS - 1)) begin
+            read_cell  <= '0;
+            read_round <= read_round + 2'd1;
+            read_lag   <= 9'd1 - 9'(read_round);
+          end else begin
+            read_cell <= read_cell + 6'd1;
+            read_lag  <= read_lag + 9'd3;
           end
         end
       end
@@ -233,65 +240,58 @@ module lag_correlator
   logic [READ_LATENCY-1:0] read_pending;
   logic [8:0]              read_lags [READ_LATENCY];
 
-  always_ff @(posedge corr_clk or negedge corr_rst_n)
-    if (!corr_rst_n) begin
-      read_pending <= '0;
-      for (int stage = 0; stage < READ_LATENCY; stage++) read_lags[stage] <= '0;
-    end else begin
-      read_pending <= {read_pending[READ_LATENCY-2:0],
-                       reading && read_wait == '0 && quarter == 2'd0 && read_round != 2'd3};
-      read_lags[0] <= read_lag;
-      for (int stage = 1; stage < READ_LATENCY; stage++)
-        read_lags[stage] <= read_lags[stage-1];
-    end
+  always_ff @(posedge corr_clk or posedge reset_read)
+    if (reset_read) read_pending <= '0;
+    else            read_pending <= {read_pending[READ_LATENCY-2:0],
+                                     reading && read_wait == '0 && quarter == 2'd0 && read_round != 2'd3};
+
+  always_ff @(posedge corr_clk) begin
+    read_lags[0] <= read_lag;
+    for (int stage = 1; stage < READ_LATENCY; stage++)
+      read_lags[stage] <= read_lags[stage-1];
+  end
 
   // ---------------------------------------------------------------- finished block
-  always_ff @(posedge corr_clk or negedge corr_rst_n)
-    if (!corr_rst_n)                                 finished <= '0;
-    else if (slot_strobe && slot_last && started)    finished <= running;
+  always_ff @(posedge corr_clk)
+    if (slot_strobe && slot_last && started) finished <= running;
 
   // ---------------------------------------------------------------- stream head
   // The reflected sample and the first line sample take an extra register
   // to stay aligned with the controls.
   logic [7:0] refl_delayed, line_delayed, line_head;
 
-  always_ff @(posedge corr_clk or negedge corr_rst_n)
-    if (!corr_rst_n) begin
-      refl_delayed <= '0;
-      line_delayed <= '0;
-      line_head    <= '0;
-    end else begin
-      refl_delayed <= source_refl;
-      line_delayed <= source_line;
-      line_head    <= line_delayed;
-    end
+  always_ff @(posedge corr_clk) begin
+    refl_delayed <= source_refl;
+    line_delayed <= source_line;
+    line_head    <= line_delayed;
+  end
 
   // ---------------------------------------------------------------- cells
+  // Only samples shifted in after the reset reach cell 0, because the line
+  // shifts on a phase-0 sample that a strobe after the reset started.
   logic        cell_reset  [CELLS+1];
   logic [11:0] cell_stream [CELLS+1];
   logic [7:0]  cell_line   [CELLS+1];
+  logic        cell_valid  [CELLS+1];
   logic [31:0] cell_read   [CELLS];
-
-  logic reset_head;
-
-  always_ff @(posedge corr_clk or negedge corr_rst_n)
-    if (!corr_rst_n) reset_head <= 1'b1;
-    else             reset_head <= 1'b0;
 
   assign cell_reset[0]  = reset_head;
   assign cell_stream[0] = {refl_delayed, source_clear, source_dump, source_phase};
   assign cell_line[0]   = line_head;
+  assign cell_valid[0]  = 1'b1;
 
   for (genvar index = 0; index < CELLS; index++) begin : g_cell
     lag_cell u_cell (
-      .clk        (corr_clk),
-      .reset_in   (cell_reset[index]),
-      .stream_in  (cell_stream[index]),
-      .line_in    (cell_line[index]),
-      .reset_out  (cell_reset[index+1]),
-      .stream_out (cell_stream[index+1]),
-      .line_out   (cell_line[index+1]),
-      .read_out   (cell_read[index])
+      .clk            (corr_clk),
+      .reset_in       (cell_reset[index]),
+      .stream_in      (cell_stream[index]),
+      .line_in        (cell_line[index]),
+      .line_valid_in  (cell_valid[index]),
+      .reset_out      (cell_reset[index+1]),
+      .stream_out     (cell_stream[index+1]),
+      .line_out       (cell_line[index+1]),
+      .line_valid_out (cell_valid[index+1]),
+      .read_out       (cell_read[index])
     );
   end
 
@@ -300,9 +300,11 @@ module lag_correlator
   logic        reset_end;
   logic [11:0] stream_end;
   logic [7:0]  line_end;
+  logic        valid_end;
   assign reset_end  = cell_reset[CELLS];
   assign stream_end = cell_stream[CELLS];
   assign line_end   = cell_line[CELLS];
+  assign valid_end  = cell_valid[CELLS];
   // verilator lint_on UNUSEDSIGNAL
 
   // ---------------------------------------------------------------- readout
@@ -326,24 +328,27 @@ module lag_correlator
   logic [ADDRESS:0]   write_offset;
   logic [1:0]         write_phase;
 
-  always_ff @(posedge corr_clk or negedge corr_rst_n)
-    if (!corr_rst_n) begin
-      write_wait   <= '0;
-      write_run    <= 1'b0;
-      write_offset <= '0;
-      write_phase  <= '0;
+  always_ff @(posedge corr_clk or posedge reset_read)
+    if (reset_read) begin
+      write_wait <= '0;
+      write_run  <= 1'b0;
     end else if (slot_strobe && slot_last) begin
       write_wait <= 4'(WRITE_LEAD);
       write_run  <= 1'b0;
     end else if (write_wait != '0) begin
-      write_wait   <= write_wait - 4'd1;
-      write_run    <= write_wait == 4'd1;
+      write_wait <= write_wait - 4'd1;
+      write_run  <= write_wait == 4'd1;
+    end else if (write_run) begin
+      write_run  <= write_offset != (ADDRESS+1)'(WINDOW - 1);
+    end
+
+  always_ff @(posedge corr_clk)
+    if (write_wait != '0) begin
       write_offset <= '0;
       write_phase  <= '0;
-    end else if (write_run) begin
+    end else begin
       write_offset <= write_offset + 1'b1;
       write_phase  <= (write_phase == 2'd2) ? 2'd0 : write_phase + 2'd1;
-      write_run    <= write_offset != (ADDRESS+1)'(WINDOW - 1);
     end
 
   logic signed [ADDRESS+1:0] offset_lag, phase_back;
@@ -359,14 +364,12 @@ module lag_correlator
 
   assign offset_lag = $signed({1'b0, write_offset}) - phase_back;
 
-  always_ff @(posedge corr_clk or negedge corr_rst_n)
-    if (!corr_rst_n) begin
-      write_enable <= 1'b0;
-      write_lag    <= '0;
-    end else begin
-      write_enable <= write_run && offset_lag >= 0 && offset_lag < (ADDRESS+2)'(ENTRIES);
-      write_lag    <= offset_lag[ADDRESS-1:0];
-    end
+  always_ff @(posedge corr_clk or posedge reset_read)
+    if (reset_read) write_enable <= 1'b0;
+    else            write_enable <= write_run && offset_lag >= 0 && offset_lag < (ADDRESS+2)'(ENTRIES);
+
+  always_ff @(posedge corr_clk)
+    write_lag <= offset_lag[ADDRESS-1:0];
 
   // ---------------------------------------------------------------- buffer
   // One block RAM holds a block's sums from the dump to the last read.
@@ -383,24 +386,32 @@ module lag_correlator
   logic [8:0] out_lag;
   assign out_lag = read_lags[READ_LATENCY-1];
 
-  always_ff @(posedge corr_clk or negedge corr_rst_n)
-    if (!corr_rst_n) begin
-      lagsum <= '0;
-    end else begin
-      lagsum.valid <= read_pending[READ_LATENCY-1] && out_lag < 9'(LAGS);
-      if (read_pending[READ_LATENCY-1]) begin
-        lagsum.lag            <= out_lag[7:0];
-        lagsum.i              <= buffer_value[31:16];
-        lagsum.q              <= buffer_value[15:0];
-        lagsum.block          <= finished.block;
-        lagsum.interval       <= finished.interval;
-        lagsum.first_block    <= finished.first_block;
-        lagsum.last_block     <= finished.last_block;
-        lagsum.first_interval <= finished.first_interval;
-        lagsum.last_interval  <= finished.last_interval;
-        lagsum.restart        <= finished.restart;
-        lagsum.steer          <= finished.steer;
-      end
-    end
+  lagsum_t result;
+  logic    result_valid;
+
+  always_ff @(posedge corr_clk or posedge reset_read)
+    if (reset_read) result_valid <= 1'b0;
+    else            result_valid <= read_pending[READ_LATENCY-1] && out_lag < 9'(LAGS);
+
+  // The valid bit of result is unused.
+  always_ff @(posedge corr_clk)
+    if (read_pending[READ_LATENCY-1])
+      result <= '{valid:          1'b1,
+                  lag:            out_lag[7:0],
+                  i:              buffer_value[31:16],
+                  q:              buffer_value[15:0],
+                  block:          finished.block,
+                  interval:       finished.interval,
+                  first_block:    finished.first_block,
+                  last_block:     finished.last_block,
+                  first_interval: finished.first_interval,
+                  last_interval:  finished.last_interval,
+                  restart:        finished.restart,
+                  steer:          finished.steer};
+
+  always_comb begin
+    lagsum       = result;
+    lagsum.valid = result_valid;
+  end
 
 endmodule

@@ -398,8 +398,15 @@ module tb_lag_lockstep #(
   bit seen_real_max [2][LAGS];
   bit seen_imag_max [2], seen_imag_min [2], seen_real_min [2];
 
+  // The output fields other than valid have no reset, so they are compared
+  // only while valid is set.
+  function automatic bit outputs_match();
+    if ($isunknown(rtl_sum.valid) || rtl_sum.valid !== net_sum.valid) return 1'b0;
+    return !rtl_sum.valid || (rtl_sum === net_sum && !$isunknown(rtl_sum));
+  endfunction
+
   function automatic void check_cycle(input int cycle);
-    tally(LOCKSTEP, rtl_sum === net_sum && !$isunknown(rtl_sum),
+    tally(LOCKSTEP, outputs_match(),
           $sformatf("cycle %0d:%s\n  rtl     %s\n  netlist %s", cycle,
                     differences(rtl_sum, net_sum), describe(rtl_sum), describe(net_sum)));
 
