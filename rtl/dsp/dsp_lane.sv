@@ -39,6 +39,15 @@ module dsp_lane #(
 
   localparam int ENTRIES = LAGS << 2;
 
+  // ---------------------------------------------------------------- local reset
+  // Only the valid bits are reset. Every data register of the lane is
+  // written before a valid bit reads it.
+  (* keep *) logic reset_lane;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) reset_lane <= 1'b1;
+    else        reset_lane <= 1'b0;
+
   // ---------------------------------------------------------------- phasor store, two sets of four bins
   logic [35:0] phasor_store [8];
 
@@ -58,8 +67,8 @@ module dsp_lane #(
   logic [ENTRY_BITS-1:0]    operand_entry;
   logic                     operand_bank, operand_fresh;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or posedge reset_lane) begin
+    if (reset_lane) begin
       operand_valid <= 1'b0;
       forward_valid <= 1'b0;
     end else begin
@@ -103,8 +112,8 @@ module dsp_lane #(
   logic                     factor_bank, factor_fresh, product_bank, product_fresh;
   logic                     term_bank, term_fresh;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or posedge reset_lane) begin
+    if (reset_lane) begin
       factor_valid  <= 1'b0;
       product_valid <= 1'b0;
       term_valid    <= 1'b0;
@@ -158,8 +167,8 @@ module dsp_lane #(
   assign rounded_i = 18'((35'(term_ic) + 35'(term_qs) + 35'sd65536) >>> 17);
   assign rounded_q = 18'((35'(term_qc) - 35'(term_is) + 35'sd65536) >>> 17);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) rotated_valid <= 1'b0;
+  always_ff @(posedge clk or posedge reset_lane) begin
+    if (reset_lane) rotated_valid <= 1'b0;
     else        rotated_valid <= term_valid;
   end
 
@@ -212,8 +221,8 @@ module dsp_lane #(
   assign sum_real    = accumulated[47:24] + 24'(rotated_i);
   assign sum_imag    = accumulated[23:0]  + 24'(rotated_q);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) write_valid <= 1'b0;
+  always_ff @(posedge clk or posedge reset_lane) begin
+    if (reset_lane) write_valid <= 1'b0;
     else        write_valid <= rotated_valid;
   end
 

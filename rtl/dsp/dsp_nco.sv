@@ -33,8 +33,15 @@ module dsp_nco #(
 
   state_t      state;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) pending <= 1'b0;
+  // ---------------------------------------------------------------- local reset
+  (* keep *) logic reset_nco;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) reset_nco <= 1'b1;
+    else        reset_nco <= 1'b0;
+
+  always_ff @(posedge clk or posedge reset_nco) begin
+    if (reset_nco) pending <= 1'b0;
     else if (start) pending <= 1'b1;
     else if (state == IDLE) pending <= 1'b0;
   end
@@ -59,8 +66,8 @@ module dsp_nco #(
   assign centre = 16'({request_block, 7'd0}) + 16'({request_block, 6'd0})
                 + 16'({request_block, 3'd0}) + 16'd100;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or posedge reset_nco) begin
+    if (reset_nco) begin
       state <= IDLE;
       count <= '0;
     end else begin
@@ -110,8 +117,8 @@ module dsp_nco #(
   logic [1:0]  lookup_quadrant;
   logic [9:0]  lookup_index;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) lookup_valid <= 1'b0;
+  always_ff @(posedge clk or posedge reset_nco) begin
+    if (reset_nco) lookup_valid <= 1'b0;
     else        lookup_valid <= (state == PHASE);
   end
 
@@ -136,8 +143,8 @@ module dsp_nco #(
   logic [1:0]  rom_quadrant [2];
   logic [17:0] sine, cosine;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) rom_valid <= '0;
+  always_ff @(posedge clk or posedge reset_nco) begin
+    if (reset_nco) rom_valid <= '0;
     else        rom_valid <= {rom_valid[1:0], lookup_valid};
   end
 
@@ -165,8 +172,8 @@ module dsp_nco #(
 
   // busy is registered for timing. It rises with start and falls one cycle
   // after the last phasor write, so a waiting block never sees stale phasors.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) busy <= 1'b0;
+  always_ff @(posedge clk or posedge reset_nco) begin
+    if (reset_nco) busy <= 1'b0;
     else        busy <= start || pending || (state != IDLE) || lookup_valid || (rom_valid != 3'd0);
   end
 

@@ -81,35 +81,37 @@ module dsp_power #(
   assign last_bin    = (bin == BIN_BITS'(MAP_BINS - 1));
   assign aborted     = abort && (abort_bank == run_bank) && (state == SETTLE || state == RUN);
 
-  always_ff @(posedge corr_clk or negedge corr_rst_n) begin
-    if (!corr_rst_n) begin
-      state        <= IDLE;
-      bin          <= '0;
-      bin_phase    <= 1'b0;
-      wait_count   <= '0;
-      run_bank     <= 1'b0;
-      run_complete <= 1'b0;
-      run_launched   <= 1'b0;
-      map_fresh    <= 1'b0;
-      map_partial  <= 1'b0;
+  // ---------------------------------------------------------------- local resets
+  // Each copy releases one edge after its domain's reset. Only the state,
+  // the flags, the valid bits and the saturation count are reset; the
+  // other sequencing registers are loaded before the state that reads them.
+  (* keep *) logic reset_corr, reset_ctrl;
+
+  always_ff @(posedge corr_clk or negedge corr_rst_n)
+    if (!corr_rst_n) reset_corr <= 1'b1;
+    else             reset_corr <= 1'b0;
+
+  always_ff @(posedge ctrl_clk or negedge ctrl_rst_n)
+    if (!ctrl_rst_n) reset_ctrl <= 1'b1;
+    else             reset_ctrl <= 1'b0;
+
+  // ---------------------------------------------------------------- state and flags
+  always_ff @(posedge corr_clk or posedge reset_corr) begin
+    if (reset_corr) begin
+      state       <= IDLE;
+      map_fresh   <= 1'b0;
+      map_partial <= 1'b0;
     end else begin
       case (state)
         IDLE: if (request_valid) begin
           if (request_first) map_fresh <= 1'b1;
-          map_partial  <= (map_partial && !request_first) || request_partial
-                       || (request_pass && request_skip);
-          run_bank     <= request_bank;
-          run_complete <= request_complete;
-          run_launched   <= 1'b0;
-          wait_count   <= '0;
+          map_partial <= (map_partial && !request_first) || request_partial
+                      || (request_pass && request_skip);
           if (request_pass && !request_skip) state <= SETTLE;
           else if (request_complete)         state <= HEADER;
         end
 
         SETTLE: begin
-          wait_count <= wait_count + 4'd1;
-          bin        <= '0;
-          bin_phase  <= 1'b0;
           if (aborted) begin
             map_partial <= 1'b1;
             state       <= DRAIN;
@@ -119,11 +121,6 @@ module dsp_power #(
         end
 
         RUN: begin
-          bin_phase <= !bin_phase;
-          if (launch) begin
-            run_launched <= 1'b1;
-            bin        <= bin + 1'b1;
-          end
           if (aborted) begin
             map_partial <= 1'b1;
             state       <= DRAIN;
@@ -134,15 +131,11 @@ module dsp_power #(
 
         DRAIN: if (stage_valid == '0) begin
           if (run_launched) map_fresh <= 1'b0;
-          wait_count <= '0;
           if (run_complete) state <= HEADER;
           else              state <= IDLE;
         end
 
-        HEADER: begin
-          wait_count <= wait_count + 4'd1;
-          if (wait_count == 4'd15) state <= SWAP;
-        end
+        HEADER: if (wait_count == 4'd15) state <= SWAP;
 
         SWAP: if (!header_write) begin
           map_partial <= 1'b0;
@@ -152,6 +145,38 @@ module dsp_power #(
         default: state <= IDLE;
       endcase
     end
+  end
+
+  // ---------------------------------------------------------------- sequencing
+  always_ff @(posedge corr_clk) begin
+    case (state)
+      IDLE: if (request_valid) begin
+        run_bank     <= request_bank;
+        run_complete <= request_complete;
+        run_launched <= 1'b0;
+        wait_count   <= '0;
+      end
+
+      SETTLE: begin
+        wait_count <= wait_count + 4'd1;
+        bin        <= '0;
+        bin_phase  <= 1'b0;
+      end
+
+      RUN: begin
+        bin_phase <= !bin_phase;
+        if (launch) begin
+          run_launched <= 1'b1;
+          bin          <= bin + 1'b1;
+        end
+      end
+
+      DRAIN: if (stage_valid == '0) wait_count <= '0;
+
+      HEADER: wait_count <= wait_count + 4'd1;
+
+      default: ;
+    endcase
   end
 
   always_ff @(posedge corr_clk) begin
@@ -170,18 +195,35 @@ module dsp_power #(
   // Pass pipeline, one bin every two cycles
   // ============================================================================
 
-  logic [BIN_BITS-1:0] stage_bin [PIPE_STAGES];
-  logic                run_first;
+  logic run_first;
 
-  always_ff @(posedge corr_clk or negedge corr_rst_n) begin
-    if (!corr_rst_n) stage_valid <= '0;
-    else             stage_valid <= {stage_valid[PIPE_STAGES-2:0], launch};
+  always_ff @(posedge corr_clk or posedge reset_corr) begin
+    if (reset_corr) stage_valid <= '0;
+    else            stage_valid <= {stage_valid[PIPE_STAGES-2:0], launch};
   end
 
   always_ff @(posedge corr_clk) begin
-    stage_bin[0] <= bin;
-    for (int s = 1; s < PIPE_STAGES; s++) stage_bin[s] <= stage_bin[s-1];
     if (state == SETTLE) run_first <= map_fresh;
+  end
+
+  // ---------------------------------------------------------------- stage bins
+  // Bins are launched in order from zero, so the bin in a stage is the count
+  // of launches that have passed it. One counter per stage that uses its
+  // bin replaces a 12-stage bin pipeline. A counter differs from the
+  // pipeline only in the first cycles of SETTLE, when no stage is valid.
+  logic [3:0]          select_bin;
+  logic [BIN_BITS-1:0] read_bin, write_bin;
+
+  always_ff @(posedge corr_clk) begin
+    if (state == SETTLE) begin
+      select_bin <= '0;
+      read_bin   <= '0;
+      write_bin  <= '0;
+    end else begin
+      select_bin <= select_bin + 4'(stage_valid[2]);
+      read_bin   <= read_bin + BIN_BITS'(stage_valid[4]);
+      write_bin  <= write_bin + BIN_BITS'(stage_valid[9]);
+    end
   end
 
   // ---------------------------------------------------------------- coherent read
@@ -194,7 +236,7 @@ module dsp_power #(
   logic signed [23:0] coherent_i, coherent_q;
 
   always_ff @(posedge corr_clk) begin
-    {coherent_i, coherent_q} <= pass_data[{stage_bin[2][3:2], run_bank}];
+    {coherent_i, coherent_q} <= pass_data[{select_bin[3:2], run_bank}];
   end
 
   // ---------------------------------------------------------------- pre-shift
@@ -275,20 +317,20 @@ module dsp_power #(
   end
 
   always_ff @(posedge corr_clk) begin
-    map_read_addr <= stage_bin[4];
+    map_read_addr <= read_bin;
     map_selected  <= host_sel ? map_read_data[0] : map_read_data[1];
     map_previous  <= map_selected;
   end
 
   assign total = run_first ? 37'(power) : 37'(power) + 37'(map_previous);
 
-  always_ff @(posedge corr_clk or negedge corr_rst_n) begin
-    if (!corr_rst_n) map_write <= 1'b0;
-    else             map_write <= stage_valid[9];
+  always_ff @(posedge corr_clk or posedge reset_corr) begin
+    if (reset_corr) map_write <= 1'b0;
+    else            map_write <= stage_valid[9];
   end
 
   always_ff @(posedge corr_clk) begin
-    map_write_addr <= stage_bin[9];
+    map_write_addr <= write_bin;
     total_clipped  <= (total[36:32] != 5'd0);
     map_write_data <= (total[36:32] != 5'd0) ? 32'hffff_ffff : total[31:0];
   end
@@ -300,8 +342,8 @@ module dsp_power #(
                     + ((stage_valid[5] && clipped_q) ? 2'd1 : 2'd0)
                     + ((map_write && total_clipped)  ? 2'd1 : 2'd0);
 
-  always_ff @(posedge corr_clk or negedge corr_rst_n) begin
-    if (!corr_rst_n)                       saturations <= '0;
+  always_ff @(posedge corr_clk or posedge reset_corr) begin
+    if (reset_corr)                        saturations <= '0;
     else if (request_pop && request_first) saturations <= '0;
     else                                   saturations <= saturations + 32'(count_step);
   end
@@ -323,8 +365,8 @@ module dsp_power #(
                   (path_status.dir_invalid != '0) || (path_status.refl_invalid != '0),
                   align_status.flags[irc_pkg::FLAG_PPS_MISSING:irc_pkg::FLAG_NOT_LOCKED]};
 
-  always_ff @(posedge corr_clk or negedge corr_rst_n) begin
-    if (!corr_rst_n) header_write <= 1'b0;
+  always_ff @(posedge corr_clk or posedge reset_corr) begin
+    if (reset_corr) header_write <= 1'b0;
     else             header_write <= (state == HEADER);
   end
 
@@ -386,6 +428,8 @@ module dsp_power #(
     host_select <= select_meta;
   end
 
+  // read_pending leaves reset with the copy, so a read in the first ctrl
+  // cycle after the release is served. map_data follows one edge later.
   always_ff @(posedge ctrl_clk or negedge ctrl_rst_n) begin
     if (!ctrl_rst_n) read_pending <= 1'b0;
     else             read_pending <= map_rd;
@@ -399,8 +443,8 @@ module dsp_power #(
     end
   end
 
-  always_ff @(posedge ctrl_clk or negedge ctrl_rst_n) begin
-    if (!ctrl_rst_n) begin
+  always_ff @(posedge ctrl_clk or posedge reset_ctrl) begin
+    if (reset_ctrl) begin
       map_data <= '0;
     end else if (read_pending) begin
       if (read_word < 12'd16)

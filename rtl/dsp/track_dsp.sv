@@ -54,18 +54,38 @@ module track_dsp #(
   } record_t;
 
   // ============================================================================
+  // Local reset
+  // ============================================================================
+
+  // The copy releases one edge after corr_rst_n, and its loads take an
+  // active-high reset without an inverter. Only control state, valid bits,
+  // pointers and flags are reset.
+  (* keep *) logic reset_front;
+
+  always_ff @(posedge corr_clk or negedge corr_rst_n)
+    if (!corr_rst_n) reset_front <= 1'b1;
+    else             reset_front <= 1'b0;
+
+  // ============================================================================
   // Block detection
   // ============================================================================
 
   irc_pkg::lagsum_t    incoming;
   logic                incoming_valid;
 
-  always_ff @(posedge corr_clk or negedge corr_rst_n) begin
-    if (!corr_rst_n) incoming <= '0;
-    else             incoming <= lagsum;
+  always_ff @(posedge corr_clk or posedge reset_front) begin
+    if (reset_front) incoming_valid <= 1'b0;
+    else             incoming_valid <= lagsum.valid;
   end
 
-  assign incoming_valid = incoming.valid;
+  always_ff @(posedge corr_clk) begin
+    incoming <= lagsum;
+  end
+
+  // verilator lint_off UNUSEDSIGNAL
+  logic unused_valid;
+  assign unused_valid = incoming.valid;
+  // verilator lint_on UNUSEDSIGNAL
 
   // A block is exactly LAGS lag sums in any lag order. A change of tags also
   // starts a block, so a shortened readout cannot shift the count.
@@ -79,8 +99,8 @@ module track_dsp #(
   assign new_block  = (received == '0) || (received == (LAG_BITS+1)'(LAGS)) || (tags != last_tags);
   assign block_last = new_block ? (LAGS == 1) : (received + 1'b1 == (LAG_BITS+1)'(LAGS));
 
-  always_ff @(posedge corr_clk or negedge corr_rst_n) begin
-    if (!corr_rst_n) begin
+  always_ff @(posedge corr_clk or posedge reset_front) begin
+    if (reset_front) begin
       received  <= '0;
       input_set <= 1'b0;
     end else if (incoming_valid) begin
@@ -141,8 +161,8 @@ module track_dsp #(
     if (incoming_valid) fifo[write_ptr[$clog2(FIFO_DEPTH)-1:0]] <= written;
   end
 
-  always_ff @(posedge corr_clk or negedge corr_rst_n) begin
-    if (!corr_rst_n) begin
+  always_ff @(posedge corr_clk or posedge reset_front) begin
+    if (reset_front) begin
       write_ptr  <= '0;
       read_ptr   <= '0;
       head_valid <= 1'b0;
@@ -182,18 +202,15 @@ module track_dsp #(
   assign open_second   = open_interval && (head.first_interval || head.restart || !second_open);
   assign close_last    = !head.block_start && head.block_last && head.last_block && interval_open;
 
-  always_ff @(posedge corr_clk or negedge corr_rst_n) begin
-    if (!corr_rst_n) begin
-      launch_valid <= 1'b0;
-      launch_bin   <= '0;
-    end else if (load) begin
-      launch_valid <= 1'b1;
-      launch_bin   <= '0;
-    end else if (launch_valid && launch_bin != 2'd3) begin
-      launch_bin   <= launch_bin + 2'd1;
-    end else begin
-      launch_valid <= 1'b0;
-    end
+  always_ff @(posedge corr_clk or posedge reset_front) begin
+    if (reset_front)                                  launch_valid <= 1'b0;
+    else if (load)                                    launch_valid <= 1'b1;
+    else if (!(launch_valid && launch_bin != 2'd3))   launch_valid <= 1'b0;
+  end
+
+  always_ff @(posedge corr_clk) begin
+    if (load)                                      launch_bin <= '0;
+    else if (launch_valid && launch_bin != 2'd3)   launch_bin <= launch_bin + 2'd1;
   end
 
   always_ff @(posedge corr_clk) begin
@@ -207,8 +224,8 @@ module track_dsp #(
     end
   end
 
-  always_ff @(posedge corr_clk or negedge corr_rst_n) begin
-    if (!corr_rst_n) begin
+  always_ff @(posedge corr_clk or posedge reset_front) begin
+    if (reset_front) begin
       bank           <= 1'b0;
       interval_open  <= 1'b0;
       interval_first <= 1'b0;
@@ -275,8 +292,8 @@ module track_dsp #(
   assign tail_slot     = queue_tail[$clog2(QUEUE_DEPTH)-1:0];
   assign request_valid = (queue_head != queue_tail);
 
-  always_ff @(posedge corr_clk or negedge corr_rst_n) begin
-    if (!corr_rst_n) begin
+  always_ff @(posedge corr_clk or posedge reset_front) begin
+    if (reset_front) begin
       queue_head <= '0;
       queue_tail <= '0;
       queue_skip <= '0;
@@ -304,8 +321,8 @@ module track_dsp #(
     end
   end
 
-  always_ff @(posedge corr_clk or negedge corr_rst_n) begin
-    if (!corr_rst_n) abort <= 1'b0;
+  always_ff @(posedge corr_clk or posedge reset_front) begin
+    if (reset_front) abort <= 1'b0;
     else             abort <= load && open_interval;
   end
 
