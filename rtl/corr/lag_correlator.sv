@@ -55,14 +55,21 @@ module lag_correlator
   // ---------------------------------------------------------------- local resets
   // Each copy asserts with corr_rst_n and releases one edge after it, and
   // its loads take an active-high reset without an inverter. The strobe
-  // register leaves reset with the copies, so it takes the strobe that the
-  // first edge after the release samples, and every other register leaves
-  // reset on the next edge, when that strobe reaches it.
-  (* keep *) logic reset_control, reset_read, reset_head;
+  // register leaves reset on the same edge as the copies, so it takes the
+  // strobe that the first edge after the release samples, and every other
+  // register leaves reset on the next edge, when that strobe reaches it.
+  // The keep attribute stops synthesis from merging the copies.
+  logic reset_control, reset_head;
 
+  (* keep *)
   always_ff @(posedge corr_clk or negedge corr_rst_n)
-    if (!corr_rst_n) {reset_control, reset_read, reset_head} <= '1;
-    else             {reset_control, reset_read, reset_head} <= '0;
+    if (!corr_rst_n) reset_control <= 1'b1;
+    else             reset_control <= 1'b0;
+
+  (* keep *)
+  always_ff @(posedge corr_clk or negedge corr_rst_n)
+    if (!corr_rst_n) reset_head <= 1'b1;
+    else             reset_head <= 1'b0;
 
   logic       slot_strobe, slot_first, slot_last;
   logic [7:0] slot_refl, slot_line;
@@ -204,8 +211,8 @@ module lag_correlator
   logic [8:0]  read_lag;
 
   // Only reading has a reset. The counters are loaded when a readout starts.
-  always_ff @(posedge corr_clk or posedge reset_read)
-    if (reset_read)                               reading <= 1'b0;
+  always_ff @(posedge corr_clk or posedge reset_control)
+    if (reset_control)                               reading <= 1'b0;
     else if (slot_strobe && slot_last && started) reading <= 1'b1;
     else if (reading && read_wait == '0 && quarter == 2'd0 && read_round == 2'd3)
                                                   reading <= 1'b0;
@@ -240,8 +247,8 @@ module lag_correlator
   logic [READ_LATENCY-1:0] read_pending;
   logic [8:0]              read_lags [READ_LATENCY];
 
-  always_ff @(posedge corr_clk or posedge reset_read)
-    if (reset_read) read_pending <= '0;
+  always_ff @(posedge corr_clk or posedge reset_control)
+    if (reset_control) read_pending <= '0;
     else            read_pending <= {read_pending[READ_LATENCY-2:0],
                                      reading && read_wait == '0 && quarter == 2'd0 && read_round != 2'd3};
 
@@ -328,8 +335,8 @@ module lag_correlator
   logic [ADDRESS:0]   write_offset;
   logic [1:0]         write_phase;
 
-  always_ff @(posedge corr_clk or posedge reset_read)
-    if (reset_read) begin
+  always_ff @(posedge corr_clk or posedge reset_control)
+    if (reset_control) begin
       write_wait <= '0;
       write_run  <= 1'b0;
     end else if (slot_strobe && slot_last) begin
@@ -364,8 +371,8 @@ module lag_correlator
 
   assign offset_lag = $signed({1'b0, write_offset}) - phase_back;
 
-  always_ff @(posedge corr_clk or posedge reset_read)
-    if (reset_read) write_enable <= 1'b0;
+  always_ff @(posedge corr_clk or posedge reset_control)
+    if (reset_control) write_enable <= 1'b0;
     else            write_enable <= write_run && offset_lag >= 0 && offset_lag < (ADDRESS+2)'(ENTRIES);
 
   always_ff @(posedge corr_clk)
@@ -389,8 +396,8 @@ module lag_correlator
   lagsum_t result;
   logic    result_valid;
 
-  always_ff @(posedge corr_clk or posedge reset_read)
-    if (reset_read) result_valid <= 1'b0;
+  always_ff @(posedge corr_clk or posedge reset_control)
+    if (reset_control) result_valid <= 1'b0;
     else            result_valid <= read_pending[READ_LATENCY-1] && out_lag < 9'(LAGS);
 
   // The valid bit of result is unused.

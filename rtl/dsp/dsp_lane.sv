@@ -42,8 +42,9 @@ module dsp_lane #(
   // ---------------------------------------------------------------- local reset
   // Only the valid bits are reset. Every data register of the lane is
   // written before a valid bit reads it.
-  (* keep *) logic reset_lane;
+  logic reset_lane;
 
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) reset_lane <= 1'b1;
     else        reset_lane <= 1'b0;

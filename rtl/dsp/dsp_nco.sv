@@ -34,8 +34,9 @@ module dsp_nco #(
   state_t      state;
 
   // ---------------------------------------------------------------- local reset
-  (* keep *) logic reset_nco;
+  logic reset_nco;
 
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) reset_nco <= 1'b1;
     else        reset_nco <= 1'b0;

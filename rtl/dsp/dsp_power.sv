@@ -85,12 +85,14 @@ module dsp_power #(
   // Each copy releases one edge after its domain's reset. Only the state,
   // the flags, the valid bits and the saturation count are reset; the
   // other sequencing registers are loaded before the state that reads them.
-  (* keep *) logic reset_corr, reset_ctrl;
+  logic reset_corr, reset_ctrl;
 
+  (* keep *)
   always_ff @(posedge corr_clk or negedge corr_rst_n)
     if (!corr_rst_n) reset_corr <= 1'b1;
     else             reset_corr <= 1'b0;
 
+  (* keep *)
   always_ff @(posedge ctrl_clk or negedge ctrl_rst_n)
     if (!ctrl_rst_n) reset_ctrl <= 1'b1;
     else             reset_ctrl <= 1'b0;

@@ -60,8 +60,9 @@ module track_dsp #(
   // The copy releases one edge after corr_rst_n, and its loads take an
   // active-high reset without an inverter. Only control state, valid bits,
   // pointers and flags are reset.
-  (* keep *) logic reset_front;
+  logic reset_front;
 
+  (* keep *)
   always_ff @(posedge corr_clk or negedge corr_rst_n)
     if (!corr_rst_n) reset_front <= 1'b1;
     else             reset_front <= 1'b0;
