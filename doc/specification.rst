@@ -1197,13 +1197,59 @@ steering and host unit and each track has its own registered copy, which
 asserts with corr_rst_n and releases one corr_clk edge after it, so every
 unit leaves reset on the same edge and no reset net spans the device.
 
-Inside each lag array, the track's copy sets one register at the head, and a
-register per cell carries that reset down the cells with the reflected
-stream. Cell c therefore enters and leaves its synchronous reset c + 2
-cycles after the rest of the domain. The first sample after a release that
-falls on a strobe reaches cell c 3c + 4 cycles after it, so every cell has
-left reset by then. The lag array's own outputs come from the head and are
-reset at once.
+Inside each lag array and each track DSP, the track's copy drives only
+local copies. A local copy is set asynchronously with the track's copy and
+cleared on the next edge of its clock, and its active-high output drives
+one group of at most 64 flip-flops with no inverter in the net. The local
+copies are given in the following table, with their loads in the netlist
+of ``synth_ecp5``.
+
+===============  ==============  =====  ==================================================
+Unit             Copy            Loads  Registers
+===============  ==============  =====  ==================================================
+lag_correlator   reset_control   32     block start, history flags, phase, clear, dump and
+                                        phase stages, readout flag, read valid pipeline,
+                                        write sequencer and enable, output valid
+lag_correlator   reset_head      1      head of the cell chain
+lag_cell         reset_q         4      line valid bits (a chain, one register per cell)
+track_dsp        reset_front     40     input valid, block count, FIFO pointers, launch
+                                        valid, interval and second state, request queue
+                                        pointers and skip flags, abort
+dsp_nco          reset_nco       12     request, state, count and valid bits
+dsp_lane         reset_lane      6      valid bits of the lane pipeline (one per lane)
+dsp_power        reset_corr      53     pass state, map flags, stage valid bits, map write,
+                                        saturation count, header write
+dsp_power        reset_ctrl      32     map read data (ctrl_clk)
+===============  ==============  =====  ==================================================
+
+Let R be the corr_clk edge that releases the track's copy. The local copies
+and the lag array's strobe register leave reset at R + 1, together with the
+other units, so the strobe that R + 1 samples is taken. Every other register
+of the two units leaves reset at R + 2, the edge at which that strobe
+reaches it. The cell chain starts at reset_head, so the line valid bits of
+cell c leave reset at R + 3 + c, before the first strobe after the release
+reaches that cell at R + 5 + 3c. On ctrl_clk, the map read request register
+leaves reset on the first edge after ctrl_rst_n is released and the map
+read data one edge later, so a read in the first cycle is served.
+
+Only control state, valid bits, pointers, counters and flags are reset. The
+datapath registers are not, and none of them can reach a map:
+
+- The lag line holds, with each stage, a valid bit that the cell chain
+  clears and that only samples shifted in after the release set. The first
+  slot whose tap is valid clears the cell's ring entries, as a block's first
+  slot does, so every block sum equals the sum over a line reset to zero.
+- The reflected stream, the history and the products carry what a reset
+  left behind for at most one slot per cell. A block is read only if its
+  first slot came after the release, and its write window opens 200 slots
+  later, when the stream holds only samples taken after the release.
+- The readout counters are loaded when a readout starts, the buffer is
+  rewritten in full before it is read, and the output fields change only
+  with their valid bit.
+- In the track DSP, every data register is written before a valid bit or a
+  state reads it. The first block of an interval writes the coherent
+  entries instead of adding to them, and the first pass of a second writes
+  the map bins, so neither reads data from before the reset.
 
 13.2 Each reset alone
 ---------------------

@@ -94,7 +94,81 @@ Info:    routing  1.72  6.76 Net u_dsp.g_lane[3].u_lane.cross_q_MULT18X18D_B9_P9
 The region keeps a track on one multiplier row and one EBR row, and the same
 netlist then passes on three seeds.
 
-## 4 Not met or not checked
+## 4 Resets off the datapath
+
+In the synthesized unit, 505 of 4,676 flip-flops had their LSR input connected. 296 took a
+reset, 263 of them on one corr_rst_n net through a LUT inverter (129 on the lag sum input
+register alone) and 33 on one ctrl_rst_n net. The other 209 are synchronous set and reset
+terms that synthesis found in the logic, such as the NCO's load values and the power
+unit's saturation.
+
+Every unit of the DSP now takes its reset from its own local copy of the track's reset, set
+asynchronously and cleared on the next edge, with an active-high output: the block and
+request sequencing, the NCO, each lane and the power unit on corr_clk, and the power unit's
+map read data on ctrl_clk (specification section 13.1). Only control state, valid bits,
+pointers, counters and flags keep a reset. The lag sum input, the launch bin, the power
+unit's bin, wait count and run registers lose theirs, because each is written before a
+state or valid bit reads it. The map read request register stays on ctrl_rst_n, so a read
+in the first ctrl cycle after the release is served.
+
+The power unit carried each bin down a 12-stage pipeline to use it at stages 2, 4 and 9.
+Bins are launched in order from zero, so the bin at a stage is the number of launches that
+have passed it, and three counters that clear in SETTLE replace the pipeline.
+
+The DSP holds little wide storage in flip-flops. The phasor store, the lag sum FIFO, the
+second records and the header store were already in distributed RAM, and the rest are
+pipeline registers around the multipliers and the block RAMs, which are read every cycle.
+The largest groups are the multiplier operand copies (544), the product and second product
+registers (1,088 with their tags) and the block RAM output registers (384). The operand,
+pipeline and output registers inside each MULT18X18D could hold about 1,600 of them per
+track, and that is not tried here. The second record that the power unit copies for the
+header (84 bits besides the shifts) is a single word, which distributed RAM would not make
+smaller.
+
+The census below comes from `synth_ecp5 -nowidelut` of `track_dsp` alone (128 lags) and
+`rtl/dsp/ooc/flop_census.py`. Registers are assigned to a group by their net names in the
+flattened netlist, which synthesis does not always keep, so the group figures are close but
+not exact. The totals are exact.
+
+| Group | Content | FF before | FF after | Reset before | Reset after |
+|---|---|---|---|---|---|
+| Block and request sequencing | lag sum input, block count, FIFO head, launch, queue | 264 | 273 | 115 | 30 |
+| NCO | request, serial products, table lookup | 318 | 308 | 64 | 20 |
+| Lanes (four) | operands, products, rotation, bank outputs, write stage | 3,118 | 3,137 | 12 | 29 |
+| Power unit, corr | state, second record, pass pipeline, squares, map path, header | 733 | 673 | 72 | 57 |
+| Power unit, ctrl | read registers | 80 | 81 | 33 | 34 |
+| Map buffer outputs | registered segment outputs | 163 | 163 | 0 | 0 |
+| Total | | 4,676 | 4,635 | 296 | 170 |
+
+| Netlist | Flip-flops | On reset nets | Reset nets | Largest reset fan-out | On other LSR nets |
+|---|---|---|---|---|---|
+| Before (e9645e4) | 4,676 | 296 | 2 | 263 | 209 on 8 nets |
+| After (09efbd7) | 4,635 | 170 | 10 | 53 | 253 on 12 nets |
+
+The lanes gain flip-flops because synthesis had merged the lanes' identical valid registers,
+which now sit on different copies. The other LSR nets grow by the registers that lost their
+reset but load a constant, where synthesis uses the LSR input for the load value.
+
+Placed and routed in its one-track region (`rtl/dsp/ooc/run_ooc.sh 128 SEED`), the unit
+still meets both clocks. LUT and FF are nextpnr's totals for the shell.
+
+| Version | LUT4 | FF | corr_clk seed 1 | corr_clk seed 2 | ctrl_clk seed 1 | ctrl_clk seed 2 |
+|---|---|---|---|---|---|---|
+| Before (51d408b, section 1) | 4,273 | 5,102 | 164.96 MHz | 167.06 MHz | 134.01 MHz | 139.74 MHz |
+| After (09efbd7) | 4,268 | 5,061 | 163.99 MHz | 161.97 MHz | 133.24 MHz | 129.47 MHz |
+
+The worst corr_clk path is still an operand register through a MULT18X18D into the product
+register. On seed 2 the product register was placed seven rows from its multiplier, and the
+margin is 0.08 ns:
+
+```
+Info:    routing  1.25  1.64 Net u_dsp.g_lane[1].u_lane.direct_sin[7] (41,8) -> (41,10)
+Info:      logic  3.07  4.71 Source u_dsp.g_lane[1].u_lane.direct_q_MULT18X18D_B9.P28
+Info:    routing  1.46  6.17 Net u_dsp.g_lane[1].u_lane.direct_q_MULT18X18D_B9_P9[28] (41,10) -> (41,3)
+Info: Max frequency for clock 'corr_clk': 161.97 MHz (PASS at 160.00 MHz)
+```
+
+## 5 Not met or not checked
 
 - The 140-lag build elaborates, lints and synthesizes with the planned
   counts. With the same region it passes on seed 1 (163.56 MHz) and fails on
@@ -120,3 +194,8 @@ netlist then passes on three seeds.
   140 lags, saturation, restarts at an interval boundary and inside an
   interval, and a restart within the power pass. It is not part of the
   repository and is no substitute for the project's model and testbench.
+- The reset change of section 4 was checked by the top-level cases (main_path
+  with every map against the model, and the directed cases listed in the
+  final report of that change), not by a unit test of its own. Seed 3 and
+  the 140-lag build were not rerun after it. The operand, pipeline and
+  output registers of the MULT18X18D were not tried.

@@ -231,7 +231,80 @@ advance, subtract the lead, clamp). With its shell it uses 1,368 COMB (360 CCU2C
 and 3,691 flip-flops, of which 1,241 belong to the shell, and reaches 215.2 MHz (seed 1) and
 238.4 MHz (seed 2) after routing. It uses no multiplier.
 
-## 8 Not checked
+## 8 Resets off the datapath
+
+In the synthesized array, 4,800 of 6,249 flip-flops had their LSR input connected. Of these,
+3,424 took a reset: 528 in the head on one net through a LUT inverter of corr_rst_n, and 68
+in every cell (the stream delay and the line stages) on the cell's chain register. The other
+1,376 are the read registers, whose LSR is the cell's dump term. A slice holds two flip-flops
+with one LSR, so reset and unreset registers cannot share one.
+
+The line stages, the stream delay, the history, the source and head registers, the read
+counters, the read pipeline's lags, the finished tags and the output data now have no reset.
+Each cell instead keeps a valid bit per line stage (four flip-flops), which its chain
+register clears and which only samples shifted in after the release set. The first slot with
+a valid tap clears the ring entries of all three phases, as a block's first slot does, so a
+block that starts right after a reset gets the sums of a line reset to zero. That takes one
+more flip-flop per cell, which registers the clear term, and one LUT4. The head takes its
+resets from two local copies of the track's reset, each set asynchronously and cleared on the
+next edge, with an active-high output (specification section 13.1). The strobe register
+stays on the track's reset, so it still takes the strobe sampled on the first edge after the
+release, and the registers on the copies leave reset one edge later, when that strobe
+reaches them.
+
+The census below comes from `synth_ecp5 -nowidelut` of `lag_correlator` alone (128 lags, as in
+`make primitives`) and `rtl/dsp/ooc/flop_census.py`. A reset net is one reached from
+corr_rst_n through inverters, copies and the cell chain. The other LSR nets are synchronous
+set and reset terms that synthesis found in the logic (the read registers' dump term, the
+read counters' and the write offset's load values).
+
+| Netlist | Flip-flops | On reset nets | Reset nets | Largest reset fan-out | On other LSR nets |
+|---|---|---|---|---|---|
+| Before (e9645e4) | 6,249 | 3,424 | 44 | 528 | 1,376 on 43 nets |
+| After (09efbd7) | 6,464 | 207 | 45 | 32 | 1,410 on 46 nets |
+
+The flip-flops of one track are grouped in the following table. Registers are assigned to a
+group by their net names in the flattened netlist, and synthesis trims the unused stages of
+the last cell.
+
+| Group | Content | FF before | Reset before | FF after | Reset after |
+|---|---|---|---|---|---|
+| Line stages | four stages of {I, Q} per cell | 1,368 | 1,368 | 1,368 | 0 |
+| Stream delay | three stages of {r, clear, dump, phase} per cell | 1,528 | 1,528 | 1,527 | 0 |
+| Row pairs | low and high row sums of both parts | 1,204 | 0 | 1,204 | 0 |
+| Read registers | last sums, zero unless dumping (dump term on LSR) | 1,376 | 0 | 1,376 | 0 |
+| Cell reset chain | one register per cell | 44 | 1 | 44 | 1 |
+| Line valid bits | one per line stage | 0 | 0 | 172 | 172 |
+| Ring clear | clear term of the ring adder, one per cell | 0 | 0 | 43 | 0 |
+| Readout tree | group and output OR registers | 128 | 0 | 128 | 0 |
+| Head | input, tags, history, broadcast, sequencers, output, copies | 601 | 527 | 602 | 34 |
+| Total | | 6,249 | 3,424 | 6,464 | 207 |
+
+After the change the lockstep test (`tb/unit/lag`, RTL against its netlist, every lag sum
+against the direct sum, resets in the dump and read windows and one releasing onto a block's
+first slot) passes at 128 and 140 lags. A copy in which the first valid tap does not clear the
+ring fails it: 224 lag sums on each side, the two blocks that start within 128 slots of a
+reset, and three coverage points. The top-level main_path case passes with all 16 maps equal
+to the model (commit 83712bc, which differs from 09efbd7 only in keep attributes).
+
+Placed and routed in its shell (`scripts/ooc.sh lag_array lag_correlator_ooc 160 SEED -D
+SYNTHESIS rtl/corr/*.sv rtl/corr/ooc/lag_correlator_ooc.sv`), the array still meets 160 MHz.
+FF and COMB include the 247 shell registers.
+
+| Version | CCU2C | LUT4 | DPR16X4 | EBR | FF | COMB | Fmax seed 1 | Fmax seed 2 |
+|---|---|---|---|---|---|---|---|---|
+| Before (165cd7c, section 6) | 2,732 | 750 | 344 | 1 | 6,493 | 8,644 | 181.55 MHz | 184.67 MHz |
+| After (09efbd7) | 2,732 | 779 | 344 | 1 | 6,708 | 8,673 | 182.72 MHz | 179.95 MHz |
+
+    Info: 	          TRELLIS_FF:    6708/  83640     8%
+    Info: 	        TRELLIS_COMB:    8673/  83640    10%
+    Info:      setup  0.00  5.47 Source u_correlator.g_cell[41].u_cell.high_q[0]_TRELLIS_FF_Q_12.M
+    Info: Max frequency for clock 'corr_clk': 182.72 MHz (PASS at 160.00 MHz)
+
+The worst path is still a line stage through a row chain into a pair register.
+`scripts/check_primitives.py` reports 1 EBR and 0 MULT18X18D for the array.
+
+## 9 Not checked
 
 The arrays were not placed together with the rest of the image, so their closure in the
 full device, with four arrays beside the rotators and with the added LUT sites, is not shown
@@ -240,3 +313,8 @@ outside the repository, and the unit's own testbench and the comparison with the
 still to be run against this design. The top-level simulation was not run after this
 change. Behaviour was only checked with one strobe every third cycle. A longer gap between
 strobes now leaves the ring entries in place, where the previous ring kept rotating.
+
+For the reset change of section 8, the lockstep test was not run in Icarus, so the unreset
+registers were not followed through a four-state run of the array alone, and the array was
+not placed with the rest of the image. The slice count and the placer's effort with fewer
+LSR groups were not measured.
