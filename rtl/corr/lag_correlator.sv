@@ -212,10 +212,12 @@ module lag_correlator
 
   // Only reading has a reset. The counters are loaded when a readout starts.
   always_ff @(posedge corr_clk or posedge reset_control)
-    if (reset_control)                               reading <= 1'b0;
-    else if (slot_strobe && slot_last && started) reading <= 1'b1;
+    if (reset_control)
+      reading <= 1'b0;
+    else if (slot_strobe && slot_last && started)
+      reading <= 1'b1;
     else if (reading && read_wait == '0 && quarter == 2'd0 && read_round == 2'd3)
-                                                  reading <= 1'b0;
+      reading <= 1'b0;
 
   always_ff @(posedge corr_clk)
     if (slot_strobe && slot_last && started) begin
@@ -249,8 +251,8 @@ module lag_correlator
 
   always_ff @(posedge corr_clk or posedge reset_control)
     if (reset_control) read_pending <= '0;
-    else            read_pending <= {read_pending[READ_LATENCY-2:0],
-                                     reading && read_wait == '0 && quarter == 2'd0 && read_round != 2'd3};
+    else               read_pending <= {read_pending[READ_LATENCY-2:0],
+                                        reading && read_wait == '0 && quarter == 2'd0 && read_round != 2'd3};
 
   always_ff @(posedge corr_clk) begin
     read_lags[0] <= read_lag;
@@ -373,7 +375,7 @@ module lag_correlator
 
   always_ff @(posedge corr_clk or posedge reset_control)
     if (reset_control) write_enable <= 1'b0;
-    else            write_enable <= write_run && offset_lag >= 0 && offset_lag < (ADDRESS+2)'(ENTRIES);
+    else               write_enable <= write_run && offset_lag >= 0 && offset_lag < (ADDRESS+2)'(ENTRIES);
 
   always_ff @(posedge corr_clk)
     write_lag <= offset_lag[ADDRESS-1:0];
@@ -398,23 +400,13 @@ module lag_correlator
 
   always_ff @(posedge corr_clk or posedge reset_control)
     if (reset_control) result_valid <= 1'b0;
-    else            result_valid <= read_pending[READ_LATENCY-1] && out_lag < 9'(LAGS);
+    else               result_valid <= read_pending[READ_LATENCY-1] && out_lag < 9'(LAGS);
 
-  // The valid bit of result is unused.
+  // The valid bit of result is unused, and the tags keep the order of
+  // lagsum_t.
   always_ff @(posedge corr_clk)
     if (read_pending[READ_LATENCY-1])
-      result <= '{valid:          1'b1,
-                  lag:            out_lag[7:0],
-                  i:              buffer_value[31:16],
-                  q:              buffer_value[15:0],
-                  block:          finished.block,
-                  interval:       finished.interval,
-                  first_block:    finished.first_block,
-                  last_block:     finished.last_block,
-                  first_interval: finished.first_interval,
-                  last_interval:  finished.last_interval,
-                  restart:        finished.restart,
-                  steer:          finished.steer};
+      result <= {1'b1, out_lag[7:0], buffer_value, finished};
 
   always_comb begin
     lagsum       = result;
