@@ -194,8 +194,12 @@ Info: Max frequency for clock 'corr_clk': 161.97 MHz (PASS at 160.00 MHz)
   140 lags, saturation, restarts at an interval boundary and inside an
   interval, and a restart within the power pass. It is not part of the
   repository and is no substitute for the project's model and testbench.
-- The reset change of section 4 was checked by the top-level cases (main_path
-  with every map against the model, and the directed cases listed in the
-  final report of that change), not by a unit test of its own. Seed 3 and
-  the 140-lag build were not rerun after it. The operand, pipeline and
-  output registers of the MULT18X18D were not tried.
+- The reset change of section 4 was checked by the top-level testbench
+  alone, which has no unit test of the DSP: main_path with every map against
+  the model (commit 83712bc), the directed cases, commit_latch, saturation
+  and smoke (commits 09efbd7 and 95fd2fe, which differ only in the form of
+  one assignment), and the four-state smoke run in Icarus (95fd2fe). A corr
+  reset after power-up is not tested at the top level, because the monitor
+  asserts it only then. Seed 3 and the 140-lag build were not rerun. The
+  operand, pipeline and output registers of the MULT18X18D were not tried.
+- On seed 2 the corr_clk margin is now 0.08 ns.
