@@ -152,10 +152,10 @@ reset but load a constant, where synthesis uses the LSR input for the load value
 Placed and routed in its one-track region (`rtl/dsp/ooc/run_ooc.sh 128 SEED`), the unit
 still meets both clocks. LUT and FF are nextpnr's totals for the shell.
 
-| Version | LUT4 | FF | corr_clk seed 1 | corr_clk seed 2 | ctrl_clk seed 1 | ctrl_clk seed 2 |
-|---|---|---|---|---|---|---|
-| Before (51d408b, section 1) | 4,273 | 5,102 | 164.96 MHz | 167.06 MHz | 134.01 MHz | 139.74 MHz |
-| After (09efbd7) | 4,268 | 5,061 | 163.99 MHz | 161.97 MHz | 133.24 MHz | 129.47 MHz |
+| Version | LUT4 | FF | corr_clk seeds 1, 2, 3 | ctrl_clk seeds 1, 2, 3 |
+|---|---|---|---|---|
+| Before (51d408b, section 1) | 4,273 | 5,102 | 164.96, 167.06, 167.17 MHz | 134.01, 139.74, 130.36 MHz |
+| After (09efbd7) | 4,268 | 5,061 | 163.99, 161.97, 166.50 MHz | 133.24, 129.47, 133.12 MHz |
 
 The worst corr_clk path is still an operand register through a MULT18X18D into the product
 register. On seed 2 the product register was placed seven rows from its multiplier, and the
@@ -200,6 +200,6 @@ Info: Max frequency for clock 'corr_clk': 161.97 MHz (PASS at 160.00 MHz)
   and smoke (commits 09efbd7 and 95fd2fe, which differ only in the form of
   one assignment), and the four-state smoke run in Icarus (95fd2fe). A corr
   reset after power-up is not tested at the top level, because the monitor
-  asserts it only then. Seed 3 and the 140-lag build were not rerun. The
+  asserts it only then. The 140-lag build was not rerun. The
   operand, pipeline and output registers of the MULT18X18D were not tried.
 - On seed 2 the corr_clk margin is now 0.08 ns.
