@@ -285,7 +285,8 @@ against the direct sum, resets in the dump and read windows and one releasing on
 first slot) passes at 128 and 140 lags. A copy in which the first valid tap does not clear the
 ring fails it: 224 lag sums on each side, the two blocks that start within 128 slots of a
 reset, and three coverage points. The top-level main_path case passes with all 16 maps equal
-to the model (commit 83712bc, which differs from 09efbd7 only in keep attributes), and so do
+to the model (commit 83712bc, which differs from 09efbd7 only in keep attributes, and again
+at 668591a, line coverage 95.5%, 2,245 of 2,352 lines), and so do
 the eleven directed cases with commit_latch, saturation and smoke (09efbd7, and 95fd2fe for
 the second half) and the four-state smoke run in Icarus (95fd2fe). Commit 95fd2fe writes the
 output word as a concatenation, because Icarus does not parse the named assignment pattern
