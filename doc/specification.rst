@@ -1166,8 +1166,11 @@ the full image is recorded (section 17.3).
 
 Each domain has its own reset, asserted asynchronously and released on its
 own clock. The clock monitor has no reset and starts from the values loaded
-at configuration. The following table gives what asserts and releases each
-reset in the current RTL.
+at configuration. It drives one reset per domain, and the top level hands
+every unit its own registered copy of each reset that the unit uses
+(section 13.4). The following table gives what asserts and releases each
+reset in the current RTL. The releases of the first six rows are those of
+the monitor's outputs.
 
 ====================  =====================================  ==============================
 Reset                 Asserted while                         Released
@@ -1192,10 +1195,11 @@ cycles. In the current RTL that state is set once, so the corr, ctrl and
 sram domains are reset only at power-up, and a later lock loss is reported
 without a reset. Section 14.3 gives the rule specified for a later build.
 
-The units do not take corr_rst_n itself. Each alignment, delay line,
-steering and host unit and each track has its own registered copy, which
-asserts with corr_rst_n and releases one corr_clk edge after it, so every
-unit leaves reset on the same edge and no reset net spans the device.
+No unit takes a monitor output itself. Each unit's reset port is driven by
+its own copy, which asserts with the monitor's output and releases one edge
+of the domain clock after it, so the units of a domain leave reset together
+and no reset net spans the device. The QSPI reset is copied on mon_clk,
+where it is formed.
 
 Inside each lag array, the track's copy sets one register at the head, and a
 register per cell carries that reset down the cells with the reflected

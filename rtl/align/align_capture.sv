@@ -38,14 +38,20 @@ module align_capture #(
       captured <= pins;
   end
 
+  // ---------------------------------------------------------------- local reset
+  // one active-high copy for the 30 flops that need a reset
+  logic reset;
+
+  reset_copy local_reset (.clk, .reset_n(rst_n), .reset);
+
   // ---------------------------------------------------------------- PPS marker
   // pps_sample[0] is the sampling flop. All three reset high, so a rising
   // edge needs a low sample taken after the reset was released.
   logic [2:0] pps_sample;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) pps_sample <= '1;
-    else        pps_sample <= {pps_sample[1:0], pps};
+  always_ff @(posedge clk or posedge reset)
+    if (reset) pps_sample <= '1;
+    else       pps_sample <= {pps_sample[1:0], pps};
 
   // The marker for the sample taken at edge k is formed one edge later, so
   // the data take one extra register to meet it.
@@ -60,12 +66,12 @@ module align_capture #(
   // ---------------------------------------------------------------- FIFO write
   logic [11:0] wr_ptr;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) wr_en <= 1'b0;
-    else        wr_en <= 1'b1;
+  always_ff @(posedge clk or posedge reset)
+    if (reset) wr_en <= 1'b0;
+    else       wr_en <= 1'b1;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
       wr_ptr  <= '0;
       wr_gray <= '0;
     end else if (wr_en) begin
@@ -85,23 +91,27 @@ module align_capture #(
   logic [31:0] interval_count;
   logic        interval_known;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or posedge reset)
+    if (reset) begin
       mark_toggle    <= 1'b0;
-      mark_index     <= '0;
-      mark_interval  <= '0;
-      interval_count <= '0;
       interval_known <= 1'b0;
-    end else if (wr_en) begin
-      if (marker) begin
-        mark_toggle    <= ~mark_toggle;
-        mark_index     <= wr_ptr;
-        mark_interval  <= interval_known ? interval_count : '0;
-        interval_count <= 32'd1;
-        interval_known <= 1'b1;
-      end else if (interval_count != '1) begin
-        interval_count <= interval_count + 32'd1;
-      end
+    end else if (wr_en && marker) begin
+      mark_toggle    <= ~mark_toggle;
+      interval_known <= 1'b1;
     end
+
+  // The report is read only after its toggle has changed, and the count
+  // only once interval_known is set, so neither needs a reset. Their
+  // constants are applied with masks rather than muxes, because synthesis
+  // would map a mux to a constant onto the flops' set/reset input.
+  always_ff @(posedge clk)
+    if (wr_en && marker) begin
+      mark_index    <= wr_ptr;
+      mark_interval <= interval_count & {32{interval_known}};
+    end
+
+  always_ff @(posedge clk)
+    if (wr_en && (marker || interval_count != '1))
+      interval_count <= (interval_count & {32{!marker}}) + 32'd1;
 
 endmodule

@@ -64,11 +64,19 @@ module align_stream
     LOCKED   = 2'd2
   } mode_t;
 
+  // ---------------------------------------------------------------- local reset
+  // Control state on copy 0, per-second sums on copy 1, reported status on
+  // copy 2. Data registers take no reset: each is written before any state
+  // that reads it leaves its reset value.
+  logic [2:0] reset;
+
+  reset_copy #(.COPIES(3)) local_reset (.clk, .reset_n(rst_n), .reset);
+
   // phase flags decoded a cycle ahead, so each is a plain flop
   logic at_phase0, at_phase1, slot_end;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or posedge reset[0])
+    if (reset[0]) begin
       at_phase0 <= 1'b1;
       at_phase1 <= 1'b0;
       slot_end  <= 1'b0;
@@ -81,26 +89,23 @@ module align_stream
   // ---------------------------------------------------------------- front-end status
   logic [1:0] fe_ready;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) fe_ready <= '0;
-    else        fe_ready <= {fe_ready[0], fe_rst_n};
+  always_ff @(posedge clk or posedge reset[0])
+    if (reset[0]) fe_ready <= '0;
+    else          fe_ready <= {fe_ready[0], fe_rst_n};
 
   wire fault = lost | ~fe_ready[1];
 
   // ---------------------------------------------------------------- write pointer
+  // Loaded every cycle, and first read at the phase-0 edge after the
+  // release, so the synchronizer runs without a reset.
   logic [11:0] gray_meta, gray_sync, write_ptr;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      gray_meta <= '0;
-      gray_sync <= '0;
-      write_ptr <= '0;
-    end else begin
-      gray_meta <= wr_gray;
-      gray_sync <= gray_meta;
-      for (int b = 0; b < 12; b++)
-        write_ptr[b] <= ^(gray_sync >> b);
-    end
+  always_ff @(posedge clk) begin
+    gray_meta <= wr_gray;
+    gray_sync <= gray_meta;
+    for (int b = 0; b < 12; b++)
+      write_ptr[b] <= ^(gray_sync >> b);
+  end
 
   // ---------------------------------------------------------------- marker reports
   // The report is held stable in the fe domain from one marker to the
@@ -117,55 +122,53 @@ module align_stream
   logic [31:0] pend_interval;
   logic [5:0]  pend_age;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) toggle_sync <= '0;
-    else        toggle_sync <= {toggle_sync[1:0], mark_toggle};
+  always_ff @(posedge clk or posedge reset[0])
+    if (reset[0]) toggle_sync <= '0;
+    else          toggle_sync <= {toggle_sync[1:0], mark_toggle};
 
   wire mark_event = toggle_sync[2] ^ toggle_sync[1];
 
-  // freshness is checked in the cycle after the catch
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      cand_valid    <= 1'b0;
-      cand_checked  <= 1'b0;
-      cand_fresh    <= 1'b0;
-      cand_index    <= '0;
-      cand_interval <= '0;
-    end else if (mark_event) begin
-      cand_valid    <= 1'b1;
-      cand_checked  <= 1'b0;
+  // Freshness is checked in the cycle after the catch. Only cand_valid is
+  // reset, because every catch that sets it also clears cand_checked.
+  always_ff @(posedge clk or posedge reset[0])
+    if (reset[0])                              cand_valid <= 1'b0;
+    else if (mark_event)                       cand_valid <= 1'b1;
+    else if (fault)                            cand_valid <= 1'b0;
+    else if (!(cand_valid && !cand_checked) && at_phase0) cand_valid <= 1'b0;
+
+  wire cand_check = !mark_event && !fault && cand_valid && !cand_checked;
+
+  always_ff @(posedge clk) begin
+    cand_checked <= !mark_event && (cand_checked || (!fault && cand_valid));
+    if (mark_event) begin
       cand_index    <= mark_index;
       cand_interval <= mark_interval;
-    end else if (fault) begin
-      cand_valid    <= 1'b0;
-    end else if (cand_valid && !cand_checked) begin
-      cand_checked  <= 1'b1;
-      cand_fresh    <= (write_ptr - cand_index) <= FRESH_LIMIT;
-    end else if (at_phase0) begin
-      cand_valid    <= 1'b0;
     end
+    if (cand_check)
+      cand_fresh <= (write_ptr - cand_index) <= FRESH_LIMIT;
+  end
 
   wire cand_take = cand_valid && cand_checked && cand_fresh &&
                    (!pend_valid || pend_age > 6'(REPLACE_AGE));
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      pend_valid    <= 1'b0;
-      pend_index    <= '0;
-      pend_interval <= '0;
-      pend_age      <= '1;
-    end else if (fault) begin
-      pend_valid    <= 1'b0;
-    end else if (at_phase0 && cand_take) begin
-      pend_valid    <= 1'b1;
+  // The pending index, interval and age are read only while pend_valid is
+  // set, and every take that sets it loads them.
+  always_ff @(posedge clk or posedge reset[0])
+    if (reset[0])                     pend_valid <= 1'b0;
+    else if (fault)                   pend_valid <= 1'b0;
+    else if (at_phase0 && cand_take)  pend_valid <= 1'b1;
+    else if (at_phase0 && decide)     pend_valid <= 1'b0;
+
+  wire pend_load = !fault && at_phase0 && cand_take;
+
+  always_ff @(posedge clk) begin
+    if (pend_load) begin
       pend_index    <= cand_index;
       pend_interval <= cand_interval;
-      pend_age      <= '0;
-    end else if (at_phase0 && decide) begin
-      pend_valid    <= 1'b0;
-    end else if (slot_end && pend_age != '1) begin
-      pend_age      <= pend_age + 6'd1;
     end
+    if (pend_load || (!fault && slot_end && pend_age != '1))
+      pend_age <= (pend_age + 6'd1) & {6{!pend_load}};
+  end
 
   // ---------------------------------------------------------------- mapping state
   mode_t       mode;
@@ -188,14 +191,10 @@ module align_stream
 
   wire at_target = (mode == PENDING) && (target_count == '0);
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      read_index     <= '0;
-      target_read    <= 1'b0;
-      write_snapshot <= '0;
-      deviation_base <= '0;
-      return_lead    <= '0;
-    end else if (at_phase0) begin
+  // The phase-0 and phase-1 stages are loaded at the first two edges after
+  // the release, ahead of the first slot end that reads them.
+  always_ff @(posedge clk)
+    if (at_phase0) begin
       read_index     <= at_target ? target_index : slot - offset;
       target_read    <= at_target;
       write_snapshot <= write_ptr;
@@ -211,18 +210,8 @@ module align_stream
   // the marker lands at slot pend_index + offset under the held mapping
   wire [11:0] dev_sum = pend_index + deviation_base;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      target_zero      <= 1'b0;
-      in_range         <= 1'b0;
-      before_target    <= 1'b0;
-      write_moved      <= 1'b0;
-      marker_ok        <= 1'b0;
-      dev_zero         <= 1'b0;
-      dev_small        <= 1'b0;
-      dev_low          <= '0;
-      provisional_diff <= '0;
-    end else if (at_phase1) begin
+  always_ff @(posedge clk)
+    if (at_phase1) begin
       target_zero      <= (target_count == '0);
       in_range         <= (fill != '0) && (fill <= FILL_LIMIT);
       before_target    <= !to_target[11] && (to_target != '0);
@@ -320,7 +309,7 @@ module align_stream
             provisional_n  = 1'b1;
             have_old_n     = 1'b0;
             target_index_n = return_ptr;
-            target_count_n = provisional_ok ? provisional_diff[10:0] : '0;
+            target_count_n = provisional_diff[10:0] & {11{provisional_ok}};
             return_wait_n  = 1'b0;
           end
         end
@@ -339,39 +328,27 @@ module align_stream
   wire reacquire  = marker_ok && !confirm;
   wire missing    = !marker_ok && pps_present;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or posedge reset[0])
+    if (reset[0]) begin
       mode         <= UNLOCKED;
       provisional  <= 1'b0;
       have_old     <= 1'b0;
-      offset       <= '0;
-      target_index <= '0;
-      target_count <= '0;
-      fill_nominal <= '0;
       fill_known   <= 1'b0;
       fault_seen   <= 1'b0;
       return_wait  <= 1'b0;
-      return_ptr   <= '0;
       deliver_q    <= 1'b0;
       realign_q    <= 1'b0;
       check_marker <= 1'b0;
-      lanes        <= '0;
     end else if (slot_end) begin
       mode         <= mode_n;
       provisional  <= provisional_n;
       have_old     <= have_old_n;
-      offset       <= offset_n;
-      target_index <= target_index_n;
-      target_count <= target_count_n;
-      fill_nominal <= fill_nominal_n;
       fill_known   <= fill_known_n;
       fault_seen   <= fault_seen_n;
       return_wait  <= return_wait_n;
-      return_ptr   <= return_ptr_n;
       deliver_q    <= deliver;
       realign_q    <= realign_n;
       check_marker <= check_marker_n;
-      lanes        <= rd_data;
     end else if (decision) begin
       if (confirm) begin
         provisional <= 1'b0;
@@ -379,8 +356,6 @@ module align_stream
         have_old     <= (mode == LOCKED) || (mode == PENDING && have_old);
         mode         <= PENDING;
         provisional  <= 1'b0;
-        target_index <= pend_index;
-        target_count <= TARGET_LEAD;
         return_wait  <= 1'b0;
       end else if (missing && mode == LOCKED) begin
         mode         <= UNLOCKED;
@@ -388,17 +363,54 @@ module align_stream
       end
     end
 
-  // ---------------------------------------------------------------- outputs
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      samples <= '0;
-      realign <= 1'b0;
-    end else if (at_phase0) begin
-      for (int lane = 0; lane < 4; lane++)
-        samples[lane] <= (deliver_q && !marker_bad) ?
-                         {1'b1, lanes[9*lane +: 8]} : sample_t'('0);
-      realign <= realign_q;
+  // Mapping values without a reset. The offset and targets are read only in
+  // PENDING and LOCKED, which are entered only where they are loaded, the
+  // nominal fill only once fill_known is set, the return pointer only
+  // while return_wait is set, and the lanes only under deliver_q or
+  // check_marker.
+  wire retarget = decision && reacquire;
+
+  always_ff @(posedge clk) begin
+    if (slot_end) begin
+      offset       <= offset_n;
+      target_index <= target_index_n;
+      fill_nominal <= fill_nominal_n;
+      return_ptr   <= return_ptr_n;
+      lanes        <= rd_data;
+    end else if (retarget) begin
+      target_index <= pend_index;
     end
+
+    if (slot_end || retarget)
+      target_count <= (target_count_n & {11{!retarget}}) | (TARGET_LEAD & {11{retarget}});
+  end
+
+  // ---------------------------------------------------------------- outputs
+  // Only the valid bits are reset. The sample data are masked with the
+  // same term, so an invalid sample is zero, and they are first read at
+  // the strobe that the first phase-0 edge after the release sets.
+  wire deliver_now = deliver_q && !marker_bad;
+
+  logic [3:0]      sample_valid;
+  logic [3:0][7:0] sample_data;
+
+  always_ff @(posedge clk or posedge reset[0])
+    if (reset[0]) begin
+      sample_valid <= '0;
+      realign      <= 1'b0;
+    end else if (at_phase0) begin
+      sample_valid <= {4{deliver_now}};
+      realign      <= realign_q;
+    end
+
+  always_ff @(posedge clk)
+    if (at_phase0)
+      for (int lane = 0; lane < 4; lane++)
+        sample_data[lane] <= lanes[9*lane +: 8] & {8{deliver_now}};
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_sample
+    assign samples[lane] = {sample_valid[lane], sample_data[lane]};
+  end
 
   assign locked = (mode == LOCKED) && !provisional;
 
@@ -413,26 +425,30 @@ module align_stream
   logic [31:0] interval_acc;
   logic [7:0]  deviation_count;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or posedge reset[0])
+    if (reset[0]) begin
       event_reacquired <= 1'b0;
       event_miss       <= 1'b0;
       event_confirm    <= 1'b0;
       event_interval   <= 1'b0;
-      event_deviation  <= '0;
-      event_interval_count <= '0;
     end else if (decision) begin
       event_reacquired <= reacquire;
       event_miss       <= missing;
       event_confirm    <= confirm && !provisional;
       event_interval   <= marker_ok;
-      event_deviation  <= dev_low;
-      event_interval_count <= pend_interval;
     end else if (slot_end) begin
       event_reacquired <= 1'b0;
       event_miss       <= 1'b0;
       event_confirm    <= 1'b0;
       event_interval   <= 1'b0;
+    end
+
+  // the deviation is read only under event_confirm, the interval under
+  // event_interval
+  always_ff @(posedge clk)
+    if (decision) begin
+      event_deviation      <= dev_low;
+      event_interval_count <= pend_interval;
     end
 
   always_comb begin
@@ -446,25 +462,30 @@ module align_stream
 
   wire dev_nonzero = event_confirm && (event_deviation != '0);
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      flags_acc              <= '0;
-      deviation_acc          <= '0;
-      interval_acc           <= '0;
-      deviation_count        <= '0;
+  always_ff @(posedge clk or posedge reset[2])
+    if (reset[2]) begin
       status_flags           <= '0;
       status_deviation       <= '0;
       status_deviation_count <= '0;
       status_interval        <= '0;
+    end else if (slot_end && second_start) begin
+      status_flags           <= flags_acc;
+      status_deviation       <= deviation_acc;
+      status_deviation_count <= deviation_count;
+      status_interval        <= interval_acc;
+    end
+
+  always_ff @(posedge clk or posedge reset[1])
+    if (reset[1]) begin
+      flags_acc       <= '0;
+      deviation_acc   <= '0;
+      interval_acc    <= '0;
+      deviation_count <= '0;
     end else if (slot_end) begin
       if (dev_nonzero)
         deviation_count <= deviation_count + 8'd1;
 
       if (second_start) begin
-        status_flags           <= flags_acc;
-        status_deviation       <= deviation_acc;
-        status_deviation_count <= deviation_count;
-        status_interval        <= interval_acc;
         flags_acc              <= flags_now;
         deviation_acc          <= event_confirm ? event_deviation : '0;
         interval_acc           <= event_interval ? event_interval_count : '0;

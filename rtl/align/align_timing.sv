@@ -50,13 +50,24 @@ module align_timing
     FORCE_RECOVER   = 2'd3
   } force_t;
 
+  // ---------------------------------------------------------------- local reset
+  // Six copies of at most 64 flops each: slot and PPS control, flywheel,
+  // period and output stage, timeline counters, per-second sums and
+  // reported status. Registers that are loaded before anything reads them
+  // take no reset. Their constants are applied with masks rather than
+  // muxes, because synthesis would map a mux to a constant onto the flops'
+  // set/reset input.
+  logic [5:0] reset;
+
+  reset_copy #(.COPIES(6)) local_reset (.clk, .reset_n(rst_n), .reset);
+
   // ---------------------------------------------------------------- slot count
   // The phase is kept one-hot as well, so every phase flag is a plain flop.
   logic [31:0] slot_count;
   logic        at_phase0, at_phase1, slot_end;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or posedge reset[0])
+    if (reset[0]) begin
       phase      <= '0;
       at_phase0  <= 1'b1;
       at_phase1  <= 1'b0;
@@ -79,28 +90,29 @@ module align_timing
   logic [3:0] glitch_count;
   logic       pps_level, pps_edge, pps_flag, pps_now;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      pps_sync     <= '1;
-      glitch_count <= '0;
-      pps_level    <= 1'b1;
-      pps_edge     <= 1'b0;
+  wire glitch_done = glitch_count == 4'(DEGLITCH - 1);
+
+  always_ff @(posedge clk or posedge reset[0])
+    if (reset[0]) begin
+      pps_sync  <= '1;
+      pps_level <= 1'b1;
+      pps_edge  <= 1'b0;
     end else begin
       pps_sync <= {pps_sync[0], pps};
       pps_edge <= 1'b0;
-      if (pps_sync[1] == pps_level) begin
-        glitch_count <= '0;
-      end else if (glitch_count == 4'(DEGLITCH - 1)) begin
-        glitch_count <= '0;
-        pps_level    <= pps_sync[1];
-        pps_edge     <= pps_sync[1];
-      end else begin
-        glitch_count <= glitch_count + 4'd1;
+      if (pps_sync[1] != pps_level && glitch_done) begin
+        pps_level <= pps_sync[1];
+        pps_edge  <= pps_sync[1];
       end
     end
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  // The synchronizer and the level are equal in reset, which holds the
+  // count at zero there.
+  always_ff @(posedge clk)
+    glitch_count <= (glitch_count + 4'd1) & {4{!(pps_sync[1] == pps_level || glitch_done)}};
+
+  always_ff @(posedge clk or posedge reset[0])
+    if (reset[0]) begin
       pps_flag <= 1'b0;
       pps_now  <= 1'b0;
     end else if (slot_end) begin
@@ -112,15 +124,17 @@ module align_timing
 
   // ---------------------------------------------------------------- frame and period
   function automatic logic [7:0] clamp_blocks(logic [7:0] value);
-    if (value < 8'd8)   return 8'd8;
-    if (value > 8'd200) return 8'd200;
-    return value;
+    logic low, high;
+    low  = value < 8'd8;
+    high = value > 8'd200;
+    return (value & {8{!low && !high}}) | (8'd8 & {8{low}}) | (8'd200 & {8{high}});
   endfunction
 
   function automatic logic [9:0] clamp_intervals(logic [9:0] value);
-    if (value < 10'd2)    return 10'd2;
-    if (value > 10'd1000) return 10'd1000;
-    return value;
+    logic low, high;
+    low  = value < 10'd2;
+    high = value > 10'd1000;
+    return (value & {10{!low && !high}}) | (10'd2 & {10{low}}) | (10'd1000 & {10{high}});
   endfunction
 
   logic [25:0] period, multiplicand, product;
@@ -132,40 +146,37 @@ module align_timing
   logic [9:0]  clamped_intervals;
   logic [15:0] blocks_x200;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      clamped_blocks    <= 8'd200;
-      clamped_intervals <= 10'd1000;
-      blocks_x200       <= 16'd40000;
-    end else begin
-      clamped_blocks    <= clamp_blocks(coh_blocks);
-      clamped_intervals <= clamp_intervals(sec_intervals);
-      blocks_x200       <= {1'b0, clamped_blocks, 7'd0} + {2'b0, clamped_blocks, 6'd0} +
-                           {5'b0, clamped_blocks, 3'd0};
-    end
+  // The clamps are first read at a boundary or a second start, many slots
+  // after the release.
+  always_ff @(posedge clk) begin
+    clamped_blocks    <= clamp_blocks(coh_blocks);
+    clamped_intervals <= clamp_intervals(sec_intervals);
+    blocks_x200       <= {1'b0, clamped_blocks, 7'd0} + {2'b0, clamped_blocks, 6'd0} +
+                         {5'b0, clamped_blocks, 3'd0};
+  end
 
   // P = 200 x COH_BLOCKS x SEC_INTERVALS by shift and add, at most 11 cycles
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or posedge reset[2])
+    if (reset[2]) begin
       period        <= 26'd40_000_000;
-      multiplicand  <= '0;
-      multiplier    <= '0;
-      product       <= '0;
       multiply_busy <= 1'b0;
     end else if (slot_end && enter_boundary) begin
-      multiplicand  <= {10'd0, blocks_x200};
-      multiplier    <= clamped_intervals;
-      product       <= '0;
       multiply_busy <= 1'b1;
-    end else if (multiply_busy) begin
-      if (multiplier == '0) begin
-        period        <= product;
-        multiply_busy <= 1'b0;
-      end else begin
-        if (multiplier[0]) product <= product + multiplicand;
-        multiplicand <= multiplicand << 1;
-        multiplier   <= multiplier >> 1;
-      end
+    end else if (multiply_busy && multiplier == '0) begin
+      period        <= product;
+      multiply_busy <= 1'b0;
+    end
+
+  // operands, used only while multiply_busy is set
+  wire multiply_start = slot_end && enter_boundary;
+
+  always_ff @(posedge clk)
+    if (multiply_start || (multiply_busy && multiplier != '0)) begin
+      multiplicand <= ((multiplicand << 1) & {26{!multiply_start}}) |
+                      ({10'd0, blocks_x200} & {26{multiply_start}});
+      multiplier   <= ((multiplier >> 1) & {10{!multiply_start}}) |
+                      (clamped_intervals & {10{multiply_start}});
+      product      <= (product + (multiplicand & {26{multiplier[0]}})) & {26{!multiply_start}};
     end
 
   // ---------------------------------------------------------------- flywheel
@@ -203,22 +214,15 @@ module align_timing
   logic [26:0] outside_diff;
   assign outside_diff = outside_since - {1'b0, period};
 
-  // deferred countdown, from the expected edge to the next one
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) defer_lead <= '0;
-    else        defer_lead <= 26'(EDGE_LEAD - 1) + {5'd0, period[25:5]};
+  // deferred countdown, from the expected edge to the next one, read only
+  // on a flywheel edge
+  always_ff @(posedge clk)
+    defer_lead <= 26'(EDGE_LEAD - 1) + {5'd0, period[25:5]};
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      flywheel_decide <= 1'b0;
-      flywheel_next   <= 1'b0;
-      force_decide    <= 1'b0;
-      force_next      <= 1'b0;
-      in_window       <= 1'b0;
-      on_edge         <= 1'b0;
-      before_edge     <= 1'b0;
-      outside_near    <= 1'b0;
-    end else if (at_phase0) begin
+  // The phase-0 compares and the phase-1 classification are loaded at the
+  // first two edges after the release, ahead of the first slot end.
+  always_ff @(posedge clk)
+    if (at_phase0) begin
       flywheel_decide <= flywheel_valid && (to_boundary == 26'(DECIDE_SLOTS));
       flywheel_next   <= flywheel_valid && (to_boundary == 26'd1);
       force_decide    <= force_pending && (force_count == 6'(DECIDE_SLOTS));
@@ -236,43 +240,32 @@ module align_timing
   logic   pps_defer, pps_expire;
   force_t pps_force_kind;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      pps_force          <= 1'b0;
-      pps_force_kind     <= FORCE_ACQUIRE;
-      pps_record_outside <= 1'b0;
-      pps_take_window    <= 1'b0;
-      pps_defer          <= 1'b0;
-      pps_expire         <= 1'b0;
-    end else if (at_phase1) begin
-      pps_force          <= 1'b0;
-      pps_force_kind     <= FORCE_ACQUIRE;
-      pps_record_outside <= 1'b0;
-      pps_take_window    <= 1'b0;
+  // In order of precedence: a PPS after the reference returned recovers, a
+  // first PPS acquires, one during a reference loss is the boundary on its
+  // edge and forced off it, then the window, a move after a second PPS off
+  // the window, and otherwise the PPS is recorded as outside.
+  logic pps_taken, class_recover, class_acquire, class_reference, class_normal;
+  logic force_reference, force_move;
+
+  always_comb begin
+    pps_taken       = pps_now && !force_pending;
+    class_recover   = ref_recover && !ref_lost;
+    class_acquire   = !class_recover && !acquired;
+    class_reference = !class_recover && acquired && ref_lost;
+    class_normal    = !class_recover && acquired && !ref_lost;
+    force_reference = class_reference && !on_edge;
+    force_move      = class_normal && !in_window && outside_near;
+  end
+
+  always_ff @(posedge clk)
+    if (at_phase1) begin
+      pps_force          <= pps_taken && (class_recover || class_acquire || force_reference || force_move);
+      pps_force_kind     <= force_t'({pps_taken && (class_recover || force_reference),
+                                      pps_taken && (class_recover || force_move)});
+      pps_take_window    <= pps_taken && ((class_reference && on_edge) || (class_normal && in_window));
+      pps_record_outside <= pps_taken && class_normal && !in_window && !outside_near;
       pps_defer          <= ref_mode && on_edge && !deferred && !pps_now && !force_pending;
       pps_expire         <= on_edge && deferred;
-      if (pps_now && !force_pending) begin
-        if (ref_recover && !ref_lost) begin
-          pps_force      <= 1'b1;
-          pps_force_kind <= FORCE_RECOVER;
-        end else if (!acquired) begin
-          pps_force <= 1'b1;
-        end else if (ref_lost) begin
-          if (on_edge) begin
-            pps_take_window <= 1'b1;
-          end else begin
-            pps_force      <= 1'b1;
-            pps_force_kind <= FORCE_REFERENCE;
-          end
-        end else if (in_window) begin
-          pps_take_window <= 1'b1;
-        end else if (outside_near) begin
-          pps_force      <= 1'b1;
-          pps_force_kind <= FORCE_MOVE;
-        end else begin
-          pps_record_outside <= 1'b1;
-        end
-      end
     end
 
   // boundaries and decisions of this slot
@@ -285,8 +278,8 @@ module align_timing
   // apply a decision at the next phase-0 edge, so they get it registered.
   wire decision = force_decide || (flywheel_decide && !force_pending);
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or posedge reset[0])
+    if (reset[0]) begin
       decide        <= 1'b0;
       force_acquire <= 1'b0;
       pps_present   <= 1'b0;
@@ -313,35 +306,27 @@ module align_timing
 
   wire pps_missing_event = flywheel_decide && !force_pending && !pps_in_window;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      to_boundary      <= '1;
+  wire load_done = load_pending && load_count == 3'(LOAD_SLOTS - 1);
+
+  always_ff @(posedge clk or posedge reset[1])
+    if (reset[1]) begin
       flywheel_valid   <= 1'b0;
       acquired         <= 1'b0;
-      force_count      <= '0;
       force_pending    <= 1'b0;
-      force_kind       <= FORCE_ACQUIRE;
       load_pending     <= 1'b0;
-      load_count       <= '0;
       pps_in_window    <= 1'b0;
       pps_outside_seen <= 1'b0;
       outside_valid    <= 1'b0;
-      outside_since    <= '0;
       state            <= 3'(PPS_FREE);
       ref_recover      <= 1'b0;
       deferred         <= 1'b0;
       second_count     <= '0;
     end else if (slot_end) begin
-      to_boundary <= pps_defer ? defer_lead : to_boundary - 26'd1;
-      force_count <= force_count - 6'd1;
-
       if (pps_defer) deferred <= 1'b1;
 
       if (pps_force) begin
         acquired      <= 1'b1;
         force_pending <= 1'b1;
-        force_count   <= 6'(EDGE_LEAD - 1);
-        force_kind    <= pps_force_kind;
         outside_valid <= 1'b0;
         if (pps_force_kind == FORCE_ACQUIRE || pps_force_kind == FORCE_RECOVER)
           ref_recover <= 1'b0;
@@ -355,18 +340,13 @@ module align_timing
         flywheel_valid   <= 1'b0;
         deferred         <= 1'b0;
         load_pending     <= 1'b1;
-        load_count       <= '0;
         pps_in_window    <= 1'b0;
         pps_outside_seen <= 1'b0;
         second_count     <= second_count + 32'd1;
         if (force_enter) force_pending <= 1'b0;
-      end else if (load_pending) begin
-        load_count <= load_count + 3'd1;
-        if (load_count == 3'(LOAD_SLOTS - 1)) begin
-          to_boundary    <= period - 26'(LOAD_SLOTS);
-          flywheel_valid <= 1'b1;
-          load_pending   <= 1'b0;
-        end
+      end else if (load_done) begin
+        flywheel_valid <= 1'b1;
+        load_pending   <= 1'b0;
       end
 
       if (pps_take_window) begin
@@ -377,9 +357,6 @@ module align_timing
       if (pps_record_outside) begin
         pps_outside_seen <= 1'b1;
         outside_valid    <= 1'b1;
-        outside_since    <= 27'd1;
-      end else if (outside_since != '1) begin
-        outside_since <= outside_since + 27'd1;
       end
 
       if (ref_lost) begin
@@ -388,6 +365,33 @@ module align_timing
       end else if (decision) begin
         state <= decided_state;
       end
+    end
+
+  // Flywheel values without a reset: the countdown is read only while
+  // flywheel_valid is set and is loaded where that is set, the force count
+  // and kind only while force_pending is set, the load count only while
+  // load_pending is set, and the outside age only while outside_valid is
+  // set.
+  wire load_start = !flywheel_cancel && enter_boundary;
+  wire load_step  = !flywheel_cancel && !enter_boundary && load_pending;
+
+  always_ff @(posedge clk)
+    if (slot_end) begin
+      if (load_step && load_done)
+        to_boundary <= period - 26'(LOAD_SLOTS);
+      else
+        to_boundary <= pps_defer ? defer_lead : to_boundary - 26'd1;
+
+      force_count <= ((force_count - 6'd1) & {6{!pps_force}}) |
+                     (6'(EDGE_LEAD - 1) & {6{pps_force}});
+      if (pps_force)
+        force_kind <= pps_force_kind;
+
+      if (load_start || load_step)
+        load_count <= (load_count + 3'd1) & {3{!load_start}};
+
+      if (pps_record_outside || outside_since != '1)
+        outside_since <= (outside_since & {27{!pps_record_outside}}) + 27'd1;
     end
 
   assign running   = acquired;
@@ -410,16 +414,14 @@ module align_timing
     free_entry    = shifted_valid[0];
   end
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      refl_valid     <= '0;
-      refl_forced    <= '0;
-      refl_count     <= '0;
-      refl_intervals <= '0;
-      refl_blocks    <= '0;
-      refl_tag       <= '0;
-    end else if (slot_end) begin
-      refl_valid    <= shifted_valid;
+  always_ff @(posedge clk or posedge reset[0])
+    if (reset[0])                         refl_valid <= '0;
+    else if (slot_end && enter_boundary)  refl_valid <= shifted_valid | (2'b01 << free_entry);
+    else if (slot_end)                    refl_valid <= shifted_valid;
+
+  // the entries' values are read only while their valid bit is set
+  always_ff @(posedge clk)
+    if (slot_end) begin
       refl_count[1] <= refl_count[1] - 10'd1;
 
       if (next_refl_start) begin
@@ -433,7 +435,6 @@ module align_timing
       end
 
       if (enter_boundary) begin
-        refl_valid[free_entry]     <= 1'b1;
         refl_forced[free_entry]    <= force_enter;
         refl_count[free_entry]     <= 10'(REFL_OFFSET);
         refl_intervals[free_entry] <= clamped_intervals;
@@ -452,11 +453,8 @@ module align_timing
   logic        start_from_boundary;
   logic [31:0] start_tag;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      next_refl_start <= 1'b0;
-      natural_end     <= 1'b0;
-    end else if (at_phase0) begin
+  always_ff @(posedge clk)
+    if (at_phase0) begin
       next_refl_start <= refl_valid[0] && (refl_count[0] == 10'd1);
       natural_end     <= (tl_slot == 8'(BLOCK_SLOTS - 1)) && (tl_block == block_last) &&
                          (tl_interval == {1'b0, interval_last}) && !run_on;
@@ -467,15 +465,19 @@ module align_timing
   // before the natural end, ahead of the last block's first slot, where the
   // lag arrays take the block tags, so the closing block never carries
   // last_interval.
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)                           run_on <= 1'b0;
+  always_ff @(posedge clk or posedge reset[0])
+    if (reset[0])                         run_on <= 1'b0;
     else if (slot_end && pps_defer)       run_on <= 1'b1;
     else if (slot_end && next_refl_start) run_on <= 1'b0;
 
   wire new_second = next_refl_start || natural_end;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  // the start tag is read only with start_from_boundary
+  always_ff @(posedge clk)
+    if (slot_end) start_tag <= refl_tag[0];
+
+  always_ff @(posedge clk or posedge reset[3])
+    if (reset[3]) begin
       tl_slot             <= '0;
       tl_block            <= '0;
       tl_interval         <= '0;
@@ -485,14 +487,12 @@ module align_timing
       tl_prepare          <= 1'b0;
       second_start        <= 1'b0;
       start_from_boundary <= 1'b0;
-      start_tag           <= '0;
     end else if (slot_end) begin
       // a deferred flywheel boundary restarts the timeline, so it prepares too
       tl_prepare          <= pps_force || pps_expire;
       tl_restart          <= next_refl_start && (refl_forced[0] || !natural_end);
       second_start        <= new_second;
       start_from_boundary <= next_refl_start;
-      start_tag           <= refl_tag[0];
 
       if (new_second) begin
         tl_slot     <= '0;
@@ -520,16 +520,31 @@ module align_timing
 
   // ---------------------------------------------------------------- output stage
   // The streams' samples for slot A leave at the phase-0 edge of slot A+1,
-  // so the timeline and slot count are staged once to meet them.
+  // so the timeline and slot count are staged once to meet them. The first
+  // phase-0 edge after the release comes before the first slot end, so the
+  // stage's strobe, restart and prepare and the slot count are reset and
+  // the first timeline goes out without a strobe. Every unit reads the
+  // other timeline fields only under its strobe, so they take no reset.
+  // strobe_slot is read only with strobe.
+  logic        stage_strobe, stage_restart, stage_prepare;
   timeline_t   tl_stage;
   logic [31:0] slot_stage;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      tl_stage   <= '0;
-      slot_stage <= '0;
+  always_ff @(posedge clk or posedge reset[2])
+    if (reset[2]) begin
+      stage_strobe  <= 1'b0;
+      stage_restart <= 1'b0;
+      stage_prepare <= 1'b0;
+      slot_stage    <= '0;
     end else if (slot_end) begin
-      tl_stage.strobe         <= 1'b1;
+      stage_strobe  <= 1'b1;
+      stage_restart <= tl_restart;
+      stage_prepare <= tl_prepare;
+      slot_stage    <= slot_count;
+    end
+
+  always_ff @(posedge clk)
+    if (slot_end) begin
       tl_stage.slot           <= tl_slot;
       tl_stage.block          <= tl_block;
       tl_stage.interval       <= tl_interval[9:0];
@@ -537,26 +552,41 @@ module align_timing
       tl_stage.last_block     <= (tl_block == block_last);
       tl_stage.first_interval <= (tl_interval == '0);
       tl_stage.last_interval  <= (tl_interval == {1'b0, interval_last}) && !run_on;
-      tl_stage.restart        <= tl_restart;
-      tl_stage.prepare        <= tl_prepare;
-      slot_stage              <= slot_count;
     end
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      strobe      <= 1'b0;
-      strobe_slot <= '0;
-      timeline    <= '0;
-    end else if (at_phase0) begin
-      strobe      <= 1'b1;
-      strobe_slot <= slot_stage;
-      timeline    <= tl_stage;
-    end else begin
+  assign tl_stage.strobe  = stage_strobe;
+  assign tl_stage.restart = stage_restart;
+  assign tl_stage.prepare = stage_prepare;
+
+  logic timeline_strobe, timeline_restart, timeline_prepare;
+
+  always_ff @(posedge clk or posedge reset[0])
+    if (reset[0]) begin
       strobe           <= 1'b0;
-      timeline.strobe  <= 1'b0;
-      timeline.restart <= 1'b0;
-      timeline.prepare <= 1'b0;
+      timeline_strobe  <= 1'b0;
+      timeline_restart <= 1'b0;
+      timeline_prepare <= 1'b0;
+    end else begin
+      strobe           <= at_phase0;
+      timeline_strobe  <= at_phase0 && stage_strobe;
+      timeline_restart <= at_phase0 && stage_restart;
+      timeline_prepare <= at_phase0 && stage_prepare;
     end
+
+  timeline_t timeline_fields;
+
+  always_ff @(posedge clk)
+    if (at_phase0) begin
+      strobe_slot     <= slot_stage;
+      timeline_fields <= tl_stage;
+    end
+
+  always_comb begin
+    timeline         = timeline_fields;
+    timeline.strobe  = timeline_strobe;
+    timeline.restart = timeline_restart;
+    timeline.prepare = timeline_prepare;
+  end
 
   // ---------------------------------------------------------------- per-second status
   logic [15:0] flags_acc, flags_now;
@@ -568,26 +598,31 @@ module align_timing
     flags_now[FLAG_PPS_MISSING] = pps_missing_event;
   end
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      flags_acc        <= '0;
-      second_state     <= 3'(PPS_FREE);
-      tag_current      <= '0;
-      status_flags     <= '0;
-      status_pps_state <= '0;
-      status_second    <= '0;
+  always_ff @(posedge clk or posedge reset[4])
+    if (reset[4]) begin
+      flags_acc    <= '0;
+      second_state <= 3'(PPS_FREE);
+      tag_current  <= '0;
     end else if (slot_end) begin
       if (decision) second_state <= ref_lost ? 3'(PPS_REFERENCE) : decided_state;
 
       if (second_start) begin
-        status_flags     <= flags_acc;
-        status_pps_state <= {1'b0, second_state};
-        status_second    <= tag_current;
         if (start_from_boundary) tag_current <= start_tag;
-        flags_acc        <= flags_now;
+        flags_acc <= flags_now;
       end else begin
         flags_acc <= flags_acc | flags_now;
       end
+    end
+
+  always_ff @(posedge clk or posedge reset[5])
+    if (reset[5]) begin
+      status_flags     <= '0;
+      status_pps_state <= '0;
+      status_second    <= '0;
+    end else if (slot_end && second_start) begin
+      status_flags     <= flags_acc;
+      status_pps_state <= {1'b0, second_state};
+      status_second    <= tag_current;
     end
 
 endmodule

@@ -223,34 +223,56 @@ module irc_top
   logic [11:0]         map_addr;
   logic [31:0]         map_data [TRACKS];
 
-  // ---------------------------------------------------------------- corr reset copies
-  // One registered copy per unit keeps each reset net near its unit, where a
-  // single net would span the device. Every copy releases one edge after
-  // corr_rst_n, so the units leave reset together.
-  localparam int ALIGN_RESET = TRACKS;
-  localparam int DELAY_RESET = TRACKS + 1;
-  localparam int STEER_RESET = TRACKS + 2;
-  localparam int HOST_RESET  = TRACKS + 3;
+  // ---------------------------------------------------------------- unit reset copies
+  // Every unit takes its own registered copy of each domain reset, so each
+  // reset net runs from one register to one unit. A copy asserts with the
+  // monitor's output and releases one edge of its clock after it, so the
+  // units of a domain leave reset together.
+  localparam int DSP_RESET   = TRACKS;
+  localparam int ALIGN_RESET = 2 * TRACKS;
+  localparam int DELAY_RESET = 2 * TRACKS + 1;
+  localparam int STEER_RESET = 2 * TRACKS + 2;
+  localparam int HOST_RESET  = 2 * TRACKS + 3;
+  localparam int CORR_COPIES = 2 * TRACKS + 4;
 
-  logic [TRACKS+3:0] corr_reset_copy;
+  logic [CORR_COPIES-1:0] corr_reset_copy;
+  logic [TRACKS:0]        ctrl_reset_copy;
+  logic                   sram_reset_copy;
+  logic                   fe_up_reset_copy;
+  logic                   fe_dn_reset_copy;
+  logic                   qspi_reset_copy;
+
+  reset_copy #(.COPIES(CORR_COPIES), .ACTIVE_LOW(1'b1)) corr_copies (
+    .clk (corr_clk), .reset_n (corr_rst_n), .reset (corr_reset_copy));
+
+  // copies 0 to 3 for the track DSPs, copy 4 for the host port
+  reset_copy #(.COPIES(TRACKS + 1), .ACTIVE_LOW(1'b1)) ctrl_copies (
+    .clk (ctrl_clk), .reset_n (ctrl_rst_n), .reset (ctrl_reset_copy));
+
+  reset_copy #(.ACTIVE_LOW(1'b1)) sram_copy (
+    .clk (sram_pll_clk), .reset_n (sram_rst_n), .reset (sram_reset_copy));
+
+  reset_copy #(.ACTIVE_LOW(1'b1)) fe_up_copy (
+    .clk (fe_up_clk), .reset_n (fe_up_rst_n), .reset (fe_up_reset_copy));
+
+  reset_copy #(.ACTIVE_LOW(1'b1)) fe_dn_copy (
+    .clk (fe_dn_clk), .reset_n (fe_dn_rst_n), .reset (fe_dn_reset_copy));
+
+  // The QSPI reset comes from a mon_clk register and is only asserted at
+  // configuration, so its copy is taken on mon_clk as well.
+  reset_copy #(.ACTIVE_LOW(1'b1)) qspi_copy (
+    .clk (mon_clk), .reset_n (qspi_rst_n), .reset (qspi_reset_copy));
 
   // register stages of the streams between the delay line and each track
   localparam int TRACK_STAGES = 2;
 
-  for (genvar copy = 0; copy < TRACKS + 4; copy++) begin : g_corr_reset
-    (* keep *)
-    always_ff @(posedge corr_clk or negedge corr_rst_n)
-      if (!corr_rst_n) corr_reset_copy[copy] <= 1'b0;
-      else             corr_reset_copy[copy] <= 1'b1;
-  end
-
   // ---------------------------------------------------------------- capture and alignment
   beam_align align (
     .fe_up_clk,
-    .fe_up_rst_n,
+    .fe_up_rst_n   (fe_up_reset_copy),
     .fe_up_d,
     .fe_dn_clk,
-    .fe_dn_rst_n,
+    .fe_dn_rst_n   (fe_dn_reset_copy),
     .fe_dn_d,
     .pps,
     .corr_clk,
@@ -276,7 +298,7 @@ module irc_top
     .corr_clk,
     .corr_rst_n    (corr_reset_copy[DELAY_RESET]),
     .sram_clk      (sram_pll_clk),
-    .sram_rst_n,
+    .sram_rst_n    (sram_reset_copy),
     .direct_strobe,
     .direct_slot,
     .direct,
@@ -362,9 +384,9 @@ module irc_top
 
     track_dsp #(.TRACK(t)) dsp (
       .corr_clk,
-      .corr_rst_n     (corr_reset_copy[t]),
+      .corr_rst_n     (corr_reset_copy[DSP_RESET + t]),
       .ctrl_clk,
-      .ctrl_rst_n,
+      .ctrl_rst_n     (ctrl_reset_copy[t]),
       .frame_cfg      (in_frame_cfg),
       .lagsum         (lagsum[t]),
       .align_status   (align_status[t]),
@@ -387,9 +409,9 @@ module irc_top
     .qspi_io_in    (qspi_io),
     .qspi_io_out,
     .qspi_io_oe,
-    .qspi_rst_n,
+    .qspi_rst_n    (qspi_reset_copy),
     .ctrl_clk,
-    .ctrl_rst_n,
+    .ctrl_rst_n    (ctrl_reset_copy[TRACKS]),
     .corr_clk,
     .corr_rst_n    (corr_reset_copy[HOST_RESET]),
     .up_present,
