@@ -1278,6 +1278,88 @@ the ctrl domain ready, and served after that (interface document, section
 before any read is queued. Frame values and commits are taken by the corr
 domain three cycles after its release.
 
+13.4 Reset plan
+---------------
+
+Each domain reset reaches its registers through a registered tree. The
+root is the clock monitor's output, released on edge R of the domain clock.
+The first level is the top level's copy per unit, which drives the unit's
+reset port and releases on edge R + 1. The second level is a set of local
+copies inside the unit, each placed with the registers that it drives,
+which release on edge R + 2. Every level asserts asynchronously as soon as
+the level above it asserts, so the whole tree asserts within a few
+clear-to-output delays and without a clock, and it releases one edge per
+level. A local copy drives at most 64 flip-flops. Local copies are active
+high, because synth_ecp5 maps only active-high set and reset onto
+TRELLIS_FF and puts a LUT inverter in front of every active-low one. The
+unit ports stay active low, so one inverter per port remains, in front of
+the unit's local copies alone.
+
+The trees of the current RTL are given in the following table. A unit
+without local copies still resets its registers from its port, so they
+release on edge R + 1.
+
+======  ============  ==================================  ====================  ==============
+Domain  Root          Top-level copies                    Local copies          Port release
+======  ============  ==================================  ====================  ==============
+fe_up   fe_up_rst_n   1 (alignment)                       1 in alignment        R + 1
+fe_dn   fe_dn_rst_n   1 (alignment)                       1 in alignment        R + 1
+corr    corr_rst_n    12 (four lag arrays, four track     12 in alignment       R + 1
+                      DSPs, alignment, delay line,
+                      steering, host port)
+ctrl    ctrl_rst_n    5 (four track DSPs, host port)      none yet              R + 1
+sram    sram_rst_n    1 (delay line)                      none yet              R + 1
+qspi    qspi_rst_n    1 (host port), on mon_clk           none yet              first mon_clk
+                                                                                edge + 1
+mon     none          none                                none                  --
+======  ============  ==================================  ====================  ==============
+
+Against the previous RTL, the corr ports release on the same edge. The
+fe_up, fe_dn, ctrl and sram ports and the QSPI port release one edge of
+their clock later, and every register of the alignment unit one edge later
+than before in its domain (R + 2). Assertion is unchanged for every reset
+(sections 13.1 and 13.2). The rule for a finished tree is that every
+register of a domain leaves reset on edge R + 2.
+
+A register takes a reset only if the state of section 13.2 needs it.
+Datapath registers (captured samples, sample and stream stages, FIFO and
+memory data) and registers that are always loaded before anything reads
+them take none. Where such a register would hold a constant on a
+condition, the constant is applied with a mask rather than a multiplexer,
+because synthesis would otherwise map the condition onto the flip-flop's
+set/reset input as a synchronous reset. The units' choices are given in
+the following table.
+
+=====================  ============  ====================================  ==========================================
+Unit                   Reset flops   Without reset                         Why a map cannot see it
+=====================  ============  ====================================  ==========================================
+alignment capture      30 per front  pin and aligned sample registers,     the report is read only after its toggle
+(fe_up, fe_dn)         end           marker index and interval, interval   changes, the count only once
+                                     count                                 interval_known is set
+alignment stream       120 per       pointer synchronizer, candidate and   each is loaded at the first phase-0 or
+(corr)                 stream        pending marker values, read and       phase-1 edge after the release, or is
+                                     check stages, offset, targets,        read only under a reset valid or mode
+                                     nominal fill, return pointer, lanes,  bit that is set where it is loaded;
+                                     sample data, decision events          sample data are masked by the reset
+                                                                           valid bits, so an invalid sample is zero
+alignment timing       281           PPS deglitch count, frame clamps,     the same: loaded before the first read,
+(corr)                               multiplier operands, deferred lead,   or read only under flywheel_valid,
+                                     phase compares, PPS classification,   force_pending, load_pending,
+                                     countdowns, reflected-start entries,  outside_valid, refl_valid or the
+                                     start tag, timeline fields, strobe    timeline strobe, which are reset; the
+                                     slot                                  first timeline after a release carries
+                                                                           no strobe
+clock monitor          none          every register                        starts from configuration values
+top level              copies only   track input stages                    they carry values that each track reads
+                                                                           under its strobes
+=====================  ============  ====================================  ==========================================
+
+The other units keep the resets given in section 11.3's netlist. The check
+of the rule is ``scripts/reset_stats.py --max-fanout 64`` on the
+synthesized image, which fails when a set/reset net reaches more than 64
+flip-flops or is driven by a LUT, and lists the flip-flops, set/reset nets
+and control groups of every unit.
+
 14 Faults
 =========
 

@@ -88,17 +88,16 @@ def flop_pins(cell):
 def analyse(top, levels):
     cells = top.get("cells", {})
 
-    # names: the shortest public name of each bit
-    bit_name = {}
+    # names: every public name of each bit, and the shortest one
+    aliases = collections.defaultdict(list)
     for name, net in top.get("netnames", {}).items():
         if net.get("hide_name", 0):
             continue
         for index, bit in enumerate(net["bits"]):
             if bit in CONSTANTS:
                 continue
-            label = name if len(net["bits"]) == 1 else f"{name}[{index}]"
-            if bit not in bit_name or len(label) < len(bit_name[bit]):
-                bit_name[bit] = label
+            aliases[bit].append(name if len(net["bits"]) == 1 else f"{name}[{index}]")
+    bit_name = {bit: min(names, key=len) for bit, names in aliases.items()}
 
     # drivers
     driver = {}
@@ -113,14 +112,33 @@ def analyse(top, levels):
                     if bit not in CONSTANTS:
                         driver[bit] = (cell["type"], name)
 
-    def unit_of(name, q_bit):
-        hidden = name.startswith("$")
-        if hidden and q_bit in bit_name:
-            name = bit_name[q_bit]
+    def prefix(name):
         parts = split_path(name)
         if len(parts) <= 1:
             return "(top)"
         return ".".join(parts[:min(levels, len(parts) - 1)])
+
+    def source_file(cell):
+        return cell.get("attributes", {}).get("src", "").split("|")[0].split(":")[0]
+
+    # A register's output net also carries the names of the ports that it
+    # reaches in other units. The units in which each source file's
+    # registers have a single name show where that file is instantiated,
+    # and settle the others.
+    file_units = collections.defaultdict(set)
+    for cell in cells.values():
+        if is_flop(cell):
+            names = aliases.get(cell["connections"].get("Q", ["0"])[0], [])
+            if len({prefix(name) for name in names}) == 1:
+                file_units[source_file(cell)].add(prefix(names[0]))
+
+    def unit_of(cell):
+        names = aliases.get(cell["connections"].get("Q", ["0"])[0], [])
+        if not names:
+            return "(top)"
+        known = file_units.get(source_file(cell), set())
+        local = [name for name in names if prefix(name) in known]
+        return prefix(min(local or names, key=len))
 
     flops = 0
     with_reset = 0
@@ -129,12 +147,11 @@ def analyse(top, levels):
     groups = set()
     units = collections.defaultdict(lambda: {"flops": 0, "reset": 0, "async": 0,
                                              "nets": set(), "groups": set()})
-    for name, cell in cells.items():
+    for cell in cells.values():
         if not is_flop(cell):
             continue
         clock, lsr, enable, is_async = flop_pins(cell)
-        q_bit = cell["connections"].get("Q", ["0"])[0]
-        unit = unit_of(name, q_bit)
+        unit = unit_of(cell)
         key = (clock, lsr, enable)
         flops += 1
         groups.add(key)
@@ -160,6 +177,11 @@ def analyse(top, levels):
         net["driver"] = source
         net["name"] = bit_name.get(bit, source)
         net["lut"] = kind in LUT_TYPES
+        if net["lut"] and source in cells:
+            inputs = [b for port, direction in cells[source]["port_directions"].items()
+                      if direction == "input" for b in cells[source]["connections"][port]
+                      if b not in CONSTANTS]
+            net["name"] = "LUT of " + ", ".join(bit_name.get(b, str(b)) for b in inputs[:3])
 
     return {"flops": flops, "with_reset": with_reset, "async": asynchronous,
             "nets": nets, "groups": groups, "units": units}
