@@ -1354,11 +1354,39 @@ top level              copies only   track input stages                    they 
                                                                            under its strobes
 =====================  ============  ====================================  ==========================================
 
-The other units keep the resets given in section 11.3's netlist. The check
-of the rule is ``scripts/reset_stats.py --max-fanout 64`` on the
-synthesized image, which fails when a set/reset net reaches more than 64
-flip-flops or is driven by a LUT, and lists the flip-flops, set/reset nets
-and control groups of every unit.
+The rule is checked by ``scripts/reset_stats.py --max-fanout 64`` on the
+synthesized image. The check fails when a set/reset net reaches more than
+64 flip-flops or is driven by a LUT, and it lists the flip-flops, set/reset
+nets and control groups of every unit. The following table gives its
+figures for the image before the plan (commit e9645e4) and with the
+top-level copies and the alignment unit's local copies (commit 162d211).
+The other units are unchanged between the two, and the check fails on both.
+
+=====================================  ==========  ==========
+Figure                                 e9645e4     162d211
+=====================================  ==========  ==========
+flip-flops                             57,121      57,153
+with a set/reset                       32,908      31,625
+of them asynchronous                   14,530      13,247
+set/reset nets                         415         442
+nets driven by a LUT                   234         247
+nets above 64 flip-flops               188         189
+(clock, set/reset, enable) groups      1,074       1,113
+alignment flops with a set/reset       1,791       483
+largest net (delay line, sram)         3,138       3,138
+=====================================  ==========  ==========
+
+The alignment unit's registers are attributed by their names, so a few
+registers at its boundary can be counted in a neighbouring unit. Its own
+set/reset nets are its 14 local copies and the three port inverters that
+drive them.
+
+The largest remaining nets are inside units that still reset from their
+ports: the delay line's sram copy (3,138 flip-flops), the host port's
+request receiver (2,673), the steering unit's corr copy (2,559) and each lag
+array's copy (527). Most of the nets driven by a LUT are synchronous clears
+that synthesis forms from logic, and the rest are the inverters of the
+active-low ports.
 
 14 Faults
 =========

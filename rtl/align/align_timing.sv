@@ -527,6 +527,9 @@ module align_timing
   // other timeline fields only under its strobe, so they take no reset.
   // strobe_slot is read only with strobe.
   logic        stage_strobe, stage_restart, stage_prepare;
+  logic [7:0]  stage_slot, stage_block;
+  logic [9:0]  stage_interval;
+  logic        stage_first_block, stage_last_block, stage_first_interval, stage_last_interval;
   timeline_t   tl_stage;
   logic [31:0] slot_stage;
 
@@ -545,18 +548,18 @@ module align_timing
 
   always_ff @(posedge clk)
     if (slot_end) begin
-      tl_stage.slot           <= tl_slot;
-      tl_stage.block          <= tl_block;
-      tl_stage.interval       <= tl_interval[9:0];
-      tl_stage.first_block    <= (tl_block == '0);
-      tl_stage.last_block     <= (tl_block == block_last);
-      tl_stage.first_interval <= (tl_interval == '0);
-      tl_stage.last_interval  <= (tl_interval == {1'b0, interval_last}) && !run_on;
+      stage_slot           <= tl_slot;
+      stage_block          <= tl_block;
+      stage_interval       <= tl_interval[9:0];
+      stage_first_block    <= (tl_block == '0);
+      stage_last_block     <= (tl_block == block_last);
+      stage_first_interval <= (tl_interval == '0);
+      stage_last_interval  <= (tl_interval == {1'b0, interval_last}) && !run_on;
     end
 
-  assign tl_stage.strobe  = stage_strobe;
-  assign tl_stage.restart = stage_restart;
-  assign tl_stage.prepare = stage_prepare;
+  assign tl_stage = {stage_strobe, stage_slot, stage_block, stage_interval, stage_first_block,
+                     stage_last_block, stage_first_interval, stage_last_interval,
+                     stage_restart, stage_prepare};
 
   logic timeline_strobe, timeline_restart, timeline_prepare;
 

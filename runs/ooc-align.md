@@ -2,35 +2,90 @@
 
 ## 1 Result
 
-The beam_align unit meets its out-of-context targets on seeds 1 and 2:
-corr_clk at 160 MHz (a third above 120 MHz) and both front-end clocks at
-54 MHz (a third above 40 MHz). The following table gives the final figures.
+The beam_align unit meets its out-of-context targets on seeds 1 and 2 at
+commit 14db4cd: corr_clk at 160 MHz (a third above 120 MHz) and both
+front-end clocks at 54 MHz (a third above 40 MHz). The following table gives
+the figures of that commit and of commit e9645e4, the last one before the
+reset change of section 2, both run on the same day with the commands of
+section 3.
 
-| Seed | corr_clk Fmax | fe_up_clk Fmax | fe_dn_clk Fmax | Worst corr_clk path |
-|------|---------------|----------------|----------------|---------------------|
-| 1    | 171.88 MHz    | 241.66 MHz     | 253.42 MHz     | 5.82 ns, PPS interval compare (27-bit subtract) |
-| 2    | 175.19 MHz    | 248.69 MHz     | 239.12 MHz     | 5.71 ns, same path |
+| Commit | Seed | corr_clk Fmax | fe_up_clk Fmax | fe_dn_clk Fmax | Worst corr_clk path |
+|--------|------|---------------|----------------|----------------|---------------------|
+| e9645e4 | 1 | 169.98 MHz | 262.47 MHz | 281.69 MHz | 5.88 ns, PPS window flag through the outside-age compare chain |
+| e9645e4 | 2 | 177.40 MHz | 211.55 MHz | 232.02 MHz | 5.64 ns, delivery update into a status enable |
+| 14db4cd | 1 | 181.52 MHz | 227.01 MHz | 205.25 MHz | 5.51 ns, lane marker bits through the marker check into a phase-1 enable |
+| 14db4cd | 2 | 185.29 MHz | 217.53 MHz | 219.11 MHz | 5.40 ns, outside age through its compare |
 
-The same netlist also passes with every clock held to 160 MHz
-(`scripts/ooc.sh`), with identical figures, so the front-end side runs at
-more than four times its target.
+An earlier record of this unit gave 171.88 and 175.19 MHz for corr_clk on
+seeds 1 and 2 before commit e9645e4. The front-end clocks are more than
+three times their target on every run, so their spread between runs does
+not matter.
 
-The unit alone, synthesized with its pin registers in IOLOGIC, uses the
-resources in the following table.
+The unit alone uses the resources in the following table, from
+`synth_ecp5 -nowidelut` on the wrapper of section 3.
 
-| Resource   | Used  | Plan |
-|------------|-------|------|
-| LUT4       | 1,235 | |
-| CCU2C      | 401 (802 LUT4 equivalent) | |
-| LUT total  | 2,037 | 3,200 |
-| TRELLIS_FF | 2,007 (64 of them pin registers) | |
-| DP16KD     | 8     | 8 |
-| MULT18X18D | 0     | 0 |
+| Resource | e9645e4 | 14db4cd | Plan |
+|----------|---------|---------|------|
+| LUT4 | 1,267 | 1,347 | |
+| CCU2C | 413 | 413 | |
+| LUT total (CCU2C as two) | 2,093 | 2,173 | 3,200 |
+| TRELLIS_FF | 2,418 | 2,437 | |
+| of them with a set/reset | 1,906 | 598 | |
+| set/reset nets | 3 | 17 | |
+| (clock, set/reset, enable) groups | 85 | 111 | |
+| DP16KD | 8 | 8 | 8 |
+| TRELLIS_COMB after packing | 2,335 | 2,415 | |
 
-With the port registers of the timing wrapper, nextpnr reports 2,269
-TRELLIS_COMB and 2,391 TRELLIS_FF.
+The flip-flop counts include the wrapper's 385 port registers and one
+wrapper flop with a reset. At commit 14db4cd, 14 of the flops are the
+unit's local reset copies.
 
-## 2 How it was run
+## 2 Resets
+
+Before commit 162d211, 1,905 of the unit's flip-flops took a reset, through
+three nets: the inverted corr_rst_n (1,696 flops) and the inverted front-end
+resets (105 each). synth_ecp5 maps only active-high set and reset onto
+TRELLIS_FF, so each of these nets was a LUT inverter driving every flop of
+its domain in the unit. `scripts/reset_stats.py` on that netlist reported
+
+```
+   1,696   1,696  LUT4        corr_rst_n_LUT4_D_Z  (unit.timing 743, unit.g_fe[1].stream 473, unit.g_fe[0].stream 471 and 2 more)
+     105     105  LUT4        fe_up_rst_n_LUT4_D_Z  (unit.g_fe[0].capture 105)
+reset_stats: 3 nets above 64 flip-flops, 3 driven by a LUT
+```
+
+The unit now resets only its control state, the per-second sums and the
+reported status. Each of the three submodules builds active-high local
+copies of its reset port (six in align_timing, three per align_stream, one
+per align_capture), each driving at most 62 flops. Datapath registers and
+registers that are loaded before anything reads them take no reset. The
+first netlist of that change still put 26 groups of them on synchronous
+set/reset nets, because synthesis maps a multiplexer to a constant (a count
+restarting at 1, a clamp, a cleared product) onto the flop's LSR input. Those
+constants are now applied with AND masks, which costs 80 LUT4 over the
+whole unit, and the report reads
+
+```
+      62      62  TRELLIS_FF  unit.timing.reset[2]  (unit.timing 62)
+      12      12  LUT4        corr_rst_n_LUT4_D_Z  (unit.timing.local_reset 6, unit.g_fe[0].stream 3, unit.g_fe[1].stream 3)
+       1       1  LUT4        fe_up_rst_n_LUT4_D_Z  (unit.g_fe[0].capture 1)
+reset_stats: 0 nets above 64 flip-flops, 3 driven by a LUT
+```
+
+The three remaining LUT-driven nets are the inverters of the active-low
+reset ports, and they drive the 14 local copies alone. The ports keep their
+polarity, because the other units' ports have it too. The local copies
+release one clock edge after the port, so every register of the unit leaves
+reset one edge later than before (edge R + 2 of the specification's reset
+plan). The control groups rose from 85 to 111, because the unreset
+registers and each local copy form groups of their own with their enables.
+
+The top-level main_path case passed at commit 162d211 with all 16 maps equal
+to the model, and the directed cases, the Icarus run and the netlist
+figures of the whole image are given in the specification's reset plan and
+the commit history.
+
+## 3 How it was run
 
 The wrapper `rtl/align/ooc/beam_align_ooc.sv` registers every input on its own
 clock and every output on corr_clk, and builds the unit with `IOLOGIC = 0`,
@@ -38,16 +93,18 @@ because out of context there are no pads for the pin registers. PPS and the
 three resets enter unregistered, as on the board. The commands were:
 
 ```
-scripts/ooc.sh align_s1 beam_align_ooc 160 1 rtl/align/*.sv rtl/align/ooc/beam_align_ooc.sv
-scripts/ooc.sh align_s2 beam_align_ooc 160 2 rtl/align/*.sv rtl/align/ooc/beam_align_ooc.sv
+scripts/ooc.sh align_s1 beam_align_ooc 160 1 rtl/align/*.sv rtl/mon/reset_copy.sv rtl/align/ooc/beam_align_ooc.sv
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
   --json build/ooc/align_s1/align_s1.json --pre-pack rtl/align/ooc/clocks.py \
   --placer static --seed N --report build/align/clk_report_sN.json -l build/align/clk_pnr_sN.log
+python3 scripts/reset_stats.py build/ooc/align_s1/align_s1.json --levels 3 --max-fanout 64
 ```
 
 `clocks.py` sets corr_clk to 160 MHz and the two front-end clocks to 54 MHz.
+The figures of commit e9645e4 come from the same commands on an export of
+that commit, without `rtl/mon/reset_copy.sv`, which it does not have.
 
-## 3 Closure steps
+## 4 Closure steps
 
 The first build reached 124 MHz. Each slot is three corr_clk cycles, but
 nextpnr has no multicycle constraint, so every path had to fit one 6.25 ns
@@ -83,7 +140,7 @@ The read of the alignment memories (DP16KD DOB, 4.26 ns clock-to-out) goes
 straight into a register and takes 5.63 ns routed, so it stays below the
 period without the memory's output register.
 
-## 4 Crossings
+## 5 Crossings
 
 Every fe-to-corr path ends in a synchronizer or in a register that takes
 data held stable by a toggle. The worst routed delays were 1.13 ns to 1.20 ns
@@ -92,7 +149,7 @@ marker report is held for one whole marker interval and is caught at least
 two corr_clk cycles after its toggle changes. The EBR data crossing is
 guarded by the Gray write pointer.
 
-## 5 Pin registers
+## 6 Pin registers
 
 The 64 data inputs of the two front ends were checked for IOLOGIC packing
 with `rtl/align/ooc/align_pins.sv`, which puts both captures and their
@@ -112,10 +169,10 @@ Info: Max frequency for clock '$glbnet$fe_dn_clk$TRELLIS_IO_IN': 339.90 MHz (PAS
 
 with all 64 pin registers packed (seed 1).
 
-## 6 Not checked
+## 7 Not checked
 
 Hold times were not reported by these runs. The pin-register-to-fabric path
-was timed only in the wrapper of section 5, not in the full image. The PPS
+was timed only in the wrapper of section 6, not in the full image. The PPS
 pin to its three sampling flops is not timed, because it is asynchronous by
 design. The crossing delays above were
 not compared with bounds, because the specification does not list them yet.
