@@ -1314,11 +1314,12 @@ qspi    qspi_rst_n    1 (host port), on mon_clk           none yet              
 mon     none          none                                none                  --
 ======  ============  ==================================  ====================  ==============
 
-Against the previous RTL, the corr ports release on the same edge. The
-fe_up, fe_dn, ctrl and sram ports and the QSPI port release one edge of
-their clock later, and every register of the alignment unit one edge later
-than before in its domain (R + 2). Assertion is unchanged for every reset
-(sections 13.1 and 13.2). The rule for a finished tree is that every
+Against the previous RTL, the corr ports release on the same edge, and the
+fe_up, fe_dn, ctrl and sram ports and the QSPI port one edge of their clock
+later. The alignment unit's registers leave reset on edge R + 2, which is
+one corr_clk edge later than before in the corr domain and two front-end
+clock edges later than before in the capture. Assertion is unchanged for
+every reset (sections 13.1 and 13.2). The rule for a finished tree is that every
 register of a domain leaves reset on edge R + 2.
 
 A register takes a reset only if the state of section 13.2 needs it.
@@ -1328,21 +1329,22 @@ them take none. Where such a register would hold a constant on a
 condition, the constant is applied with a mask rather than a multiplexer,
 because synthesis would otherwise map the condition onto the flip-flop's
 set/reset input as a synchronous reset. The units' choices are given in
-the following table.
+the following table, with the flip-flops that the local copies reach in
+the netlist of commit e04bcd8 synthesized out of context.
 
 =====================  ============  ====================================  ==========================================
 Unit                   Reset flops   Without reset                         Why a map cannot see it
 =====================  ============  ====================================  ==========================================
-alignment capture      30 per front  pin and aligned sample registers,     the report is read only after its toggle
+alignment capture      29 per front  pin and aligned sample registers,     the report is read only after its toggle
 (fe_up, fe_dn)         end           marker index and interval, interval   changes, the count only once
                                      count                                 interval_known is set
-alignment stream       120 per       pointer synchronizer, candidate and   each is loaded at the first phase-0 or
-(corr)                 stream        pending marker values, read and       phase-1 edge after the release, or is
+alignment stream       122 and 121   pointer synchronizer, candidate and   each is loaded at the first phase-0 or
+(corr)                               pending marker values, read and       phase-1 edge after the release, or is
                                      check stages, offset, targets,        read only under a reset valid or mode
                                      nominal fill, return pointer, lanes,  bit that is set where it is loaded;
                                      sample data, decision events          sample data are masked by the reset
                                                                            valid bits, so an invalid sample is zero
-alignment timing       281           PPS deglitch count, frame clamps,     the same: loaded before the first read,
+alignment timing       283           PPS deglitch count, frame clamps,     the same: loaded before the first read,
 (corr)                               multiplier operands, deferred lead,   or read only under flywheel_valid,
                                      phase compares, PPS classification,   force_pending, load_pending,
                                      countdowns, reflected-start entries,  outside_valid, refl_valid or the

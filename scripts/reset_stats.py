@@ -138,7 +138,9 @@ def analyse(top, levels):
             return "(top)"
         known = file_units.get(source_file(cell), set())
         local = [name for name in names if prefix(name) in known]
-        return prefix(min(local or names, key=len))
+        if local:
+            return prefix(min(local, key=lambda name: (-len(split_path(name)), len(name))))
+        return prefix(min(names, key=len))
 
     flops = 0
     with_reset = 0

@@ -3,7 +3,7 @@
 ## 1 Result
 
 The beam_align unit meets its out-of-context targets on seeds 1 and 2 at
-commit 14db4cd: corr_clk at 160 MHz (a third above 120 MHz) and both
+commit e04bcd8: corr_clk at 160 MHz (a third above 120 MHz) and both
 front-end clocks at 54 MHz (a third above 40 MHz). The following table gives
 the figures of that commit and of commit e9645e4, the last one before the
 reset change of section 2, both run on the same day with the commands of
@@ -13,31 +13,34 @@ section 3.
 |--------|------|---------------|----------------|----------------|---------------------|
 | e9645e4 | 1 | 169.98 MHz | 262.47 MHz | 281.69 MHz | 5.88 ns, PPS window flag through the outside-age compare chain |
 | e9645e4 | 2 | 177.40 MHz | 211.55 MHz | 232.02 MHz | 5.64 ns, delivery update into a status enable |
-| 14db4cd | 1 | 181.52 MHz | 227.01 MHz | 205.25 MHz | 5.51 ns, lane marker bits through the marker check into a phase-1 enable |
-| 14db4cd | 2 | 185.29 MHz | 217.53 MHz | 219.11 MHz | 5.40 ns, outside age through its compare |
+| e04bcd8 | 1 | 176.71 MHz | 195.69 MHz | 224.27 MHz | 5.66 ns, outside age through its compare into outside_near |
+| e04bcd8 | 2 | 176.21 MHz | 212.90 MHz | 201.94 MHz | 5.67 ns, same path |
 
-An earlier record of this unit gave 171.88 and 175.19 MHz for corr_clk on
-seeds 1 and 2 before commit e9645e4. The front-end clocks are more than
+The RTL of commit 14db4cd has the same logic with the timeline stage
+written as one struct, and synthesis mapped it to 31 fewer LUT4; it reached
+181.52 and 185.29 MHz on the same seeds. An earlier record of this unit
+gave 171.88 and 175.19 MHz for corr_clk on seeds 1 and 2 before commit
+e9645e4. The front-end clocks are more than
 three times their target on every run, so their spread between runs does
 not matter.
 
 The unit alone uses the resources in the following table, from
 `synth_ecp5 -nowidelut` on the wrapper of section 3.
 
-| Resource | e9645e4 | 14db4cd | Plan |
+| Resource | e9645e4 | e04bcd8 | Plan |
 |----------|---------|---------|------|
-| LUT4 | 1,267 | 1,347 | |
+| LUT4 | 1,267 | 1,378 | |
 | CCU2C | 413 | 413 | |
-| LUT total (CCU2C as two) | 2,093 | 2,173 | 3,200 |
+| LUT total (CCU2C as two) | 2,093 | 2,204 | 3,200 |
 | TRELLIS_FF | 2,418 | 2,437 | |
 | of them with a set/reset | 1,906 | 598 | |
 | set/reset nets | 3 | 17 | |
 | (clock, set/reset, enable) groups | 85 | 111 | |
 | DP16KD | 8 | 8 | 8 |
-| TRELLIS_COMB after packing | 2,335 | 2,415 | |
+| TRELLIS_COMB after packing | 2,335 | 2,446 | |
 
 The flip-flop counts include the wrapper's 385 port registers and one
-wrapper flop with a reset. At commit 14db4cd, 14 of the flops are the
+wrapper flop with a reset. At commit e04bcd8, 14 of the flops are the
 unit's local reset copies.
 
 ## 2 Resets
@@ -49,35 +52,38 @@ TRELLIS_FF, so each of these nets was a LUT inverter driving every flop of
 its domain in the unit. `scripts/reset_stats.py` on that netlist reported
 
 ```
-   1,696   1,696  LUT4        corr_rst_n_LUT4_D_Z  (unit.timing 743, unit.g_fe[1].stream 473, unit.g_fe[0].stream 471 and 2 more)
-     105     105  LUT4        fe_up_rst_n_LUT4_D_Z  (unit.g_fe[0].capture 105)
+   1,696   1,696  LUT4        LUT of corr_rst_n  (unit.timing 594, unit.g_fe[0].stream 388, unit.g_fe[1].stream 384 and 2 more)
+     105     105  LUT4        LUT of fe_up_rst_n  (unit.g_fe[0].capture 105)
 reset_stats: 3 nets above 64 flip-flops, 3 driven by a LUT
 ```
 
 The unit now resets only its control state, the per-second sums and the
 reported status. Each of the three submodules builds active-high local
 copies of its reset port (six in align_timing, three per align_stream, one
-per align_capture), each driving at most 62 flops. Datapath registers and
+per align_capture), which reach 283, 122, 121 and 29 flops, at most 62
+each. Datapath registers and
 registers that are loaded before anything reads them take no reset. The
 first netlist of that change still put 26 groups of them on synchronous
 set/reset nets, because synthesis maps a multiplexer to a constant (a count
 restarting at 1, a clamp, a cleared product) onto the flop's LSR input. Those
-constants are now applied with AND masks, which costs 80 LUT4 over the
-whole unit, and the report reads
+constants are now applied with AND masks. With them the unit takes 111
+more LUT4 than before (about 80 for the masks and the rest from a different
+mapping), and the report reads
 
 ```
       62      62  TRELLIS_FF  unit.timing.reset[2]  (unit.timing 62)
-      12      12  LUT4        corr_rst_n_LUT4_D_Z  (unit.timing.local_reset 6, unit.g_fe[0].stream 3, unit.g_fe[1].stream 3)
-       1       1  LUT4        fe_up_rst_n_LUT4_D_Z  (unit.g_fe[0].capture 1)
+      12      12  LUT4        LUT of corr_rst_n  (unit.timing.local_reset 6, unit.g_fe[0].stream 3, unit.g_fe[1].stream 3)
+       1       1  LUT4        LUT of fe_up_rst_n  (unit.g_fe[0].capture 1)
 reset_stats: 0 nets above 64 flip-flops, 3 driven by a LUT
 ```
 
 The three remaining LUT-driven nets are the inverters of the active-low
 reset ports, and they drive the 14 local copies alone. The ports keep their
 polarity, because the other units' ports have it too. The local copies
-release one clock edge after the port, so every register of the unit leaves
-reset one edge later than before (edge R + 2 of the specification's reset
-plan). The control groups rose from 85 to 111, because the unreset
+release one clock edge after the port, so the unit's registers leave reset
+on edge R + 2 of the specification's reset plan: one corr_clk edge later
+than before, and two edges later in the front-end domains, whose ports now
+have a top-level copy too. The control groups rose from 85 to 111, because the unreset
 registers and each local copy form groups of their own with their enables.
 
 The top-level main_path case passed at commit 162d211 with all 16 maps equal
