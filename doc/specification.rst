@@ -1319,8 +1319,8 @@ fe_up, fe_dn, ctrl and sram ports and the QSPI port one edge of their clock
 later. The alignment unit's registers leave reset on edge R + 2, which is
 one corr_clk edge later than before in the corr domain and two front-end
 clock edges later than before in the capture. Assertion is unchanged for
-every reset (sections 13.1 and 13.2). The rule for a finished tree is that every
-register of a domain leaves reset on edge R + 2.
+every reset (sections 13.1 and 13.2). The rule for a finished tree is that
+every register of a domain leaves reset on edge R + 2.
 
 A register takes a reset only if the state of section 13.2 needs it.
 Datapath registers (captured samples, sample and stream stages, FIFO and
@@ -1374,7 +1374,7 @@ set/reset nets                         415         442
 nets driven by a LUT                   234         247
 nets above 64 flip-flops               188         189
 (clock, set/reset, enable) groups      1,074       1,113
-alignment flops with a set/reset       1,791       483
+alignment flops with a set/reset       1,787       481
 largest net (delay line, sram)         3,138       3,138
 =====================================  ==========  ==========
 
