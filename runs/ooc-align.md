@@ -86,10 +86,14 @@ than before, and two edges later in the front-end domains, whose ports now
 have a top-level copy too. The control groups rose from 85 to 111, because the unreset
 registers and each local copy form groups of their own with their enables.
 
-The top-level main_path case passed at commit 162d211 with all 16 maps equal
-to the model, and the directed cases, the Icarus run and the netlist
-figures of the whole image are given in the specification's reset plan and
-the commit history.
+With the RTL of commit e04bcd8, `make lint` is clean, main_path passes with
+all 16 maps equal to the model (line coverage 96.0%, 2,195 of 2,286 lines),
+all 14 cases of `make sim-directed` pass with every map compared, and the
+Icarus smoke run (`make sim-icarus`) ends with no error and no unknown SRAM
+output. The first three directed cases and one main_path run were first run
+on commit 162d211, which has the same logic, and passed there too. The
+whole-image figures of the reset check are in the specification's reset
+plan; that netlist was synthesized from commit 162d211.
 
 ## 3 How it was run
 
@@ -177,7 +181,11 @@ with all 64 pin registers packed (seed 1).
 
 ## 7 Not checked
 
-Hold times were not reported by these runs. The pin-register-to-fabric path
+Hold times were not reported by these runs, and it was not checked whether
+nextpnr times the paths into the local reset copies' LSR inputs. No
+top-level case asserts one domain's reset alone in mid-traffic, so the
+release edges of section 2 are covered only by the power-up release and the
+front-end clock faults. The pin-register-to-fabric path
 was timed only in the wrapper of section 6, not in the full image. The PPS
 pin to its three sampling flops is not timed, because it is asynchronous by
 design. The crossing delays above were
