@@ -1266,8 +1266,11 @@ the full image is recorded (section 17.3).
 
 Each domain has its own reset, asserted asynchronously and released on its
 own clock. The clock monitor has no reset and starts from the values loaded
-at configuration. The following table gives what asserts and releases each
-reset in the current RTL.
+at configuration. It drives one reset per domain, and the top level hands
+every unit its own registered copy of each reset that the unit uses
+(section 13.4). The following table gives what asserts and releases each
+reset in the current RTL. The releases of the first six rows are those of
+the monitor's outputs.
 
 ====================  =====================================  ==============================
 Reset                 Asserted while                         Released
@@ -1292,10 +1295,11 @@ cycles. In the current RTL that state is set once, so the corr, ctrl and
 sram domains are reset only at power-up, and a later lock loss is reported
 without a reset. Section 14.3 gives the rule specified for a later build.
 
-The units do not take corr_rst_n itself. Each alignment, delay line,
-steering and host unit and each track has its own registered copy, which
-asserts with corr_rst_n and releases one corr_clk edge after it, so every
-unit leaves reset on the same edge and no reset net spans the device.
+No unit takes a monitor output itself. Each unit's reset port is driven by
+its own copy, which asserts with the monitor's output and releases one edge
+of the domain clock after it, so the units of a domain leave reset together
+and no reset net spans the device. The QSPI reset is copied on mon_clk,
+where it is formed.
 
 Inside each lag array and each track DSP, the track's copy drives only
 local copies. A local copy is set asynchronously with the track's copy and
@@ -1419,6 +1423,118 @@ the ctrl domain ready, and served after that (interface document, section
 6). The first slot after the SRAM path becomes ready realigns the readers
 before any read is queued. Frame values and commits are taken by the corr
 domain three cycles after its release.
+
+13.4 Reset plan
+---------------
+
+Each domain reset reaches its registers through a registered tree. The
+root is the clock monitor's output, released on edge R of the domain clock.
+The first level is the top level's copy per unit, which drives the unit's
+reset port and releases on edge R + 1. The second level is a set of local
+copies inside the unit, each placed with the registers that it drives,
+which release on edge R + 2. Every level asserts asynchronously as soon as
+the level above it asserts, so the whole tree asserts within a few
+clear-to-output delays and without a clock, and it releases one edge per
+level. A local copy drives at most 64 flip-flops. Local copies are active
+high, because synth_ecp5 maps only active-high set and reset onto
+TRELLIS_FF and puts a LUT inverter in front of every active-low one. The
+unit ports stay active low, so one inverter per port remains, in front of
+the unit's local copies alone.
+
+The trees of the current RTL are given in the following table. A unit
+without local copies still resets its registers from its port, so they
+release on edge R + 1.
+
+======  ============  ==================================  ====================  ==============
+Domain  Root          Top-level copies                    Local copies          Port release
+======  ============  ==================================  ====================  ==============
+fe_up   fe_up_rst_n   1 (alignment)                       1 in alignment        R + 1
+fe_dn   fe_dn_rst_n   1 (alignment)                       1 in alignment        R + 1
+corr    corr_rst_n    12 (four lag arrays, four track     12 in alignment       R + 1
+                      DSPs, alignment, delay line,
+                      steering, host port)
+ctrl    ctrl_rst_n    5 (four track DSPs, host port)      none yet              R + 1
+sram    sram_rst_n    1 (delay line)                      none yet              R + 1
+qspi    qspi_rst_n    1 (host port), on mon_clk           none yet              first mon_clk
+                                                                                edge + 1
+mon     none          none                                none                  --
+======  ============  ==================================  ====================  ==============
+
+Against the previous RTL, the corr ports release on the same edge, and the
+fe_up, fe_dn, ctrl and sram ports and the QSPI port one edge of their clock
+later. The alignment unit's registers leave reset on edge R + 2, which is
+one corr_clk edge later than before in the corr domain and two front-end
+clock edges later than before in the capture. Assertion is unchanged for
+every reset (sections 13.1 and 13.2). The rule for a finished tree is that
+every register of a domain leaves reset on edge R + 2.
+
+A register takes a reset only if the state of section 13.2 needs it.
+Datapath registers (captured samples, sample and stream stages, FIFO and
+memory data) and registers that are always loaded before anything reads
+them take none. Where such a register would hold a constant on a
+condition, the constant is applied with a mask rather than a multiplexer,
+because synthesis would otherwise map the condition onto the flip-flop's
+set/reset input as a synchronous reset. The units' choices are given in
+the following table, with the flip-flops that the local copies reach in
+the netlist of commit e04bcd8 synthesized out of context.
+
+=====================  ============  ====================================  ==========================================
+Unit                   Reset flops   Without reset                         Why a map cannot see it
+=====================  ============  ====================================  ==========================================
+alignment capture      29 per front  pin and aligned sample registers,     the report is read only after its toggle
+(fe_up, fe_dn)         end           marker index and interval, interval   changes, the count only once
+                                     count                                 interval_known is set
+alignment stream       122 and 121   pointer synchronizer, candidate and   each is loaded at the first phase-0 or
+(corr)                               pending marker values, read and       phase-1 edge after the release, or is
+                                     check stages, offset, targets,        read only under a reset valid or mode
+                                     nominal fill, return pointer, lanes,  bit that is set where it is loaded;
+                                     sample data, decision events          sample data are masked by the reset
+                                                                           valid bits, so an invalid sample is zero
+alignment timing       283           PPS deglitch count, frame clamps,     the same: loaded before the first read,
+(corr)                               multiplier operands, deferred lead,   or read only under flywheel_valid,
+                                     phase compares, PPS classification,   force_pending, load_pending,
+                                     countdowns, reflected-start entries,  outside_valid, refl_valid or the
+                                     start tag, timeline fields, strobe    timeline strobe, which are reset; the
+                                     slot                                  first timeline after a release carries
+                                                                           no strobe
+clock monitor          none          every register                        starts from configuration values
+top level              copies only   track input stages                    they carry values that each track reads
+                                                                           under its strobes
+=====================  ============  ====================================  ==========================================
+
+The rule is checked by ``scripts/reset_stats.py --max-fanout 64`` on the
+synthesized image. The check fails when a set/reset net reaches more than
+64 flip-flops or is driven by a LUT, and it lists the flip-flops, set/reset
+nets and control groups of every unit. The following table gives its
+figures for the image before the plan (commit e9645e4) and with the
+top-level copies and the alignment unit's local copies (commit 162d211).
+The other units are unchanged between the two, and the check fails on both.
+
+=====================================  ==========  ==========
+Figure                                 e9645e4     162d211
+=====================================  ==========  ==========
+flip-flops                             57,121      57,153
+with a set/reset                       32,908      31,625
+of them asynchronous                   14,530      13,247
+set/reset nets                         415         442
+nets driven by a LUT                   234         247
+nets above 64 flip-flops               188         189
+(clock, set/reset, enable) groups      1,074       1,113
+alignment flops with a set/reset       1,787       481
+largest net (delay line, sram)         3,138       3,138
+=====================================  ==========  ==========
+
+The alignment unit's registers are attributed by their names, so a few
+registers at its boundary can be counted in a neighbouring unit. Its own
+set/reset nets are its 14 local copies and the three port inverters that
+drive them.
+
+The largest remaining nets are inside units that still reset from their
+ports: the delay line's sram copy (3,138 flip-flops), the host port's
+request receiver (2,673), the steering unit's corr copy (2,559) and each lag
+array's copy (527). Most of the nets driven by a LUT are synchronous clears
+that synthesis forms from logic, and the rest are the inverters of the
+active-low ports.
 
 14 Faults
 =========
