@@ -1375,9 +1375,11 @@ corr              slot count, PPS and flywheel    map buffers and the     ctrl: 
                   state, second count, stream     buffer select, so the   reloads; frame values reach corr again
                   mappings, timeline, SRAM path   last complete map       after its release. sram: path reset,
                   (both queue ends), readers,     stays readable; header  SRAM deselected. QSPI: CORR_RESET in the
-                  lag arrays, track pipelines,    store                   status byte, registers served. After the
-                  accumulators and counters                               release the first PPS edge acquires and
-                                                                          second tags restart at 1
+                  control state, valid bits and   store                   status byte, registers served. After the
+                  counters of the lag arrays and                          release the first PPS edge acquires and
+                  track DSPs, whose datapath                              second tags restart at 1
+                  registers are masked instead
+                  (section 13.1)
 ctrl              global and steering registers   corr's copy of the      QSPI: every request refused (REFUSED,
                   (reset values), sequence        frame values until the  WRITE_REFUSED) until the receiver is
                   numbers, FAULTS, request        link delivers the       ready. corr: frame values and any new
