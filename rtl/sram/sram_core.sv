@@ -50,6 +50,23 @@ module sram_core
   typedef logic [LINE_LOG2-1:0] line_ptr_t;
 
   // ==========================================================================
+  // Reset copies
+  // ==========================================================================
+  // Every reset reaches at most 64 flip-flops through its own active-high
+  // copy: 0 for path control, slot line and status control, 1 to 4 for the
+  // readers, 5 to 10 for the held status, 11 to 14 for the steering output.
+  // The input stage and the request scan take corr_rst_n unregistered, so a
+  // strobe in the first cycle after the release is taken.
+  logic        input_rst;
+  logic [14:0] corr_rst;
+  logic [2:0]  corr_path_rst;
+  logic [3:0]  sram_path_rst;
+
+  sram_reset_copies #(.COPIES(15)) corr_copies (
+    .clk(corr_clk), .rst_n(corr_rst_n), .rst_now(input_rst), .rst(corr_rst)
+  );
+
+  // ==========================================================================
   // Path reset and ready
   // ==========================================================================
   // A path reset clears both ends of every FIFO and the controller. An
@@ -57,19 +74,23 @@ module sram_core
   logic       flush;
   logic [1:0] flush_hold;
   logic       path_rst_n;
-  logic       corr_path_rst, sram_path_rst;
   logic       running;
   logic [1:0] running_sync;
   logic       ready, ready_seen, path_flush;
   logic       overflow;
+  logic       sram_stopped;
 
-  assign path_rst_n = corr_rst_n && sram_rst_n && !flush;
+  assign path_rst_n = corr_rst_n && sram_rst_n && !sram_stopped && !flush;
 
-  sram_reset_sync corr_path_sync (.clk(corr_clk), .async_rst_n(path_rst_n), .rst(corr_path_rst));
-  sram_reset_sync sram_path_sync (.clk(sram_clk), .async_rst_n(path_rst_n), .rst(sram_path_rst));
+  sram_reset_sync #(.COPIES(3)) corr_path_sync (
+    .clk(corr_clk), .async_rst_n(path_rst_n), .rst(corr_path_rst)
+  );
+  sram_reset_sync #(.COPIES(4)) sram_path_sync (
+    .clk(sram_clk), .async_rst_n(path_rst_n), .rst(sram_path_rst)
+  );
 
-  always_ff @(posedge corr_clk or negedge corr_rst_n)
-    if (!corr_rst_n) begin
+  always_ff @(posedge corr_clk or posedge corr_rst[0])
+    if (corr_rst[0]) begin
       flush      <= 1'b0;
       flush_hold <= '0;
     end else if (overflow) begin
@@ -83,14 +104,14 @@ module sram_core
 
   // The controller's running level, not a pulse, marks the end of a path
   // reset, because a pulse sent while the corr domain is in reset is lost.
-  always_ff @(posedge corr_clk or posedge corr_path_rst)
-    if (corr_path_rst) running_sync <= '0;
+  always_ff @(posedge corr_clk or posedge corr_path_rst[2])
+    if (corr_path_rst[2]) running_sync <= '0;
     else               running_sync <= {running_sync[0], running};
 
   assign ready = running_sync[1];
 
-  always_ff @(posedge corr_clk or negedge corr_rst_n)
-    if (!corr_rst_n) ready_seen <= 1'b0;
+  always_ff @(posedge corr_clk or posedge corr_rst[0])
+    if (corr_rst[0]) ready_seen <= 1'b0;
     else             ready_seen <= ready;
 
   assign path_flush = ready && !ready_seen;
@@ -108,6 +129,7 @@ module sram_core
   steer_t [3:0]  steer_sample, slot_steer;
   logic          slot_interval;
   logic [3:0][17:0] slot_window;
+  logic          window_known;
   logic          realign_all;
 
   assign interval_start = timeline.strobe && timeline.slot == 8'd0 && timeline.first_block;
@@ -117,43 +139,40 @@ module sram_core
   // strobe samples it, so that the wide registers behind it load from a
   // registered condition. The window, the top field of steer_t, is taken
   // directly for the readers.
-  for (genvar track = 0; track < 4; track++) begin : g_window
-    always_ff @(posedge corr_clk or negedge corr_rst_n)
-      if (!corr_rst_n) begin
-        steer_sample[track] <= '0;
-        slot_window[track]  <= '0;
-      end else if (direct_strobe) begin
+  // The windows are not reset. Until the first interval start after a
+  // reset the readers see a window of zero instead.
+  always_ff @(posedge corr_clk or posedge input_rst)
+    if (input_rst) begin
+      slot_strobe   <= 1'b0;
+      slot_interval <= 1'b0;
+      group_end     <= 1'b0;
+      window_known  <= 1'b0;
+    end else begin
+      slot_strobe   <= direct_strobe;
+      slot_interval <= direct_strobe && interval_start;
+      group_end     <= direct_strobe && direct_slot[1:0] == 2'd3;
+      if (direct_strobe && interval_start)
+        window_known <= 1'b1;
+    end
+
+  always_ff @(posedge corr_clk)
+    if (direct_strobe) begin
+      for (int track = 0; track < 4; track++) begin
         steer_sample[track] <= steer_next[track];
         if (interval_start)
           slot_window[track] <= steer_next[track][$bits(steer_t)-1 -: 18];
       end
-  end
-
-  always_ff @(posedge corr_clk or negedge corr_rst_n)
-    if (!corr_rst_n) begin
-      slot_strobe   <= 1'b0;
-      slot_interval <= 1'b0;
-      slot_low      <= '0;
-      slot_realign  <= '0;
-      slot_direct   <= '0;
-      slot_timeline <= '0;
-      slot_refl     <= '0;
-    end else begin
-      slot_strobe   <= direct_strobe;
-      slot_interval <= direct_strobe && interval_start;
-      if (direct_strobe) begin
-        slot_low      <= direct_slot[19:0];
-        slot_realign  <= direct_realign;
-        slot_direct   <= direct;
-        slot_timeline <= timeline;
-        slot_refl     <= reflected;
-      end
+      slot_low      <= direct_slot[19:0];
+      slot_realign  <= direct_realign;
+      slot_direct   <= direct;
+      slot_timeline <= timeline;
+      slot_refl     <= reflected;
     end
 
   // The first slot after the path becomes ready is the realignment of all
   // four readers.
-  always_ff @(posedge corr_clk or negedge corr_rst_n)
-    if (!corr_rst_n)       realign_all <= 1'b0;
+  always_ff @(posedge corr_clk or posedge corr_rst[0])
+    if (corr_rst[0])       realign_all <= 1'b0;
     else if (path_flush)   realign_all <= 1'b1;
     else if (slot_strobe)  realign_all <= 1'b0;
 
@@ -166,20 +185,14 @@ module sram_core
   logic               write_room;
   logic               write_push;
 
-  always_ff @(posedge corr_clk or negedge corr_rst_n)
-    if (!corr_rst_n) group_end <= 1'b0;
-    else             group_end <= direct_strobe && direct_slot[1:0] == 2'd3;
-
   assign write_entry[17:0] = slot_low[19:2];
   for (genvar beam = 0; beam < 4; beam++) begin : g_word
     assign write_entry[18 + 36 * beam +: 36] =
       {slot_direct[beam], pack[2][beam], pack[1][beam], pack[0][beam]};
   end
 
-  always_ff @(posedge corr_clk or negedge corr_rst_n)
-    if (!corr_rst_n)
-      pack <= '0;
-    else if (slot_strobe)
+  always_ff @(posedge corr_clk)
+    if (slot_strobe)
       case (slot_low[1:0])
         2'd0:    pack[0] <= slot_direct;
         2'd1:    pack[1] <= slot_direct;
@@ -212,12 +225,12 @@ module sram_core
 
     sram_reader #(.ENTRY_LOG2(ENTRY_LOG2)) reader (
       .clk            (corr_clk),
-      .rst_n          (corr_rst_n),
+      .rst            (corr_rst[1 + track]),
       .path_ready     (ready),
       .path_flush     (path_flush),
       .slot_strobe    (slot_strobe),
       .slot_base      (slot_low - 20'd512),
-      .window         (slot_window[track]),
+      .window         (slot_window[track] & {18{window_known}}),
       .realign        (slot_realign[track] || realign_all || !ready),
       .slot_entry     (info_entry[track]),
       .slot_first     (info_first[track]),
@@ -259,8 +272,8 @@ module sram_core
   logic        read_room;
   logic        read_push;
 
-  always_ff @(posedge corr_clk or negedge corr_rst_n)
-    if (!corr_rst_n) write_pushed <= 1'b0;
+  always_ff @(posedge corr_clk or posedge corr_rst[0])
+    if (corr_rst[0]) write_pushed <= 1'b0;
     else             write_pushed <= group_end;
 
   assign blackout  = group_end || write_pushed;
@@ -272,24 +285,30 @@ module sram_core
     request_issue[turn] = grant;
   end
 
-  always_ff @(posedge corr_clk or negedge corr_rst_n)
-    if (!corr_rst_n) begin
-      turn         <= '0;
-      push_held    <= 1'b0;
-      push_request <= '0;
-      read_room    <= 1'b0;
+  // The scan runs from the release edge of corr_rst_n itself, so its phase
+  // against the slots is the same as before the reset copies.
+  always_ff @(posedge corr_clk or posedge input_rst)
+    if (input_rst) turn <= '0;
+    else           turn <= turn + 1'b1;
+
+  always_ff @(posedge corr_clk or posedge corr_rst[0])
+    if (corr_rst[0]) begin
+      push_held <= 1'b0;
+      read_room <= 1'b0;
     end else begin
-      turn <= turn + 1'b1;
       if (!ready)
         push_held <= 1'b0;
-      else if (grant) begin
-        push_held    <= 1'b1;
-        push_request <= {turn, request_addr[turn]};
-      end else if (read_push)
+      else if (grant)
+        push_held <= 1'b1;
+      else if (read_push)
         push_held <= 1'b0;
       // registered, so it leaves room for the push of the current cycle
       read_room <= ready && read_space > 5'd1;
     end
+
+  always_ff @(posedge corr_clk)
+    if (grant)
+      push_request <= {turn, request_addr[turn]};
 
   // ==========================================================================
   // Queues
@@ -308,30 +327,30 @@ module sram_core
   /* verilator lint_off PINCONNECTEMPTY */
   // Each queue uses only the flags its ends need.
   sram_fifo #(.WIDTH(162), .DEPTH_LOG2(4), .BLOCK_RAM(1'b1)) write_queue (
-    .write_clk   (corr_clk),         .write_rst  (corr_path_rst),
+    .write_clk   (corr_clk),         .write_rst  (corr_path_rst[0]),
     .write_en    (write_push),       .write_data (write_entry),
     .write_space (),                 .write_ready (write_room),
-    .read_clk    (sram_clk),         .read_rst   (sram_path_rst),
+    .read_clk    (sram_clk),         .read_rst   (sram_path_rst[0]),
     .read_en     (sram_write_pop),   .read_ahead (sram_write_ahead),
     .read_data   (sram_write_entry),
     .read_ready  (sram_write_ready)
   );
 
   sram_fifo #(.WIDTH(20), .DEPTH_LOG2(4)) read_queue (
-    .write_clk   (corr_clk),         .write_rst  (corr_path_rst),
+    .write_clk   (corr_clk),         .write_rst  (corr_path_rst[1]),
     .write_en    (read_push),        .write_data (push_request),
     .write_space (read_space),       .write_ready (),
-    .read_clk    (sram_clk),         .read_rst   (sram_path_rst),
+    .read_clk    (sram_clk),         .read_rst   (sram_path_rst[1]),
     .read_en     (sram_read_pop),    .read_ahead (2'd0),
     .read_data   (sram_read_request),
     .read_ready  (sram_read_ready)
   );
 
   sram_fifo #(.WIDTH(56), .DEPTH_LOG2(4)) response_queue (
-    .write_clk   (sram_clk),         .write_rst  (sram_path_rst),
+    .write_clk   (sram_clk),         .write_rst  (sram_path_rst[2]),
     .write_en    (sram_response_push), .write_data (sram_response_entry),
     .write_space (sram_response_space), .write_ready (),
-    .read_clk    (corr_clk),         .read_rst   (corr_path_rst),
+    .read_clk    (corr_clk),         .read_rst   (corr_path_rst[2]),
     .read_en     (response_pop),     .read_ahead (2'd0),
     .read_data   (response_head),
     .read_ready  (response_waiting)
@@ -342,47 +361,21 @@ module sram_core
   assign response_taken = response_held && response_ready[response_stage[55:54]];
   assign response_pop   = response_waiting && (!response_held || response_taken);
 
-  always_ff @(posedge corr_clk or posedge corr_path_rst)
-    if (corr_path_rst) begin
-      response_held  <= 1'b0;
-      response_stage <= '0;
-    end else if (!response_held || response_taken) begin
-      response_held  <= response_waiting;
+  always_ff @(posedge corr_clk or posedge corr_path_rst[2])
+    if (corr_path_rst[2])
+      response_held <= 1'b0;
+    else if (!response_held || response_taken)
+      response_held <= response_waiting;
+
+  always_ff @(posedge corr_clk)
+    if (!response_held || response_taken)
       response_stage <= response_head;
-    end
 
   always_comb begin
     response_valid = '0;
     if (response_held)
       response_valid[response_stage[55:54]] = 1'b1;
   end
-
-  // ==========================================================================
-  // Controller
-  // ==========================================================================
-  assign pad_rst = sram_path_rst;
-
-  sram_ctrl controller (
-    .clk            (sram_clk),
-    .rst            (sram_path_rst),
-    .running        (running),
-    .write_ready    (sram_write_ready),
-    .write_entry    (sram_write_entry),
-    .write_pop      (sram_write_pop),
-    .write_ahead    (sram_write_ahead),
-    .read_ready     (sram_read_ready),
-    .read_request   (sram_read_request),
-    .read_pop       (sram_read_pop),
-    .response_space (sram_response_space),
-    .response_push  (sram_response_push),
-    .response_entry (sram_response_entry),
-    .cmd_addr       (cmd_addr),
-    .cmd_ce_n       (cmd_ce_n),
-    .cmd_we_n       (cmd_we_n),
-    .write_data     (pad_write_data),
-    .write_drive    (pad_write_drive),
-    .read_data      (pad_read_data)
-  );
 
   // ==========================================================================
   // Slot delay line
@@ -400,16 +393,14 @@ module sram_core
   (* ram_style = "block" *)
   logic [LINE_BITS-1:0] line_memory [2 ** LINE_LOG2];
 
-  always_ff @(posedge corr_clk or negedge corr_rst_n)
-    if (!corr_rst_n) begin
-      carry_timeline <= '0;
-      carry_refl     <= '0;
-      carry_strobe   <= '0;
-    end else begin
-      carry_strobe   <= {carry_strobe[1:0], slot_strobe};
-      carry_timeline <= {carry_timeline[1:0], slot_timeline};
-      carry_refl     <= {carry_refl[1:0], slot_refl};
-    end
+  always_ff @(posedge corr_clk or posedge corr_rst[0])
+    if (corr_rst[0]) carry_strobe <= '0;
+    else             carry_strobe <= {carry_strobe[1:0], slot_strobe};
+
+  always_ff @(posedge corr_clk) begin
+    carry_timeline <= {carry_timeline[1:0], slot_timeline};
+    carry_refl     <= {carry_refl[1:0], slot_refl};
+  end
 
   always_comb begin
     line_in = '0;
@@ -435,8 +426,8 @@ module sram_core
   always_ff @(posedge corr_clk)
     line_out <= line_word;
 
-  always_ff @(posedge corr_clk or negedge corr_rst_n)
-    if (!corr_rst_n) begin
+  always_ff @(posedge corr_clk or posedge corr_rst[0])
+    if (corr_rst[0]) begin
       line_ptr     <= '0;
       line_fill    <= '0;
       line_fetched <= 1'b0;
@@ -464,8 +455,8 @@ module sram_core
   logic          steer_write, steer_read;
   logic [1:0]    steer_waiting;
 
-  always_ff @(posedge corr_clk or negedge corr_rst_n)
-    if (!corr_rst_n) begin
+  always_ff @(posedge corr_clk or posedge corr_rst[0])
+    if (corr_rst[0]) begin
       out_interval <= 1'b0;
       out_second   <= 1'b0;
     end else begin
@@ -476,16 +467,22 @@ module sram_core
                       && out_timeline[1].first_interval;
     end
 
-  always_ff @(posedge corr_clk or negedge corr_rst_n)
-    if (!corr_rst_n) begin
-      out_strobe     <= '0;
-      out_timeline   <= '0;
-      out_refl       <= '0;
-      track_timeline <= '0;
-      track_refl     <= '0;
-      track_line     <= '0;
+  // Of the outputs only the strobe is reset, and it lasts one cycle.
+  logic [$bits(timeline_t)-2:0] track_fields;
+  logic                         track_strobe;
+
+  assign track_timeline = {track_strobe, track_fields};
+
+  always_ff @(posedge corr_clk or posedge corr_rst[0])
+    if (corr_rst[0]) begin
+      out_strobe   <= '0;
+      track_strobe <= 1'b0;
     end else begin
-      out_strobe <= {out_strobe[1:0], line_read};
+      out_strobe   <= {out_strobe[1:0], line_read};
+      track_strobe <= out_strobe[2] && out_timeline[2].strobe;
+    end
+
+  always_ff @(posedge corr_clk) begin
       if (line_read) begin
         out_timeline[0] <= line_out[LINE_BITS-1 -: $bits(timeline_t)];
         out_refl[0]     <= line_out[4 * INFO_BITS +: 36];
@@ -498,13 +495,12 @@ module sram_core
         out_timeline[2] <= out_timeline[1];
         out_refl[2]     <= out_refl[1];
       end
-      track_timeline.strobe <= 1'b0;
       if (out_strobe[2]) begin
-        track_timeline <= out_timeline[2];
-        track_refl     <= out_refl[2];
-        track_line     <= line_sample;
+        track_fields <= out_timeline[2][$bits(timeline_t)-2:0];
+        track_refl   <= out_refl[2];
+        track_line   <= line_sample;
       end
-    end
+  end
 
   // Steering values wait for their interval to reach the output. A restart
   // can follow an interval start by fewer than LATENCY slots, so up to two
@@ -514,8 +510,8 @@ module sram_core
   assign steer_write = slot_interval;
   assign steer_read  = out_interval;
 
-  always_ff @(posedge corr_clk or negedge corr_rst_n)
-    if (!corr_rst_n)
+  always_ff @(posedge corr_clk or posedge corr_rst[0])
+    if (corr_rst[0])
       steer_waiting <= '0;
     else
       case ({steer_read, steer_write})
@@ -524,20 +520,24 @@ module sram_core
         default: ;
       endcase
 
+  // The steering output is reset, since it stays in use until an interval.
   for (genvar track = 0; track < 4; track++) begin : g_steer
-    always_ff @(posedge corr_clk or negedge corr_rst_n)
-      if (!corr_rst_n) begin
-        slot_steer[track]  <= '0;
-        steer_held[track]  <= '0;
-        track_steer[track] <= '0;
-      end else begin
-        if (steer_write)
-          slot_steer[track] <= steer_sample[track];
-        if (steer_read)
-          track_steer[track] <= steer_waiting[1] ? steer_held[track] : slot_steer[track];
-        if (steer_write && steer_waiting[0] && !(steer_read && !steer_waiting[1]))
-          steer_held[track] <= slot_steer[track];
-      end
+    steer_t delivered;
+
+    assign track_steer[track] = delivered;
+
+    always_ff @(posedge corr_clk or posedge corr_rst[11 + track])
+      if (corr_rst[11 + track])
+        delivered <= '0;
+      else if (steer_read)
+        delivered <= steer_waiting[1] ? steer_held[track] : slot_steer[track];
+
+    always_ff @(posedge corr_clk) begin
+      if (steer_write)
+        slot_steer[track] <= steer_sample[track];
+      if (steer_write && steer_waiting[0] && !(steer_read && !steer_waiting[1]))
+        steer_held[track] <= slot_steer[track];
+    end
   end
 
   // ==========================================================================
@@ -551,7 +551,8 @@ module sram_core
 
   sram_status status (
     .clk          (corr_clk),
-    .rst_n        (corr_rst_n),
+    .rst_control  (corr_rst[0]),
+    .rst_held     (corr_rst[10:5]),
     .slot_strobe  (out_strobe[2]),
     .second_start (out_second),
     .line_invalid (line_invalid),
@@ -559,5 +560,69 @@ module sram_core
     .drop         (response_drop),
     .path_status  (path_status)
   );
+
+  // ==========================================================================
+  // Controller
+  // ==========================================================================
+  assign pad_rst = sram_path_rst[3];
+
+  sram_ctrl controller (
+    .clk            (sram_clk),
+    .rst            (sram_path_rst[3]),
+    .running        (running),
+    .write_ready    (sram_write_ready),
+    .write_entry    (sram_write_entry),
+    .write_pop      (sram_write_pop),
+    .write_ahead    (sram_write_ahead),
+    .read_ready     (sram_read_ready),
+    .read_request   (sram_read_request),
+    .read_pop       (sram_read_pop),
+    .response_space (sram_response_space),
+    .response_push  (sram_response_push),
+    .response_entry (sram_response_entry),
+    .cmd_addr       (cmd_addr),
+    .cmd_ce_n       (cmd_ce_n),
+    .cmd_we_n       (cmd_we_n),
+    .write_data     (pad_write_data),
+    .write_drive    (pad_write_drive),
+    .read_data      (pad_read_data)
+  );
+
+  // ==========================================================================
+  // Clock stop
+  // ==========================================================================
+  // sram_clk toggles a flop that the corr domain watches. After STOP_CYCLES
+  // corr_clk cycles without a change the sram domain is held in reset, and
+  // the first change after that releases it. A word captured while the
+  // clock was stopped low can belong to the next read, because the SRAM
+  // clock's flight time is longer than half a cycle, so no capture across a
+  // stop may reach the response queue.
+  localparam int STOP_CYCLES = 8;
+
+  logic       sram_beat;
+  logic [2:0] beat_seen;
+  logic [3:0] quiet;
+
+  initial sram_beat = 1'b0;
+
+  always_ff @(posedge sram_clk)
+    sram_beat <= !sram_beat;
+
+  always_ff @(posedge corr_clk or posedge corr_rst[0])
+    if (corr_rst[0]) begin
+      beat_seen    <= '0;
+      quiet        <= '0;
+      sram_stopped <= 1'b0;
+    end else begin
+      beat_seen <= {beat_seen[1:0], sram_beat};
+      if (beat_seen[2] != beat_seen[1]) begin
+        quiet        <= '0;
+        sram_stopped <= 1'b0;
+      end else if (quiet != 4'(STOP_CYCLES)) begin
+        quiet <= quiet + 1'b1;
+      end else begin
+        sram_stopped <= 1'b1;
+      end
+    end
 
 endmodule

@@ -44,10 +44,11 @@ module sram_pins (
   // ---------------------------------------------------------------- command
   // A path reset deselects the SRAM at an sram_clk edge, never between
   // edges, because a change inside its setup or hold window can start a
-  // write at a garbage address.
+  // write at a garbage address. The address needs no reset, since the SRAM
+  // ignores it while deselected.
   for (genvar bit_index = 0; bit_index < 20; bit_index++) begin : g_addr
     OFS1P3IX addr_reg (
-      .SCLK(clk), .SP(1'b1), .CD(rst), .D(cmd_addr[bit_index]), .Q(sram_a[bit_index])
+      .SCLK(clk), .SP(1'b1), .CD(1'b0), .D(cmd_addr[bit_index]), .Q(sram_a[bit_index])
     );
   end
 

@@ -8,7 +8,7 @@ module sram_reader
   parameter int ENTRY_LOG2 = 4
 ) (
   input  logic                clk,
-  input  logic                rst_n,
+  input  logic                rst,
   input  logic                path_ready,
   input  logic                path_flush,
 
@@ -74,21 +74,21 @@ module sram_reader
   logic [19:0] since_ahead;
   assign since_ahead = since + {18'd0, ~position[1:0]};
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      since          <= SINCE_START;
-      stage_strobe   <= 1'b0;
-      stage_position <= '0;
-      stage_valid    <= 1'b0;
-      stage_needed   <= 1'b0;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      since        <= SINCE_START;
+      stage_strobe <= 1'b0;
     end else begin
       stage_strobe <= slot_strobe;
-      if (slot_strobe) begin
-        since          <= realign ? SINCE_START : since + 20'(!since_full);
-        stage_position <= position;
-        stage_valid    <= !realign && !since[19] && since[18:0] >= {1'b0, window};
-        stage_needed   <= !realign && !since_ahead[19] && since_ahead[18:0] >= {1'b0, window};
-      end
+      if (slot_strobe)
+        since <= realign ? SINCE_START : since + 20'(!since_full);
+    end
+
+  always_ff @(posedge clk)
+    if (slot_strobe) begin
+      stage_position <= position;
+      stage_valid    <= !realign && !since[19] && since[18:0] >= {1'b0, window};
+      stage_needed   <= !realign && !since_ahead[19] && since_ahead[18:0] >= {1'b0, window};
     end
 
   // ---------------------------------------------------------------- entry allocation
@@ -104,47 +104,29 @@ module sram_reader
   logic        allocate, issue;
   logic [1:0]  buffer_used;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      hit_strobe <= 1'b0;
-      hit_addr   <= '0;
-      hit_lane   <= '0;
-      hit_valid  <= 1'b0;
-      hit        <= 1'b0;
-      hit_needed <= 1'b0;
-    end else begin
-      hit_strobe <= stage_strobe;
-      if (stage_strobe) begin
-        hit_addr   <= stage_position[19:2];
-        hit_lane   <= stage_position[1:0];
-        hit_valid  <= stage_valid;
-        hit_needed <= stage_needed;
-        hit       <= last_held && stage_position[19:2] == last_addr;
-      end
+  always_ff @(posedge clk or posedge rst)
+    if (rst) hit_strobe <= 1'b0;
+    else     hit_strobe <= stage_strobe;
+
+  always_ff @(posedge clk)
+    if (stage_strobe) begin
+      hit_addr   <= stage_position[19:2];
+      hit_lane   <= stage_position[1:0];
+      hit_valid  <= stage_valid;
+      hit_needed <= stage_needed;
+      hit       <= last_held && stage_position[19:2] == last_addr;
     end
 
   assign allocate = hit_strobe && !hit && hit_needed;
   assign issue    = path_ready && !buffer_used[1];
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      last_addr  <= '0;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
       last_entry <= '0;
       last_held  <= 1'b0;
       alloc_ptr  <= '0;
-      slot_entry <= '0;
-      slot_first <= 1'b0;
-      slot_lane  <= '0;
-      slot_valid <= 1'b0;
     end else begin
-      if (hit_strobe) begin
-        slot_entry <= allocate ? alloc_ptr : last_entry;
-        slot_first <= allocate;
-        slot_lane  <= hit_lane;
-        slot_valid <= hit_valid;
-      end
       if (allocate) begin
-        last_addr  <= hit_addr;
         last_entry <= alloc_ptr;
         last_held  <= 1'b1;
         alloc_ptr  <= alloc_ptr + 1'b1;
@@ -152,6 +134,19 @@ module sram_reader
       if (path_flush)
         last_held <= 1'b0;
     end
+
+  // The entry, lane and valid bits travel in the slot line, which no reset
+  // clears, and are read back only for slots that entered it.
+  always_ff @(posedge clk) begin
+    if (hit_strobe) begin
+      slot_entry <= allocate ? alloc_ptr : last_entry;
+      slot_first <= allocate;
+      slot_lane  <= hit_lane;
+      slot_valid <= hit_valid;
+    end
+    if (allocate)
+      last_addr <= hit_addr;
+  end
 
   // A request that finds its buffer full is refused at allocation, and every
   // issued request joins the list of requests awaiting a word.
@@ -168,29 +163,29 @@ module sram_reader
   assign request_valid = buffer_used[0];
   assign request_addr  = buffer_addr[0];
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
       buffer_used <= '0;
-      buffer_addr <= '0;
-    end else if (!path_ready) begin
+    else if (!path_ready)
       buffer_used <= '0;
-    end else begin
+    else
       case ({allocate && issue, request_issue})
-        2'b01: begin
-          buffer_addr[0] <= buffer_addr[1];
-          buffer_used    <= {1'b0, buffer_used[1]};
-        end
-        2'b10: begin
-          buffer_addr[buffer_used[0]] <= hit_addr;
-          buffer_used                 <= {buffer_used[0], 1'b1};
-        end
+        2'b01:   buffer_used <= {1'b0, buffer_used[1]};
+        2'b10:   buffer_used <= {buffer_used[0], 1'b1};
+        default: ;
+      endcase
+
+  always_ff @(posedge clk)
+    if (path_ready)
+      case ({allocate && issue, request_issue})
+        2'b01: buffer_addr[0] <= buffer_addr[1];
+        2'b10: buffer_addr[buffer_used[0]] <= hit_addr;
         2'b11: begin
           buffer_addr[0] <= buffer_used[1] ? buffer_addr[1] : hit_addr;
           buffer_addr[1] <= hit_addr;
         end
         default: ;
       endcase
-    end
 
   // ---------------------------------------------------------------- responses
   // Responses return in issue order. Each is compared with the oldest
@@ -230,24 +225,22 @@ module sram_reader
   logic [ENTRY_LOG2-1:0] fill_entry;
   logic [35:0]           fill_word;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      fill_held  <= 1'b0;
-      fill_entry <= '0;
-      fill_word  <= '0;
-    end else begin
-      fill_held  <= fill;
-      fill_entry <= await_entry[ENTRY_LOG2-1:0];
-      fill_word  <= response_word;
-    end
+  always_ff @(posedge clk or posedge rst)
+    if (rst) fill_held <= 1'b0;
+    else     fill_held <= fill;
+
+  always_ff @(posedge clk) begin
+    fill_entry <= await_entry[ENTRY_LOG2-1:0];
+    fill_word  <= response_word;
+  end
 
   always_ff @(posedge clk)
     if (allocate || fill_held)
       word_table[allocate ? alloc_ptr[ENTRY_LOG2-1:0] : fill_entry]
         <= {!allocate, fill_word};
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
       list_head    <= '0;
       list_tail    <= '0;
       head_fresh   <= 1'b0;
@@ -278,36 +271,30 @@ module sram_reader
 
   assign picked = sample_t'(use_word[9 * use_lane_held +: 9]);
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      read_strobe   <= 1'b0;
-      read_valid    <= 1'b0;
-      read_entry    <= '0;
-      read_lane     <= '0;
-      use_word      <= '0;
-      use_ok        <= 1'b0;
-      use_lane_held <= '0;
-      use_done      <= 1'b0;
-      line          <= '0;
-      line_invalid  <= 1'b0;
-    end else begin
-      read_strobe <= use_strobe;
-      if (use_strobe) begin
-        read_entry <= use_entry[ENTRY_LOG2-1:0];
-        read_lane  <= use_lane;
-        read_valid <= use_valid;
-      end
-      use_done <= read_strobe;
-      if (read_strobe) begin
-        use_word      <= word_table[read_entry];
-        use_ok        <= read_valid;
-        use_lane_held <= read_lane;
-      end
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      read_strobe  <= 1'b0;
+      use_done     <= 1'b0;
       line_invalid <= 1'b0;
-      if (use_done) begin
-        line         <= (use_ok && use_word[36] && picked.valid) ? picked : '0;
-        line_invalid <= !(use_ok && use_word[36] && picked.valid);
-      end
+    end else begin
+      read_strobe  <= use_strobe;
+      use_done     <= read_strobe;
+      line_invalid <= use_done && !(use_ok && use_word[36] && picked.valid);
     end
+
+  always_ff @(posedge clk) begin
+    if (use_strobe) begin
+      read_entry <= use_entry[ENTRY_LOG2-1:0];
+      read_lane  <= use_lane;
+      read_valid <= use_valid;
+    end
+    if (read_strobe) begin
+      use_word      <= word_table[read_entry];
+      use_ok        <= read_valid;
+      use_lane_held <= read_lane;
+    end
+    if (use_done)
+      line <= (use_ok && use_word[36] && picked.valid) ? picked : '0;
+  end
 
 endmodule

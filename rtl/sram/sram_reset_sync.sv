@@ -1,11 +1,11 @@
 // ============================================================================
-// sram_reset_sync.sv -- reset release synchronizer
+// sram_reset_sync.sv -- reset release synchronizer with parallel copies
 // ============================================================================
 
-module sram_reset_sync (
+module sram_reset_sync #(parameter int COPIES = 1) (
   input  logic clk,
   input  logic async_rst_n,
-  output logic rst
+  output logic [COPIES-1:0] rst
 );
 
   logic [1:0] stages;
@@ -18,6 +18,20 @@ module sram_reset_sync (
   // before its first clock edge or a falling edge of async_rst_n.
   initial stages = 2'b11;
 
-  assign rst = stages[1];
+  // Every copy is a second stage of its own, so all of them release on the
+  // same edge and each drives a group of at most 64 flip-flops.
+  if (COPIES > 1) begin : g_copies
+    (* keep *) logic [COPIES-2:0] copies;
+
+    always_ff @(posedge clk or negedge async_rst_n)
+      if (!async_rst_n) copies <= '1;
+      else              copies <= {(COPIES - 1){stages[0]}};
+
+    initial copies = '1;
+
+    assign rst = {copies, stages[1]};
+  end else begin : g_single
+    assign rst = stages[1];
+  end
 
 endmodule

@@ -6,7 +6,8 @@ module sram_status
   import irc_pkg::path_status_t;
 (
   input  logic               clk,
-  input  logic               rst_n,
+  input  logic               rst_control,
+  input  logic [5:0]         rst_held,
 
   input  logic               slot_strobe,
   input  logic               second_start,
@@ -27,20 +28,21 @@ module sram_status
   // second start only bit 0 takes the new second's first event, so the
   // upper bits clear through the flip-flops' synchronous reset. The counts
   // carry no asynchronous reset for the same reason, and the first second
-  // after a reset is never reported.
+  // after a reset is never reported. Each pair of counts has its own copy
+  // of the clear, to keep every set/reset net within 64 flip-flops.
   logic [11:0]            event_now;
-  logic                   second_now;
+  (* keep *) logic [5:0]  clear;
   logic [11:0][WIDTH-1:0] count;
   logic                   armed;
 
   // Events are counted a cycle late, which keeps the drop path short.
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      event_now  <= '0;
-      second_now <= 1'b0;
+  always_ff @(posedge clk or posedge rst_control)
+    if (rst_control) begin
+      event_now <= '0;
+      clear     <= '1;
     end else begin
-      event_now  <= {drop, refl_invalid & {4{slot_strobe}}, line_invalid & {4{slot_strobe}}};
-      second_now <= second_start;
+      event_now <= {drop, refl_invalid & {4{slot_strobe}}, line_invalid & {4{slot_strobe}}};
+      clear     <= {6{second_start || !armed}};
     end
 
   for (genvar k = 0; k < 12; k++) begin : g_count
@@ -49,32 +51,41 @@ module sram_status
     assign sum = count[k] + WIDTH'(event_now[k]);
 
     always_ff @(posedge clk)
-      if (second_now || !armed) count[k][WIDTH-1:1] <= '0;
-      else                        count[k][WIDTH-1:1] <= sum[WIDTH-1:1];
+      if (clear[k / 2]) count[k][WIDTH-1:1] <= '0;
+      else              count[k][WIDTH-1:1] <= sum[WIDTH-1:1];
 
     always_ff @(posedge clk)
-      count[k][0] <= (second_now || !armed) ? event_now[k] : sum[0];
+      count[k][0] <= clear[k / 2] ? event_now[k] : sum[0];
   end
 
   // ---------------------------------------------------------------- held status
+  logic second_now;
   logic reported;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      armed    <= 1'b0;
-      reported <= 1'b0;
+  always_ff @(posedge clk or posedge rst_control)
+    if (rst_control) begin
+      second_now <= 1'b0;
+      armed      <= 1'b0;
+      reported   <= 1'b0;
     end else begin
-      armed <= 1'b1;
+      second_now <= second_start;
+      armed      <= 1'b1;
       if (second_now)
         reported <= 1'b1;
     end
 
-  for (genvar track = 0; track < 4; track++) begin : g_held
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n)
-        path_status[track] <= '0;
+  logic [11:0][WIDTH-1:0] held;
+
+  for (genvar k = 0; k < 12; k++) begin : g_held
+    always_ff @(posedge clk or posedge rst_held[k / 2])
+      if (rst_held[k / 2])
+        held[k] <= '0;
       else if (second_now && reported)
-        path_status[track] <= {32'(count[track]), 32'(count[4 + track]), 32'(count[8 + track])};
+        held[k] <= count[k];
+  end
+
+  for (genvar track = 0; track < 4; track++) begin : g_status
+    assign path_status[track] = {32'(held[track]), 32'(held[4 + track]), 32'(held[8 + track])};
   end
 
 endmodule

@@ -54,6 +54,7 @@ all_tests=(
   sram_steady
   sram_window_step_down
   sram_window_jump
+  sram_steer_restart
   sram_read_late_phase
   sram_read_bunching
   sram_late_response_lap
@@ -90,7 +91,7 @@ build() {
     if [ "$sim" = verilator ]; then
       verilator --binary --timing --top-module $top --timescale 1ns/1ps -O3 \
         -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-SPECIFYIGN -Wno-ZERODLY \
-        ${given:+-G$given} -I"$cells" --Mdir "$obj/$top" -o sim -j 4 \
+        ${given:+-G$given} -I"$cells" --Mdir "$obj/$top" -o sim -j "${TB_UNIT_BUILD_JOBS:-2}" \
         "${files[@]}" > "$log" 2>&1 || { echo "run.sh: $name: $top build failed ($log)"; return 1; }
     else
       iverilog -g2012 -s $top -I"$cells" ${given:+-P$top.$given} -o "$obj/$top.vvp" \

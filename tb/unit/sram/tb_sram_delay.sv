@@ -18,11 +18,14 @@ module tb_sram_delay;
   // Each clock places its edges from absolute time with its own offset in
   // ppm, so the phase between corr_clk and sram_clk drifts. A held clock
   // stops at the level asked for and restarts half a period after its
-  // release.
+  // release. A stuttering sram_clk stays high for stutter_ns after every
+  // rising edge, which slows it without a stop that the unit would detect.
   logic corr_clk = 1'b0;
   logic sram_clk = 1'b0;
   bit   corr_hold = 1'b0;
   bit   sram_hold = 1'b0;
+  bit   sram_stutter = 1'b0;
+  realtime stutter_ns;
   logic corr_hold_level = 1'b0;
   logic sram_hold_level = 1'b0;
   int   sram_pll;
@@ -64,6 +67,11 @@ module tb_sram_delay;
       #(wait_time);
       sram_clk = ~sram_clk;
       edges++;
+      if (sram_stutter && sram_clk) begin
+        #(stutter_ns);
+        base  = $realtime + half;
+        edges = 0;
+      end
     end
   end
 
@@ -333,8 +341,9 @@ module tb_sram_delay;
   // These name the unit's own registers, only to show that a test reached
   // the state it was written for. No check depends on them.
   longint cover_first_push, cover_overflow, cover_credit_stall, cover_reads_at_reset, cover_idle_turn;
-  longint cover_two_steer;
+  longint cover_two_steer, cover_stop_reset;
   int     reads_since_write, most_reads_between_writes, most_read_fill, most_response_fill;
+  logic   stop_seen = 1'b0;
 
   initial begin
     cover_first_push          = 0;
@@ -343,6 +352,8 @@ module tb_sram_delay;
     cover_reads_at_reset      = 0;
     cover_idle_turn           = 0;
     cover_two_steer           = 0;
+    cover_stop_reset          = 0;
+    stutter_ns                = plus_real("stutter_ns", 40.0);
     reads_since_write         = 0;
     most_reads_between_writes = 0;
     most_read_fill            = 0;
@@ -358,6 +369,8 @@ module tb_sram_delay;
     if (dut.core.write_push === 1'b1 && dut.core.path_flush === 1'b1) cover_first_push++;
     if (dut.core.overflow === 1'b1) cover_overflow++;
     if (dut.core.steer_waiting === 2'b11) cover_two_steer++;
+    if (dut.core.sram_stopped === 1'b1 && stop_seen === 1'b0) cover_stop_reset++;
+    stop_seen = dut.core.sram_stopped;
     if (dut.core.ready === 1'b1 && 16 - int'(dut.core.read_space) > most_read_fill)
       most_read_fill = 16 - int'(dut.core.read_space);
   end
@@ -425,6 +438,11 @@ module tb_sram_delay;
     sram_hold_level = level;
     sram_hold = 1'b1;
     wait (sram_clk === level);
+  endtask
+
+  task automatic stutter_sram_clock(input bit on);
+    tb_info("tb", $sformatf("sram_clk stutter %s at slot %0d", on ? "on" : "off", slot_next));
+    sram_stutter = on;
   endtask
 
   task automatic start_sram_clock();
@@ -583,12 +601,12 @@ module tb_sram_delay;
 
   // ---------------------------------------------------------------- C1: late responses
   // The ring cannot be shortened, so a response late by a whole lap cannot
-  // be made here. Instead sram_clk is held past the prefetch while every
+  // be made here. Instead sram_clk stutters past the prefetch while every
   // window steps back by 8, and each reader asks again for the ring words
   // whose first requests are still waiting. The late responses must be
-  // dropped and counted while the new requests are served. The clock is
-  // held high, which keeps the capture of a read in flight intact;
-  // sram_clock_hold_low holds it low.
+  // dropped and counted while the new requests are served. A stop would
+  // reset the sram domain, so the clock only stutters, high between edges,
+  // which keeps the capture of a read in flight intact.
   task automatic test_late_response_lap();
     longint step, hold_start, hold_end;
     realtime held_at;
@@ -603,24 +621,28 @@ module tb_sram_delay;
       wait_slot(hold_start);
       check.allow_loss(hold_start - 12, hold_end + 16);
       held_at = $realtime;
-      stop_sram_clock(1'b1);
+      stutter_sram_clock(1'b1);
       wait_slot(hold_end);
+      stutter_sram_clock(1'b0);
+      @(posedge sram_clk);
       check.clock_held(held_at, $realtime);
-      start_sram_clock();
     end
     wait_slot(interval_start(17));
     quiet_tail();
     require(check.dropped_reads > 0, $sformatf("late responses (%0d)", check.dropped_reads));
     require(check.late_then_stored > 0,
             $sformatf("a late word followed by a stored one of the same ring word (%0d)", check.late_then_stored));
+    require(cover_stop_reset == 0, $sformatf("no stop detected in the stutter (%0d)", cover_stop_reset));
   endtask
 
   // ---------------------------------------------------------------- sram_clk held low
-  // A hold of two slot groups is well inside the prefetch, so every sample
-  // must still arrive. Held low, the clock stops between the falling edge
-  // that makes the SRAM's next output edge and the edge that captures the
-  // word before it. The hold starts at a different sram_clk edge each time.
+  // Held low, the clock stops between the falling edge that makes the
+  // SRAM's next output edge and the edge that captures the word before it,
+  // so the capture after the stop would take the next read's word. The unit
+  // must see the stop, reset the sram domain and realign after the clock
+  // returns. The hold starts at a different sram_clk edge each time.
   task automatic test_clock_hold_low();
+    longint  at;
     realtime held_at;
     window_base = '{300, 301, 302, 303};
     power_up();
@@ -628,14 +650,19 @@ module tb_sram_delay;
     for (int e = 0; e < 12; e++) begin
       wait_group_start();
       repeat (e) @(posedge sram_clk);
+      at = slot_next;
+      check.allow_loss(at - 12, at + 8 + 16);
       held_at = $realtime;
       stop_sram_clock(1'b0);
+      check.flush_point();
       wait_slots(8);
       check.clock_held(held_at, $realtime);
       start_sram_clock();
-      wait_slots(800);
+      check.path_up(slot_next - 1);
+      wait_slots(512 + 303 + 400);
     end
     quiet_tail();
+    require(cover_stop_reset == 12, $sformatf("a stop reset at every hold (%0d)", cover_stop_reset));
   endtask
 
   // ---------------------------------------------------------------- turnaround
@@ -740,30 +767,38 @@ module tb_sram_delay;
   endtask
 
   // ---------------------------------------------------------------- write queue overflow
+  // sram_clk stutters until the write queue overflows, and runs again from
+  // the overflow's path reset.
   task automatic test_write_overflow();
-    longint at;
+    longint at, limit;
+    longint overflows_before;
     realtime held_at;
     window_base = '{300, 301, 302, 303};
     power_up();
     wait_slot(3000);
     for (int e = 0; e < 3; e++) begin
-      at = slot_next;
-      check.allow_loss(at - 12, at + 24 * 4 + e + 1);
+      at     = slot_next;
+      limit  = at + 120 * 4;
+      overflows_before = cover_overflow;
       held_at = $realtime;
+      check.allow_loss(at - 12, limit + 16);
+      stutter_sram_clock(1'b1);
+      while (cover_overflow == overflows_before && slot_next < limit) @(negedge corr_clk);
       check.flush_point();
-      stop_sram_clock(1'b0);
-      wait_slots(24 * 4 + e);
+      repeat (e) @(negedge corr_clk);
+      stutter_sram_clock(1'b0);
+      @(posedge sram_clk);
       check.clock_held(held_at, $realtime);
-      start_sram_clock();
       check.path_up(slot_next - 1);
       wait_slots(512 + 303 + 400);
     end
     quiet_tail();
-    require(cover_overflow > 0, $sformatf("write queue overflow (%0d)", cover_overflow));
+    require(cover_overflow >= 3, $sformatf("write queue overflow at every stutter (%0d)", cover_overflow));
+    require(cover_stop_reset == 0, $sformatf("no stop detected in the stutter (%0d)", cover_stop_reset));
   endtask
 
   // ---------------------------------------------------------------- response credit
-  // Reads pile up while sram_clk is held, then corr_clk stops and sram_clk
+  // Reads pile up while sram_clk stutters, then corr_clk stops and sram_clk
   // returns, so the controller meets a response queue that nobody empties.
   task automatic test_credit_stall();
     realtime sram_from, corr_from;
@@ -771,11 +806,12 @@ module tb_sram_delay;
     power_up();
     wait_slot(3000);
     for (int e = 0; e < 10; e++) begin
-      check.allow_loss(slot_next - 12, slot_next + 20 + 16);
+      check.allow_loss(slot_next - 12, slot_next + 30 + 40);
       sram_from = $realtime;
-      stop_sram_clock(1'b1);
-      wait_slots(20);
-      start_sram_clock();
+      stutter_sram_clock(1'b1);
+      wait_slots(30);
+      stutter_sram_clock(1'b0);
+      @(posedge sram_clk);
       check.clock_held(sram_from, $realtime);
       repeat (16 + 2 * e) @(posedge sram_clk);
       corr_from = $realtime;
@@ -788,6 +824,7 @@ module tb_sram_delay;
     end
     quiet_tail();
     require(cover_credit_stall > 0, $sformatf("reads held back for want of credit (%0d)", cover_credit_stall));
+    require(cover_stop_reset == 0, $sformatf("no stop detected in the stutter (%0d)", cover_stop_reset));
   endtask
 
   // ---------------------------------------------------------------- age bound lifted
