@@ -586,6 +586,14 @@ not yet pushed by more than two. Read data cannot be held back once
 launched, so that credit rule is what keeps the response queue from
 overflowing. The two spare entries cover the registered test.
 
+The select decision is registered twice before the pad registers launch
+the command, so the select logic and the pads can be placed apart. The
+write word and a write's address are taken from the write queue one cycle
+after the select, with a registered copy of the beam count, and the queue
+names its next entry when the last word of the current one is selected. A
+read's word therefore reaches the response queue eight sram_clk cycles
+after its select. None of this changes the bus cycles of section 7.2.
+
 7.6 Readers
 -----------
 
@@ -617,8 +625,9 @@ refused, and its samples are invalid.
 7.7 Path reset
 --------------
 
-A path reset is an sram-domain reset, a corr-domain reset or an overflow of
-the write queue. It clears both ends of all three queues, the controller's
+A path reset is an sram-domain reset, a stop of sram_clk, a corr-domain
+reset or an overflow of the write queue. It clears both ends of all three
+queues, the controller's
 command pipeline and its response credit, and the SRAM is deselected from
 the next sram_clk edge. The SRAM pad registers change only at sram_clk
 edges, so a reset never moves CE#, WE# or the address inside a cycle, and a
@@ -632,6 +641,31 @@ lost. The rising edge of ready realigns every reader and clears its request
 list, so no word written before it is used. A write that finds the write
 queue full raises a path reset, because a lost write would leave the
 previous lap's word in the ring with its valid bits set.
+
+A stop of sram_clk is seen from the corr domain. A flop in the sram domain
+toggles at every sram_clk edge, and the corr domain samples it through
+three flops. After 8 corr_clk cycles without a change the path reset is
+asserted, 92 to 108 ns after the last sram_clk edge, and the first change
+seen after that releases it. The reset must assert before the clock
+returns. The SRAM's edges lag the FPGA's by more than half a cycle, so with
+sram_clk stopped low the SRAM makes its next edge during the stop, and the
+first capture after the stop would take the next read's word under the
+earlier read's tag. The sram domain is therefore held in reset through the
+return, and the readers realign when ready rises again. A stop shorter than
+the detection time is not seen, and if it is held low it can deliver one
+wrong word as valid. A clock that keeps toggling at least every 75 ns is
+not seen as stopped, although read capture at the fourth edge holds only
+near 133.33 MHz (SRAM timing budget, section 5).
+
+The reset copies inside the delay line each drive at most 64 flip-flops.
+Every copy is asserted asynchronously and released on its own clock. The
+copies of corr_rst_n release one corr_clk edge after it, and the input
+stage and the request scan take corr_rst_n itself, so a strobe in the
+first cycle after the release is taken. The copies of the path reset are
+parallel second stages of its synchronizer and release on the same edge.
+Queue, buffer and pipeline data carry no reset. Control state, pointers,
+valid bits, counters, the held status, the steering output and the pad
+control levels keep theirs.
 
 8 Host interface
 ================
@@ -1113,8 +1147,8 @@ X5   SRAM write, read and response       corr to sram, sram to   Gray pointers, 
 X6   SRAM queue memories                 corr to sram, sram to   EBR and LUT RAM guarded by X5       7.50 ns
                                          corr
 X7   controller running level            sram to corr            level, two flops                    8.33 ns
-X8   SRAM path reset (path_rst_n)        corr to both            asynchronous assertion, two-flop    none
-                                                                 release in each domain
+X8   SRAM path reset (path_rst_n),       corr to both            asynchronous assertion, two-flop    none
+     also on a stop of sram_clk                                  release in each domain
 X9   frame configuration (frame_cfg_t)   ctrl to corr            push handshake, two flops each      8.33 ns
                                                                  way, data held
 X10  second count, PPS state, stream     corr to ctrl            push handshake, two flops each      16.67 ns
@@ -1152,6 +1186,8 @@ X24  PPS input                           pin to fe_up, fe_dn,    two flops in ea
                                          corr                    deglitch in corr
 X25  snapshot buffer and its done level  corr to ctrl            dual-clock EBR guarded by a level,  16.67 ns
      (planned)                                                   two flops
+X26  sram_clk activity (sram_beat)       sram to corr            toggle, three flops, only its       8.33 ns
+                                                                 changes are used (section 7.7)
 ===  ==================================  ======================  ==================================  ===============
 
 The bounds are to be checked against the routed delays in nextpnr's report
@@ -1235,8 +1271,9 @@ ctrl              global and steering registers   corr's copy of the      QSPI: 
 sram              controller, command and read    SRAM contents, which    corr: queue pushes refused, so writes
                   pipelines, pad registers (CE#   are ignored after the   are lost and reads count as invalid
                   and WE# high, DQ off), path     realignment             samples; at ready every reader realigns,
-                  reset of both queue ends                                and direct samples stay invalid for 512
-                                                                          + w slots (header word 3, INVALID)
+                  reset of both queue ends; a                             and direct samples stay invalid for 512
+                  stop of sram_clk does the                               + w slots (header word 3, INVALID)
+                  same (section 7.7)
 request receiver  request server and its          registers and           QSPI: requests refused, and a request
                   acknowledge toggles             configuration           pending at the assertion is cancelled
                                                                           and reported refused

@@ -181,7 +181,7 @@ given in the following table.
 =============  ==========  =========================  ==========================
 Register       Cell        On a path reset            After configuration
 =============  ==========  =========================  ==========================
-A[19:0]        OFS1P3IX    cleared at the next edge   0
+A[19:0]        OFS1P3IX    not reset                  0
 CE#, WE#       OFS1P3JX    set at the next edge       1 (deselected)
 DQ output      OFS1P3IX    not reset                  0
 DQ tristate    OFS1P3JX    not reset                  1 (driver off)
@@ -195,12 +195,15 @@ set/reset input tied low. The tristate register is a set type because its config
 value is what keeps the drivers off before the first sram_clk edge. The
 reset synchronizer also starts asserted from configuration.
 
+The address needs no reset, because the SRAM ignores it while CE# is high.
+
 Let a path reset assert between edges e and e + 1, with a command launched
 at e. The SRAM samples that command at its edge k as usual. That edge can
 come after the reset has asserted, so one command launched before a reset
 can reach the SRAM after it. A write launched at e keeps its data, because
-the DQ registers and the later stages of the controller's drive pipeline are
-outside the reset and only its first stage is cleared. A read launched at e
+the DQ registers and the stages of the controller's drive pipeline from the
+launch on are outside the reset, and only the two stages ahead of the launch
+are cleared. A read launched at e
 is answered by the SRAM and its word is discarded, because the capture
 pipeline is cleared. The sequence is given in the following table.
 
@@ -211,18 +214,21 @@ last command launched                           e
 SRAM deselected                                 e + 1
 write data of a write launched at e             e + 2
 DQ drivers off                                  e + 3
-earliest command after the release              e + 4
+earliest command after the release              e + 5
 ==============================================  ==================
 
 The synchronizer holds the reset for two edges after its input is released,
-so the first command after a reset follows a read launched at e by at least
-four cycles. The turnaround of section 6 therefore holds without the
+and the command passes two registers before the pads, so the first command
+after a reset follows a read launched at e by at least five cycles. The turnaround of section 6 therefore holds without the
 controller's record of the previous command, which the reset clears.
 
 While sram_clk is stopped the pads hold their values, also when a reset
 asserts during the stop, and they change at the first edge after the
-restart. A clock stopped low has already given the SRAM its edge for the
-last command. A clock stopped high gives it at the first falling edge after
+restart. A stop longer than about 100 ns asserts a path reset from the corr
+domain (specification, section 7.7), which clears the capture pipeline
+before the clock returns. A clock stopped low has already given the SRAM its
+edge for the last command, and also the edge that puts the next read's word
+on DQ, which is why a capture across such a stop is discarded. A clock stopped high gives it at the first falling edge after
 the restart, and a write's data follow two edges later because the drive
 pipeline is not reset.
 

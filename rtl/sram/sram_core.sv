@@ -54,15 +54,15 @@ module sram_core
   // ==========================================================================
   // Every reset reaches at most 64 flip-flops through its own active-high
   // copy: 0 for path control, slot line and status control, 1 to 4 for the
-  // readers, 5 to 10 for the held status, 11 to 14 for the steering output.
+  // readers, 5 to 10 for the held status, 11 to 15 for the steering output.
   // The input stage and the request scan take corr_rst_n unregistered, so a
   // strobe in the first cycle after the release is taken.
   logic        input_rst;
-  logic [14:0] corr_rst;
+  logic [15:0] corr_rst;
   logic [2:0]  corr_path_rst;
   logic [3:0]  sram_path_rst;
 
-  sram_reset_copies #(.COPIES(15)) corr_copies (
+  sram_reset_copies #(.COPIES(16)) corr_copies (
     .clk(corr_clk), .rst_n(corr_rst_n), .rst_now(input_rst), .rst(corr_rst)
   );
 
@@ -130,6 +130,7 @@ module sram_core
   logic          slot_interval;
   logic [3:0][17:0] slot_window;
   logic          window_known;
+  logic          group_end;
   logic          realign_all;
 
   assign interval_start = timeline.strobe && timeline.slot == 8'd0 && timeline.first_block;
@@ -155,6 +156,7 @@ module sram_core
         window_known <= 1'b1;
     end
 
+  // slot data
   always_ff @(posedge corr_clk)
     if (direct_strobe) begin
       for (int track = 0; track < 4; track++) begin
@@ -180,7 +182,6 @@ module sram_core
   // Write packer
   // ==========================================================================
   sample_t [2:0][3:0] pack;
-  logic               group_end;
   logic [161:0]       write_entry;
   logic               write_room;
   logic               write_push;
@@ -191,13 +192,14 @@ module sram_core
       {slot_direct[beam], pack[2][beam], pack[1][beam], pack[0][beam]};
   end
 
+  // samples of the group so far
   always_ff @(posedge corr_clk)
     if (slot_strobe)
       case (slot_low[1:0])
         2'd0:    pack[0] <= slot_direct;
         2'd1:    pack[1] <= slot_direct;
         2'd2:    pack[2] <= slot_direct;
-        default: pack    <= '0;
+        default: ;
       endcase
 
   assign write_push = group_end && ready && write_room;
@@ -397,6 +399,7 @@ module sram_core
     if (corr_rst[0]) carry_strobe <= '0;
     else             carry_strobe <= {carry_strobe[1:0], slot_strobe};
 
+  // timeline and reflected samples, three cycles
   always_ff @(posedge corr_clk) begin
     carry_timeline <= {carry_timeline[1:0], slot_timeline};
     carry_refl     <= {carry_refl[1:0], slot_refl};
@@ -482,6 +485,7 @@ module sram_core
       track_strobe <= out_strobe[2] && out_timeline[2].strobe;
     end
 
+  // timeline, reflected and line samples
   always_ff @(posedge corr_clk) begin
       if (line_read) begin
         out_timeline[0] <= line_out[LINE_BITS-1 -: $bits(timeline_t)];
@@ -521,16 +525,12 @@ module sram_core
       endcase
 
   // The steering output is reset, since it stays in use until an interval.
+  // Its 264 bits are cut into five parts, each with its own reset copy.
+  logic [263:0] steer_next_out, steer_out;
+
   for (genvar track = 0; track < 4; track++) begin : g_steer
-    steer_t delivered;
-
-    assign track_steer[track] = delivered;
-
-    always_ff @(posedge corr_clk or posedge corr_rst[11 + track])
-      if (corr_rst[11 + track])
-        delivered <= '0;
-      else if (steer_read)
-        delivered <= steer_waiting[1] ? steer_held[track] : slot_steer[track];
+    assign steer_next_out[66 * track +: 66] = steer_waiting[1] ? steer_held[track] : slot_steer[track];
+    assign track_steer[track] = steer_out[66 * track +: 66];
 
     always_ff @(posedge corr_clk) begin
       if (steer_write)
@@ -538,6 +538,19 @@ module sram_core
       if (steer_write && steer_waiting[0] && !(steer_read && !steer_waiting[1]))
         steer_held[track] <= slot_steer[track];
     end
+  end
+
+  for (genvar part = 0; part < 5; part++) begin : g_steer_out
+    localparam int LOW  = 53 * part;
+    localparam int HIGH = (part == 4) ? 263 : LOW + 52;
+
+    logic [HIGH-LOW:0] value;
+
+    assign steer_out[HIGH:LOW] = value;
+
+    always_ff @(posedge corr_clk or posedge corr_rst[11 + part])
+      if (corr_rst[11 + part]) value <= '0;
+      else if (steer_read)     value <= steer_next_out[HIGH:LOW];
   end
 
   // ==========================================================================

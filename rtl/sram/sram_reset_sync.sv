@@ -10,7 +10,7 @@ module sram_reset_sync #(parameter int COPIES = 1) (
 
   logic [1:0] stages;
 
-  always_ff @(posedge clk or negedge async_rst_n)
+  (* keep *) always_ff @(posedge clk or negedge async_rst_n)
     if (!async_rst_n) stages <= 2'b11;
     else              stages <= {stages[0], 1'b0};
 
@@ -19,19 +19,17 @@ module sram_reset_sync #(parameter int COPIES = 1) (
   initial stages = 2'b11;
 
   // Every copy is a second stage of its own, so all of them release on the
-  // same edge and each drives a group of at most 64 flip-flops.
-  if (COPIES > 1) begin : g_copies
-    (* keep *) logic [COPIES-2:0] copies;
+  // same edge and each drives a group of at most 64 flip-flops. The keep
+  // attribute stops synthesis from merging them.
+  assign rst[0] = stages[1];
 
+  for (genvar index = 1; index < COPIES; index++) begin : g_copy
+    (* keep *)
     always_ff @(posedge clk or negedge async_rst_n)
-      if (!async_rst_n) copies <= '1;
-      else              copies <= {(COPIES - 1){stages[0]}};
+      if (!async_rst_n) rst[index] <= 1'b1;
+      else              rst[index] <= stages[0];
 
-    initial copies = '1;
-
-    assign rst = {copies, stages[1]};
-  end else begin : g_single
-    assign rst = stages[1];
+    initial rst[index] = 1'b1;
   end
 
 endmodule

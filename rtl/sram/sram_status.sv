@@ -31,19 +31,21 @@ module sram_status
   // after a reset is never reported. Each pair of counts has its own copy
   // of the clear, to keep every set/reset net within 64 flip-flops.
   logic [11:0]            event_now;
-  (* keep *) logic [5:0]  clear;
+  logic [5:0]             clear;
   logic [11:0][WIDTH-1:0] count;
   logic                   armed;
 
   // Events are counted a cycle late, which keeps the drop path short.
   always_ff @(posedge clk or posedge rst_control)
-    if (rst_control) begin
-      event_now <= '0;
-      clear     <= '1;
-    end else begin
-      event_now <= {drop, refl_invalid & {4{slot_strobe}}, line_invalid & {4{slot_strobe}}};
-      clear     <= {6{second_start || !armed}};
-    end
+    if (rst_control) event_now <= '0;
+    else             event_now <= {drop, refl_invalid & {4{slot_strobe}}, line_invalid & {4{slot_strobe}}};
+
+  for (genvar pair = 0; pair < 6; pair++) begin : g_clear
+    (* keep *)
+    always_ff @(posedge clk or posedge rst_control)
+      if (rst_control) clear[pair] <= 1'b1;
+      else             clear[pair] <= second_start || !armed;
+  end
 
   for (genvar k = 0; k < 12; k++) begin : g_count
     logic [WIDTH-1:0] sum;

@@ -24,9 +24,9 @@ def main():
 
     nets = {}
     for net_name, net in module["netnames"].items():
-        for bit in net["bits"]:
+        for index, bit in enumerate(net["bits"]):
             if isinstance(bit, int) and (bit not in nets or not net.get("hide_name", 0)):
-                nets[bit] = net_name
+                nets[bit] = f"{net_name}[{index}]" if len(net["bits"]) > 1 else net_name
     names = {}
 
     groups = collections.Counter()
