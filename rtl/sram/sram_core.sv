@@ -52,11 +52,10 @@ module sram_core
   // ==========================================================================
   // Reset copies
   // ==========================================================================
-  // Every reset reaches at most 64 flip-flops through its own active-high
-  // copy: 0 for path control, slot line and status control, 1 to 4 for the
-  // readers, 5 to 10 for the held status, 11 to 15 for the steering output.
-  // The input stage and the request scan take corr_rst_n unregistered, so a
-  // strobe in the first cycle after the release is taken.
+  // Each reset copy drives at most 64 flip-flops: 0 path control, slot line
+  // and status control, 1 to 4 readers, 5 to 10 held status, 11 to 15 the
+  // steering output. The input stage and the request scan take corr_rst_n
+  // unregistered, so a strobe in the first cycle after the release is taken.
   logic        input_rst;
   logic [15:0] corr_rst;
   logic [2:0]  corr_path_rst;
@@ -129,7 +128,7 @@ module sram_core
   steer_t [3:0]  steer_sample, slot_steer;
   logic          slot_interval;
   logic [3:0][17:0] slot_window;
-  logic          window_known;
+  logic [3:0]    window_set;
   logic          group_end;
   logic          realign_all;
 
@@ -140,29 +139,33 @@ module sram_core
   // strobe samples it, so that the wide registers behind it load from a
   // registered condition. The window, the top field of steer_t, is taken
   // directly for the readers.
-  // The windows are not reset. Until the first interval start after a
-  // reset the readers see a window of zero instead.
   always_ff @(posedge corr_clk or posedge input_rst)
     if (input_rst) begin
       slot_strobe   <= 1'b0;
       slot_interval <= 1'b0;
       group_end     <= 1'b0;
-      window_known  <= 1'b0;
     end else begin
       slot_strobe   <= direct_strobe;
       slot_interval <= direct_strobe && interval_start;
       group_end     <= direct_strobe && direct_slot[1:0] == 2'd3;
-      if (direct_strobe && interval_start)
-        window_known <= 1'b1;
     end
 
-  // slot data
+  // The first strobe after a reset clears the unreset windows.
+  for (genvar track = 0; track < 4; track++) begin : g_window
+    (* keep *)
+    always_ff @(posedge corr_clk or posedge input_rst)
+      if (input_rst)          window_set[track] <= 1'b0;
+      else if (direct_strobe) window_set[track] <= 1'b1;
+  end
+
   always_ff @(posedge corr_clk)
     if (direct_strobe) begin
       for (int track = 0; track < 4; track++) begin
         steer_sample[track] <= steer_next[track];
         if (interval_start)
           slot_window[track] <= steer_next[track][$bits(steer_t)-1 -: 18];
+        else if (!window_set[track])
+          slot_window[track] <= '0;
       end
       slot_low      <= direct_slot[19:0];
       slot_realign  <= direct_realign;
@@ -192,7 +195,6 @@ module sram_core
       {slot_direct[beam], pack[2][beam], pack[1][beam], pack[0][beam]};
   end
 
-  // samples of the group so far
   always_ff @(posedge corr_clk)
     if (slot_strobe)
       case (slot_low[1:0])
@@ -232,7 +234,7 @@ module sram_core
       .path_flush     (path_flush),
       .slot_strobe    (slot_strobe),
       .slot_base      (slot_low - 20'd512),
-      .window         (slot_window[track] & {18{window_known}}),
+      .window         (slot_window[track]),
       .realign        (slot_realign[track] || realign_all || !ready),
       .slot_entry     (info_entry[track]),
       .slot_first     (info_first[track]),
@@ -399,7 +401,6 @@ module sram_core
     if (corr_rst[0]) carry_strobe <= '0;
     else             carry_strobe <= {carry_strobe[1:0], slot_strobe};
 
-  // timeline and reflected samples, three cycles
   always_ff @(posedge corr_clk) begin
     carry_timeline <= {carry_timeline[1:0], slot_timeline};
     carry_refl     <= {carry_refl[1:0], slot_refl};
@@ -485,7 +486,6 @@ module sram_core
       track_strobe <= out_strobe[2] && out_timeline[2].strobe;
     end
 
-  // timeline, reflected and line samples
   always_ff @(posedge corr_clk) begin
       if (line_read) begin
         out_timeline[0] <= line_out[LINE_BITS-1 -: $bits(timeline_t)];
