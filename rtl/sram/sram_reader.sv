@@ -70,9 +70,15 @@ module sram_reader
   logic        stage_needed;
 
   // A word is fetched only when its last sample can be valid, so no read
-  // goes to a word that holds nothing newer than the realignment.
-  logic [19:0] since_ahead;
-  assign since_ahead = since + {18'd0, ~position[1:0]};
+  // goes to a word that holds nothing newer than the realignment. The sum
+  // and its compare with the window are a cycle apart, because the window,
+  // the lane, the sum and the compare are three carry chains in a row.
+  logic [19:0] since_ahead, stage_ahead;
+  logic [17:0] stage_window;
+  logic        stage_realign;
+
+  assign since_ahead  = since + {18'd0, ~position[1:0]};
+  assign stage_needed = !stage_realign && !stage_ahead[19] && stage_ahead[18:0] >= {1'b0, stage_window};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -88,7 +94,9 @@ module sram_reader
     if (slot_strobe) begin
       stage_position <= position;
       stage_valid    <= !realign && !since[19] && since[18:0] >= {1'b0, window};
-      stage_needed   <= !realign && !since_ahead[19] && since_ahead[18:0] >= {1'b0, window};
+      stage_ahead    <= since_ahead;
+      stage_window   <= window;
+      stage_realign  <= realign;
     end
 
   // ---------------------------------------------------------------- entry allocation
