@@ -122,3 +122,102 @@ pointer, not through a pad. The pad check times only
 register-to-register paths. Its pad timing is derived by hand in
 `doc/sram_budget.rst`, because nextpnr models the IOLOGIC and pad cells with
 placeholder delays and the primary clock network with none.
+
+## 5 Command stage, reset copies and clock-stop reset
+
+The full-image route of run fK (`runs/pnr-3/record.md`) reached 128.57 MHz
+on sram_clk. Its worst path ran from the controller's select logic, placed
+at (57,2) beside the SRAM pins, to the first write-data stage at (62,26)
+beside the write queue's block RAMs: 7.78 ns, 7.02 ns of it routing. The
+select decision fed the pad registers through one fabric register and the
+write-word multiplexer in the same cycle, so the pads pulled the select
+logic to the top edge and the multiplexer's select had to cross the rows
+down to the queue.
+
+The command now passes two registers on its way to the pads, and the write
+word and address are picked a cycle after the select with a registered copy
+of the beam count. Every path between the select logic and the pads is a
+bare register-to-register hop, and the multiplexer sits with the queue's
+output register. The pad timing of the bus is unchanged (specification,
+section 7.2); a read's word reaches the response queue one sram_clk cycle
+later.
+
+The same commits remove the resets from every data, address and queue
+register and give each remaining reset its own active-high copy of at most
+64 loads (specification, section 7.7), and add the clock-stop reset. Each
+reader's look-ahead sum is compared with its window a cycle after the sum:
+without that stage the window subtract, the sum and the compare were three
+carry chains in one cycle, and corr_clk reached only 138.05 MHz out of
+context on seed 1 (commit 8854c5e).
+
+The runs used the commands of section 1 with `rtl/sram/sram_reset_copies.sv`
+added to the file list, and nextpnr with `--threads 1`. Synthesis of
+`sram_core_ooc` gave 1,458 LUT4, 437 CCU2C, 83 TRELLIS_DPR16X4, 8 DP16KD
+and 5,871 TRELLIS_FF, the shell's registers included. The results at commit
+291d417 are given in the following table, with the figures of section 2
+before the change; those were not run again with one thread. In the pad
+check all 59 SRAM IOLOGIC sites were used on both seeds, as before.
+
+| Run                      | Clock    | Target MHz | Before, seed 1 | Before, seed 2 | After, seed 1 | After, seed 2 |
+|--------------------------|----------|------------|----------------|----------------|---------------|---------------|
+| out of context           | corr_clk | 160        | 174.4          | 176.9          | 166.7         | 166.6         |
+| out of context           | sram_clk | 178        | 188.1          | 186.4          | 183.3         | 193.2         |
+| pad check                | corr_clk | 120        | 168.4          | 162.0          | 156.4         | 172.2         |
+| pad check                | sram_clk | 133.33     | 188.8          | 160.1          | 182.9         | 185.6         |
+
+Some lines from the runs at commit 291d417:
+
+```
+Info: Max frequency for clock 'corr_clk': 166.69 MHz (PASS at 160.00 MHz)
+Info: Max frequency for clock 'sram_clk': 183.25 MHz (PASS at 178.00 MHz)
+Info: Max delay posedge corr_clk -> posedge sram_clk: 1.79 ns
+Info: Max delay posedge sram_clk -> posedge corr_clk: 0.94 ns
+```
+
+The worst corr_clk path is now a reader's request list tail through the
+response queue's empty test to its drop flag (6.00 ns), and the worst
+sram_clk path runs from the response queue's write pointer to the write
+queue's pointer synchronizer (5.46 ns, 3.51 ns of it routing); neither
+touches the select logic or the write data.
+
+Synthesis of `sram_delay` alone (`synth_ecp5 -nowidelut`, pads included)
+gives the flip-flop counts of the following table, from
+`rtl/sram/ooc/ff_census.py`, which groups the TRELLIS_FF cells of a netlist
+by source line and counts those with a set/reset input. The figures are
+those of commit e9645e4 before and 291d417 after.
+
+| Group | Holds | FF before | With set/reset | FF after | With set/reset |
+|---|---|---|---|---|---|
+| Input stage | slot data, steering sample, windows, slot strobes | 468 | 468 | 472 | 79 |
+| Write packer | first three samples of each slot group | 108 | 108 | 108 | 0 |
+| Request scan and push | reader scan, push register, blackout | 25 | 25 | 25 | 5 |
+| Readers (4) | age counts, stage pipelines, entry allocation, request buffers, list pointers, fill and line stages | 764 | 764 | 932 | 256 |
+| Queues (3) | Gray pointers and their synchronizers, write queue block RAM output | 312 | 150 | 312 | 150 |
+| Controller | select state, command, read tags, read word, response entry, write data | 381 | 271 | 428 | 23 |
+| Pads | address, CE#, WE#, DQ output, tristate and input | 130 | 22 | 130 | 2 |
+| Slot line | three-cycle carry, block RAM output, pointers | 330 | 225 | 330 | 18 |
+| Outputs | output pipeline, track outputs, interval pulses | 317 | 317 | 317 | 6 |
+| Steering queue and output | waiting values, their count, steering output | 794 | 794 | 794 | 266 |
+| Status | event and count registers, clears, held status | 639 | 627 | 645 | 633 |
+| Path control, synchronizers, reset copies, stop detector | flush, ready, synchronizers, reset copies, stop detector | 12 | 12 | 42 | 41 |
+| other | reader list heads and response stage, whose source line synthesis did not keep | 296 | 204 | 296 | 0 |
+| total | | 4,576 | 3,987 | 4,831 | 1,479 |
+
+The set/reset net with the most loads went from 3,181 flip-flops
+(corr_rst_n through one LUT inverter) to 63 (the copy for path control,
+slot line and status control). The 633 status flip-flops that keep a
+set/reset are the 312 held counts, cleared by six reset copies, and the 300
+running counts, whose second-start clear uses the synchronous reset input
+from six registered copies of the clear. In the input stage, 72 of the 79
+are the windows, which the first strobe after a reset clears through the
+synchronous reset input, 18 per track. The readers, controller, outputs and
+slot line keep resets only on their strobes, counts and pointers.
+
+Not checked: the full image was neither synthesized nor placed with these
+commits, so the sram_clk figure on the device (128.57 MHz in run fK) has
+not been measured again. The storage of the delay line was not moved to
+distributed RAM: the one wide buffer held in flip-flops, the steering
+values waiting for their interval (528 flip-flops), holds the line of
+planted fault M05 (`tests/mutants.csv`), and the queues and the slot line
+were already in distributed or block RAM.
+
