@@ -665,7 +665,9 @@ first cycle after the release is taken. The copies of the path reset are
 parallel second stages of its synchronizer and release on the same edge.
 Queue, buffer and pipeline data carry no reset. Control state, pointers,
 valid bits, counters, the held status, the steering output and the pad
-control levels keep theirs.
+control levels keep theirs. The windows carry none either, and the first
+strobe after a reset clears them unless it starts an interval, so the
+readers use a window of zero until the first interval start.
 
 8 Host interface
 ================
