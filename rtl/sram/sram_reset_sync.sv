@@ -21,15 +21,21 @@ module sram_reset_sync #(parameter int COPIES = 1) (
   // Every copy is a second stage of its own, so all of them release on the
   // same edge and each drives a group of at most 64 flip-flops. The keep
   // attribute stops synthesis from merging them.
-  assign rst[0] = stages[1];
+  if (COPIES == 1) begin : g_single
+    assign rst = stages[1];
+  end else begin : g_copies
+    logic [COPIES-1:1] copies;
 
-  for (genvar index = 1; index < COPIES; index++) begin : g_copy
-    (* keep *)
-    always_ff @(posedge clk or negedge async_rst_n)
-      if (!async_rst_n) rst[index] <= 1'b1;
-      else              rst[index] <= stages[0];
+    for (genvar index = 1; index < COPIES; index++) begin : g_copy
+      (* keep *)
+      always_ff @(posedge clk or negedge async_rst_n)
+        if (!async_rst_n) copies[index] <= 1'b1;
+        else              copies[index] <= stages[0];
 
-    initial rst[index] = 1'b1;
+      initial copies[index] = 1'b1;
+    end
+
+    assign rst = {copies, stages[1]};
   end
 
 endmodule
