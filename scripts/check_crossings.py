@@ -46,7 +46,7 @@ BOUNDS = {
     ("fe_up", "corr"): (8.33, "X1, X3, X4"),
     ("fe_dn", "corr"): (8.33, "X1, X3, X4"),
     ("corr", "sram"): (7.50, "X5, X6; X8 reset"),
-    ("sram", "corr"): (7.50, "X5, X6, X7"),
+    ("sram", "corr"): (7.50, "X5, X6, X7, X27"),
     ("ctrl", "corr"): (8.33, "X9, X11, X26"),
     ("corr", "ctrl"): (16.67, "X10, X12, X13, X25"),
     ("qspi", "ctrl"): (16.67, "X14"),

@@ -1,16 +1,16 @@
 // ============================================================================
-// sram_reset_sync.sv -- reset release synchronizer
+// sram_reset_sync.sv -- reset release synchronizer with parallel copies
 // ============================================================================
 
-module sram_reset_sync (
+module sram_reset_sync #(parameter int COPIES = 1) (
   input  logic clk,
   input  logic async_rst_n,
-  output logic rst
+  output logic [COPIES-1:0] rst
 );
 
   logic [1:0] stages;
 
-  always_ff @(posedge clk or negedge async_rst_n)
+  (* keep *) always_ff @(posedge clk or negedge async_rst_n)
     if (!async_rst_n) stages <= 2'b11;
     else              stages <= {stages[0], 1'b0};
 
@@ -18,6 +18,24 @@ module sram_reset_sync (
   // before its first clock edge or a falling edge of async_rst_n.
   initial stages = 2'b11;
 
-  assign rst = stages[1];
+  // Every copy is a second stage of its own, so all of them release on the
+  // same edge and each drives a group of at most 64 flip-flops. The keep
+  // attribute stops synthesis from merging them.
+  if (COPIES == 1) begin : g_single
+    assign rst = stages[1];
+  end else begin : g_copies
+    logic [COPIES-1:1] copies;
+
+    for (genvar index = 1; index < COPIES; index++) begin : g_copy
+      (* keep *)
+      always_ff @(posedge clk or negedge async_rst_n)
+        if (!async_rst_n) copies[index] <= 1'b1;
+        else              copies[index] <= stages[0];
+
+      initial copies[index] = 1'b1;
+    end
+
+    assign rst = {copies, stages[1]};
+  end
 
 endmodule
