@@ -8,7 +8,11 @@
 # writes the placed netlist, scripts/route_settings.py stores the image's
 # router2 settings in it (nextpnr's command line does not reach them), and
 # the second routes that netlist without packing or placing it again.
-# Extra options go to both invocations. FLOORPLAN selects a plan of
+# Extra options go to both invocations. The placing run always allows a
+# timing failure, because its figures are estimates and the flow must go on
+# to routing; the routing run drops that setting again unless the extra
+# options hold --timing-allow-fail, so a closure run fails on any clock that
+# misses its target after routing. FLOORPLAN selects a plan of
 # syn/floorplan.py (none by default), NETLIST another synthesized netlist,
 # ROUTE_SETTINGS adds KEY=VALUE router settings, and ROUTE_ONLY=1 routes an
 # existing placed netlist again. Routing stops after ROUTE_TIMEOUT (4 hours
@@ -30,15 +34,19 @@ if [ "${ROUTE_ONLY:-0}" != 1 ] || [ ! -f "$out/placed.json" ]; then
   rm -f "$out/placed.json"
   FLOORPLAN=${FLOORPLAN:-} nextpnr-ecp5 "${common[@]}" --json "${NETLIST:-build/synth/irc_top.json}" \
     ${FLOORPLAN:+--pre-place syn/floorplan.py} \
-    --placer "${PLACER:-static}" --seed "$seed" "$@" --no-route \
+    --placer "${PLACER:-static}" --seed "$seed" "$@" --no-route --timing-allow-fail \
     --write "$out/placed.json" -l "$out/place.log" -q || status=$?
 fi
 
 # router settings, then routing
+allow=-timing/allowFail
+for option in "$@"; do
+  [ "$option" = --timing-allow-fail ] && allow=timing/allowFail=1
+done
 if [ $status = 0 ]; then
   # shellcheck disable=SC2086
   python3 scripts/route_settings.py "$out/placed.json" "$out/route_in.json" \
-    ${ROUTE_SETTINGS:-} > "$out/route_settings.txt" || status=1
+    $allow ${ROUTE_SETTINGS:-} > "$out/route_settings.txt" || status=1
 fi
 if [ $status = 0 ]; then
   ROUTE_CLOCKS_LOG="$out/place.log" timeout "${ROUTE_TIMEOUT:-4h}" \

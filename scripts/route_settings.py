@@ -24,7 +24,9 @@ out so that each can be overridden:
   router2/currCongWeightMult               2.0 (router2's default)
   router2/estimateWeight                   0.8
 
-KEY=VALUE arguments override or add settings. The script stops with an
+KEY=VALUE arguments override or add settings, and -KEY removes one (the
+placing run's timing/allowFail, for a routing run that must meet timing).
+The script stops with an
 error when the netlist has no settings block or no router setting, so a
 change of nextpnr's format cannot pass unnoticed.
 """
@@ -52,7 +54,11 @@ def main():
         raise SystemExit(__doc__)
     source, target = sys.argv[1], sys.argv[2]
     settings = dict(ROUTE_SETTINGS)
+    removed = set()
     for item in sys.argv[3:]:
+        if item.startswith("-") and "=" not in item:
+            removed.add(item[1:])
+            continue
         if "=" not in item:
             raise SystemExit(f"route_settings: expected KEY=VALUE, got {item!r}")
         key, value = item.split("=", 1)
@@ -80,6 +86,7 @@ def main():
                 break
         else:
             entries.append([indent, key, value])
+    entries = [entry for entry in entries if entry[1] not in removed]
     new_block = ",\n".join(f'{ind}"{key}": "{value}"' for ind, key, value in entries)
     head = head[:block.start(1)] + new_block + head[block.end(1):]
     with open(target, "w", encoding="utf-8") as handle:
@@ -87,6 +94,8 @@ def main():
         handle.write(tail)
     for key, value in settings.items():
         print(f"route_settings: {key} = {value}")
+    for key in sorted(removed):
+        print(f"route_settings: {key} removed")
 
 
 if __name__ == "__main__":
