@@ -11,14 +11,18 @@ PKG     := rtl/common/irc_pkg.sv
 RTL     := $(PKG) $(sort $(filter-out $(PKG),$(wildcard rtl/*/*.sv)))
 DATA    := $(wildcard rtl/*/*.hex)
 LPF     := constraints/irc.lpf
-CASES   := $(notdir $(patsubst %/case.json,%,$(wildcard tests/cases/*/case.json)))
+LONG    := full_rate
+PROBE   := full_rate_probe
+CASES   := $(filter-out $(LONG),$(notdir $(patsubst %/case.json,%,$(wildcard tests/cases/*/case.json))))
+TOP     := $(filter-out $(PROBE),$(CASES)) $(addprefix directed/,$(notdir $(wildcard tb/directed/*)))
 SEED    ?= 1
 JOBS    ?= 4
 STAGE   := scripts/stage.sh
 
-.PHONY: all ci lint test model-test unit cases sim sim-directed sim-icarus synth \
-        primitives primitives-star pack constraints model pnr pnr-diagnostic synth-hier crossings-check \
-        mutants mutant-check-rtl mutant-check-constraints sim-netlist clean
+.PHONY: all ci lint test model-test unit cases sim coverage sim-icarus sim-long sim-long-speed synth \
+        primitives primitives-image primitives-lag primitives-star pack constraints model pnr \
+        pnr-diagnostic synth-hier crossings-check mutants mutant-check-rtl mutant-check-constraints \
+        sim-netlist clean
 
 all: test synth pack
 
@@ -26,9 +30,16 @@ all: test synth pack
 # Continuous integration
 # ============================================================================
 
+# Every stage starts at once, the full-image synthesis first because it is
+# the longest. The stimulus is written before, because several stages read it.
+CI_STAGES := synth-checks mutants coverage unit lint constraints crossings-check model-test sim-icarus
+
 ci:
-	$(MAKE) lint constraints crossings-check
-	$(MAKE) -j$(JOBS) test synth-checks mutants
+	$(MAKE) cases
+	$(MAKE) -j$(JOBS) $(addprefix stage-,$(CI_STAGES))
+
+stage-%:
+	/usr/bin/time -f "time $*: %e s wall, %U s user, %S s system" $(MAKE) $*
 
 synth-checks: primitives primitives-star pack
 
@@ -53,7 +64,7 @@ lint:
 # Tests
 # ============================================================================
 
-test: model-test unit sim sim-directed sim-icarus
+test: model-test unit coverage sim-icarus
 
 model-test:
 	cd model && python3 -m pytest -q
@@ -69,15 +80,24 @@ SRAM_TESTS := sram_steady sram_window_step_down sram_window_jump sram_steer_rest
               sram_turnaround sram_write_overflow sram_reset_sram_mid_traffic \
               sram_reset_corr_mid_traffic sram_reset_both sram_nobl_forward
 
+CASE_JOBS    ?= $(JOBS)
+COVERAGE_MIN ?= 90
+
 unit:
-	python3 scripts/run_cases.py unit/lag unit/lag140 $(addprefix unit/sram/,$(SRAM_TESTS))
+	python3 scripts/run_cases.py -j $(CASE_JOBS) --log build/unit_cases \
+	  unit/lag unit/lag140 $(addprefix unit/sram/,$(SRAM_TESTS))
 
+# every top-level case on one plain model
 sim: cases
-	tb/run.sh --coverage main_path
+	python3 scripts/run_cases.py -j $(CASE_JOBS) --log build/cases $(TOP)
 
-sim-directed: cases
-	python3 scripts/run_cases.py $(addprefix directed/,$(notdir $(wildcard tb/directed/*))) \
-	  commit_latch saturation smoke
+# every top-level case on one coverage model, merged over the whole RTL
+coverage: cases
+	rm -rf build/coverage
+	python3 scripts/run_cases.py -j $(CASE_JOBS) --coverage --log build/coverage/cases $(TOP)
+	verilator_coverage --write-info build/coverage/merged.info \
+	  $(foreach case,$(TOP),build/tb/$(notdir $(case))/coverage.dat)
+	python3 tb/coverage_summary.py --min $(COVERAGE_MIN) --out build/coverage build/coverage/merged.info $(RTL)
 
 sim-icarus: cases
 	tb/run.sh --sim icarus --short 20 smoke
@@ -99,9 +119,13 @@ synth-hier:
 	$(STAGE) build/stamps/synth_hier "$(RTL) $(DATA) syn/synth_hier.ys build/synth_hier/files.f" \
 	  build/synth_hier/irc_top.json yosys -q -l build/synth_hier/synth.log -s syn/synth_hier.ys
 
-primitives: synth
-	mkdir -p build/unit
+primitives: primitives-image primitives-lag
+
+primitives-image: synth
 	python3 scripts/check_primitives.py build/synth/irc_top.json irc_top
+
+primitives-lag:
+	mkdir -p build/unit
 	$(STAGE) build/stamps/synth_lag "$(PKG) $(wildcard rtl/corr/*.sv)" build/unit/lag_correlator.json \
 	  yosys -q -l build/unit/lag_correlator.log -p "read_slang -D SYNTHESIS $(PKG) $(wildcard rtl/corr/*.sv) \
 	  --top lag_correlator; synth_ecp5 -nowidelut -top lag_correlator -json build/unit/lag_correlator.json"
@@ -164,6 +188,31 @@ crossings-check:
 	@echo "crossings-check: routed.log passes, over_bound and unknown_clock fail"
 
 # ============================================================================
+# Full-length run (outside CI)
+# ============================================================================
+
+# The case is expanded under build/long, because its stimulus takes about
+# 2.2 GB. The model's comparison and the rate count follow the run.
+LONG_CASE    ?= full_rate
+LONG_THREADS ?= 1
+
+sim-long:
+	mkdir -p build/long/$(LONG_CASE)
+	cmp -s tests/cases/$(LONG_CASE)/case.json build/long/$(LONG_CASE)/case.json || \
+	  cp tests/cases/$(LONG_CASE)/case.json build/long/$(LONG_CASE)/case.json
+	tb/run.sh --threads $(LONG_THREADS) --out build/long/$(LONG_CASE)/out build/long/$(LONG_CASE)
+	python3 scripts/rates.py build/long/$(LONG_CASE)/out --out build/long/$(LONG_CASE)/rates.txt
+
+# simulation speed at the full coherent length, on a short run of the probe
+SPEED_US      ?= 1500
+SPEED_THREADS ?= 1 2
+
+sim-long-speed: cases
+	for threads in $(SPEED_THREADS); do \
+	  tb/run.sh --threads $$threads --short $(SPEED_US) --out build/long/speed_t$$threads full_rate_probe; \
+	done
+
+# ============================================================================
 # Netlist smoke test (outside CI)
 # ============================================================================
 
@@ -181,9 +230,10 @@ mutants:
 
 SRAM_PASSING := $(filter-out sram_clock_hold_low sram_reset_%,$(SRAM_TESTS))
 
+# cheapest first, because the first check that fails ends the run
 mutant-check-rtl:
-	tb/unit/lag/run.sh
 	tb/unit/sram/run.sh $(SRAM_PASSING)
+	tb/unit/lag/run.sh
 	tb/run.sh main_path
 
 mutant-check-constraints:

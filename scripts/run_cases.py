@@ -2,27 +2,44 @@
 # ============================================================================
 # run_cases.py -- run testbench cases against the listed misses
 # ============================================================================
-"""Run testbench cases and unit tests and judge the results against
-tests/known_misses.csv.
+"""Run testbench cases and unit tests in parallel and judge the results
+against tests/known_misses.csv.
 
-usage: run_cases.py CASE...
+usage: run_cases.py [-j N] [--coverage] [--timeout S] [--log DIR] CASE...
 
 CASE is a top-level case for tb/run.sh, unit/lag or unit/lag140 for the lag
 array's lockstep test at 128 or 140 lags, or unit/sram/NAME for one SRAM
 delay line unit test.
 
-A case passes when tb/run.sh passes. A failing case that is listed in the
-known misses is reported as a listed miss; a failing case that is not
-listed, or a listed case that now passes, fails the run, so the list always
-says exactly what fails.
+The top-level model is built once (tb/run.sh --build-only) and every case
+then runs on it. The SRAM unit tests share one build and run as one job.
+
+A top-level case passes when tb/run.sh passes and the map comparison
+reports every map compared and none failed. A unit test passes on its own
+result line. A failing case that is listed in the known misses is reported
+as a listed miss; a failing case that is not listed, or a listed case that
+now passes, fails the run, so the list always says exactly what fails. A
+case that runs past the time limit always fails.
 """
 
+import argparse
+import concurrent.futures
 import csv
+import json
+import os
+import pathlib
+import re
+import signal
 import subprocess
 import sys
+import threading
 import time
 
 MISSES = "tests/known_misses.csv"
+
+# Expected seconds on a quiet machine, to start the longest jobs first.
+UNIT_SECONDS = {"unit/lag": 150, "unit/lag140": 160, "unit/sram": 240}
+CYCLES_PER_SECOND = 30000
 
 
 def listed():
@@ -31,42 +48,194 @@ def listed():
         return {row["case"]: row["reason"] for row in rows}
 
 
-def main():
-    cases = sys.argv[1:]
-    if not cases:
-        raise SystemExit("run_cases: no case given")
-    misses = listed()
-    passed = failed = missed = 0
-    for case in cases:
+def case_folder(case):
+    for candidate in (case, f"tests/cases/{case}", f"tb/{case}"):
+        if os.path.isfile(os.path.join(candidate, "case.json")):
+            return candidate
+    return None
+
+
+def expected_seconds(case):
+    if case in UNIT_SECONDS:
+        return UNIT_SECONDS[case]
+    folder = case_folder(case)
+    if folder is None:
+        return 0
+    with open(os.path.join(folder, "case.json"), encoding="utf-8") as handle:
+        settings = json.load(handle)
+    frame = settings.get("frame", {})
+    slots = (settings.get("seconds", 1) + 1) * frame.get("coh_blocks", 8) * frame.get("sec_intervals", 40) * 200
+    return 3 * slots / CYCLES_PER_SECOND
+
+
+# ---------------------------------------------------------------- jobs
+class Job:
+    def __init__(self, name, command, log, environment=None):
+        self.name = name
+        self.command = command
+        self.log = log
+        self.environment = environment
+        self.status = None
+        self.timed_out = False
+        self.wall = 0.0
+        self.cpu = 0.0
+
+    def run(self, limit):
         started = time.time()
-        if case == "unit/lag":
+        with open(self.log, "w", encoding="utf-8") as output:
+            process = subprocess.Popen(self.command, stdout=output, stderr=subprocess.STDOUT,
+                                       env=self.environment, start_new_session=True)
+
+            # The whole process group goes at the limit, simulator included.
+            def stop():
+                self.timed_out = True
+                try:
+                    os.killpg(process.pid, signal.SIGKILL)
+                except ProcessLookupError:
+                    pass
+
+            timer = threading.Timer(limit, stop)
+            timer.start()
+            _, status, usage = os.wait4(process.pid, 0)
+            timer.cancel()
+            process.returncode = os.waitstatus_to_exitcode(status)
+        self.status = process.returncode
+        self.wall = time.time() - started
+        self.cpu = usage.ru_utime + usage.ru_stime
+        return self
+
+    def text(self):
+        return pathlib.Path(self.log).read_text(encoding="utf-8", errors="replace")
+
+
+def top_verdict(job, name):
+    """Pass only on run.sh's PASS line and a comparison with no failed map."""
+    text = job.text()
+    if job.status != 0 or not re.search(rf"^run\.sh: {re.escape(name)} \S+ \S+: PASS$", text, re.M):
+        return False
+    compared = re.findall(r"^(\d+) passed, (\d+) failed$", text, re.M)
+    return bool(compared) and int(compared[-1][0]) > 0 and int(compared[-1][1]) == 0
+
+
+def unit_verdict(job):
+    result = re.findall(r"^(\d+) passed, (\d+) failed$", job.text(), re.M)
+    return job.status == 0 and bool(result) and int(result[-1][0]) > 0 and int(result[-1][1]) == 0
+
+
+def sram_verdicts(job, names):
+    """Per-test verdicts from the SRAM run's table; a missing row fails."""
+    text = job.text()
+    verdicts = {}
+    for name in names:
+        row = re.search(rf"^{re.escape(name)}\s+(PASS|FAIL)\s+\d+ s$", text, re.M)
+        verdicts[name] = bool(row) and row.group(1) == "PASS" and not job.timed_out
+    return verdicts
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("cases", nargs="+")
+    parser.add_argument("-j", "--jobs", type=int, default=1, help="jobs at a time")
+    parser.add_argument("--coverage", action="store_true", help="top-level cases on the coverage model")
+    parser.add_argument("--timeout", type=float, default=3600.0, help="time limit of one job in seconds")
+    parser.add_argument("--log", default="build/cases", help="folder of the job logs and the time table")
+    args = parser.parse_args()
+
+    misses = listed()
+    log_folder = pathlib.Path(args.log)
+    log_folder.mkdir(parents=True, exist_ok=True)
+    flags = ["--coverage"] if args.coverage else []
+    top_cases = [case for case in args.cases if not case.startswith("unit/")]
+    sram_tests = [case[len("unit/sram/"):] for case in args.cases if case.startswith("unit/sram/")]
+    unknown = [case for case in args.cases
+               if case.startswith("unit/") and case not in ("unit/lag", "unit/lag140")
+               and not case.startswith("unit/sram/")]
+    if unknown:
+        raise SystemExit(f"run_cases: unknown unit test {', '.join(unknown)}")
+
+    def safe(name):
+        return name.replace("/", "_")
+
+    # one build of the top-level model
+    results = {}
+    jobs = []
+    if top_cases:
+        build = Job("build", ["tb/run.sh", "--build-only", *flags], str(log_folder / "build.log"))
+        build.run(args.timeout)
+        print(f"run_cases: model built in {build.wall:.0f} s ({build.cpu:.0f} s CPU)", flush=True)
+        if build.status != 0:
+            print("\n".join("    " + line for line in build.text().splitlines()[-12:]))
+            note = "model build reached the time limit" if build.timed_out else "model build failed"
+            for case in top_cases:
+                results[case] = (False, note, build)
+            top_cases = []
+        jobs.append(build)
+    queue = []
+    for case in top_cases:
+        queue.append(Job(case, ["tb/run.sh", "--no-build", *flags, case], str(log_folder / f"{safe(case)}.log")))
+    for case in ("unit/lag", "unit/lag140"):
+        if case in args.cases:
             command = ["tb/unit/lag/run.sh"]
-        elif case == "unit/lag140":
-            command = ["tb/unit/lag/run.sh", "--lags", "140", "--out", "build/tb_unit_lag140"]
-        elif case.startswith("unit/sram/"):
-            command = ["tb/unit/sram/run.sh", case[len("unit/sram/"):]]
-        else:
-            command = ["tb/run.sh", case]
-        result = subprocess.run(command, capture_output=True, text=True)
-        seconds = time.time() - started
-        tail = [line for line in (result.stdout + result.stderr).splitlines() if line.strip()]
-        ok = result.returncode == 0
+            if case == "unit/lag140":
+                command += ["--lags", "140", "--out", "build/tb_unit_lag140"]
+            queue.append(Job(case, command, str(log_folder / f"{safe(case)}.log")))
+    if sram_tests:
+        environment = dict(os.environ, TB_UNIT_JOBS=str(max(1, min(args.jobs, 4))))
+        queue.append(Job("unit/sram", ["tb/unit/sram/run.sh", *sram_tests],
+                         str(log_folder / "unit_sram.log"), environment))
+    queue.sort(key=lambda job: -expected_seconds(job.name))
+
+    # runs, longest expected first
+    started = time.time()
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        futures = [pool.submit(job.run, args.timeout) for job in queue]
+        for future in concurrent.futures.as_completed(futures):
+            job = future.result()
+            jobs.append(job)
+            note = "time limit reached" if job.timed_out else ""
+            if job.name == "unit/sram":
+                for name, ok in sram_verdicts(job, sram_tests).items():
+                    results[f"unit/sram/{name}"] = (ok, note, job)
+            elif job.name.startswith("unit/"):
+                results[job.name] = (unit_verdict(job) and not job.timed_out, note, job)
+            else:
+                name = os.path.basename(job.name.rstrip("/"))
+                results[job.name] = (top_verdict(job, name) and not job.timed_out, note, job)
+            print(f"run_cases: {job.name} finished in {job.wall:.0f} s ({job.cpu:.0f} s CPU)", flush=True)
+
+    # verdicts in the order given
+    passed = failed = missed = 0
+    for case in args.cases:
+        ok, note, job = results[case]
+        timing = f"({job.wall:.0f} s)"
+        tail = [line for line in job.text().splitlines() if line.strip()]
+        if job.name == "unit/sram":
+            tail = [line for line in tail if line.startswith(case[len("unit/sram/"):])] or tail
         if ok and case not in misses:
             passed += 1
-            print(f"run_cases: {case}: pass ({seconds:.0f} s)")
+            print(f"run_cases: {case}: pass {timing}")
         elif ok:
             failed += 1
             print(f"run_cases: {case}: FAIL, listed as a miss but passes; update {MISSES}")
-        elif case in misses:
+        elif case in misses and not job.timed_out:
             missed += 1
-            print(f"run_cases: {case}: listed miss ({misses[case]}) ({seconds:.0f} s)")
+            print(f"run_cases: {case}: listed miss ({misses[case]}) {timing}")
             for line in tail[-4:]:
                 print(f"    {line}")
         else:
             failed += 1
-            print(f"run_cases: {case}: FAIL ({seconds:.0f} s)")
+            print(f"run_cases: {case}: FAIL {timing}{', ' + note if note else ''}; log {job.log}")
             for line in tail[-12:]:
                 print(f"    {line}")
+
+    # time table of the jobs
+    table = log_folder / "times.txt"
+    with open(table, "w", encoding="utf-8") as handle:
+        handle.write(f"{'job':32s} {'wall_s':>8s} {'cpu_s':>8s}\n")
+        for job in sorted(jobs, key=lambda job: -job.wall):
+            handle.write(f"{job.name:32s} {job.wall:8.1f} {job.cpu:8.1f}\n")
+    print(f"run_cases: {len(jobs)} jobs in {time.time() - started:.0f} s on {args.jobs} at a time, "
+          f"{sum(job.cpu for job in jobs):.0f} s CPU; times in {table}")
     print(f"run_cases: {missed} listed miss(es)")
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 and passed > 0 else 1

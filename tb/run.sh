@@ -5,14 +5,16 @@
 #
 # tb/run.sh [--sim verilator|icarus] [--top rtl|standin] [--bug NAME]
 #           [--coverage] [--threads N] [--opt LEVEL] [--out DIR] [--short US]
-#           [--netlist FILE] CASE
+#           [--netlist FILE] [--build-only | --no-build] CASE
 # tb/run.sh selftest
 #
 # CASE is a folder or a name under tests/cases. The run passes only when the
 # testbench finishes with no error and the comparison accepts every map. A
 # short run stops US microseconds after the acquisition PPS, reads no maps
 # and passes on the testbench's own checks alone. A netlist written by
-# Yosys (module irc_top) replaces the RTL with --netlist.
+# Yosys (module irc_top) replaces the RTL with --netlist. --build-only
+# builds the Verilator model and needs no case; --no-build runs a case on
+# the model that is already built, so parallel runs never share a build.
 
 set -euo pipefail
 
@@ -30,6 +32,8 @@ netlist=
 opt=${TB_OPT:--O3}
 out=
 case_arg=
+build=1
+run=1
 
 while [ $# -gt 0 ]; do
   case $1 in
@@ -42,40 +46,46 @@ while [ $# -gt 0 ]; do
     --out)      out=$2; shift 2 ;;
     --short)    short=$2; shift 2 ;;
     --netlist)  netlist=$2; top=netlist; shift 2 ;;
+    --build-only) run=0; shift ;;
+    --no-build) build=0; shift ;;
     selftest)   exec "$root/tb/selftest/selftest.sh" ;;
     -*)         echo "run.sh: unknown option $1" >&2; exit 2 ;;
     *)          case_arg=$1; shift ;;
   esac
 done
 
-[ -n "$case_arg" ] || { echo "run.sh: no case given" >&2; exit 2; }
-for candidate in "$case_arg" "tests/cases/$case_arg" "tb/$case_arg"; do
-  if [ -d "$candidate" ]; then case_dir=$(cd "$candidate" && pwd); break; fi
-done
-[ -n "${case_dir:-}" ] || { echo "run.sh: no case folder for $case_arg" >&2; exit 1; }
-name=$(basename "$case_dir")
+[ $build = 1 ] || [ $run = 1 ] || { echo "run.sh: --build-only and --no-build exclude each other" >&2; exit 2; }
 
-# Directed cases keep only case.json under tb/, and are expanded under build/.
-if [ "${case_dir#$root/tb/}" != "$case_dir" ]; then
-  stage=$root/build/tb/cases/$name
-  mkdir -p "$stage"
-  for file in case.json timed.hex; do
-    [ -f "$case_dir/$file" ] && ! cmp -s "$case_dir/$file" "$stage/$file" && cp -p "$case_dir/$file" "$stage/$file"
+# ---------------------------------------------------------------- case
+if [ $run = 1 ]; then
+  [ -n "$case_arg" ] || { echo "run.sh: no case given" >&2; exit 2; }
+  for candidate in "$case_arg" "tests/cases/$case_arg" "tb/$case_arg"; do
+    if [ -d "$candidate" ]; then case_dir=$(cd "$candidate" && pwd); break; fi
   done
-  case_dir=$stage
-fi
+  [ -n "${case_dir:-}" ] || { echo "run.sh: no case folder for $case_arg" >&2; exit 1; }
+  name=$(basename "$case_dir")
 
-# ---------------------------------------------------------------- stimulus
-# RTL cases are expanded by the generator whenever case.json is newer.
-if [ -f "$case_dir/case.json" ]; then
-  if [ ! -f "$case_dir/direct.hex" ] || [ "$case_dir/case.json" -nt "$case_dir/direct.hex" ]; then
-    [ -f model/gen_case.py ] || { echo "run.sh: model/gen_case.py missing" >&2; exit 1; }
-    python3 model/gen_case.py "$case_dir"
+  # Directed cases keep only case.json under tb/, and are expanded under build/.
+  if [ "${case_dir#$root/tb/}" != "$case_dir" ]; then
+    stage=$root/build/tb/cases/$name
+    mkdir -p "$stage"
+    for file in case.json timed.hex; do
+      [ -f "$case_dir/$file" ] && ! cmp -s "$case_dir/$file" "$stage/$file" && cp -p "$case_dir/$file" "$stage/$file"
+    done
+    case_dir=$stage
   fi
+
+  # RTL cases are expanded by the generator whenever case.json is newer.
+  if [ -f "$case_dir/case.json" ]; then
+    if [ ! -f "$case_dir/direct.hex" ] || [ "$case_dir/case.json" -nt "$case_dir/direct.hex" ]; then
+      [ -f model/gen_case.py ] || { echo "run.sh: model/gen_case.py missing" >&2; exit 1; }
+      python3 model/gen_case.py "$case_dir"
+    fi
+  fi
+  for file in plusargs.txt direct.hex reflected.hex host.hex; do
+    [ -f "$case_dir/$file" ] || { echo "run.sh: $case_dir/$file missing" >&2; exit 1; }
+  done
 fi
-for file in plusargs.txt direct.hex reflected.hex host.hex; do
-  [ -f "$case_dir/$file" ] || { echo "run.sh: $case_dir/$file missing" >&2; exit 1; }
-done
 
 # ---------------------------------------------------------------- sources
 tb_files=(tb/tb_pkg.sv tb/tb_delay.sv tb/fe_model.sv tb/pps_source.sv tb/ref_source.sv
@@ -100,8 +110,11 @@ fi
 tag=${sim}_${top}
 if [ -n "$bug" ]; then defines+=("-DSTANDIN_BUG_$bug"); tag=${tag}_${bug,,}; fi
 [ $coverage = 1 ] && tag=${tag}_cov
+[ "$threads" = 1 ] || tag=${tag}_t$threads
 obj=build/tb/obj/$tag
-if [ -z "$out" ]; then
+if [ $run = 0 ]; then
+  out=${out:-$obj}
+elif [ -z "$out" ]; then
   out=build/tb/$name
   [ "$sim" = icarus ] && out=$out/icarus
 fi
@@ -109,27 +122,42 @@ fi
 # same time must not share one object folder.
 [ "$top" = netlist ] && obj=$out/obj_$tag
 mkdir -p "$obj" "$out"
-rm -f "$out"/map_t*_tag*.hex "$out"/tb_summary.txt "$out"/markers_*.txt
+rm -f "$out"/map_t*_tag*.hex "$out"/tb_summary.txt "$out"/markers_*.txt "$out"/coverage.*
 
 # ---------------------------------------------------------------- build
 log=$out/build_$sim.log
+if [ $build = 0 ]; then
+  model=$obj/tb_top
+  [ "$sim" = icarus ] && model=$obj/tb_top.vvp
+  [ -f "$model" ] || { echo "run.sh: no model $model, build it with --build-only" >&2; exit 1; }
+  echo "run.sh: running the model built in $obj" > "$log"
+fi
+# One build at a time in an object folder, whoever starts it.
+exec 9> "$obj.lock"
+flock 9
 if [ "$sim" = verilator ]; then
   extra=()
   [ $coverage = 1 ] && extra+=(--coverage-line)
-  verilator --binary --timing --top-module tb_top --timescale 1ns/1ps "$opt" \
-    --threads "$threads" -j "$(nproc)" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-SPECIFYIGN \
+  [ $build = 0 ] || verilator --binary --timing --top-module tb_top --timescale 1ns/1ps "$opt" \
+    --threads "$threads" -j "${TB_BUILD_JOBS:-$(nproc)}" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-SPECIFYIGN \
     -I"$cells" --Mdir "$obj" -o tb_top "${extra[@]}" "${defines[@]}" \
     "${tb_files[@]}" "${dut_files[@]}" > "$log" 2>&1 \
     || { tail -30 "$log"; echo "run.sh: verilator build failed ($log)" >&2; exit 1; }
   command=("$obj/tb_top")
   [ $coverage = 1 ] && command+=("+verilator+coverage+file+$out/coverage.dat")
 elif [ "$sim" = icarus ]; then
-  iverilog -g2012 -s tb_top -I"$cells" -o "$obj/tb_top.vvp" "${defines[@]}" \
+  [ $build = 0 ] || iverilog -g2012 -s tb_top -I"$cells" -o "$obj/tb_top.vvp" "${defines[@]}" \
     "${tb_files[@]}" "${dut_files[@]}" > "$log" 2>&1 \
     || { tail -30 "$log"; echo "run.sh: iverilog build failed ($log)" >&2; exit 1; }
   command=(vvp -n "$obj/tb_top.vvp")
 else
   echo "run.sh: unknown simulator $sim" >&2; exit 2
+fi
+
+flock -u 9
+if [ $run = 0 ]; then
+  echo "run.sh: built $obj"
+  exit 0
 fi
 
 # ---------------------------------------------------------------- run
@@ -162,7 +190,7 @@ elif [ "$top" = standin ]; then
 else
   compare=${COMPARE:-model/compare.py}
   if [ -f "$compare" ]; then
-    python3 "$compare" "$case_dir" "$out" || verdict=FAIL
+    python3 "$compare" ${COMPARE_WORKERS:+--workers "$COMPARE_WORKERS"} "$case_dir" "$out" || verdict=FAIL
   else
     echo "run.sh: $compare missing, maps not compared"; verdict=FAIL
   fi
