@@ -30,8 +30,10 @@ all: test synth pack
 # Continuous integration
 # ============================================================================
 
-# Every stage starts at once, the full-image synthesis first because it is
-# the longest. The stimulus is written before, because several stages read it.
+# Every stage starts at once. The full-image synthesis and packing are the
+# longest chain, so they start first and every other stage runs niced to
+# leave them a core. The stimulus is written before, because several stages
+# read it.
 CI_STAGES := synth-checks mutants coverage unit lint constraints crossings-check model-test sim-icarus
 
 ci:
@@ -39,7 +41,8 @@ ci:
 	$(MAKE) -j$(JOBS) $(addprefix stage-,$(CI_STAGES))
 
 stage-%:
-	/usr/bin/time -f "time $*: %e s wall, %U s user, %S s system" $(MAKE) $*
+	/usr/bin/time -f "time $*: %e s wall, %U s user, %S s system" \
+	  $(if $(filter synth-checks,$*),,nice -n 10) $(MAKE) $*
 
 synth-checks: primitives primitives-star pack
 

@@ -210,7 +210,9 @@ def main():
         timing = f"({job.wall:.0f} s)"
         tail = [line for line in job.text().splitlines() if line.strip()]
         if job.name == "unit/sram":
-            tail = [line for line in tail if line.startswith(case[len("unit/sram/"):])] or tail
+            row = [line for line in tail if line.split()[:1] == [case[len("unit/sram/"):]]]
+            timing = f"({row[0].split()[-2]} s of the SRAM job)" if row else timing
+            tail = row or tail
         if ok and case not in misses:
             passed += 1
             print(f"run_cases: {case}: pass {timing}")
