@@ -48,6 +48,11 @@ module qspi_host (
   bit          in_frame     = 0;
   realtime     last_cs_rise = -1.0e9;
 
+  // A READ asks for its first words at rising edge 9, the first dummy cycle.
+  event        read_started, read_request;
+  realtime     request_time = 0.0;
+  int          reads        = 0;
+
   function automatic void bus_error(string text);
     bus_errors++;
     if (bus_errors <= 10) tb_error("qspi", text);
@@ -81,7 +86,7 @@ module qspi_host (
     sck = 1'b0;
   endtask
 
-  task automatic cycle_idle();
+  task automatic cycle_idle(input bit request = 0);
     #(out_delay);
     driving = 1'b0;
     #(half - out_delay - setup);
@@ -90,6 +95,10 @@ module qspi_host (
 `endif
     #(setup);
     sck = 1'b1;
+    if (request) begin
+      request_time = $realtime;
+      -> read_request;
+    end
     #(half);
     sck = 1'b0;
   endtask
@@ -132,6 +141,12 @@ module qspi_host (
   endtask
 
   // ---------------------------------------------------------------- frames
+  task automatic start_read();
+    begin_frame();
+    reads++;
+    -> read_started;
+  endtask
+
   // WRITE of count words from buffer[0] on.
   task automatic write_frame(input logic [23:0] address, input int count);
     begin_frame();
@@ -144,10 +159,10 @@ module qspi_host (
 
   // READ of count words into buffer[0] on.
   task automatic read_frame(input logic [23:0] address, input int count, output logic [7:0] status);
-    begin_frame();
+    start_read();
     send_byte(READ);
     send_address(address);
-    for (int i = 0; i < DUMMY_CYCLES; i++) cycle_idle();
+    for (int i = 0; i < DUMMY_CYCLES; i++) cycle_idle(i == 0);
     receive_byte(status);
     for (int w = 0; w < count; w++) begin
       logic [31:0] word;
@@ -162,14 +177,14 @@ module qspi_host (
   realtime gate_opened, gate_passed;
 
   task automatic read_frame_gated(input logic [23:0] address, input int count, output logic [7:0] status);
-    begin_frame();
+    start_read();
     send_byte(READ);
     for (int i = 5; i >= 1; i--) cycle_out(address[4 * i +: 4]);
     wait (gate === 1'b1);
     gate_opened = $realtime;
     cycle_out(address[3:0]);
     gate_passed = $realtime;
-    for (int i = 0; i < DUMMY_CYCLES; i++) cycle_idle();
+    for (int i = 0; i < DUMMY_CYCLES; i++) cycle_idle(i == 0);
     receive_byte(status);
     for (int w = 0; w < count; w++) begin
       logic [31:0] word;

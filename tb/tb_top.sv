@@ -44,6 +44,21 @@ module tb_top;
     .sram_mode     (sram_mode));
 
   // ---------------------------------------------------------------- reset probe
+  localparam int RESET_NONE     = 0;
+  localparam int RESET_WAITING  = 1;
+  localparam int RESET_HELD     = 2;
+  localparam int RESET_RELEASED = 3;
+  int      reset_state     = RESET_NONE;
+  string   reset_domain;
+  realtime reset_asserted  = 0.0;
+  realtime reset_released  = 0.0;
+  int      reset_hit_read  = -1;
+  bit      reset_followed  = 0;
+  int      reset_fault     = -1;
+  int      deselect_checks = 0;
+  int      deselect_errors = 0;
+  bit      hit_judged      = 0;
+
   // The only look inside the image: the reset of the domain named by
   // +first_access (ctrl, corr or sram), used to place a host access in the
   // first cycle after that reset ends.
@@ -57,20 +72,23 @@ module tb_top;
     if (first_access != "" && probe_select == 0) tb_error("tb", {"unknown domain +first_access=", first_access});
   end
 
-  // A netlist keeps no such names, so the probe is absent there.
+  // A netlist keeps no such names, so the probe is absent there. While a
+  // domain reset of section 6 is forced, the probe follows that reset.
   logic reset_probe;
+  logic power_probe;
 `ifdef TB_NETLIST
-  assign reset_probe = 1'b1;
+  assign power_probe = 1'b1;
   initial if (probe_select != 0) tb_error("tb", "+first_access needs the RTL, not a netlist");
 `else
   always_comb
     case (probe_select)
-      1:       reset_probe = dut.ctrl_rst_n;
-      2:       reset_probe = dut.corr_rst_n;
-      3:       reset_probe = dut.sram_rst_n;
-      default: reset_probe = 1'b1;
+      1:       power_probe = dut.ctrl_rst_n;
+      2:       power_probe = dut.corr_rst_n;
+      3:       power_probe = dut.sram_rst_n;
+      default: power_probe = 1'b1;
     endcase
 `endif
+  assign reset_probe = power_probe && reset_state != RESET_HELD;
 
   // ---------------------------------------------------------------- board
   fe_model #(.NAME("fe_up"), .FILE("direct.hex"))    up   (.clk(fe_up_clk), .data(fe_up_d), .pps(pps));
@@ -204,7 +222,9 @@ module tb_top;
   // ---------------------------------------------------------------- host access
   task automatic read_words(input logic [23:0] address, input int count, input string what,
                             output logic [7:0] status);
+    reset_turn();
     host.read_frame(address, count, status);
+    if (host.reads == reset_hit_read) judge_hit(status, count);
     check_status($sformatf("READ %s", what), status, 1);
     if (status[STATUS_REFUSED])
       for (int i = 0; i < count; i++)
@@ -270,11 +290,304 @@ module tb_top;
     end
   endtask
 
+  // ---------------------------------------------------------------- domain reset
+  // +reset_domain forces one domain's reset at the clock monitor's output, as
+  // the monitor would assert it: at once, 40 ns after a READ's request edge
+  // (the first READ started after +reset_at_ns), and released at a rising
+  // edge of the domain's own clock +reset_ns later. The port's answers
+  // around it are judged by interface section 6 and specification 13.3.
+  localparam logic [23:0] REG_COH_BLOCKS = 24'h000004;
+  localparam logic [23:0] REG_LEAD_0     = 24'h000047;
+  localparam logic [23:0] REG_SEQUENCE_0 = 24'h000049;
+  localparam int          COMMIT_OFFSET  = 8;
+  // Interface section 6: a ctrl reset is seen ready by the port within 0.3 us.
+  localparam realtime     CTRL_READY_NS  = 300.0;
+
+
+  // Icarus 13 will not force a variable driven through a port, so the
+  // forced resets run in Verilator only.
+  task automatic hold_reset(input bit hold);
+`ifndef TB_NETLIST
+`ifndef __ICARUS__
+    case (reset_domain)
+      "fe_up": if (hold) force dut.fe_up_rst_n = 1'b0; else release dut.fe_up_rst_n;
+      "fe_dn": if (hold) force dut.fe_dn_rst_n = 1'b0; else release dut.fe_dn_rst_n;
+      "corr":  if (hold) force dut.corr_rst_n  = 1'b0; else release dut.corr_rst_n;
+      "ctrl":  if (hold) force dut.ctrl_rst_n  = 1'b0; else release dut.ctrl_rst_n;
+      "sram":  if (hold) force dut.sram_rst_n  = 1'b0; else release dut.sram_rst_n;
+      "qspi":  if (hold) force dut.qspi_rst_n  = 1'b0; else release dut.qspi_rst_n;
+      default: ;
+    endcase
+`endif
+`endif
+  endtask
+
+  // The release leaves 0.1 ns after the edge, as from a flip-flop.
+  task automatic domain_edge();
+`ifndef TB_NETLIST
+    case (reset_domain)
+      "fe_up": @(posedge fe_up_clk);
+      "fe_dn": @(posedge fe_dn_clk);
+      "corr":  @(posedge dut.corr_clk);
+      "ctrl":  @(posedge dut.ctrl_clk);
+      "sram":  @(negedge sram_clk);
+      "qspi":  @(posedge dut.mon_clk);
+      default: ;
+    endcase
+`endif
+    #(0.1);
+  endtask
+
+  initial begin : domain_reset
+    realtime earliest, window;
+    int      reads;
+    reset_domain = plus_string("reset_domain", "");
+    if (reset_domain != "") begin
+      if (reset_domain != "fe_up" && reset_domain != "fe_dn" && reset_domain != "corr" &&
+          reset_domain != "ctrl" && reset_domain != "sram" && reset_domain != "qspi")
+        tb_error("tb", {"unknown +reset_domain=", reset_domain, "; the mon domain has no reset"});
+`ifdef TB_NETLIST
+      tb_error("tb", "+reset_domain needs the RTL, not a netlist");
+`endif
+`ifdef __ICARUS__
+      tb_error("tb", "+reset_domain needs Verilator");
+`endif
+      reset_state = RESET_WAITING;
+      wait (pps_scheduled);
+      earliest = pps_first + plus_real("reset_at_ns", 0.0);
+      window   = plus_real("reset_window_us", 400.0) * 1000.0;
+      if ($realtime < earliest) #(earliest - $realtime);
+      reads = host.reads;
+      fork
+        @(host.read_started);
+        #(window);
+      join_any
+      disable fork;
+      if (host.reads == reads) begin
+        tb_error("tb", $sformatf("no READ started within %0.0f us of +reset_at_ns, so the %s reset was not placed",
+                                 window / 1000.0, reset_domain));
+      end else begin
+        reset_hit_read = host.reads;
+        @(host.read_request);
+        #(plus_real("reset_after_ns", 40.0));
+        hold_reset(1);
+        reset_asserted = $realtime;
+        reset_state    = RESET_HELD;
+        fault_start.push_back(reset_asserted - pps_first);
+        fault_end.push_back(reset_asserted - pps_first + plus_real("reset_ns", 400000.0));
+        reset_fault = fault_start.size() - 1;
+        tb_info("tb", $sformatf("%s reset asserted %0.1f ns after the request of READ %0d, %0.3f us after PPS %0d",
+                                reset_domain, $realtime - host.request_time, reset_hit_read,
+                                ($realtime - pps_edge_time(current_second())) / 1000.0, current_second()));
+        #(plus_real("reset_ns", 400000.0));
+        domain_edge();
+        hold_reset(0);
+        reset_released = $realtime;
+        reset_state    = RESET_RELEASED;
+        fault_end[reset_fault] = reset_released - pps_first;
+        tb_info("tb", $sformatf("%s reset released after %0.3f us", reset_domain,
+                                (reset_released - reset_asserted) / 1000.0));
+      end
+    end
+  end
+
+  function automatic int current_second();
+    return int'($floor(($realtime - pps_first) / pps_period));
+  endfunction
+
+  // Specification 7.7 and interface section 1: an sram or corr reset (a path
+  // reset) deselects the SRAM from the next sram_clk edge. The pins are
+  // sampled mid-cycle, at the rising edge of the inverted forwarded clock.
+  initial begin : deselect_check
+    wait (reset_state == RESET_HELD);
+    if (reset_domain == "sram" || reset_domain == "corr") begin
+      repeat (2) @(negedge sram_clk);
+      while (reset_state == RESET_HELD) begin
+        @(posedge sram_clk);
+        if (reset_state != RESET_HELD) break;
+        deselect_checks++;
+        if (sram_ce_n !== 1'b1 || sram_we_n !== 1'b1) begin
+          deselect_errors++;
+          if (deselect_errors <= 5)
+            tb_error("tb", $sformatf("%s reset: sram_ce_n %b, sram_we_n %b while the path is in reset",
+                                     reset_domain, sram_ce_n, sram_we_n));
+        end
+      end
+      tb_info("tb", $sformatf("SRAM deselected at %0d sram_clk cycles of the %s reset", deselect_checks,
+                              reset_domain));
+    end
+  end
+
+  // The READ that the reset hit. A request pending at a ctrl reset is
+  // cancelled and reported refused; a qspi reset ends the frame's answers;
+  // any other reset leaves the port serving the READ whole.
+  task automatic judge_hit(input logic [7:0] status, input int count);
+    bit zeros;
+    hit_judged = 1;
+    zeros = 1;
+    for (int i = 0; i < count; i++) if (host.buffer[i] !== 32'h0) zeros = 0;
+    if (status_log != 0) $fdisplay(status_log, "%0t hit READ %02h", $realtime, status);
+    case (reset_domain)
+      "ctrl":
+        if (!status[STATUS_REFUSED] || status[STATUS_READY] || !zeros)
+          tb_error("tb", $sformatf("READ pending at the ctrl reset: status %02h, %s data; a request pending at the reset must be refused", status, zeros ? "zero" : "nonzero"));
+      "qspi":
+        if (status[STATUS_READY] || status[STATUS_REFUSED] || !zeros)
+          tb_error("tb", $sformatf("READ cut by the qspi reset: status %02h, %s data; the port must not answer once its frame state is cleared", status, zeros ? "zero" : "nonzero"));
+      default: begin
+        if (!status[STATUS_READY] || status[STATUS_REFUSED])
+          tb_error("tb", $sformatf("READ during the %s reset: status %02h; the port must serve it",
+                                   reset_domain, status));
+        if (count == MAP_LENGTH && host.buffer[0] !== host.buffer[TRAILER])
+          tb_error("tb", $sformatf("map READ during the %s reset: tags %0d and %0d", reset_domain,
+                                   host.buffer[0], host.buffer[TRAILER]));
+      end
+    endcase
+    tb_info("tb", $sformatf("READ hit by the %s reset: status %02h", reset_domain, status));
+  endtask
+
+  // Status byte bits 7 to 4 come from the monitor, which has no reset and
+  // must report the clocks present and no domain held outside the forced one.
+  task automatic judge_monitor(input string when, input bit corr_held);
+    logic [7:0] status;
+    host.status_frame(status);
+    if (status_log != 0) $fdisplay(status_log, "%0t %s STATUS %02h", $realtime, when, status);
+    if (status[7:4] !== {3'b000, corr_held})
+      tb_error("tb", $sformatf("status byte %02h %s the %s reset, expected bits 7 to 4 %04b", status, when,
+                               reset_domain, {3'b000, corr_held}));
+  endtask
+
+  task automatic read_expect(input logic [23:0] address, input logic [31:0] expected, input string what);
+    logic [7:0] status;
+    host.read_frame(address, 1, status);
+    if (status_log != 0) $fdisplay(status_log, "%0t %s %02h %08h", $realtime, what, status, host.buffer[0]);
+    if (!status[STATUS_READY] || status[STATUS_REFUSED] || host.buffer[0] !== expected)
+      tb_error("tb", $sformatf("%s after the %s reset: status %02h, %08h read, %08h expected", what,
+                               reset_domain, status, host.buffer[0], expected));
+  endtask
+
+  // Accesses while the reset is held, then one in the first SCK cycle after
+  // it ends, then the checks that follow the release.
+  task automatic follow_reset();
+    logic [7:0] status;
+    logic [31:0] value;
+    reset_followed = 1;
+
+    // during the reset; a front-end reset comes with a lost clock in the
+    // image, so the clock bits are left to the clock-loss cases
+    if (reset_domain == "corr" || reset_domain == "ctrl" || reset_domain == "sram")
+      judge_monitor("during", reset_domain == "corr");
+    if (reset_domain == "ctrl") begin
+      host.read_frame(REG_ID, 1, status);
+      if (status_log != 0) $fdisplay(status_log, "%0t READ in ctrl reset %02h %08h", $realtime, status, host.buffer[0]);
+      if (!status[STATUS_REFUSED] || host.buffer[0] !== 32'h0)
+        tb_error("tb", $sformatf("READ during the ctrl reset: status %02h, ID %08h; it must be refused",
+                                 status, host.buffer[0]));
+      host.buffer[0] = 32'h0000_1234;
+      host.write_frame(REG_LEAD_0, 1);
+      host.status_frame(status);
+      if (status_log != 0) $fdisplay(status_log, "%0t STATUS after WRITE in ctrl reset %02h", $realtime, status);
+      if (!status[STATUS_WRITE_REFUSED])
+        tb_error("tb", $sformatf("WRITE during the ctrl reset: status %02h lacks WRITE_REFUSED", status));
+    end else if (reset_domain != "qspi") begin
+      read_expect(REG_ID, ID_VALUE, "READ during the reset");
+    end
+
+    // Commits made while corr is in reset are held by ctrl and taken after
+    // the release (13.3), so the restarted seconds use them.
+    if (reset_domain == "corr")
+      for (int track = 0; track < 4; track++) begin
+        host.buffer[0] = 32'h1;
+        host.write_frame(24'h40 + 24'(16 * track + COMMIT_OFFSET), 1);
+        host.status_frame(status);
+        if (status[STATUS_WRITE_REFUSED])
+          tb_error("tb", $sformatf("COMMIT of track %0d during the corr reset refused: status %02h", track, status));
+      end
+    if (reset_state != RESET_HELD)
+      tb_error("tb", $sformatf("the %s reset ended before the accesses during it were made", reset_domain));
+
+    first_access_forced();
+
+    // after the release
+    if (reset_domain == "ctrl") begin
+      read_expect(REG_COH_BLOCKS, 32'd200, "COH_BLOCKS");
+      read_expect(REG_SEQUENCE_0, 32'h0, "SEQUENCE of track 0");
+      read_expect(REG_LEAD_0, 32'h0, "LEAD of track 0");
+      restore_globals();
+    end
+    judge_monitor("after", 1'b0);
+    host.read_frame(REG_STATUS, 1, status);
+    value = host.buffer[0];
+    if (status_log != 0) $fdisplay(status_log, "%0t STATUS register after reset %02h %08h", $realtime, status, value);
+    if (!status[STATUS_READY] || value[4:0] !== 5'b11111)
+      tb_error("tb", $sformatf("STATUS after the %s reset: status %02h, STATUS %08h; the monitor must report every clock and lock", reset_domain, status, value));
+  endtask
+
+  // The host sets its frame registers again after a ctrl reset, with the
+  // values of second -1, before the next boundary takes the reset values.
+  task automatic restore_globals();
+    logic [7:0] status;
+    for (int i = 0; i < host_second.size(); i++)
+      if (host_second[i] == -1 && host_address[i] < 'h40) begin
+        host.buffer[0] = 32'(host_data[i]);
+        host.write_frame(24'(host_address[i]), 1);
+        host.status_frame(status);
+        if (status[STATUS_WRITE_REFUSED] || status[STATUS_UNDERRUN])
+          tb_error("tb", $sformatf("restoring %06h after the ctrl reset: status %02h", host_address[i], status));
+      end
+    tb_info("tb", "frame registers written again after the ctrl reset");
+  endtask
+
+  // A READ gated to the first SCK cycle after the release. corr, sram and
+  // front-end resets leave the port serving, so it must be answered at once.
+  // After a ctrl reset it may be refused while the port has not yet seen the
+  // ctrl domain ready, at most 0.3 us from the release. After a qspi reset
+  // the port takes its release only at the next CS# falling edge, so the
+  // gated frame is not answered and the next one is.
+  task automatic first_access_forced();
+    logic [7:0] status;
+    realtime    request;
+    host.read_frame_gated(REG_ID, 1, status);
+    first_accesses++;
+    request = host.request_time - reset_released;
+    if (status_log != 0) $fdisplay(status_log, "%0t first access %02h %08h", $realtime, status, host.buffer[0]);
+    tb_info("tb", $sformatf("first access after the %s reset: request %0.1f ns after release, status %02h, ID %08h",
+                            reset_domain, request, status, host.buffer[0]));
+    if (reset_domain == "qspi") begin
+      if (status[STATUS_READY] || status[STATUS_REFUSED] || host.buffer[0] !== 32'h0)
+        tb_error("tb", $sformatf("READ begun in the qspi reset: status %02h, ID %08h; the port must not answer before the next CS# falling edge", status, host.buffer[0]));
+      host.read_frame(REG_ID, 1, status);
+      request = host.request_time - reset_released;
+    end
+    forever begin
+      if (!status[STATUS_REFUSED] && status[STATUS_READY] && host.buffer[0] === ID_VALUE) begin
+        tb_info("tb", $sformatf("first access served, its request %0.1f ns after the %s reset ended",
+                                request, reset_domain));
+        break;
+      end
+      if (reset_domain != "ctrl" || request > CTRL_READY_NS ||
+          !(status[STATUS_REFUSED] && !status[STATUS_READY] && host.buffer[0] === 32'h0)) begin
+        tb_error("tb", $sformatf("access %0.1f ns after the %s reset: status %02h, ID %08h", request,
+                                 reset_domain, status, host.buffer[0]));
+        break;
+      end
+      host.read_frame(REG_ID, 1, status);
+      request = host.request_time - reset_released;
+      if (status_log != 0) $fdisplay(status_log, "%0t after reset %02h %08h", $realtime, status, host.buffer[0]);
+    end
+  endtask
+
+  // Called before every frame of the main sequence.
+  task automatic reset_turn();
+    if (reset_state == RESET_HELD && !reset_followed) follow_reset();
+  endtask
+
   // Last value written to each register address, for read-back after a cut frame.
   logic [31:0] register_shadow [0:127];
   initial for (int i = 0; i < 128; i++) register_shadow[i] = 32'h0;
 
   task automatic write_registers(input logic [23:0] start, input int count);
+    reset_turn();
     host.write_frame(start, count);
     for (int i = 0; i < count; i++)
       if (int'(start) + i < 128) register_shadow[int'(start) + i] = host.buffer[i];
@@ -314,7 +627,8 @@ module tb_top;
     realtime poll_length;
     poll_length = host.frame_time(2 + 6 + 16 + 2 + 8);
     while ($realtime + poll_length < end_time) begin
-      if (probe_select != 0 && reset_probe === 1'b0) first_access_check();
+      if (probe_select != 0 && power_probe === 1'b0) first_access_check();
+      else if (reset_state == RESET_HELD && !reset_followed) follow_reset();
       else if (cut_due()) cut_frame_check();
       else if (fault_poll && fault_near()) poll_id();
       else begin
@@ -381,6 +695,7 @@ module tb_top;
 
   task automatic status_check(input string after);
     logic [7:0] status;
+    reset_turn();
     host.status_frame(status);
     check_status({"STATUS after ", after}, status, 0);
   endtask
@@ -423,7 +738,7 @@ module tb_top;
       tb_error("tb", $sformatf("first frame before lock: status %02h lacks CORR_RESET and UNLOCKED", status));
 
     // The power-up reset of the probed domain gets its first access too.
-    if (probe_select != 0 && reset_probe !== 1'b1) first_access_check();
+    if (probe_select != 0 && power_probe !== 1'b1) first_access_check();
 
     limit = $realtime + plus_real("lock_timeout_us", 1000.0) * 1000.0;
     while (!all_plls_locked() && $realtime < limit) #(1000.0);
@@ -474,16 +789,30 @@ module tb_top;
     maps_read++;
   endtask
 
-  task automatic read_maps(input int tag);
+  // +map_tags lists the tag that the maps read in each second must carry,
+  // for a case whose tags restart; the maps are still saved by second.
+  string map_tags;
+
+  function automatic int expected_tag(input int second);
+    if (map_tags == "") return second;
+    if (second > list_count(map_tags)) begin
+      tb_error("tb", $sformatf("+map_tags gives no tag for second %0d", second));
+      return second;
+    end
+    return int'(list_item(map_tags, second - 1));
+  endfunction
+
+  task automatic read_maps(input int second);
     logic [31:0] value;
     realtime     deadline, read_time;
-    int          attempt;
+    int          attempt, tag;
 
+    tag       = expected_tag(second);
     read_time = 4.0 * host.frame_time(2 + 6 + 16 + 2 + 8 * MAP_LENGTH) + 20000.0;
-    deadline  = pps_edge_time(tag + 1) - read_time;
+    deadline  = pps_edge_time(second + 1) - read_time;
     forever begin
       read_register(REG_MAP_SECOND, value);
-      if (value >= 32'(tag)) break;
+      if (map_tags == "" ? value >= 32'(tag) : value == 32'(tag)) break;
       if ($realtime > deadline) begin
         tb_error("tb", $sformatf("maps of second tag %0d not complete in time (MAP_SECOND %0d)", tag, value));
         return;
@@ -498,7 +827,7 @@ module tb_top;
       logic [7:0] status;
       for (attempt = 0; attempt < 8; attempt++) begin
         read_words(MAP_BASE + 24'(track) * 24'h1000, MAP_LENGTH, $sformatf("map %0d", track), status);
-        if (!status[STATUS_REFUSED] && host.buffer[0] === host.buffer[TRAILER]) break;
+        if (!status[STATUS_REFUSED] && status[STATUS_READY] && host.buffer[0] === host.buffer[TRAILER]) break;
         tb_info("tb", $sformatf("map %0d status %02h, tags %0d and %0d, read again",
                                 track, status, host.buffer[0], host.buffer[TRAILER]));
         if ($realtime > deadline + read_time / 2.0) break;
@@ -507,10 +836,10 @@ module tb_top;
       if (host.buffer[0] !== 32'(tag) || host.buffer[TRAILER] !== 32'(tag))
         tb_error("tb", $sformatf("map %0d tags %0d and %0d, expected %0d",
                                  track, host.buffer[0], host.buffer[TRAILER], tag));
-      save_map(track, host.buffer[0]);
+      save_map(track, map_tags == "" ? host.buffer[0] : 32'(second));
     end
-    if ($realtime > pps_edge_time(tag + 1))
-      tb_error("tb", $sformatf("map reads of tag %0d overran the next PPS edge", tag));
+    if ($realtime > pps_edge_time(second + 1))
+      tb_error("tb", $sformatf("map reads of second %0d overran the next PPS edge", second));
   endtask
 
   // ---------------------------------------------------------------- unknown outputs
@@ -549,6 +878,7 @@ module tb_top;
       tb_error("tb", "plusargs +seconds and +pps_period are required");
     fault_poll     = plus_int("fault_poll", 0) != 0;
     cut_times      = plus_string("cut_frame_at_ns", "");
+    map_tags       = plus_string("map_tags", "");
 
     // Four maps are read through QSPI in every second, so a second shorter
     // than that cannot be checked at all.
@@ -606,6 +936,10 @@ module tb_top;
       tb_error("tb", $sformatf("%0d of %0d cut frames sent", cuts_done, list_count(cut_times)));
     if (probe_select != 0 && first_accesses == 0)
       tb_error("tb", {"no access followed a ", first_access, " reset"});
+    if (reset_domain != "" && !reset_followed)
+      tb_error("tb", {"no access followed the forced ", reset_domain, " reset"});
+    if (reset_domain != "" && !hit_judged)
+      tb_error("tb", {"the READ hit by the forced ", reset_domain, " reset was not judged"});
 
     status_check("last map");
     finish_run(error_count == 0 && maps_read == 4 * seconds);

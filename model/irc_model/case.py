@@ -245,7 +245,7 @@ class Case:
             ("pps_width_us", float(pps["width_us"])),
             ("pps_lead_us", float(pps["lead_us"])),
         ]
-        values += fault_plusargs(self.faults)
+        values += fault_plusargs(self.faults, self)
         values += sorted(self.settings.get("testbench", {}).items())
         return values
 
@@ -426,8 +426,19 @@ def expected_results(folder, workers=None, markers=None):
                             words[word] = count
                             care[word] = 0xFFFFFFFF
                 maps[(track, second + 1)] = (words, care)
+        if plan.restart is not None:
+            maps.update(_restarted(plan, variant, maps, direct, reflected, writes, workers))
         results.append((variant.label, maps, variant.plans))
     return case, results
+
+
+def _restarted(plan, variant, maps, direct, reflected, writes, workers):
+    """Maps after a corr reset: the last complete map again, then a new run."""
+    from .resets import restart_maps
+    second = plan.restart
+    kept = {(track, second + 1): maps[(track, second)] for track in range(TRACKS)}
+    kept.update(restart_maps(plan, variant, direct, reflected, writes, ReferenceModel, workers))
+    return kept
 
 
 def beams_from_arrays(sample_i, sample_q):

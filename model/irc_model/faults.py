@@ -44,14 +44,17 @@ FAULT_KEYS = {
     "fe_runt": ("front_end", "at_ns"),
     "reference_stop": ("at_ns", "length_ns"),
     "pps_step": ("second", "step_ns"),
+    "reset": ("domain", "at_ns", "length_ns"),
 }
+RESET_DOMAINS = ("fe_up", "fe_dn", "corr", "ctrl", "sram", "qspi")
 
 # Testbench plusargs that place a fault. A case with a faults list declares
 # its faults there, so that the model knows every one of them.
 FAULT_PLUSARGS = ("fe_up_stop_at_ns", "fe_up_stop_ns", "fe_dn_stop_at_ns", "fe_dn_stop_ns",
                   "fe_up_runt_at_ns", "fe_dn_runt_at_ns", "ref_stop_at_ns", "ref_stop_ns",
                   "pll_unlock_mhz", "pll_unlock_at_ns", "pll_unlock_ns", "pll_stop_mhz", "pll_stop_at_ns",
-                  "pll_stop_ns", "pps_skip", "pps_step_second", "pps_step_ns")
+                  "pll_stop_ns", "pps_skip", "pps_step_second", "pps_step_ns", "reset_domain", "reset_at_ns",
+                  "reset_ns", "reset_after_ns", "reset_window_us", "map_tags")
 
 
 @dataclass(frozen=True)
@@ -62,6 +65,7 @@ class Fault:
     length_ns: int = 0
     second: int = 0
     step_ns: int = 0
+    domain: str = ""
 
 
 def parse_faults(entries):
@@ -83,9 +87,13 @@ def parse_faults(entries):
             if key == "front_end":
                 if value not in FRONT_ENDS:
                     raise ValueError(f"{where}.front_end must be 'up' or 'dn'")
+            elif key == "domain":
+                if value not in RESET_DOMAINS:
+                    raise ValueError(f"{where}.domain must be one of {', '.join(RESET_DOMAINS)}; the mon "
+                                     f"domain has no reset")
             elif isinstance(value, bool) or not isinstance(value, int):
                 raise ValueError(f"{where}.{key}: expected an integer")
-        if entry["kind"] in ("fe_stop", "reference_stop") and entry["length_ns"] <= 0:
+        if entry["kind"] in ("fe_stop", "reference_stop", "reset") and entry["length_ns"] <= 0:
             raise ValueError(f"{where}.length_ns must be positive")
         if entry.get("at_ns", 0) < 0:
             raise ValueError(f"{where}.at_ns must not be negative")
@@ -93,7 +101,7 @@ def parse_faults(entries):
     return faults
 
 
-def fault_plusargs(faults):
+def fault_plusargs(faults, case=None):
     """Testbench plusargs that place the faults, as (name, value) pairs.
 
     The PPS source takes no step yet, so pps_step_second and pps_step_ns
@@ -112,6 +120,15 @@ def fault_plusargs(faults):
         elif fault.kind == "pps_step":
             lists.setdefault("pps_step_second", []).append(fault.second)
             lists.setdefault("pps_step_ns", []).append(fault.step_ns)
+        elif fault.kind == "reset":
+            lists.setdefault("reset_domain", []).append(fault.domain)
+            lists.setdefault("reset_at_ns", []).append(fault.at_ns)
+            lists.setdefault("reset_ns", []).append(fault.length_ns)
+    if case is not None:
+        from .resets import map_tags
+        tags = map_tags(case, faults)
+        if tags:
+            lists["map_tags"] = [tags]
     return [(name, ",".join(str(value) for value in values)) for name, values in sorted(lists.items())]
 
 
@@ -194,6 +211,7 @@ class FaultPlan:
         self.realigns = []
         self.choices = []
         self.touched = []
+        self.restart = None
 
         for fault in faults:
             if fault.kind == "pps_step":
@@ -205,13 +223,16 @@ class FaultPlan:
                 self._runt(fault)
             elif fault.kind == "reference_stop":
                 self._reference(fault)
+            elif fault.kind == "reset":
+                from .resets import plan_reset
+                plan_reset(self, fault)
         self._check_spans()
 
     # ------------------------------------------------------------ settings
     def _check_setting(self, writes):
         kinds = [fault.kind for fault in self.faults]
-        if ("pps_step" in kinds or "reference_stop" in kinds) and len(kinds) > 1:
-            raise ValueError("faults: a PPS step or a reference stop must be the case's only fault")
+        if ("pps_step" in kinds or "reference_stop" in kinds or "reset" in kinds) and len(kinds) > 1:
+            raise ValueError("faults: a PPS step, a reference stop or a reset must be the case's only fault")
         late = [write for write in writes if write.second >= 0]
         if late:
             raise ValueError(f"faults: host write {late[0].address:06x} in second {late[0].second}; a fault case "
@@ -353,10 +374,11 @@ class FaultPlan:
         if front == "up":
             self.realigns.append(Realign(edge * self.period))
 
-    def _loss(self, front, start, end):
+    def _loss(self, front, start, end, cause=None):
         # Specification 14.2, clock lost: the front end's domain is held in
         # reset, the stream unlocks, and on return it is aligned
-        # provisionally and set exactly by the next marker (6.2).
+        # provisionally and set exactly by the next marker (6.2). A reset of
+        # the domain alone has the same outcome (13.2).
         seen = self.slot(start)
         self.second_of(seen, self.slot(start + LOSS_SEEN_NS), f"fe_{front} loss as the monitor sees it")
         back = self.slot(end + RETURN_SEEN_NS)
@@ -402,7 +424,8 @@ class FaultPlan:
         self._header(spanned, f"fe_{front} lost from {start} to {end} ns, set exactly at marker {edge}")
         name = "UP_CLOCK" if front == "up" else "DN_CLOCK"
         for second in clock:
-            self.plans[second].require(CLOCK_FLAGS[front], f"{name}: fe_{front}_clk lost in the second (14.2)")
+            self.plans[second].require(CLOCK_FLAGS[front], f"{name}: {cause} in the second (13.2)" if cause
+                                       else f"{name}: fe_{front}_clk lost in the second (14.2)")
         for second in unlocked:
             self.plans[second].require(FLAG_NOT_LOCKED, "NOT_LOCKED: a slot without a sample to deliver (14.2)")
         for second in invalid_seconds:

@@ -119,6 +119,11 @@ module irc_top (
   wire up_reset   = up_reset_sync[1];
   wire down_reset = down_reset_sync[1];
 
+  // Names that the testbench forces in the image; unused here.
+  wire fe_up_rst_n = 1'b1;
+  wire fe_dn_rst_n = 1'b1;
+  wire qspi_rst_n  = 1'b1;
+
   // ==========================================================================
   // Front-end capture and per-second sums
   // ==========================================================================
