@@ -50,6 +50,7 @@ module tb_top;
   localparam int RESET_RELEASED = 3;
   int      reset_state     = RESET_NONE;
   string   reset_domain;
+  string   expect_domain;
   realtime reset_asserted  = 0.0;
   realtime reset_released  = 0.0;
   int      reset_hit_read  = -1;
@@ -341,7 +342,10 @@ module tb_top;
   initial begin : domain_reset
     realtime earliest, window;
     int      reads;
-    reset_domain = plus_string("reset_domain", "");
+    reset_domain  = plus_string("reset_domain", "");
+    // +reset_expect judges the port by another domain's rules, which must
+    // fail; it shows that each rule can.
+    expect_domain = plus_string("reset_expect", reset_domain);
     if (reset_domain != "") begin
       if (reset_domain != "fe_up" && reset_domain != "fe_dn" && reset_domain != "corr" &&
           reset_domain != "ctrl" && reset_domain != "sram" && reset_domain != "qspi")
@@ -400,7 +404,7 @@ module tb_top;
   // sampled mid-cycle, at the rising edge of the inverted forwarded clock.
   initial begin : deselect_check
     wait (reset_state == RESET_HELD);
-    if (reset_domain == "sram" || reset_domain == "corr") begin
+    if (expect_domain == "sram" || expect_domain == "corr") begin
       repeat (2) @(negedge sram_clk);
       while (reset_state == RESET_HELD) begin
         @(posedge sram_clk);
@@ -427,7 +431,7 @@ module tb_top;
     zeros = 1;
     for (int i = 0; i < count; i++) if (host.buffer[i] !== 32'h0) zeros = 0;
     if (status_log != 0) $fdisplay(status_log, "%0t hit READ %02h", $realtime, status);
-    case (reset_domain)
+    case (expect_domain)
       "ctrl":
         if (!status[STATUS_REFUSED] || status[STATUS_READY] || !zeros)
           tb_error("tb", $sformatf("READ pending at the ctrl reset: status %02h, %s data; a request pending at the reset must be refused", status, zeros ? "zero" : "nonzero"));
@@ -475,9 +479,9 @@ module tb_top;
 
     // during the reset; a front-end reset comes with a lost clock in the
     // image, so the clock bits are left to the clock-loss cases
-    if (reset_domain == "corr" || reset_domain == "ctrl" || reset_domain == "sram")
-      judge_monitor("during", reset_domain == "corr");
-    if (reset_domain == "ctrl") begin
+    if (expect_domain == "corr" || expect_domain == "ctrl" || expect_domain == "sram")
+      judge_monitor("during", expect_domain == "corr");
+    if (expect_domain == "ctrl") begin
       host.read_frame(REG_ID, 1, status);
       if (status_log != 0) $fdisplay(status_log, "%0t READ in ctrl reset %02h %08h", $realtime, status, host.buffer[0]);
       if (!status[STATUS_REFUSED] || host.buffer[0] !== 32'h0)
@@ -489,13 +493,13 @@ module tb_top;
       if (status_log != 0) $fdisplay(status_log, "%0t STATUS after WRITE in ctrl reset %02h", $realtime, status);
       if (!status[STATUS_WRITE_REFUSED])
         tb_error("tb", $sformatf("WRITE during the ctrl reset: status %02h lacks WRITE_REFUSED", status));
-    end else if (reset_domain != "qspi") begin
+    end else if (expect_domain != "qspi") begin
       read_expect(REG_ID, ID_VALUE, "READ during the reset");
     end
 
     // Commits made while corr is in reset are held by ctrl and taken after
     // the release (13.3), so the restarted seconds use them.
-    if (reset_domain == "corr")
+    if (expect_domain == "corr")
       for (int track = 0; track < 4; track++) begin
         host.buffer[0] = 32'h1;
         host.write_frame(24'h40 + 24'(16 * track + COMMIT_OFFSET), 1);
@@ -509,7 +513,7 @@ module tb_top;
     first_access_forced();
 
     // after the release
-    if (reset_domain == "ctrl") begin
+    if (expect_domain == "ctrl") begin
       read_expect(REG_COH_BLOCKS, 32'd200, "COH_BLOCKS");
       read_expect(REG_SEQUENCE_0, 32'h0, "SEQUENCE of track 0");
       read_expect(REG_LEAD_0, 32'h0, "LEAD of track 0");
@@ -553,7 +557,7 @@ module tb_top;
     if (status_log != 0) $fdisplay(status_log, "%0t first access %02h %08h", $realtime, status, host.buffer[0]);
     tb_info("tb", $sformatf("first access after the %s reset: request %0.1f ns after release, status %02h, ID %08h",
                             reset_domain, request, status, host.buffer[0]));
-    if (reset_domain == "qspi") begin
+    if (expect_domain == "qspi") begin
       if (status[STATUS_READY] || status[STATUS_REFUSED] || host.buffer[0] !== 32'h0)
         tb_error("tb", $sformatf("READ begun in the qspi reset: status %02h, ID %08h; the port must not answer before the next CS# falling edge", status, host.buffer[0]));
       host.read_frame(REG_ID, 1, status);
@@ -565,7 +569,7 @@ module tb_top;
                                 request, reset_domain));
         break;
       end
-      if (reset_domain != "ctrl" || request > CTRL_READY_NS ||
+      if (expect_domain != "ctrl" || request > CTRL_READY_NS ||
           !(status[STATUS_REFUSED] && !status[STATUS_READY] && host.buffer[0] === 32'h0)) begin
         tb_error("tb", $sformatf("access %0.1f ns after the %s reset: status %02h, ID %08h", request,
                                  reset_domain, status, host.buffer[0]));
