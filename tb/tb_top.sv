@@ -59,6 +59,7 @@ module tb_top;
   int      deselect_checks = 0;
   int      deselect_errors = 0;
   bit      hit_judged      = 0;
+  bit      reset_gate      = 1;
 
   // The only look inside the image: the reset of the domain named by
   // +first_access (ctrl, corr or sram), used to place a host access in the
@@ -89,7 +90,7 @@ module tb_top;
       default: power_probe = 1'b1;
     endcase
 `endif
-  assign reset_probe = power_probe && reset_state != RESET_HELD;
+  assign reset_probe = power_probe && reset_gate;
 
   // ---------------------------------------------------------------- board
   fe_model #(.NAME("fe_up"), .FILE("direct.hex"))    up   (.clk(fe_up_clk), .data(fe_up_d), .pps(pps));
@@ -375,6 +376,7 @@ module tb_top;
         @(host.read_request);
         #(plus_real("reset_after_ns", 40.0));
         hold_reset(1);
+        reset_gate     = 0;
         reset_asserted = $realtime;
         reset_state    = RESET_HELD;
         fault_start.push_back(reset_asserted - pps_first);
@@ -391,6 +393,10 @@ module tb_top;
         fault_end[reset_fault] = reset_released - pps_first;
         tb_info("tb", $sformatf("%s reset released after %0.3f us", reset_domain,
                                 (reset_released - reset_asserted) / 1000.0));
+        // +reset_gate_ns holds the first access back, to probe a bound
+        // after the release rather than its first cycle.
+        #(plus_real("reset_gate_ns", 0.0));
+        reset_gate = 1;
       end
     end
   end
