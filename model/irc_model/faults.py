@@ -224,6 +224,7 @@ class FaultPlan:
             elif fault.kind == "reference_stop":
                 self._reference(fault)
             elif fault.kind == "reset":
+                # imported here, because resets imports this module
                 from .resets import plan_reset
                 plan_reset(self, fault)
         self._check_spans()

@@ -9,8 +9,6 @@ from .faults import FLAG_INVALID, Realign, shifted
 from .host import COMMIT, REFLECTED_OFFSET, HostWrite, steering_address
 from .maps import MAP_WORDS, AlignmentStatus, assemble
 
-DOMAINS = ("fe_up", "fe_dn", "corr", "ctrl", "sram", "qspi")
-
 # ---------------------------------------------------------------- placement
 # The testbench asserts the reset 40 ns after the request edge of the first
 # READ that starts at or after at_ns, and that READ starts within
