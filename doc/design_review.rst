@@ -270,3 +270,276 @@ integrated, with the change each one made.
      - None yet. It affects every corr-domain unit, predates the staggered
        dump and is listed in the README's known issues.
      - none
+
+4 Review of the changed units
+=============================
+
+The snapshot, the steering model store, the SRAM command stage and
+clock-stop reset, and the reset plan were reviewed from the requirements,
+the README's known issues and the text of commit 5527c0b: the
+specification's sections 3.5, 4.2, 7, 9, 11, 12.3 and 13 and the interface
+document's sections 2.3, 3.2 and 4. Concrete cases were worked through that
+text cycle by cycle. The RTL was not read and no run was made for this
+review. Test and model-checking descriptions were read only to name covers.
+The following table lists the faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F1
+     - Track 0 has had seven commits, so commit_req and commit_ack are both
+       1 and sequence 7 is in force. A corr reset (the rule of specification
+       section 14.3 resets the PLL domains when lock returns) clears
+       steering. If commit_ack resets to 0, steering sees the request differ
+       after the release and latches sequence 7 again. After six commits
+       both toggles are 0 and the track runs on the zero model (window 0)
+       until the host commits. A commit in flight at the assertion (request
+       0, acknowledge still 1) is acknowledged by the reset and never
+       latched, although SEQUENCE counts it. The model cannot tell which of
+       the three happens.
+     - medium
+     - At the release of a corr reset, steering takes the bank named on
+       commit_bank as pending whatever the toggles show, and loads its
+       acknowledge from the synchronized request. The last committed model,
+       delivered or in flight, is then latched at the first prepare slot
+       without the host. Name and toggle change together after the copy.
+       The zero model remains only after configuration, when the store holds
+       zero.
+     - none (corr is reset only at power-up in the current RTL)
+   * - F2
+     - Commit 5 of a track sits in bank 1 and was acknowledged after this
+       second's latch slot, so corr holds bank 1 for the next latch. A ctrl
+       reset restarts the sequence numbers. If the bank turn follows the
+       sequence number, commit 1 after the reset is copied into bank 1, and
+       a latch slot inside its 133 ns copy takes DELAY from one model and
+       DELAY_RATE from the other. Four commits that wait behind an
+       unacknowledged one and each take the next bank reach the named bank
+       in the same way. Sequence numbers also repeat, so after three new
+       commits a header showing 3 can mean either model.
+     - low
+     - Keep the turn, the last two named banks and the sequence counter in
+       registers that a ctrl reset leaves alone, as the name and toggle
+       already are. A commit that replaces a waiting one is copied into the
+       waiting one's bank, and any other commit into a bank that is neither
+       of the last two named. SEQUENCE then survives a ctrl reset
+       (interface section 5).
+     - none
+   * - F3
+     - Before a ctrl reset, DELAY_RATE_LO of track 2 holds 0x00010000 (one
+       sample per interval). After the reset the host writes DELAY and LEAD,
+       reads DELAY_RATE_LO as zero and commits. Section 4.2 says that a
+       staging word reads as zero until written, but not that the commit
+       copies zero. A copy of the raw distributed RAM gives a window that
+       drifts 1,000 samples a second while every register read shows a
+       fixed delay.
+     - low
+     - State that the commit copies each staging word through the same
+       written-since-reset mask as a read, and add the case to the planned
+       ctrl reset test of section 17.2.
+     - none (ctrl is reset only at power-up, when the RAM holds zero)
+   * - F4
+     - Section 9.4 gives steering eleven cycles per evaluation, eight of
+       them model words, while section 4.2 protects only the last two named
+       banks. If each interval's evaluation reads the latched bank, then
+       after sequence 10 is latched from bank 2 the commits 11 to 14 of the
+       same second (banks 3, 0, 1 and 2) overwrite bank 2 in mid-second.
+       DELAY_ACCEL, DOPPLER_RATE and LEAD then change at an interval
+       boundary that no latch marks, and the header still shows sequence
+       10.
+     - medium
+     - State in section 4.2 that the latch copies all eight words into corr
+       registers and that the evaluation reads only those, or exclude the
+       bank in force as a third protected bank. Extend commit_latch with
+       four commits after one latch slot.
+     - none (main_path has two commits in one second)
+   * - F5
+     - sram_clk stops low for 40 ns (five cycles), which leaves no gap of
+       8 corr_clk cycles in the activity samples. The SRAM makes its next
+       edge during the stop, so the first capture after the return takes the
+       next read's word under the earlier read's tag. Four direct samples of
+       one track enter the lag line valid and wrong, with no flag unless PLL
+       B also reports a lock loss. The statement that a clock toggling at
+       least every 75 ns is not seen as stopped is also too wide. Eight
+       cycles are 66.7 ns, so gaps from about 60 ns are seen in some phases,
+       and a stop that ends before the reset asserts (92 to 108 ns) lets the
+       reset meet a running sram_clk, the setup-window case of known issue
+       15.
+     - medium
+     - Treat a PLL B lock loss reported by the monitor as a path reset, and
+       let the assertion of any path reset invalidate the words the readers
+       hold. The wrong word waits eight groups (800 ns) for its slot, and
+       the lock loss reaches corr in about 0.1 us. Shorten the activity
+       timeout to four corr_clk cycles, which a running 133.33 MHz sram_clk
+       cannot give (one sample in nine shows no change), and restate the
+       band that is not seen from the final counter.
+     - none (sram_clock_hold_low holds for 200 ns only)
+   * - F6
+     - By the table of section 7.6 a reader compares each response with its
+       oldest awaiting request and drops any other address. If one response
+       is lost, for example to a runt sram_clk pulse while PLL B loses lock,
+       every later response of that track is dropped, the 16-entry request
+       list fills within 16 groups (1.6 us), and the track's direct samples
+       stay invalid (SRAM_DROP and INVALID) until the next path reset, which
+       in the current RTL may never come. The credit rule of section 7.5
+       counts reads already launched. If launched means the pad stage, the
+       two select stages and the registered test leave three reads uncounted
+       against two spare entries. The pipeline model predates the command
+       stage.
+     - medium
+     - Count a read against the credit from its select, and derive the
+       spare entries from the final pipeline. Let a response that matches no
+       awaiting request raise a path reset, as a write-queue overflow does,
+       after the message model confirms that no other case produces one. A
+       lost response then costs one realignment (512 + w slots, flagged)
+       instead of the track. Step the pipeline model through the command
+       stage.
+     - sram_credit_stall (credit with the command stage, passes in
+       Verilator), none for a lost response
+   * - F7
+     - The host arms SNAP_SECOND = 1,000 at SECOND 998, and a corr reset
+       follows at 999. Tags restart at 1, so the capture waits about 1,000 s
+       and then takes second 1,000 of the new count, and done gives no sign
+       that the data are not of the second asked for. An arm with a mistyped
+       tag (0x12C00 for 0x12C) waits 21 hours. In both cases writes of 0 or
+       1 to SNAP_CONTROL are ignored while armed, and only a ctrl reset,
+       which the host cannot cause, cancels the arm.
+     - medium
+     - A write of 0 to SNAP_CONTROL[0] while armed cancels the arm as a ctrl
+       reset does. An accepted arm whose capture has not completed when the
+       corr domain is reset ends as missed, so a tag is never matched
+       against a count that restarted.
+     - tb/unit/snap case corr_reset shows the retargeted capture, none for
+       a cancel
+   * - F8
+     - A capture ends with SNAP_STATUS 0x0F after a fe_up stop, and corr
+       raises its acknowledge. A corr reset 10 ns later clears the
+       acknowledge and the held result together. If ctrl's two flops already
+       hold the acknowledge, done is set with SNAP_STATUS 0 over a buffer
+       whose direct words are zero. If ctrl misses the short acknowledge,
+       the arm stays set and the capture is repeated in the restarted count
+       over a complete snapshot.
+     - low
+     - Give the result registers no reset and load them only when an arm is
+       taken, so they stay stable while an acknowledge can be seen. With the
+       rule of F7, a lost acknowledge then ends the arm as missed.
+     - none
+   * - F9
+     - Section 3.5 and interface section 3.2 say that a word read within
+       0.1 us of its write returns either value. The buffer's ports run on
+       unrelated clocks, and the EBR does not define the data of a read that
+       meets a write to the same address on the other port, so bits of both
+       words can be returned.
+     - low
+     - Say that such a word is undefined, keep the rule that the host reads
+       after done, and change interface section 6 to match.
+     - none
+   * - F10
+     - With the snapshot wired into the image, section 9.1 still gives it as
+       not wired, section 11.3 as 0 instances, and the README as not built
+       (known issue 9). Section 17.2 lists four SRAM unit tests as failing,
+       while the unit testbench reports all 15 passing. Section 13.1 leaves
+       the sram_clk stop out of the path reset's sources, and section 13.4
+       gives five ctrl copies without the snapshot's, no local copies in the
+       delay line against section 7.7, and reset statistics of commits
+       e9645e4 and 162d211 only. The current reset tree and unit list cannot
+       be verified from the text.
+     - low
+     - Bring those sections and the README up to the wiring commit, and
+       rerun the reset statistics on the current image.
+     - none
+
+The cases in the following table were worked through the same text and
+hold. Each names its test where one exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 70
+
+   * - Id
+     - Case
+     - Result
+   * - H1
+     - commit while steering reads a bank
+     - Commit n is copied into bank n while a latch can read only bank n - 1
+       or n - 2, and a name that arrives in the latch's eight cycles waits
+       for the next latch (commit_latch tries 20 us either side, not the
+       same cycle).
+   * - H2
+     - two commits in quick succession
+     - The second commit's word reaches ctrl about 0.4 us after the first,
+       against a toggle round trip of under 0.2 us, and one that still waits
+       is sent after the acknowledge, so the later model is latched and
+       SEQUENCE counts both (main_path).
+   * - H3
+     - ctrl reset while a commit crosses
+     - The bank name and request toggle take no reset, so the model in
+       flight lands once, and the host sees requests refused for up to
+       0.3 us after the release.
+   * - H4
+     - ctrl reset during a capture
+     - The request level drops with the reset and corr stops within three
+       corr_clk cycles, well before the host's next arm 0.3 us after the
+       release (tb/unit/snap case ctrl_reset).
+   * - H5
+     - SNAP_SECOND and SNAP_OFFSET written while armed
+     - corr takes the copies that ctrl made at the arm, so the capture does
+       not change (tb/unit/snap case offset_zero).
+   * - H6
+     - PPS or boundary as the arm crosses
+     - An arm taken in the cycle in which the count changes is reported
+       missed, and one taken a cycle earlier starts at that boundary and not
+       a slot later, provided the compare and the start test read the same
+       count register. No test places an arm within 8 slots of a boundary.
+   * - H7
+     - sram_clk stop longer than the detection time
+     - The path reset asserts while the clock is stopped, the sram domain
+       stays in reset through the return, and the readers realign at ready,
+       so the host sees INVALID for 512 + w slots and no wrong word
+       (sram_clock_hold_low, which also shows the activity flop running
+       through the path reset).
+   * - H8
+     - stop that ends before the reset asserts
+     - The wrong word reaches a reader about 50 ns after the return, but
+       ready rises again within about 0.2 us and the word's slot is eight
+       groups later, so its samples are older than the realignment and
+       invalid.
+   * - H9
+     - sram_clk toggling slowly
+     - By the interface's SRAM budget, capture at the fourth edge keeps hold
+       down to 66.7 MHz (margin 7.5 - T/2 ns). Below 90 MHz a group's nine
+       cycles no longer fit in 100 ns and the write queue overflows into a
+       path reset, and the PLL B lock loss sets REFERENCE, so every such
+       second is flagged.
+   * - H10
+     - corr reset while sram_clk is stopped
+     - The path reset clears the running level asynchronously, so after the
+       corr release the path is not taken as ready until sram_clk returns.
+   * - H11
+     - first slot after a reset, datapath without reset
+     - Cell c's line valid bits leave reset at R + 3 + c, before the first
+       strobe reaches it at R + 5 + 3c, and the first coherent block and
+       first power pass write instead of adding, so no unreset register
+       reaches a map.
+   * - H12
+     - release edges one cycle apart in the corr domain
+     - The alignment sends strobes from R + 2, no earlier than the units
+       that take them (delay-line input stage and steering at R + 1, lag
+       arrays and DSPs at R + 2), and the units released at R + 1 send only
+       levels (steer_next, frame_cfg), so no first event is lost.
+   * - H13
+     - track input stages without reset
+     - Their strobe bits are cleared by configuration before the first
+       reset, and corr_clk runs through any later reset for longer than
+       their two stages, so no stale strobe reaches a lag array.
+   * - H14
+     - snapshot word against the QSPI dummy cycles
+     - A READ's first word has 16 SCK cycles (320 ns at 50 MHz) against the
+       230 ns round trip of interface section 2.3. The buffer's two-cycle
+       read with one register at each end matches the map's four cycles,
+       and five more ctrl_clk cycles would still fit.
