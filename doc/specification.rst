@@ -1482,24 +1482,32 @@ TRELLIS_FF and puts a LUT inverter in front of every active-low one. The
 unit ports stay active low, so one inverter per port remains, in front of
 the unit's local copies alone.
 
-The trees of the current RTL are given in the following table. A unit
-without local copies still resets its registers from its port, so they
-release on edge R + 1.
+The trees of the current RTL are given in the following table. A few
+registers take the port copy itself, where the first cycle after the
+release must be seen (the lag array's slot strobe, the delay line's input
+stage and request scan, a track DSP's pending map read), so they release
+on edge R + 1.
 
-======  ============  ==================================  ====================  ==============
-Domain  Root          Top-level copies                    Local copies          Port release
-======  ============  ==================================  ====================  ==============
-fe_up   fe_up_rst_n   1 (alignment)                       1 in alignment        R + 1
-fe_dn   fe_dn_rst_n   1 (alignment)                       1 in alignment        R + 1
-corr    corr_rst_n    12 (four lag arrays, four track     12 in alignment       R + 1
-                      DSPs, alignment, delay line,
-                      steering, host port)
-ctrl    ctrl_rst_n    5 (four track DSPs, host port)      none yet              R + 1
-sram    sram_rst_n    1 (delay line)                      none yet              R + 1
-qspi    qspi_rst_n    1 (host port), on mon_clk           none yet              first mon_clk
-                                                                                edge + 1
-mon     none          none                                none                  --
-======  ============  ==================================  ====================  ==============
+======  ============  ==================================  ========================  ==============
+Domain  Root          Top-level copies                    Local copies              Port release
+======  ============  ==================================  ========================  ==============
+fe_up   fe_up_rst_n   1 (alignment)                       1 in alignment            R + 1
+fe_dn   fe_dn_rst_n   1 (alignment)                       1 in alignment            R + 1
+corr    corr_rst_n    13 (four lag arrays, four track     12 in alignment, 2 per    R + 1
+                      DSPs, alignment, delay line,        lag array and one per
+                      steering, host port, snapshot)      cell, 7 per track DSP,
+                                                          16 in the delay line, 1
+                                                          per steering track, 1
+                                                          in the snapshot, and
+                                                          the host port's
+ctrl    ctrl_rst_n    6 (four track DSPs, host port,      1 per track DSP, 9 in     R + 1
+                      snapshot)                           the host port, 1 in the
+                                                          snapshot
+sram    sram_rst_n    1 (delay line)                      in the delay line         R + 1
+qspi    qspi_rst_n    1 (host port), on mon_clk           none                      first mon_clk
+                                                                                    edge + 1
+mon     none          none                                none                      --
+======  ============  ==================================  ========================  ==============
 
 Against the previous RTL, the corr ports release on the same edge, and the
 fe_up, fe_dn, ctrl and sram ports and the QSPI port one edge of their clock
@@ -1547,35 +1555,40 @@ The rule is checked by ``scripts/reset_stats.py --max-fanout 64`` on the
 synthesized image. The check fails when a set/reset net reaches more than
 64 flip-flops or is driven by a LUT, and it lists the flip-flops, set/reset
 nets and control groups of every unit. The following table gives its
-figures for the image before the plan (commit e9645e4) and with the
-top-level copies and the alignment unit's local copies (commit 162d211).
-The other units are unchanged between the two, and the check fails on both.
+figures for the image before the plan (commit e9645e4), with the
+top-level copies and the alignment unit's local copies (commit 162d211),
+and with every unit's local copies (commit 5527c0b, the snapshot included).
+The check fails on all three.
 
-=====================================  ==========  ==========
-Figure                                 e9645e4     162d211
-=====================================  ==========  ==========
-flip-flops                             57,121      57,153
-with a set/reset                       32,908      31,625
-of them asynchronous                   14,530      13,247
-set/reset nets                         415         442
-nets driven by a LUT                   234         247
-nets above 64 flip-flops               188         189
-(clock, set/reset, enable) groups      1,074       1,113
-alignment flops with a set/reset       1,787       481
-largest net (delay line, sram)         3,138       3,138
-=====================================  ==========  ==========
+=====================================  ==========  ==========  ==========
+Figure                                 e9645e4     162d211     5527c0b
+=====================================  ==========  ==========  ==========
+flip-flops                             57,121      57,153      55,450
+with a set/reset                       32,908      31,625      11,188
+of them asynchronous                   14,530      13,247      3,071
+set/reset nets                         415         442         583
+nets driven by a LUT                   234         247         302
+nets above 64 flip-flops               188         189         4
+(clock, set/reset, enable) groups      1,074       1,113       1,316
+alignment flops with a set/reset       1,787       481         479
+largest net                            3,138       3,138       90
+=====================================  ==========  ==========  ==========
 
 The alignment unit's registers are attributed by their names, so a few
 registers at its boundary can be counted in a neighbouring unit. Its own
 set/reset nets are its 14 local copies and the three port inverters that
 drive them.
 
-The largest remaining nets are inside units that still reset from their
-ports: the delay line's sram copy (3,138 flip-flops), the host port's
-request receiver (2,673), the steering unit's corr copy (2,559) and each lag
-array's copy (527). Most of the nets driven by a LUT are synchronous clears
-that synthesis forms from logic, and the rest are the inverters of the
-active-low ports.
+In the netlist of commit 5527c0b no asynchronous reset net reaches more
+than 64 flip-flops (the largest is one of the host port's copies, with 64).
+The check still fails on 306 nets that are not part of the reset trees:
+302 synchronous clears that synthesis forms from logic and drives from a
+LUT (7,113 flip-flops, about 1,410 of them in each lag array, mostly the
+cells' read registers, which are cleared outside their dump cycle), and
+among them four that
+reach 90 flip-flops each, the phase clear of each track's NCO. They share
+the flip-flops' set/reset input with the resets, so they count against the
+same packing rule.
 
 14 Faults
 =========
