@@ -1121,6 +1121,48 @@ TRELLIS_COMB (72.8%) and 56,927 TRELLIS_FF (68.1%), and the COMB count
 includes the feed cells of the carry chains. The tracks' input stages
 (section 9.2) added 832 of the flip-flops.
 
+The flip-flops of each unit are given by what they hold in the following
+table, from each unit synthesized alone (``synth_ecp5 -nowidelut``) before
+the reset plan of section 13.4 (commit e9645e4) and with it (commits
+95fd2fe for the lag array, 09efbd7 for the track DSP, cb94b79 for steering
+and the host port, 291d417 for the delay line and e04bcd8 for the
+alignment unit). "Reset" counts the flip-flops on a reset net.
+
+==============  ===============  ===============  =================================================
+Unit            FFs each,        Reset,           Content with the plan
+                before, after    before, after
+==============  ===============  ===============  =================================================
+lag_correlator  6,249, 6,464     3,424, 207       line stages 1,368, stream delay 1,527, read
+                                                  registers 1,376, head 602, valid and ring-clear
+                                                  bits 215, pair and product registers
+track_dsp       4,676, 4,635     296, 170         lanes 3,137 (operands and products of the
+                                                  multipliers), power 754, NCO 308, block and
+                                                  request sequencing 273
+sram_delay      4,576, 4,831     3,987, 1,479     readers 932, steering queue 794, status
+                                                  counters 645, input stage 472, controller 428,
+                                                  slot line 330, outputs 317, queue pointers 312,
+                                                  pads 130, write packer 108
+steering        2,559, 1,432     2,559, 104       model state 840, results 264, rounding and
+                                                  offset copies 204, stage enables per track 84;
+                                                  the pending models in 64 TRELLIS_DPR16X4
+host_port       3,391, 1,382     3,170, 443       QSPI shifters and answer data 338, request and
+                                                  answer registers 182, map port 182, status and
+                                                  links 172, global registers 144; the steering
+                                                  staging words in 16 TRELLIS_DPR16X4
+beam_align      1,915, 1,924     1,787, 481       capture and aligned samples, stream stages and
+                                                  pointers, timeline
+snapshot        --, 459          --, 220          arm, result and capture counters; the 4,096
+                                                  slots in 16 EBR
+==============  ===============  ===============  =================================================
+
+The steering models of the host port (three copies of each track's model)
+moved from 2,472 flip-flops into distributed RAM, and steering's pending
+models with them. The delay line's wide storage was already in distributed
+and block RAM, and its count rose with the extra command stage and the
+readers' compare stage. The track DSP keeps about 3,100 flip-flops around
+its multipliers, which could move into the MULT18X18D's own input and
+output registers (not done).
+
 11.4 Floorplan
 --------------
 
