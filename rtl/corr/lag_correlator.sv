@@ -261,8 +261,19 @@ module lag_correlator
   end
 
   // ---------------------------------------------------------------- finished block
+  // The tags are copied one cycle after the last slot, from a registered
+  // enable, because the copy sits by the track's readout and the slot
+  // decode by the head. Running changes at the next first slot, three
+  // cycles after the last, and the first read of finished comes after the
+  // read lead and the read pipeline.
+  logic finish_load;
+
+  always_ff @(posedge corr_clk or posedge reset_control)
+    if (reset_control) finish_load <= 1'b0;
+    else               finish_load <= slot_strobe && slot_last && started;
+
   always_ff @(posedge corr_clk)
-    if (slot_strobe && slot_last && started) finished <= running;
+    if (finish_load) finished <= running;
 
   // ---------------------------------------------------------------- stream head
   // The reflected sample and the first line sample take an extra register

@@ -246,8 +246,37 @@ module irc_top
   logic                   fe_dn_reset_copy;
   logic                   qspi_reset_copy;
 
-  reset_copy #(.COPIES(CORR_COPIES), .ACTIVE_LOW(1'b1)) corr_copies (
-    .clk (corr_clk), .reset_n (corr_rst_n), .reset (corr_reset_copy));
+  // corr spread stage
+  // The monitor sits at one edge of the device, and one corr_clk cycle does
+  // not cover the route from it to every unit's copy, so the corr reset
+  // passes one more registered level: four copies, each serving the units
+  // of one part of the device.
+  localparam int CORR_GROUPS = 4;
+
+  logic [CORR_GROUPS-1:0] corr_spread;
+
+  reset_copy #(.COPIES(CORR_GROUPS), .ACTIVE_LOW(1'b1)) corr_spread_copies (
+    .clk (corr_clk), .reset_n (corr_rst_n), .reset (corr_spread));
+
+  reset_copy #(.COPIES(4), .ACTIVE_LOW(1'b1)) corr_copies_low (
+    .clk     (corr_clk),
+    .reset_n (corr_spread[0]),
+    .reset   ({corr_reset_copy[DSP_RESET+1], corr_reset_copy[DSP_RESET], corr_reset_copy[1:0]}));
+
+  reset_copy #(.COPIES(4), .ACTIVE_LOW(1'b1)) corr_copies_high (
+    .clk     (corr_clk),
+    .reset_n (corr_spread[1]),
+    .reset   ({corr_reset_copy[DSP_RESET+3], corr_reset_copy[DSP_RESET+2], corr_reset_copy[3:2]}));
+
+  reset_copy #(.COPIES(3), .ACTIVE_LOW(1'b1)) corr_copies_edge (
+    .clk     (corr_clk),
+    .reset_n (corr_spread[2]),
+    .reset   ({corr_reset_copy[SNAP_RESET], corr_reset_copy[HOST_RESET], corr_reset_copy[ALIGN_RESET]}));
+
+  reset_copy #(.COPIES(2), .ACTIVE_LOW(1'b1)) corr_copies_line (
+    .clk     (corr_clk),
+    .reset_n (corr_spread[3]),
+    .reset   ({corr_reset_copy[STEER_RESET], corr_reset_copy[DELAY_RESET]}));
 
   // copies 0 to 3 for the track DSPs, copy 4 for the host port and copy 5
   // for the snapshot
