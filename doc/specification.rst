@@ -1166,22 +1166,41 @@ output registers (not done).
 11.4 Floorplan
 --------------
 
-The only floorplan constraint keeps each track's multipliers and block RAMs
-in one quarter of the columns (``syn/floorplan.py``, applied with
-``make pnr FLOORPLAN=1``), track t in columns 32t to 32t + 31. A quarter
-holds 39 MULT18X18D and 52 EBR sites against the 18 and 26 that a track
-uses, so its rotator lanes sit together and no multiplier row takes the DSPs
-of all four tracks. All other logic is placed freely around these blocks and
-the fixed pins (the SRAM on the top edge, the front ends on the left and
-right, the host port on the right). Regions that held whole tracks or the
-lag arrays did not legalise at the image's fill.
+The image's floorplan keeps each track's multipliers and block RAMs in one
+quarter of the columns (``syn/floorplan.py``, ``FLOORPLAN=1``, the plan of
+``make pnr``), track t in columns 32t to 32t + 31. A quarter holds 39
+MULT18X18D and 52 EBR sites against the 18 and 26 that a track uses, so its
+rotator lanes sit together and no multiplier row takes the DSPs of all four
+tracks. All other logic is placed freely around these blocks and the fixed
+pins: the SRAM along the whole top edge (banks 0 and 1) and on the right
+edge at rows 11 to 17 (bank 2), the fe_up capture on the left edge (rows 20
+to 56), the fe_dn capture on the right edge (rows 47 to 92), the host port
+and PPS on the right edge (rows 41 to 44) and the reference at row 11.
+Multiplier rows lie at rows 10, 34 and 58 and block RAM rows at 22, 46, 70
+and 82.
+
+A plan that gives every unit a region was tried as well: each track's
+logic in its column below a strip of rows 0 to 11 that holds the delay line
+along the SRAM pins, the host port in columns 102 to 126 of rows 24 to 60,
+and each front end's capture beside its pins (``FLOORPLAN=full``, with the
+variants ``wide``, ``units`` and ``free``). nextpnr's static placer did not
+finish its strict legalisation with any of them, on the netlist before the
+reset plan and on the netlist with it, and the heap placer placed neither
+the column plan nor the full plan (``runs/pnr-4/record.md``). The static
+placer and the column plan are therefore kept. With them, the netlist with
+the reset plan legalised and routed on all four seeds.
 
 11.5 Place-and-route flow
 -------------------------
 
-``make pnr`` places and routes in two nextpnr runs (``scripts/pnr.sh``).
-The first places with the static placer and writes the placed netlist. The
-second reads that netlist back and only routes it, with router2 settings
+``make pnr`` places and routes the image on the committed seed (2) and
+three others (1, 3 and 4) side by side (``scripts/pnr_seeds.py``), and
+passes when every clock meets its target with hold on the committed seed
+and on at least one other. Each seed takes two nextpnr runs
+(``scripts/pnr.sh``). The first places with the static placer and writes
+the placed netlist; it always allows a timing failure, because its figures
+are estimates. The second reads that netlist back and only routes it, with
+the allowance removed and with router2 settings
 that nextpnr's command line does not reach; ``scripts/route_settings.py``
 stores them in the placed netlist, where nextpnr takes its settings from:
 
@@ -1203,9 +1222,10 @@ With router2's alternate weights (initial 5.0, multiplier 0.0) that cost
 falls to zero after the first iteration and only the history cost
 separates the nets: on the same placement those runs levelled off at 2,000
 to 5,000 overused wires, and with the doubling weight and a margin of 25
-tiles the count fell to 421 and rose again; with a margin of 50 tiles the
-routing of seed 2's placement converged, while those of seeds 3, 4 and 5
-did not (``runs/pnr-3/record.md``).
+tiles the count fell to 421 and rose again. With a margin of 50 tiles the
+routing of one placement in four converged before the reset plan
+(``runs/pnr-3/record.md``), and every placement of the four seeds after it
+(``runs/pnr-4/record.md``).
 
 The routing run reads the placed netlist, whose global clock nets the
 packer of the placing run made; the LPF's FREQUENCY lines and the PLL

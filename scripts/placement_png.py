@@ -28,6 +28,7 @@ UNITS = [
     ("delay_line.", "sram_delay", (240, 120, 0)),
     ("steer.", "steering", (150, 80, 200)),
     ("host.", "host_port", (20, 180, 190)),
+    ("snap.", "snapshot", (150, 150, 60)),
     ("monitor.", "clock_monitor", (0, 0, 0)),
 ]
 OTHER = (90, 90, 90)
