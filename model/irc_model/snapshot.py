@@ -70,3 +70,52 @@ def capture(direct, reflected, period, tag, offset):
     if tag < 1:
         raise ValueError(f"second tag {tag} is never captured")
     return snapshot_words(direct, reflected, first_index((tag - 1) * period, offset, period))
+
+
+# ---------------------------------------------------------------- control
+class SnapControl:
+    """SNAP_CONTROL and SNAP_STATUS through the host's events.
+
+    An accepted arm waits for its capture. Writing 0 to SNAP_CONTROL[0]
+    while armed cancels it, as a ctrl reset does. A corr reset before the
+    capture completes ends the arm as missed, because the second count that
+    its tag was compared with has restarted.
+    """
+
+    def __init__(self):
+        self.armed = self.done = self.missed = False
+        self.status = 0
+        self.restarted = False
+
+    def arm(self):
+        """A write of 1. Returns whether the arm was accepted."""
+        if self.armed:
+            return False
+        self.armed, self.done, self.missed, self.status = True, False, False, 0
+        self.restarted = False
+        return True
+
+    def cancel(self):
+        """A write of 0. Only an armed unit changes."""
+        self.armed = False
+
+    def ctrl_reset(self):
+        self.__init__()
+
+    def corr_reset(self):
+        if self.armed:
+            self.restarted = True
+
+    def taken(self, count, tag):
+        """The corr domain takes the arm at second count. Returns whether a capture follows."""
+        if self.restarted or is_missed(count, tag):
+            self.armed, self.missed = False, True
+            return False
+        return True
+
+    def complete(self, status):
+        self.armed, self.done, self.status = False, True, status
+
+    def control(self):
+        return ((CONTROL_ARMED if self.armed else 0) | (CONTROL_DONE if self.done else 0)
+                | (CONTROL_MISSED if self.missed else 0))

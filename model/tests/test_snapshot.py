@@ -6,7 +6,8 @@ import numpy as np
 import pytest
 
 from irc_model import Beam
-from irc_model.snapshot import SNAP_SLOTS, SNAP_WORDS, capture, first_index, is_missed, snapshot_words
+from irc_model.snapshot import (CONTROL_DONE, CONTROL_ARMED, CONTROL_MISSED, SNAP_SLOTS, SNAP_WORDS, SnapControl,
+                                 capture, first_index, is_missed, snapshot_words)
 
 PERIOD = 3200
 
@@ -89,3 +90,45 @@ def test_capture_runs_on_into_the_next_second():
 def test_missed_when_the_count_has_reached_the_tag():
     assert is_missed(5, 5) and is_missed(6, 5) and is_missed(0, 0)
     assert not is_missed(4, 5) and not is_missed(0, 1)
+
+
+def test_cancel_clears_only_an_armed_unit():
+    control = SnapControl()
+    assert control.arm()
+    control.cancel()
+    assert control.control() == 0 and control.status == 0
+    assert control.arm() and control.taken(3, 5)
+    control.complete(0x24)
+    control.cancel()
+    assert control.control() == CONTROL_DONE and control.status == 0x24
+
+
+def test_arm_ignored_while_armed():
+    control = SnapControl()
+    assert control.arm() and not control.arm()
+    assert control.control() == CONTROL_ARMED
+
+
+def test_corr_reset_ends_a_pending_arm_as_missed():
+    control = SnapControl()
+    control.arm()
+    control.corr_reset()
+    # the restarted count is below the tag, but the arm is still missed
+    assert not control.taken(1, 31)
+    assert control.control() == CONTROL_MISSED and control.status == 0
+
+
+def test_corr_reset_leaves_a_finished_result():
+    control = SnapControl()
+    control.arm()
+    assert control.taken(2, 3)
+    control.complete(0x0F)
+    control.corr_reset()
+    assert control.control() == CONTROL_DONE and control.status == 0x0F
+
+
+def test_ctrl_reset_clears_everything():
+    control = SnapControl()
+    control.arm()
+    control.ctrl_reset()
+    assert control.control() == 0 and not control.restarted

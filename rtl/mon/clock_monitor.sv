@@ -101,8 +101,9 @@ module clock_monitor #(
     if (!power_done)
       power_count <= power_count + 1'b1;
 
-    // Set once and kept: a later lock loss leaves every domain running on
-    // whatever the PLLs give and is reported, never reset.
+    // Set once and kept: a later lock loss leaves the other domains running
+    // on whatever the PLLs give and is reported. Only the sram domain is
+    // reset by it.
     if (power_done && pll_a_locked && pll_b_locked)
       plls_up <= 1'b1;
   end
@@ -113,6 +114,7 @@ module clock_monitor #(
   logic       fe_up_request;
   logic       fe_dn_request;
   logic       core_request;
+  logic       sram_request;
   logic       qspi_release;
   logic       corr_status;
   logic       ctrl_status;
@@ -124,6 +126,7 @@ module clock_monitor #(
     fe_up_request = 1'b1;
     fe_dn_request = 1'b1;
     core_request  = 1'b1;
+    sram_request  = 1'b1;
     qspi_release  = 1'b0;
     corr_status   = 1'b1;
     ctrl_status   = 1'b1;
@@ -137,6 +140,11 @@ module clock_monitor #(
     core_request  <= !plls_up;
     fe_up_request <= !plls_up || !up_present;
     fe_dn_request <= !plls_up || !dn_present;
+
+    // sram_clk comes from PLL B, so the sram domain is held in reset while
+    // that lock is lost and released by the power-up rule. A runt sram_clk
+    // edge in the loss could otherwise capture a wrong word.
+    sram_request  <= !plls_up || !lock_b_sync[1] || !pll_b_locked;
 
     // The host port depends on no PLL, so it leaves reset at the first
     // monitor edge and can report status from power-up.
@@ -157,7 +165,7 @@ module clock_monitor #(
   reset_sync fe_dn_release (.clk(fe_dn_clk), .request(fe_dn_request), .reset_n(fe_dn_rst_n));
   reset_sync corr_release  (.clk(corr_clk),  .request(core_request),  .reset_n(corr_rst_n));
   reset_sync ctrl_release  (.clk(ctrl_clk),  .request(core_request),  .reset_n(ctrl_rst_n));
-  reset_sync sram_release  (.clk(sram_clk),  .request(core_request),  .reset_n(sram_rst_n));
+  reset_sync sram_release  (.clk(sram_clk),  .request(sram_request),  .reset_n(sram_rst_n));
 
   // ---------------------------------------------------------------- corr domain flags
   logic [1:0] ref_lost_sync;

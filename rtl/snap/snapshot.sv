@@ -19,6 +19,7 @@ module snapshot
   input  logic          ctrl_clk,
   input  logic          ctrl_rst_n,
   input  logic          arm,
+  input  logic          cancel = 1'b0,
   input  logic [31:0]   arm_second,
   input  logic [31:0]   arm_offset,
   output logic          armed,
@@ -86,6 +87,9 @@ module snapshot
       missed  <= result_missed;
       status  <= result_status;
       request <= 1'b0;
+    end else if (armed && cancel) begin
+      armed   <= 1'b0;
+      request <= 1'b0;
     end else if (armed && !request && !acknowledge_sync[1]) begin
       request <= 1'b1;
     end
@@ -109,6 +113,22 @@ module snapshot
     else            request_sync <= {request_sync[0], request};
 
   wire requested = request_sync[1];
+
+  // A request that is still up when the synchronizer has refilled after a
+  // corr reset was made against the count before the reset, so it is
+  // answered as missed rather than matched against the restarted count.
+  logic [1:0] refilled;
+  logic       stale;
+
+  always_ff @(posedge corr_clk or posedge corr_reset)
+    if (corr_reset) begin
+      refilled <= '0;
+      stale    <= 1'b1;
+    end else begin
+      refilled <= {refilled[0], 1'b1};
+      if (refilled[1] && !requested)
+        stale <= 1'b0;
+    end
 
   // ---------------------------------------------------------------- period
   // P = 200 x COH_BLOCKS x SEC_INTERVALS by shift and add, redone every 11
@@ -178,7 +198,7 @@ module snapshot
         CHECK:
           if (!requested) begin
             state <= IDLE;
-          end else if (reached) begin
+          end else if (reached || stale) begin
             state       <= ANSWER;
             acknowledge <= 1'b1;
           end else begin
@@ -253,10 +273,12 @@ module snapshot
     end
   end
 
-  // held from the acknowledge until the next request is taken
+  // Held from the acknowledge until the next request is taken. No reset,
+  // so a corr reset just after the acknowledge cannot change a result that
+  // the ctrl side may already be taking.
   always_ff @(posedge corr_clk)
     if (state == CHECK) begin
-      result_missed <= reached;
+      result_missed <= reached || stale;
       result_status <= '0;
     end else if (take_slot && position == 13'(LAST_WRITE)) begin
       result_missed <= 1'b0;

@@ -69,7 +69,8 @@ module sram_core
   // Path reset and ready
   // ==========================================================================
   // A path reset clears both ends of every FIFO and the controller. An
-  // overflow of the write queue raises one from the corr side.
+  // overflow of the write queue or a stray response raises one from the
+  // corr side.
   logic       flush;
   logic [1:0] flush_hold;
   logic       path_rst_n;
@@ -77,6 +78,7 @@ module sram_core
   logic [1:0] running_sync;
   logic       ready, ready_seen, path_flush;
   logic       overflow;
+  logic       stray;
   logic       sram_stopped;
 
   assign path_rst_n = corr_rst_n && sram_rst_n && !sram_stopped && !flush;
@@ -92,7 +94,7 @@ module sram_core
     if (corr_rst[0]) begin
       flush      <= 1'b0;
       flush_hold <= '0;
-    end else if (overflow) begin
+    end else if (overflow || stray) begin
       flush      <= 1'b1;
       flush_hold <= '1;
     end else if (flush_hold != '0) begin
@@ -216,7 +218,7 @@ module sram_core
   logic                  info_valid [4];
   logic [3:0]            request_valid, request_issue;
   logic [17:0]           request_addr [4];
-  logic [3:0]            response_valid, response_ready, response_drop;
+  logic [3:0]            response_valid, response_ready, response_drop, response_stray;
   logic [55:0]           response_head, response_stage;
   logic                  response_held, response_taken;
   logic                  use_strobe;
@@ -248,6 +250,7 @@ module sram_core
       .response_word  (response_stage[35:0]),
       .response_ready (response_ready[track]),
       .response_drop  (response_drop[track]),
+      .response_stray (response_stray[track]),
       .use_strobe     (use_strobe),
       .use_entry      (line_out[BASE + 4 +: ENTRY_LOG2 + 1]),
       .use_first      (line_out[BASE + 3]),
@@ -380,6 +383,11 @@ module sram_core
     if (response_held)
       response_valid[response_stage[55:54]] = 1'b1;
   end
+
+  // stray response, a path reset
+  always_ff @(posedge corr_clk or posedge corr_rst[0])
+    if (corr_rst[0]) stray <= 1'b0;
+    else             stray <= |response_stray;
 
   // ==========================================================================
   // Slot delay line
@@ -610,7 +618,7 @@ module sram_core
   // clock was stopped low can belong to the next read, because the SRAM
   // clock's flight time is longer than half a cycle, so no capture across a
   // stop may reach the response queue.
-  localparam int STOP_CYCLES = 8;
+  localparam int STOP_CYCLES = 4;
 
   logic       sram_beat;
   logic [2:0] beat_seen;

@@ -35,6 +35,7 @@ module sram_reader
   input  logic [35:0]         response_word,
   output logic                response_ready,
   output logic                response_drop,
+  output logic                response_stray,
 
   // line input, three cycles after use_strobe
   input  logic                use_strobe,
@@ -199,14 +200,17 @@ module sram_reader
   // Responses return in issue order. Each is compared with the oldest
   // issued request that has not had its response. When that request's slot
   // has already passed, its word is late and dropped, so a late word can
-  // never land on a later request that shares its address.
+  // never land on a later request that shares its address. Any other
+  // address means that a response was lost, after which no later one could
+  // match, so it is reported as stray and the path is reset.
   pointer_t    await_entry, consumed_ptr, consumed_gap;
   logic [17:0] await_addr;
   logic        await_open, await_late, match;
   logic        head_fresh;
   logic        take, fill, pop;
 
-  logic [36:0] word_table [ENTRIES];
+  logic [35:0]        word_table [ENTRIES];
+  logic [ENTRIES-1:0] word_held;
 
   // The oldest request is read from the list into a register. For one
   // cycle after the list head moves, or after a request enters an empty
@@ -219,15 +223,16 @@ module sram_reader
   assign await_late   = !consumed_gap[ENTRY_LOG2]
                         || (use_strobe && use_first && use_entry == await_entry);
 
-  // A word is written into the table a cycle after it is taken, and the
-  // table's single write port also clears an entry at allocation. No
-  // response is therefore taken in the cycle before an allocation.
+  // A word is written into the table a cycle after it is taken, and its
+  // valid bit is also cleared at allocation. No response is therefore taken
+  // in the cycle before an allocation.
   assign response_ready = !stage_strobe && head_fresh;
   assign take           = response_valid && response_ready;
   assign match          = await_open && await_addr == response_addr;
   assign fill           = take && match && !await_late;
   assign pop            = take && match;
   assign response_drop  = take && !fill;
+  assign response_stray = take && !match;
 
   logic                  fill_held;
   logic [ENTRY_LOG2-1:0] fill_entry;
@@ -243,9 +248,20 @@ module sram_reader
   end
 
   always_ff @(posedge clk)
-    if (allocate || fill_held)
-      word_table[allocate ? alloc_ptr[ENTRY_LOG2-1:0] : fill_entry]
-        <= {!allocate, fill_word};
+    if (fill_held)
+      word_table[fill_entry] <= fill_word;
+
+  // The valid bits are flops, so that a path reset can drop every held
+  // word at once. A word taken just before a stop of sram_clk may belong to
+  // another read. They are cleared while the path is not ready, which every
+  // corr reset also causes, so they need no reset of their own.
+  always_ff @(posedge clk)
+    if (!path_ready)
+      word_held <= '0;
+    else if (allocate)
+      word_held[alloc_ptr[ENTRY_LOG2-1:0]] <= 1'b0;
+    else if (fill_held)
+      word_held[fill_entry] <= 1'b1;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -271,7 +287,8 @@ module sram_reader
   logic                  read_strobe, read_valid;
   logic [ENTRY_LOG2-1:0] read_entry;
   logic [1:0]            read_lane;
-  logic [36:0]           use_word;
+  logic [35:0]           use_word;
+  logic                  use_held;
   logic                  use_ok;
   logic [1:0]            use_lane_held;
   logic                  use_done;
@@ -287,7 +304,7 @@ module sram_reader
     end else begin
       read_strobe  <= use_strobe;
       use_done     <= read_strobe;
-      line_invalid <= use_done && !(use_ok && use_word[36] && picked.valid);
+      line_invalid <= use_done && !(use_ok && use_held && picked.valid);
     end
 
   always_ff @(posedge clk) begin
@@ -298,11 +315,12 @@ module sram_reader
     end
     if (read_strobe) begin
       use_word      <= word_table[read_entry];
+      use_held      <= word_held[read_entry];
       use_ok        <= read_valid;
       use_lane_held <= read_lane;
     end
     if (use_done)
-      line <= (use_ok && use_word[36] && picked.valid) ? picked : '0;
+      line <= (use_ok && use_held && picked.valid) ? picked : '0;
   end
 
 endmodule

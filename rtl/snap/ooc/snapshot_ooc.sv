@@ -16,6 +16,7 @@ module snapshot_ooc
   input  logic          ctrl_clk,
   input  logic          ctrl_rst_n,
   input  logic          arm,
+  input  logic          cancel,
   input  logic [31:0]   arm_second,
   input  logic [31:0]   arm_offset,
   output logic          armed,
@@ -42,7 +43,7 @@ module snapshot_ooc
   end
 
   // ---------------------------------------------------------------- ctrl inputs and outputs
-  logic        arm_q, read_q;
+  logic        arm_q, cancel_q, read_q;
   logic [31:0] arm_second_q, arm_offset_q, read_data_d;
   logic [12:0] read_address_q;
   logic        armed_d, done_d, missed_d;
@@ -50,6 +51,7 @@ module snapshot_ooc
 
   always_ff @(posedge ctrl_clk) begin
     arm_q          <= arm;
+    cancel_q       <= cancel;
     arm_second_q   <= arm_second;
     arm_offset_q   <= arm_offset;
     read_q         <= read;
@@ -72,6 +74,7 @@ module snapshot_ooc
     .ctrl_clk      (ctrl_clk),
     .ctrl_rst_n    (ctrl_rst_n),
     .arm           (arm_q),
+    .cancel        (cancel_q),
     .arm_second    (arm_second_q),
     .arm_offset    (arm_offset_q),
     .armed         (armed_d),

@@ -14,7 +14,8 @@ sys.path.insert(0, str(ROOT / "model"))
 
 from irc_model import Beam  # noqa: E402
 from irc_model.hexio import format_words  # noqa: E402
-from irc_model.snapshot import REFLECTED_OFFSET, SNAP_WORDS, first_index, is_missed, snapshot_words  # noqa: E402
+from irc_model.snapshot import (REFLECTED_OFFSET, SNAP_WORDS, SnapControl, first_index, is_missed,  # noqa: E402
+                                snapshot_words)
 
 COH_BLOCKS = 8
 SEC_INTERVALS = 2
@@ -112,7 +113,7 @@ class Script:
 
 
 def build(plant):
-    stream = Stream(232_000, seed=5173)
+    stream = Stream(250_000, seed=5173)
     script = Script(stream)
 
     # Per-beam status: one invalid direct sample of beam 2 and one invalid
@@ -177,12 +178,15 @@ def build(plant):
         raise ValueError("the clock-stop capture does not see both stops")
     finish("clock_stop", result, 89500)
 
-    # corr reset mid-capture: the arm is taken again on the restarted count
-    if arm("corr_reset_old", 95000, 31, 0) is None:
+    # corr reset mid-capture: the arm ends as missed, although tag 31 of the
+    # restarted count is still ahead
+    control = SnapControl()
+    if arm("corr_reset", 95000, 31, 0) is None or not control.arm():
         raise ValueError("the corr reset arm would be missed")
-    script.add(98100, "CHECK 1 0 0 00")
-    result = script.capture("corr_reset", 98700, 31, 0)
-    finish("corr_reset", result, 200000)
+    control.corr_reset()
+    if control.taken(stream.count(98100), 31):
+        raise ValueError("the model takes the arm of the corr reset case")
+    script.add(98100, f"CHECK {control.armed:d} {control.done:d} {control.missed:d} {control.status:02x}")
 
     # ctrl reset mid-capture, then an arm in the first cycle after it
     if arm("ctrl_reset_old", 205000, 35, 0) is None:
@@ -192,6 +196,28 @@ def build(plant):
     result = script.capture("ctrl_reset", 208010, 37, 0)
     script.add(0, "CHECK 1 0 0 00")
     finish("ctrl_reset", result, 220000)
+
+    # a mistyped tag waits for hours, and a write of 0 cancels it
+    control = SnapControl()
+    control.arm()
+    script.add(224000, f"ARM {0x12C00:08x} {0:08x}")
+    script.add(224010, "CHECK 1 0 0 00")
+    control.cancel()
+    script.add(224500, "CANCEL")
+    script.add(224502, f"CHECK {control.armed:d} {control.done:d} {control.missed:d} {control.status:02x}")
+
+    # a cancel in mid-capture stops it, and the next arm is captured whole
+    control.arm()
+    if stream.near_boundary(225000) or stream.count(225000) >= 41:
+        raise ValueError("the cancelled arm would not wait for its boundary")
+    script.add(225000, f"ARM {41:08x} {0:08x}")
+    if stream.boundary(225000, 41) >= 228000:
+        raise ValueError("the cancelled capture has not started by the cancel")
+    control.cancel()
+    script.add(228000, "CANCEL")
+    script.add(228002, f"CHECK {control.armed:d} {control.done:d} {control.missed:d} {control.status:02x}")
+    result = arm("after_cancel", 228100, 43, 0)
+    finish("after_cancel", result, 244000)
     script.add(0, "END")
 
     buffers = np.concatenate(script.buffers)

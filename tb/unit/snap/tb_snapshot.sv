@@ -8,7 +8,7 @@ module tb_snapshot;
   import irc_pkg::*;
 
   localparam int WORDS   = 8192;
-  localparam int STROBES = 232_000;
+  localparam int STROBES = 250_000;
   localparam int BUFFERS = 16;
 
   // ---------------------------------------------------------------- clocks
@@ -23,7 +23,7 @@ module tb_snapshot;
   logic [31:0]   second = '0;
   logic          direct_strobe = 1'b0;
   sample_t [3:0] direct = '0, reflected = '0;
-  logic          arm = 1'b0, read = 1'b0;
+  logic          arm = 1'b0, cancel = 1'b0, read = 1'b0;
   logic [31:0]   arm_second = '0, arm_offset = '0;
   logic [12:0]   read_address = '0;
   logic          armed, done, missed;
@@ -207,6 +207,10 @@ module tb_snapshot;
         void'($sscanf(line, "%d %s %h %h", strobe, command, tag, offset));
         check(strobe == 0 || strobe_index <= strobe + 2, $sformatf("arm due at strobe %0d is late", strobe));
         pulse_arm(tag, offset);
+      end else if (command == "CANCEL") begin
+        cancel = 1'b1;
+        ctrl_tick();
+        cancel = 1'b0;
       end else if (command == "CHECK") begin
         void'($sscanf(line, "%d %s %d %d %d %h", strobe, command, value_a, value_b, value_c, value_d));
         check(armed == 1'(value_a) && done == 1'(value_b) && missed == 1'(value_c) && status == 8'(value_d),

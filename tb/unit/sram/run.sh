@@ -65,6 +65,8 @@ all_tests=(
   sram_reset_both
   sram_write_overflow
   sram_credit_stall
+  sram_lost_response
+  sram_clock_short_stop
   sram_nobl_forward
 )
 

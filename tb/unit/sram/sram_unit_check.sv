@@ -58,6 +58,7 @@ module sram_unit_check
   int     path_margin;
   bit     loss_anywhere;
   realtime drop_delay;
+  realtime held_window;
 
   initial begin
     line_offset         = int'(plus_int("line_offset", 512));
@@ -66,6 +67,7 @@ module sram_unit_check
     path_margin         = int'(plus_int("path_margin_slots", 16));
     loss_anywhere       = plus_int("loss_anywhere", 0) != 0;
     drop_delay          = plus_real("drop_delay_ns", 400.0);
+    held_window         = plus_real("held_window_ns", 1500.0);
   end
 
   function automatic longint posmod(input longint value, input longint modulus);
@@ -416,9 +418,12 @@ module sram_unit_check
     recent_count[t][kind]++;
   endtask
 
+  // A path reset drops every word that its readers hold, and a word is held
+  // for up to about 1.3 us, so any read in held_window before a flush may
+  // show as a drop.
   function automatic bit near_flush(input realtime time_of_read);
     for (int i = 0; i < flush_count; i++)
-      if (time_of_read <= flush_time[i] && time_of_read >= flush_time[i] - drop_delay) return 1;
+      if (time_of_read <= flush_time[i] && time_of_read >= flush_time[i] - held_window) return 1;
     return 0;
   endfunction
 

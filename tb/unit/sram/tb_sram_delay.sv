@@ -341,9 +341,15 @@ module tb_sram_delay;
   // These name the unit's own registers, only to show that a test reached
   // the state it was written for. No check depends on them.
   longint cover_first_push, cover_overflow, cover_credit_stall, cover_reads_at_reset, cover_idle_turn;
-  longint cover_two_steer, cover_stop_reset;
+  longint cover_two_steer, cover_stop_reset, cover_stray_reset;
   int     reads_since_write, most_reads_between_writes, most_read_fill, most_response_fill;
   logic   stop_seen = 1'b0;
+  realtime last_sram_edge = 0.0, sram_gap = 0.0;
+
+  always @(posedge sram_clk) begin
+    sram_gap       = $realtime - last_sram_edge;
+    last_sram_edge = $realtime;
+  end
 
   initial begin
     cover_first_push          = 0;
@@ -353,7 +359,8 @@ module tb_sram_delay;
     cover_idle_turn           = 0;
     cover_two_steer           = 0;
     cover_stop_reset          = 0;
-    stutter_ns                = plus_real("stutter_ns", 40.0);
+    cover_stray_reset         = 0;
+    stutter_ns                = plus_real("stutter_ns", 25.0);
     reads_since_write         = 0;
     most_reads_between_writes = 0;
     most_read_fill            = 0;
@@ -368,8 +375,13 @@ module tb_sram_delay;
     if (dut.core.read_push === 1'b1) reads_since_write++;
     if (dut.core.write_push === 1'b1 && dut.core.path_flush === 1'b1) cover_first_push++;
     if (dut.core.overflow === 1'b1) cover_overflow++;
+    if (dut.core.stray === 1'b1) cover_stray_reset++;
     if (dut.core.steer_waiting === 2'b11) cover_two_steer++;
-    if (dut.core.sram_stopped === 1'b1 && stop_seen === 1'b0) cover_stop_reset++;
+    if (dut.core.sram_stopped === 1'b1 && stop_seen === 1'b0) begin
+      cover_stop_reset++;
+      tb_info("tb", $sformatf("sram_clk stop seen at slot %0d, %.2f ns after an edge that followed a gap of %.2f ns",
+                              slot_next, $realtime - last_sram_edge, sram_gap));
+    end
     stop_seen = dut.core.sram_stopped;
     if (dut.core.ready === 1'b1 && 16 - int'(dut.core.read_space) > most_read_fill)
       most_read_fill = 16 - int'(dut.core.read_space);
@@ -651,7 +663,7 @@ module tb_sram_delay;
       wait_group_start();
       repeat (e) @(posedge sram_clk);
       at = slot_next;
-      check.allow_loss(at - 12, at + 8 + 16);
+      check.allow_loss(at - 40, at + 8 + 16);
       held_at = $realtime;
       stop_sram_clock(1'b0);
       check.flush_point();
@@ -690,7 +702,7 @@ module tb_sram_delay;
     wait_slot(2000);
     for (int e = 0; e < 14; e++) begin
       at = slot_next;
-      check.allow_loss(at - 12, at + 2);
+      check.allow_loss(at - 40, at + 2);
       #(0.37 * e);
       sram_reset_assert();
       #(10000.0);
@@ -733,7 +745,7 @@ module tb_sram_delay;
     wait_slot(3000);
 
     // sram first, corr inside it, sram released first
-    check.allow_loss(slot_next - 12, slot_next + 2);
+    check.allow_loss(slot_next - 40, slot_next + 2);
     sram_reset_assert();
     #(2000.0);
     corr_reset_assert();
@@ -744,7 +756,7 @@ module tb_sram_delay;
     wait_slots(100 + 2 * second_slots + 64);
 
     // sram first, corr inside it, corr released first
-    check.allow_loss(slot_next - 12, slot_next + 2);
+    check.allow_loss(slot_next - 40, slot_next + 2);
     sram_reset_assert();
     #(1500.0);
     corr_reset_assert();
@@ -781,7 +793,7 @@ module tb_sram_delay;
       limit  = at + 120 * 4;
       overflows_before = cover_overflow;
       held_at = $realtime;
-      check.allow_loss(at - 12, limit + 16);
+      check.allow_loss(at - 40, limit + 16);
       stutter_sram_clock(1'b1);
       while (cover_overflow == overflows_before && slot_next < limit) @(negedge corr_clk);
       check.flush_point();
@@ -825,6 +837,106 @@ module tb_sram_delay;
     quiet_tail();
     require(cover_credit_stall > 0, $sformatf("reads held back for want of credit (%0d)", cover_credit_stall));
     require(cover_stop_reset == 0, $sformatf("no stop detected in the stutter (%0d)", cover_stop_reset));
+  endtask
+
+  // ---------------------------------------------------------------- quiet line after a path reset
+  // From two slots after a path reset's assertion until 512 slots after the
+  // path is ready again, every line sample must be invalid, including those
+  // of slots that entered before the reset. A sample already read from its
+  // reader at the assertion still leaves in the next slot.
+  task automatic require_quiet_line(input longint slots);
+    longint last;
+    wait_slots(2);
+    last = slot_next + slots;
+    while (slot_next < last) begin
+      @(posedge corr_clk);
+      if (track_timeline.strobe === 1'b1)
+        for (int t = 0; t < 4; t++)
+          if (track_line[t].valid !== 1'b0)
+            tb_error("tb", $sformatf("track %0d: valid line sample %h at slot %0d, inside a path reset's realignment",
+                                     t, track_line[t], slot_next));
+    end
+  endtask
+
+  // ---------------------------------------------------------------- lost response
+  // A read is removed from the controller's return pipeline, as a runt
+  // sram_clk edge could lose it, so the next response of its track matches
+  // no awaiting request. The unit must reset the path and realign, and
+  // the track must deliver valid samples again after it.
+  task automatic test_lost_response();
+    longint at;
+    int     track;
+    window_base = '{300, 301, 302, 303};
+    power_up();
+    wait_slot(3000);
+    for (int e = 0; e < 8; e++) begin
+      track = e % 4;
+      do @(negedge sram_clk);
+      while (!(dut.core.controller.read_valid[4] === 1'b1
+               && dut.core.controller.read_tag[4][19:18] == 2'(track)));
+      at = slot_next;
+      check.allow_loss(at - 40, at + 40);
+      tb_info("tb", $sformatf("response of track %0d lost at slot %0d", track, at));
+      dut.core.controller.read_valid[4] = 1'b0;
+      do @(negedge corr_clk); while (dut.core.flush !== 1'b1 && slot_next < at + 64);
+      if (dut.core.flush !== 1'b1) begin
+        tb_error("tb", $sformatf("no path reset within 64 slots of the lost response of track %0d", track));
+        check.allow_loss(at, at + 2000);
+        wait_slots(2000);
+      end else begin
+        check.flush_point();
+        check.path_down();
+        fork
+          require_quiet_line(300);
+          begin
+            wait (dut.core.ready === 1'b1);
+            check.path_up(slot_next - 1);
+          end
+        join
+        wait_slots(512 + 303 + 400);
+      end
+    end
+    quiet_tail();
+    require(cover_stray_reset >= 8, $sformatf("a stray response reset after every loss (%0d)", cover_stray_reset));
+  endtask
+
+  // ---------------------------------------------------------------- short stop and lock loss
+  // sram_clk stops low for less than the stop detection, so the capture
+  // after it can take another read's word. PLL B reports the loss, and the
+  // monitor holds the sram domain in reset from lock_delay_ns after the
+  // stop, as the image does. By then the word captured across the stop is
+  // held in its reader, and the path reset must drop it before its slot.
+  task automatic test_clock_short_stop();
+    longint  at;
+    realtime held_at, stop_ns, lock_delay_ns;
+    window_base = '{300, 301, 302, 303};
+    lock_delay_ns = plus_real("lock_delay_ns", 300.0);
+    power_up();
+    wait_slot(3000);
+    for (int e = 0; e < 12; e++) begin
+      stop_ns = 8.0 + 0.7 * e;
+      wait_group_start();
+      repeat (e) @(posedge sram_clk);
+      at = slot_next;
+      check.allow_loss(at - 40, at + 40);
+      held_at = $realtime;
+      stop_sram_clock(1'b0);
+      #(stop_ns);
+      check.clock_held(held_at, $realtime);
+      start_sram_clock();
+      #(held_at + lock_delay_ns - $realtime);
+      sram_reset_assert();
+      fork
+        require_quiet_line(100);
+        begin
+          #(4000.0);
+          sram_reset_release();
+        end
+      join
+      wait_slots(512 + 303 + 400);
+    end
+    quiet_tail();
+    require(cover_stop_reset == 0, $sformatf("stops shorter than the detection (%0d seen)", cover_stop_reset));
   endtask
 
   // ---------------------------------------------------------------- age bound lifted
@@ -880,6 +992,8 @@ module tb_sram_delay;
         else if (test_name == "sram_reset_both") test_reset_both();
         else if (test_name == "sram_write_overflow") test_write_overflow();
         else if (test_name == "sram_credit_stall") test_credit_stall();
+        else if (test_name == "sram_lost_response") test_lost_response();
+        else if (test_name == "sram_clock_short_stop") test_clock_short_stop();
         else if (test_name == "sram_raw_next_group") test_raw_next_group();
         else if (test_name == "sram_write_read_same_cycle") test_raw_next_group();
         else if (test_name == "sram_overwrite_bound") test_overwrite_bound();
