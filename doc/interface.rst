@@ -239,17 +239,23 @@ A capture is made as follows:
 2. Write 1 to SNAP_CONTROL[0]. SNAP_CONTROL then reads armed.
 3. Poll SNAP_CONTROL until armed clears. Done set means the capture is
    complete and SNAP_STATUS describes it. Missed set means that SECOND had
-   already reached SNAP_SECOND when the arm reached the corr domain, and
-   the buffer is unchanged.
+   already reached SNAP_SECOND when the arm reached the corr domain, or that
+   the corr domain was reset before the capture completed. A missed arm
+   that was not yet capturing leaves the buffer unchanged.
 4. Read the 8,192 words.
+
+An arm is cancelled by writing 0 to SNAP_CONTROL[0] while armed is set.
+Armed then clears with done and missed clear, and the words that the
+capture has already written stay in the buffer.
 
 The arm reaches the corr domain within 0.1 us of the write, so an arm for
 the tag after SECOND, written at least 0.1 us before the next boundary, is
 captured. A word keeps the previous snapshot until the new capture writes
 it, at slot SNAP_OFFSET + s (direct) or SNAP_OFFSET + 512 + s (reflected)
 after the boundary, so the previous snapshot can still be read after a
-re-arm until the armed second starts. A word read within 0.1 us of its
-write may return either value.
+re-arm until the armed second starts. A read that meets the write of the
+same word (within 0.1 us of it) returns an undefined word, which can mix
+bits of both values.
 
 4 Global registers
 ==================
@@ -289,7 +295,8 @@ Addr    Name            Acc     Reset                   Content
                                                         after the boundary,
                                                         taken at the arm,
                                                         clamped to 0 to P - 1
-0x0A    SNAP_CONTROL    RW      0                       write 1 to [0] to arm;
+0x0A    SNAP_CONTROL    RW      0                       write 1 to [0] to arm,
+                                                        0 to cancel an arm;
                                                         reads [0] armed, [1]
                                                         done, [2] missed
 0x0B    SNAP_STATUS     R       0                       [3:0] direct and [7:4]
@@ -309,13 +316,15 @@ beams share one mapping. A FAULTS bit whose loss persists is set again at once a
 is cleared.
 
 An arm that is accepted sets SNAP_CONTROL to armed alone and clears
-SNAP_STATUS. A write of 1 to SNAP_CONTROL[0] while armed is ignored, and so
-is a write of 0. SNAP_SECOND and SNAP_OFFSET are taken when the arm is
-accepted, so writing them while armed does not change the capture. When
-the capture ends, armed clears and done sets, or missed sets for a missed
-arm. A ctrl reset clears SNAP_CONTROL and SNAP_STATUS and cancels the arm.
-A corr reset keeps the arm, which is then taken again against the restarted
-second count (specification section 3.5).
+SNAP_STATUS. A write of 1 to SNAP_CONTROL[0] while armed is ignored. A
+write of 0 while armed cancels the arm and clears armed, and a write of 0
+while armed is clear changes nothing. SNAP_SECOND and SNAP_OFFSET are taken
+when the arm is accepted, so writing them while armed does not change the
+capture. When the capture ends, armed clears and done sets, or missed sets
+for a missed arm. A ctrl reset clears SNAP_CONTROL and SNAP_STATUS and
+cancels the arm. A corr reset ends an arm whose capture has not completed
+as missed, and leaves the result of a completed capture unchanged
+(specification section 3.5).
 
 5 Steering registers
 ====================

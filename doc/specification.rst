@@ -235,22 +235,37 @@ done set, armed cleared                within 0.1 us of slot B + F + 4,607
 =====================================  ====================================
 
 The host reads the buffer through the ctrl-domain port at any time. A word
-keeps the previous snapshot's value until the capture writes it, and a word
-read within 0.1 us of its write may return either value, so a read that
-starts before a re-arm returns the previous snapshot for every word that the
-new capture has not yet reached. The host reads a complete snapshot after
-done is set. A missed arm leaves the previous snapshot readable. The
-buffer holds zero after configuration and is cleared by no reset.
+keeps the previous snapshot's value until the capture writes it, so a read
+that starts before a re-arm returns the previous snapshot for every word
+that the new capture has not yet reached. A read that meets the write of
+the same word returns an undefined word, because the EBR's two ports run on
+unrelated clocks and their collision is undefined. This applies to a read
+within 0.1 us of the word's write, and the model does not predict that
+word. The host reads a complete snapshot after done is set. A missed arm
+leaves the previous snapshot readable. The buffer holds zero after
+configuration and is cleared by no reset.
 
-A ctrl reset clears SNAP_CONTROL and SNAP_STATUS and cancels an arm in
-progress. The corr domain then stops the capture, and the words it has
-written stay in the buffer. The unit takes an arm from the second ctrl_clk
+A write of 0 to SNAP_CONTROL[0] while armed is set cancels the arm. Armed
+clears at once, done, missed and SNAP_STATUS stay clear, and the corr
+domain stops the capture within 0.1 us. A write of 0 while armed is clear
+changes nothing. A ctrl reset clears SNAP_CONTROL and SNAP_STATUS and
+cancels an arm in the same way. In both cases the words already written
+stay in the buffer, and the next arm is taken as soon as the corr domain
+has dropped its acknowledge. The unit takes an arm from the second ctrl_clk
 edge after ctrl_rst_n is released, because its reset copy releases at the
-first. A corr reset stops a capture in progress, and an arm that has not
-completed stays armed. After the release the corr domain takes that arm
-again against the restarted second count, whose tags start again at 1, so
-the capture is of the second with that tag in the new count. Only a ctrl
-reset cancels an arm.
+first.
+
+A corr reset stops a capture in progress. An accepted arm whose capture
+has not completed when the corr domain is reset ends as missed (armed
+clear, missed set, done clear, SNAP_STATUS zero) within 0.1 us of the
+release, whatever the restarted second count shows, so a tag is never
+matched against a count that restarted. The corr domain marks every
+request that it finds still raised when its request synchronizer has
+refilled after the release as made before the reset. The result registers
+(missed and status) take no reset and change only when the corr domain
+takes a new request, so a corr reset just after a capture completes leaves
+its result unchanged. The ctrl domain then reports done with that result,
+or, if the reset ended the acknowledge before ctrl saw it, missed.
 
 4 Steering
 ==========
@@ -658,10 +673,14 @@ The controller serves writes first. At each command cycle it issues the
 next word of the current write entry if the write queue is not empty, with
 the idle cycle first when the previous command was a read. Otherwise it
 issues the oldest read, provided that the response queue's free space, as
-seen in the sram domain, exceeds the number of reads already launched and
-not yet pushed by more than two. Read data cannot be held back once
-launched, so that credit rule is what keeps the response queue from
-overflowing. The two spare entries cover the registered test.
+seen in the sram domain, exceeds by more than two the number of reads
+counted from their select and not yet pushed. Read data cannot be held back
+once selected, so that credit rule is what keeps the response queue from
+overflowing. The count and the test are both registered, so the test used
+at the select of cycle t does not include the selects of cycles t - 1 and
+t. The two spare entries cover those two reads, and one entry is left. The
+command stage, the pads and the capture lie after the select and are
+inside the count, which runs for the eight cycles from select to push.
 
 The select decision is registered twice before the pad registers launch
 the command, so the select logic and the pads can be placed apart. The
@@ -687,10 +706,18 @@ address equal to the oldest awaiting request,  word stored for its slot, request
 its slot not yet passed                        retired
 address equal to the oldest awaiting request,  word dropped and counted in header
 its slot passed                                word 5, request retired
-any other address                              dropped and counted in header
-                                               word 5
+any other address (stray)                      dropped, counted in header word
+                                               5, path reset
 none arrived by the consumption slot           samples invalid
 =============================================  ==================================
+
+In normal operation every response matches the oldest awaiting request,
+because the list and the queues are cleared together by a path reset. A
+stray response therefore means that a response was lost, for example to a
+runt sram_clk edge, and no later response of that track could match
+again. The path reset that it raises costs one realignment (512 + w slots,
+flagged INVALID) instead of the track's direct samples for the rest of the
+run.
 
 A reader fetches a word only when its last sample can be valid, that is
 when that sample is not older than the reader's last realignment. No read
@@ -703,10 +730,13 @@ refused, and its samples are invalid.
 --------------
 
 A path reset is an sram-domain reset, a stop of sram_clk, a corr-domain
-reset or an overflow of the write queue. It clears both ends of all three
-queues, the controller's
-command pipeline and its response credit, and the SRAM is deselected from
-the next sram_clk edge. The SRAM pad registers change only at sram_clk
+reset, an overflow of the write queue or a stray response (section 7.6).
+The clock monitor holds the sram domain in reset while PLL B is unlocked
+(section 13.1), so a PLL B lock loss is a path reset too. A path reset
+clears both ends of all three queues, the controller's command pipeline
+and its response credit, and the SRAM is deselected from the next sram_clk
+edge. Its assertion also drops every word that the readers hold, so the
+slots already in the slot line (up to 32) deliver invalid direct samples. The SRAM pad registers change only at sram_clk
 edges, so a reset never moves CE#, WE# or the address inside a cycle, and a
 write whose command was launched before the reset still drives its data in
 its data cycle. A read in the command pipeline is never written to the
@@ -720,19 +750,33 @@ queue full raises a path reset, because a lost write would leave the
 previous lap's word in the ring with its valid bits set.
 
 A stop of sram_clk is seen from the corr domain. A flop in the sram domain
-toggles at every sram_clk edge, and the corr domain samples it through
-three flops. After 8 corr_clk cycles without a change the path reset is
-asserted, 92 to 108 ns after the last sram_clk edge, and the first change
-seen after that releases it. The reset must assert before the clock
-returns. The SRAM's edges lag the FPGA's by more than half a cycle, so with
-sram_clk stopped low the SRAM makes its next edge during the stop, and the
-first capture after the stop would take the next read's word under the
-earlier read's tag. The sram domain is therefore held in reset through the
-return, and the readers realign when ready rises again. A stop shorter than
-the detection time is not seen, and if it is held low it can deliver one
-wrong word as valid. A clock that keeps toggling at least every 75 ns is
-not seen as stopped, although read capture at the fourth edge holds only
-near 133.33 MHz (SRAM timing budget, section 5).
+toggles at every rising sram_clk edge, and the corr domain samples it
+through three flops. After five corr_clk samples in a row without a change
+the path reset is asserted, 58 to 75 ns after the last sram_clk edge, and
+the first change seen after that releases it. A running 133.33 MHz clock
+toggles the flop every 7.5 ns against samples every 8.33 ns, so one sample
+in nine shows no change and never two in a row. Such an aliased sample can
+add one quiet sample at each end of a gap, so a gap between rising edges
+below 25 ns (three corr_clk cycles) is never seen, a gap of 50 ns or more
+is always seen, and gaps between are seen in some phases. The reset must
+assert before the clock returns. The SRAM's edges lag the FPGA's by more
+than half a cycle, so with sram_clk stopped low the SRAM makes its next
+edge during the stop, and the first capture after the stop would take the
+next read's word under the earlier read's tag. The sram domain is therefore
+held in reset through the return, and the readers realign when ready rises
+again.
+
+A stop too short to be seen can still deliver a wrong word. Such a stop
+comes only from PLL B, whose lock loss holds the sram domain in reset
+within three mon_clk cycles (at most 65 ns) of the LOCK output falling, and
+that path reset drops the word before its slot. A word is held by its
+reader for most of the eight-group prefetch (about 0.5 us in steady
+traffic), so the word is dropped whenever PLL B reports the loss within
+about 0.3 us of the stop, which is the case that the unit test
+sram_clock_short_stop runs. A stop that PLL B does not report as a lock
+loss, or reports later, is not covered. A clock that keeps toggling with
+gaps below 25 ns is not seen as stopped, although read capture at the
+fourth edge holds only near 133.33 MHz (SRAM timing budget, section 5).
 
 The reset copies inside the delay line each drive at most 64 flip-flops.
 Every copy is asserted asynchronously and released on its own clock. The
@@ -1318,9 +1362,12 @@ fe_up_rst_n           PLLs not yet up, or fe_up_clk absent   3 fe_up_clk edges a
 fe_dn_rst_n           PLLs not yet up, or fe_dn_clk absent   3 fe_dn_clk edges
 corr_rst_n            PLLs not yet up                        3 corr_clk edges
 ctrl_rst_n            PLLs not yet up                        3 ctrl_clk edges
-sram_rst_n            PLLs not yet up                        3 sram_clk edges
-SRAM path reset       corr or sram reset, or a write-queue   2 edges in each domain, then
-                      overflow (held 3 corr_clk cycles)      the ready level (section 7.7)
+sram_rst_n            PLLs not yet up, or PLL B lock lost    3 sram_clk edges after PLL B
+                      (asserted 2 to 3 mon_clk cycles after  has been held locked for 256
+                      LOCK falls)                            mon_clk cycles
+SRAM path reset       corr or sram reset, sram_clk stopped,  2 edges in each domain, then
+                      or a write-queue overflow or stray     the ready level (section 7.7)
+                      response (held 3 corr_clk cycles)
 request receiver      ctrl reset, or ctrl_clk absent         3 ctrl_clk edges and 3
                                                              cycles of settling
 qspi_rst_n            configuration only                     first mon_clk edge, taken by
@@ -1329,9 +1376,11 @@ qspi_rst_n            configuration only                     first mon_clk edge,
 
 "PLLs not yet up" lasts from configuration until 256 mon_clk cycles
 (4.1 us) have passed and both PLL locks have been held for 256 mon_clk
-cycles. In the current RTL that state is set once, so the corr, ctrl and
-sram domains are reset only at power-up, and a later lock loss is reported
-without a reset. Section 14.3 gives the rule specified for a later build.
+cycles. In the current RTL that state is set once, so the corr and ctrl
+domains are reset only at power-up, and a later lock loss is reported
+without resetting them. The sram domain is also held in reset while PLL B
+is unlocked, as section 14.3 states. Section 14.3 gives the rule specified
+for the other domains in a later build.
 
 No unit takes a monitor output itself. Each unit's reset port is driven by
 its own copy, which asserts with the monitor's output and releases one edge
@@ -1709,6 +1758,14 @@ means that the RTL source contains the rule.
        paired with requests by order with the address as a check.
      - implemented (sram_delay)
      - SRAM unit tests; the three reset tests fail (section 17.2)
+   * - While PLL B is unlocked, the sram domain is held in reset, which is a
+       path reset. It is released by the power-up rule, three sram_clk
+       edges after the lock has been held for 256 mon_clk cycles. A path
+       reset drops every word that the readers hold, and a response that
+       matches no awaiting request raises one.
+     - implemented (clock_monitor, sram_delay)
+     - sram_clock_short_stop, sram_lost_response; reference_loss and
+       reference_loss_slow run through PLL B's lock loss
    * - The QSPI shifter is cleared while CS# is high, and ctrl requests are
        toggles tagged with the frame number, cancelled and reported
        refused on a ctrl reset or clock loss.

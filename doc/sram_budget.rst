@@ -224,12 +224,16 @@ controller's record of the previous command, which the reset clears.
 
 While sram_clk is stopped the pads hold their values, also when a reset
 asserts during the stop, and they change at the first edge after the
-restart. A stop longer than about 100 ns asserts a path reset from the corr
-domain (specification, section 7.7), which clears the capture pipeline
-before the clock returns. A clock stopped low has already given the SRAM its
-edge for the last command, and also the edge that puts the next read's word
-on DQ, which is why a capture across such a stop is discarded. A clock stopped high gives it at the first falling edge after
-the restart, and a write's data follow two edges later because the drive
+restart. A gap of 50 ns or more between rising edges asserts a path reset
+from the corr domain 58 to 75 ns after the last edge (specification,
+section 7.7), which clears the capture pipeline before the clock returns.
+A clock stopped low has already given the SRAM its edge for the last
+command, and also the edge that puts the next read's word on DQ, which is
+why a capture across such a stop is discarded. A shorter stop is not seen
+by the corr domain. Its wrong word is dropped by the path reset that a PLL
+B lock loss causes, provided that the loss is reported before the word's
+slot. A clock stopped high gives it at the first falling edge after the
+restart, and a write's data follow two edges later because the drive
 pipeline is not reset.
 
 8 Limits of this budget
