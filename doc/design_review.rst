@@ -371,14 +371,16 @@ The following table lists the faults found.
        reset meet a running sram_clk, the setup-window case of known issue
        15.
      - medium
-     - Treat a PLL B lock loss reported by the monitor as a path reset, and
-       let the assertion of any path reset invalidate the words the readers
-       hold. The wrong word waits eight groups (800 ns) for its slot, and
-       the lock loss reaches corr in about 0.1 us. Shorten the activity
-       timeout to four corr_clk cycles, which a running 133.33 MHz sram_clk
-       cannot give (one sample in nine shows no change), and restate the
-       band that is not seen from the final counter.
-     - none (sram_clock_hold_low holds for 200 ns only)
+     - The clock monitor holds sram_rst_n low while PLL B is unlocked and
+       releases it by the power-up rule, so a lock loss is a path reset
+       within three mon_clk cycles. The assertion of any path reset drops
+       every word that the readers hold. The stop detection asserts after
+       five quiet samples, 58 to 75 ns after the last edge, and
+       specification section 7.7 gives the band that is not seen (gaps
+       below 25 ns never, from 50 ns always) and the limit of the cover (a
+       lock loss reported within about 0.3 us of the stop).
+     - sram_clock_short_stop (stops of 8 to 16 ns, reset 300 ns later),
+       sram_clock_hold_low; planted fault held_words_kept
    * - F6
      - By the table of section 7.6 a reader compares each response with its
        oldest awaiting request and drops any other address. If one response
@@ -392,15 +394,13 @@ The following table lists the faults found.
        against two spare entries. The pipeline model predates the command
        stage.
      - medium
-     - Count a read against the credit from its select, and derive the
-       spare entries from the final pipeline. Let a response that matches no
-       awaiting request raise a path reset, as a write-queue overflow does,
-       after the message model confirms that no other case produces one. A
-       lost response then costs one realignment (512 + w slots, flagged)
-       instead of the track. Step the pipeline model through the command
-       stage.
-     - sram_credit_stall (credit with the command stage, passes in
-       Verilator), none for a lost response
+     - The controller already counted reads from their select. Section 7.5
+       now says so and derives the two spare entries from the registered
+       count and test. A stray response (any address other than the oldest
+       awaiting request's) raises a path reset, as a write-queue overflow
+       does, so a lost response costs one realignment. The message and
+       pipeline models were not changed or rerun for this.
+     - sram_credit_stall, sram_lost_response; planted fault stray_kept
    * - F7
      - The host arms SNAP_SECOND = 1,000 at SECOND 998, and a corr reset
        follows at 999. Tags restart at 1, so the capture waits about 1,000 s
@@ -410,12 +410,13 @@ The following table lists the faults found.
        1 to SNAP_CONTROL are ignored while armed, and only a ctrl reset,
        which the host cannot cause, cancels the arm.
      - medium
-     - A write of 0 to SNAP_CONTROL[0] while armed cancels the arm as a ctrl
-       reset does. An accepted arm whose capture has not completed when the
-       corr domain is reset ends as missed, so a tag is never matched
-       against a count that restarted.
-     - tb/unit/snap case corr_reset shows the retargeted capture, none for
-       a cancel
+     - A write of 0 to SNAP_CONTROL[0] while armed cancels the arm, through
+       the unit's cancel input. An accepted arm whose capture has not
+       completed when the corr domain is reset ends as missed, so a tag is
+       never matched against a count that restarted. The register file does
+       not yet drive the cancel input.
+     - tb/unit/snap cases corr_reset, cancel_wait and cancel_capture, and
+       the model's SnapControl tests
    * - F8
      - A capture ends with SNAP_STATUS 0x0F after a fe_up stop, and corr
        raises its acknowledge. A corr reset 10 ns later clears the
@@ -425,10 +426,12 @@ The following table lists the faults found.
        the arm stays set and the capture is repeated in the restarted count
        over a complete snapshot.
      - low
-     - Give the result registers no reset and load them only when an arm is
-       taken, so they stay stable while an acknowledge can be seen. With the
-       rule of F7, a lost acknowledge then ends the arm as missed.
-     - none
+     - The result registers take no reset and load only between taking a
+       request and raising the acknowledge, so they stay stable while an
+       acknowledge can be seen. With the rule of F7, a lost acknowledge
+       ends the arm as missed.
+     - none (the model's SnapControl test of a corr reset after done; no
+       RTL case places a corr reset on the acknowledge)
    * - F9
      - Section 3.5 and interface section 3.2 say that a word read within
        0.1 us of its write returns either value. The buffer's ports run on
@@ -436,9 +439,11 @@ The following table lists the faults found.
        meets a write to the same address on the other port, so bits of both
        words can be returned.
      - low
-     - Say that such a word is undefined, keep the rule that the host reads
-       after done, and change interface section 6 to match.
-     - none
+     - Specification section 3.5 and interface section 3.2 say that such a
+       word is undefined and keep the rule that the host reads after done.
+       Interface section 6 still gives the old wording.
+     - none (in simulation the inferred buffer returns the old or the new
+       word)
    * - F10
      - With the snapshot wired into the image, section 9.1 still gives it as
        not wired, section 11.3 as 0 instances, and the README as not built

@@ -736,8 +736,9 @@ The clock monitor holds the sram domain in reset while PLL B is unlocked
 clears both ends of all three queues, the controller's command pipeline
 and its response credit, and the SRAM is deselected from the next sram_clk
 edge. Its assertion also drops every word that the readers hold, so the
-slots already in the slot line (up to 32) deliver invalid direct samples. The SRAM pad registers change only at sram_clk
-edges, so a reset never moves CE#, WE# or the address inside a cycle, and a
+slots already in the slot line (up to 32) deliver invalid direct samples.
+The SRAM pad registers change only at sram_clk edges, so a reset never
+moves CE#, WE# or the address inside a cycle, and a
 write whose command was launched before the reset still drives its data in
 its data cycle. A read in the command pipeline is never written to the
 response queue. The
@@ -786,7 +787,9 @@ first cycle after the release is taken. The copies of the path reset are
 parallel second stages of its synchronizer and release on the same edge.
 Queue, buffer and pipeline data carry no reset. Control state, pointers,
 valid bits, counters, the held status, the steering output and the pad
-control levels keep theirs. The windows carry none either, and the first
+control levels keep theirs. The readers' word valid bits are the
+exception: they take no reset and are cleared synchronously while the
+path is not ready, which every corr reset also causes. The windows carry none either, and the first
 strobe after a reset clears them unless it starts an interval, so the
 readers use a window of zero until the first interval start.
 
@@ -1764,8 +1767,8 @@ means that the RTL source contains the rule.
        reset drops every word that the readers hold, and a response that
        matches no awaiting request raises one.
      - implemented (clock_monitor, sram_delay)
-     - sram_clock_short_stop, sram_lost_response; reference_loss and
-       reference_loss_slow run through PLL B's lock loss
+     - sram_clock_short_stop and sram_lost_response, with the sram reset
+       driven by the testbench; no top-level case loses PLL B's lock
    * - The QSPI shifter is cleared while CS# is high, and ctrl requests are
        toggles tagged with the frame number, cancelled and reported
        refused on a ctrl reset or clock loss.

@@ -81,3 +81,35 @@ following table. nextpnr reports only the longest path in each direction.
 
 Hold was not reported separately. The unit is not yet in the image, so its
 crossings have not been checked on the full image's routed delays.
+
+## 5 Cancel and missed after a corr reset
+
+The unit gained a cancel input (a write of 0 to SNAP_CONTROL[0] while
+armed), and the corr side now answers as missed a request that is still
+raised when its synchronizer has refilled after a corr reset (two flops,
+`refilled` and `stale`). The shell registers the new input like the arm.
+The RTL of commit 7c7da7d was run with the commands of section 2, nextpnr
+with `--threads 1` and the targets of `clocks.py`. Synthesis of the shell
+gave 219 LUT4, 97 CCU2C, 708 TRELLIS_FF and 16 DP16KD (the unit alone was
+not synthesized again). The routed figures are given in the following
+table, against those of section 1.
+
+| Seed | corr_clk before | corr_clk after | ctrl_clk before | ctrl_clk after |
+|------|-----------------|----------------|-----------------|----------------|
+| 1    | 195.85 MHz      | 192.16 MHz     | 173.22 MHz      | 162.47 MHz     |
+| 2    | 187.37 MHz      | 190.77 MHz     | 155.86 MHz      | 171.94 MHz     |
+
+```
+seed 1: Info: Max frequency for clock 'corr_clk': 192.16 MHz (PASS at 160.00 MHz)
+seed 1: Info: Max frequency for clock 'ctrl_clk': 162.47 MHz (PASS at 80.00 MHz)
+seed 1: Info: Max delay posedge corr_clk -> posedge ctrl_clk: 1.35 ns
+seed 1: Info: Max delay posedge ctrl_clk -> posedge corr_clk: 1.12 ns
+seed 2: Info: Max delay posedge corr_clk -> posedge ctrl_clk: 1.43 ns
+seed 2: Info: Max delay posedge ctrl_clk -> posedge corr_clk: 1.02 ns
+```
+
+The worst corr_clk path still starts at the skip count and ends at the
+acknowledge's enable logic, and both crossings stay far inside the bounds
+of X25 and X26. The cancel input is not yet driven in the image, so the
+image's figures are unchanged by it.
+

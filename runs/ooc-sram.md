@@ -221,3 +221,53 @@ values waiting for their interval (528 flip-flops), holds the line of
 planted fault M05 (`tests/mutants.csv`), and the queues and the slot line
 were already in distributed or block RAM.
 
+## 6 Stray responses, held words and the shorter stop detection
+
+The review of the changed units found that a lost response left its
+reader dropping every later response (finding F6) and that a short
+sram_clk stop could put a wrong word into the line (finding F5). Commit
+7c7da7d makes a stray response raise a path reset through the existing
+flush register, keeps each reader's word valid bits in 16 flip-flops that
+a path reset clears at once (the word table's RAM narrows from 37 to 36
+bits), and shortens the stop detection from 8 to 4 corr_clk cycles. The
+valid bits take no reset, because they are cleared synchronously while the
+path is not ready, which every corr reset also causes.
+
+The runs used the commands of section 1 with `rtl/sram/sram_reset_copies.sv`
+added, and nextpnr with `--threads 1` on the netlist of the 160 MHz
+synthesis. Synthesis of `sram_core_ooc` gave 1,683 LUT4, 437 CCU2C, 79
+TRELLIS_DPR16X4, 8 DP16KD and 5,936 TRELLIS_FF, against 1,458, 437, 83, 8
+and 5,871 at commit 291d417. The 225 added LUT4 are mostly the set and
+clear of the 64 valid bits and their read multiplexers. The results are
+given in the following table.
+
+| Run            | Clock    | Target MHz | 291d417, seed 1 | 291d417, seed 2 | 7c7da7d, seed 1 | 7c7da7d, seed 2 |
+|----------------|----------|------------|-----------------|-----------------|-----------------|-----------------|
+| out of context | corr_clk | 160        | 166.7           | 166.6           | 169.0           | 169.9           |
+| out of context | sram_clk | 178        | 183.3           | 193.2           | 195.1           | 192.6           |
+
+Some lines from seed 1:
+
+```
+Info: Max frequency for clock 'corr_clk': 168.98 MHz (PASS at 160.00 MHz)
+Info: Max frequency for clock 'sram_clk': 195.12 MHz (PASS at 178.00 MHz)
+Info: Max delay posedge corr_clk -> posedge sram_clk: 2.09 ns
+Info: Max delay posedge sram_clk -> posedge corr_clk: 1.14 ns
+```
+
+The worst corr_clk path runs from the response stage's address through a
+reader's address compare to its fill flag (5.92 ns, 4.44 ns of it routing),
+and the worst sram_clk path is the write queue's block RAM output to its
+fabric register (5.12 ns, 4.26 ns of it the RAM's clock-to-output).
+
+`rtl/sram/ooc/ff_census.py` on the same netlist gives 64 loads on the
+copy for path control, slot line and status control (one more, the stray
+flag), 55 on each reader's copy, and 64 on a LUT-driven synchronous clear,
+the inverted ready level that clears the four readers' valid bits. That
+clear is a synchronous input, not a reset copy, and it met timing here.
+
+Not checked: the pad check and the full image were not run with this
+commit, so the sram_clk figure on the device is not known. The unit alone
+(`sram_delay`, pads included) was not synthesized again, so the table of
+section 2 is not updated.
+
