@@ -262,9 +262,9 @@ release, whatever the restarted second count shows, so a tag is never
 matched against a count that restarted. The corr domain marks every
 request that it finds still raised when its request synchronizer has
 refilled after the release as made before the reset. The result registers
-(missed and status) take no reset and change only when the corr domain
-takes a new request, so a corr reset just after a capture completes leaves
-its result unchanged. The ctrl domain then reports done with that result,
+(missed and status) take no reset and change only between taking a
+request and raising its acknowledge, so a corr reset just after a capture
+completes leaves its result unchanged. The ctrl domain then reports done with that result,
 or, if the reset ended the acknowledge before ctrl saw it, missed.
 
 4 Steering
