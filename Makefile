@@ -81,7 +81,8 @@ cases:
 SRAM_TESTS := sram_steady sram_window_step_down sram_window_jump sram_steer_restart sram_read_late_phase \
               sram_read_bunching sram_late_response_lap sram_clock_hold_low sram_credit_stall \
               sram_turnaround sram_write_overflow sram_reset_sram_mid_traffic \
-              sram_reset_corr_mid_traffic sram_reset_both sram_nobl_forward
+              sram_reset_corr_mid_traffic sram_reset_both sram_nobl_forward \
+              sram_lost_response sram_clock_short_stop
 
 CASE_JOBS    ?= $(JOBS)
 COVERAGE_MIN ?= 90

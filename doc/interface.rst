@@ -381,10 +381,12 @@ one address or resource.
      - The later one is used, and SEQUENCE counts both. The earlier one
        never appears in a header.
    * - snapshot arm during a capture
-     - ignored while armed or capturing; the capture in progress completes
+     - ignored while armed or capturing; the capture in progress completes,
+       and a write of 0 to SNAP_CONTROL[0] cancels it
    * - snapshot read during a capture
      - may return words of the previous snapshot or of the capture in
-       progress; the host reads after done is set
+       progress, and a read that meets the capture's write of the same word
+       returns an undefined word; the host reads after done is set
    * - register access during a ctrl reset or ctrl clock loss
      - Refused, with REFUSED for a READ's first word, UNDERRUN for a
        later one and WRITE_REFUSED for a write. A request pending when the

@@ -51,6 +51,7 @@ module host_port
 
   // ---------------------------------------------------------------- snapshot, ctrl domain
   output logic               snap_arm,
+  output logic               snap_cancel,
   output logic [31:0]        snap_second,
   output logic [31:0]        snap_offset,
   input  logic               snap_armed,
@@ -181,6 +182,7 @@ module host_port
     .map_addr,
     .map_data,
     .snap_arm,
+    .snap_cancel,
     .snap_second,
     .snap_offset,
     .snap_armed,

@@ -45,6 +45,7 @@ module host_registers
 
   // ---------------------------------------------------------------- snapshot
   output logic               snap_arm,
+  output logic               snap_cancel,
   output logic [31:0]        snap_second,
   output logic [31:0]        snap_offset,
   input  logic               snap_armed,
@@ -324,8 +325,13 @@ module host_registers
     else if (write_global && cur_addr[5:0] == 6'h09) snap_offset <= cur_data;
 
   always_ff @(posedge clk or posedge global_reset[2])
-    if (global_reset[2]) snap_arm <= 1'b0;
-    else                 snap_arm <= write_global && cur_addr[5:0] == 6'h0A && cur_data[0];
+    if (global_reset[2]) begin
+      snap_arm    <= 1'b0;
+      snap_cancel <= 1'b0;
+    end else begin
+      snap_arm    <= write_global && cur_addr[5:0] == 6'h0A && cur_data[0];
+      snap_cancel <= write_global && cur_addr[5:0] == 6'h0A && !cur_data[0];
+    end
 
   // ---------------------------------------------------------------- applied frame values
   always_comb begin

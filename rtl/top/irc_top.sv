@@ -446,6 +446,7 @@ module irc_top
 
   // ---------------------------------------------------------------- snapshot
   logic        snap_arm;
+  logic        snap_cancel;
   logic [31:0] snap_second;
   logic [31:0] snap_offset;
   logic        snap_armed;
@@ -467,6 +468,7 @@ module irc_top
     .ctrl_clk,
     .ctrl_rst_n    (ctrl_reset_copy[TRACKS+1]),
     .arm           (snap_arm),
+    .cancel        (snap_cancel),
     .arm_second    (snap_second),
     .arm_offset    (snap_offset),
     .armed         (snap_armed),
@@ -516,6 +518,7 @@ module irc_top
     .map_addr,
     .map_data,
     .snap_arm,
+    .snap_cancel,
     .snap_second,
     .snap_offset,
     .snap_armed,

@@ -30,6 +30,7 @@ module host_port_ooc
   output logic [11:0]        map_addr [TRACKS],
   input  logic [31:0]        map_data [TRACKS],
   output logic               snap_arm,
+  output logic               snap_cancel,
   output logic [31:0]        snap_second,
   output logic [31:0]        snap_offset,
   input  logic [10:0]        snap_result,
@@ -76,6 +77,7 @@ module host_port_ooc
   logic [TRACKS-1:0]  map_rd_d;
   logic [11:0]        map_addr_d [TRACKS];
   logic               snap_arm_d;
+  logic               snap_cancel_d;
   logic [31:0]        snap_second_d;
   logic [31:0]        snap_offset_d;
   logic               snap_rd_d;
@@ -113,6 +115,7 @@ module host_port_ooc
     .map_addr      (map_addr_d),
     .map_data      (map_data_q),
     .snap_arm      (snap_arm_d),
+    .snap_cancel   (snap_cancel_d),
     .snap_second   (snap_second_d),
     .snap_offset   (snap_offset_d),
     .snap_armed    (snap_result_q[0]),
@@ -144,6 +147,7 @@ module host_port_ooc
     commit_req  <= commit_req_d;
     map_rd      <= map_rd_d;
     snap_arm    <= snap_arm_d;
+    snap_cancel <= snap_cancel_d;
     snap_second <= snap_second_d;
     snap_offset <= snap_offset_d;
     snap_rd     <= snap_rd_d;
