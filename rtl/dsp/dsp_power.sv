@@ -398,10 +398,16 @@ module dsp_power #(
   // ---------------------------------------------------------------- buffer swap
   // host_sel keeps its value through a corr reset, so the last complete map
   // stays readable; the bitstream and the simulation start it at zero.
+  // A second that ends before the first acquisition after a reset carries
+  // tag 0. Its map is closed but never swapped in, so the host keeps the
+  // last tagged map until the first restarted second is complete.
+  logic map_tagged;
+
   initial host_sel = 1'b0;
 
   always_ff @(posedge corr_clk) begin
-    if (state == SWAP && !header_write) host_sel <= !host_sel;
+    if (state == HEADER && wait_count == 4'd0) map_tagged <= align_status.second != '0;
+    if (state == SWAP && !header_write && map_tagged) host_sel <= !host_sel;
   end
 
   // ============================================================================

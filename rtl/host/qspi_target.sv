@@ -141,6 +141,14 @@ module qspi_target (
   assign use_word = result_valid[read_parity] && !result_refused[read_parity]
                     && !read_refused && (!first_word || word0_ok);
 
+  // At rising edge 9 the level in the synchronizer was sampled at edge 7,
+  // which can come before a pause of SCK in the address phase. Words 0 and
+  // 1 found unavailable then are decided at edge 10, on the level of the
+  // last address edge, so a pause never refuses a READ on its stale level.
+  logic first_look;
+
+  assign first_look = phase == DUMMY && count == 4'd0;
+
   always_comb
     for (int c = 0; c < 2; c++) begin
       free[c]     = req_toggle[c] == ack_sync[c];
@@ -157,7 +165,7 @@ module qspi_target (
       issue_read[c] = want[c] && !pending[c] && free[c] && !result_valid[c]
                       && !consume[c] && !read_refused && !unavailable;
       refuse_now[c] = want[c] && !pending[c] && !result_valid[c]
-                      && !consume[c] && !read_refused && unavailable;
+                      && !consume[c] && !read_refused && unavailable && !first_look;
 
       issue_write[c] = write_done && write_parity == 1'(c) && free[c] && !unavailable;
     end

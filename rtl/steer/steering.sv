@@ -82,6 +82,9 @@ module steering
     logic [4:0]  store_read;
     logic [31:0] store_word;
 
+    // Bank 0 is named at configuration, so it holds the zero model then.
+    initial for (int i = 0; i < 32; i++) store[i] = '0;
+
     always_ff @(posedge ctrl_clk)
       if (model_write[track])
         store[model_addr[track]] <= model_data[track];
@@ -110,25 +113,35 @@ module steering
     // then, two synchronizer flops after the request toggled. A commit is
     // not taken while a latch reads the store, so the bank being read
     // stays the pending one.
+    //
+    // In the third cycle after a reset, once request_sync holds the far
+    // toggle, the named bank is taken as pending whatever the toggles show,
+    // so the last committed model is latched again without the host. A name
+    // that changes in that cycle comes with a toggle that is captured later.
     logic       request_meta, request_sync;
     logic       acknowledge;
-    logic       capture;
+    logic       capture, resume;
+    logic [1:0] settle;
     logic       pending_new;
     logic [1:0] pending_bank;
 
-    assign capture = request_sync != acknowledge && !start && !loading;
+    assign resume  = settle == 2'd2;
+    assign capture = settle == 2'd3 && request_sync != acknowledge && !start && !loading;
 
     (* keep *)
     always_ff @(posedge corr_clk or posedge track_reset)
       if (track_reset) begin
-        request_meta      <= 1'b0;
-        request_sync      <= 1'b0;
+        request_meta <= 1'b0;
+        request_sync <= 1'b0;
+        settle       <= '0;
         acknowledge  <= 1'b0;
         pending_new  <= 1'b0;
       end else begin
         request_meta <= commit_req[track];
         request_sync <= request_meta;
-        if (capture) begin
+        if (settle != 2'd3)
+          settle <= settle + 1'b1;
+        if (capture || resume) begin
           acknowledge <= request_sync;
           pending_new <= 1'b1;
         end else if (start && latch_now && !clearing) begin
@@ -139,7 +152,7 @@ module steering
     assign commit_ack[track] = acknowledge;
 
     always_ff @(posedge corr_clk)
-      if (capture)
+      if (capture || resume)
         pending_bank <= commit_bank[track];
 
     // sequencer
