@@ -304,14 +304,17 @@ The following table lists the faults found.
        latched, although SEQUENCE counts it. The model cannot tell which of
        the three happens.
      - medium
-     - At the release of a corr reset, steering takes the bank named on
-       commit_bank as pending whatever the toggles show, and loads its
-       acknowledge from the synchronized request. The last committed model,
-       delivered or in flight, is then latched at the first prepare slot
-       without the host. Name and toggle change together after the copy.
-       The zero model remains only after configuration, when the store holds
-       zero.
-     - none (corr is reset only at power-up in the current RTL)
+     - In the third cycle after a corr release, steering takes the bank
+       named on commit_bank as pending whatever the toggles show, and loads
+       its acknowledge from the synchronized request. The last committed
+       model, delivered or in flight, is then latched at the first prepare
+       slot without the host. Name and toggle change together after the
+       copy. The store is loaded with zeros at configuration, when bank 0 is
+       named, so the zero model remains only then (specification section
+       4.2).
+     - directed/reset_corr (one commit before the reset and one during it,
+       sequence 2 after the restart). A reset after an even number of
+       commits with none during it is not tested.
    * - F2
      - Commit 5 of a track sits in bank 1 and was acknowledged after this
        second's latch slot, so corr holds bank 1 for the next latch. A ctrl
@@ -323,13 +326,17 @@ The following table lists the faults found.
        in the same way. Sequence numbers also repeat, so after three new
        commits a header showing 3 can mean either model.
      - low
-     - Keep the turn, the last two named banks and the sequence counter in
-       registers that a ctrl reset leaves alone, as the name and toggle
-       already are. A commit that replaces a waiting one is copied into the
-       waiting one's bank, and any other commit into a bank that is neither
-       of the last two named. SEQUENCE then survives a ctrl reset
-       (interface section 5).
-     - none
+     - The turn does not follow the sequence number. A commit is copied
+       into the bank after the one named last, a commit that replaces a
+       waiting one into the same bank, and the turn, name and toggle take no
+       ctrl reset, so no commit writes a bank that a latch can read. The
+       sequence counter is cleared by the reset, as the interface's
+       steering registers require, and specification section 4.2 now states
+       the bank rule and that a sequence number identifies a model only
+       among the commits since the last ctrl reset.
+     - directed/reset_ctrl and reset_ctrl_ready (SEQUENCE reads 0 after the
+       reset and every map keeps the model sent before it); no case
+       commits after a ctrl reset
    * - F3
      - Before a ctrl reset, DELAY_RATE_LO of track 2 holds 0x00010000 (one
        sample per interval). After the reset the host writes DELAY and LEAD,
@@ -339,10 +346,10 @@ The following table lists the faults found.
        drifts 1,000 samples a second while every register read shows a
        fixed delay.
      - low
-     - State that the commit copies each staging word through the same
-       written-since-reset mask as a read, and add the case to the planned
-       ctrl reset test of section 17.2.
-     - none (ctrl is reset only at power-up, when the RAM holds zero)
+     - The commit copy reads each staging word through the same
+       written-since-reset mask as a register read. Specification section
+       4.2 and the interface's steering registers now say so.
+     - none; no case commits a partly written model after a ctrl reset
    * - F4
      - Section 9.4 gives steering eleven cycles per evaluation, eight of
        them model words, while section 4.2 protects only the last two named
@@ -353,10 +360,10 @@ The following table lists the faults found.
        boundary that no latch marks, and the header still shows sequence
        10.
      - medium
-     - State in section 4.2 that the latch copies all eight words into corr
-       registers and that the evaluation reads only those, or exclude the
-       bank in force as a third protected bank. Extend commit_latch with
-       four commits after one latch slot.
+     - The latch copies all eight words into corr registers and every
+       evaluation reads only those, which specification sections 4.2 and
+       9.4 now state. commit_latch was not extended with four commits after
+       one latch slot.
      - none (main_path has two commits in one second)
    * - F5
      - sram_clk stops low for 40 ns (five cycles), which leaves no gap of

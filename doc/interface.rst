@@ -339,10 +339,18 @@ Offset  Name               Acc   Content
 0x9     SEQUENCE           R     [15:0] sequence number of the last commit
 ======  =================  ====  ==============================================
 
-All steering registers reset to zero. Reads return the staging registers,
-not the committed model, and COMMIT reads as zero. A commit that is made
-while the previous one is still crossing to the corr domain waits and is
-sent after its acknowledge, and a further commit replaces the waiting one.
+All steering registers reset to zero with the ctrl domain. Reads return the
+staging registers, not the committed model, and COMMIT reads as zero. A
+commit copies every staging word as a read returns it, so a word not written
+since a ctrl reset is committed as zero. A commit that is made while the
+previous one is still crossing to the corr domain waits and is sent after
+its acknowledge, and a further commit replaces the waiting one.
+
+SEQUENCE counts the commits since the last ctrl reset. That reset drops a
+commit that is still waiting, but the model in force and a model still
+crossing are kept, so the corr domain goes on with the last model sent
+(specification, section 4.2). After a corr reset the last model sent is
+latched again without a new commit.
 
 6 Where requests meet
 =====================
@@ -371,6 +379,11 @@ one address or resource.
    * - two commits in one second
      - The later one is used, and SEQUENCE counts both. The earlier one
        never appears in a header.
+   * - ctrl reset while a commit waits or crosses
+     - A model already sent to the corr domain is delivered once, and the
+       model in force is kept. A commit still waiting behind an earlier one
+       is dropped, although SEQUENCE had counted it, and SEQUENCE reads 0
+       after the reset.
    * - snapshot arm during a capture
      - ignored while armed or capturing; the capture in progress completes
    * - snapshot read during a capture
@@ -382,8 +395,10 @@ one address or resource.
        reset asserts is cancelled, so it is never served after the reset.
    * - register access during a corr reset
      - Served. Frame values written then reach the corr domain after its
-       release. Map reads return the last complete map. CORR_RESET is set
-       in the status byte.
+       release, and the last model committed before or during the reset is
+       used from the first restarted second. Map reads return the last
+       complete map until the first restarted second is complete.
+       CORR_RESET is set in the status byte.
    * - register access during a front-end clock loss or an sram reset
      - served normally; STATUS and the status byte show the loss
    * - access in the first cycle after a reset ends
@@ -391,8 +406,15 @@ one address or resource.
        ctrl domain ready, which takes up to 0.3 us from the release
        (through the monitor, the receiver's settling and two SCK
        flip-flops), and is served after that. Neither outcome serves a
-       request made before the reset. corr and sram resets do not affect
-       the port, so an access right after them is served.
+       request made before the reset. The port samples the ready level
+       only on SCK edges, so the 0.3 us count to the SCK edge that
+       samples it. Words 0 and 1 of a READ are requested at rising edge 9
+       on the level sampled at edge 7, or, if that level shows the domain
+       not ready, at edge 10 on the level sampled at edge 8. A READ whose
+       rising edge 8 comes 0.3 us or more after the release is therefore
+       served, even when the host paused SCK before the last address
+       nibble. corr and sram resets do not affect the port, so an access
+       right after them is served.
    * - frame register written mid-second
      - Applied at the next boundary, with COH_BLOCKS, SEC_INTERVALS and
        both shifts taken together. A write within the crossing delay of a

@@ -297,21 +297,25 @@ The corr domain latches the newest model it holds at one fixed slot
 per second, the latch slot: the first slot of the last interval of the
 second on the reflected timeline. The steering unit evaluates interval i+1
 at the first slot of interval i, so the latched model is used from the
-first interval of the next second.
+first interval of the next second. A latch copies all eight words of the
+bank into corr registers, and every evaluation reads only those registers,
+so commits made after a latch cannot change the model in force before the
+next latch.
 
 A commit that reaches the corr domain before the latch slot takes effect at
 the next second boundary and a later one at the boundary after. Two commits
 in one second leave only the later one. The order of a commit and the latch
 slot within the crossing's synchronizer delay (under 0.2 us) is free, and
 the header's sequence number tells which model a map used. The model in
-force after reset is all zero with sequence number 0.
+force after configuration is all zero with sequence number 0.
 
 The staging registers and the model store are distributed RAM, so neither
 has a reset value. A staging word reads as zero until it is written after a
-ctrl reset, and the steering unit loads a zero model in its first pass after
-a corr reset. Each track's store holds four banks of the eight words given
-in the following table. It is written on ctrl_clk, one word a cycle, and
-read by the corr domain without a clock.
+ctrl reset, and a commit copies every word through the same mask, so a word
+not written since the reset is committed as zero. The store is loaded with
+zeros at configuration. Each track's store holds four banks of the eight
+words given in the following table. It is written on ctrl_clk, one word a
+cycle, and read by the corr domain without a clock.
 
 ====  ==============================================
 Word  Content
@@ -326,13 +330,29 @@ Word  Content
 7     [17:0] LEAD
 ====  ==============================================
 
-The host takes the banks in turn, so a commit never writes the bank named
-last or the one before it, which are the only banks the corr domain can
-still read. The bank name and the request toggle survive a ctrl reset,
-which therefore neither cuts short a model in flight nor sends one again.
-A latch reads the pending bank in eight corr_clk cycles, and a bank name
-that arrives during them is taken after them, so a commit in the same
-cycle as a latch is kept for the next latch.
+A commit is copied into the bank after the one named last, and that bank is
+named once the previous name has been acknowledged. A commit made before
+then is copied into the same bank and replaces the waiting one. A commit
+therefore never writes the bank named last or the one before it, which are
+the only banks that a latch can read. A latch reads the pending bank in
+eight corr_clk cycles, and a bank name that arrives during them is taken
+after them, so a commit in the same cycle as a latch is kept for the next
+latch.
+
+The bank turn, the bank name and the request toggle take no ctrl reset, so
+a ctrl reset neither cuts short a model in flight nor sends one again, and
+the corr domain keeps its latched model. The reset clears the sequence
+counter and drops a commit that has not yet been named. Sequence numbers
+then restart at 1 with the next commit, so a header's sequence number
+identifies a model only among the commits since the last ctrl reset.
+
+A corr reset clears the corr side of the handshake. The steering unit loads
+a zero model in its first pass after the release, and in the third cycle
+after it takes the bank on the crossing as pending, whatever the toggles
+show, and acknowledges the request that it sees. The last committed model,
+delivered or still in flight, is therefore latched again at the first
+prepare slot without the host. Bank 0 is named at configuration and holds
+zeros, so before the first commit this gives the zero model.
 
 4.3 Ranges and latch timing
 ---------------------------
@@ -919,13 +939,17 @@ Coherent accumulators, double-buffered  4      24-bit I and Q per entry,     two
 Power detection, 1 s accumulators       4      pre-shift 0 to 31, 18-bit     sat18 and a 32-bit      one bin every 2 cycles; a pass
                                                saturated components, 36-bit  saturating sum, both    takes 12 + 4,096 + 12 cycles
                                                squares, 32-bit power sums,   counted (section 5.6)   and the header 16 more (34.5
-                                               two 2,048 x 32 buffers                                us)
+                                               two 2,048 x 32 buffers                                us), then the buffer swap,
+                                                                                                     which a map of tag 0 skips
+                                                                                                     (section 13.2)
 Delay and Doppler steering              4      40-bit tau and rho, 32-bit    rounding (tau + 2^15)   one interval ahead of use;
                                                f, 18-bit window start        >> 16, window clamped   eleven cycles per evaluation
-                                                                             to 0 to 160,000, state  (eight model words, round and
-                                                                             wraps (section 4.1)     advance, subtract the lead,
-                                                                                                     clamp); an evaluation that
-                                                                                                     arrives during one follows it
+                                                                             to 0 to 160,000, state  (eight model words, read from
+                                                                             wraps (section 4.1)     the store only at a latch,
+                                                                                                     round and advance, subtract
+                                                                                                     the lead, clamp); an
+                                                                                                     evaluation that arrives during
+                                                                                                     one follows it
 PPS tagging and raw snapshot            1      32-bit second count, 64 bits  none                    PPS to boundary 32 slots;
                                                per snapshot slot, 4,096                              snapshot word written one
                                                slots, 13-bit read address                            corr_clk cycle after its
@@ -1413,15 +1437,22 @@ corr              slot count, PPS and flywheel    map buffers and the     ctrl: 
                   state, second count, stream     buffer select, so the   reloads; frame values reach corr again
                   mappings, timeline, SRAM path   last complete map       after its release. sram: path reset,
                   (both queue ends), readers,     stays readable; header  SRAM deselected. QSPI: CORR_RESET in the
-                  control state, valid bits and   store                   status byte, registers served. After the
-                  counters of the lag arrays and                          release the first PPS edge acquires and
-                  track DSPs, whose datapath                              second tags restart at 1
-                  registers are masked instead
-                  (section 13.1)
+                  the corr side of the commit     store; model store,     status byte, registers served. After the
+                  handshake, control state,       whose named bank is     release the first PPS edge acquires and
+                  valid bits and counters of the  latched again (section  second tags restart at 1. The slots from
+                  lag arrays and track DSPs,      4.2)                    the release to that edge run as a second
+                  whose datapath registers are                            of tag 0, whose map is closed but not
+                  masked instead (section 13.1)                           swapped in, so the host reads the last
+                                                                          map from before the reset until the
+                                                                          first restarted second is complete
 ctrl              global and steering registers   corr's copy of the      QSPI: every request refused (REFUSED,
-                  (reset values), sequence        frame values until the  WRITE_REFUSED) until the receiver is
-                  numbers, FAULTS, request        link delivers the       ready. corr: frame values and any new
-                  server, map read registers      reset values            commit arrive after the release
+                  (reset values), sequence        frame values until the  WRITE_REFUSED) until the port sees the
+                  numbers, a commit not yet       link delivers the       receiver ready (section 13.3). corr:
+                  named, FAULTS, request server,  reset values; bank      frame values and any new commit arrive
+                  map read registers              turn, bank name and     after the release
+                                                  request toggle, so
+                                                  corr keeps its latched
+                                                  model (section 4.2)
 sram              controller, command and read    SRAM contents, which    corr: queue pushes refused, so writes
                   pipelines, pad registers (CE#   are ignored after the   are lost and reads count as invalid
                   and WE# high, DQ off), path     realignment             samples; at ready every reader realigns,
@@ -1446,16 +1477,20 @@ following table gives how each port refuses.
 =========================  ==================================================
 Port                       While the logic behind it is in reset
 =========================  ==================================================
-QSPI requests to ctrl      refused while the monitor reports ctrl held (reset,
-                           or clock absent) and until the receiver has settled
-frame values, commits      held at the source and taken by corr only after its
-                           release and three cycles of settling
+QSPI requests to ctrl      refused while the monitor reports ctrl held
+                           (reset, or clock absent) and until the receiver
+                           has settled, as the port samples these levels on
+                           SCK (interface document, section 6)
+frame values, commits      held at the source and taken by corr only after
+                           its release and three cycles of settling, when
+                           steering also takes the bank named last
 status to ctrl             held at the source, taken after the ctrl release
 alignment FIFO             not written in fe reset, not read while the corr
                            side sees the front end in reset
 SRAM queues                not pushed until the path is ready
 map and header reads       served from the host's buffer, which a corr domain
-                           in reset does not write
+                           in reset does not write and which is not swapped
+                           before the first restarted second is complete
 =========================  ==================================================
 
 An access in the first cycle after a reset ends is never served from state
