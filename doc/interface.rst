@@ -410,11 +410,12 @@ one address or resource.
        only on SCK edges, so the 0.3 us count to the SCK edge that
        samples it. Words 0 and 1 of a READ are requested at rising edge 9
        on the level sampled at edge 7, or, if that level shows the domain
-       not ready, at edge 10 on the level sampled at edge 8. A READ whose
-       rising edge 8 comes 0.3 us or more after the release is therefore
-       served, even when the host paused SCK before the last address
-       nibble. corr and sram resets do not affect the port, so an access
-       right after them is served.
+       not ready, at edge 10 on the level sampled at edge 8, which still
+       leaves 15 SCK cycles (300 ns at 50 MHz) for the round trip of
+       section 2.3. A READ whose rising edge 8 comes 0.3 us or more after
+       the release is therefore served, even when the host paused SCK
+       before the last address nibble. corr and sram resets do not affect
+       the port, so an access right after them is served.
    * - frame register written mid-second
      - Applied at the next boundary, with COH_BLOCKS, SEC_INTERVALS and
        both shifts taken together. A write within the crossing delay of a
