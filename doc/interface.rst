@@ -133,7 +133,9 @@ request pending when such a reset asserts is cancelled and reported as
 refused, so no stale request is served after a reset. An answer tagged with
 an earlier frame is discarded.
 
-A READ requests words 0 and 1 at rising edge 9 and each later word as soon
+A READ requests words 0 and 1 at rising edge 9, or at edge 10 if the level
+sampled at edge 7 showed the ctrl domain not ready (section 6), and each
+later word as soon
 as its channel's previous word has been sent, so a host that streams words
 at 50 MHz never waits. A word's round trip must fit in 16 SCK cycles (320 ns
 at 50 MHz). Counted from the RTL with ctrl_clk at 60 MHz it takes at most
