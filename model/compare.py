@@ -4,14 +4,20 @@
 # ============================================================================
 
 import argparse
+import math
 import sys
 from pathlib import Path
 
 import numpy as np
 
 from irc_model import MAP_WORDS, expected_results, map_file_name, word_name
+from irc_model.case import Case
+from irc_model.faults import LOSS_SEEN_NS, RETURN_SEEN_NS
 from irc_model.hexio import read_words
+from irc_model.host import BOUNDARY_OFFSET
 from irc_model.maps import flag_names
+from irc_model.snapshot import (CONTROL_ARMED, CONTROL_DONE, CONTROL_MISSED, REFLECTED_OFFSET, SNAP_SLOTS,
+                                SNAP_WORDS, first_index)
 
 FLAGS_WORD = 2
 
@@ -94,6 +100,241 @@ def compare(case_folder, output, max_report=20, workers=None, stream=sys.stdout)
     return passed, failed
 
 
+# ---------------------------------------------------------------- snapshot
+SLOT_NS = 25.0
+CAPTURE_SLOTS = SNAP_SLOTS + REFLECTED_OFFSET - 1
+
+# A word read within 0.1 us of its write may return either value (interface
+# section 3.2). The boundary is placed from the PPS edge only to within the
+# corr synchronizer and deglitch, so 0.3 us more is allowed.
+EITHER_NS = 100.0 + 300.0
+
+# Around a front-end stop a direct word may read zero or its sample while
+# the stream unlocks, and after the return zero or a sample up to one slot
+# off until the provisional alignment holds (specification 6.2, 14.2).
+UNLOCK_MARGIN = 2
+RETURN_MARGIN = 40
+
+
+class Capture:
+    """One accepted arm: per word, its write time and the values it may hold."""
+
+    def __init__(self, tag, offset, boundary_ns, period, alternatives, status):
+        self.tag, self.offset, self.status = tag, offset, status
+        self.first = first_index(0, offset, period)
+        slot = np.arange(SNAP_SLOTS, dtype=np.float64)
+        self.write_ns = np.empty(SNAP_WORDS)
+        self.write_ns[0::2] = boundary_ns + (self.first + slot) * SLOT_NS
+        self.write_ns[1::2] = boundary_ns + (self.first + REFLECTED_OFFSET + slot) * SLOT_NS
+        self.end_ns = boundary_ns + (self.first + CAPTURE_SLOTS) * SLOT_NS
+        self.alternatives = alternatives
+
+
+def expected_capture(case, tag, offset):
+    """(words, status) that model/gen_case.py wrote for capture TAG:OFFSET."""
+    for line in (case.folder / "snapshot_expected.txt").read_text().splitlines():
+        if line.startswith("#"):
+            continue
+        number, listed_tag, listed_offset, status = line.split()
+        if (int(listed_tag), int(listed_offset)) == (tag, offset):
+            return read_words(case.folder / f"snapshot_expected_{number}.hex"), int(status, 16)
+    raise ValueError(f"no expected capture of tag {tag} at offset {offset}; list it in testbench.snap_captures")
+
+
+def stop_alternatives(case, words, status, aligned_first):
+    """Values each word may take when a front end stops during the capture.
+
+    Only fe_stop faults are modelled. The stopped front end's half reads its
+    samples before the loss, zero from the loss to the return, and its
+    samples, possibly one slot off, once the provisional alignment holds.
+    """
+    fronts = case.settings["front_ends"]
+    sample_ns = case.period_ps / 1000.0 * (1.0 + fronts["up"]["ppm"] * 1e-6)
+    alternatives = [words.copy(), words.copy(), words.copy(), words.copy()]
+    slots = aligned_first + np.arange(SNAP_SLOTS)
+    for fault in case.faults:
+        if fault.kind != "fe_stop":
+            raise ValueError(f"snapshot expectations under a {fault.kind} fault are not modelled")
+        half = 0 if fault.front_end == "up" else 1
+        reflected = REFLECTED_OFFSET if half else 0
+        offset_ps = (fronts["up"]["phase_ps"] + case.settings["pps"]["offset_ps"]
+                     - fronts[fault.front_end]["phase_ps"]) % case.period_ps
+        launch = offset_ps / 1000.0
+
+        def slot_at(time_ns):
+            return time_ns / sample_ns - BOUNDARY_OFFSET - reflected
+
+        def sample_at(time_ns):
+            return math.ceil((time_ns + launch) / sample_ns)
+
+        start, end = fault.at_ns, fault.at_ns + fault.length_ns
+        unlock_low = math.floor(slot_at(start)) - UNLOCK_MARGIN
+        unlock_high = math.ceil(slot_at(start + LOSS_SEEN_NS)) + UNLOCK_MARGIN
+        lost_high = sample_at(end) - UNLOCK_MARGIN
+        settled = sample_at(end + RETURN_SEEN_NS) + RETURN_MARGIN
+        packed = words[half::2]
+        shift_down = np.concatenate(([0], packed[:-1]))
+        shift_up = np.concatenate((packed[1:], [0]))
+        unlocking = (slots >= unlock_low) & (slots < unlock_high)
+        lost = (slots >= unlock_high) & (slots < lost_high)
+        returning = (slots >= lost_high) & (slots < settled)
+        after = slots >= settled
+        for number, alternative in enumerate(alternatives):
+            view = alternative[half::2]
+            view[lost] = 0
+            view[unlocking | returning] = 0 if number == 1 else view[unlocking | returning]
+            if number == 2:
+                view[returning | after] = shift_down[returning | after]
+            elif number == 3:
+                view[returning | after] = shift_up[returning | after]
+        if np.any(lost):
+            status |= 0xF << (4 * half)
+        # samples one slot off at the window's edges are not in the stream
+        alternatives[2][half::2][0] = alternatives[0][half::2][0]
+        alternatives[3][half::2][-1] = alternatives[0][half::2][-1]
+    return alternatives, status
+
+
+def read_window(request_ns, sck_ns, word):
+    """Earliest and latest time at which the ctrl domain serves word n of a READ."""
+    earliest = request_ns + max(0, 8 * (word - 2)) * sck_ns - sck_ns
+    latest = request_ns + (18 + 8 * word) * sck_ns
+    return earliest, latest
+
+
+def compare_snapshots(case_folder, output, max_report=20, stream=sys.stdout):
+    """(passed, failed) of the snapshot steps that the testbench logged.
+
+    Each arm, wait and read step of testbench.snap_steps is one check. The
+    expected buffer follows the arms from power-up, when it holds zero. A
+    word read before or after its write by more than EITHER_NS must hold
+    the older or the newer value, and one read closer may hold either.
+    """
+    case = Case(case_folder)
+    steps = case.settings.get("testbench", {}).get("snap_steps")
+    if not steps:
+        return 0, 0
+    steps = str(steps).split(",")
+    output = Path(output)
+    log_path = output / "snapshot_log.txt"
+    if not log_path.exists():
+        print(f"FAIL snapshot: {log_path.name} missing", file=stream)
+        return 0, 1
+    entries = {}
+    for line in log_path.read_text().splitlines():
+        fields = line.split()
+        if fields and fields[0] in ("arm", "wait", "read"):
+            entries[int(fields[1])] = fields
+    fronts = case.settings["front_ends"]
+    sample_ns = case.period_ps / 1000.0 * (1.0 + fronts["up"]["ppm"] * 1e-6)
+    period = case.period
+
+    def boundary_ns(tag):
+        return (tag - 1) * period * sample_ns + BOUNDARY_OFFSET * SLOT_NS
+
+    def second_count(time_ns):
+        tag = 0
+        while boundary_ns(tag + 1) <= time_ns:
+            tag += 1
+        return tag
+
+    captures = []
+    pending = None
+    last_result = (0, 0)
+    passed = failed = reported = 0
+    for number, step in enumerate(steps):
+        operation = step.split(":")[0]
+        fields = entries.get(number)
+        label = f"snapshot step {number} ({step})"
+        if fields is None or fields[0] != operation:
+            print(f"FAIL {label}: not in {log_path.name}", file=stream)
+            failed += 1
+            continue
+        problems = []
+        if operation == "arm":
+            written, tag, offset, readback = float(fields[2]), int(fields[3]), int(fields[4]), int(fields[6], 16)
+            if pending is not None and pending.end_ns > written - EITHER_NS:
+                if readback != CONTROL_ARMED:
+                    problems.append(f"arm while armed: SNAP_CONTROL {readback:x}, armed alone expected")
+            else:
+                if pending is not None:
+                    captures.append(pending)
+                    pending = None
+                if abs(written - boundary_ns(tag)) < 1000.0:
+                    raise ValueError(f"{label}: the arm lies within 1 us of the boundary of tag {tag}, "
+                                     f"so its outcome is open")
+                if second_count(written) >= tag:
+                    last_result = (CONTROL_MISSED, 0)
+                    if readback not in (CONTROL_ARMED, CONTROL_MISSED):
+                        problems.append(f"missed arm: SNAP_CONTROL {readback:x} after the arm")
+                else:
+                    words, status = expected_capture(case, tag, offset)
+                    alternatives = [words]
+                    if case.faults:
+                        first = (tag - 1) * period + first_index(0, offset, period)
+                        alternatives, status = stop_alternatives(case, words, status, first)
+                    pending = Capture(tag, offset, boundary_ns(tag), period, alternatives, status)
+                    last_result = (CONTROL_DONE, status)
+                    if readback != CONTROL_ARMED:
+                        problems.append(f"SNAP_CONTROL {readback:x} after the arm, armed alone expected")
+        elif operation == "wait":
+            armed_at, clear_at, control, status = (float(fields[2]), float(fields[3]), int(fields[4], 16),
+                                                   int(fields[5], 16))
+            if (control, status) != last_result:
+                problems.append(f"SNAP_CONTROL {control:x} and SNAP_STATUS {status:02x}, expected "
+                                f"{last_result[0]:x} and {last_result[1]:02x}")
+            if pending is not None and last_result[0] == CONTROL_DONE:
+                if armed_at > pending.end_ns + EITHER_NS:
+                    problems.append(f"still armed at {armed_at:.1f} ns, capture ended at {pending.end_ns:.1f} ns")
+                if clear_at + 18 * 20.0 < pending.end_ns - EITHER_NS:
+                    problems.append(f"armed clear at {clear_at:.1f} ns, before the capture's end at "
+                                    f"{pending.end_ns:.1f} ns")
+        else:
+            name, first, count, request, sck = fields[2], int(fields[3]), int(fields[4]), float(fields[5]), \
+                float(fields[6])
+            got = read_words(output / name)
+            if len(got) != count:
+                problems.append(f"{len(got)} words in {name}, {count} expected")
+            else:
+                history = captures + ([pending] if pending is not None else [])
+                classes = {"older": 0, "either": 0, "newer": 0}
+                for index in range(count):
+                    word = first + index
+                    earliest, latest = read_window(request, sck, index)
+                    allowed = [np.uint32(0)]
+                    settled = "older"
+                    for capture in history:
+                        written = capture.write_ns[word]
+                        values = [alternative[word] for alternative in capture.alternatives]
+                        if written + EITHER_NS < earliest:
+                            allowed = values
+                            settled = "newer"
+                        elif written - EITHER_NS <= latest:
+                            allowed = allowed + values
+                            settled = "either"
+                    classes[settled] += 1
+                    if got[index] not in allowed:
+                        if len(problems) < max_report:
+                            choices = ", ".join(f"{int(value):08x}" for value in sorted(set(int(v) for v in allowed)))
+                            problems.append(f"word {word}: read {int(got[index]):08x}, expected {choices}")
+                        else:
+                            problems.append(None)
+                label += (f": {count} words, {classes['older']} before and {classes['newer']} after the last "
+                          f"write, {classes['either']} within {EITHER_NS:.0f} ns of it")
+        if problems:
+            failed += 1
+            shown = [problem for problem in problems if problem is not None]
+            print(f"FAIL {label}: {len(problems)} problem(s)", file=stream)
+            for problem in shown:
+                if reported < max_report:
+                    print(f"  {problem}", file=stream)
+                    reported += 1
+        else:
+            passed += 1
+            print(f"pass {label}", file=stream)
+    return passed, failed
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the testbench's maps with the model word for word.")
     parser.add_argument("case", help="case folder with generated stimulus")
@@ -103,6 +344,9 @@ def main():
     args = parser.parse_args()
     try:
         passed, failed = compare(args.case, args.output, args.max_report, args.workers)
+        snapshot_passed, snapshot_failed = compare_snapshots(args.case, args.output, args.max_report)
+        passed += snapshot_passed
+        failed += snapshot_failed
     except (OSError, ValueError) as error:
         # The model could not run, so the case counts as one failure.
         print(f"ERROR {args.case}: {error}")

@@ -21,14 +21,16 @@ def snapshot_expectations(folder):
     testbench.snap_captures is "TAG:OFFSET,..." and is passed on as a
     plusarg. Capture n is written to snapshot_expected_<n>.hex, and its tag,
     offset and SNAP_STATUS to a line of snapshot_expected.txt. Each arm is
-    assumed to be taken before its second starts.
+    assumed to be taken before its second starts. In a case with a
+    front-end stop the words are those of a clock that ran on, and
+    model/compare.py applies the stop.
     """
     case = Case(folder)
     captures = case.settings.get("testbench", {}).get(SNAPSHOT_KEY)
     if captures is None:
         return []
-    if case.faults:
-        raise ValueError(f"testbench.{SNAPSHOT_KEY}: snapshot expectations of a fault case are not modelled")
+    if any(fault.kind != "fe_stop" for fault in case.faults):
+        raise ValueError(f"testbench.{SNAPSHOT_KEY}: snapshot expectations are modelled only under front-end stops")
     direct = load_beams(case.folder / "direct.hex")
     reflected = load_beams(case.folder / "reflected.hex")
     paths, lines = [], []

@@ -732,6 +732,144 @@ module tb_top;
     end
   endtask
 
+  // ---------------------------------------------------------------- snapshot
+  // +snap_steps lists host steps OP:SECOND:US[:A:B], each taken in its
+  // second after the map reads, not before US after that second's PPS edge.
+  // arm:S:US:TAG:OFFSET writes SNAP_SECOND, SNAP_OFFSET and SNAP_CONTROL in
+  // one frame, wait:S:US polls SNAP_CONTROL until armed clears, and
+  // read:S:US:FIRST:COUNT reads words of the snapshot space. Every step goes
+  // to snapshot_log.txt with its times in ns after the acquisition PPS, and
+  // model/compare.py judges the values there.
+  localparam logic [23:0] REG_SNAP_SECOND  = 24'h000008;
+  localparam logic [23:0] REG_SNAP_CONTROL = 24'h00000A;
+  localparam logic [23:0] REG_SNAP_STATUS  = 24'h00000B;
+  localparam logic [23:0] SNAP_BASE        = 24'h020000;
+  localparam int          SNAP_WORDS       = 8192;
+
+  string  snap_steps;
+  integer snap_log;
+  int     snap_reads   = 0;
+  int     snap_done    = 0;
+
+  function automatic string step_field(input string step, input int index);
+    int field, start;
+    field = 0;
+    start = 0;
+    for (int i = 0; i <= step.len(); i++)
+      if (i == step.len() || step[i] == ":") begin
+        if (field == index) return step.substr(start, i - 1);
+        field++;
+        start = i + 1;
+      end
+    return "";
+  endfunction
+
+  function automatic string list_entry(input string text, input int index);
+    int entry, start;
+    entry = 0;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        if (entry == index) return text.substr(start, i - 1);
+        entry++;
+        start = i + 1;
+      end
+    return "";
+  endfunction
+
+  // Icarus 13 takes no method call on a function's result.
+  function automatic longint field_integer(input string step, input int index);
+    string field;
+    field = step_field(step, index);
+    return field.atoi();
+  endfunction
+
+  function automatic real field_real(input string step, input int index);
+    string field;
+    field = step_field(step, index);
+    return field.atoreal();
+  endfunction
+
+  function automatic real since_pps();
+    return $realtime - pps_first;
+  endfunction
+
+  task automatic snap_arm(input int step, input logic [31:0] tag, input logic [31:0] offset);
+    logic [31:0] control;
+    realtime     written;
+    host.buffer[0] = tag;
+    host.buffer[1] = offset;
+    host.buffer[2] = 32'h1;
+    write_registers(REG_SNAP_SECOND, 3);
+    written = since_pps();
+    status_check("WRITE of the snapshot arm");
+    read_register(REG_SNAP_CONTROL, control);
+    $fdisplay(snap_log, "arm %0d %0.1f %0d %0d %0.1f %0h", step, written, tag, offset,
+              host.request_time - pps_first, control);
+    tb_info("tb", $sformatf("snapshot arm of tag %0d at offset %0d, SNAP_CONTROL then %0h", tag, offset, control));
+  endtask
+
+  task automatic snap_wait(input int step, input int second);
+    logic [31:0] control, status;
+    realtime     limit, armed_at, clear_at;
+    limit    = pps_edge_time(second + 1) - 50000.0;
+    armed_at = -1.0;
+    forever begin
+      read_register(REG_SNAP_CONTROL, control);
+      if (!control[0]) break;
+      armed_at = host.request_time - pps_first;
+      if ($realtime > limit) break;
+      #(1000.0);
+    end
+    clear_at = host.request_time - pps_first;
+    if (control[0]) tb_error("tb", $sformatf("snapshot still armed %0.1f us after PPS %0d",
+                                             ($realtime - pps_edge_time(second)) / 1000.0, second));
+    read_register(REG_SNAP_STATUS, status);
+    $fdisplay(snap_log, "wait %0d %0.1f %0.1f %0h %0h", step, armed_at, clear_at, control, status);
+    tb_info("tb", $sformatf("snapshot control %0h, status %02h", control, status));
+    snap_done++;
+  endtask
+
+  task automatic snap_read(input int step, input int first, input int count);
+    logic [7:0] status;
+    integer     file;
+    string      name;
+    if (first < 0 || count < 1 || count > 4096 || first + count > SNAP_WORDS) begin
+      tb_error("tb", $sformatf("snapshot read of %0d words from %0d is outside the space or the host buffer",
+                               count, first));
+      return;
+    end
+    read_words(SNAP_BASE + 24'(first), count, $sformatf("snapshot %0d", first), status);
+    name = $sformatf("snapshot_read_%0d.hex", snap_reads);
+    file = $fopen({out_dir, "/", name}, "w");
+    for (int i = 0; i < count; i++) $fdisplay(file, "%08h", host.buffer[i]);
+    $fclose(file);
+    $fdisplay(snap_log, "read %0d %s %0d %0d %0.1f %0.3f %02h", step, name, first, count,
+              host.request_time - pps_first, 2.0 * host.half, status);
+    snap_reads++;
+  endtask
+
+  task automatic snapshot_steps(input int second);
+    string   step, operation;
+    realtime at;
+    for (int i = 0; i < list_count(snap_steps); i++) begin
+      step = list_entry(snap_steps, i);
+      if (field_integer(step, 1) != second) continue;
+      operation = step_field(step, 0);
+      at = pps_edge_time(second) + field_real(step, 2) * 1000.0;
+      if ($realtime < at) begin
+        idle_until(at);
+        if ($realtime < at) #(at - $realtime);
+      end
+      case (operation)
+        "arm":  snap_arm(i, 32'(field_integer(step, 3)), 32'(field_integer(step, 4)));
+        "wait": snap_wait(i, second);
+        "read": snap_read(i, int'(field_integer(step, 3)), int'(field_integer(step, 4)));
+        default: tb_error("tb", {"unknown snapshot step ", step});
+      endcase
+    end
+  endtask
+
   // ---------------------------------------------------------------- boot
   task automatic boot();
     logic [7:0]  status;
@@ -889,6 +1027,8 @@ module tb_top;
     fault_poll     = plus_int("fault_poll", 0) != 0;
     cut_times      = plus_string("cut_frame_at_ns", "");
     map_tags       = plus_string("map_tags", "");
+    snap_steps     = plus_string("snap_steps", "");
+    if (snap_steps != "") snap_log = $fopen({out_dir, "/snapshot_log.txt"}, "w");
 
     // Four maps are read through QSPI in every second, so a second shorter
     // than that cannot be checked at all.
@@ -937,6 +1077,7 @@ module tb_top;
                                  ($realtime - pps_edge_time(second)) / 1000.0));
       if (second >= 1) read_maps(second);
       timed_writes(second);
+      if (snap_steps != "") snapshot_steps(second);
       if (second < seconds) idle_until(pps_edge_time(second + 1) + 2000.0);
     end
     if (fault_poll)
@@ -951,6 +1092,10 @@ module tb_top;
     if (reset_domain != "" && !hit_judged)
       tb_error("tb", {"the READ hit by the forced ", reset_domain, " reset was not judged"});
 
+    if (snap_steps != "") begin
+      $fdisplay(snap_log, "end %0d %0d", snap_reads, snap_done);
+      $fclose(snap_log);
+    end
     status_check("last map");
     finish_run(error_count == 0 && maps_read == 4 * seconds);
   end
