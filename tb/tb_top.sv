@@ -794,16 +794,28 @@ module tb_top;
     return $realtime - pps_first;
   endfunction
 
+  // The snapshot steps call the host directly, not through read_words and
+  // the other tasks that reach reset_turn, because Verilator inlines each
+  // such call in full into the main process.
+  task automatic snap_register(input logic [23:0] address, output logic [31:0] value);
+    logic [7:0] status;
+    host.read_frame(address, 1, status);
+    check_status($sformatf("READ %06h", address), status, 1);
+    value = host.buffer[0];
+  endtask
+
   task automatic snap_arm(input int step, input logic [31:0] tag, input logic [31:0] offset);
     logic [31:0] control;
+    logic [7:0]  status;
     realtime     written;
     host.buffer[0] = tag;
     host.buffer[1] = offset;
     host.buffer[2] = 32'h1;
-    write_registers(REG_SNAP_SECOND, 3);
+    host.write_frame(REG_SNAP_SECOND, 3);
     written = since_pps();
-    status_check("WRITE of the snapshot arm");
-    read_register(REG_SNAP_CONTROL, control);
+    host.status_frame(status);
+    check_status("STATUS after the snapshot arm", status, 0);
+    snap_register(REG_SNAP_CONTROL, control);
     $fdisplay(snap_log, "arm %0d %0.1f %0d %0d %0.1f %0h", step, written, tag, offset,
               host.request_time - pps_first, control);
     tb_info("tb", $sformatf("snapshot arm of tag %0d at offset %0d, SNAP_CONTROL then %0h", tag, offset, control));
@@ -815,16 +827,15 @@ module tb_top;
     limit    = pps_edge_time(second + 1) - 50000.0;
     armed_at = -1.0;
     forever begin
-      read_register(REG_SNAP_CONTROL, control);
-      if (!control[0]) break;
+      snap_register(REG_SNAP_CONTROL, control);
+      if (!control[0] || $realtime > limit) break;
       armed_at = host.request_time - pps_first;
-      if ($realtime > limit) break;
       #(1000.0);
     end
     clear_at = host.request_time - pps_first;
     if (control[0]) tb_error("tb", $sformatf("snapshot still armed %0.1f us after PPS %0d",
                                              ($realtime - pps_edge_time(second)) / 1000.0, second));
-    read_register(REG_SNAP_STATUS, status);
+    snap_register(REG_SNAP_STATUS, status);
     $fdisplay(snap_log, "wait %0d %0.1f %0.1f %0h %0h", step, armed_at, clear_at, control, status);
     tb_info("tb", $sformatf("snapshot control %0h, status %02h", control, status));
     snap_done++;
@@ -839,7 +850,8 @@ module tb_top;
                                count, first));
       return;
     end
-    read_words(SNAP_BASE + 24'(first), count, $sformatf("snapshot %0d", first), status);
+    host.read_frame(SNAP_BASE + 24'(first), count, status);
+    check_status($sformatf("READ snapshot %0d", first), status, 1);
     name = $sformatf("snapshot_read_%0d.hex", snap_reads);
     file = $fopen({out_dir, "/", name}, "w");
     for (int i = 0; i < count; i++) $fdisplay(file, "%08h", host.buffer[i]);
@@ -857,10 +869,7 @@ module tb_top;
       if (field_integer(step, 1) != second) continue;
       operation = step_field(step, 0);
       at = pps_edge_time(second) + field_real(step, 2) * 1000.0;
-      if ($realtime < at) begin
-        idle_until(at);
-        if ($realtime < at) #(at - $realtime);
-      end
+      if ($realtime < at) #(at - $realtime);
       case (operation)
         "arm":  snap_arm(i, 32'(field_integer(step, 3)), 32'(field_integer(step, 4)));
         "wait": snap_wait(i, second);
@@ -869,6 +878,19 @@ module tb_top;
       endcase
     end
   endtask
+
+  // The main process hands each second's steps to this one and waits, so
+  // that their code stays out of the main process's C++.
+  int snap_second = 0;
+  bit snap_busy   = 0;
+
+  initial begin : snapshot_host
+    forever begin
+      wait (snap_busy);
+      snapshot_steps(snap_second);
+      snap_busy = 0;
+    end
+  end
 
   // ---------------------------------------------------------------- boot
   task automatic boot();
@@ -1077,7 +1099,11 @@ module tb_top;
                                  ($realtime - pps_edge_time(second)) / 1000.0));
       if (second >= 1) read_maps(second);
       timed_writes(second);
-      if (snap_steps != "") snapshot_steps(second);
+      if (snap_steps != "") begin
+        snap_second = second;
+        snap_busy   = 1;
+        wait (!snap_busy);
+      end
       if (second < seconds) idle_until(pps_edge_time(second + 1) + 2000.0);
     end
     if (fault_poll)
