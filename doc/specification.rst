@@ -2044,8 +2044,10 @@ as a listed miss, and a listed case that passes fails the run.
 
 The tests are listed in the following table. The cover column names the
 finding of ``doc/design_review.rst`` that the test covers. "pass" means
-that the test passed on the current RTL in Verilator. "planned" means that
-the test does not exist yet.
+that the test passed on the current RTL in Verilator. "listed miss" means
+that it fails there and is listed with its cause in
+``tests/known_misses.csv``. "planned" means that the test does not exist
+yet.
 
 .. list-table::
    :header-rows: 1
@@ -2172,19 +2174,44 @@ the test does not exist yet.
      - interface section 7.3 from routed delays; the SRAM model enforces
        the cycle rules of section 7.2 in every run
      - SRAM model in place, budget from assumed figures only
-   * - first access after each domain reset (top level)
-     - R4, R5
-     - a READ gated to the first SCK cycle after each domain reset ends:
-       refused or served as section 13.3 gives, never stale
-     - planned; the testbench has ``+first_access``
-   * - ctrl reset between request and acknowledge (top level)
+   * - directed/reset_fe_up, directed/reset_fe_dn
      - R4
-     - polling near the fault: no stale or replayed access
-     - planned; the monitor resets ctrl only at power-up
-   * - sram reset in mid-traffic (top level)
+     - the front end's reset alone for 400 us, hitting a map READ 500 us
+       after PPS edge 2: the READ and the first access after the release
+       served, the damaged second flagged as section 13.2 gives, every
+       other map bit for bit
+     - pass
+   * - directed/reset_sram
      - R5
-     - maps flagged as the model says, no stale word used
-     - planned; the monitor resets sram only at power-up
+     - sram reset alone in mid-traffic: the SRAM deselected throughout,
+       the READ hit and the first access served, the damaged second flagged
+       INVALID alone, every other map bit for bit
+     - pass
+   * - directed/reset_qspi
+     - R4
+     - qspi reset alone: the READ hit and the READ begun in the reset not
+       answered, the next one served, every map bit for bit
+     - pass
+   * - directed/reset_corr
+     - R4, R5
+     - corr reset alone: the READ hit served from the last complete map,
+       CORR_RESET during the reset, COMMITs taken, the SRAM deselected, the
+       first access served, the restarted seconds bit for bit
+     - listed miss; the last complete map does not stay readable after the
+       release
+   * - directed/reset_ctrl
+     - R4
+     - ctrl reset alone between a READ's request and its answer: that READ
+       refused with zero data, READ and WRITE refused during the reset,
+       the first access refused only within 0.3 us, reset values read back,
+       every map bit for bit
+     - listed miss; the maps of the next second carry sequence 0, window 0
+       and Doppler 0 on every track
+   * - directed/reset_ctrl_ready
+     - R4
+     - as reset_ctrl, with the first access's request 330 ns after the
+       release, which must be served
+     - listed miss; that request is refused, and the maps as reset_ctrl
    * - skewed return of both front ends
      - S3
      - both front ends return in mid-second with skewed arrival: the next
@@ -2209,10 +2236,38 @@ the test does not exist yet.
      - READ past a map's end, WRITE to a read-only register, frame
        register written mid-second (interface section 6)
      - planned
-   * - snapshot capture and rearm
+   * - tb/unit/snap
+     - H4, H5
+     - the unit on its ports against the model: captures at offset 0,
+       run-on, clamp, missed, re-arm, clock stop and both resets
+     - pass
+   * - directed/snap_offset_zero
+     - H14
+     - tag 2 at offset 0 armed through QSPI: SNAP_CONTROL armed, then
+       done no earlier than slot B + F + 4,607, SNAP_STATUS and all 8,192
+       words against the model, every map bit for bit
+     - pass
+   * - directed/snap_run_on
+     - H14
+     - tag 3 at offset P - 1,500, so that 2,596 slots come from tag 4
+     - pass
+   * - directed/snap_missed
      - --
-     - snapshot against the aligned samples, an arm during a capture
-     - unit test passes (``tb/unit/snap``); top-level cases planned
+     - tag 2 armed again after its boundary: missed alone with
+       SNAP_STATUS zero, and the previous snapshot read back whole
+     - written; the run had not finished at this commit
+   * - directed/snap_rearm
+     - F9
+     - a re-arm between the two READs of a snapshot, whose words must all
+       be the previous capture, then a read across the new capture's
+       writes: each word old or new as interface section 3.2 gives
+     - written; the run had not finished at this commit
+   * - directed/snap_fe_stop
+     - --
+     - fe_up_clk stopped for 40 us inside a capture: direct words zero
+       while the stream is lost, SNAP_STATUS 0x0F, reflected words exact,
+       maps as directed/fe_up_stop
+     - pass
 
 17.3 Release checks
 -------------------
