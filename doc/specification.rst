@@ -2261,7 +2261,7 @@ yet.
      - a re-arm between the two READs of a snapshot, whose words must all
        be the previous capture, then a read across the new capture's
        writes: each word old or new as interface section 3.2 gives
-     - written; the run had not finished at this commit
+     - pass
    * - directed/snap_fe_stop
      - --
      - fe_up_clk stopped for 40 us inside a capture: direct words zero

@@ -297,30 +297,30 @@ def compare_snapshots(case_folder, output, max_report=20, stream=sys.stdout):
                 problems.append(f"{len(got)} words in {name}, {count} expected")
             else:
                 history = captures + ([pending] if pending is not None else [])
-                classes = {"older": 0, "either": 0, "newer": 0}
+                # words judged against the power-up zeros (tag 0), one capture's tag, or either of two
+                classes = {}
                 for index in range(count):
                     word = first + index
                     earliest, latest = read_window(request, sck, index)
                     allowed = [np.uint32(0)]
-                    settled = "older"
+                    settled = "tag 0"
                     for capture in history:
                         written = capture.write_ns[word]
                         values = [alternative[word] for alternative in capture.alternatives]
                         if written + EITHER_NS < earliest:
                             allowed = values
-                            settled = "newer"
+                            settled = f"tag {capture.tag}"
                         elif written - EITHER_NS <= latest:
                             allowed = allowed + values
-                            settled = "either"
-                    classes[settled] += 1
+                            settled += f" or {capture.tag}"
+                    classes[settled] = classes.get(settled, 0) + 1
                     if got[index] not in allowed:
                         if len(problems) < max_report:
                             choices = ", ".join(f"{int(value):08x}" for value in sorted(set(int(v) for v in allowed)))
                             problems.append(f"word {word}: read {int(got[index]):08x}, expected {choices}")
                         else:
                             problems.append(None)
-                label += (f": {count} words, {classes['older']} before and {classes['newer']} after the last "
-                          f"write, {classes['either']} within {EITHER_NS:.0f} ns of it")
+                label += ": " + ", ".join(f"{number} words of {name}" for name, number in classes.items())
         if problems:
             failed += 1
             shown = [problem for problem in problems if problem is not None]
