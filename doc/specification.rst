@@ -2255,7 +2255,7 @@ yet.
      - --
      - tag 2 armed again after its boundary: missed alone with
        SNAP_STATUS zero, and the previous snapshot read back whole
-     - written; the run had not finished at this commit
+     - pass
    * - directed/snap_rearm
      - F9
      - a re-arm between the two READs of a snapshot, whose words must all
