@@ -2367,21 +2367,19 @@ yet.
      - corr reset alone: the READ hit served from the last complete map,
        CORR_RESET during the reset, COMMITs taken, the SRAM deselected, the
        first access served, the restarted seconds bit for bit
-     - listed miss; the last complete map does not stay readable after the
-       release
+     - pass (a listed miss on the RTL before commit df58094)
    * - directed/reset_ctrl
      - R4
      - ctrl reset alone between a READ's request and its answer: that READ
        refused with zero data, READ and WRITE refused during the reset,
        the first access refused only within 0.3 us, reset values read back,
        every map bit for bit
-     - listed miss; the maps of the next second carry sequence 0, window 0
-       and Doppler 0 on every track
+     - pass (a listed miss on the RTL of commit e9645e4)
    * - directed/reset_ctrl_ready
      - R4
      - as reset_ctrl, with the first access's request 330 ns after the
        release, which must be served
-     - listed miss; that request is refused, and the maps as reset_ctrl
+     - pass (a listed miss on the RTL before commit df58094)
    * - skewed return of both front ends
      - S3
      - both front ends return in mid-second with skewed arrival: the next
