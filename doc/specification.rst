@@ -1631,7 +1631,11 @@ TRELLIS_FF and puts a LUT inverter in front of every active-low one. The
 unit ports stay active low, so one inverter per port remains, in front of
 the unit's local copies alone.
 
-The trees of the current RTL are given in the following table. A few
+The corr domain has one more level at the top: the monitor sits at one
+edge of the device, and one corr_clk cycle does not cover the route from
+it to every unit, so four spread copies, each serving the units of one
+part of the device, drive the unit copies (``runs/pnr-4/record.md``). The
+trees of the current RTL are given in the following table. A few
 registers take the port copy itself, where the first cycle after the
 release must be seen (the lag array's slot strobe, the delay line's input
 stage and request scan, a track DSP's pending map read), so they release
@@ -1642,10 +1646,10 @@ Domain  Root          Top-level copies                    Local copies          
 ======  ============  ==================================  ========================  ==============
 fe_up   fe_up_rst_n   1 (alignment)                       1 in alignment            R + 1
 fe_dn   fe_dn_rst_n   1 (alignment)                       1 in alignment            R + 1
-corr    corr_rst_n    13 (four lag arrays, four track     12 in alignment, 2 per    R + 1
-                      DSPs, alignment, delay line,        lag array and one per
-                      steering, host port, snapshot)      cell, 7 per track DSP,
-                                                          16 in the delay line, 1
+corr    corr_rst_n    4 spread copies, then 13 (four lag  12 in alignment, 2 per    R + 2
+                      arrays, four track DSPs,            lag array and one per
+                      alignment, delay line, steering,    cell, 7 per track DSP,
+                      host port, snapshot)                16 in the delay line, 1
                                                           per steering track, 1
                                                           in the snapshot, and
                                                           the host port's
@@ -1658,7 +1662,7 @@ qspi    qspi_rst_n    1 (host port), on mon_clk           none                  
 mon     none          none                                none                      --
 ======  ============  ==================================  ========================  ==============
 
-Against the previous RTL, the corr ports release on the same edge, and the
+Against the RTL before the plan, the corr ports release one edge later, and the
 fe_up, fe_dn, ctrl and sram ports and the QSPI port one edge of their clock
 later. The alignment unit's registers leave reset on edge R + 2, which is
 one corr_clk edge later than before in the corr domain and two front-end

@@ -87,3 +87,59 @@ device's width.
 Netlist R with the plans full, units and dsp (the columns plan with each
 track's DSP logic in its column) stalled in strict legalisation again
 (stopped after 25 to 30 min).
+
+## 4 Netlist R2: reset spread level and registered finished enable
+
+From the worst paths of section 3, commit 8d053a0 changed two things.
+The corr reset passes one more registered level at the top, four copies
+that each serve one part of the device, so no single cycle has to carry
+the release from the monitor to every unit copy; the corr ports now
+release on edge R + 2. The lag array loads its finished tags from a
+registered enable one cycle after the last slot, which the read lead of
+10 cycles leaves room for (unit lockstep and main_path pass on that
+commit). Netlist R2 (`make synth` of 8d053a0) has 55,458 flip-flops, 11,196
+with a set/reset, 587 set/reset nets and the same primitives as R. It was
+placed and routed as in section 3.
+
+| Seed | Placement estimate corr / sram / ctrl | corr_clk | ctrl_clk | sram_clk | fe_up_clk | fe_dn_clk | qspi_sck | mon_clk | ref_10m |
+|---|---|---|---|---|---|---|---|---|---|
+| 2 (committed) | 69.53 / 136.82 / 101.78 | 78.86 FAIL | 97.28 | 159.69 | 134.84 | 168.52 | 141.02 | 175.04 | 1154.73 |
+| 1 | SEED1_EST | SEED1_ROW |
+| 3 | 76.81 / 133.40 / 82.19 | 82.54 FAIL | 93.48 | 151.19 | 146.24 | 178.83 | 116.63 | 188.96 | 1154.73 |
+| 4 | 73.02 / 132.33 / 79.23 | 89.86 FAIL | 90.78 | 140.15 | 157.23 | 176.55 | 122.29 | 210.13 | 1154.73 |
+
+Router2 converged on SEED_CONVERGED (51 to 93 iterations, 676 to 898 s);
+every other clock meets its target, nextpnr reports no hold violation,
+and `scripts/check_crossings.py` passes on each routed seed.
+
+Neither changed path is the worst on any seed now, but corr_clk did not
+rise: the placements differ from those of section 3, and the next paths
+limit.
+
+| Seed | Path | Delay | Routing |
+|---|---|---|---|
+| 2 | the fe_up stream's marker check through deliver_now to the sample data registers of the alignment unit: (31,59) -> (101,24) -> (68,48) | 12.68 ns | 11.57 ns |
+| 3 | the same path, (45,68) -> (102,25) -> (80,25) | 12.12 ns | 11.00 ns |
+| 4 | track 0's block_last through new_block and the NCO's start to the clock enables of its request registers, (34,21) -> (66,41) -> (33,35) -> (76,35) | 11.13 ns | 9.83 ns |
+
+Both are control decodes of two to five LUT levels whose cells the placer
+puts far apart, because the unit's registers spread over half the device:
+the alignment stream's deliver_now feeds the sample registers of four
+beams, and a track DSP's block start reaches the NCO and its 32-bit
+request registers. `scripts/placed_paths.py` on the placement of section 3
+(seed 2) listed the same two paths among the worst estimates, so they are
+not new. The next change is to register deliver_now and the DSP's block
+start at their loads, as the finished enable was, and to keep each unit's
+logic together; region plans did not legalise (section 2 and 3).
+
+The placement picture of seed 2 is `placement-s2b.png`.
+
+## 5 Not checked
+
+The placement estimates are nextpnr's and are not timing analyses. Hold
+is nextpnr's own check on its one timing model, and no other corner was
+run. The runs of sections 3 and 4 share the machine with simulations and
+with one another, so their times are not comparable with earlier series.
+The netlists of sections 3 and 4 do not include the later changes of the
+reset fixes and the snapshot cancel (commits df58094 and later), which
+were not placed.
