@@ -194,8 +194,14 @@ def run_row(row):
     lines = open(path, encoding="utf-8").read().split("\n")
     number = int(row["line"]) - 1
     if number >= len(lines) or lines[number].strip() != row["original"]:
-        return False, (f"{row['id']} FAIL: line {row['line']} of {row['file']} is gone; "
-                       f"remove the row and draw another")
+        # A line that other edits moved is the same fault; a line whose
+        # text is gone, or appears more than once, is not.
+        matches = [index for index, text in enumerate(lines) if text.strip() == row["original"]]
+        if len(matches) != 1:
+            return False, (f"{row['id']} FAIL: line {row['line']} of {row['file']} is gone; "
+                           f"remove the row and draw another")
+        print(f"mutants: {row['id']} line {row['line']} of {row['file']} moved to {matches[0] + 1}")
+        number = matches[0]
     indent = lines[number][:len(lines[number]) - len(lines[number].lstrip())]
     lines[number] = indent + row["mutated"] if row["mutated"] else ""
     open(path, "w", encoding="utf-8").write("\n".join(lines))
