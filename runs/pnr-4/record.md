@@ -104,13 +104,16 @@ placed and routed as in section 3.
 | Seed | Placement estimate corr / sram / ctrl | corr_clk | ctrl_clk | sram_clk | fe_up_clk | fe_dn_clk | qspi_sck | mon_clk | ref_10m |
 |---|---|---|---|---|---|---|---|---|---|
 | 2 (committed) | 69.53 / 136.82 / 101.78 | 78.86 FAIL | 97.28 | 159.69 | 134.84 | 168.52 | 141.02 | 175.04 | 1154.73 |
-| 1 | SEED1_EST | SEED1_ROW |
+| 1 | 83.15 / 115.11 / 99.30 | not routed | | | | | | | |
 | 3 | 76.81 / 133.40 / 82.19 | 82.54 FAIL | 93.48 | 151.19 | 146.24 | 178.83 | 116.63 | 188.96 | 1154.73 |
 | 4 | 73.02 / 132.33 / 79.23 | 89.86 FAIL | 90.78 | 140.15 | 157.23 | 176.55 | 122.29 | 210.13 | 1154.73 |
 
-Router2 converged on SEED_CONVERGED (51 to 93 iterations, 676 to 898 s);
-every other clock meets its target, nextpnr reports no hold violation,
-and `scripts/check_crossings.py` passes on each routed seed.
+Router2 converged on seeds 2, 3 and 4 (93, 52 and 51 iterations, 898, 676
+and 712 s). On seed 1 it fell to 1,057 overused wires at iteration 18 and
+rose to 4,812 at iteration 36, and the run was stopped, so this netlist
+routed on three seeds of four. On the routed seeds every other clock meets
+its target, nextpnr reports no hold violation, and
+`scripts/check_crossings.py` passes.
 
 Neither changed path is the worst on any seed now, but corr_clk did not
 rise: the placements differ from those of section 3, and the next paths
