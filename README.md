@@ -65,27 +65,29 @@ inputs changes, never because of a file date.
 
 The figures below come from the commit named in each row and from the runs
 named there; every run can be repeated from the committed files with the
-target shown. The rows at commit CI_COMMIT come from one `.ci/run` on a
-clean clone with an empty HOME, which CI_RESULT.
+target shown. The rows at commit 02ae33f come from one `.ci/run` on a
+clean clone with an empty HOME, which passed in 44 min 52 s on this
+machine with no other run sharing it; the later commits change only the
+README and the run record.
 "Met" means the check ran and passed; "open" means it did not run or did
 not pass.
 
 | Item | State | Figure | Source |
 |---|---|---|---|
-| Main path at full size (8 beams, 4 tracks, 128 lags, 16 bins) through the pins, every map bit for bit against the model | met | main_path 16 of 16 maps; commit_latch, saturation, smoke, delay_steps, falling_delay, qspi_cut_frame and pps_at_sample_edge pass with every map compared | `make test`, commit CI_COMMIT |
-| Fault cases through the pins (gap, runt, clock stop, return after PPS, PPS step, reference loss fast and slow) | met | 7 of 7 cases pass; flags of the damaged seconds checked, later maps bit-exact | `make test`, commit CI_COMMIT |
-| Each domain's reset alone in mid-traffic, with the first access after it (fe_up, fe_dn, corr, ctrl, ctrl between request and answer, sram, qspi; mon has no reset) | met | 7 of 7 cases pass with every map compared; the ctrl, ctrl-ready and corr cases first failed and were fixed (`tb/README.rst` section 8.1) | `make test`, commit CI_COMMIT |
-| Raw snapshot through the pins | met | 5 cases pass (offset 0, run-on into the next second, missed arm, re-arm during a read, front-end stop), all 8,192 words and SNAP_STATUS against the model; unit test 90,149 checks | `make test`, commit CI_COMMIT; `tb/unit/snap` |
-| Lag array RTL against its synthesized netlist | met | lockstep at 128 and 140 lags, 0 failed, with resets inside the dump and read windows | `make unit`, commit CI_COMMIT |
-| SRAM delay line unit tests | met | 17 pass, sram_clock_hold_low among them, and the new sram_lost_response and sram_clock_short_stop | `make unit`, commit CI_COMMIT |
-| Four-state run (Icarus), no unknown control output after reset | met | smoke, 20 us after acquisition | `make sim-icarus`, commit CI_COMMIT |
-| Line coverage of the RTL over every top-level case (target 90%) | met | CI_COVERAGE; uncovered lines per file in `build/coverage/uncovered.txt` | `make coverage`, commit CI_COMMIT |
-| Bit-exact model | met | one full second (40,000,000 samples, four tracks) in 2.7 s on 15 processes (commit d3fbe50); 89 unit tests pass | `model/bench_second.py`, `make model-test`, commit CI_COMMIT |
+| Main path at full size (8 beams, 4 tracks, 128 lags, 16 bins) through the pins, every map bit for bit against the model | met | main_path 16 of 16 maps; commit_latch, saturation, smoke, delay_steps, falling_delay, qspi_cut_frame and pps_at_sample_edge pass with every map compared | `make test`, commit 02ae33f |
+| Fault cases through the pins (gap, runt, clock stop, return after PPS, PPS step, reference loss fast and slow) | met | 7 of 7 cases pass; flags of the damaged seconds checked, later maps bit-exact | `make test`, commit 02ae33f |
+| Each domain's reset alone in mid-traffic, with the first access after it (fe_up, fe_dn, corr, ctrl, ctrl between request and answer, sram, qspi; mon has no reset) | met | 7 of 7 cases pass with every map compared; the ctrl, ctrl-ready and corr cases first failed and were fixed (`tb/README.rst` section 8.1) | `make test`, commit 02ae33f |
+| Raw snapshot through the pins | met | 5 cases pass (offset 0, run-on into the next second, missed arm, re-arm during a read, front-end stop), all 8,192 words and SNAP_STATUS against the model; unit test 90,149 checks | `make test`, commit 02ae33f; `tb/unit/snap` |
+| Lag array RTL against its synthesized netlist | met | lockstep at 128 and 140 lags, 0 failed, with resets inside the dump and read windows | `make unit`, commit 02ae33f |
+| SRAM delay line unit tests | met | 17 pass, sram_clock_hold_low among them, and the new sram_lost_response and sram_clock_short_stop | `make unit`, commit 02ae33f |
+| Four-state run (Icarus), no unknown control output after reset | met | smoke, 20 us after acquisition | `make sim-icarus`, commit 02ae33f |
+| Line coverage of the RTL over every top-level case (target 90%) | met | 97.7% (2,458 of 2,515 lines) over 27 top-level cases; uncovered lines per file in `build/coverage/uncovered.txt` | `make coverage`, commit 02ae33f |
+| Bit-exact model | met | one full second (40,000,000 samples, four tracks) in 2.7 s on 15 processes (commit d3fbe50); 89 unit tests pass | `model/bench_second.py`, `make model-test`, commit 02ae33f |
 | Peak-delay error against SNR from the bit-exact model | met for 10 ms maps | 90% of maps at the right lag and bin from -41 dB for whole-sample delays and -39 dB for half-sample delays, 168 maps a point; the full 1 s map is extrapolated, not run | `make delay-table`, specification 16.5, commit e337f57 |
 | SRAM ordering model-checked in Murphi | met | 2 models, 3 correct configurations and 22 broken variants, all as expected in 6 min 4 s; not rerun for the lost-response change | `make model`, commit 40ef516 |
-| Primitive counts against the specification | met | 136 EBR (the snapshot's 16 included) and 72 MULT18X18D in the image, 1 and 0 in the lag array; a lag array with a `*` product gives 42 MULT18X18D and fails | `make primitives primitives-star`, commit CI_COMMIT |
-| Every port on its pin and I/O standard | met | 142 ports, 60 SRAM signals on the 60 pins of banks 0 and 1 | `make constraints pack`, commit CI_COMMIT |
-| Planted faults caught | met | M01, M04 and M05 (RTL) and M03 (constraints) caught, M02 shown equivalent | `make mutants`, commit CI_COMMIT |
+| Primitive counts against the specification | met | 136 EBR (the snapshot's 16 included) and 72 MULT18X18D in the image, 1 and 0 in the lag array; a lag array with a `*` product gives 42 MULT18X18D and fails | `make primitives primitives-star`, commit 02ae33f |
+| Every port on its pin and I/O standard | met | 142 ports, 60 SRAM signals on the 60 pins of banks 0 and 1 | `make constraints pack`, commit 02ae33f |
+| Planted faults caught | met | M01, M04 and M05 (RTL) and M03 (constraints) caught, M02 shown equivalent | `make mutants`, commit 02ae33f |
 | Units timed out of context a third above their clocks | met | lag array 182.7/180.0 MHz (09efbd7); track DSP 164.0/162.0/166.5 MHz corr and 133.2/129.5/133.1 MHz ctrl (09efbd7); alignment 176.7/176.2 MHz (e04bcd8); SRAM delay line 169.0/169.9 MHz corr and 195.1/192.6 MHz sram (7c7da7d); steering 201.1/207.5 MHz (cb94b79); host 188.1/188.0 MHz qspi and 143.3/143.4 MHz ctrl (cb94b79); snapshot 192.2/190.8 MHz corr and 162.5/171.9 MHz ctrl (7c7da7d) | `runs/ooc-*.md` |
 | Reset plan: datapath without reset, every reset net bounded | partly met | flip-flops with a set/reset 32,908 to 11,196, asynchronous 14,530 to 3,079, largest reset net 3,138 to 64; `make reset-stats` still fails on 306 synchronous clears that synthesis drives from LUTs (4 of them reach 90 flip-flops) | `scripts/reset_stats.py`, netlists of e9645e4 and 8d053a0, specification 13.4 |
 | Full-image place and route on four seeds, no allow-fail option | met | netlist R placed and routed on all four seeds with bitstream, at 74.3% TRELLIS_COMB and 66.1% flip-flops, 136 EBR, 72 MULT18X18D; router2 converged in 47 to 73 iterations; netlist R2 routed on seeds 2, 3 and 4, and seed 1 did not converge (lowest 1,057 overused wires) | `make pnr`, runs of section 3 and 4 of `runs/pnr-4/record.md`, netlists of 5527c0b and 8d053a0 |
@@ -94,7 +96,7 @@ not pass.
 | Crossing delays against their bounds from routed delays | met | every pair of clock domains within the smallest bound of its crossings on every routed seed | `scripts/check_crossings.py` in `make pnr`, `runs/pnr-4/record.md`; `make crossings-check` in CI |
 | Full-length two-second run in Verilator at the stated rates | open | target written (`make sim-long`), not run: about 7.4 h estimated at 8,981 corr_clk cycles/s; the rate report checked on commit_latch (2.56 Gb/s in, 79.57 M SRAM accesses/s, 20.48 G products/s) | `scripts/rates.py`, `tb/README.rst` section 6 |
 | Netlist smoke test of the whole image | partly | smoke 12 of 12 maps on the synthesized netlist of 165cd7c; not rerun since | `make sim-netlist` (outside CI), `tb/README.rst` section 10 |
-| CI time (aim twenty minutes) | CI_TIME_STATE | CI_TIME | `.ci/run`, commit CI_COMMIT |
+| CI time (aim twenty minutes) | open | 44 min 52 s; the critical path is the coverage model's build (1,514 s, one C++ file compiled alone) and the 27 cases after it (longest 756 s), while synthesis and packing take 1,057 s beside them | `.ci/run`, commit 02ae33f |
 | 140-lag configuration | partly | lag array and DSP elaborate with the planned memories (track DSP 37 EBR); DSP at 140 lags meets 160 MHz on seed 1 and misses on seed 2 | `runs/ooc-dsp.md`, `runs/ooc-lag-array.md` |
 
 ## Known issues
@@ -192,3 +194,7 @@ not built and weaknesses found by tests or by reasoning.
 19. **Placed netlists lag the RTL.** The reset fixes and the snapshot cancel
     (commit df58094 and later) were not placed; the routed figures come from
     netlists R (5527c0b) and R2 (8d053a0).
+20. **CI takes 44 min 52 s against the twenty-minute aim.** Every top-level
+    case runs on one coverage model in parallel, and the model's C++ build
+    (1,514 s on a quiet machine) is compiled as one file; splitting it or
+    keeping a smaller coverage set in CI is the next step.
