@@ -2450,17 +2450,17 @@ their state on the current image.
 =======================================  ====================================  ===============================
 Check                                    Rule                                  State
 =======================================  ====================================  ===============================
-line coverage                            testbench covers 90% of the RTL's     planned; main_path collects
-                                         lines (Verilator)                     coverage in CI, no release
-                                                                               figure recorded
-netlist smoke test                       smoke passes on the synthesized       planned
-                                         netlist
+line coverage                            testbench covers 90% of the RTL's     97.7% over 27 top-level cases
+                                         lines (Verilator)                     (``make coverage`` in CI, run of
+                                                                               02ae33f)
+netlist smoke test                       smoke passes on the synthesized       passed on the netlist of
+                                         netlist                               165cd7c, not rerun since
 four-state run                           short Icarus run, no unknown control  smoke, 20 us after acquisition
                                          output after reset                    (``make sim-icarus``)
-clocks met                               every clock of 12.1, hold too, on     not met; one diagnostic routed
-                                         the committed seed and on at least    run (``runs/pnr-3/record.md``)
-                                         one of three others, all four         misses corr_clk and sram_clk
-                                         reported, with no allow-fail or
+clocks met                               every clock of 12.1, hold too, on     not met; every clock but
+                                         the committed seed and on at least    corr_clk met on all routed seeds,
+                                         one of three others, all four         corr_clk at best 93.82 MHz
+                                         reported, with no allow-fail or       (``runs/pnr-4/record.md``)
                                          allow-unconstrained option
 crossing bounds                          routed delays of section 12.3         ``scripts/check_crossings.py``
                                                                                after each routed run; holds
@@ -2469,8 +2469,8 @@ crossing bounds                          routed delays of section 12.3         `
                                                                                bound
 ports                                    every port on its pin and I/O         in CI (``scripts/check_lpf.py``)
                                          standard
-full-length runs                         whole seconds at the stated rates in  planned
-                                         Verilator
+full-length runs                         whole seconds at the stated rates in  ``make sim-long`` written, not
+                                         Verilator                             run (about 7.4 h estimated)
 bitstream                                ecppack packs the routed image        ``make pnr``; CI packs the
                                                                                synthesized netlist only
 =======================================  ====================================  ===============================
