@@ -4,16 +4,32 @@
 # ============================================================================
 """Draw faults into a committed table and run the checks on each.
 
-usage: mutants.py draw KIND COUNT      append COUNT rows of KIND (rtl or constraints)
+usage: mutants.py draw POOL COUNT      append COUNT rows drawn from POOL
+       mutants.py pools                 list the pools and their files
        mutants.py run [ID ...]          run the rows (all by default)
 
-A row is drawn by picking a line at random and then one of the fixed
-operators that applies to it. Rows are only ever appended. A drawn fault
-that does not build is discarded before it is written, so every row in the
-table is a fault that builds. The run fails when a check passes on any row
-not marked equivalent.
+A pool is a set of lines: rtl (the datapath folders), constraints (the
+whole LPF), one RTL folder (rtl/host), lpf-clocks (the LPF's FREQUENCY
+lines) or one flow file (syn/synth.ys). A row is drawn by picking a file
+of the pool and a line of it at random, skipping comments and blank lines,
+and then one of the fixed operators of the pool's kind that applies to the
+line. The random generator of a draw is seeded with the string
+irc-mutants-<rows in the table>-<pool>, which the row keeps in its seed
+column (rows M01 to M05 were drawn before that column, with the same rule
+and the kind as the pool). Rows are only ever appended. A drawn fault that
+does not build (RTL that fails lint, Python that does not compile) is
+discarded before it is written, so every row in the table is a fault that
+builds.
+
+Each row names its check, a make target mutant-check-<check> that runs in
+a copy of the tree with the fault applied and must fail. A row marked
+equivalent is not run. A row marked missed is a fault that no short check
+catches, with the reason; it must survive, so the table always says
+exactly what is caught. The run fails when any other row survives, when a
+missed row is caught, or when a row's line is gone.
 """
 
+import ast
 import concurrent.futures
 import csv
 import os
@@ -25,11 +41,14 @@ import sys
 import time
 
 TABLE = "tests/mutants.csv"
-FIELDS = ["id", "kind", "file", "line", "operator", "original", "mutated", "status"]
+FIELDS = ["id", "kind", "file", "line", "operator", "original", "mutated", "status", "seed", "check"]
 RTL_DIRS = ["rtl/align", "rtl/sram", "rtl/steer", "rtl/corr", "rtl/dsp"]
+RTL_FOLDERS = ["rtl/align", "rtl/common", "rtl/corr", "rtl/dsp", "rtl/host", "rtl/mon",
+               "rtl/snap", "rtl/sram", "rtl/steer", "rtl/top"]
 CONSTRAINT_FILES = ["constraints/irc.lpf"]
-CHECKS = {"rtl": ["make", "mutant-check-rtl"],
-          "constraints": ["make", "mutant-check-constraints"]}
+FLOW_FILES = ["syn/synth.ys", "scripts/route_settings.py", "scripts/route_clocks.py", "syn/floorplan.py"]
+DEFAULT_CHECK = {"rtl": "rtl", "constraints": "constraints", "clocks": "constraints", "flow": "flow"}
+JOBS = int(os.environ.get("MUTANT_JOBS", "3"))
 
 
 # ---------------------------------------------------------------- operators
@@ -72,6 +91,98 @@ def locate_drop(line):
     return "" if line.startswith("LOCATE COMP") else None
 
 
+def frequency_drop(line):
+    return "" if line.startswith("FREQUENCY ") else None
+
+
+def constant_decrement(line):
+    match = re.search(r"(\d+)'d(\d+)", line)
+    if not match or int(match.group(2)) == 0:
+        return None
+    return line[:match.start()] + f"{match.group(1)}'d{int(match.group(2)) - 1}" + line[match.end():]
+
+
+def bit_swap(line):
+    """The first [0] or [1] index takes the other bit."""
+    match = re.search(r"\[([01])\]", line)
+    if not match:
+        return None
+    return line[:match.start()] + f"[{1 - int(match.group(1))}]" + line[match.end():]
+
+
+def sync_stage_drop(line):
+    """A two-stage shift synchronizer {x[0], in} becomes {in, in}."""
+    match = re.search(r"(\w+) <= \{\1\[0\], ([^{}]+)\}", line)
+    if not match:
+        return None
+    return line[:match.start()] + f"{match.group(1)} <= {{{match.group(2)}, {match.group(2)}}}" + line[match.end():]
+
+
+NUMBER = re.compile(r"(?<![\w.])(\d+)(\.\d+)?(?![\w.])")
+
+
+def number_increment(line):
+    match = NUMBER.search(line)
+    if not match:
+        return None
+    return line[:match.start()] + str(int(match.group(1)) + 1) + (match.group(2) or "") + line[match.end():]
+
+
+def number_tenfold(line):
+    match = NUMBER.search(line)
+    if not match:
+        return None
+    value = match.group(1) + (match.group(2) or "")
+    if match.group(2):
+        digits = match.group(2)[1:]
+        shifted = f"{int(match.group(1)) * 10 + int(digits[0])}." + (digits[1:] + "0")
+    else:
+        shifted = value + "0"
+    return line[:match.start()] + shifted + line[match.end():]
+
+
+def python_condition_negate(line):
+    match = re.match(r"(\s*)(if|elif|while) (.*):(\s*)$", line)
+    if not match:
+        return None
+    return f"{match.group(1)}{match.group(2)} not ({match.group(3)}):{match.group(4)}"
+
+
+def in_to_not_in(line):
+    if " not in " in line:
+        return line.replace(" not in ", " in ", 1)
+    match = re.search(r"\b(if|elif|and|or|return|=)\b.*? in ", line)
+    if not match or re.match(r"\s*for\b", line):
+        return None
+    position = line.index(" in ", match.start())
+    return line[:position] + " not in " + line[position + 4:]
+
+
+def true_to_false(line):
+    if re.search(r"\bTrue\b", line):
+        return re.sub(r"\bTrue\b", "False", line, count=1)
+    if re.search(r"\bFalse\b", line):
+        return re.sub(r"\bFalse\b", "True", line, count=1)
+    return None
+
+
+def statement_drop(line):
+    """A simple statement or a script command is left out."""
+    stripped = line.strip()
+    if not stripped or stripped.endswith((":", ",", "(", "[", "{")) or stripped.startswith(("def ", "class ", "import ", "from ")):
+        return None
+    return ""
+
+
+def option_drop(line):
+    """The first flag of a Yosys command that takes no argument is left out."""
+    tokens = line.split()
+    for index, token in enumerate(tokens[1:-1], start=1):
+        if re.fullmatch(r"-\w+", token) and tokens[index + 1].startswith("-"):
+            return " ".join(tokens[:index] + tokens[index + 1:])
+    return None
+
+
 OPERATORS = {
     "rtl": {
         "eq_to_ne": swap("==", "!="),
@@ -84,11 +195,34 @@ OPERATORS = {
         "zero_to_one": swap("1'b0", "1'b1"),
         "constant_increment": constant_increment,
         "condition_negate": condition_negate,
+        # added with the folder pools
+        "constant_decrement": constant_decrement,
+        "lt_to_le": swap(" < ", " <= "),
+        "gt_to_ge": swap(" > ", " >= "),
+        "ge_to_gt": swap(" >= ", " > "),
+        "bit_swap": bit_swap,
+        "sync_stage_drop": sync_stage_drop,
     },
     "constraints": {
         "frequency_half": frequency_half,
         "iotype_swap": iotype_swap,
         "locate_drop": locate_drop,
+    },
+    "clocks": {
+        "frequency_half": frequency_half,
+        "frequency_drop": frequency_drop,
+    },
+    "flow": {
+        "number_increment": number_increment,
+        "number_tenfold": number_tenfold,
+        "eq_to_ne": swap("==", "!="),
+        "ne_to_eq": swap("!=", "=="),
+        "lt_to_le": swap(" < ", " <= "),
+        "condition_negate": python_condition_negate,
+        "in_to_not_in": in_to_not_in,
+        "true_to_false": true_to_false,
+        "statement_drop": statement_drop,
+        "option_drop": option_drop,
     },
 }
 
@@ -109,22 +243,79 @@ def write_table(rows):
         writer.writerows(rows)
 
 
-def candidate_files(kind):
-    if kind == "constraints":
+def pool_kind(pool):
+    if pool in ("rtl", "constraints"):
+        return pool
+    if pool == "lpf-clocks":
+        return "clocks"
+    if pool in RTL_FOLDERS:
+        return "rtl"
+    if pool in FLOW_FILES:
+        return "flow"
+    raise SystemExit(f"mutants: unknown pool {pool!r}; see mutants.py pools")
+
+
+def pool_files(pool):
+    if pool in ("constraints", "lpf-clocks"):
         return CONSTRAINT_FILES
+    if pool in FLOW_FILES:
+        return [pool]
+    folders = RTL_DIRS if pool == "rtl" else [pool]
     files = []
-    for folder in RTL_DIRS:
+    for folder in folders:
         files += sorted(os.path.join(folder, name) for name in os.listdir(folder)
                         if name.endswith(".sv"))
     return files
 
 
-def code_part(line):
-    return line.split("//")[0]
+def code_part(line, kind="rtl"):
+    if kind == "rtl":
+        return line.split("//")[0]
+    if kind == "flow":
+        # inline comments follow two spaces; a # inside a string does not
+        return line if line.lstrip().startswith("#") else re.split(r"  +# ", line, maxsplit=1)[0]
+    return line
 
 
-def lints(path, mutated_text):
-    """True when the RTL with one file replaced still lints (it builds)."""
+def python_docstring_lines(text):
+    lines = set()
+    for node in ast.walk(ast.parse(text)):
+        if (isinstance(node, ast.Expr) and isinstance(node.value, ast.Constant)
+                and isinstance(node.value.value, str)):
+            lines.update(range(node.lineno, node.end_lineno + 1))
+    return lines
+
+
+def drawable(pool, path, lines, number):
+    """True when line number (from 0) holds code of the pool."""
+    text = lines[number]
+    stripped = text.strip()
+    if not stripped:
+        return False
+    kind = pool_kind(pool)
+    if kind == "rtl":
+        return bool(code_part(text).strip()) and not stripped.startswith("//")
+    if kind == "clocks":
+        return stripped.startswith("FREQUENCY ")
+    if stripped.startswith("#"):
+        return False
+    if path.endswith(".py"):
+        return number + 1 not in python_docstring_lines("\n".join(lines))
+    return True
+
+
+def builds(path, kind, mutated_text):
+    """True when the tree with one file replaced still builds: the RTL
+    lints and a Python file compiles. LPF and Yosys script lines are not
+    parsed here."""
+    if kind == "flow" and path.endswith(".py"):
+        try:
+            compile(mutated_text, path, "exec")
+            return True
+        except SyntaxError:
+            return False
+    if kind != "rtl":
+        return True
     saved = open(path, encoding="utf-8").read()
     try:
         open(path, "w", encoding="utf-8").write(mutated_text)
@@ -134,10 +325,12 @@ def lints(path, mutated_text):
         open(path, "w", encoding="utf-8").write(saved)
 
 
-def draw(kind, count):
+def draw(pool, count):
     rows = read_table()
-    rng = random.Random(f"irc-mutants-{len(rows)}-{kind}")
-    files = candidate_files(kind)
+    kind = pool_kind(pool)
+    seed = f"irc-mutants-{len(rows)}-{pool}"
+    rng = random.Random(seed)
+    files = pool_files(pool)
     added = 0
     attempts = 0
     while added < count:
@@ -148,29 +341,34 @@ def draw(kind, count):
         lines = open(path, encoding="utf-8").read().split("\n")
         number = rng.randrange(len(lines))
         original = lines[number]
-        if kind == "rtl" and (not code_part(original).strip() or original.lstrip().startswith("//")):
+        if not drawable(pool, path, lines, number):
             continue
-        applicable = [(name, op(original if kind != "rtl" else code_part(original)))
-                      for name, op in OPERATORS[kind].items()]
+        code = code_part(original, kind)
+        applicable = [(name, op(code)) for name, op in OPERATORS[kind].items()]
         applicable = [(name, text) for name, text in applicable if text is not None]
         if not applicable:
             continue
         operator, mutated = rng.choice(applicable)
-        if kind == "rtl":
-            comment = original[len(code_part(original)):]
-            mutated = mutated + comment
+        if mutated:
+            mutated = mutated + original[len(code):]
         if any(r["file"] == path and r["line"] == str(number + 1) for r in rows):
             continue
-        if kind == "rtl":
-            text = "\n".join(lines[:number] + [mutated] + lines[number + 1:])
-            if not lints(path, text):
-                continue
+        text = "\n".join(lines[:number] + [mutated] + lines[number + 1:])
+        if not builds(path, kind, text):
+            print(f"mutants: {path}:{number + 1} {operator} does not build, drawn again")
+            continue
         rows.append({"id": f"M{len(rows) + 1:02d}", "kind": kind, "file": path,
                      "line": number + 1, "operator": operator, "original": original.strip(),
-                     "mutated": mutated.strip(), "status": "drawn"})
+                     "mutated": mutated.strip(), "status": "drawn", "seed": seed,
+                     "check": DEFAULT_CHECK[kind]})
         added += 1
         print(f"mutants: drew {rows[-1]['id']} {path}:{number + 1} {operator}")
     write_table(rows)
+
+
+def pools():
+    for pool in ["rtl", "constraints", "lpf-clocks"] + RTL_FOLDERS + FLOW_FILES:
+        print(f"{pool:28s} {pool_kind(pool):12s} {' '.join(pool_files(pool))}")
 
 
 # ---------------------------------------------------------------- run
@@ -205,16 +403,25 @@ def run_row(row):
     indent = lines[number][:len(lines[number]) - len(lines[number].lstrip())]
     lines[number] = indent + row["mutated"] if row["mutated"] else ""
     open(path, "w", encoding="utf-8").write("\n".join(lines))
+    check = row.get("check") or DEFAULT_CHECK[row["kind"]]
     started = time.time()
-    result = subprocess.run(CHECKS[row["kind"]], cwd=workspace, capture_output=True, text=True)
+    result = subprocess.run(["make", f"mutant-check-{check}"], cwd=workspace,
+                            capture_output=True, text=True)
     seconds = time.time() - started
     log = os.path.join(workspace, "mutant.log")
     open(log, "w", encoding="utf-8").write(result.stdout + result.stderr)
-    where = f"{row['file']}:{row['line']} {row['operator']}"
+    where = f"{row['file']}:{row['line']} {row['operator']}, check {check}"
+    missed = row["status"].startswith("missed")
     if result.returncode != 0:
         tail = [line for line in (result.stdout + result.stderr).splitlines() if line.strip()][-1:]
-        return True, f"{row['id']} caught in {seconds:.0f} s ({where}): {tail[0][:120] if tail else ''}"
-    return False, f"{row['id']} SURVIVED ({where}); log {log}"
+        detail = tail[0][:120] if tail else ""
+        if missed:
+            return False, (f"{row['id']} FAIL: listed as missed but caught in {seconds:.0f} s "
+                           f"({where}): {detail}; update its status")
+        return True, f"{row['id']} caught in {seconds:.0f} s ({where}): {detail}"
+    if missed:
+        return True, f"{row['id']} survived in {seconds:.0f} s as listed ({where}): {row['status']}"
+    return False, f"{row['id']} SURVIVED in {seconds:.0f} s ({where}); log {log}"
 
 
 def run(ids):
@@ -229,7 +436,7 @@ def run(ids):
         else:
             runnable.append(row)
     caught = survived = 0
-    with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
+    with concurrent.futures.ThreadPoolExecutor(max_workers=JOBS) as pool:
         for ok, message in pool.map(run_row, runnable):
             print("mutants: " + message, flush=True)
             caught += ok
@@ -241,6 +448,9 @@ def run(ids):
 def main():
     if len(sys.argv) >= 4 and sys.argv[1] == "draw":
         draw(sys.argv[2], int(sys.argv[3]))
+        return 0
+    if len(sys.argv) == 2 and sys.argv[1] == "pools":
+        pools()
         return 0
     if len(sys.argv) >= 2 and sys.argv[1] == "run":
         return run(set(sys.argv[2:]))
