@@ -261,5 +261,34 @@ mutant-check-rtl:
 mutant-check-constraints:
 	python3 scripts/check_lpf.py
 
+# One short check per row drawn from a folder or flow file. Each passes on
+# the unmodified tree, which make mutants runs first.
+.PHONY: mutant-check-flow mutant-check-codes mutant-check-plls mutant-check-snap-ram \
+        mutant-check-link mutant-check-mon mutant-check-dsp-fifo mutant-check-align
+
+mutant-check-flow:
+	scripts/flow_unit.sh
+
+mutant-check-codes:
+	python3 scripts/check_codes.py
+
+mutant-check-plls:
+	python3 scripts/check_plls.py
+
+mutant-check-snap-ram:
+	tb/unit/snap_ram/run.sh
+
+mutant-check-link:
+	tb/unit/link/run.sh
+
+mutant-check-mon:
+	tb/unit/mon/run.sh
+
+mutant-check-dsp-fifo:
+	tb/unit/dsp_fifo/run.sh
+
+mutant-check-align:
+	tb/unit/align/run.sh
+
 clean:
 	rm -rf build/*

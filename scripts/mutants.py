@@ -413,7 +413,8 @@ def run_row(row):
     where = f"{row['file']}:{row['line']} {row['operator']}, check {check}"
     missed = row["status"].startswith("missed")
     if result.returncode != 0:
-        tail = [line for line in (result.stdout + result.stderr).splitlines() if line.strip()][-1:]
+        tail = [line for line in (result.stdout + result.stderr).splitlines()
+                if line.strip() and not line.startswith("make")][-1:]
         detail = tail[0][:120] if tail else ""
         if missed:
             return False, (f"{row['id']} FAIL: listed as missed but caught in {seconds:.0f} s "
@@ -422,6 +423,20 @@ def run_row(row):
     if missed:
         return True, f"{row['id']} survived in {seconds:.0f} s as listed ({where}): {row['status']}"
     return False, f"{row['id']} SURVIVED in {seconds:.0f} s ({where}); log {log}"
+
+
+def run_baseline(check):
+    """Run one check on an unmodified copy; returns (passed, message)."""
+    workspace = os.path.abspath(os.path.join("build", "mutants", f"base-{check}"))
+    copy_tree(workspace)
+    started = time.time()
+    result = subprocess.run(["make", f"mutant-check-{check}"], cwd=workspace,
+                            capture_output=True, text=True)
+    seconds = time.time() - started
+    open(os.path.join(workspace, "mutant.log"), "w", encoding="utf-8").write(result.stdout + result.stderr)
+    if result.returncode == 0:
+        return True, f"check {check} passes on the unmodified tree in {seconds:.0f} s"
+    return False, f"check {check} FAILS on the unmodified tree ({workspace}/mutant.log)"
 
 
 def run(ids):
@@ -435,12 +450,25 @@ def run(ids):
             print(f"mutants: {row['id']} listed as equivalent, not run")
         else:
             runnable.append(row)
+
+    # A check that fails on the unmodified tree would catch every fault, so
+    # each one runs there too. The parts of the rtl check (unit tests and
+    # main_path) already run on the unmodified tree in make unit and make
+    # coverage.
+    checks = sorted({row.get("check") or DEFAULT_CHECK[row["kind"]] for row in runnable} - {"rtl"})
+
     caught = survived = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=JOBS) as pool:
-        for ok, message in pool.map(run_row, runnable):
+        baselines = [pool.submit(run_baseline, check) for check in checks]
+        results = [pool.submit(run_row, row) for row in runnable]
+        for future in baselines + results:
+            ok, message = future.result()
             print("mutants: " + message, flush=True)
-            caught += ok
-            survived += not ok
+            if future in results:
+                caught += ok
+                survived += not ok
+            elif not ok:
+                survived += 1
     print(f"{caught} passed, {survived} failed")
     return 0 if survived == 0 and caught > 0 else 1
 
