@@ -413,8 +413,9 @@ def run_row(row):
     where = f"{row['file']}:{row['line']} {row['operator']}, check {check}"
     missed = row["status"].startswith("missed")
     if result.returncode != 0:
-        tail = [line for line in (result.stdout + result.stderr).splitlines()
-                if line.strip() and not line.startswith("make")][-1:]
+        # the check's own verdict is on standard output; tool warnings are not
+        tail = [line for line in result.stdout.splitlines() if line.strip() and not line.startswith("make")][-1:]
+        tail = tail or [line for line in result.stderr.splitlines() if line.strip()][-1:]
         detail = tail[0][:120] if tail else ""
         if missed:
             return False, (f"{row['id']} FAIL: listed as missed but caught in {seconds:.0f} s "
