@@ -264,7 +264,8 @@ mutant-check-constraints:
 # One short check per row drawn from a folder or flow file. Each passes on
 # the unmodified tree, which make mutants runs first.
 .PHONY: mutant-check-flow mutant-check-codes mutant-check-plls mutant-check-snap-ram \
-        mutant-check-link mutant-check-mon mutant-check-dsp-fifo mutant-check-align
+        mutant-check-link mutant-check-mon mutant-check-dsp-fifo mutant-check-align \
+        mutant-check-steer
 
 mutant-check-flow:
 	scripts/flow_unit.sh
@@ -289,6 +290,9 @@ mutant-check-dsp-fifo:
 
 mutant-check-align:
 	tb/unit/align/run.sh
+
+mutant-check-steer:
+	tb/unit/steer/run.sh
 
 clean:
 	rm -rf build/*
