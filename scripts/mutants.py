@@ -15,14 +15,18 @@ of the pool and a line of it at random, skipping comments and blank lines,
 and then one of the fixed operators of the pool's kind that applies to the
 line. The random generator of a draw is seeded with the string
 irc-mutants-<rows in the table>-<pool>, which the row keeps in its seed
-column (rows M01 to M05 were drawn before that column, with the same rule
-and the kind as the pool). Rows are only ever appended. A drawn fault that
+column. Rows M01 to M05 were drawn before that column and before the
+operators marked as added, with the kind as the pool. Rows are only ever
+appended. A drawn fault that
 does not build (RTL that fails lint, Python that does not compile) is
 discarded before it is written, so every row in the table is a fault that
 builds.
 
 Each row names its check, a make target mutant-check-<check> that runs in
-a copy of the tree with the fault applied and must fail. A row marked
+a copy of the tree with the fault applied and must fail. Every check named
+by a row also runs on an unmodified copy and must pass there (the rtl
+check's parts run on the unmodified tree in make unit and make coverage).
+MUTANT_JOBS rows and checks run side by side (3 by default). A row marked
 equivalent is not run. A row marked missed is a fault that no short check
 catches, with the reason; it must survive, so the table always says
 exactly what is caught. The run fails when any other row survives, when a
