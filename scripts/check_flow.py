@@ -74,10 +74,8 @@ def check_routed(folder, settings, clocks, errors):
         return
 
     routed = json.load(open(paths["routed.json"], encoding="utf-8"))
-    stored = routed.get("modules", {}).get("top", {}).get("settings") or routed.get("settings") or {}
-    if not stored:
-        for module in routed.get("modules", {}).values():
-            stored = module.get("settings", stored)
+    # nextpnr keeps its settings in the top module of the netlist it writes
+    stored = routed.get("modules", {}).get("top", {}).get("settings", {})
     if not stored:
         errors.append("the routed netlist stores no settings")
     if stored.get("router") != "router2":
