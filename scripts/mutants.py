@@ -26,7 +26,9 @@ Each row names its check, a make target mutant-check-<check> that runs in
 a copy of the tree with the fault applied and must fail. Every check named
 by a row also runs on an unmodified copy and must pass there (the rtl
 check's parts run on the unmodified tree in make unit and make coverage).
-MUTANT_JOBS rows and checks run side by side (3 by default). A row marked
+MUTANT_JOBS rows and checks run side by side (3 by default), and a check
+that runs past MUTANT_TIMEOUT seconds (3,600 by default) fails the run
+whatever the row. A row marked
 equivalent is not run. A row marked missed is a fault that no short check
 catches, with the reason; it must survive, so the table always says
 exactly what is caught. The run fails when any other row survives, when a
@@ -40,6 +42,7 @@ import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import time
@@ -53,6 +56,7 @@ CONSTRAINT_FILES = ["constraints/irc.lpf"]
 FLOW_FILES = ["syn/synth.ys", "scripts/route_settings.py", "scripts/route_clocks.py", "syn/floorplan.py"]
 DEFAULT_CHECK = {"rtl": "rtl", "constraints": "constraints", "clocks": "constraints", "flow": "flow"}
 JOBS = int(os.environ.get("MUTANT_JOBS", "3"))
+TIMEOUT = int(os.environ.get("MUTANT_TIMEOUT", "3600"))
 
 
 # ---------------------------------------------------------------- operators
@@ -388,6 +392,21 @@ def copy_tree(destination):
         shutil.copy2(name, target)
 
 
+def check_run(check, workspace):
+    """make mutant-check-<check> in workspace; returncode None on a time-out.
+    The check runs in its own process group, so a time-out stops the
+    simulator or nextpnr under make as well."""
+    process = subprocess.Popen(["make", f"mutant-check-{check}"], cwd=workspace, text=True,
+                               stdout=subprocess.PIPE, stderr=subprocess.PIPE, start_new_session=True)
+    try:
+        stdout, stderr = process.communicate(timeout=TIMEOUT)
+        return subprocess.CompletedProcess(process.args, process.returncode, stdout, stderr)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        stdout, stderr = process.communicate()
+        return subprocess.CompletedProcess(process.args, None, stdout, stderr + f"timed out after {TIMEOUT} s\n")
+
+
 def run_row(row):
     """Run the checks on one row; returns (caught, message)."""
     workspace = os.path.abspath(os.path.join("build", "mutants", row["id"]))
@@ -409,10 +428,11 @@ def run_row(row):
     open(path, "w", encoding="utf-8").write("\n".join(lines))
     check = row.get("check") or DEFAULT_CHECK[row["kind"]]
     started = time.time()
-    result = subprocess.run(["make", f"mutant-check-{check}"], cwd=workspace,
-                            capture_output=True, text=True)
+    result = check_run(check, workspace)
     seconds = time.time() - started
     log = os.path.join(workspace, "mutant.log")
+    if result.returncode is None:
+        return False, f"{row['id']} FAIL: check {check} timed out after {TIMEOUT} s; log {log}"
     open(log, "w", encoding="utf-8").write(result.stdout + result.stderr)
     where = f"{row['file']}:{row['line']} {row['operator']}, check {check}"
     missed = row["status"].startswith("missed")
@@ -435,8 +455,7 @@ def run_baseline(check):
     workspace = os.path.abspath(os.path.join("build", "mutants", f"base-{check}"))
     copy_tree(workspace)
     started = time.time()
-    result = subprocess.run(["make", f"mutant-check-{check}"], cwd=workspace,
-                            capture_output=True, text=True)
+    result = check_run(check, workspace)
     seconds = time.time() - started
     open(os.path.join(workspace, "mutant.log"), "w", encoding="utf-8").write(result.stdout + result.stderr)
     if result.returncode == 0:

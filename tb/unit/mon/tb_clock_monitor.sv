@@ -55,6 +55,14 @@ module tb_clock_monitor;
                      fe_up_rst_n, fe_dn_rst_n, corr_rst_n, ctrl_rst_n, sram_rst_n, qspi_rst_n));
   endtask
 
+  // the whole sequence takes about 22 us
+  initial begin
+    #100000;
+    $display("FAIL watchdog: the sequence did not finish within 100 us");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
   initial begin
     // QSPI leaves reset at the first monitor edges
     repeat (3) @(posedge mon_clk);

@@ -113,6 +113,14 @@ module tb_steering;
 
   bit latch;
 
+  // the whole sequence takes about 90 us
+  initial begin
+    #1000000;
+    $display("FAIL watchdog: the sequence did not finish within 1 ms");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
   initial begin
     model[0] = 32'd65552384;
     model[1] = 32'h0007_0000;
