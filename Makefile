@@ -261,8 +261,8 @@ mutant-check-rtl:
 mutant-check-constraints:
 	python3 scripts/check_lpf.py
 
-# One short check per row drawn from a folder or flow file. Each passes on
-# the unmodified tree, which make mutants runs first.
+# One short check per row drawn from a folder or flow file. make mutants
+# also runs each of them on an unmodified copy, where it must pass.
 .PHONY: mutant-check-flow mutant-check-codes mutant-check-plls mutant-check-snap-ram \
         mutant-check-link mutant-check-mon mutant-check-dsp-fifo mutant-check-align \
         mutant-check-steer
