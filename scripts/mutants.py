@@ -396,7 +396,7 @@ def check_run(check, workspace):
     """make mutant-check-<check> in workspace; returncode None on a time-out.
     The check runs in its own process group, so a time-out stops the
     simulator or nextpnr under make as well."""
-    process = subprocess.Popen(["make", f"mutant-check-{check}"], cwd=workspace, text=True,
+    process = subprocess.Popen(["make", "-s", f"mutant-check-{check}"], cwd=workspace, text=True,
                                stdout=subprocess.PIPE, stderr=subprocess.PIPE, start_new_session=True)
     try:
         stdout, stderr = process.communicate(timeout=TIMEOUT)
@@ -439,7 +439,8 @@ def run_row(row):
     if result.returncode != 0:
         # the check's own verdict is on standard output; tool warnings are not
         tail = [line for line in result.stdout.splitlines() if line.strip() and not line.startswith("make")][-1:]
-        tail = tail or [line for line in result.stderr.splitlines() if line.strip()][-1:]
+        errors = [line for line in result.stderr.splitlines() if line.strip() and not line.startswith("make")]
+        tail = tail or [line for line in errors if "ERROR" in line or "Error" in line][-1:] or errors[-1:]
         detail = tail[0][:120] if tail else ""
         if missed:
             return False, (f"{row['id']} FAIL: listed as missed but caught in {seconds:.0f} s "
