@@ -9,5 +9,5 @@ read_verilog -lib -specify +/ecp5/cells_sim.v
 read_slang -D SYNTHESIS -f build/synth/files.f --top irc_top
 
 # mapping
-synth_ecp5 -nowidelut -top irc_top -json build/synth/irc_top.json
+synth_ecp5 -nowidelut -top irc_top -json build/synth/irc_top_yosys.json
 tee -o build/synth/stat.txt stat
