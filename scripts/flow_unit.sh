@@ -3,7 +3,8 @@
 # flow_unit.sh -- the image's synthesis and routing flow on a small unit
 # ============================================================================
 # The unit (tests/cases/flow_unit) is synthesized by syn/synth.ys with only
-# its top name and folder replaced, and placed and routed by the same two
+# its top name and folder replaced, its registers folded by
+# scripts/pack_registers.py, and placed and routed by the same two
 # nextpnr runs as scripts/pnr.sh: the floorplan of FLOORPLAN=1, the router
 # settings of scripts/route_settings.py and the clocks of
 # scripts/route_clocks.py. scripts/check_flow.py then checks the run.
@@ -20,7 +21,8 @@ printf '%s\n' "$cells/cells_bb.v" rtl/host/push_link.sv tests/cases/flow_unit/fl
 sed -e 's/irc_top/flow_probe/g' -e "s#build/synth/#$out/#g" syn/synth.ys > "$out/synth.ys"
 cmp -s syn/synth.ys "$out/synth.ys" && { echo "flow_unit: no top name or folder replaced in synth.ys"; exit 1; }
 yosys -q -l "$out/synth.log" -s "$out/synth.ys"
-[ -s "$out/flow_probe.json" ] || { echo "flow_unit: synth.ys wrote no netlist"; exit 1; }
+[ -s "$out/flow_probe_yosys.json" ] || { echo "flow_unit: synth.ys wrote no netlist"; exit 1; }
+python3 scripts/pack_registers.py "$out/flow_probe_yosys.json" "$out/flow_probe.json" > "$out/pack_registers.md"
 
 # placement
 common=(--85k --package CABGA381 --speed 8 --lpf constraints/irc.lpf)
