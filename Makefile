@@ -89,7 +89,7 @@ COVERAGE_MIN ?= 90
 
 unit:
 	python3 scripts/run_cases.py -j $(CASE_JOBS) --log build/unit_cases \
-	  unit/lag unit/lag140 unit/snap $(addprefix unit/sram/,$(SRAM_TESTS))
+	  unit/lag unit/lag140 unit/snap $(addprefix unit/sram/,$(SRAM_TESTS)) && tb/unit/pack/run.sh
 
 # every top-level case on one plain model
 sim: cases
