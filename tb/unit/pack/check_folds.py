@@ -117,9 +117,10 @@ def main():
                 outputs.append(landed[0] if landed else f"port {port} onto no single output")
             counts["ebr"] += len(folds)
             removed_expected += sum(len(bits(name)) for name in folds)
-            ok = sorted(outputs) == sorted(folds) and bool(folds or before == after)
-            verdict(ok, f"{instance}: read ports folded onto {outputs or 'none'}, expected {folds or 'none'}"
-                        f"{'' if ok or outputs != folds else ', block changed'}")
+            touched = not folds and before != after
+            verdict(sorted(outputs) == sorted(folds) and not touched,
+                    f"{instance}: read ports folded onto {outputs or 'none'}, expected {folds or 'none'}"
+                    f"{', block changed' if touched else ''}")
             continue
 
         # multiplier groups and the port bits they now take
@@ -138,10 +139,12 @@ def main():
         counts["products"] += folds["product"] is not None
         removed_expected += sum(width for _, _, width in folds["operands"])
         removed_expected += len(bits(folds["product"])) if folds["product"] else 0
-        ok = sorted(map(str, found)) == sorted(map(str, folds["operands"])) and product == folds["product"]
-        ok = ok and bool(folds["operands"] or folds["product"] or before == after)
-        verdict(ok, f"{instance}: operands folded {found or 'none'}, product {product}; "
-                    f"expected {folds['operands'] or 'none'}, product {folds['product']}")
+        touched = not folds["operands"] and not folds["product"] and before != after
+        verdict(sorted(map(str, found)) == sorted(map(str, folds["operands"])) and product == folds["product"]
+                and not touched,
+                f"{instance}: operands folded {found or 'none'}, product {product}; "
+                f"expected {folds['operands'] or 'none'}, product {folds['product']}"
+                f"{', block changed' if touched else ''}")
 
     # ---------------------------------------------------------------- the rest
     removed = set(synth["cells"]) - set(packed["cells"])

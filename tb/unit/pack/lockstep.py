@@ -6,7 +6,9 @@
 
 Writes a testbench that drives <TOP>_synth and <TOP>_packed with the same
 random inputs and compares every output of the two at every nanosecond.
-The ports are read from the synthesized netlist.
+The ports are read from the synthesized netlist. The plusargs seed, cycles
+and hold set the seed, the clock cycles of the first clock and the cycle
+after which the inputs stop changing.
 """
 
 import json
@@ -44,6 +46,7 @@ def main():
         "",
         "  int unsigned cycles = 5000;",
         "  int unsigned seed   = 32'h5eed_0001;",
+        "  int unsigned hold   = '1;",
         "  integer      state;",
         "  int          passed = 0;",
         "  int          failed = 0;",
@@ -119,14 +122,15 @@ def main():
         "    $timeformat(-9, 2, \" ns\", 0);",
         "    void'($value$plusargs(\"seed=%h\", seed));",
         "    void'($value$plusargs(\"cycles=%d\", cycles));",
+        "    void'($value$plusargs(\"hold=%d\", hold));",
         "    state = seed;",
         "    #0.5 drive();",
-        f"    repeat (cycles) begin",
+        "    for (int unsigned cycle = 1; cycle <= cycles; cycle++) begin",
         "      repeat (10) begin",
         "        #0.25 compare();",
         "        #0.75;",
         "      end",
-        "      drive();",
+        "      if (cycle < hold) drive();",
         "    end",
         "",
         "    // every output must move, or the comparison shows nothing",

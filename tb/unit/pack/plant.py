@@ -39,6 +39,10 @@ FAULTS = [
     ("product_enable_tied", "lockstep",
      'enables["CE2"] = product_enables.pop()',
      'enables["CE2"] = "1"'),
+    ("lut_cleared", "folds lockstep",
+     '    json.dump(netlist, open(sys.argv[2], "w"))',
+     '    next(cell for cell in cells.values() if cell["type"] == "LUT4")["parameters"]["INIT"] = "0" * 16\n'
+     '    json.dump(netlist, open(sys.argv[2], "w"))'),
     ("product_other_clock", "folds lockstep",
      'if (len(product_clocks) == 1 and clock in (None, next(iter(product_clocks)))',
      'if (len(product_clocks) == 1'),

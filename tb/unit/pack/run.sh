@@ -5,11 +5,12 @@
 #
 # tb/unit/pack/run.sh [--top pack_probe|pack_edges] [--script FILE]
 #                     [--synth FILE] [--cycles N] [--seed HEX] [--out DIR]
-#                     [--planted]
+#                     [--hold N] [--planted]
 #
 # FILE replaces scripts/pack_registers.py. --synth reuses a synthesized
-# netlist of the same probe. --planted also runs every fault of plant.py
-# on a copy of the script, each of which must fail exactly its listed parts.
+# netlist of the same probe. --hold stops the inputs after N cycles.
+# --planted also runs every fault of plant.py on a copy of the script and
+# the held stimulus, each of which must fail exactly its listed parts.
 # The last line is "N passed, M failed", summed over the fold check, the
 # lockstep run and the planted faults.
 
@@ -26,6 +27,7 @@ synth=
 cycles=3000
 seed=5eed0001
 out=
+hold=
 planted=0
 
 while [ $# -gt 0 ]; do
@@ -36,6 +38,7 @@ while [ $# -gt 0 ]; do
     --cycles)  cycles=$2; shift 2 ;;
     --seed)    seed=$2; shift 2 ;;
     --out)     out=$2; shift 2 ;;
+    --hold)    hold=$2; shift 2 ;;
     --planted) planted=1; shift ;;
     *)         echo "run.sh: unknown argument $1" >&2; exit 2 ;;
   esac
@@ -92,7 +95,7 @@ iverilog -g2012 -s tb_pack_lockstep -I"$cells" -o "$out/tb.vvp" \
   "$out/synth.v" "$out/packed.v" "$out/tb_pack_lockstep.sv" > "$out/build.log" 2>&1 \
   || abort "iverilog build failed ($out/build.log)"
 sim_status=0
-vvp -n "$out/tb.vvp" +seed="$seed" +cycles="$cycles" > "$out/sim.log" 2>&1 || sim_status=$?
+vvp -n "$out/tb.vvp" +seed="$seed" +cycles="$cycles" ${hold:++hold=$hold} > "$out/sim.log" 2>&1 || sim_status=$?
 grep -E '^FAIL' "$out/sim.log" | head -20 || true
 lockstep=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/sim.log" | tail -1 || true)
 [ -n "$lockstep" ] || abort "no result line from the testbench, status $sim_status ($out/sim.log)"
@@ -114,13 +117,16 @@ echo "run.sh: $top, $(( $(date +%s) - start )) s"
 if [ $planted = 1 ]; then
   run_fault() {
     local name=$1 expect=$2 work=$out/planted/$1
+    local options=(--script "$work/pack_registers.py")
     mkdir -p "$work"
-    if ! python3 $here/plant.py make "$name" "$work/pack_registers.py" > "$work/plant.log" 2>&1; then
+    if [ "$name" = stimulus_held ]; then
+      options=(--hold 10)
+    elif ! python3 $here/plant.py make "$name" "$work/pack_registers.py" > "$work/plant.log" 2>&1; then
       echo "FAIL $name: $(tail -1 "$work/plant.log")"
       return
     fi
-    $here/run.sh --top "$top" --script "$work/pack_registers.py" --synth "$synth" --cycles 1000 \
-      --seed "$seed" --out "$work" > "$work/run.log" 2>&1 || true
+    $here/run.sh --top "$top" --synth "$synth" --cycles 1000 --seed "$seed" --out "$work" "${options[@]}" \
+      > "$work/run.log" 2>&1 || true
     local failing=""
     for part in folds lockstep; do
       # a part that did not run is never a catch
@@ -132,6 +138,9 @@ if [ $planted = 1 ]; then
       fi
     done
     failing=${failing# }
+    if [ "$name" = stimulus_held ] && ! grep -q "changed only" "$work/sim.log"; then
+      failing="$failing, but not by the activity check"
+    fi
     if [ "$failing" = "$expect" ]; then
       echo "PASS $name: fails $failing"
     else
@@ -139,8 +148,11 @@ if [ $planted = 1 ]; then
     fi
   }
 
+  # The held stimulus runs the unchanged script, and only the activity
+  # check of the lockstep run can fail on it.
   mapfile -t faults < <(python3 $here/plant.py list)
   [ ${#faults[@]} -gt 0 ] || abort "no planted faults listed"
+  faults+=("stimulus_held lockstep")
   rm -rf "$out/planted"
   for index in "${!faults[@]}"; do
     read -r name expect <<< "${faults[$index]}"
