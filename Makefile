@@ -89,7 +89,7 @@ COVERAGE_MIN ?= 90
 
 unit:
 	python3 scripts/run_cases.py -j $(CASE_JOBS) --log build/unit_cases \
-	  unit/lag unit/lag140 unit/snap $(addprefix unit/sram/,$(SRAM_TESTS)) && tb/unit/pack/run.sh
+	  unit/lag unit/lag140 unit/snap $(addprefix unit/sram/,$(SRAM_TESTS)) && tb/unit/pack/run.sh && tb/unit/pack/run.sh --top pack_edges
 
 # every top-level case on one plain model
 sim: cases
@@ -267,7 +267,7 @@ mutant-check-constraints:
 # also runs each of them on an unmodified copy, where it must pass.
 .PHONY: mutant-check-flow mutant-check-codes mutant-check-plls mutant-check-snap-ram \
         mutant-check-link mutant-check-mon mutant-check-dsp-fifo mutant-check-align \
-        mutant-check-steer
+        mutant-check-steer mutant-check-pack
 
 mutant-check-flow:
 	scripts/flow_unit.sh
@@ -295,6 +295,10 @@ mutant-check-align:
 
 mutant-check-steer:
 	tb/unit/steer/run.sh
+
+mutant-check-pack:
+	tb/unit/pack/run.sh
+	tb/unit/pack/run.sh --top pack_edges
 
 clean:
 	rm -rf build/*

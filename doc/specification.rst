@@ -1264,6 +1264,26 @@ the reset plan legalised and routed on all four seeds.
 11.5 Place-and-route flow
 -------------------------
 
+Yosys maps every block RAM at REGMODE NOREG and every multiplier without
+its registers. A NOREG read costs 4.26 ns from the clock to the EBR output
+and a product 3.07 ns from the multiplier inputs, against 0.72 ns and
+0.58 ns when the block's own registers are used (speed grade 8 timing
+database). ``make synth`` therefore passes the netlist through
+``scripts/pack_registers.py``, which moves a register that the RTL already
+places directly after a read port, in front of a multiplier operand or
+after its product into the block, with its clock enable. A flip-flop with a
+set/reset, a second load (a module port included) or a clock of the other
+polarity stays in the fabric, and so does a 36-bit memory with two clocks.
+The step is tested by ``tb/unit/pack`` (in ``make unit``), which simulates
+a probe's netlist before and after the step side by side. No latency changes, so the RTL, the model comparison and
+the netlist simulation see the same cycles. On the netlist of commit
+121750f the step folded 115 EBR read ports and 128 operand and 72 product
+registers of the 72 multipliers, which removed 7,000 of 55,540
+flip-flops (2,360 at the EBRs, 4,640 at the multipliers). The EBR ports left at NOREG are the five write queue blocks of
+the delay line (two clocks), the snapshot buffers, the lag arrays' dump
+buffers and the power maps' accumulation ports, whose read data feed
+logic.
+
 ``make pnr`` places and routes the image on the committed seed (2) and
 three others (1, 3 and 4) side by side (``scripts/pnr_seeds.py``), and
 passes when every clock meets its target with hold on the committed seed

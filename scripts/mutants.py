@@ -53,7 +53,8 @@ RTL_DIRS = ["rtl/align", "rtl/sram", "rtl/steer", "rtl/corr", "rtl/dsp"]
 RTL_FOLDERS = ["rtl/align", "rtl/common", "rtl/corr", "rtl/dsp", "rtl/host", "rtl/mon",
                "rtl/snap", "rtl/sram", "rtl/steer", "rtl/top"]
 CONSTRAINT_FILES = ["constraints/irc.lpf"]
-FLOW_FILES = ["syn/synth.ys", "scripts/route_settings.py", "scripts/route_clocks.py", "syn/floorplan.py"]
+FLOW_FILES = ["syn/synth.ys", "scripts/route_settings.py", "scripts/route_clocks.py", "syn/floorplan.py",
+              "scripts/pack_registers.py"]
 DEFAULT_CHECK = {"rtl": "rtl", "constraints": "constraints", "clocks": "constraints", "flow": "flow"}
 JOBS = int(os.environ.get("MUTANT_JOBS", "3"))
 TIMEOUT = int(os.environ.get("MUTANT_TIMEOUT", "3600"))

@@ -2,7 +2,7 @@
 # ============================================================================
 # pack_registers.py -- fold fabric registers into EBR and multiplier registers
 # ============================================================================
-"""usage: pack_registers.py IN.json OUT.json [REPORT.md]
+"""usage: pack_registers.py [--skip ebr,operands,products] IN.json OUT.json [REPORT.md]
 
 synth_ecp5 leaves every DP16KD at REGMODE NOREG and every MULT18X18D
 without registers, so a block RAM read costs 4.26 ns clock to output and a
@@ -35,7 +35,11 @@ def number(value):
 
 
 def main():
-    if len(sys.argv) not in (3, 4):
+    skip = set()
+    if len(sys.argv) > 2 and sys.argv[1] == "--skip":
+        skip = set(sys.argv[2].split(","))
+        del sys.argv[1:3]
+    if len(sys.argv) not in (3, 4) or not skip <= {"ebr", "operands", "products"}:
         raise SystemExit(__doc__)
     netlist = json.load(open(sys.argv[1]))
     tops = [m for m in netlist["modules"].values() if m.get("attributes", {}).get("top")]
@@ -58,9 +62,18 @@ def main():
                 else:
                     loads[bit].append((name, port))
 
+    # a bit that leaves the module is a load as well
+    for port, info in module.get("ports", {}).items():
+        if info.get("direction") in ("output", "inout"):
+            for bit in info["bits"]:
+                if not isinstance(bit, str):
+                    loads[bit].append(("$port", port))
+
     removed = set()
 
     def plain_ff(name):
+        if name not in cells:
+            return False
         cell = cells[name]
         parameters = cell["parameters"]
         lsr = cell["connections"].get("LSR", ["0"])
@@ -92,7 +105,7 @@ def main():
     ebr_ports = 0
     ebr_ffs = 0
     for name, cell in sorted(cells.items()):
-        if cell["type"] != "DP16KD":
+        if cell["type"] != "DP16KD" or "ebr" in skip:
             continue
         parameters = cell["parameters"]
         connections = cell["connections"]
@@ -106,6 +119,8 @@ def main():
             if connections.get(f"OCE{port}", ["1"]) != ["1"] or connections.get(f"RST{port}", ["0"]) != ["0"]:
                 continue
             if wide and (connections["CLKA"] != connections["CLKB"] or connections.get("RSTA", ["0"]) != ["0"]):
+                continue
+            if any(parameters.get(f"CLK{half}MUX", f"CLK{half}") != f"CLK{half}" for half in (("A", "B") if wide else (port,))):
                 continue
             used = [pin for pin in pins if connections[pin] and not isinstance(connections[pin][0], str)
                     and loads.get(connections[pin][0])]
@@ -148,6 +163,8 @@ def main():
 
         # operands
         for group, enable_pin in (("A", "CE0"), ("B", "CE1")):
+            if "operands" in skip:
+                continue
             registers = {}
             good = True
             for index in range(18):
@@ -181,7 +198,7 @@ def main():
                 if not isinstance(connections.get(f"P{index}", ["x"])[0], str)
                 and loads.get(connections[f"P{index}"][0])]
         registers = [sole_ff_load(connections[pin][0]) for pin in used]
-        if used and None not in registers and len(set(registers)) == len(registers):
+        if used and "products" not in skip and None not in registers and len(set(registers)) == len(registers):
             product_clocks = {cells[r]["connections"]["CLK"][0] for r in registers}
             product_enables = {enable_of(r) for r in registers}
             if (len(product_clocks) == 1 and clock in (None, next(iter(product_clocks)))
@@ -197,8 +214,9 @@ def main():
                 continue
             for index, register in plan[group].items():
                 connections[f"{group}{index}"] = list(cells[register]["connections"]["DI"])
+                if register not in removed:
+                    mult_ffs += 1
                 removed.add(register)
-                mult_ffs += 1
             parameters[f"REG_{stage}_CLK"] = "CLK0"
             parameters[f"REG_{stage}_CE"] = enable_pin
             parameters[f"REG_{stage}_RST"] = "RST0"
@@ -206,8 +224,9 @@ def main():
         if "P" in plan:
             for pin, register in plan["P"].items():
                 connections[pin] = list(cells[register]["connections"]["Q"])
+                if register not in removed:
+                    mult_ffs += 1
                 removed.add(register)
-                mult_ffs += 1
             parameters["REG_OUTPUT_CLK"] = "CLK0"
             parameters["REG_OUTPUT_CE"] = "CE2"
             parameters["REG_OUTPUT_RST"] = "RST0"

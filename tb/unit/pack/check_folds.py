@@ -37,6 +37,7 @@ EXPECTED = {
     },
     "pack_edges": {
         "u_read_falling":     ("DP16KD", []),
+        "u_register_falling": ("DP16KD", []),
         "u_read_port_load":   ("DP16KD", []),
         "u_operand_port_load": ("MULT18X18D", {"operands": [("b", 0, 12)], "product": "product_operand_load"}),
         "u_product_port_load": ("MULT18X18D", {"operands": [("a", 12, 12), ("b", 12, 12)], "product": None}),
@@ -44,10 +45,9 @@ EXPECTED = {
 }
 
 
-# The script counts one flip-flop per multiplier pin, so an operand that is
-# sign-extended to the 18-bit port is counted once per pin. The report's
-# total for the multipliers is checked on pack_edges only, where that fails.
-REPORT_TOTAL = {"pack_edges"}
+# The report's total of multiplier flip-flops counts each removed flip-flop
+# once, also where a sign-extended operand drives several pins.
+REPORT_TOTAL = {"pack_probe", "pack_edges"}
 
 
 def top_module(path):

@@ -4,10 +4,11 @@
 
 // ---------------------------------------------------------------- block RAM
 // The read port runs on the falling edge and the register on the rising
-// edge of the same clock net, or the read word also leaves the probe
-// through a port with no cell in between.
+// edge of the same clock net, or the other way round, or the read word also
+// leaves the probe through a port with no cell in between.
 module edge_ram #(
-  parameter bit FALLING = 1'b0
+  parameter bit FALLING          = 1'b0,
+  parameter bit REGISTER_FALLING = 1'b0
 ) (
   input  logic        clock,
   input  logic        write_enable,
@@ -30,8 +31,13 @@ module edge_ram #(
     always_ff @(posedge clock) word <= memory[read_address];
   end
 
-  always_ff @(posedge clock)
-    if (read_enable) read_data <= word;
+  if (REGISTER_FALLING) begin : g_register_falling
+    always_ff @(negedge clock)
+      if (read_enable) read_data <= word;
+  end else begin : g_register_rising
+    always_ff @(posedge clock)
+      if (read_enable) read_data <= word;
+  end
 
 endmodule
 
@@ -71,6 +77,7 @@ module pack_edges (
   input  logic [1:0][11:0] a,
   input  logic [1:0][11:0] b,
   output logic [17:0]      read_falling,
+  output logic [17:0]      register_falling,
   output logic [17:0]      read_port_load,
   output logic [17:0]      word_port_load,
   output logic [11:0]      operand_port_load,
@@ -83,6 +90,11 @@ module pack_edges (
   edge_ram #(.FALLING(1'b1)) u_read_falling (
     .clock(clock_a), .write_enable(write_enable[0]), .write_address, .write_data(write_data[17:0]),
     .read_address, .read_enable(read_enable[0]), .read_data(read_falling), .word());
+
+  // kept, the register clock is inverted
+  edge_ram #(.REGISTER_FALLING(1'b1)) u_register_falling (
+    .clock(clock_a), .write_enable(write_enable[0]), .write_address, .write_data(write_data[35:18]),
+    .read_address, .read_enable(read_enable[1]), .read_data(register_falling), .word());
 
   // kept, the read word also drives a port
   edge_ram u_read_port_load (
