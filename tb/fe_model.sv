@@ -20,7 +20,7 @@ module fe_model #(
   // after the rising edge that launches them and are captured at the next.
   realtime period, phase, ppm, wander_amplitude, wander_period;
   realtime tco_min, tco_max, runt_width;
-  string   stop_at, stop_length, runt_at;
+  string   stop_at, stop_length, runt_at, return_shift;
   string   case_dir, out_dir;
   realtime mean_period;
   bit      configured = 0;
@@ -45,6 +45,7 @@ module fe_model #(
     stop_at          = plus_string({NAME, "_stop_at_ns"}, "");
     stop_length      = plus_string({NAME, "_stop_ns"}, "");
     runt_at          = plus_string({NAME, "_runt_at_ns"}, "");
+    return_shift     = plus_string({NAME, "_return_ps"}, "");
     case_dir         = plus_string("case_dir", ".");
     out_dir          = plus_string("out_dir", ".");
     mean_period      = period * (1.0 + ppm * 1.0e-6);
@@ -53,6 +54,8 @@ module fe_model #(
                                tco_min, tco_max));
     if (list_count(stop_at) != list_count(stop_length))
       tb_error(NAME, "stop times and stop lengths do not pair up");
+    if (return_shift != "" && list_count(return_shift) != list_count(stop_at))
+      tb_error(NAME, "return shifts and stops do not pair up");
     preroll_state = 32'(plus_int("seed", 1)) ^ ((NAME == "fe_up") ? 32'h1357_9bdf : 32'h2468_ace0);
     garbage_state = preroll_state ^ 32'h5a5a_5a5a;
     file = $fopen({case_dir, "/", FILE}, "r");
@@ -65,12 +68,25 @@ module fe_model #(
     return phase + real'(k) * mean_period;
   endfunction
 
+  // A clock that returns from a stop can come back with its edges moved by
+  // the stop's return shift, as a front end that relocks at another phase.
+  // File sample n stays on edge first + n, so only its arrival moves.
+  function automatic realtime return_offset(realtime t);
+    realtime shift;
+    shift = 0.0;
+    if (!pps_scheduled || return_shift == "") return 0.0;
+    for (int i = 0; i < list_count(stop_at); i++)
+      if (t >= pps_first + real'(list_item(stop_at, i)) + real'(list_item(stop_length, i)))
+        shift = shift + real'(list_item(return_shift, i)) / 1000.0;
+    return shift;
+  endfunction
+
   function automatic realtime edge_time(longint k);
     realtime t;
     t = nominal_edge(k);
     if (wander_amplitude != 0.0)
       t = t + wander_amplitude * $sin(6.283185307179586 * t / wander_period);
-    return t;
+    return t + return_offset(nominal_edge(k));
   endfunction
 
   // Fault windows count from the acquisition PPS edge.

@@ -710,6 +710,13 @@ module tb_top;
     check_status({"STATUS after ", after}, status, 0);
   endtask
 
+  function automatic int writes_in(input int second);
+    int count;
+    count = 0;
+    foreach (host_second[i]) if (host_second[i] == second) count++;
+    return count;
+  endfunction
+
   // Writes of one second, consecutive addresses in one frame each.
   task automatic host_writes(input int second);
     int count;
@@ -736,9 +743,10 @@ module tb_top;
   // +snap_steps lists host steps OP:SECOND:US[:A:B], each taken in its
   // second after the map reads, not before US after that second's PPS edge.
   // arm:S:US:TAG:OFFSET writes SNAP_SECOND, SNAP_OFFSET and SNAP_CONTROL in
-  // one frame, wait:S:US polls SNAP_CONTROL until armed clears, and
-  // read:S:US:FIRST:COUNT reads words of the snapshot space. Every step goes
-  // to snapshot_log.txt with its times in ns after the acquisition PPS, and
+  // one frame, wait:S:US polls SNAP_CONTROL until armed clears,
+  // read:S:US:FIRST:COUNT reads words of the snapshot space, and
+  // cancel:S:US writes 0 to SNAP_CONTROL[0]. Every step goes to
+  // snapshot_log.txt with its times in ns after the acquisition PPS, and
   // model/compare.py judges the values there.
   localparam logic [23:0] REG_SNAP_SECOND  = 24'h000008;
   localparam logic [23:0] REG_SNAP_CONTROL = 24'h00000A;
@@ -861,6 +869,23 @@ module tb_top;
     snap_reads++;
   endtask
 
+  // cancel:S:US writes 0 to SNAP_CONTROL[0] alone and reads back
+  // SNAP_CONTROL and SNAP_STATUS.
+  task automatic snap_cancel(input int step);
+    logic [31:0] control, status;
+    logic [7:0]  frame_status;
+    realtime     written;
+    host.buffer[0] = 32'h0;
+    host.write_frame(REG_SNAP_CONTROL, 1);
+    written = since_pps();
+    host.status_frame(frame_status);
+    check_status("STATUS after the snapshot cancel", frame_status, 0);
+    snap_register(REG_SNAP_CONTROL, control);
+    snap_register(REG_SNAP_STATUS, status);
+    $fdisplay(snap_log, "cancel %0d %0.1f %0h %0h", step, written, control, status);
+    tb_info("tb", $sformatf("snapshot cancel, SNAP_CONTROL then %0h, SNAP_STATUS %02h", control, status));
+  endtask
+
   task automatic snapshot_steps(input int second);
     string   step, operation;
     realtime at;
@@ -874,6 +899,7 @@ module tb_top;
         "arm":  snap_arm(i, 32'(field_integer(step, 3)), 32'(field_integer(step, 4)));
         "wait": snap_wait(i, second);
         "read": snap_read(i, int'(field_integer(step, 3)), int'(field_integer(step, 4)));
+        "cancel": snap_cancel(i);
         default: tb_error("tb", {"unknown snapshot step ", step});
       endcase
     end
@@ -1088,13 +1114,15 @@ module tb_top;
     end
 
     for (int second = 0; second <= seconds; second++) begin
+      // Snapshot steps placed at the next boundary can run into this
+      // second's first microseconds, which only a second with writes needs.
       write_start = pps_edge_time(second) + 2000.0;
-      if ($realtime > write_start)
+      if ($realtime > write_start && writes_in(second) > 0)
         tb_error("tb", $sformatf("host still busy at second %0d's write slot", second));
-      else
+      else if ($realtime < write_start)
         #(write_start - $realtime);
       host_writes(second);
-      if ($realtime > pps_edge_time(second) + 20000.0)
+      if ($realtime > pps_edge_time(second) + 20000.0 && writes_in(second) > 0)
         tb_error("tb", $sformatf("writes of second %0d ended %0.3f us after the PPS", second,
                                  ($realtime - pps_edge_time(second)) / 1000.0));
       if (second >= 1) read_maps(second);
