@@ -10,9 +10,11 @@ from pathlib import Path
 
 import numpy as np
 
+import irc_model.case as case_module
 from irc_model import MAP_WORDS, expected_results, map_file_name, word_name
 from irc_model.case import Case
-from irc_model.faults import LOSS_SEEN_NS, RETURN_SEEN_NS
+from irc_model.correlator import Beam
+from irc_model.faults import FRONT_ENDS, LOSS_SEEN_NS, PPS_GUARD_NS, RETURN_SEEN_NS, FaultPlan
 from irc_model.hexio import read_words
 from irc_model.host import BOUNDARY_OFFSET
 from irc_model.maps import flag_names
@@ -20,6 +22,116 @@ from irc_model.snapshot import (CONTROL_ARMED, CONTROL_DONE, CONTROL_MISSED, REF
                                 SNAP_WORDS, first_index)
 
 FLAGS_WORD = 2
+MARKER_WORD = 7
+REQUIRED_SLOTS = 1
+
+
+# ---------------------------------------------------------------- fault plan
+class JointPlan(FaultPlan):
+    """The model's fault plan with two cases that it refuses on its own.
+
+    Losses of both front ends that the same marker decides are planned
+    together, so that each stream's provisional alignment is set exactly at
+    that marker (specification 6.2). A gap of one pulse leaves the marker
+    one slot early, which the tolerance confirms, so the stream is held one
+    sample early with no flag, as a runt edge holds it one sample late.
+    """
+
+    def __init__(self, case, faults, windows, writes):
+        self.losses = []
+        self.drops = {front: [] for front in FRONT_ENDS}
+        super().__init__(case, faults, windows, writes)
+
+    def _loss(self, front, start, end, cause=None):
+        index = len(self.touched)
+        super()._loss(front, start, end, cause)
+        self.losses.append((front, self.next_edge(end + PPS_GUARD_NS), index))
+
+    def _gap(self, front, start, end):
+        sample, lost = self.edges_in(front, start, end)
+        if lost != 1:
+            return super()._gap(front, start, end)
+        self.drops[front].append(sample)
+        self.slips[front].append((sample + 1, -1))
+        first = sample + (min(int(w.min()) for w in self.windows) if front == "up" else 0) + REFLECTED_OFFSET
+        last = sample + (max(int(w.max()) for w in self.windows) if front == "up" else 0) + REFLECTED_OFFSET
+        second = self.second_of(first, last + 1, f"fe_{front} lost pulse")
+        if second >= self.seconds - 1:
+            raise ValueError(f"fe_{front} lost pulse in second {second} leaves no later second to show the held "
+                             f"deviation")
+        return None
+
+    def _check_spans(self):
+        by_edge = {}
+        for front, edge, index in self.losses:
+            by_edge.setdefault(edge, []).append((front, index))
+        merged = set()
+        for entries in by_edge.values():
+            if sorted(front for front, _ in entries) == ["dn", "up"]:
+                first, second = sorted(index for _, index in entries)
+                self.touched[first] = self.touched[first] | self.touched[second]
+                merged.add(second)
+        self.touched = [seconds for index, seconds in enumerate(self.touched) if index not in merged]
+        super()._check_spans()
+
+    def views(self, direct, reflected):
+        for front in FRONT_ENDS:
+            if self.drops[front] and self.duplicates[front]:
+                raise ValueError(f"fe_{front}: a lost pulse and a runt on one front end are not modelled together")
+        direct, reflected, shift = super().views(direct, reflected)
+        direct = [with_drops(beam, self.drops["up"]) for beam in direct]
+        reflected = [with_drops(beam, self.drops["dn"]) for beam in reflected]
+        return direct, reflected, shift
+
+
+def with_drops(beam, samples):
+    """The stream as it leaves the FIFO when the listed samples were never captured."""
+    if not samples:
+        return beam
+    source = np.arange(len(beam))
+    for sample in sorted(samples):
+        source[source >= sample] += 1
+    inside = source < len(beam)
+    source = np.minimum(source, len(beam) - 1)
+    return Beam(beam.i[source], beam.q[source], beam.valid[source] & inside)
+
+
+# expected_results builds its plan from the name in its own module.
+case_module.FaultPlan = JointPlan
+
+
+# ---------------------------------------------------------------- alignment
+def signed_field(value):
+    return value - 4 if value & 2 else value
+
+
+def check_alignment(output, seconds, stream=sys.stdout):
+    """(passed, failed) of the requirement of one sample on every unflagged map.
+
+    A map with no flag must not show its direct and reflected marker
+    deviations (header word 7) more than one slot apart, because each
+    deviation is the offset of that stream's held mapping from its marker.
+    """
+    passed = failed = 0
+    output = Path(output)
+    for tag in range(1, seconds + 1):
+        for track in range(4):
+            path = output / map_file_name(track, tag)
+            if not path.exists():
+                continue
+            words = read_words(path)
+            if len(words) != MAP_WORDS or int(words[FLAGS_WORD]) != 0:
+                continue
+            direct = signed_field(int(words[MARKER_WORD]) & 3)
+            reflected = signed_field((int(words[MARKER_WORD]) >> 2) & 3)
+            if abs(reflected - direct) > REQUIRED_SLOTS:
+                failed += 1
+                print(f"FAIL alignment track {track} tag {tag}: no flag, direct deviation {direct:+d} and reflected "
+                      f"deviation {reflected:+d} leave the streams {abs(reflected - direct)} slots apart, against "
+                      f"the requirement of {REQUIRED_SLOTS}", file=stream)
+            else:
+                passed += 1
+    return passed, failed
 
 
 def describe(word, value, care):
@@ -104,10 +216,14 @@ def compare(case_folder, output, max_report=20, workers=None, stream=sys.stdout)
 SLOT_NS = 25.0
 CAPTURE_SLOTS = SNAP_SLOTS + REFLECTED_OFFSET - 1
 
-# A word read within 0.1 us of its write may return either value (interface
-# section 3.2). The boundary is placed from the PPS edge only to within the
-# corr synchronizer and deglitch, so 0.3 us more is allowed.
+# A read within 0.1 us of the word's write returns an undefined word
+# (interface section 3.2). The boundary is placed from the PPS edge only to
+# within the corr synchronizer and deglitch, so 0.3 us more is allowed.
 EITHER_NS = 100.0 + 300.0
+
+# The corr domain stops a cancelled capture within 0.1 us of the cancel's
+# WRITE (specification 3.5).
+CANCEL_NS = 100.0
 
 # Around a front-end stop a direct word may read zero or its sample while
 # the stream unlocks, and after the return zero or a sample up to one slot
@@ -117,17 +233,37 @@ RETURN_MARGIN = 40
 
 
 class Capture:
-    """One accepted arm: per word, its write time and the values it may hold."""
+    """One accepted arm: per word, its write time and the values it may hold.
 
-    def __init__(self, tag, offset, boundary_ns, period, alternatives, status):
+    An open capture comes from an arm too close to its boundary for the
+    outcome to be known, and the wait step then says whether it was taken.
+    A cancelled capture writes no word after its cut, and the words written
+    around the cut may hold either value.
+    """
+
+    def __init__(self, tag, offset, boundary_ns, period, alternatives, status, open_outcome=False):
         self.tag, self.offset, self.status = tag, offset, status
         self.first = first_index(0, offset, period)
         slot = np.arange(SNAP_SLOTS, dtype=np.float64)
         self.write_ns = np.empty(SNAP_WORDS)
         self.write_ns[0::2] = boundary_ns + (self.first + slot) * SLOT_NS
         self.write_ns[1::2] = boundary_ns + (self.first + REFLECTED_OFFSET + slot) * SLOT_NS
+        self.start_ns = boundary_ns
         self.end_ns = boundary_ns + (self.first + CAPTURE_SLOTS) * SLOT_NS
         self.alternatives = alternatives
+        self.open = open_outcome
+        self.cut_ns = None
+
+    def cut(self, cancel_ns):
+        self.cut_ns = cancel_ns
+
+    def written(self, word):
+        """'yes', 'either' or 'no': whether the capture wrote the word."""
+        if self.cut_ns is None or self.write_ns[word] < self.cut_ns - EITHER_NS:
+            return "yes"
+        if self.write_ns[word] <= self.cut_ns + CANCEL_NS + EITHER_NS:
+            return "either"
+        return "no"
 
 
 def expected_capture(case, tag, offset):
@@ -205,10 +341,11 @@ def read_window(request_ns, sck_ns, word):
 def compare_snapshots(case_folder, output, max_report=20, stream=sys.stdout):
     """(passed, failed) of the snapshot steps that the testbench logged.
 
-    Each arm, wait and read step of testbench.snap_steps is one check. The
-    expected buffer follows the arms from power-up, when it holds zero. A
-    word read before or after its write by more than EITHER_NS must hold
-    the older or the newer value, and one read closer may hold either.
+    Each arm, cancel, wait and read step of testbench.snap_steps is one
+    check. The expected buffer follows the arms from power-up, when it
+    holds zero. A word read before or after its write by more than
+    EITHER_NS must hold the older or the newer value, and a read closer
+    than that meets the write and may return any value (review F9).
     """
     case = Case(case_folder)
     steps = case.settings.get("testbench", {}).get("snap_steps")
@@ -223,7 +360,7 @@ def compare_snapshots(case_folder, output, max_report=20, stream=sys.stdout):
     entries = {}
     for line in log_path.read_text().splitlines():
         fields = line.split()
-        if fields and fields[0] in ("arm", "wait", "read"):
+        if fields and fields[0] in ("arm", "cancel", "wait", "read"):
             entries[int(fields[1])] = fields
     fronts = case.settings["front_ends"]
     sample_ns = case.period_ps / 1000.0 * (1.0 + fronts["up"]["ppm"] * 1e-6)
@@ -254,16 +391,27 @@ def compare_snapshots(case_folder, output, max_report=20, stream=sys.stdout):
         if operation == "arm":
             written, tag, offset, readback = float(fields[2]), int(fields[3]), int(fields[4]), int(fields[6], 16)
             if pending is not None and pending.end_ns > written - EITHER_NS:
+                if pending.open:
+                    raise ValueError(f"{label}: an arm before the open outcome of the last one is known")
                 if readback != CONTROL_ARMED:
                     problems.append(f"arm while armed: SNAP_CONTROL {readback:x}, armed alone expected")
             else:
                 if pending is not None:
                     captures.append(pending)
                     pending = None
-                if abs(written - boundary_ns(tag)) < 1000.0:
-                    raise ValueError(f"{label}: the arm lies within 1 us of the boundary of tag {tag}, "
-                                     f"so its outcome is open")
-                if second_count(written) >= tag:
+                if abs(written - boundary_ns(tag)) < EITHER_NS:
+                    # Taken before or after the count reaches the tag, so either outcome passes, and
+                    # the wait step says which one came.
+                    if case.faults:
+                        raise ValueError(f"{label}: an arm at its boundary is modelled only without faults")
+                    words, status = expected_capture(case, tag, offset)
+                    pending = Capture(tag, offset, boundary_ns(tag), period, [words], status, open_outcome=True)
+                    last_result = None
+                    label += f": {written - boundary_ns(tag):+.1f} ns from the boundary, outcome open"
+                    if readback not in (CONTROL_ARMED, CONTROL_MISSED):
+                        problems.append(f"open arm: SNAP_CONTROL {readback:x} after the arm, armed or missed "
+                                        f"expected")
+                elif second_count(written) >= tag:
                     last_result = (CONTROL_MISSED, 0)
                     if readback not in (CONTROL_ARMED, CONTROL_MISSED):
                         problems.append(f"missed arm: SNAP_CONTROL {readback:x} after the arm")
@@ -277,9 +425,39 @@ def compare_snapshots(case_folder, output, max_report=20, stream=sys.stdout):
                     last_result = (CONTROL_DONE, status)
                     if readback != CONTROL_ARMED:
                         problems.append(f"SNAP_CONTROL {readback:x} after the arm, armed alone expected")
+        elif operation == "cancel":
+            written, control, status = float(fields[2]), int(fields[3], 16), int(fields[4], 16)
+            if pending is not None and pending.open:
+                raise ValueError(f"{label}: a cancel before the open outcome of the last arm is known")
+            if pending is not None and abs(written - pending.end_ns) < EITHER_NS:
+                raise ValueError(f"{label}: the cancel lies within {EITHER_NS:.0f} ns of the capture's end, so "
+                                 f"its outcome is open")
+            if pending is not None and pending.end_ns > written:
+                # Armed clears at once, done, missed and SNAP_STATUS stay clear, and the words
+                # written before the cut stay in the buffer.
+                pending.cut(written)
+                where = "before" if written + EITHER_NS < pending.start_ns else "during"
+                label += f": {where} the capture of tag {pending.tag}"
+                captures.append(pending)
+                pending = None
+                last_result = (0, 0)
+            else:
+                label += ": nothing armed"
+            if (control, status) != last_result:
+                problems.append(f"SNAP_CONTROL {control:x} and SNAP_STATUS {status:02x} after the cancel, expected "
+                                f"{last_result[0]:x} and {last_result[1]:02x}")
         elif operation == "wait":
             armed_at, clear_at, control, status = (float(fields[2]), float(fields[3]), int(fields[4], 16),
                                                    int(fields[5], 16))
+            if pending is not None and pending.open:
+                pending.open = False
+                if control == CONTROL_MISSED:
+                    label += ": the open arm was missed"
+                    pending = None
+                    last_result = (CONTROL_MISSED, 0)
+                else:
+                    label += ": the open arm was captured"
+                    last_result = (CONTROL_DONE, pending.status)
             if (control, status) != last_result:
                 problems.append(f"SNAP_CONTROL {control:x} and SNAP_STATUS {status:02x}, expected "
                                 f"{last_result[0]:x} and {last_result[1]:02x}")
@@ -292,28 +470,45 @@ def compare_snapshots(case_folder, output, max_report=20, stream=sys.stdout):
         else:
             name, first, count, request, sck = fields[2], int(fields[3]), int(fields[4]), float(fields[5]), \
                 float(fields[6])
+            if pending is not None and pending.open:
+                raise ValueError(f"{label}: a read before the open outcome of the last arm is known")
             got = read_words(output / name)
             if len(got) != count:
                 problems.append(f"{len(got)} words in {name}, {count} expected")
             else:
                 history = captures + ([pending] if pending is not None else [])
-                # words judged against the power-up zeros (tag 0), one capture's tag, or either of two
+                # words judged against the power-up zeros (tag 0), one capture's tag, either of two,
+                # or met by a write and undefined
                 classes = {}
+                met = {"old": 0, "new": 0, "other": 0}
                 for index in range(count):
                     word = first + index
                     earliest, latest = read_window(request, sck, index)
                     allowed = [np.uint32(0)]
                     settled = "tag 0"
+                    undefined = None
                     for capture in history:
+                        state = capture.written(word)
+                        if state == "no":
+                            continue
                         written = capture.write_ns[word]
                         values = [alternative[word] for alternative in capture.alternatives]
                         if written + EITHER_NS < earliest:
-                            allowed = values
-                            settled = f"tag {capture.tag}"
+                            if state == "yes":
+                                allowed = values
+                                settled = f"tag {capture.tag}"
+                                undefined = None
+                            else:
+                                allowed = allowed + values
+                                settled += f" or {capture.tag} (cut)"
                         elif written - EITHER_NS <= latest:
-                            allowed = allowed + values
-                            settled += f" or {capture.tag}"
+                            undefined = (list(allowed), values)
+                            settled = f"undefined (tag {capture.tag} written as read)"
                     classes[settled] = classes.get(settled, 0) + 1
+                    if undefined is not None:
+                        old, new = undefined
+                        met["old" if got[index] in old else "new" if got[index] in new else "other"] += 1
+                        continue
                     if got[index] not in allowed:
                         if len(problems) < max_report:
                             choices = ", ".join(f"{int(value):08x}" for value in sorted(set(int(v) for v in allowed)))
@@ -321,6 +516,8 @@ def compare_snapshots(case_folder, output, max_report=20, stream=sys.stdout):
                         else:
                             problems.append(None)
                 label += ": " + ", ".join(f"{number} words of {name}" for name, number in classes.items())
+                if sum(met.values()):
+                    label += f" (the undefined words read {met['old']} old, {met['new']} new, {met['other']} other)"
         if problems:
             failed += 1
             shown = [problem for problem in problems if problem is not None]
@@ -344,6 +541,9 @@ def main():
     args = parser.parse_args()
     try:
         passed, failed = compare(args.case, args.output, args.max_report, args.workers)
+        aligned, misaligned = check_alignment(args.output, Case(args.case).seconds)
+        print(f"alignment: {aligned} unflagged maps within {REQUIRED_SLOTS} slot, {misaligned} beyond")
+        failed += misaligned
         snapshot_passed, snapshot_failed = compare_snapshots(args.case, args.output, args.max_report)
         passed += snapshot_passed
         failed += snapshot_failed
