@@ -578,6 +578,86 @@ ringing and ignored, so the earliest edge is used. A stream delivers
 samples only while its FIFO holds between 1 and 2,040 samples at the read
 slot. Outside that range the stream unlocks and its samples are invalid.
 
+6.5 Worst misalignment
+----------------------
+
+The four beams of a front end share one mapping, so the alignment of every
+track is set by two numbers: the slip u of the direct stream and the slip v
+of the reflected stream. A slip is the aligned index that the image gives a
+sample minus the index that the stream's own markers give it, positive when
+the stream is delivered late. Lag k of track t pairs reflected index n with
+direct index n - (w + k), so the delay that the pair really has is
+w + k + u - v, and the bin is off by E = u - v samples. The requirement
+allows one sample.
+
+The rules of sections 6.2 and 14.1 give the slips in the following table.
+
+===================================  ==========================================
+Event                                Slip of the stream
+===================================  ==========================================
+acquisition, re-acquisition, first   set to 0 at the marker
+marker after a provisional
+alignment
+runt edge (a sample captured twice)  +1 from the repeated sample on
+gap of g pulses, shorter than the    -g from the first lost sample
+monitor's 387 ns (g up to 15)
+marker of a locked stream with       kept, the lock is confirmed and no flag
+slip -1, 0 or +1                     is raised
+marker with a larger slip            set to 0, the ending second is flagged
+                                     REACQUIRED
+provisional alignment after a        -1, 0 or +1 until the next marker, every
+clock loss                           second that uses it is flagged
+                                     PROVISIONAL
+===================================  ==========================================
+
+A second without a flag therefore starts and ends with each slip between
+-1 and +1. With at most one clock event per stream between two markers, the
+slip inside the second lies between its values at the two ends, so u and v
+stay between -1 and +1 and E between -2 and +2. Two samples are reached
+without a flag. A runt edge on fe_up_clk leaves u = +1, which the
+next marker confirms, and a lost fe_dn_clk pulse leaves v = -1, which its
+next marker confirms too. From the second in which both hold, every track's
+bins mean delays two samples longer than their lags, in every later second
+until a further slip. The runt row of section 14.2 counts one stream alone.
+
+Tracks differ only through the direct history. Track t reads direct samples
+w_t + k slots old, so at one reflected slot two tracks see the direct slip
+of two times up to 4 ms apart. The slip can change by one in each marker
+interval, so two runt edges on either side of a boundary, within 4 ms of
+each other, after a confirmed slip of -1, leave a track with a short window
+at u = +1 while a track with a 4 ms window still reads u = -1. For up to
+4 ms the two tracks then differ by two samples, again without a flag.
+
+Several clock events between two markers are bounded by nothing. A gap of
+g pulses followed by g runt edges ends with no slip at the marker, and the
+stream runs g samples off between them without a flag.
+
+The worst misalignment allowed by the rules is therefore two samples,
+which exceeds the requirement of one sample. Review finding S3 removed the
+same sum for provisional alignments by setting the mapping exactly at the
+next marker. A held mapping keeps the one-slot tolerance, because findings
+R1 and S1 need it for a PPS edge that lies at a sample clock edge, where the
+marker moves by one with no slip at all.
+
+The following rule change would bring the bound within one sample. A slip
+changes how many samples a stream's FIFO holds, while a PPS edge at a clock
+edge does not. At every boundary the corr domain takes each stream's FIFO
+fill on the one of the slot's three corr_clk cycles that lies farthest from
+the change of the stream's synchronized write pointer, at least 8 ns from
+it, and compares it with the fill taken when the mapping was set. Every
+clock is locked to the reference, so without a slip the fill does not
+change. A changed fill re-maps the stream exactly at that marker and flags
+REACQUIRED in the ending second, as a deviation of more than one slot
+does, and the one-slot tolerance of the marker is kept for the PPS alone.
+With one clock event per stream between markers, every unflagged second
+then has u = v = 0, and a marker that deviates by one slot with an
+unchanged fill is a PPS edge at a clock edge, where either sample is
+right. A direct re-mapping makes the older direct samples invalid (section
+5.1), so the second after it carries INVALID. The rule is not built. The
+current RTL follows sections 6.2 and 6.4, and the case
+``directed/runt_worst_case`` shows the two-sample misalignment without a
+flag (section 17.2).
+
 7 SRAM delay line
 =================
 
