@@ -54,7 +54,10 @@ lists the findings on the first plan.
        it at its next marker.
      - directed/fe_up_gap4, directed/fe_dn_return_after_pps (flags and
        realignment checked); directed/fe_up_runt shows the runt case is
-       accepted as a one-slot deviation without a flag (known issue)
+       accepted as a one-slot deviation without a flag (known issue);
+       directed/runt_worst_case shows a runt and a lost pulse on opposite
+       streams leave every track two samples off without a flag
+       (specification 6.5, listed miss)
    * - R4
      - The QSPI port's reset is released on SCK, so the first edges of the
        host's first frame are spent in the synchronizer and the opcode is
@@ -150,7 +153,9 @@ Each has a directed test or a rule in the specification.
      - high
      - A locked stream is judged only by its marker's deviation. The
        marker-to-marker count is reported and takes no action.
-     - directed/pps_at_sample_edge
+     - directed/pps_at_sample_edge; the worst misalignment that the
+       tolerance allows is derived in specification 6.5 (two samples, not
+       met) and shown by directed/runt_worst_case (listed miss)
    * - S2
      - When the window start falls at a group boundary, the next group needs
        a word the reader has passed, so one read per group either loses
@@ -168,7 +173,9 @@ Each has a directed test or a rule in the specification.
      - The first marker after a provisional alignment sets the mapping
        exactly. The tolerance applies only to mappings set by a marker.
      - directed/fe_up_stop (provisional, then exact at the next marker);
-       skewed arrival of two streams not yet tested
+       directed/skew_return_s3 (both front ends back with moved edges, each
+       provisional alignment one sample off and corrected by marker 3,
+       every later map bit for bit)
    * - S4
      - The spacecraft steps the PPS by 100 us. Markers now arrive 4,000
        slots early and overflow the 2,048-sample FIFO every second.
@@ -449,8 +456,10 @@ The following table lists the faults found.
      - Specification section 3.5 and interface section 3.2 say that such a
        word is undefined and keep the rule that the host reads after done.
        Interface section 6 still gives the old wording.
-     - none (in simulation the inferred buffer returns the old or the new
-       word)
+     - directed/snap_read_collision (a word served within 0.4 us of its
+       write is undefined and not compared, every other word old or new by
+       its time, all words exact after done; in simulation the inferred
+       buffer returns the old or the new word)
    * - F10
      - With the snapshot wired into the image, section 9.1 still gives it as
        not wired, section 11.3 as 0 instances, and the README as not built

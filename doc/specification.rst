@@ -2464,11 +2464,22 @@ yet.
      - as reset_ctrl, with the first access's request 330 ns after the
        release, which must be served
      - pass (a listed miss on the RTL before commit df58094)
-   * - skewed return of both front ends
+   * - directed/skew_return_s3
      - S3
-     - both front ends return in mid-second with skewed arrival: the next
-       markers set both mappings exactly
-     - planned
+     - both front ends stop for 100 us in one second and return 20 us
+       apart, fe_up's edges 17 ns later and fe_dn's 17 ns earlier, so that
+       each provisional alignment is one sample off: the damaged second's
+       flags and counts, the next marker setting both mappings exactly,
+       every later map bit for bit
+     - pass (each stream's offset shown by runs with one move alone,
+       ``tb/README.rst`` section 8.3)
+   * - directed/runt_worst_case
+     - R3, S1
+     - a runt on fe_up and a lost fe_dn pulse, both confirmed by the
+       one-slot tolerance: every map bit for bit, and every unflagged map
+       within one slot between its direct and reflected deviations
+     - listed miss: tags 4 and 5 show the streams two slots apart without
+       a flag, as section 6.5 derives
    * - PLL relock overshoot
      - S5
      - configuration and second count kept, PLL domains reset and reloaded
@@ -2520,6 +2531,28 @@ yet.
        while the stream is lost, SNAP_STATUS 0x0F, reflected words exact,
        maps as directed/fe_up_stop
      - pass
+   * - directed/snap_cancel
+     - --
+     - a write of 0 to SNAP_CONTROL[0] before the boundary and 50 us into
+       a capture: SNAP_CONTROL and SNAP_STATUS zero at once, nothing
+       written by the first, the second's words kept up to the cut and
+       none written after it, a new arm captured whole, a cancel after
+       done changing nothing; all 8,192 words against the model
+     - pass
+   * - directed/snap_arm_at_boundary
+     - --
+     - arms whose WRITE ends 0.6 us before and after their boundaries
+       (captured, missed) and 50 ns before and after (either outcome, each
+       whole and consistent with SNAP_CONTROL); all 8,192 words after each
+     - pass; the arm 50 ns before was captured and the one 50 ns after
+       missed
+   * - directed/snap_read_collision
+     - F9
+     - READs of four words every 2 us, each meeting the capture's write of
+       its first word: a word served within 0.4 us of its write is
+       undefined, every other word old or new by its time, all words of
+       the new capture after done
+     - pass (102 undefined words, of which 51 read old and 51 new)
 
 17.3 Release checks
 -------------------
