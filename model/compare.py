@@ -17,13 +17,16 @@ from irc_model.correlator import Beam
 from irc_model.faults import FRONT_ENDS, LOSS_SEEN_NS, PPS_GUARD_NS, RETURN_SEEN_NS, FaultPlan
 from irc_model.hexio import read_words
 from irc_model.host import BOUNDARY_OFFSET
-from irc_model.maps import flag_names
+from irc_model.maps import FLAG_ANY, FLAG_INVALID, FLAG_SATURATED, FLAG_SRAM_DROP, flag_names
 from irc_model.snapshot import (CONTROL_ARMED, CONTROL_DONE, CONTROL_MISSED, REFLECTED_OFFSET, SNAP_SLOTS,
                                 SNAP_WORDS, first_index)
 
 FLAGS_WORD = 2
 MARKER_WORD = 7
 REQUIRED_SLOTS = 1
+
+# Flags that report the data alone and excuse no misalignment.
+DATA_FLAGS = 1 << FLAG_ANY | 1 << FLAG_INVALID | 1 << FLAG_SRAM_DROP | 1 << FLAG_SATURATED
 
 
 # ---------------------------------------------------------------- fault plan
@@ -106,11 +109,12 @@ def signed_field(value):
 
 
 def check_alignment(output, seconds, stream=sys.stdout):
-    """(passed, failed) of the requirement of one sample on every unflagged map.
+    """(passed, failed) of the requirement of one sample on the maps without an alignment flag.
 
-    A map with no flag must not show its direct and reflected marker
-    deviations (header word 7) more than one slot apart, because each
-    deviation is the offset of that stream's held mapping from its marker.
+    A map with no alignment flag must not show its direct and reflected
+    marker deviations (header word 7) more than one slot apart, because
+    each deviation is the offset of that stream's held mapping from its
+    marker. INVALID, SRAM_DROP and SATURATED do not count as such flags.
     """
     passed = failed = 0
     output = Path(output)
@@ -120,13 +124,13 @@ def check_alignment(output, seconds, stream=sys.stdout):
             if not path.exists():
                 continue
             words = read_words(path)
-            if len(words) != MAP_WORDS or int(words[FLAGS_WORD]) != 0:
+            if len(words) != MAP_WORDS or int(words[FLAGS_WORD]) & ~DATA_FLAGS:
                 continue
             direct = signed_field(int(words[MARKER_WORD]) & 3)
             reflected = signed_field((int(words[MARKER_WORD]) >> 2) & 3)
             if abs(reflected - direct) > REQUIRED_SLOTS:
                 failed += 1
-                print(f"FAIL alignment track {track} tag {tag}: no flag, direct deviation {direct:+d} and reflected "
+                print(f"FAIL alignment track {track} tag {tag}: no alignment flag, direct deviation {direct:+d} and reflected "
                       f"deviation {reflected:+d} leave the streams {abs(reflected - direct)} slots apart, against "
                       f"the requirement of {REQUIRED_SLOTS}", file=stream)
             else:
@@ -542,7 +546,8 @@ def main():
     try:
         passed, failed = compare(args.case, args.output, args.max_report, args.workers)
         aligned, misaligned = check_alignment(args.output, Case(args.case).seconds)
-        print(f"alignment: {aligned} unflagged maps within {REQUIRED_SLOTS} slot, {misaligned} beyond")
+        print(f"alignment: {aligned} maps without an alignment flag within {REQUIRED_SLOTS} slot, {misaligned} "
+              f"beyond")
         failed += misaligned
         snapshot_passed, snapshot_failed = compare_snapshots(args.case, args.output, args.max_report)
         passed += snapshot_passed
