@@ -2476,8 +2476,9 @@ yet.
    * - directed/runt_worst_case
      - R3, S1
      - a runt on fe_up and a lost fe_dn pulse, both confirmed by the
-       one-slot tolerance: every map bit for bit, and every unflagged map
-       within one slot between its direct and reflected deviations
+       one-slot tolerance: every map bit for bit, and every map without an
+       alignment flag within one slot between its direct and reflected
+       deviations (a check of every case)
      - listed miss: tags 4 and 5 show the streams two slots apart without
        a flag, as section 6.5 derives
    * - PLL relock overshoot
