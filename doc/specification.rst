@@ -600,7 +600,7 @@ marker after a provisional
 alignment
 runt edge (a sample captured twice)  +1 from the repeated sample on
 gap of g pulses, shorter than the    -g from the first lost sample
-monitor's 387 ns (g up to 15)
+monitor's 387 ns (about 15 pulses)
 marker of a locked stream with       kept, the lock is confirmed and no flag
 slip -1, 0 or +1                     is raised
 marker with a larger slip            set to 0, the ending second is flagged
