@@ -590,25 +590,25 @@ direct index n - (w + k), so the delay that the pair really has is
 w + k + u - v, and the bin is off by E = u - v samples. The requirement
 allows one sample.
 
-The rules of sections 6.2 and 14.1 give the slips in the following table.
+A marker sets its stream's mapping at acquisition, at re-acquisition and
+as the first marker after a provisional alignment. The rules of sections
+6.2 and 14.1 give the slips in the following table.
 
-===================================  ==========================================
-Event                                Slip of the stream
-===================================  ==========================================
-acquisition, re-acquisition, first   set to 0 at the marker
-marker after a provisional
-alignment
-runt edge (a sample captured twice)  +1 from the repeated sample on
-gap of g pulses, shorter than the    -g from the first lost sample
-monitor's 387 ns (about 15 pulses)
-marker of a locked stream with       kept, the lock is confirmed and no flag
-slip -1, 0 or +1                     is raised
-marker with a larger slip            set to 0, the ending second is flagged
-                                     REACQUIRED
-provisional alignment after a        -1, 0 or +1 until the next marker, every
-clock loss                           second that uses it is flagged
-                                     PROVISIONAL
-===================================  ==========================================
+==========================================  ===================================
+Event                                       Slip of the stream
+==========================================  ===================================
+marker that sets the mapping                0
+runt edge, a sample captured twice          +1 from the repeated sample on
+gap of g pulses below the monitor's limit   -g from the first lost sample (387
+                                            ns, about 15 pulses)
+marker of a locked stream, slip within one  kept, the lock is confirmed and no
+                                            flag is raised
+marker of a locked stream, larger slip      0, the ending second is flagged
+                                            REACQUIRED
+provisional alignment after a clock loss    -1, 0 or +1 until the next marker,
+                                            every second that uses it is
+                                            flagged PROVISIONAL
+==========================================  ===================================
 
 A second without a flag therefore starts and ends with each slip between
 -1 and +1. With at most one clock event per stream between two markers, the
