@@ -454,8 +454,8 @@ The following table lists the faults found.
        words can be returned.
      - low
      - Specification section 3.5 and interface section 3.2 say that such a
-       word is undefined and keep the rule that the host reads after done.
-       Interface section 6 still gives the old wording.
+       word is undefined and keep the rule that the host reads after done,
+       and interface section 6 gives the same rule.
      - directed/snap_read_collision (a word served within 0.4 us of its
        write is undefined and not compared, every other word old or new by
        its time, all words exact after done; in simulation the inferred
