@@ -116,7 +116,8 @@ synth:
 	$(STAGE) build/stamps/synth "$(RTL) $(DATA) syn/synth.ys build/synth/files.f" build/synth/irc_top_yosys.json \
 	  yosys -q -l build/synth/synth.log -s syn/synth.ys
 	$(STAGE) build/stamps/pack_registers "build/synth/irc_top_yosys.json scripts/pack_registers.py" build/synth/irc_top.json \
-	  python3 scripts/pack_registers.py build/synth/irc_top_yosys.json build/synth/irc_top.json build/synth/pack_registers.md
+	  python3 scripts/pack_registers.py --skip ebr build/synth/irc_top_yosys.json build/synth/irc_top.json \
+	  build/synth/pack_registers.md
 
 # the same image with its units kept apart (runs/pnr-3/record.md; outside CI)
 synth-hier:

@@ -1348,12 +1348,19 @@ Yosys maps every block RAM at REGMODE NOREG and every multiplier without
 its registers. A NOREG read costs 4.26 ns from the clock to the EBR output
 and a product 3.07 ns from the multiplier inputs, against 0.72 ns and
 0.58 ns when the block's own registers are used (speed grade 8 timing
-database). ``make synth`` therefore passes the netlist through
-``scripts/pack_registers.py``, which moves a register that the RTL already
-places directly after a read port, in front of a multiplier operand or
-after its product into the block, with its clock enable. A flip-flop with a
+database). ``scripts/pack_registers.py`` moves a register that the RTL
+already places directly after a read port, in front of a multiplier operand
+or after its product into the block, with its clock enable. A flip-flop with a
 set/reset, a second load (a module port included) or a clock of the other
 polarity stays in the fabric, and so does a 36-bit memory with two clocks.
+No latency changes, so the RTL, the model comparison and the netlist
+simulation see the same cycles. ``make synth`` folds the multiplier
+registers only (``--skip ebr``): on the netlist of commit 121750f that is
+128 operand and 72 product registers of the 72 multipliers, 4,640 of
+55,540 flip-flops. Folding the 115 EBR read ports as well (2,360 more
+flip-flops) left 17 to 34% of the block RAMs overlapping in the static
+placer's spreading on every seed tried, where the netlist with the
+multipliers alone spread them fully (``runs/pnr-5/record.md``).
 The step is tested by ``tb/unit/pack`` (in ``make unit``), which simulates
 a probe's netlist before and after the step side by side. No latency changes, so the RTL, the model comparison and
 the netlist simulation see the same cycles. On the netlist of commit
