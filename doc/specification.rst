@@ -990,13 +990,14 @@ Power detection, 1 s accumulators       4      pre-shift 0 to 31, 18-bit     sat
                                                                                                      which a map of tag 0 skips
                                                                                                      (section 13.2)
 Delay and Doppler steering              4      40-bit tau and rho, 32-bit    rounding (tau + 2^15)   one interval ahead of use;
-                                               f, 18-bit window start        >> 16, window clamped   eleven cycles per evaluation
+                                               f, 18-bit window start        >> 16, window clamped   twelve cycles per evaluation
                                                                              to 0 to 160,000, state  (eight model words, read from
-                                                                             wraps (section 4.1)     the store only at a latch,
-                                                                                                     round and advance, subtract
-                                                                                                     the lead, clamp); an
-                                                                                                     evaluation that arrives during
-                                                                                                     one follows it
+                                                                             wraps (section 4.1)     the store only at a latch
+                                                                                                     into a word register, round
+                                                                                                     and advance from registered
+                                                                                                     sums, subtract the lead,
+                                                                                                     clamp); an evaluation that
+                                                                                                     arrives during one follows it
 PPS tagging and raw snapshot            1      32-bit second count, 64 bits  none                    PPS to boundary 32 slots;
                                                per snapshot slot, 4,096                              snapshot word written one
                                                slots, 13-bit read address                            corr_clk cycle after its

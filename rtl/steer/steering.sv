@@ -92,13 +92,14 @@ module steering
     assign store_word = store[store_read];
 
     // ------------------------------------------------------------ evaluation stages
-    // stage[0] to stage[7] read model words 0 to 7, stage[8] rounds the
-    // delay and advances the state, stage[9] subtracts the lead and
-    // stage[10] clamps. An evaluation that arrives while one runs starts
-    // when it ends, which is still within the slot's interval.
-    (* keep *) logic [10:0] stage;
+    // stage[0] to stage[7] read model words 0 to 7 into a register, stage[1]
+    // to stage[8] load them, stage[9] rounds the delay and advances the
+    // state, stage[10] subtracts the lead and stage[11] clamps. An
+    // evaluation that arrives while one runs starts when it ends, which is
+    // still within the slot's interval.
+    (* keep *) logic [11:0] stage;
     logic        start, busy, defer, again, again_latch, loading;
-    logic        latch_now, taking, clearing;
+    logic        latch_now, load, clearing;
 
     assign busy    = stage != '0;
     assign start   = !busy && (evaluate || again || clearing);
@@ -164,10 +165,10 @@ module steering
         stage       <= '0;
         again       <= 1'b0;
         again_latch <= 1'b0;
-        taking      <= 1'b0;
+        load        <= 1'b1;
         clearing    <= 1'b1;
       end else begin
-        stage <= {stage[9:0], start};
+        stage <= {stage[10:0], start};
 
         if (defer) begin
           again       <= 1'b1;
@@ -176,10 +177,11 @@ module steering
           again <= 1'b0;
         end
 
+        // a pass loads the store's words at a latch and zeros while clearing
         if (start)
-          taking <= !clearing && latch_now && pending_new;
+          load <= clearing || (latch_now && pending_new);
 
-        if (stage[10])
+        if (stage[11])
           clearing <= 1'b0;
       end
 
@@ -193,36 +195,68 @@ module steering
     assign store_read = {pending_bank, word_index};
 
     // model state
-    logic signed [39:0] tau, rho;
-    logic signed [31:0] doppler, accel, doppler_rate;
+    // The store word is registered before it loads a field, and the three
+    // sums are registered every cycle, so each state register takes either
+    // a registered word or a registered sum. The sums of the cycle before
+    // the advance see every field of a latch already loaded.
+    logic signed [39:0] tau, rho, tau_sum, rho_sum;
+    logic signed [31:0] doppler, accel, doppler_rate, doppler_sum;
     logic        [17:0] lead;
     logic        [15:0] sequence_number;
     logic        [31:0] word;
-    logic               load;
 
-    assign word = clearing ? 32'h0 : store_word;
-    assign load = taking || clearing;
+    always_ff @(posedge corr_clk)
+      word <= clearing ? 32'h0 : store_word;
 
     always_ff @(posedge corr_clk) begin
-      if (load) begin
-        if (stage[0]) tau[31:0]       <= word;
-        if (stage[1]) begin
-          tau[39:32]      <= word[7:0];
-          sequence_number <= word[31:16];
-        end
-        if (stage[2]) rho[31:0]       <= word;
-        if (stage[3]) rho[39:32]      <= word[7:0];
-        if (stage[4]) accel           <= word;
-        if (stage[5]) doppler         <= word;
-        if (stage[6]) doppler_rate    <= word;
-        if (stage[7]) lead            <= word[17:0];
+      tau_sum     <= tau + rho;
+      rho_sum     <= rho + 40'(accel);
+      doppler_sum <= doppler + doppler_rate;
+    end
+
+    // advance enables
+    // Each state register and the output stage take their own copy of
+    // stage[9], so no enable drives more than about eighty loads.
+    (* keep *) logic advance_tau, advance_rho, advance_doppler, advance_result;
+
+    (* keep *)
+    always_ff @(posedge corr_clk or posedge track_reset)
+      if (track_reset) begin
+        advance_tau     <= 1'b0;
+        advance_rho     <= 1'b0;
+        advance_doppler <= 1'b0;
+        advance_result  <= 1'b0;
+      end else begin
+        advance_tau     <= stage[8];
+        advance_rho     <= stage[8];
+        advance_doppler <= stage[8];
+        advance_result  <= stage[8];
       end
 
-      if (stage[8]) begin
-        tau     <= tau + rho;
-        rho     <= rho + 40'(accel);
-        doppler <= doppler + doppler_rate;
+    always_ff @(posedge corr_clk) begin
+      if (advance_tau) begin
+        tau <= tau_sum;
+      end else begin
+        if (load && stage[1]) tau[31:0]  <= word;
+        if (load && stage[2]) tau[39:32] <= word[7:0];
       end
+
+      if (advance_rho) begin
+        rho <= rho_sum;
+      end else begin
+        if (load && stage[3]) rho[31:0]  <= word;
+        if (load && stage[4]) rho[39:32] <= word[7:0];
+      end
+
+      if (advance_doppler)
+        doppler <= doppler_sum;
+      else if (load && stage[6])
+        doppler <= word;
+
+      if (load && stage[2]) sequence_number <= word[31:16];
+      if (load && stage[5]) accel           <= word;
+      if (load && stage[7]) doppler_rate    <= word;
+      if (load && stage[8]) lead            <= word[17:0];
     end
 
     // window start
@@ -240,14 +274,14 @@ module steering
     // window. The delay line samples the result only at the first slot of
     // the next interval.
     always_ff @(posedge corr_clk) begin
-      if (stage[8]) begin
+      if (advance_result) begin
         rounded        <= 25'($signed(tau[39:16])) + 25'(tau[15]);
         result.doppler <= doppler;
         result.seq_num <= sequence_number;
       end
-      if (stage[9])
-        offset <= 26'(rounded) - $signed({8'd0, lead});
       if (stage[10])
+        offset <= 26'(rounded) - $signed({8'd0, lead});
+      if (stage[11])
         result.window <= window;
     end
 
