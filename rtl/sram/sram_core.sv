@@ -129,18 +129,13 @@ module sram_core
   sample_t [3:0] slot_refl;
   steer_t [3:0]  steer_sample, slot_steer;
   logic          slot_interval;
-  logic [3:0][17:0] slot_window;
-  logic [3:0]    window_set;
+  logic [3:0][17:0] slot_window, window_held;
+  logic [3:0]    window_take, window_seen;
   logic          group_end;
   logic          realign_all;
 
   assign interval_start = timeline.strobe && timeline.slot == 8'd0 && timeline.first_block;
 
-  // The steering value of an interval is taken in the strobe cycle of its
-  // first slot, because the steering unit moves on right after it. Every
-  // strobe samples it, so that the wide registers behind it load from a
-  // registered condition. The window, the top field of steer_t, is taken
-  // directly for the readers.
   always_ff @(posedge corr_clk or posedge input_rst)
     if (input_rst) begin
       slot_strobe   <= 1'b0;
@@ -152,29 +147,43 @@ module sram_core
       group_end     <= direct_strobe && direct_slot[1:0] == 2'd3;
     end
 
-  // The first strobe after a reset clears the unreset windows.
+  // The input registers load on every cycle, not only on the strobe,
+  // because every reader of them looks only in the cycle after a strobe.
+  // That keeps direct_strobe off some 450 enables.
+  always_ff @(posedge corr_clk) begin
+    steer_sample  <= {steer_next[3], steer_next[2], steer_next[1], steer_next[0]};
+    slot_low      <= direct_slot[19:0];
+    slot_realign  <= direct_realign;
+    slot_direct   <= direct;
+    slot_timeline <= timeline;
+    slot_refl     <= reflected;
+  end
+
+  // windows
+  // The steering value of an interval is taken in the strobe cycle of its
+  // first slot, because the steering unit moves on after it. A track holds
+  // its window from the cycle after that slot's strobe, and in that cycle
+  // the readers take it from the sample instead. Until the first interval
+  // after a reset the window is zero.
   for (genvar track = 0; track < 4; track++) begin : g_window
     (* keep *)
     always_ff @(posedge corr_clk or posedge input_rst)
-      if (input_rst)          window_set[track] <= 1'b0;
-      else if (direct_strobe) window_set[track] <= 1'b1;
-  end
-
-  always_ff @(posedge corr_clk)
-    if (direct_strobe) begin
-      for (int track = 0; track < 4; track++) begin
-        steer_sample[track] <= steer_next[track];
-        if (interval_start)
-          slot_window[track] <= steer_next[track][$bits(steer_t)-1 -: 18];
-        else if (!window_set[track])
-          slot_window[track] <= '0;
+      if (input_rst) begin
+        window_take[track] <= 1'b0;
+        window_seen[track] <= 1'b0;
+      end else begin
+        window_take[track] <= direct_strobe && interval_start;
+        if (window_take[track])
+          window_seen[track] <= 1'b1;
       end
-      slot_low      <= direct_slot[19:0];
-      slot_realign  <= direct_realign;
-      slot_direct   <= direct;
-      slot_timeline <= timeline;
-      slot_refl     <= reflected;
-    end
+
+    always_ff @(posedge corr_clk)
+      if (window_take[track])
+        window_held[track] <= steer_sample[track].window;
+
+    assign slot_window[track] = window_take[track] ? steer_sample[track].window :
+                                window_seen[track] ? window_held[track] : '0;
+  end
 
   // The first slot after the path becomes ready is the realignment of all
   // four readers.
