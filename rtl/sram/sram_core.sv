@@ -127,8 +127,7 @@ module sram_core
   sample_t [3:0] slot_direct;
   timeline_t     slot_timeline;
   sample_t [3:0] slot_refl;
-  steer_t [3:0]  steer_sample, slot_steer;
-  logic          slot_interval;
+  steer_t [3:0]  steer_sample;
   logic [3:0][17:0] slot_window, window_held;
   logic [3:0]    window_take, window_seen;
   logic          group_end;
@@ -139,11 +138,9 @@ module sram_core
   always_ff @(posedge corr_clk or posedge input_rst)
     if (input_rst) begin
       slot_strobe   <= 1'b0;
-      slot_interval <= 1'b0;
       group_end     <= 1'b0;
     end else begin
       slot_strobe   <= direct_strobe;
-      slot_interval <= direct_strobe && interval_start;
       group_end     <= direct_strobe && direct_slot[1:0] == 2'd3;
     end
 
@@ -473,20 +470,13 @@ module sram_core
   sample_t [2:0][3:0] out_refl;
   logic [2:0]    out_strobe;
   logic          out_interval, out_second;
-  logic          steer_write, steer_read;
-  logic [1:0]    steer_waiting;
+
+  assign out_interval = out_strobe[1] && out_timeline[1].strobe
+                        && out_timeline[1].slot == 8'd0 && out_timeline[1].first_block;
 
   always_ff @(posedge corr_clk or posedge corr_rst[0])
-    if (corr_rst[0]) begin
-      out_interval <= 1'b0;
-      out_second   <= 1'b0;
-    end else begin
-      out_interval <= out_strobe[1] && out_timeline[1].strobe
-                      && out_timeline[1].slot == 8'd0 && out_timeline[1].first_block;
-      out_second   <= out_strobe[1] && out_timeline[1].strobe
-                      && out_timeline[1].slot == 8'd0 && out_timeline[1].first_block
-                      && out_timeline[1].first_interval;
-    end
+    if (corr_rst[0]) out_second <= 1'b0;
+    else             out_second <= out_interval && out_timeline[1].first_interval;
 
   // Of the outputs only the strobe is reset, and it lasts one cycle.
   logic [$bits(timeline_t)-2:0] track_fields;
@@ -523,51 +513,78 @@ module sram_core
       end
   end
 
+  // ==========================================================================
+  // Steering queue
+  // ==========================================================================
   // Steering values wait for their interval to reach the output. A restart
   // can follow an interval start by fewer than LATENCY slots, so up to two
   // wait: the newest in slot_steer and the one before it in steer_held.
-  steer_t [3:0] steer_held;
+  //
+  // The 264 bits are cut into ten parts of at most 27. Each part keeps its
+  // own copy of the write and read flags and of the count of waiting
+  // values, under the queue's names, so no enable or select drives more
+  // than 27 loads. The count of part 0 stands for the queue's count. The
+  // output is reset, since it stays in use until an interval, and each pair
+  // of parts has its own reset copy.
+  localparam int STEER_BITS = 4 * $bits(steer_t);
+  localparam int STEER_PART = 27;
 
-  assign steer_write = slot_interval;
-  assign steer_read  = out_interval;
+  logic [STEER_BITS-1:0] steer_in, slot_steer, steer_held, steer_out;
 
-  always_ff @(posedge corr_clk or posedge corr_rst[0])
-    if (corr_rst[0])
-      steer_waiting <= '0;
-    else
-      case ({steer_read, steer_write})
-        2'b10:   steer_waiting <= {1'b0, steer_waiting[1]};
-        2'b01:   steer_waiting <= {steer_waiting[0], 1'b1};
-        default: ;
-      endcase
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0] steer_waiting;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  // The steering output is reset, since it stays in use until an interval.
-  // Its 264 bits are cut into five parts, each with its own reset copy.
-  logic [263:0] steer_next_out, steer_out;
+  assign steer_waiting = g_steer_part[0].steer_waiting;
 
   for (genvar track = 0; track < 4; track++) begin : g_steer
-    assign steer_next_out[66 * track +: 66] = steer_waiting[1] ? steer_held[track] : slot_steer[track];
-    assign track_steer[track] = steer_out[66 * track +: 66];
-
-    always_ff @(posedge corr_clk) begin
-      if (steer_write)
-        slot_steer[track] <= steer_sample[track];
-      if (steer_write && steer_waiting[0] && !(steer_read && !steer_waiting[1]))
-        steer_held[track] <= slot_steer[track];
-    end
+    assign steer_in[$bits(steer_t) * track +: $bits(steer_t)] = steer_sample[track];
+    assign track_steer[track] = steer_out[$bits(steer_t) * track +: $bits(steer_t)];
   end
 
-  for (genvar part = 0; part < 5; part++) begin : g_steer_out
-    localparam int LOW  = 53 * part;
-    localparam int HIGH = (part == 4) ? 263 : LOW + 52;
+  for (genvar part = 0; part < 10; part++) begin : g_steer_part
+    localparam int LOW  = STEER_PART * part;
+    localparam int HIGH = (part == 9) ? STEER_BITS - 1 : LOW + STEER_PART - 1;
 
-    logic [HIGH-LOW:0] value;
+    /* verilator lint_off VARHIDDEN */
+    (* keep *) logic       steer_write, steer_read;
+    (* keep *) logic [1:0] steer_waiting;
+    /* verilator lint_on VARHIDDEN */
+    logic [HIGH-LOW:0]     value;
 
     assign steer_out[HIGH:LOW] = value;
 
-    always_ff @(posedge corr_clk or posedge corr_rst[11 + part])
-      if (corr_rst[11 + part]) value <= '0;
-      else if (steer_read)     value <= steer_next_out[HIGH:LOW];
+    (* keep *)
+    always_ff @(posedge corr_clk or posedge input_rst)
+      if (input_rst) steer_write <= 1'b0;
+      else           steer_write <= direct_strobe && interval_start;
+
+    (* keep *)
+    always_ff @(posedge corr_clk or posedge corr_rst[11 + part / 2])
+      if (corr_rst[11 + part / 2]) begin
+        steer_read    <= 1'b0;
+        steer_waiting <= '0;
+      end else begin
+        steer_read <= out_interval;
+        case ({steer_read, steer_write})
+          2'b10:   steer_waiting <= {1'b0, steer_waiting[1]};
+          2'b01:   steer_waiting <= {steer_waiting[0], 1'b1};
+          default: ;
+        endcase
+      end
+
+    always_ff @(posedge corr_clk) begin
+      if (steer_write)
+        slot_steer[HIGH:LOW] <= steer_in[HIGH:LOW];
+      if (steer_write && steer_waiting[0] && !(steer_read && !steer_waiting[1]))
+        steer_held[HIGH:LOW] <= slot_steer[HIGH:LOW];
+    end
+
+    always_ff @(posedge corr_clk or posedge corr_rst[11 + part / 2])
+      if (corr_rst[11 + part / 2])
+        value <= '0;
+      else if (steer_read)
+        value <= steer_waiting[1] ? steer_held[HIGH:LOW] : slot_steer[HIGH:LOW];
   end
 
   // ==========================================================================
