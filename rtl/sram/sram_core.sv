@@ -77,6 +77,7 @@ module sram_core
   logic       running;
   logic [1:0] running_sync;
   logic       ready, ready_seen, path_flush;
+  logic [3:0] ready_track;
   logic       overflow;
   logic       stray;
   logic       sram_stopped;
@@ -110,6 +111,15 @@ module sram_core
     else               running_sync <= {running_sync[0], running};
 
   assign ready = running_sync[1];
+
+  // Each reader takes its own copy of the ready level, which enables its
+  // request buffer and clears its held words.
+  for (genvar track = 0; track < 4; track++) begin : g_ready
+    (* keep *)
+    always_ff @(posedge corr_clk or posedge corr_path_rst[2])
+      if (corr_path_rst[2]) ready_track[track] <= 1'b0;
+      else                  ready_track[track] <= running_sync[0];
+  end
 
   always_ff @(posedge corr_clk or posedge corr_rst[0])
     if (corr_rst[0]) ready_seen <= 1'b0;
@@ -238,12 +248,12 @@ module sram_core
     sram_reader #(.ENTRY_LOG2(ENTRY_LOG2)) reader (
       .clk            (corr_clk),
       .rst            (corr_rst[1 + track]),
-      .path_ready     (ready),
+      .path_ready     (ready_track[track]),
       .path_flush     (path_flush),
       .slot_strobe    (slot_strobe),
       .slot_base      (slot_low - 20'd512),
       .window         (slot_window[track]),
-      .realign        (slot_realign[track] || realign_all || !ready),
+      .realign        (slot_realign[track] || realign_all || !ready_track[track]),
       .slot_entry     (info_entry[track]),
       .slot_first     (info_first[track]),
       .slot_lane      (info_lane[track]),
@@ -275,53 +285,56 @@ module sram_core
   // least two cycles before any read pushed after it, so the controller
   // never sees the read first. A request that finds the read queue full
   // waits, and a reader whose buffer is full refuses its next request.
-  logic        write_pushed;
-  logic        blackout;
-  logic [1:0]  turn;
+  logic        push_open;
+  logic [3:0]  turn_track;
+  logic [19:0] turn_request;
   logic        grant;
   logic        push_held;
   logic [19:0] push_request;
   logic [4:0]  read_space;
-  logic        read_room;
   logic        read_push;
 
+  // A held request moves on outside the blackout of a write group's two
+  // cycles and with room in the read queue. The room is registered, so it
+  // leaves room for the push of the current cycle, and the blackout is
+  // registered with it, so each reader's issue comes from registers alone.
   always_ff @(posedge corr_clk or posedge corr_rst[0])
-    if (corr_rst[0]) write_pushed <= 1'b0;
-    else             write_pushed <= group_end;
+    if (corr_rst[0]) push_open <= 1'b0;
+    else             push_open <= ready && read_space > 5'd1 && !group_end
+                                  && !(direct_strobe && direct_slot[1:0] == 2'd3);
 
-  assign blackout  = group_end || write_pushed;
-  assign read_push = push_held && !blackout && read_room;
-  assign grant     = request_valid[turn] && (!push_held || read_push);
+  assign read_push = push_held && push_open;
+  assign grant     = |request_issue;
 
-  always_comb begin
-    request_issue = '0;
-    request_issue[turn] = grant;
+  for (genvar track = 0; track < 4; track++) begin : g_issue
+    assign request_issue[track] = turn_track[track] && request_valid[track]
+                                  && (!push_held || push_open);
   end
 
   // The scan runs from the release edge of corr_rst_n itself, so its phase
-  // against the slots is the same as before the reset copies.
+  // against the slots is the same as before the reset copies. The turn is
+  // a one-hot ring, so each reader has its own flip-flop of it.
+  (* keep *)
   always_ff @(posedge corr_clk or posedge input_rst)
-    if (input_rst) turn <= '0;
-    else           turn <= turn + 1'b1;
+    if (input_rst) turn_track <= 4'b0001;
+    else           turn_track <= {turn_track[2:0], turn_track[3]};
 
   always_ff @(posedge corr_clk or posedge corr_rst[0])
-    if (corr_rst[0]) begin
-      push_held <= 1'b0;
-      read_room <= 1'b0;
-    end else begin
-      if (!ready)
-        push_held <= 1'b0;
-      else if (grant)
-        push_held <= 1'b1;
-      else if (read_push)
-        push_held <= 1'b0;
-      // registered, so it leaves room for the push of the current cycle
-      read_room <= ready && read_space > 5'd1;
-    end
+    if (corr_rst[0])     push_held <= 1'b0;
+    else if (!ready)     push_held <= 1'b0;
+    else if (grant)      push_held <= 1'b1;
+    else if (read_push)  push_held <= 1'b0;
+
+  always_comb begin
+    turn_request = '0;
+    for (int track = 0; track < 4; track++)
+      if (turn_track[track])
+        turn_request = turn_request | {2'(track), request_addr[track]};
+  end
 
   always_ff @(posedge corr_clk)
     if (grant)
-      push_request <= {turn, request_addr[turn]};
+      push_request <= turn_request;
 
   // ==========================================================================
   // Queues

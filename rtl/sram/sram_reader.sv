@@ -102,32 +102,45 @@ module sram_reader
 
   // ---------------------------------------------------------------- entry allocation
   // A slot reuses the word of the slot before it or asks for a new one, so
-  // a window step costs at most two new words in its first slot group.
+  // a window step costs at most two new words in its first slot group. The
+  // allocation is decided into a register, because it selects the request
+  // buffer's input.
   logic        hit_strobe;
   logic [17:0] hit_addr, last_addr;
   logic [1:0]  hit_lane;
-  logic        hit_valid, hit, hit_needed;
+  logic        hit_valid;
   logic        last_held;
   pointer_t    last_entry;
   pointer_t    alloc_ptr;
-  logic        allocate, issue;
+  logic        allocate, issue, request_new;
   logic [1:0]  buffer_used;
 
+  // The word compare is kept as nine two-bit compares, because synthesis
+  // otherwise chains it six LUTs deep.
+  (* keep *) logic [8:0] same_pair;
+
+  for (genvar pair = 0; pair < 9; pair++) begin : g_same
+    assign same_pair[pair] = stage_position[2 + 2 * pair +: 2] == last_addr[2 * pair +: 2];
+  end
+
   always_ff @(posedge clk or posedge rst)
-    if (rst) hit_strobe <= 1'b0;
-    else     hit_strobe <= stage_strobe;
+    if (rst) begin
+      hit_strobe <= 1'b0;
+      allocate   <= 1'b0;
+    end else begin
+      hit_strobe <= stage_strobe;
+      allocate   <= stage_strobe && stage_needed && !(last_held && &same_pair);
+    end
 
   always_ff @(posedge clk)
     if (stage_strobe) begin
-      hit_addr   <= stage_position[19:2];
-      hit_lane   <= stage_position[1:0];
-      hit_valid  <= stage_valid;
-      hit_needed <= stage_needed;
-      hit       <= last_held && stage_position[19:2] == last_addr;
+      hit_addr  <= stage_position[19:2];
+      hit_lane  <= stage_position[1:0];
+      hit_valid <= stage_valid;
     end
 
-  assign allocate = hit_strobe && !hit && hit_needed;
-  assign issue    = path_ready && !buffer_used[1];
+  assign issue       = path_ready && !buffer_used[1];
+  assign request_new = allocate && issue;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -163,7 +176,7 @@ module sram_reader
   logic [22:0]         await_list [ENTRIES];
 
   always_ff @(posedge clk)
-    if (allocate && issue)
+    if (request_new)
       await_list[list_tail[ENTRY_LOG2-1:0]] <= {alloc_ptr, hit_addr};
 
   // ---------------------------------------------------------------- request buffer
@@ -178,23 +191,23 @@ module sram_reader
     else if (!path_ready)
       buffer_used <= '0;
     else
-      case ({allocate && issue, request_issue})
+      case ({request_new, request_issue})
         2'b01:   buffer_used <= {1'b0, buffer_used[1]};
         2'b10:   buffer_used <= {buffer_used[0], 1'b1};
         default: ;
       endcase
 
+  // A new request goes to entry 0 when the buffer is empty or entry 0
+  // leaves in the same cycle, else to entry 1. An issue always finds entry
+  // 0 full, and a new request always finds entry 1 free, so entry 0 takes
+  // either the new address or entry 1.
   always_ff @(posedge clk)
-    if (path_ready)
-      case ({allocate && issue, request_issue})
-        2'b01: buffer_addr[0] <= buffer_addr[1];
-        2'b10: buffer_addr[buffer_used[0]] <= hit_addr;
-        2'b11: begin
-          buffer_addr[0] <= buffer_used[1] ? buffer_addr[1] : hit_addr;
-          buffer_addr[1] <= hit_addr;
-        end
-        default: ;
-      endcase
+    if (path_ready) begin
+      if (request_issue || (request_new && !buffer_used[0]))
+        buffer_addr[0] <= request_new ? hit_addr : buffer_addr[1];
+      if (request_new && buffer_used[0])
+        buffer_addr[1] <= hit_addr;
+    end
 
   // ---------------------------------------------------------------- responses
   // Responses return in issue order. Each is compared with the oldest
@@ -270,8 +283,8 @@ module sram_reader
       head_fresh   <= 1'b0;
       consumed_ptr <= '1;
     end else begin
-      head_fresh <= !(path_flush || pop || (allocate && issue && !await_open));
-      if (allocate && issue)
+      head_fresh <= !(path_flush || pop || (request_new && !await_open));
+      if (request_new)
         list_tail <= list_tail + 1'b1;
       if (path_flush)
         list_head <= list_tail;
