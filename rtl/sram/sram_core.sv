@@ -264,6 +264,8 @@ module sram_core
       .response_valid (response_valid[track]),
       .response_addr  (response_stage[53:36]),
       .response_word  (response_stage[35:0]),
+      .response_load  (!response_held || response_taken),
+      .response_next_addr (response_head[53:36]),
       .response_ready (response_ready[track]),
       .response_drop  (response_drop[track]),
       .response_stray (response_stray[track]),

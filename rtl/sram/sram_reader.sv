@@ -29,10 +29,12 @@ module sram_reader
   output logic [17:0]         request_addr,
   input  logic                request_issue,
 
-  // response
+  // response, and the address that the stage holds next cycle
   input  logic                response_valid,
   input  logic [17:0]         response_addr,
   input  logic [35:0]         response_word,
+  input  logic                response_load,
+  input  logic [17:0]         response_next_addr,
   output logic                response_ready,
   output logic                response_drop,
   output logic                response_stray,
@@ -216,32 +218,61 @@ module sram_reader
   // never land on a later request that shares its address. Any other
   // address means that a response was lost, after which no later one could
   // match, so it is reported as stray and the path is reset.
-  pointer_t    await_entry, consumed_ptr, consumed_gap;
-  logic [17:0] await_addr;
-  logic        await_open, await_late, match;
+  pointer_t    await_entry, consumed_ptr;
+  logic        await_open, open_held;
+  logic        same_held, gone_held, await_late;
   logic        head_fresh;
-  logic        take, fill, pop;
+  logic        take, match, fill, pop;
 
   logic [35:0]        word_table [ENTRIES];
   logic [ENTRIES-1:0] word_held;
 
-  // The oldest request is read from the list into a register. For one
+  // The oldest request is read from the list into registers. For one
   // cycle after the list head moves, or after a request enters an empty
-  // list, that register is stale and no response is taken.
-  always_ff @(posedge clk)
-    {await_entry, await_addr} <= await_list[list_head[ENTRY_LOG2-1:0]];
+  // list, they are stale and no response is taken.
+  logic [22:0] await_next;
 
-  assign await_open   = list_head != list_tail;
-  assign consumed_gap = consumed_ptr - await_entry;
-  assign await_late   = !consumed_gap[ENTRY_LOG2]
-                        || (use_strobe && use_first && use_entry == await_entry);
+  assign await_next = await_list[list_head[ENTRY_LOG2-1:0]];
+  assign await_open = list_head != list_tail;
+
+  always_ff @(posedge clk)
+    await_entry <= await_next[22:18];
+
+  // Two tests of a response are registered a cycle ahead from the values
+  // that the stage, the list head and the consumed pointer take next: the
+  // address compare with the oldest request, and whether its slot has been
+  // consumed. A response is taken only while head_fresh is set, and then
+  // the list is open exactly when it was in the cycle before, so the open
+  // test is registered as it stands. The use of the current cycle is read
+  // from the slot line's output register, whose block RAM stage is too
+  // slow to look at a cycle earlier.
+  pointer_t consumed_next, consumed_gap;
+
+  assign consumed_next = (use_strobe && use_first) ? use_entry : consumed_ptr;
+  assign consumed_gap  = consumed_next - await_next[22:18];
+
+  // Both address compares are kept as nine two-bit compares each, because
+  // synthesis otherwise chains them five LUTs deep after the list RAM.
+  (* keep *) logic [8:0] same_next, same_now;
+
+  for (genvar pair = 0; pair < 9; pair++) begin : g_match
+    assign same_next[pair] = response_next_addr[2 * pair +: 2] == await_next[2 * pair +: 2];
+    assign same_now[pair]  = response_addr[2 * pair +: 2] == await_next[2 * pair +: 2];
+  end
+
+  always_ff @(posedge clk) begin
+    same_held <= response_load ? &same_next : &same_now;
+    gone_held <= !consumed_gap[ENTRY_LOG2];
+    open_held <= await_open;
+  end
 
   // A word is written into the table a cycle after it is taken, and its
   // valid bit is also cleared at allocation. No response is therefore taken
   // in the cycle before an allocation.
   assign response_ready = !stage_strobe && head_fresh;
   assign take           = response_valid && response_ready;
-  assign match          = await_open && await_addr == response_addr;
+  assign match          = open_held && same_held;
+  assign await_late     = gone_held || (use_strobe && use_first && use_entry == await_entry);
   assign fill           = take && match && !await_late;
   assign pop            = take && match;
   assign response_drop  = take && !fill;
