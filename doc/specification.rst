@@ -809,9 +809,10 @@ Queue, buffer and pipeline data carry no reset. Control state, pointers,
 valid bits, counters, the held status, the steering output and the pad
 control levels keep theirs. The readers' word valid bits are the
 exception: they take no reset and are cleared synchronously while the
-path is not ready, which every corr reset also causes. The windows carry none either, and the first
-strobe after a reset clears them unless it starts an interval, so the
-readers use a window of zero until the first interval start.
+path is not ready, which every corr reset also causes. The held windows
+carry none either. A flag per track, which the reset clears, marks the
+first interval start after the release, and until then the readers use a
+window of zero.
 
 8 Host interface
 ================
