@@ -271,3 +271,147 @@ commit, so the sram_clk figure on the device is not known. The unit alone
 (`sram_delay`, pads included) was not synthesized again, so the table of
 section 2 is not updated.
 
+
+## 7 Control paths of the routed image
+
+The routed image of netlist R2 (commit 8d053a0, seed 4, 89.86 MHz) listed
+175 corr_clk endpoints of the delay line beyond 8.33 ns. Out of context
+the same logic met 160 MHz, because there the cells sit together; in the
+image each LUT level and each wide net carried one to three nanoseconds of
+routing. Four groups made up the list, and each was changed in its own
+commit.
+
+The input stage loaded 408 flip-flops (the slot samples, the timeline, the
+slot count and the 264-bit steering sample) with direct_strobe as their
+enable, which arrived at 9.45 ns on its own. Every reader of these
+registers looks only in the cycle after a strobe, so they now load on every
+cycle and take no enable (commit 24cb8ec). The windows took their enable
+and their first-strobe clear from the timeline's slot and first_block
+decode, four and three LUT levels with 72 loads, shared by synthesis with
+the steering unit's own decode (9.63 ns). Each track now registers the
+interval flag in a kept flip-flop, holds its window from the next cycle,
+and in that cycle the readers take the sampled window through one LUT. A
+per-track flag, which the reset clears, gives the window of zero until the
+first interval, so the windows still carry no reset.
+
+The steering queue's three enables each drove 264 to 268 flip-flops, one
+LUT deep for the held values (8.87 ns). The queue is now ten parts of at
+most 27 bits, each with kept copies of the write flag, the read flag and
+the count (commit f01fe06).
+
+Each reader's request buffer took its data select and enable through six
+and four LUT levels, because the allocation (reuse compare and look-ahead
+compare) and the scan's issue (turn decode, the scanned request, the push
+register, the write blackout and the queue room) met in its multiplexer.
+Between 13 and 18 bits of every reader arrived at 8.5 to 10.3 ns. The
+allocation is now a register, the turn a one-hot ring with one flip-flop
+per reader, the blackout and the queue room one registered push condition,
+and each reader has its own copy of the ready level (commit ee6f8ba).
+
+The first out-of-context run after these three commits failed: corr_clk
+reached 156.72 MHz on seed 1, on the response path that section 6 names as
+the worst. A response's drop and fill flags came from the response stage
+through the address compare with the oldest request, the open test and the
+late test, seven levels into the drop flag. Each reader now registers the
+address compare from the address that the stage holds next and the entry
+that the list head gives next, the consumed test from the next consumed
+pointer, and the open test as it stands (commit 46b88aa). A response is
+taken only while the list head register is fresh, and then the list was
+open in the cycle before exactly when it is open now, so all three are
+exact in every cycle in which a response can be taken. A first version
+also registered the compare with the slot in use from the slot line's
+block RAM word, and reached 149.14 MHz on seed 1 with that RAM's 4.10 ns
+clock-to-output in the path, so that compare stays in the cycle.
+
+Synthesis keeps the copies apart: the netlist holds ten write, read and
+count copies of the steering queue, four window flags, four turn
+flip-flops and four ready copies (one of them merged with the core's own
+ready register, which has the same input). Synthesis chained the 18-bit
+compares six LUTs deep, so they are kept as nine two-bit compares each.
+
+The runs used the synthesis command of section 1 with
+`rtl/sram/sram_reset_copies.sv` added, and nextpnr with `--threads 1` and
+the clock targets of `rtl/sram/ooc/clocks.py` (corr_clk 160 MHz, sram_clk
+178 MHz) in one run per seed. The logic levels come from
+`rtl/sram/ooc/logic_depth.py`, which counts the LUTs (a distributed RAM
+read and a carry chain count one each) between the last register and each
+flip-flop pin, on the same netlist. The following table gives the worst
+bit of reader 0 and of the shared registers, at commit 121750f (before)
+and 46b88aa (after).
+
+| Register                     | Pin | Levels before | Loads before | Levels after | Loads after |
+|------------------------------|-----|---------------|--------------|--------------|-------------|
+| slot_refl, slot_direct, slot_timeline, steer_sample | CE | 0 | 408 | no enable | - |
+| windows (slot_window, now window_held) | CE | 4 | 18 | 0 | 37 |
+| windows                      | LSR | 3             | 18           | no clear     | -           |
+| steer_held                   | CE  | 1             | 264          | 1            | 27          |
+| slot_steer                   | CE  | 0             | 268          | 0            | 31          |
+| steering output              | CE  | 0             | 268          | 0            | 31          |
+| buffer_addr                  | DI  | 6             | 5            | 2            | 4           |
+| buffer_addr                  | CE  | 4             | 18           | 2            | 19          |
+| reuse flag, now allocate     | DI  | 6             | 1            | 4            | 1           |
+| response drop (status event) | DI  | 6 to 7        | 1            | 5            | 1           |
+| fill flag                    | DI  | 5             | 2            | 4            | 2           |
+| address compare (new)        | DI  | -             | -            | 5            | 1           |
+
+The shell and unit synthesize to the cells of the following table.
+
+| Commit  | LUT4  | CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF | DP16KD |
+|---------|-------|-------|-----------------|------------|--------|
+| 121750f | 1,683 | 437   | 79              | 5,936      | 8      |
+| 46b88aa | 1,639 | 437   | 79              | 5,916      | 8      |
+
+The following table gives nextpnr's maximum frequency after routing, with
+the figures of section 6 (commit 7c7da7d, one run per clock and seed with
+`scripts/ooc.sh`) for comparison; the RTL of the unit did not change
+between 7c7da7d and 121750f.
+
+| Run                         | Clock    | Target MHz | Seed 1 | Seed 2 |
+|-----------------------------|----------|------------|--------|--------|
+| 7c7da7d                     | corr_clk | 160        | 169.0  | 169.9  |
+| 7c7da7d                     | sram_clk | 178        | 195.1  | 192.6  |
+| first run after ee6f8ba     | corr_clk | 160        | 156.7  | -      |
+| first run after ee6f8ba     | sram_clk | 178        | 181.3  | -      |
+| 46b88aa                     | corr_clk | 160        | 167.5  | 165.7  |
+| 46b88aa                     | sram_clk | 178        | 195.7  | 192.6  |
+
+Some lines from seed 1 at commit 46b88aa:
+
+```
+Info: Max frequency for clock 'corr_clk': 167.53 MHz (PASS at 160.00 MHz)
+Info: Max frequency for clock 'sram_clk': 195.69 MHz (PASS at 178.03 MHz)
+Info: Max delay posedge corr_clk -> posedge sram_clk: 1.92 ns
+Info: Max delay posedge sram_clk -> posedge corr_clk: 1.02 ns
+```
+
+The worst corr_clk path on both seeds now runs from the read queue's
+pointers through its full test into the write enable of its distributed
+RAM (5.97 ns on seed 1, 3.40 ns of it routing), which these commits did
+not change. The worst path of the first run after commit ee6f8ba was the
+response path of the fourth commit (6.38 ns, seven LUT levels).
+
+The tests of the following table ran on commit 46b88aa with
+`scripts/run_cases.py -j 2` (the top-level cases, every map compared with
+the model) and `tb/unit/sram/run.sh` (the unit tests).
+
+| Test                                   | Result                      |
+|----------------------------------------|-----------------------------|
+| main_path                              | pass, 16 of 16 maps         |
+| smoke                                  | pass, 12 of 12 maps         |
+| commit_latch                           | pass, 24 of 24 maps         |
+| delay_steps                            | pass, 12 of 12 maps         |
+| falling_delay                          | pass, 12 of 12 maps         |
+| pps_at_sample_edge                     | pass, 24 of 24 maps         |
+| reset_sram                             | pass, 16 of 16 maps         |
+| reset_corr                             | pass, 20 of 20 maps         |
+| SRAM unit tests                        | 17 passed, 0 failed         |
+| planted fault M05 in the unit tests    | caught by sram_steer_restart |
+
+Not checked: the full image was not synthesized or placed with these
+commits, so the routed figures of the listed paths are not known. The
+other top-level cases, the lag array tests, the coverage run and the
+four-state run were not run. Paths out of the response queue's read side
+(its empty test and pointer), the read queue's write side and the
+controller were not changed. The corr_rst_n inverter that resets the input
+stage and the request scan now loads 40 flip-flops instead of 25, below
+the limit of 64, and it is still driven by a LUT.
