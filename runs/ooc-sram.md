@@ -414,4 +414,9 @@ four-state run were not run. Paths out of the response queue's read side
 (its empty test and pointer), the read queue's write side and the
 controller were not changed. The corr_rst_n inverter that resets the input
 stage and the request scan now loads 40 flip-flops instead of 25, below
-the limit of 64, and it is still driven by a LUT.
+the limit of 64, and it is still driven by a LUT. Nine hunks of the unit
+tests' planted-fault list (`tb/unit/sram/faults.txt`: lifted_age_skew,
+ring_256, read_overtakes_write, untagged, no_realign, direct_realign,
+stale_entry and steering) name lines that these commits changed, so
+`tb/unit/sram/run.sh --faults` fails on them until the list follows the
+new text.
