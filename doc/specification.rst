@@ -889,9 +889,10 @@ Queue, buffer and pipeline data carry no reset. Control state, pointers,
 valid bits, counters, the held status, the steering output and the pad
 control levels keep theirs. The readers' word valid bits are the
 exception: they take no reset and are cleared synchronously while the
-path is not ready, which every corr reset also causes. The windows carry none either, and the first
-strobe after a reset clears them unless it starts an interval, so the
-readers use a window of zero until the first interval start.
+path is not ready, which every corr reset also causes. The held windows
+carry none either. A flag per track, which the reset clears, marks the
+first interval start after the release, and until then the readers use a
+window of zero.
 
 8 Host interface
 ================
@@ -1070,13 +1071,14 @@ Power detection, 1 s accumulators       4      pre-shift 0 to 31, 18-bit     sat
                                                                                                      which a map of tag 0 skips
                                                                                                      (section 13.2)
 Delay and Doppler steering              4      40-bit tau and rho, 32-bit    rounding (tau + 2^15)   one interval ahead of use;
-                                               f, 18-bit window start        >> 16, window clamped   eleven cycles per evaluation
+                                               f, 18-bit window start        >> 16, window clamped   twelve cycles per evaluation
                                                                              to 0 to 160,000, state  (eight model words, read from
-                                                                             wraps (section 4.1)     the store only at a latch,
-                                                                                                     round and advance, subtract
-                                                                                                     the lead, clamp); an
-                                                                                                     evaluation that arrives during
-                                                                                                     one follows it
+                                                                             wraps (section 4.1)     the store only at a latch
+                                                                                                     into a word register, round
+                                                                                                     and advance from registered
+                                                                                                     sums, subtract the lead,
+                                                                                                     clamp); an evaluation that
+                                                                                                     arrives during one follows it
 PPS tagging and raw snapshot            1      32-bit second count, 64 bits  none                    PPS to boundary 32 slots;
                                                per snapshot slot, 4,096                              snapshot word written one
                                                slots, 13-bit read address                            corr_clk cycle after its

@@ -77,6 +77,7 @@ module sram_core
   logic       running;
   logic [1:0] running_sync;
   logic       ready, ready_seen, path_flush;
+  logic [3:0] ready_track;
   logic       overflow;
   logic       stray;
   logic       sram_stopped;
@@ -111,6 +112,15 @@ module sram_core
 
   assign ready = running_sync[1];
 
+  // Each reader takes its own copy of the ready level, which enables its
+  // request buffer and clears its held words.
+  for (genvar track = 0; track < 4; track++) begin : g_ready
+    (* keep *)
+    always_ff @(posedge corr_clk or posedge corr_path_rst[2])
+      if (corr_path_rst[2]) ready_track[track] <= 1'b0;
+      else                  ready_track[track] <= running_sync[0];
+  end
+
   always_ff @(posedge corr_clk or posedge corr_rst[0])
     if (corr_rst[0]) ready_seen <= 1'b0;
     else             ready_seen <= ready;
@@ -127,54 +137,60 @@ module sram_core
   sample_t [3:0] slot_direct;
   timeline_t     slot_timeline;
   sample_t [3:0] slot_refl;
-  steer_t [3:0]  steer_sample, slot_steer;
-  logic          slot_interval;
-  logic [3:0][17:0] slot_window;
-  logic [3:0]    window_set;
+  steer_t [3:0]  steer_sample;
+  logic [3:0][17:0] slot_window, window_held;
+  logic [3:0]    window_take, window_seen;
   logic          group_end;
   logic          realign_all;
 
   assign interval_start = timeline.strobe && timeline.slot == 8'd0 && timeline.first_block;
 
-  // The steering value of an interval is taken in the strobe cycle of its
-  // first slot, because the steering unit moves on right after it. Every
-  // strobe samples it, so that the wide registers behind it load from a
-  // registered condition. The window, the top field of steer_t, is taken
-  // directly for the readers.
   always_ff @(posedge corr_clk or posedge input_rst)
     if (input_rst) begin
       slot_strobe   <= 1'b0;
-      slot_interval <= 1'b0;
       group_end     <= 1'b0;
     end else begin
       slot_strobe   <= direct_strobe;
-      slot_interval <= direct_strobe && interval_start;
       group_end     <= direct_strobe && direct_slot[1:0] == 2'd3;
     end
 
-  // The first strobe after a reset clears the unreset windows.
+  // The input registers load on every cycle, not only on the strobe,
+  // because every reader of them looks only in the cycle after a strobe.
+  // That keeps direct_strobe off some 450 enables.
+  always_ff @(posedge corr_clk) begin
+    steer_sample  <= {steer_next[3], steer_next[2], steer_next[1], steer_next[0]};
+    slot_low      <= direct_slot[19:0];
+    slot_realign  <= direct_realign;
+    slot_direct   <= direct;
+    slot_timeline <= timeline;
+    slot_refl     <= reflected;
+  end
+
+  // windows
+  // The steering value of an interval is taken in the strobe cycle of its
+  // first slot, because the steering unit moves on after it. A track holds
+  // its window from the cycle after that slot's strobe, and in that cycle
+  // the readers take it from the sample instead. Until the first interval
+  // after a reset the window is zero.
   for (genvar track = 0; track < 4; track++) begin : g_window
     (* keep *)
     always_ff @(posedge corr_clk or posedge input_rst)
-      if (input_rst)          window_set[track] <= 1'b0;
-      else if (direct_strobe) window_set[track] <= 1'b1;
-  end
-
-  always_ff @(posedge corr_clk)
-    if (direct_strobe) begin
-      for (int track = 0; track < 4; track++) begin
-        steer_sample[track] <= steer_next[track];
-        if (interval_start)
-          slot_window[track] <= steer_next[track][$bits(steer_t)-1 -: 18];
-        else if (!window_set[track])
-          slot_window[track] <= '0;
+      if (input_rst) begin
+        window_take[track] <= 1'b0;
+        window_seen[track] <= 1'b0;
+      end else begin
+        window_take[track] <= direct_strobe && interval_start;
+        if (window_take[track])
+          window_seen[track] <= 1'b1;
       end
-      slot_low      <= direct_slot[19:0];
-      slot_realign  <= direct_realign;
-      slot_direct   <= direct;
-      slot_timeline <= timeline;
-      slot_refl     <= reflected;
-    end
+
+    always_ff @(posedge corr_clk)
+      if (window_take[track])
+        window_held[track] <= steer_sample[track].window;
+
+    assign slot_window[track] = window_take[track] ? steer_sample[track].window :
+                                window_seen[track] ? window_held[track] : '0;
+  end
 
   // The first slot after the path becomes ready is the realignment of all
   // four readers.
@@ -232,12 +248,12 @@ module sram_core
     sram_reader #(.ENTRY_LOG2(ENTRY_LOG2)) reader (
       .clk            (corr_clk),
       .rst            (corr_rst[1 + track]),
-      .path_ready     (ready),
+      .path_ready     (ready_track[track]),
       .path_flush     (path_flush),
       .slot_strobe    (slot_strobe),
       .slot_base      (slot_low - 20'd512),
       .window         (slot_window[track]),
-      .realign        (slot_realign[track] || realign_all || !ready),
+      .realign        (slot_realign[track] || realign_all || !ready_track[track]),
       .slot_entry     (info_entry[track]),
       .slot_first     (info_first[track]),
       .slot_lane      (info_lane[track]),
@@ -248,6 +264,8 @@ module sram_core
       .response_valid (response_valid[track]),
       .response_addr  (response_stage[53:36]),
       .response_word  (response_stage[35:0]),
+      .response_load  (!response_held || response_taken),
+      .response_next_addr (response_head[53:36]),
       .response_ready (response_ready[track]),
       .response_drop  (response_drop[track]),
       .response_stray (response_stray[track]),
@@ -269,53 +287,56 @@ module sram_core
   // least two cycles before any read pushed after it, so the controller
   // never sees the read first. A request that finds the read queue full
   // waits, and a reader whose buffer is full refuses its next request.
-  logic        write_pushed;
-  logic        blackout;
-  logic [1:0]  turn;
+  logic        push_open;
+  logic [3:0]  turn_track;
+  logic [19:0] turn_request;
   logic        grant;
   logic        push_held;
   logic [19:0] push_request;
   logic [4:0]  read_space;
-  logic        read_room;
   logic        read_push;
 
+  // A held request moves on outside the blackout of a write group's two
+  // cycles and with room in the read queue. The room is registered, so it
+  // leaves room for the push of the current cycle, and the blackout is
+  // registered with it, so each reader's issue comes from registers alone.
   always_ff @(posedge corr_clk or posedge corr_rst[0])
-    if (corr_rst[0]) write_pushed <= 1'b0;
-    else             write_pushed <= group_end;
+    if (corr_rst[0]) push_open <= 1'b0;
+    else             push_open <= ready && read_space > 5'd1 && !group_end
+                                  && !(direct_strobe && direct_slot[1:0] == 2'd3);
 
-  assign blackout  = group_end || write_pushed;
-  assign read_push = push_held && !blackout && read_room;
-  assign grant     = request_valid[turn] && (!push_held || read_push);
+  assign read_push = push_held && push_open;
+  assign grant     = |request_issue;
 
-  always_comb begin
-    request_issue = '0;
-    request_issue[turn] = grant;
+  for (genvar track = 0; track < 4; track++) begin : g_issue
+    assign request_issue[track] = turn_track[track] && request_valid[track]
+                                  && (!push_held || push_open);
   end
 
   // The scan runs from the release edge of corr_rst_n itself, so its phase
-  // against the slots is the same as before the reset copies.
+  // against the slots is the same as before the reset copies. The turn is
+  // a one-hot ring, so each reader has its own flip-flop of it.
+  (* keep *)
   always_ff @(posedge corr_clk or posedge input_rst)
-    if (input_rst) turn <= '0;
-    else           turn <= turn + 1'b1;
+    if (input_rst) turn_track <= 4'b0001;
+    else           turn_track <= {turn_track[2:0], turn_track[3]};
 
   always_ff @(posedge corr_clk or posedge corr_rst[0])
-    if (corr_rst[0]) begin
-      push_held <= 1'b0;
-      read_room <= 1'b0;
-    end else begin
-      if (!ready)
-        push_held <= 1'b0;
-      else if (grant)
-        push_held <= 1'b1;
-      else if (read_push)
-        push_held <= 1'b0;
-      // registered, so it leaves room for the push of the current cycle
-      read_room <= ready && read_space > 5'd1;
-    end
+    if (corr_rst[0])     push_held <= 1'b0;
+    else if (!ready)     push_held <= 1'b0;
+    else if (grant)      push_held <= 1'b1;
+    else if (read_push)  push_held <= 1'b0;
+
+  always_comb begin
+    turn_request = '0;
+    for (int track = 0; track < 4; track++)
+      if (turn_track[track])
+        turn_request = turn_request | {2'(track), request_addr[track]};
+  end
 
   always_ff @(posedge corr_clk)
     if (grant)
-      push_request <= {turn, request_addr[turn]};
+      push_request <= turn_request;
 
   // ==========================================================================
   // Queues
@@ -464,20 +485,13 @@ module sram_core
   sample_t [2:0][3:0] out_refl;
   logic [2:0]    out_strobe;
   logic          out_interval, out_second;
-  logic          steer_write, steer_read;
-  logic [1:0]    steer_waiting;
+
+  assign out_interval = out_strobe[1] && out_timeline[1].strobe
+                        && out_timeline[1].slot == 8'd0 && out_timeline[1].first_block;
 
   always_ff @(posedge corr_clk or posedge corr_rst[0])
-    if (corr_rst[0]) begin
-      out_interval <= 1'b0;
-      out_second   <= 1'b0;
-    end else begin
-      out_interval <= out_strobe[1] && out_timeline[1].strobe
-                      && out_timeline[1].slot == 8'd0 && out_timeline[1].first_block;
-      out_second   <= out_strobe[1] && out_timeline[1].strobe
-                      && out_timeline[1].slot == 8'd0 && out_timeline[1].first_block
-                      && out_timeline[1].first_interval;
-    end
+    if (corr_rst[0]) out_second <= 1'b0;
+    else             out_second <= out_interval && out_timeline[1].first_interval;
 
   // Of the outputs only the strobe is reset, and it lasts one cycle.
   logic [$bits(timeline_t)-2:0] track_fields;
@@ -514,51 +528,78 @@ module sram_core
       end
   end
 
+  // ==========================================================================
+  // Steering queue
+  // ==========================================================================
   // Steering values wait for their interval to reach the output. A restart
   // can follow an interval start by fewer than LATENCY slots, so up to two
   // wait: the newest in slot_steer and the one before it in steer_held.
-  steer_t [3:0] steer_held;
+  //
+  // The 264 bits are cut into ten parts of at most 27. Each part keeps its
+  // own copy of the write and read flags and of the count of waiting
+  // values, under the queue's names, so no enable or select drives more
+  // than 27 loads. The count of part 0 stands for the queue's count. The
+  // output is reset, since it stays in use until an interval, and each pair
+  // of parts has its own reset copy.
+  localparam int STEER_BITS = 4 * $bits(steer_t);
+  localparam int STEER_PART = 27;
 
-  assign steer_write = slot_interval;
-  assign steer_read  = out_interval;
+  logic [STEER_BITS-1:0] steer_in, slot_steer, steer_held, steer_out;
 
-  always_ff @(posedge corr_clk or posedge corr_rst[0])
-    if (corr_rst[0])
-      steer_waiting <= '0;
-    else
-      case ({steer_read, steer_write})
-        2'b10:   steer_waiting <= {1'b0, steer_waiting[1]};
-        2'b01:   steer_waiting <= {steer_waiting[0], 1'b1};
-        default: ;
-      endcase
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0] steer_waiting;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  // The steering output is reset, since it stays in use until an interval.
-  // Its 264 bits are cut into five parts, each with its own reset copy.
-  logic [263:0] steer_next_out, steer_out;
+  assign steer_waiting = g_steer_part[0].steer_waiting;
 
   for (genvar track = 0; track < 4; track++) begin : g_steer
-    assign steer_next_out[66 * track +: 66] = steer_waiting[1] ? steer_held[track] : slot_steer[track];
-    assign track_steer[track] = steer_out[66 * track +: 66];
-
-    always_ff @(posedge corr_clk) begin
-      if (steer_write)
-        slot_steer[track] <= steer_sample[track];
-      if (steer_write && steer_waiting[0] && !(steer_read && !steer_waiting[1]))
-        steer_held[track] <= slot_steer[track];
-    end
+    assign steer_in[$bits(steer_t) * track +: $bits(steer_t)] = steer_sample[track];
+    assign track_steer[track] = steer_out[$bits(steer_t) * track +: $bits(steer_t)];
   end
 
-  for (genvar part = 0; part < 5; part++) begin : g_steer_out
-    localparam int LOW  = 53 * part;
-    localparam int HIGH = (part == 4) ? 263 : LOW + 52;
+  for (genvar part = 0; part < 10; part++) begin : g_steer_part
+    localparam int LOW  = STEER_PART * part;
+    localparam int HIGH = (part == 9) ? STEER_BITS - 1 : LOW + STEER_PART - 1;
 
-    logic [HIGH-LOW:0] value;
+    /* verilator lint_off VARHIDDEN */
+    (* keep *) logic       steer_write, steer_read;
+    (* keep *) logic [1:0] steer_waiting;
+    /* verilator lint_on VARHIDDEN */
+    logic [HIGH-LOW:0]     value;
 
     assign steer_out[HIGH:LOW] = value;
 
-    always_ff @(posedge corr_clk or posedge corr_rst[11 + part])
-      if (corr_rst[11 + part]) value <= '0;
-      else if (steer_read)     value <= steer_next_out[HIGH:LOW];
+    (* keep *)
+    always_ff @(posedge corr_clk or posedge input_rst)
+      if (input_rst) steer_write <= 1'b0;
+      else           steer_write <= direct_strobe && interval_start;
+
+    (* keep *)
+    always_ff @(posedge corr_clk or posedge corr_rst[11 + part / 2])
+      if (corr_rst[11 + part / 2]) begin
+        steer_read    <= 1'b0;
+        steer_waiting <= '0;
+      end else begin
+        steer_read <= out_interval;
+        case ({steer_read, steer_write})
+          2'b10:   steer_waiting <= {1'b0, steer_waiting[1]};
+          2'b01:   steer_waiting <= {steer_waiting[0], 1'b1};
+          default: ;
+        endcase
+      end
+
+    always_ff @(posedge corr_clk) begin
+      if (steer_write)
+        slot_steer[HIGH:LOW] <= steer_in[HIGH:LOW];
+      if (steer_write && steer_waiting[0] && !(steer_read && !steer_waiting[1]))
+        steer_held[HIGH:LOW] <= slot_steer[HIGH:LOW];
+    end
+
+    always_ff @(posedge corr_clk or posedge corr_rst[11 + part / 2])
+      if (corr_rst[11 + part / 2])
+        value <= '0;
+      else if (steer_read)
+        value <= steer_waiting[1] ? steer_held[HIGH:LOW] : slot_steer[HIGH:LOW];
   end
 
   // ==========================================================================

@@ -29,10 +29,12 @@ module sram_reader
   output logic [17:0]         request_addr,
   input  logic                request_issue,
 
-  // response
+  // response, and the address that the stage holds next cycle
   input  logic                response_valid,
   input  logic [17:0]         response_addr,
   input  logic [35:0]         response_word,
+  input  logic                response_load,
+  input  logic [17:0]         response_next_addr,
   output logic                response_ready,
   output logic                response_drop,
   output logic                response_stray,
@@ -102,32 +104,45 @@ module sram_reader
 
   // ---------------------------------------------------------------- entry allocation
   // A slot reuses the word of the slot before it or asks for a new one, so
-  // a window step costs at most two new words in its first slot group.
+  // a window step costs at most two new words in its first slot group. The
+  // allocation is decided into a register, because it selects the request
+  // buffer's input.
   logic        hit_strobe;
   logic [17:0] hit_addr, last_addr;
   logic [1:0]  hit_lane;
-  logic        hit_valid, hit, hit_needed;
+  logic        hit_valid;
   logic        last_held;
   pointer_t    last_entry;
   pointer_t    alloc_ptr;
-  logic        allocate, issue;
+  logic        allocate, issue, request_new;
   logic [1:0]  buffer_used;
 
+  // The word compare is kept as nine two-bit compares, because synthesis
+  // otherwise chains it six LUTs deep.
+  (* keep *) logic [8:0] same_pair;
+
+  for (genvar pair = 0; pair < 9; pair++) begin : g_same
+    assign same_pair[pair] = stage_position[2 + 2 * pair +: 2] == last_addr[2 * pair +: 2];
+  end
+
   always_ff @(posedge clk or posedge rst)
-    if (rst) hit_strobe <= 1'b0;
-    else     hit_strobe <= stage_strobe;
+    if (rst) begin
+      hit_strobe <= 1'b0;
+      allocate   <= 1'b0;
+    end else begin
+      hit_strobe <= stage_strobe;
+      allocate   <= stage_strobe && stage_needed && !(last_held && &same_pair);
+    end
 
   always_ff @(posedge clk)
     if (stage_strobe) begin
-      hit_addr   <= stage_position[19:2];
-      hit_lane   <= stage_position[1:0];
-      hit_valid  <= stage_valid;
-      hit_needed <= stage_needed;
-      hit       <= last_held && stage_position[19:2] == last_addr;
+      hit_addr  <= stage_position[19:2];
+      hit_lane  <= stage_position[1:0];
+      hit_valid <= stage_valid;
     end
 
-  assign allocate = hit_strobe && !hit && hit_needed;
-  assign issue    = path_ready && !buffer_used[1];
+  assign issue       = path_ready && !buffer_used[1];
+  assign request_new = allocate && issue;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -163,7 +178,7 @@ module sram_reader
   logic [22:0]         await_list [ENTRIES];
 
   always_ff @(posedge clk)
-    if (allocate && issue)
+    if (request_new)
       await_list[list_tail[ENTRY_LOG2-1:0]] <= {alloc_ptr, hit_addr};
 
   // ---------------------------------------------------------------- request buffer
@@ -178,23 +193,23 @@ module sram_reader
     else if (!path_ready)
       buffer_used <= '0;
     else
-      case ({allocate && issue, request_issue})
+      case ({request_new, request_issue})
         2'b01:   buffer_used <= {1'b0, buffer_used[1]};
         2'b10:   buffer_used <= {buffer_used[0], 1'b1};
         default: ;
       endcase
 
+  // A new request goes to entry 0 when the buffer is empty or entry 0
+  // leaves in the same cycle, else to entry 1. An issue always finds entry
+  // 0 full, and a new request always finds entry 1 free, so entry 0 takes
+  // either the new address or entry 1.
   always_ff @(posedge clk)
-    if (path_ready)
-      case ({allocate && issue, request_issue})
-        2'b01: buffer_addr[0] <= buffer_addr[1];
-        2'b10: buffer_addr[buffer_used[0]] <= hit_addr;
-        2'b11: begin
-          buffer_addr[0] <= buffer_used[1] ? buffer_addr[1] : hit_addr;
-          buffer_addr[1] <= hit_addr;
-        end
-        default: ;
-      endcase
+    if (path_ready) begin
+      if (request_issue || (request_new && !buffer_used[0]))
+        buffer_addr[0] <= request_new ? hit_addr : buffer_addr[1];
+      if (request_new && buffer_used[0])
+        buffer_addr[1] <= hit_addr;
+    end
 
   // ---------------------------------------------------------------- responses
   // Responses return in issue order. Each is compared with the oldest
@@ -203,32 +218,61 @@ module sram_reader
   // never land on a later request that shares its address. Any other
   // address means that a response was lost, after which no later one could
   // match, so it is reported as stray and the path is reset.
-  pointer_t    await_entry, consumed_ptr, consumed_gap;
-  logic [17:0] await_addr;
-  logic        await_open, await_late, match;
+  pointer_t    await_entry, consumed_ptr;
+  logic        await_open, open_held;
+  logic        same_held, gone_held, await_late;
   logic        head_fresh;
-  logic        take, fill, pop;
+  logic        take, match, fill, pop;
 
   logic [35:0]        word_table [ENTRIES];
   logic [ENTRIES-1:0] word_held;
 
-  // The oldest request is read from the list into a register. For one
+  // The oldest request is read from the list into registers. For one
   // cycle after the list head moves, or after a request enters an empty
-  // list, that register is stale and no response is taken.
-  always_ff @(posedge clk)
-    {await_entry, await_addr} <= await_list[list_head[ENTRY_LOG2-1:0]];
+  // list, they are stale and no response is taken.
+  logic [22:0] await_next;
 
-  assign await_open   = list_head != list_tail;
-  assign consumed_gap = consumed_ptr - await_entry;
-  assign await_late   = !consumed_gap[ENTRY_LOG2]
-                        || (use_strobe && use_first && use_entry == await_entry);
+  assign await_next = await_list[list_head[ENTRY_LOG2-1:0]];
+  assign await_open = list_head != list_tail;
+
+  always_ff @(posedge clk)
+    await_entry <= await_next[22:18];
+
+  // Two tests of a response are registered a cycle ahead from the values
+  // that the stage, the list head and the consumed pointer take next: the
+  // address compare with the oldest request, and whether its slot has been
+  // consumed. A response is taken only while head_fresh is set, and then
+  // the list is open exactly when it was in the cycle before, so the open
+  // test is registered as it stands. The use of the current cycle is read
+  // from the slot line's output register, whose block RAM stage is too
+  // slow to look at a cycle earlier.
+  pointer_t consumed_next, consumed_gap;
+
+  assign consumed_next = (use_strobe && use_first) ? use_entry : consumed_ptr;
+  assign consumed_gap  = consumed_next - await_next[22:18];
+
+  // Both address compares are kept as nine two-bit compares each, because
+  // synthesis otherwise chains them five LUTs deep after the list RAM.
+  (* keep *) logic [8:0] same_next, same_now;
+
+  for (genvar pair = 0; pair < 9; pair++) begin : g_match
+    assign same_next[pair] = response_next_addr[2 * pair +: 2] == await_next[2 * pair +: 2];
+    assign same_now[pair]  = response_addr[2 * pair +: 2] == await_next[2 * pair +: 2];
+  end
+
+  always_ff @(posedge clk) begin
+    same_held <= response_load ? &same_next : &same_now;
+    gone_held <= !consumed_gap[ENTRY_LOG2];
+    open_held <= await_open;
+  end
 
   // A word is written into the table a cycle after it is taken, and its
   // valid bit is also cleared at allocation. No response is therefore taken
   // in the cycle before an allocation.
   assign response_ready = !stage_strobe && head_fresh;
   assign take           = response_valid && response_ready;
-  assign match          = await_open && await_addr == response_addr;
+  assign match          = open_held && same_held;
+  assign await_late     = gone_held || (use_strobe && use_first && use_entry == await_entry);
   assign fill           = take && match && !await_late;
   assign pop            = take && match;
   assign response_drop  = take && !fill;
@@ -270,8 +314,8 @@ module sram_reader
       head_fresh   <= 1'b0;
       consumed_ptr <= '1;
     end else begin
-      head_fresh <= !(path_flush || pop || (allocate && issue && !await_open));
-      if (allocate && issue)
+      head_fresh <= !(path_flush || pop || (request_new && !await_open));
+      if (request_new)
         list_tail <= list_tail + 1'b1;
       if (path_flush)
         list_head <= list_tail;
