@@ -9,6 +9,8 @@ module dsp_nco #(
   input  logic               rst_n,
 
   input  logic               start,
+  // a copy of start for the Doppler request alone
+  input  logic               load,
   input  logic [31:0]        doppler,
   input  logic [7:0]         block,
   input  logic               set,
@@ -48,10 +50,10 @@ module dsp_nco #(
   end
 
   always_ff @(posedge clk) begin
+    if (load)  request_doppler <= doppler;
     if (start) begin
-      request_doppler <= doppler;
-      request_block   <= block;
-      request_set     <= set;
+      request_block <= block;
+      request_set   <= set;
     end
   end
 

@@ -84,34 +84,64 @@ module track_dsp #(
   end
 
   // verilator lint_off UNUSEDSIGNAL
-  logic unused_valid;
-  assign unused_valid = incoming.valid;
+  logic unused_incoming;
+  assign unused_incoming = incoming.valid ^ (^incoming.interval);
   // verilator lint_on UNUSEDSIGNAL
 
   // A block is exactly LAGS lag sums in any lag order. A change of tags also
   // starts a block, so a shortened readout cannot shift the count.
-  logic [22:0]         tags, last_tags;
+  logic [22:0]         arriving_tags, previous_tags;
   logic [LAG_BITS:0]   received;
   logic                new_block, block_last, input_set;
   entry_t              written;
 
-  assign tags = {incoming.block, incoming.interval, incoming.first_block, incoming.last_block,
-                 incoming.first_interval, incoming.last_interval, incoming.restart};
-  assign new_block  = (received == '0) || (received == (LAG_BITS+1)'(LAGS)) || (tags != last_tags);
-  assign block_last = new_block ? (LAGS == 1) : (received + 1'b1 == (LAG_BITS+1)'(LAGS));
+  assign arriving_tags = {lagsum.block, lagsum.interval, lagsum.first_block, lagsum.last_block,
+                          lagsum.first_interval, lagsum.last_interval, lagsum.restart};
 
-  always_ff @(posedge corr_clk or posedge reset_front) begin
-    if (reset_front) begin
-      received  <= '0;
-      input_set <= 1'b0;
-    end else if (incoming_valid) begin
-      received <= new_block ? (LAG_BITS+1)'(1) : received + 1'b1;
-      if (new_block) input_set <= !input_set;
+  // ---------------------------------------------------------------- block start, a stage ahead
+  // The tag compare is made as the lag sum enters the input register, and
+  // the count tests are kept as flags that the previous lag sum set. This
+  // leaves one LUT between registers and the NCO start and its request
+  // enables. Three kept copies split the start's loads into groups: the
+  // block count and FIFO entry, the NCO's Doppler request and the rest of
+  // the NCO request.
+  (* keep *) logic [2:0] tags_changed, count_restart;
+  logic [2:1]            starting;
+  logic                  count_penultimate;
+
+  always_ff @(posedge corr_clk) begin
+    if (lagsum.valid) previous_tags <= arriving_tags;
+  end
+
+  for (genvar copy = 0; copy < 3; copy++) begin : g_start
+    (* keep *)
+    always_ff @(posedge corr_clk) begin
+      tags_changed[copy] <= arriving_tags != previous_tags;
+    end
+
+    (* keep *)
+    always_ff @(posedge corr_clk or posedge reset_front) begin
+      if (reset_front)         count_restart[copy] <= 1'b1;
+      else if (incoming_valid) count_restart[copy] <= block_last;
     end
   end
 
-  always_ff @(posedge corr_clk) begin
-    if (incoming_valid) last_tags <= tags;
+  assign starting[1] = incoming_valid && (count_restart[1] || tags_changed[1]);
+  assign starting[2] = incoming_valid && (count_restart[2] || tags_changed[2]);
+
+  assign new_block  = count_restart[0] || tags_changed[0];
+  assign block_last = new_block ? (LAGS == 1) : count_penultimate;
+
+  always_ff @(posedge corr_clk or posedge reset_front) begin
+    if (reset_front) begin
+      received          <= '0;
+      count_penultimate <= (LAGS == 1);
+      input_set         <= 1'b0;
+    end else if (incoming_valid) begin
+      received          <= new_block ? (LAG_BITS+1)'(1) : received + 1'b1;
+      count_penultimate <= new_block ? (LAGS == 2) : (received == (LAG_BITS+1)'(LAGS - 2));
+      if (new_block) input_set <= !input_set;
+    end
   end
 
   assign written = {incoming.i, incoming.q, incoming.lag[LAG_BITS-1:0],
@@ -133,7 +163,8 @@ module track_dsp #(
   ) u_nco (
     .clk         (corr_clk),
     .rst_n       (corr_rst_n),
-    .start       (incoming_valid && new_block),
+    .start       (starting[2]),
+    .load        (starting[1]),
     .doppler     (incoming.steer.doppler),
     .block       (incoming.block),
     .set         (!input_set),
