@@ -185,9 +185,21 @@ module track_dsp #(
   entry_t                      fifo [FIFO_DEPTH];
   logic [$clog2(FIFO_DEPTH):0] write_ptr, read_ptr;
   entry_t                      head;
-  logic                        head_valid, load, fifo_empty;
+  logic                        head_valid, load, take, single;
+  logic                        launch_valid;
+  logic [1:0]                  launch_bin;
 
-  assign fifo_empty = (write_ptr == read_ptr);
+  // The FIFO state and the lanes' readiness are kept as flags, so the head
+  // enable is two LUTs from registers. The head is loaded in four groups,
+  // each from its own kept copy of the flags and of the block start bit.
+  (* keep *) logic [3:0] filled, launch_ready, head_starts, head_free;
+  logic [3:0]            head_load;
+
+  entry_t oldest;
+
+  assign oldest = fifo[read_ptr[$clog2(FIFO_DEPTH)-1:0]];
+  assign take   = (!head_valid || load) && filled[0];
+  assign single = (write_ptr - read_ptr) == ($clog2(FIFO_DEPTH)+1)'(1);
 
   always_ff @(posedge corr_clk) begin
     if (incoming_valid) fifo[write_ptr[$clog2(FIFO_DEPTH)-1:0]] <= written;
@@ -201,22 +213,48 @@ module track_dsp #(
     end else begin
       if (incoming_valid) write_ptr <= write_ptr + 1'b1;
       if (!head_valid || load) begin
-        head_valid <= !fifo_empty;
-        if (!fifo_empty) read_ptr <= read_ptr + 1'b1;
+        head_valid <= filled[0];
+        if (filled[0]) read_ptr <= read_ptr + 1'b1;
       end
     end
   end
 
+  for (genvar copy = 0; copy < 4; copy++) begin : g_head
+    (* keep *)
+    always_ff @(posedge corr_clk or posedge reset_front) begin
+      if (reset_front) begin
+        filled[copy]       <= 1'b0;
+        launch_ready[copy] <= 1'b1;
+      end else begin
+        filled[copy]       <= incoming_valid || (filled[0] && !(take && single));
+        launch_ready[copy] <= !load && !(launch_valid && launch_bin != 2'd3 && launch_bin != 2'd2);
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge corr_clk)
+      if (head_load[copy]) head_starts[copy] <= oldest.block_start;
+
+    assign head_free[copy] = !head_valid || (launch_ready[copy] && !(head_starts[copy] && nco_busy));
+    assign head_load[copy] = head_free[copy] && filled[copy];
+  end
+
+  // head groups: samples, lag and flags, window and sequence, Doppler
   always_ff @(posedge corr_clk) begin
-    if ((!head_valid || load) && !fifo_empty) head <= fifo[read_ptr[$clog2(FIFO_DEPTH)-1:0]];
+    if (head_load[0]) {head.i, head.q} <= {oldest.i, oldest.q};
+    if (head_load[1]) {head.lag, head.block_start, head.block_last, head.set, head.first_block,
+                       head.last_block, head.first_interval, head.last_interval, head.restart}
+                        <= {oldest.lag, oldest.block_start, oldest.block_last, oldest.set,
+                            oldest.first_block, oldest.last_block, oldest.first_interval,
+                            oldest.last_interval, oldest.restart};
+    if (head_load[2]) {head.steer.window, head.steer.seq_num} <= {oldest.steer.window, oldest.steer.seq_num};
+    if (head_load[3]) head.steer.doppler <= oldest.steer.doppler;
   end
 
   // ============================================================================
   // Launch and interval sequencing
   // ============================================================================
 
-  logic                launch_valid;
-  logic [1:0]          launch_bin;
   logic                launch_set;
   logic [LAG_BITS-1:0] launch_lag;
   logic                launch_bank;
@@ -228,7 +266,7 @@ module track_dsp #(
   logic                open_interval, open_second, close_last;
 
   // Each lag sum holds the lanes for four cycles, one bin per cycle.
-  assign load = head_valid && (!launch_valid || launch_bin == 2'd3) && !(head.block_start && nco_busy);
+  assign load = head_valid && launch_ready[0] && !(head.block_start && nco_busy);
 
   assign open_interval = head.block_start && (head.first_block || head.restart || !interval_open);
   assign open_second   = open_interval && (head.first_interval || head.restart || !second_open);
