@@ -181,11 +181,29 @@ module dsp_power #(
     endcase
   end
 
+  // ---------------------------------------------------------------- map record
+  // The record of a first request is taken one cycle after its pop, from a
+  // registered enable, and the record inputs then hold the popped entry.
+  // The pass reads the shifts no sooner than SETTLE, the header later.
+  // Three kept copies of the enable each load about 32 registers.
+  (* keep *) logic [2:0] map_load;
+
+  for (genvar copy = 0; copy < 3; copy++) begin : g_map_load
+    (* keep *)
+    always_ff @(posedge corr_clk or posedge reset_corr)
+      if (reset_corr) map_load[copy] <= 1'b0;
+      else            map_load[copy] <= request_pop && request_first;
+  end
+
   always_ff @(posedge corr_clk) begin
-    if (request_pop && request_first) begin
+    if (map_load[0]) begin
       map_window        <= record_window;
-      map_doppler       <= record_doppler;
       map_seq           <= record_seq;
+    end
+    if (map_load[1]) begin
+      map_doppler       <= record_doppler;
+    end
+    if (map_load[2]) begin
       map_coh_blocks    <= record_coh_blocks;
       map_sec_intervals <= record_sec_intervals;
       map_pre_shift     <= record_pre_shift;
@@ -346,7 +364,7 @@ module dsp_power #(
 
   always_ff @(posedge corr_clk or posedge reset_corr) begin
     if (reset_corr)                        saturations <= '0;
-    else if (request_pop && request_first) saturations <= '0;
+    else if (map_load[2])                  saturations <= '0;
     else                                   saturations <= saturations + 32'(count_step);
   end
 

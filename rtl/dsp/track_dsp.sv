@@ -400,7 +400,15 @@ module track_dsp #(
     abort_bank <= !bank;
   end
 
-  assign head_record = records[queue_ptr[head_slot]];
+  // The power unit takes the record a cycle after the pop, when the head
+  // has moved on, so the popped entry's record pointer is kept.
+  logic [1:0] record_ptr;
+
+  always_ff @(posedge corr_clk) begin
+    record_ptr <= queue_ptr[head_slot];
+  end
+
+  assign head_record = records[record_ptr];
 
   // ============================================================================
   // Rotator lanes and coherent banks
