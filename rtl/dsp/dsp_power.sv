@@ -373,17 +373,38 @@ module dsp_power #(
   // ============================================================================
 
   logic [12:1] flags;
+  logic        flagged;
   logic [4:0]  header_addr;
   logic [31:0] header_data;
   logic [31:0] header_store [32];
 
   initial for (int i = 0; i < 32; i++) header_store[i] = '0;
 
-  assign flags = {map_partial,
-                  saturations != '0,
-                  path_status.dropped != '0,
-                  (path_status.dir_invalid != '0) || (path_status.refl_invalid != '0),
-                  align_status.flags[irc_pkg::FLAG_PPS_MISSING:irc_pkg::FLAG_NOT_LOCKED]};
+  // ---------------------------------------------------------------- status copies
+  // The status inputs hold for a whole second and come from units across
+  // the device, so the header takes them from local copies one cycle old.
+  irc_pkg::align_status_t status_align;
+  irc_pkg::path_status_t  status_path;
+
+  always_ff @(posedge corr_clk) begin
+    status_align <= align_status;
+    status_path  <= path_status;
+  end
+
+  // ---------------------------------------------------------------- flags
+  // The flags are sampled one cycle before their header word is written,
+  // so the wide tests end in registers. The map state and the saturation
+  // count are steady from the second HEADER cycle.
+  always_ff @(posedge corr_clk) begin
+    flags   <= {map_partial,
+                saturations != '0,
+                status_path.dropped != '0,
+                (status_path.dir_invalid != '0) || (status_path.refl_invalid != '0),
+                status_align.flags[irc_pkg::FLAG_PPS_MISSING:irc_pkg::FLAG_NOT_LOCKED]};
+    flagged <= map_partial || (saturations != '0) || (status_path.dropped != '0)
+            || (status_path.dir_invalid != '0) || (status_path.refl_invalid != '0)
+            || (status_align.flags[irc_pkg::FLAG_PPS_MISSING:irc_pkg::FLAG_NOT_LOCKED] != '0);
+  end
 
   always_ff @(posedge corr_clk or posedge reset_corr) begin
     if (reset_corr) header_write <= 1'b0;
@@ -393,17 +414,17 @@ module dsp_power #(
   always_ff @(posedge corr_clk) begin
     header_addr <= {!host_sel, wait_count};
     case (wait_count)
-      4'd0:    header_data <= align_status.second;
-      4'd1:    header_data <= {8'd0, align_status.pps_state, 2'd0, 2'(TRACK), map_seq};
-      4'd2:    header_data <= {19'd0, flags, |flags};
-      4'd3:    header_data <= path_status.dir_invalid;
-      4'd4:    header_data <= path_status.refl_invalid;
-      4'd5:    header_data <= path_status.dropped;
+      4'd0:    header_data <= status_align.second;
+      4'd1:    header_data <= {8'd0, status_align.pps_state, 2'd0, 2'(TRACK), map_seq};
+      4'd2:    header_data <= {19'd0, flags, flagged};
+      4'd3:    header_data <= status_path.dir_invalid;
+      4'd4:    header_data <= status_path.refl_invalid;
+      4'd5:    header_data <= status_path.dropped;
       4'd6:    header_data <= saturations;
-      4'd7:    header_data <= {align_status.devcount_reflected, align_status.devcount_direct, 12'd0,
-                               align_status.dev_reflected, align_status.dev_direct};
-      4'd8:    header_data <= align_status.m2m_direct;
-      4'd9:    header_data <= align_status.m2m_reflected;
+      4'd7:    header_data <= {status_align.devcount_reflected, status_align.devcount_direct, 12'd0,
+                               status_align.dev_reflected, status_align.dev_direct};
+      4'd8:    header_data <= status_align.m2m_direct;
+      4'd9:    header_data <= status_align.m2m_reflected;
       4'd10:   header_data <= {6'd0, map_sec_intervals, 8'd0, map_coh_blocks};
       4'd11:   header_data <= {19'd0, map_post_shift, 3'd0, map_pre_shift};
       4'd12:   header_data <= {14'd0, map_window};
@@ -424,7 +445,7 @@ module dsp_power #(
   initial host_sel = 1'b0;
 
   always_ff @(posedge corr_clk) begin
-    if (state == HEADER && wait_count == 4'd0) map_tagged <= align_status.second != '0;
+    if (state == HEADER && wait_count == 4'd0) map_tagged <= status_align.second != '0;
     if (state == SWAP && !header_write && map_tagged) host_sel <= !host_sel;
   end
 
