@@ -297,9 +297,10 @@ module dsp_power #(
   // ---------------------------------------------------------------- post-shift
   logic [35:0] power_sum, power;
 
+  // The sum stage takes the 16-bit step of the post-shift.
   always_ff @(posedge corr_clk) begin
-    power_sum <= 36'(square_term_i) + 36'(square_term_q);
-    power     <= power_sum >> map_post_shift;
+    power_sum <= (36'(square_term_i) + 36'(square_term_q)) >> {map_post_shift[4], 4'd0};
+    power     <= power_sum >> map_post_shift[3:0];
   end
 
   // ---------------------------------------------------------------- map buffers
