@@ -187,7 +187,7 @@ module align_stream
   logic [1:0]  dev_low;
   logic [12:0] provisional_diff;
   logic [35:0] lanes;
-  logic        deliver_q, realign_q, check_marker;
+  logic        realign_q, check_marker;
 
   wire at_target = (mode == PENDING) && (target_count == '0);
 
@@ -336,7 +336,6 @@ module align_stream
       fill_known   <= 1'b0;
       fault_seen   <= 1'b0;
       return_wait  <= 1'b0;
-      deliver_q    <= 1'b0;
       realign_q    <= 1'b0;
       check_marker <= 1'b0;
     end else if (slot_end) begin
@@ -346,7 +345,6 @@ module align_stream
       fill_known   <= fill_known_n;
       fault_seen   <= fault_seen_n;
       return_wait  <= return_wait_n;
-      deliver_q    <= deliver;
       realign_q    <= realign_n;
       check_marker <= check_marker_n;
     end else if (decision) begin
@@ -389,7 +387,27 @@ module align_stream
   // Only the valid bits are reset. The sample data are masked with the
   // same term, so an invalid sample is zero, and they are first read at
   // the strobe that the first phase-0 edge after the release sets.
-  wire deliver_now = deliver_q && !marker_bad;
+  //
+  // The delivery is registered at the slot end in two parts, with and
+  // without the marker check, so each lane's mask is two LUTs from the
+  // registers and the lanes. Each lane pair has its own kept copy.
+  (* keep *) logic [1:0] deliver_free, deliver_checked;
+  logic [1:0]            deliver_now;
+
+  for (genvar pair = 0; pair < 2; pair++) begin : g_deliver
+    (* keep *)
+    always_ff @(posedge clk or posedge reset[0])
+      if (reset[0]) begin
+        deliver_free[pair]    <= 1'b0;
+        deliver_checked[pair] <= 1'b0;
+      end else if (slot_end) begin
+        deliver_free[pair]    <= deliver && !check_marker_n;
+        deliver_checked[pair] <= deliver && check_marker_n;
+      end
+
+    assign deliver_now[pair] = deliver_free[pair] ||
+                               (deliver_checked[pair] && lanes[8] && lanes[17] && lanes[26] && lanes[35]);
+  end
 
   logic [3:0]      sample_valid;
   logic [3:0][7:0] sample_data;
@@ -399,14 +417,14 @@ module align_stream
       sample_valid <= '0;
       realign      <= 1'b0;
     end else if (at_phase0) begin
-      sample_valid <= {4{deliver_now}};
+      sample_valid <= {{2{deliver_now[1]}}, {2{deliver_now[0]}}};
       realign      <= realign_q;
     end
 
   always_ff @(posedge clk)
     if (at_phase0)
       for (int lane = 0; lane < 4; lane++)
-        sample_data[lane] <= lanes[9*lane +: 8] & {8{deliver_now}};
+        sample_data[lane] <= lanes[9*lane +: 8] & {8{deliver_now[lane / 2]}};
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_sample
     assign samples[lane] = {sample_valid[lane], sample_data[lane]};
