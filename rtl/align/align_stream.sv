@@ -462,16 +462,16 @@ module align_stream
     end
 
   // the deviation is read only under event_confirm, the interval under
-  // event_interval
+  // event_interval. Both are loaded at every decide edge, a fault too,
+  // because a fault leaves those flags clear until the next slot end.
   always_ff @(posedge clk)
-    if (decision) begin
+    if (at_phase0 && decide) begin
       event_deviation      <= dev_low;
       event_interval_count <= pend_interval;
     end
 
   always_comb begin
     flags_now                   = '0;
-    flags_now[FLAG_NOT_LOCKED]  = !deliver;
     flags_now[FLAG_REACQUIRED]  = event_reacquired;
     flags_now[FLAG_PROVISIONAL] = provisional && (mode != UNLOCKED);
     flags_now[FLAG_MARKER_MISS] = event_miss;
@@ -480,6 +480,25 @@ module align_stream
 
   wire dev_nonzero = event_confirm && (event_deviation != '0);
 
+  // ---------------------------------------------------------------- not-locked flag
+  // Gathered in the cycle after each slot end from the registered delivery,
+  // which keeps the delivery update off the flag's input. A second start
+  // still splits the slots exactly where it splits the other flags.
+  logic not_locked_acc, slot_ended, second_ended;
+
+  always_ff @(posedge clk or posedge reset[1])
+    if (reset[1]) begin
+      not_locked_acc <= 1'b0;
+      slot_ended     <= 1'b0;
+      second_ended   <= 1'b0;
+    end else begin
+      slot_ended <= slot_end;
+      if (slot_end)
+        second_ended <= second_start;
+      if (slot_ended)
+        not_locked_acc <= (not_locked_acc && !second_ended) || !(deliver_free[0] || deliver_checked[0]);
+    end
+
   always_ff @(posedge clk or posedge reset[2])
     if (reset[2]) begin
       status_flags           <= '0;
@@ -487,7 +506,7 @@ module align_stream
       status_deviation_count <= '0;
       status_interval        <= '0;
     end else if (slot_end && second_start) begin
-      status_flags           <= flags_acc;
+      status_flags           <= flags_acc | (16'(not_locked_acc) << FLAG_NOT_LOCKED);
       status_deviation       <= deviation_acc;
       status_deviation_count <= deviation_count;
       status_interval        <= interval_acc;
