@@ -141,16 +141,19 @@ module align_timing
   logic [9:0]  multiplier;
   logic        multiply_busy, enter_boundary;
 
-  // frame_cfg is steady, so the clamp and the x200 product are registered
+  // frame_cfg is steady, so the clamp and the x200 product are registered.
+  // The interval count takes a local register before its clamp, because it
+  // comes from the host registers across the device.
   logic [7:0]  clamped_blocks;
-  logic [9:0]  clamped_intervals;
+  logic [9:0]  intervals_in, clamped_intervals;
   logic [15:0] blocks_x200;
 
   // The clamps are first read at a boundary or a second start, many slots
   // after the release.
   always_ff @(posedge clk) begin
+    intervals_in      <= sec_intervals;
     clamped_blocks    <= clamp_blocks(coh_blocks);
-    clamped_intervals <= clamp_intervals(sec_intervals);
+    clamped_intervals <= clamp_intervals(intervals_in);
     blocks_x200       <= {1'b0, clamped_blocks, 7'd0} + {2'b0, clamped_blocks, 6'd0} +
                          {5'b0, clamped_blocks, 3'd0};
   end
@@ -213,6 +216,13 @@ module align_timing
 
   logic [26:0] outside_diff;
   assign outside_diff = outside_since - {1'b0, period};
+
+  // The age changes only at a slot end, so its saturation test is taken a
+  // cycle ahead and the count enable is one LUT from registers.
+  logic outside_counting;
+
+  always_ff @(posedge clk)
+    outside_counting <= outside_since != '1;
 
   // deferred countdown, from the expected edge to the next one, read only
   // on a flywheel edge
@@ -390,7 +400,7 @@ module align_timing
       if (load_start || load_step)
         load_count <= (load_count + 3'd1) & {3{!load_start}};
 
-      if (pps_record_outside || outside_since != '1)
+      if (pps_record_outside || outside_counting)
         outside_since <= (outside_since & {27{!pps_record_outside}}) + 27'd1;
     end
 
