@@ -131,17 +131,43 @@ module lag_correlator
     if (reset_control)                     started <= 1'b0;
     else if (slot_strobe && slot_first)    started <= 1'b1;
 
-  always_ff @(posedge corr_clk)
-    if (timeline.strobe && timeline.slot == 8'd0) begin
-      running.block          <= timeline.block;
-      running.interval       <= timeline.interval;
-      running.first_block    <= timeline.first_block;
-      running.last_block     <= timeline.last_block;
-      running.first_interval <= timeline.first_interval;
-      running.last_interval  <= timeline.last_interval;
-      running.restart        <= timeline.restart;
-      running.steer          <= steer;
+  // The tags pass a register before they are taken, one cycle after the
+  // first slot's strobe. The load enable is then a register of its own,
+  // and three kept copies of it each drive about 30 tag registers.
+  block_tags_t arriving;
+  logic [2:0]  first_load;
+
+  always_ff @(posedge corr_clk) begin
+    arriving.block          <= timeline.block;
+    arriving.interval       <= timeline.interval;
+    arriving.first_block    <= timeline.first_block;
+    arriving.last_block     <= timeline.last_block;
+    arriving.first_interval <= timeline.first_interval;
+    arriving.last_interval  <= timeline.last_interval;
+    arriving.restart        <= timeline.restart;
+    arriving.steer          <= steer;
+  end
+
+  for (genvar copy = 0; copy < 3; copy++) begin : g_first_load
+    (* keep *)
+    always_ff @(posedge corr_clk)
+      first_load[copy] <= timeline.strobe && timeline.slot == 8'd0;
+  end
+
+  always_ff @(posedge corr_clk) begin
+    if (first_load[0]) begin
+      running.block          <= arriving.block;
+      running.interval       <= arriving.interval;
+      running.first_block    <= arriving.first_block;
+      running.last_block     <= arriving.last_block;
+      running.first_interval <= arriving.first_interval;
+      running.last_interval  <= arriving.last_interval;
+      running.restart        <= arriving.restart;
     end
+    if (first_load[1]) running.steer.window  <= arriving.steer.window;
+    if (first_load[1]) running.steer.seq_num <= arriving.steer.seq_num;
+    if (first_load[2]) running.steer.doppler <= arriving.steer.doppler;
+  end
 
   // ---------------------------------------------------------------- reflected history
   logic [7:0] history       [3];
