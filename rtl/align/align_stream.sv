@@ -388,25 +388,25 @@ module align_stream
   // same term, so an invalid sample is zero, and they are first read at
   // the strobe that the first phase-0 edge after the release sets.
   //
-  // The delivery is registered at the slot end in two parts, with and
-  // without the marker check, so each lane's mask is two LUTs from the
-  // registers and the lanes. Each lane pair has its own kept copy.
-  (* keep *) logic [1:0] deliver_free, deliver_checked;
+  // Each lane pair has its own kept copies of the delivery and of the
+  // marker check flag, so its mask is formed from its own registers and the
+  // lanes, and shares no decode with the delivery update.
+  (* keep *) logic [1:0] deliver_q, check_copy;
   logic [1:0]            deliver_now;
 
   for (genvar pair = 0; pair < 2; pair++) begin : g_deliver
     (* keep *)
     always_ff @(posedge clk or posedge reset[0])
       if (reset[0]) begin
-        deliver_free[pair]    <= 1'b0;
-        deliver_checked[pair] <= 1'b0;
+        deliver_q[pair]  <= 1'b0;
+        check_copy[pair] <= 1'b0;
       end else if (slot_end) begin
-        deliver_free[pair]    <= deliver && !check_marker_n;
-        deliver_checked[pair] <= deliver && check_marker_n;
+        deliver_q[pair]  <= deliver;
+        check_copy[pair] <= check_marker_n;
       end
 
-    assign deliver_now[pair] = deliver_free[pair] ||
-                               (deliver_checked[pair] && lanes[8] && lanes[17] && lanes[26] && lanes[35]);
+    assign deliver_now[pair] = deliver_q[pair] &&
+                               (!check_copy[pair] || (lanes[8] && lanes[17] && lanes[26] && lanes[35]));
   end
 
   logic [3:0]      sample_valid;
@@ -496,7 +496,7 @@ module align_stream
       if (slot_end)
         second_ended <= second_start;
       if (slot_ended)
-        not_locked_acc <= (not_locked_acc && !second_ended) || !(deliver_free[0] || deliver_checked[0]);
+        not_locked_acc <= (not_locked_acc && !second_ended) || !deliver_q[0];
     end
 
   always_ff @(posedge clk or posedge reset[2])
