@@ -179,8 +179,77 @@ Info: Max frequency for clock '$glbnet$fe_dn_clk$TRELLIS_IO_IN': 339.90 MHz (PAS
 
 with all 64 pin registers packed (seed 1).
 
-## 7 Not checked
+## 7 Control paths of the full image
 
+In the routed image of netlist R2 (commit 8d053a0, seed 4, 89.86 MHz,
+`runs/pnr-4/record.md`), 37 corr_clk endpoints of the streams and 12 of the
+timing unit arrived later than 8.33 ns. The worst were the sample data
+registers at 10.67 ns, whose mask deliver_now combined the delivery
+register with the marker check of the four lanes, and the outside-age
+counter's enable at 9.71 ns, a 27-bit saturation test.
+
+The changes are these:
+
+- The delivery register and the marker check flag have a kept copy per
+  lane pair, and each pair's mask reads only its own copies and the lanes.
+- NOT_LOCKED is gathered in the cycle after each slot end from the
+  registered delivery, with the second start registered with it, instead
+  of from the delivery update at the slot end.
+- The decision's deviation and interval registers are loaded at every
+  decide edge, because their flags stay clear through a faulted decide slot.
+- The outside-age saturation test is registered a cycle ahead, since the
+  age changes only at a slot end.
+- The frame's interval count passes a local register before its clamp.
+
+The following table gives the logic levels in front of each register group
+and its largest enable net, from `scripts/logic_depth.py` on `synth_ecp5
+-nowidelut` of the wrapper of section 3, at commit 121750f and after the
+changes.
+
+| Registers | Input | Levels before | Levels after | Enable loads after |
+|-----------|-------|---------------|--------------|--------------------|
+| sample data (32 per stream) | DI | 4 | 3 | at_phase0, a register |
+| sample valid | DI | 3 | 2 | at_phase0, a register |
+| flags_acc | DI | 5 | 2 | |
+| event deviation and interval (34 per stream) | CE | 2 | 1 | 34 |
+| outside age (27) | CE | 5 | 1 | 27 |
+| clamped interval count | DI | 4 from the host registers | 4 from a local register | |
+| delivery registers | DI | 4 | 4 | |
+
+Placed and routed with `scripts/ooc.sh align_s1 beam_align_ooc 160 1
+rtl/align/*.sv rtl/mon/reset_copy.sv rtl/align/ooc/beam_align_ooc.sv`,
+which sets 160 MHz on every clock, the routed unit reported
+
+```
+Info: 	          TRELLIS_FF:    2460/  83640     2%
+Info: Max frequency for clock 'fe_up_clk': 216.08 MHz (PASS at 160.00 MHz)
+Info: Max frequency for clock 'fe_dn_clk': 219.78 MHz (PASS at 160.00 MHz)
+Info: Max frequency for clock  'corr_clk': 181.23 MHz (PASS at 160.00 MHz)
+```
+
+on seed 1. Section 1 gives 176.71 to 181.52 MHz on seed 1 for earlier
+commits, from the second nextpnr run of section 3 with `clocks.py`, which
+was not repeated here, so the figures are close but not equal in method.
+The timeline stage of the outside window (outside_near, 9.16 ns in the
+image), the decision's state updates (up to 9.37 ns) and the delivery
+update (8.43 ns) were not changed.
+
+The top-level cases were run on the RTL of commit 127ffdf with
+`scripts/run_cases.py -j 2`, and all of them passed with every map equal to
+the model: main_path (16 maps), smoke (12), commit_latch (24), saturation
+(12), and the directed cases delay_steps, falling_delay,
+pps_at_sample_edge, fe_up_gap4, fe_up_runt, fe_up_stop,
+fe_dn_return_after_pps, pps_step, reference_loss, reference_loss_slow,
+reset_corr, reset_fe_up and reset_fe_dn.
+
+## 8 Not checked
+
+The control path changes of section 7 were placed and routed on seed 1
+alone and not in the full image, so their effect there is not measured.
+The short Icarus four-state run of smoke (`make sim-icarus`) passes on
+commit 127ffdf, but it covers 20 us, so the registers that the changes
+add without a reset (the outside-age test and the interval count copy)
+were followed through their first loads only in Verilator.
 Hold times were not reported by these runs, and it was not checked whether
 nextpnr times the paths into the local reset copies' LSR inputs. No
 top-level case asserts one domain's reset alone in mid-traffic, so the

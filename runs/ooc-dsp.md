@@ -168,8 +168,80 @@ Info:    routing  1.46  6.17 Net u_dsp.g_lane[1].u_lane.direct_q_MULT18X18D_B9_P
 Info: Max frequency for clock 'corr_clk': 161.97 MHz (PASS at 160.00 MHz)
 ```
 
-## 5 Not met or not checked
+## 5 Control paths of the full image
 
+In the routed image of netlist R2 (commit 8d053a0, seed 4, 89.86 MHz,
+`runs/pnr-4/record.md`), the track DSP's worst corr_clk endpoints were
+control decodes rather than the multipliers: the NCO request enables at
+11.13 ns, the header data at 10.92 ns, the FIFO head enable at 9.11 ns and
+the map record enable at 8.61 ns. Out of context each of them fits a cycle,
+but in the image the placer spreads a track over a wide area, and a decode
+of several levels driving 40 to 120 loads takes most of the period in
+routing.
+
+Each decode now ends in a register, or is at most two LUTs from registers,
+and every enable drives at most about 35 flip-flops from its own kept copy:
+
+- The block start compares the 23 tag bits as a lag sum enters the input
+  register, and the count tests are flags set by the previous lag sum. The
+  NCO start and its request enables are one LUT from those flags, in three
+  copies.
+- The FIFO fill and the lanes' readiness are flags with exact next-state
+  logic, in four copies, so the head enable is two LUTs deep. The head is
+  loaded in four groups.
+- The map record of a first request is taken one cycle after the pop, from
+  a registered enable in three copies and the popped entry's record pointer.
+- The header takes the status inputs from local copies one cycle old, and
+  its flags and their OR are registered a cycle before word 2 is written.
+- The post-shift's 16-bit step moved into the sum stage.
+
+The following table gives the logic levels in front of each register group
+and its largest enable net, from `scripts/logic_depth.py` on `synth_ecp5
+-nowidelut` of the shell, at commit 121750f and after the changes. A level
+is a LUT4, the entry into a carry chain or a distributed RAM read.
+
+| Registers | Input | Levels before | Levels after | Enable loads before | Enable loads after |
+|-----------|-------|---------------|--------------|---------------------|--------------------|
+| NCO request (41) | CE | 5 | 1 | 41 | 32 and 9 |
+| FIFO head (113) | CE | 5 | 2 | 118 | 35 |
+| map record (94) | CE | 4 | 0 | 94 | 34 |
+| header flags | DI | up to 5 (inside the header mux) | 4 and 5 into their own registers | | |
+| header data | DI | 5 | 5, local registers only | | |
+| power | DI | 5 | 4 | | |
+| power sum | DI | 1 | 2 | | |
+| pre-shift | DI | 5 | 5 | | |
+
+The shell still meets its targets. `rtl/dsp/ooc/run_ooc.sh 128 1` reported
+
+```
+Info:      Total DFFs:      5312/83640     6%
+Info: Max frequency for clock 'ctrl_clk': 136.89 MHz (PASS at 80.00 MHz)
+Info: Max frequency for clock 'corr_clk': 163.35 MHz (PASS at 160.00 MHz)
+```
+
+and its worst path is still an operand register through a MULT18X18D into
+the product register (6.12 ns). The status copies add 230 flip-flops per
+track.
+
+The top-level cases were run on the RTL of commit 127ffdf with
+`scripts/run_cases.py -j 2`, and all of them passed with every map equal to
+the model: main_path (16 maps), smoke (12), commit_latch (24), saturation
+(12), and the directed cases delay_steps, falling_delay,
+pps_at_sample_edge, fe_up_gap4, fe_up_runt, fe_up_stop,
+fe_dn_return_after_pps, pps_step, reference_loss, reference_loss_slow,
+reset_corr, reset_fe_up and reset_fe_dn. The short Icarus four-state run
+of smoke (`make sim-icarus`) passes on the same commit.
+
+## 6 Not met or not checked
+
+- The control path changes of section 5 were run out of context on seed 1
+  only, and their effect in the full image is not measured here. The
+  pre-shift keeps its five-level shifter: splitting it into the select
+  stage gave that stage five levels. The header mux keeps five levels.
+- The header now samples the status inputs one cycle earlier than before,
+  and the flags two cycles earlier. The inputs change once a second, at a
+  second start, and the cases pass unchanged, but a status change within
+  two cycles of a header word was not simulated.
 - The 140-lag build elaborates, lints and synthesizes with the planned
   counts. With the same region it passes on seed 1 (163.56 MHz) and fails on
   seed 2 (158.58 MHz). The seed 2 worst path is an EBR output routed 2.04 ns

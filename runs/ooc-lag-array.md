@@ -373,8 +373,43 @@ FF and COMB include the 247 shell registers.
 The worst path is still a line stage through a row chain into a pair register.
 `scripts/check_primitives.py` reports 1 EBR and 0 MULT18X18D for the array.
 
-## 9 Not checked
+## 9 Block tag enable
 
+In the routed image of netlist R2 (commit 8d053a0, seed 4,
+`runs/pnr-4/record.md`), 49 endpoints per track missed 8.33 ns at up to
+9.41 ns: the clock enables of the running block tags. The enable was
+timeline.strobe and a slot == 0 compare of the timeline bus, which comes
+from the timing unit across the device, and it drove all 89 tag and
+steering registers.
+
+The tags and the steering values now pass a register, and the running tags
+load from it one cycle after the first slot's strobe, under three kept
+copies of a registered enable. The finished copy takes the running tags
+one cycle after the block's last slot, so the later load changes no output.
+With `synth_ecp5 -nowidelut` of the shell and `scripts/logic_depth.py`, the
+enable fell from 3 LUT levels on one 89-load net to a register with at most
+34 loads. Placed and routed in its
+shell (`scripts/ooc.sh lag_array lag_correlator_ooc 160 1 -D SYNTHESIS
+rtl/corr/*.sv rtl/corr/ooc/lag_correlator_ooc.sv`) it reported
+
+```
+Info: 	          TRELLIS_FF:    6801/  83640     8%
+Info: Max frequency for clock 'corr_clk': 186.05 MHz (PASS at 160.00 MHz)
+```
+
+against 6,708 flip-flops and 182.72 MHz on the same seed for commit 09efbd7
+(section 8). The
+row-pair paths of cell 0 (8.77 ns in the image) and the ring write of the
+cells (8.50 ns) were not changed.
+The lockstep test of `tb/unit/lag` (128 lags, RTL against its synthesized
+netlist) passes on the changed array with 31,174 checks, 32 blocks on
+each side and 15 coverage points, and at 140 lags (unit/lag140), and the top-level cases of
+`runs/ooc-dsp.md` section 5 pass on the same commit, 127ffdf.
+
+## 10 Not checked
+
+The block tag change of section 9 was placed and routed on seed 1 alone
+and not in the full image.
 The arrays were not placed together with the rest of the image, so their closure in the
 full device, with four arrays beside the rotators and with the added LUT sites, is not shown
 here. Hold is not reported out of context. The testbench of section 5 is a scratch file
