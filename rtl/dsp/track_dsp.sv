@@ -84,34 +84,64 @@ module track_dsp #(
   end
 
   // verilator lint_off UNUSEDSIGNAL
-  logic unused_valid;
-  assign unused_valid = incoming.valid;
+  logic unused_incoming;
+  assign unused_incoming = incoming.valid ^ (^incoming.interval);
   // verilator lint_on UNUSEDSIGNAL
 
   // A block is exactly LAGS lag sums in any lag order. A change of tags also
   // starts a block, so a shortened readout cannot shift the count.
-  logic [22:0]         tags, last_tags;
+  logic [22:0]         arriving_tags, previous_tags;
   logic [LAG_BITS:0]   received;
   logic                new_block, block_last, input_set;
   entry_t              written;
 
-  assign tags = {incoming.block, incoming.interval, incoming.first_block, incoming.last_block,
-                 incoming.first_interval, incoming.last_interval, incoming.restart};
-  assign new_block  = (received == '0) || (received == (LAG_BITS+1)'(LAGS)) || (tags != last_tags);
-  assign block_last = new_block ? (LAGS == 1) : (received + 1'b1 == (LAG_BITS+1)'(LAGS));
+  assign arriving_tags = {lagsum.block, lagsum.interval, lagsum.first_block, lagsum.last_block,
+                          lagsum.first_interval, lagsum.last_interval, lagsum.restart};
 
-  always_ff @(posedge corr_clk or posedge reset_front) begin
-    if (reset_front) begin
-      received  <= '0;
-      input_set <= 1'b0;
-    end else if (incoming_valid) begin
-      received <= new_block ? (LAG_BITS+1)'(1) : received + 1'b1;
-      if (new_block) input_set <= !input_set;
+  // ---------------------------------------------------------------- block start, a stage ahead
+  // The tag compare is made as the lag sum enters the input register, and
+  // the count tests are kept as flags that the previous lag sum set. This
+  // leaves one LUT between registers and the NCO start and its request
+  // enables. Three kept copies split the start's loads into groups: the
+  // block count and FIFO entry, the NCO's Doppler request and the rest of
+  // the NCO request.
+  (* keep *) logic [2:0] tags_changed, count_restart;
+  logic [2:1]            starting;
+  logic                  count_penultimate;
+
+  always_ff @(posedge corr_clk) begin
+    if (lagsum.valid) previous_tags <= arriving_tags;
+  end
+
+  for (genvar copy = 0; copy < 3; copy++) begin : g_start
+    (* keep *)
+    always_ff @(posedge corr_clk) begin
+      tags_changed[copy] <= arriving_tags != previous_tags;
+    end
+
+    (* keep *)
+    always_ff @(posedge corr_clk or posedge reset_front) begin
+      if (reset_front)         count_restart[copy] <= 1'b1;
+      else if (incoming_valid) count_restart[copy] <= block_last;
     end
   end
 
-  always_ff @(posedge corr_clk) begin
-    if (incoming_valid) last_tags <= tags;
+  assign starting[1] = incoming_valid && (count_restart[1] || tags_changed[1]);
+  assign starting[2] = incoming_valid && (count_restart[2] || tags_changed[2]);
+
+  assign new_block  = count_restart[0] || tags_changed[0];
+  assign block_last = new_block ? (LAGS == 1) : count_penultimate;
+
+  always_ff @(posedge corr_clk or posedge reset_front) begin
+    if (reset_front) begin
+      received          <= '0;
+      count_penultimate <= (LAGS == 1);
+      input_set         <= 1'b0;
+    end else if (incoming_valid) begin
+      received          <= new_block ? (LAG_BITS+1)'(1) : received + 1'b1;
+      count_penultimate <= new_block ? (LAGS == 2) : (received == (LAG_BITS+1)'(LAGS - 2));
+      if (new_block) input_set <= !input_set;
+    end
   end
 
   assign written = {incoming.i, incoming.q, incoming.lag[LAG_BITS-1:0],
@@ -133,7 +163,8 @@ module track_dsp #(
   ) u_nco (
     .clk         (corr_clk),
     .rst_n       (corr_rst_n),
-    .start       (incoming_valid && new_block),
+    .start       (starting[2]),
+    .load        (starting[1]),
     .doppler     (incoming.steer.doppler),
     .block       (incoming.block),
     .set         (!input_set),
@@ -154,9 +185,21 @@ module track_dsp #(
   entry_t                      fifo [FIFO_DEPTH];
   logic [$clog2(FIFO_DEPTH):0] write_ptr, read_ptr;
   entry_t                      head;
-  logic                        head_valid, load, fifo_empty;
+  logic                        head_valid, load, take, single;
+  logic                        launch_valid;
+  logic [1:0]                  launch_bin;
 
-  assign fifo_empty = (write_ptr == read_ptr);
+  // The FIFO state and the lanes' readiness are kept as flags, so the head
+  // enable is two LUTs from registers. The head is loaded in four groups,
+  // each from its own kept copy of the flags and of the block start bit.
+  (* keep *) logic [3:0] filled, launch_ready, head_starts, head_free;
+  logic [3:0]            head_load;
+
+  entry_t oldest;
+
+  assign oldest = fifo[read_ptr[$clog2(FIFO_DEPTH)-1:0]];
+  assign take   = (!head_valid || load) && filled[0];
+  assign single = (write_ptr - read_ptr) == ($clog2(FIFO_DEPTH)+1)'(1);
 
   always_ff @(posedge corr_clk) begin
     if (incoming_valid) fifo[write_ptr[$clog2(FIFO_DEPTH)-1:0]] <= written;
@@ -170,22 +213,48 @@ module track_dsp #(
     end else begin
       if (incoming_valid) write_ptr <= write_ptr + 1'b1;
       if (!head_valid || load) begin
-        head_valid <= !fifo_empty;
-        if (!fifo_empty) read_ptr <= read_ptr + 1'b1;
+        head_valid <= filled[0];
+        if (filled[0]) read_ptr <= read_ptr + 1'b1;
       end
     end
   end
 
+  for (genvar copy = 0; copy < 4; copy++) begin : g_head
+    (* keep *)
+    always_ff @(posedge corr_clk or posedge reset_front) begin
+      if (reset_front) begin
+        filled[copy]       <= 1'b0;
+        launch_ready[copy] <= 1'b1;
+      end else begin
+        filled[copy]       <= incoming_valid || (filled[0] && !(take && single));
+        launch_ready[copy] <= !load && !(launch_valid && launch_bin != 2'd3 && launch_bin != 2'd2);
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge corr_clk)
+      if (head_load[copy]) head_starts[copy] <= oldest.block_start;
+
+    assign head_free[copy] = !head_valid || (launch_ready[copy] && !(head_starts[copy] && nco_busy));
+    assign head_load[copy] = head_free[copy] && filled[copy];
+  end
+
+  // head groups: samples, lag and flags, window and sequence, Doppler
   always_ff @(posedge corr_clk) begin
-    if ((!head_valid || load) && !fifo_empty) head <= fifo[read_ptr[$clog2(FIFO_DEPTH)-1:0]];
+    if (head_load[0]) {head.i, head.q} <= {oldest.i, oldest.q};
+    if (head_load[1]) {head.lag, head.block_start, head.block_last, head.set, head.first_block,
+                       head.last_block, head.first_interval, head.last_interval, head.restart}
+                        <= {oldest.lag, oldest.block_start, oldest.block_last, oldest.set,
+                            oldest.first_block, oldest.last_block, oldest.first_interval,
+                            oldest.last_interval, oldest.restart};
+    if (head_load[2]) {head.steer.window, head.steer.seq_num} <= {oldest.steer.window, oldest.steer.seq_num};
+    if (head_load[3]) head.steer.doppler <= oldest.steer.doppler;
   end
 
   // ============================================================================
   // Launch and interval sequencing
   // ============================================================================
 
-  logic                launch_valid;
-  logic [1:0]          launch_bin;
   logic                launch_set;
   logic [LAG_BITS-1:0] launch_lag;
   logic                launch_bank;
@@ -197,7 +266,7 @@ module track_dsp #(
   logic                open_interval, open_second, close_last;
 
   // Each lag sum holds the lanes for four cycles, one bin per cycle.
-  assign load = head_valid && (!launch_valid || launch_bin == 2'd3) && !(head.block_start && nco_busy);
+  assign load = head_valid && launch_ready[0] && !(head.block_start && nco_busy);
 
   assign open_interval = head.block_start && (head.first_block || head.restart || !interval_open);
   assign open_second   = open_interval && (head.first_interval || head.restart || !second_open);
@@ -331,7 +400,15 @@ module track_dsp #(
     abort_bank <= !bank;
   end
 
-  assign head_record = records[queue_ptr[head_slot]];
+  // The power unit takes the record a cycle after the pop, when the head
+  // has moved on, so the popped entry's record pointer is kept.
+  logic [1:0] record_ptr;
+
+  always_ff @(posedge corr_clk) begin
+    record_ptr <= queue_ptr[head_slot];
+  end
+
+  assign head_record = records[record_ptr];
 
   // ============================================================================
   // Rotator lanes and coherent banks
