@@ -19,7 +19,7 @@ SEED    ?= 1
 JOBS    ?= 4
 STAGE   := scripts/stage.sh
 
-.PHONY: all ci lint test model-test unit cases sim coverage sim-icarus sim-long sim-long-speed synth \
+.PHONY: all ci regression synth-image lint test model-test unit cases sim coverage sim-icarus sim-long sim-long-speed synth \
         primitives primitives-image primitives-lag primitives-star pack constraints model pnr \
         pnr-seed pnr-diagnostic synth-hier crossings-check reset-stats delay-table mutants \
         mutant-check-rtl mutant-check-constraints sim-netlist clean
@@ -31,10 +31,12 @@ all: test synth pack
 # ============================================================================
 
 # Every stage starts at once. The full-image synthesis and packing are the
-# longest chain, so they start first and every other stage runs niced to
-# leave them a core. The stimulus is written before, because several stages
-# read it.
-CI_STAGES := synth-checks mutants coverage unit lint constraints crossings-check model-test sim-icarus
+# longest chain, so they keep the default priority and every other stage runs
+# niced. The coverage cases and the unit tests share one pool, longest first,
+# so that no core waits while a long job is still queued. The stimulus is
+# written before, because several stages read it.
+CI_STAGES := synth-image primitives-lag primitives-star regression mutants lint constraints \
+             crossings-check model-test sim-icarus
 
 ci:
 	$(MAKE) cases
@@ -42,9 +44,12 @@ ci:
 
 stage-%:
 	/usr/bin/time -f "time $*: %e s wall, %U s user, %S s system" \
-	  $(if $(filter synth-checks,$*),,nice -n 10) $(MAKE) $*
+	  $(if $(filter synth-image,$*),,nice -n 10) $(MAKE) $*
 
-synth-checks: primitives primitives-star pack
+synth-image: primitives-image pack
+
+regression:
+	$(MAKE) coverage WITH="$(UNIT_TESTS)"
 
 # ============================================================================
 # Lint
@@ -87,18 +92,20 @@ SRAM_TESTS := sram_steady sram_window_step_down sram_window_jump sram_steer_rest
 CASE_JOBS    ?= $(JOBS)
 COVERAGE_MIN ?= 90
 
+UNIT_TESTS := unit/lag unit/lag140 unit/snap $(addprefix unit/sram/,$(SRAM_TESTS))
+
 unit:
-	python3 scripts/run_cases.py -j $(CASE_JOBS) --log build/unit_cases \
-	  unit/lag unit/lag140 unit/snap $(addprefix unit/sram/,$(SRAM_TESTS))
+	python3 scripts/run_cases.py -j $(CASE_JOBS) --log build/unit_cases $(UNIT_TESTS)
 
 # every top-level case on one plain model
 sim: cases
 	python3 scripts/run_cases.py -j $(CASE_JOBS) --log build/cases $(TOP)
 
-# every top-level case on one coverage model, merged over the whole RTL
+# Every top-level case on one coverage model, merged over the whole RTL. WITH
+# adds other jobs to the same pool (the unit tests in CI).
 coverage: cases
 	rm -rf build/coverage
-	python3 scripts/run_cases.py -j $(CASE_JOBS) --coverage --log build/coverage/cases $(TOP)
+	python3 scripts/run_cases.py -j $(CASE_JOBS) --coverage --log build/coverage/cases $(TOP) $(WITH)
 	verilator_coverage --write-info build/coverage/merged.info \
 	  $(foreach case,$(TOP),build/tb/$(notdir $(case))/coverage.dat)
 	python3 tb/coverage_summary.py --min $(COVERAGE_MIN) --out build/coverage build/coverage/merged.info $(RTL)

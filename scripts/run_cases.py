@@ -13,7 +13,9 @@ test against the model, or unit/sram/NAME for one SRAM
 delay line unit test.
 
 The top-level model is built once (tb/run.sh --build-only) and every case
-then runs on it. The SRAM unit tests share one build and run as one job.
+then runs on it. The unit tests start beside that build, since they do not
+need it. The SRAM unit tests share one build and run as one job. Jobs start
+longest first by their measured or estimated time.
 
 A top-level case passes when tb/run.sh passes and the map comparison
 reports every map compared and none failed. A unit test passes on its own
@@ -157,41 +159,47 @@ def main():
     def safe(name):
         return name.replace("/", "_")
 
-    # one build of the top-level model
+    # jobs, longest expected first
     results = {}
     jobs = []
+    build = None
     if top_cases:
         build = Job("build", ["tb/run.sh", "--build-only", *flags], str(log_folder / "build.log"))
-        build.run(args.timeout)
-        print(f"run_cases: model built in {build.wall:.0f} s ({build.cpu:.0f} s CPU)", flush=True)
-        if build.status != 0:
-            print("\n".join("    " + line for line in build.text().splitlines()[-12:]))
-            note = "model build reached the time limit" if build.timed_out else "model build failed"
-            for case in top_cases:
-                results[case] = (False, note, build)
-            top_cases = []
-        jobs.append(build)
-    queue = []
-    for case in top_cases:
-        queue.append(Job(case, ["tb/run.sh", "--no-build", *flags, case], str(log_folder / f"{safe(case)}.log")))
+    top_queue = [Job(case, ["tb/run.sh", "--no-build", *flags, case], str(log_folder / f"{safe(case)}.log"))
+                 for case in top_cases]
+    unit_queue = []
     for case in ("unit/lag", "unit/lag140"):
         if case in args.cases:
             command = ["tb/unit/lag/run.sh"]
             if case == "unit/lag140":
                 command += ["--lags", "140", "--out", "build/tb_unit_lag140"]
-            queue.append(Job(case, command, str(log_folder / f"{safe(case)}.log")))
+            unit_queue.append(Job(case, command, str(log_folder / f"{safe(case)}.log")))
     if "unit/snap" in args.cases:
-        queue.append(Job("unit/snap", ["tb/unit/snap/run.sh"], str(log_folder / "unit_snap.log")))
+        unit_queue.append(Job("unit/snap", ["tb/unit/snap/run.sh"], str(log_folder / "unit_snap.log")))
     if sram_tests:
         environment = dict(os.environ, TB_UNIT_JOBS=str(max(1, min(args.jobs, 4))))
-        queue.append(Job("unit/sram", ["tb/unit/sram/run.sh", *sram_tests],
-                         str(log_folder / "unit_sram.log"), environment))
-    queue.sort(key=lambda job: -expected_seconds(job.name))
+        unit_queue.append(Job("unit/sram", ["tb/unit/sram/run.sh", *sram_tests],
+                              str(log_folder / "unit_sram.log"), environment))
+    top_queue.sort(key=lambda job: -expected_seconds(job.name))
+    unit_queue.sort(key=lambda job: -expected_seconds(job.name))
 
-    # runs, longest expected first
+    # The unit tests need no top-level model, so they start beside its
+    # build, and the top-level cases follow it.
     started = time.time()
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        futures = [pool.submit(job.run, args.timeout) for job in queue]
+        building = pool.submit(build.run, args.timeout) if build else None
+        futures = [pool.submit(job.run, args.timeout) for job in unit_queue]
+        if building:
+            building.result()
+            jobs.append(build)
+            print(f"run_cases: model built in {build.wall:.0f} s ({build.cpu:.0f} s CPU)", flush=True)
+            if build.status == 0:
+                futures += [pool.submit(job.run, args.timeout) for job in top_queue]
+            else:
+                print("\n".join("    " + line for line in build.text().splitlines()[-12:]))
+                note = "model build reached the time limit" if build.timed_out else "model build failed"
+                for case in top_cases:
+                    results[case] = (False, note, build)
         for future in concurrent.futures.as_completed(futures):
             job = future.result()
             jobs.append(job)

@@ -4,7 +4,7 @@
 # ============================================================================
 #
 # tb/run.sh [--sim verilator|icarus] [--top rtl|standin] [--bug NAME]
-#           [--coverage] [--threads N] [--opt LEVEL] [--out DIR] [--short US]
+#           [--coverage] [--threads N] [--jobs N] [--opt LEVEL] [--out DIR] [--short US]
 #           [--netlist FILE] [--build-only | --no-build] CASE
 # tb/run.sh selftest
 #
@@ -27,6 +27,7 @@ top=rtl
 bug=
 coverage=0
 threads=${TB_THREADS:-1}
+jobs=${TB_BUILD_JOBS:-$(nproc)}
 short=
 netlist=
 opt=${TB_OPT:--O3}
@@ -42,6 +43,7 @@ while [ $# -gt 0 ]; do
     --bug)      bug=$2; shift 2 ;;
     --coverage) coverage=1; shift ;;
     --threads)  threads=$2; shift 2 ;;
+    --jobs)     jobs=$2; shift 2 ;;
     --opt)      opt=$2; shift 2 ;;
     --out)      out=$2; shift 2 ;;
     --short)    short=$2; shift 2 ;;
@@ -137,12 +139,40 @@ exec 9> "$obj.lock"
 flock 9
 if [ "$sim" = verilator ]; then
   extra=()
-  [ $coverage = 1 ] && extra+=(--coverage-line)
-  [ $build = 0 ] || verilator --binary --timing --top-module tb_top --timescale 1ns/1ps "$opt" \
-    --threads "$threads" -j "${TB_BUILD_JOBS:-$(nproc)}" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-SPECIFYIGN \
-    -I"$cells" --Mdir "$obj" -o tb_top "${extra[@]}" "${defines[@]}" \
-    "${tb_files[@]}" "${dut_files[@]}" > "$log" 2>&1 \
-    || { tail -30 "$log"; echo "run.sh: verilator build failed ($log)" >&2; exit 1; }
+  if [ $coverage = 1 ]; then
+    # Counters on the RTL alone, because those on the testbench and the
+    # primitive models slow every run and never enter the figure.
+    printf '`verilator_config\ncoverage_off -file "tb/*"\n' > "$obj/coverage.vlt"
+    extra+=(--coverage-line "$obj/coverage.vlt")
+  fi
+  if [ $build = 1 ]; then
+    verilator --cc --exe --main --timing --top-module tb_top --timescale 1ns/1ps "$opt" \
+      --threads "$threads" -j "$jobs" --output-split 20000 --output-split-cfuncs 2000 --output-groups 0 \
+      -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-SPECIFYIGN \
+      -I"$cells" --Mdir "$obj" -o tb_top "${extra[@]}" "${defines[@]}" \
+      "${tb_files[@]}" "${dut_files[@]}" > "$log" 2>&1 \
+      || { tail -30 "$log"; echo "run.sh: verilator failed ($log)" >&2; exit 1; }
+
+    # The testbench's main process is one coroutine of about 100,000 lines,
+    # which no output split divides and which g++ -Os took 1,609 s to
+    # compile. Every file holding such a coroutine is built as a slow-path
+    # file, without optimization, and the rest at -O2 for speed.
+    {
+      echo "include Vtb_top.mk"
+      echo "OPT_FAST = -O2"
+      for source in "$obj"/Vtb_top*.cpp; do
+        if awk '/^VlCoroutine .*\{$/ {start = NR} /^}$/ && start {if (NR - start > 20000) long = 1; start = 0}
+                END {exit !long}' "$source"; then
+          object=$(basename "${source%.cpp}").o
+          echo "$object: OPT_FAST = \$(OPT_SLOW)"
+          echo "$object: VK_PCH_I_FAST = \$(VK_PCH_I_SLOW)"
+          echo "$object: \$(VK_PCH_H).slow.gch"
+        fi
+      done
+    } > "$obj/build.mk"
+    make -C "$obj" -f build.mk -j "$jobs" >> "$log" 2>&1 \
+      || { tail -30 "$log"; echo "run.sh: C++ build failed ($log)" >&2; exit 1; }
+  fi
   command=("$obj/tb_top")
   [ $coverage = 1 ] && command+=("+verilator+coverage+file+$out/coverage.dat")
 elif [ "$sim" = icarus ]; then
