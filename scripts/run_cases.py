@@ -40,9 +40,43 @@ import time
 
 MISSES = "tests/known_misses.csv"
 
-# Expected seconds on a quiet machine, to start the longest jobs first.
-UNIT_SECONDS = {"unit/lag": 150, "unit/lag140": 160, "unit/sram": 240, "unit/snap": 60}
-CYCLES_PER_SECOND = 30000
+# Wall seconds of each job on the coverage model, two jobs at a time on
+# this machine (tb/README.rst section 6.4), to start the longest jobs first.
+# A case not listed is estimated from its seconds and frame.
+MEASURED_SECONDS = {
+    "directed/snap_fe_stop":            667,
+    "directed/reset_corr":              647,
+    "directed/reference_loss":          629,
+    "directed/snap_run_on":             605,
+    "directed/snap_rearm":              597,
+    "directed/reference_loss_slow":     586,
+    "directed/reset_sram":              577,
+    "unit/lag140":                      545,
+    "commit_latch":                     527,
+    "directed/reset_ctrl":              517,
+    "directed/reset_fe_up":             506,
+    "directed/reset_qspi":              505,
+    "directed/reset_fe_dn":             499,
+    "directed/reset_ctrl_ready":        498,
+    "unit/lag":                         482,
+    "directed/pps_at_sample_edge":      430,
+    "directed/fe_dn_return_after_pps":  420,
+    "directed/pps_step":                419,
+    "directed/snap_missed":             392,
+    "main_path":                        361,
+    "directed/fe_up_stop":              356,
+    "directed/fe_up_runt":              346,
+    "directed/fe_up_gap4":              342,
+    "directed/snap_offset_zero":        338,
+    "directed/qspi_cut_frame":          331,
+    "smoke":                            273,
+    "saturation":                       268,
+    "directed/delay_steps":             251,
+    "directed/falling_delay":           245,
+    "unit/sram":                        202,
+    "unit/snap":                         23,
+}
+CYCLES_PER_SECOND = 3300
 
 
 def listed():
@@ -59,8 +93,8 @@ def case_folder(case):
 
 
 def expected_seconds(case):
-    if case in UNIT_SECONDS:
-        return UNIT_SECONDS[case]
+    if case in MEASURED_SECONDS:
+        return MEASURED_SECONDS[case]
     folder = case_folder(case)
     if folder is None:
         return 0
