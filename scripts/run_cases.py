@@ -9,11 +9,14 @@ usage: run_cases.py [-j N] [--coverage] [--timeout S] [--log DIR] CASE...
 
 CASE is a top-level case for tb/run.sh, unit/lag or unit/lag140 for the lag
 array's lockstep test at 128 or 140 lags, unit/snap for the snapshot unit's
-test against the model, or unit/sram/NAME for one SRAM
+test against the model, unit/pack or unit/pack_edges for the register
+folding's lockstep test on its two probes, or unit/sram/NAME for one SRAM
 delay line unit test.
 
 The top-level model is built once (tb/run.sh --build-only) and every case
-then runs on it. The SRAM unit tests share one build and run as one job.
+then runs on it. The unit tests start beside that build, since they do not
+need it. The SRAM unit tests share one build and run as one job. Jobs start
+longest first by their measured or estimated time.
 
 A top-level case passes when tb/run.sh passes and the map comparison
 reports every map compared and none failed. A unit test passes on its own
@@ -38,9 +41,45 @@ import time
 
 MISSES = "tests/known_misses.csv"
 
-# Expected seconds on a quiet machine, to start the longest jobs first.
-UNIT_SECONDS = {"unit/lag": 150, "unit/lag140": 160, "unit/sram": 240, "unit/snap": 60}
-CYCLES_PER_SECOND = 30000
+# Wall seconds of each job on the coverage model, two jobs at a time on
+# this machine (tb/README.rst section 6.4), to start the longest jobs first.
+# A case not listed is estimated from its seconds and frame.
+MEASURED_SECONDS = {
+    "directed/snap_fe_stop":            667,
+    "directed/reset_corr":              647,
+    "directed/reference_loss":          629,
+    "directed/snap_run_on":             605,
+    "directed/snap_rearm":              597,
+    "directed/reference_loss_slow":     586,
+    "directed/reset_sram":              577,
+    "unit/lag140":                      545,
+    "commit_latch":                     527,
+    "directed/reset_ctrl":              517,
+    "directed/reset_fe_up":             506,
+    "directed/reset_qspi":              505,
+    "directed/reset_fe_dn":             499,
+    "directed/reset_ctrl_ready":        498,
+    "unit/lag":                         482,
+    "directed/pps_at_sample_edge":      430,
+    "directed/fe_dn_return_after_pps":  420,
+    "directed/pps_step":                419,
+    "directed/snap_missed":             392,
+    "main_path":                        361,
+    "directed/fe_up_stop":              356,
+    "directed/fe_up_runt":              346,
+    "directed/fe_up_gap4":              342,
+    "directed/snap_offset_zero":        338,
+    "directed/qspi_cut_frame":          331,
+    "smoke":                            273,
+    "saturation":                       268,
+    "directed/delay_steps":             251,
+    "directed/falling_delay":           245,
+    "unit/sram":                        202,
+    "unit/pack":                         90,
+    "unit/snap":                         23,
+    "unit/pack_edges":                   21,
+}
+CYCLES_PER_SECOND = 3300
 
 
 def listed():
@@ -57,8 +96,8 @@ def case_folder(case):
 
 
 def expected_seconds(case):
-    if case in UNIT_SECONDS:
-        return UNIT_SECONDS[case]
+    if case in MEASURED_SECONDS:
+        return MEASURED_SECONDS[case]
     folder = case_folder(case)
     if folder is None:
         return 0
@@ -149,7 +188,8 @@ def main():
     top_cases = [case for case in args.cases if not case.startswith("unit/")]
     sram_tests = [case[len("unit/sram/"):] for case in args.cases if case.startswith("unit/sram/")]
     unknown = [case for case in args.cases
-               if case.startswith("unit/") and case not in ("unit/lag", "unit/lag140", "unit/snap")
+               if case.startswith("unit/") and case not in ("unit/lag", "unit/lag140", "unit/snap", "unit/pack",
+                                                            "unit/pack_edges")
                and not case.startswith("unit/sram/")]
     if unknown:
         raise SystemExit(f"run_cases: unknown unit test {', '.join(unknown)}")
@@ -157,41 +197,50 @@ def main():
     def safe(name):
         return name.replace("/", "_")
 
-    # one build of the top-level model
+    # jobs, longest expected first
     results = {}
     jobs = []
+    build = None
     if top_cases:
         build = Job("build", ["tb/run.sh", "--build-only", *flags], str(log_folder / "build.log"))
-        build.run(args.timeout)
-        print(f"run_cases: model built in {build.wall:.0f} s ({build.cpu:.0f} s CPU)", flush=True)
-        if build.status != 0:
-            print("\n".join("    " + line for line in build.text().splitlines()[-12:]))
-            note = "model build reached the time limit" if build.timed_out else "model build failed"
-            for case in top_cases:
-                results[case] = (False, note, build)
-            top_cases = []
-        jobs.append(build)
-    queue = []
-    for case in top_cases:
-        queue.append(Job(case, ["tb/run.sh", "--no-build", *flags, case], str(log_folder / f"{safe(case)}.log")))
+    top_queue = [Job(case, ["tb/run.sh", "--no-build", *flags, case], str(log_folder / f"{safe(case)}.log"))
+                 for case in top_cases]
+    unit_queue = []
     for case in ("unit/lag", "unit/lag140"):
         if case in args.cases:
             command = ["tb/unit/lag/run.sh"]
             if case == "unit/lag140":
                 command += ["--lags", "140", "--out", "build/tb_unit_lag140"]
-            queue.append(Job(case, command, str(log_folder / f"{safe(case)}.log")))
+            unit_queue.append(Job(case, command, str(log_folder / f"{safe(case)}.log")))
     if "unit/snap" in args.cases:
-        queue.append(Job("unit/snap", ["tb/unit/snap/run.sh"], str(log_folder / "unit_snap.log")))
+        unit_queue.append(Job("unit/snap", ["tb/unit/snap/run.sh"], str(log_folder / "unit_snap.log")))
+    for case, top in (("unit/pack", "pack_probe"), ("unit/pack_edges", "pack_edges")):
+        if case in args.cases:
+            unit_queue.append(Job(case, ["tb/unit/pack/run.sh", "--top", top], str(log_folder / f"{safe(case)}.log")))
     if sram_tests:
         environment = dict(os.environ, TB_UNIT_JOBS=str(max(1, min(args.jobs, 4))))
-        queue.append(Job("unit/sram", ["tb/unit/sram/run.sh", *sram_tests],
-                         str(log_folder / "unit_sram.log"), environment))
-    queue.sort(key=lambda job: -expected_seconds(job.name))
+        unit_queue.append(Job("unit/sram", ["tb/unit/sram/run.sh", *sram_tests],
+                              str(log_folder / "unit_sram.log"), environment))
+    top_queue.sort(key=lambda job: -expected_seconds(job.name))
+    unit_queue.sort(key=lambda job: -expected_seconds(job.name))
 
-    # runs, longest expected first
+    # The unit tests need no top-level model, so they start beside its
+    # build, and the top-level cases follow it.
     started = time.time()
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        futures = [pool.submit(job.run, args.timeout) for job in queue]
+        building = pool.submit(build.run, args.timeout) if build else None
+        futures = [pool.submit(job.run, args.timeout) for job in unit_queue]
+        if building:
+            building.result()
+            jobs.append(build)
+            print(f"run_cases: model built in {build.wall:.0f} s ({build.cpu:.0f} s CPU)", flush=True)
+            if build.status == 0:
+                futures += [pool.submit(job.run, args.timeout) for job in top_queue]
+            else:
+                print("\n".join("    " + line for line in build.text().splitlines()[-12:]))
+                note = "model build reached the time limit" if build.timed_out else "model build failed"
+                for case in top_cases:
+                    results[case] = (False, note, build)
         for future in concurrent.futures.as_completed(futures):
             job = future.result()
             jobs.append(job)
