@@ -29,7 +29,9 @@ check's parts run on the unmodified tree in make unit and make coverage).
 MUTANT_JOBS rows and checks run side by side (3 by default), and a check
 that runs past MUTANT_TIMEOUT seconds (3,600 by default) fails the run
 whatever the row. A row marked
-equivalent is not run. A row marked missed is a fault that no short check
+equivalent is not run, and neither is a row marked retired, whose line a
+later design change removed (the row stays, with the commit that removed
+it, and a new row is drawn from the same pool). A row marked missed is a fault that no short check
 catches, with the reason; it must survive, so the table always says
 exactly what is caught. The run fails when any other row survives, when a
 missed row is caught, or when a row's line is gone.
@@ -482,6 +484,8 @@ def run(ids):
     for row in chosen:
         if row["status"].startswith("equivalent"):
             print(f"mutants: {row['id']} listed as equivalent, not run")
+        elif row["status"].startswith("retired"):
+            print(f"mutants: {row['id']} retired, not run ({row['status']})")
         else:
             runnable.append(row)
 

@@ -24,7 +24,7 @@ seed=$1
 shift
 out=build/pnr/${PNR_NAME:-seed$seed}
 mkdir -p "$out"
-rm -f "$out"/{report.json,routed.json,irc_top.config,irc_top.bit,summary.md,crossings.md,route_in.json}
+rm -f "$out"/{report.json,routed.json,irc_top.config,irc_top.bit,summary.md,crossings.md,endpoints.md,route_in.json}
 
 common=(--85k --package CABGA381 --speed 8 --lpf constraints/irc.lpf)
 status=0
@@ -52,7 +52,7 @@ if [ $status = 0 ]; then
   ROUTE_CLOCKS_LOG="$out/place.log" timeout "${ROUTE_TIMEOUT:-4h}" \
     nextpnr-ecp5 "${common[@]}" --json "$out/route_in.json" --no-pack --no-place "$@" \
     --pre-route scripts/route_clocks.py \
-    --report "$out/report.json" --write "$out/routed.json" \
+    --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" \
     --textcfg "$out/irc_top.config" -l "$out/pnr.log" -q || status=$?
 fi
 rm -f "$out/route_in.json"
@@ -66,6 +66,7 @@ cat "$out/summary.md"
 if [ -f "$out/routed.json" ] && [ -f "$out/irc_top.config" ]; then
   python3 scripts/check_crossings.py "$out/pnr.log" > "$out/crossings.md" || status=1
   cat "$out/crossings.md"
+  python3 scripts/endpoints.py "$out/report.json" > "$out/endpoints.md" || status=1
   ecppack --compress "$out/irc_top.config" "$out/irc_top.bit" || status=1
   python3 scripts/placement_png.py "$out/routed.json" "$out/placement.png" --scale 4 || status=1
 fi

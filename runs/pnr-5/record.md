@@ -1,0 +1,75 @@
+# Full-image place and route, fifth series
+
+## 1 Where corr_clk is lost
+
+The routing of netlist R2 on seed 4 (`runs/pnr-4/record.md` section 4,
+89.86 MHz) was repeated with nextpnr's `--detailed-timing-report`, whose
+report gives for every timing endpoint the latest arrival that nextpnr's
+own analysis finds. Of 128,346 corr_clk endpoints, 584 arrive later than
+8.33 ns, 236 later than 9 ns and 62 later than 10 ns. They fall in few
+places, given in the following table by the unit of the endpoint.
+
+| Unit | Endpoints over 8.33 ns | Paths |
+|---|---|---|
+| track DSPs | 181 | multiplier outputs to the product registers; the block start (new_block) through the NCO start to its 41 request registers; the entry load enable; header data |
+| SRAM delay line | 175 | reader path_ready and buffer_addr enables, status reset control, slot registers enabled by the timeline strobe |
+| steering | 109 | model state (tau, rho, doppler, accel) from the model-store word through the rate adders |
+| lag arrays | 60 | slot_first to the clock enables of the block tags |
+| alignment | 49 | deliver_now to the sample registers, deviation and PPS-window enables |
+| host links, snapshot | 10 | corr reset copy to the link registers, snapshot interval clear |
+
+Two figures of the timing database explain the block paths. A DP16KD at
+REGMODE NOREG (all 136 in R2, as Yosys maps them) takes 4.26 ns from its
+clock to its data output, against 0.72 ns with OUTREG, and a MULT18X18D
+without registers (all 72) takes 3.07 ns from its inputs to its product,
+against 0.58 ns from the clock with input and output registers. The RTL
+already registers the read data and the multiplier operands and products
+with nothing in between, so those registers can move into the blocks
+without a change of latency (`scripts/pack_registers.py`, specification
+11.5).
+
+## 2 Folding the registers into the blocks
+
+The netlist of commit 121750f (the reset fixes and snapshot cancel
+included) was folded three ways and placed with the column plan on seed 2.
+
+| Netlist | Folded | Flip-flops removed | Static placer |
+|---|---|---|---|
+| H+EM | 115 EBR read ports, 128 operands, 72 products | 7,000 | EBR overlap stuck at 23 to 29% after 780 iterations (seeds 2 and 3); without the column plan 29% after 1,330 iterations |
+| H+E | 115 EBR read ports | 2,360 | EBR overlap stuck at 18% after 750 iterations |
+| H+M | 128 operands, 72 products | 4,640 | EBR overlap 0% at iteration 640 |
+
+With the EBR read ports folded, the placer did not spread the block RAMs
+on any run, where every earlier netlist and H+M spread them fully. The
+cause inside the placer was not found. The flow folds the multiplier
+registers only (`make synth`, `--skip ebr`), and the EBR paths keep their
+fabric read registers.
+
+Seed 3 of H+EM did reach 0% EBR overlap at iteration 812, and that
+placement routed, but at 67.42 MHz on corr_clk (worst arrival 14.83 ns,
+552 late endpoints), against 88.02 MHz for H+M on seed 2 (section 3): with
+the read registers inside the EBRs, the placer pulls the block RAMs and
+their loads apart. The EBR read ports keep their fabric registers.
+
+## 3 Netlist H+M
+
+H+M was placed and routed on seed 2 with the column plan (`scripts/pnr.sh`
+with `NETLIST` set to the folded netlist). It routed in 54 iterations;
+every clock but corr_clk met its target and nextpnr reported no hold
+violation.
+
+| Netlist | TRELLIS_COMB | TRELLIS_FF | corr_clk | sram_clk | ctrl_clk | Late corr endpoints (over 8.33 / 9 / 10 ns) |
+|---|---|---|---|---|---|---|
+| R2, seed 4 (section 1) | 62,080 (74%) | 55,264 (66%) | 89.86 | 140.15 | 90.78 | 584 / 236 / 62 |
+| H+M, seed 2 | 62,291 (74.5%) | 50,706 (60.6%) | 88.02 | 160.44 | 96.95 | 384 / 169 / 47 |
+| H+EM, seed 3 | | | 67.42 | 149.99 | 99.86 | 552 / 251 / 88 |
+
+The multiplier paths are gone from the list, and the late endpoints that
+remain are the control decodes of section 1 (`scripts/endpoints.py` on the
+run's report): the NCO start's request enables (111), the DSP entry load
+(36), the alignment timeline's reset copy (21 set/reset inputs), the lag
+arrays' slot_first enables (19), the power stage (18), the NCO lookup
+enables (16) and the delay line readers' path_ready (15 and more). A
+routing of the same placement with router2's timing-driven rip-up
+(`--tmg-ripup`) had not converged after 136 iterations, ripping up 450 to
+530 failing nets in each, and was stopped.
