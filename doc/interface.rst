@@ -262,9 +262,13 @@ bits of both values.
 4 Global registers
 ==================
 
-The global registers are listed in the following table. Frame registers are
-applied by the corr domain at the next second boundary. The reset values
-are those after a ctrl reset.
+The global registers are listed in the following table. Frame registers
+(COH_BLOCKS, SEC_INTERVALS and POWER_SHIFT) are applied by the corr domain
+at a second boundary, after the rule of the specification's section 2.2.
+Every served write of a frame register is also copied to the clock
+monitor, whose held copy is the one the corr domain uses and the one the
+registers are reloaded from after a PLL relock (specification, section
+13.5). The reset values are those after a ctrl reset.
 
 ======  ==============  ======  ======================  ==========================
 Addr    Name            Acc     Reset                   Content
@@ -407,11 +411,23 @@ one address or resource.
        later one and WRITE_REFUSED for a write. A request pending when the
        reset asserts is cancelled, so it is never served after the reset.
    * - register access during a corr reset
-     - Served. Frame values written then reach the corr domain after its
-       release, and the last model committed before or during the reset is
-       used from the first restarted second. Map reads return the last
-       complete map until the first restarted second is complete.
-       CORR_RESET is set in the status byte.
+     - Served. Frame values written then are held and used from the first
+       boundary after the release, and the last model committed before or
+       during the reset is used from the first restarted second. Map reads
+       return the last complete map until the first restarted second is
+       complete. CORR_RESET is set in the status byte.
+   * - register access during a PLL A loss or relock
+     - READs are served while the PLL domains run on the unlocked clock,
+       and may return wrong values then. Every WRITE word is refused
+       (WRITE_REFUSED) from about 0.1 us after PLL A's LOCK falls, and
+       every request is refused from the relock reset until the port sees
+       the ctrl domain ready. After the relock COH_BLOCKS, SEC_INTERVALS
+       and POWER_SHIFT read the values last served before the loss, the
+       steering staging registers and SEQUENCE read zero and FAULTS reads
+       0x1F (specification, section 13.5).
+   * - frame register read after a ctrl reset alone
+     - returns the reset value until written, while the corr domain goes
+       on with the held value; the next served write replaces both
    * - register access during a front-end clock loss or an sram reset
      - served normally; STATUS and the status byte show the loss
    * - access in the first cycle after a reset ends
@@ -430,10 +446,12 @@ one address or resource.
        before the last address nibble. corr and sram resets do not affect
        the port, so an access right after them is served.
    * - frame register written mid-second
-     - Applied at the next boundary, with COH_BLOCKS, SEC_INTERVALS and
-       both shifts taken together. A write within the crossing delay of a
-       boundary is applied at that boundary or the next, and header words
-       10 and 11 tell which.
+     - Applied from the next second, with COH_BLOCKS, SEC_INTERVALS and
+       both shifts taken together at the boundary. A write whose data word
+       ends less than 0.4 us after a PPS edge applies from the second that
+       this edge starts, and one that ends 1.0 us or more after it from the
+       next second. Between the two the order is free, and header words 10
+       and 11 tell which (specification, section 2.2).
    * - READ that runs past the end of a map
      - Words 2,080 to 4,095 of the track's window read as zero and the
        READ runs on into the next track's map at the next multiple of

@@ -86,8 +86,25 @@ the partial map with the PARTIAL flag.
 
 The corr domain takes all four frame values (COH_BLOCKS, SEC_INTERVALS, the
 pre-shift and the post-shift) at the boundary B that starts a second and
-uses them for the whole of that second's reflected timeline. Header words
-10 and 11 report the values used.
+uses them for the whole of that second's reflected timeline, in the
+alignment and in every track. Header words 10 and 11 report the values
+used. The values come from the copy that the clock monitor holds (section
+13.5), which a served host write reaches within the crossing delays of
+X28 and X9.
+
+For the host the rule reads as follows. Let t_w be the rising SCK edge
+that ends the register's data word in a WRITE frame (interface document,
+section 2.1), and let PPS edge k start second k. B follows its PPS edge
+by 0.86 to 0.94 us, and a write reaches the corr domain 0.1 to 0.4 us
+after t_w. A write with t_w before PPS edge k + 0.4 us applies from
+second k. A write with t_w from PPS edge k + 1.0 us onward applies from
+second k + 1, so a write in the host's write slot (2 to 20 us after the
+PPS edge) or anywhere later in the second applies from the next second.
+Between 0.4 and 1.0 us after a PPS edge the write applies from either
+second, and words 10 and 11 show which. A write refused while PLL A is
+unlocked (section 13.5) applies never. The model applies every write of
+second s from second s + 1 and takes no write within 2 us of a PPS edge,
+so it follows this rule.
 
 3 Formats
 =========
@@ -1350,6 +1367,13 @@ ctrl_clk is a divided relative of corr_clk, but no port relies on that. PLL
 B follows PLL A, so a disturbance of the reference reaches sram_clk through
 corr_clk, and the monitor reports both locks.
 
+A PLL that relocks can overshoot, and its outputs then run outside the
+range that the design is timed for. mon_clk comes from the oscillator and
+stays in range, so the monitor domain holds the frame registers and the
+second count through a relock (section 13.5). The design takes the
+oscillator to lie within 25% of 62 MHz (mon_clk period 12.9 to 21.5 ns),
+and every monitor threshold is chosen to hold over that range.
+
 12.3 Clock crossings
 --------------------
 
@@ -1380,8 +1404,9 @@ X6   SRAM queue memories                 corr to sram, sram to   EBR and LUT RAM
 X7   controller running level            sram to corr            level, two flops                    8.33 ns
 X8   SRAM path reset (path_rst_n),       corr to both            asynchronous assertion, two-flop    none
      also on a stop of sram_clk                                  release in each domain
-X9   frame configuration (frame_cfg_t)   ctrl to corr            push handshake, two flops each      8.33 ns
-                                                                 way, data held
+X9   frame configuration (frame_cfg_t)   mon to corr             push handshake, two flops each      8.33 ns
+     from the held copy                                          way, data held; the destination
+                                                                 keeps its value through a reset
 X10  second count, PPS state, stream     corr to ctrl            push handshake, two flops each      16.67 ns
      locks                                                       way, data held
 X11  steering commit (commit_bank,       ctrl to corr            toggle handshake, two flops each    8.33 ns
@@ -1415,7 +1440,7 @@ X23  QSPI port reset (qspi_rst_n) and    mon, pin to qspi        asynchronous; t
      CS# as the frame clear                                      held clear while CS# is high and    10 ns
                                                                  released at CS# falling
 X24  PPS input                           pin to fe_up, fe_dn,    two flops in each domain, 8-cycle   none
-                                         corr                    deglitch in corr
+                                         corr, mon               deglitch in corr, 4-cycle in mon
 X25  snapshot buffer and its result      corr to ctrl            dual-clock EBR and result (missed,  16.67 ns
      (acknowledge, missed, status)                               status) held under the acknowledge
                                                                  level, two flops
@@ -1423,6 +1448,15 @@ X26  snapshot arm (request, SNAP_SECOND  ctrl to corr            request level, 
      and SNAP_OFFSET)                                            held while armed
 X27  sram_clk activity (sram_beat)       sram to corr            toggle, three flops, only its       8.33 ns
                                                                  changes are used (section 7.7)
+X28  frame registers (COH_BLOCKS,        ctrl to mon             toggle handshake, two flops each    16.1 ns
+     SEC_INTERVALS, POWER_SHIFT, 74                              way, data held until the
+     bits) on a served write                                     acknowledge
+X29  second count (32 bits)              corr to mon             push handshake, two flops each      16.1 ns
+                                                                 way, data held
+X30  relock reload: relock level, held   mon to corr, mon to     level, two flops; values held from  8.33 ns (corr),
+     second count, held frame registers  ctrl                    4 mon_clk cycles before the relock  16.67 ns (ctrl)
+                                                                 reset until the monitor follows
+                                                                 the corr count again (13.5)
 ===  ==================================  ======================  ==================================  ===============
 
 The bounds are checked against the routed delays of nextpnr's report of
@@ -1449,11 +1483,12 @@ Reset                 Asserted while                         Released
 fe_up_rst_n           PLLs not yet up, or fe_up_clk absent   3 fe_up_clk edges after
                                                              the request clears
 fe_dn_rst_n           PLLs not yet up, or fe_dn_clk absent   3 fe_dn_clk edges
-corr_rst_n            PLLs not yet up                        3 corr_clk edges
-ctrl_rst_n            PLLs not yet up                        3 ctrl_clk edges
-sram_rst_n            PLLs not yet up, or PLL B lock lost    3 sram_clk edges after PLL B
+corr_rst_n            PLLs not yet up, or the relock reset   3 corr_clk edges
+                      (16 mon_clk cycles, section 13.5)
+ctrl_rst_n            PLLs not yet up, or the relock reset   3 ctrl_clk edges
+sram_rst_n            PLLs not yet up, PLL B lock lost       3 sram_clk edges after PLL B
                       (asserted 2 to 3 mon_clk cycles after  has been held locked for 256
-                      LOCK falls)                            mon_clk cycles
+                      LOCK falls), or the relock reset       mon_clk cycles
 SRAM path reset       corr or sram reset, sram_clk stopped,  2 edges in each domain, then
                       or a write-queue overflow or stray     the ready level (section 7.7)
                       response (held 3 corr_clk cycles)
@@ -1465,11 +1500,11 @@ qspi_rst_n            configuration only                     first mon_clk edge,
 
 "PLLs not yet up" lasts from configuration until 256 mon_clk cycles
 (4.1 us) have passed and both PLL locks have been held for 256 mon_clk
-cycles. In the current RTL that state is set once, so the corr and ctrl
-domains are reset only at power-up, and a later lock loss is reported
-without resetting them. The sram domain is also held in reset while PLL B
-is unlocked, as section 14.3 states. Section 14.3 gives the rule specified
-for the other domains in a later build.
+cycles. That state is set once. A later loss of PLL A's lock leaves the
+domains running and resets corr, ctrl and sram when the locks return (the
+relock reset of section 13.5), with the steering unit kept out of it. The
+sram domain is also held in reset while PLL B is unlocked, as section 14.3
+states.
 
 No unit takes a monitor output itself. Each unit's reset port is driven by
 its own copy, which asserts with the monitor's output and releases one edge
@@ -1548,25 +1583,25 @@ fe_up, fe_dn      capture registers, FIFO write   FIFO memory, which is   corr: 
                   report                                                  and the status byte show the clock
                                                                           absent, FAULTS latches it
 corr              slot count, PPS and flywheel    map buffers and the     ctrl: the status link stops and then
-                  state, second count, stream     buffer select, so the   reloads; frame values reach corr again
-                  mappings, timeline, SRAM path   last complete map       after its release. sram: path reset,
-                  (both queue ends), readers,     stays readable; header  SRAM deselected. QSPI: CORR_RESET in the
-                  the corr side of the commit     store; model store,     status byte, registers served. After the
-                  handshake, control state,       whose named bank is     release the first PPS edge acquires and
-                  valid bits and counters of the  latched again (section  second tags restart at 1. The slots from
-                  lag arrays and track DSPs,      4.2)                    the release to that edge run as a second
-                  whose datapath registers are                            of tag 0, whose map is closed but not
-                  masked instead (section 13.1)                           swapped in, so the host reads the last
-                                                                          map from before the reset until the
-                                                                          first restarted second is complete
-ctrl              global and steering registers   corr's copy of the      QSPI: every request refused (REFUSED,
-                  (reset values), sequence        frame values until the  WRITE_REFUSED) until the port sees the
-                  numbers, a commit not yet       link delivers the       receiver ready (section 13.3). corr:
-                  named, FAULTS, request server,  reset values; bank      frame values and any new commit arrive
-                  map read registers              turn, bank name and     after the release
-                                                  request toggle, so
-                                                  corr keeps its latched
-                                                  model (section 4.2)
+                  state, second count, stream     buffer select, so the   reloads. sram: path reset, SRAM
+                  mappings, timeline, SRAM path   last complete map       deselected. QSPI: CORR_RESET in the
+                  (both queue ends), readers,     stays readable; header  status byte, registers served. After the
+                  the corr side of the commit     store; model store,     release the first PPS edge acquires and
+                  handshake, control state,       whose named bank is     second tags restart at 1. The slots from
+                  valid bits and counters of the  latched again (section  the release to that edge run as a second
+                  lag arrays and track DSPs,      4.2); frame values,     of tag 0, whose map is closed but not
+                  whose datapath registers are    which the held copy     swapped in, so the host reads the last
+                  masked instead (section 13.1)   keeps supplying         map from before the reset until the
+                                                                          first restarted second is complete. The
+                                                                          relock reset differs (section 13.5)
+ctrl              global and steering registers   the held frame values   QSPI: every request refused (REFUSED,
+                  (reset values), sequence        (section 13.5), which   WRITE_REFUSED) until the port sees the
+                  numbers, a commit not yet       corr goes on using;     receiver ready (section 13.3). corr:
+                  named, FAULTS, request server,  bank turn, bank name    any new commit arrives after the
+                  map read registers              and request toggle, so  release. COH_BLOCKS, SEC_INTERVALS and
+                                                  corr keeps its latched  POWER_SHIFT read their reset values
+                                                  model (section 4.2)     until written, while corr uses the held
+                                                                          values; FAULTS reads 0x1F
 sram              controller, command and read    SRAM contents, which    corr: queue pushes refused, so writes
                   pipelines, pad registers (CE#   are ignored after the   are lost and reads count as invalid
                   and WE# high, DQ off), path     realignment             samples; at ready every reader realigns,
@@ -1597,7 +1632,11 @@ QSPI requests to ctrl      refused while the monitor reports ctrl held
                            SCK (interface document, section 6)
 frame values, commits      held at the source and taken by corr only after
                            its release and three cycles of settling, when
-                           steering also takes the bank named last
+                           steering also takes the bank named last; the
+                           corr copy of the frame values keeps its value
+                           through the reset
+host writes                refused while the ctrl domain sees PLL A
+                           unlocked (section 13.5)
 status to ctrl             held at the source, taken after the ctrl release
 alignment FIFO             not written in fe reset, not read while the corr
                            side sees the front end in reset
@@ -1611,8 +1650,9 @@ An access in the first cycle after a reset ends is never served from state
 older than the reset. A host request is refused until the QSPI port sees
 the ctrl domain ready, and served after that (interface document, section
 6). The first slot after the SRAM path becomes ready realigns the readers
-before any read is queued. Frame values and commits are taken by the corr
-domain three cycles after its release.
+before any read is queued. Commits are taken by the corr domain three
+cycles after its release, and the frame values in use are those held
+before it.
 
 13.4 Reset plan
 ---------------
@@ -1743,6 +1783,145 @@ reach 90 flip-flops each, the phase clear of each track's NCO. They share
 the flip-flops' set/reset input with the resets, so they count against the
 same packing rule.
 
+13.5 PLL loss and relock
+------------------------
+
+The frame registers and the second count are held in the monitor domain,
+on mon_clk, which the oscillator keeps in range while a PLL relocks. The
+host's register file stays on ctrl_clk. It serves map, snapshot and
+staging words from ctrl-domain memories, and a word's round trip must fit
+in 16 SCK cycles (320 ns at 50 MHz, of which 230 ns are used, interface
+document section 2.3). A register file on mon_clk would add a crossing of
+about 100 ns to every such word and put the request server on a clock
+that may be 25% slow, which that budget does not allow. Only the three
+frame registers need holding, so the monitor keeps a copy of them (74
+flip-flops), which every served write updates through a handshake that the
+write's answer does not wait for.
+
+The held state is given in the following table.
+
+=================  ========================================  ================================
+State              Held copy taken                           Read by
+=================  ========================================  ================================
+COH_BLOCKS,        from every write that the ctrl domain     corr, continuously (X9); ctrl
+SEC_INTERVALS,     serves, as written (X28)                  after the relock reset (X30)
+POWER_SHIFT
+second count       from the corr domain's count while PLL A  corr after the relock reset
+                   is locked (X29), and from the loss on by  (X30)
+                   counting PPS edges
+=================  ========================================  ================================
+
+A relock runs through the steps of the following table. Cycles are
+mon_clk cycles, 16.1 ns at 62 MHz.
+
+=======  ========================================  ==============================================
+Step     Begins                                    Action
+=======  ========================================  ==============================================
+loss     PLL A's lock is seen lost, 2 to 3 cycles  The PLL domains run on whatever the PLLs give
+         after LOCK falls                          (section 14.2). The monitor stops taking the
+                                                   corr count and counts PPS edges. The ctrl
+                                                   domain refuses every write from its third
+                                                   ctrl_clk edge after the loss.
+reset    both locks have been held for 256 cycles  The held count is frozen. corr, ctrl and sram
+         (4.1 us)                                  are reset for 16 cycles, and the SRAM path
+                                                   with them. The steering unit is not reset.
+reload   release, 3 edges of each domain clock     Within 8 corr_clk cycles corr takes the held
+                                                   count as its second count, and steering takes
+                                                   the bank named last as pending. ctrl loads the
+                                                   held frame registers before its receiver
+                                                   reports ready.
+follow   32 cycles after the monitor sees the      The monitor takes the corr count again.
+         corr release
+=======  ========================================  ==============================================
+
+From the loss to the follow step the corr domain sees the reference lost
+(X18), so the slots between the release and the follow step still count as
+a loss. The relock takes 0.9 us from the reset step to the follow step at
+62 MHz and 1.2 us with the oscillator 25% slow. A further loss before the
+follow step starts the sequence again at the loss step. PLL B's lock alone
+does not start it, since PLL B clocks only the sram domain, which is held
+in reset while PLL B is unlocked (section 14.3).
+
+The monitor samples PPS through two flip-flops and takes a rising edge
+after a low when the level has been high for 4 cycles. At the loss it adds
+one for an edge taken in the last 96 cycles whose boundary has not yet
+reached the held copy, which still shows the count taken at that edge.
+From then until the reset step every edge adds one. An edge during the
+reset and reload steps is counted by neither domain, and one between the
+release and the follow step is taken by corr as its acquisition. A
+boundary that the flywheel sets during the loss because the PPS is missing
+is not counted, so the tags after the relock then run one below the count
+that corr kept.
+
+The seconds around a relock are given in the following table. The lock is
+lost in the second with tag L and returns in the second with tag K, the
+held count at the reset step. Flags not named are clear.
+
+============  ==========================================  ==========================================
+Tags          Map                                         Header
+============  ==========================================  ==========================================
+below L       normal                                      compared bit for bit
+L to K - 1    one per PPS edge (section 14.2)             REFERENCE, PPS state 4; NOT_LOCKED,
+                                                          REACQUIRED, MARKER_MISS, PPS_MISSING,
+                                                          PARTIAL, INVALID, SRAM_DROP and SATURATED
+                                                          open; words 0, 1, 2, 10 to 15 and the
+                                                          trailer defined
+K             made of the slots from the release to the   REFERENCE, REACQUIRED, NOT_LOCKED and
+              first PPS edge after it, closed at that     INVALID, PPS state 4; PARTIAL,
+              edge's reflected start and swapped in; the  MARKER_MISS, PPS_MISSING, SRAM_DROP and
+              slots before the reset are lost             SATURATED open; words 0, 1, 2, 10 to 15
+                                                          and the trailer defined, words 12 and 13
+                                                          from the steering state that ran on
+K + 1 on      streams acquired at the PPS edge that ends  compared bit for bit; sequence number of
+              K, direct samples older than that           the model named last; word 7's deviation
+              acquisition invalid (section 5.1), the      counts from that acquisition
+              model named last latched again at its
+              prepare slot as after a commit
+============  ==========================================  ==========================================
+
+The model's reference-loss rule (``model/irc_model/faults.py``, the
+reference_stop fault) predicts these seconds, with the lock's return as
+the reference's return, for a case with a steady steering model and no
+marker deviation before the loss. That is the case of every committed
+reference-loss case. A relock case with a steering rate needs one change
+in the model: a commit of the model in force, keeping its sequence
+number, at the prepare slot of the acquisition, so that its time index
+restarts there. A case with deviations before the loss needs word 7's
+counts taken from that acquisition, as the corr-reset rule does.
+
+The host sees the relock as given in the following table.
+
+=====================  ==========================================================
+Item                   During and after a relock
+=====================  ==========================================================
+status byte            UNLOCKED from the loss until both locks are held;
+                       CORR_RESET from the reset step until the monitor sees the
+                       corr release
+READ                   served during the loss, from a domain whose clock may be
+                       out of range; refused from the reset step until the port
+                       sees the ctrl domain ready, at most 0.3 us after the
+                       release
+WRITE                  refused (WRITE_REFUSED) from the loss, as seen by the ctrl
+                       domain, until ready after the release; a write served
+                       before that is in the held copy
+frame registers        read the held values after the release, that is the last
+                       served writes
+steering registers     staging words and SEQUENCE read zero after the release;
+                       the next commit carries sequence number 1
+FAULTS                 reads 0x1F after the release, as after every ctrl reset
+snapshot               SNAP_CONTROL and SNAP_STATUS read zero and an arm is
+                       cancelled, as after a ctrl reset (interface document,
+                       section 4)
+MAP_SECOND             the last complete map until tag K is complete
+=====================  ==========================================================
+
+The rules above assume that a PLL's outputs stay within 1% of their
+frequency for at least 1 us after its LOCK output falls, and that an
+overshoot comes only while LOCK is low. The ctrl domain then refuses writes
+about 0.1 us after LOCK falls, and a write served before that reaches the
+held copy within 0.2 us. A write can therefore never pass through a domain
+whose clock is out of range.
+
 14 Faults
 =========
 
@@ -1810,9 +1989,9 @@ reference lost or a PLL unlocked              the PLL clocks run on at whatever 
                                               without the window, and the flywheel      the first PPS after the return
                                               waits P/32 slots past its expected edge   ends, which also carries
                                               (section 6.3), so one map comes per PPS   REACQUIRED and INVALID; PARTIAL
-                                              second; the first PPS after lock returns  for a second cut by a restart;
-                                              re-acquires every stream                  PPS_MISSING when the flywheel sets
-                                                                                        the boundary
+                                              second; lock return resets the PLL        for a second cut by a restart;
+                                              domains (13.5), and the first PPS after   PPS_MISSING when the flywheel sets
+                                              the release re-acquires every stream      the boundary
 PPS missing                                   the flywheel sets the boundary            PPS_MISSING, PPS state 2
 PPS early or late by more than 4 slots, once  ignored; the flywheel sets the boundary   PPS_MISSING, PPS state 3
 PPS step (for example 100 us)                 the first stepped edge is recorded; the   PPS_MISSING and state 3 in the
@@ -1890,10 +2069,9 @@ means that the RTL source contains the rule.
      - first frame of every run, qspi_cut_frame; the ctrl reset is planned
    * - Configuration and the second count are kept where an in-range clock
        holds them (mon_clk). The PLL domains are reset when lock returns
-       and are reloaded from there.
-     - specified for a later build; the RTL keeps configuration in ctrl and
-       the second count in corr, and resets neither after power-up
-     - planned
+       and are reloaded from there (section 13.5).
+     - implemented (clock_monitor, host_port, host_registers, irc_top)
+     - directed/pll_relock; reference_loss and reference_loss_slow
    * - Commits are latched at one fixed slot per second (section 4.2).
      - implemented (steering)
      - commit_latch
