@@ -181,10 +181,15 @@ Each has a directed test or a rule in the specification.
        configuration bit and a PPS can miscount the second, and neither is
        restored by the next PPS.
      - medium
-     - Keep the configuration and the second count where an in-range clock
-       holds them, and reset the PLL domains when lock returns.
-     - not built: configuration and second count still live in the PLL
-       domains
+     - The clock monitor holds COH_BLOCKS, SEC_INTERVALS, POWER_SHIFT and
+       the second count on mon_clk, and the corr domain takes its frame
+       values from that copy. Writes are refused while PLL A is unlocked.
+       When both locks return, corr and sram are reset for 16 mon_clk
+       cycles (steering kept), corr reloads the held count and ctrl
+       refreshes its frame registers from the held copy (specification
+       13.5).
+     - directed/pll_relock; reference_loss and reference_loss_slow, whose
+       relock now passes through this reset
 
 3 Changes found during design
 =============================

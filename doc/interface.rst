@@ -417,14 +417,13 @@ one address or resource.
        return the last complete map until the first restarted second is
        complete. CORR_RESET is set in the status byte.
    * - register access during a PLL A loss or relock
-     - READs are served while the PLL domains run on the unlocked clock,
-       and may return wrong values then. Every WRITE word is refused
-       (WRITE_REFUSED) from about 0.1 us after PLL A's LOCK falls, and
-       every request is refused from the relock reset until the port sees
-       the ctrl domain ready. After the relock COH_BLOCKS, SEC_INTERVALS
-       and POWER_SHIFT read the values last served before the loss, the
-       steering staging registers and SEQUENCE read zero and FAULTS reads
-       0x1F (specification, section 13.5).
+     - READs are served throughout, and may return wrong values while the
+       PLL domains run on the unlocked clock. Every WRITE word is refused
+       (WRITE_REFUSED) from about 0.1 us after PLL A's LOCK falls until
+       about 0.6 us after the relock reset ends. After that COH_BLOCKS,
+       SEC_INTERVALS and POWER_SHIFT read the values last served before
+       the loss, and the other registers keep their values (specification,
+       section 13.5).
    * - frame register read after a ctrl reset alone
      - returns the reset value until written, while the corr domain goes
        on with the held value; the next served write replaces both

@@ -1485,7 +1485,7 @@ fe_up_rst_n           PLLs not yet up, or fe_up_clk absent   3 fe_up_clk edges a
 fe_dn_rst_n           PLLs not yet up, or fe_dn_clk absent   3 fe_dn_clk edges
 corr_rst_n            PLLs not yet up, or the relock reset   3 corr_clk edges
                       (16 mon_clk cycles, section 13.5)
-ctrl_rst_n            PLLs not yet up, or the relock reset   3 ctrl_clk edges
+ctrl_rst_n            PLLs not yet up                        3 ctrl_clk edges
 sram_rst_n            PLLs not yet up, PLL B lock lost       3 sram_clk edges after PLL B
                       (asserted 2 to 3 mon_clk cycles after  has been held locked for 256
                       LOCK falls), or the relock reset       mon_clk cycles
@@ -1501,9 +1501,9 @@ qspi_rst_n            configuration only                     first mon_clk edge,
 "PLLs not yet up" lasts from configuration until 256 mon_clk cycles
 (4.1 us) have passed and both PLL locks have been held for 256 mon_clk
 cycles. That state is set once. A later loss of PLL A's lock leaves the
-domains running and resets corr, ctrl and sram when the locks return (the
-relock reset of section 13.5), with the steering unit kept out of it. The
-sram domain is also held in reset while PLL B is unlocked, as section 14.3
+domains running and resets corr and sram when the locks return (the relock
+reset of section 13.5), with the steering unit kept out of it. The sram
+domain is also held in reset while PLL B is unlocked, as section 14.3
 states.
 
 No unit takes a monitor output itself. Each unit's reset port is driven by
@@ -1601,7 +1601,7 @@ ctrl              global and steering registers   the held frame values   QSPI: 
                   map read registers              and request toggle, so  release. COH_BLOCKS, SEC_INTERVALS and
                                                   corr keeps its latched  POWER_SHIFT read their reset values
                                                   model (section 4.2)     until written, while corr uses the held
-                                                                          values; FAULTS reads 0x1F
+                                                                          values
 sram              controller, command and read    SRAM contents, which    corr: queue pushes refused, so writes
                   pipelines, pad registers (CE#   are ignored after the   are lost and reads count as invalid
                   and WE# high, DQ off), path     realignment             samples; at ready every reader realigns,
@@ -1636,7 +1636,7 @@ frame values, commits      held at the source and taken by corr only after
                            corr copy of the frame values keeps its value
                            through the reset
 host writes                refused while the ctrl domain sees PLL A
-                           unlocked (section 13.5)
+                           unlocked or a relock in progress (section 13.5)
 status to ctrl             held at the source, taken after the ctrl release
 alignment FIFO             not written in fe reset, not read while the corr
                            side sees the front end in reset
@@ -1686,16 +1686,18 @@ Domain  Root          Top-level copies                    Local copies          
 ======  ============  ==================================  ========================  ==============
 fe_up   fe_up_rst_n   1 (alignment)                       1 in alignment            R + 1
 fe_dn   fe_dn_rst_n   1 (alignment)                       1 in alignment            R + 1
-corr    corr_rst_n    4 spread copies, then 13 (four lag  12 in alignment, 2 per    R + 2
+corr    corr_rst_n    4 spread copies, then 14 (four lag  12 in alignment, 2 per    R + 2
                       arrays, four track DSPs,            lag array and one per
-                      alignment, delay line, steering,    cell, 7 per track DSP,
-                      host port, snapshot)                16 in the delay line, 1
-                                                          per steering track, 1
-                                                          in the snapshot, and
-                                                          the host port's
-ctrl    ctrl_rst_n    6 (four track DSPs, host port,      1 per track DSP, 9 in     R + 1
-                      snapshot)                           the host port, 1 in the
-                                                          snapshot
+                      alignment, delay line, steering     cell, 7 per track DSP,
+                      (kept out of the relock reset),     16 in the delay line, 1
+                      host port, snapshot, held copy)     per steering track, 1
+                                                          in the snapshot, 1 in
+                                                          the held copy, and the
+                                                          host port's
+ctrl    ctrl_rst_n    7 (four track DSPs, host port,      1 per track DSP, 9 in     R + 1
+                      snapshot, held copy)                the host port, 1 in the
+                                                          snapshot, 1 in the held
+                                                          copy
 sram    sram_rst_n    1 (delay line)                      in the delay line         R + 1
 qspi    qspi_rst_n    1 (host port), on mon_clk           none                      first mon_clk
                                                                                     edge + 1
@@ -1798,6 +1800,13 @@ frame registers need holding, so the monitor keeps a copy of them (74
 flip-flops), which every served write updates through a handshake that the
 write's answer does not wait for.
 
+When the locks return, the corr and sram domains are reset, because their
+control state runs every cycle and an overshoot can leave it anywhere. The
+ctrl domain is not reset. Its registers change only on host writes, which
+are refused from the loss on, and its request server returns to idle by
+itself, so its frame registers are refreshed from the held copy instead. A
+reset there would also refuse the rest of a READ in flight.
+
 The held state is given in the following table.
 
 =================  ========================================  ================================
@@ -1822,21 +1831,23 @@ loss     PLL A's lock is seen lost, 2 to 3 cycles  The PLL domains run on whatev
                                                    corr count and counts PPS edges. The ctrl
                                                    domain refuses every write from its third
                                                    ctrl_clk edge after the loss.
-reset    both locks have been held for 256 cycles  The held count is frozen. corr, ctrl and sram
-         (4.1 us)                                  are reset for 16 cycles, and the SRAM path
-                                                   with them. The steering unit is not reset.
-reload   release, 3 edges of each domain clock     Within 8 corr_clk cycles corr takes the held
+arm      both locks have been held for 256 cycles  The held count is frozen and the relock level
+         (4.1 us)                                  rises, which keeps writes refused.
+reset    4 cycles later                            corr and sram are reset for 16 cycles, and
+                                                   the SRAM path with them. The steering unit
+                                                   and the ctrl domain are not reset.
+reload   release, 3 corr_clk edges                 Within 8 corr_clk cycles corr takes the held
                                                    count as its second count, and steering takes
-                                                   the bank named last as pending. ctrl loads the
-                                                   held frame registers before its receiver
-                                                   reports ready.
-follow   32 cycles after the monitor sees the      The monitor takes the corr count again.
-         corr release
+                                                   the bank named last as pending.
+follow   32 cycles after the monitor sees the      The monitor takes the corr count again. The
+         corr release                              relock level falls, and the ctrl domain
+                                                   loads the held frame registers and serves
+                                                   writes again.
 =======  ========================================  ==============================================
 
 From the loss to the follow step the corr domain sees the reference lost
 (X18), so the slots between the release and the follow step still count as
-a loss. The relock takes 0.9 us from the reset step to the follow step at
+a loss. The relock takes 0.9 us from the arm step to the follow step at
 62 MHz and 1.2 us with the oscillator 25% slow. A further loss before the
 follow step starts the sequence again at the loss step. PLL B's lock alone
 does not start it, since PLL B clocks only the sram domain, which is held
@@ -1846,7 +1857,7 @@ The monitor samples PPS through two flip-flops and takes a rising edge
 after a low when the level has been high for 4 cycles. At the loss it adds
 one for an edge taken in the last 96 cycles whose boundary has not yet
 reached the held copy, which still shows the count taken at that edge.
-From then until the reset step every edge adds one. An edge during the
+From then until the arm step every edge adds one. An edge during the arm,
 reset and reload steps is counted by neither domain, and one between the
 release and the follow step is taken by corr as its acquisition. A
 boundary that the flywheel sets during the loss because the PPS is missing
@@ -1855,7 +1866,7 @@ that corr kept.
 
 The seconds around a relock are given in the following table. The lock is
 lost in the second with tag L and returns in the second with tag K, the
-held count at the reset step. Flags not named are clear.
+held count at the arm step. Flags not named are clear.
 
 ============  ==========================================  ==========================================
 Tags          Map                                         Header
@@ -1897,21 +1908,17 @@ Item                   During and after a relock
 status byte            UNLOCKED from the loss until both locks are held;
                        CORR_RESET from the reset step until the monitor sees the
                        corr release
-READ                   served during the loss, from a domain whose clock may be
-                       out of range; refused from the reset step until the port
-                       sees the ctrl domain ready, at most 0.3 us after the
-                       release
+READ                   served throughout; during the loss from a domain whose
+                       clock may be out of range
 WRITE                  refused (WRITE_REFUSED) from the loss, as seen by the ctrl
-                       domain, until ready after the release; a write served
-                       before that is in the held copy
-frame registers        read the held values after the release, that is the last
-                       served writes
-steering registers     staging words and SEQUENCE read zero after the release;
-                       the next commit carries sequence number 1
-FAULTS                 reads 0x1F after the release, as after every ctrl reset
-snapshot               SNAP_CONTROL and SNAP_STATUS read zero and an arm is
-                       cancelled, as after a ctrl reset (interface document,
-                       section 4)
+                       domain, until the follow step; a write served before the
+                       loss is in the held copy
+frame registers        read the held values from the follow step, that is the
+                       last served writes
+other registers        keep their values; SEQUENCE goes on counting, and FAULTS
+                       has the bits of the lost lock and reference set
+snapshot               an arm whose capture has not completed ends as missed, as
+                       after a corr reset (interface document, section 4)
 MAP_SECOND             the last complete map until tag K is complete
 =====================  ==========================================================
 
