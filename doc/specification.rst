@@ -1813,7 +1813,7 @@ The held state is given in the following table.
 State              Held copy taken                           Read by
 =================  ========================================  ================================
 COH_BLOCKS,        from every write that the ctrl domain     corr, continuously (X9); ctrl
-SEC_INTERVALS,     serves, as written (X28)                  after the relock reset (X30)
+SEC_INTERVALS,     serves, as written (X28)                  at the follow step (X30)
 POWER_SHIFT
 second count       from the corr domain's count while PLL A  corr after the relock reset
                    is locked (X29), and from the loss on by  (X30)
@@ -1881,8 +1881,9 @@ K             made of the slots from the release to the   REFERENCE, REACQUIRED,
               first PPS edge after it, closed at that     INVALID, PPS state 4; PARTIAL,
               edge's reflected start and swapped in; the  MARKER_MISS, PPS_MISSING, SRAM_DROP and
               slots before the reset are lost             SATURATED open; words 0, 1, 2, 10 to 15
-                                                          and the trailer defined, words 12 and 13
-                                                          from the steering state that ran on
+                                                          and the trailer defined; words 12 and 13
+                                                          come from the steering state that ran on
+                                                          and are predicted for a steady model only
 K + 1 on      streams acquired at the PPS edge that ends  compared bit for bit; sequence number of
               K, direct samples older than that           the model named last; word 7's deviation
               acquisition invalid (section 5.1), the      counts from that acquisition

@@ -15,6 +15,8 @@ module align_timing
   input  logic [7:0]  coh_blocks,
   input  logic [9:0]  sec_intervals,
   input  logic        ref_lost,
+  input  logic        second_load,
+  input  logic [31:0] second_base,
 
   // slot timing for the streams
   output logic [1:0]  phase,
@@ -308,6 +310,15 @@ module align_timing
 
   wire load_done = load_pending && load_count == 3'(LOAD_SLOTS - 1);
 
+  // A count held through a relock is taken at the next slot end, long
+  // before the first boundary after the release.
+  logic base_pending;
+
+  always_ff @(posedge clk or posedge reset[1])
+    if (reset[1])         base_pending <= 1'b0;
+    else if (second_load) base_pending <= 1'b1;
+    else if (slot_end)    base_pending <= 1'b0;
+
   always_ff @(posedge clk or posedge reset[1])
     if (reset[1]) begin
       flywheel_valid   <= 1'b0;
@@ -365,6 +376,8 @@ module align_timing
       end else if (decision) begin
         state <= decided_state;
       end
+
+      if (base_pending) second_count <= second_base;
     end
 
   // Flywheel values without a reset: the countdown is read only while
@@ -615,6 +628,8 @@ module align_timing
       end else begin
         flags_acc <= flags_acc | flags_now;
       end
+
+      if (base_pending) tag_current <= second_base;
     end
 
   always_ff @(posedge clk or posedge reset[5])

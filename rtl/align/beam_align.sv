@@ -24,6 +24,8 @@ module beam_align
   input  logic                 ref_lost,
   input  logic                 up_lost,
   input  logic                 dn_lost,
+  input  logic                 second_load,
+  input  logic [31:0]          second_base,
 
   output logic                 direct_strobe,
   output logic [31:0]          direct_slot,
@@ -58,6 +60,8 @@ module beam_align
     .coh_blocks       (frame_cfg.coh_blocks),
     .sec_intervals    (frame_cfg.sec_intervals),
     .ref_lost         (ref_lost),
+    .second_load      (second_load),
+    .second_base      (second_base),
     .phase            (phase),
     .slot             (slot),
     .decide           (decide),

@@ -33,8 +33,11 @@ module host_port
   input  logic [2:0]         pps_state,
   input  logic [7:0]         stream_locked,
 
-  // ---------------------------------------------------------------- corr units
-  output frame_cfg_t         frame_cfg,
+  // ---------------------------------------------------------------- frame registers and their held copy, ctrl domain
+  output logic               frame_write,
+  output logic [73:0]        frame_raw,
+  input  logic               reload,
+  input  logic [73:0]        held_raw,
 
   // ---------------------------------------------------------------- steering model store, ctrl domain
   output logic [TRACKS-1:0]  model_write,
@@ -142,7 +145,6 @@ module host_port
   localparam int CORR_STATUS_BITS = 32 + 3 + 8;
 
   logic [CORR_STATUS_BITS-1:0] corr_status;
-  frame_cfg_t                  frame_regs;
 
   push_link #(.WIDTH(CORR_STATUS_BITS)) status_link (
     .src_clk   (corr_clk),
@@ -171,7 +173,10 @@ module host_port
     .second         (corr_status[CORR_STATUS_BITS-1 -: 32]),
     .pps_state      (corr_status[10:8]),
     .stream_locked  (corr_status[7:0]),
-    .frame_regs,
+    .frame_write,
+    .frame_raw,
+    .reload,
+    .held_raw,
     .model_write,
     .model_addr,
     .model_data,
@@ -192,19 +197,6 @@ module host_port
     .snap_rd,
     .snap_addr,
     .snap_data
-  );
-
-  // ---------------------------------------------------------------- frame configuration to corr
-  // COH_BLOCKS, SEC_INTERVALS, pre-shift and post-shift after reset
-  localparam frame_cfg_t FRAME_RESET = {8'd200, 10'd1000, 5'd6, 5'd10};
-
-  push_link #(.WIDTH($bits(frame_cfg_t)), .RESET_VALUE(FRAME_RESET)) frame_link (
-    .src_clk   (ctrl_clk),
-    .src_reset (ctrl_reset),
-    .src_data  (frame_regs),
-    .dst_clk   (corr_clk),
-    .dst_reset (corr_reset),
-    .dst_data  (frame_cfg)
   );
 
 endmodule

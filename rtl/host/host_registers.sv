@@ -27,8 +27,11 @@ module host_registers
   input  logic [2:0]         pps_state,
   input  logic [7:0]         stream_locked,
 
-  // ---------------------------------------------------------------- configuration
-  output frame_cfg_t         frame_regs,
+  // ---------------------------------------------------------------- frame registers and their held copy
+  output logic               frame_write,
+  output logic [73:0]        frame_raw,
+  input  logic               reload,
+  input  logic [73:0]        held_raw,
 
   // ---------------------------------------------------------------- model store write ports and commits
   output logic [TRACKS-1:0]  model_write,
@@ -141,6 +144,8 @@ module host_registers
   logic        steer_space;
   logic        write_global;
   logic        write_steer;
+  logic        pick;
+  logic        write_shut;
 
   assign global_space = cur_addr[23:6] == 18'd0;
   assign steer_space  = cur_addr[23:6] == 18'd1;
@@ -150,6 +155,15 @@ module host_registers
   assign map_second   = global_space && cur_addr[5:0] == 6'h07;
   assign write_global = state == EXEC && cur_write && global_space;
   assign write_steer  = state == EXEC && cur_write && steer_space;
+
+  // While PLL A is unlocked every write is refused, because the clock of
+  // this domain may be out of range and the held copy must not take a
+  // corrupted value. Writes are also refused through a relock, until the
+  // frame registers have been refreshed from the held copy. Reads are
+  // still served.
+  assign pick       = !waiting[0];
+  assign write_shut = ready && !copy_busy && waiting != 2'b00 && req_write[pick]
+                      && (!clock_status[2] || reload);
 
   always_ff @(posedge clk or posedge receiver_reset)
     if (receiver_reset) begin
@@ -161,8 +175,8 @@ module host_registers
         // A commit copy reads the staging store, so no request is taken
         // until it ends.
         IDLE:
-          if (ready && waiting != 2'b00 && !copy_busy) begin
-            channel <= !waiting[0];
+          if (ready && waiting != 2'b00 && !copy_busy && !write_shut) begin
+            channel <= pick;
             state   <= EXEC;
           end
 
@@ -241,7 +255,8 @@ module host_registers
 
   // ---------------------------------------------------------------- answers
   // A request that arrives while the receiver is settling after a reset is
-  // answered as refused. It may be stale from before the reset.
+  // answered as refused. It may be stale from before the reset. A write
+  // shut out by the PLL lock is refused on its own channel.
   logic [1:0]  answer;
   logic [1:0]  refuse;
   logic        finish;
@@ -255,7 +270,7 @@ module host_registers
 
   always_comb
     for (int c = 0; c < 2; c++) begin
-      refuse[c] = state == IDLE && !ready && waiting[c];
+      refuse[c] = state == IDLE && waiting[c] && (!ready || (write_shut && pick == 1'(c)));
       answer[c] = refuse[c] || (finish && channel == 1'(c));
     end
 
@@ -287,6 +302,13 @@ module host_registers
   logic [4:0]  pre_shift;
   logic [4:0]  post_shift;
   logic [4:0]  faults;
+  logic        reload_q;
+  logic        reload_take;
+
+  // The frame registers are refreshed from the held copy when the relock
+  // level falls. A write served in that cycle wins, and reaches the held
+  // copy as usual.
+  assign reload_take = reload_q && !reload;
 
   always_ff @(posedge clk or posedge global_reset[0])
     if (global_reset[0]) begin
@@ -300,25 +322,43 @@ module host_registers
       else
         faults <= faults | ~clock_status;
 
-      if (write_global)
-        case (cur_addr[5:0])
-          6'h04: coh_blocks <= cur_data;
-          6'h06: begin
-            pre_shift  <= cur_data[4:0];
-            post_shift <= cur_data[12:8];
-          end
-          default: ;
-        endcase
+      if (write_global && cur_addr[5:0] == 6'h04)
+        coh_blocks <= cur_data;
+      else if (reload_take)
+        coh_blocks <= held_raw[73:42];
+
+      if (write_global && cur_addr[5:0] == 6'h06) begin
+        pre_shift  <= cur_data[4:0];
+        post_shift <= cur_data[12:8];
+      end else if (reload_take) begin
+        pre_shift  <= held_raw[4:0];
+        post_shift <= held_raw[9:5];
+      end
     end
 
   always_ff @(posedge clk or posedge global_reset[1])
     if (global_reset[1]) begin
       sec_intervals <= 32'd1000;
       snap_second   <= '0;
-    end else if (write_global) begin
-      if (cur_addr[5:0] == 6'h05) sec_intervals <= cur_data;
-      if (cur_addr[5:0] == 6'h08) snap_second   <= cur_data;
+      reload_q      <= 1'b0;
+      frame_write   <= 1'b0;
+    end else begin
+      reload_q <= reload;
+
+      if (write_global && cur_addr[5:0] == 6'h05)
+        sec_intervals <= cur_data;
+      else if (reload_take)
+        sec_intervals <= held_raw[41:10];
+
+      if (write_global && cur_addr[5:0] == 6'h08)
+        snap_second <= cur_data;
+
+      // one cycle after the register took the value
+      frame_write <= write_global && (cur_addr[5:0] == 6'h04 || cur_addr[5:0] == 6'h05 ||
+                                      cur_addr[5:0] == 6'h06);
     end
+
+  assign frame_raw = {coh_blocks, sec_intervals, post_shift, pre_shift};
 
   always_ff @(posedge clk or posedge global_reset[2])
     if (global_reset[2])                             snap_offset <= '0;
@@ -332,20 +372,6 @@ module host_registers
       snap_arm    <= write_global && cur_addr[5:0] == 6'h0A && cur_data[0];
       snap_cancel <= write_global && cur_addr[5:0] == 6'h0A && !cur_data[0];
     end
-
-  // ---------------------------------------------------------------- applied frame values
-  always_comb begin
-    frame_regs.pre_shift  = pre_shift;
-    frame_regs.post_shift = post_shift;
-
-    if (coh_blocks < 32'd8)         frame_regs.coh_blocks = 8'd8;
-    else if (coh_blocks > 32'd200)  frame_regs.coh_blocks = 8'd200;
-    else                            frame_regs.coh_blocks = coh_blocks[7:0];
-
-    if (sec_intervals < 32'd2)         frame_regs.sec_intervals = 10'd2;
-    else if (sec_intervals > 32'd1000) frame_regs.sec_intervals = 10'd1000;
-    else                               frame_regs.sec_intervals = sec_intervals[9:0];
-  end
 
   // ---------------------------------------------------------------- steering staging store
   // Words {track, offset} for offsets 0 to 7, in distributed RAM. A word

@@ -4,7 +4,8 @@
 
 module push_link #(
   parameter int               WIDTH       = 8,
-  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0,
+  parameter bit               KEEP_DATA   = 1'b0
 ) (
   input  logic             src_clk,
   input  logic             src_reset,
@@ -23,13 +24,23 @@ module push_link #(
   logic req;
   logic ack;
 
+  // A side without a reset of its own starts from these values.
+  initial begin
+    req = 1'b0;
+    ack = 1'b0;
+  end
+
   // ---------------------------------------------------------------- source
   logic [1:0]       ack_sync;
   logic [1:0]       src_settle;
   logic [WIDTH-1:0] held;
   logic             send;
 
-  initial held = '0;
+  initial begin
+    held       = '0;
+    ack_sync   = '0;
+    src_settle = '0;
+  end
 
   assign send = src_settle == SETTLE && req == ack_sync[1];
 
@@ -55,22 +66,41 @@ module push_link #(
   // ---------------------------------------------------------------- destination
   logic [1:0] req_sync;
   logic [1:0] dst_settle;
+  logic       take;
+
+  initial begin
+    req_sync   = '0;
+    dst_settle = '0;
+  end
+
+  assign take = dst_settle == SETTLE && req_sync[1] != ack;
 
   always_ff @(posedge dst_clk or posedge dst_reset)
     if (dst_reset) begin
       req_sync   <= '0;
       dst_settle <= '0;
       ack        <= 1'b0;
-      dst_data   <= RESET_VALUE;
     end else begin
       req_sync <= {req_sync[0], req};
       if (dst_settle != SETTLE) begin
         dst_settle <= dst_settle + 1'b1;
         ack        <= req_sync[1];
-      end else if (req_sync[1] != ack) begin
-        ack      <= req_sync[1];
-        dst_data <= held;
+      end else if (take) begin
+        ack <= req_sync[1];
       end
     end
+
+  // With KEEP_DATA the copy has no reset and keeps its value through one,
+  // since it only ever loads the held source value.
+  if (KEEP_DATA) begin : g_keep
+    initial dst_data = RESET_VALUE;
+
+    always_ff @(posedge dst_clk)
+      if (take) dst_data <= held;
+  end else begin : g_reset
+    always_ff @(posedge dst_clk or posedge dst_reset)
+      if (dst_reset) dst_data <= RESET_VALUE;
+      else if (take) dst_data <= held;
+  end
 
 endmodule

@@ -3,8 +3,11 @@
 // ============================================================================
 
 module clock_monitor #(
-  parameter int POWER_CYCLES = 256,
-  parameter int LOCK_CYCLES  = 256
+  parameter int POWER_CYCLES  = 256,
+  parameter int LOCK_CYCLES   = 256,
+  parameter int ARM_CYCLES    = 4,
+  parameter int RESET_CYCLES  = 16,
+  parameter int FOLLOW_CYCLES = 32
 ) (
   input  logic mon_clk,
 
@@ -38,7 +41,12 @@ module clock_monitor #(
   output logic pll_a_locked,
   output logic pll_b_locked,
   output logic corr_held,
-  output logic ctrl_held
+  output logic ctrl_held,
+
+  // ---------------------------------------------------------------- relock, mon domain
+  output logic following,
+  output logic counting,
+  output logic relock
 );
 
   // ---------------------------------------------------------------- presence
@@ -101,9 +109,8 @@ module clock_monitor #(
     if (!power_done)
       power_count <= power_count + 1'b1;
 
-    // Set once and kept: a later lock loss leaves the other domains running
-    // on whatever the PLLs give and is reported. Only the sram domain is
-    // reset by it.
+    // Set once and kept: a later loss of PLL A's lock leaves the domains
+    // running and is handled by the relock sequence below.
     if (power_done && pll_a_locked && pll_b_locked)
       plls_up <= 1'b1;
   end
@@ -113,7 +120,8 @@ module clock_monitor #(
   logic [1:0] ctrl_rst_seen;
   logic       fe_up_request;
   logic       fe_dn_request;
-  logic       core_request;
+  logic       corr_request;
+  logic       ctrl_request;
   logic       sram_request;
   logic       qspi_release;
   logic       corr_status;
@@ -125,7 +133,8 @@ module clock_monitor #(
     ctrl_rst_seen = '1;
     fe_up_request = 1'b1;
     fe_dn_request = 1'b1;
-    core_request  = 1'b1;
+    corr_request  = 1'b1;
+    ctrl_request  = 1'b1;
     sram_request  = 1'b1;
     qspi_release  = 1'b0;
     corr_status   = 1'b1;
@@ -133,18 +142,82 @@ module clock_monitor #(
     ref_status    = 1'b1;
   end
 
+  // ---------------------------------------------------------------- relock sequence
+  // A loss of PLL A's lock after power-up is followed, once both locks have
+  // been held again, by a short reset of corr and sram, after which corr
+  // reloads the held count. ARM raises the relock level ahead of the reset,
+  // so the corr domain sees it before its reset asserts, and RELOAD keeps
+  // it until corr has taken the held count. The ctrl domain is not reset,
+  // so a host READ in flight is still served, and its frame registers are
+  // refreshed from the held copy when the level falls.
+  typedef enum logic [2:0] {RUN, LOST, ARM, RESET, RELOAD} relock_t;
+
+  localparam int STEP_BITS = $clog2(FOLLOW_CYCLES + 1);
+
+  relock_t              relock_state;
+  logic [STEP_BITS-1:0] step_count;
+  logic                 relock_reset;
+
+  initial begin
+    relock_state = RUN;
+    step_count   = '0;
+  end
+
+  always_ff @(posedge mon_clk) begin
+    step_count <= step_count + 1'b1;
+
+    if (plls_up && !lock_a_sync[1]) begin
+      relock_state <= LOST;
+    end else
+      case (relock_state)
+        LOST:
+          if (pll_a_locked && pll_b_locked) begin
+            relock_state <= ARM;
+            step_count   <= '0;
+          end
+
+        ARM:
+          if (step_count == STEP_BITS'(ARM_CYCLES - 1)) begin
+            relock_state <= RESET;
+            step_count   <= '0;
+          end
+
+        RESET:
+          if (step_count == STEP_BITS'(RESET_CYCLES - 1)) begin
+            relock_state <= RELOAD;
+            step_count   <= '0;
+          end
+
+        // counted from the first cycle that sees corr out of reset
+        RELOAD:
+          if (corr_rst_seen[1])
+            step_count <= '0;
+          else if (step_count == STEP_BITS'(FOLLOW_CYCLES - 1))
+            relock_state <= RUN;
+
+        default: ;
+      endcase
+  end
+
+  assign following    = relock_state == RUN;
+  assign counting     = relock_state == LOST;
+  assign relock       = relock_state == ARM || relock_state == RESET || relock_state == RELOAD;
+  assign relock_reset = relock_state == RESET;
+
+  // ---------------------------------------------------------------- requests and status
   always_ff @(posedge mon_clk) begin
     corr_rst_seen <= {corr_rst_seen[0], !corr_rst_n};
     ctrl_rst_seen <= {ctrl_rst_seen[0], !ctrl_rst_n};
 
-    core_request  <= !plls_up;
+    corr_request  <= !plls_up || relock_reset;
+    ctrl_request  <= !plls_up;
     fe_up_request <= !plls_up || !up_present;
     fe_dn_request <= !plls_up || !dn_present;
 
     // sram_clk comes from PLL B, so the sram domain is held in reset while
     // that lock is lost and released by the power-up rule. A runt sram_clk
     // edge in the loss could otherwise capture a wrong word.
-    sram_request  <= !plls_up || !lock_b_sync[1] || !pll_b_locked;
+    sram_request  <= !plls_up || !lock_b_sync[1] || !pll_b_locked || relock_reset;
 
     // The host port depends on no PLL, so it leaves reset at the first
     // monitor edge and can report status from power-up.
@@ -153,7 +226,9 @@ module clock_monitor #(
     // held until the domain's own release has been seen
     corr_status <= !plls_up || corr_rst_seen[1];
     ctrl_status <= !plls_up || !ctrl_present || ctrl_rst_seen[1];
-    ref_status  <= !ref_present || !pll_a_locked || !pll_b_locked;
+    // The relock counts as a loss until corr has taken the held count, so
+    // the second cut by it carries REFERENCE and PPS state 4.
+    ref_status  <= !ref_present || !pll_a_locked || !pll_b_locked || !following;
   end
 
   assign qspi_rst_n = qspi_release;
@@ -163,8 +238,8 @@ module clock_monitor #(
   // ---------------------------------------------------------------- release in each domain
   reset_sync fe_up_release (.clk(fe_up_clk), .request(fe_up_request), .reset_n(fe_up_rst_n));
   reset_sync fe_dn_release (.clk(fe_dn_clk), .request(fe_dn_request), .reset_n(fe_dn_rst_n));
-  reset_sync corr_release  (.clk(corr_clk),  .request(core_request),  .reset_n(corr_rst_n));
-  reset_sync ctrl_release  (.clk(ctrl_clk),  .request(core_request),  .reset_n(ctrl_rst_n));
+  reset_sync corr_release  (.clk(corr_clk),  .request(corr_request),  .reset_n(corr_rst_n));
+  reset_sync ctrl_release  (.clk(ctrl_clk),  .request(ctrl_request),  .reset_n(ctrl_rst_n));
   reset_sync sram_release  (.clk(sram_clk),  .request(sram_request),  .reset_n(sram_rst_n));
 
   // ---------------------------------------------------------------- corr domain flags

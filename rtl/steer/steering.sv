@@ -15,6 +15,7 @@ module steering
   input  logic [1:0]   commit_bank [TRACKS],
   input  logic [3:0]   commit_req,
   output logic [3:0]   commit_ack,
+  input  logic         relatch,
   output steer_t       steer_next  [TRACKS]
 );
 
@@ -125,7 +126,16 @@ module steering
     logic       pending_new;
     logic [1:0] pending_bank;
 
-    assign resume  = settle == 2'd2;
+    // A relock keeps this unit out of its reset, and relatch takes the bank
+    // named last as pending in the same way, so the latch that follows
+    // reloads the model state.
+    logic relatch_q;
+
+    always_ff @(posedge corr_clk or posedge track_reset)
+      if (track_reset) relatch_q <= 1'b0;
+      else             relatch_q <= relatch;
+
+    assign resume  = settle == 2'd2 || relatch_q;
     assign capture = settle == 2'd3 && request_sync != acknowledge && !start && !loading;
 
     (* keep *)

@@ -160,6 +160,9 @@ module irc_top
   logic pll_b_locked;
   logic corr_held;
   logic ctrl_held;
+  logic following;
+  logic counting;
+  logic relock;
 
   clock_monitor monitor (
     .mon_clk,
@@ -186,7 +189,10 @@ module irc_top
     .pll_a_locked,
     .pll_b_locked,
     .corr_held,
-    .ctrl_held
+    .ctrl_held,
+    .following,
+    .counting,
+    .relock
   );
 
   // ==========================================================================
@@ -194,6 +200,12 @@ module irc_top
   // ==========================================================================
 
   frame_cfg_t          frame_cfg;
+  logic                second_load;
+  logic [31:0]         second_base;
+  logic                frame_write;
+  logic [73:0]         frame_raw;
+  logic                reload;
+  logic [73:0]         held_raw;
 
   logic                direct_strobe;
   logic [31:0]         direct_slot;
@@ -237,10 +249,11 @@ module irc_top
   localparam int STEER_RESET = 2 * TRACKS + 2;
   localparam int HOST_RESET  = 2 * TRACKS + 3;
   localparam int SNAP_RESET  = 2 * TRACKS + 4;
-  localparam int CORR_COPIES = 2 * TRACKS + 5;
+  localparam int HELD_RESET  = 2 * TRACKS + 5;
+  localparam int CORR_COPIES = 2 * TRACKS + 6;
 
   logic [CORR_COPIES-1:0] corr_reset_copy;
-  logic [TRACKS+1:0]      ctrl_reset_copy;
+  logic [TRACKS+2:0]      ctrl_reset_copy;
   logic                   sram_reset_copy;
   logic                   fe_up_reset_copy;
   logic                   fe_dn_reset_copy;
@@ -268,19 +281,35 @@ module irc_top
     .reset_n (corr_spread[1]),
     .reset   ({corr_reset_copy[DSP_RESET+3], corr_reset_copy[DSP_RESET+2], corr_reset_copy[3:2]}));
 
-  reset_copy #(.COPIES(3), .ACTIVE_LOW(1'b1)) corr_copies_edge (
+  reset_copy #(.COPIES(4), .ACTIVE_LOW(1'b1)) corr_copies_edge (
     .clk     (corr_clk),
     .reset_n (corr_spread[2]),
-    .reset   ({corr_reset_copy[SNAP_RESET], corr_reset_copy[HOST_RESET], corr_reset_copy[ALIGN_RESET]}));
+    .reset   ({corr_reset_copy[HELD_RESET], corr_reset_copy[SNAP_RESET], corr_reset_copy[HOST_RESET],
+               corr_reset_copy[ALIGN_RESET]}));
 
-  reset_copy #(.COPIES(2), .ACTIVE_LOW(1'b1)) corr_copies_line (
+  reset_copy #(.ACTIVE_LOW(1'b1)) corr_copy_line (
     .clk     (corr_clk),
     .reset_n (corr_spread[3]),
-    .reset   ({corr_reset_copy[STEER_RESET], corr_reset_copy[DELAY_RESET]}));
+    .reset   (corr_reset_copy[DELAY_RESET]));
 
-  // copies 0 to 3 for the track DSPs, copy 4 for the host port and copy 5
-  // for the snapshot
-  reset_copy #(.COPIES(TRACKS + 2), .ACTIVE_LOW(1'b1)) ctrl_copies (
+  // The steering unit holds the committed model and is kept out of the
+  // relock reset. relock_corr rises before that reset asserts and falls
+  // after it is released, so the gate never forms a reset pulse of its own.
+  logic relock_corr;
+  logic steer_reset_n;
+
+  /* verilator lint_off SYNCASYNCNET */
+  assign steer_reset_n = corr_spread[3] | relock_corr;
+  /* verilator lint_on SYNCASYNCNET */
+
+  reset_copy #(.ACTIVE_LOW(1'b1)) steer_copy (
+    .clk     (corr_clk),
+    .reset_n (steer_reset_n),
+    .reset   (corr_reset_copy[STEER_RESET]));
+
+  // copies 0 to 3 for the track DSPs, copy 4 for the host port, copy 5 for
+  // the snapshot and copy 6 for the held copy's ctrl side
+  reset_copy #(.COPIES(TRACKS + 3), .ACTIVE_LOW(1'b1)) ctrl_copies (
     .clk (ctrl_clk), .reset_n (ctrl_rst_n), .reset (ctrl_reset_copy));
 
   reset_copy #(.ACTIVE_LOW(1'b1)) sram_copy (
@@ -300,6 +329,25 @@ module irc_top
   // register stages of the streams between the delay line and each track
   localparam int TRACK_STAGES = 2;
 
+  // ---------------------------------------------------------------- frame values at the boundary
+  // The tracks take their frame values when their reflected second opens,
+  // 512 slots after the boundary, so the values are caught here at the
+  // boundary itself, where the alignment takes them too. The second count
+  // changes only at a boundary and at the relock reload.
+  frame_cfg_t  boundary_frame;
+  logic [31:0] second_seen;
+
+  initial begin
+    boundary_frame = {8'd200, 10'd1000, 5'd6, 5'd10};
+    second_seen    = '0;
+  end
+
+  always_ff @(posedge corr_clk) begin
+    second_seen <= second;
+    if (second != second_seen)
+      boundary_frame <= frame_cfg;
+  end
+
   // ---------------------------------------------------------------- capture and alignment
   beam_align align (
     .fe_up_clk,
@@ -315,6 +363,8 @@ module irc_top
     .ref_lost,
     .up_lost,
     .dn_lost,
+    .second_load,
+    .second_base,
     .direct_strobe,
     .direct_slot,
     .direct,
@@ -370,6 +420,7 @@ module irc_top
     .commit_bank,
     .commit_req,
     .commit_ack,
+    .relatch       (second_load),
     .steer_next
   );
 
@@ -398,7 +449,7 @@ module irc_top
       in_refl[0]      <= track_refl[t];
       in_line[0]      <= track_line[t];
       in_steer[0]     <= track_steer[t];
-      in_frame_cfg    <= frame_cfg;
+      in_frame_cfg    <= boundary_frame;
     end
 
     for (genvar stage = 1; stage < TRACK_STAGES; stage++) begin : g_stage
@@ -507,7 +558,10 @@ module irc_top
     .second,
     .pps_state,
     .stream_locked,
-    .frame_cfg,
+    .frame_write,
+    .frame_raw,
+    .reload,
+    .held_raw,
     .model_write,
     .model_addr,
     .model_data,
@@ -528,6 +582,28 @@ module irc_top
     .snap_rd,
     .snap_addr,
     .snap_data
+  );
+
+  // ---------------------------------------------------------------- held frame registers and second count
+  held_config keeper (
+    .mon_clk,
+    .pps,
+    .following,
+    .counting,
+    .relock,
+    .ctrl_clk,
+    .ctrl_rst_n    (ctrl_reset_copy[TRACKS+2]),
+    .frame_write,
+    .frame_raw,
+    .reload,
+    .held_raw,
+    .corr_clk,
+    .corr_rst_n    (corr_reset_copy[HELD_RESET]),
+    .second,
+    .frame_cfg,
+    .relock_corr,
+    .second_load,
+    .second_base
   );
 
 endmodule

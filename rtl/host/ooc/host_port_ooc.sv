@@ -19,7 +19,10 @@ module host_port_ooc
   input  logic [31:0]        second,
   input  logic [2:0]         pps_state,
   input  logic [7:0]         stream_locked,
-  output frame_cfg_t         frame_cfg,
+  output logic               frame_write,
+  output logic [73:0]        frame_raw,
+  input  logic               reload,
+  input  logic [73:0]        held_raw,
   output logic [TRACKS-1:0]  model_write,
   output logic [4:0]         model_addr  [TRACKS],
   output logic [31:0]        model_data  [TRACKS],
@@ -48,6 +51,8 @@ module host_port_ooc
   logic [31:0]        map_data_q [TRACKS];
   logic [10:0]        snap_result_q;
   logic [31:0]        snap_data_q;
+  logic               reload_q;
+  logic [73:0]        held_raw_q;
 
   always_ff @(posedge qspi_sck) io_in_q <= qspi_io_in;
 
@@ -63,12 +68,15 @@ module host_port_ooc
       map_data_q[t] <= map_data[t];
     snap_result_q <= snap_result;
     snap_data_q   <= snap_data;
+    reload_q      <= reload;
+    held_raw_q    <= held_raw;
   end
 
   // ---------------------------------------------------------------- unit
   logic [3:0]         io_out_d;
   logic               io_oe_d;
-  frame_cfg_t         frame_cfg_d;
+  logic               frame_write_d;
+  logic [73:0]        frame_raw_d;
   logic [TRACKS-1:0]  model_write_d;
   logic [4:0]         model_addr_d  [TRACKS];
   logic [31:0]        model_data_d  [TRACKS];
@@ -104,7 +112,10 @@ module host_port_ooc
     .second        (second_q),
     .pps_state     (pps_state_q),
     .stream_locked (stream_locked_q),
-    .frame_cfg     (frame_cfg_d),
+    .frame_write   (frame_write_d),
+    .frame_raw     (frame_raw_d),
+    .reload        (reload_q),
+    .held_raw      (held_raw_q),
     .model_write   (model_write_d),
     .model_addr    (model_addr_d),
     .model_data    (model_data_d),
@@ -134,8 +145,6 @@ module host_port_ooc
     qspi_io_oe  <= io_oe_d;
   end
 
-  always_ff @(posedge corr_clk) frame_cfg <= frame_cfg_d;
-
   always_ff @(posedge ctrl_clk) begin
     for (int t = 0; t < TRACKS; t++) begin
       model_addr[t]  <= model_addr_d[t];
@@ -144,6 +153,8 @@ module host_port_ooc
       map_addr[t]    <= map_addr_d[t];
     end
     model_write <= model_write_d;
+    frame_write <= frame_write_d;
+    frame_raw   <= frame_raw_d;
     commit_req  <= commit_req_d;
     map_rd      <= map_rd_d;
     snap_arm    <= snap_arm_d;

@@ -19,13 +19,13 @@ module clock_monitor_ooc (
   output logic       sram_rst_n,
   output logic       qspi_rst_n,
   output logic [2:0] lost,
-  output logic [6:0] levels
+  output logic [9:0] levels
 );
 
   logic [4:0] rst_d;
   logic       qspi_rst_n_d;
   logic [2:0] lost_d;
-  logic [6:0] levels_d;
+  logic [9:0] levels_d;
 
   clock_monitor unit (
     .mon_clk,
@@ -52,7 +52,10 @@ module clock_monitor_ooc (
     .pll_a_locked (levels_d[3]),
     .pll_b_locked (levels_d[4]),
     .corr_held    (levels_d[5]),
-    .ctrl_held    (levels_d[6])
+    .ctrl_held    (levels_d[6]),
+    .following    (levels_d[7]),
+    .counting     (levels_d[8]),
+    .relock       (levels_d[9])
   );
 
   // ---------------------------------------------------------------- output registers

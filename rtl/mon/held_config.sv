@@ -1,0 +1,287 @@
+// ============================================================================
+// held_config.sv -- frame registers and second count held on mon_clk
+// ============================================================================
+
+module held_config
+  import irc_pkg::*;
+#(
+  parameter int RECENT_CYCLES = 96,
+  parameter int OPEN_CYCLES   = 64,
+  parameter int LOAD_DELAY    = 7
+) (
+  // ---------------------------------------------------------------- monitor domain
+  input  logic        mon_clk,
+  input  logic        pps,
+  input  logic        following,
+  input  logic        counting,
+  input  logic        relock,
+
+  // ---------------------------------------------------------------- ctrl domain
+  input  logic        ctrl_clk,
+  input  logic        ctrl_rst_n,
+  input  logic        frame_write,
+  input  logic [73:0] frame_raw,
+  output logic        reload,
+  output logic [73:0] held_raw,
+
+  // ---------------------------------------------------------------- corr domain
+  input  logic        corr_clk,
+  input  logic        corr_rst_n,
+  input  logic [31:0] second,
+  output frame_cfg_t  frame_cfg,
+  output logic        relock_corr,
+  output logic        second_load,
+  output logic [31:0] second_base
+);
+
+  // The raw frame word is {COH_BLOCKS, SEC_INTERVALS, post-shift, pre-shift}.
+  localparam logic [73:0] RAW_RESET   = {32'd200, 32'd1000, 5'd10, 5'd6};
+  localparam frame_cfg_t  FRAME_RESET = {8'd200, 10'd1000, 5'd6, 5'd10};
+
+  // ---------------------------------------------------------------- reset copies
+  (* keep *) logic ctrl_reset;
+  (* keep *) logic corr_reset;
+
+  (* keep *)
+  always_ff @(posedge ctrl_clk or negedge ctrl_rst_n)
+    if (!ctrl_rst_n) ctrl_reset <= 1'b1;
+    else             ctrl_reset <= 1'b0;
+
+  (* keep *)
+  always_ff @(posedge corr_clk or negedge corr_rst_n)
+    if (!corr_rst_n) corr_reset <= 1'b1;
+    else             corr_reset <= 1'b0;
+
+  // ==========================================================================
+  // Frame registers
+  // ==========================================================================
+
+  // ---------------------------------------------------------------- ctrl side of the forward
+  // One transfer per served write, never a repeated copy, so the reset
+  // values of a ctrl reset alone never reach the held copy. The toggle and
+  // the data are kept through a ctrl reset, so a transfer in flight ends.
+  logic        forward_req;
+  logic        forward_ack;
+  logic [1:0]  forward_ack_sync;
+  logic        forward_wait;
+  logic [73:0] forward_data;
+  logic        forward_send;
+
+  initial begin
+    forward_req      = 1'b0;
+    forward_ack_sync = '0;
+    forward_data     = RAW_RESET;
+  end
+
+  assign forward_send = forward_wait && forward_req == forward_ack_sync[1];
+
+  always_ff @(posedge ctrl_clk) begin
+    forward_ack_sync <= {forward_ack_sync[0], forward_ack};
+    if (forward_send) begin
+      forward_req  <= !forward_req;
+      forward_data <= frame_raw;
+    end
+  end
+
+  // A write during a send is sent again after the acknowledge.
+  always_ff @(posedge ctrl_clk or posedge ctrl_reset)
+    if (ctrl_reset)        forward_wait <= 1'b0;
+    else if (frame_write)  forward_wait <= 1'b1;
+    else if (forward_send) forward_wait <= 1'b0;
+
+  // ---------------------------------------------------------------- held copy
+  // Transfers are taken while PLL A is trusted, that is outside a loss and
+  // for OPEN_CYCLES after one begins, which covers a write served just
+  // before the ctrl domain saw it. Later ones could only come from a ctrl
+  // domain on a clock out of range, so they are acknowledged and dropped.
+  localparam int OPEN_BITS = $clog2(OPEN_CYCLES + 1);
+
+  logic [1:0]           forward_sync;
+  logic [OPEN_BITS-1:0] open_count;
+  logic                 taking;
+  logic [73:0]          held;
+
+  initial begin
+    forward_sync = '0;
+    forward_ack  = 1'b0;
+    open_count   = '0;
+    held         = RAW_RESET;
+  end
+
+  assign taking = !counting || open_count != OPEN_BITS'(OPEN_CYCLES);
+
+  always_ff @(posedge mon_clk) begin
+    forward_sync <= {forward_sync[0], forward_req};
+
+    if (!counting)                                    open_count <= '0;
+    else if (open_count != OPEN_BITS'(OPEN_CYCLES))   open_count <= open_count + 1'b1;
+
+    if (forward_sync[1] != forward_ack) begin
+      forward_ack <= forward_sync[1];
+      if (taking) held <= forward_data;
+    end
+  end
+
+  // ---------------------------------------------------------------- applied values for corr
+  frame_cfg_t applied;
+
+  initial applied = FRAME_RESET;
+
+  always_ff @(posedge mon_clk) begin
+    applied.pre_shift  <= held[4:0];
+    applied.post_shift <= held[9:5];
+
+    if (held[73:42] < 32'd8)        applied.coh_blocks <= 8'd8;
+    else if (held[73:42] > 32'd200) applied.coh_blocks <= 8'd200;
+    else                            applied.coh_blocks <= held[49:42];
+
+    if (held[41:10] < 32'd2)          applied.sec_intervals <= 10'd2;
+    else if (held[41:10] > 32'd1000)  applied.sec_intervals <= 10'd1000;
+    else                              applied.sec_intervals <= held[19:10];
+  end
+
+  // The corr copy keeps its value through a corr reset, so the frame in
+  // use never falls back to the reset values while the held copy differs.
+  push_link #(.WIDTH($bits(frame_cfg_t)), .RESET_VALUE(FRAME_RESET), .KEEP_DATA(1'b1)) frame_link (
+    .src_clk   (mon_clk),
+    .src_reset (1'b0),
+    .src_data  (applied),
+    .dst_clk   (corr_clk),
+    .dst_reset (corr_reset),
+    .dst_data  (frame_cfg)
+  );
+
+  // ---------------------------------------------------------------- refresh of ctrl
+  // The ctrl domain refuses writes while the relock level is up and takes
+  // the held values when it falls, so every write served before it has
+  // reached the held copy by then.
+  logic [1:0] reload_sync;
+
+  initial begin
+    reload_sync = '0;
+    held_raw    = RAW_RESET;
+  end
+
+  always_ff @(posedge ctrl_clk) begin
+    reload_sync <= {reload_sync[0], relock};
+    held_raw    <= held;
+  end
+
+  assign reload = reload_sync[1];
+
+  // ==========================================================================
+  // Second count
+  // ==========================================================================
+
+  // ---------------------------------------------------------------- copy of the corr count
+  logic [31:0] second_copy;
+
+  push_link #(.WIDTH(32)) second_link (
+    .src_clk   (corr_clk),
+    .src_reset (corr_reset),
+    .src_data  (second),
+    .dst_clk   (mon_clk),
+    .dst_reset (1'b0),
+    .dst_data  (second_copy)
+  );
+
+  // ---------------------------------------------------------------- PPS on mon_clk
+  // A rising edge counts when the level has been high for four cycles
+  // after a low, which ignores glitches shorter than about 50 ns.
+  logic [1:0] pps_sync;
+  logic [1:0] high_count;
+  logic       pps_armed;
+  logic       pps_rise;
+
+  initial begin
+    pps_sync   = '1;
+    high_count = '0;
+    pps_armed  = 1'b0;
+  end
+
+  assign pps_rise = pps_armed && pps_sync[1] && high_count == 2'd3;
+
+  always_ff @(posedge mon_clk) begin
+    pps_sync <= {pps_sync[0], pps};
+
+    if (!pps_sync[1]) begin
+      high_count <= '0;
+      pps_armed  <= 1'b1;
+    end else begin
+      if (high_count != 2'd3) high_count <= high_count + 1'b1;
+      if (pps_rise)           pps_armed  <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------- held count
+  // While following, the count is the corr count. An edge taken in the last
+  // RECENT_CYCLES whose boundary has not yet reached the copy is added at
+  // the loss, and every edge after it until the relock freezes the count.
+  localparam int RECENT_BITS = $clog2(RECENT_CYCLES + 1);
+
+  logic [RECENT_BITS-1:0] recent;
+  logic [31:0]            count_at_edge;
+  logic                   was_following;
+  logic [31:0]            held_second;
+  logic                   edge_unseen;
+
+  initial begin
+    recent        = '0;
+    was_following = 1'b1;
+    held_second   = '0;
+  end
+
+  assign edge_unseen = recent != '0 && second_copy == count_at_edge;
+
+  always_ff @(posedge mon_clk) begin
+    was_following <= following;
+
+    if (following && pps_rise) begin
+      recent        <= RECENT_BITS'(RECENT_CYCLES);
+      count_at_edge <= second_copy;
+    end else if (recent != '0) begin
+      recent <= recent - 1'b1;
+    end
+
+    if (following)
+      held_second <= second_copy;
+    else if (was_following && counting)
+      held_second <= second_copy + 32'(edge_unseen) + 32'(pps_rise);
+    else if (counting && pps_rise)
+      held_second <= held_second + 32'd1;
+  end
+
+  // ---------------------------------------------------------------- reload into corr
+  // After the relock reset, corr waits LOAD_DELAY cycles for its units to
+  // leave reset, then takes the held count once.
+  localparam int DELAY_BITS = $clog2(LOAD_DELAY + 1);
+
+  logic [1:0]            relock_sync;
+  logic [DELAY_BITS-1:0] load_count;
+  logic                  loaded;
+
+  initial relock_sync = '0;
+
+  always_ff @(posedge corr_clk) begin
+    relock_sync <= {relock_sync[0], relock};
+    second_base <= held_second;
+  end
+
+  assign relock_corr = relock_sync[1];
+
+  always_ff @(posedge corr_clk or posedge corr_reset)
+    if (corr_reset) begin
+      load_count  <= '0;
+      loaded      <= 1'b0;
+      second_load <= 1'b0;
+    end else begin
+      second_load <= 1'b0;
+      if (load_count != DELAY_BITS'(LOAD_DELAY)) begin
+        load_count <= load_count + 1'b1;
+      end else if (relock_sync[1] && !loaded) begin
+        loaded      <= 1'b1;
+        second_load <= 1'b1;
+      end
+    end
+
+endmodule

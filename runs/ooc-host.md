@@ -222,3 +222,51 @@ which then passes two corr_clk flip-flops before the bank is read. The
 full image was not synthesized or placed with this change, so its effect
 on the routed ctrl_clk and corr_clk paths of `runs/pnr-3/record.md` is not
 known. Hold was not reported.
+
+## 8 Held frame registers and second count
+
+The frame registers and the second count moved to a copy on mon_clk
+(`held_config`, specification 13.5), the monitor gained the relock
+sequence, and the request server refuses writes while PLL A is unlocked.
+The frame values now reach corr from the held copy, so the host port lost
+its frame link and the clamps. The three units were run with the flow and
+clock targets of section 1 (mon_clk 83, ctrl_clk 80, corr_clk 160,
+qspi_sck 67 MHz), `held_config` in its own shell
+(`rtl/mon/ooc/held_config_ooc.sv`) with mon_clk, ctrl_clk and corr_clk, on
+seeds 1 and 2. The RTL is that of the commit that adds this section.
+
+| Unit          | Clock    | Target MHz | Before, seed 1 | Before, seed 2 | After, seed 1 | After, seed 2 |
+|---------------|----------|------------|----------------|----------------|---------------|---------------|
+| host_port     | qspi_sck | 67         | 188.1          | 188.0          | 184.6         | 188.9         |
+| host_port     | ctrl_clk | 80         | 143.3          | 143.4          | 132.5         | 133.1         |
+| host_port     | corr_clk | 160        | 317.1          | 337.5          | 310.2         | 319.9         |
+| clock_monitor | mon_clk  | 83         | 304.8          | 287.4          | 266.6         | 237.0         |
+| held_config   | mon_clk  | 83         | --             | --             | 141.2         | 146.8         |
+| held_config   | ctrl_clk | 80         | --             | --             | 345.7         | 318.9         |
+| held_config   | corr_clk | 160        | --             | --             | 329.9         | 323.8         |
+
+The "before" columns are those of section 7 (host port, cb94b79) and
+section 2 (monitor). Every other clock of the monitor passed above 750 MHz.
+The host port's ctrl_clk path is the staging store's read path of section
+7 (7.81 ns on seed 1, 6.33 ns of it routing), which this change does not
+touch. The held copy's mon_clk path runs from the copy of the corr count
+through the compare with the count taken at the last PPS edge into the
+held count (7.08 ns, 4.37 ns routing).
+
+The shells' cells after `synth_ecp5 -nowidelut` are given in the following
+table. The held copy's shell registers 74-bit inputs and outputs, so most
+of its flip-flops are the shell's.
+
+| Shell             | LUT4  | CCU2C | TRELLIS_DPR16X4 | FF    |
+|-------------------|-------|-------|-----------------|-------|
+| host_port_ooc     | 1,296 | 87    | 16              | 2,039 |
+| clock_monitor_ooc | 104   | 27    | 0               | 147   |
+| held_config_ooc   | 199   | 97    | 0               | 771   |
+
+The routed crossings of the held copy on seed 1 (seed 2) are corr_clk to
+mon_clk 0.96 (1.16) ns, ctrl_clk to mon_clk 1.10 (1.13) ns, mon_clk to
+corr_clk 1.15 (1.14) ns and mon_clk to ctrl_clk 1.14 (1.14) ns, all within
+the bounds of X9 and X28 to X30. The clocks were set per net by a
+`--pre-pack` script as in section 1, since `scripts/ooc.sh` sets one
+frequency for every clock. Not checked: the full image was neither
+synthesized nor placed with this change, and hold was not reported.
