@@ -19,6 +19,8 @@ module beam_align_ooc
   input  logic                ref_lost,
   input  logic                up_lost,
   input  logic                dn_lost,
+  input  logic                second_load,
+  input  logic [31:0]         second_base,
 
   output logic                direct_strobe,
   output logic [31:0]         direct_slot,
@@ -36,6 +38,8 @@ module beam_align_ooc
   logic [31:0] up_q, dn_q;
   frame_cfg_t  frame_cfg_q;
   logic        ref_lost_q, up_lost_q, dn_lost_q;
+  logic        second_load_q;
+  logic [31:0] second_base_q;
 
   always_ff @(posedge fe_up_clk) up_q <= fe_up_d;
   always_ff @(posedge fe_dn_clk) dn_q <= fe_dn_d;
@@ -45,6 +49,8 @@ module beam_align_ooc
     ref_lost_q  <= ref_lost;
     up_lost_q   <= up_lost;
     dn_lost_q   <= dn_lost;
+    second_load_q <= second_load;
+    second_base_q <= second_base;
   end
 
   // ---------------------------------------------------------------- unit
@@ -74,6 +80,8 @@ module beam_align_ooc
     .ref_lost       (ref_lost_q),
     .up_lost        (up_lost_q),
     .dn_lost        (dn_lost_q),
+    .second_load    (second_load_q),
+    .second_base    (second_base_q),
     .direct_strobe  (direct_strobe_d),
     .direct_slot    (direct_slot_d),
     .direct         (direct_d),

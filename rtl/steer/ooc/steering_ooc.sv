@@ -15,6 +15,7 @@ module steering_ooc
   input  logic [1:0]   commit_bank [TRACKS],
   input  logic [3:0]   commit_req,
   output logic [3:0]   commit_ack,
+  input  logic         relatch,
   output steer_t       steer_next  [TRACKS]
 );
 
@@ -24,6 +25,7 @@ module steering_ooc
   logic [31:0]  model_data_q  [TRACKS];
   logic [1:0]   commit_bank_q [TRACKS];
   logic [3:0]   commit_req_q, commit_ack_d;
+  logic         relatch_q;
   steer_t       steer_next_d [TRACKS];
 
   // ctrl side
@@ -40,6 +42,7 @@ module steering_ooc
   // corr side
   always_ff @(posedge corr_clk) begin
     timeline_q <= timeline;
+    relatch_q  <= relatch;
     commit_ack <= commit_ack_d;
     for (int track = 0; track < TRACKS; track++)
       steer_next[track] <= steer_next_d[track];
@@ -56,6 +59,7 @@ module steering_ooc
     .commit_bank (commit_bank_q),
     .commit_req  (commit_req_q),
     .commit_ack  (commit_ack_d),
+    .relatch     (relatch_q),
     .steer_next  (steer_next_d)
   );
 
