@@ -263,6 +263,24 @@ of its flip-flops are the shell's.
 | clock_monitor_ooc | 104   | 27    | 0               | 147   |
 | held_config_ooc   | 199   | 97    | 0               | 771   |
 
+The relock added a port to two units of other records: the alignment
+takes the held count at the next slot end (a multiplexer in front of the
+second count and the current tag), and steering takes the bank named last
+when told to. Both were run again with their own shells and targets
+(`rtl/align/ooc/clocks.py`, and corr_clk 160 and ctrl_clk 80 MHz for
+steering), after the shells took the new inputs.
+
+| Unit        | Clock    | Target MHz | Before, seed 1 | Before, seed 2 | After, seed 1 | After, seed 2 |
+|-------------|----------|------------|----------------|----------------|---------------|---------------|
+| beam_align  | corr_clk | 160        | 176.7          | 176.2          | 185.8         | 170.9         |
+| steering    | corr_clk | 160        | 201.1          | 207.5          | 203.5         | 200.2         |
+| steering    | ctrl_clk | 80         | 482.2          | 451.5          | 457.5         | 455.4         |
+
+The "before" figures are those of `runs/ooc-align.md` (e04bcd8) and
+`runs/ooc-lag-array.md` (cb94b79). The alignment's path on seed 2 runs
+through the reflected stream's deviation sum (5.85 ns), which the change
+does not touch, so the spread between the seeds is placement.
+
 The routed crossings of the held copy on seed 1 (seed 2) are corr_clk to
 mon_clk 0.96 (1.16) ns, ctrl_clk to mon_clk 1.10 (1.13) ns, mon_clk to
 corr_clk 1.15 (1.14) ns and mon_clk to ctrl_clk 1.14 (1.14) ns, all within
