@@ -12,7 +12,7 @@ import numpy as np
 from .correlator import Beam
 from .engine import ReferenceModel
 from .faults import (FAULT_PLUSARGS, FaultPlan, fault_plusargs, flags_word, header_care, invalid_before,
-                     parse_faults, shifted)
+                     parse_faults, served_writes, shifted)
 from .hexio import pack_samples, read_words, unpack_samples, write_words
 from .host import (COH_BLOCKS_RANGE, SEC_INTERVALS_RANGE, TRACKS, Frame, format_timed_writes, format_writes,
                    frame_writes, model_writes, parse_timed_writes, parse_writes, timed_model_writes)
@@ -374,6 +374,9 @@ def expected_results(folder, workers=None, markers=None):
     writes = parse_writes((case.folder / "host.hex").read_text())
     if (case.folder / TIMED_FILE).exists():
         writes += parse_timed_writes((case.folder / TIMED_FILE).read_text())
+    from .resets import reset_writes
+    writes += reset_writes(case, case.faults, writes)
+    writes = served_writes(case, case.faults, writes)
     slot_ns = case.period_ps / 1000
     probe = ReferenceModel(direct, reflected, writes, case.seconds, None, slot_ns)
     plan = FaultPlan(case, case.faults, [steering.windows for steering in probe.steering], writes)

@@ -40,11 +40,12 @@ class Beam:
 
 
 # ---------------------------------------------------------------- lag line
-def line_input(direct, windows, interval_slots, start, stop):
+def line_input(direct, windows, interval_slots, start, stop, starts=None):
     """x_0[n] = d[n - w(n)] for n = start to stop - 1.
 
     windows[g] is the window start of global interval g, which covers
-    slots g * interval_slots onward. Slots before 0 are invalid.
+    slots g * interval_slots onward, or starts[g] to starts[g + 1] - 1 when
+    the frame changes between seconds. Slots before 0 are invalid.
     """
     parts_i, parts_q, parts_valid = [], [], []
     position = start
@@ -55,8 +56,12 @@ def line_input(direct, windows, interval_slots, start, stop):
         parts_valid.append(np.zeros(count, dtype=bool))
         position += count
     while position < stop:
-        interval = position // interval_slots
-        end = min(stop, (interval + 1) * interval_slots)
+        if starts is None:
+            interval = position // interval_slots
+            end = min(stop, (interval + 1) * interval_slots)
+        else:
+            interval = int(np.searchsorted(starts, position, side="right")) - 1
+            end = min(stop, int(starts[interval + 1]))
         window = int(windows[interval])
         seg_i, seg_q, seg_valid = direct.segment(position - window, end - window)
         parts_i.append(seg_i)
@@ -88,11 +93,19 @@ def block_sums(refl_i, refl_q, line_i, line_q):
 
 
 # ---------------------------------------------------------------- one interval
-def interval_sums(direct, reflected, windows, dopplers, interval_slots, interval):
-    """Coherent sums (lags, bins) of one interval and its invalid counts."""
-    start = interval * interval_slots
+def interval_sums(direct, reflected, windows, dopplers, interval_slots, interval, starts=None):
+    """Coherent sums (lags, bins) of one interval and its invalid counts.
+
+    starts, when given, holds the first slot of every global interval and
+    one entry past the last, for frames that differ between seconds.
+    """
+    if starts is None:
+        start = interval * interval_slots
+    else:
+        start = int(starts[interval])
+        interval_slots = int(starts[interval + 1]) - start
     stop = start + interval_slots
-    line_i, line_q, line_valid = line_input(direct, windows, interval_slots, start - HISTORY, stop)
+    line_i, line_q, line_valid = line_input(direct, windows, interval_slots, start - HISTORY, stop, starts)
     refl_i, refl_q, refl_valid = reflected.segment(start, stop)
     sum_i, sum_q = block_sums(refl_i, refl_q, line_i, line_q)
     coh_i, coh_q = coherent_sums(sum_i, sum_q, int(dopplers[interval]))

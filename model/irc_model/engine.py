@@ -18,19 +18,23 @@ class Steering:
     """Window start and Doppler of every interval of one track."""
 
     def __init__(self, models, commits, seconds, sec_intervals):
-        self.windows = np.zeros(seconds * sec_intervals, dtype=np.int64)
-        self.dopplers = np.zeros(seconds * sec_intervals, dtype=np.int64)
+        """sec_intervals is the intervals of each second, or one count for all."""
+        counts = sec_intervals if isinstance(sec_intervals, list) else [sec_intervals] * seconds
+        self.windows = np.zeros(sum(counts[:seconds]), dtype=np.int64)
+        self.dopplers = np.zeros(sum(counts[:seconds]), dtype=np.int64)
         self.sequence = []
         state = SteeringState(models[0])
         latched = commits[0]
+        interval = 0
         for second in range(seconds):
             # a second with no new commit runs on from the last latch
             if commits[second] != latched:
                 state.load(models[second])
                 latched = commits[second]
             self.sequence.append(state.model.sequence)
-            for interval in range(second * sec_intervals, (second + 1) * sec_intervals):
+            for _ in range(counts[second]):
                 self.windows[interval], self.dopplers[interval] = state.step()
+                interval += 1
 
 
 _JOB = {}
@@ -46,7 +50,7 @@ def _coherent_chunk(task):
     for index, interval in enumerate(range(first, last)):
         coh_i, coh_q, direct_invalid, refl_invalid = interval_sums(
             job["direct"][track], job["reflected"][track], steering.windows, steering.dopplers,
-            job["interval_slots"], interval)
+            job["interval_slots"], interval, job["starts"])
         out_i[index], out_q[index] = coh_i, coh_q
         invalid[index] = direct_invalid, refl_invalid
     return task, out_i, out_q, invalid
@@ -68,24 +72,32 @@ class ReferenceModel:
         self.seconds = seconds
         self.frames, models, commits = RegisterReplay(writes, slot_ns).schedule(seconds)
         first = self.frames[0]
+        # The PPS comes every P slots, so a frame may change between seconds
+        # only with its P kept.
         for second, frame in enumerate(self.frames):
-            if (frame.coh_blocks, frame.sec_intervals) != (first.coh_blocks, first.sec_intervals):
-                raise ValueError(f"frame size changes in second {second}; only a fixed frame is modelled")
+            if frame.period != first.period:
+                raise ValueError(f"frame period changes in second {second}; only frames of one P are modelled")
         self.frame_slots = first.interval_slots
-        self.sec_intervals = first.sec_intervals
+        self.sec_counts = [frame.sec_intervals for frame in self.frames]
+        self.second_first = [sum(self.sec_counts[:second]) for second in range(seconds)]
         self.period = first.period
+        self.starts = None
+        if any(frame.interval_slots != first.interval_slots for frame in self.frames):
+            starts = [second * self.period + index * frame.interval_slots
+                      for second, frame in enumerate(self.frames) for index in range(frame.sec_intervals)]
+            self.starts = np.array(starts + [seconds * self.period], dtype=np.int64)
         needed = seconds * self.period
         for name, beams in (("direct", self.direct), ("reflected", self.reflected)):
             for track, beam in enumerate(beams):
                 if len(beam) < needed:
                     raise ValueError(f"{name} beam {track} holds {len(beam)} samples, {needed} needed")
-        self.steering = [Steering(models[t], commits[t], seconds, self.sec_intervals) for t in range(TRACKS)]
+        self.steering = [Steering(models[t], commits[t], seconds, self.sec_counts) for t in range(TRACKS)]
         self.status = status or (lambda track, second: AlignmentStatus(self.period, self.period))
 
     # ------------------------------------------------------------ coherent sums
     def coherent(self, workers=None):
         """Coherent sums of every interval, (tracks, intervals, lags, bins) for I and Q."""
-        intervals = self.seconds * self.sec_intervals
+        intervals = sum(self.sec_counts)
         shape = (TRACKS, intervals, LAGS, BINS)
         self.coh_i = np.empty(shape, dtype=np.int32)
         self.coh_q = np.empty(shape, dtype=np.int32)
@@ -96,7 +108,7 @@ class ReferenceModel:
         tasks = [(t, g, min(g + chunk, intervals)) for t in range(TRACKS) for g in range(0, intervals, chunk)]
 
         _JOB.update(direct=self.direct, reflected=self.reflected, steering=self.steering,
-                    interval_slots=self.frame_slots)
+                    interval_slots=self.frame_slots, starts=self.starts)
         try:
             if workers == 1 or len(tasks) == 1:
                 results = map(_coherent_chunk, tasks)
@@ -118,15 +130,16 @@ class ReferenceModel:
     # ------------------------------------------------------------ power and maps
     def second_result(self, track, second):
         frame = self.frames[second]
-        first = second * self.sec_intervals
+        first = self.second_first[second]
+        count = self.sec_counts[second]
         total = np.zeros((LAGS, BINS), dtype=np.int64)
         saturation = 0
-        for interval in range(first, first + self.sec_intervals):
+        for interval in range(first, first + count):
             power, sat_components = interval_power(self.coh_i[track, interval], self.coh_q[track, interval],
                                                    frame.pre_shift, frame.post_shift)
             total, sat_sums = accumulate(total, power, interval == first)
             saturation += sat_components + sat_sums
-        invalid = self.invalid[track, first:first + self.sec_intervals].sum(axis=0)
+        invalid = self.invalid[track, first:first + count].sum(axis=0)
         steering = self.steering[track]
         return SecondResult(
             bins=total,

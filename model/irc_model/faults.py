@@ -45,8 +45,19 @@ FAULT_KEYS = {
     "reference_stop": ("at_ns", "length_ns"),
     "pps_step": ("second", "step_ns"),
     "reset": ("domain", "at_ns", "length_ns"),
+    "pll_relock": ("pll", "at_ns", "length_ns", "overshoot_pct", "settle_ns"),
 }
 RESET_DOMAINS = ("fe_up", "fe_dn", "corr", "ctrl", "sram", "qspi")
+PLL_OUTPUTS = {"a": "120", "b": "133.33"}
+
+# PLL relock (13.5): writes are refused from about 0.1 us after LOCK falls
+# until the port sees ctrl ready after the relock reset. A write this close
+# to either end has no defined outcome.
+REFUSE_GUARD_NS = 20_000
+# The flywheel waits P/32 slots past its expected edge (6.3). An overshoot
+# that gains half of that within one second is refused, so that every
+# boundary of the loss comes from a PPS edge.
+FLYWHEEL_SHARE = 64
 
 # Testbench plusargs that place a fault. A case with a faults list declares
 # its faults there, so that the model knows every one of them.
@@ -54,7 +65,8 @@ FAULT_PLUSARGS = ("fe_up_stop_at_ns", "fe_up_stop_ns", "fe_dn_stop_at_ns", "fe_d
                   "fe_up_runt_at_ns", "fe_dn_runt_at_ns", "ref_stop_at_ns", "ref_stop_ns",
                   "pll_unlock_mhz", "pll_unlock_at_ns", "pll_unlock_ns", "pll_stop_mhz", "pll_stop_at_ns",
                   "pll_stop_ns", "pps_skip", "pps_step_second", "pps_step_ns", "reset_domain", "reset_at_ns",
-                  "reset_ns", "reset_after_ns", "reset_window_us", "map_tags")
+                  "reset_ns", "reset_after_ns", "reset_window_us", "map_tags", "pll_relock_mhz",
+                  "pll_relock_at_ns", "pll_relock_ns", "pll_overshoot_pct", "pll_settle_ns")
 
 
 @dataclass(frozen=True)
@@ -66,6 +78,9 @@ class Fault:
     second: int = 0
     step_ns: int = 0
     domain: str = ""
+    pll: str = ""
+    overshoot_pct: int = 0
+    settle_ns: int = 0
 
 
 def parse_faults(entries):
@@ -87,14 +102,20 @@ def parse_faults(entries):
             if key == "front_end":
                 if value not in FRONT_ENDS:
                     raise ValueError(f"{where}.front_end must be 'up' or 'dn'")
+            elif key == "pll":
+                if value not in PLL_OUTPUTS:
+                    raise ValueError(f"{where}.pll must be 'a' or 'b'")
             elif key == "domain":
                 if value not in RESET_DOMAINS:
                     raise ValueError(f"{where}.domain must be one of {', '.join(RESET_DOMAINS)}; the mon "
                                      f"domain has no reset")
             elif isinstance(value, bool) or not isinstance(value, int):
                 raise ValueError(f"{where}.{key}: expected an integer")
-        if entry["kind"] in ("fe_stop", "reference_stop", "reset") and entry["length_ns"] <= 0:
+        if entry["kind"] in ("fe_stop", "reference_stop", "reset", "pll_relock") and entry["length_ns"] <= 0:
             raise ValueError(f"{where}.length_ns must be positive")
+        if entry["kind"] == "pll_relock" and not (0 <= entry["overshoot_pct"] <= 25
+                                                  and 0 < entry["settle_ns"] <= entry["length_ns"]):
+            raise ValueError(f"{where}: overshoot_pct must lie in 0 to 25 and settle_ns in 1 to length_ns")
         if entry.get("at_ns", 0) < 0:
             raise ValueError(f"{where}.at_ns must not be negative")
         faults.append(Fault(**entry))
@@ -120,6 +141,12 @@ def fault_plusargs(faults, case=None):
         elif fault.kind == "pps_step":
             lists.setdefault("pps_step_second", []).append(fault.second)
             lists.setdefault("pps_step_ns", []).append(fault.step_ns)
+        elif fault.kind == "pll_relock":
+            lists["pll_relock_mhz"] = [PLL_OUTPUTS[fault.pll]]
+            lists.setdefault("pll_relock_at_ns", []).append(fault.at_ns)
+            lists.setdefault("pll_relock_ns", []).append(fault.length_ns)
+            lists["pll_overshoot_pct"] = [fault.overshoot_pct]
+            lists["pll_settle_ns"] = [fault.settle_ns]
         elif fault.kind == "reset":
             lists.setdefault("reset_domain", []).append(fault.domain)
             lists.setdefault("reset_at_ns", []).append(fault.at_ns)
@@ -212,6 +239,8 @@ class FaultPlan:
         self.choices = []
         self.touched = []
         self.restart = None
+        # header seconds whose marker-to-marker counts are not defined
+        self.open_counts = set()
 
         for fault in faults:
             if fault.kind == "pps_step":
@@ -223,6 +252,8 @@ class FaultPlan:
                 self._runt(fault)
             elif fault.kind == "reference_stop":
                 self._reference(fault)
+            elif fault.kind == "pll_relock":
+                self._relock(fault)
             elif fault.kind == "reset":
                 # imported here, because resets imports this module
                 from .resets import plan_reset
@@ -232,9 +263,16 @@ class FaultPlan:
     # ------------------------------------------------------------ settings
     def _check_setting(self, writes):
         kinds = [fault.kind for fault in self.faults]
-        if ("pps_step" in kinds or "reference_stop" in kinds or "reset" in kinds) and len(kinds) > 1:
-            raise ValueError("faults: a PPS step, a reference stop or a reset must be the case's only fault")
+        if any(kind in ("pps_step", "reference_stop", "reset", "pll_relock") for kind in kinds) and len(kinds) > 1:
+            raise ValueError("faults: a PPS step, a reference stop, a reset or a PLL relock must be the case's "
+                             "only fault")
         late = [write for write in writes if write.second >= 0]
+        # A ctrl reset realigns nothing, and the commits after it are what
+        # its case checks (4.2). Writes during a relock are what its case
+        # checks, and served_writes has dropped the refused ones (13.5).
+        if all((fault.kind == "reset" and fault.domain == "ctrl") or fault.kind == "pll_relock"
+               for fault in self.faults):
+            late = []
         if late:
             raise ValueError(f"faults: host write {late[0].address:06x} in second {late[0].second}; a fault case "
                              f"must realign without the host, so every write belongs to second -1")
@@ -463,21 +501,64 @@ class FaultPlan:
         # Specification 14.2 and 6.3, reference lost: every PPS edge sets a
         # boundary, one map comes per PPS second, and the first PPS after
         # lock returns re-acquires every stream.
-        self._steady_steering()
         start, end = fault.at_ns, fault.at_ns + fault.length_ns
         lock_ns = float(self.testbench.get("pll_lock_ns", 10000))
-        back = end + lock_ns + LOCK_SEEN_NS
+        self._lock_loss(start, end, end + lock_ns + LOCK_SEEN_NS, "reference")
+
+    def _relock(self, fault):
+        # Specification 13.5 and 14.2, PLL relock: the seconds follow the
+        # reference-loss rule with the lock's return as the reference's
+        # return. For PLL A the second in which lock returns is rebuilt
+        # from the relock reset's release and is NOT_LOCKED. PLL B's lock
+        # alone starts no relock reset, so only 14.2 applies to it.
+        start, end = fault.at_ns, fault.at_ns + fault.length_ns
+        if fault.pll == "a":
+            self._check_overshoot(fault)
+        decided = self._lock_loss(start, end, end + LOCK_SEEN_NS, f"PLL {fault.pll.upper()}")
+        if fault.pll == "a":
+            self.plans[decided].require(FLAG_NOT_LOCKED, "NOT_LOCKED: the second restarts at the relock "
+                                                         "reset's release (13.5)")
+            self.open_counts.add(decided)
+
+    def _check_overshoot(self, fault):
+        """corr_clk runs fast over the settling; no second may gain so many
+        slots that the flywheel could set a boundary before the PPS edge."""
+        excess = fault.overshoot_pct / 100.0
+        settle = float(fault.settle_ns)
+        start = float(fault.at_ns)
+
+        def gained(low, high):
+            low, high = max(low, start), min(high, start + settle)
+            if high <= low:
+                return 0.0
+            def area(t):
+                x = t - start
+                return excess * (x - x * x / (2.0 * settle))
+            return (area(high) - area(low)) / self.sample_ns
+
+        limit = self.period / FLYWHEEL_SHARE
+        for edge in range(self.seconds + 1):
+            slots = gained(self.pps_ns(edge), self.pps_ns(edge + 1))
+            if slots > limit:
+                raise ValueError(f"the PLL A overshoot gains {slots:.0f} slots between PPS edges {edge} and "
+                                 f"{edge + 1}, over P/{FLYWHEEL_SHARE} = {limit:.0f}, so the flywheel may set a "
+                                 f"boundary")
+
+    def _lock_loss(self, start, end, back, what):
+        """Seconds of a loss from start to end, seen back at back; returns the
+        second that the re-acquiring PPS edge ends."""
+        self._steady_steering()
         edge = self.next_edge(back + PPS_GUARD_NS)
-        self.within_a_second(end, edge, "reference return")
+        self.within_a_second(end, edge, f"{what} return")
         for candidate in range(1, self.seconds + 2):
             if end - PPS_GUARD_NS < self.pps_ns(candidate) < back + PPS_GUARD_NS:
-                raise ValueError(f"PPS edge {candidate} lies between the reference's return and the PLL lock")
-        lost = self.seconds_between(self.slot(start), self.slot(back), "reference loss")
+                raise ValueError(f"PPS edge {candidate} lies between the {what} return and the lock seen")
+        lost = self.seconds_between(self.slot(start), self.slot(back), f"{what} loss")
         decided = edge - 1
         if lost[-1] != decided:
-            raise ValueError(f"the reference returns in second {lost[-1]}, but marker {edge} ends second "
+            raise ValueError(f"the {what} returns in second {lost[-1]}, but marker {edge} ends second "
                              f"{decided}; the second between has no defined PPS state")
-        self._header(lost, f"reference lost from {start} to {end} ns, streams re-acquired at PPS {edge}")
+        self._header(lost, f"{what} lost from {start} to {end} ns, streams re-acquired at PPS {edge}")
         for second in lost:
             plan = self.plans[second]
             plan.require(FLAG_REFERENCE, "REFERENCE: reference or PLL lock lost in the second (14.2)")
@@ -493,6 +574,7 @@ class FaultPlan:
                     self.special[front][candidate] = "unknown"
             self.special[front][edge] = "forced"
         self.realigns.append(Realign(edge * self.period))
+        return decided
 
     def _pps_step(self, fault):
         # Specification 14.2 and 6.3, PPS step: the first stepped edge is
@@ -654,7 +736,7 @@ class FaultPlan:
             for second, plan in enumerate(plans):
                 if plan.compare == "header":
                     for front in FRONT_ENDS:
-                        plan.m2m[front] = fields[front][second].m2m
+                        plan.m2m[front] = None if second in self.open_counts else fields[front][second].m2m
                 elif plan.free:
                     raise ValueError(f"second {second} is compared as a whole map with open flags")
             # A realignment applies to a whole second when it comes before the
@@ -679,6 +761,36 @@ class FaultPlan:
         reflected = [_with_duplicates(beam, self.duplicates["dn"]) for beam in reflected]
         shift = self.step[1] if self.step else 0
         return direct, reflected, shift
+
+
+def served_writes(case, faults, writes):
+    """The writes that a PLL A relock leaves served (13.5).
+
+    Every write from the loss until the port sees ctrl ready after the
+    relock reset is refused and applies never. A write-slot write is
+    placed anywhere in its slot, a timed one over its frame.
+    """
+    sample_ns = case.period_ps / 1000.0 * (1.0 + case.settings["front_ends"]["up"]["ppm"] * 1e-6)
+    period_ns = case.period * sample_ns
+    kept = list(writes)
+    for fault in faults:
+        if fault.kind != "pll_relock" or fault.pll != "a":
+            continue
+        low, high = fault.at_ns, fault.at_ns + fault.length_ns + LOCK_SEEN_NS
+        served = []
+        for write in kept:
+            if write.second < 0:
+                served.append(write)
+                continue
+            first = write.second * period_ns + (2_000 if write.at_ns is None else write.at_ns)
+            last = write.second * period_ns + (20_000 if write.at_ns is None else write.at_ns + 2_000)
+            if last < low - REFUSE_GUARD_NS or first > high + REFUSE_GUARD_NS:
+                served.append(write)
+            elif not (first > low + REFUSE_GUARD_NS and last < high - REFUSE_GUARD_NS):
+                raise ValueError(f"write {write.address:06x} of second {write.second} lies within "
+                                 f"{REFUSE_GUARD_NS / 1000:.0f} us of the PLL A relock's refusal window")
+        kept = served
+    return kept
 
 
 def _with_duplicates(beam, samples):

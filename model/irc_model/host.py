@@ -32,6 +32,10 @@ COMMIT = 0x8
 
 TRACKS = 4
 
+# A ctrl reset enters the register replay as a write to this address, which
+# lies outside the 24-bit space that the host can reach.
+CTRL_RESET = 1 << 24
+
 # ---------------------------------------------------------------- latch timing
 BOUNDARY_OFFSET = 32
 REFLECTED_OFFSET = 512
@@ -40,6 +44,17 @@ REFLECTED_OFFSET = 512
 # about 0.1 us more than its 32 slots. A timed commit closer than this to the
 # latch slot has no defined outcome, so it is refused.
 LATCH_GUARD_NS = 2000.0
+
+# Specification 2.2: a frame register applies from the second that PPS
+# edge k starts when the rising SCK edge that ends its data word (t_w) comes
+# less than 0.4 us after the edge, and from the next second when it comes
+# 1.0 us or more after it. A timed write less than 2 us after its edge is a
+# boundary write, whose one-word WRITE frame starts at that time, so t_w
+# follows by 15.5 SCK periods (310 ns at 50 MHz).
+WRITE_SLOT_START_NS = 2000.0
+WORD_END_NS = 310.0
+APPLIES_NOW_NS = 400.0
+APPLIES_NEXT_NS = 1000.0
 
 
 def steering_address(track, offset):
@@ -134,10 +149,16 @@ def parse_timed_writes(text, source="timed.hex"):
     return writes
 
 
+def is_boundary_write(write):
+    return write.at_ns is not None and write.at_ns < WRITE_SLOT_START_NS
+
+
 def in_issue_order(writes):
-    """Write-slot writes of each second, then its timed writes by time."""
+    """Boundary writes of each second, its write-slot writes, then its other
+    timed writes by time."""
     def key(write):
-        return (write.second, write.at_ns is not None, write.at_ns or 0.0)
+        rank = 0 if is_boundary_write(write) else 1 if write.at_ns is None else 2
+        return (write.second, rank, write.at_ns or 0.0)
     return sorted(writes, key=key)
 
 
@@ -165,39 +186,57 @@ class RegisterReplay:
         Returns (frames, models, commits): frames[s] is a Frame, models[t][s]
         the newest model of track t latched before second s, and commits[t][s]
         the number of commits up to it, so that a new commit can be told from
-        a model that runs on.
+        a model that runs on. That count goes on across a ctrl reset, while
+        the sequence number restarts.
         """
         coh, sec, shift = RESET_COH_BLOCKS, RESET_SEC_INTERVALS, RESET_POWER_SHIFT
         staging = [dict.fromkeys(range(COMMIT), 0) for _ in range(TRACKS)]
         count = [0] * TRACKS
+        total = [0] * TRACKS
         # per track: (latch second, commit count, model) in issue order
         latched = [[] for _ in range(TRACKS)]
         frames = []
         pending = iter(self.writes)
         write = next(pending, None)
 
+        def apply(write, frame):
+            nonlocal coh, sec, shift, staging, count
+            address, data = write.address, write.data
+            self._check_boundary(write, frame)
+            if address == CTRL_RESET:
+                # 4.2: staging words read and commit as zero until
+                # written, and sequence numbers restart at 1
+                coh, sec, shift = RESET_COH_BLOCKS, RESET_SEC_INTERVALS, RESET_POWER_SHIFT
+                staging = [dict.fromkeys(range(COMMIT), 0) for _ in range(TRACKS)]
+                count = [0] * TRACKS
+            elif address == COH_BLOCKS:
+                coh = data
+            elif address == SEC_INTERVALS:
+                sec = data
+            elif address == POWER_SHIFT:
+                shift = data
+            elif STEERING_BASE <= address < STEERING_BASE + TRACKS * STEERING_STRIDE:
+                track, offset = divmod(address - STEERING_BASE, STEERING_STRIDE)
+                if offset < COMMIT:
+                    staging[track][offset] = data
+                elif offset == COMMIT:
+                    count[track] += 1
+                    total[track] += 1
+                    latched[track].append((self._latch_second(write, frame), total[track],
+                                           _model_from_staging(staging[track], count[track])))
+
         for second in range(-1, seconds):
+            previous = Frame(_clamp(coh, COH_BLOCKS_RANGE), _clamp(sec, SEC_INTERVALS_RANGE),
+                             shift & 0x1F, (shift >> 8) & 0x1F)
+            while write is not None and write.second == second and _applies_now(write):
+                apply(write, previous)
+                write = next(pending, None)
             frame = Frame(_clamp(coh, COH_BLOCKS_RANGE), _clamp(sec, SEC_INTERVALS_RANGE),
                           shift & 0x1F, (shift >> 8) & 0x1F)
             if second >= 0:
                 frames.append(frame)
             while write is not None and write.second <= second:
-                address, data = write.address, write.data
-                self._check_boundary(write, frame)
-                if address == COH_BLOCKS:
-                    coh = data
-                elif address == SEC_INTERVALS:
-                    sec = data
-                elif address == POWER_SHIFT:
-                    shift = data
-                elif STEERING_BASE <= address < STEERING_BASE + TRACKS * STEERING_STRIDE:
-                    track, offset = divmod(address - STEERING_BASE, STEERING_STRIDE)
-                    if offset < COMMIT:
-                        staging[track][offset] = data
-                    elif offset == COMMIT:
-                        count[track] += 1
-                        latched[track].append((self._latch_second(write, frame), count[track],
-                                               _model_from_staging(staging[track], count[track])))
+                apply(write, frame)
                 write = next(pending, None)
 
         models, commits = [[] for _ in range(TRACKS)], [[] for _ in range(TRACKS)]
@@ -228,6 +267,17 @@ class RegisterReplay:
                              f"{LATCH_GUARD_NS:.0f} ns of the latch slot at {latch:.0f} ns, where its "
                              f"order with the latch is free")
         return write.second if write.at_ns < latch else write.second + 1
+
+
+def _applies_now(write):
+    """Whether a write reaches the corr domain before the boundary of its second (2.2)."""
+    if not is_boundary_write(write):
+        return False
+    ends = write.at_ns + WORD_END_NS
+    if APPLIES_NOW_NS <= ends < APPLIES_NEXT_NS:
+        raise ValueError(f"boundary write {write.address:06x} of second {write.second} ends its word "
+                         f"{ends:.0f} ns after the PPS edge, where the second it applies from is free")
+    return ends < APPLIES_NOW_NS
 
 
 def _model_from_staging(staging, count):

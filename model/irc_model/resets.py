@@ -6,7 +6,7 @@ import numpy as np
 
 from .correlator import HISTORY
 from .faults import FLAG_INVALID, Realign, shifted
-from .host import COMMIT, REFLECTED_OFFSET, HostWrite, steering_address
+from .host import COMMIT, CTRL_RESET, REFLECTED_OFFSET, STEERING_BASE, HostWrite, steering_address
 from .maps import MAP_WORDS, AlignmentStatus, assemble
 
 # ---------------------------------------------------------------- placement
@@ -92,6 +92,36 @@ def _corr(plan, fault, start, end):
     plan.restart = second
     for front in ("up", "dn"):
         plan.special[front][second + 1] = "forced"
+
+
+# The testbench writes the frame registers again within a few us of a ctrl
+# release. A timed write of the same second must keep clear of that.
+RESTORE_NS = 50_000
+
+
+def reset_writes(case, faults, writes):
+    """Register replay events of every ctrl reset: the reset and the frame
+    registers that the testbench writes again after it (13.2, 4.2)."""
+    sample_ns = case.period_ps / 1000.0 * (1.0 + case.settings["front_ends"]["up"]["ppm"] * 1e-6)
+    period_ns = case.period * sample_ns
+    events = []
+    for fault in faults:
+        if fault.kind != "reset" or fault.domain != "ctrl":
+            continue
+        start, end = reset_span(fault)
+        second = int(start // period_ns)
+        if start < second * period_ns + 20_000 or end + RESTORE_NS >= (second + 1) * period_ns:
+            raise ValueError(f"ctrl reset from {start} to {end} ns meets the write slot of second {second} or "
+                             f"runs too close to PPS edge {second + 1}")
+        for write in writes:
+            if write.second == second and write.at_ns is not None and \
+                    start <= write.at_ns + second * period_ns <= end + RESTORE_NS:
+                raise ValueError(f"timed write {write.address:06x} of second {second} falls inside the ctrl "
+                                 f"reset or the rewrite of the frame registers after it")
+        events.append(HostWrite(second, CTRL_RESET, 0, start - second * period_ns))
+        events += [HostWrite(second, write.address, write.data, end - second * period_ns)
+                   for write in writes if write.second == -1 and write.address < STEERING_BASE]
+    return events
 
 
 def map_tags(case, faults):

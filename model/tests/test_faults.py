@@ -359,4 +359,8 @@ def test_committed_fault_cases_are_valid():
     for folder in fault_cases:
         case = Case(folder)
         case.check_timing()
+        # a ctrl reset or a PLL relock case writes around its fault on purpose
+        if all((fault.kind == "reset" and fault.domain == "ctrl") or fault.kind == "pll_relock"
+               for fault in case.faults):
+            continue
         assert all(write.second == -1 for write in case.writes())
