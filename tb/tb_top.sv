@@ -196,6 +196,7 @@ module tb_top;
     add_faults("ref_stop_at_ns", "ref_stop_ns", 0.0);
     add_faults("pll_unlock_at_ns", "pll_unlock_ns", 0.0);
     add_faults("pll_stop_at_ns", "pll_stop_ns", 0.0);
+    add_faults("pll_relock_at_ns", "pll_relock_ns", 0.0);
     if (fault_start.size() > 0) tb_info("tb", $sformatf("%0d planned faults", fault_start.size()));
   endtask
 
@@ -652,6 +653,8 @@ module tb_top;
   // ---------------------------------------------------------------- timed writes
   // timed.hex, when present: second, ns after that second's PPS, address
   // and data. Used where a write must land at a given point of a second.
+  localparam realtime WRITE_SLOT_NS = 2000.0;
+
   int      timed_second [$];
   realtime timed_offset [$];
   int      timed_address [$];
@@ -686,7 +689,7 @@ module tb_top;
   task automatic timed_writes(input int second);
     realtime at;
     for (int i = 0; i < timed_second.size(); i++) begin
-      if (timed_second[i] != second) continue;
+      if (timed_second[i] != second || timed_offset[i] < WRITE_SLOT_NS) continue;
       at = pps_edge_time(second) + timed_offset[i];
       if ($realtime > at) begin
         tb_error("tb", $sformatf("timed write %0d of second %0d is %0.3f us late", i, second,
@@ -700,6 +703,43 @@ module tb_top;
       tb_info("tb", $sformatf("timed write %06h = %08h at %0.3f us after PPS %0d", timed_address[i],
                               timed_data[i], (at - pps_edge_time(second)) / 1000.0, second));
       status_check("timed WRITE");
+    end
+  endtask
+
+  // A timed write placed before the write slot is a boundary write. Its
+  // frame starts exactly that long after the PPS pin edge, which places it
+  // against the boundary B that follows the edge by 32 slots.
+  function automatic realtime first_host_time(input int second);
+    realtime first;
+    first = pps_edge_time(second) + WRITE_SLOT_NS;
+    for (int i = 0; i < timed_second.size(); i++)
+      if (timed_second[i] == second && pps_edge_time(second) + timed_offset[i] < first)
+        first = pps_edge_time(second) + timed_offset[i];
+    return first;
+  endfunction
+
+  // The host is called directly, not through write_registers, so that the
+  // reset handling is not inlined here once more in the C++ model.
+  task automatic boundary_writes(input int second);
+    realtime    at, started;
+    logic [7:0] status;
+    for (int i = 0; i < timed_second.size(); i++) begin
+      if (timed_second[i] != second || timed_offset[i] >= WRITE_SLOT_NS) continue;
+      at = pps_edge_time(second) + timed_offset[i];
+      if ($realtime > at) begin
+        tb_error("tb", $sformatf("boundary write %0d of second %0d is %0.3f us late", i, second,
+                                 ($realtime - at) / 1000.0));
+        continue;
+      end
+      #(at - $realtime);
+      started = $realtime;
+      host.buffer[0] = 32'(timed_data[i]);
+      host.write_frame(24'(timed_address[i]), 1);
+      tb_info("tb", $sformatf("boundary write %06h = %08h from %0.1f to %0.1f ns after PPS %0d", timed_address[i],
+                              timed_data[i], started - pps_edge_time(second), $realtime - pps_edge_time(second),
+                              second));
+      host.status_frame(status);
+      check_status("STATUS after boundary WRITE", status, 0);
     end
   endtask
 
@@ -892,6 +932,54 @@ module tb_top;
     end
   end
 
+  // ---------------------------------------------------------------- register checks
+  // +read_checks lists S:US:ADDRESS:VALUE (address and value in hex). In
+  // second S, after the map reads and not before US after its PPS edge, the
+  // register is read once and must be served with that value. A case uses
+  // them to show what a fault left in the registers without writing any.
+  string read_checks;
+  int    check_second = 0;
+  bit    check_busy   = 0;
+  int    checks_done  = 0;
+
+  task automatic register_checks(input int second);
+    string       check, field;
+    realtime     at;
+    logic [23:0] address;
+    logic [31:0] expected;
+    logic [7:0]  status;
+    int          number;
+    for (int i = 0; i < list_count(read_checks); i++) begin
+      check = list_entry(read_checks, i);
+      if (field_integer(check, 0) != second) continue;
+      at = pps_edge_time(second) + field_real(check, 1) * 1000.0;
+      if ($realtime < at) #(at - $realtime);
+      field    = step_field(check, 2);
+      number   = field.atohex();
+      address  = number[23:0];
+      field    = step_field(check, 3);
+      number   = field.atohex();
+      expected = number;
+      host.read_frame(address, 1, status);
+      if (status_log != 0) $fdisplay(status_log, "%0t read check %06h %02h %08h", $realtime, address, status,
+                                     host.buffer[0]);
+      if (!status[STATUS_READY] || status[STATUS_REFUSED] || host.buffer[0] !== expected)
+        tb_error("tb", $sformatf("read check %06h in second %0d: status %02h, %08h read, %08h expected",
+                                 address, second, status, host.buffer[0], expected));
+      else
+        tb_info("tb", $sformatf("read check %06h = %08h in second %0d", address, expected, second));
+      checks_done++;
+    end
+  endtask
+
+  initial begin : register_host
+    forever begin
+      wait (check_busy);
+      register_checks(check_second);
+      check_busy = 0;
+    end
+  end
+
   // ---------------------------------------------------------------- boot
   task automatic boot();
     logic [7:0]  status;
@@ -1050,6 +1138,7 @@ module tb_top;
     cut_times      = plus_string("cut_frame_at_ns", "");
     map_tags       = plus_string("map_tags", "");
     snap_steps     = plus_string("snap_steps", "");
+    read_checks    = plus_string("read_checks", "");
     if (snap_steps != "") snap_log = $fopen({out_dir, "/snapshot_log.txt"}, "w");
 
     // Four maps are read through QSPI in every second, so a second shorter
@@ -1088,6 +1177,7 @@ module tb_top;
     end
 
     for (int second = 0; second <= seconds; second++) begin
+      boundary_writes(second);
       write_start = pps_edge_time(second) + 2000.0;
       if ($realtime > write_start)
         tb_error("tb", $sformatf("host still busy at second %0d's write slot", second));
@@ -1104,11 +1194,18 @@ module tb_top;
         snap_busy   = 1;
         wait (!snap_busy);
       end
-      if (second < seconds) idle_until(pps_edge_time(second + 1) + 2000.0);
+      if (read_checks != "") begin
+        check_second = second;
+        check_busy   = 1;
+        wait (!check_busy);
+      end
+      if (second < seconds) idle_until(first_host_time(second + 1));
     end
     if (fault_poll)
       tb_info("tb", $sformatf("polls near faults: %0d answered, %0d refused, %0d late",
                               polls_answered, polls_refused, polls_late));
+    if (checks_done < list_count(read_checks))
+      tb_error("tb", $sformatf("%0d of %0d read checks made", checks_done, list_count(read_checks)));
     if (cuts_done < list_count(cut_times))
       tb_error("tb", $sformatf("%0d of %0d cut frames sent", cuts_done, list_count(cut_times)));
     if (probe_select != 0 && first_accesses == 0)

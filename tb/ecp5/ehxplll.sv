@@ -84,6 +84,9 @@ module EHXPLLL #(
   realtime lock_time, free_ppm;
   real     unlock_mhz, stop_mhz;
   string   unlock_at, unlock_length, stop_at, stop_length;
+  real     relock_mhz, overshoot;
+  realtime settle_time;
+  string   relock_at, relock_length;
 
   initial begin
     id            = pll_register();
@@ -96,6 +99,17 @@ module EHXPLLL #(
     stop_mhz      = plus_real("pll_stop_mhz", 0.0);
     stop_at       = plus_string("pll_stop_at_ns", "");
     stop_length   = plus_string("pll_stop_ns", "");
+    relock_mhz    = plus_real("pll_relock_mhz", 0.0);
+    relock_at     = plus_string("pll_relock_at_ns", "");
+    relock_length = plus_string("pll_relock_ns", "");
+    overshoot     = plus_real("pll_overshoot_pct", 20.0) / 100.0;
+    settle_time   = plus_real("pll_settle_ns", 100000.0);
+    if (list_count(relock_at) != list_count(relock_length))
+      tb_error(name, "relock times and lengths do not pair up");
+    for (int i = 0; i < list_count(relock_length); i++)
+      if (real'(list_item(relock_length, i)) < settle_time)
+        tb_error(name, "a relock must not end before its overshoot has settled");
+    if (overshoot < 0.0 || overshoot > 0.5) tb_error(name, "pll_overshoot_pct outside 0 to 50");
     if (FEEDBACK < 0) tb_error(name, {"unsupported FEEDBK_PATH ", FEEDBK_PATH});
     if (CLKI_DIV < 1 || CLKI_DIV > 128 || CLKFB_DIV < 1 || CLKFB_DIV > 128)
       tb_error(name, "CLKI_DIV or CLKFB_DIV outside 1 to 128");
@@ -116,6 +130,13 @@ module EHXPLLL #(
   longint  feedback_edges = 0;
   realtime vco_period    = 0.0;
 
+  // With +pll_relock_mhz every PLL follows a moving input without a phase
+  // restart and drops LOCK until the input has held still for lock_time,
+  // as a cascaded PLL does when the one before it relocks.
+  bit      tracking      = 0;
+  realtime input_moved   = -1.0e12;
+  realtime returned      = -1.0e12;
+
   assign REFCLK = CLKI;
 
   always @(posedge CLKI) begin
@@ -123,9 +144,10 @@ module EHXPLLL #(
     now = $realtime;
     if (input_last >= 0.0) begin
       measured = now - input_last;
-      if (input_period > 0.0 && (measured > input_period * 1.005 || measured < input_period * 0.995))
+      if (input_period > 0.0 && (measured > input_period * 1.005 || measured < input_period * 0.995)) begin
         good_edges = 0;
-      else
+        if (input_present) input_moved = now;
+      end else
         good_edges++;
       if (good_edges == 1) begin
         baseline_time  = now;
@@ -144,6 +166,7 @@ module EHXPLLL #(
       // Retune only on a real change, because every retune restarts the outputs' phase.
       if (!running || free_running || candidate > vco_period * 1.00002 || candidate < vco_period * 0.99998)
         vco_period = candidate;
+      if (free_running) returned = now;
       input_present = 1;
       free_running  = 0;
       running       = 1;
@@ -228,7 +251,57 @@ module EHXPLLL #(
     end
   end
 
-  assign LOCK    = lock_raw && !forced_unlock && !forced_stop;
+  // ---------------------------------------------------------------- relock
+  // +pll_relock_mhz picks the PLL with an output at that frequency. At each
+  // listed time, and when its input returns after a loss, its LOCK drops and
+  // its outputs step pll_overshoot_pct fast and settle linearly to the
+  // nominal frequency over pll_settle_ns. LOCK returns pll_relock_ns after a
+  // listed disturbance, or once the overshoot has settled after a return.
+  bit relock_selected = 0;
+  bit relock_unlock   = 0;
+  bit track_unlock    = 0;
+
+  function automatic real excess_at(realtime t);
+    realtime start;
+    if (!relock_selected) return 0.0;
+    if (t >= returned && t < returned + settle_time) return overshoot * (1.0 - (t - returned) / settle_time);
+    if (!pps_scheduled) return 0.0;
+    for (int i = 0; i < list_count(relock_at); i++) begin
+      start = pps_first + real'(list_item(relock_at, i));
+      if (t >= start && t < start + settle_time) return overshoot * (1.0 - (t - start) / settle_time);
+    end
+    return 0.0;
+  endfunction
+
+  function automatic bit relocking(realtime t);
+    realtime start;
+    if (!relock_selected) return 0;
+    if (t >= returned && t < returned + settle_time) return 1;
+    if (!pps_scheduled) return 0;
+    for (int i = 0; i < list_count(relock_at); i++) begin
+      start = pps_first + real'(list_item(relock_at, i));
+      if (t >= start && t < start + real'(list_item(relock_length, i))) return 1;
+    end
+    return 0;
+  endfunction
+
+  initial begin : relock_poll
+    #(1.0);
+    if (relock_mhz > 0.0) begin
+      tracking = 1;
+      wait (lock_raw);
+      relock_selected = output_matches(relock_mhz);
+      if (relock_selected) tb_info(name, $sformatf("relocks with a %0.1f%% overshoot settling over %0.1f us",
+                                                   100.0 * overshoot, settle_time / 1000.0));
+      forever begin
+        #(20.0);
+        relock_unlock = relocking($realtime);
+        track_unlock  = $realtime - input_moved < lock_time;
+      end
+    end
+  end
+
+  assign LOCK    = lock_raw && !forced_unlock && !forced_stop && !relock_unlock && !track_unlock;
   assign INTLOCK = LOCK;
 
   always @(LOCK) pll_locked[id] = LOCK;
@@ -253,9 +326,11 @@ module EHXPLLL #(
 
   for (genvar i = 0; i < 4; i++) begin : generator
     initial begin
-      realtime anchor, half, next;
+      realtime anchor, half, next, last;
       longint  count;
       realtime used_vco;
+      bit      shaped;
+      last = 0.0;
       output_edges[i] = 0;
       corr_output[i]  = 0;
       outputs[i]      = 1'b0;
@@ -264,7 +339,10 @@ module EHXPLLL #(
         used_vco = vco_period;
         half     = used_vco * real'(divider(i)) / 2.0;
         anchor   = $realtime + used_vco * (phase_of(i) < 0 ? phase_of(i) + real'(divider(i)) : phase_of(i));
+        // a tracking PLL goes on from its last edge instead of restarting
+        if (tracking && output_edges[i] > 0 && last + half > $realtime) anchor = last + half;
         count    = 0;
+        shaped   = 0;
         if (!corr_output[i] && !corr_clock_seen) begin
           real f;
           f = 1000.0 / (2.0 * half);
@@ -274,7 +352,18 @@ module EHXPLLL #(
           end
         end
         while (running && used_vco == vco_period) begin
-          next = anchor + real'(count) * half;
+          if (excess_at($realtime) > 0.0) begin
+            next   = last + half / (1.0 + excess_at($realtime));
+            shaped = 1;
+          end else begin
+            // back on the nominal grid from the last shaped edge
+            if (shaped) begin
+              anchor = last + half;
+              count  = 0;
+              shaped = 0;
+            end
+            next = anchor + real'(count) * half;
+          end
           if (next > $realtime) #(next - $realtime);
           if (forced_stop) outputs[i] = 1'b0;
           else begin
@@ -285,6 +374,7 @@ module EHXPLLL #(
             end
           end
           count++;
+          last = $realtime;
         end
         if (!running) outputs[i] = 1'b0;
       end
