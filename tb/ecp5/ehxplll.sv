@@ -135,6 +135,7 @@ module EHXPLLL #(
   // as a cascaded PLL does when the one before it relocks.
   bit      tracking      = 0;
   realtime input_moved   = -1.0e12;
+  realtime steady_period = 0.0;
   realtime returned      = -1.0e12;
 
   assign REFCLK = CLKI;
@@ -144,9 +145,17 @@ module EHXPLLL #(
     now = $realtime;
     if (input_last >= 0.0) begin
       measured = now - input_last;
+      // The input counts as moved while its period wanders more than 0.05%
+      // from the period last taken as steady, which the 1 ps time step
+      // (0.012% at 120 MHz) never reaches.
+      if (tracking && (measured > steady_period * 1.0005 || measured < steady_period * 0.9995)) begin
+        steady_period = measured;
+        input_moved   = now;
+      end
       if (input_period > 0.0 && (measured > input_period * 1.005 || measured < input_period * 0.995)) begin
         good_edges = 0;
-        if (input_present) input_moved = now;
+        // a tracking PLL measures the next edge against the new period
+        if (tracking) input_period = measured;
       end else
         good_edges++;
       if (good_edges == 1) begin
@@ -290,7 +299,11 @@ module EHXPLLL #(
     if (relock_mhz > 0.0) begin
       tracking = 1;
       wait (lock_raw);
-      relock_selected = output_matches(relock_mhz);
+      // inline, because Icarus 13 crashes on output_matches called from here
+      for (int i = 0; i < 4; i++)
+        if (enabled(i) && 1000.0 / (vco_period * real'(divider(i))) > relock_mhz * 0.9995 &&
+            1000.0 / (vco_period * real'(divider(i))) < relock_mhz * 1.0005)
+          relock_selected = 1;
       if (relock_selected) tb_info(name, $sformatf("relocks with a %0.1f%% overshoot settling over %0.1f us",
                                                    100.0 * overshoot, settle_time / 1000.0));
       forever begin
