@@ -2389,11 +2389,43 @@ yet.
      - both front ends return in mid-second with skewed arrival: the next
        markers set both mappings exactly
      - planned
-   * - PLL relock overshoot
+   * - directed/pll_relock
      - S5
-     - configuration and second count kept, PLL domains reset and reloaded
-     - planned; needs the later-build rule of section 14.3 and a PLL
-       model that overshoots
+     - PLL A relocks with a 20% overshoot settling over 400 us across a PPS
+       edge, while the host writes frame and steering registers: those
+       writes refused, the loss seconds flagged as the reference-loss rule
+       gives, the registers read back as before the loss, and the two
+       seconds after the relock bit for bit with no register written
+     - listed miss: this RTL serves the writes made during the loss and has
+       no relock rule (section 14.3); passes on the RTL of commit 8ff013c
+   * - directed/pll_relock_b
+     - S5
+     - PLL B relocks with a 20% overshoot of sram_clk: writes during it
+       served, the loss seconds as section 14.2 gives for a PLL unlocked,
+       the two seconds after it bit for bit
+     - pass
+   * - directed/commit_after_ctrl_reset
+     - F2, F3
+     - commits before and after a ctrl reset, one of them waiting for the
+       latch and one made of three written words: the waiting model
+       replaced, sequence numbers from 1, unwritten words committed as zero,
+       every map bit for bit
+     - pass
+   * - directed/commit_four_per_second
+     - F4
+     - four commits of a track in one second, in the write slot and timed:
+       the latched model in force for the whole second, the fourth used
+       from the next, every map bit for bit
+     - pass
+   * - directed/power_shift_mid_run
+     - --
+     - POWER_SHIFT, COH_BLOCKS and SEC_INTERVALS (P kept) written in
+       mid-second, and POWER_SHIFT written twice just after a PPS edge, with
+       the data word ending 310 ns and 1,110 ns after it: every map and
+       header words 10 and 11 bit for bit
+     - listed miss: the second write is used from the second that the edge
+       starts, because the track DSPs take the frame values 512 slots after
+       B; passes on the RTL of commit 8ff013c
    * - PPS missing, early and glitch
      - --
      - skipped edge, one out-of-window edge, a 40 ns glitch: section 14.2
@@ -2405,8 +2437,8 @@ yet.
      - planned
    * - host edge cases
      - --
-     - READ past a map's end, WRITE to a read-only register, frame
-       register written mid-second (interface section 6)
+     - READ past a map's end, WRITE to a read-only register (interface
+       section 6)
      - planned
    * - tb/unit/snap
      - H4, H5
