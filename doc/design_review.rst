@@ -195,7 +195,7 @@ Each has a directed test or a rule in the specification.
        cycles (steering kept), corr reloads the held count and ctrl
        refreshes its frame registers from the held copy (specification
        13.5).
-     - directed/pll_relock; reference_loss and reference_loss_slow, whose
+     - directed/pll_relock and pll_relock_b; reference_loss and reference_loss_slow, whose
        relock now passes through this reset
 
 3 Changes found during design
@@ -347,8 +347,9 @@ The following table lists the faults found.
        the bank rule and that a sequence number identifies a model only
        among the commits since the last ctrl reset.
      - directed/reset_ctrl and reset_ctrl_ready (SEQUENCE reads 0 after the
-       reset and every map keeps the model sent before it); no case
-       commits after a ctrl reset
+       reset and every map keeps the model sent before it);
+       directed/commit_after_ctrl_reset (commits before and after a ctrl
+       reset, sequence numbers from 1, the waiting model replaced)
    * - F3
      - Before a ctrl reset, DELAY_RATE_LO of track 2 holds 0x00010000 (one
        sample per interval). After the reset the host writes DELAY and LEAD,
@@ -361,7 +362,8 @@ The following table lists the faults found.
      - The commit copy reads each staging word through the same
        written-since-reset mask as a register read. Specification section
        4.2 and the interface's steering registers now say so.
-     - none; no case commits a partly written model after a ctrl reset
+     - directed/commit_after_ctrl_reset (track 0 commits only DELAY and
+       LEAD after the reset, the other words committed as zero)
    * - F4
      - Section 9.4 gives steering eleven cycles per evaluation, eight of
        them model words, while section 4.2 protects only the last two named
@@ -376,7 +378,8 @@ The following table lists the faults found.
        evaluation reads only those, which specification sections 4.2 and
        9.4 now state. commit_latch was not extended with four commits after
        one latch slot.
-     - none (main_path has two commits in one second)
+     - directed/commit_four_per_second (four commits of a track in one
+       second, the fourth used from the next)
    * - F5
      - sram_clk stops low for 40 ns (five cycles), which leaves no gap of
        8 corr_clk cycles in the activity samples. The SRAM makes its next

@@ -2178,12 +2178,13 @@ means that the RTL source contains the rule.
        matches no awaiting request raises one.
      - implemented (clock_monitor, sram_delay)
      - sram_clock_short_stop and sram_lost_response, with the sram reset
-       driven by the testbench; no top-level case loses PLL B's lock
+       driven by the testbench; directed/pll_relock_b at the top level
    * - The QSPI shifter is cleared while CS# is high, and ctrl requests are
        toggles tagged with the frame number, cancelled and reported
        refused on a ctrl reset or clock loss.
      - implemented (qspi_target, host_registers)
-     - first frame of every run, qspi_cut_frame; the ctrl reset is planned
+     - first frame of every run, qspi_cut_frame, reset_ctrl,
+       reset_ctrl_ready
    * - Configuration and the second count are kept where an in-range clock
        holds them (mon_clk). The PLL domains are reset when lock returns
        and are reloaded from there (section 13.5).
