@@ -14,6 +14,7 @@ module tb_clock_monitor;
   logic fe_up_rst_n, fe_dn_rst_n, corr_rst_n, ctrl_rst_n, sram_rst_n, qspi_rst_n;
   logic ref_lost, up_lost, dn_lost;
   logic up_present, dn_present, ref_present, pll_a_locked, pll_b_locked, corr_held, ctrl_held;
+  logic following, counting, relock;
 
   always #8.065 mon_clk  = !mon_clk;
   always #12.5  fe_up_clk = up_running ? !fe_up_clk : fe_up_clk;

@@ -13,6 +13,7 @@ module tb_steering;
 
   logic corr_clk = 1'b0, ctrl_clk = 1'b0;
   logic corr_rst_n = 1'b0;
+  logic relatch = 1'b0;
 
   timeline_t   timeline;
   logic [3:0]  model_write = '0;
