@@ -1281,15 +1281,19 @@ device; an input that a carry cell's function ignores takes a signal the
 cell already uses. A track's array is 2,732 CCU2C, 750 LUT4 (most of them
 in the OR tree), 344 TRELLIS_DPR16X4, 6,249 flip-flops and one EBR.
 
-The whole image (``make synth``) comes to 13,949 CCU2C, 19,011 LUT4,
-1,883 TRELLIS_DPR16X4 and 57,121 flip-flops, which is 46,909 LUTs (56% of
-the device) and 68% of the flip-flops, before the snapshot is added. Each
-TRELLIS_DPR16X4 takes six LUT sites when placed (four in RAM mode and two
-blocked by its TRELLIS_RAMW), so the distributed RAM adds 11,298 LUT sites
-and the image needs 58,207 (70%) in all. nextpnr's packer reports 60,897
-TRELLIS_COMB (72.8%) and 56,927 TRELLIS_FF (68.1%), and the COMB count
-includes the feed cells of the carry chains. The tracks' input stages
-(section 9.2) added 832 of the flip-flops.
+The whole image (``make synth`` of commit 356560d, with the snapshot, the
+held configuration and the multiplier registers folded as section 11.5
+gives) comes to 14,153 CCU2C, 19,783 LUT4, 1,959 TRELLIS_DPR16X4 and
+52,932 flip-flops, which is 48,089 LUTs (57% of the device) and 63% of the
+flip-flops. Each TRELLIS_DPR16X4 takes six LUT sites when placed (four in
+RAM mode and two blocked by its TRELLIS_RAMW), so the distributed RAM adds
+11,754 LUT sites and the image needs 59,843 (72%) in all. nextpnr's packer
+reports about 62,250 TRELLIS_COMB (74.4%), and the COMB count includes the
+feed cells of the carry chains (``runs/pnr-5/record.md``). The folded
+multiplier registers took 4,640 flip-flops out of the fabric, and the
+registered control decodes of the fifth place-and-route series added
+about 2,000 (steering 596, the track DSPs about 230 each, the lag arrays
+about 93 each).
 
 The flip-flops of each unit are given by what they hold in the following
 table, from each unit synthesized alone (``synth_ecp5 -nowidelut``) before

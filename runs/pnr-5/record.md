@@ -73,3 +73,40 @@ enables (16) and the delay line readers' path_ready (15 and more). A
 routing of the same placement with router2's timing-driven rip-up
 (`--tmg-ripup`) had not converged after 136 iterations, ripping up 450 to
 530 failing nets in each, and was stopped.
+
+## 4 Netlist P2: registered control decodes
+
+The control decodes of sections 1 and 3 were shortened in the RTL
+(commits b3169a6 to 46b88aa for steering and the delay line, 049314e to
+127ffdf for the track DSP, the alignment unit and the lag arrays; each
+commit names the path, its LUT levels and its loads before and after).
+Most decodes are now computed a cycle early where the slot schedule leaves
+room and registered in copies of 16 to 35 loads each; no latency at a unit
+boundary changed, and every top-level case and unit test passed on the
+changed RTL. Netlist P2 (`make synth` of commit e4fe900, multiplier
+registers folded) has 62,252 TRELLIS_COMB (74.4%) and 52,191 TRELLIS_FF
+(62.4%) after packing. It was placed and routed on the four seeds by
+`scripts/pnr_seeds.py 2 1 3 4` with the column plan.
+
+| Seed | Placement estimate corr / sram / ctrl | corr_clk | ctrl_clk | sram_clk | fe_up_clk | fe_dn_clk | qspi_sck | mon_clk | Late corr endpoints (over 8.33 / 9 / 10 ns) |
+|---|---|---|---|---|---|---|---|---|---|
+| 2 (committed) | 74.64 / 129.28 / 61.90 | not routed | | | | | | | |
+| 1 | 75.31 / 134.68 / 102.33 | 102.66 FAIL | 104.96 | 150.56 | 126.50 | 169.69 | 134.92 | 201.33 | 110 / 29 / 0 |
+| 3 | 88.10 / 127.10 / 64.22 | 91.11 FAIL | 86.47 | 149.84 | 156.40 | 178.35 | 130.68 | 178.99 | 66 / 18 / 4 |
+| 4 | 83.97 / 119.37 / 100.25 | 105.01 FAIL | 100.65 | 137.19 | 165.67 | 181.59 | 117.38 | 254.65 | 44 / 13 / 0 |
+
+On seeds 1, 3 and 4 router2 converged (105, 78 and 64 iterations), every
+clock but corr_clk met its target, nextpnr reported no hold violation and
+`scripts/check_crossings.py` passed. corr_clk rose to 105.01 MHz, the best
+of the series, against 93.82 MHz for netlist R, and the late endpoints fell
+from 584 (R2, seed 4) to 44, none of them later than 9.52 ns.
+SEED2_NOTE
+
+The endpoints still late on seed 4 are the alignment stream's sample data
+(17 endpoints, 9.26 ns at most), the DSP input valid to its FIFO's write
+enable (8), the timeline strobe (5), carry paths inside lag cells (5) and
+the deviation enables of the alignment stream (3). Seed 1 adds the DSP
+header data (20) and the alignment unit's raised flags (16), and seed 3 the
+steering model-store read (15, 10.15 ns) and the delay line's out_interval
+(10.98 ns), so the remaining paths differ from seed to seed and each is a
+decode of two or three LUT levels whose ends the placer puts apart.
