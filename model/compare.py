@@ -10,11 +10,9 @@ from pathlib import Path
 
 import numpy as np
 
-import irc_model.case as case_module
 from irc_model import MAP_WORDS, expected_results, map_file_name, word_name
 from irc_model.case import Case
-from irc_model.correlator import Beam
-from irc_model.faults import FRONT_ENDS, LOSS_SEEN_NS, PPS_GUARD_NS, RETURN_SEEN_NS, FaultPlan
+from irc_model.faults import LOSS_SEEN_NS, RETURN_SEEN_NS
 from irc_model.hexio import read_words
 from irc_model.host import BOUNDARY_OFFSET
 from irc_model.maps import FLAG_ANY, FLAG_INVALID, FLAG_SATURATED, FLAG_SRAM_DROP, flag_names
@@ -27,80 +25,6 @@ REQUIRED_SLOTS = 1
 
 # Flags that report the data alone and excuse no misalignment.
 DATA_FLAGS = 1 << FLAG_ANY | 1 << FLAG_INVALID | 1 << FLAG_SRAM_DROP | 1 << FLAG_SATURATED
-
-
-# ---------------------------------------------------------------- fault plan
-class JointPlan(FaultPlan):
-    """The model's fault plan with two cases that it refuses on its own.
-
-    Losses of both front ends that the same marker decides are planned
-    together, so that each stream's provisional alignment is set exactly at
-    that marker (specification 6.2). A gap of one pulse leaves the marker
-    one slot early, which the tolerance confirms, so the stream is held one
-    sample early with no flag, as a runt edge holds it one sample late.
-    """
-
-    def __init__(self, case, faults, windows, writes):
-        self.losses = []
-        self.drops = {front: [] for front in FRONT_ENDS}
-        super().__init__(case, faults, windows, writes)
-
-    def _loss(self, front, start, end, cause=None):
-        index = len(self.touched)
-        super()._loss(front, start, end, cause)
-        self.losses.append((front, self.next_edge(end + PPS_GUARD_NS), index))
-
-    def _gap(self, front, start, end):
-        sample, lost = self.edges_in(front, start, end)
-        if lost != 1:
-            return super()._gap(front, start, end)
-        self.drops[front].append(sample)
-        self.slips[front].append((sample + 1, -1))
-        first = sample + (min(int(w.min()) for w in self.windows) if front == "up" else 0) + REFLECTED_OFFSET
-        last = sample + (max(int(w.max()) for w in self.windows) if front == "up" else 0) + REFLECTED_OFFSET
-        second = self.second_of(first, last + 1, f"fe_{front} lost pulse")
-        if second >= self.seconds - 1:
-            raise ValueError(f"fe_{front} lost pulse in second {second} leaves no later second to show the held "
-                             f"deviation")
-        return None
-
-    def _check_spans(self):
-        by_edge = {}
-        for front, edge, index in self.losses:
-            by_edge.setdefault(edge, []).append((front, index))
-        merged = set()
-        for entries in by_edge.values():
-            if sorted(front for front, _ in entries) == ["dn", "up"]:
-                first, second = sorted(index for _, index in entries)
-                self.touched[first] = self.touched[first] | self.touched[second]
-                merged.add(second)
-        self.touched = [seconds for index, seconds in enumerate(self.touched) if index not in merged]
-        super()._check_spans()
-
-    def views(self, direct, reflected):
-        for front in FRONT_ENDS:
-            if self.drops[front] and self.duplicates[front]:
-                raise ValueError(f"fe_{front}: a lost pulse and a runt on one front end are not modelled together")
-        direct, reflected, shift = super().views(direct, reflected)
-        direct = [with_drops(beam, self.drops["up"]) for beam in direct]
-        reflected = [with_drops(beam, self.drops["dn"]) for beam in reflected]
-        return direct, reflected, shift
-
-
-def with_drops(beam, samples):
-    """The stream as it leaves the FIFO when the listed samples were never captured."""
-    if not samples:
-        return beam
-    source = np.arange(len(beam))
-    for sample in sorted(samples):
-        source[source >= sample] += 1
-    inside = source < len(beam)
-    source = np.minimum(source, len(beam) - 1)
-    return Beam(beam.i[source], beam.q[source], beam.valid[source] & inside)
-
-
-# expected_results builds its plan from the name in its own module.
-case_module.FaultPlan = JointPlan
 
 
 # ---------------------------------------------------------------- alignment

@@ -185,7 +185,9 @@ class FaultPlan:
     """Expectations of a fault case, from the case settings and marker logs.
 
     windows[t] holds the window start of every interval of track t, which
-    bounds the direct samples that a second reads.
+    bounds the direct samples that a second reads. Losses of both front
+    ends that one marker decides are planned together, each stream set
+    exactly at that marker.
     """
 
     def __init__(self, case, faults, windows, writes):
@@ -211,6 +213,8 @@ class FaultPlan:
         self.realigns = []
         self.choices = []
         self.touched = []
+        self.losses = []
+        self.drops = {front: [] for front in FRONT_ENDS}
         self.restart = None
 
         for fault in faults:
@@ -351,6 +355,8 @@ class FaultPlan:
         # runs off by the lost samples until the next marker, which deviates
         # by as many slots and re-acquires the stream (6.2).
         sample, lost = self.edges_in(front, start, end)
+        if lost == 1:
+            return self._lost_pulse(front, sample)
         if lost > REFLECTED_OFFSET - EVENT_GUARD_SLOTS:
             raise ValueError(f"fe_{front} gap of {lost} samples is too long for a gap")
         edge = self.next_edge(end)
@@ -375,11 +381,25 @@ class FaultPlan:
         if front == "up":
             self.realigns.append(Realign(edge * self.period))
 
+    def _lost_pulse(self, front, sample):
+        # A gap of one pulse leaves the next marker one slot early, which
+        # confirms the lock, so the stream is held one sample early without a
+        # flag, as a runt holds it one sample late.
+        self.drops[front].append(sample)
+        self.slips[front].append((sample + 1, -1))
+        first = sample + (min(int(w.min()) for w in self.windows) if front == "up" else 0) + REFLECTED_OFFSET
+        last = sample + (max(int(w.max()) for w in self.windows) if front == "up" else 0) + REFLECTED_OFFSET
+        second = self.second_of(first, last + 1, f"fe_{front} lost pulse")
+        if second >= self.seconds - 1:
+            raise ValueError(f"fe_{front} lost pulse in second {second} leaves no later second to show the held "
+                             f"deviation")
+
     def _loss(self, front, start, end, cause=None):
         # Specification 14.2, clock lost: the front end's domain is held in
         # reset, the stream unlocks, and on return it is aligned
         # provisionally and set exactly by the next marker (6.2). A reset of
         # the domain alone has the same outcome (13.2).
+        index = len(self.touched)
         seen = self.slot(start)
         self.second_of(seen, self.slot(start + LOSS_SEEN_NS), f"fe_{front} loss as the monitor sees it")
         back = self.slot(end + RETURN_SEEN_NS)
@@ -433,6 +453,7 @@ class FaultPlan:
             self.plans[second].require(FLAG_INVALID, "INVALID: samples lost with the clock (14.2, 3.4)")
         for second in provisional:
             self.plans[second].require(FLAG_PROVISIONAL, "PROVISIONAL: from the return to the next marker (14.2)")
+        self.losses.append((front, edge, index))
 
     def launch_sample(self, front, time_ns):
         return math.ceil((time_ns + self.launch_offset(front)) / self.sample_ns)
@@ -530,6 +551,18 @@ class FaultPlan:
         self.realigns.append(Realign((edge + 1) * self.period + step))
 
     def _check_spans(self):
+        # both front ends lost and set by one marker form one span
+        by_edge = {}
+        for front, edge, index in self.losses:
+            by_edge.setdefault(edge, []).append((front, index))
+        merged = set()
+        for entries in by_edge.values():
+            if sorted(front for front, _ in entries) == ["dn", "up"]:
+                first, second = sorted(index for _, index in entries)
+                self.touched[first] = self.touched[first] | self.touched[second]
+                merged.add(second)
+        self.touched = [seconds for index, seconds in enumerate(self.touched) if index not in merged]
+
         for first, second in itertools.combinations(self.touched, 2):
             near = {s + d for s in first for d in (-1, 0, 1)}
             if near & second:
@@ -674,9 +707,13 @@ class FaultPlan:
 
     # ------------------------------------------------------------ streams
     def views(self, direct, reflected):
-        """Aligned beams of map seconds: the runt duplicates and the PPS step shift."""
-        direct = [_with_duplicates(beam, self.duplicates["up"]) for beam in direct]
-        reflected = [_with_duplicates(beam, self.duplicates["dn"]) for beam in reflected]
+        """Aligned beams of map seconds: runt duplicates, lost pulses and the PPS step shift."""
+        for front in FRONT_ENDS:
+            if self.drops[front] and self.duplicates[front]:
+                raise ValueError(f"fe_{front}: a lost pulse and a runt on one front end are not modelled together")
+        direct = [_with_drops(_with_duplicates(beam, self.duplicates["up"]), self.drops["up"]) for beam in direct]
+        reflected = [_with_drops(_with_duplicates(beam, self.duplicates["dn"]), self.drops["dn"])
+                     for beam in reflected]
         shift = self.step[1] if self.step else 0
         return direct, reflected, shift
 
@@ -689,6 +726,18 @@ def _with_duplicates(beam, samples):
     index = np.arange(len(beam))
     source = index - np.searchsorted(order + 1, index, side="right")
     return Beam(beam.i[source], beam.q[source], beam.valid[source])
+
+
+def _with_drops(beam, samples):
+    """The stream as it leaves the FIFO when the samples were never captured."""
+    if not samples:
+        return beam
+    source = np.arange(len(beam))
+    for sample in sorted(samples):
+        source[source >= sample] += 1
+    inside = source < len(beam)
+    source = np.minimum(source, len(beam) - 1)
+    return Beam(beam.i[source], beam.q[source], beam.valid[source] & inside)
 
 
 def shifted(beam, shift):
