@@ -209,12 +209,10 @@ class FaultPlan:
         # stale, reacquire, provisional, forced or unknown
         self.special = {front: {} for front in FRONT_ENDS}
         self.slips = {front: [] for front in FRONT_ENDS}
-        self.duplicates = {front: [] for front in FRONT_ENDS}
         self.realigns = []
         self.choices = []
         self.touched = []
         self.losses = []
-        self.drops = {front: [] for front in FRONT_ENDS}
         self.restart = None
 
         for fault in faults:
@@ -352,47 +350,46 @@ class FaultPlan:
 
     def _gap(self, front, start, end):
         # Specification 14.2, short gap: not seen by the monitor, the stream
-        # runs off by the lost samples until the next marker, which deviates
-        # by as many slots and re-acquires the stream (6.2).
+        # runs off by the lost samples until the next marker, whose fill and
+        # deviation both re-acquire the stream (6.2, 6.5).
         sample, lost = self.edges_in(front, start, end)
-        if lost == 1:
-            return self._lost_pulse(front, sample)
         if lost > REFLECTED_OFFSET - EVENT_GUARD_SLOTS:
             raise ValueError(f"fe_{front} gap of {lost} samples is too long for a gap")
-        edge = self.next_edge(end)
+        self._slip(front, sample, -lost, end, f"fe_{front} gap of {lost} samples")
+
+    def _slip(self, front, sample, delta, time_ns, what):
+        # Specification 6.5, changed fill: the next marker re-maps the stream
+        # exactly and flags the second it ends. An early marker is held at the
+        # FIFO head, and a direct re-map makes the older history invalid.
+        edge = self.next_edge(time_ns)
         decided = edge - 1
+        for near in (edge - 1, edge):
+            if abs(time_ns - self.pps_ns(near)) < EVENT_GUARD_SLOTS * self.sample_ns:
+                raise ValueError(f"{what} lies within {EVENT_GUARD_SLOTS} slots of PPS edge {near}, so the "
+                                 f"marker that judges it is not defined")
         if front == "up":
-            low, high = (sample + min(int(w.min()) for w in self.windows) + REFLECTED_OFFSET,
-                         sample + max(int(w.max()) for w in self.windows) + REFLECTED_OFFSET)
+            low = sample + min(int(w.min()) for w in self.windows) + REFLECTED_OFFSET
+            high = sample + max(int(w.max()) for w in self.windows) + REFLECTED_OFFSET + 1
         else:
-            low = high = sample + REFLECTED_OFFSET
-        first = self.second_of(low, high, f"first sample after the fe_{front} gap")
+            low, high = sample + REFLECTED_OFFSET, sample + REFLECTED_OFFSET + 1
+        first = self.second_of(low, high, f"first sample after the {what}")
         if first != decided:
-            raise ValueError(f"fe_{front} gap in second {first} is judged at marker {edge}, which ends second "
+            raise ValueError(f"{what} in second {first} is judged at marker {edge}, which ends second "
                              f"{decided}; the seconds between would run off unflagged")
-        self.within_a_second(end, edge, f"fe_{front} gap")
-        self.slips[front].append((sample + lost, -lost))
+        self.within_a_second(time_ns, edge, what)
+        self.slips[front].append((sample + abs(delta), delta))
         self.special[front][edge] = "reacquire"
         plan = self.plans[decided]
-        self._header([decided], f"fe_{front} gap of {lost} samples: stream {lost} slots off until marker {edge}")
-        plan.require(FLAG_REACQUIRED, "REACQUIRED: the marker deviates by more than one slot (6.2, 14.2)")
-        plan.require(FLAG_NOT_LOCKED, "NOT_LOCKED: the early marker is held at the FIFO head (6.2)")
-        plan.require(FLAG_INVALID, "INVALID: held slots and direct reads older than the realignment (5.1, 6.2)")
+        self._header([decided], f"{what}: stream {delta:+d} slots off until marker {edge}")
+        plan.require(FLAG_REACQUIRED, "REACQUIRED: the fill changed at the marker (6.5, 14.2)")
+        if delta < 0:
+            plan.require(FLAG_NOT_LOCKED, "NOT_LOCKED: the early marker is held at the FIFO head (6.2)")
+            plan.require(FLAG_INVALID, "INVALID: held slots and direct reads older than the realignment "
+                                       "(5.1, 6.2)")
+        elif front == "up":
+            plan.require(FLAG_INVALID, "INVALID: direct reads older than the realignment (5.1)")
         if front == "up":
             self.realigns.append(Realign(edge * self.period))
-
-    def _lost_pulse(self, front, sample):
-        # A gap of one pulse leaves the next marker one slot early, which
-        # confirms the lock, so the stream is held one sample early without a
-        # flag, as a runt holds it one sample late.
-        self.drops[front].append(sample)
-        self.slips[front].append((sample + 1, -1))
-        first = sample + (min(int(w.min()) for w in self.windows) if front == "up" else 0) + REFLECTED_OFFSET
-        last = sample + (max(int(w.max()) for w in self.windows) if front == "up" else 0) + REFLECTED_OFFSET
-        second = self.second_of(first, last + 1, f"fe_{front} lost pulse")
-        if second >= self.seconds - 1:
-            raise ValueError(f"fe_{front} lost pulse in second {second} leaves no later second to show the held "
-                             f"deviation")
 
     def _loss(self, front, start, end, cause=None):
         # Specification 14.2, clock lost: the front end's domain is held in
@@ -460,8 +457,8 @@ class FaultPlan:
 
     def _runt(self, fault):
         # Specification 14.2, runt edge: the sample on the bus is captured
-        # twice, the next marker deviates by one slot, which confirms the
-        # lock, and the stream stays one sample off without a flag.
+        # twice, so the stream runs one sample late until the next marker,
+        # whose changed fill re-acquires it (6.5).
         front = fault.front_end
         margin = self._edge_margin(front)
         width = float(self.testbench.get(f"fe_{front}_runt_ps", 2000)) / 1000.0
@@ -471,14 +468,7 @@ class FaultPlan:
         if not self.sample_ns / 2 + 1.0 + margin <= phase <= self.sample_ns - 1.0 - width - margin:
             raise ValueError(f"fe_{front} runt at {fault.at_ns} ns lies {phase:.2f} ns after a rising edge, "
                              f"outside the low phase where the front-end model places a runt")
-        self.duplicates[front].append(sample)
-        self.slips[front].append((sample + 1, 1))
-        first = sample + (min(int(w.min()) for w in self.windows) if front == "up" else 0) + REFLECTED_OFFSET
-        last = sample + (max(int(w.max()) for w in self.windows) if front == "up" else 0) + REFLECTED_OFFSET
-        runt_second = self.second_of(first, last + 1, f"fe_{front} runt")
-        if runt_second >= self.seconds - 1:
-            raise ValueError(f"fe_{front} runt in second {runt_second} leaves no later second to show the "
-                             f"held deviation")
+        self._slip(front, sample, 1, fault.at_ns, f"fe_{front} runt")
 
     def _reference(self, fault):
         # Specification 14.2 and 6.3, reference lost: every PPS edge sets a
@@ -627,6 +617,10 @@ class FaultPlan:
         def written(first, last):
             return last - first + sum(delta for at, delta in slips if first < at <= last)
 
+        # the FIFO fill at the decision against the fill when the mapping was set
+        def refill(index):
+            return sum(delta for at, delta in slips if mapping_from < at <= index)
+
         for edge in range(1, self.seconds + 1):
             kind = self.special[front].get(edge)
             index = by_edge.get(edge)
@@ -651,9 +645,9 @@ class FaultPlan:
                 fields.append(MarkerField(0, count, None))
             elif kind in ("reacquire", "forced", "provisional"):
                 deviation = aligned(index) - expected
-                if kind == "reacquire" and abs(deviation) <= DEVIATION_LIMIT:
-                    raise ValueError(f"{name}: marker {edge} deviates by {deviation}, which confirms the lock, "
-                                     f"while the fault should make it re-acquire")
+                if kind == "reacquire" and abs(deviation) <= DEVIATION_LIMIT and not refill(index):
+                    raise ValueError(f"{name}: marker {edge} deviates by {deviation} with an unchanged fill, "
+                                     f"which confirms the lock, while the fault should make it re-acquire")
                 if kind == "forced" and abs(deviation) > DEVIATION_LIMIT:
                     raise ValueError(f"{name}: marker {edge} deviates by {deviation} at a forced acquisition")
                 fields.append(MarkerField(0, count, interval))
@@ -663,6 +657,9 @@ class FaultPlan:
                 if abs(deviation) > DEVIATION_LIMIT:
                     raise ValueError(f"{name}: marker {edge} on sample {index} deviates by {deviation} slots, "
                                      f"which no fault of the case explains")
+                if refill(index):
+                    raise ValueError(f"{name}: marker {edge} finds the fill changed by {refill(index)}, which "
+                                     f"re-acquires, while the case plans a confirmation")
                 if deviation:
                     count += 1
                 fields.append(MarkerField(deviation, count, interval))
@@ -707,37 +704,14 @@ class FaultPlan:
 
     # ------------------------------------------------------------ streams
     def views(self, direct, reflected):
-        """Aligned beams of map seconds: runt duplicates, lost pulses and the PPS step shift."""
-        for front in FRONT_ENDS:
-            if self.drops[front] and self.duplicates[front]:
-                raise ValueError(f"fe_{front}: a lost pulse and a runt on one front end are not modelled together")
-        direct = [_with_drops(_with_duplicates(beam, self.duplicates["up"]), self.drops["up"]) for beam in direct]
-        reflected = [_with_drops(_with_duplicates(beam, self.duplicates["dn"]), self.drops["dn"])
-                     for beam in reflected]
+        """Aligned beams of map seconds with the PPS step shift.
+
+        A slip is re-mapped at the next marker, and the seconds before that
+        marker are compared in their header alone, so every map second sees
+        the captured samples on their own indices.
+        """
         shift = self.step[1] if self.step else 0
         return direct, reflected, shift
-
-
-def _with_duplicates(beam, samples):
-    """The stream as it leaves the FIFO when the samples were captured twice."""
-    if not samples:
-        return beam
-    order = np.sort(np.asarray(samples))
-    index = np.arange(len(beam))
-    source = index - np.searchsorted(order + 1, index, side="right")
-    return Beam(beam.i[source], beam.q[source], beam.valid[source])
-
-
-def _with_drops(beam, samples):
-    """The stream as it leaves the FIFO when the samples were never captured."""
-    if not samples:
-        return beam
-    source = np.arange(len(beam))
-    for sample in sorted(samples):
-        source[source >= sample] += 1
-    inside = source < len(beam)
-    source = np.minimum(source, len(beam) - 1)
-    return Beam(beam.i[source], beam.q[source], beam.valid[source] & inside)
 
 
 def shifted(beam, shift):

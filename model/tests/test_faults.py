@@ -170,27 +170,84 @@ def test_gap_reacquires_at_the_next_marker(tmp_path):
                                                "length_ns": 100}]))
 
 
-def test_runt_holds_the_deviation_in_every_later_second(tmp_path):
+def test_runt_is_remapped_at_the_next_marker(tmp_path):
     # 119,999 + 18.1 ns is 17.1 ns into a sample period, in the low phase
     folder = make_case(tmp_path / "runt", [{"kind": "fe_runt", "front_end": "up", "at_ns": 119999}], seconds=4)
     plan = plan_of(folder)
-    assert plan.duplicates["up"] == [4800]
+    assert plan.slips["up"] == [(4801, 1)] and plan.special["up"] == {2: "reacquire"}
     variant, = plan.variants(None)
-    assert all(p.compare == "map" and p.flags == 0 for p in variant.plans)
+    assert [p.compare for p in variant.plans] == ["map", "header", "map", "map"]
+    assert variant.plans[1].flags == bits(FLAG_REACQUIRED, FLAG_INVALID)
+    assert variant.plans[1].m2m == {"up": PERIOD + 1, "dn": PERIOD}
+    assert all(variant.plans[s].flags == 0 for s in (0, 2, 3))
+    assert variant.valid_from == [0, 0, 2 * PERIOD, 2 * PERIOD]
     fields = [(f.deviation, f.count, f.m2m) for f in variant.fields["up"]]
-    assert fields == [(0, 0, PERIOD), (1, 1, PERIOD + 1), (1, 2, PERIOD), (1, 3, PERIOD)]
+    assert fields == [(0, 0, PERIOD), (0, 0, PERIOD + 1), (0, 0, PERIOD), (0, 0, PERIOD)]
 
-    direct, _, _ = plan.views([Beam(np.arange(10000) % 7, np.zeros(10000))], [])
-    assert list(direct[0].i[4798:4803]) == [4798 % 7, 4799 % 7, 4800 % 7, 4800 % 7, 4801 % 7]
+    # the map seconds see every captured sample on its own index
+    beam = Beam(np.arange(10000) % 7, np.zeros(10000))
+    direct, _, _ = plan.views([beam], [])
+    assert direct[0] is beam
 
     # a marker log with a further slip is not explained by the case
     logs = tmp_path / "logs"
-    write_logs(logs, [0, PERIOD, 2 * PERIOD + 1, 3 * PERIOD, 4 * PERIOD], [s * PERIOD for s in range(5)])
-    with pytest.raises(ValueError, match="marker 2 on sample 6401 deviates by 2"):
+    write_logs(logs, [0, PERIOD, 2 * PERIOD, 3 * PERIOD + 2, 4 * PERIOD], [s * PERIOD for s in range(5)])
+    with pytest.raises(ValueError, match="marker 3 on sample 9602 deviates by 2"):
         plan.variants(logs)
 
     with pytest.raises(ValueError, match="outside the low phase"):
         plan_of(make_case(tmp_path / "high", [{"kind": "fe_runt", "front_end": "up", "at_ns": 119990}]))
+    # a runt just after a PPS edge would change the fill before the decision of that edge's marker
+    with pytest.raises(ValueError, match="within 80 slots of PPS edge 1"):
+        plan_of(make_case(tmp_path / "early", [{"kind": "fe_runt", "front_end": "up", "at_ns": 80999}]))
+
+
+def test_runt_and_lost_pulse_on_the_other_stream_are_remapped(tmp_path):
+    # The worst case of the one-slot tolerance: a direct runt in second 1 and
+    # one reflected pulse lost in second 3 (the fe_dn edge at 274,993.1 ns).
+    faults = [{"kind": "fe_runt", "front_end": "up", "at_ns": 119999},
+              {"kind": "fe_stop", "front_end": "dn", "at_ns": 274981, "length_ns": 25}]
+    case = make_case(tmp_path / "worst", faults, seconds=5)
+    plan = plan_of(case)
+    assert plan.slips == {"up": [(4801, 1)], "dn": [(11001, -1)]}
+    variant, = plan.variants(None)
+    assert [p.compare for p in variant.plans] == ["map", "header", "map", "header", "map"]
+    assert variant.plans[1].flags == bits(FLAG_REACQUIRED, FLAG_INVALID)
+    assert variant.plans[3].flags == bits(FLAG_REACQUIRED, FLAG_NOT_LOCKED, FLAG_INVALID)
+    assert variant.plans[1].m2m == {"up": PERIOD + 1, "dn": PERIOD}
+    assert variant.plans[3].m2m == {"up": PERIOD, "dn": PERIOD - 1}
+    # each stream is set exactly at its marker, so no deviation is held or counted
+    for front in ("up", "dn"):
+        assert all(f.deviation == 0 and f.count == 0 for f in variant.fields[front])
+    assert variant.valid_from == [0, 0, 2 * PERIOD, 2 * PERIOD, 2 * PERIOD]
+
+    logs = [s * PERIOD for s in range(7)]
+    _, variants = expected_results(case, workers=2)
+    (_, maps, _), = variants
+    good = tmp_path / "good"
+    write_logs(good, logs, logs)
+    write_maps(good, maps)
+    code, lines = compare(case, good)
+    assert code == 0 and lines[-1] == "20 passed, 0 failed", lines
+    assert "alignment: 12 maps without an alignment flag within 1 slot, 0 beyond" in lines
+
+    # the maps of the one-slot tolerance alone: no re-map, the direct deviation +1 held from tag 2 and the
+    # reflected -1 from tag 4, two slots apart in tags 4 and 5
+    def held(track, tag, words):
+        if tag in (2, 4):
+            words[2] = int(words[2]) & ~bits(FLAG_REACQUIRED, FLAG_NOT_LOCKED)
+        if tag >= 2:
+            words[7] = 0x1 | (0x3 << 2 if tag >= 4 else 0)
+        return words
+
+    bad = tmp_path / "held"
+    write_logs(bad, logs, logs)
+    write_maps(bad, maps, held)
+    code, lines = compare(case, bad)
+    assert code == 1 and lines[-1] == "4 passed, 24 failed", lines
+    assert "alignment: 12 maps without an alignment flag within 1 slot, 8 beyond" in lines
+    assert any(line.startswith("FAIL alignment track 0 tag 4: no alignment flag, direct deviation +1 and "
+                               "reflected deviation -1") for line in lines)
 
 
 # ---------------------------------------------------------------- clock loss
