@@ -317,16 +317,68 @@ module align_stream
     end
   end
 
+  // ---------------------------------------------------------------- fill check
+  // The synchronized write pointer steps once a slot on a cycle that the
+  // locked clocks hold still. A step seen at one edge is sampled at the
+  // next, two cycles after the step itself, so a synchronizer that
+  // resolves one cycle early or late never moves the sample. The edge is
+  // chosen when a marker sets the mapping and kept with it, and the fill
+  // (write pointer minus slot, with the offset held) is compared at every
+  // decision.
+  logic        write_bit, fill_take, fill_known_map, fill_same;
+  logic [2:0]  step_next, fill_edge;
+  logic [11:0] fill_lead, fill_lead_map;
+
+  wire        fill_now = |(fill_edge & {slot_end, at_phase1, at_phase0});
+  wire [11:0] lead_now = write_ptr - slot;
+
+  always_ff @(posedge clk) begin
+    write_bit <= write_ptr[0];
+    if (write_bit != write_ptr[0])
+      step_next <= {at_phase1, at_phase0, slot_end};
+    if (fill_now)
+      fill_lead <= lead_now;
+    fill_same <= !fill_known_map || (fill_lead == fill_lead_map);
+  end
+
   // ---------------------------------------------------------------- boundary decision
   // Applied at the phase-0 edge after the decide slot, on the state that
   // slot left. A target delivered in that slot changed the offset after the
-  // deviation was formed, so it is never confirmed.
+  // deviation was formed, so it is never confirmed. A changed fill is a
+  // slip, so it re-maps the stream even when the marker lies within one
+  // slot.
   wire decision   = (at_phase0) && decide && !fault;
   wire locked_now = (mode == LOCKED) && !realign_q;
   wire confirm    = marker_ok && locked_now && !force_acquire &&
-                    (provisional ? dev_zero : dev_small);
+                    (provisional ? dev_zero : dev_small && fill_same);
   wire reacquire  = marker_ok && !confirm;
   wire missing    = !marker_ok && pps_present;
+
+  // The mapping's fill is taken at the first fill edge after a marker sets
+  // the mapping, at the target or by confirming a provisional one.
+  wire map_set = (at_phase0 && realign_q && !provisional) || (decision && confirm && provisional);
+
+  always_ff @(posedge clk) begin
+    if (map_set)
+      fill_edge <= step_next;
+    if (fill_now && fill_take)
+      fill_lead_map <= lead_now;
+  end
+
+  always_ff @(posedge clk or posedge reset[0])
+    if (reset[0]) begin
+      fill_take      <= 1'b0;
+      fill_known_map <= 1'b0;
+    end else if (fault || (decision && reacquire)) begin
+      fill_take      <= 1'b0;
+      fill_known_map <= 1'b0;
+    end else if (map_set) begin
+      fill_take      <= 1'b1;
+      fill_known_map <= 1'b0;
+    end else if (fill_now && fill_take) begin
+      fill_take      <= 1'b0;
+      fill_known_map <= 1'b1;
+    end
 
   always_ff @(posedge clk or posedge reset[0])
     if (reset[0]) begin
