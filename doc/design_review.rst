@@ -49,15 +49,15 @@ lists the findings on the first plan.
        valid and unflagged, and the next marker is already past the FIFO
        head.
      - high
-     - Judge every marker's position at each boundary, hold an early marker
+     - Judge every marker's position and the stream's FIFO fill at each
+       boundary, re-map a stream whose fill changed, hold an early marker
        at the FIFO head, align a returning stream provisionally and confirm
        it at its next marker.
      - directed/fe_up_gap4, directed/fe_dn_return_after_pps (flags and
-       realignment checked); directed/fe_up_runt shows the runt case is
-       accepted as a one-slot deviation without a flag (known issue);
-       directed/runt_worst_case shows a runt and a lost pulse on opposite
-       streams leave every track two samples off without a flag
-       (specification 6.5, listed miss)
+       realignment checked); directed/fe_up_runt (the runt re-mapped at
+       the next marker with REACQUIRED); directed/runt_worst_case (a runt
+       and a lost pulse on opposite streams, each re-mapped at its next
+       marker, every unflagged map within one sample)
    * - R4
      - The QSPI port's reset is released on SCK, so the first edges of the
        host's first frame are spent in the synchronizer and the opcode is
@@ -151,11 +151,14 @@ Each has a directed test or a rule in the specification.
        marker-to-marker count of 40,000,001 would flag and re-acquire all
        tracks, so a board with this PPS phase re-acquires again and again.
      - high
-     - A locked stream is judged only by its marker's deviation. The
-       marker-to-marker count is reported and takes no action.
-     - directed/pps_at_sample_edge; the worst misalignment that the
-       tolerance allows is derived in specification 6.5 (two samples, not
-       met) and shown by directed/runt_worst_case (listed miss)
+     - A locked stream is judged by its marker's deviation and its FIFO
+       fill. A one-slot deviation with an unchanged fill confirms the lock,
+       and a changed fill re-maps the stream. The marker-to-marker count
+       is reported and takes no action.
+     - directed/pps_at_sample_edge (one-slot deviations confirmed, no
+       flag); the tolerance alone would allow two samples (specification
+       6.5), and directed/runt_worst_case shows the fill check re-mapping
+       both slipped streams
    * - S2
      - When the window start falls at a group boundary, the next group needs
        a word the reader has passed, so one read per group either loses
@@ -171,7 +174,8 @@ Each has a directed test or a rule in the specification.
        which the tolerance accepts. The tracks then differ by two samples.
      - high
      - The first marker after a provisional alignment sets the mapping
-       exactly. The tolerance applies only to mappings set by a marker.
+       exactly, and the stream's FIFO fill is taken there. The tolerance
+       applies only to mappings set by a marker.
      - directed/fe_up_stop (provisional, then exact at the next marker);
        directed/skew_return_s3 (both front ends back with moved edges, each
        provisional alignment one sample off and corrected by marker 3,

@@ -513,10 +513,12 @@ invalid samples once its old mapping reaches the marker.
 
 After acquisition each further boundary is P slots after the previous one
 (the flywheel), and each stream's mapping is held. At every boundary the
-stream's marker is judged by its deviation from the held mapping alone. A
-deviation of up to one slot confirms the lock and is counted in the header;
-a larger deviation or a missing marker flags the track in the map of the
-second that is ending and re-acquires the stream at that marker. The
+stream is judged by its FIFO fill (section 6.6) and by its marker's
+deviation from the held mapping. An unchanged fill with a deviation of up
+to one slot confirms the lock, and a nonzero deviation is counted in the
+header. A changed fill or a larger deviation flags the track in the map of
+the second that is ending and re-acquires the stream at that marker. A
+missing marker flags the track and unlocks the stream. The
 marker-to-marker count is reported in the header and takes no action.
 
 A mapping that was set provisionally (after a clock returned between
@@ -592,71 +594,107 @@ allows one sample.
 
 A marker sets its stream's mapping at acquisition, at re-acquisition and
 as the first marker after a provisional alignment. The rules of sections
-6.2 and 14.1 give the slips in the following table.
+6.2, 6.6 and 14.1 give the slips in the following table.
 
 ==========================================  ===================================
 Event                                       Slip of the stream
 ==========================================  ===================================
 marker that sets the mapping                0
-runt edge, a sample captured twice          +1 from the repeated sample on
-gap of g pulses below the monitor's limit   -g from the first lost sample (387
-                                            ns, about 15 pulses)
-marker of a locked stream, slip within one  kept, the lock is confirmed and no
+runt edge, a sample captured twice          +1 from the repeated sample to the
+                                            next marker
+gap of g pulses below the monitor's limit   -g from the first lost sample to
+                                            the next marker (387 ns, about 15
+                                            pulses)
+marker of a locked stream, fill unchanged   0, the lock is confirmed and no
                                             flag is raised
-marker of a locked stream, larger slip      0, the ending second is flagged
-                                            REACQUIRED
+marker of a locked stream, fill changed or  0, the ending second is flagged
+deviation beyond one slot                   REACQUIRED
 provisional alignment after a clock loss    -1, 0 or +1 until the next marker,
                                             every second that uses it is
                                             flagged PROVISIONAL
 ==========================================  ===================================
 
-A second without a flag therefore starts and ends with each slip between
--1 and +1. With at most one clock event per stream between two markers, the
-slip inside the second lies between its values at the two ends, so u and v
-stay between -1 and +1 and E between -2 and +2. Two samples are reached
-without a flag. A runt edge on fe_up_clk leaves u = +1, which the
-next marker confirms, and a lost fe_dn_clk pulse leaves v = -1, which its
-next marker confirms too. From the second in which both hold, every track's
-bins mean delays two samples longer than their lags, in every later second
-until a further slip. The runt row of section 14.2 counts one stream alone.
+A slip changes how many samples the stream's FIFO holds, while a PPS edge
+that lies at a sample clock edge (findings R1 and S1) moves the marker by
+one slot and leaves the fill alone. The fill check therefore re-maps every
+slipped stream exactly at its next marker and flags the second that the
+marker ends, while the one-slot tolerance of the deviation serves the PPS
+alone, where either sample is right. With at most one clock event per
+stream between two markers, every second without REACQUIRED, PROVISIONAL,
+NOT_LOCKED or a clock flag has u = v = 0, so E stays within the one sample
+that the requirement allows. A direct re-map makes the older direct samples
+invalid (section 5.1), so the second after it carries INVALID in every
+track whose lag line reads a direct sample from before the re-map.
 
-Tracks differ only through the direct history. Track t reads direct samples
-w_t + k slots old, so at one reflected slot two tracks see the direct slip
-of two times up to 4 ms apart. The slip can change by one in each marker
-interval, so two runt edges on either side of a boundary, within 4 ms of
-each other, after a confirmed slip of -1, leave a track with a short window
-at u = +1 while a track with a 4 ms window still reads u = -1. For up to
-4 ms the two tracks then differ by two samples, again without a flag.
+The tolerance alone would allow two samples. A runt edge on fe_up_clk
+leaves u = +1, and a lost fe_dn_clk pulse leaves v = -1. Both next markers
+deviate by one slot, which the tolerance accepts, and every track's bins
+would then mean delays two samples longer than their lags, without a flag.
+The case ``directed/runt_worst_case`` makes exactly these two events, and
+its maps show both streams re-mapped at their next markers (section 17.2).
+Through the direct history, two runt edges on either side of a boundary
+would likewise leave two tracks two samples apart for up to 4 ms, since
+track t reads direct samples w_t + k slots old. Under the fill check the
+first runt re-maps the stream and invalidates the history before the
+re-map, so no track reads a slipped direct sample in an unflagged second.
 
-Several clock events between two markers are bounded by nothing. A gap of
-g pulses followed by g runt edges ends with no slip at the marker, and the
-stream runs g samples off between them without a flag.
+Three cases remain outside the bound. Several clock events between two
+markers whose slips cancel (a gap of g pulses and g runt edges) leave the
+fill and the marker unchanged, so the stream runs up to g samples off
+between them without a flag. A slip that falls between a marker's write
+and the decision, about 24 slots (0.6 us) after the PPS edge, changes the
+fill after the marker has been written, so the stream is re-mapped to a
+marker that does not include the slip and stays one slot off, with the
+deviation counted, until a later slip. While the reference or a PLL lock
+is lost the clocks are not locked, and the fill can change without a slip
+(section 6.6).
 
-The worst misalignment allowed by the rules is therefore two samples,
-which exceeds the requirement of one sample. Review finding S3 removed the
-same sum for provisional alignments by setting the mapping exactly at the
-next marker. A held mapping keeps the one-slot tolerance, because findings
-R1 and S1 need it for a PPS edge that lies at a sample clock edge, where the
-marker moves by one with no slip at all.
+6.6 Fill check
+--------------
 
-The following rule change would bring the bound within one sample. A slip
-changes how many samples a stream's FIFO holds, while a PPS edge at a clock
-edge does not. At every boundary the corr domain takes each stream's FIFO
-fill on the one of the slot's three corr_clk cycles that lies farthest from
-the change of the stream's synchronized write pointer, at least 8 ns from
-it, and compares it with the fill taken when the mapping was set. Every
-clock is locked to the reference, so without a slip the fill does not
-change. A changed fill re-maps the stream exactly at that marker and flags
-REACQUIRED in the ending second, as a deviation of more than one slot
-does, and the one-slot tolerance of the marker is kept for the PPS alone.
-With one clock event per stream between markers, every unflagged second
-then has u = v = 0, and a marker that deviates by one slot with an
-unchanged fill is a PPS edge at a clock edge, where either sample is
-right. A direct re-mapping makes the older direct samples invalid (section
-5.1), so the second after it carries INVALID. The rule is not built. The
-current RTL follows sections 6.2 and 6.4, and the case
-``directed/runt_worst_case`` shows the two-sample misalignment without a
-flag (section 17.2).
+Each stream keeps the FIFO fill of its mapping. The fill is the
+synchronized write pointer minus the read index of the slot, and because
+the mapping's offset is held, the slot count A stands in for the read
+index. Every clock is locked to the reference, so the write pointer steps
+once a slot on one corr_clk edge that stays put within the front end's
+wander. A fill sampled on a fixed edge away from that step is then
+constant until a sample is lost or captured twice. The following table
+gives the rule.
+
+================  ============================================================
+Item              Rule
+================  ============================================================
+Step edge         the corr_clk edge after which the synchronized write pointer
+                  holds its new value, found from its least significant bit
+Sample edge       two edges after the step edge, so one corr_clk period
+                  (8.3 ns) from the step on either side, which a synchronizer
+                  that resolves one edge early or late does not cross
+Mapping's fill    write pointer minus A on the first sample edge after a
+                  marker sets the mapping; the sample edge is chosen at that
+                  moment from the last step and kept with the mapping
+Current fill      write pointer minus A on the sample edge of every slot
+Check             at each decision slot, the current fill against the
+                  mapping's fill
+Outcome           equal: the marker is judged by its deviation (section 6.2);
+                  different: the stream is re-acquired at the marker and the
+                  ending second flagged REACQUIRED, whatever the deviation
+================  ============================================================
+
+At acquisition and at every re-acquisition the mapping's fill is taken
+after the marker sample has been delivered at the boundary. A PPS step
+re-acquires every stream when the flywheel moves (section 6.3), so each
+stream takes a new fill there. A provisional alignment keeps no fill of
+its own, because the front end's reset restarts the write pointer and its
+clock can return with moved edges. The first marker after it sets the
+mapping exactly, either by a zero deviation, which confirms it and takes
+the fill at that decision, or by re-acquisition, which takes it at the
+target. A clock loss or a front-end reset clears the mapping's fill, and
+no fill check is made until a marker has set the mapping again.
+
+While the reference or a PLL lock is lost, the corr clock runs free
+against the front ends, so the fill drifts and a decision during the loss
+can re-acquire a stream. Such seconds already carry REFERENCE, and the
+first PPS edge after lock returns re-acquires every stream with a new fill.
 
 7 SRAM delay line
 =================
@@ -1866,8 +1904,8 @@ PLL A and B lock      --         2 mon_clk cycles     256 mon_clk cycles
 ====================  =========  ===================  ======================
 
 A loss is therefore seen within 0.5 us. A gap shorter than the threshold
-(a few missing pulses) is not seen by the monitor, and is caught by the
-marker deviation at the next boundary.
+(a few missing pulses) and a runt edge are not seen by the monitor, and are
+caught by the fill check at the next boundary (section 6.6).
 
 14.2 Outcomes
 -------------
@@ -1896,14 +1934,16 @@ clock returns just after a PPS edge           as above; the provisional mapping 
                                               marker, one second later
 short gap (4 pulses, 100 ns)                  not seen by the monitor; the stream runs  REACQUIRED, NOT_LOCKED and INVALID
                                               4 samples off until the next boundary,    in the second with the gap;
-                                              where the marker deviates by 4, is held   marker-to-marker count P - 4
+                                              where the fill has changed by 4 and the   marker-to-marker count P - 4
+                                              marker deviates by 4; the marker is held
                                               at the FIFO head and re-acquires the
-                                              stream
-runt edge that adds a sample                  the marker deviates by one slot, which    header word 7 deviation and its
-                                              confirms the lock, so the stream stays    count; marker-to-marker count P +
-                                              one sample off (within the requirement's  1; no flag
-                                              one sample) until a further slip
-                                              re-acquires it
+                                              stream. One lost pulse ends the same way
+                                              with a deviation of one
+runt edge that adds a sample                  not seen by the monitor; the stream runs  REACQUIRED in the second with the
+                                              one sample late until the next boundary,  runt, and INVALID there for a
+                                              where the fill has changed by one; the    direct runt; marker-to-marker
+                                              marker, one slot late, re-acquires the    count P + 1
+                                              stream exactly
 reference lost or a PLL unlocked              the PLL clocks run on at whatever         all tracks: REFERENCE and PPS
                                               frequency the PLLs give; every            state 4 in every second with the
                                               deglitched PPS edge sets a boundary       loss, including the second that
@@ -1946,11 +1986,12 @@ means that the RTL source contains the rule.
    * - Rule
      - RTL
      - Test
-   * - A locked stream is judged only by its marker's deviation: up to one
-       slot confirms, more re-acquires. The marker-to-marker count is
-       reported without action.
+   * - A locked stream is judged by its FIFO fill and its marker's
+       deviation: an unchanged fill with a deviation of up to one slot
+       confirms, a changed fill or a larger deviation re-acquires at that
+       marker. The marker-to-marker count is reported without action.
      - implemented (align_stream)
-     - pps_at_sample_edge, fe_up_runt, fe_up_gap4
+     - pps_at_sample_edge, fe_up_runt, fe_up_gap4, runt_worst_case
    * - After a provisional alignment the first marker sets the mapping
        exactly, and the tolerance applies only to mappings set by a
        marker.
