@@ -187,7 +187,7 @@ module align_stream
   logic [1:0]  dev_low;
   logic [12:0] provisional_diff;
   logic [35:0] lanes;
-  logic        deliver_q, realign_q, check_marker;
+  logic        realign_q, check_marker;
 
   wire at_target = (mode == PENDING) && (target_count == '0);
 
@@ -388,7 +388,6 @@ module align_stream
       fill_known   <= 1'b0;
       fault_seen   <= 1'b0;
       return_wait  <= 1'b0;
-      deliver_q    <= 1'b0;
       realign_q    <= 1'b0;
       check_marker <= 1'b0;
     end else if (slot_end) begin
@@ -398,7 +397,6 @@ module align_stream
       fill_known   <= fill_known_n;
       fault_seen   <= fault_seen_n;
       return_wait  <= return_wait_n;
-      deliver_q    <= deliver;
       realign_q    <= realign_n;
       check_marker <= check_marker_n;
     end else if (decision) begin
@@ -441,7 +439,27 @@ module align_stream
   // Only the valid bits are reset. The sample data are masked with the
   // same term, so an invalid sample is zero, and they are first read at
   // the strobe that the first phase-0 edge after the release sets.
-  wire deliver_now = deliver_q && !marker_bad;
+  //
+  // Each lane pair has its own kept copies of the delivery and of the
+  // marker check flag, so its mask is formed from its own registers and the
+  // lanes, and shares no decode with the delivery update.
+  (* keep *) logic [1:0] deliver_q, check_copy;
+  logic [1:0]            deliver_now;
+
+  for (genvar pair = 0; pair < 2; pair++) begin : g_deliver
+    (* keep *)
+    always_ff @(posedge clk or posedge reset[0])
+      if (reset[0]) begin
+        deliver_q[pair]  <= 1'b0;
+        check_copy[pair] <= 1'b0;
+      end else if (slot_end) begin
+        deliver_q[pair]  <= deliver;
+        check_copy[pair] <= check_marker_n;
+      end
+
+    assign deliver_now[pair] = deliver_q[pair] &&
+                               (!check_copy[pair] || (lanes[8] && lanes[17] && lanes[26] && lanes[35]));
+  end
 
   logic [3:0]      sample_valid;
   logic [3:0][7:0] sample_data;
@@ -451,14 +469,14 @@ module align_stream
       sample_valid <= '0;
       realign      <= 1'b0;
     end else if (at_phase0) begin
-      sample_valid <= {4{deliver_now}};
+      sample_valid <= {{2{deliver_now[1]}}, {2{deliver_now[0]}}};
       realign      <= realign_q;
     end
 
   always_ff @(posedge clk)
     if (at_phase0)
       for (int lane = 0; lane < 4; lane++)
-        sample_data[lane] <= lanes[9*lane +: 8] & {8{deliver_now}};
+        sample_data[lane] <= lanes[9*lane +: 8] & {8{deliver_now[lane / 2]}};
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_sample
     assign samples[lane] = {sample_valid[lane], sample_data[lane]};
@@ -496,16 +514,16 @@ module align_stream
     end
 
   // the deviation is read only under event_confirm, the interval under
-  // event_interval
+  // event_interval. Both are loaded at every decide edge, a fault too,
+  // because a fault leaves those flags clear until the next slot end.
   always_ff @(posedge clk)
-    if (decision) begin
+    if (at_phase0 && decide) begin
       event_deviation      <= dev_low;
       event_interval_count <= pend_interval;
     end
 
   always_comb begin
     flags_now                   = '0;
-    flags_now[FLAG_NOT_LOCKED]  = !deliver;
     flags_now[FLAG_REACQUIRED]  = event_reacquired;
     flags_now[FLAG_PROVISIONAL] = provisional && (mode != UNLOCKED);
     flags_now[FLAG_MARKER_MISS] = event_miss;
@@ -514,6 +532,25 @@ module align_stream
 
   wire dev_nonzero = event_confirm && (event_deviation != '0);
 
+  // ---------------------------------------------------------------- not-locked flag
+  // Gathered in the cycle after each slot end from the registered delivery,
+  // which keeps the delivery update off the flag's input. A second start
+  // still splits the slots exactly where it splits the other flags.
+  logic not_locked_acc, slot_ended, second_ended;
+
+  always_ff @(posedge clk or posedge reset[1])
+    if (reset[1]) begin
+      not_locked_acc <= 1'b0;
+      slot_ended     <= 1'b0;
+      second_ended   <= 1'b0;
+    end else begin
+      slot_ended <= slot_end;
+      if (slot_end)
+        second_ended <= second_start;
+      if (slot_ended)
+        not_locked_acc <= (not_locked_acc && !second_ended) || !deliver_q[0];
+    end
+
   always_ff @(posedge clk or posedge reset[2])
     if (reset[2]) begin
       status_flags           <= '0;
@@ -521,7 +558,7 @@ module align_stream
       status_deviation_count <= '0;
       status_interval        <= '0;
     end else if (slot_end && second_start) begin
-      status_flags           <= flags_acc;
+      status_flags           <= flags_acc | (16'(not_locked_acc) << FLAG_NOT_LOCKED);
       status_deviation       <= deviation_acc;
       status_deviation_count <= deviation_count;
       status_interval        <= interval_acc;
