@@ -242,7 +242,39 @@ pps_at_sample_edge, fe_up_gap4, fe_up_runt, fe_up_stop,
 fe_dn_return_after_pps, pps_step, reference_loss, reference_loss_slow,
 reset_corr, reset_fe_up and reset_fe_dn.
 
-## 8 Not checked
+## 8 Fill check
+
+The fill check (specification 6.6) adds, per
+stream, a copy of the write pointer's low bit, the edge of its last step,
+the chosen sample edge, the current and the mapping's fill (12 bits each,
+write pointer minus slot count) and two control flags, and one more term
+in the boundary decision's confirm. It was placed and routed with the
+commands of section 3 (`scripts/ooc.sh` at 160 MHz on every clock, then
+`clocks.py` on seeds 1 and 2) on commit 801804f, which has the check alone,
+and on commit 62c0d98, which merges it with the control path changes of
+section 7. The following table gives the corr_clk figures from the
+`clocks.py` runs, with commit e04bcd8 of section 1 for comparison.
+
+| Commit | LUT4 | CCU2C | TRELLIS_FF | Seed 1 | Seed 2 | Worst corr_clk path |
+|--------|------|-------|------------|--------|--------|---------------------|
+| e04bcd8 | 1,378 | 413 | 2,437 | 176.71 MHz | 176.21 MHz | outside age into outside_near |
+| 801804f | 1,405 | 425 | 2,505 | 185.87 MHz | 166.36 MHz | outside_since through the window compare into outside_near, 6.01 ns on seed 2 |
+| 62c0d98 | 1,399 | 425 | 2,528 | 178.38 MHz | 180.83 MHz | same path, 5.61 and 5.53 ns |
+
+Every run passes 160 MHz, a third above 120 MHz, and the front-end clocks
+stay above 190 MHz. The 68 flip-flops and 12 CCU2C that the check adds are
+its registers and the two 12-bit subtractions. No path of the check is the
+worst path on any of these runs; the spread between seeds on commit
+801804f comes from the timing unit's window compare, which section 7
+changed and which the check does not touch. Seed 2 of the merged commit
+reported
+
+```
+Info: Max frequency for clock  'corr_clk': 180.83 MHz (PASS at 160.00 MHz)
+Info: 2.26 ns logic, 3.28 ns routing
+```
+
+## 9 Not checked
 
 The control path changes of section 7 were placed and routed on seed 1
 alone and not in the full image, so their effect there is not measured.
