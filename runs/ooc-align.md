@@ -244,16 +244,16 @@ reset_corr, reset_fe_up and reset_fe_dn.
 
 ## 8 Fill check
 
-The fill check (specification 6.6) adds, per
-stream, a copy of the write pointer's low bit, the edge of its last step,
-the chosen sample edge, the current and the mapping's fill (12 bits each,
-write pointer minus slot count) and two control flags, and one more term
-in the boundary decision's confirm. It was placed and routed with the
-commands of section 3 (`scripts/ooc.sh` at 160 MHz on every clock, then
-`clocks.py` on seeds 1 and 2) on commit 801804f, which has the check alone,
-and on commit 62c0d98, which merges it with the control path changes of
-section 7. The following table gives the corr_clk figures from the
-`clocks.py` runs, with commit e04bcd8 of section 1 for comparison.
+The fill check (specification 6.6) adds, per stream, a copy of the write
+pointer's low bit, the edge of its last step, the chosen sample edge, the
+current and the mapping's fill (12 bits each, write pointer minus slot
+count) and two control flags, and one more term in the boundary decision's
+confirm. It was placed and routed with the commands of section 3
+(`scripts/ooc.sh` at 160 MHz on every clock, then `clocks.py` on seeds 1
+and 2) on commit 801804f, which has the check alone, and on commit 62c0d98,
+which merges it with the control path changes of section 7. The following
+table gives the corr_clk figures from the `clocks.py` runs, with commit
+e04bcd8 of section 1 for comparison.
 
 | Commit | LUT4 | CCU2C | TRELLIS_FF | Seed 1 | Seed 2 | Worst corr_clk path |
 |--------|------|-------|------------|--------|--------|---------------------|
