@@ -666,9 +666,9 @@ Item              Rule
 ================  ============================================================
 Step edge         the corr_clk edge after which the synchronized write pointer
                   holds its new value, found from its least significant bit
-Sample edge       two edges after the step edge, so one corr_clk period
-                  (8.3 ns) from the step on either side, which a synchronizer
-                  that resolves one edge early or late does not cross
+Sample edge       two edges after the step edge and one before the next
+                  step, so a step that a synchronizer resolves one edge
+                  (8.3 ns) early or late leaves the sample unchanged
 Mapping's fill    write pointer minus A on the first sample edge after a
                   marker sets the mapping; the sample edge is chosen at that
                   moment from the last step and kept with the mapping
