@@ -4,8 +4,8 @@
 # ============================================================================
 #
 # tb/run.sh [--sim verilator|icarus] [--top rtl|standin] [--bug NAME]
-#           [--coverage] [--threads N] [--opt LEVEL] [--out DIR] [--short US]
-#           [--netlist FILE] [--build-only | --no-build] CASE
+#           [--coverage] [--threads N] [--opt LEVEL] [--cxx-opt LEVEL] [--out DIR]
+#           [--short US] [--netlist FILE] [--build-only | --no-build] CASE
 # tb/run.sh selftest
 #
 # CASE is a folder or a name under tests/cases. The run passes only when the
@@ -30,6 +30,7 @@ threads=${TB_THREADS:-1}
 short=
 netlist=
 opt=${TB_OPT:--O3}
+cxx_opt=${TB_CXX_OPT:-}
 out=
 case_arg=
 build=1
@@ -43,6 +44,7 @@ while [ $# -gt 0 ]; do
     --coverage) coverage=1; shift ;;
     --threads)  threads=$2; shift 2 ;;
     --opt)      opt=$2; shift 2 ;;
+    --cxx-opt)  cxx_opt=$2; shift 2 ;;
     --out)      out=$2; shift 2 ;;
     --short)    short=$2; shift 2 ;;
     --netlist)  netlist=$2; top=netlist; shift 2 ;;
@@ -111,6 +113,7 @@ tag=${sim}_${top}
 if [ -n "$bug" ]; then defines+=("-DSTANDIN_BUG_$bug"); tag=${tag}_${bug,,}; fi
 [ $coverage = 1 ] && tag=${tag}_cov
 [ "$threads" = 1 ] || tag=${tag}_t$threads
+[ -z "$cxx_opt" ] || tag=${tag}_cxx${cxx_opt#-}
 obj=build/tb/obj/$tag
 if [ $run = 0 ]; then
   out=${out:-$obj}
@@ -138,6 +141,8 @@ flock 9
 if [ "$sim" = verilator ]; then
   extra=()
   [ $coverage = 1 ] && extra+=(--coverage-line)
+  # Verilator compiles the model with -Os unless told otherwise.
+  [ -z "$cxx_opt" ] || extra+=(-MAKEFLAGS "OPT_FAST=$cxx_opt OPT_GLOBAL=$cxx_opt")
   [ $build = 0 ] || verilator --binary --timing --top-module tb_top --timescale 1ns/1ps "$opt" \
     --threads "$threads" -j "${TB_BUILD_JOBS:-$(nproc)}" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-SPECIFYIGN \
     -I"$cells" --Mdir "$obj" -o tb_top "${extra[@]}" "${defines[@]}" \
