@@ -86,8 +86,11 @@ module sram_board (
     #(0.001);
     write_pipe = {write_pipe[1:0], (sram_ce_n === 1'b0 && sram_we_n === 1'b0)};
     fpga_drive = write_pipe[2];
-    #(0.499);
-    fpga_turn  = write_pipe[2];
+    // no wake-up when the turn flag keeps its value
+    if (fpga_turn !== write_pipe[2]) begin
+      #(0.499);
+      fpga_turn = write_pipe[2];
+    end
   end
 
   assign sram_dq = (drive_at_fpga && !fpga_turn) ? out_at_fpga : 36'bz;

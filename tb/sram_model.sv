@@ -188,24 +188,29 @@ module sram_model (
     holds  = previous_read;
     word   = current_word;
     base   = $realtime;
-    #(t_clz);
+
+    // Each step waits only when it changes the pins, because every wake-up
+    // is a time step of the whole model.
     if (starts && !holds) begin
+      #(t_clz);
       garbage = next_random(garbage);
       dq_oe  = 1'b1;
       dq_out = {garbage[7:4], garbage};
     end
-    #(t_doh - ($realtime - base));
     if (holds) begin
+      #(t_doh - ($realtime - base));
       garbage = next_random(garbage);
       dq_out = {garbage[7:4], garbage};
     end
-    #(t_chz - ($realtime - base));
     if (holds && !starts) begin
+      #(t_chz - ($realtime - base));
       dq_oe  = 1'b0;
       dq_out = '0;
     end
-    #(t_co - ($realtime - base));
-    if (starts) dq_out = word;
+    if (starts) begin
+      #(t_co - ($realtime - base));
+      dq_out = word;
+    end
   end
 
   final
