@@ -214,24 +214,30 @@ crossings-check:
 # ============================================================================
 
 # The case is expanded under build/long, because its stimulus takes about
-# 2.2 GB. The model's comparison and the rate count follow the run.
+# 2.2 GB. The model's comparison and the rate count follow the run. The
+# model is compiled with -O2 rather than Verilator's -Os, and one thread is
+# the fastest (testbench datasheet, section 6.3).
 LONG_CASE    ?= full_rate
 LONG_THREADS ?= 1
+LONG_CXX_OPT ?= -O2
+LONG_WORKERS ?= 4
 
 sim-long:
 	mkdir -p build/long/$(LONG_CASE)
 	cmp -s tests/cases/$(LONG_CASE)/case.json build/long/$(LONG_CASE)/case.json || \
 	  cp tests/cases/$(LONG_CASE)/case.json build/long/$(LONG_CASE)/case.json
-	tb/run.sh --threads $(LONG_THREADS) --out build/long/$(LONG_CASE)/out build/long/$(LONG_CASE)
+	COMPARE_WORKERS=$(LONG_WORKERS) tb/run.sh --threads $(LONG_THREADS) --cxx-opt $(LONG_CXX_OPT) \
+	  --out build/long/$(LONG_CASE)/out build/long/$(LONG_CASE)
 	python3 scripts/rates.py build/long/$(LONG_CASE)/out --out build/long/$(LONG_CASE)/rates.txt
 
 # simulation speed at the full coherent length, on a short run of the probe
 SPEED_US      ?= 1500
-SPEED_THREADS ?= 1 2
+SPEED_THREADS ?= 1
 
 sim-long-speed: cases
 	for threads in $(SPEED_THREADS); do \
-	  tb/run.sh --threads $$threads --short $(SPEED_US) --out build/long/speed_t$$threads full_rate_probe; \
+	  tb/run.sh --threads $$threads --cxx-opt $(LONG_CXX_OPT) --short $(SPEED_US) \
+	    --out build/long/speed_t$$threads full_rate_probe; \
 	done
 
 # ============================================================================
