@@ -4,8 +4,8 @@
 # ============================================================================
 #
 # tb/run.sh [--sim verilator|icarus] [--top rtl|standin] [--bug NAME]
-#           [--coverage] [--threads N] [--jobs N] [--opt LEVEL] [--out DIR] [--short US]
-#           [--netlist FILE] [--build-only | --no-build] CASE
+#           [--coverage] [--threads N] [--jobs N] [--opt LEVEL] [--cxx-opt LEVEL] [--out DIR]
+#           [--short US] [--netlist FILE] [--build-only | --no-build] CASE
 # tb/run.sh selftest
 #
 # CASE is a folder or a name under tests/cases. The run passes only when the
@@ -31,6 +31,7 @@ jobs=${TB_BUILD_JOBS:-$(nproc)}
 short=
 netlist=
 opt=${TB_OPT:--O3}
+cxx_opt=${TB_CXX_OPT:-}
 out=
 case_arg=
 build=1
@@ -45,6 +46,7 @@ while [ $# -gt 0 ]; do
     --threads)  threads=$2; shift 2 ;;
     --jobs)     jobs=$2; shift 2 ;;
     --opt)      opt=$2; shift 2 ;;
+    --cxx-opt)  cxx_opt=$2; shift 2 ;;
     --out)      out=$2; shift 2 ;;
     --short)    short=$2; shift 2 ;;
     --netlist)  netlist=$2; top=netlist; shift 2 ;;
@@ -113,6 +115,7 @@ tag=${sim}_${top}
 if [ -n "$bug" ]; then defines+=("-DSTANDIN_BUG_$bug"); tag=${tag}_${bug,,}; fi
 [ $coverage = 1 ] && tag=${tag}_cov
 [ "$threads" = 1 ] || tag=${tag}_t$threads
+[ -z "$cxx_opt" ] || tag=${tag}_cxx${cxx_opt#-}
 obj=build/tb/obj/$tag
 if [ $run = 0 ]; then
   out=${out:-$obj}
@@ -156,10 +159,10 @@ if [ "$sim" = verilator ]; then
     # The testbench's main process is one coroutine of about 100,000 lines,
     # which no output split divides and which g++ -Os took 1,609 s to
     # compile. Every file holding such a coroutine is built as a slow-path
-    # file, without optimization, and the rest at -O2 for speed.
+    # file, without optimization, and the rest at -O2 (or --cxx-opt) for speed.
     {
       echo "include Vtb_top.mk"
-      echo "OPT_FAST = -O2"
+      echo "OPT_FAST = ${cxx_opt:--O2}"
       for source in "$obj"/Vtb_top*.cpp; do
         if awk '/^VlCoroutine .*\{$/ {start = NR} /^}$/ && start {if (NR - start > 20000) long = 1; start = 0}
                 END {exit !long}' "$source"; then
