@@ -2620,9 +2620,10 @@ yet.
      - pass
    * - directed/fe_up_runt
      - R3
-     - one runt edge: every later marker deviates by +1 and is counted,
-       marker-to-marker count P + 1, no flag
-     - pass; the stream stays one sample off (section 14.2)
+     - one runt edge: marker 3 finds the fill changed and re-maps the
+       stream (section 6.6), tag 3 REACQUIRED and INVALID with a
+       marker-to-marker count of P + 1, later tags without deviation
+     - pass
    * - directed/fe_up_stop
      - R3, S3
      - fe_up stops for 100 us: UP_CLOCK and PROVISIONAL, exact at the next
@@ -2736,12 +2737,12 @@ yet.
        ``tb/README.rst`` section 8.3)
    * - directed/runt_worst_case
      - R3, S1
-     - a runt on fe_up and a lost fe_dn pulse, both confirmed by the
-       one-slot tolerance: every map bit for bit, and every map without an
-       alignment flag within one slot between its direct and reflected
-       deviations (a check of every case)
-     - listed miss: tags 4 and 5 show the streams two slots apart without
-       a flag, as section 6.5 derives
+     - a runt on fe_up and a lost fe_dn pulse, each re-mapped at its next
+       marker by the fill check (tags 2 and 4 REACQUIRED): every map bit for
+       bit, and every map without an alignment flag within one slot between
+       its direct and reflected deviations (a check of every case)
+     - pass (a listed miss before the fill check, with the streams two
+       slots apart and no flag)
    * - directed/pll_relock
      - S5
      - PLL A relocks with a 20% overshoot settling over 400 us across a PPS

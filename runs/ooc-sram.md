@@ -417,6 +417,7 @@ stage and the request scan now loads 40 flip-flops instead of 25, below
 the limit of 64, and it is still driven by a LUT. Nine hunks of the unit
 tests' planted-fault list (`tb/unit/sram/faults.txt`: lifted_age_skew,
 ring_256, read_overtakes_write, untagged, no_realign, direct_realign,
-stale_entry and steering) name lines that these commits changed, so
-`tb/unit/sram/run.sh --faults` fails on them until the list follows the
-new text.
+stale_entry and steering) named lines that these commits changed; the
+list now follows the new text, and `tb/unit/sram/run.sh --faults` catches
+44 of its 45 planted faults, select_in_reset being equivalent
+(`tb/unit/sram/README.rst` sections 4 and 5).
