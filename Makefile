@@ -281,7 +281,7 @@ mutant-check-constraints:
 # also runs each of them on an unmodified copy, where it must pass.
 .PHONY: mutant-check-flow mutant-check-codes mutant-check-plls mutant-check-snap-ram \
         mutant-check-link mutant-check-mon mutant-check-dsp-fifo mutant-check-align \
-        mutant-check-steer mutant-check-pack
+        mutant-check-steer mutant-check-pack mutant-check-pps-step
 
 mutant-check-flow:
 	scripts/flow_unit.sh
@@ -313,6 +313,10 @@ mutant-check-steer:
 mutant-check-pack:
 	tb/unit/pack/run.sh
 	tb/unit/pack/run.sh --top pack_edges
+
+# the one top-level case with a restart (a PPS step), for the partial-interval paths
+mutant-check-pps-step:
+	tb/run.sh directed/pps_step
 
 clean:
 	rm -rf build/*
