@@ -100,7 +100,9 @@ clock but corr_clk met its target, nextpnr reported no hold violation and
 `scripts/check_crossings.py` passed. corr_clk rose to 105.01 MHz, the best
 of the series, against 93.82 MHz for netlist R, and the late endpoints fell
 from 584 (R2, seed 4) to 44, none of them later than 9.52 ns.
-SEED2_NOTE
+On the committed seed 2 router2 fell to 223 overused wires at iteration 32
+and rose to 1,962 by iteration 62, and the run was stopped, as seed 1 of
+R2 had been in the fourth series.
 
 The endpoints still late on seed 4 are the alignment stream's sample data
 (17 endpoints, 9.26 ns at most), the DSP input valid to its FIFO's write
