@@ -576,3 +576,249 @@ hold. Each names its test where one exists.
        230 ns round trip of interface section 2.3. The buffer's two-cycle
        read with one register at each end matches the map's four cycles,
        and five more ctrl_clk cycles would still fit.
+
+5 Review of the held configuration, fill check and register folding
+====================================================================
+
+The frame registers and second count held in the clock monitor, the fill
+check of the alignment and the register folding step of the flow were
+reviewed from the requirements and the text of commit c7af5be: the
+specification's sections 2.2, 6.5, 6.6, 11.5 and 13.5 and rows X9 and X28
+to X30 of section 12.3. Sections 4.2, 4.3, 6.3 and 14.2 and the interface
+document's sections 2.1 and 4 were read only where a case needed a figure
+from them. Concrete cases were worked through that text. The RTL was not
+read and no run was made for this review. The test table of section 17.2
+was read only to name covers. The following table lists the faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - G1
+     - The reference and the PPS are lost together for 60 s, as in a
+       receiver outage, and PLL A loses lock. The corr domain sets a
+       PPS_MISSING boundary every P + P/32 slots and counts each one, so it
+       issues about 58 maps, while the monitor counts PPS edges only and
+       keeps the count it held at the loss. After the relock the corr domain
+       takes the held count, so the next 58 tags repeat tags already issued.
+       MAP_SECOND steps back and an arm of SNAP_SECOND can match two
+       seconds. With the PPS present
+       and corr_clk 5% fast, each PPS edge comes after the flywheel boundary
+       and sets a short second (section 6.3), so two tags are counted per
+       edge, against the row L to K - 1 of section 13.5 and the "one map per
+       PPS second" of section 14.2.
+     - high
+     - A tag must never repeat. From the loss on, the monitor also counts
+       the boundaries that the corr domain reports (a boundary toggle into
+       the monitor) and holds the larger of the two counts, so a spurious
+       report can skip a tag but none is repeated. Section 13.5 then gives
+       one map per boundary for tags L to K - 1, and section 14.2 drops one
+       map per PPS second for a clock more than 3.1% fast.
+     - none (directed/reference_loss lasts 4.8 ms with the PLL 1% off, so
+       no flywheel boundary is set)
+   * - G2
+     - A WRITE frame from address 0x04 delivers COH_BLOCKS, SEC_INTERVALS
+       and POWER_SHIFT eight SCK cycles (160 ns) apart, and the two-flop
+       request crossing serves them 143 to 177 ns apart. The X28 round trip
+       (two flops each way and a register at each end) takes up to about
+       150 ns with mon_clk 25% slow. Sections 12.3 and 13.5 do not say what
+       a write served while the previous transfer is unacknowledged does. If
+       it is dropped, the corr domain keeps the old SEC_INTERVALS while the
+       register reads the new one, so P is not what the host reads back,
+       and a later relock loads the old value into the register.
+     - medium
+     - A write served while a transfer waits marks the copy stale, and ctrl
+       sends its current three registers after the acknowledge, so the held
+       copy always ends equal to the registers. The 0.1 to 0.4 us of section
+       2.2 is derived with one such wait.
+     - none (directed/power_shift_mid_run does not say that it writes the
+       registers in one frame)
+   * - G3
+     - The host sets SEC_INTERVALS to 10 for a test, and a ctrl reset
+       follows. SEC_INTERVALS reads 1000 while the corr domain goes on with
+       10 (interface document section 4), which section 13.5 does not state.
+       Its table takes the held copy from each served write "as written",
+       while X28 carries 74 bits, which suggests all three registers. If a
+       transfer carries all three, the next write of POWER_SHIFT alone also
+       sends SEC_INTERVALS = 1000 and changes P. If it carries one,
+       SEC_INTERVALS stays 10 in the corr domain until a relock loads 10
+       back into a register that read 1000.
+     - low
+     - On every ctrl release the frame registers are loaded from the held
+       copy, as at the follow step, so a ctrl reset changes no frame value
+       and a register always reads what the corr domain uses. Row X28 says
+       whether a transfer carries one register or all three. Sections 13.2
+       and 13.5 and the interface's ctrl reset row say the same.
+     - none (directed/reset_ctrl writes no frame register before its reset,
+       by its description)
+   * - G4
+     - Section 2.2 sets the prepare slot at least 512 slots before every
+       restart, but during a loss a PPS edge restarts the timeline 32 slots
+       after itself. With corr_clk 1% slow, every edge comes about 360,000
+       slots before the second's latch slot, so the restart has no prepare
+       slot. With corr_clk 1% fast, the edge comes 400,000 slots into the
+       run-on, after the latch slot, and the moved expected edge that section
+       6.3 names as the prepare slot lies 850,000 slots later. Without an
+       edge, that slot is 32 slots before its own boundary. After a relock,
+       a PPS edge less than about 12 us after the release gives the
+       acquisition under 512 slots, although section 13.5 latches the model
+       named last at the prepare slot of K + 1. The text does not say which
+       model and window the first interval of such a second uses, while
+       header words 12 and 13 are defined for it.
+     - medium
+     - State what a restart with less notice does, for example that the PPS
+       edge is its prepare slot, and derive the notice that the latch, the
+       evaluation and the delay-line readers need. If they need 512 slots,
+       the acquisition after a release takes only a PPS edge at least
+       12.8 us after it.
+     - directed/reference_loss and reference_loss_slow restart this way
+       every second and pass, so the RTL and the model share a rule that is
+       not written down. The acquisition after a release: none.
+   * - G5
+     - Under the flywheel B is set from the previous boundary, and a PPS
+       edge anywhere in the +/-4-slot window confirms it. B then follows a
+       confirming edge by 0.76 to 1.04 us, not 0.86 to 0.94 us. With the
+       edge 4 slots late against the flywheel, a write with t_w at PPS edge
+       k + 0.39 us reaches the corr domain up to 0.79 us after the edge,
+       which can be after B (0.76 us at the least), and then applies from
+       second k + 1, where section 2.2 gives k.
+     - low
+     - Give B's range for the whole window and move the first threshold to
+       t_w before PPS edge k + 0.35 us. The second threshold (1.0 us)
+       holds, since the earliest arrival at 1.1 us follows the latest B.
+     - none
+   * - G6
+     - Section 2.2 says that the model takes no write within 2 us of a PPS
+       edge, yet directed/power_shift_mid_run, the only case of the rule,
+       writes POWER_SHIFT 310 ns and 1,110 ns after an edge and compares
+       header words 10 and 11 bit for bit. A write "of second s" is also not
+       tied to the PPS edge or to B. Counted from the edge, the write at
+       310 ns belongs to second k and the model applies it from k + 1,
+       while the rule applies it from k.
+     - low
+     - Give the model the rule in terms of t_w. A write applies from second
+       k when t_w is before PPS edge k + 0.35 us (G5) and from k + 1 when it
+       is 1.0 us or more after the edge, and compared cases keep their
+       writes out of the band between.
+     - directed/power_shift_mid_run (listed miss)
+   * - G7
+     - A runt edge on fe_up_clk falls 20 slots before the boundary, after
+       the marker was written and before the decision. The decision finds
+       the fill changed and re-maps the direct stream to that marker, and
+       the new fill is taken at the boundary, after the runt. Every later
+       direct sample is delivered one slot late (u = +1), each later marker
+       deviates by one slot, which the tolerance accepts, and the fill stays
+       equal, so no later second is flagged. A lost fe_dn_clk pulse in the
+       same window of another second gives v = -1, and every later map then
+       has E = 2 without a flag until either stream slips again. Section 6.5
+       lists the case as outside the bound and gives no rule for it. The
+       window, from the marker's write to the boundary, is about 32 slots
+       (0.8 us) a second.
+     - medium
+     - Take the mapping's fill at the slot in which the marker was written,
+       from a record of the fill over the last 56 slots (the 48-slot
+       acceptance window and the 8 slots to the boundary), and use the same
+       slot when a zero deviation confirms a provisional mapping.
+       A slip after the marker then shows as a changed fill at the next
+       decision, which re-maps the stream and flags that second as for any
+       other slip.
+     - none (directed/fe_up_runt and runt_worst_case place their events
+       away from the markers)
+   * - G8
+     - Section 11.5 keeps a flip-flop with a second load in the fabric and
+       folds the others, but a MULT18X18D input register and an EBR output
+       register act on the whole port. A 16-bit signed operand drives bits
+       16 and 17 of an 18-bit port from bit 15, and bit 15 also feeds a sign
+       test. By the rule bits 0 to 14 are folded and bit 15 stays, so bits
+       15 to 17 pass two registers and the others one, and each product
+       takes the sign of the previous operand. tb/unit/pack checks a probe
+       netlist, and the text does not say that the image's netlist after
+       the step is simulated.
+     - medium
+     - A port is folded only when the register of every bit can move, sign
+       and constant bits included, and those bits are then driven from the
+       register's input side. Otherwise the whole port stays unregistered in
+       the block. The netlist smoke test of the release runs on the netlist
+       after the step, and the probe has a port with one bit that cannot
+       move.
+     - none (the probe of tb/unit/pack is not described)
+   * - G9
+     - Section 11.5 says that make synth folds the multiplier registers
+       only (--skip ebr), since folding the EBR ports left 17 to 34% of the
+       block RAMs overlapping. A later paragraph says that on the same
+       netlist (commit 121750f) the step folded 115 EBR read ports and
+       removed 7,000 flip-flops, and lists which EBR ports stay at NOREG.
+       The accumulators' read-modify-write through block RAM is one of the
+       four hard paths of the requirements, and a NOREG read takes 4.26 ns
+       of the 8.33 ns period against 0.72 ns, so the text does not tell
+       which timing the placed image has on that path.
+     - low
+     - State once what the image folds and which EBR ports stay at NOREG,
+       with the commit, and remove the older paragraph and the repeated
+       sentence on latency.
+     - none
+   * - G10
+     - A clock whose FREQUENCY line is missing from the LPF, or whose net
+       is renamed, is timed in the placing run at nextpnr's default target
+       of 12 MHz, and its report line reads "PASS at 12.00 MHz".
+       scripts/route_clocks.py copies that target, the routing run meets
+       it, and make pnr passes with fe_up_clk, for example, unconstrained at
+       40 MHz. The script stops only when the log names no clock at all.
+       The routing run also reads its settings from the placed netlist,
+       which keeps the placing run's timing allowance unless it is removed,
+       and the text names no check that it is gone, which the requirements'
+       "no allow-fail option" needs.
+     - medium
+     - route_clocks.py compares the clocks and targets of the log with the
+       clock table of section 12.1, every clock present at its own
+       frequency and no other, and stops otherwise. The routing run stops
+       when its settings allow a timing failure. Each check is shown to fail
+       once on a copy with one FREQUENCY line removed and on a netlist that
+       keeps the allowance.
+     - none
+
+The cases in the following table were worked through the same text and
+hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 70
+
+   * - Id
+     - Case
+     - Result
+   * - J1
+     - fill sample edge against synchronizer spread
+     - The sample edge reads the value held after the edge that follows the
+       step edge. A step resolved on either of two adjacent edges is then
+       new, and the next step, three edges later, is still old, so the fill
+       is constant whichever of the two edges the sample edge was chosen
+       from. A spread of more than one edge (about 8 ns of wander) would
+       change it.
+   * - J2
+     - relock duration
+     - 4 + 16 cycles to the release, about 5 until the monitor sees it and
+       32 to the follow step make about 57 mon_clk cycles, 0.92 us at
+       62 MHz and 1.23 us 25% slow, as section 13.5 gives.
+   * - J3
+     - 96-cycle look-back at a loss
+     - The monitor takes an edge about 0.1 us after the pin, and the corr
+       boundary (0.86 to 1.04 us, G5) reaches the held copy through X29
+       about 0.1 us later. That is 59 to 65 cycles after the monitor's edge
+       at 62 MHz and 44 to 48 cycles 25% slow, inside 96.
+   * - J4
+     - folded flip-flop count
+     - With 16-bit operand registers, 128 x 16 + 72 x 36 = 2,048 + 2,592
+       = 4,640 flip-flops, and with the 2,360 at the EBR ports 7,000, as
+       section 11.5 states.
+   * - J5
+     - write refusal before a clock leaves its range
+     - Writes are refused about 0.1 us after LOCK falls and a write served
+       before that reaches the held copy within 0.2 us, and the corr copy
+       through X9 some 50 ns later, all inside the 1 us for which PLL A is
+       assumed to stay within 1%. The assumption itself is not checked.
