@@ -1420,8 +1420,9 @@ registers only (``--skip ebr``): on the netlist of commit 121750f that is
 128 operand and 72 product registers of the 72 multipliers, 4,640 of
 55,540 flip-flops. Folding the 115 EBR read ports as well (2,360 more
 flip-flops) left 17 to 34% of the block RAMs overlapping in the static
-placer's spreading on every seed tried, where the netlist with the
-multipliers alone spread them fully (``runs/pnr-5/record.md``).
+placer's spreading for hundreds of iterations, where the netlist with the
+multipliers alone spread them fully, and the one such placement that
+spread them routed at 67.42 MHz on corr_clk (``runs/pnr-5/record.md``).
 The step is tested by ``tb/unit/pack`` (in ``make unit``), which simulates
 a probe's netlist before and after the step side by side. No latency changes, so the RTL, the model comparison and
 the netlist simulation see the same cycles. On the netlist of commit
@@ -2858,17 +2859,19 @@ their state on the current image.
 =======================================  ====================================  ===============================
 Check                                    Rule                                  State
 =======================================  ====================================  ===============================
-line coverage                            testbench covers 90% of the RTL's     97.7% over 27 top-level cases
-                                         lines (Verilator)                     (``make coverage`` in CI, run of
-                                                                               02ae33f)
+line coverage                            testbench covers 90% of the RTL's     98.1% over 37 top-level cases
+                                         lines (Verilator)                     (CI run of d4bb5e3)
 netlist smoke test                       smoke passes on the synthesized       passed on the netlist of
-                                         netlist                               165cd7c, not rerun since
+                                         netlist                               165cd7c; the netlist with
+                                                                               folded registers was not
+                                                                               simulated (its build did not
+                                                                               finish)
 four-state run                           short Icarus run, no unknown control  smoke, 20 us after acquisition
                                          output after reset                    (``make sim-icarus``)
 clocks met                               every clock of 12.1, hold too, on     not met; every clock but
                                          the committed seed and on at least    corr_clk met on all routed seeds,
-                                         one of three others, all four         corr_clk at best 93.82 MHz
-                                         reported, with no allow-fail or       (``runs/pnr-4/record.md``)
+                                         one of three others, all four         corr_clk at best 105.01 MHz
+                                         reported, with no allow-fail or       (``runs/pnr-5/record.md``)
                                          allow-unconstrained option
 crossing bounds                          routed delays of section 12.3         ``scripts/check_crossings.py``
                                                                                after each routed run; holds
@@ -2878,7 +2881,8 @@ crossing bounds                          routed delays of section 12.3         `
 ports                                    every port on its pin and I/O         in CI (``scripts/check_lpf.py``)
                                          standard
 full-length runs                         whole seconds at the stated rates in  ``make sim-long`` written, not
-                                         Verilator                             run (about 7.4 h estimated)
+                                         Verilator                             run (about 8.8 h of simulation
+                                                                               at the best measured speed)
 bitstream                                ecppack packs the routed image        ``make pnr``; CI packs the
                                                                                synthesized netlist only
 =======================================  ====================================  ===============================

@@ -35,12 +35,13 @@ included) was folded three ways and placed with the column plan on seed 2.
 
 | Netlist | Folded | Flip-flops removed | Static placer |
 |---|---|---|---|
-| H+EM | 115 EBR read ports, 128 operands, 72 products | 7,000 | EBR overlap stuck at 23 to 29% after 780 iterations (seeds 2 and 3); without the column plan 29% after 1,330 iterations |
+| H+EM | 115 EBR read ports, 128 operands, 72 products | 7,000 | EBR overlap at 23 to 29% at iteration 780 on seeds 2 and 3; seed 3 spread them at iteration 812 (seed 2 was stopped); without the column plan 29% after 1,330 iterations (stopped) |
 | H+E | 115 EBR read ports | 2,360 | EBR overlap stuck at 18% after 750 iterations |
 | H+M | 128 operands, 72 products | 4,640 | EBR overlap 0% at iteration 640 |
 
-With the EBR read ports folded, the placer did not spread the block RAMs
-on any run, where every earlier netlist and H+M spread them fully. The
+With the EBR read ports folded, the placer spread the block RAMs late or
+not at all, where every earlier netlist and H+M spread them by about
+iteration 640. The
 cause inside the placer was not found. The flow folds the multiplier
 registers only (`make synth`, `--skip ebr`), and the EBR paths keep their
 fabric read registers.
@@ -112,3 +113,45 @@ header data (20) and the alignment unit's raised flags (16), and seed 3 the
 steering model-store read (15, 10.15 ns) and the delay line's out_interval
 (10.98 ns), so the remaining paths differ from seed to seed and each is a
 decode of two or three LUT levels whose ends the placer puts apart.
+
+The placement picture of seed 4 is `placement-p2-s4.png` (colours as in
+`runs/pnr-1/`).
+
+## 5 Netlist P3: held configuration
+
+Netlist P3 (`make synth` of commit 356560d) adds the held configuration
+and relock rule (specification 13.5) to P2, with the new ports of the
+alignment unit and steering. It has 62,649 TRELLIS_COMB (74.9%) and 52,738
+TRELLIS_FF (63.1%) after packing. It was placed and routed on the four
+seeds with the column plan (`scripts/pnr.sh` per seed, side by side with
+the other runs of the evening, so its times are not comparable).
+
+| Seed | Placement estimate corr / sram / ctrl | corr_clk | ctrl_clk | sram_clk | fe_up_clk | fe_dn_clk | qspi_sck | mon_clk | Late corr endpoints (over 8.33 / 9 / 10 ns) |
+|---|---|---|---|---|---|---|---|---|---|
+| 3 | 77.14 / 122.09 / 86.63 | 101.06 FAIL | 88.72 | 148.06 | 117.72 | 182.05 | 135.65 | 110.80 | 98 / 24 / 0 |
+| 1 | 100.13 / 128.12 / 104.61 | not routed | | | | | | | |
+| 2 (committed) | not placed | | | | | | | | |
+| 4 | not placed | | | | | | | | |
+
+On seed 1 router2 fell to 102 overused wires at iteration 42 and rose to
+1,642 by iteration 80, and the run was stopped. Seeds 2 and 4 were still
+in the placer's annealing refinement after 90 minutes, at a low priority
+beside the CI run, and were stopped too, so netlist P3 has one routed seed
+of four.
+
+On seed 3 every clock but corr_clk met its target, nextpnr reported no
+hold violation and `scripts/check_crossings.py` passed. Its late endpoints
+are the alignment unit's raised flags (19), carry paths inside lag cells
+(13), the alignment stream's sample data (19), slot end and marker load
+enables (14), the DSP header data (5) and the snapshot's result registers,
+the same kind of short decodes as on P2. The placement picture of seed 3
+is `placement-p3-s3.png`.
+
+## 6 Not checked
+
+The placement estimates are nextpnr's and are not timing analyses. Hold is
+nextpnr's own check on its one timing model, and no other corner was run.
+The runs of this series shared the machine with simulations and with one
+another. The fill check of the alignment unit (commit c6a1560) and later
+commits were not placed. The folded netlist was not simulated as a whole
+image; the folding is checked on the probes of `tb/unit/pack`.
