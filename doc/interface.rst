@@ -65,7 +65,7 @@ Code     Name      Phases after the command byte
 =======  ========  ===============================================================
 0x02     WRITE     24-bit word address (6 SCK), then 32-bit data words
 0x0B     READ      24-bit word address (6 SCK), 16 dummy SCK, status byte, words
-0x05     STATUS    status byte, repeated
+0x05     STATUS    status byte, repeated unchanged until CS# rises
 =======  ========  ===============================================================
 
 Addresses count 32-bit words and increment after every data word, wrapping
@@ -98,7 +98,9 @@ The status byte is given in the following table. Bits 4 to 7 are sampled
 when CS# falls. Bits 2 and 3 are sticky and collect events since they were
 last returned. They are cleared at the rising edge at which the host
 samples the byte's low nibble, so a frame cut before that edge leaves them
-set.
+set. In a STATUS frame the sticky bits are cleared once, at the first
+byte's low nibble. READY and REFUSED both read as zero in a STATUS frame.
+The later words of a refused READ read as zero without setting UNDERRUN.
 
 =====  ==============  ========================================================
 Bit    Name            Meaning
@@ -292,7 +294,9 @@ Addr    Name            Acc     Reset                   Content
 0x05    SEC_INTERVALS   RW      1000                    intervals per second, 2
                                                         to 1000
 0x06    POWER_SHIFT     RW      0x0A06                  [4:0] pre-shift, [12:8]
-                                                        post-shift
+                                                        post-shift; reads back
+                                                        its two fields, other
+                                                        bits read as zero
 0x07    MAP_SECOND      R       0                       second tag of the newest
                                                         complete maps
 0x08    SNAP_SECOND     RW      0                       snapshot second tag,
@@ -318,7 +322,9 @@ Values outside a register's range are clamped into it when applied, using
 the whole 32-bit value written. A read returns the value written, not the
 clamped one. The PPS state codes are given in section 3.4 of the
 specification. The four lock bits of one front end are equal, because its
-beams share one mapping. A FAULTS bit whose loss persists is set again at once after it
+beams share one mapping. A lock bit is set while its stream is locked and
+not provisional, from the slot that delivers its marker sample (B direct,
+B + 512 reflected). A FAULTS bit whose loss persists is set again at once after it
 is cleared.
 
 An arm that is accepted sets SNAP_CONTROL to armed alone and clears
@@ -490,8 +496,10 @@ image input hold at the pins                    <= 2.0 - 0.3         bound
 ==============================================  ===================  =========
 
 A clock that stops, shortens or returns is handled by the image as the
-specification's section 14 describes. The image takes any frequency offset
-between the front ends, and the marker-to-marker count reports it.
+specification's section 14 describes. The front ends must be locked to the
+reference. A stream whose fill changes between markers is re-acquired at
+each marker (REACQUIRED, and INVALID for the direct front end), and the
+marker-to-marker count reports the offset.
 
 7.2 PPS and reference
 ---------------------

@@ -48,7 +48,9 @@ A second boundary B is a value of A. The direct marker samples of a second
 are delivered at slot B, and the reflected marker samples at slot B + 512.
 The reflected timeline of the second starts at B + 512: reflected sample n
 of the second (n = 0 for the marker sample) is processed at slot
-B + 512 + n.
+B + 512 + n. Every boundary adds one to the second count, including one
+set by a restart, so the short second of a late PPS step takes a tag of
+its own.
 
 2.2 Frames
 ----------
@@ -162,8 +164,10 @@ Word     Content
 7        [1:0] direct marker deviation, [3:2] reflected marker deviation
          (two's complement slots); [23:16] direct and [31:24] reflected
          counts of seconds with a nonzero deviation (cumulative, wrapping)
-8        direct marker-to-marker count in slots (0 when not measured)
-9        reflected marker-to-marker count in slots (0 when not measured)
+8        direct marker-to-marker count: slots from the previous marker that
+         a decision took to this one (0 when this second's decision took
+         none)
+9        reflected marker-to-marker count, as word 8
 10       [7:0] COH_BLOCKS and [25:16] SEC_INTERVALS used
 11       [4:0] pre-shift and [12:8] post-shift used
 12       window start w of the second's first interval
@@ -535,7 +539,9 @@ deviation from the held mapping. An unchanged fill with a deviation of up
 to one slot confirms the lock, and a nonzero deviation is counted in the
 header. A changed fill or a larger deviation flags the track in the map of
 the second that is ending and re-acquires the stream at that marker. A
-missing marker flags the track and unlocks the stream. The
+missing marker flags the track and unlocks the stream. A marker is
+expected only at a boundary whose PPS edge the corr domain took, so a
+missing PPS leaves the mappings as they are. The
 marker-to-marker count is reported in the header and takes no action.
 
 A mapping that was set provisionally (after a clock returned between
@@ -565,7 +571,8 @@ While reference or lock lost   every edge sets a boundary, and the flywheel
 
 A PPS edge inside the window confirms the flywheel and changes nothing. An
 edge outside it is recorded and otherwise ignored, and the second reports
-PPS state 3.
+PPS state 3. An edge that comes after the decision slot is not reported,
+and the second that the flywheel ends shows PPS_MISSING and state 2.
 
 While the reference or a PLL lock is lost, and until the first PPS edge
 after lock returns, slots are counted on a free-running clock and the
@@ -1710,9 +1717,10 @@ datapath registers are not, and none of them can reach a map:
   left behind for at most one slot per cell. A block is read only if its
   first slot came after the release, and its write window opens 200 slots
   later, when the stream holds only samples taken after the release.
-- The readout counters are loaded when a readout starts, the buffer is
-  rewritten in full before it is read, and the output fields change only
-  with their valid bit.
+- The readout counters are loaded when a readout starts, and the buffer is
+  rewritten in full before it is read. The track DSP reads the output
+  fields only under their valid bit, which the unsent read of the last lag
+  leaves low although it loads the fields.
 - In the track DSP, every data register is written before a valid bit or a
   state reads it. The first block of an interval writes the coherent
   entries instead of adding to them, and the first pass of a second writes
