@@ -1536,7 +1536,11 @@ over its bits must be under the smaller of the two clock periods. For data
 held stable under a toggle or handshake, and for a level, the largest
 routed delay to the first destination flip-flop must be under one
 destination period. A reset asserts asynchronously and has no bound, and
-its release is timed inside the destination domain.
+its release is timed inside the destination domain. Every synchronizer
+takes its input from a flip-flop of the source domain, or from a pin or a
+PLL's LOCK output (X21, X24), and never from a decode, which can glitch.
+The levels that leave mon_clk (X16 to X19 and X30) are flip-flops of the
+clock monitor.
 
 ===  ==================================  ======================  ==================================  ===============
 Id   Crossing                            From, to                Synchronizer                        Bound

@@ -25,6 +25,7 @@ module host_port
   input  logic               ref_present,
   input  logic               pll_a_locked,
   input  logic               pll_b_locked,
+  input  logic               unlocked,
   input  logic               corr_held,
   input  logic               ctrl_held,
 
@@ -81,8 +82,7 @@ module host_port
   // ---------------------------------------------------------------- QSPI side
   logic [3:0] live_status;
 
-  assign live_status = {!dn_present, !up_present,
-                        !ref_present || !pll_a_locked || !pll_b_locked, corr_held};
+  assign live_status = {!dn_present, !up_present, unlocked, corr_held};
 
   qspi_target target (
     .sck         (qspi_sck),

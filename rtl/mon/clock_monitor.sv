@@ -40,6 +40,7 @@ module clock_monitor #(
   output logic ref_present,
   output logic pll_a_locked,
   output logic pll_b_locked,
+  output logic unlocked,
   output logic corr_held,
   output logic ctrl_held,
 
@@ -61,33 +62,39 @@ module clock_monitor #(
 
   // ---------------------------------------------------------------- PLL locks
   // A lock counts only after LOCK_CYCLES without a drop, and is lost at once.
+  // The locked levels are flip-flops because they leave mon_clk.
   localparam int LOCK_BITS = $clog2(LOCK_CYCLES);
 
-  logic [1:0]           lock_a_sync;
-  logic [1:0]           lock_b_sync;
-  logic [LOCK_BITS-1:0] lock_a_count;
-  logic [LOCK_BITS-1:0] lock_b_count;
+  logic [1:0]           lock_pin;
+  logic [1:0]           lock_sync  [2];
+  logic [LOCK_BITS-1:0] lock_count [2];
+  logic [1:0]           lock_held;
+
+  assign lock_pin = {pll_b_lock, pll_a_lock};
 
   initial begin
-    lock_a_sync  = '0;
-    lock_b_sync  = '0;
-    lock_a_count = '0;
-    lock_b_count = '0;
+    lock_held = '0;
+    for (int pll = 0; pll < 2; pll++) begin
+      lock_sync[pll]  = '0;
+      lock_count[pll] = '0;
+    end
   end
 
-  always_ff @(posedge mon_clk) begin
-    lock_a_sync <= {lock_a_sync[0], pll_a_lock};
-    lock_b_sync <= {lock_b_sync[0], pll_b_lock};
+  always_ff @(posedge mon_clk)
+    for (int pll = 0; pll < 2; pll++) begin
+      lock_sync[pll] <= {lock_sync[pll][0], lock_pin[pll]};
 
-    if (!lock_a_sync[1])    lock_a_count <= '0;
-    else if (!pll_a_locked) lock_a_count <= lock_a_count + 1'b1;
+      if (!lock_sync[pll][1]) begin
+        lock_count[pll] <= '0;
+        lock_held[pll]  <= 1'b0;
+      end else if (!lock_held[pll]) begin
+        lock_count[pll] <= lock_count[pll] + 1'b1;
+        lock_held[pll]  <= lock_count[pll] == LOCK_BITS'(LOCK_CYCLES - 2);
+      end
+    end
 
-    if (!lock_b_sync[1])    lock_b_count <= '0;
-    else if (!pll_b_locked) lock_b_count <= lock_b_count + 1'b1;
-  end
-
-  assign pll_a_locked = &lock_a_count;
-  assign pll_b_locked = &lock_b_count;
+  assign pll_a_locked = lock_held[0];
+  assign pll_b_locked = lock_held[1];
 
   // ---------------------------------------------------------------- power-on
   // The monitor has no reset of its own. Its flops start from the values
@@ -127,6 +134,7 @@ module clock_monitor #(
   logic       corr_status;
   logic       ctrl_status;
   logic       ref_status;
+  logic       lock_status;
 
   initial begin
     corr_rst_seen = '1;
@@ -140,6 +148,7 @@ module clock_monitor #(
     corr_status   = 1'b1;
     ctrl_status   = 1'b1;
     ref_status    = 1'b1;
+    lock_status   = 1'b1;
   end
 
   // ---------------------------------------------------------------- relock sequence
@@ -149,7 +158,9 @@ module clock_monitor #(
   // so the corr domain sees it before its reset asserts, and RELOAD keeps
   // it until corr has taken the held count. The ctrl domain is not reset,
   // so a host READ in flight is still served, and its frame registers are
-  // refreshed from the held copy when the level falls.
+  // refreshed from the held copy when the level falls. The level is a
+  // flip-flop behind the state decode, because corr and ctrl synchronize
+  // it and the decode can glitch where RESET steps to RELOAD.
   typedef enum logic [2:0] {RUN, LOST, ARM, RESET, RELOAD} relock_t;
 
   localparam int STEP_BITS = $clog2(FOLLOW_CYCLES + 1);
@@ -161,12 +172,13 @@ module clock_monitor #(
   initial begin
     relock_state = RUN;
     step_count   = '0;
+    relock       = 1'b0;
   end
 
   always_ff @(posedge mon_clk) begin
     step_count <= step_count + 1'b1;
 
-    if (plls_up && !lock_a_sync[1]) begin
+    if (plls_up && !lock_sync[0][1]) begin
       relock_state <= LOST;
     end else
       case (relock_state)
@@ -197,11 +209,12 @@ module clock_monitor #(
 
         default: ;
       endcase
+
+    relock <= relock_state == ARM || relock_state == RESET || relock_state == RELOAD;
   end
 
   assign following    = relock_state == RUN;
   assign counting     = relock_state == LOST;
-  assign relock       = relock_state == ARM || relock_state == RESET || relock_state == RELOAD;
   assign relock_reset = relock_state == RESET;
 
   // ---------------------------------------------------------------- requests and status
@@ -217,7 +230,7 @@ module clock_monitor #(
     // sram_clk comes from PLL B, so the sram domain is held in reset while
     // that lock is lost and released by the power-up rule. A runt sram_clk
     // edge in the loss could otherwise capture a wrong word.
-    sram_request  <= !plls_up || !lock_b_sync[1] || !pll_b_locked || relock_reset;
+    sram_request  <= !plls_up || !lock_sync[1][1] || !pll_b_locked || relock_reset;
 
     // The host port depends on no PLL, so it leaves reset at the first
     // monitor edge and can report status from power-up.
@@ -229,11 +242,13 @@ module clock_monitor #(
     // The relock counts as a loss until corr has taken the held count, so
     // the second cut by it carries REFERENCE and PPS state 4.
     ref_status  <= !ref_present || !pll_a_locked || !pll_b_locked || !following;
+    lock_status <= !ref_present || !pll_a_locked || !pll_b_locked;
   end
 
   assign qspi_rst_n = qspi_release;
-  assign corr_held = corr_status;
-  assign ctrl_held = ctrl_status;
+  assign unlocked   = lock_status;
+  assign corr_held  = corr_status;
+  assign ctrl_held  = ctrl_status;
 
   // ---------------------------------------------------------------- release in each domain
   reset_sync fe_up_release (.clk(fe_up_clk), .request(fe_up_request), .reset_n(fe_up_rst_n));

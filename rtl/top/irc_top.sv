@@ -158,6 +158,7 @@ module irc_top
   logic ref_present;
   logic pll_a_locked;
   logic pll_b_locked;
+  logic unlocked;
   logic corr_held;
   logic ctrl_held;
   logic following;
@@ -188,6 +189,7 @@ module irc_top
     .ref_present,
     .pll_a_locked,
     .pll_b_locked,
+    .unlocked,
     .corr_held,
     .ctrl_held,
     .following,
@@ -553,6 +555,7 @@ module irc_top
     .ref_present,
     .pll_a_locked,
     .pll_b_locked,
+    .unlocked,
     .corr_held,
     .ctrl_held,
     .second,

@@ -3,29 +3,29 @@
 // ============================================================================
 
 module clock_monitor_ooc (
-  input  logic       mon_clk,
-  input  logic       fe_up_clk,
-  input  logic       fe_dn_clk,
-  input  logic       ref_10m,
-  input  logic       corr_clk,
-  input  logic       ctrl_clk,
-  input  logic       sram_clk,
-  input  logic       pll_a_lock,
-  input  logic       pll_b_lock,
-  output logic       fe_up_rst_n,
-  output logic       fe_dn_rst_n,
-  output logic       corr_rst_n,
-  output logic       ctrl_rst_n,
-  output logic       sram_rst_n,
-  output logic       qspi_rst_n,
-  output logic [2:0] lost,
-  output logic [9:0] levels
+  input  logic        mon_clk,
+  input  logic        fe_up_clk,
+  input  logic        fe_dn_clk,
+  input  logic        ref_10m,
+  input  logic        corr_clk,
+  input  logic        ctrl_clk,
+  input  logic        sram_clk,
+  input  logic        pll_a_lock,
+  input  logic        pll_b_lock,
+  output logic        fe_up_rst_n,
+  output logic        fe_dn_rst_n,
+  output logic        corr_rst_n,
+  output logic        ctrl_rst_n,
+  output logic        sram_rst_n,
+  output logic        qspi_rst_n,
+  output logic [2:0]  lost,
+  output logic [10:0] levels
 );
 
-  logic [4:0] rst_d;
-  logic       qspi_rst_n_d;
-  logic [2:0] lost_d;
-  logic [9:0] levels_d;
+  logic [4:0]  rst_d;
+  logic        qspi_rst_n_d;
+  logic [2:0]  lost_d;
+  logic [10:0] levels_d;
 
   clock_monitor unit (
     .mon_clk,
@@ -55,7 +55,8 @@ module clock_monitor_ooc (
     .ctrl_held    (levels_d[6]),
     .following    (levels_d[7]),
     .counting     (levels_d[8]),
-    .relock       (levels_d[9])
+    .relock       (levels_d[9]),
+    .unlocked     (levels_d[10])
   );
 
   // ---------------------------------------------------------------- output registers
