@@ -319,7 +319,9 @@ the whole 32-bit value written. A read returns the value written, not the
 clamped one. The PPS state codes are given in section 3.4 of the
 specification. The four lock bits of one front end are equal, because its
 beams share one mapping. A FAULTS bit whose loss persists is set again at once after it
-is cleared.
+is cleared. The clock status keeps the monitor's levels through a ctrl
+reset, so after the release FAULTS sets only the bits of losses present
+then or later, and reads 0 while every clock is present.
 
 An arm that is accepted sets SNAP_CONTROL to armed alone and clears
 SNAP_STATUS. A write of 1 to SNAP_CONTROL[0] while armed is ignored. A

@@ -1583,8 +1583,9 @@ X17  live status for the status byte (4  mon to qspi             captured at CS#
      bits)                                                       the first SCK edge
 X18  reference, fe_up and fe_dn loss     mon to corr             levels, two flops                   8.33 ns
      flags
-X19  clock status (5 bits, independent   mon to ctrl             levels, two flops                   16.67 ns
-     levels)
+X19  clock status (5 bits, independent   mon to ctrl             levels, two flops without reset,    16.67 ns
+     levels)                                                     so they hold the monitor's levels
+                                                                 through a ctrl reset
 X20  watched clocks (fe_up / 4, fe_dn /  each to mon             toggle, three flops                 16.1 ns
      4, ref_10m / 2, ctrl_clk / 8)
 X21  PLL locks; corr and ctrl reset      PLLs, corr, ctrl to     levels, two flops                   16.1 ns

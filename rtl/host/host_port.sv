@@ -116,7 +116,7 @@ module host_port
     .reset_n (receiver_rst_n)
   );
 
-  // Active-high reset copies for the status synchronizer and the two links
+  // Active-high reset copies for the two links
   (* keep *) logic ctrl_reset;
   (* keep *) logic corr_reset;
 
@@ -130,17 +130,21 @@ module host_port
     if (!corr_rst_n) corr_reset <= 1'b1;
     else             corr_reset <= 1'b0;
 
+  // The clock status has no reset, so it holds the monitor's levels when
+  // the ctrl domain leaves reset and FAULTS latches no loss from a reset
+  // value. The ctrl_clk edges of the reset release fill it first.
   logic [4:0] clock_meta;
   logic [4:0] clock_status;
 
-  always_ff @(posedge ctrl_clk or posedge ctrl_reset)
-    if (ctrl_reset) begin
-      clock_meta   <= '0;
-      clock_status <= '0;
-    end else begin
-      clock_meta   <= {ref_present, pll_b_locked, pll_a_locked, dn_present, up_present};
-      clock_status <= clock_meta;
-    end
+  initial begin
+    clock_meta   = '0;
+    clock_status = '0;
+  end
+
+  always_ff @(posedge ctrl_clk) begin
+    clock_meta   <= {ref_present, pll_b_locked, pll_a_locked, dn_present, up_present};
+    clock_status <= clock_meta;
+  end
 
   localparam int CORR_STATUS_BITS = 32 + 3 + 8;
 
