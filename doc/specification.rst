@@ -1974,7 +1974,8 @@ SEC_INTERVALS,     serves, as written (X28)                  at the follow step 
 POWER_SHIFT
 second count       from the corr domain's count while PLL A  corr after the relock reset
                    is locked (X29), and from the loss on by  (X30)
-                   counting PPS edges
+                   counting PPS edges and flywheel
+                   boundaries
 =================  ========================================  ================================
 
 A relock runs through the steps of the following table. Cycles are
@@ -1985,7 +1986,7 @@ Step     Begins                                    Action
 =======  ========================================  ==============================================
 loss     PLL A's lock is seen lost, 2 to 3 cycles  The PLL domains run on whatever the PLLs give
          after LOCK falls                          (section 14.2). The monitor stops taking the
-                                                   corr count and counts PPS edges. The ctrl
+                                                   corr count and counts seconds. The ctrl
                                                    domain refuses every write from its third
                                                    ctrl_clk edge after the loss.
 arm      both locks have been held for 256 cycles  The held count is frozen and the relock level
@@ -2014,12 +2015,19 @@ The monitor samples PPS through two flip-flops and takes a rising edge
 after a low when the level has been high for 4 cycles. At the loss it adds
 one for an edge taken in the last 96 cycles whose boundary has not yet
 reached the held copy, which still shows the count taken at that edge.
-From then until the arm step every edge adds one. An edge during the arm,
+From then until the arm step every edge adds one, and so does every
+boundary of the corr count that no edge accounts for, that is a boundary
+that the flywheel set without a PPS edge (section 6.3). The first boundary
+to reach the copy after an edge is taken as that edge's own. A step of the
+copy by 1 to 3 counts as that many boundaries, because an edge just after
+the flywheel's expected edge sets its boundary a slot after the
+flywheel's, and the two can reach the copy together. A larger step, such
+as a corr reset, is not counted. The held count therefore equals the corr
+count at the arm step, so every map takes its own tag and the tags go on
+counting seconds across the loss. A boundary that corr does not set,
+because its clock has stopped, is not counted. An edge during the arm,
 reset and reload steps is counted by neither domain, and one between the
-release and the follow step is taken by corr as its acquisition. A
-boundary that the flywheel sets during the loss because the PPS is missing
-is not counted, so the tags after the relock then run one below the count
-that corr kept.
+release and the follow step is taken by corr as its acquisition.
 
 The seconds around a relock are given in the following table. The lock is
 lost in the second with tag L and returns in the second with tag K, the

@@ -216,7 +216,15 @@ module held_config
   // ---------------------------------------------------------------- held count
   // While following, the count is the corr count. An edge taken in the last
   // RECENT_CYCLES whose boundary has not yet reached the copy is added at
-  // the loss, and every edge after it until the relock freezes the count.
+  // the loss. From then until the relock freezes the count, every edge adds
+  // one, and so does every boundary of the corr count that no edge accounts
+  // for, which the flywheel set without a PPS edge. The first boundary after
+  // an edge is taken as that edge's own. Two boundaries can come one slot
+  // apart and reach the copy as one step, so steps of 1 to 3 are counted,
+  // and larger ones (a corr reset or reload) are not. Steps are counted a
+  // cycle late to keep the subtraction off the adder's path, and the one
+  // counted in the cycle after the loss is dropped, because the count taken
+  // at the loss already holds it.
   localparam int RECENT_BITS = $clog2(RECENT_CYCLES + 1);
 
   logic [RECENT_BITS-1:0] recent;
@@ -224,17 +232,34 @@ module held_config
   logic                   was_following;
   logic [31:0]            held_second;
   logic                   edge_unseen;
+  logic [31:0]            copy_last;
+  logic [31:0]            copy_step;
+  logic [1:0]             step_boundaries;
+  logic                   entering;
+  logic [1:0]             boundaries;
+  logic [2:0]             seconds_added;
+  logic                   edge_owed;
 
   initial begin
-    recent        = '0;
-    was_following = 1'b1;
-    held_second   = '0;
+    recent          = '0;
+    was_following   = 1'b1;
+    held_second     = '0;
+    copy_last       = '0;
+    step_boundaries = '0;
+    entering        = 1'b0;
+    edge_owed       = 1'b0;
   end
 
-  assign edge_unseen = recent != '0 && second_copy == count_at_edge;
+  assign edge_unseen   = recent != '0 && second_copy == count_at_edge;
+  assign copy_step     = second_copy - copy_last;
+  assign boundaries    = entering ? 2'd0 : step_boundaries;
+  assign seconds_added = 3'(boundaries) + 3'(pps_rise) - 3'(edge_owed && boundaries != 2'd0);
 
   always_ff @(posedge mon_clk) begin
-    was_following <= following;
+    was_following   <= following;
+    copy_last       <= second_copy;
+    step_boundaries <= copy_step[31:2] == '0 ? copy_step[1:0] : 2'd0;
+    entering        <= was_following && counting;
 
     if (following && pps_rise) begin
       recent        <= RECENT_BITS'(RECENT_CYCLES);
@@ -243,12 +268,18 @@ module held_config
       recent <= recent - 1'b1;
     end
 
+    // edge whose boundary has not yet reached the copy
+    if (!counting)               edge_owed <= 1'b0;
+    else if (was_following)      edge_owed <= edge_unseen || pps_rise;
+    else if (pps_rise)           edge_owed <= 1'b1;
+    else if (boundaries != 2'd0) edge_owed <= 1'b0;
+
     if (following)
       held_second <= second_copy;
     else if (was_following && counting)
       held_second <= second_copy + 32'(edge_unseen) + 32'(pps_rise);
-    else if (counting && pps_rise)
-      held_second <= held_second + 32'd1;
+    else if (counting)
+      held_second <= held_second + 32'(seconds_added);
   end
 
   // ---------------------------------------------------------------- reload into corr

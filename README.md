@@ -146,13 +146,12 @@ not built and weaknesses found by tests or by reasoning.
 5. **QSPI input timing at 50 MHz** leaves 0.65 ns with the assumed host
    output delay of 2.0 ns, from out-of-context delays only.
 6. **Limits of the relock rule** (specification 13.5). A PPS edge during
-   the relock reset is not counted, a missing PPS during a loss leaves the
-   tags after the relock one low, and a PPS edge within about 0.6 us after
-   the release is acquired twice. The simulation has no delays, so an
+   the relock reset is not counted, a missing PPS while corr_clk is stopped
+   in a loss leaves the tags after the relock one low, and a PPS edge
+   within about 0.6 us after the release is acquired twice. The simulation has no delays, so an
    out-of-range clock corrupts nothing, and the relock cases show the rules
    that prevent damage (writes refused, frame values and second count
-   held, streams re-acquired) rather than the damage. The flywheel
-   miscount during a loss is not exercised, FAULTS is not read in
+   held, streams re-acquired) rather than the damage. FAULTS is not read in
    pll_relock, and the steering reset gate is glitch-free only because the
    relock level rises four mon_clk cycles before the reset. Without the
    relock plusargs a PLL model whose input changes frequency for good
@@ -229,10 +228,7 @@ not built and weaknesses found by tests or by reasoning.
     it. Shortening the longest cases and the synthesis chain is the next
     step.
 20. **Findings of the review of this series' plan** (`doc/design_review.rst`,
-    section 5) are not yet answered. G1 (high): during a loss the monitor
-    counts only PPS edges while the corr domain also counts flywheel
-    boundaries and short seconds, so after a long outage the tags can
-    repeat and MAP_SECOND can step back. G2, G4, G7, G8 and G10 (medium):
+    section 5) are not yet answered. G2, G4, G7, G8 and G10 (medium):
     a burst WRITE can be served faster than the X28 transfer to the held
     copy; steering's prepare-slot rule cannot hold for seconds cut during a
     loss; a slip between a marker's write and its boundary leaves a stream
