@@ -1,5 +1,5 @@
 // ============================================================================
-// tb_clock_monitor.sv -- domain resets from configuration, four-state
+// tb_clock_monitor.sv -- domain resets, relock and held count, four-state
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -13,8 +13,9 @@ module tb_clock_monitor;
 
   logic fe_up_rst_n, fe_dn_rst_n, corr_rst_n, ctrl_rst_n, sram_rst_n, qspi_rst_n;
   logic ref_lost, up_lost, dn_lost;
-  logic up_present, dn_present, ref_present, pll_a_locked, pll_b_locked, corr_held, ctrl_held;
+  logic up_present, dn_present, ref_present, pll_a_locked, pll_b_locked, unlocked, corr_held, ctrl_held;
   logic following, counting, relock;
+  logic pps = 1'b0;
 
   always #8.065 mon_clk  = !mon_clk;
   always #12.5  fe_up_clk = up_running ? !fe_up_clk : fe_up_clk;
@@ -25,6 +26,65 @@ module tb_clock_monitor;
   always #3.75  sram_clk = !sram_clk;
 
   clock_monitor dut (.*);
+
+  // ---------------------------------------------------------------- held count
+  // The corr count is modelled as the alignment keeps it: one step per
+  // boundary, cleared by the corr reset and loaded from the held count.
+  logic        ctrl_rst_q, corr_rst_q;
+  logic        reload, relock_corr, second_load;
+  logic [73:0] held_raw;
+  logic [31:0] second = '0;
+  logic [31:0] second_base;
+  irc_pkg::frame_cfg_t frame_cfg;
+
+  held_config held (
+    .mon_clk,
+    .pps,
+    .following,
+    .counting,
+    .relock,
+    .ctrl_clk,
+    .ctrl_rst_n,
+    .frame_write (1'b0),
+    .frame_raw   ('0),
+    .reload,
+    .held_raw,
+    .corr_clk,
+    .corr_rst_n,
+    .second,
+    .frame_cfg,
+    .relock_corr,
+    .second_load,
+    .second_base
+  );
+
+  logic boundary = 1'b0;
+
+  always @(posedge corr_clk or negedge corr_rst_n)
+    if (!corr_rst_n)      second <= '0;
+    else if (second_load) second <= second_base;
+    else if (boundary)    second <= second + 32'd1;
+
+  // boundaries one slot (three corr_clk cycles) apart
+  task automatic corr_boundaries(input int count);
+    repeat (count) begin
+      @(posedge corr_clk) boundary <= 1'b1;
+      @(posedge corr_clk) boundary <= 1'b0;
+      @(posedge corr_clk);
+    end
+  endtask
+
+  // PPS edge at once, its boundaries 1 us later (32 slots and the corr deglitch)
+  task automatic pps_second(input bit with_edge, input realtime step_after, input int count = 1);
+    if (with_edge) begin
+      pps = 1'b1;
+      #500 pps = 1'b0;
+      #(step_after - 500);
+    end else begin
+      #(step_after);
+    end
+    corr_boundaries(count);
+  endtask
 
   int passed = 0;
   int failed = 0;
@@ -56,10 +116,47 @@ module tb_clock_monitor;
                      fe_up_rst_n, fe_dn_rst_n, corr_rst_n, ctrl_rst_n, sram_rst_n, qspi_rst_n));
   endtask
 
-  // the whole sequence takes about 22 us
+  // ---------------------------------------------------------------- relock level
+  // One rise and one fall, rising at least 3 mon_clk cycles before the corr
+  // reset asserts and falling only after corr has loaded the held count.
+  int      relock_rises = 0;
+  int      relock_falls = 0;
+  bit      loaded       = 1'b0;
+  realtime relock_rose  = 0;
+
+  always @(posedge relock) begin
+    relock_rises++;
+    relock_rose = $realtime;
+  end
+
+  always @(negedge relock) begin
+    relock_falls++;
+    report(loaded, "relock level fell before corr loaded the held count");
+  end
+
+  always @(negedge corr_rst_n)
+    if (!power_up && relock_rises > 0)
+      report(relock === 1'b1 && $realtime - relock_rose >= 3 * 16.13,
+             "relock level not up 3 mon_clk cycles before the relock reset");
+
+  // a load in the arm step is undone by the reset, so only a later one counts
+  always @(posedge corr_clk) if (second_load) loaded = 1'b1;
+  always @(negedge corr_rst_n) loaded = 1'b0;
+
+  // ---------------------------------------------------------------- registered levels
+  // unlocked is the registered OR of the three loss levels
+  logic unlocked_expected = 1'b1;
+
+  always @(posedge mon_clk) begin
+    if (!power_up)
+      report(unlocked === unlocked_expected, "unlocked is not the registered loss of reference or lock");
+    unlocked_expected <= !ref_present || !pll_a_locked || !pll_b_locked;
+  end
+
+  // the whole sequence takes about 135 us
   initial begin
-    #100000;
-    $display("FAIL watchdog: the sequence did not finish within 100 us");
+    #300000;
+    $display("FAIL watchdog: the sequence did not finish within 300 us");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
   end
@@ -101,6 +198,38 @@ module tb_clock_monitor;
     report(sram_rst_n === 1'b0, "sram_rst_n released before PLL B was held locked 256 cycles");
     #1000;
     expect_released("after PLL B returned");
+
+    // PLL A lost 0.3 us after PPS edge 3, before its boundary reaches the
+    // held copy. Edge 4 is missing and the flywheel sets that boundary.
+    // Edge 5 comes one slot after the flywheel's expected edge, so its
+    // boundary follows the flywheel's by one slot. The held count must
+    // equal the corr count at the relock.
+    pps_second(1'b1, 1000);
+    pps_second(1'b1, 1000);
+    #18000;
+    report(second_base === second, $sformatf("held count %0d while following corr count %0d", second_base, second));
+    fork
+      pps_second(1'b1, 1000);
+      #300 pll_a_lock = 1'b0;
+    join
+    #19000;
+    pps_second(1'b0, 1600);
+    #18400;
+    pps_second(1'b1, 1000, 2);
+    #1000 pll_a_lock = 1'b1;
+    wait (relock === 1'b1);
+    report(second_base === second, $sformatf("held count %0d at the relock, corr count %0d", second_base, second));
+    wait (loaded && relock === 1'b0);
+    #100;
+    report(second === 32'd6, $sformatf("corr count %0d after the reload, expected 6", second));
+    report(relock_rises == 1 && relock_falls == 1,
+           $sformatf("relock level rose %0d and fell %0d times", relock_rises, relock_falls));
+    expect_released("after the PLL A relock");
+    #2000;
+    pps_second(1'b1, 1000);
+    #1000;
+    report(second_base === 32'd7 && second === 32'd7,
+           $sformatf("held count %0d and corr count %0d after the follow step, expected 7", second_base, second));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
