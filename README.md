@@ -148,8 +148,9 @@ not built and weaknesses found by tests or by reasoning.
 6. **Limits of the relock rule** (specification 13.5). A PPS edge during
    the relock reset is not counted, a missing PPS while corr_clk is stopped
    in a loss leaves the tags after the relock one low, and a PPS edge
-   within about 0.6 us after the release is acquired twice. The simulation has no delays, so an
-   out-of-range clock corrupts nothing, and the relock cases show the rules
+   within about 0.6 us after the release is acquired twice. The
+   simulation has no delays, so an out-of-range clock corrupts nothing,
+   and the relock cases show the rules
    that prevent damage (writes refused, frame values and second count
    held, streams re-acquired) rather than the damage. FAULTS is not read in
    pll_relock, and the steering reset gate is glitch-free only because the

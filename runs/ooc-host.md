@@ -288,3 +288,51 @@ the bounds of X9 and X28 to X30. The clocks were set per net by a
 `--pre-pack` script as in section 1, since `scripts/ooc.sh` sets one
 frequency for every clock. Not checked: the full image was neither
 synthesized nor placed with this change, and hold was not reported.
+
+## 9 Registered monitor levels, clock status without reset, flywheel count
+
+The relock level and both locked levels became flip-flops of the monitor,
+a registered unlocked level replaced the host port's OR for the status
+byte, the clock-status synchronizer lost its reset, and the held count
+also counts the flywheel's boundaries during a loss (specification 12.3
+and 13.5). The three shells were run with the flow of section 1 and the
+committed targets of `rtl/mon/ooc/clocks.py` and `rtl/host/ooc/clocks.py`.
+mon_clk is now set to 103 MHz, a third above the oscillator's fast end
+(62 MHz + 25%). The "before" columns are commit 4042e92 on the same flow
+and targets.
+
+```
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
+  --json held_config_ooc.json --pre-pack rtl/mon/ooc/clocks.py --placer static --seed 1
+```
+
+| Unit          | Clock    | Target MHz | Before, seed 1 | Before, seed 2 | After, seed 1 | After, seed 2 |
+|---------------|----------|------------|----------------|----------------|---------------|---------------|
+| held_config   | mon_clk  | 103        | 141.2          | 146.8          | 128.4         | 124.0         |
+| clock_monitor | mon_clk  | 103        | 266.6          | 237.0          | 267.1         | 255.1         |
+| host_port     | qspi_sck | 67         | 184.6          | 188.9          | 188.9         | 187.0         |
+| host_port     | ctrl_clk | 80         | 132.5          | 133.1          | 139.0         | 147.2         |
+| host_port     | corr_clk | 160        | 310.2          | 319.9          | 342.4         | 332.5         |
+
+The held copy's mon_clk path still ends in the held count's adder. It now
+starts at the last-edge window (`recent`) and runs through the loss
+decision (7.79 ns on seed 1, 3.3 ns of it logic). The step of the corr
+count is registered before the adder, because with the subtraction in
+front of it the path took 9.10 ns (109.9 MHz on seed 1).
+
+The units' cells after `synth_ecp5 -nowidelut`, shells included, are given
+in the following table.
+
+| Shell             | LUT4 before | LUT4 after | CCU2C before | CCU2C after | FF before | FF after |
+|-------------------|-------------|------------|--------------|-------------|-----------|----------|
+| held_config_ooc   | 199         | 201        | 97           | 113         | 771       | 807      |
+| clock_monitor_ooc | 104         | 111        | 27           | 27          | 147       | 152      |
+| host_port_ooc     | 1,296       | 1,337      | 87           | 87          | 2,039     | 2,039    |
+
+The routed crossings of the held copy on seed 1 (seed 2) are corr_clk to
+mon_clk 1.17 (1.13) ns, ctrl_clk to mon_clk 1.13 (1.12) ns, mon_clk to
+corr_clk 1.13 (1.13) ns and mon_clk to ctrl_clk 1.20 (1.12) ns, and those
+of the host port stay within section 3 (ctrl_clk to qspi_sck 4.94 (5.03)
+ns, qspi_sck to ctrl_clk 4.07 (3.84) ns). Not checked: the full image was
+neither synthesized nor placed with these changes, and hold was not
+reported.
