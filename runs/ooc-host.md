@@ -316,7 +316,7 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
 
 The held copy's mon_clk path still ends in the held count's adder. It now
 starts at the last-edge window (`recent`) and runs through the loss
-decision (7.79 ns on seed 1, 3.3 ns of it logic). The step of the corr
+decision (7.79 ns on seed 1, 2.96 ns of it logic). The step of the corr
 count is registered before the adder, because with the subtraction in
 front of it the path took 9.10 ns (109.9 MHz on seed 1).
 
