@@ -2025,9 +2025,11 @@ flywheel's, and the two can reach the copy together. A larger step, such
 as a corr reset, is not counted. The held count therefore equals the corr
 count at the arm step, so every map takes its own tag and the tags go on
 counting seconds across the loss. A boundary that corr does not set,
-because its clock has stopped, is not counted. An edge during the arm,
-reset and reload steps is counted by neither domain, and one between the
-release and the follow step is taken by corr as its acquisition.
+because its clock has stopped, is not counted, and neither is one that
+reaches the copy after the arm step (within about 0.2 us of it). An edge
+during the arm, reset and reload steps is counted by neither domain, and
+one between the release and the follow step is taken by corr as its
+acquisition.
 
 The seconds around a relock are given in the following table. The lock is
 lost in the second with tag L and returns in the second with tag K, the
