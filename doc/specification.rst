@@ -1543,7 +1543,11 @@ over its bits must be under the smaller of the two clock periods. For data
 held stable under a toggle or handshake, and for a level, the largest
 routed delay to the first destination flip-flop must be under one
 destination period. A reset asserts asynchronously and has no bound, and
-its release is timed inside the destination domain.
+its release is timed inside the destination domain. Every synchronizer
+takes its input from a flip-flop of the source domain, or from a pin or a
+PLL's LOCK output (X21, X24), and never from a decode, which can glitch.
+The levels that leave mon_clk (X16 to X19 and X30) are flip-flops of the
+clock monitor.
 
 ===  ==================================  ======================  ==================================  ===============
 Id   Crossing                            From, to                Synchronizer                        Bound
@@ -1586,8 +1590,9 @@ X17  live status for the status byte (4  mon to qspi             captured at CS#
      bits)                                                       the first SCK edge
 X18  reference, fe_up and fe_dn loss     mon to corr             levels, two flops                   8.33 ns
      flags
-X19  clock status (5 bits, independent   mon to ctrl             levels, two flops                   16.67 ns
-     levels)
+X19  clock status (5 bits, independent   mon to ctrl             levels, two flops without reset,    16.67 ns
+     levels)                                                     so they hold the monitor's levels
+                                                                 through a ctrl reset
 X20  watched clocks (fe_up / 4, fe_dn /  each to mon             toggle, three flops                 16.1 ns
      4, ref_10m / 2, ctrl_clk / 8)
 X21  PLL locks; corr and ctrl reset      PLLs, corr, ctrl to     levels, two flops                   16.1 ns
@@ -1977,7 +1982,8 @@ SEC_INTERVALS,     serves, as written (X28)                  at the follow step 
 POWER_SHIFT
 second count       from the corr domain's count while PLL A  corr after the relock reset
                    is locked (X29), and from the loss on by  (X30)
-                   counting PPS edges
+                   counting PPS edges and flywheel
+                   boundaries
 =================  ========================================  ================================
 
 A relock runs through the steps of the following table. Cycles are
@@ -1988,7 +1994,7 @@ Step     Begins                                    Action
 =======  ========================================  ==============================================
 loss     PLL A's lock is seen lost, 2 to 3 cycles  The PLL domains run on whatever the PLLs give
          after LOCK falls                          (section 14.2). The monitor stops taking the
-                                                   corr count and counts PPS edges. The ctrl
+                                                   corr count and counts seconds. The ctrl
                                                    domain refuses every write from its third
                                                    ctrl_clk edge after the loss.
 arm      both locks have been held for 256 cycles  The held count is frozen and the relock level
@@ -2017,12 +2023,21 @@ The monitor samples PPS through two flip-flops and takes a rising edge
 after a low when the level has been high for 4 cycles. At the loss it adds
 one for an edge taken in the last 96 cycles whose boundary has not yet
 reached the held copy, which still shows the count taken at that edge.
-From then until the arm step every edge adds one. An edge during the arm,
-reset and reload steps is counted by neither domain, and one between the
-release and the follow step is taken by corr as its acquisition. A
-boundary that the flywheel sets during the loss because the PPS is missing
-is not counted, so the tags after the relock then run one below the count
-that corr kept.
+From then until the arm step every edge adds one, and so does every
+boundary of the corr count that no edge accounts for, that is a boundary
+that the flywheel set without a PPS edge (section 6.3). The first boundary
+to reach the copy after an edge is taken as that edge's own. A step of the
+copy by 1 to 3 counts as that many boundaries, because an edge just after
+the flywheel's expected edge sets its boundary a slot after the
+flywheel's, and the two can reach the copy together. A larger step, such
+as a corr reset, is not counted. The held count therefore equals the corr
+count at the arm step, so every map takes its own tag and the tags go on
+counting seconds across the loss. A boundary that corr does not set,
+because its clock has stopped, is not counted, and neither is one that
+reaches the copy after the arm step (within about 0.2 us of it). An edge
+during the arm, reset and reload steps is counted by neither domain, and
+one between the release and the follow step is taken by corr as its
+acquisition.
 
 The seconds around a relock are given in the following table. The lock is
 lost in the second with tag L and returns in the second with tag K, the
