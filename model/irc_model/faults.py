@@ -32,6 +32,10 @@ EVENT_GUARD_SLOTS = 80          # least distance from an event to a second's edg
 PPS_GUARD_NS = 2000             # least distance from a return to a PPS edge
 EDGE_GUARD_NS = 1.0             # least distance from a fault edge to a clock edge
 STEP_MIN_SLOTS = 200            # a smaller PPS step leaves a marker fresh
+WINDOW_SLOTS = 4                # PPS window around the flywheel's expected edge
+RING_SLOTS = 16                 # a second marker this close is edge ringing
+GLITCH_GUARD_NS = 20_000        # least distance from a glitch to a decision
+GLITCH_MAX_NS = 65              # longest pulse under the corr domain's 66.7 ns deglitch
 
 # Flags that only the data decide, or that a wrong clock can raise at will.
 DATA_FLAGS = 1 << FLAG_INVALID | 1 << FLAG_SRAM_DROP | 1 << FLAG_SATURATED
@@ -44,6 +48,10 @@ FAULT_KEYS = {
     "fe_runt": ("front_end", "at_ns"),
     "reference_stop": ("at_ns", "length_ns"),
     "pps_step": ("second", "step_ns"),
+    "pps_move": ("second", "step_ns"),
+    "pps_skip": ("second",),
+    "pps_glitch": ("at_ns", "length_ns"),
+    "pps_ring": ("high_ns", "low_ns"),
     "reset": ("domain", "at_ns", "length_ns"),
     "pll_relock": ("pll", "at_ns", "length_ns", "overshoot_pct", "settle_ns"),
 }
@@ -66,7 +74,8 @@ FAULT_PLUSARGS = ("fe_up_stop_at_ns", "fe_up_stop_ns", "fe_dn_stop_at_ns", "fe_d
                   "pll_unlock_mhz", "pll_unlock_at_ns", "pll_unlock_ns", "pll_stop_mhz", "pll_stop_at_ns",
                   "pll_stop_ns", "pps_skip", "pps_step_second", "pps_step_ns", "reset_domain", "reset_at_ns",
                   "reset_ns", "reset_after_ns", "reset_window_us", "map_tags", "pll_relock_mhz",
-                  "pll_relock_at_ns", "pll_relock_ns", "pll_overshoot_pct", "pll_settle_ns")
+                  "pll_relock_at_ns", "pll_relock_ns", "pll_overshoot_pct", "pll_settle_ns", "pps_move_second",
+                  "pps_move_ns", "pps_glitch_at_ns", "pps_glitch_ns", "pps_ring_high_ns", "pps_ring_low_ns")
 
 
 @dataclass(frozen=True)
@@ -81,6 +90,8 @@ class Fault:
     pll: str = ""
     overshoot_pct: int = 0
     settle_ns: int = 0
+    high_ns: int = 0
+    low_ns: int = 0
 
 
 def parse_faults(entries):
@@ -111,7 +122,8 @@ def parse_faults(entries):
                                      f"domain has no reset")
             elif isinstance(value, bool) or not isinstance(value, int):
                 raise ValueError(f"{where}.{key}: expected an integer")
-        if entry["kind"] in ("fe_stop", "reference_stop", "reset", "pll_relock") and entry["length_ns"] <= 0:
+        if entry["kind"] in ("fe_stop", "reference_stop", "reset", "pll_relock", "pps_glitch") \
+                and entry["length_ns"] <= 0:
             raise ValueError(f"{where}.length_ns must be positive")
         if entry["kind"] == "pll_relock" and not (0 <= entry["overshoot_pct"] <= 25
                                                   and 0 < entry["settle_ns"] <= entry["length_ns"]):
@@ -123,11 +135,7 @@ def parse_faults(entries):
 
 
 def fault_plusargs(faults, case=None):
-    """Testbench plusargs that place the faults, as (name, value) pairs.
-
-    The PPS source takes no step yet, so pps_step_second and pps_step_ns
-    reach the testbench but move no edge there.
-    """
+    """Testbench plusargs that place the faults, as (name, value) pairs."""
     lists = {}
     for fault in faults:
         if fault.kind == "fe_stop":
@@ -141,6 +149,17 @@ def fault_plusargs(faults, case=None):
         elif fault.kind == "pps_step":
             lists.setdefault("pps_step_second", []).append(fault.second)
             lists.setdefault("pps_step_ns", []).append(fault.step_ns)
+        elif fault.kind == "pps_move":
+            lists.setdefault("pps_move_second", []).append(fault.second)
+            lists.setdefault("pps_move_ns", []).append(fault.step_ns)
+        elif fault.kind == "pps_skip":
+            lists.setdefault("pps_skip", []).append(fault.second)
+        elif fault.kind == "pps_glitch":
+            lists.setdefault("pps_glitch_at_ns", []).append(fault.at_ns)
+            lists.setdefault("pps_glitch_ns", []).append(fault.length_ns)
+        elif fault.kind == "pps_ring":
+            lists["pps_ring_high_ns"] = [fault.high_ns]
+            lists["pps_ring_low_ns"] = [fault.low_ns]
         elif fault.kind == "pll_relock":
             lists["pll_relock_mhz"] = [PLL_OUTPUTS[fault.pll]]
             lists.setdefault("pll_relock_at_ns", []).append(fault.at_ns)
@@ -243,10 +262,21 @@ class FaultPlan:
         self.restart = None
         # header seconds whose marker-to-marker counts are not defined
         self.open_counts = set()
+        # single edges moved out of the window, skipped edges, glitches, ringing
+        self.moves = {}
+        self.skips = {fault.second for fault in faults if fault.kind == "pps_skip"}
+        self.glitches = [fault for fault in faults if fault.kind == "pps_glitch"]
+        self.ring = next((fault for fault in faults if fault.kind == "pps_ring"), None)
 
         for fault in faults:
             if fault.kind == "pps_step":
                 self._pps_step(fault)
+            elif fault.kind == "pps_move":
+                self._pps_move(fault)
+        for fault in self.glitches:
+            self._check_glitch(fault)
+        if self.ring is not None:
+            self._check_ring(self.ring)
         for fault in faults:
             if fault.kind == "fe_stop":
                 self._fe_stop(fault)
@@ -265,9 +295,13 @@ class FaultPlan:
     # ------------------------------------------------------------ settings
     def _check_setting(self, writes):
         kinds = [fault.kind for fault in self.faults]
-        if any(kind in ("pps_step", "reference_stop", "reset", "pll_relock") for kind in kinds) and len(kinds) > 1:
+        # A skipped edge is modelled only inside a reference loss (6.3).
+        alone = [kind for kind in kinds if kind != "pps_skip"]
+        if any(kind in ("pps_step", "reference_stop", "reset", "pll_relock") for kind in kinds) and len(alone) > 1:
             raise ValueError("faults: a PPS step, a reference stop, a reset or a PLL relock must be the case's "
                              "only fault")
+        if "pps_skip" in kinds and alone != ["reference_stop"]:
+            raise ValueError("faults: a skipped PPS edge is modelled only together with one reference stop")
         late = [write for write in writes if write.second >= 0]
         # A ctrl reset realigns nothing, and the commits after it are what
         # its case checks (4.2). Writes during a relock are what its case
@@ -293,7 +327,7 @@ class FaultPlan:
         time = edge * self.period * self.sample_ns
         if self.step and edge >= self.step[0]:
             time += self.step[1] * self.sample_ns
-        return time
+        return time + self.moves.get(edge, 0) * self.sample_ns
 
     def slot(self, time_ns):
         """Direct slot (aligned index) at a time after the acquisition PPS edge."""
@@ -320,7 +354,7 @@ class FaultPlan:
         edge = math.floor(time_ns / (self.period * self.sample_ns)) + 1
         while self.pps_ns(edge - 1) > time_ns:
             edge -= 1
-        while self.pps_ns(edge) <= time_ns:
+        while self.pps_ns(edge) <= time_ns or edge in self.skips:
             edge += 1
         return edge
 
@@ -401,7 +435,11 @@ class FaultPlan:
         # FIFO head, and a direct re-map makes the older history invalid.
         edge = self.next_edge(time_ns)
         decided = edge - 1
+        after = (time_ns - self.pps_ns(edge - 1)) / self.sample_ns
+        late = 2 <= after <= BOUNDARY_OFFSET - DECIDE_LEAD - 2
         for near in (edge - 1, edge):
+            if late and near == edge - 1:
+                continue
             if abs(time_ns - self.pps_ns(near)) < EVENT_GUARD_SLOTS * self.sample_ns:
                 raise ValueError(f"{what} lies within {EVENT_GUARD_SLOTS} slots of PPS edge {near}, so the "
                                  f"marker that judges it is not defined")
@@ -410,12 +448,18 @@ class FaultPlan:
             high = sample + max(int(w.max()) for w in self.windows) + REFLECTED_OFFSET + 1
         else:
             low, high = sample + REFLECTED_OFFSET, sample + REFLECTED_OFFSET + 1
-        first = self.second_of(low, high, f"first sample after the {what}")
+        if late:
+            first = int(np.searchsorted(self.starts, low, side="right")) - 1
+        else:
+            first = self.second_of(low, high, f"first sample after the {what}")
         if first != decided:
             raise ValueError(f"{what} in second {first} is judged at marker {edge}, which ends second "
                              f"{decided}; the seconds between would run off unflagged")
         self.within_a_second(time_ns, edge, what)
         self.slips[front].append((sample + abs(delta), delta))
+        if late:
+            self._late_slip(front, edge, delta, what)
+            return
         self.special[front][edge] = "reacquire"
         plan = self.plans[decided]
         self._header([decided], f"{what}: stream {delta:+d} slots off until marker {edge}")
@@ -426,6 +470,30 @@ class FaultPlan:
                                        "(5.1, 6.2)")
         elif front == "up":
             plan.require(FLAG_INVALID, "INVALID: direct reads older than the realignment (5.1)")
+        if front == "up":
+            self.realigns.append(Realign(edge * self.period))
+
+    def _late_slip(self, front, edge, delta, what):
+        # A slip between the write of marker edge - 1 and its decision may
+        # be re-mapped exactly or have its seconds flagged, so three seconds
+        # are compared in their headers with those flags open, and the
+        # stream must be set exactly by marker edge at the latest. The
+        # one-sample check of unflagged maps still holds for all three.
+        decided = edge - 1
+        seconds = [decided - 1, decided, decided + 1]
+        if decided < 1 or decided + 2 > self.seconds:
+            raise ValueError(f"{what} between marker {decided} and its decision leaves no clean second before "
+                             f"it or no compared second after it")
+        rule = f"{what} between marker {decided} and its decision: stream {delta:+d} slots off"
+        if set(seconds) in self.touched:
+            for second in seconds:
+                self.plans[second].rules.append(rule)
+        else:
+            self._header(seconds, rule)
+        for second in seconds:
+            self.plans[second].allow(1 << FLAG_REACQUIRED | 1 << FLAG_NOT_LOCKED | 1 << FLAG_INVALID)
+        self.open_counts.update((decided, decided + 1))
+        self.special[front][edge] = "settled"
         if front == "up":
             self.realigns.append(Realign(edge * self.period))
 
@@ -584,6 +652,18 @@ class FaultPlan:
                 if start < self.pps_ns(candidate) + (BOUNDARY_OFFSET - DECIDE_LEAD) * self.sample_ns < back:
                     self.special[front][candidate] = "unknown"
             self.special[front][edge] = "forced"
+        # A skipped edge inside the loss: the flywheel sets that boundary
+        # P + P/32 slots after the previous one, and the seconds go on
+        # counting through it (6.3).
+        for skipped in sorted(self.skips):
+            if not lost[0] <= skipped - 1 < decided:
+                raise ValueError(f"pps_skip of edge {skipped} lies outside the {what} loss, or ends its "
+                                 f"last second")
+            self.plans[skipped - 1].require(FLAG_PPS_MISSING, "PPS_MISSING: the flywheel sets the boundary of a "
+                                                              "missing edge (6.3)")
+            self.open_counts.update((skipped - 1, skipped))
+            for front in FRONT_ENDS:
+                self.special[front][skipped] = "unwritten"
         self.realigns.append(Realign(edge * self.period))
         return decided
 
@@ -622,6 +702,49 @@ class FaultPlan:
             self.special[front][edge + 1] = "forced"
         self.realigns.append(Realign((edge + 1) * self.period + step))
 
+    def _pps_move(self, fault):
+        # Specification 6.3 and 14.2, PPS early or late by more than the
+        # window, once: the edge is recorded and otherwise ignored, the
+        # flywheel sets the boundary, and the mapping is kept.
+        edge = fault.second
+        slots = fault.step_ns / self.sample_ns
+        if abs(slots - round(slots)) > 1e-3:
+            raise ValueError(f"pps_move of {fault.step_ns} ns is not a whole number of sample periods")
+        slots = round(slots)
+        if not WINDOW_SLOTS < abs(slots) < STEP_MIN_SLOTS:
+            raise ValueError(f"pps_move of {slots} slots: only a move outside the window of {WINDOW_SLOTS} slots and "
+                             f"under {STEP_MIN_SLOTS} slots is modelled")
+        if not 1 <= edge <= self.seconds - 1 or edge - 1 in self.moves or edge + 1 in self.moves:
+            raise ValueError(f"pps_move at edge {edge} needs a compared second after it and unmoved edges on both "
+                             f"sides")
+        self.moves[edge] = slots
+        plan = self.plans[edge - 1]
+        plan.require(FLAG_PPS_MISSING, "PPS_MISSING: the flywheel sets the boundary of an edge outside the window "
+                                       "(14.2)")
+        plan.pps_state = PPS_OUTSIDE
+        plan.rules.append("PPS state 3 in the second that the outside edge ends (6.3)")
+        for front in FRONT_ENDS:
+            self.special[front][edge] = "ignored"
+
+    def _check_glitch(self, fault):
+        # Specification 6.3 and 14.2: a glitch shorter than the deglitch is
+        # no PPS edge for the timing unit, and its marker takes part in no
+        # decision when it lies far from every decision.
+        for edge in range(self.seconds + 2):
+            decision = self.pps_ns(edge) + (BOUNDARY_OFFSET - DECIDE_LEAD) * self.sample_ns
+            if abs(fault.at_ns - decision) < GLITCH_GUARD_NS:
+                raise ValueError(f"pps_glitch at {fault.at_ns} ns lies within {GLITCH_GUARD_NS} ns of decision "
+                                 f"{edge}")
+        if fault.length_ns > GLITCH_MAX_NS:
+            raise ValueError(f"pps_glitch of {fault.length_ns} ns: only pulses up to {GLITCH_MAX_NS} ns stay under "
+                             f"the deglitch")
+
+    def _check_ring(self, fault):
+        ringing_ns = fault.high_ns + fault.low_ns
+        if not 0 < ringing_ns < (RING_SLOTS - 2) * self.sample_ns or fault.low_ns > GLITCH_MAX_NS:
+            raise ValueError(f"pps_ring of {fault.high_ns} ns high and {fault.low_ns} ns low: the second edge must "
+                             f"come within {RING_SLOTS} slots and the low pulse be shorter than the deglitch")
+
     def _check_spans(self):
         # both front ends lost and set by one marker form one span
         by_edge = {}
@@ -656,6 +779,8 @@ class FaultPlan:
                 [self.nominal_marker(edge) for edge in range(self.seconds + 2)
                  if self.special[front].get(edge) != "unwritten"]
             by_edge = {}
+            if folder is not None:
+                logged = self._decision_markers(logged, name)
             for index in logged:
                 edge = self._edge_of(index, name)
                 if edge in by_edge:
@@ -666,9 +791,32 @@ class FaultPlan:
             positions[front] = by_edge
         return positions
 
+    def _decision_markers(self, logged, name):
+        """Markers that can take part in a decision: a marker within
+        RING_SLOTS of the one before is ringing, and a glitch's marker lies
+        far from every decision (6.4)."""
+        kept = []
+        ringing = 0
+        for index in logged:
+            if kept and 0 < index - kept[-1] < RING_SLOTS:
+                ringing += 1
+                continue
+            kept.append(index)
+        if self.ring is not None and self.ring.low_ns >= self.sample_ns and ringing < self.seconds:
+            raise ValueError(f"{name}: {ringing} ringing markers, while every PPS edge from 1 on rings; the ringing "
+                             f"did not reach the pins")
+        for fault in self.glitches:
+            sample = fault.at_ns / self.sample_ns
+            near = [index for index in kept if abs(index - sample) <= 2]
+            if not near and fault.length_ns >= self.sample_ns:
+                raise ValueError(f"{name}: no marker for the {fault.length_ns} ns glitch at {fault.at_ns} ns; the "
+                                 f"glitch did not reach the pins")
+            kept = [index for index in kept if index not in near]
+        return kept
+
     def nominal_marker(self, edge):
         shift = self.step[1] if self.step and edge >= self.step[0] else 0
-        return edge * self.period + shift
+        return edge * self.period + shift + self.moves.get(edge, 0)
 
     def _edge_of(self, index, name):
         edge = round(index / self.period)
@@ -717,6 +865,9 @@ class FaultPlan:
                 continue
             if index is None:
                 raise ValueError(f"{name}: marker {edge} missing; a missing marker is not modelled")
+            if kind == "ignored":
+                fields.append(MarkerField(0, count, 0))
+                continue
             # the first marker after a clock loss follows a front-end reset, so it is not measured
             measured = not reset and previous is not None and kind != "provisional"
             interval = min(written(previous, index), COUNT_LIMIT) if measured else 0
@@ -725,7 +876,7 @@ class FaultPlan:
                 fields.append(MarkerField(0, count, 0))
             elif kind == "unknown":
                 fields.append(MarkerField(0, count, None))
-            elif kind in ("reacquire", "forced", "provisional"):
+            elif kind in ("reacquire", "forced", "provisional", "settled"):
                 deviation = aligned(index) - expected
                 if kind == "reacquire" and abs(deviation) <= DEVIATION_LIMIT and not refill(index):
                     raise ValueError(f"{name}: marker {edge} deviates by {deviation} with an unchanged fill, "

@@ -320,6 +320,56 @@ def test_pps_step_moves_the_flywheel_at_the_second_stepped_edge(tmp_path):
         plan.variants(logs)
 
 
+def test_outside_edges_glitch_and_ringing_keep_the_mapping(tmp_path):
+    faults = [{"kind": "pps_move", "second": 2, "step_ns": 375}, {"kind": "pps_glitch", "at_ns": 40000, "length_ns": 40}]
+    plan = plan_of(make_case(tmp_path / "moved", faults, seconds=4))
+    assert dict(fault_plusargs(plan.faults))["pps_move_second"] == "2"
+    logs = tmp_path / "logs"
+    markers = [0, 1600, PERIOD, 2 * PERIOD + 15, 3 * PERIOD, 4 * PERIOD, 5 * PERIOD]
+    write_logs(logs, markers, markers)
+    variant, = plan.variants(logs)
+    assert [p.compare for p in variant.plans] == ["map"] * 4
+    assert variant.plans[1].flags == bits(FLAG_PPS_MISSING) and variant.plans[1].pps_state == 3
+    assert [field.m2m for field in variant.fields["up"]] == [PERIOD, 0, 2 * PERIOD, PERIOD]
+
+    # no glitch marker: the glitch never reached the pins
+    write_logs(logs, markers[:1] + markers[2:], markers)
+    with pytest.raises(ValueError, match="glitch did not reach the pins"):
+        plan.variants(logs)
+
+    ringing = plan_of(make_case(tmp_path / "ring", [{"kind": "pps_ring", "high_ns": 150, "low_ns": 40}], seconds=3))
+    rung = [0] + [index for second in range(1, 5) for index in (second * PERIOD, second * PERIOD + 8)]
+    write_logs(logs, rung, rung)
+    variant, = ringing.variants(logs)
+    assert [field.m2m for field in variant.fields["dn"]] == [PERIOD] * 3
+    plain = [second * PERIOD for second in range(5)]
+    write_logs(logs, plain, plain)
+    with pytest.raises(ValueError, match="ringing did not reach the pins"):
+        ringing.variants(logs)
+
+
+def test_skipped_edge_in_a_reference_loss_keeps_counting(tmp_path):
+    faults = [{"kind": "reference_stop", "at_ns": 120000, "length_ns": 150000}, {"kind": "pps_skip", "second": 2}]
+    variant, = plan_of(make_case(tmp_path / "skip", faults, seconds=6)).variants(None)
+    assert [p.compare for p in variant.plans] == ["map", "header", "header", "header", "map", "map"]
+    assert variant.plans[1].flags & bits(FLAG_PPS_MISSING)
+    assert variant.plans[1].m2m == {"up": None, "dn": None} and variant.plans[2].m2m == {"up": None, "dn": None}
+
+    with pytest.raises(ValueError, match="only together with one reference stop"):
+        plan_of(make_case(tmp_path / "alone", [{"kind": "pps_skip", "second": 2}], seconds=4))
+
+
+def test_slips_between_a_marker_and_its_decision_leave_three_seconds_open(tmp_path):
+    faults = [{"kind": "fe_runt", "front_end": "up", "at_ns": 160275},
+              {"kind": "fe_stop", "front_end": "dn", "at_ns": 160306, "length_ns": 25}]
+    variant, = plan_of(make_case(tmp_path / "late", faults, seconds=5)).variants(None)
+    assert [p.compare for p in variant.plans] == ["map", "header", "header", "header", "map"]
+    for second in (1, 2, 3):
+        assert variant.plans[second].flags == 0
+        assert variant.plans[second].free == bits(FLAG_REACQUIRED, FLAG_NOT_LOCKED, FLAG_INVALID)
+    assert variant.valid_from[4] == 3 * PERIOD
+
+
 # ---------------------------------------------------------------- comparison
 def test_header_care_and_flag_names():
     care = header_care(bits(FLAG_PARTIAL))
