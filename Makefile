@@ -21,7 +21,7 @@ STAGE   := scripts/stage.sh
 
 .PHONY: all ci regression synth-image lint test model-test unit cases sim coverage sim-icarus sim-long sim-long-speed synth \
         primitives primitives-image primitives-lag primitives-star pack constraints model pnr \
-        pnr-seed pnr-diagnostic synth-hier crossings-check reset-stats delay-table mutants \
+        pnr-seed pnr-diagnostic synth-hier crossings-check sync-check reset-stats delay-table mutants \
         mutant-check-rtl mutant-check-constraints sim-netlist clean
 
 all: test synth pack
@@ -36,7 +36,7 @@ all: test synth pack
 # so that no core waits while a long job is still queued. The stimulus is
 # written before, because several stages read it.
 CI_STAGES := synth-image primitives-lag primitives-star regression mutants lint constraints \
-             crossings-check model-test sim-icarus
+             crossings-check sync-check model-test sim-icarus
 
 ci:
 	$(MAKE) cases
@@ -218,6 +218,35 @@ crossings-check:
 	  if python3 scripts/check_crossings.py build/crossings/$$bad.log > build/crossings/$$bad.md; then \
 	    echo "crossings-check: $$bad passed"; exit 1; fi; done
 	@echo "crossings-check: routed.log passes, over_bound and unknown_clock fail"
+
+# ============================================================================
+# Synchronizer inputs
+# ============================================================================
+
+# The elaborated RTL, flattened with its flip-flops kept as Yosys cells. The
+# check runs first on a copy with a two-bit decode ahead of the snapshot's
+# request synchronizer, which must fail, then on the RTL.
+SYNC_BAD := build/sync/bad/rtl/snap/snapshot.sv
+
+define sync_elaborate
+printf '%s\n' $(CELLS)/cells_bb.v $(2) > $(1)/files.f
+yosys -q -l $(1)/elaborate.log -p "read_verilog -lib -specify +/ecp5/cells_sim.v; \
+  read_slang -D SYNTHESIS -f $(1)/files.f --top irc_top; hierarchy -top irc_top; proc; flatten; \
+  opt_expr; opt_clean; opt_dff; opt_clean; select -module irc_top; write_json -selected $(1)/irc_top.json"
+endef
+
+sync-check:
+	rm -rf build/sync && mkdir -p build/sync/bad
+	cp -r rtl build/sync/bad/
+	sed -i 's/request_sync <= {request_sync\[0\], request};/request_sync <= {request_sync[0], request \&\& |arm_offset};/' $(SYNC_BAD)
+	cmp -s rtl/snap/snapshot.sv $(SYNC_BAD) && { echo "sync-check: the bad copy is unchanged"; exit 1; } || true
+	$(call sync_elaborate,build/sync/bad,$(addprefix build/sync/bad/,$(RTL)))
+	if python3 scripts/check_synchronizers.py build/sync/bad/irc_top.json > build/sync/bad/report.txt; then \
+	  echo "sync-check: the bad copy passed"; exit 1; fi
+	grep -q "snap.request_sync\[0\].*logic cells" build/sync/bad/report.txt || \
+	  { echo "sync-check: the bad copy failed, but not at snap.request_sync"; exit 1; }
+	$(call sync_elaborate,build/sync,$(RTL))
+	python3 scripts/check_synchronizers.py build/sync/irc_top.json | tee build/sync/report.txt
 
 # ============================================================================
 # Full-length run (outside CI)

@@ -1538,6 +1538,12 @@ routed delay to the first destination flip-flop must be under one
 destination period. A reset asserts asynchronously and has no bound, and
 its release is timed inside the destination domain.
 
+The first flip-flop of a two-flop synchronizer takes its input straight
+from a flip-flop of the source domain, because a decode of several bits can
+glitch into it. A buffer or an inverter of one bit is allowed.
+``scripts/check_synchronizers.py`` finds every such first stage in the
+elaborated RTL by its structure and checks its input (``make sync-check``).
+
 ===  ==================================  ======================  ==================================  ===============
 Id   Crossing                            From, to                Synchronizer                        Bound
 ===  ==================================  ======================  ==================================  ===============
@@ -2878,6 +2884,10 @@ crossing bounds                          routed delays of section 12.3         `
                                                                                each domain pair's longest
                                                                                path to the pair's smallest
                                                                                bound
+synchronizer inputs                      every first stage fed by a flip-flop  fails in CI (``make
+                                         of its source domain (12.3)           sync-check``): relock and the
+                                                                               PLL locks leave mon_clk as
+                                                                               decodes
 ports                                    every port on its pin and I/O         in CI (``scripts/check_lpf.py``)
                                          standard
 full-length runs                         whole seconds at the stated rates in  ``make sim-long`` written, not

@@ -50,6 +50,7 @@ Other targets are listed in the following table.
 | `make pnr-seed SEED=n` | one seed; `FLOORPLAN` selects a plan of `syn/floorplan.py` (the column plan `1` by default), `ROUTE_SETTINGS` and `ROUTE_TIMEOUT` change the routing |
 | `make pnr-diagnostic SEED=n` | one seed with `--timing-allow-fail` |
 | `make crossings-check` | the routed-crossing check on the timing lines of run fK (`tests/cases/crossings/`), and on two copies that must fail (in CI) |
+| `make sync-check` | the first flip-flop of every two-flop synchronizer fed straight by a flip-flop of its source domain, on the elaborated RTL and on a copy with a planted decode that must fail (in CI; fails, see known issues) |
 | `make sim-long` | the `full_rate` case: two seconds of four tracks at 40 Msps with the design's frame (200 x 1000 blocks), every map compared, rates in `build/long/full_rate/rates.txt` (outside CI, about 8.8 h of simulation estimated at commit ee7bbd1) |
 | `make sim-long-speed` | the simulation speed of the -O2 model on one thread (`SPEED_THREADS` for others) |
 | `make sim-netlist` | the smoke case on the synthesized netlist (outside CI) |
@@ -241,3 +242,6 @@ not built and weaknesses found by tests or by reasoning.
     `route_clocks.py` copies whatever targets the placing run reported, so
     a clock without its FREQUENCY line would be timed at nextpnr's default.
     G3, G5, G6 and G9 (low) concern wording and a 50 ns threshold.
+21. **Synchronizer inputs.** `make sync-check` fails, because the relock
+    level and both PLL lock levels leave mon_clk as decodes of several
+    flip-flops (specification 12.3).
