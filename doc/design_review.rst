@@ -619,8 +619,8 @@ was read only to name covers. The following table lists the faults found.
        report can skip a tag but none is repeated. Section 13.5 then gives
        one map per boundary for tags L to K - 1, and section 14.2 drops one
        map per PPS second for a clock more than 3.1% fast.
-     - none (directed/reference_loss lasts 4.8 ms with the PLL 1% off, so
-       no flywheel boundary is set)
+     - directed/reference_loss_no_pps, one missing edge inside a loss
+       (listed miss); a long outage is not run
    * - G2
      - A WRITE frame from address 0x04 delivers COH_BLOCKS, SEC_INTERVALS
        and POWER_SHIFT eight SCK cycles (160 ns) apart, and the two-flop
@@ -727,8 +727,7 @@ was read only to name covers. The following table lists the faults found.
        A slip after the marker then shows as a changed fill at the next
        decision, which re-maps the stream and flags that second as for any
        other slip.
-     - none (directed/fe_up_runt and runt_worst_case place their events
-       away from the markers)
+     - directed/slip_before_decision (listed miss)
    * - G8
      - Section 11.5 keeps a flip-flop with a second load in the fabric and
        folds the others, but a MULT18X18D input register and an EBR output

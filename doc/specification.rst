@@ -2726,8 +2726,9 @@ yet.
      - ctrl reset alone between a READ's request and its answer: that READ
        refused with zero data, READ and WRITE refused during the reset,
        the first access refused only within 0.3 us, reset values read back,
-       every map bit for bit
-     - pass (a listed miss on the RTL of commit e9645e4)
+       FAULTS 0 after power-up and after the reset, every map bit for bit
+     - listed miss: FAULTS reads 0x1F after power-up and again after the
+       reset
    * - directed/reset_ctrl_ready
      - R4
      - as reset_ctrl, with the first access's request 330 ns after the
@@ -2750,6 +2751,15 @@ yet.
        its direct and reflected deviations (a check of every case)
      - pass (a listed miss before the fill check, with the streams two
        slots apart and no flag)
+   * - directed/slip_before_decision
+     - G7
+     - a runt on fe_up and a lost fe_dn pulse between the markers' write
+       and their decision: the seconds around the decision flagged or
+       re-mapped exactly, every stream set by the next marker at the
+       latest, every map without an alignment flag within one slot
+     - listed miss: the decision re-maps both streams to markers older
+       than the slips, and the later maps run two samples apart without a
+       flag
    * - directed/pll_relock
      - S5
      - PLL A relocks with a 20% overshoot settling over 400 us across a PPS
@@ -2787,11 +2797,31 @@ yet.
      - listed miss: the second write is used from the second that the edge
        starts, because the track DSPs take the frame values 512 slots after
        B; passes on the RTL of commit 8ff013c
-   * - PPS missing, early and glitch
+   * - directed/pps_outside_edges
      - --
-     - skipped edge, one out-of-window edge, a 40 ns glitch: section 14.2
-     - planned; the PPS source can skip and step edges but has no single
-       early edge or glitch
+     - a 40 ns PPS glitch, then three edges outside the window, each alone
+       (15 slots late, 19 and 40 slots early): PPS_MISSING and state 3 in
+       the seconds that they end, the mapping kept, marker-to-marker
+       counts between the markers that decisions took (P, 0 and 2P), every
+       map bit for bit
+     - listed miss: the late and the 19-slot early edge re-map both streams,
+       and every marker restarts the count
+   * - directed/pps_ringing
+     - --
+     - every PPS edge rings (150 ns high, 40 ns low, high again): the second
+       marker ignored, counts of P, every map bit for bit
+     - listed miss: the ringing marker restarts the count
+   * - directed/reference_loss_no_pps
+     - R6, G1
+     - a reference loss over four seconds with PPS edge 4 missing: one map
+       a second with its own tag, tag s read in second s, the loss seconds
+       flagged as in reference_loss
+     - listed miss: the relock's second repeats the tag before it and
+       MAP_SECOND never reaches 6 in its second
+   * - PPS missing outside a loss
+     - --
+     - a skipped edge with every clock present: section 14.2
+     - planned
    * - map read across a swap
      - --
      - a map READ spanning the swap: tags differ, reread

@@ -148,7 +148,8 @@ not built and weaknesses found by tests or by reasoning.
    output delay of 2.0 ns, from out-of-context delays only.
 6. **Limits of the relock rule** (specification 13.5). A PPS edge during
    the relock reset is not counted, a missing PPS during a loss leaves the
-   tags after the relock one low, and a PPS edge within about 0.6 us after
+   tags after the relock one low (reference_loss_no_pps fails on it), and a
+   PPS edge within about 0.6 us after
    the release is acquired twice. The simulation has no delays, so an
    out-of-range clock corrupts nothing, and the relock cases show the rules
    that prevent damage (writes refused, frame values and second count
@@ -162,8 +163,10 @@ not built and weaknesses found by tests or by reasoning.
 7. **Slips the fill check does not see.** Clock slips that cancel between
    two markers, or that fall in the 24 slots between a marker's write and
    its decision, can leave a stream off without a flag (specification
-   6.5); the model refuses a runt or lost pulse within 80 slots of a PPS
-   edge; no planted fault has shown the RTL's fill check failing.
+   6.5). slip_before_decision fails on the second kind: its later maps run
+   two samples apart without a flag. The model refuses a runt or lost pulse
+   within 80 slots of a PPS edge other than between a marker's write and
+   its decision. No planted fault has shown the RTL's fill check failing.
 8. **A clock more than P/32 fast during a reference loss** still gives a
    short extra map, and a loss that starts within 32 slots after an
    expected edge can give one too (specification 6.3).
@@ -245,3 +248,9 @@ not built and weaknesses found by tests or by reasoning.
 21. **Synchronizer inputs.** `make sync-check` fails, because the relock
     level and both PLL lock levels leave mon_clk as decodes of several
     flip-flops (specification 12.3).
+22. **Markers that take part in no decision, and FAULTS after a reset.**
+    pps_outside_edges and pps_ringing fail, because every marker that a
+    front end writes restarts the marker-to-marker count, and a PPS edge
+    outside the window but before the decision re-maps both streams.
+    reset_ctrl fails, because FAULTS reads 0x1F after power-up and after a
+    ctrl reset while every clock is present.
