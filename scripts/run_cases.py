@@ -78,6 +78,11 @@ MEASURED_SECONDS = {
     "unit/pack":                         90,
     "unit/snap":                         23,
     "unit/pack_edges":                   21,
+    # measured later, on a lighter load (reset_ctrl took 249 s in the same run)
+    "directed/pps_outside_edges":       239,
+    "directed/reference_loss_no_pps":   215,
+    "directed/slip_before_decision":    175,
+    "directed/pps_ringing":             141,
 }
 CYCLES_PER_SECOND = 3300
 
