@@ -50,6 +50,7 @@ Other targets are listed in the following table.
 | `make pnr-seed SEED=n` | one seed; `FLOORPLAN` selects a plan of `syn/floorplan.py` (the column plan `1` by default), `ROUTE_SETTINGS` and `ROUTE_TIMEOUT` change the routing |
 | `make pnr-diagnostic SEED=n` | one seed with `--timing-allow-fail` |
 | `make crossings-check` | the routed-crossing check on the timing lines of run fK (`tests/cases/crossings/`), and on two copies that must fail (in CI) |
+| `make sync-check` | the first flip-flop of every two-flop synchronizer fed straight by a flip-flop of its source domain, on the elaborated RTL and on a copy with a planted decode that must fail (in CI; fails, see known issues) |
 | `make sim-long` | the `full_rate` case: two seconds of four tracks at 40 Msps with the design's frame (200 x 1000 blocks), every map compared, rates in `build/long/full_rate/rates.txt` (outside CI, about 8.8 h of simulation estimated at commit ee7bbd1) |
 | `make sim-long-speed` | the simulation speed of the -O2 model on one thread (`SPEED_THREADS` for others) |
 | `make sim-netlist` | the smoke case on the synthesized netlist (outside CI) |
@@ -161,8 +162,10 @@ not built and weaknesses found by tests or by reasoning.
 7. **Slips the fill check does not see.** Clock slips that cancel between
    two markers, or that fall in the 24 slots between a marker's write and
    its decision, can leave a stream off without a flag (specification
-   6.5); the model refuses a runt or lost pulse within 80 slots of a PPS
-   edge; no planted fault has shown the RTL's fill check failing.
+   6.5). slip_before_decision fails on the second kind: its later maps run
+   two samples apart without a flag. The model refuses a runt or lost pulse
+   within 80 slots of a PPS edge other than between a marker's write and
+   its decision. No planted fault has shown the RTL's fill check failing.
 8. **A clock more than P/32 fast during a reference loss** still gives a
    short extra map, and a loss that starts within 32 slots after an
    expected edge can give one too (specification 6.3).
@@ -238,3 +241,12 @@ not built and weaknesses found by tests or by reasoning.
     `route_clocks.py` copies whatever targets the placing run reported, so
     a clock without its FREQUENCY line would be timed at nextpnr's default.
     G3, G5, G6 and G9 (low) concern wording and a 50 ns threshold.
+21. **Synchronizer inputs.** `make sync-check` fails, because the relock
+    level and both PLL lock levels leave mon_clk as decodes of several
+    flip-flops (specification 12.3).
+22. **Markers that take part in no decision, and FAULTS after a reset.**
+    pps_outside_edges and pps_ringing fail, because every marker that a
+    front end writes restarts the marker-to-marker count, and a PPS edge
+    outside the window but before the decision re-maps both streams.
+    reset_ctrl fails, because FAULTS reads 0x1F after power-up and after a
+    ctrl reset while every clock is present.
