@@ -84,7 +84,7 @@ cases:
 	done
 
 SRAM_TESTS := sram_steady sram_window_step_down sram_window_jump sram_steer_restart sram_read_late_phase \
-              sram_read_bunching sram_late_response_lap sram_clock_hold_low sram_credit_stall \
+              sram_read_bunching sram_window_step_in_group sram_late_response_lap sram_clock_hold_low sram_credit_stall \
               sram_turnaround sram_write_overflow sram_reset_sram_mid_traffic \
               sram_reset_corr_mid_traffic sram_reset_both sram_nobl_forward \
               sram_lost_response sram_clock_short_stop
@@ -266,7 +266,9 @@ sim-netlist: synth
 mutants:
 	python3 scripts/mutants.py run
 
-SRAM_PASSING := $(filter-out sram_reset_%,$(SRAM_TESTS))
+# the SRAM tests listed as misses fail on an unmodified copy too
+SRAM_MISSES  := $(patsubst unit/sram/%,%,$(filter unit/sram/%,$(shell cut -d, -f1 tests/known_misses.csv)))
+SRAM_PASSING := $(filter-out sram_reset_% $(SRAM_MISSES),$(SRAM_TESTS))
 
 # cheapest first, because the first check that fails ends the run
 mutant-check-rtl:

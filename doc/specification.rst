@@ -2662,11 +2662,12 @@ yet.
      - pass (29,415 checks, Verilator and Icarus)
    * - tb/unit/sram
      - R5, D2 to D5
-     - 14 tests: every line sample against the reference, the 106-cycle
+     - 18 tests: every line sample against the reference, the 106-cycle
        latency, the SRAM pin rules, drops and per-second counts, the
-       counterexamples C1 to C3, resets of either domain in mid-traffic
-     - 10 pass; sram_clock_hold_low and the three reset tests fail and are
-       listed misses
+       counterexamples C1 to C3, resets of either domain in mid-traffic,
+       four readers each needing three words in one slot group
+     - 17 pass; sram_window_step_in_group fails (a word lost) and is a
+       listed miss
    * - Murphi models (``make model``)
      - D2 to D4
      - ordering, data, credit, resets and deadlock of section 7, with 22

@@ -57,6 +57,7 @@ all_tests=(
   sram_steer_restart
   sram_read_late_phase
   sram_read_bunching
+  sram_window_step_in_group
   sram_late_response_lap
   sram_clock_hold_low
   sram_turnaround

@@ -523,7 +523,7 @@ module sram_unit_check
   int       second;
   bit       report_due;
   path_status_t [3:0] held_status;
-  longint   output_slots, line_valid_count, line_invalid_count, groups_two_words;
+  longint   output_slots, line_valid_count, line_invalid_count, groups_two_words, groups_three_words;
   longint   run_starts [4];
   longint   start_group;
 
@@ -538,6 +538,7 @@ module sram_unit_check
     line_valid_count   = 0;
     line_invalid_count = 0;
     groups_two_words   = 0;
+    groups_three_words = 0;
     start_group        = -1;
     for (int t = 0; t < 4; t++) begin
       seen_line_invalid[0][t] = 0;
@@ -571,7 +572,7 @@ module sram_unit_check
     int      k;
     longint  word, group;
     sample_t got, wanted, refl;
-    bit      all_two, lossy;
+    bit      all_two, all_three, lossy;
     logic [1:0] class_of [4];
     path_status_t status;
 
@@ -671,9 +672,14 @@ module sram_unit_check
       settle_old_reads(t);
     end
 
-    all_two = 1'b1;
-    for (int t = 0; t < 4; t++) if (run_starts[t] < 2) all_two = 1'b0;
+    all_two   = 1'b1;
+    all_three = 1'b1;
+    for (int t = 0; t < 4; t++) begin
+      if (run_starts[t] < 2) all_two = 1'b0;
+      if (run_starts[t] < 3) all_three = 1'b0;
+    end
     if (all_two && (exp_slot[k] & 3) == 3) groups_two_words++;
+    if (all_three && (exp_slot[k] & 3) == 3) groups_three_words++;
   endtask
 
   always @(posedge corr_clk) begin

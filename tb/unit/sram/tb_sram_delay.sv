@@ -611,6 +611,27 @@ module tb_sram_delay;
     require(most_read_fill > 4, $sformatf("read queue holding more than one group's reads (%0d)", most_read_fill));
   endtask
 
+  // ---------------------------------------------------------------- three new words inside a group
+  // Interval starts fall on a group's third slot and every window steps by
+  // 2 modulo 4, with the old window 1 modulo 4 at every other boundary.
+  // There the old interval's last slot opens a word at lane 0 and the new
+  // interval's first two slots open two more, so each reader needs three
+  // words in the group's last three slots.
+  task automatic test_window_step_in_group();
+    set_frame(8, 2, 1002);
+    window_base = '{4001, 5001, 1001, 2001};
+    for (int i = 1; i <= 12; i++) begin
+      plan(i, 0, 4001 - 18 * i);
+      plan(i, 1, 5001 - 22 * i);
+      plan(i, 2, 1001 + 14 * i);
+      plan(i, 3, 2001 + 26 * i);
+    end
+    power_up();
+    wait_slot(interval_start(13));
+    quiet_tail();
+    require(check.groups_three_words > 0, "a group in which all four readers need three words");
+  endtask
+
   // ---------------------------------------------------------------- C1: late responses
   // The ring cannot be shortened, so a response late by a whole lap cannot
   // be made here. Instead sram_clk stutters past the prefetch while every
@@ -984,6 +1005,7 @@ module tb_sram_delay;
         else if (test_name == "sram_steer_restart") test_steer_restart();
         else if (test_name == "sram_read_late_phase") test_read_late_phase();
         else if (test_name == "sram_read_bunching") test_read_bunching();
+        else if (test_name == "sram_window_step_in_group") test_window_step_in_group();
         else if (test_name == "sram_late_response_lap") test_late_response_lap();
         else if (test_name == "sram_turnaround") test_turnaround();
         else if (test_name == "sram_clock_hold_low") test_clock_hold_low();
