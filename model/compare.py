@@ -15,7 +15,7 @@ from irc_model.case import Case
 from irc_model.faults import LOSS_SEEN_NS, RETURN_SEEN_NS
 from irc_model.hexio import read_words
 from irc_model.host import BOUNDARY_OFFSET
-from irc_model.maps import FLAG_ANY, FLAG_INVALID, FLAG_SATURATED, FLAG_SRAM_DROP, flag_names
+from irc_model.maps import FLAG_ANY, FLAG_INVALID, FLAG_SATURATED, FLAG_SRAM_DROP, HEADER_WORDS, flag_names
 from irc_model.snapshot import (CONTROL_ARMED, CONTROL_DONE, CONTROL_MISSED, REFLECTED_OFFSET, SNAP_SLOTS,
                                 SNAP_WORDS, first_index)
 
@@ -79,7 +79,9 @@ def check_variant(maps, output):
         path = output / map_file_name(track, tag)
         label = f"track {track} tag {tag}"
         compared = int(np.count_nonzero(care))
-        if compared < MAP_WORDS:
+        if compared == HEADER_WORDS:
+            label += " (header read)"
+        elif compared < MAP_WORDS:
             label += " (header only)"
         if not path.exists():
             lines.append((f"FAIL {label}: {path.name} missing", []))
@@ -91,6 +93,9 @@ def check_variant(maps, output):
             lines.append((f"FAIL {label}: {error}", []))
             failed += 1
             continue
+        # a short-lived map is read in its header alone
+        if len(got) == HEADER_WORDS and not care[HEADER_WORDS:].any():
+            got = np.concatenate([got, np.zeros(MAP_WORDS - HEADER_WORDS, dtype=got.dtype)])
         if len(got) != MAP_WORDS:
             lines.append((f"FAIL {label}: {len(got)} words, {MAP_WORDS} expected", []))
             failed += 1

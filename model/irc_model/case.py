@@ -16,7 +16,7 @@ from .faults import (FAULT_PLUSARGS, FaultPlan, fault_plusargs, flags_word, head
 from .hexio import pack_samples, read_words, unpack_samples, write_words
 from .host import (COH_BLOCKS_RANGE, SEC_INTERVALS_RANGE, TRACKS, Frame, format_timed_writes, format_writes,
                    frame_writes, model_writes, parse_timed_writes, parse_writes, timed_model_writes)
-from .maps import MAP_WORDS, AlignmentStatus, assemble
+from .maps import HEADER_WORDS, MAP_WORDS, AlignmentStatus, assemble
 from .markers import status_from_logs
 from .signal import TrackSignal, synthesize
 from .steering import SteeringModel
@@ -381,7 +381,7 @@ def expected_results(folder, workers=None, markers=None):
     probe = ReferenceModel(direct, reflected, writes, case.seconds, None, slot_ns)
     plan = FaultPlan(case, case.faults, [steering.windows for steering in probe.steering], writes)
     variants = plan.variants(None if markers is None else Path(markers))
-    view_direct, view_reflected, step_shift = plan.views(direct, reflected)
+    view_direct, view_reflected = plan.views(direct, reflected)
 
     runs = {}
 
@@ -399,7 +399,7 @@ def expected_results(folder, workers=None, markers=None):
     for variant in variants:
         maps = {}
         for second, second_plan in enumerate(variant.plans):
-            shift = step_shift if plan.step and second > plan.step[0] else 0
+            shift = plan.shift_of(second)
             up, down = variant.fields["up"][second], variant.fields["dn"][second]
             status = AlignmentStatus(
                 marker_count_direct=up.m2m or 0,
@@ -411,7 +411,7 @@ def expected_results(folder, workers=None, markers=None):
                 deviation_seconds_direct=up.count & 0xFF,
                 deviation_seconds_reflected=down.count & 0xFF,
             )
-            if second_plan.compare == "map":
+            if second_plan.compare in ("map", "brief"):
                 model = run_for(shift, variant.valid_from[second] - shift)
             else:
                 model = run_for(0, 0)
@@ -419,6 +419,9 @@ def expected_results(folder, workers=None, markers=None):
                 words = assemble(second + 1, track, model.frames[second], status,
                                  model.second_result(track, second))
                 care = FULL_CARE
+                if second_plan.compare == "brief":
+                    care = FULL_CARE.copy()
+                    care[HEADER_WORDS:] = 0
                 if second_plan.compare == "header":
                     flags, free = flags_word(second_plan.flags, second_plan.free)
                     words[2] = flags

@@ -18,6 +18,7 @@ from .markers import COUNT_LIMIT, DEVIATION_LIMIT, MARKER_LOGS, read_marker_log
 FRONT_ENDS = ("up", "dn")
 CLOCK_FLAGS = {"up": FLAG_UP_CLOCK, "dn": FLAG_DN_CLOCK}
 STREAM_NAMES = {"up": "direct", "dn": "reflected"}
+PPS_FLYWHEEL = 2
 PPS_OUTSIDE = 3
 PPS_REFERENCE = 4
 
@@ -50,6 +51,12 @@ FAULT_KEYS = {
 RESET_DOMAINS = ("fe_up", "fe_dn", "corr", "ctrl", "sram", "qspi")
 PLL_OUTPUTS = {"a": "120", "b": "133.33"}
 
+# A second whose PPS edge came before a reference or lock loss, but whose
+# last power pass the relock reset can still meet, must be delivered. The
+# specification (13.5) does not say whether bit for bit or as a second with
+# the loss (tags L to K - 1), so every outcome listed here is accepted.
+ENDED_BEFORE_LOSS = ("map", "loss")
+
 # PLL relock (13.5): writes are refused from about 0.1 us after LOCK falls
 # until the port sees ctrl ready after the relock reset. A write this close
 # to either end has no defined outcome.
@@ -65,7 +72,7 @@ FAULT_PLUSARGS = ("fe_up_stop_at_ns", "fe_up_stop_ns", "fe_dn_stop_at_ns", "fe_d
                   "fe_up_runt_at_ns", "fe_dn_runt_at_ns", "ref_stop_at_ns", "ref_stop_ns",
                   "pll_unlock_mhz", "pll_unlock_at_ns", "pll_unlock_ns", "pll_stop_mhz", "pll_stop_at_ns",
                   "pll_stop_ns", "pps_skip", "pps_step_second", "pps_step_ns", "reset_domain", "reset_at_ns",
-                  "reset_ns", "reset_after_ns", "reset_window_us", "map_tags", "pll_relock_mhz",
+                  "reset_ns", "reset_after_ns", "reset_window_us", "map_tags", "brief_tags", "pll_relock_mhz",
                   "pll_relock_at_ns", "pll_relock_ns", "pll_overshoot_pct", "pll_settle_ns")
 
 
@@ -141,6 +148,10 @@ def fault_plusargs(faults, case=None):
         elif fault.kind == "pps_step":
             lists.setdefault("pps_step_second", []).append(fault.second)
             lists.setdefault("pps_step_ns", []).append(fault.step_ns)
+            # After a late move the map of the second after the step is
+            # replaced within microseconds, so only its headers are read.
+            if fault.step_ns > 0:
+                lists.setdefault("brief_tags", []).append(fault.second + 1)
         elif fault.kind == "pll_relock":
             lists["pll_relock_mhz"] = [PLL_OUTPUTS[fault.pll]]
             lists.setdefault("pll_relock_at_ns", []).append(fault.at_ns)
@@ -167,6 +178,8 @@ class SecondPlan:
     A map second is compared word for word. A header second is compared
     only in its tag, sequence, track, PPS state, flags, frame words, window,
     Doppler and trailer, and in the marker-to-marker counts listed in m2m.
+    A brief second is a map second whose map is replaced too soon to be read
+    whole, so its header words alone are compared, word for word.
     """
 
     compare: str = "map"
@@ -231,6 +244,8 @@ class FaultPlan:
 
         self.starts = [s * self.period + REFLECTED_OFFSET for s in range(self.seconds + 1)]
         self.step = None
+        self.shift = 0
+        self.moved_second = None
         self.plans = [SecondPlan() for _ in range(self.seconds)]
         # markers judged other than by their deviation, by PPS edge: unwritten,
         # stale, reacquire, provisional, forced or unknown
@@ -238,6 +253,8 @@ class FaultPlan:
         self.slips = {front: [] for front in FRONT_ENDS}
         self.realigns = []
         self.choices = []
+        # seconds that ended before a loss and may be delivered either way
+        self.ended_before_loss = []
         self.touched = []
         self.losses = []
         self.restart = None
@@ -570,6 +587,7 @@ class FaultPlan:
             raise ValueError(f"the {what} returns in second {lost[-1]}, but marker {edge} ends second "
                              f"{decided}; the second between has no defined PPS state")
         self._header(lost, f"{what} lost from {start} to {end} ns, streams re-acquired at PPS {edge}")
+        self.ended_before_loss += [second for second in lost if self.pps_ns(second + 1) < start]
         for second in lost:
             plan = self.plans[second]
             plan.require(FLAG_REFERENCE, "REFERENCE: reference or PLL lock lost in the second (14.2)")
@@ -597,21 +615,46 @@ class FaultPlan:
         if abs(step - round(step)) > 1e-3:
             raise ValueError(f"pps_step of {fault.step_ns} ns is not a whole number of sample periods")
         step = round(step)
-        if not -self.period // 4 <= step <= -STEP_MIN_SLOTS:
-            raise ValueError(f"pps_step of {step} slots: only an earlier step of {STEP_MIN_SLOTS} slots to a "
-                             f"quarter second is modelled")
-        if not 1 <= edge <= self.seconds - 2:
+        late = step > 0
+        # A late move must cut the reflected timeline of the second after
+        # the flywheel boundary, not that of the second before it.
+        least = REFLECTED_OFFSET + EVENT_GUARD_SLOTS if late else STEP_MIN_SLOTS
+        if not least <= abs(step) <= self.period // 4:
+            raise ValueError(f"pps_step of {step} slots: only an earlier step of {STEP_MIN_SLOTS} slots or a later "
+                             f"one of {REFLECTED_OFFSET + EVENT_GUARD_SLOTS} slots, up to a quarter second, is "
+                             f"modelled")
+        if not 1 <= edge <= self.seconds - (3 if late else 2):
             raise ValueError(f"pps_step at edge {edge} leaves no compared second after the move")
         self.step = (edge, step)
-        for second in range(edge + 1, self.seconds + 1):
-            self.starts[second] += step
+
+        # An early edge moves the flywheel within the second that its
+        # boundary ends. A late one comes after the flywheel has ended that
+        # second, so the second after it ends on the flywheel too and the
+        # move cuts the one after that.
+        moved_second = edge + 1 if late else edge
+        self.shift = step - self.period if late else step
+        self.moved_second = moved_second
+        for second in range(moved_second + 1, self.seconds + 1):
+            self.starts[second] += self.shift
 
         before = self.plans[edge - 1]
         before.require(FLAG_PPS_MISSING, "PPS_MISSING: the flywheel sets the boundary after the step (14.2)")
-        before.pps_state = PPS_OUTSIDE
-        before.rules.append("PPS state 3 in the second after the step (14.2)")
-        moved = self.plans[edge]
-        self._header([edge], f"PPS {-step} slots early from edge {edge}, flywheel moved at edge {edge + 1}")
+        if late:
+            before.pps_state = PPS_FLYWHEEL
+            before.rules.append("PPS state 2: no edge before the decision (14.2, PPS missing)")
+            after = self.plans[edge]
+            after.compare = "brief"
+            after.rules.append("header read only: the map of the move replaces it within microseconds")
+            after.require(FLAG_PPS_MISSING, "PPS_MISSING: the flywheel sets the boundary after the late edge (14.2)")
+            after.pps_state = PPS_OUTSIDE
+            after.rules.append("PPS state 3 in the second after the step (14.2)")
+            self.open_counts.add(moved_second)
+        else:
+            before.pps_state = PPS_OUTSIDE
+            before.rules.append("PPS state 3 in the second after the step (14.2)")
+        moved = self.plans[moved_second]
+        direction = f"{step} slots late" if late else f"{-step} slots early"
+        self._header([moved_second], f"PPS {direction} from edge {edge}, flywheel moved at edge {edge + 1}")
         moved.require(FLAG_REACQUIRED, "REACQUIRED: the move re-acquires all streams (14.2)")
         moved.require(FLAG_PARTIAL, "PARTIAL: the move restarts the timeline (6.3, 14.2)")
         moved.require(FLAG_INVALID, "INVALID: direct reads older than the realignment (5.1)")
@@ -621,6 +664,17 @@ class FaultPlan:
             self.special[front][edge] = "stale"
             self.special[front][edge + 1] = "forced"
         self.realigns.append(Realign((edge + 1) * self.period + step))
+
+    def ending_edge(self, second):
+        """PPS edge whose marker ends a second, or None for a second that the
+        flywheel ends between a late stepped edge and the move."""
+        if self.step and self.step[1] > 0 and second >= self.step[0]:
+            return None if second == self.step[0] else second
+        return second + 1
+
+    def shift_of(self, second):
+        """Index shift of a map second's streams after a PPS step."""
+        return self.shift if self.step and second > self.moved_second else 0
 
     def _check_spans(self):
         # both front ends lost and set by one marker form one span
@@ -703,7 +757,8 @@ class FaultPlan:
         def refill(index):
             return sum(delta for at, delta in slips if mapping_from < at <= index)
 
-        for edge in range(1, self.seconds + 1):
+        last = max(edge for edge in map(self.ending_edge, range(self.seconds)) if edge is not None)
+        for edge in range(1, last + 1):
             kind = self.special[front].get(edge)
             index = by_edge.get(edge)
             expected = self.nominal_marker(edge)
@@ -745,16 +800,28 @@ class FaultPlan:
                 if deviation:
                     count += 1
                 fields.append(MarkerField(deviation, count, interval))
-        return fields
+
+        # fields by second: a second that no marker ends measures nothing
+        by_second = []
+        for second in range(self.seconds):
+            edge = self.ending_edge(second)
+            by_second.append(MarkerField(0, fields[second - 1].count, 0) if edge is None else fields[edge - 1])
+        return by_second
 
     # ------------------------------------------------------------ variants
     def variants(self, folder):
         positions = self.marker_positions(folder)
         variants = []
-        for picks in itertools.product(("confirm", "reacquire"), repeat=len(self.choices)):
+        outcomes = itertools.product(itertools.product(("confirm", "reacquire"), repeat=len(self.choices)),
+                                     itertools.product(ENDED_BEFORE_LOSS, repeat=len(self.ended_before_loss)))
+        for picks, endings in outcomes:
             chosen = dict(zip(self.choices, picks))
             plans = [SecondPlan(p.compare, p.flags, p.free, p.pps_state, dict(p.m2m), list(p.rules))
                      for p in self.plans]
+            for second, ending in zip(self.ended_before_loss, endings):
+                if ending == "map":
+                    plans[second] = SecondPlan(rules=["bit for bit: the second ended at its PPS edge before the "
+                                                      "loss (13.5)"])
             for (front, edge), pick in chosen.items():
                 plan = plans[edge - 1]
                 if pick == "reacquire":
@@ -777,23 +844,24 @@ class FaultPlan:
                 taken = [r.index for r in self.realigns if not r.choice or chosen[r.choice[0]] == r.choice[1]]
                 applied = [index for index in taken if index <= first_read]
                 inside = [index for index in taken if first_read < index < self.starts[second + 1]]
-                if inside and plans[second].compare == "map":
+                if inside and plans[second].compare != "header":
                     raise ValueError(f"second {second} is compared as a whole map across a realignment")
                 valid_from.append(max(applied, default=0))
-            label = ", ".join(f"marker {edge} of fe_{front} {pick}s" for (front, edge), pick in chosen.items())
+            label = ", ".join([f"marker {edge} of fe_{front} {pick}s" for (front, edge), pick in chosen.items()]
+                              + [f"tag {second + 1} " + ("bit for bit" if ending == "map" else "with the loss")
+                                 for second, ending in zip(self.ended_before_loss, endings)])
             variants.append(Variant(label or "single outcome", plans, valid_from, fields))
         return variants
 
     # ------------------------------------------------------------ streams
     def views(self, direct, reflected):
-        """Aligned beams of map seconds with the PPS step shift.
+        """Aligned beams of map seconds, before the PPS step shift (shift_of).
 
         A slip is re-mapped at the next marker, and the seconds before that
         marker are compared in their header alone, so every map second sees
         the captured samples on their own indices.
         """
-        shift = self.step[1] if self.step else 0
-        return direct, reflected, shift
+        return direct, reflected
 
 
 def served_writes(case, faults, writes):

@@ -186,7 +186,7 @@ def test_runt_is_remapped_at_the_next_marker(tmp_path):
 
     # the map seconds see every captured sample on its own index
     beam = Beam(np.arange(10000) % 7, np.zeros(10000))
-    direct, _, _ = plan.views([beam], [])
+    direct, _ = plan.views([beam], [])
     assert direct[0] is beam
 
     # a marker log with a further slip is not explained by the case
@@ -302,6 +302,23 @@ def test_reference_loss_flags_every_second_of_the_loss(tmp_path):
                           seconds=6, rate=6554))
 
 
+def test_loss_just_after_a_pps_edge_leaves_that_second_open_between_two_outcomes(tmp_path):
+    folder = make_case(tmp_path / "after", [{"kind": "reference_stop", "at_ns": 163000, "length_ns": 2000}])
+    plan = plan_of(folder)
+    assert plan.ended_before_loss == [1]
+    kept, lost = plan.variants(None)
+    assert kept.label == "tag 2 bit for bit" and lost.label == "tag 2 with the loss"
+    assert kept.plans[1].compare == "map" and kept.plans[1].flags == 0 and kept.plans[1].pps_state == 1
+    assert lost.plans[1].compare == "header" and lost.plans[1].flags == bits(FLAG_REFERENCE)
+    for variant in (kept, lost):
+        assert variant.plans[2].flags == bits(FLAG_REFERENCE, FLAG_REACQUIRED, FLAG_INVALID)
+        assert variant.plans[3].compare == "map"
+
+    # a loss that begins before the edge leaves no choice
+    assert plan_of(make_case(tmp_path / "before", [{"kind": "reference_stop", "at_ns": 150000,
+                                                    "length_ns": 15000}])).ended_before_loss == []
+
+
 def test_pps_step_moves_the_flywheel_at_the_second_stepped_edge(tmp_path):
     folder = make_case(tmp_path / "step", [{"kind": "pps_step", "second": 2, "step_ns": -10000}], seconds=5)
     plan = plan_of(folder)
@@ -318,6 +335,28 @@ def test_pps_step_moves_the_flywheel_at_the_second_stepped_edge(tmp_path):
     write_logs(logs, [s * PERIOD for s in range(6)], [s * PERIOD for s in range(6)])
     with pytest.raises(ValueError, match="the PPS step did not reach the pins"):
         plan.variants(logs)
+
+
+def test_late_pps_step_leaves_two_flywheel_seconds_before_the_move(tmp_path):
+    folder = make_case(tmp_path / "late", [{"kind": "pps_step", "second": 2, "step_ns": 16000}], seconds=6)
+    plan = plan_of(folder)
+    variant, = plan.variants(None)
+    assert [p.compare for p in variant.plans] == ["map", "map", "brief", "header", "map", "map"]
+    assert variant.plans[1].flags == bits(FLAG_PPS_MISSING) and variant.plans[1].pps_state == 2
+    assert variant.plans[2].flags == bits(FLAG_PPS_MISSING) and variant.plans[2].pps_state == 3
+    assert variant.plans[3].flags == bits(FLAG_REACQUIRED, FLAG_PARTIAL, FLAG_INVALID)
+    assert variant.plans[3].pps_state == 3 and variant.plans[3].m2m == {"up": None, "dn": None}
+    assert variant.fields["up"][2].m2m == 0 and variant.fields["up"][4].m2m == PERIOD
+    assert variant.valid_from[4] == 3 * PERIOD + 640
+    assert plan.shift_of(3) == 0 and plan.shift_of(4) == 640 - PERIOD
+    assert plan.starts[4] - plan.starts[3] == 640
+
+    assert ("brief_tags", "3") in fault_plusargs(plan.faults)
+
+    with pytest.raises(ValueError, match="no compared second after the move"):
+        plan_of(make_case(tmp_path / "end", [{"kind": "pps_step", "second": 3, "step_ns": 16000}], seconds=5))
+    with pytest.raises(ValueError, match="a later one of 592 slots"):
+        plan_of(make_case(tmp_path / "short", [{"kind": "pps_step", "second": 2, "step_ns": 10000}], seconds=6))
 
 
 # ---------------------------------------------------------------- comparison

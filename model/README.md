@@ -130,7 +130,9 @@ header only (a header second), the flags of header word 2 that must be set,
 the flags whose value the specification leaves open, the PPS state, and the
 aligned streams that the map seconds see. A header second is compared in
 words 0, 1, 2 and 10 to 15, in the trailer, and in words 8 and 9 where the
-rules fix the marker-to-marker count. Every other flag of word 2 must be
+rules fix the marker-to-marker count. A brief second is a map second whose
+map the next one replaces within microseconds, so the testbench reads its 16
+header words alone and they are compared word for word. Every other flag of word 2 must be
 clear unless the following table leaves it open, so SRAM_DROP and SATURATED
 stay clear outside a reference loss. The power shifts of the committed fault
 cases leave the largest bin about eight times below 2^32.
@@ -145,8 +147,9 @@ ends at B + 512.
 | `fe_stop` up to 200 ns (gap) | 14.2 short gap, 6.2 | header second that ends at the next marker: REACQUIRED, NOT_LOCKED, INVALID; marker-to-marker count P minus the lost samples |
 | `fe_stop` of 1 us or more (loss) | 14.2 clock lost, 6.2, 13.2 | UP_CLOCK or DN_CLOCK in every second with the loss; NOT_LOCKED from the loss to the provisional target; INVALID in every second that holds a lost sample; PROVISIONAL from the return to the next marker's decision; header seconds up to that decision; a marker-to-marker count of 0 for a marker missed or first after the reset |
 | `fe_runt` | 14.2 runt edge, 6.2 | no flag; the stream repeats the sample on the bus at the runt, every later marker deviates by +1 and is counted, and the next marker-to-marker count is P + 1 |
-| `reference_stop` | 14.2 reference lost, 6.3 | header seconds from the loss to the first PPS after lock returns; REFERENCE and PPS state 4 in every second with the loss; REACQUIRED and INVALID in the second that this PPS ends; NOT_LOCKED, REACQUIRED, MARKER_MISS, PPS_MISSING, PARTIAL, INVALID, SRAM_DROP and SATURATED open during the loss |
-| `pps_step` | 14.2 PPS step, 6.3 | PPS_MISSING and state 3 in the second that the flywheel ends after the first stepped edge (a map second, marker-to-marker counts 0); REACQUIRED, PARTIAL, INVALID and state 3 in the second of the move (header); later seconds start P slots after the moved marker |
+| `reference_stop` | 14.2 reference lost, 6.3, 13.5 | header seconds from the loss to the first PPS after lock returns; REFERENCE and PPS state 4 in every second with the loss; REACQUIRED and INVALID in the second that this PPS ends; NOT_LOCKED, REACQUIRED, MARKER_MISS, PPS_MISSING, PARTIAL, INVALID, SRAM_DROP and SATURATED open during the loss; a second whose PPS edge came before the loss starts is either a map second or a second with the loss (two variants, `ENDED_BEFORE_LOSS` in `faults.py`) |
+| `pps_step`, earlier | 14.2 PPS step, 6.3 | PPS_MISSING and state 3 in the second that the flywheel ends after the first stepped edge (a map second, marker-to-marker counts 0); REACQUIRED, PARTIAL, INVALID and state 3 in the second of the move (header); later seconds start P slots after the moved marker |
+| `pps_step`, later | 14.2 PPS step and PPS missing, 6.3 | PPS_MISSING and state 2 in the second that the first stepped edge misses (a map second); PPS_MISSING and state 3 in the next, which the flywheel ends too (a brief second); REACQUIRED, PARTIAL, INVALID and state 3 in the second that the move cuts (header, marker-to-marker counts open); later seconds start P slots after the moved marker, each ended by the marker of the edge before its tag |
 
 Where the specification leaves a choice, the model reads it as follows.
 
@@ -167,7 +170,9 @@ Where the specification leaves a choice, the model reads it as follows.
 5. The second that a reference loss ends by re-acquiring every stream is a
    second with the loss, so it reports PPS state 4.
 6. "The second after the step" of a PPS step is the second that ends at the
-   flywheel boundary following the first stepped edge.
+   flywheel boundary following the first stepped edge. A later step moves
+   the flywheel only at least 592 slots after that boundary, so the move
+   cuts the reflected timeline of the second after it.
 
 A provisional alignment is right to within one sample, so the marker after it
 either confirms it or corrects it. The model gives both outcomes as variants:
@@ -264,9 +269,7 @@ must not place a fault through `testbench` as well.
 | `reference_stop` | `at_ns`, `length_ns`                | `ref_stop_at_ns`, `ref_stop_ns`            |
 | `pps_step`       | `second` (first stepped edge), `step_ns` (negative is earlier) | `pps_step_second`, `pps_step_ns` |
 
-The PPS source of the testbench does not take `pps_step_second` and
-`pps_step_ns` yet, so a PPS-step case fails: the model finds no step in the
-marker logs and refuses to compare.
+A later PPS step also writes `brief_tags`, the tag of its brief second.
 
 Two entries with the same `second` give two commits in one second, and only
 the later is used. A timed entry says only when its commit is issued. The
