@@ -123,6 +123,7 @@ module tb_top;
   localparam logic [31:0] VERSION_VALUE  = 32'h0001_0000;
   localparam int          MAP_LENGTH     = 2080;
   localparam int          TRAILER        = 2064;
+  localparam int          HEADER_LENGTH  = 16;
 
   localparam int STATUS_READY         = 0;
   localparam int STATUS_REFUSED       = 1;
@@ -1059,7 +1060,7 @@ module tb_top;
   // ---------------------------------------------------------------- maps
   int maps_read = 0;
 
-  task automatic save_map(input int track, input logic [31:0] tag);
+  task automatic save_map(input int track, input logic [31:0] tag, input int length = MAP_LENGTH);
     integer file;
     string  name;
     name = $sformatf("%s/map_t%0d_tag%0d.hex", out_dir, track, tag);
@@ -1068,7 +1069,7 @@ module tb_top;
       tb_error("tb", {"cannot write ", name});
       return;
     end
-    for (int i = 0; i < MAP_LENGTH; i++) $fdisplay(file, "%08h", host.buffer[i]);
+    for (int i = 0; i < length; i++) $fdisplay(file, "%08h", host.buffer[i]);
     $fclose(file);
     maps_read++;
   endtask
@@ -1077,8 +1078,14 @@ module tb_top;
   // for a case whose tags restart; the maps are still saved by second.
   string map_tags;
 
+  // +brief_tags lists tags whose maps the next map replaces within
+  // microseconds, after a late PPS move. Only their headers can be read,
+  // and each such tag moves the tags of the later seconds one ahead.
+  string brief_tags;
+  int    tags_ahead = 0;
+
   function automatic int expected_tag(input int second);
-    if (map_tags == "") return second;
+    if (map_tags == "") return second + tags_ahead;
     if (second > list_count(map_tags)) begin
       tb_error("tb", $sformatf("+map_tags gives no tag for second %0d", second));
       return second;
@@ -1094,6 +1101,29 @@ module tb_top;
     tag       = expected_tag(second);
     read_time = 4.0 * host.frame_time(2 + 6 + 16 + 2 + 8 * MAP_LENGTH) + 20000.0;
     deadline  = pps_edge_time(second + 1) - read_time;
+
+    // headers of a short-lived map, read as soon as MAP_SECOND shows it
+    if (list_has(brief_tags, tag)) begin
+      forever begin
+        read_register(REG_MAP_SECOND, value);
+        if (value >= 32'(tag) || $realtime > deadline) break;
+        #(1000.0);
+      end
+      if (value != 32'(tag))
+        tb_error("tb", $sformatf("MAP_SECOND is %0d where the short-lived tag %0d was expected", value, tag));
+      else
+        for (int track = 0; track < 4; track++) begin
+          logic [7:0] status;
+          read_words(MAP_BASE + 24'(track) * 24'h1000, HEADER_LENGTH, $sformatf("header %0d", track), status);
+          if (status[STATUS_REFUSED] || !status[STATUS_READY] || host.buffer[0] !== 32'(tag))
+            tb_error("tb", $sformatf("header %0d of tag %0d: status %02h, tag %0d", track, tag, status,
+                                     host.buffer[0]));
+          save_map(track, 32'(tag), HEADER_LENGTH);
+        end
+      tags_ahead++;
+      tag++;
+    end
+
     forever begin
       read_register(REG_MAP_SECOND, value);
       if (map_tags == "" ? value >= 32'(tag) : value == 32'(tag)) break;
@@ -1163,6 +1193,7 @@ module tb_top;
     fault_poll     = plus_int("fault_poll", 0) != 0;
     cut_times      = plus_string("cut_frame_at_ns", "");
     map_tags       = plus_string("map_tags", "");
+    brief_tags     = plus_string("brief_tags", "");
     snap_steps     = plus_string("snap_steps", "");
     read_checks    = plus_string("read_checks", "");
     if (snap_steps != "") snap_log = $fopen({out_dir, "/snapshot_log.txt"}, "w");
@@ -1215,7 +1246,7 @@ module tb_top;
       if ($realtime > pps_edge_time(second) + 20000.0 && writes_in(second) > 0)
         tb_error("tb", $sformatf("writes of second %0d ended %0.3f us after the PPS", second,
                                  ($realtime - pps_edge_time(second)) / 1000.0));
-      if (second >= 1) read_maps(second);
+      if (second >= 1 && second <= seconds - list_count(brief_tags)) read_maps(second);
       timed_writes(second);
       if (snap_steps != "") begin
         snap_second = second;
