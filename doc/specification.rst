@@ -2599,6 +2599,14 @@ yet.
      - window steps of +1 and -1, a jump of 3,333 and back, rates of
        +/-0.75 per interval
      - pass
+   * - directed/window_step_in_group
+     - --
+     - the first boundary 2 slots into its slot group and windows stepping
+       by -18, -22, +14 and +26 per interval, so that at every other
+       interval boundary each reader needs three new words in one group:
+       every map bit for bit
+     - listed miss: track 3 loses one word at every such boundary (word 3
+       = 80 and INVALID in tag 2)
    * - directed/falling_delay
      - S2, D3
      - window start falling by 1, 3, 0.5 and an accelerating rate per
@@ -2640,6 +2648,13 @@ yet.
      - PPS stepped 100 us earlier: PPS_MISSING and state 3, then the move
        of the flywheel with REACQUIRED and PARTIAL
      - pass
+   * - directed/pps_step_late
+     - --
+     - PPS 25 us later from edge 3 on: PPS_MISSING and state 2, then
+       PPS_MISSING and state 3 in the second that the flywheel also ends,
+       whose headers are read as soon as MAP_SECOND shows it, then the
+       move with REACQUIRED and PARTIAL, MAP_SECOND stepping by one
+     - listed miss: MAP_SECOND goes from 3 to 5 and tag 4 never appears
    * - directed/reference_loss
      - R6
      - reference stopped for 4.8 ms with the PLL model 1% fast: one map
@@ -2649,6 +2664,13 @@ yet.
      - R6
      - the same with the PLL model 1% slow
      - pass
+   * - directed/relock_after_pps, directed/relock_after_pps_long
+     - --
+     - the relock reset 20 us after PPS edge 2 (a 2 us reference stop),
+       and 17.8 us after PPS edge 4 (a stop of 2.4 ms): the map of the
+       second that the edge ended delivered, bit for bit or as a second
+       with the loss, and one map per PPS edge through the loss
+     - listed miss: that map never appears and MAP_SECOND skips its tag
    * - first frame
      - R4
      - the first QSPI frame after power-up returns CORR_RESET and

@@ -43,7 +43,10 @@ MISSES = "tests/known_misses.csv"
 
 # Wall seconds of each job on the coverage model, two jobs at a time on
 # this machine (tb/README.rst section 6.4), to start the longest jobs first.
-# A case not listed is estimated from its seconds and frame.
+# A case not listed is estimated from its seconds and frame. The four
+# cases window_step_in_group, pps_step_late, relock_after_pps and
+# relock_after_pps_long ran on a quieter machine, and their times are
+# scaled by 2.1, the ratio of pps_step and reference_loss in the same run.
 MEASURED_SECONDS = {
     "directed/snap_fe_stop":            667,
     "directed/reset_corr":              647,
@@ -63,7 +66,10 @@ MEASURED_SECONDS = {
     "directed/pps_at_sample_edge":      430,
     "directed/fe_dn_return_after_pps":  420,
     "directed/pps_step":                419,
+    "directed/relock_after_pps_long":   405,
     "directed/snap_missed":             392,
+    "directed/pps_step_late":           365,
+    "directed/relock_after_pps":        365,
     "main_path":                        361,
     "directed/fe_up_stop":              356,
     "directed/fe_up_runt":              346,
@@ -75,6 +81,7 @@ MEASURED_SECONDS = {
     "directed/delay_steps":             251,
     "directed/falling_delay":           245,
     "unit/sram":                        202,
+    "directed/window_step_in_group":    191,
     "unit/pack":                         90,
     "unit/snap":                         23,
     "unit/pack_edges":                   21,

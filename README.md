@@ -241,3 +241,21 @@ not built and weaknesses found by tests or by reasoning.
     `route_clocks.py` copies whatever targets the placing run reported, so
     a clock without its FREQUENCY line would be timed at nextpnr's default.
     G3, G5, G6 and G9 (low) concern wording and a 50 ns threshold.
+21. **A window step inside a slot group loses an SRAM word.** When an
+    interval boundary falls 2 or 3 slots into its group, a step of 4m + 2
+    samples up, or 4m - 2 down with m of 2 or more, needs three new words
+    in consecutive slots. The reader's two-entry request buffer refuses the
+    third, so that word is never read and its four samples are invalid
+    (directed/window_step_in_group and the SRAM unit test
+    sram_window_step_in_group fail, specification 7.1).
+22. **A relock reset soon after a PPS edge loses that second's map.** The
+    relock reset clears the track DSPs' request queues and power pass
+    while the last interval of the second that the edge ended waits for
+    its pass, so that map never appears and MAP_SECOND skips its tag
+    (directed/relock_after_pps and relock_after_pps_long fail,
+    specification 13.5).
+23. **A late PPS move within a power pass loses the flywheel's map.** A
+    PPS that comes 20 to 35 us late from one edge on moves the flywheel
+    while the last pass of the second that the flywheel ended still runs.
+    The restart aborts that pass and the map of that tag never appears
+    (directed/pps_step_late fails, specification 14.2 and 9.3).

@@ -374,6 +374,9 @@ compared word for word.
 | `fe_up_stop`             | 5       | fe_up stops for 100 us in second 2                      | 3                |
 | `fe_dn_return_after_pps` | 6       | fe_dn stops 95 us before PPS edge 3, returns 5 us after | 3, 4             |
 | `pps_step`               | 6       | PPS 100 us earlier from edge 3                          | 4                |
+| `pps_step_late`          | 6       | PPS 25 us later from edge 3                             | 5 (4 brief)      |
+| `relock_after_pps`       | 4       | reference stops for 2 us from 3 us after PPS edge 2     | 3 (2 either)     |
+| `relock_after_pps_long`  | 6       | reference stops from 800 us after PPS edge 2 to 2.8 us after PPS edge 4 | 3 to 5 |
 | `reference_loss`         | 8       | reference stops for 4.8 ms, PLL model 1% fast           | 3 to 6           |
 | `reference_loss_slow`    | 8       | the same stop with the PLL model 1% slow                | 3 to 6           |
 
