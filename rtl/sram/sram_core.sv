@@ -286,8 +286,10 @@ module sram_core
   // moves into a push register. A group's write entry goes into its queue at
   // least two cycles before any read pushed after it, so the controller
   // never sees the read first. A request that finds the read queue full
-  // waits, and a reader whose buffer is full refuses its next request.
-  logic        push_open;
+  // waits.
+  logic        push_open, push_open_next;
+  logic        push_held_next;
+  logic [3:0]  push_free, push_open_track;
   logic [3:0]  turn_track;
   logic [19:0] turn_request;
   logic        grant;
@@ -299,18 +301,35 @@ module sram_core
   // A held request moves on outside the blackout of a write group's two
   // cycles and with room in the read queue. The room is registered, so it
   // leaves room for the push of the current cycle, and the blackout is
-  // registered with it, so each reader's issue comes from registers alone.
+  // registered with it.
+  assign push_open_next = ready && read_space > 5'd1 && !group_end
+                          && !(direct_strobe && direct_slot[1:0] == 2'd3);
+
   always_ff @(posedge corr_clk or posedge corr_rst[0])
     if (corr_rst[0]) push_open <= 1'b0;
-    else             push_open <= ready && read_space > 5'd1 && !group_end
-                                  && !(direct_strobe && direct_slot[1:0] == 2'd3);
+    else             push_open <= push_open_next;
 
   assign read_push = push_held && push_open;
   assign grant     = |request_issue;
 
+  // Each reader has its own copies of the push register's state, so that
+  // its issue is one LUT on registers and the request buffer's enables
+  // behind it stay two deep.
+  assign push_held_next = ready && (grant || (push_held && !read_push));
+
   for (genvar track = 0; track < 4; track++) begin : g_issue
+    (* keep *)
+    always_ff @(posedge corr_clk or posedge corr_rst[0])
+      if (corr_rst[0]) begin
+        push_free[track]       <= 1'b1;
+        push_open_track[track] <= 1'b0;
+      end else begin
+        push_free[track]       <= !push_held_next;
+        push_open_track[track] <= push_open_next;
+      end
+
     assign request_issue[track] = turn_track[track] && request_valid[track]
-                                  && (!push_held || push_open);
+                                  && (push_free[track] || push_open_track[track]);
   end
 
   // The scan runs from the release edge of corr_rst_n itself, so its phase
@@ -322,10 +341,8 @@ module sram_core
     else           turn_track <= {turn_track[2:0], turn_track[3]};
 
   always_ff @(posedge corr_clk or posedge corr_rst[0])
-    if (corr_rst[0])     push_held <= 1'b0;
-    else if (!ready)     push_held <= 1'b0;
-    else if (grant)      push_held <= 1'b1;
-    else if (read_push)  push_held <= 1'b0;
+    if (corr_rst[0]) push_held <= 1'b0;
+    else             push_held <= push_held_next;
 
   always_comb begin
     turn_request = '0;

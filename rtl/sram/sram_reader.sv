@@ -49,7 +49,8 @@ module sram_reader
   output logic                line_invalid
 );
 
-  localparam int ENTRIES = 2 ** ENTRY_LOG2;
+  localparam int ENTRIES  = 2 ** ENTRY_LOG2;
+  localparam int REQUESTS = 4;
 
   typedef logic [ENTRY_LOG2:0] pointer_t;
 
@@ -103,10 +104,10 @@ module sram_reader
     end
 
   // ---------------------------------------------------------------- entry allocation
-  // A slot reuses the word of the slot before it or asks for a new one, so
-  // a window step costs at most two new words in its first slot group. The
-  // allocation is decided into a register, because it selects the request
-  // buffer's input.
+  // A slot reuses the word of the slot before it or asks for a new one. A
+  // window step inside a slot group can ask in three slots in a row, and two
+  // interval starts within the slot line in four. The allocation is decided
+  // into a register, because it selects the request buffer's input.
   logic        hit_strobe;
   logic [17:0] hit_addr, last_addr;
   logic [1:0]  hit_lane;
@@ -115,7 +116,7 @@ module sram_reader
   pointer_t    last_entry;
   pointer_t    alloc_ptr;
   logic        allocate, issue, request_new;
-  logic [1:0]  buffer_used;
+  logic [REQUESTS-1:0] buffer_used;
 
   // The word compare is kept as nine two-bit compares, because synthesis
   // otherwise chains it six LUTs deep.
@@ -141,7 +142,7 @@ module sram_reader
       hit_valid <= stage_valid;
     end
 
-  assign issue       = path_ready && !buffer_used[1];
+  assign issue       = path_ready && !buffer_used[REQUESTS-1];
   assign request_new = allocate && issue;
 
   always_ff @(posedge clk or posedge rst)
@@ -172,8 +173,7 @@ module sram_reader
       last_addr <= hit_addr;
   end
 
-  // A request that finds its buffer full is refused at allocation, and every
-  // issued request joins the list of requests awaiting a word.
+  // Every issued request joins the list of requests awaiting a word.
   logic [ENTRY_LOG2:0] list_head, list_tail;
   logic [22:0]         await_list [ENTRIES];
 
@@ -182,34 +182,53 @@ module sram_reader
       await_list[list_tail[ENTRY_LOG2-1:0]] <= {alloc_ptr, hit_addr};
 
   // ---------------------------------------------------------------- request buffer
-  logic [1:0][17:0] buffer_addr;
+  // Every request is written into a ring of REQUESTS entries, and the oldest
+  // is copied into the head register that the scan reads. The head loads
+  // either the new address or the entry after it in the ring, chosen by the
+  // fill alone, so both enables and data are two LUTs deep. A request that
+  // finds the buffer full is refused.
+  logic [REQUESTS-1:0][17:0] buffer_addr;
+  logic [REQUESTS-1:0]       write_slot, next_slot;
+  logic [17:0]               head_addr, next_addr;
 
   assign request_valid = buffer_used[0];
-  assign request_addr  = buffer_addr[0];
+  assign request_addr  = head_addr;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)
+    if (rst) begin
       buffer_used <= '0;
-    else if (!path_ready)
+      write_slot  <= REQUESTS'(1);
+      next_slot   <= REQUESTS'(2);
+    end else if (!path_ready) begin
       buffer_used <= '0;
-    else
+      next_slot   <= {write_slot[REQUESTS-2:0], write_slot[REQUESTS-1]};
+    end else begin
       case ({request_new, request_issue})
-        2'b01:   buffer_used <= {1'b0, buffer_used[1]};
-        2'b10:   buffer_used <= {buffer_used[0], 1'b1};
+        2'b01:   buffer_used <= buffer_used >> 1;
+        2'b10:   buffer_used <= {buffer_used[REQUESTS-2:0], 1'b1};
         default: ;
       endcase
-
-  // A new request goes to entry 0 when the buffer is empty or entry 0
-  // leaves in the same cycle, else to entry 1. An issue always finds entry
-  // 0 full, and a new request always finds entry 1 free, so entry 0 takes
-  // either the new address or entry 1.
-  always_ff @(posedge clk)
-    if (path_ready) begin
-      if (request_issue || (request_new && !buffer_used[0]))
-        buffer_addr[0] <= request_new ? hit_addr : buffer_addr[1];
-      if (request_new && buffer_used[0])
-        buffer_addr[1] <= hit_addr;
+      if (request_new)
+        write_slot <= {write_slot[REQUESTS-2:0], write_slot[REQUESTS-1]};
+      if (request_issue)
+        next_slot <= {next_slot[REQUESTS-2:0], next_slot[REQUESTS-1]};
     end
+
+  always_ff @(posedge clk)
+    for (int entry = 0; entry < REQUESTS; entry++)
+      if (allocate && !buffer_used[REQUESTS-1] && write_slot[entry])
+        buffer_addr[entry] <= hit_addr;
+
+  always_comb begin
+    next_addr = '0;
+    for (int entry = 0; entry < REQUESTS; entry++)
+      if (next_slot[entry])
+        next_addr = next_addr | buffer_addr[entry];
+  end
+
+  always_ff @(posedge clk)
+    if (request_issue || (allocate && !buffer_used[0]))
+      head_addr <= buffer_used[1] ? next_addr : hit_addr;
 
   // ---------------------------------------------------------------- responses
   // Responses return in issue order. Each is compared with the oldest

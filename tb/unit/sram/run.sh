@@ -57,6 +57,10 @@ all_tests=(
   sram_steer_restart
   sram_read_late_phase
   sram_read_bunching
+  sram_step_in_group_0
+  sram_step_in_group_1
+  sram_step_in_group_2
+  sram_step_in_group_3
   sram_late_response_lap
   sram_clock_hold_low
   sram_turnaround

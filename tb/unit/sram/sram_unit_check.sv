@@ -523,8 +523,8 @@ module sram_unit_check
   int       second;
   bit       report_due;
   path_status_t [3:0] held_status;
-  longint   output_slots, line_valid_count, line_invalid_count, groups_two_words;
-  longint   run_starts [4];
+  longint   output_slots, line_valid_count, line_invalid_count, groups_two_words, steps_three_words;
+  longint   run_starts [4], run_streak [4];
   longint   start_group;
 
   initial begin
@@ -538,11 +538,13 @@ module sram_unit_check
     line_valid_count   = 0;
     line_invalid_count = 0;
     groups_two_words   = 0;
+    steps_three_words  = 0;
     start_group        = -1;
     for (int t = 0; t < 4; t++) begin
       seen_line_invalid[0][t] = 0;
       seen_refl_invalid[0][t] = 0;
       run_starts[t] = 0;
+      run_streak[t] = 0;
     end
   end
 
@@ -571,7 +573,7 @@ module sram_unit_check
     int      k;
     longint  word, group;
     sample_t got, wanted, refl;
-    bit      all_two, lossy;
+    bit      all_two, all_three, lossy;
     logic [1:0] class_of [4];
     path_status_t status;
 
@@ -665,6 +667,9 @@ module sram_unit_check
         run_valid[t]   = 1'b0;
         run_certain[t] = 1'b0;
         run_starts[t]++;
+        run_streak[t]++;
+      end else begin
+        run_streak[t] = 0;
       end
       if (got.valid === 1'b1) run_valid[t] = 1'b1;
       if (exp_certain[k][t]) run_certain[t] = 1'b1;
@@ -674,6 +679,11 @@ module sram_unit_check
     all_two = 1'b1;
     for (int t = 0; t < 4; t++) if (run_starts[t] < 2) all_two = 1'b0;
     if (all_two && (exp_slot[k] & 3) == 3) groups_two_words++;
+
+    // every track on a new ring word in three delivered slots in a row
+    all_three = 1'b1;
+    for (int t = 0; t < 4; t++) if (run_streak[t] < 3 || class_of[t] != 2'd1) all_three = 1'b0;
+    if (all_three) steps_three_words++;
   endtask
 
   always @(posedge corr_clk) begin

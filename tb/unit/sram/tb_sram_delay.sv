@@ -342,7 +342,7 @@ module tb_sram_delay;
   // the state it was written for. No check depends on them.
   longint cover_first_push, cover_overflow, cover_credit_stall, cover_reads_at_reset, cover_idle_turn;
   longint cover_two_steer, cover_stop_reset, cover_stray_reset;
-  int     reads_since_write, most_reads_between_writes, most_read_fill, most_response_fill;
+  int     reads_since_write, most_reads_between_writes, most_read_fill, most_response_fill, most_buffered;
   logic   stop_seen = 1'b0;
   realtime last_sram_edge = 0.0, sram_gap = 0.0;
 
@@ -365,6 +365,7 @@ module tb_sram_delay;
     most_reads_between_writes = 0;
     most_read_fill            = 0;
     most_response_fill        = 0;
+    most_buffered             = 0;
   end
 
   always @(posedge corr_clk) if (corr_rst_n === 1'b1) begin
@@ -385,6 +386,14 @@ module tb_sram_delay;
     stop_seen = dut.core.sram_stopped;
     if (dut.core.ready === 1'b1 && 16 - int'(dut.core.read_space) > most_read_fill)
       most_read_fill = 16 - int'(dut.core.read_space);
+    if ($countones(dut.core.g_reader[0].reader.buffer_used) > most_buffered)
+      most_buffered = $countones(dut.core.g_reader[0].reader.buffer_used);
+    if ($countones(dut.core.g_reader[1].reader.buffer_used) > most_buffered)
+      most_buffered = $countones(dut.core.g_reader[1].reader.buffer_used);
+    if ($countones(dut.core.g_reader[2].reader.buffer_used) > most_buffered)
+      most_buffered = $countones(dut.core.g_reader[2].reader.buffer_used);
+    if ($countones(dut.core.g_reader[3].reader.buffer_used) > most_buffered)
+      most_buffered = $countones(dut.core.g_reader[3].reader.buffer_used);
   end
 
   always @(posedge sram_clk) if (dut.core.controller.running === 1'b1) begin
@@ -609,6 +618,31 @@ module tb_sram_delay;
     require(most_reads_between_writes >= 8, $sformatf("8 reads between two write entries (%0d)",
                                                       most_reads_between_writes));
     require(most_read_fill > 4, $sformatf("read queue holding more than one group's reads (%0d)", most_read_fill));
+  endtask
+
+  // ---------------------------------------------------------------- three new words in three slots
+  // Interval starts fall on the group position named by the test. At every
+  // other boundary each window steps by 4m + 2 up or 4m - 2 down, from a
+  // last slot on lane 0 to a first slot on lane 3, so every reader asks for
+  // words in three slots in a row. The later steps include +2, which asks
+  // for words X, X - 1 and X again.
+  localparam int step_early [4] = '{-18, -22, 14, 26};
+  localparam int step_late  [4] = '{2, -6, 6, -10};
+
+  task automatic test_step_in_group();
+    int position;
+    position = 0;
+    for (int p = 1; p < 4; p++) if (test_name == $sformatf("sram_step_in_group_%0d", p)) position = p;
+    set_frame(8, 2, 1000 + (4 - position) % 4);
+    for (int t = 0; t < 4; t++) window_base[t] = 1000 * (t + 1) + (position + 3) % 4;
+    for (int i = 1; i <= 16; i++)
+      for (int t = 0; t < 4; t++)
+        plan(i, t, window_base[t] + ((i % 2 == 0) ? 0 : (i < 9) ? step_early[t] : step_late[t]));
+    power_up();
+    wait_slot(interval_start(17));
+    quiet_tail();
+    require(check.steps_three_words >= 6, $sformatf("all four readers changing words in three slots in a row (%0d)",
+                                                    check.steps_three_words));
   endtask
 
   // ---------------------------------------------------------------- C1: late responses
@@ -967,45 +1001,34 @@ module tb_sram_delay;
   // ==========================================================================
   // Main
   // ==========================================================================
-  initial begin
-    longint limit_us;
-    max_errors = int'(plus_int("max_errors", 200));
-    test_name  = plus_string("test", "");
-    covered    = 1'b1;
-    cover_text = "";
-    set_frame(8, 2, 1000);
-    limit_us   = plus_int("timeout_us", 20000);
+  task automatic run_test();
+    if (test_name == "sram_steady") test_steady();
+    else if (test_name == "sram_window_step_down") test_window_step_down();
+    else if (test_name == "sram_window_jump") test_window_jump();
+    else if (test_name == "sram_steer_restart") test_steer_restart();
+    else if (test_name == "sram_read_late_phase") test_read_late_phase();
+    else if (test_name == "sram_read_bunching") test_read_bunching();
+    else if (test_name == "sram_step_in_group_0") test_step_in_group();
+    else if (test_name == "sram_step_in_group_1") test_step_in_group();
+    else if (test_name == "sram_step_in_group_2") test_step_in_group();
+    else if (test_name == "sram_step_in_group_3") test_step_in_group();
+    else if (test_name == "sram_late_response_lap") test_late_response_lap();
+    else if (test_name == "sram_turnaround") test_turnaround();
+    else if (test_name == "sram_clock_hold_low") test_clock_hold_low();
+    else if (test_name == "sram_reset_sram_mid_traffic") test_reset_sram();
+    else if (test_name == "sram_reset_corr_mid_traffic") test_reset_corr();
+    else if (test_name == "sram_reset_both") test_reset_both();
+    else if (test_name == "sram_write_overflow") test_write_overflow();
+    else if (test_name == "sram_credit_stall") test_credit_stall();
+    else if (test_name == "sram_lost_response") test_lost_response();
+    else if (test_name == "sram_clock_short_stop") test_clock_short_stop();
+    else if (test_name == "sram_raw_next_group") test_raw_next_group();
+    else if (test_name == "sram_write_read_same_cycle") test_raw_next_group();
+    else if (test_name == "sram_overwrite_bound") test_overwrite_bound();
+    else tb_error("tb", $sformatf("unknown test '%s'", test_name));
+  endtask
 
-    fork
-      begin
-        if (test_name == "sram_steady") test_steady();
-        else if (test_name == "sram_window_step_down") test_window_step_down();
-        else if (test_name == "sram_window_jump") test_window_jump();
-        else if (test_name == "sram_steer_restart") test_steer_restart();
-        else if (test_name == "sram_read_late_phase") test_read_late_phase();
-        else if (test_name == "sram_read_bunching") test_read_bunching();
-        else if (test_name == "sram_late_response_lap") test_late_response_lap();
-        else if (test_name == "sram_turnaround") test_turnaround();
-        else if (test_name == "sram_clock_hold_low") test_clock_hold_low();
-        else if (test_name == "sram_reset_sram_mid_traffic") test_reset_sram();
-        else if (test_name == "sram_reset_corr_mid_traffic") test_reset_corr();
-        else if (test_name == "sram_reset_both") test_reset_both();
-        else if (test_name == "sram_write_overflow") test_write_overflow();
-        else if (test_name == "sram_credit_stall") test_credit_stall();
-        else if (test_name == "sram_lost_response") test_lost_response();
-        else if (test_name == "sram_clock_short_stop") test_clock_short_stop();
-        else if (test_name == "sram_raw_next_group") test_raw_next_group();
-        else if (test_name == "sram_write_read_same_cycle") test_raw_next_group();
-        else if (test_name == "sram_overwrite_bound") test_overwrite_bound();
-        else tb_error("tb", $sformatf("unknown test '%s'", test_name));
-      end
-      begin
-        #(real'(limit_us) * 1000.0);
-        tb_error("tb", $sformatf("time limit of %0d us reached", limit_us));
-      end
-    join_any
-    disable fork;
-
+  task automatic finish_test();
     check.finish_checks();
     $display("covers:\n%s", cover_text);
     if (!covered) tb_error("tb", "a cover of the test was not reached");
@@ -1014,12 +1037,32 @@ module tb_sram_delay;
              check.bus_writes, check.bus_reads, check.dropped_reads);
     $display("reported: %0d seconds checked, %0d invalid line samples, %0d dropped words",
              check.checked_seconds, check.reported_line_invalid, check.reported_drops);
-    $display("unit covers: %0d write entries in the first cycle of ready, %0d overflows, %0d sram_clk cycles without credit, %0d turnaround idles, %0d resets with reads in flight, at most %0d reads between write entries, %0d in the read queue, %0d in the response queue",
+    $display("unit covers: %0d write entries in the first cycle of ready, %0d overflows, %0d sram_clk cycles without credit, %0d turnaround idles, %0d resets with reads in flight, at most %0d reads between write entries, %0d in the read queue, %0d in the response queue, %0d in a reader's request buffer",
              cover_first_push, cover_overflow, cover_credit_stall, cover_idle_turn, cover_reads_at_reset,
-             most_reads_between_writes, most_read_fill, most_response_fill);
+             most_reads_between_writes, most_read_fill, most_response_fill, most_buffered);
     $display("corr_cycles %0d", check.cycle);
     $display("result %s %s errors %0d", (error_count == 0) ? "PASS" : "FAIL", test_name, error_count);
     $finish;
+  endtask
+
+  // The time limit runs in a block of its own, because Verilator 5.046
+  // loses the join state of a fork around a test body this large.
+  initial begin
+    max_errors = int'(plus_int("max_errors", 200));
+    test_name  = plus_string("test", "");
+    covered    = 1'b1;
+    cover_text = "";
+    set_frame(8, 2, 1000);
+    run_test();
+    finish_test();
+  end
+
+  initial begin : time_limit
+    longint limit_us;
+    limit_us = plus_int("timeout_us", 20000);
+    #(real'(limit_us) * 1000.0);
+    tb_error("tb", $sformatf("time limit of %0d us reached", limit_us));
+    finish_test();
   end
 
 endmodule
