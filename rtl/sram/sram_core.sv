@@ -314,13 +314,15 @@ module sram_core
 
   // Each reader has its own copies of the push register's state, so that
   // its issue is one LUT on registers and the request buffer's enables
-  // behind it stay two deep.
+  // behind it stay two deep. The copies take corr_rst_n itself, because
+  // the path copy is full, and ready holds them at their reset values
+  // until the path copy has released.
   assign push_held_next = ready && (grant || (push_held && !read_push));
 
   for (genvar track = 0; track < 4; track++) begin : g_issue
     (* keep *)
-    always_ff @(posedge corr_clk or posedge corr_rst[0])
-      if (corr_rst[0]) begin
+    always_ff @(posedge corr_clk or posedge input_rst)
+      if (input_rst) begin
         push_free[track]       <= 1'b1;
         push_open_track[track] <= 1'b0;
       end else begin

@@ -194,14 +194,13 @@ module sram_reader
   assign request_valid = buffer_used[0];
   assign request_addr  = head_addr;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  // The fill and the pointers are set while the path is not ready, which
+  // every corr reset also causes, so they need no reset of their own.
+  always_ff @(posedge clk)
+    if (!path_ready) begin
       buffer_used <= '0;
       write_slot  <= REQUESTS'(1);
       next_slot   <= REQUESTS'(2);
-    end else if (!path_ready) begin
-      buffer_used <= '0;
-      next_slot   <= {write_slot[REQUESTS-2:0], write_slot[REQUESTS-1]};
     end else begin
       case ({request_new, request_issue})
         2'b01:   buffer_used <= buffer_used >> 1;
