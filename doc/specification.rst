@@ -719,13 +719,47 @@ first PPS edge after lock returns re-acquires every stream with a new fill.
 7.1 Schedule
 ------------
 
-Every four slots (one slot group, 13.33 sram_clk cycles) the corr domain
-queues one write per direct beam and each track's reader queues one or two
-reads. A reader queues two reads only in a group where its window start
-steps and the group needs two words that it does not hold. With four writes,
-eight reads and one turnaround cycle a group takes 13 cycles, so every
-sample is delivered even when all four windows step at once. In steady
-state a group takes 4 writes, 4 reads and one turnaround, 9 cycles (68%).
+Every four slots (one slot group, 12 corr_clk and 13.33 sram_clk cycles)
+the corr domain queues one write entry, a word for each direct beam. A
+reader asks for a word in every slot whose sample lies in another word than
+the previous slot's, which in steady state is once a group. A group then
+takes 4 writes, 4 reads and one turnaround, 9 cycles (68%).
+
+A window step can cost a word in its first slot and another in the slot
+after it, so a reader can ask in three slots in a row. An upward step of
+4m + 2 (m >= 0) or a downward step of 4m - 2 (m >= 2) from a last slot on
+lane 0 to a first slot on lane 3 does so, for example +2 asks for words X,
+X - 1 and X again. Over any k consecutive groups that hold one step, a
+reader therefore asks at most k + 2 times. The windows of all four tracks
+step at the same interval starts, which gives the bus loads of the
+following table.
+
+======  =====  ======  ===========  ==============  ================
+Groups  Reads  Writes  Turnarounds  Cycles needed   Cycles available
+======  =====  ======  ===========  ==============  ================
+1       12     4       1            17              13.33
+2       16     8       2            26              26.67
+3       20     12      3            35              40
+======  =====  ======  ===========  ==============  ================
+
+A group in which all four windows step leaves at most 3.67 cycles of reads
+waiting, and the next group clears them. A restart within the slot line's
+32 slots of an interval start adds a second step, at most k + 3 reads per
+reader over k groups, which three groups clear (39 of 40 cycles). Interval
+starts are at least 1,600 slots apart otherwise, so the mean load stays at
+68%.
+
+The request scan visits one reader per corr_clk cycle and moves its oldest
+request into the push register, which cannot move in the two cycles around
+a group's write entry. It therefore passes at least 10 requests a group,
+and each reader is visited three times a group, of which the write entry
+can cost it one. A reader asks at most once per slot (3 cycles). The three
+asks of a step fit its request buffer with no visit between them, and the
+four asks around a restart span at least two visits, so at most three
+requests wait in a buffer that holds four. Each request is pushed within
+two groups of its ask and its word returns about three groups later
+(section 7.4), inside the eight groups of the slot line, so every sample
+is delivered even when all four windows step at once.
 
 A slot enters the delay line with the direct strobe and leaves it as the
 track streams (track_timeline, track_refl, track_line) exactly 106
@@ -807,11 +841,13 @@ Queue or buffer      Depth      Entry
 ===================  =========  ==============================================
 write queue          16         one slot group: a[17:0] and four 36-bit words
                                 (162 bits, block RAM)
-read queue           16         track[1:0] and a[17:0], two groups of eight
-                                reads
+read queue           16         track[1:0] and a[17:0], the reads of a group
+                                with all four windows stepping and the next
 response queue       16         track[1:0], a[17:0] and the 36-bit word
 reader request list  16         per track, every issued request in order
-reader request       2          per track, requests not yet queued
+reader request       4          per track, requests not yet pushed, in a ring
+                                whose oldest entry is copied into a head
+                                register
 slot line            64         every slot's timeline, reflected samples and
                                 reader entries, read 32 slots later
 ===================  =========  ==============================================
@@ -878,8 +914,9 @@ A reader fetches a word only when its last sample can be valid, that is
 when that sample is not older than the reader's last realignment. No read
 therefore goes to a ring word that holds nothing newer than the
 realignment, which also keeps every read off words not written since
-power-up. A request that finds the reader's two-entry buffer full is
-refused, and its samples are invalid.
+power-up. A request that finds the reader's request buffer full is
+refused, and its samples are invalid. Section 7.1 bounds the buffer's fill
+at three in operation.
 
 7.7 Path reset
 --------------
@@ -942,12 +979,12 @@ first cycle after the release is taken. The copies of the path reset are
 parallel second stages of its synchronizer and release on the same edge.
 Queue, buffer and pipeline data carry no reset. Control state, pointers,
 valid bits, counters, the held status, the steering output and the pad
-control levels keep theirs. The readers' word valid bits are the
-exception: they take no reset and are cleared synchronously while the
-path is not ready, which every corr reset also causes. The held windows
-carry none either. A flag per track, which the reset clears, marks the
-first interval start after the release, and until then the readers use a
-window of zero.
+control levels keep theirs. The readers' word valid bits and the fill and
+pointers of their request buffers are the exception: they take no reset
+and are cleared synchronously while the path is not ready, which every
+corr reset also causes. The held windows carry none either. A flag per
+track, which the reset clears, marks the first interval start after the
+release, and until then the readers use a window of zero.
 
 8 Host interface
 ================
@@ -1298,7 +1335,7 @@ Unit                            Instances  LUTs each   DPR16X4 each  FFs each
 lag_correlator                  4          6,214       344           6,249
 track_dsp                       4          3,644       106           4,676
 beam_align                      1          2,101       0             2,034
-sram_delay                      1          2,415       83            4,576
+sram_delay                      1          2,674       79            5,140
 steering                        1          1,270       0             2,559
 host_port                       1          1,906       0             3,391
 clock_monitor                   1          125         0             117
@@ -2309,8 +2346,10 @@ from the word count.
 
 The schedule of section 7.1 uses 9 of the 13.33 cycles of a slot group in
 steady state (68%), inside the requirements' 70%. A group in which all
-four windows step takes 13 cycles (97.5%). That can happen only in the
-first group of an interval, and the write and read queues absorb it.
+four windows step needs 17 cycles (128%), and two groups together need 26
+of 26.67 (97.5%). That can happen only at an interval start, at least
+1,600 slots apart, and the read queue carries the excess into the next
+group.
 
 The SRAM holds 5.12 Mbit of payload (5.76 Mbit of 36-bit words) against
 its 36 Mbit. The rings are sized to the part rather than to the delay, so

@@ -421,3 +421,104 @@ stale_entry and steering) named lines that these commits changed; the
 list now follows the new text, and `tb/unit/sram/run.sh --faults` catches
 44 of its 45 planted faults, select_in_reset being equivalent
 (`tb/unit/sram/README.rst` sections 4 and 5).
+
+## 8 Request buffer of four
+
+A window step of 4m + 2 up or 4m - 2 down from a slot on lane 0 to one on
+lane 3 makes a reader ask for words in three slots in a row. With the
+first boundary two or three slots into its group, the two-entry request
+buffer refused the third ask whenever the scan's visit of that reader fell
+in the write entry's blackout or in the cycle of the ask, and that word's
+four samples entered the lag line invalid. Specification section 7.1 now
+derives the schedule for three asks in a row.
+
+Commit 6d4d6d0 gives each reader a ring of four requests, written at a
+one-hot pointer, whose oldest entry is copied into a head register that
+the scan reads. The head loads the new address or the ring entry after
+it, chosen by the fill alone. Each reader also takes registered copies of
+the push register's state, so its issue is one LUT on registers. A first
+version shifted the buffer towards entry 0 and was five LUTs deep on the
+enables and data of every entry. A second kept the ring and head but used
+the shared push condition, and synthesis put the head enable three deep.
+Both were synthesized only. Commit 6dc86ea moves the buffer's fill and
+pointers to a synchronous clear while the path is not ready, because the
+first commit raised the reader reset copies to 66 loads and the path
+control copy to 67.
+
+The runs used the synthesis command of section 1 with
+`rtl/sram/sram_reset_copies.sv` added, and nextpnr with `--threads 1` and
+the clock targets of `rtl/sram/ooc/clocks.py` in one run per seed. The
+shell and unit synthesize to the cells of the following table.
+
+| Commit  | LUT4  | CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF | DP16KD |
+|---------|-------|-------|-----------------|------------|--------|
+| 4042e92 | 1,639 | 437   | 79              | 5,916      | 8      |
+| 6dc86ea | 1,799 | 437   | 79              | 6,180      | 8      |
+
+The logic levels of `rtl/sram/ooc/logic_depth.py` on reader 0 and the
+push register are given in the following table. path_ready no longer
+enters the buffer's enables.
+
+| Register               | Pin | Levels before | Loads before | Levels after | Loads after |
+|------------------------|-----|---------------|--------------|--------------|-------------|
+| buffer_addr (ring)     | CE  | 2             | 19           | 1            | 18          |
+| buffer_addr (ring)     | DI  | 2             | 4            | 0            | 7           |
+| head_addr (new)        | CE  | -             | -            | 2            | 18          |
+| head_addr (new)        | DI  | -             | -            | 2            | 1           |
+| push_request           | CE  | 2             | 24           | 2            | 23          |
+| push_request           | DI  | 2             | 21           | 2            | 21          |
+
+`rtl/sram/ooc/ff_census.py` gives at most 60 loads on any reset copy,
+54 on each reader's. The following table gives nextpnr's maximum
+frequency after routing.
+
+| Run      | Clock    | Target MHz | Seed 1 | Seed 2 |
+|----------|----------|------------|--------|--------|
+| 46b88aa  | corr_clk | 160        | 167.5  | 165.7  |
+| 46b88aa  | sram_clk | 178        | 195.7  | 192.6  |
+| 6d4d6d0  | corr_clk | 160        | 166.8  | 165.1  |
+| 6d4d6d0  | sram_clk | 178        | 180.5  | 181.3  |
+| 6dc86ea  | corr_clk | 160        | 170.6  | 165.4  |
+| 6dc86ea  | sram_clk | 178        | 190.8  | 194.9  |
+
+Some lines from seed 1 at commit 6dc86ea:
+
+```
+Info: Max frequency for clock 'corr_clk': 170.59 MHz (PASS at 160.00 MHz)
+Info: Max frequency for clock 'sram_clk': 190.84 MHz (PASS at 178.03 MHz)
+Info: Max delay posedge corr_clk -> posedge sram_clk: 1.91 ns
+Info: Max delay posedge sram_clk -> posedge corr_clk: 1.22 ns
+```
+
+The worst corr_clk path is the read queue's write pointer into its
+distributed RAM's write enable on seed 1 (5.86 ns) and reader 0's window
+into its look-ahead sum on seed 2 (6.04 ns). The worst sram_clk path is the
+write queue's block RAM output on both seeds. None of them passes the
+changed logic.
+
+Synthesis of `sram_delay` alone (`synth_ecp5 -nowidelut`, pads included)
+gives 2,674 LUTs (1,800 LUT4 and 437 CCU2C), 79 TRELLIS_DPR16X4 and 5,140
+flip-flops at commit 6dc86ea, against 2,510 LUTs and 4,876 flip-flops at
+4042e92. The 264 added flip-flops are the rings and head registers (90 per
+reader against 36) and the pointers, fills and push copies.
+
+The tests of the following table ran on commit 6dc86ea with
+`scripts/run_cases.py -j 2` and `tb/unit/sram/run.sh`.
+
+| Test                                   | Result                      |
+|----------------------------------------|-----------------------------|
+| main_path                              | pass, 16 of 16 maps         |
+| smoke                                  | pass, 12 of 12 maps         |
+| delay_steps                            | pass, 12 of 12 maps         |
+| falling_delay                          | pass, 12 of 12 maps         |
+| reset_sram                             | pass, 16 of 16 maps         |
+| reset_corr                             | pass, 20 of 20 maps         |
+| SRAM unit tests                        | 21 passed, 0 failed         |
+| SRAM unit planted faults               | 45 of 46 caught, 4 of 4 changed copies pass; select_in_reset equivalent |
+
+Not checked: the full image was not synthesized or placed, so the routed
+figures of the reader paths that the fifth place-and-route series lists
+are not known, and neither is the pad check's. The other top-level cases,
+the coverage run, the four-state run and the Icarus runs of the unit tests
+were not run. The Murphi models let a reader ask for at most two words in
+a group and were not changed or run.

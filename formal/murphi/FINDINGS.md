@@ -74,8 +74,9 @@ domain, exceeds the reads already launched and not yet written into it. The
 reader pops a response in the cycle it becomes visible, so the FIFO itself
 stays short. Its depth sets the read rate instead, because a credit returns
 only after the pop is seen back in the sram domain, about ten sram_clk
-cycles after the launch. At full size that is ten cycles at eight reads per
-13.33 cycles, so at least six entries. Sixteen are recommended.
+cycles after the launch. At full size that is ten cycles at up to twelve
+reads per 13.33 cycles (specification section 7.1), so at least nine
+entries. Sixteen are recommended.
 
 ### 2.4 Reader
 
@@ -342,13 +343,19 @@ shorter group (4 or 5 cycles) misses a slot first.
 The pipeline model has one reader on beam 0, and beam 1 appears only as the
 second write beat of each group. Its group is 6 sram_clk cycles for at most
 5 cycles of commands (2 writes, 2 reads and a turnaround), against 13.33 for
-at most 13 at full size, so its margin is wider than the real one and the
-prefetch it needs is not a full-size figure. It queues the first read of a
+up to 17 at full size, which the next group evens out (specification
+section 7.1), so its margin is wider than the real one and the prefetch it
+needs is not a full-size figure. It queues the first read of a
 group at phase 1 or 4 only, fixes the response crossing at two cycles, and
 checks resets with the request crossings fixed at the tightest skew. The
 corr side runs on sram_clk cycles, so the 9 : 10 clock ratio is not
 modelled. Its response credit never binds because the reader pops every
 cycle, so the credit rule is shown failing in the message model only.
+
+Both models let a reader ask for at most two words in a group, and neither
+models the readers' request buffers or the request scan. The three asks in
+a row of a window step inside a group are covered by the unit tests
+sram_step_in_group_0 to 3 of the delay line testbench.
 
 Neither model covers the data samples within a word or the barrel shift,
 the realignment at a slot inside a group (both models realign on a group
