@@ -626,8 +626,22 @@ module tb_sram_delay;
   // last slot on lane 0 to a first slot on lane 3, so every reader asks for
   // words in three slots in a row. The later steps include +2, which asks
   // for words X, X - 1 and X again.
-  localparam int step_early [4] = '{-18, -22, 14, 26};
-  localparam int step_late  [4] = '{2, -6, 6, -10};
+  function automatic int step_of(input int interval, input int track);
+    if (interval % 2 == 0) return 0;
+    if (interval < 9)
+      case (track)
+        0:       return -18;
+        1:       return -22;
+        2:       return 14;
+        default: return 26;
+      endcase
+    case (track)
+      0:       return 2;
+      1:       return -6;
+      2:       return 6;
+      default: return -10;
+    endcase
+  endfunction
 
   task automatic test_step_in_group();
     int position;
@@ -636,8 +650,7 @@ module tb_sram_delay;
     set_frame(8, 2, 1000 + (4 - position) % 4);
     for (int t = 0; t < 4; t++) window_base[t] = 1000 * (t + 1) + (position + 3) % 4;
     for (int i = 1; i <= 16; i++)
-      for (int t = 0; t < 4; t++)
-        plan(i, t, window_base[t] + ((i % 2 == 0) ? 0 : (i < 9) ? step_early[t] : step_late[t]));
+      for (int t = 0; t < 4; t++) plan(i, t, window_base[t] + step_of(i, t));
     power_up();
     wait_slot(interval_start(17));
     quiet_tail();
