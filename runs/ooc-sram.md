@@ -503,7 +503,8 @@ flip-flops at commit 6dc86ea, against 2,510 LUTs and 4,876 flip-flops at
 reader against 36) and the pointers, fills and push copies.
 
 The tests of the following table ran on commit 6dc86ea with
-`scripts/run_cases.py -j 2` and `tb/unit/sram/run.sh`.
+`scripts/run_cases.py -j 2` and `tb/unit/sram/run.sh`, and the unit tests
+in Icarus on ce84788, which changes only the testbench.
 
 | Test                                   | Result                      |
 |----------------------------------------|-----------------------------|
@@ -513,12 +514,12 @@ The tests of the following table ran on commit 6dc86ea with
 | falling_delay                          | pass, 12 of 12 maps         |
 | reset_sram                             | pass, 16 of 16 maps         |
 | reset_corr                             | pass, 20 of 20 maps         |
-| SRAM unit tests                        | 21 passed, 0 failed         |
+| SRAM unit tests, Verilator and Icarus  | 21 passed, 0 failed in each |
 | SRAM unit planted faults               | 45 of 46 caught, 4 of 4 changed copies pass; select_in_reset equivalent |
 
 Not checked: the full image was not synthesized or placed, so the routed
 figures of the reader paths that the fifth place-and-route series lists
 are not known, and neither is the pad check's. The other top-level cases,
-the coverage run, the four-state run and the Icarus runs of the unit tests
-were not run. The Murphi models let a reader ask for at most two words in
-a group and were not changed or run.
+the coverage run and the four-state run were not run. The Murphi models
+let a reader ask for at most two words in a group and were not changed or
+run.
