@@ -315,8 +315,8 @@ module sram_core
   // Each reader has its own copies of the push register's state, so that
   // its issue is one LUT on registers and the request buffer's enables
   // behind it stay two deep. The copies take corr_rst_n itself, because
-  // the path copy is full, and ready holds them at their reset values
-  // until the path copy has released.
+  // the path control copy would exceed 64 loads with them. ready holds
+  // them at their reset values until that copy has released.
   assign push_held_next = ready && (grant || (push_held && !read_push));
 
   for (genvar track = 0; track < 4; track++) begin : g_issue

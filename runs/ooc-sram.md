@@ -496,6 +496,15 @@ into its look-ahead sum on seed 2 (6.04 ns). The worst sram_clk path is the
 write queue's block RAM output on both seeds. None of them passes the
 changed logic.
 
+The pad check of section 1, with nextpnr `--threads 1`, gave the figures
+of the following table at commit 6dc86ea, with those of section 5 (commit
+291d417) before. All 59 SRAM IOLOGIC sites were used on both seeds.
+
+| Run        | Clock    | Target MHz | 291d417, seed 1 | 291d417, seed 2 | 6dc86ea, seed 1 | 6dc86ea, seed 2 |
+|------------|----------|------------|-----------------|-----------------|-----------------|-----------------|
+| pad check  | corr_clk | 120        | 156.4           | 172.2           | 168.7           | 173.9           |
+| pad check  | sram_clk | 133.33     | 182.9           | 185.6           | 175.9           | 186.6           |
+
 Synthesis of `sram_delay` alone (`synth_ecp5 -nowidelut`, pads included)
 gives 2,674 LUTs (1,800 LUT4 and 437 CCU2C), 79 TRELLIS_DPR16X4 and 5,140
 flip-flops at commit 6dc86ea, against 2,510 LUTs and 4,876 flip-flops at
@@ -519,7 +528,6 @@ in Icarus on ce84788, which changes only the testbench.
 
 Not checked: the full image was not synthesized or placed, so the routed
 figures of the reader paths that the fifth place-and-route series lists
-are not known, and neither is the pad check's. The other top-level cases,
-the coverage run and the four-state run were not run. The Murphi models
-let a reader ask for at most two words in a group and were not changed or
-run.
+are not known. The other top-level cases, the coverage run and the
+four-state run were not run. The Murphi models let a reader ask for at
+most two words in a group and were not changed or run.
