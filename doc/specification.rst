@@ -162,8 +162,10 @@ Word     Content
 7        [1:0] direct marker deviation, [3:2] reflected marker deviation
          (two's complement slots); [23:16] direct and [31:24] reflected
          counts of seconds with a nonzero deviation (cumulative, wrapping)
-8        direct marker-to-marker count in slots (0 when not measured)
-9        reflected marker-to-marker count in slots (0 when not measured)
+8        direct marker-to-marker count: slots from the previous marker that
+         a decision took to this one (0 when this second's decision took
+         none, section 6.4)
+9        reflected marker-to-marker count, as word 8
 10       [7:0] COH_BLOCKS and [25:16] SEC_INTERVALS used
 11       [4:0] pre-shift and [12:8] post-shift used
 12       window start w of the second's first interval
@@ -529,13 +531,14 @@ was locked delivers the samples before the marker on its old mapping, and
 invalid samples once its old mapping reaches the marker.
 
 After acquisition each further boundary is P slots after the previous one
-(the flywheel), and each stream's mapping is held. At every boundary the
-stream is judged by its FIFO fill (section 6.6) and by its marker's
-deviation from the held mapping. An unchanged fill with a deviation of up
-to one slot confirms the lock, and a nonzero deviation is counted in the
-header. A changed fill or a larger deviation flags the track in the map of
-the second that is ending and re-acquires the stream at that marker. A
-missing marker flags the track and unlocks the stream. The
+(the flywheel), and each stream's mapping is held. At every boundary whose
+decision takes a marker (section 6.4) the stream is judged by its FIFO fill
+(section 6.6) and by its marker's deviation from the held mapping. An
+unchanged fill with a deviation of up to one slot confirms the lock, and a
+nonzero deviation is counted in the header. A changed fill or a larger
+deviation flags the track in the map of the second that is ending and
+re-acquires the stream at that marker. A marker missing at a decision that
+took a PPS edge flags the track and unlocks the stream. The
 marker-to-marker count is reported in the header and takes no action.
 
 A mapping that was set provisionally (after a clock returned between
@@ -565,7 +568,8 @@ While reference or lock lost   every edge sets a boundary, and the flywheel
 
 A PPS edge inside the window confirms the flywheel and changes nothing. An
 edge outside it is recorded and otherwise ignored, and the second reports
-PPS state 3.
+PPS state 3. Its marker takes part in no decision, so every mapping is
+kept.
 
 While the reference or a PLL lock is lost, and until the first PPS edge
 after lock returns, slots are counted on a free-running clock and the
@@ -592,10 +596,22 @@ edge then sets a short second of its own.
 
 A marker is reported from its front-end domain by a toggle and takes part
 in the decision if it was written no more than 48 slots before the decision
-slot. A second marker within 16 slots of the first is taken as edge
+slot and the timing unit took the decision's PPS edge. That is an edge
+inside the window, an edge that forces a boundary (acquisition, a move of
+the flywheel, a reference loss) or an edge on the expected slot during a
+loss. A second marker within 16 slots of the first is taken as edge
 ringing and ignored, so the earliest edge is used. A stream delivers
 samples only while its FIFO holds between 1 and 2,040 samples at the read
 slot. Outside that range the stream unlocks and its samples are invalid.
+
+Every marker carries the front end's write count of its sample, which runs
+from the domain's reset. The marker-to-marker count of a decision is its
+marker's write count minus that of the last marker that a decision took,
+so a glitch, a ringing edge or an edge outside the window does not restart
+it, and the decision after a second that took no marker counts about two
+seconds. The count reads 0 when the second's decision took no marker, and
+when no marker has been taken since the front end's or the corr domain's
+reset. It stops at 2^32 - 1.
 
 6.5 Worst misalignment
 ----------------------
@@ -626,6 +642,9 @@ marker of a locked stream, fill unchanged   0, the lock is confirmed and no
                                             flag is raised
 marker of a locked stream, fill changed or  0, the ending second is flagged
 deviation beyond one slot                   REACQUIRED
+slip between a marker's write and its       +1 or -g from the slip to the next
+decision                                    marker, both seconds flagged
+                                            REACQUIRED
 provisional alignment after a clock loss    -1, 0 or +1 until the next marker,
                                             every second that uses it is
                                             flagged PROVISIONAL
@@ -643,6 +662,14 @@ that the requirement allows. A direct re-map makes the older direct samples
 invalid (section 5.1), so the second after it carries INVALID in every
 track whose lag line reads a direct sample from before the re-map.
 
+A slip between a marker's write and its decision, about 24 slots (0.6 us)
+after the PPS edge, changes the fill at that decision, so the stream is
+re-acquired at a marker that does not include the slip. The mapping then
+keeps the fill of the marker's write rather than the fill after its target
+(section 6.6). The next decision finds the fill changed again and re-maps
+the stream exactly at its marker, so both seconds carry REACQUIRED and no
+unflagged second holds the slip.
+
 The tolerance alone would allow two samples. A runt edge on fe_up_clk
 leaves u = +1, and a lost fe_dn_clk pulse leaves v = -1. Both next markers
 deviate by one slot, which the tolerance accepts, and every track's bins
@@ -658,13 +685,11 @@ re-map, so no track reads a slipped direct sample in an unflagged second.
 Three cases remain outside the bound. Several clock events between two
 markers whose slips cancel (a gap of g pulses and g runt edges) leave the
 fill and the marker unchanged, so the stream runs up to g samples off
-between them without a flag. A slip that falls between a marker's write
-and the decision, about 24 slots (0.6 us) after the PPS edge, changes the
-fill after the marker has been written, so the stream is re-mapped to a
-marker that does not include the slip and stays one slot off, with the
-deviation counted, until a later slip. While the reference or a PLL lock
-is lost the clocks are not locked, and the fill can change without a slip
-(section 6.6).
+between them without a flag. A slip in a second whose decision takes no
+marker (PPS missing or outside its window) is judged only at the next
+marker that a decision takes, so that second carries PPS_MISSING but no
+re-map flag. While the reference or a PLL lock is lost the clocks are not
+locked, and the fill can change without a slip (section 6.6).
 
 6.6 Fill check
 --------------
@@ -686,9 +711,14 @@ Step edge         the corr_clk edge after which the synchronized write pointer
 Sample edge       two edges after the step edge and one before the next
                   step, so a step that a synchronizer resolves one edge
                   (8.3 ns) early or late leaves the sample unchanged
+Change record     the fill before its latest change and the write pointer
+                  that saw the change, cleared when the sample edge moves
 Mapping's fill    write pointer minus A on the first sample edge after a
                   marker sets the mapping; the sample edge is chosen at that
-                  moment from the last step and kept with the mapping
+                  moment from the last step and kept with the mapping. A
+                  change seen within the last 1,023 slots once the write
+                  pointer had passed the marker sample is after the
+                  marker's write, and the fill before it is taken instead
 Current fill      write pointer minus A on the sample edge of every slot
 Check             at each decision slot, the current fill against the
                   mapping's fill
@@ -698,11 +728,15 @@ Outcome           equal: the marker is judged by its deviation (section 6.2);
 ================  ============================================================
 
 At acquisition and at every re-acquisition the mapping's fill is taken
-after the marker sample has been delivered at the boundary. A PPS step
-re-acquires every stream when the flywheel moves (section 6.3), so each
-stream takes a new fill there. A provisional alignment keeps no fill of
-its own, because the front end's reset restarts the write pointer and its
-clock can return with moved edges. The first marker after it sets the
+after the marker sample has been delivered at the boundary. Because the
+write pointer is synchronized, a slip up to about three samples before the
+marker can also be taken as after it. The stream is then re-mapped once
+more at the next marker, with the flag, and stays exact throughout.
+
+A PPS step re-acquires every stream when the flywheel moves (section 6.3),
+so each stream takes a new fill there. A provisional alignment keeps no
+fill of its own, because the front end's reset restarts the write pointer
+and its clock can return with moved edges. The first marker after it sets the
 mapping exactly, either by a zero deviation, which confirms it and takes
 the fill at that decision, or by re-acquisition, which takes it at the
 target. A clock loss or a front-end reset clears the mapping's fill, and
@@ -1087,8 +1121,8 @@ Beam capture and alignment              8      32 data pins per front end    non
                                                entries ({marker, I, Q}),     stops at 2^32 - 1, the  sample leaves at boundary B
                                                2,048 entries per beam,       deviation count wraps   (direct) or B + 512
                                                12-bit Gray pointers, 32-bit  at 8 bits               (reflected); samples of slot A
-                                               marker-to-marker count                                leave at the first cycle of
-                                                                                                     slot A + 1
+                                               write count, marker stamps                            leave at the first cycle of
+                                               and marker-to-marker count                            slot A + 1
 SRAM delay line                         1      36-bit words, 20-bit          none                    output strobe exactly 106
                                                addresses, queues of section                          corr_clk cycles after the
                                                7.4                                                   input strobe (32 slots of
@@ -1545,8 +1579,8 @@ X1   alignment FIFO write pointer        fe_up, fe_dn to corr    Gray pointer, t
      (wr_gray, 12 bits)
 X2   alignment FIFO memory (align_ram,   fe_up, fe_dn to corr    dual-clock EBR guarded by X1        none
      2,048 x 9 per beam)
-X3   marker report (mark_index,          fe_up, fe_dn to corr    toggle, three flops, data held      8.33 ns
-     mark_interval)                                              from one marker to the next
+X3   marker report (mark_stamp)          fe_up, fe_dn to corr    toggle, three flops, data held      8.33 ns
+                                                                 from one marker to the next
 X4   front-end reset state               fe_up, fe_dn to corr    level, two flops                    8.33 ns
      (fe_up_rst_n, fe_dn_rst_n)
 X5   SRAM write, read and response       corr to sram, sram to   Gray pointers, two flops each way   skew 7.50 ns
@@ -2145,6 +2179,11 @@ runt edge that adds a sample                  not seen by the monitor; the strea
                                               where the fill has changed by one; the    direct runt; marker-to-marker
                                               marker, one slot late, re-acquires the    count P + 1
                                               stream exactly
+runt edge or lost pulse between a marker's    the fill has changed at the decision, so  REACQUIRED in both seconds, and
+write and its decision                        the stream is re-acquired at a marker     INVALID and NOT_LOCKED as above
+                                              without the slip; the mapping keeps the   in the second that the next
+                                              marker's fill, and the next marker        marker ends
+                                              re-maps the stream exactly (6.5)
 reference lost or a PLL unlocked              the PLL clocks run on at whatever         all tracks: REFERENCE and PPS
                                               frequency the PLLs give; every            state 4 in every second with the
                                               deglitched PPS edge sets a boundary       loss, including the second that
@@ -2155,15 +2194,17 @@ reference lost or a PLL unlocked              the PLL clocks run on at whatever 
                                               domains (13.5), and the first PPS after   PPS_MISSING when the flywheel sets
                                               the release re-acquires every stream      the boundary
 PPS missing                                   the flywheel sets the boundary            PPS_MISSING, PPS state 2
-PPS early or late by more than 4 slots, once  ignored; the flywheel sets the boundary   PPS_MISSING, PPS state 3
+PPS early or late by more than 4 slots, once  ignored with its marker; the flywheel     PPS_MISSING, PPS state 3
+                                              sets the boundary and every mapping is
+                                              kept
 PPS step (for example 100 us)                 the first stepped edge is recorded; the   PPS_MISSING and state 3 in the
                                               second, P +/- 1 slots later, moves the    second after the step; REACQUIRED,
                                               flywheel to the PPS, restarts the         PARTIAL, INVALID and state 3 in
                                               timeline and re-acquires all streams      the second of the move
 PPS glitch shorter than 66.7 ns               ignored in corr; in a front-end domain    a deviation beyond one slot
                                               it can mark a sample, which counts only   re-acquires and flags REACQUIRED
-                                              if written within 48 slots of the
-                                              decision
+                                              if written within 48 slots of a
+                                              decision that takes a PPS edge (6.4)
 saturation                                    sat18 or the 32-bit power sum clips       SATURATED, header word 6
 SRAM word stale or late                       dropped by the address compare, samples   SRAM_DROP and INVALID, header
                                               invalid                                   words 5 and 3
@@ -2202,6 +2243,15 @@ means that the RTL source contains the rule.
        never dropped.
      - implemented (align_stream)
      - fe_up_gap4
+   * - A decision takes a marker only with a PPS edge that the timing unit
+       took, and the marker-to-marker count runs from the last marker
+       that a decision took.
+     - implemented (align_capture, align_stream)
+     - the beam alignment unit testbench
+   * - A mapping keeps the fill of its marker's write, so a slip between
+       the marker and its decision is re-mapped at the next marker.
+     - implemented (align_stream)
+     - none at the top level
    * - Two successive out-of-window PPS edges P slots apart, within one
        slot, move the flywheel to the PPS, flag that second and re-acquire
        all streams.

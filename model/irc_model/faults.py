@@ -29,6 +29,7 @@ LOSS_SEEN_NS = 500              # loss seen and the stream unlocked
 RETURN_SEEN_NS = 1000           # return seen and the front-end reset released
 LOCK_SEEN_NS = 6000             # eight reference periods and 256 mon_clk cycles
 EVENT_GUARD_SLOTS = 80          # least distance from an event to a second's edge
+LATE_SLIP_SLOTS = (4, 20)       # a slip this far after a PPS edge falls between its marker and decision
 PPS_GUARD_NS = 2000             # least distance from a return to a PPS edge
 EDGE_GUARD_NS = 1.0             # least distance from a fault edge to a clock edge
 STEP_MIN_SLOTS = 200            # a smaller PPS step leaves a marker fresh
@@ -233,7 +234,7 @@ class FaultPlan:
         self.step = None
         self.plans = [SecondPlan() for _ in range(self.seconds)]
         # markers judged other than by their deviation, by PPS edge: unwritten,
-        # stale, reacquire, provisional, forced or unknown
+        # stale, reacquire, late, provisional, forced or unknown
         self.special = {front: {} for front in FRONT_ENDS}
         self.slips = {front: [] for front in FRONT_ENDS}
         self.realigns = []
@@ -243,6 +244,9 @@ class FaultPlan:
         self.restart = None
         # header seconds whose marker-to-marker counts are not defined
         self.open_counts = set()
+        # PPS edges whose decision follows a corr reset, so no earlier marker is counted from
+        self.count_restarts = set()
+        self.late_markers = set()
 
         for fault in faults:
             if fault.kind == "pps_step":
@@ -401,6 +405,10 @@ class FaultPlan:
         # FIFO head, and a direct re-map makes the older history invalid.
         edge = self.next_edge(time_ns)
         decided = edge - 1
+        after = time_ns - self.pps_ns(decided)
+        if decided >= 1 and LATE_SLIP_SLOTS[0] <= after / self.sample_ns <= LATE_SLIP_SLOTS[1]:
+            self._late_slip(front, sample, delta, time_ns, what, decided)
+            return
         for near in (edge - 1, edge):
             if abs(time_ns - self.pps_ns(near)) < EVENT_GUARD_SLOTS * self.sample_ns:
                 raise ValueError(f"{what} lies within {EVENT_GUARD_SLOTS} slots of PPS edge {near}, so the "
@@ -417,16 +425,51 @@ class FaultPlan:
         self.within_a_second(time_ns, edge, what)
         self.slips[front].append((sample + abs(delta), delta))
         self.special[front][edge] = "reacquire"
-        plan = self.plans[decided]
         self._header([decided], f"{what}: stream {delta:+d} slots off until marker {edge}")
-        plan.require(FLAG_REACQUIRED, "REACQUIRED: the fill changed at the marker (6.5, 14.2)")
+        self._remap_flags(self.plans[decided], front, delta,
+                          "REACQUIRED: the fill changed at the marker (6.5, 14.2)")
+        if front == "up":
+            self.realigns.append(Realign(edge * self.period))
+
+    @staticmethod
+    def _remap_flags(plan, front, delta, reason):
+        """Flags of the second that a slip's re-map at its marker ends."""
+        plan.require(FLAG_REACQUIRED, reason)
         if delta < 0:
             plan.require(FLAG_NOT_LOCKED, "NOT_LOCKED: the early marker is held at the FIFO head (6.2)")
             plan.require(FLAG_INVALID, "INVALID: held slots and direct reads older than the realignment "
                                        "(5.1, 6.2)")
         elif front == "up":
             plan.require(FLAG_INVALID, "INVALID: direct reads older than the realignment (5.1)")
+
+    def _late_slip(self, front, sample, delta, time_ns, what, marker):
+        # Specification 6.5 and 6.6, a slip between a marker's write and its
+        # decision: the changed fill re-maps the stream at that marker, which
+        # does not hold the slip, and the mapping keeps the marker's fill, so
+        # the next marker re-maps the stream exactly. Both seconds are flagged.
+        edge = marker + 1
+        if edge > self.seconds:
+            raise ValueError(f"{what} after marker {marker} leaves no compared second for marker {edge}")
+        self.within_a_second(time_ns, edge, what)
+        self.slips[front].append((sample + abs(delta), delta))
+        self.special[front][marker] = "late"
+        self.special[front][edge] = "reacquire"
+        # slips of both streams after one marker form one span
+        rule = f"{what} after marker {marker}: re-mapped there without the slip and exactly at marker {edge}"
+        if marker in self.late_markers:
+            for second in (marker - 1, marker):
+                self.plans[second].rules.append(rule)
+        else:
+            self._header([marker - 1, marker], rule)
+            self.late_markers.add(marker)
+        first = self.plans[marker - 1]
+        first.require(FLAG_REACQUIRED, f"REACQUIRED: the fill changed before the decision of marker {marker} "
+                                       f"(6.5, 6.6)")
+        self._remap_flags(self.plans[marker], front, delta,
+                          f"REACQUIRED: the fill differs from that of marker {marker} (6.6)")
         if front == "up":
+            first.require(FLAG_INVALID, "INVALID: direct reads older than the realignment (5.1)")
+            self.realigns.append(Realign(marker * self.period))
             self.realigns.append(Realign(edge * self.period))
 
     def _loss(self, front, start, end, cause=None):
@@ -514,7 +557,8 @@ class FaultPlan:
         # lock returns re-acquires every stream.
         start, end = fault.at_ns, fault.at_ns + fault.length_ns
         lock_ns = float(self.testbench.get("pll_lock_ns", 10000))
-        self._lock_loss(start, end, end + lock_ns + LOCK_SEEN_NS, "reference")
+        decided = self._lock_loss(start, end, end + lock_ns + LOCK_SEEN_NS, "reference")
+        self.count_restarts.add(decided + 1)
 
     def _relock(self, fault):
         # Specification 13.5 and 14.2, PLL relock: the seconds follow the
@@ -530,6 +574,7 @@ class FaultPlan:
             self.plans[decided].require(FLAG_NOT_LOCKED, "NOT_LOCKED: the second restarts at the relock "
                                                          "reset's release (13.5)")
             self.open_counts.add(decided)
+            self.count_restarts.add(decided + 1)
 
     def _check_overshoot(self, fault):
         """corr_clk runs fast over the settling; no second may gain so many
@@ -717,13 +762,18 @@ class FaultPlan:
                 continue
             if index is None:
                 raise ValueError(f"{name}: marker {edge} missing; a missing marker is not modelled")
-            # the first marker after a clock loss follows a front-end reset, so it is not measured
-            measured = not reset and previous is not None and kind != "provisional"
+            # The count runs from the last marker that a decision took. The
+            # first marker after a clock loss follows a front-end reset, and
+            # one after a corr reset has no earlier marker, so neither is
+            # measured.
+            measured = (not reset and previous is not None and kind != "provisional"
+                        and edge not in self.count_restarts)
             interval = min(written(previous, index), COUNT_LIMIT) if measured else 0
-            previous, reset = index, False
             if kind == "stale":
                 fields.append(MarkerField(0, count, 0))
-            elif kind == "unknown":
+                continue
+            previous, reset = index, False
+            if kind == "unknown":
                 fields.append(MarkerField(0, count, None))
             elif kind in ("reacquire", "forced", "provisional"):
                 deviation = aligned(index) - expected
@@ -732,6 +782,13 @@ class FaultPlan:
                                      f"which confirms the lock, while the fault should make it re-acquire")
                 if kind == "forced" and abs(deviation) > DEVIATION_LIMIT:
                     raise ValueError(f"{name}: marker {edge} deviates by {deviation} at a forced acquisition")
+                fields.append(MarkerField(0, count, interval))
+                mapping_from, base = index, expected - index
+            elif kind == "late":
+                deviation = aligned(index) - expected
+                if abs(deviation) > DEVIATION_LIMIT:
+                    raise ValueError(f"{name}: marker {edge} on sample {index} deviates by {deviation} slots, "
+                                     f"which no fault of the case explains")
                 fields.append(MarkerField(0, count, interval))
                 mapping_from, base = index, expected - index
             else:

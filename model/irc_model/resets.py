@@ -92,6 +92,7 @@ def _corr(plan, fault, start, end):
     plan.restart = second
     for front in ("up", "dn"):
         plan.special[front][second + 1] = "forced"
+    plan.count_restarts.add(second + 1)
 
 
 # The testbench writes the frame registers again within a few us of a ctrl

@@ -197,9 +197,34 @@ def test_runt_is_remapped_at_the_next_marker(tmp_path):
 
     with pytest.raises(ValueError, match="outside the low phase"):
         plan_of(make_case(tmp_path / "high", [{"kind": "fe_runt", "front_end": "up", "at_ns": 119990}]))
-    # a runt just after a PPS edge would change the fill before the decision of that edge's marker
+    # a runt just after a PPS edge, before its marker's write, has no defined marker
     with pytest.raises(ValueError, match="within 80 slots of PPS edge 1"):
-        plan_of(make_case(tmp_path / "early", [{"kind": "fe_runt", "front_end": "up", "at_ns": 80999}]))
+        plan_of(make_case(tmp_path / "early", [{"kind": "fe_runt", "front_end": "up", "at_ns": 80049}]))
+
+
+def test_slips_between_a_marker_and_its_decision_are_remapped_at_the_next_marker(tmp_path):
+    # A direct runt 10 slots and a lost reflected pulse 12 slots after PPS edge 1 (80 us). The
+    # fill check re-maps both streams at marker 1, which holds neither slip, and exactly at marker 2.
+    faults = [{"kind": "fe_runt", "front_end": "up", "at_ns": 80249},
+              {"kind": "fe_stop", "front_end": "dn", "at_ns": 80281, "length_ns": 25}]
+    case = make_case(tmp_path / "late", faults, seconds=4)
+    plan = plan_of(case)
+    assert plan.special == {"up": {1: "late", 2: "reacquire"}, "dn": {1: "late", 2: "reacquire"}}
+    variant, = plan.variants(None)
+    assert [p.compare for p in variant.plans] == ["header", "header", "map", "map"]
+    assert variant.plans[0].flags == bits(FLAG_REACQUIRED, FLAG_INVALID)
+    assert variant.plans[1].flags == bits(FLAG_REACQUIRED, FLAG_NOT_LOCKED, FLAG_INVALID)
+    assert variant.plans[0].m2m == {"up": PERIOD, "dn": PERIOD}
+    assert variant.plans[1].m2m == {"up": PERIOD + 1, "dn": PERIOD - 1}
+    assert variant.valid_from == [0, PERIOD, 2 * PERIOD, 2 * PERIOD]
+    for front in ("up", "dn"):
+        assert all(f.deviation == 0 and f.count == 0 for f in variant.fields[front])
+
+    # the marker before the slips must lie within one slot of the held mapping
+    logs = tmp_path / "logs"
+    write_logs(logs, [0, PERIOD + 2, 2 * PERIOD + 1, 3 * PERIOD + 1, 4 * PERIOD + 1], [s * PERIOD for s in range(5)])
+    with pytest.raises(ValueError, match="marker 1 on sample 3202 deviates by 2"):
+        plan.variants(logs)
 
 
 def test_runt_and_lost_pulse_on_the_other_stream_are_remapped(tmp_path):
@@ -310,7 +335,9 @@ def test_pps_step_moves_the_flywheel_at_the_second_stepped_edge(tmp_path):
     assert variant.plans[1].flags == bits(FLAG_PPS_MISSING) and variant.plans[1].pps_state == 3
     assert variant.plans[2].flags == bits(FLAG_REACQUIRED, FLAG_PARTIAL, FLAG_INVALID)
     assert variant.plans[2].pps_state == 3
-    assert variant.fields["up"][1].m2m == 0 and variant.plans[2].m2m == {"up": PERIOD, "dn": PERIOD}
+    # the stepped edge's marker is taken by no decision, so the move counts from marker 1
+    assert variant.fields["up"][1].m2m == 0 and variant.plans[2].m2m == {"up": 2 * PERIOD - 400,
+                                                                          "dn": 2 * PERIOD - 400}
     assert variant.valid_from[3] == 3 * PERIOD - 400
 
     # marker logs without the step show that it never reached the pins

@@ -16,8 +16,7 @@ module align_capture #(
 
   output logic [11:0] wr_gray,
   output logic        mark_toggle,
-  output logic [11:0] mark_index,
-  output logic [31:0] mark_interval
+  output logic [31:0] mark_stamp
 );
 
   // ---------------------------------------------------------------- pin registers
@@ -39,18 +38,18 @@ module align_capture #(
   end
 
   // ---------------------------------------------------------------- local reset
-  // one active-high copy for the 30 flops that need a reset
-  logic reset;
+  // marker and write control on copy 0, upper write count on copy 1
+  logic [1:0] reset;
 
-  reset_copy local_reset (.clk, .reset_n(rst_n), .reset);
+  reset_copy #(.COPIES(2)) local_reset (.clk, .reset_n(rst_n), .reset);
 
   // ---------------------------------------------------------------- PPS marker
   // pps_sample[0] is the sampling flop. All three reset high, so a rising
   // edge needs a low sample taken after the reset was released.
   logic [2:0] pps_sample;
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) pps_sample <= '1;
+  always_ff @(posedge clk or posedge reset[0])
+    if (reset[0]) pps_sample <= '1;
     else       pps_sample <= {pps_sample[1:0], pps};
 
   // The marker for the sample taken at edge k is formed one edge later, so
@@ -64,20 +63,27 @@ module align_capture #(
   assign marker = pps_sample[1] & ~pps_sample[2];
 
   // ---------------------------------------------------------------- FIFO write
+  // The write count runs from the domain's reset and never saturates. Its
+  // low 12 bits are the FIFO pointer.
   logic [11:0] wr_ptr;
+  logic [19:0] wr_upper;
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) wr_en <= 1'b0;
-    else       wr_en <= 1'b1;
+  always_ff @(posedge clk or posedge reset[0])
+    if (reset[0]) wr_en <= 1'b0;
+    else          wr_en <= 1'b1;
 
-  always_ff @(posedge clk or posedge reset)
-    if (reset) begin
+  always_ff @(posedge clk or posedge reset[0])
+    if (reset[0]) begin
       wr_ptr  <= '0;
       wr_gray <= '0;
     end else if (wr_en) begin
       wr_ptr  <= wr_ptr + 12'd1;
       wr_gray <= (wr_ptr + 12'd1) ^ ((wr_ptr + 12'd1) >> 1);
     end
+
+  always_ff @(posedge clk or posedge reset[1])
+    if (reset[1])                   wr_upper <= '0;
+    else if (wr_en && wr_ptr == '1) wr_upper <= wr_upper + 20'd1;
 
   assign wr_addr = wr_ptr[10:0];
 
@@ -86,32 +92,15 @@ module align_capture #(
   end
 
   // ---------------------------------------------------------------- marker report
-  // Index and interval are held from one marker to the next while the
-  // toggle crosses to the corr domain.
-  logic [31:0] interval_count;
-  logic        interval_known;
-
-  always_ff @(posedge clk or posedge reset)
-    if (reset) begin
-      mark_toggle    <= 1'b0;
-      interval_known <= 1'b0;
-    end else if (wr_en && marker) begin
-      mark_toggle    <= ~mark_toggle;
-      interval_known <= 1'b1;
-    end
-
-  // The report is read only after its toggle has changed, and the count
-  // only once interval_known is set, so neither needs a reset. Their
-  // constants are applied with masks rather than muxes, because synthesis
-  // would map a mux to a constant onto the flops' set/reset input.
-  always_ff @(posedge clk)
-    if (wr_en && marker) begin
-      mark_index    <= wr_ptr;
-      mark_interval <= interval_count & {32{interval_known}};
-    end
+  // The stamp is the write count of the marker sample. It is held from one
+  // marker to the next while the toggle crosses to the corr domain, and is
+  // read only after its toggle has changed, so it needs no reset.
+  always_ff @(posedge clk or posedge reset[0])
+    if (reset[0])             mark_toggle <= 1'b0;
+    else if (wr_en && marker) mark_toggle <= ~mark_toggle;
 
   always_ff @(posedge clk)
-    if (wr_en && (marker || interval_count != '1))
-      interval_count <= (interval_count & {32{!marker}}) + 32'd1;
+    if (wr_en && marker)
+      mark_stamp <= {wr_upper, wr_ptr};
 
 endmodule

@@ -30,8 +30,7 @@ module align_stream
   /* verilator lint_on SYNCASYNCNET */
   input  logic [11:0]   wr_gray,
   input  logic          mark_toggle,
-  input  logic [11:0]   mark_index,
-  input  logic [31:0]   mark_interval,
+  input  logic [31:0]   mark_stamp,
 
   // FIFO read port
   output logic [10:0]   rd_addr,
@@ -115,11 +114,9 @@ module align_stream
   // slot.
   logic [2:0]  toggle_sync;
   logic        cand_valid, cand_checked, cand_fresh;
-  logic [11:0] cand_index;
-  logic [31:0] cand_interval;
+  logic [31:0] cand_stamp;
   logic        pend_valid;
-  logic [11:0] pend_index;
-  logic [31:0] pend_interval;
+  logic [31:0] pend_stamp;
   logic [5:0]  pend_age;
 
   always_ff @(posedge clk or posedge reset[0])
@@ -140,19 +137,17 @@ module align_stream
 
   always_ff @(posedge clk) begin
     cand_checked <= !mark_event && (cand_checked || (!fault && cand_valid));
-    if (mark_event) begin
-      cand_index    <= mark_index;
-      cand_interval <= mark_interval;
-    end
+    if (mark_event)
+      cand_stamp <= mark_stamp;
     if (cand_check)
-      cand_fresh <= (write_ptr - cand_index) <= FRESH_LIMIT;
+      cand_fresh <= (write_ptr - cand_stamp[11:0]) <= FRESH_LIMIT;
   end
 
   wire cand_take = cand_valid && cand_checked && cand_fresh &&
                    (!pend_valid || pend_age > 6'(REPLACE_AGE));
 
-  // The pending index, interval and age are read only while pend_valid is
-  // set, and every take that sets it loads them.
+  // The pending stamp and age are read only while pend_valid is set, and
+  // every take that sets it loads them.
   always_ff @(posedge clk or posedge reset[0])
     if (reset[0])                     pend_valid <= 1'b0;
     else if (fault)                   pend_valid <= 1'b0;
@@ -162,10 +157,8 @@ module align_stream
   wire pend_load = !fault && at_phase0 && cand_take;
 
   always_ff @(posedge clk) begin
-    if (pend_load) begin
-      pend_index    <= cand_index;
-      pend_interval <= cand_interval;
-    end
+    if (pend_load)
+      pend_stamp <= cand_stamp;
     if (pend_load || (!fault && slot_end && pend_age != '1))
       pend_age <= (pend_age + 6'd1) & {6{!pend_load}};
   end
@@ -208,7 +201,8 @@ module align_stream
   wire [11:0] to_target = target_index - read_index;
 
   // the marker lands at slot pend_index + offset under the held mapping
-  wire [11:0] dev_sum = pend_index + deviation_base;
+  wire [11:0] pend_index = pend_stamp[11:0];
+  wire [11:0] dev_sum    = pend_index + deviation_base;
 
   always_ff @(posedge clk)
     if (at_phase1) begin
@@ -325,7 +319,7 @@ module align_stream
   // chosen when a marker sets the mapping and kept with it, and the fill
   // (write pointer minus slot, with the offset held) is compared at every
   // decision.
-  logic        write_bit, fill_take, fill_known_map, fill_same;
+  logic        write_bit, fill_take, fill_load, fill_known_map, fill_same;
   logic [2:0]  step_next, fill_edge;
   logic [11:0] fill_lead, fill_lead_map;
 
@@ -341,42 +335,102 @@ module align_stream
     fill_same <= !fill_known_map || (fill_lead == fill_lead_map);
   end
 
+  // last fill change
+  // A slip between a marker's write and the mapping that the marker sets
+  // is not in the marker's index. The fill before the latest change and
+  // the write pointer that saw it are kept, so the mapping can take the
+  // fill of its marker and the next decision re-maps the slip. The age
+  // covers the reflected target, which comes 520 slots after the decision.
+  // The compare is made the cycle after the sample, from registers.
+  logic        lead_valid, last_valid, fill_sampled;
+  logic [11:0] fill_lead_last, fill_ptr, lead_before, change_ptr;
+  logic [9:0]  change_age;
+  logic [31:0] taken_stamp;
+
+  wire lead_changed = fill_sampled && last_valid && (fill_lead != fill_lead_last);
+
+  always_ff @(posedge clk) begin
+    fill_sampled <= fill_now;
+    if (fill_now) begin
+      fill_lead_last <= fill_lead;
+      fill_ptr       <= write_ptr;
+      last_valid     <= lead_valid;
+    end
+
+    if (lead_changed) begin
+      lead_before <= fill_lead_last;
+      change_ptr  <= fill_ptr;
+    end
+
+    if (!lead_valid || lead_changed)
+      change_age <= {10{!lead_valid}};
+    else if (slot_end && change_age != '1)
+      change_age <= change_age + 10'd1;
+  end
+
   // ---------------------------------------------------------------- boundary decision
   // Applied at the phase-0 edge after the decide slot, on the state that
   // slot left. A target delivered in that slot changed the offset after the
   // deviation was formed, so it is never confirmed. A changed fill is a
   // slip, so it re-maps the stream even when the marker lies within one
-  // slot.
+  // slot. A decision uses its marker only when the timing unit took the PPS
+  // edge, so a marker of an edge outside the window is ignored.
   wire decision   = (at_phase0) && decide && !fault;
   wire locked_now = (mode == LOCKED) && !realign_q;
-  wire confirm    = marker_ok && locked_now && !force_acquire &&
+  wire taken      = marker_ok && pps_present;
+  wire confirm    = taken && locked_now && !force_acquire &&
                     (provisional ? dev_zero : dev_small && fill_same);
-  wire reacquire  = marker_ok && !confirm;
+  wire reacquire  = taken && !confirm;
   wire missing    = !marker_ok && pps_present;
 
   // The mapping's fill is taken at the first fill edge after a marker sets
   // the mapping, at the target or by confirming a provisional one.
   wire map_set = (at_phase0 && realign_q && !provisional) || (decision && confirm && provisional);
 
-  always_ff @(posedge clk) begin
-    if (map_set)
-      fill_edge <= step_next;
-    if (fill_now && fill_take)
-      fill_lead_map <= lead_now;
-  end
+  // A change seen once the write pointer had passed the marker sample. The
+  // marker that set the mapping is the last one that a decision took.
+  wire [11:0] change_after = change_ptr - taken_stamp[11:0];
+  wire        slip_after   = lead_valid && (change_age != '1) && !change_after[11] && (change_after != '0);
+
+  // fill_load comes with the compare of the take's own sample
+  always_ff @(posedge clk)
+    if (fill_load)
+      fill_lead_map <= slip_after ? lead_before : lead_changed ? fill_lead_last : fill_lead;
+
+  // The edge is reset to none, so that no fill is sampled before the first
+  // mapping. A new edge starts the change record afresh.
+  always_ff @(posedge clk or posedge reset[0])
+    if (reset[0]) begin
+      fill_edge  <= '0;
+      lead_valid <= 1'b0;
+    end else begin
+      if (map_set)
+        fill_edge <= step_next;
+
+      if (fault || (map_set && step_next != fill_edge))
+        lead_valid <= 1'b0;
+      else if (fill_now)
+        lead_valid <= 1'b1;
+    end
 
   always_ff @(posedge clk or posedge reset[0])
     if (reset[0]) begin
       fill_take      <= 1'b0;
+      fill_load      <= 1'b0;
       fill_known_map <= 1'b0;
     end else if (fault || (decision && reacquire)) begin
       fill_take      <= 1'b0;
+      fill_load      <= 1'b0;
       fill_known_map <= 1'b0;
     end else if (map_set) begin
       fill_take      <= 1'b1;
+      fill_load      <= 1'b0;
       fill_known_map <= 1'b0;
     end else if (fill_now && fill_take) begin
       fill_take      <= 1'b0;
+      fill_load      <= 1'b1;
+    end else if (fill_load) begin
+      fill_load      <= 1'b0;
       fill_known_map <= 1'b1;
     end
 
@@ -484,6 +538,36 @@ module align_stream
 
   assign locked = (mode == LOCKED) && !provisional;
 
+  // ---------------------------------------------------------------- marker-to-marker count
+  // The count runs from the stamp of the last marker that a decision took.
+  // A 4,096-slot tick count since that marker tells a stamp difference
+  // that has wrapped, because the difference alone is modulo 2^32.
+  logic        taken_valid, slot_top;
+  logic [31:0] stamp_diff;
+  logic [20:0] taken_ticks;
+
+  wire take_marker = decision && taken;
+  wire tick        = slot_top && !slot[11];
+  wire ticks_top   = taken_ticks[20:19] == 2'b11;
+  wire ticks_far   = taken_ticks[20] || (taken_ticks[19] && taken_ticks[18]);
+  wire count_stop  = ticks_top || (ticks_far && !stamp_diff[31]);
+
+  always_ff @(posedge clk or posedge reset[0])
+    if (reset[0])         taken_valid <= 1'b0;
+    else if (fault)       taken_valid <= 1'b0;
+    else if (take_marker) taken_valid <= 1'b1;
+
+  // The stamp and ticks are read only while taken_valid is set.
+  always_ff @(posedge clk) begin
+    slot_top <= slot[11];
+    if (at_phase1)
+      stamp_diff <= pend_stamp - taken_stamp;
+    if (take_marker)
+      taken_stamp <= pend_stamp;
+    if (take_marker || (tick && !ticks_top))
+      taken_ticks <= (taken_ticks + 21'd1) & {21{!take_marker}};
+  end
+
   // ---------------------------------------------------------------- per-second status
   // Decision events are held from the phase-0 edge to the slot end, where
   // they join the flags of the slot.
@@ -505,7 +589,7 @@ module align_stream
       event_reacquired <= reacquire;
       event_miss       <= missing;
       event_confirm    <= confirm && !provisional;
-      event_interval   <= marker_ok;
+      event_interval   <= taken;
     end else if (slot_end) begin
       event_reacquired <= 1'b0;
       event_miss       <= 1'b0;
@@ -519,7 +603,7 @@ module align_stream
   always_ff @(posedge clk)
     if (at_phase0 && decide) begin
       event_deviation      <= dev_low;
-      event_interval_count <= pend_interval;
+      event_interval_count <= (stamp_diff | {32{count_stop}}) & {32{taken_valid}};
     end
 
   always_comb begin

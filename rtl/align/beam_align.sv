@@ -86,9 +86,9 @@ module beam_align
   logic [1:0]        wr_en;
   logic [1:0][10:0]  wr_addr, rd_addr;
   logic [1:0][35:0]  wr_data, rd_data;
-  logic [1:0][11:0]  wr_gray, mark_index;
+  logic [1:0][11:0]  wr_gray;
   logic [1:0]        mark_toggle;
-  logic [1:0][31:0]  mark_interval;
+  logic [1:0][31:0]  mark_stamp;
 
   sample_t [1:0][3:0] samples;
   logic [1:0]         locked;
@@ -121,8 +121,7 @@ module beam_align
       .wr_data       (wr_data[fe]),
       .wr_gray       (wr_gray[fe]),
       .mark_toggle   (mark_toggle[fe]),
-      .mark_index    (mark_index[fe]),
-      .mark_interval (mark_interval[fe])
+      .mark_stamp    (mark_stamp[fe])
     );
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -155,8 +154,7 @@ module beam_align
       .fe_rst_n               (fe_rst_n[fe]),
       .wr_gray                (wr_gray[fe]),
       .mark_toggle            (mark_toggle[fe]),
-      .mark_index             (mark_index[fe]),
-      .mark_interval          (mark_interval[fe]),
+      .mark_stamp             (mark_stamp[fe]),
       .rd_addr                (rd_addr[fe]),
       .rd_data                (rd_data[fe]),
       .samples                (samples[fe]),

@@ -38,8 +38,7 @@ module align_pins (
       .wr_data       (wr_data),
       .wr_gray       (),
       .mark_toggle   (check_toggle[fe]),
-      .mark_index    (),
-      .mark_interval ()
+      .mark_stamp    ()
     );
     /* verilator lint_on PINCONNECTEMPTY */
 

@@ -18,7 +18,13 @@ module tb_beam_align;
   localparam int     INTERVALS = 2;
   localparam int     P         = 200 * COH * INTERVALS;
   localparam int     MARKER    = 40;
-  localparam int     SECONDS   = 7;
+  localparam int     SECONDS   = 10;
+
+  // PPS faults that change no mapping
+  localparam int     LATE_EDGE     = 3;
+  localparam int     RING_EDGE     = 5;
+  localparam int     GLITCH_SECOND = 6;
+  localparam int     EARLY_EDGE    = 8;
 
   logic fe_up_clk = 1'b0, fe_dn_clk = 1'b0, corr_clk = 1'b0;
   logic fe_up_rst_n = 1'b0, fe_dn_rst_n = 1'b0, corr_rst_n = 1'b0;
@@ -73,8 +79,13 @@ module tb_beam_align;
     #2000 fe_dn_d = 32'(dn_edges - MARKER);
   end
 
-  // PPS 7 ns before fe_up edge MARKER + kP, so 16.3 ns before the fe_dn edge
+  // PPS 7 ns before fe_up edge MARKER + kP, so 16.3 ns before the fe_dn
+  // edge. Edge LATE_EDGE comes 15 slots late and edge EARLY_EDGE 19 slots
+  // early, both outside the window. Edge RING_EDGE rings (high 150 ns, low
+  // 30 ns, high again), and second GLITCH_SECOND carries a 30 ns glitch in
+  // its middle. Each of them marks samples in the front ends only.
   initial begin
+    longint shift;
     frame_cfg               = '0;
     frame_cfg.coh_blocks    = 8'(COH);
     frame_cfg.sec_intervals = 10'(INTERVALS);
@@ -83,9 +94,21 @@ module tb_beam_align;
     fe_dn_rst_n = 1'b1;
     corr_rst_n  = 1'b1;
     for (int k = 0; k <= SECONDS; k++) begin
-      #(HALF_FE + FE * (MARKER + longint'(k) * P) - 7000 - $time);
+      shift = (k == LATE_EDGE) ? 15 * FE : (k == EARLY_EDGE) ? -19 * FE : 0;
+      #(HALF_FE + FE * (MARKER + longint'(k) * P) - 7000 + shift - $time);
       pps = 1'b1;
-      #2000000 pps = 1'b0;
+      if (k == RING_EDGE) begin
+        #150000 pps = 1'b0;
+        #30000  pps = 1'b1;
+        #1820000 pps = 1'b0;
+      end else begin
+        #2000000 pps = 1'b0;
+      end
+      if (k == GLITCH_SECOND) begin
+        #(FE * P / 2 - 2000000);
+        pps = 1'b1;
+        #30000 pps = 1'b0;
+      end
     end
   end
 
@@ -124,6 +147,36 @@ module tb_beam_align;
     have_marker = 1'b1;
   end
 
+  // status of the second whose decision took marker k: count and flags
+  function automatic logic [31:0] expected_count(input int k);
+    if (k == LATE_EDGE || k == EARLY_EDGE)         return 0;
+    if (k == LATE_EDGE + 1 || k == EARLY_EDGE + 1) return 2 * P;
+    return P;
+  endfunction
+
+  function automatic bit outside(input int k);
+    return k == LATE_EDGE || k == EARLY_EDGE;
+  endfunction
+
+  int status_checks = 0;
+
+  task automatic check_status(input int k);
+    logic [15:0] flags;
+    logic [3:0]  state;
+    flags = outside(k) ? 16'((1 << FLAG_PPS_MISSING) | (1 << FLAG_ANY)) : 16'd0;
+    state = outside(k) ? PPS_OUTSIDE : PPS_LOCKED;
+    for (int track = 0; track < TRACKS; track++) begin
+      report(align_status[track].m2m_direct == expected_count(k) &&
+             align_status[track].m2m_reflected == expected_count(k),
+             $sformatf("marker %0d track %0d: counts %0d and %0d, expected %0d", k, track,
+                       align_status[track].m2m_direct, align_status[track].m2m_reflected, expected_count(k)));
+      report(align_status[track].flags == flags && align_status[track].pps_state == state,
+             $sformatf("marker %0d track %0d: flags %h state %0d, expected %h and %0d", k, track,
+                       align_status[track].flags, align_status[track].pps_state, flags, state));
+    end
+    status_checks++;
+  endtask
+
   // reflected: value is the position on the reflected timeline
   int reflected_count = 0;
 
@@ -136,6 +189,12 @@ module tb_beam_align;
     // the direct strobe of the same slot comes in the same cycle
     report(direct_strobe && all_valid(direct) && word(direct) - word(reflected) == 32'(REFL_OFFSET),
            $sformatf("direct %0d and reflected %0d are not %0d apart", word(direct), word(reflected), REFL_OFFSET));
+    // the status of marker k holds from the second start 512 slots after its boundary
+    if (position == 100) begin
+      int k;
+      k = int'(($time - (HALF_FE + FE * MARKER)) / (FE * P));
+      if (k >= 2) check_status(k);
+    end
     if (position == 0) begin
       report(have_marker && direct_slot - marker_slot == 32'(REFL_OFFSET),
              $sformatf("reflected second starts %0d slots after the direct marker", direct_slot - marker_slot));
@@ -150,6 +209,7 @@ module tb_beam_align;
     report(reflected_count >= (SECONDS - 3) * P, $sformatf("only %0d reflected samples delivered", reflected_count));
     report(second_starts >= SECONDS - 3, $sformatf("only %0d reflected seconds started", second_starts));
     report(stream_locked === 8'hFF, $sformatf("streams locked %b", stream_locked));
+    report(status_checks >= SECONDS - 3, $sformatf("only %0d seconds' status checked", status_checks));
     $display("%0d direct and %0d reflected samples, %0d seconds", direct_count, reflected_count, second_starts);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -159,10 +159,12 @@ not built and weaknesses found by tests or by reasoning.
    never retunes, and the relock setup repeats the model's output test
    inline because calling it crashes Icarus 13.
 7. **Slips the fill check does not see.** Clock slips that cancel between
-   two markers, or that fall in the 24 slots between a marker's write and
-   its decision, can leave a stream off without a flag (specification
-   6.5); the model refuses a runt or lost pulse within 80 slots of a PPS
-   edge; no planted fault has shown the RTL's fill check failing.
+   two markers can leave a stream off without a flag, and a slip in a
+   second whose decision takes no marker is flagged only PPS_MISSING
+   (specification 6.5);
+   the model refuses a runt or lost pulse within 80 slots of a PPS edge
+   unless it falls 4 to 20 slots after the edge; no planted fault has shown
+   the RTL's fill check failing.
 8. **A clock more than P/32 fast during a reference loss** still gives a
    short extra map, and a loss that starts within 32 slots after an
    expected edge can give one too (specification 6.3).

@@ -144,9 +144,10 @@ ends at B + 512.
 |---|---|---|
 | `fe_stop` up to 200 ns (gap) | 14.2 short gap, 6.2 | header second that ends at the next marker: REACQUIRED, NOT_LOCKED, INVALID; marker-to-marker count P minus the lost samples |
 | `fe_stop` of 1 us or more (loss) | 14.2 clock lost, 6.2, 13.2 | UP_CLOCK or DN_CLOCK in every second with the loss; NOT_LOCKED from the loss to the provisional target; INVALID in every second that holds a lost sample; PROVISIONAL from the return to the next marker's decision; header seconds up to that decision; a marker-to-marker count of 0 for a marker missed or first after the reset |
-| `fe_runt` | 14.2 runt edge, 6.2 | no flag; the stream repeats the sample on the bus at the runt, every later marker deviates by +1 and is counted, and the next marker-to-marker count is P + 1 |
+| `fe_runt` | 14.2 runt edge, 6.2 | header second that ends at the next marker: REACQUIRED, and INVALID for fe_up; marker-to-marker count P + 1 |
+| `fe_runt` or a one-pulse `fe_stop` 4 to 20 slots after a PPS edge | 14.2, 6.5, 6.6 | header seconds that end at that edge's marker and at the next: REACQUIRED in both; INVALID in the first for fe_up; in the second the flags of a slip (NOT_LOCKED and INVALID for a lost pulse, INVALID for a fe_up runt); counts P and P plus the slip |
 | `reference_stop` | 14.2 reference lost, 6.3 | header seconds from the loss to the first PPS after lock returns; REFERENCE and PPS state 4 in every second with the loss; REACQUIRED and INVALID in the second that this PPS ends; NOT_LOCKED, REACQUIRED, MARKER_MISS, PPS_MISSING, PARTIAL, INVALID, SRAM_DROP and SATURATED open during the loss |
-| `pps_step` | 14.2 PPS step, 6.3 | PPS_MISSING and state 3 in the second that the flywheel ends after the first stepped edge (a map second, marker-to-marker counts 0); REACQUIRED, PARTIAL, INVALID and state 3 in the second of the move (header); later seconds start P slots after the moved marker |
+| `pps_step` | 14.2 PPS step, 6.3 | PPS_MISSING and state 3 in the second that the flywheel ends after the first stepped edge (a map second, marker-to-marker counts 0); REACQUIRED, PARTIAL, INVALID and state 3 in the second of the move (header), with counts of 2P plus the step; later seconds start P slots after the moved marker |
 
 Where the specification leaves a choice, the model reads it as follows.
 
@@ -157,9 +158,11 @@ Where the specification leaves a choice, the model reads it as follows.
 2. INVALID follows its definition in section 3.4. A realignment of the direct
    stream makes every direct sample older than it invalid (section 5.1), so
    the second whose last 512 slots read after a realignment carries INVALID.
-3. A marker-to-marker count is not measured, and reads 0, when no marker was
-   taken at the boundary or when the front end's domain was reset since its
-   previous marker.
+3. A marker-to-marker count runs from the last marker that a decision took.
+   It is not measured, and reads 0, when no marker was taken at the
+   boundary, or when the front end's domain or the corr domain (a corr
+   reset or the relock after a reference or PLL A loss) was reset since
+   that marker.
 4. The flags listed for a fault in section 14.2, together with those that
    follow from the definitions of section 3.4, are all the flags of that
    second. MARKER_MISS is not expected for a marker that a lost clock never
