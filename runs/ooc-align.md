@@ -3,10 +3,11 @@
 ## 1 Result
 
 The beam_align unit meets its out-of-context targets on seeds 1 and 2 at
-commit e04bcd8: corr_clk at 160 MHz (a third above 120 MHz) and both
+commit 8a622df: corr_clk at 160 MHz (a third above 120 MHz) and both
 front-end clocks at 54 MHz (a third above 40 MHz). The following table gives
-the figures of that commit and of commit e9645e4, the last one before the
-reset change of section 2, both run on the same day with the commands of
+the figures of that commit and of commit 4042e92 before it, run on the same
+day, and those of commits e04bcd8 and e9645e4, the last one before the
+reset change of section 2, run together earlier, all with the commands of
 section 3.
 
 | Commit | Seed | corr_clk Fmax | fe_up_clk Fmax | fe_dn_clk Fmax | Worst corr_clk path |
@@ -15,6 +16,17 @@ section 3.
 | e9645e4 | 2 | 177.40 MHz | 211.55 MHz | 232.02 MHz | 5.64 ns, delivery update into a status enable |
 | e04bcd8 | 1 | 176.71 MHz | 195.69 MHz | 224.27 MHz | 5.66 ns, outside age through its compare into outside_near |
 | e04bcd8 | 2 | 176.21 MHz | 212.90 MHz | 201.94 MHz | 5.67 ns, same path |
+| 4042e92 | 1 | 184.06 MHz | 189.00 MHz | 229.41 MHz | 5.43 ns, reflected range flag through the decision into a target enable |
+| 4042e92 | 2 | 177.43 MHz | 232.72 MHz | 203.05 MHz | 5.64 ns, alignment memory read into the lanes register |
+| 8a622df | 1 | 171.79 MHz | 280.03 MHz | 253.94 MHz | 5.82 ns, outside age through its compare into outside_near |
+| 8a622df | 2 | 164.88 MHz | 279.56 MHz | 301.75 MHz | 6.07 ns, same path |
+
+Commit 8a622df adds the front ends' 32-bit write counts and marker stamps,
+the count between taken markers and the fill change record of the streams
+(specification 6.4 to 6.6). Its worst path is still the timing unit's, and
+the new logic's own worst path on the first build of that change, the
+fill record's compare into its enables, reached 166.11 MHz on seed 2 before
+that compare was moved to the cycle after the sample.
 
 The RTL of commit 14db4cd has the same logic with the timeline stage
 written as one struct, and synthesis mapped it to 31 fewer LUT4; it reached
@@ -27,21 +39,25 @@ not matter.
 The unit alone uses the resources in the following table, from
 `synth_ecp5 -nowidelut` on the wrapper of section 3.
 
-| Resource | e9645e4 | e04bcd8 | Plan |
-|----------|---------|---------|------|
-| LUT4 | 1,267 | 1,378 | |
-| CCU2C | 413 | 413 | |
-| LUT total (CCU2C as two) | 2,093 | 2,204 | 3,200 |
-| TRELLIS_FF | 2,418 | 2,437 | |
-| of them with a set/reset | 1,906 | 598 | |
-| set/reset nets | 3 | 17 | |
-| (clock, set/reset, enable) groups | 85 | 111 | |
-| DP16KD | 8 | 8 | 8 |
-| TRELLIS_COMB after packing | 2,335 | 2,446 | |
+| Resource | e9645e4 | e04bcd8 | 4042e92 | 8a622df | Plan |
+|----------|---------|---------|---------|---------|------|
+| LUT4 | 1,267 | 1,378 | 1,451 | 1,558 | |
+| CCU2C | 413 | 413 | 425 | 489 | |
+| LUT total (CCU2C as two) | 2,093 | 2,204 | 2,301 | 2,536 | 3,200 |
+| TRELLIS_FF | 2,418 | 2,437 | 2,562 | 2,763 | |
+| of them with a set/reset | 1,906 | 598 | 613 | 665 | |
+| set/reset nets | 3 | 17 | 17 | 19 | |
+| (clock, set/reset, enable) groups | 85 | 111 | 126 | 140 | |
+| DP16KD | 8 | 8 | 8 | 8 | 8 |
+| TRELLIS_COMB after packing | 2,335 | 2,446 | 2,551 | 2,818 | |
 
 The flip-flop counts include the wrapper's 385 port registers and one
 wrapper flop with a reset. At commit e04bcd8, 14 of the flops are the
-unit's local reset copies.
+unit's local reset copies, and at commit 8a622df 16, because each capture
+keeps a second copy for the upper write count. `scripts/reset_stats.py`
+on the netlist of 8a622df reports no net above 64 flip-flops (the largest
+is unit.timing.reset[2] with 62) and the same three port inverters as the
+only LUT-driven nets, now reaching 16 flops.
 
 ## 2 Resets
 
@@ -112,7 +128,9 @@ python3 scripts/reset_stats.py build/ooc/align_s1/align_s1.json --levels 3 --max
 
 `clocks.py` sets corr_clk to 160 MHz and the two front-end clocks to 54 MHz.
 The figures of commit e9645e4 come from the same commands on an export of
-that commit, without `rtl/mon/reset_copy.sv`, which it does not have.
+that commit, without `rtl/mon/reset_copy.sv`, which it does not have. Those
+of commit 4042e92 come from the same commands with that commit's five
+`rtl/align/*.sv` files in place of the current ones.
 
 ## 4 Closure steps
 
