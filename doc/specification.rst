@@ -1060,14 +1060,26 @@ each track, so no stage enable is shared between tracks.
 
 The per-second status (align_status_t and path_status_t) describes the
 second whose reflected timeline ended at the last second start and is held
-for the whole of the following second. The track_dsp unit copies it into
-the map header when it completes that second's map, at most one interval
-and two blocks after the second ended.
+until the next second start. The track_dsp unit stores a copy when it
+queues the request that completes a second's map, which is at the last lag
+sum of the second's last interval, or at the first lag sum of the block
+that cuts the second short. The header is written from that copy, so a
+restart or a relock reset that replaces the status while the last pass
+runs does not change it. The copy is taken about 215 slots (5.4 us) after
+the second ends, so the next second must last longer than that. A restart
+sooner after a boundary leaves its cut second without a block and without
+a map, and the second before it takes the cut second's status.
 
 The power detection's read-modify-write takes two cycles of one EBR port
 per bin, 4,096 cycles per interval, so the smallest interval is 8 blocks
-(4,800 cycles). With the status hold above, the smallest frame is 8 blocks
-per interval and 2 intervals per second (3,200 slots).
+(4,800 cycles), and a pass ends before the next interval closes. The
+smallest frame is 8 blocks per interval and 2 intervals per second (3,200
+slots). Only a restart or a relock release can start an interval while a
+pass still reads the other coherent bank. The new interval then takes the
+bank of the interval that the restart cut, whose pass is skipped and whose
+map is flagged PARTIAL, so a pass once queued is never cut. The bins of a
+map none of whose intervals was passed are those that its buffer last
+held, and only its header is defined.
 
 9.4 Unit properties
 -------------------
@@ -1680,16 +1692,21 @@ lag_correlator   reset_control   32     block start, history flags, phase, clear
 lag_correlator   reset_head      1      head of the cell chain
 lag_cell         reset_q         4      line valid bits (a chain, one register per cell)
 track_dsp        reset_front     40     input valid, block count, FIFO pointers, launch
-                                        valid, interval and second state, request queue
-                                        pointers and skip flags, abort
+                                        valid and ready, interval and second state,
+                                        relock handshake
+track_dsp        reset_hold      11     request queue pointers, bank use flags, record
+                                        pointer, relock close
 dsp_nco          reset_nco       12     request, state, count and valid bits
 dsp_lane         reset_lane      6      valid bits of the lane pipeline (one per lane)
-dsp_power        reset_corr      53     pass state, map flags, stage valid bits, map write,
-                                        saturation count, header write
+dsp_power        reset_corr      61     pass state, map flags, stage valid bits, map write,
+                                        saturation count, header write, status copy
+                                        pointers and write
 dsp_power        reset_ctrl      32     map read data (ctrl_clk)
 ===============  ==============  =====  ==================================================
 
-Let R be the corr_clk edge that releases the track's copy. The local copies
+reset_hold and dsp_power's reset_corr follow the track's hold copy, which
+the relock reset does not assert (section 13.5). Let R be the corr_clk edge
+that releases the track's copy. The local copies
 and the lag array's strobe register leave reset at R + 1, together with the
 other units, so the strobe that R + 1 samples is taken. Every other register
 of the two units leaves reset at R + 2, the edge at which that strobe
@@ -1838,13 +1855,13 @@ Domain  Root          Top-level copies                    Local copies          
 ======  ============  ==================================  ========================  ==============
 fe_up   fe_up_rst_n   1 (alignment)                       1 in alignment            R + 1
 fe_dn   fe_dn_rst_n   1 (alignment)                       1 in alignment            R + 1
-corr    corr_rst_n    4 spread copies, then 14 (four lag  12 in alignment, 2 per    R + 2
+corr    corr_rst_n    4 spread copies, then 18 (four lag  12 in alignment, 2 per    R + 2
                       arrays, four track DSPs,            lag array and one per
-                      alignment, delay line, steering     cell, 7 per track DSP,
-                      (kept out of the relock reset),     16 in the delay line, 1
-                      host port, snapshot, held copy)     per steering track, 1
-                                                          in the snapshot, 1 in
-                                                          the held copy, and the
+                      alignment, delay line, host port,   cell, 8 per track DSP,
+                      snapshot, held copy, and steering   16 in the delay line, 1
+                      and four track DSP hold copies,     per steering track, 1
+                      which the relock reset does not     in the snapshot, 1 in
+                      assert)                             the held copy, and the
                                                           host port's
 ctrl    ctrl_rst_n    7 (four track DSPs, host port,      1 per track DSP, 9 in     R + 1
                       snapshot, held copy)                the host port, 1 in the
@@ -1986,8 +2003,10 @@ loss     PLL A's lock is seen lost, 2 to 3 cycles  The PLL domains run on whatev
 arm      both locks have been held for 256 cycles  The held count is frozen and the relock level
          (4.1 us)                                  rises, which keeps writes refused.
 reset    4 cycles later                            corr and sram are reset for 16 cycles, and
-                                                   the SRAM path with them. The steering unit
-                                                   and the ctrl domain are not reset.
+                                                   the SRAM path with them. The steering unit,
+                                                   the track DSPs' request queues and power
+                                                   detection and the ctrl domain are not
+                                                   reset.
 reload   release, 3 corr_clk edges                 Within 8 corr_clk cycles corr takes the held
                                                    count as its second count, and steering takes
                                                    the bank named last as pending.
@@ -2016,6 +2035,17 @@ boundary that the flywheel sets during the loss because the PPS is missing
 is not counted, so the tags after the relock then run one below the count
 that corr kept.
 
+A pass or header that a track DSP has queued before the reset completes
+through it, and its map is swapped in with the status copy taken for it
+(section 9.3). When the relock level reaches a track, a few corr_clk cycles
+before the reset, the track stops launching lag sums. If the second that it
+is accumulating has already been ended by a boundary on the direct
+timeline, the track closes that second's map without the interval still
+open. This is the case when the reset falls after that boundary and before
+the track has taken the second's last lag sum, about 727 slots (18.2 us)
+after the boundary. A second still running at the reset is not closed, and
+its slots are lost.
+
 The seconds around a relock are given in the following table. The lock is
 lost in the second with tag L and returns in the second with tag K, the
 held count at the arm step. Flags not named are clear.
@@ -2029,6 +2059,10 @@ L to K - 1    one per PPS edge (section 14.2)             REFERENCE, PPS state 4
                                                           PARTIAL, INVALID, SRAM_DROP and SATURATED
                                                           open; words 0, 1, 2, 10 to 15 and the
                                                           trailer defined
+K - 1 closed  closed by the relock: the intervals passed  REFERENCE, PARTIAL, PPS state 4, also
+              before the reset, without the interval      when K - 1 is below L; the other flags
+              open at the reset                           and words 3 to 9 open; words 0, 1, 2, 10
+                                                          to 15 and the trailer defined
 K             made of the slots from the release to the   REFERENCE, REACQUIRED, NOT_LOCKED and
               first PPS edge after it, closed at that     INVALID, PPS state 4; PARTIAL,
               edge's reflected start and swapped in; the  MARKER_MISS, PPS_MISSING, SRAM_DROP and
@@ -2151,15 +2185,23 @@ reference lost or a PLL unlocked              the PLL clocks run on at whatever 
                                               without the window, and the flywheel      the first PPS after the return
                                               waits P/32 slots past its expected edge   ends, which also carries
                                               (section 6.3), so one map comes per PPS   REACQUIRED and INVALID; PARTIAL
-                                              second; lock return resets the PLL        for a second cut by a restart;
-                                              domains (13.5), and the first PPS after   PPS_MISSING when the flywheel sets
-                                              the release re-acquires every stream      the boundary
+                                              second; lock return resets the PLL        for a second cut by a restart or
+                                              domains (13.5), and the first PPS after   closed by the relock (13.5);
+                                              the release re-acquires every stream;     PPS_MISSING when the flywheel sets
+                                              the map of every second that a boundary   the boundary
+                                              ended before the relock reset is
+                                              delivered (13.5)
 PPS missing                                   the flywheel sets the boundary            PPS_MISSING, PPS state 2
 PPS early or late by more than 4 slots, once  ignored; the flywheel sets the boundary   PPS_MISSING, PPS state 3
 PPS step (for example 100 us)                 the first stepped edge is recorded; the   PPS_MISSING and state 3 in the
                                               second, P +/- 1 slots later, moves the    second after the step; REACQUIRED,
                                               flywheel to the PPS, restarts the         PARTIAL, INVALID and state 3 in
-                                              timeline and re-acquires all streams      the second of the move
+                                              timeline and re-acquires all streams; a   the second of the move
+                                              move during the last pass of the second
+                                              after the step leaves that pass whole,
+                                              and a move less than 215 slots after the
+                                              flywheel's boundary is outside this row
+                                              (section 9.3)
 PPS glitch shorter than 66.7 ns               ignored in corr; in a front-end domain    a deviation beyond one slot
                                               it can mark a sample, which counts only   re-acquires and flags REACQUIRED
                                               if written within 48 slots of the

@@ -30,8 +30,10 @@ module dsp_power #(
   input  logic [4:0]                record_pre_shift,
   input  logic [4:0]                record_post_shift,
 
-  input  logic                      abort,
-  input  logic                      abort_bank,
+  output logic [1:0]                pass_busy,
+  input  logic                      status_write,
+  input  logic                      status_relock,
+  input  logic [31:0]               status_tag,
 
   output logic [ENTRY_BITS-1:0]     pass_addr,
   input  logic [47:0]               pass_data [8],
@@ -73,13 +75,15 @@ module dsp_power #(
   logic                  map_fresh, map_partial;
   logic [31:0]           saturations;
 
-  logic                  launch, last_bin, aborted;
+  logic                  launch, last_bin;
   logic                  header_write;
 
   assign request_pop = (state == IDLE) && request_valid;
   assign launch      = (state == RUN) && !bin_phase;
   assign last_bin    = (bin == BIN_BITS'(MAP_BINS - 1));
-  assign aborted     = abort && (abort_bank == run_bank) && (state == SETTLE || state == RUN);
+
+  // a pass reads its coherent bank until the pipeline drains
+  assign pass_busy   = (state == SETTLE || state == RUN || state == DRAIN) ? {run_bank, !run_bank} : 2'b00;
 
   // ---------------------------------------------------------------- local resets
   // Each copy releases one edge after its domain's reset. Only the state,
@@ -110,26 +114,12 @@ module dsp_power #(
           map_partial <= (map_partial && !request_first) || request_partial
                       || (request_pass && request_skip);
           if (request_pass && !request_skip) state <= SETTLE;
-          else if (request_complete)         state <= HEADER;
+          else if (request_complete)         state <= DRAIN;
         end
 
-        SETTLE: begin
-          if (aborted) begin
-            map_partial <= 1'b1;
-            state       <= DRAIN;
-          end else if (wait_count == 4'(SETTLE_CYCLES - 1)) begin
-            state <= RUN;
-          end
-        end
+        SETTLE: if (wait_count == 4'(SETTLE_CYCLES - 1)) state <= RUN;
 
-        RUN: begin
-          if (aborted) begin
-            map_partial <= 1'b1;
-            state       <= DRAIN;
-          end else if (launch && last_bin) begin
-            state <= DRAIN;
-          end
-        end
+        RUN: if (launch && last_bin) state <= DRAIN;
 
         DRAIN: if (stage_valid == '0) begin
           if (run_launched) map_fresh <= 1'b0;
@@ -381,15 +371,54 @@ module dsp_power #(
 
   initial for (int i = 0; i < 32; i++) header_store[i] = '0;
 
-  // ---------------------------------------------------------------- status copies
-  // The status inputs hold for a whole second and come from units across
-  // the device, so the header takes them from local copies one cycle old.
-  irc_pkg::align_status_t status_align;
-  irc_pkg::path_status_t  status_path;
+  // ---------------------------------------------------------------- second status
+  // The status inputs come from units across the device and describe the
+  // last second to end, which a restart or a relock reset can replace
+  // before that second's header is written. Each completing request
+  // therefore stores a copy, taken from local registers one cycle old, and
+  // every header reads the oldest copy. A header-only request passes
+  // through DRAIN, so its copy is in place before HEADER. A second closed
+  // by a relock takes its own tag and is reported as lost reference.
+  localparam int STATUS_BITS = $bits(irc_pkg::align_status_t) + $bits(irc_pkg::path_status_t);
+
+  irc_pkg::align_status_t live_align, store_align, status_align;
+  irc_pkg::path_status_t  live_path, status_path;
+  logic                   store_write, store_relock;
+  logic [31:0]            store_tag;
+  logic [1:0]             store_in, store_out;
+  logic [STATUS_BITS-1:0] status_store [4];
 
   always_ff @(posedge corr_clk) begin
-    status_align <= align_status;
-    status_path  <= path_status;
+    live_align   <= align_status;
+    live_path    <= path_status;
+    store_relock <= status_relock;
+    store_tag    <= status_tag;
+  end
+
+  always_comb begin
+    store_align = live_align;
+    if (store_relock) begin
+      store_align.second                         = store_tag;
+      store_align.pps_state                      = irc_pkg::PPS_REFERENCE;
+      store_align.flags[irc_pkg::FLAG_REFERENCE] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge corr_clk or posedge reset_corr) begin
+    if (reset_corr) begin
+      store_write <= 1'b0;
+      store_in    <= '0;
+      store_out   <= '0;
+    end else begin
+      store_write <= status_write;
+      if (store_write)                      store_in  <= store_in + 2'd1;
+      if (state == SWAP && !header_write)   store_out <= store_out + 2'd1;
+    end
+  end
+
+  always_ff @(posedge corr_clk) begin
+    if (store_write) status_store[store_in] <= {store_align, live_path};
+    {status_align, status_path} <= status_store[store_out];
   end
 
   // ---------------------------------------------------------------- flags

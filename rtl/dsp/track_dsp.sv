@@ -10,6 +10,7 @@ module track_dsp #(
 ) (
   input  logic                   corr_clk,
   input  logic                   corr_rst_n,
+  input  logic                   hold_rst_n,
   input  logic                   ctrl_clk,
   input  logic                   ctrl_rst_n,
 
@@ -17,6 +18,8 @@ module track_dsp #(
   input  irc_pkg::lagsum_t       lagsum,
   input  irc_pkg::align_status_t align_status,
   input  irc_pkg::path_status_t  path_status,
+  input  logic                   relock,
+  input  logic [1:0]             direct_second,
 
   input  logic                   map_rd,
   input  logic [11:0]            map_addr,
@@ -57,15 +60,23 @@ module track_dsp #(
   // Local reset
   // ============================================================================
 
-  // The copy releases one edge after corr_rst_n, and its loads take an
+  // Each copy releases one edge after its input, and its loads take an
   // active-high reset without an inverter. Only control state, valid bits,
-  // pointers and flags are reset.
-  logic reset_front;
+  // pointers and flags are reset. hold_rst_n is the corr reset without the
+  // relock reset. It keeps the request queue and the power detection
+  // running through a relock, so the maps of seconds already ended are
+  // still delivered.
+  logic reset_front, reset_hold;
 
   (* keep *)
   always_ff @(posedge corr_clk or negedge corr_rst_n)
     if (!corr_rst_n) reset_front <= 1'b1;
     else             reset_front <= 1'b0;
+
+  (* keep *)
+  always_ff @(posedge corr_clk or negedge hold_rst_n)
+    if (!hold_rst_n) reset_hold <= 1'b1;
+    else             reset_hold <= 1'b0;
 
   // ============================================================================
   // Block detection
@@ -227,7 +238,7 @@ module track_dsp #(
         launch_ready[copy] <= 1'b1;
       end else begin
         filled[copy]       <= incoming_valid || (filled[0] && !(take && single));
-        launch_ready[copy] <= !load && !(launch_valid && launch_bin != 2'd3 && launch_bin != 2'd2);
+        launch_ready[copy] <= !load && !(launch_valid && launch_bin != 2'd3 && launch_bin != 2'd2) && !relock;
       end
     end
 
@@ -264,6 +275,7 @@ module track_dsp #(
   logic                bank, interval_open, interval_first, second_open, block_fresh;
   logic [1:0]          second_ptr;
   logic                open_interval, open_second, close_last;
+  logic                conflict;
 
   // Each lag sum holds the lanes for four cycles, one bin per cycle.
   assign load = head_valid && launch_ready[0] && !(head.block_start && nco_busy);
@@ -289,7 +301,7 @@ module track_dsp #(
       launch_lag   <= head.lag;
       launch_i     <= head.i;
       launch_q     <= head.q;
-      launch_bank  <= open_interval ? !bank : bank;
+      launch_bank  <= (open_interval && !conflict) ? !bank : bank;
       launch_fresh <= head.block_start ? open_interval : block_fresh;
     end
   end
@@ -301,17 +313,13 @@ module track_dsp #(
       interval_first <= 1'b0;
       second_open    <= 1'b0;
       block_fresh    <= 1'b0;
-      second_ptr     <= '0;
     end else if (load) begin
       if (open_interval) begin
-        bank           <= !bank;
+        if (!conflict) bank <= !bank;
         interval_open  <= 1'b1;
         interval_first <= open_second;
         block_fresh    <= 1'b1;
-        if (open_second) begin
-          second_open <= 1'b1;
-          second_ptr  <= second_ptr + 2'd1;
-        end
+        if (open_second) second_open <= 1'b1;
       end else if (head.block_start) begin
         block_fresh <= 1'b0;
       end
@@ -319,6 +327,28 @@ module track_dsp #(
         interval_open <= 1'b0;
         if (head.last_interval) second_open <= 1'b0;
       end
+    end
+  end
+
+  // The record pointer outlives a relock reset, so the first second after
+  // it never takes the record of a map still waiting for its header.
+  always_ff @(posedge corr_clk or posedge reset_hold) begin
+    if (reset_hold)                             second_ptr <= '0;
+    else if (load && open_interval && open_second) second_ptr <= second_ptr + 2'd1;
+  end
+
+  // ---------------------------------------------------------------- second tags
+  // The status names the last second to end, so the second opened after it
+  // carries the next tag. Tag 0 is a second before the first acquisition.
+  logic [31:0] next_tag, open_tag;
+  logic        next_tagged, open_tagged;
+
+  always_ff @(posedge corr_clk) begin
+    next_tag    <= align_status.second + 32'd1;
+    next_tagged <= align_status.second != '0;
+    if (load && open_second) begin
+      open_tag    <= next_tag;
+      open_tagged <= next_tagged;
     end
   end
 
@@ -339,20 +369,23 @@ module track_dsp #(
   // ============================================================================
 
   // An interval is closed by its last block, or cut by the next interval's
-  // first block. Opening a bank cancels every request still to read it, and
-  // the affected map is flagged PARTIAL. With intervals of at least 8 blocks
-  // a pass ends before the next interval closes, so the queue holds at most
-  // two requests, and four leave room for a restart.
+  // first block. A new interval takes the other bank unless a pass still
+  // reads it. A pass is shorter than 8 blocks, so only a restart or a
+  // relock release can start an interval that soon. The interval that the
+  // restart cut then gives up its bank, its pass is skipped and its map is
+  // flagged PARTIAL, so a queued pass always runs whole.
   logic [QUEUE_DEPTH-1:0]      queue_pass, queue_bank, queue_first, queue_complete;
-  logic [QUEUE_DEPTH-1:0]      queue_partial, queue_skip;
+  logic [QUEUE_DEPTH-1:0]      queue_partial, queue_skip, queued;
   logic [1:0]                  queue_ptr [QUEUE_DEPTH];
-  logic [$clog2(QUEUE_DEPTH):0] queue_head, queue_tail;
-  logic                        push, push_pass, push_complete, push_partial;
+  logic [$clog2(QUEUE_DEPTH):0] queue_head, queue_tail, queue_count;
+  logic                        push, push_load, push_pass, push_complete, push_partial;
   logic                        request_valid, request_pop;
   logic [$clog2(QUEUE_DEPTH)-1:0] head_slot, tail_slot;
-  logic                        abort, abort_bank;
+  logic [1:0]                  bank_busy, pass_busy;
+  logic                        relock_handled, relock_close, relock_first;
 
-  assign push = load && ((open_interval && (interval_open || (open_second && second_open))) || close_last);
+  assign push_load = load && ((open_interval && (interval_open || (open_second && second_open))) || close_last);
+  assign push      = push_load || relock_close;
 
   assign push_pass     = close_last || interval_open;
   assign push_complete = close_last ? head.last_interval : open_second;
@@ -360,44 +393,71 @@ module track_dsp #(
 
   assign head_slot     = queue_head[$clog2(QUEUE_DEPTH)-1:0];
   assign tail_slot     = queue_tail[$clog2(QUEUE_DEPTH)-1:0];
+  assign queue_count   = queue_tail - queue_head;
   assign request_valid = (queue_head != queue_tail);
+  assign conflict      = bank_busy[!bank];
 
-  always_ff @(posedge corr_clk or posedge reset_front) begin
-    if (reset_front) begin
+  always_ff @(posedge corr_clk or posedge reset_hold) begin
+    if (reset_hold) begin
       queue_head <= '0;
       queue_tail <= '0;
-      queue_skip <= '0;
     end else begin
       if (request_pop) queue_head <= queue_head + 1'b1;
-      if (load && open_interval) begin
-        for (int e = 0; e < QUEUE_DEPTH; e++)
-          if (queue_pass[e] && queue_bank[e] == !bank) queue_skip[e] <= 1'b1;
-      end
-      if (push) begin
-        queue_tail            <= queue_tail + 1'b1;
-        queue_skip[tail_slot] <= 1'b0;
-      end
+      if (push)        queue_tail <= queue_tail + 1'b1;
     end
   end
 
   always_ff @(posedge corr_clk) begin
     if (push) begin
-      queue_pass[tail_slot]     <= push_pass;
+      queue_pass[tail_slot]     <= !relock_close && push_pass;
+      queue_skip[tail_slot]     <= open_interval && conflict;
       queue_bank[tail_slot]     <= bank;
-      queue_first[tail_slot]    <= push_pass && interval_first;
-      queue_complete[tail_slot] <= push_complete;
-      queue_partial[tail_slot]  <= push_partial;
+      queue_first[tail_slot]    <= relock_close ? relock_first : push_pass && interval_first;
+      queue_complete[tail_slot] <= relock_close || push_complete;
+      queue_partial[tail_slot]  <= relock_close || push_partial;
       queue_ptr[tail_slot]      <= second_ptr;
     end
   end
 
+  // ---------------------------------------------------------------- bank use
+  // The flags are a cycle late, which no interval start sees, because a
+  // pass is queued at least a block before the next interval starts.
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queued
+    logic [$clog2(QUEUE_DEPTH)-1:0] offset;
+
+    assign offset    = $clog2(QUEUE_DEPTH)'(e) - head_slot;
+    assign queued[e] = {1'b0, offset} < queue_count;
+  end
+
+  always_ff @(posedge corr_clk or posedge reset_hold) begin
+    if (reset_hold) begin
+      bank_busy <= '0;
+    end else begin
+      bank_busy[0] <= pass_busy[0] || ((queued & queue_pass & ~queue_skip & ~queue_bank) != '0);
+      bank_busy[1] <= pass_busy[1] || ((queued & queue_pass & ~queue_skip & queue_bank) != '0);
+    end
+  end
+
+  // ---------------------------------------------------------------- relock close
+  // A relock reset ends the second being accumulated. When a boundary has
+  // already ended that second on the direct timeline, so that its tag is
+  // below the direct count, its map is completed without the open interval
+  // and flagged. Otherwise its slots are lost with the reset. The close is
+  // queued before the reset arrives, in registers that the relock reset
+  // leaves alone, and launches stop until the relock ends.
   always_ff @(posedge corr_clk or posedge reset_front) begin
-    if (reset_front) abort <= 1'b0;
-    else             abort <= load && open_interval;
+    if (reset_front) relock_handled <= 1'b0;
+    else             relock_handled <= relock && (relock_handled || !load);
+  end
+
+  always_ff @(posedge corr_clk or posedge reset_hold) begin
+    if (reset_hold) relock_close <= 1'b0;
+    else            relock_close <= relock && !relock_handled && !load && second_open && open_tagged
+                                    && direct_second != open_tag[1:0];
   end
 
   always_ff @(posedge corr_clk) begin
-    abort_bank <= !bank;
+    relock_first <= interval_open && interval_first;
   end
 
   // The power unit takes the record a cycle after the pop, when the head
@@ -480,7 +540,7 @@ module track_dsp #(
     .LAGS  (LAGS)
   ) u_power (
     .corr_clk             (corr_clk),
-    .corr_rst_n           (corr_rst_n),
+    .corr_rst_n           (hold_rst_n),
     .ctrl_clk             (ctrl_clk),
     .ctrl_rst_n           (ctrl_rst_n),
     .request_valid        (request_valid),
@@ -498,8 +558,10 @@ module track_dsp #(
     .record_sec_intervals (head_record.sec_intervals),
     .record_pre_shift     (head_record.pre_shift),
     .record_post_shift    (head_record.post_shift),
-    .abort                (abort),
-    .abort_bank           (abort_bank),
+    .pass_busy            (pass_busy),
+    .status_write         (relock_close || (push_load && push_complete)),
+    .status_relock        (relock_close),
+    .status_tag           (open_tag),
     .pass_addr            (pass_addr),
     .pass_data            (pass_data),
     .align_status         (align_status),

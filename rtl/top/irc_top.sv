@@ -307,6 +307,26 @@ module irc_top
     .reset_n (steer_reset_n),
     .reset   (corr_reset_copy[STEER_RESET]));
 
+  // The track DSPs' request queues and power detection pass the relock
+  // reset in the same way, so maps of seconds that have ended are still
+  // delivered.
+  logic [1:0]        hold_reset_n;
+  logic [TRACKS-1:0] dsp_hold_reset;
+
+  /* verilator lint_off SYNCASYNCNET */
+  assign hold_reset_n = corr_spread[1:0] | {2{relock_corr}};
+  /* verilator lint_on SYNCASYNCNET */
+
+  reset_copy #(.COPIES(2), .ACTIVE_LOW(1'b1)) hold_copies_low (
+    .clk     (corr_clk),
+    .reset_n (hold_reset_n[0]),
+    .reset   (dsp_hold_reset[1:0]));
+
+  reset_copy #(.COPIES(2), .ACTIVE_LOW(1'b1)) hold_copies_high (
+    .clk     (corr_clk),
+    .reset_n (hold_reset_n[1]),
+    .reset   (dsp_hold_reset[3:2]));
+
   // copies 0 to 3 for the track DSPs, copy 4 for the host port, copy 5 for
   // the snapshot and copy 6 for the held copy's ctrl side
   reset_copy #(.COPIES(TRACKS + 3), .ACTIVE_LOW(1'b1)) ctrl_copies (
@@ -442,6 +462,8 @@ module irc_top
     sample_t      in_line     [TRACK_STAGES];
     steer_t       in_steer    [TRACK_STAGES];
     frame_cfg_t   in_frame_cfg;
+    logic         in_relock;
+    logic [1:0]   in_second;
 
     (* keep *)
     always_ff @(posedge corr_clk) begin
@@ -450,6 +472,8 @@ module irc_top
       in_line[0]      <= track_line[t];
       in_steer[0]     <= track_steer[t];
       in_frame_cfg    <= boundary_frame;
+      in_relock       <= relock_corr;
+      in_second       <= second[1:0];
     end
 
     for (genvar stage = 1; stage < TRACK_STAGES; stage++) begin : g_stage
@@ -483,12 +507,15 @@ module irc_top
     track_dsp #(.TRACK(t)) dsp (
       .corr_clk,
       .corr_rst_n     (corr_reset_copy[DSP_RESET + t]),
+      .hold_rst_n     (dsp_hold_reset[t]),
       .ctrl_clk,
       .ctrl_rst_n     (ctrl_reset_copy[t]),
       .frame_cfg      (in_frame_cfg),
       .lagsum         (lagsum[t]),
       .align_status   (align_status[t]),
       .path_status    (path_status[t]),
+      .relock         (in_relock),
+      .direct_second  (in_second),
       .map_rd         (map_rd_q),
       .map_addr       (map_addr_q),
       .map_data       (map_data[t])

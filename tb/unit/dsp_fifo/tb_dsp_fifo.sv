@@ -23,8 +23,9 @@ module tb_dsp_fifo;
   always #8.333 ctrl_clk = !ctrl_clk;
 
   track_dsp #(.TRACK(0), .LAGS(LAGS)) dut (
-    .corr_clk, .corr_rst_n, .ctrl_clk, .ctrl_rst_n,
+    .corr_clk, .corr_rst_n, .hold_rst_n (corr_rst_n), .ctrl_clk, .ctrl_rst_n,
     .frame_cfg, .lagsum, .align_status, .path_status,
+    .relock (1'b0), .direct_second (2'd0),
     .map_rd (1'b0), .map_addr (12'd0), .map_data);
 
   int passed = 0;
