@@ -1062,13 +1062,14 @@ The per-second status (align_status_t and path_status_t) describes the
 second whose reflected timeline ended at the last second start and is held
 until the next second start. The track_dsp unit stores a copy when it
 queues the request that completes a second's map, which is at the last lag
-sum of the second's last interval, or at the first lag sum of the block
-that cuts the second short. The header is written from that copy, so a
-restart or a relock reset that replaces the status while the last pass
-runs does not change it. The copy is taken about 215 slots (5.4 us) after
-the second ends, so the next second must last longer than that. A restart
-sooner after a boundary leaves its cut second without a block and without
-a map, and the second before it takes the cut second's status.
+sum of the second's last interval, or, for a second that a restart cuts
+short, at the first lag sum of the restarted second. The header is written
+from that copy, so a restart or a relock reset that replaces the status
+while the last pass runs does not change it. The copy is taken about 226
+slots (5.6 us) after the second ends, so the next second must last longer
+than that. A restart sooner after a boundary gives the second before it
+the cut second's status, and a cut second without a whole block (200
+slots) has no map.
 
 The power detection's read-modify-write takes two cycles of one EBR port
 per bin, 4,096 cycles per interval, so the smallest interval is 8 blocks
@@ -1308,7 +1309,7 @@ device has 83,640 LUTs and 83,640 flip-flops.
 Unit                            Instances  LUTs each   DPR16X4 each  FFs each
 ==============================  =========  ==========  ============  ==========
 lag_correlator                  4          6,214       344           6,249
-track_dsp                       4          3,644       106           4,676
+track_dsp                       4          3,752       163           5,222
 beam_align                      1          2,101       0             2,034
 sram_delay                      1          2,415       83            4,576
 steering                        1          1,270       0             2,559
@@ -1381,7 +1382,9 @@ snapshot        --, 459          --, 220          arm, result and capture counte
 
 The steering models of the host port (three copies of each track's model)
 moved from 2,472 flip-flops into distributed RAM, and steering's pending
-models with them. The delay line's wide storage was already in distributed
+models with them. The track DSP's status copies (section 9.3) later added
+57 TRELLIS_DPR16X4 and 336 flip-flops, which the first table of this
+section includes. The delay line's wide storage was already in distributed
 and block RAM, and its count rose with the extra command stage and the
 readers' compare stage. The track DSP keeps about 3,100 flip-flops around
 its multipliers, which could move into the MULT18X18D's own input and
@@ -2042,7 +2045,7 @@ before the reset, the track stops launching lag sums. If the second that it
 is accumulating has already been ended by a boundary on the direct
 timeline, the track closes that second's map without the interval still
 open. This is the case when the reset falls after that boundary and before
-the track has taken the second's last lag sum, about 727 slots (18.2 us)
+the track has taken the second's last lag sum, about 738 slots (18.4 us)
 after the boundary. A second still running at the reset is not closed, and
 its slots are lost.
 
@@ -2199,7 +2202,7 @@ PPS step (for example 100 us)                 the first stepped edge is recorded
                                               timeline and re-acquires all streams; a   the second of the move
                                               move during the last pass of the second
                                               after the step leaves that pass whole,
-                                              and a move less than 215 slots after the
+                                              and a move less than 226 slots after the
                                               flywheel's boundary is outside this row
                                               (section 9.3)
 PPS glitch shorter than 66.7 ns               ignored in corr; in a front-end domain    a deviation beyond one slot

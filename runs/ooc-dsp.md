@@ -8,22 +8,23 @@ placed in a one-track region. The following table gives the final figures.
 
 | Seed | corr_clk Fmax | ctrl_clk Fmax | corr to ctrl crossing | Worst corr_clk path |
 |------|---------------|---------------|-----------------------|---------------------|
-| 1    | 164.96 MHz    | 134.01 MHz    | 0.91 ns               | 6.06 ns, multiplier operand register to MULT18X18D to product register |
-| 2    | 167.06 MHz    | 139.74 MHz    | 0.94 ns               | 5.99 ns, same path in another lane |
-| 3    | 167.17 MHz    | 130.36 MHz    | 0.94 ns               | 5.98 ns, same path |
+| 1    | 162.13 MHz    | 134.97 MHz    | 0.91 ns               | 6.17 ns, multiplier operand register to MULT18X18D to product register |
+| 2    | 164.85 MHz    | 137.31 MHz    | 0.78 ns               | 6.07 ns, same path in another lane |
+| 3    | 162.95 MHz    | 139.70 MHz    | 1.17 ns               | 6.14 ns, same path |
 
 The crossing is the two-flop synchronizer input of the map buffer select.
 
 The unit alone synthesizes to the resources in the following table, which
-match the plan's primitive counts.
+match the plan's primitive counts. The 140-lag column was taken before the
+status copies of section 6 and was not rerun.
 
 | Resource     | 128 lags | 140 lags | Plan at 128 lags |
 |--------------|----------|----------|------------------|
-| LUT4         | 2,799    | 2,894    | |
-| CCU2C        | 415      | 416      | |
-| TRELLIS_DPR16X4 | 106   | 106      | |
-| LUT total (nextpnr) | 4,273 | 4,380 | 4,900 (2,200 + 1,800 + 900) |
-| TRELLIS_FF   | 4,676    | 4,786    | |
+| LUT4         | 2,860    | 2,894    | |
+| CCU2C        | 446      | 416      | |
+| TRELLIS_DPR16X4 | 163   | 106      | |
+| LUT total (nextpnr) | 4,737 | 4,380 | 4,900 (2,200 + 1,800 + 900) |
+| TRELLIS_FF   | 5,222    | 4,786    | |
 | DP16KD       | 25       | 37       | 25 (1 NCO, 16 coherent, 8 power) |
 | MULT18X18D   | 18       | 18       | 18 (16 rotator, 2 power) |
 
@@ -232,7 +233,28 @@ fe_dn_return_after_pps, pps_step, reference_loss, reference_loss_slow,
 reset_corr, reset_fe_up and reset_fe_dn. The short Icarus four-state run
 of smoke (`make sim-icarus`) passes on the same commit.
 
-## 6 Not met or not checked
+## 6 Status copies and the relock hold
+
+The repair of the maps lost at a relock reset and at a restart inside the
+previous second's last pass (specification 9.3 and 13.5) added a four-entry
+status store in distributed RAM, a second local reset for the request queue
+and the power unit, the bank use flags and the relock close. The same three
+seeds were run with the same script. The worst path on every seed is still
+the multiplier path, and none of the new registers is on it.
+
+| Seed | corr_clk before | corr_clk after | ctrl_clk after |
+|------|-----------------|----------------|----------------|
+| 1    | 164.96 MHz      | 162.13 MHz     | 134.97 MHz     |
+| 2    | 167.06 MHz      | 164.85 MHz     | 137.31 MHz     |
+| 3    | 167.17 MHz      | 162.95 MHz     | 139.70 MHz     |
+
+synth_ecp5 of the unit alone went from 2,779 LUT4, 430 CCU2C, 106
+TRELLIS_DPR16X4 and 4,886 flip-flops (the RTL before the repair, with this
+Yosys) to 2,860, 446, 163 and 5,222. nextpnr counts 4,737 LUT4 and 5,655
+flip-flops in the shell. flop_census.py gives the local resets 40 loads
+(reset_front), 11 (reset_hold) and 61 (dsp_power's corr copy).
+
+## 7 Not met or not checked
 
 - The control path changes of section 5 were run out of context on seed 1
   only, and their effect in the full image is not measured here. The
