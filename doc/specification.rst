@@ -1709,15 +1709,15 @@ dsp_power        reset_ctrl      32     map read data (ctrl_clk)
 
 reset_hold and dsp_power's reset_corr follow the track's hold copy, which
 the relock reset does not assert (section 13.5). Let R be the corr_clk edge
-that releases the track's copy. The local copies
-and the lag array's strobe register leave reset at R + 1, together with the
-other units, so the strobe that R + 1 samples is taken. Every other register
-of the two units leaves reset at R + 2, the edge at which that strobe
-reaches it. The cell chain starts at reset_head, so the line valid bits of
-cell c leave reset at R + 3 + c, before the first strobe after the release
-reaches that cell at R + 5 + 3c. On ctrl_clk, the map read request register
-leaves reset on the first edge after ctrl_rst_n is released and the map
-read data one edge later, so a read in the first cycle is served.
+that releases the track's copy. The local copies and the lag array's strobe
+register leave reset at R + 1, together with the other units, so the strobe
+that R + 1 samples is taken. Every other register of the two units leaves
+reset at R + 2, the edge at which that strobe reaches it. The cell chain
+starts at reset_head, so the line valid bits of cell c leave reset at
+R + 3 + c, before the first strobe after the release reaches that cell at
+R + 5 + 3c. On ctrl_clk, the map read request register leaves reset on the
+first edge after ctrl_rst_n is released and the map read data one edge
+later, so a read in the first cycle is served.
 
 Only control state, valid bits, pointers, counters and flags are reset. The
 datapath registers are not, and none of them can reach a map:
