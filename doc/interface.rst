@@ -224,9 +224,11 @@ at 0x10000 + 0x1000 t + i. Words 2,080 to 4,095 of each track's window read
 as zero. The host reads the buffer that holds the newest complete map. The
 map of a second is complete no later than 2 ms after the PPS edge that ends
 that second, and MAP_SECOND then shows its tag. It stays readable until the
-next map replaces it, one second later. A second cut short by a restart is
-complete as soon as its own last pass and header allow, so the map before it
-can be replaced within a few microseconds (specification, section 9.3).
+next map replaces it, one second later. A map completed within 546 us
+(65,535 corr_clk cycles) of the previous swap is swapped in when the next
+power pass starts or when those 546 us have passed, whichever comes first,
+so the map before a second cut short by a restart stays readable until
+about one interval after the restart (specification, section 9.3).
 
 3.2 Snapshot
 ------------

@@ -1158,6 +1158,16 @@ map is flagged PARTIAL, so a pass once queued is never cut. The bins of a
 map none of whose intervals was passed are those that its buffer last
 held, and only its header is defined.
 
+A map completed within 65,535 corr_clk cycles (546 us) of the previous
+swap is held in the buffer that the host does not read. It is swapped in
+when the next request is taken, before that request writes the buffer, or
+when the 65,535 cycles have passed, whichever comes first.
+The map of a second cut short within a power pass of its start is then
+swapped in about one interval after the restart, and the map before it
+stays readable until then. The hold and the buffer select
+keep their state through a corr reset, so a held map is swapped in by the
+first request after the release.
+
 9.4 Unit properties
 -------------------
 
@@ -2149,7 +2159,11 @@ its slots are lost.
 
 The seconds around a relock are given in the following table. The lock is
 lost in the second with tag L and returns in the second with tag K, the
-held count at the arm step. Flags not named are clear.
+held count at the arm step. Flags not named are clear. A second whose PPS
+edge came before the loss is below L. Its bins are compared bit for bit,
+and it carries REFERENCE when the loss is seen before its reflected
+timeline ends, 512 slots after its boundary. It takes the row K - 1 closed
+instead when the relock reset falls before its last lag sum.
 
 ============  ==========================================  ==========================================
 Tags          Map                                         Header

@@ -60,11 +60,13 @@ FAULT_KEYS = {
 RESET_DOMAINS = ("fe_up", "fe_dn", "corr", "ctrl", "sram", "qspi")
 PLL_OUTPUTS = {"a": "120", "b": "133.33"}
 
-# A second whose PPS edge came before a reference or lock loss, but whose
-# last power pass the relock reset can still meet, must be delivered. The
-# specification (13.5) does not say whether bit for bit or as a second with
-# the loss (tags L to K - 1), so every outcome listed here is accepted.
-ENDED_BEFORE_LOSS = ("map", "loss")
+# A second whose PPS edge came before a reference or lock loss is delivered
+# bit for bit (13.5), with REFERENCE when the loss is seen before its
+# reflected timeline ends, or closed by the relock (the row K - 1 closed,
+# compared in its header as a second with the loss) when the reset falls
+# before its last lag sum. The model does not time the lock's fall to the
+# slot, so it accepts each of the three.
+ENDED_BEFORE_LOSS = ("map", "map_reference", "loss")
 
 # PLL relock (13.5): writes are refused from about 0.1 us after LOCK falls
 # until the port sees ctrl ready after the relock reset. A write this close
@@ -996,6 +998,10 @@ class FaultPlan:
                 if ending == "map":
                     plans[second] = SecondPlan(rules=["bit for bit: the second ended at its PPS edge before the "
                                                       "loss (13.5)"])
+                elif ending == "map_reference":
+                    plans[second] = SecondPlan(flags=1 << FLAG_REFERENCE,
+                                               rules=["bit for bit with REFERENCE: the loss was seen before the "
+                                                      "second's reflected timeline ended (13.5)"])
             for (front, edge), pick in chosen.items():
                 plan = plans[edge - 1]
                 if pick == "reacquire":
@@ -1022,7 +1028,8 @@ class FaultPlan:
                     raise ValueError(f"second {second} is compared as a whole map across a realignment")
                 valid_from.append(max(applied, default=0))
             label = ", ".join([f"marker {edge} of fe_{front} {pick}s" for (front, edge), pick in chosen.items()]
-                              + [f"tag {second + 1} " + ("bit for bit" if ending == "map" else "with the loss")
+                              + [f"tag {second + 1} " + {"map": "bit for bit", "map_reference": "bit for bit with "
+                                                           "REFERENCE", "loss": "with the loss"}[ending]
                                  for second, ending in zip(self.ended_before_loss, endings)])
             variants.append(Variant(label or "single outcome", plans, valid_from, fields))
         return variants

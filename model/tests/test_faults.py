@@ -327,15 +327,18 @@ def test_reference_loss_flags_every_second_of_the_loss(tmp_path):
                           seconds=6, rate=6554))
 
 
-def test_loss_just_after_a_pps_edge_leaves_that_second_open_between_two_outcomes(tmp_path):
+def test_loss_just_after_a_pps_edge_leaves_that_second_open_between_three_outcomes(tmp_path):
     folder = make_case(tmp_path / "after", [{"kind": "reference_stop", "at_ns": 163000, "length_ns": 2000}])
     plan = plan_of(folder)
     assert plan.ended_before_loss == [1]
-    kept, lost = plan.variants(None)
+    kept, flagged, lost = plan.variants(None)
     assert kept.label == "tag 2 bit for bit" and lost.label == "tag 2 with the loss"
+    assert flagged.label == "tag 2 bit for bit with REFERENCE"
     assert kept.plans[1].compare == "map" and kept.plans[1].flags == 0 and kept.plans[1].pps_state == 1
+    assert flagged.plans[1].compare == "map" and flagged.plans[1].flags == bits(FLAG_REFERENCE)
+    assert flagged.plans[1].pps_state == 1
     assert lost.plans[1].compare == "header" and lost.plans[1].flags == bits(FLAG_REFERENCE)
-    for variant in (kept, lost):
+    for variant in (kept, flagged, lost):
         assert variant.plans[2].flags == bits(FLAG_REFERENCE, FLAG_REACQUIRED, FLAG_INVALID)
         assert variant.plans[3].compare == "map"
 

@@ -470,13 +470,38 @@ module dsp_power #(
   // A second that ends before the first acquisition after a reset carries
   // tag 0. Its map is closed but never swapped in, so the host keeps the
   // last tagged map until the first restarted second is complete.
-  logic map_tagged;
+  //
+  // A map completed within SWAP_HOLD cycles of the previous swap is held and
+  // swapped in at the next request's pop, before that request writes the
+  // buffer, or when the hold runs out. A short cut second then leaves the
+  // map before it readable until the next pass needs its buffer. The hold
+  // keeps its state through a corr reset, as host_sel does, so a held map
+  // is still swapped in by the first request after the release.
+  localparam int HOLD_BITS = 16;
 
-  initial host_sel = 1'b0;
+  logic                 map_tagged;
+  logic                 swap_due, swap_held, swap_release;
+  logic [HOLD_BITS-1:0] since_swap;
+
+  assign swap_due     = (state == SWAP) && !header_write && map_tagged;
+  assign swap_release = swap_held && ((since_swap == '1) || request_pop);
+
+  initial begin
+    host_sel   = 1'b0;
+    swap_held  = 1'b0;
+    since_swap = '1;
+  end
 
   always_ff @(posedge corr_clk) begin
     if (state == HEADER && wait_count == 4'd0) map_tagged <= status_align.second != '0;
-    if (state == SWAP && !header_write && map_tagged) host_sel <= !host_sel;
+
+    if ((swap_due && since_swap == '1) || swap_release) host_sel <= !host_sel;
+
+    if (swap_due && since_swap != '1) swap_held <= 1'b1;
+    else if (swap_release)            swap_held <= 1'b0;
+
+    if ((swap_due && since_swap == '1) || swap_release) since_swap <= '0;
+    else if (since_swap != '1)                          since_swap <= since_swap + 1'b1;
   end
 
   // ============================================================================
