@@ -212,12 +212,15 @@ crossings-check:
 	sed 's/-> posedge $$glbnet$$corr_clk               : 7.45 ns/-> posedge $$glbnet$$corr_clk               : 8.45 ns/' \
 	  tests/cases/crossings/routed.log > build/crossings/over_bound.log
 	sed 's/$$glbnet$$mon_clk  /$$glbnet$$new_clk  /' tests/cases/crossings/routed.log > build/crossings/unknown_clock.log
-	cmp -s tests/cases/crossings/routed.log build/crossings/over_bound.log && \
-	  { echo "crossings-check: the raised copy is unchanged"; exit 1; } || true
-	for bad in over_bound unknown_clock; do \
+	sed 's/-> posedge $$glbnet$$mon_clk                : 1.53 ns/-> posedge $$glbnet$$mon_clk                : 13.53 ns/' \
+	  tests/cases/crossings/routed.log > build/crossings/mon_fast_end.log
+	for raised in over_bound mon_fast_end; do \
+	  if cmp -s tests/cases/crossings/routed.log build/crossings/$$raised.log; then \
+	    echo "crossings-check: the $$raised copy is unchanged"; exit 1; fi; done
+	for bad in over_bound unknown_clock mon_fast_end; do \
 	  if python3 scripts/check_crossings.py build/crossings/$$bad.log > build/crossings/$$bad.md; then \
 	    echo "crossings-check: $$bad passed"; exit 1; fi; done
-	@echo "crossings-check: routed.log passes, over_bound and unknown_clock fail"
+	@echo "crossings-check: routed.log passes, over_bound, unknown_clock and mon_fast_end fail"
 
 # ============================================================================
 # Full-length run (outside CI)

@@ -1480,9 +1480,9 @@ has no clock or names a net the netlist lacks.
 12.1 Clock table
 ----------------
 
-Every clock of the image is listed in the following table. All crossings
-between them are asynchronous, because nextpnr does not time paths between
-domains.
+Every clock of the image is listed in the following table with the
+frequency at which it is timed. All crossings between them are
+asynchronous, because nextpnr does not time paths between domains.
 
 ============  ==========  ==================================================
 Clock         MHz         Source
@@ -1494,7 +1494,7 @@ corr_clk      120         PLL A
 ctrl_clk      60          PLL A
 sram_clk      133.33      PLL B
 qspi_sck      50          host, PCLK pin J19, bank 2
-mon_clk       62          internal oscillator (OSCG)
+mon_clk       77.5        internal oscillator (OSCG), 62 MHz nominal
 ============  ==========  ==================================================
 
 12.2 PLLs and oscillator
@@ -1524,7 +1524,8 @@ range that the design is timed for. mon_clk comes from the oscillator and
 stays in range, so the monitor domain holds the frame registers and the
 second count through a relock (section 13.5). The design takes the
 oscillator to lie within 25% of 62 MHz (mon_clk period 12.9 to 21.5 ns),
-and every monitor threshold is chosen to hold over that range.
+and every monitor threshold is chosen to hold over that range. mon_clk is
+timed at the fast end, 77.5 MHz.
 
 12.3 Clock crossings
 --------------------
@@ -1535,8 +1536,9 @@ its bound. For a Gray pointer, the largest minus the smallest routed delay
 over its bits must be under the smaller of the two clock periods. For data
 held stable under a toggle or handshake, and for a level, the largest
 routed delay to the first destination flip-flop must be under one
-destination period. A reset asserts asynchronously and has no bound, and
-its release is timed inside the destination domain.
+destination period, which for mon_clk is its shortest, 12.9 ns. A reset
+asserts asynchronously and has no bound, and its release is timed inside
+the destination domain.
 
 ===  ==================================  ======================  ==================================  ===============
 Id   Crossing                            From, to                Synchronizer                        Bound
@@ -1581,9 +1583,9 @@ X18  reference, fe_up and fe_dn loss     mon to corr             levels, two flo
      flags
 X19  clock status (5 bits, independent   mon to ctrl             levels, two flops                   16.67 ns
      levels)
-X20  watched clocks (fe_up / 4, fe_dn /  each to mon             toggle, three flops                 16.1 ns
+X20  watched clocks (fe_up / 4, fe_dn /  each to mon             toggle, three flops                 12.9 ns
      4, ref_10m / 2, ctrl_clk / 8)
-X21  PLL locks; corr and ctrl reset      PLLs, corr, ctrl to     levels, two flops                   16.1 ns
+X21  PLL locks; corr and ctrl reset      PLLs, corr, ctrl to     levels, two flops                   12.9 ns
      state                               mon
 X22  domain resets (fe_up, fe_dn, corr,  mon to each             asynchronous assertion, three-flop  none
      ctrl, sram) and the request                                 release in the domain
@@ -1600,10 +1602,10 @@ X26  snapshot arm (request, SNAP_SECOND  ctrl to corr            request level, 
      and SNAP_OFFSET)                                            held while armed
 X27  sram_clk activity (sram_beat)       sram to corr            toggle, three flops, only its       8.33 ns
                                                                  changes are used (section 7.7)
-X28  frame registers (COH_BLOCKS,        ctrl to mon             toggle handshake, two flops each    16.1 ns
+X28  frame registers (COH_BLOCKS,        ctrl to mon             toggle handshake, two flops each    12.9 ns
      SEC_INTERVALS, POWER_SHIFT, 74                              way, data held until the
      bits) on a served write                                     acknowledge
-X29  second count (32 bits)              corr to mon             push handshake, two flops each      16.1 ns
+X29  second count (32 bits)              corr to mon             push handshake, two flops each      12.9 ns
                                                                  way, data held
 X30  relock reload: relock level, held   mon to corr, mon to     level, two flops; values held from  8.33 ns (corr),
      second count, held frame registers  ctrl                    4 mon_clk cycles before the relock  16.67 ns (ctrl)

@@ -59,11 +59,11 @@ BOUNDS = {
     ("mon", "fe_up"): (None, "X22 reset"),
     ("mon", "fe_dn"): (None, "X22 reset"),
     ("mon", "sram"): (None, "X22 reset"),
-    ("fe_up", "mon"): (16.1, "X20"),
-    ("fe_dn", "mon"): (16.1, "X20"),
-    ("ref", "mon"): (16.1, "X20"),
-    ("ctrl", "mon"): (16.1, "X20, X21, X28"),
-    ("corr", "mon"): (16.1, "X21, X29"),
+    ("fe_up", "mon"): (12.9, "X20"),
+    ("fe_dn", "mon"): (12.9, "X20"),
+    ("ref", "mon"): (12.9, "X20"),
+    ("ctrl", "mon"): (12.9, "X20, X21, X28"),
+    ("corr", "mon"): (12.9, "X21, X29"),
 }
 
 LINE = re.compile(r"^Info: Max delay (?:(posedge|negedge) )?(\S+)\s+-> (?:(posedge|negedge) )?(\S+)\s*: ([0-9.]+) ns$")

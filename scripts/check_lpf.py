@@ -144,7 +144,7 @@ def main():
     if extra:
         errors.append(f"LOCATE for unknown ports: {', '.join(extra[:5])}")
 
-    for clock in ("fe_up_clk", "fe_dn_clk", "qspi_sck", "ref_10m"):
+    for clock in ("fe_up_clk", "fe_dn_clk", "qspi_sck", "ref_10m", "mon_clk"):
         if clock not in targets:
             errors.append(f"clock {clock} missing from the specification's clock table")
         elif abs(frequencies.get(clock, -1.0) - targets[clock]) > 0.01:

@@ -176,7 +176,7 @@ def check(plan, ports, package, clocks):
     if unused_top:
         errors.append(f"banks 0 and 1 leave {len(unused_top)} pin(s) unused ({', '.join(sorted(unused_top))})")
 
-    for clock in ("fe_up_clk", "fe_dn_clk", "ref_10m", "qspi_sck"):
+    for clock in ("fe_up_clk", "fe_dn_clk", "ref_10m", "qspi_sck", "mon_clk"):
         if clock not in clocks:
             errors.append(f"{clock}: missing from the specification's clock table")
     return errors
@@ -195,8 +195,8 @@ def render_lpf(plan, clocks):
     for clock in ("fe_up_clk", "fe_dn_clk", "ref_10m", "qspi_sck"):
         lines.append(f'FREQUENCY PORT "{clock}" {clocks[clock]} MHZ;')
     lines += [
-        "# nextpnr derives corr_clk, ctrl_clk and sram_clk from the EHXPLLL",
-        "# dividers and mon_clk from the OSCG divider, so those nets need no line.",
+        "# OSCG runs up to 25% above its 62 MHz, and the PLL outputs are derived.",
+        f'FREQUENCY NET "mon_clk" {clocks["mon_clk"]} MHZ;',
     ]
 
     for title, ports, _ in GROUPS:

@@ -23,7 +23,7 @@ CLOCKS = [
     ("fe_up_clk", "fe_up_clk", 40.0),
     ("fe_dn_clk", "fe_dn_clk", 40.0),
     ("qspi_sck", "qspi_sck", 50.0),
-    ("mon_clk", "mon_clk", 62.0),
+    ("mon_clk", "mon_clk", 77.5),
     ("ref_10m", "ref_10m", 10.0),
 ]
 
