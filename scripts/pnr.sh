@@ -17,14 +17,17 @@
 # ROUTE_SETTINGS adds KEY=VALUE router settings, and ROUTE_ONLY=1 routes an
 # existing placed netlist again. Routing stops after ROUTE_TIMEOUT (4 hours
 # by default), because router2 does not stop by itself while wires stay
-# overused; a stopped run writes no report and fails.
+# overused; a stopped run writes no report and fails. The routing run also
+# writes the routed pin paths (scripts/io_paths.py), which
+# scripts/io_timing.py holds to the interface budgets.
 set -euo pipefail
 
 seed=$1
 shift
 out=build/pnr/${PNR_NAME:-seed$seed}
 mkdir -p "$out"
-rm -f "$out"/{report.json,routed.json,irc_top.config,irc_top.bit,summary.md,crossings.md,endpoints.md,route_in.json}
+rm -f "$out"/{report.json,routed.json,irc_top.config,irc_top.bit,summary.md,crossings.md,endpoints.md,route_in.json} \
+  "$out"/{io_paths.json,io_timing.md}
 
 common=(--85k --package CABGA381 --speed 8 --lpf constraints/irc.lpf)
 status=0
@@ -49,9 +52,9 @@ if [ $status = 0 ]; then
     $allow ${ROUTE_SETTINGS:-} > "$out/route_settings.txt" || status=1
 fi
 if [ $status = 0 ]; then
-  ROUTE_CLOCKS_LOG="$out/place.log" timeout "${ROUTE_TIMEOUT:-4h}" \
+  ROUTE_CLOCKS_LOG="$out/place.log" IO_PATHS_OUT="$out/io_paths.json" timeout "${ROUTE_TIMEOUT:-4h}" \
     nextpnr-ecp5 "${common[@]}" --json "$out/route_in.json" --no-pack --no-place "$@" \
-    --pre-route scripts/route_clocks.py \
+    --pre-route scripts/route_clocks.py --post-route scripts/io_paths.py \
     --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" \
     --textcfg "$out/irc_top.config" -l "$out/pnr.log" -q || status=$?
 fi
@@ -66,6 +69,8 @@ cat "$out/summary.md"
 if [ -f "$out/routed.json" ] && [ -f "$out/irc_top.config" ]; then
   python3 scripts/check_crossings.py "$out/pnr.log" > "$out/crossings.md" || status=1
   cat "$out/crossings.md"
+  python3 scripts/io_timing.py "$out" > "$out/io_timing.md" || status=1
+  cat "$out/io_timing.md"
   python3 scripts/endpoints.py "$out/report.json" > "$out/endpoints.md" || status=1
   ecppack --compress "$out/irc_top.config" "$out/irc_top.bit" || status=1
   python3 scripts/placement_png.py "$out/routed.json" "$out/placement.png" --scale 4 || status=1

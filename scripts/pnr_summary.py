@@ -7,13 +7,16 @@
 usage: pnr_summary.py RUN_DIR SEED "OPTIONS"
 
 Exits non-zero when a report section is missing, a clock of the
-specification is absent or fails, or a hold violation is reported.
+specification is absent or fails, a hold violation is reported, or an input
+pin figure of scripts/io_timing.py is over its bound or not found.
 """
 
 import json
 import os
 import re
 import sys
+
+import io_timing
 
 # clock name fragment, specification name, target MHz
 CLOCKS = [
@@ -81,6 +84,12 @@ def summarize(run_dir, seed, options, out):
     out.append(f"Hold: {hold} violation(s) reported by nextpnr's final timing analysis"
                + ("" if counts else " (it prints a count only when there are violations)"))
     ok &= hold == 0
+
+    # input pins
+    lines, passed = io_timing.evaluate(run_dir)
+    out.append("")
+    out += lines
+    ok &= passed
 
     # utilization
     out.append("")
