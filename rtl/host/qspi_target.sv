@@ -92,6 +92,7 @@ module qspi_target (
   logic        first_word;
   logic        read_parity;
   logic        write_parity;
+  logic        after_address;
   logic [23:0] write_addr;
 
   logic [1:0]  want;
@@ -107,9 +108,14 @@ module qspi_target (
   logic        underrun_sticky;
   logic        write_refused_sticky;
 
+  // The IO pins reach flip-flop inputs only, the shifter and the write data.
+  // Every decode of a nibble waits one SCK edge for the shifter, so the pin
+  // to register path carries no logic.
   logic [31:0] word_in;
+  logic [23:0] address_in;
 
-  assign word_in = {shift_in, io_in};
+  assign word_in    = {shift_in, io_in};
+  assign address_in = shift_in[23:0];
 
   // ---------------------------------------------------------------- events
   logic start_frame;
@@ -132,11 +138,16 @@ module qspi_target (
   logic [1:0] refuse_now;
   logic [1:0] issue_write;
 
-  assign start_frame = phase == CMD && count == 4'd0;
-  assign addr_done   = phase == ADDR && count == 4'd5;
-  assign load_word   = phase == RDATA && count == 4'd7;
-  assign write_done  = phase == WDATA && count == 4'd7;
-  assign returning   = !returned && (load_word || (phase == POLL && count[0]));
+  logic command_edge;
+  logic status_command;
+
+  assign start_frame    = phase == CMD && count == 4'd0;
+  assign command_edge   = phase == CMD && count == 4'd2;
+  assign status_command = shift_in[7:0] == CMD_STATUS;
+  assign addr_done      = phase == ADDR && count == 4'd5;
+  assign load_word      = phase == RDATA && count == 4'd7;
+  assign write_done     = phase == WDATA && count == 4'd7;
+  assign returning      = !returned && (load_word || (phase == POLL && count[0]));
 
   assign use_word = result_valid[read_parity] && !result_refused[read_parity]
                     && !read_refused && (!first_word || word0_ok);
@@ -145,9 +156,12 @@ module qspi_target (
   // which can come before a pause of SCK in the address phase. Words 0 and
   // 1 found unavailable then are decided at edge 10, on the level of the
   // last address edge, so a pause never refuses a READ on its stale level.
-  logic first_look;
+  logic        first_look;
+  logic [23:0] read_addr [2];
 
-  assign first_look = phase == DUMMY && count == 4'd0;
+  assign first_look   = phase == DUMMY && count == 4'd0;
+  assign read_addr[0] = after_address ? address_in : expect_addr[0];
+  assign read_addr[1] = after_address ? address_in + 24'd1 : expect_addr[1];
 
   always_comb
     for (int c = 0; c < 2; c++) begin
@@ -205,6 +219,7 @@ module qspi_target (
     first_word           = 1'b1;
     read_parity          = 1'b0;
     write_parity         = 1'b0;
+    after_address        = 1'b0;
     write_addr           = '0;
     want                 = '0;
     discard              = '0;
@@ -230,27 +245,30 @@ module qspi_target (
   // ---------------------------------------------------------------- shifter and phases
   always_ff @(posedge sck or posedge frame_clear)
     if (frame_clear) begin
-      phase        <= CMD;
-      count        <= '0;
-      is_write     <= 1'b0;
-      returned     <= 1'b0;
-      word0_ok     <= 1'b0;
-      read_refused <= 1'b0;
-      first_word   <= 1'b1;
-      read_parity  <= 1'b0;
-      write_parity <= 1'b0;
+      phase         <= CMD;
+      count         <= '0;
+      is_write      <= 1'b0;
+      returned      <= 1'b0;
+      word0_ok      <= 1'b0;
+      read_refused  <= 1'b0;
+      first_word    <= 1'b1;
+      read_parity   <= 1'b0;
+      write_parity  <= 1'b0;
+      after_address <= 1'b0;
     end else begin
-      count <= count + 1'b1;
+      count         <= count + 1'b1;
+      after_address <= addr_done;
 
       if (returning)
         returned <= 1'b1;
 
       case (phase)
+        // decoded at edge 3, which is also the first address or status edge
         CMD:
-          if (count == 4'd1) begin
-            count    <= '0;
-            is_write <= word_in[7:0] == CMD_WRITE;
-            case (word_in[7:0])
+          if (command_edge) begin
+            count    <= 4'd1;
+            is_write <= shift_in[7:0] == CMD_WRITE;
+            case (shift_in[7:0])
               CMD_WRITE, CMD_READ: phase <= ADDR;
               CMD_STATUS:          phase <= POLL;
               default:             phase <= IGNORE;
@@ -309,12 +327,12 @@ module qspi_target (
       // tx is loaded whatever the command, which keeps the IO pins out of
       // its input cone. Only POLL drives it out before it is loaded again.
       CMD:
-        if (count == 4'd1)
+        if (count == 4'd1) begin
           tx <= {live_frame, 28'h0};
-
-      ADDR:
-        if (addr_done)
-          write_addr <= word_in[23:0];
+        end else if (command_edge && status_command) begin
+          tx[31:28]  <= low_view;
+          status_low <= low_view;
+        end
 
       DUMMY:
         if (count == 4'd15)
@@ -330,7 +348,9 @@ module qspi_target (
           tx <= use_word ? result_data[read_parity] : '0;
 
       WDATA:
-        if (write_done)
+        if (after_address)
+          write_addr <= address_in;
+        else if (write_done)
           write_addr <= write_addr + 1'b1;
 
       // the status byte repeats unchanged until CS# rises
@@ -377,8 +397,8 @@ module qspi_target (
 
   always_ff @(posedge sck)
     for (int c = 0; c < 2; c++) begin
-      if (addr_done && !is_write)
-        expect_addr[c] <= word_in[23:0] + 24'(c);
+      if (after_address)
+        expect_addr[c] <= read_addr[c];
       else if (consume[c])
         expect_addr[c] <= expect_addr[c] + 24'd2;
 
@@ -420,7 +440,7 @@ module qspi_target (
     for (int c = 0; c < 2; c++)
       if (issue_read[c] || issue_write[c]) begin
         req_write[c] <= issue_write[c];
-        req_addr[c]  <= issue_write[c] ? write_addr : expect_addr[c];
+        req_addr[c]  <= issue_write[c] ? write_addr : read_addr[c];
         req_data[c]  <= word_in;
         req_tag[c]   <= frame_tag;
       end
@@ -431,7 +451,8 @@ module qspi_target (
       io_oe  <= 1'b0;
       io_out <= '0;
     end else begin
-      io_oe  <= phase == STATUS || phase == RDATA || phase == POLL;
+      io_oe  <= phase == STATUS || phase == RDATA || phase == POLL
+                || (command_edge && status_command);
       io_out <= tx[31:28];
     end
 
