@@ -9,6 +9,7 @@
 #
 # A failure is written into the file rather than raised, so that the routing
 # run still writes its netlist and report, and the check then fails on it.
+# Delays are in ns.
 
 import json
 import os
@@ -40,13 +41,16 @@ def collect():
             continue
         entry = {"net": fabric.name, "users": user_rows(fabric)}
 
-        # a clock pin continues through its DCCA onto the global network
+        # a clock pin continues through its DCCA onto the global network,
+        # whose loads are summed up
         for user in fabric.users:
             if user.cell.type == "DCCA":
                 network = port_net(user.cell, "CLKO")
                 if network is not None:
+                    delays = [row["delay"] for row in user_rows(network)]
                     entry["global_net"] = network.name
-                    entry["global_users"] = user_rows(network)
+                    entry["global_loads"] = {"count": len(delays), "min": min(delays, default=None),
+                                             "max": max(delays, default=None)}
         pins[pad.name] = entry
     return {"pins": pins}
 

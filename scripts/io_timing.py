@@ -112,14 +112,14 @@ def clock_path(pins, clock, buffers, standard):
     if entry is None:
         raise Missing(f"clock pin {clock} is not in io_paths.json")
     pad = [user["delay"] for user in entry["users"] if user["type"] == "DCCA"]
-    if not pad or "global_users" not in entry:
+    loads = entry.get("global_loads", {})
+    if not pad or not loads.get("count"):
         raise Missing(f"clock pin {clock} does not reach a DCCA and the global network")
-    network = [user["delay"] for user in entry["global_users"]]
-    modelled = any(delay > 0.0 for delay in network)
+    modelled = loads["max"] > 0.0
     low, high = buffers[standard]
     return {"net": entry["global_net"], "min": low + min(pad),
-            "max": high + max(pad) + max(network) if modelled else None,
-            "pad": max(pad), "network": max(network) if modelled else None}
+            "max": high + max(pad) + loads["max"] if modelled else None,
+            "pad": max(pad), "network": loads["max"] if modelled else None}
 
 
 def pin_figures(pins, report, pin, clock, buffers, checks, standard):
