@@ -21,7 +21,7 @@ STAGE   := scripts/stage.sh
 
 .PHONY: all ci regression synth-image lint test model-test unit cases sim coverage sim-icarus sim-long sim-long-speed synth \
         primitives primitives-image primitives-lag primitives-star pack constraints model pnr \
-        pnr-seed pnr-diagnostic synth-hier crossings-check reset-stats delay-table mutants \
+        pnr-seed pnr-diagnostic synth-hier crossings-check io-timing-check reset-stats delay-table mutants \
         mutant-check-rtl mutant-check-constraints sim-netlist clean
 
 all: test synth pack
@@ -36,7 +36,7 @@ all: test synth pack
 # so that no core waits while a long job is still queued. The stimulus is
 # written before, because several stages read it.
 CI_STAGES := synth-image primitives-lag primitives-star regression mutants lint constraints \
-             crossings-check model-test sim-icarus
+             crossings-check io-timing-check model-test sim-icarus
 
 ci:
 	$(MAKE) cases
@@ -204,7 +204,7 @@ pnr-seed: synth constraints
 pnr-diagnostic: synth constraints
 	scripts/pnr.sh $(SEED) --timing-allow-fail
 
-# The crossing check on a routed run's timing lines, and on two copies that
+# The crossing check on a routed run's timing lines, and on three copies that
 # must fail (tests/cases/crossings/README.md).
 crossings-check:
 	rm -rf build/crossings && mkdir -p build/crossings
@@ -221,6 +221,47 @@ crossings-check:
 	  if python3 scripts/check_crossings.py build/crossings/$$bad.log > build/crossings/$$bad.md; then \
 	    echo "crossings-check: $$bad passed"; exit 1; fi; done
 	@echo "crossings-check: routed.log passes, over_bound, unknown_clock and mon_fast_end fail"
+
+# The input pin check on a routed run's pin paths and on copies with one
+# figure changed each (tests/cases/io_timing/README.md).
+IO_CASE := tests/cases/io_timing
+IO_EDIT := python3 -c 'import json, sys; paths = json.load(open(sys.argv[1])); exec(sys.argv[3]); json.dump(paths, open(sys.argv[2], "w"))'
+
+io-timing-check:
+	rm -rf build/io_timing
+	for copy in routed slow_pin missing_pin modelled late_clock through_logic; do \
+	  mkdir -p build/io_timing/$$copy && cp $(IO_CASE)/report.json build/io_timing/$$copy/; done
+	mkdir -p build/io_timing/logic_no_path
+	echo '{"critical_paths": []}' > build/io_timing/logic_no_path/report.json
+	cp $(IO_CASE)/io_paths.json build/io_timing/routed/
+	$(IO_EDIT) $(IO_CASE)/io_paths.json build/io_timing/slow_pin/io_paths.json \
+	  'paths["pins"]["qspi_io[2]"]["users"][0]["delay"] = 7.5'
+	$(IO_EDIT) $(IO_CASE)/io_paths.json build/io_timing/missing_pin/io_paths.json \
+	  'del paths["pins"]["fe_dn_d[7]"]'
+	$(IO_EDIT) $(IO_CASE)/io_paths.json build/io_timing/modelled/io_paths.json \
+	  'for pin in ("qspi_sck", "fe_up_clk", "fe_dn_clk"): paths["pins"][pin]["global_loads"]["max"] = 0.5'
+	$(IO_EDIT) $(IO_CASE)/io_paths.json build/io_timing/late_clock/io_paths.json \
+	  'for pin in ("qspi_sck", "fe_up_clk", "fe_dn_clk"): paths["pins"][pin]["global_loads"]["max"] = 1.5'
+	for copy in through_logic logic_no_path; do \
+	  $(IO_EDIT) $(IO_CASE)/io_paths.json build/io_timing/$$copy/io_paths.json \
+	    'paths["pins"]["qspi_io[1]"]["users"].append({"cell": "decode", "type": "TRELLIS_COMB", "port": "A", "delay": 1.0})'; \
+	done
+	for copy in routed slow_pin missing_pin modelled late_clock through_logic logic_no_path; do \
+	  if python3 scripts/io_timing.py build/io_timing/$$copy > build/io_timing/$$copy.md; \
+	  then echo 0; else echo $$?; fi > build/io_timing/$$copy.rc; done
+	grep -q '^| qspi | setup at the pins | .* | pass |$$' build/io_timing/routed.md
+	test $$(grep -c '| hold at the pins | all | not found | .* | FAIL |$$' build/io_timing/routed.md) = 3
+	test $$(grep -c '| FAIL |$$' build/io_timing/routed.md) = 3
+	grep -q '^| qspi | setup at the pins | qspi_io\[2\] | .* | FAIL |$$' build/io_timing/slow_pin.md
+	grep -q 'pin fe_dn_d\[7\] is not in io_paths.json' build/io_timing/missing_pin.md
+	grep -q '^io_timing: pass$$' build/io_timing/modelled.md
+	grep -q '^| fe_up | hold at the pins | .* | FAIL |$$' build/io_timing/late_clock.md
+	grep -q '^- qspi: 4 pins into fabric registers, 1 through logic, worst routed arrival 2.78 ns' \
+	  build/io_timing/through_logic.md
+	grep -q 'pin qspi_io\[1\] drives logic and the report has no <async> path' build/io_timing/logic_no_path.md
+	test "$$(cat build/io_timing/{routed,slow_pin,missing_pin,modelled,late_clock,logic_no_path}.rc | tr -d '\n')" \
+	  = 111011
+	@echo "io-timing-check: routed fails on the three hold figures only, modelled passes, the other copies as planted"
 
 # ============================================================================
 # Full-length run (outside CI)

@@ -46,10 +46,11 @@ Other targets are listed in the following table.
 | `make primitives-star` | the same check on a lag array with a `*` product, which must fail |
 | `make pack` | constraint checks and nextpnr packing with every port on its pin |
 | `make reset-stats` | set/reset fan-out and control groups of the synthesized image, failing above 64 flip-flops per net or on a LUT-driven net (outside CI; fails, see known issues) |
-| `make pnr` | full place and route on the committed seed 2 and seeds 1, 3 and 4 side by side, no allow-fail option, each with timing report, crossing check, bitstream and placement picture; passes when every clock meets its target on the committed seed and one other (outside CI; `build/pnr/seeds.md`) |
+| `make pnr` | full place and route on the committed seed 2 and seeds 1, 3 and 4 side by side, no allow-fail option, each with timing report, crossing check, input pin check, bitstream and placement picture; passes when every clock meets its target and every check passes on the committed seed and one other (outside CI; `build/pnr/seeds.md`) |
 | `make pnr-seed SEED=n` | one seed; `FLOORPLAN` selects a plan of `syn/floorplan.py` (the column plan `1` by default), `ROUTE_SETTINGS` and `ROUTE_TIMEOUT` change the routing |
 | `make pnr-diagnostic SEED=n` | one seed with `--timing-allow-fail` |
-| `make crossings-check` | the routed-crossing check on the timing lines of run fK (`tests/cases/crossings/`), and on two copies that must fail (in CI) |
+| `make crossings-check` | the routed-crossing check on the timing lines of run fK (`tests/cases/crossings/`), and on three copies that must fail (in CI) |
+| `make io-timing-check` | the input pin check on the pin paths of run q1-s3 (`tests/cases/io_timing/`) and on six copies with one figure changed each, every verdict checked (in CI) |
 | `make sim-long` | the `full_rate` case: two seconds of four tracks at 40 Msps with the design's frame (200 x 1000 blocks), every map compared, rates in `build/long/full_rate/rates.txt` (outside CI, about 8.8 h of simulation estimated at commit ee7bbd1) |
 | `make sim-long-speed` | the simulation speed of the -O2 model on one thread (`SPEED_THREADS` for others) |
 | `make sim-netlist` | the smoke case on the synthesized netlist (outside CI) |
