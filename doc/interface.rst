@@ -159,8 +159,8 @@ never delayed.
 
 The budget at 50 MHz is given in the following table. Figures marked
 assumed describe a host and board that are not part of the image. The
-image's own figures are to be taken from the routed image's timing report,
-which does not exist yet, and must meet the bounds derived here.
+image's own figures come from the routed image and must meet the bounds
+derived here.
 
 ======================================  ===========  ====================
 Figure                                  Value        Basis
@@ -196,6 +196,28 @@ edge that follows the host's sampling edge. The 6.0 ns clock-to-output
 includes the SCK input buffer, the clock network, the launch register and
 the output buffer, so it is the figure most likely to need the launch
 registers in IOLOGIC.
+
+The IO pins load flip-flop inputs only (the shifter's low nibble and the
+write data), so no logic lies between a pin and its registers. The image's
+input setup at the pins is the LVCMOS33 input buffer (0.921 to 0.970 ns in
+the speed grade 8 timing database), the routed delay to the register and
+the register's setup (0 ns), less the SCK path from its pin through the
+input buffer to the global clock buffer. nextpnr gives the global clock
+network no delay, so that part of the SCK path is counted as zero, which
+can only raise the setup figure. The hold figure needs it and is not yet
+known. The figures of the routed image are given in the following table
+(``runs/pnr-6/record.md``).
+
+=============================  ==========  =======  =====================
+Image figure                   Image       Bound    Run
+=============================  ==========  =======  =====================
+IO setup before rising SCK     2.21 ns     6.8 ns   q1-s3, commit dad5902
+IO hold after rising SCK       not known   8.8 ns   q1-s3, commit dad5902
+=============================  ==========  =======  =====================
+
+The setup figure is 0.970 ns of buffer and 2.42 ns of routing to the
+farthest register, less 0.921 ns of SCK buffer and 0.25 ns from the SCK pin
+to its DCCA, which leaves 4.59 ns of margin at the 9.0 ns low time.
 
 3 Address spaces
 ================
@@ -488,6 +510,23 @@ image input setup at the pins                   <= 25.0 - 6.0 - 0.3  bound
 image input hold at the pins                    <= 2.0 - 0.3         bound
                                                 = 1.7 ns
 ==============================================  ===================  =========
+
+Each data pin reaches its IOLOGIC input register over the pad's own path
+(0.05 ns routed). The setup at the pins is the LVCMOS18 input buffer (1.145
+to 1.237 ns), that path and the register's setup (0.317 ns), less the
+clock's input buffer and its route to the DCCA (0.25 ns). The hold at the
+pins is that clock path with the global network, plus the register's hold
+(0.258 ns), less the data path. nextpnr gives the global network no delay,
+so the hold figure is 0.55 ns plus the network's delay to the IOLOGIC
+registers, and the budget allows that delay up to 1.15 ns. The figures of
+the routed image are given in the following table (``runs/pnr-6/record.md``).
+
+=============================  ==========  =======  =====================
+Image figure                   Image       Bound    Run
+=============================  ==========  =======  =====================
+input setup at the pins        0.21 ns     18.7 ns  q1-s3, commit dad5902
+input hold at the pins         not known   1.7 ns   q1-s3, commit dad5902
+=============================  ==========  =======  =====================
 
 A clock that stops, shortens or returns is handled by the image as the
 specification's section 14 describes. The image takes any frequency offset

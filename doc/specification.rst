@@ -1474,6 +1474,15 @@ takes every clock and its constraint from the placing run's timing report
 and constrains the same nets before routing; it stops the run when the log
 has no clock or names a net the netlist lacks.
 
+After routing, ``scripts/io_paths.py`` writes the routed delays from every
+input pin to its loads and from each clock pin through its DCCA onto the
+global network. ``scripts/io_timing.py`` adds the buffer and register
+figures of the timing database and holds setup and hold at the pins to the
+interface budgets of the QSPI port and the front ends. nextpnr gives every
+load of a global clock network 0 ns. That delay only lowers the setup
+figure, so setup is taken without it, but a hold figure needs it and is
+then not found. A seed fails when a figure is over its bound or not found.
+
 12 Clocks
 =========
 
@@ -2882,6 +2891,11 @@ crossing bounds                          routed delays of section 12.3         `
                                                                                bound
 ports                                    every port on its pin and I/O         in CI (``scripts/check_lpf.py``)
                                          standard
+input pins                               setup and hold at the pins within     setup met on q1-s3 (QSPI 2.21 ns,
+                                         the interface budgets of the QSPI     front ends 0.21 ns); hold not
+                                         port and the front ends               found, because nextpnr gives the
+                                                                               global clock networks no delay
+                                                                               (``runs/pnr-6/record.md``)
 full-length runs                         whole seconds at the stated rates in  ``make sim-long`` written, not
                                          Verilator                             run (about 8.8 h of simulation
                                                                                at the best measured speed)
