@@ -99,11 +99,13 @@ def worst_async_path(report, clock_net):
     """Longest routed path from any asynchronous start to the clock's
     rising edge, from the report's critical paths."""
     if report is None:
-        return None
+        return None, None
     for path in report.get("critical_paths", []):
         if path.get("from") == "<async>" and path.get("to") == f"posedge {clock_net}":
-            return sum(step.get("delay", 0.0) for step in path.get("path", []))
-    return None
+            steps = path.get("path", [])
+            source = steps[0]["from"]["cell"].removesuffix("$tr_io") if steps else None
+            return sum(step.get("delay", 0.0) for step in steps), source
+    return None, None
 
 
 # ---------------------------------------------------------------- figures
@@ -137,17 +139,18 @@ def pin_figures(pins, report, pin, clock, buffers, checks, standard):
     hold = max(checks[REGISTER_PORTS[(user["type"], user["port"])]][1] for user in registers) \
         if registers else max(value[1] for value in checks.values())
     arrival_max = max(user["delay"] for user in users)
+    source = None
     if logic:
         # through logic the first net is not the whole path, so the worst
         # asynchronous path to the clock stands in for it
-        worst = worst_async_path(report, clock["net"])
+        worst, source = worst_async_path(report, clock["net"])
         if worst is None:
             raise Missing(f"pin {pin} drives logic and the report has no <async> path to {clock['net']}")
         arrival_max = max(arrival_max, worst)
     arrival_min = min(user["delay"] for user in users)
 
     low, high = buffers[standard]
-    figures = {"pin": pin, "arrival": arrival_max, "logic": bool(logic),
+    figures = {"pin": pin, "source": source, "arrival": arrival_max, "logic": bool(logic),
                "kind": "IOLOGIC" if registers and all("IOLOGIC" in user["type"] for user in registers)
                else "fabric",
                "setup": high + arrival_max + setup - clock["min"]}
@@ -167,6 +170,8 @@ def evaluate(run_dir):
             figures = [pin_figures(pins, report, pin, clock, buffers, checks, standard) for pin in data]
 
             worst = max(figures, key=lambda item: item["setup"])
+            if worst["source"] in data:
+                worst = next(item for item in figures if item["pin"] == worst["source"])
             passed = worst["setup"] <= setup_bound
             ok &= passed
             rows.append(f"| {name} | setup at the pins | {worst['pin']} | {worst['setup']:.2f} | "
