@@ -76,7 +76,8 @@ READ address adder's carry chain:
     Info: 1.82 ns logic, 4.88 ns routing
 
 which gives 6.49 ns at the pins, 0.31 ns inside the bound on that
-placement only.
+placement only. Netlist Q1 on the same seed gives 2.81 ns (qspi_io[2],
+3.01 ns of routing).
 
 ## 4 Front-end inputs
 
@@ -104,6 +105,7 @@ The routed runs are given in the following table.
 |---|---|---|---|---|---|---|---|---|---|
 | main-s4 (before) | 85.37 | 99.39 | 139.02 | 86.90 | 112.18 | 3.09 | 6.49 | 0.21 | not found |
 | q1-s3 (after) | 91.49 | 95.92 | 156.99 | 98.90 | 138.56 | 2.37 | 2.21 | 0.21 | not found |
+| q1-s4 (after) | 80.41 | 105.15 | 153.14 | 112.04 | 107.60 | 2.70 | 2.81 | 0.21 | not found |
 
 Every other clock met its target with no hold violation reported, every
 crossing met its bound, and each run packed its bitstream. Both runs fail
