@@ -96,11 +96,11 @@ not pass.
 | Planted faults caught | met | M01 to M24, drawn from every RTL folder, the LPF's pins and clock lines, synth.ys, route_settings.py, route_clocks.py, floorplan.py and pack_registers.py: 18 caught, each by its row's short check, and every check passes on an unmodified copy; M02, M07 and M13 shown equivalent, M23 listed as missed with its reason, M15 and M19 retired because later changes removed their lines | `make mutants`, commit d4bb5e3 |
 | Units timed out of context a third above their clocks | met | lag array 186.05 MHz (127ffdf, seed 1); track DSP 163.35 MHz corr and 136.89 MHz ctrl (127ffdf, seed 1); alignment 178.38/180.83 MHz with the fill check (62c0d98); SRAM delay line 167.5/165.7 MHz corr and 195.7/192.6 MHz sram (46b88aa); steering 203.5/200.2 MHz (54e7886); host 132.5/133.1 MHz ctrl and 184.6/188.9 MHz qspi, clock monitor 266.6/237.0 MHz, held configuration 141.2/146.8 MHz mon (8ff013c); snapshot 192.2/190.8 MHz corr and 162.5/171.9 MHz ctrl (7c7da7d) | `runs/ooc-*.md` |
 | Reset plan: datapath without reset, every reset net bounded | partly met | flip-flops with a set/reset 32,908 (e9645e4) to 11,499 (356560d), largest asynchronous reset net 3,138 to 66; `make reset-stats` fails on 315 synchronous clears that synthesis drives from LUTs, four of them at 90 flip-flops, and the host's global reset at 66 | `scripts/reset_stats.py`, netlist of 356560d, specification 13.4 |
-| Full-image place and route on four seeds, no allow-fail option | partly met | netlist P2 (e4fe900) placed and routed on seeds 1, 3 and 4 with bitstreams, at 74.4% TRELLIS_COMB and 62.4% flip-flops, 136 EBR, 72 MULT18X18D; on the committed seed 2 router2 did not converge (lowest 223 overused wires); netlist P3 (356560d, with the held configuration) routed on seed 3, seed 1 did not converge and seeds 2 and 4 were stopped in placement; the netlist of 4042e92 routed on seed 4 and not on seed 3, that of dad5902 routed on seeds 3 and 4 and not on the committed seed 2 (lowest 633 overused wires) | `make pnr` flow, `runs/pnr-5/record.md`, `runs/pnr-6/record.md` |
-| sram_clk 133.33, ctrl_clk 60, fe_up_clk and fe_dn_clk 40, qspi_sck 50, mon_clk 77.5 (the oscillator's fast end), ref_10m 10 MHz, with hold | met | with mon_clk at 77.5 MHz on run q1-s3 (dad5902, seed 3): mon_clk 98.90, ctrl_clk 95.92, sram_clk 156.99, qspi_sck 138.56 MHz, on q1-s4 (dad5902, seed 4) mon_clk 112.04 MHz, and on main-s4 (4042e92, seed 4) mon_clk 86.90 MHz; no hold violation reported; met with mon_clk at 62 MHz on every routed run of the fifth series; the committed seed 2 did not route with P2, P3 or dad5902 | `runs/pnr-5/record.md`, `runs/pnr-6/record.md` |
-| corr_clk 120 MHz | open | best 105.01 MHz (netlist P2, seed 4); 102.66 and 91.11 MHz on seeds 1 and 3; 101.06 MHz with netlist P3 on seed 3; 44 to 110 endpoints arrive after 8.33 ns, none after 11 ns; 85.37 MHz for 4042e92 on seed 4, 91.49 and 80.41 MHz for dad5902 on seeds 3 and 4 | `runs/pnr-5/record.md`, `runs/pnr-6/record.md`, known issue 1 |
-| Crossing delays against their bounds from routed delays | met | every pair of clock domains within the smallest bound of its crossings on every routed seed; the crossings into mon bounded at 12.9 ns (mon_clk's fastest period) since the sixth series, longest 3.09 ns (main-s4), 2.37 ns (q1-s3) and 2.70 ns (q1-s4) | `scripts/check_crossings.py` in `make pnr`, `runs/pnr-5/record.md`, `runs/pnr-6/record.md`; `make crossings-check` in CI |
-| Input timing at the pins against the interface budgets (QSPI 2.4, front ends 7.1) | partly met | setup at the pins for dad5902: QSPI 2.21 and 2.81 ns of 6.8 ns on q1-s3 and q1-s4, front ends 0.21 ns of 18.7 ns; QSPI 6.49 ns for 4042e92 on main-s4, through the address adder; every hold figure not found, because nextpnr gives the global clock networks 0 ns, so the check fails on every routed seed (known issues 5 and 21) | `scripts/io_timing.py` in `make pnr`, `runs/pnr-6/record.md`; `make io-timing-check` in CI |
+| Full-image place and route on four seeds, no allow-fail option | partly met | netlist P2 (e4fe900) placed and routed on seeds 1, 3 and 4 with bitstreams, at 74.4% TRELLIS_COMB and 62.4% flip-flops, 136 EBR, 72 MULT18X18D; on the committed seed 2 router2 did not converge (lowest 223 overused wires); netlist P3 (356560d, with the held configuration) routed on seed 3, seed 1 did not converge and seeds 2 and 4 were stopped in placement; the netlist of 4042e92 routed on seed 4 and not on seed 3, that of dad5902 routed on seeds 1, 3 and 4 and not on the committed seed 2 (lowest 633 overused wires) | `make pnr` flow, `runs/pnr-5/record.md`, `runs/pnr-6/record.md` |
+| sram_clk 133.33, ctrl_clk 60, fe_up_clk and fe_dn_clk 40, qspi_sck 50, mon_clk 77.5 (the oscillator's fast end), ref_10m 10 MHz, with hold | met | with mon_clk at 77.5 MHz on run q1-s3 (dad5902, seed 3): mon_clk 98.90, ctrl_clk 95.92, sram_clk 156.99, qspi_sck 138.56 MHz, on q1-s4 and q1-s1 (dad5902, seeds 4 and 1) mon_clk 112.04 and 94.82 MHz, and on main-s4 (4042e92, seed 4) mon_clk 86.90 MHz; no hold violation reported; met with mon_clk at 62 MHz on every routed run of the fifth series; the committed seed 2 did not route with P2, P3 or dad5902 | `runs/pnr-5/record.md`, `runs/pnr-6/record.md` |
+| corr_clk 120 MHz | open | best 105.01 MHz (netlist P2, seed 4); 102.66 and 91.11 MHz on seeds 1 and 3; 101.06 MHz with netlist P3 on seed 3; 44 to 110 endpoints arrive after 8.33 ns, none after 11 ns; 85.37 MHz for 4042e92 on seed 4, 99.89, 91.49 and 80.41 MHz for dad5902 on seeds 1, 3 and 4 | `runs/pnr-5/record.md`, `runs/pnr-6/record.md`, known issue 1 |
+| Crossing delays against their bounds from routed delays | met | every pair of clock domains within the smallest bound of its crossings on every routed seed; the crossings into mon bounded at 12.9 ns (mon_clk's fastest period) since the sixth series, longest 3.09 ns (main-s4), 2.37 ns (q1-s3), 2.70 ns (q1-s4) and 2.33 ns (q1-s1) | `scripts/check_crossings.py` in `make pnr`, `runs/pnr-5/record.md`, `runs/pnr-6/record.md`; `make crossings-check` in CI |
+| Input timing at the pins against the interface budgets (QSPI 2.4, front ends 7.1) | partly met | setup at the pins for dad5902: QSPI 2.21, 2.81 and 3.20 ns of 6.8 ns on q1-s3, q1-s4 and q1-s1, front ends 0.21 ns of 18.7 ns; QSPI 6.49 ns for 4042e92 on main-s4, through the address adder; every hold figure not found, because nextpnr gives the global clock networks 0 ns, so the check fails on every routed seed (known issues 5 and 21) | `scripts/io_timing.py` in `make pnr`, `runs/pnr-6/record.md`; `make io-timing-check` in CI |
 | Full-length two-second run in Verilator at the stated rates | open | not run: does not fit in a working day; 240.2 M corr_clk cycles at 7,023 to 8,111 cycles per CPU second (-O2, one thread, under load) is about 8.8 h of simulation, plus 108 s of expansion and 299 s of comparison; about 15,200 cycles/s would be needed for 4.5 h, and two threads were slower | `make sim-long-speed`, `tb/README.rst` section 6.3, commit 0db307d |
 | Netlist smoke test of the whole image | partly | smoke 12 of 12 maps on the synthesized netlist of 165cd7c; the netlist with folded registers did not finish building in 2.5 h and was stopped | `make sim-netlist` (outside CI), `tb/README.rst` section 10 |
 | CI time (aim twenty minutes) | open | 22 min 57 s (1,377 s), against 44 min 52 s at 02ae33f; the coverage model builds in 273 s, the 37 top-level cases and 22 unit jobs take 1,369 s (14,594 s of CPU) and the image's synthesis and packing 1,329 s beside them | `.ci/run`, commit d4bb5e3; `tb/README.rst` section 6.4 |
@@ -151,7 +151,7 @@ not built and weaknesses found by tests or by reasoning.
    (commit dad5902), routed run q1-s3 gives 2.21 ns: 0.97 ns of LVCMOS33
    input buffer (speed grade 8 database) and 2.42 ns of routing, less
    0.92 ns of SCK buffer and 0.25 ns from the SCK pin to its DCCA, a margin
-   of 4.59 ns, and q1-s4 gives 2.81 ns. Before that change the pins
+   of 4.59 ns, and q1-s4 and q1-s1 give 2.81 and 3.20 ns. Before that change the pins
    reached the READ address adder, and run main-s4 (4042e92, the same seed
    as q1-s4) gave 6.49 ns. The hold figure (bound 8.8 ns) needs the delay of the SCK
    global network, which nextpnr gives as 0 ns, so it is not found and the
@@ -231,7 +231,7 @@ not built and weaknesses found by tests or by reasoning.
     run. The netlist smoke test last ran on commit 165cd7c; the register
     folding is checked on its two probes with the behavioural cell models
     of `tb/ecp5`, which are not checked against the device.
-18. **Placed netlists lag the RTL.** The routed figures come from netlists P2 (commit e4fe900) and P3 (356560d), and from the netlists of 4042e92 (seed 4) and dad5902 (seeds 3 and 4) in `runs/pnr-6/record.md`. Netlist P3 routed on one seed of four: seed 1 did not converge and seeds 2 and 4 were stopped in placement (`runs/pnr-5/record.md`, section 5). The netlists of 4042e92 on seed 3 and of dad5902 on the committed seed 2 did not converge.
+18. **Placed netlists lag the RTL.** The routed figures come from netlists P2 (commit e4fe900) and P3 (356560d), and from the netlists of 4042e92 (seed 4) and dad5902 (seeds 1, 3 and 4) in `runs/pnr-6/record.md`. Netlist P3 routed on one seed of four: seed 1 did not converge and seeds 2 and 4 were stopped in placement (`runs/pnr-5/record.md`, section 5). The netlists of 4042e92 on seed 3 and of dad5902 on the committed seed 2 did not converge.
 19. **CI takes 22 min 57 s against the twenty-minute aim.** A clean-clone
     `.ci/run` of d4bb5e3 passed in that time. The coverage model's build
     fell from 1,514 s to 273 s (split output, testbench coroutines

@@ -53,9 +53,11 @@ The command is now decoded at edge 3 and both addresses are taken at edge 9,
 each from the shifter. A STATUS command still turns IO on at the falling
 edge after edge 2, from the shifter. The pins load only the shifter's low
 nibble and the two channels' write data, 12 flip-flop data inputs in the
-synthesized netlist, and the frame timing at the pins is unchanged. The top-level cases smoke,
-qspi_cut_frame, reset_qspi, reset_ctrl_ready and commit_after_ctrl_reset
-pass on the change with every map compared.
+synthesized netlist, and the frame timing at the pins is unchanged. The
+top-level cases smoke, main_path, saturation, qspi_cut_frame, reset_qspi,
+reset_ctrl, reset_ctrl_ready, commit_after_ctrl_reset,
+commit_four_per_second, snap_offset_zero and snap_read_collision pass on
+the change with every map and snapshot word compared.
 
 nextpnr reports neither the buffers nor any delay on a global clock
 network, so `scripts/io_paths.py` writes the routed delays of the pin nets
@@ -106,9 +108,10 @@ The routed runs are given in the following table.
 | main-s4 (before) | 85.37 | 99.39 | 139.02 | 86.90 | 112.18 | 3.09 | 6.49 | 0.21 | not found |
 | q1-s3 (after) | 91.49 | 95.92 | 156.99 | 98.90 | 138.56 | 2.37 | 2.21 | 0.21 | not found |
 | q1-s4 (after) | 80.41 | 105.15 | 153.14 | 112.04 | 107.60 | 2.70 | 2.81 | 0.21 | not found |
+| q1-s1 (after) | 99.89 | 104.13 | 141.70 | 94.82 | 140.43 | 2.33 | 3.20 | 0.21 | not found |
 
 Every other clock met its target with no hold violation reported, every
-crossing met its bound, and each run packed its bitstream. Both runs fail
+crossing met its bound, and each run packed its bitstream. Every run fails
 on corr_clk (known issue 1) and on the hold figures (section 4).
 
 Two placements did not route. On main-s3 the overused wires fell to 396 at
@@ -122,5 +125,6 @@ P3 was in the fifth series.
 The hold figures at the pins of both front ends and of the QSPI port need a
 delay of the global clock networks that neither nextpnr nor the timing
 database gives. The QSPI output (IO valid after falling SCK, bound 6.0 ns)
-was not compared with the routed image. The QSPI change ran five top-level
-cases, not the whole regression.
+was not compared with the routed image. The QSPI change ran eleven top-level
+cases, not the whole regression. No netlist of the series routed on the
+committed seed 2.
