@@ -1575,15 +1575,24 @@ takes every clock and its constraint from the placing run's timing report
 and constrains the same nets before routing; it stops the run when the log
 has no clock or names a net the netlist lacks.
 
+After routing, ``scripts/io_paths.py`` writes the routed delays from every
+input pin to its loads and from each clock pin through its DCCA onto the
+global network. ``scripts/io_timing.py`` adds the buffer and register
+figures of the timing database and holds setup and hold at the pins to the
+interface budgets of the QSPI port and the front ends. nextpnr gives every
+load of a global clock network 0 ns. That delay only lowers the setup
+figure, so setup is taken without it, but a hold figure needs it and is
+then not found. A seed fails when a figure is over its bound or not found.
+
 12 Clocks
 =========
 
 12.1 Clock table
 ----------------
 
-Every clock of the image is listed in the following table. All crossings
-between them are asynchronous, because nextpnr does not time paths between
-domains.
+Every clock of the image is listed in the following table with the
+frequency at which it is timed. All crossings between them are
+asynchronous, because nextpnr does not time paths between domains.
 
 ============  ==========  ==================================================
 Clock         MHz         Source
@@ -1595,7 +1604,7 @@ corr_clk      120         PLL A
 ctrl_clk      60          PLL A
 sram_clk      133.33      PLL B
 qspi_sck      50          host, PCLK pin J19, bank 2
-mon_clk       62          internal oscillator (OSCG)
+mon_clk       77.5        internal oscillator (OSCG), 62 MHz nominal
 ============  ==========  ==================================================
 
 12.2 PLLs and oscillator
@@ -1625,7 +1634,8 @@ range that the design is timed for. mon_clk comes from the oscillator and
 stays in range, so the monitor domain holds the frame registers and the
 second count through a relock (section 13.5). The design takes the
 oscillator to lie within 25% of 62 MHz (mon_clk period 12.9 to 21.5 ns),
-and every monitor threshold is chosen to hold over that range.
+and every monitor threshold is chosen to hold over that range. mon_clk is
+timed at the fast end, 77.5 MHz.
 
 12.3 Clock crossings
 --------------------
@@ -1636,17 +1646,14 @@ its bound. For a Gray pointer, the largest minus the smallest routed delay
 over its bits must be under the smaller of the two clock periods. For data
 held stable under a toggle or handshake, and for a level, the largest
 routed delay to the first destination flip-flop must be under one
-destination period. A reset asserts asynchronously and has no bound, and
-its release is timed inside the destination domain. Every synchronizer
-takes its input from a flip-flop of the source domain, or from a pin or a
-PLL's LOCK output (X21, X24), and never from a decode, which can glitch.
-The levels that leave mon_clk (X16 to X19 and X30) are flip-flops of the
-clock monitor.
-
-The first flip-flop of a two-flop synchronizer takes its input straight
-from a flip-flop of the source domain, because a decode of several bits can
-glitch into it. A buffer or an inverter of one bit is allowed.
-``scripts/check_synchronizers.py`` finds every such first stage in the
+destination period, which for mon_clk is its shortest, 12.9 ns. A reset
+asserts asynchronously and has no bound, and its release is timed inside
+the destination domain. Every synchronizer takes its input from a
+flip-flop of the source domain, or from a pin or a PLL's LOCK output (X21,
+X24), and never from a decode of several bits, which can glitch. A buffer
+or an inverter of one bit is allowed. The levels that leave mon_clk (X16 to
+X19 and X30) are flip-flops of the clock monitor.
+``scripts/check_synchronizers.py`` finds every first stage in the
 elaborated RTL by its structure and checks its input (``make sync-check``).
 
 ===  ==================================  ======================  ==================================  ===============
@@ -1693,9 +1700,9 @@ X18  reference, fe_up and fe_dn loss     mon to corr             levels, two flo
 X19  clock status (5 bits, independent   mon to ctrl             levels, two flops without reset,    16.67 ns
      levels)                                                     so they hold the monitor's levels
                                                                  through a ctrl reset
-X20  watched clocks (fe_up / 4, fe_dn /  each to mon             toggle, three flops                 16.1 ns
+X20  watched clocks (fe_up / 4, fe_dn /  each to mon             toggle, three flops                 12.9 ns
      4, ref_10m / 2, ctrl_clk / 8)
-X21  PLL locks; corr and ctrl reset      PLLs, corr, ctrl to     levels, two flops                   16.1 ns
+X21  PLL locks; corr and ctrl reset      PLLs, corr, ctrl to     levels, two flops                   12.9 ns
      state                               mon
 X22  domain resets (fe_up, fe_dn, corr,  mon to each             asynchronous assertion, three-flop  none
      ctrl, sram) and the request                                 release in the domain
@@ -1712,10 +1719,10 @@ X26  snapshot arm (request, SNAP_SECOND  ctrl to corr            request level, 
      and SNAP_OFFSET)                                            held while armed
 X27  sram_clk activity (sram_beat)       sram to corr            toggle, three flops, only its       8.33 ns
                                                                  changes are used (section 7.7)
-X28  frame registers (COH_BLOCKS,        ctrl to mon             toggle handshake, two flops each    16.1 ns
+X28  frame registers (COH_BLOCKS,        ctrl to mon             toggle handshake, two flops each    12.9 ns
      SEC_INTERVALS, POWER_SHIFT, 74                              way, data held until the
      bits) on a served write                                     acknowledge
-X29  second count (32 bits)              corr to mon             push handshake, two flops each      16.1 ns
+X29  second count (32 bits)              corr to mon             push handshake, two flops each      12.9 ns
                                                                  way, data held
 X30  relock reload: relock level, held   mon to corr, mon to     level, two flops; values held from  8.33 ns (corr),
      second count, held frame registers  ctrl                    4 mon_clk cycles before the relock  16.67 ns (ctrl)
@@ -3106,12 +3113,16 @@ crossing bounds                          routed delays of section 12.3         `
                                                                                each domain pair's longest
                                                                                path to the pair's smallest
                                                                                bound
-synchronizer inputs                      every first stage fed by a flip-flop  fails in CI (``make
-                                         of its source domain (12.3)           sync-check``): relock and the
-                                                                               PLL locks leave mon_clk as
-                                                                               decodes
+synchronizer inputs                      every first stage fed by a flip-flop  passes in CI (``make
+                                         of its source domain (12.3)           sync-check``), 104 first
+                                                                               stages
 ports                                    every port on its pin and I/O         in CI (``scripts/check_lpf.py``)
                                          standard
+input pins                               setup and hold at the pins within     setup met on q1-s3 (QSPI 2.21 ns,
+                                         the interface budgets of the QSPI     front ends 0.21 ns); hold not
+                                         port and the front ends               found, because nextpnr gives the
+                                                                               global clock networks no delay
+                                                                               (``runs/pnr-6/record.md``)
 full-length runs                         whole seconds at the stated rates in  ``make sim-long`` written, not
                                          Verilator                             run (about 8.8 h of simulation
                                                                                at the best measured speed)
