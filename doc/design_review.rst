@@ -613,14 +613,15 @@ was read only to name covers. The following table lists the faults found.
        edge, against the row L to K - 1 of section 13.5 and the "one map per
        PPS second" of section 14.2.
      - high
-     - A tag must never repeat. From the loss on, the monitor also counts
-       the boundaries that the corr domain reports (a boundary toggle into
-       the monitor) and holds the larger of the two counts, so a spurious
-       report can skip a tag but none is repeated. Section 13.5 then gives
-       one map per boundary for tags L to K - 1, and section 14.2 drops one
-       map per PPS second for a clock more than 3.1% fast.
-     - directed/reference_loss_no_pps, one missing edge inside a loss
-       (listed miss); a long outage is not run
+     - A tag must never repeat. From the loss on, the monitor counts the
+       PPS edges and every corr boundary that no edge accounts for (the
+       flywheel's), taking a step of 1 to 3 in the corr count as that many
+       boundaries (section 13.5). A corr_clk that stops during the loss
+       reports no boundary, and the tags after the relock then run one low
+       per missed edge (README known issues).
+     - directed/reference_loss_no_pps (one missing edge inside a loss,
+       every tag once) and the clock monitor bench; a long outage is not
+       run
    * - G2
      - A WRITE frame from address 0x04 delivers COH_BLOCKS, SEC_INTERVALS
        and POWER_SHIFT eight SCK cycles (160 ns) apart, and the two-flop
@@ -727,7 +728,7 @@ was read only to name covers. The following table lists the faults found.
        A slip after the marker then shows as a changed fill at the next
        decision, which re-maps the stream and flags that second as for any
        other slip.
-     - directed/slip_before_decision (listed miss)
+     - directed/slip_before_decision
    * - G8
      - Section 11.5 keeps a flip-flop with a second load in the fabric and
        folds the others, but a MULT18X18D input register and an EBR output
