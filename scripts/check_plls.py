@@ -13,7 +13,10 @@ of those clocks. For each PLL, Trellis's ecppll is run for the input and
 output frequencies of the clock table, and every parameter, attribute and
 tied input that ecppll writes must be the same in the RTL, and the extra
 clock enables must be tied like ENCLKOP. OSCG's 310 MHz divided by DIV must
-give mon_clk.
+give the nominal frequency that the table's source column states for mon_clk
+("62 MHz nominal"), and the table's MHz column, the frequency at which
+mon_clk is timed, must be that nominal value plus the oscillator's 25% spread
+(section 12.2).
 """
 
 import argparse
@@ -24,6 +27,8 @@ import sys
 import tempfile
 
 OSCG_MHZ = 310.0
+# the oscillator's spread taken by the clock table's timing figure (section 12.2)
+OSCG_TOLERANCE = 1.25
 
 # PLL output nets whose clock table name differs
 NET_CLOCK = {"sram_pll_clk": "sram_clk"}
@@ -40,11 +45,15 @@ def clock_table(path):
     if len(rules) < 3:
         raise SystemExit("check_plls: no table under section 12.1")
     clocks = {}
+    nominal = {}
     for line in lines[rules[1] + 1:rules[2]]:
         fields = line.split()
         if len(fields) >= 2:
             clocks[fields[0]] = float(fields[1])
-    return clocks
+            match = re.search(r"([\d.]+) MHz nominal", line)
+            if match:
+                nominal[fields[0]] = float(match.group(1))
+    return clocks, nominal
 
 
 def instances(text, cell):
@@ -86,7 +95,7 @@ def main():
     parser.add_argument("--spec", default="doc/specification.rst")
     args = parser.parse_args()
 
-    clocks = clock_table(args.spec)
+    clocks, nominal = clock_table(args.spec)
     text = re.sub(r"//.*", "", open(args.top, encoding="utf-8").read())
     errors = []
     checked = 0
@@ -137,9 +146,17 @@ def main():
         errors.append(f"no OSCG in {args.top}")
     for divider, name, net in oscillators:
         mhz = OSCG_MHZ / int(divider)
-        if net not in clocks or abs(mhz - clocks[net]) > 0.01 * clocks[net]:
+        if net not in nominal:
+            errors.append(f"{name}: the clock table gives no nominal frequency for {net}")
+        elif abs(mhz - nominal[net]) > 0.01 * nominal[net]:
             errors.append(f"{name}: {OSCG_MHZ:g} MHz / {divider} = {mhz:.2f} MHz, "
-                          f"clock table {clocks.get(net)} MHz for {net}")
+                          f"clock table {nominal[net]:g} MHz nominal for {net}")
+        elif abs(clocks[net] - OSCG_TOLERANCE * nominal[net]) > 0.01 * nominal[net]:
+            errors.append(f"{net}: timed at {clocks[net]:g} MHz, not the nominal "
+                          f"{nominal[net]:g} MHz plus {OSCG_TOLERANCE - 1:.0%}")
+        else:
+            print(f"check_plls: {name} {OSCG_MHZ:g} MHz / {divider} = {mhz:.2f} MHz nominal, "
+                  f"timed at {clocks[net]:g} MHz")
         checked += 1
 
     for error in errors:
