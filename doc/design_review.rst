@@ -822,3 +822,212 @@ hold.
        before that reaches the held copy within 0.2 us, and the corr copy
        through X9 some 50 ns later, all inside the 1 us for which PLL A is
        assumed to stay within 1%. The assumption itself is not checked.
+
+6 Review of the request buffer, status copies, relock count and markers
+=======================================================================
+
+The SRAM read schedule, the per-second status copies and map hold, the held
+second count and relock close, the marker rules and the monitor's output
+levels were reviewed from the requirements and the text of commit 3c1a2d6:
+the specification's sections 3.3, 6.2 to 6.6, 7.1, 9.3, 12.3 and 13.5 and
+the interface document's sections 2.2, 3.1 and 4. Sections 7.4, 14.2, 16.2
+and 16.4 and the interface document's sections 6 and 7.2 were read where a
+case needed a figure from them. Concrete cases were worked through that
+text in slots and cycles, at the smallest and the default frame and at both
+ends of mon_clk. The RTL was not read and no run was made for this review.
+The test table of section 17.2 was read only to name covers. The following
+table lists the faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - K1
+     - Default frame, PPS 25 us late from edge 3 on. The last pass of tag 3
+       ends about 1,605 slots after tag 4's reflected start, so tag 3 is
+       swapped in about 15 us after the restart that cuts tag 4 at 1,000
+       slots. Tag 4 (header only) completes just after it and is held. The
+       first request of tag 5 comes one interval and 226 slots after the
+       restart (1.006 ms), so the 65,535-cycle limit swaps tag 4 in first,
+       546 us after tag 3. Four maps take 1.33 ms of the bus at 50 MHz
+       (section 16.1), so a host that starts at the MAP_SECOND change reads
+       track 0 (333 us) and loses tracks 1 to 3 of tag 3. Section 9.3 and
+       interface section 3.1 promise about one interval, which holds only
+       for COH_BLOCKS below about 110.
+     - medium
+     - Drop the cycle limit, so a held map is swapped in only by the next
+       request, which a running timeline issues within one interval and
+       226 slots of the restart (a relock keeps the hold, as now). Interface
+       section 3.1 and the "map read across a buffer swap" row then state
+       1 ms at the default frame, in which a 50 MHz host reads three of
+       the four maps.
+     - none (directed/pps_step_late reads headers only)
+   * - K2
+     - PPS 2.5 us (100 slots) late from edge 3 on. The move cuts a second
+       of 100 slots, less than the 226 slots after which the status copy of
+       the second before it is taken. The whole second ended by the
+       flywheel then carries the short second's status (REACQUIRED of the
+       move, its deviations and counts) instead of its own PPS_MISSING,
+       and the short second has no map, so the move's REACQUIRED and the
+       short second's tag appear nowhere. Any late step of 5 to 225 slots
+       (0.13 to 5.6 us) does this.
+     - low
+     - The alignment publishes each second's status with its second count
+       and keeps the last two. The track DSP copies the entry whose count
+       is the map's tag, so every header describes its own second.
+     - none
+   * - K3
+     - Clocks present, a runt edge on fe_up_clk (u = +1) and a lost
+       fe_dn_clk pulse (v = -1) in second s, and PPS edge s + 1 missing.
+       The decision takes no marker, so no fill check is made (section 6.2),
+       and second s runs from the slips to its end with E = 2 while
+       carrying only PPS_MISSING and state 2, which section 6.5 does not
+       list among the flags that mark a misaligned second. Before the
+       change a missing marker unlocked the stream. A PPS outside its
+       window gives the same.
+     - medium
+     - Check the fill at every decision outside a loss, with or without a
+       taken marker. A changed fill at a decision without a marker unlocks
+       the stream (NOT_LOCKED, samples invalid) until the next taken marker
+       acquires it, so no second with a slip is left with PPS_MISSING
+       alone.
+     - none ("PPS missing outside a loss" is planned)
+   * - K4
+     - The PPS is absent for 110 s with every clock present. The write
+       count that each marker carries has 32 bits (section 9.4) and wraps
+       every 2^32 samples (107.4 s), so the next taken marker's count reads
+       4,400,000,000 - 2^32 = 105,032,704 instead of stopping at
+       2^32 - 1 as section 6.4 states. The stop can never be reached.
+     - low
+     - The corr domain counts the boundaries since each stream's last
+       taken marker and reports 2^32 - 1 once that count times P reaches
+       2^32. Below that the 32-bit difference is exact.
+     - none
+   * - K5
+     - The reference is lost for 10 s while every PPS edge rings as in
+       directed/pps_ringing (150 ns high, 40 ns low, high again). The
+       monitor takes a rising edge after any low sample once the level has
+       been high for 4 cycles, so it takes two edges a second, while the
+       corr deglitch (8 cycles, 66.7 ns) rejects the 40 ns low and sets one
+       boundary. One edge of each pair has no boundary and still adds one,
+       so the held count is 10 above the corr count at the arm step, and
+       every tag after the relock is 10 higher. MAP_SECOND jumps, tags stop
+       counting seconds, and an arm for a tag in the gap ends missed. A
+       single 52 to 58 ns glitch at mon_clk 77.5 MHz (taken after 51.6 ns,
+       rejected by corr) adds one in the same way.
+     - medium
+     - The monitor deglitches both levels and takes a level only after 8
+       mon_clk cycles, so the shortest pulse it can take (seven periods,
+       90 ns at 77.5 MHz) is longer than any that corr rejects with
+       corr_clk up to 20% slow (80 ns). A pulse that only corr takes (up
+       to 172 ns at the slow end, against the 1 us level of interface
+       section 7.2) is counted as a boundary without an edge, as now.
+     - none (pps_ringing runs without a loss, reference_loss_no_pps
+       without ringing)
+   * - K6
+     - After a reference loss both locks have been held for 256 cycles,
+       and a PPS edge reaches the monitor 0.3 us before the arm step. The
+       monitor counts it, so K = s + 1, but its boundary (32 slots, 0.8 us
+       after the edge) would fall after the relock reset, which comes 4
+       cycles after the arm. Tag s is neither ended by a boundary nor
+       closed, so its slots are lost, no map carries tag K - 1 and
+       MAP_SECOND skips it, against the row "L to K - 1" of section 13.5.
+       The window is about 0.8 us per relock.
+     - low
+     - The arm step waits while an edge taken in the last 96 cycles has no
+       boundary in the held copy (at most 96 cycles, 1.5 us at 62 MHz).
+       The boundary then ends tag s, and the reset that follows closes it
+       as the row "K - 1 closed".
+     - none
+   * - K7
+     - Section 16.4 gives the read queue up to 8 reads a group, drained
+       within 13 of 13.33 cycles, and section 16.2 names only the interval
+       start, while section 7.1 gives 12 reads a group (17 cycles) and a
+       second step at a restart. Section 7.1 also counts four asks around a
+       restart, but a +2 step from lane 0 at an interval start and another
+       +2 at a restart two slots later asks for X, X - 1, X, X - 1 and X in
+       five slots in a row.
+     - low
+     - Restate the rows of sections 16.2 and 16.4 from the table of section
+       7.1, and give five asks in a row with the buffer's peak of three
+       (row L2).
+     - none
+   * - K8
+     - After a relock the host polls STATUS and sees CORR_RESET and
+       UNLOCKED clear as soon as the monitor sees the corr release, then
+       writes SEC_INTERVALS. Its data word ends about 0.42 us after the
+       STATUS frame's CS# fell, while the follow step comes 37 mon_clk
+       cycles after the release (0.48 us at 77.5 MHz, 0.80 us at the slow
+       end), so the write is refused with WRITE_REFUSED although the status
+       byte showed no loss or reset. Interface section 6 gives "about
+       0.6 us", the nominal value only.
+     - low
+     - Hold UNLOCKED set until the follow step (the relock level ORed in
+       the monitor's registered level), so a clear status byte means that
+       writes are served, and give the 0.48 to 0.80 us range in interface
+       section 6.
+     - none
+
+The cases in the following table were worked through the same text and
+hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 70
+
+   * - Id
+     - Case
+     - Result
+   * - L1
+     - SRAM cycles per group
+     - Steady state takes 4 + 4 + 1 = 9 of 13.33 cycles. With all four
+       windows stepping, 12 + 4 + 1 = 17 in one group, 16 + 8 + 2 = 26 of
+       26.67 in two and 35 of 40 in three. With a restart step as well,
+       21, 30 and 39 of 40, so the third group clears the backlog.
+   * - L2
+     - request buffer of four
+     - The five asks of K7 span 12 cycles, which hold three visits to the
+       reader, and the two blocked cycles around the write entry can cost
+       one of them. At most three requests then wait, as section 7.1
+       states.
+   * - L3
+     - read queue and slot line
+     - The scan pushes at most 10 reads a group and the controller serves
+       at least 8.33 while writes come, so about 6 of the 16 entries are
+       used at the worst burst. Its last read is issued within three groups
+       and returns 8 sram_clk cycles and a two-flop crossing later, about
+       five groups after its ask, inside the eight of the slot line.
+   * - L4
+     - 226 and 738 slots
+     - The last lag sum reaches the DSP about 211 slots after the reflected
+       end and the copy is taken at 226, and 512 + 226 = 738. The reset of
+       directed/relock_after_pps falls 768 slots after its boundary (map
+       delivered whole) and that of relock_after_pps_long 680 slots after
+       it (map closed), as their descriptions expect.
+   * - L5
+     - map hold at the smallest frame
+     - With 8 x 2 a second is 3,200 slots (80 us), so every map is held.
+       The next request comes about 215 slots (5.4 us) after the map
+       completes, well inside the 2 ms of interface section 3.1. A pass of
+       4,136 cycles ends before the next 4,800-cycle interval closes.
+   * - L6
+     - bank taken by a restart
+     - In the case of K1 the restart at 1,000 slots falls inside tag 3's
+       last pass, so tag 4's interval takes its own cut bank, its pass is
+       skipped and tag 3's pass completes whole. A second restart inside a
+       pass again takes the cut interval's bank, so no queued pass is cut.
+   * - L7
+     - marker acceptance and change record
+     - An edge inside the window comes 20 to 28 slots before the decision
+       and its marker is reported within about 5 slots, inside the 48. The
+       reflected mapping's fill is taken at B + 512, about 541 slots after
+       the marker's write, inside the 1,023 of the change record.
+   * - L8
+     - marker-to-marker counts
+     - A decision without a taken marker reads 0 and the next counts 2P,
+       as directed/pps_outside_edges expects (P, 0 and 2P).
