@@ -13,6 +13,18 @@ PIPELINE := $(CURDIR)/murphi/sram_pipeline.m
 PIPE_RESET := RESETS=1 WRITE_LATENCY_MIN=3 READ_LATENCY_MAX=2
 ONE        := THREADS=1
 
+# A third ask in a group needs a read FIFO of three. That run leaves out
+# resets and liveness and bounds lateness to two groups, because it runs past
+# five minutes otherwise.
+MSG_THREE  := ASKS=3 RQ_DEPTH=3 RESETS=0 LATE=2 CHECK_LIVE=0
+
+# The request scan runs fix both crossing delays for the whole run, once in
+# each combination, because choosing them per group runs past five minutes.
+SCAN_W2_R2 := SCAN=1 WRITE_LATENCY_MAX=2 READ_LATENCY_MAX=2
+SCAN_W2_R3 := SCAN=1 WRITE_LATENCY_MAX=2 READ_LATENCY_MIN=3
+SCAN_W3_R2 := SCAN=1 WRITE_LATENCY_MIN=3 READ_LATENCY_MAX=2
+SCAN_W3_R3 := SCAN=1 WRITE_LATENCY_MIN=3 READ_LATENCY_MIN=3
+
 .PHONY: model messages pipeline clean
 
 # Every run is attempted, and the target fails if any run did not end as
@@ -31,6 +43,7 @@ model:
 messages:
 	@status=0; \
 	$(RUN) $(MESSAGES) msg_main    pass || status=1; \
+	$(RUN) $(MESSAGES) msg_three   pass $(MSG_THREE) || status=1; \
 	$(RUN) $(MESSAGES) msg_f01_any_order   "read executed before the write of its word" FAULT=1 $(ONE) || status=1; \
 	$(RUN) $(MESSAGES) msg_f02_short_age   "read executed before the write of its word" FAULT=2 $(ONE) || status=1; \
 	$(RUN) $(MESSAGES) msg_f03_long_age    "wrong word consumed as valid" FAULT=3 $(ONE) || status=1; \
@@ -60,6 +73,11 @@ pipeline:
 	$(RUN) $(PIPELINE) pipe_f07_long_age       "ring word overwritten before its last read" FAULT=7 $(ONE) || status=1; \
 	$(RUN) $(PIPELINE) pipe_f08_no_realign     "word from before the realignment consumed as valid" FAULT=8 $(PIPE_RESET) $(ONE) || status=1; \
 	$(RUN) $(PIPELINE) pipe_f09_keep_read      "response from before a path reset reached a reader" FAULT=9 $(PIPE_RESET) $(ONE) || status=1; \
+	$(RUN) $(PIPELINE) pipe_scan_w2_r2 pass $(SCAN_W2_R2) || status=1; \
+	$(RUN) $(PIPELINE) pipe_scan_w2_r3 pass $(SCAN_W2_R3) || status=1; \
+	$(RUN) $(PIPELINE) pipe_scan_w3_r2 pass $(SCAN_W3_R2) || status=1; \
+	$(RUN) $(PIPELINE) pipe_scan_w3_r3 pass $(SCAN_W3_R3) || status=1; \
+	$(RUN) $(PIPELINE) pipe_f10_short_buffer   "word lost to a full request buffer" FAULT=10 $(SCAN_W3_R2) $(ONE) || status=1; \
 	exit $$status
 
 clean:

@@ -35,6 +35,7 @@ const
   AGE_MAX    : RING + 1 + (FAULT = F_LONG_AGE ? 1 : 0);
   WQ_DEPTH   : 2;
   RQ_DEPTH   : 2;
+  ASKS       : 2;
   SQ_DEPTH   : 2;
   LIST_DEPTH : 7;
   RESETS     : 3;
@@ -231,7 +232,8 @@ end;
 -- ---------------------------------------------------------------- corr side
 -- A word consumed at age a is requested in the group before, when it is
 -- a - 1 groups old. A reader asks for a second word, next to the first,
--- only in a group where its window steps.
+-- only in a group where its window steps. With ASKS = 3 it can then ask
+-- for the first word once more, as a step of 4m + 2 slots does.
 procedure request(b : beam_t; age : age_t);
 var e : entry_t;
     r : read_t;
@@ -251,15 +253,20 @@ begin
   endif;
 end;
 
-ruleset b : beam_t; first : age_t; second : 0..AGE_MAX do
+-- again is always 0 unless ASKS = 3, so the main run keeps its rule count.
+ruleset b : beam_t; first : age_t; second : 0..AGE_MAX; again : 0..ASKS - 2 do
   rule "reader queues its reads"
     !corr_reset & !reader[b].issued
     & (second = 0 | second >= AGE_MIN & (second = first + 1 | second + 1 = first))
+    & (again = 0 | second != 0)
   ==>
   begin
     request(b, first);
     if second != 0 then
       request(b, second);
+    endif;
+    if again = 1 then
+      request(b, first);
     endif;
     reader[b].issued := true;
   end;
@@ -565,6 +572,14 @@ cover "read and write of one word queued together"
 cover "second read in a group"
   exists b : beam_t do reader[b].count >= 2 & reader[b].list[reader[b].count - 1].state = AWAIT
     & reader[b].list[reader[b].count - 2].state = AWAIT endexists;
+
+cover "one word asked twice in a group"
+  ASKS < 3 | exists b : beam_t do
+    exists k : 0..LIST_DEPTH - 3 do
+      k + 2 < reader[b].count & reader[b].list[k + 2].state = AWAIT
+      & reader[b].list[k].back = reader[b].list[k + 2].back
+    endexists
+  endexists;
 
 cover "both readers queued"
   rq_count = 2 & rq[0].beam != rq[1].beam;

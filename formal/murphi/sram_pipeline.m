@@ -9,6 +9,13 @@
 -- beam 0 is modelled, and beam 1 exists only as the second write beat of
 -- every group, so only beam 0's ring is stored.
 
+-- With SCAN = 1 the group is 12 cycles of four slots, as on the corr side,
+-- and the reader's asks pass through its request buffer and the request
+-- scan. A second reader, visited by the scan in the cycle before the first,
+-- has a request waiting at every visit, so the push register is always
+-- held when the first reader's turn comes. Its reads take bus cycles and
+-- response entries, and its words are not checked.
+
 -- ---------------------------------------------------------------- broken variants
 const
   FAULT              : 0;
@@ -22,16 +29,18 @@ const
   F_LONG_AGE         : 7;   -- read queued one ring lap late
   F_NO_REALIGN       : 8;   -- no realignment when the path is ready
   F_KEEP_READ        : 9;   -- launched reads survive a corr reset
+  F_SHORT_BUFFER     : 10;  -- request buffer of two
 
 -- ---------------------------------------------------------------- sizes
   BEATS      : 2;
   RING       : 4;
   TAGS       : 3 * RING;
   GARBAGE    : TAGS;
-  PERIOD     : 6;
+  SCAN       : 0;
+  PERIOD     : (SCAN = 1 ? 12 : 6);
   PREFETCH   : 4 - (FAULT = F_SHORT_PREFETCH ? 1 : 0);
   AGE_MIN    : PREFETCH + 1;
-  AGE_MAX    : RING + PREFETCH - 1 + (FAULT = F_LONG_AGE ? 1 : 0);
+  AGE_MAX    : RING + PREFETCH - 1 - SCAN + (FAULT = F_LONG_AGE ? 1 : 0);
   WQ_DEPTH   : 2;
   RQ_DEPTH   : 4;
   SQ_DEPTH   : 4;
@@ -39,6 +48,16 @@ const
   LIST_DEPTH : 2 * PREFETCH;
   RESETS     : 0;
   READY_WAIT : 2;
+
+-- Request path of the SCAN runs. Phase 0 is the cycle in which the group's
+-- write entry is pushed, and a reader's allocation for a slot falls at
+-- phase 2, 5, 8 or 11. A reader asks at most once per slot, and at most
+-- k + 2 times in k groups, which a bucket of three asks refilled once a
+-- group gives.
+  SLOT       : 3;
+  TURNS      : 4;
+  BUFFER     : 4 - (FAULT = F_SHORT_BUFFER ? 2 : 0);
+  ASK_BURST  : 3;
 
 -- Crossing latencies in sram_clk cycles. The reset runs fix them at the
 -- tightest skew, a write seen late and a read seen early.
@@ -51,7 +70,7 @@ const
 -- queued at READ_FIRST or READ_LAST, the second one in the cycle after it.
   PHASE_WRITE  : 0;
   READ_FIRST   : (FAULT = F_SAME_CYCLE ? 0 : 1);
-  READ_LAST    : (FAULT = F_SAME_CYCLE ? 0 : PERIOD - 2);
+  READ_LAST    : (FAULT = F_SAME_CYCLE | SCAN = 1 ? READ_FIRST : PERIOD - 2);
 
 -- ---------------------------------------------------------------- types
 type
@@ -80,11 +99,13 @@ type
     pre    : boolean;
     expect : data_t;
     orphan : boolean;
+    own    : boolean;
   end;
 
   read_t : record
     back : back_t;
     sync : sync_t;
+    own  : boolean;
   end;
 
   response_t : record
@@ -93,6 +114,7 @@ type
     pre    : boolean;
     sync   : sync_t;
     orphan : boolean;
+    own    : boolean;
   end;
 
   entry_state_t : enum { AWAIT, FILLED };
@@ -136,6 +158,16 @@ var
   count       : list_t;
   skip        : list_t;
   since       : since_t;
+
+  -- request buffers, scan and push register
+  buffer       : array [0..BUFFER - 1] of back_t;
+  buffered     : 0..BUFFER;
+  tokens       : 0..ASK_BURST;
+  push_held    : boolean;
+  push_own     : boolean;
+  push_back    : back_t;
+  push_open    : boolean;
+  scan_offset  : 0..TURNS - 1;
 
   -- resets
   corr_reset  : boolean;
@@ -194,6 +226,7 @@ begin
   undefine c.pre;
   undefine c.expect;
   undefine c.orphan;
+  undefine c.own;
 end;
 
 -- A write whose data edge has not passed leaves the word undefined.
@@ -239,20 +272,38 @@ begin
   second := 0;
 end;
 
-procedure push_read(age : 0..AGE_MAX; latency : sync_t);
+-- The request buffers and the push register are held empty while the path
+-- is not ready.
+procedure clear_requests();
+begin
+  undefine buffer;
+  buffered := 0;
+  push_held := false;
+  push_own := false;
+  undefine push_back;
+  push_open := false;
+end;
+
+procedure list_request(age : 0..AGE_MAX);
 var e : entry_t;
+begin
+  e.state := AWAIT;
+  e.back := age - PREFETCH;
+  e.due := PREFETCH;
+  undefine e.quality;
+  assert count < LIST_DEPTH "reader list too short for the model";
+  list[count] := e;
+  count := count + 1;
+end;
+
+procedure push_read(age : 0..AGE_MAX; latency : sync_t);
 begin
   if ready & rq_count < RQ_DEPTH then
     rq[rq_count].back := age - PREFETCH;
     rq[rq_count].sync := latency;
+    rq[rq_count].own := true;
     rq_count := rq_count + 1;
-    e.state := AWAIT;
-    e.back := age - PREFETCH;
-    e.due := PREFETCH;
-    undefine e.quality;
-    assert count < LIST_DEPTH "reader list too short for the model";
-    list[count] := e;
-    count := count + 1;
+    list_request(age);
   else
     assert resets_left < RESETS "read missed its slot in normal operation";
   endif;
@@ -267,10 +318,80 @@ begin
   count := count - 1;
 end;
 
+-- ---------------------------------------------------------------- request scan
+-- The scan visits one reader a cycle. A visited request moves into the push
+-- register when it is empty or moves on in this cycle. The push register is
+-- closed in the two cycles from the group's write entry, and when the read
+-- FIFO's room, registered a cycle earlier, is below two. The full test of
+-- an ask uses the fill before this cycle's visit, as the RTL does.
+procedure scan(ask : 0..AGE_MAX; latency : sync_t);
+var full  : boolean;
+    moved : boolean;
+    room  : 0..RQ_DEPTH;
+    turn  : 0..TURNS - 1;
+    r     : read_t;
+begin
+  full := buffered = BUFFER;
+  room := RQ_DEPTH - rq_count;
+  turn := (phase + scan_offset) % TURNS;
+
+  -- push register into the read FIFO
+  moved := push_held & push_open;
+  if moved then
+    assert rq_count < RQ_DEPTH "read FIFO overflow";
+    r.sync := latency;
+    r.own := push_own;
+    if push_own then
+      r.back := push_back;
+    else
+      undefine r.back;
+    endif;
+    rq[rq_count] := r;
+    rq_count := rq_count + 1;
+  endif;
+
+  -- reader visits
+  if turn = 0 & buffered > 0 & (!push_held | push_open) then
+    push_own := true;
+    push_back := buffer[0];
+    for i : 0..BUFFER - 2 do
+      if i + 1 < buffered then buffer[i] := buffer[i + 1]; endif;
+    endfor;
+    undefine buffer[buffered - 1];
+    buffered := buffered - 1;
+    push_held := true;
+  elsif turn = TURNS - 1 & ready & (!push_held | push_open) then
+    push_own := false;
+    undefine push_back;
+    push_held := true;
+  elsif moved then
+    push_held := false;
+    push_own := false;
+    undefine push_back;
+  endif;
+
+  -- asks of this slot
+  if ask != 0 then
+    if !ready then
+      -- refused, the samples are invalid anyway
+    elsif full then
+      assert resets_left < RESETS "word lost to a full request buffer";
+    else
+      buffer[buffered] := ask - PREFETCH;
+      buffered := buffered + 1;
+      list_request(ask);
+    endif;
+    tokens := tokens - 1;
+  endif;
+
+  push_open := ready & room > 1 & (phase + 1) % PERIOD > 1;
+end;
+
 -- ---------------------------------------------------------------- sram_clk cycle
 procedure cycle(write_latency : sync_t; read_latency : sync_t;
                 response_latency : sync_t; read_at : phase_t;
-                first : 0..AGE_MAX; step : 0..AGE_MAX);
+                first : 0..AGE_MAX; step : 0..AGE_MAX;
+                ask : 0..AGE_MAX);
 var c         : command_t;
     a         : addr_t;
     k         : list_t;
@@ -284,7 +405,7 @@ begin
   -- SRAM: write data edge, then read data (a pipelined NoBL part forwards
   -- every earlier write, whether or not its data have arrived)
   if !sram_reset then
-    if FAULT = F_FLOW_SRAM & stage[0].kind = READ then
+    if FAULT = F_FLOW_SRAM & stage[0].kind = READ & stage[0].own then
       stage[0].data := sram[stage[0].back % RING].data;
       stage[0].pre := sram[stage[0].back % RING].pre;
     endif;
@@ -295,16 +416,20 @@ begin
                  i < count & list[i].state = AWAIT
                  & list[i].back = (stage[2].back + RING) % TAGS
                  & (exists j : 0..RQ_DEPTH - 1 do
-                      j < rq_count & rq[j].back = list[i].back endexists
+                      j < rq_count & rq[j].own & rq[j].back = list[i].back endexists
                     | exists s : 0..1 do
-                        stage[s].kind = READ & stage[s].back = list[i].back endexists)
+                        stage[s].kind = READ & stage[s].own
+                        & stage[s].back = list[i].back endexists
+                    | exists j : 0..BUFFER - 1 do
+                        j < buffered & buffer[j] = list[i].back endexists
+                    | push_held & push_own & push_back = list[i].back)
                endexists)
         "ring word overwritten before its last read";
       sram[a].data := stage[2].back;
       sram[a].pre := false;
     endif;
 
-    if stage[2].kind = READ then
+    if stage[2].kind = READ & stage[2].own then
       a := stage[2].back % RING;
       if FAULT != F_FLOW_SRAM then
         stage[2].data := sram[a].data;
@@ -323,9 +448,16 @@ begin
   -- capture at e + 4, response FIFO write at e + 5
   if stage[STAGES - 1].kind = READ & !sram_reset & !corr_reset then
     assert sq_count < SQ_DEPTH "response FIFO overflow";
-    r.back := stage[STAGES - 1].back;
-    r.data := stage[STAGES - 1].data;
-    r.pre := stage[STAGES - 1].pre;
+    r.own := stage[STAGES - 1].own;
+    if r.own then
+      r.back := stage[STAGES - 1].back;
+      r.data := stage[STAGES - 1].data;
+      r.pre := stage[STAGES - 1].pre;
+    else
+      undefine r.back;
+      undefine r.data;
+      undefine r.pre;
+    endif;
     r.sync := response_latency;
     r.orphan := stage[STAGES - 1].orphan;
     sq[sq_count] := r;
@@ -361,13 +493,14 @@ begin
       endif;
     elsif reads > 0 & used < SQ_DEPTH then
       assert rq_count > 0 "FIFO popped while empty";
-      assert !write_queued(rq[0].back) "read executed before the write of its word";
       c.kind := READ;
-      c.back := rq[0].back;
-      undefine c.data;
-      undefine c.pre;
-      c.expect := last_write[c.back % RING];
       c.orphan := false;
+      c.own := rq[0].own;
+      if c.own then
+        assert !write_queued(rq[0].back) "read executed before the write of its word";
+        c.back := rq[0].back;
+        c.expect := last_write[c.back % RING];
+      endif;
       for i : 0..RQ_DEPTH - 2 do
         if i + 1 < rq_count then rq[i] := rq[i + 1]; endif;
       endfor;
@@ -412,7 +545,9 @@ begin
       credit_back[0] := 1;
 
       assert !r.orphan "response from before a path reset reached a reader";
-      if skip > 0 then
+      if !r.own then
+        -- the other reader's word
+      elsif skip > 0 then
         skip := skip - 1;
       else
         k := 0;
@@ -449,6 +584,7 @@ begin
       end;
 
       read_phase := read_at;
+      if tokens < ASK_BURST then tokens := tokens + 1; endif;
       if ready then
         if wq_count < WQ_DEPTH then
           wq[wq_count] := 0;
@@ -466,10 +602,14 @@ begin
         if i < wq_count then wq[i] := older(wq[i]); endif;
       endfor;
       for i : 0..RQ_DEPTH - 1 do
-        if i < rq_count then rq[i].back := older(rq[i].back); endif;
+        if i < rq_count & rq[i].own then rq[i].back := older(rq[i].back); endif;
       endfor;
+      for i : 0..BUFFER - 1 do
+        if i < buffered then buffer[i] := older(buffer[i]); endif;
+      endfor;
+      if push_held & push_own then push_back := older(push_back); endif;
       for s : 0..STAGES - 1 do
-        if stage[s].kind != IDLE then
+        if stage[s].kind = WRITE | stage[s].kind = READ & stage[s].own then
           stage[s].back := older(stage[s].back);
           if stage[s].kind = READ then
             stage[s].expect := age_data(stage[s].expect);
@@ -481,7 +621,7 @@ begin
       endfor;
       if beats_left > 0 then entry_back := older(entry_back); endif;
       for i : 0..SQ_DEPTH - 1 do
-        if i < sq_count then
+        if i < sq_count & sq[i].own then
           sq[i].back := older(sq[i].back);
           sq[i].data := age_data(sq[i].data);
         endif;
@@ -499,7 +639,9 @@ begin
       if since < AGE_MAX then since := since + 1; endif;
     endif;
 
-    if phase = read_phase then
+    if SCAN = 1 then
+      scan(ask, read_latency);
+    elsif phase = read_phase then
       push_read(first, read_latency);
       second := step;
     elsif phase = read_phase + 1 & second != 0 then
@@ -526,6 +668,9 @@ begin
 end;
 
 -- ---------------------------------------------------------------- start
+-- The scan's turn against the slots is fixed from reset, and any of the
+-- four can occur.
+ruleset offset : 0..TURNS - 1 do
 startstate "power-up"
 begin
   for j : addr_t do
@@ -547,7 +692,11 @@ begin
   ready := true;
   ready_wait := 0;
   resets_left := RESETS;
+  clear_requests();
+  tokens := ASK_BURST;
+  scan_offset := (SCAN = 1 ? offset : 0);
 end;
+endruleset;
 
 -- ---------------------------------------------------------------- rules
 -- A second read is for the word next to the first, in a group where the
@@ -560,7 +709,8 @@ ruleset write_latency : WRITE_LATENCY_MIN..WRITE_LATENCY_MAX;
         read_at : READ_FIRST..READ_LAST;
         first : AGE_MIN..AGE_MAX; step : 0..AGE_MAX do
   rule "sram_clk cycle"
-    (step = 0 | step >= AGE_MIN & (step = first + 1 | step + 1 = first))
+    SCAN = 0
+    & (step = 0 | step >= AGE_MIN & (step = first + 1 | step + 1 = first))
     & (phase = read_phase | first = AGE_MIN & step = 0)
     & (phase = PHASE_WRITE & (read_at = READ_FIRST | read_at = READ_LAST)
        | read_at = READ_FIRST & write_latency = WRITE_LATENCY_MIN)
@@ -568,7 +718,23 @@ ruleset write_latency : WRITE_LATENCY_MIN..WRITE_LATENCY_MAX;
        | read_latency = READ_LATENCY_MIN)
   ==>
   begin
-    cycle(write_latency, read_latency, 2, read_at, first, step);
+    cycle(write_latency, read_latency, 2, read_at, first, step, 0);
+  end;
+endruleset;
+
+-- In the SCAN runs the reader may ask in the allocation cycle of every
+-- slot, for any word in the age range.
+ruleset write_latency : WRITE_LATENCY_MIN..WRITE_LATENCY_MAX;
+        read_latency : READ_LATENCY_MIN..READ_LATENCY_MAX;
+        ask : 0..AGE_MAX do
+  rule "sram_clk cycle, request scan"
+    SCAN = 1
+    & (phase = PHASE_WRITE | write_latency = WRITE_LATENCY_MIN)
+    & (push_held & push_open | read_latency = READ_LATENCY_MIN)
+    & (ask = 0 | ask >= AGE_MIN & phase % SLOT = 2 & tokens > 0 & !corr_reset)
+  ==>
+  begin
+    cycle(write_latency, read_latency, 2, READ_FIRST, AGE_MIN, 0, ask);
   end;
 endruleset;
 
@@ -583,6 +749,7 @@ begin
     idle_command(stage[s]);
   endfor;
   clear_fifos();
+  clear_requests();
   ready := false;
   ready_wait := READY_WAIT;
 end;
@@ -603,6 +770,7 @@ begin
   clear_controller();
   clear_fifos();
   clear_reader();
+  clear_requests();
   since := 0;
   phase := 0;
   read_phase := READ_FIRST;
@@ -621,8 +789,10 @@ end;
 cover "write group interrupted by a reset"
   RESETS = 0 | resets_left = 0 & (sram_reset | corr_reset) & !ready;
 
+-- The request path puts at least four cycles between a write entry and a
+-- read queued after it, so the SCAN runs never reach this one.
 cover "read two cycles after the write of its word"
-  stage[0].kind = READ & stage[2].kind = WRITE & stage[2].beat = 0
+  SCAN = 1 | stage[0].kind = READ & stage[0].own & stage[2].kind = WRITE & stage[2].beat = 0
   & stage[2].back = stage[0].back;
 
 cover "turnaround idle"
@@ -631,6 +801,15 @@ cover "turnaround idle"
 cover "second read in a group"
   rq_count >= 2;
 
--- The two covers below apply to the runs with a reset.
+cover "reader visit lost while the push register is closed"
+  SCAN = 0 | (phase + scan_offset) % TURNS = 0 & buffered > 0 & push_held & !push_open;
+
+cover "three requests in the request buffer"
+  SCAN = 0 | buffered >= 3;
+
+cover "both readers' reads in the read FIFO"
+  SCAN = 0 | rq_count >= 2 & rq[0].own != rq[1].own;
+
+-- The cover below applies to the runs with a reset.
 cover "late response dropped after a reset"
   RESETS = 0 | skip > 0;
