@@ -2760,9 +2760,13 @@ yet.
        listed miss
    * - Murphi models (``make model``)
      - D2 to D4
-     - ordering, data, credit, resets and deadlock of section 7, with 22
-       broken variants that must fail (``formal/murphi/FINDINGS.md``)
-     - pass, outside CI
+     - ordering, data, credit, resets and deadlock of section 7, and the
+       request buffer and scan of section 7.1 with three asks in a row,
+       with 23 broken variants that must fail
+       (``formal/murphi/FINDINGS.md``)
+     - outside CI: 29 of 31 runs as expected, all 23 broken variants fail
+       as required; msg_main and msg_three cut off at 300 s in the full
+       run (277 s and 179 s, no error, when run alone)
    * - primitive counts (``make primitives``, ``make primitives-star``)
      - R8
      - netlist counts of section 11.1 for the image and the lag array, and

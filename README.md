@@ -90,7 +90,7 @@ not pass.
 | Line coverage of the RTL over every top-level case (target 90%) | met | 98.1% (2,741 of 2,793 lines) over 37 top-level cases, counters on the RTL alone; uncovered lines per file in `build/coverage/uncovered.txt` | `make regression`, commit d4bb5e3 |
 | Bit-exact model | met | one full second (40,000,000 samples, four tracks) in 2.7 s on 15 processes (commit d3fbe50); 90 unit tests pass | `model/bench_second.py`, `make model-test`, commit d4bb5e3 |
 | Peak-delay error against SNR from the bit-exact model | met for 10 ms maps | 90% of maps at the right lag and bin from -41 dB for whole-sample delays and -39 dB for half-sample delays, 168 maps a point; the full 1 s map is extrapolated, not run | `make delay-table`, specification 16.5, commit e337f57 |
-| SRAM ordering model-checked in Murphi | met | 2 models, 3 correct configurations and 22 broken variants, all as expected in 6 min 4 s; not rerun for the lost-response change | `make model`, commit 40ef516 |
+| SRAM ordering model-checked in Murphi | not met | 2 models, 8 correct configurations (4 with the request buffer and scan) and 23 broken variants on two threads: every variant fails as required and 6 configurations pass; msg_main and msg_three were cut off at 300 s in the full run, and pass alone in 277 s and 179 s | `make model`, commit 36050c9 |
 | Primitive counts against the specification | met | 136 EBR (the snapshot's 16 included) and 72 MULT18X18D in the image, 1 and 0 in the lag array; a lag array with a `*` product gives 42 MULT18X18D and fails | `make primitives primitives-star`, commit d4bb5e3 |
 | Every port on its pin and I/O standard | met | 142 ports, 60 SRAM signals on the 60 pins of banks 0 and 1 | `make constraints pack`, commit d4bb5e3 |
 | Planted faults caught | met | M01 to M24, drawn from every RTL folder, the LPF's pins and clock lines, synth.ys, route_settings.py, route_clocks.py, floorplan.py and pack_registers.py: 18 caught, each by its row's short check, and every check passes on an unmodified copy; M02, M07 and M13 shown equivalent, M23 listed as missed with its reason, M15 and M19 retired because later changes removed their lines | `make mutants`, commit d4bb5e3 |
@@ -197,10 +197,12 @@ not built and weaknesses found by tests or by reasoning.
     because later design changes removed their lines. Of the SRAM unit bench's own planted faults,
     select_in_reset is equivalent, because the controller clears its CE#
     register with the same reset.
-13. **The Murphi models were committed after the SRAM RTL** and were not
-    rerun for the extra command stage, the lost-response reset or the
-    registered reader allocation; each model leaves out what
-    `formal/murphi/FINDINGS.md` lists.
+13. **The Murphi models were committed after the SRAM RTL.** They check
+    the request buffers and the request scan with three asks in a row, but
+    not the controller's two extra select registers or the path reset on a
+    stray response, and the scan runs fix the crossing delays per run and
+    apply no reset. Each model leaves out what `formal/murphi/FINDINGS.md`
+    lists.
 14. **A path reset inside a setup window.** A reset that asserts within the
     setup window of an sram_clk edge can leave the pad registers and the
     write pipeline on different sides of that edge, so in the worst case the

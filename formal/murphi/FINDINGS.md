@@ -9,8 +9,11 @@
 ## 1 Design checked
 
 The SRAM delay line keeps one ring of W words per direct beam. The corr
-domain owns every address. Once per slot group it queues the group's write
-and each reader's one or two read requests, and the sram-domain controller
+domain owns every address. Once per slot group it queues the group's write,
+and each reader asks for a word in the slots that need a new one, once a
+group in steady state and up to three times in a row when its window steps
+inside a group. The asks wait in the reader's request buffer until the
+request scan moves them into the read queue. The sram-domain controller
 executes both queues in order and returns each read word tagged with its
 address. Two Murphi models check this protocol at the smallest size at
 which requests collide: two beams, four ring words per beam, and queues two
@@ -20,7 +23,10 @@ to four entries deep.
 every queue as a channel, with no timing inside a slot group.
 `sram_pipeline.m` steps the controller one sram_clk cycle at a time, with the
 synchronizer delays, the select stage, the command pipeline of
-specification section 7.2 and the DQ bus. Both name every word by how many
+specification section 7.2 and the DQ bus. In its scan runs the corr side
+also steps one cycle at a time, through a group of four three-cycle slots,
+the reader's request buffer, the request scan and the push register of
+specification section 7.1. Both name every word by how many
 groups ago it was written, so the state holds no free-running counter, and
 both carry the data of each word as the group that wrote it, so a word from
 the wrong lap or from before a realignment is caught where it is consumed.
@@ -130,8 +136,8 @@ level, because a pulse sent while the corr domain is in reset is lost and
 the path never returns. A corr-domain reset must also clear the
 controller's pipeline and credit through the same FIFO reset, because a
 launched read survives otherwise and its response reaches the readers after
-the realignment. A read that finds the read FIFO full is not queued and its
-samples are invalid, without a reset. A write that finds the write FIFO full
+the realignment. A read that finds the read FIFO full waits in the push
+register (2.9). A write that finds the write FIFO full
 is a path reset, because a silently lost write leaves the previous lap's
 word in the ring with its valid bits set.
 
@@ -149,7 +155,8 @@ read that a reader still needs when
 In the message model a read executes within its group or is forgotten
 (L = 0, q = D - 1, so D <= W + 1). In the pipeline model a read queued late
 in a group executes in the next one (L = 1, q = D - K, so D <= W + K - 1).
-At full size D lies between 128 groups (512 slots) and 40,129 groups
+In its scan runs the request path can carry it over one more boundary
+(L = 2, so D <= W + K - 2). At full size D lies between 128 groups (512 slots) and 40,129 groups
 (160,512 + 3 slots), L is one or two, and W is 262,144, so the bound holds
 with a wide margin.
 
@@ -163,6 +170,32 @@ goes only at a read-to-write switch. The models check DQ ownership by half
 cycle with a write driving from e + 2 to just past e + 3 and the SRAM
 driving a read from e + 2.5 to just past e + 3.5.
 
+### 2.9 Request buffer and scan
+
+Each reader writes its asks into a request buffer of four, and the request
+scan visits one reader per corr_clk cycle. A visited request moves into the
+push register when the register is empty or moves on in the same cycle.
+The push register is closed in the two cycles from the group's write entry,
+and while the read FIFO's room, registered a cycle earlier, is below two. An
+ask that finds the buffer full, counted before that cycle's visit, is
+refused and its word is lost.
+
+The scan runs check this path with a reader that asks at most once per slot
+and at most k + 2 times in any k groups, for any word in the age range, and
+a second reader, visited in the cycle before it, that has a request at every
+visit. That neighbour holds the push register at every turn of the checked
+reader, so the checked reader moves a request on only when the register
+moves on in that cycle. A buffer of four passes, and three requests wait at most. A buffer of three
+also passes in all four runs, and a buffer of two loses a word
+(pipe_f10_short_buffer in 4.2).
+
+The request path adds up to one group boundary to the wait of a read, so
+L = 2 in the scan runs and they ask for words at most W + K - 2 groups old
+(2.7). At W + K - 1 the scan run fails "ring word overwritten before its
+last read": a read asked in the last slot of a group waits behind the
+neighbour's reads and the next write entry and executes two boundaries
+later.
+
 ## 3 Runs
 
 `make -C formal model` builds and runs every configuration and variant
@@ -171,36 +204,45 @@ variant does not fail with its named property. Each run is limited to
 300 s, and a run that times out, does not build or prints no state count is
 a failure. Broken variants run on one thread, so their first failure is the
 shortest trace and the same on every run. The figures in the following
-table are from one complete run on this machine (15 threads), which took
-about six minutes.
+table are from one complete run on this machine, with two threads for the
+correct configurations and one for the broken variants. That run did not
+pass. msg_main and msg_three were cut off at 300 s, while on their own on
+the same two threads they finished in 277 s (16,108,305 states) and 179 s
+(11,433,752 states) without an error. Every other run ended as expected.
 
-| Run                     | Expected                                              | States     | Time (s) |
-|-------------------------|-------------------------------------------------------|-----------:|---------:|
-| msg_main                | pass                                                  | 16,108,305 |     31.3 |
-| msg_f01_any_order       | read executed before the write of its word            |     83,067 |      1.3 |
-| msg_f02_short_age       | read executed before the write of its word            |      6,772 |      0.1 |
-| msg_f03_long_age        | wrong word consumed as valid                          |      2,711 |      0.0 |
-| msg_f04_no_realign      | word from before the realignment consumed as valid    |      9,059 |      0.1 |
-| msg_f05_untagged        | wrong word consumed as valid                          |     12,379 |      0.2 |
-| msg_f06_tag_only        | wrong word consumed as valid                          |    107,856 |      1.7 |
-| msg_f07_silent          | wrong word consumed as valid                          |  3,954,294 |     76.3 |
-| msg_f08_keep_read       | response from before a path reset reached a reader    |        976 |      0.0 |
-| msg_f09_no_credit       | response FIFO overflow                                |      3,956 |      0.0 |
-| msg_f10_keep_skip       | response matches no expected request                  |     68,074 |      0.9 |
-| msg_f11_credit_leak     | deadlock                                              |  4,749,449 |     87.6 |
-| msg_f12_pulse           | path returns to ready (liveness)                      | 11,457,454 |     21.2 |
-| msg_f13_drop_read       | response matches no expected request                  |     68,428 |      0.8 |
-| pipe_normal             | pass                                                  |  7,788,535 |     37.6 |
-| pipe_reset              | pass                                                  |  2,640,108 |      4.3 |
-| pipe_f01_no_turnaround  | DQ driven by the FPGA and the SRAM at once            |     12,757 |      0.5 |
-| pipe_f02_empty_flag     | FIFO popped while empty                               |        264 |      0.0 |
-| pipe_f03_write_flag     | read executed before the write of its word            |        163 |      0.0 |
-| pipe_f04_same_cycle     | read executed before the write of its word            |        139 |      0.0 |
-| pipe_f05_flow_sram      | read after write across the pipeline returned old data |     2,229 |      0.0 |
-| pipe_f06_short_prefetch | read missed its slot in normal operation              |    799,660 |     39.1 |
-| pipe_f07_long_age       | ring word overwritten before its last read            |     27,803 |      1.5 |
-| pipe_f08_no_realign     | word from before the realignment consumed as valid    |    368,519 |      6.6 |
-| pipe_f09_keep_read      | response from before a path reset reached a reader    |      6,011 |      0.1 |
+| Run                     | Expected                                               |     States | Time (s) |
+|-------------------------|--------------------------------------------------------|-----------:|---------:|
+| msg_main                | pass                                                   |          - |    300.2 |
+| msg_three               | pass                                                   |          - |    300.1 |
+| msg_f01_any_order       | read executed before the write of its word             |     83,067 |      2.2 |
+| msg_f02_short_age       | read executed before the write of its word             |      6,772 |      0.1 |
+| msg_f03_long_age        | wrong word consumed as valid                           |      2,711 |      0.0 |
+| msg_f04_no_realign      | word from before the realignment consumed as valid     |      9,059 |      0.2 |
+| msg_f05_untagged        | wrong word consumed as valid                           |     12,379 |      0.4 |
+| msg_f06_tag_only        | wrong word consumed as valid                           |    107,856 |      3.1 |
+| msg_f07_silent          | wrong word consumed as valid                           |  3,954,294 |    133.2 |
+| msg_f08_keep_read       | response from before a path reset reached a reader     |        976 |      0.0 |
+| msg_f09_no_credit       | response FIFO overflow                                 |      3,956 |      0.1 |
+| msg_f10_keep_skip       | response matches no expected request                   |     68,074 |      1.8 |
+| msg_f11_credit_leak     | deadlock                                               |  4,749,449 |    152.6 |
+| msg_f12_pulse           | path returns to ready (liveness)                       | 11,457,454 |    229.9 |
+| msg_f13_drop_read       | response matches no expected request                   |     68,428 |      1.2 |
+| pipe_normal             | pass                                                   |  7,788,535 |    285.7 |
+| pipe_reset              | pass                                                   |  2,640,108 |     35.3 |
+| pipe_f01_no_turnaround  | DQ driven by the FPGA and the SRAM at once             |     12,757 |      0.6 |
+| pipe_f02_empty_flag     | FIFO popped while empty                                |        264 |      0.0 |
+| pipe_f03_write_flag     | read executed before the write of its word             |        163 |      0.0 |
+| pipe_f04_same_cycle     | read executed before the write of its word             |        139 |      0.0 |
+| pipe_f05_flow_sram      | read after write across the pipeline returned old data |      2,229 |      0.0 |
+| pipe_f06_short_prefetch | read missed its slot in normal operation               |    799,660 |     51.1 |
+| pipe_f07_long_age       | ring word overwritten before its last read             |     27,803 |      1.9 |
+| pipe_f08_no_realign     | word from before the realignment consumed as valid     |    368,519 |      8.0 |
+| pipe_f09_keep_read      | response from before a path reset reached a reader     |      6,011 |      0.1 |
+| pipe_scan_w2_r2         | pass                                                   |  3,595,183 |     21.1 |
+| pipe_scan_w2_r3         | pass                                                   |  3,894,755 |     22.2 |
+| pipe_scan_w3_r2         | pass                                                   |  3,567,708 |     21.0 |
+| pipe_scan_w3_r3         | pass                                                   |  3,443,722 |     20.0 |
+| pipe_f10_short_buffer   | word lost to a full request buffer                     |        958 |      0.0 |
 
 The state count of a broken variant is the number explored up to its first
 failure. The runner itself was seen to fail a correct model that was
@@ -217,7 +259,12 @@ covers include a read and a write of one word queued together, both
 readers' reads in one queue, full write and response FIFOs, a second read
 in a group, a late response on its way, both domains in reset at once, a
 read launched two cycles after the write of its word, a turnaround idle,
-and a late response dropped after a reset.
+and a late response dropped after a reset. The scan runs also reach three
+requests in a request buffer, a visit lost while the push register is
+closed, and both readers' reads in the read FIFO, but never a read two
+cycles after the write of its word, because the request path puts at least
+four cycles between them. msg_three reaches one word asked twice in a
+group.
 
 The property "ring word overwritten before its last read" fails in the
 pipeline model only. In the message model's steady start the ring word
@@ -225,11 +272,13 @@ already holds the next lap, so the data check fires first.
 
 The runs differ as follows.
 
-| Run         | Settings                                                          |
-|-------------|-------------------------------------------------------------------|
-| msg_main    | ring 4, K = 1, reads up to 3 groups late, 3 reset assertions, liveness on |
-| pipe_normal | group of 6 cycles, K = 4, crossings of 2 or 3 cycles, no reset    |
-| pipe_reset  | as pipe_normal, one reset, write crossing 3 and read crossing 2 cycles |
+| Run             | Settings                                                          |
+|-----------------|-------------------------------------------------------------------|
+| msg_main        | ring 4, K = 1, reads up to 3 groups late, 3 reset assertions, liveness on |
+| msg_three       | as msg_main with a third ask, read FIFO of 3, reads up to 2 groups late, no reset, liveness off |
+| pipe_normal     | group of 6 cycles, K = 4, crossings of 2 or 3 cycles, no reset    |
+| pipe_reset      | as pipe_normal, one reset, write crossing 3 and read crossing 2 cycles |
+| pipe_scan_wN_rM | group of 12 cycles in 4 slots, request buffer of 4 and scan, K = 4, words up to W + K - 2 groups old, write crossing N and read crossing M cycles, no reset |
 
 ## 4 Counterexamples and directed tests
 
@@ -300,6 +349,7 @@ shortest trace found, in words.
 | pipe_f07_long_age | q = W | ring word overwritten before its last read | a read queued late in a group waits past the group end, and the next lap's write goes first |
 | pipe_f08_no_realign | no realignment when the path becomes ready | word from before the realignment consumed as valid | after an sram reset the reader takes a pre-reset word as valid |
 | pipe_f09_keep_read | launched reads survive a corr reset | response from before a path reset reached a reader | a read in the command pipeline at a corr reset is written to the response FIFO after the release |
+| pipe_f10_short_buffer | request buffer of two | word lost to a full request buffer | the reader asks in three slots in a row, its first visit after the first ask falls in the write entry's two closed cycles with the neighbour's request in the push register, and the third ask finds two requests waiting |
 
 The directed tests of the `sram_delay` testbench that follow from these are
 listed in the following table. Each one must also count the drops and
@@ -320,6 +370,7 @@ invalid samples that it expects, not only check the data.
 | sram_turnaround | read followed by a write group | one idle cycle, SRAM model checks DQ ownership |
 | sram_nobl_forward | SRAM model unit test: write, then reads of the same address at e + 1 and e + 2 | new data |
 | sram_credit_stall | response FIFO held full from the corr side in a unit test | no read launched without room, no loss |
+| sram_step_in_group_0 to 3 | pipe_f10_short_buffer: all four readers ask in three slots in a row, from each slot of a group | no refused request, no invalid direct sample |
 
 ## 5 What the models leave out
 
@@ -333,6 +384,8 @@ which covers each reset alone, both overlapping in either order, and a
 reset during the recovery from another. A first version with unbounded
 lateness and no reset budget passed 100 million states without finishing
 in five minutes, and was cut down to this.
+On two threads this run takes 277 s alone and passes 300 s on a loaded
+machine, so it is not yet cut down far enough.
 
 The assertions "reader list too short for the model", "response FIFO
 overflow" in the pipeline model and "write FIFO overflow in normal
@@ -340,22 +393,41 @@ operation" are capacity guards of the models. The second is shown failing
 in the message model only, and the third was never reached, because a
 shorter group (4 or 5 cycles) misses a slot first.
 
-The pipeline model has one reader on beam 0, and beam 1 appears only as the
-second write beat of each group. Its group is 6 sram_clk cycles for at most
-5 cycles of commands (2 writes, 2 reads and a turnaround), against 13.33 for
-up to 17 at full size, which the next group evens out (specification
-section 7.1), so its margin is wider than the real one and the prefetch it
-needs is not a full-size figure. It queues the first read of a
-group at phase 1 or 4 only, fixes the response crossing at two cycles, and
-checks resets with the request crossings fixed at the tightest skew. The
-corr side runs on sram_clk cycles, so the 9 : 10 clock ratio is not
-modelled. Its response credit never binds because the reader pops every
-cycle, so the credit rule is shown failing in the message model only.
+The pipeline model has one checked reader on beam 0, and beam 1 appears
+only as the second write beat of each group. Outside the scan runs its
+group is 6 sram_clk cycles for at most 5 cycles of commands (2 writes, 2
+reads and a turnaround), against 13.33 for up to 17 at full size, which the
+next group evens out (specification section 7.1), so its margin is wider
+than the real one and the prefetch it needs is not a full-size figure.
+These runs push a reader's one or two reads straight into the read FIFO,
+the first at phase 1 or 4 only. The model fixes the response crossing at
+two cycles and checks resets with the request crossings fixed at the
+tightest skew. The corr side runs on sram_clk cycles, so the 9 : 10 clock
+ratio is not modelled. Its response credit never binds because the reader
+pops every cycle, so the credit rule is shown failing in the message model
+only.
 
-Both models let a reader ask for at most two words in a group, and neither
-models the readers' request buffers or the request scan. The three asks in
-a row of a window step inside a group are covered by the unit tests
-sram_step_in_group_0 to 3 of the delay line testbench.
+The scan runs model two of the four readers. The checked reader and its
+neighbour in the scan share the push register, and the two readers visited
+before them never ask, so the read FIFO and the bus carry fewer reads than
+all four windows stepping at once would put on them. The neighbour asks at
+every visit without the k + 2 bound, and its words are not checked. The
+write side of the read FIFO sees the controller's pops in the same cycle
+instead of through the pointer synchronizer, against a depth of four
+instead of sixteen. The two crossing delays are fixed for a whole run, once
+in each combination, and no reset is applied. A run with both delays chosen
+per group passed 30 million states without finishing in five minutes. The
+bucket of three asks leaves out the fourth ask around a restart within 32
+slots of an interval start.
+
+The message model's main run lets a reader ask for at most two words in a
+group. A third ask, for the first word again as a step of 4m + 2 makes it,
+is checked in msg_three with a read FIFO of three, no reset, lateness
+bounded to two groups and no liveness pass. The same run with one reset
+passed 16 million states without finishing in five minutes. The message
+model has no request buffer or scan, and a read that finds its read FIFO
+full is neither queued nor listed, so a word lost that way goes unseen
+there. The scan runs of the pipeline model check that path.
 
 Neither model covers the data samples within a word or the barrel shift,
 the realignment at a slot inside a group (both models realign on a group
