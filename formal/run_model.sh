@@ -16,7 +16,7 @@ set -u
 build=$1 model=$2 name=$3 expect=$4
 shift 4
 
-timeout_seconds=${MODEL_TIMEOUT:-300}
+timeout_seconds=${MODEL_TIMEOUT:-900}
 summary=$build/summary.txt
 source=$build/$name.m
 log=$build/$name.log

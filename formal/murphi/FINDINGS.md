@@ -201,48 +201,51 @@ later.
 `make -C formal model` builds and runs every configuration and variant
 below, and fails if a correct configuration reports an error or a broken
 variant does not fail with its named property. Each run is limited to
-300 s, and a run that times out, does not build or prints no state count is
-a failure. Broken variants run on one thread, so their first failure is the
-shortest trace and the same on every run. The figures in the following
-table are from one complete run on this machine, with two threads for the
-correct configurations and one for the broken variants. That run did not
-pass. msg_main and msg_three were cut off at 300 s, while on their own on
-the same two threads they finished in 277 s (16,108,305 states) and 179 s
-(11,433,752 states) without an error. Every other run ended as expected.
+900 s (`MODEL_TIMEOUT`), and a run that times out, does not build or prints
+no state count is a failure. Broken variants run on one thread, so their
+first failure is the shortest trace and the same on every run. The figures
+in the following table are from one complete run at commit 959703f (the
+models as committed in 9de4550) on this machine, with two threads for the correct configurations and one for the
+broken variants, four place-and-route processes beside it, under the
+earlier limit of 300 s. Every run ended as expected (31 of 31), in 23 min
+in all. msg_main and pipe_normal took 287 s and 286 s, so an earlier run
+on a busier machine cut msg_main and msg_three off at 300 s; the limit was
+raised to 900 s for that reason.
 
 | Run                     | Expected                                               |     States | Time (s) |
 |-------------------------|--------------------------------------------------------|-----------:|---------:|
-| msg_main                | pass                                                   |          - |    300.2 |
-| msg_three               | pass                                                   |          - |    300.1 |
-| msg_f01_any_order       | read executed before the write of its word             |     83,067 |      2.2 |
-| msg_f02_short_age       | read executed before the write of its word             |      6,772 |      0.1 |
-| msg_f03_long_age        | wrong word consumed as valid                           |      2,711 |      0.0 |
+| msg_main                | pass                                                   | 16,108,305 |    286.9 |
+| msg_three               | pass                                                   | 11,433,752 |    173.2 |
+| msg_f01_any_order       | read executed before the write of its word             |     83,067 |      1.7 |
+| msg_f02_short_age       | read executed before the write of its word             |      6,772 |      0.2 |
+| msg_f03_long_age        | wrong word consumed as valid                           |      2,711 |      0.1 |
 | msg_f04_no_realign      | word from before the realignment consumed as valid     |      9,059 |      0.2 |
-| msg_f05_untagged        | wrong word consumed as valid                           |     12,379 |      0.4 |
-| msg_f06_tag_only        | wrong word consumed as valid                           |    107,856 |      3.1 |
-| msg_f07_silent          | wrong word consumed as valid                           |  3,954,294 |    133.2 |
+| msg_f05_untagged        | wrong word consumed as valid                           |     12,379 |      0.2 |
+| msg_f06_tag_only        | wrong word consumed as valid                           |    107,856 |      2.2 |
+| msg_f07_silent          | wrong word consumed as valid                           |  3,954,294 |     97.1 |
 | msg_f08_keep_read       | response from before a path reset reached a reader     |        976 |      0.0 |
 | msg_f09_no_credit       | response FIFO overflow                                 |      3,956 |      0.1 |
-| msg_f10_keep_skip       | response matches no expected request                   |     68,074 |      1.8 |
-| msg_f11_credit_leak     | deadlock                                               |  4,749,449 |    152.6 |
-| msg_f12_pulse           | path returns to ready (liveness)                       | 11,457,454 |    229.9 |
-| msg_f13_drop_read       | response matches no expected request                   |     68,428 |      1.2 |
-| pipe_normal             | pass                                                   |  7,788,535 |    285.7 |
-| pipe_reset              | pass                                                   |  2,640,108 |     35.3 |
-| pipe_f01_no_turnaround  | DQ driven by the FPGA and the SRAM at once             |     12,757 |      0.6 |
+| msg_f10_keep_skip       | response matches no expected request                   |     68,074 |      1.2 |
+| msg_f11_credit_leak     | deadlock                                               |  4,749,449 |    152.3 |
+| msg_f12_pulse           | path returns to ready (liveness)                       | 11,457,454 |    192.6 |
+| msg_f13_drop_read       | response matches no expected request                   |     68,428 |      1.1 |
+| pipe_normal             | pass                                                   |  7,788,535 |    286.2 |
+| pipe_reset              | pass                                                   |  2,640,108 |     32.8 |
+| pipe_f01_no_turnaround  | DQ driven by the FPGA and the SRAM at once             |     12,757 |      0.7 |
 | pipe_f02_empty_flag     | FIFO popped while empty                                |        264 |      0.0 |
 | pipe_f03_write_flag     | read executed before the write of its word             |        163 |      0.0 |
 | pipe_f04_same_cycle     | read executed before the write of its word             |        139 |      0.0 |
 | pipe_f05_flow_sram      | read after write across the pipeline returned old data |      2,229 |      0.0 |
-| pipe_f06_short_prefetch | read missed its slot in normal operation               |    799,660 |     51.1 |
-| pipe_f07_long_age       | ring word overwritten before its last read             |     27,803 |      1.9 |
-| pipe_f08_no_realign     | word from before the realignment consumed as valid     |    368,519 |      8.0 |
+| pipe_f06_short_prefetch | read missed its slot in normal operation               |    799,660 |     43.7 |
+| pipe_f07_long_age       | ring word overwritten before its last read             |     27,803 |      1.6 |
+| pipe_f08_no_realign     | word from before the realignment consumed as valid     |    368,519 |      6.9 |
 | pipe_f09_keep_read      | response from before a path reset reached a reader     |      6,011 |      0.1 |
-| pipe_scan_w2_r2         | pass                                                   |  3,595,183 |     21.1 |
-| pipe_scan_w2_r3         | pass                                                   |  3,894,755 |     22.2 |
-| pipe_scan_w3_r2         | pass                                                   |  3,567,708 |     21.0 |
-| pipe_scan_w3_r3         | pass                                                   |  3,443,722 |     20.0 |
+| pipe_scan_w2_r2         | pass                                                   |  3,595,183 |     18.7 |
+| pipe_scan_w2_r3         | pass                                                   |  3,894,755 |     20.5 |
+| pipe_scan_w3_r2         | pass                                                   |  3,567,708 |     19.1 |
+| pipe_scan_w3_r3         | pass                                                   |  3,443,722 |     27.7 |
 | pipe_f10_short_buffer   | word lost to a full request buffer                     |        958 |      0.0 |
+
 
 The state count of a broken variant is the number explored up to its first
 failure. The runner itself was seen to fail a correct model that was
