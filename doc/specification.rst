@@ -2787,8 +2787,8 @@ yet.
        by -18, -22, +14 and +26 per interval, so that at every other
        interval boundary each reader needs three new words in one group:
        every map bit for bit
-     - listed miss: track 3 loses one word at every such boundary (word 3
-       = 80 and INVALID in tag 2)
+     - pass (a listed miss before the request buffer of four: track 3 lost
+       one word at every such boundary)
    * - directed/falling_delay
      - S2, D3
      - window start falling by 1, 3, 0.5 and an accelerating rate per
@@ -2836,7 +2836,8 @@ yet.
        PPS_MISSING and state 3 in the second that the flywheel also ends,
        whose headers are read as soon as MAP_SECOND shows it, then the
        move with REACQUIRED and PARTIAL, MAP_SECOND stepping by one
-     - listed miss: MAP_SECOND goes from 3 to 5 and tag 4 never appears
+     - pass (a listed miss before the map hold of section 9.3: MAP_SECOND
+       went from 3 to 5)
    * - directed/reference_loss
      - R6
      - reference stopped for 4.8 ms with the PLL model 1% fast: one map
@@ -2852,7 +2853,8 @@ yet.
        and 17.8 us after PPS edge 4 (a stop of 2.4 ms): the map of the
        second that the edge ended delivered, bit for bit or as a second
        with the loss, and one map per PPS edge through the loss
-     - listed miss: that map never appears and MAP_SECOND skips its tag
+     - pass (a listed miss before the hold reset of the track DSPs: that
+       map never appeared)
    * - first frame
      - R4
      - the first QSPI frame after power-up returns CORR_RESET and
@@ -2866,21 +2868,20 @@ yet.
      - pass (29,415 checks, Verilator and Icarus)
    * - tb/unit/sram
      - R5, D2 to D5
-     - 18 tests: every line sample against the reference, the 106-cycle
+     - 22 tests: every line sample against the reference, the 106-cycle
        latency, the SRAM pin rules, drops and per-second counts, the
        counterexamples C1 to C3, resets of either domain in mid-traffic,
-       four readers each needing three words in one slot group
-     - 17 pass; sram_window_step_in_group fails (a word lost) and is a
-       listed miss
+       four readers each needing three words in one slot group, at each
+       of the four slot positions
+     - 22 pass (CI run of b9128fb)
    * - Murphi models (``make model``)
      - D2 to D4
      - ordering, data, credit, resets and deadlock of section 7, and the
        request buffer and scan of section 7.1 with three asks in a row,
        with 23 broken variants that must fail
        (``formal/murphi/FINDINGS.md``)
-     - outside CI: 29 of 31 runs as expected, all 23 broken variants fail
-       as required; msg_main and msg_three cut off at 300 s in the full
-       run (277 s and 179 s, no error, when run alone)
+     - outside CI: 31 of 31 runs as expected at commit 959703f, all 23
+       broken variants fail as required; the longest run 287 s
    * - primitive counts (``make primitives``, ``make primitives-star``)
      - R8
      - netlist counts of section 11.1 for the image and the lag array, and
@@ -2930,8 +2931,8 @@ yet.
        refused with zero data, READ and WRITE refused during the reset,
        the first access refused only within 0.3 us, reset values read back,
        FAULTS 0 after power-up and after the reset, every map bit for bit
-     - listed miss: FAULTS reads 0x1F after power-up and again after the
-       reset
+     - pass (a listed miss before the reset-free clock status: FAULTS
+       read 0x1F)
    * - directed/reset_ctrl_ready
      - R4
      - as reset_ctrl, with the first access's request 330 ns after the
@@ -2960,9 +2961,8 @@ yet.
        and their decision: the seconds around the decision flagged or
        re-mapped exactly, every stream set by the next marker at the
        latest, every map without an alignment flag within one slot
-     - listed miss: the decision re-maps both streams to markers older
-       than the slips, and the later maps run two samples apart without a
-       flag
+     - pass (a listed miss before slips after a marker were re-mapped at
+       the next taken marker)
    * - directed/pll_relock
      - S5
      - PLL A relocks with a 20% overshoot settling over 400 us across a PPS
@@ -2970,8 +2970,7 @@ yet.
        writes refused, the loss seconds flagged as the reference-loss rule
        gives, the registers read back as before the loss, and the two
        seconds after the relock bit for bit with no register written
-     - listed miss: this RTL serves the writes made during the loss and has
-       no relock rule (section 14.3); passes on the RTL of commit 8ff013c
+     - pass (a listed miss before the relock rule of commit 8ff013c)
    * - directed/pll_relock_b
      - S5
      - PLL B relocks with a 20% overshoot of sram_clk: writes during it
@@ -2997,9 +2996,7 @@ yet.
        mid-second, and POWER_SHIFT written twice just after a PPS edge, with
        the data word ending 310 ns and 1,110 ns after it: every map and
        header words 10 and 11 bit for bit
-     - listed miss: the second write is used from the second that the edge
-       starts, because the track DSPs take the frame values 512 slots after
-       B; passes on the RTL of commit 8ff013c
+     - pass (a listed miss before commit 8ff013c)
    * - directed/pps_outside_edges
      - --
      - a 40 ns PPS glitch, then three edges outside the window, each alone
@@ -3007,20 +3004,20 @@ yet.
        the seconds that they end, the mapping kept, marker-to-marker
        counts between the markers that decisions took (P, 0 and 2P), every
        map bit for bit
-     - listed miss: the late and the 19-slot early edge re-map both streams,
-       and every marker restarts the count
+     - pass (a listed miss before markers were taken only with a taken PPS
+       edge)
    * - directed/pps_ringing
      - --
      - every PPS edge rings (150 ns high, 40 ns low, high again): the second
        marker ignored, counts of P, every map bit for bit
-     - listed miss: the ringing marker restarts the count
+     - pass (a listed miss before counts ran between taken markers)
    * - directed/reference_loss_no_pps
      - R6, G1
      - a reference loss over four seconds with PPS edge 4 missing: one map
        a second with its own tag, tag s read in second s, the loss seconds
        flagged as in reference_loss
-     - listed miss: the relock's second repeats the tag before it and
-       MAP_SECOND never reaches 6 in its second
+     - pass (a listed miss before the held count followed the flywheel's
+       boundaries)
    * - PPS missing outside a loss
      - --
      - a skipped edge with every clock present: section 14.2
@@ -3098,8 +3095,8 @@ their state on the current image.
 =======================================  ====================================  ===============================
 Check                                    Rule                                  State
 =======================================  ====================================  ===============================
-line coverage                            testbench covers 90% of the RTL's     98.1% over 37 top-level cases
-                                         lines (Verilator)                     (CI run of d4bb5e3)
+line coverage                            testbench covers 90% of the RTL's     98.3% over 45 top-level cases
+                                         lines (Verilator)                     (CI run of b9128fb)
 netlist smoke test                       smoke passes on the synthesized       passed on the netlist of
                                          netlist                               165cd7c; the netlist with
                                                                                folded registers was not
@@ -3107,11 +3104,12 @@ netlist smoke test                       smoke passes on the synthesized       p
                                                                                finish)
 four-state run                           short Icarus run, no unknown control  smoke, 20 us after acquisition
                                          output after reset                    (``make sim-icarus``)
-clocks met                               every clock of 12.1, hold too, on     not met; every clock but
-                                         the committed seed and on at least    corr_clk met on all routed seeds,
-                                         one of three others, all four         corr_clk at best 105.01 MHz
-                                         reported, with no allow-fail or       (``runs/pnr-5/record.md``)
-                                         allow-unconstrained option
+clocks met                               every clock of 12.1, hold too, on     not met; netlist R7 routed on
+                                         the committed seed and on at least    seeds 1 and 4 with every clock
+                                         one of three others, all four         but corr_clk met (91.89 and
+                                         reported, with no allow-fail or       85.43 MHz), not on the committed
+                                         allow-unconstrained option            seed 2 or seed 3
+                                                                               (``runs/pnr-7/record.md``)
 crossing bounds                          routed delays of section 12.3         ``scripts/check_crossings.py``
                                                                                after each routed run; holds
                                                                                each domain pair's longest
@@ -3122,11 +3120,12 @@ synchronizer inputs                      every first stage fed by a flip-flop  p
                                                                                stages
 ports                                    every port on its pin and I/O         in CI (``scripts/check_lpf.py``)
                                          standard
-input pins                               setup and hold at the pins within     setup met on q1-s3 (QSPI 2.21 ns,
-                                         the interface budgets of the QSPI     front ends 0.21 ns); hold not
-                                         port and the front ends               found, because nextpnr gives the
-                                                                               global clock networks no delay
-                                                                               (``runs/pnr-6/record.md``)
+input pins                               setup and hold at the pins within     setup met on r7-s1 and r7-s4
+                                         the interface budgets of the QSPI     (QSPI 2.23 and 3.17 ns, front
+                                         port and the front ends               ends 0.21 ns); hold not found,
+                                                                               because nextpnr gives the global
+                                                                               clock networks no delay
+                                                                               (``runs/pnr-7/record.md``)
 full-length runs                         whole seconds at the stated rates in  ``make sim-long`` written, not
                                          Verilator                             run (about 8.8 h of simulation
                                                                                at the best measured speed)
