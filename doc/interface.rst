@@ -454,9 +454,12 @@ one address or resource.
      - READs are served throughout, and may return wrong values while the
        PLL domains run on the unlocked clock. Every WRITE word is refused
        (WRITE_REFUSED) from about 0.1 us after PLL A's LOCK falls until
-       about 0.6 us after the relock reset ends. After that COH_BLOCKS,
-       SEC_INTERVALS and POWER_SHIFT read the values last served before
-       the loss, and the other registers keep their values (specification,
+       the follow step, about 37 mon_clk cycles after the relock reset
+       ends (specification, section 13.5: 0.48 us at the oscillator's fast
+       end, 0.80 us at its slow end), which can be after
+       the status byte has shown CORR_RESET and UNLOCKED clear. After that
+       COH_BLOCKS, SEC_INTERVALS and POWER_SHIFT read the values last
+       served before the loss, and the other registers keep their values (specification,
        section 13.5).
    * - frame register read after a ctrl reset alone
      - returns the reset value until written, while the corr domain goes

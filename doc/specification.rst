@@ -793,9 +793,12 @@ request into the push register, which cannot move in the two cycles around
 a group's write entry. It therefore passes at least 10 requests a group,
 and each reader is visited three times a group, of which the write entry
 can cost it one. A reader asks at most once per slot (3 cycles). The three
-asks of a step fit its request buffer with no visit between them, and the
-four asks around a restart span at least two visits, so at most three
-requests wait in a buffer that holds four. Each request is pushed within
+asks of a step fit its request buffer with no visit between them. Around a
+restart a reader can ask five times in a row: a +2 step from lane 0 at an
+interval start and another +2 step at a restart two slots later ask for X,
+X - 1, X, X - 1 and X. Those five asks span 12 cycles, which hold three
+visits, of which the write entry can cost one, so at most three requests
+wait in a buffer that holds four. Each request is pushed within
 two groups of its ask and its word returns about three groups later
 (section 7.4), inside the eight groups of the slot line, so every sample
 is delivered even when all four windows step at once.
@@ -2490,9 +2493,10 @@ from the word count.
 The schedule of section 7.1 uses 9 of the 13.33 cycles of a slot group in
 steady state (68%), inside the requirements' 70%. A group in which all
 four windows step needs 17 cycles (128%), and two groups together need 26
-of 26.67 (97.5%). That can happen only at an interval start, at least
-1,600 slots apart, and the read queue carries the excess into the next
-group.
+of 26.67 (97.5%). That can happen only at an interval start, or at a
+restart within 32 slots of one, where three groups need 39 of 40 cycles
+(section 7.1); interval starts are otherwise at least 1,600 slots apart,
+and the read queue carries the excess into the next groups.
 
 The SRAM holds 5.12 Mbit of payload (5.76 Mbit of 36-bit words) against
 its 36 Mbit. The rings are sized to the part rather than to the delay, so
@@ -2535,8 +2539,10 @@ alignment FIFO        2,048      reflected: 512 + 32 slots, plus the
                                  about 1,480 slots (37 us) remain for skew
                                  between a front end and the PPS
 SRAM write queue      16 groups  one entry per 100 ns, drained within a group
-SRAM read queue       16         up to 8 reads per group, drained within 13
-                                 cycles of 13.33
+SRAM read queue       16         up to 12 reads in a group where all four
+                                 windows step (section 7.1), at least 8.33
+                                 served per group beside the writes; about 6
+                                 entries used at the worst burst
 SRAM response queue   16         limited by the credit rule of section 7.5
 slot line             64 slots   32 slots of prefetch (800 ns) against a
                                  round trip of about 20 sram_clk cycles

@@ -284,12 +284,14 @@ not built and weaknesses found by tests or by reasoning.
     FREQUENCY line would be timed at nextpnr's default. G3, G5, G6 and G9
     (low) concern wording and a 50 ns threshold. G1 and G7 are answered
     (held count, slip_before_decision). Section 6: K1 to K6 are items 18,
-    19 and 7 above; K7 (sections 16.2 and 16.4 still give 8 reads a group
-    where section 7.1 gives 12, and a restart step two slots after an
-    interval start asks five words in a row, worked through by the review
-    to a buffer peak of three) and K8 (after a relock a write issued as
-    soon as STATUS shows no loss can be refused for up to 0.80 us at the
-    slow end of mon_clk, where interface section 6 gives about 0.6 us).
+    19 and 7 above. K7: a restart step two slots after an interval start
+    makes a reader ask five words in a row, which the specification (7.1,
+    16.2, 16.4) now counts to a request buffer peak of three, by reasoning
+    only: no unit test, top-level case or Murphi run has two steps that
+    close together. K8: after a relock a write issued as
+    soon as STATUS shows no loss can still be refused, for up to 0.80 us
+    after the release at the slow end of mon_clk (interface section 6
+    now gives that range); UNLOCKED is not held until writes are served.
     None of K1 to K8 has a test.
 21. **Input hold at the pins is not shown.** Every front-end data pin is
     captured in its IOLOGIC input register, 0.05 ns from its pad on r7-s1
