@@ -1544,19 +1544,27 @@ and on at least one other. Each seed takes two nextpnr runs
 (``scripts/pnr.sh``). The first places with the static placer and writes
 the placed netlist; it always allows a timing failure, because its figures
 are estimates. The second reads that netlist back and only routes it, with
-the allowance removed and with router2 settings
+the allowance removed and with router settings
 that nextpnr's command line does not reach; ``scripts/route_settings.py``
 stores them in the placed netlist, where nextpnr takes its settings from:
 
 ======================================  =========  ==================
-Setting                                 Image      router2's default
+Setting                                 Image      Default
 ======================================  =========  ==================
+router                                  router1    router1
 router2/bbMargin/x, router2/bbMargin/y  50 tiles   3 tiles
 router2/initCurrCongWeight              0.5        0.5
 router2/histCongWeight                  1.0        1.0
 router2/currCongWeightMult              2.0        2.0
 router2/estimateWeight                  0.8        version-dependent
 ======================================  =========  ==================
+
+The image routes with router1. On the placements of netlist R7, whose
+router2 runs reached 91.89 and 85.43 MHz on seeds 1 and 4 and did not
+converge on seeds 2 and 3, router1 routed all four in 517 to 575 s, with
+corr_clk at 122.49, 111.05, 89.22 and 118.26 MHz on seeds 1 to 4
+(``runs/pnr-7/record.md``). The router2 settings below are stored as
+well and take effect in a run with ``ROUTE_SETTINGS=router=router2``.
 
 The margin widens the window around each net in which router2 searches,
 so that nets can leave the congested region between the SRAM pins and the

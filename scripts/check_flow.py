@@ -78,8 +78,6 @@ def check_routed(folder, settings, clocks, errors):
     stored = routed.get("modules", {}).get("top", {}).get("settings", {})
     if not stored:
         errors.append("the routed netlist stores no settings")
-    if stored.get("router") != "router2":
-        errors.append(f"routed with router {stored.get('router')!r}, not router2")
     for key, value in settings.items():
         if not same(stored.get(key, ""), value):
             errors.append(f"routed netlist: {key} = {stored.get(key)}, specification {value}")
@@ -118,15 +116,15 @@ def main():
 
     # router settings against the specification
     script = route_settings.ROUTE_SETTINGS
-    if script.get("router") != "router2":
-        errors.append(f"route_settings.py selects router {script.get('router')!r}, not router2")
     for key, value in settings.items():
         if key not in script:
             errors.append(f"route_settings.py does not set {key}")
         elif not same(script[key], value):
             errors.append(f"route_settings.py sets {key} = {script[key]}, specification {value}")
+    if "router" not in settings:
+        errors.append("section 11.5 names no router")
     for key in script:
-        if key != "router" and key not in settings:
+        if key not in settings:
             errors.append(f"route_settings.py sets {key}, which section 11.5 does not list")
 
     if args.routed:

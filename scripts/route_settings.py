@@ -3,22 +3,18 @@
 # route_settings.py -- router settings for a placed nextpnr-ecp5 netlist
 # ============================================================================
 """Write a copy of a placed nextpnr JSON netlist whose stored settings select
-router2 with the image's routing settings, for a routing-only nextpnr run
+the image's router and routing settings, for a routing-only nextpnr run
 (--no-pack --no-place).
 
 usage: route_settings.py PLACED.json OUT.json [KEY=VALUE ...]
 
 nextpnr keeps its settings in the netlist it writes and takes them back
 from it when it reads that netlist again, and its command line reaches only
-some of router2's settings. The image needs a wider routing window than the
-default (section 11.5 of the specification):
+some of them. The image routes with router1 (section 11.5 of the
+specification). The router2 settings of the same table are stored too and
+take effect in a run with router=router2:
 
   router2/bbMargin/x, router2/bbMargin/y   50 tiles (default 3)
-
-and router2's own congestion weights, which double the cost of a shared
-wire in every iteration, with the delay estimate weighted 0.8, all written
-out so that each can be overridden:
-
   router2/initCurrCongWeight               0.5 (router2's default)
   router2/histCongWeight                   1.0 (router2's default)
   router2/currCongWeightMult               2.0 (router2's default)
@@ -35,7 +31,7 @@ import re
 import sys
 
 ROUTE_SETTINGS = {
-    "router": "router2",
+    "router": "router1",
     "router2/bbMargin/x": "50",
     "router2/bbMargin/y": "50",
     "router2/initCurrCongWeight": "0.500000",

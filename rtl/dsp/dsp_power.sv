@@ -480,29 +480,45 @@ module dsp_power #(
   localparam int HOLD_BITS = 16;
 
   logic                 map_tagged;
-  logic                 swap_due, swap_held, swap_release;
+  logic                 swap_due, swap_held, swap_release, swap_now;
   logic [HOLD_BITS-1:0] since_swap;
+  logic                 hold_over;
 
+  // hold_over is since_swap == '1, registered, to keep the 16-bit compare
+  // off the swap decision's path
   assign swap_due     = (state == SWAP) && !header_write && map_tagged;
-  assign swap_release = swap_held && ((since_swap == '1) || request_pop);
+  assign swap_release = swap_held && (hold_over || request_pop);
+  assign swap_now     = (swap_due && hold_over) || swap_release;
 
   initial begin
     host_sel   = 1'b0;
     swap_held  = 1'b0;
     since_swap = '1;
+    hold_over  = 1'b1;
   end
 
   always_ff @(posedge corr_clk) begin
     if (state == HEADER && wait_count == 4'd0) map_tagged <= status_align.second != '0;
 
-    if ((swap_due && since_swap == '1) || swap_release) host_sel <= !host_sel;
+    if (swap_now) host_sel <= !host_sel;
 
-    if (swap_due && since_swap != '1) swap_held <= 1'b1;
-    else if (swap_release)            swap_held <= 1'b0;
+    if (swap_due && !hold_over) swap_held <= 1'b1;
+    else if (swap_release)      swap_held <= 1'b0;
 
-    if ((swap_due && since_swap == '1) || swap_release) since_swap <= '0;
-    else if (since_swap != '1)                          since_swap <= since_swap + 1'b1;
+    if (swap_now) begin
+      since_swap <= '0;
+      hold_over  <= 1'b0;
+    end else if (!hold_over) begin
+      since_swap <= since_swap + 1'b1;
+      hold_over  <= since_swap == {{(HOLD_BITS-1){1'b1}}, 1'b0};
+    end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge corr_clk)
+    if (hold_over != (since_swap == '1))
+      $error("dsp_power: hold_over %0b with since_swap %0d", hold_over, since_swap);
+`endif
 
   // ============================================================================
   // Host read port (ctrl_clk)
