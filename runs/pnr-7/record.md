@@ -97,3 +97,33 @@ The logic share rose from 74.4% (netlist P2, `runs/pnr-5/record.md`) to
 
 `placement-r7-s1.png` is the placement of r7-s1 drawn by
 `scripts/placement_png.py` from its routed netlist.
+
+## 6 router1 on the same placements
+
+The placements of all four seeds were routed again with router1
+(`ROUTE_ONLY=1 ROUTE_SETTINGS=router=router1 scripts/pnr.sh N`, the other
+settings unchanged). Two router2 runs on seeds 2 and 3 with the history
+weight doubled (`router2/histCongWeight=2.0`) were stopped after 151 and
+123 iterations at 3,657 and 3,568 overused wires, worse than the default
+weights.
+
+| Seed | Router1 time | corr_clk MHz | > 8.33 ns | Worst | Other clocks | Crossings | QSPI setup |
+|---|---|---|---|---|---|---|---|
+| 1 | 517 s | 122.49 pass | 0 | 8.16 ns | all pass | pass, into mon 2.45 ns | 2.70 ns |
+| 2 | 550 s | 111.05 FAIL | 29 | 9.01 ns | all pass | pass, into mon 1.65 ns | 2.16 ns |
+| 3 | 575 s | 89.22 FAIL | 18 | 11.21 ns | all pass | pass, into mon 2.37 ns | 2.11 ns |
+| 4 | 548 s | 118.26 FAIL | 3 | 8.46 ns | all pass | pass, into mon 3.47 ns | 2.98 ns |
+
+Every run reported no hold violation, and the input pin check failed on
+the hold figures as in section 3. On r7-s1 with router1 every clock met
+its target, corr_clk for the first time on the full image:
+
+    Info: Max frequency for clock                '$glbnet$corr_clk': 122.49 MHz (PASS at 120.00 MHz)
+
+The late endpoints of seeds 2 to 4 are mostly the map hold counter of the
+track DSPs, whose 16-bit compare fed its own reset and increment:
+
+    | track[#].dsp.u_power.since_swap_TRELLIS_FF_Q_#_DI_LUT#_Z | DI | 15 | 9.01 |
+
+The next netlist registers that compare, and the flow routes with router1
+from then on (specification 11.5).
