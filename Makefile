@@ -85,7 +85,8 @@ cases:
 
 SRAM_TESTS := sram_steady sram_window_step_down sram_window_jump sram_steer_restart sram_read_late_phase \
               sram_read_bunching sram_window_step_in_group sram_step_in_group_0 sram_step_in_group_1 \
-              sram_step_in_group_2 sram_step_in_group_3 sram_late_response_lap sram_clock_hold_low sram_credit_stall \
+              sram_step_in_group_2 sram_step_in_group_3 sram_double_step sram_double_step_0 \
+              sram_double_step_1 sram_double_step_2 sram_double_step_3 sram_late_response_lap sram_clock_hold_low sram_credit_stall \
               sram_turnaround sram_write_overflow sram_reset_sram_mid_traffic \
               sram_reset_corr_mid_traffic sram_reset_both sram_nobl_forward \
               sram_lost_response sram_clock_short_stop

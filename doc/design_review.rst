@@ -956,7 +956,7 @@ table lists the faults found.
      - Restate the rows of sections 16.2 and 16.4 from the table of section
        7.1, and give five asks in a row with the buffer's peak of three
        (row L2).
-     - none
+     - sram_double_step, sram_double_step_0 to _3
    * - K8
      - After a relock the host polls STATUS and sees CORR_RESET and
        UNLOCKED clear as soon as the monitor sees the corr release, then

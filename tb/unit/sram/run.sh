@@ -62,6 +62,11 @@ all_tests=(
   sram_step_in_group_1
   sram_step_in_group_2
   sram_step_in_group_3
+  sram_double_step
+  sram_double_step_0
+  sram_double_step_1
+  sram_double_step_2
+  sram_double_step_3
   sram_late_response_lap
   sram_clock_hold_low
   sram_turnaround

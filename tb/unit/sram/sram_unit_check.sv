@@ -524,7 +524,7 @@ module sram_unit_check
   bit       report_due;
   path_status_t [3:0] held_status;
   longint   output_slots, line_valid_count, line_invalid_count, groups_two_words, groups_three_words,
-            steps_three_words;
+            groups_four_words, steps_three_words, steps_five_words;
   longint   run_starts [4], run_streak [4];
   longint   start_group;
 
@@ -540,7 +540,9 @@ module sram_unit_check
     line_invalid_count = 0;
     groups_two_words   = 0;
     groups_three_words = 0;
+    groups_four_words  = 0;
     steps_three_words  = 0;
+    steps_five_words   = 0;
     start_group        = -1;
     for (int t = 0; t < 4; t++) begin
       seen_line_invalid[0][t] = 0;
@@ -575,7 +577,7 @@ module sram_unit_check
     int      k;
     longint  word, group;
     sample_t got, wanted, refl;
-    bit      all_two, all_three, lossy;
+    bit      all_two, all_three, all_four, all_five, lossy;
     logic [1:0] class_of [4];
     path_status_t status;
 
@@ -680,17 +682,25 @@ module sram_unit_check
 
     all_two   = 1'b1;
     all_three = 1'b1;
+    all_four  = 1'b1;
     for (int t = 0; t < 4; t++) begin
       if (run_starts[t] < 2) all_two = 1'b0;
       if (run_starts[t] < 3) all_three = 1'b0;
+      if (run_starts[t] < 4) all_four = 1'b0;
     end
     if (all_two && (exp_slot[k] & 3) == 3) groups_two_words++;
     if (all_three && (exp_slot[k] & 3) == 3) groups_three_words++;
+    if (all_four && (exp_slot[k] & 3) == 3) groups_four_words++;
 
-    // every track on a new ring word in three delivered slots in a row
+    // every track on a new ring word in three, or five, delivered slots in a row
     all_three = 1'b1;
-    for (int t = 0; t < 4; t++) if (run_streak[t] < 3 || class_of[t] != 2'd1) all_three = 1'b0;
+    all_five  = 1'b1;
+    for (int t = 0; t < 4; t++) begin
+      if (run_streak[t] < 3 || class_of[t] != 2'd1) all_three = 1'b0;
+      if (run_streak[t] != 5 || class_of[t] != 2'd1) all_five = 1'b0;
+    end
     if (all_three) steps_three_words++;
+    if (all_five) steps_five_words++;
   endtask
 
   always @(posedge corr_clk) begin

@@ -679,6 +679,78 @@ module tb_sram_delay;
                                                     check.steps_three_words));
   endtask
 
+  // ---------------------------------------------------------------- two steps around a restart
+  // Each round restarts the timeline on group slot N, so that the interval
+  // start 1,600 slots later falls on slot N too, and restarts again two
+  // slots after that interval start. Both the interval start and the second
+  // restart step every window by 4m + 2 up or 4m - 2 down. The windows are
+  // 3 + N modulo 4, so the last slot before the interval start is on lane 0
+  // and every reader asks in five slots in a row (X, X - 1, X, X - 1, X for
+  // +2). A step of 2 modulo 4 taken twice keeps the residue, so every round
+  // starts from it again.
+  int double_rounds;
+
+  function automatic longint next_second_interval(input longint slot);
+    return ((slot + timeline_offset) / second_slots + 1) * intervals;
+  endfunction
+
+  task automatic double_step(input int position, input int step [4]);
+    longint at, start, restart, rephased, stepped, resumed;
+    int     window [4];
+
+    // restart on group slot N, windows unchanged
+    at = slot_next + 40;
+    at += (position - at % 4 + 4) % 4;
+    rephased = next_second_interval(at);
+    stepped  = rephased + 1;
+    for (int t = 0; t < 4; t++) begin
+      window[t] = window_of(t, interval_of(slot_next));
+      plan(rephased, t, window[t]);
+      plan(stepped, t, window[t] + step[t]);
+    end
+    wait_slot(at);
+    restart_request = 1'b1;
+    wait_slots(2);
+
+    // second step at a restart two slots after the interval start
+    start   = interval_start(stepped);
+    restart = start + 2;
+    resumed = next_second_interval(restart);
+    for (int t = 0; t < 4; t++) plan(resumed, t, window[t] + 2 * step[t]);
+    wait_slot(restart);
+    restart_request = 1'b1;
+    tb_info("tb", $sformatf("interval start at slot %0d and restart at slot %0d, group slot %0d, steps %0d %0d %0d %0d",
+                            start, restart, start % 4, step[0], step[1], step[2], step[3]));
+    wait_slots(100);
+  endtask
+
+  task automatic test_double_step();
+    int position;
+    int step [4];
+    position = 1;
+    step     = '{2, 2, 2, 2};
+    for (int p = 0; p < 4; p++)
+      if (test_name == $sformatf("sram_double_step_%0d", p)) begin
+        position = p;
+        step     = '{2, 6, -6, -10};
+      end
+    double_rounds = int'(plus_int("double_rounds", 8));
+    for (int t = 0; t < 4; t++) window_base[t] = 1000 * (t + 1) + (position + 3) % 4;
+    power_up();
+    wait_slot(512 + 4000 + 400);
+    for (int e = 0; e < double_rounds; e++) double_step(position, step);
+    wait_slots(interval_slots);
+    quiet_tail();
+    require(check.steps_five_words >= double_rounds,
+            $sformatf("all four readers changing words in five slots in a row (%0d)", check.steps_five_words));
+    if (position < 2)
+      require(check.groups_four_words >= double_rounds,
+              $sformatf("a group in which every reader needs four words (%0d)", check.groups_four_words));
+    require(most_buffered >= 3, $sformatf("a reader with three requests waiting (%0d)", most_buffered));
+    if (most_buffered > 3)
+      tb_error("tb", $sformatf("%0d requests waiting in a reader, more than three", most_buffered));
+  endtask
+
   // ---------------------------------------------------------------- C1: late responses
   // The ring cannot be shortened, so a response late by a whole lap cannot
   // be made here. Instead sram_clk stutters past the prefetch while every
@@ -1047,6 +1119,11 @@ module tb_sram_delay;
     else if (test_name == "sram_step_in_group_1") test_step_in_group();
     else if (test_name == "sram_step_in_group_2") test_step_in_group();
     else if (test_name == "sram_step_in_group_3") test_step_in_group();
+    else if (test_name == "sram_double_step") test_double_step();
+    else if (test_name == "sram_double_step_0") test_double_step();
+    else if (test_name == "sram_double_step_1") test_double_step();
+    else if (test_name == "sram_double_step_2") test_double_step();
+    else if (test_name == "sram_double_step_3") test_double_step();
     else if (test_name == "sram_late_response_lap") test_late_response_lap();
     else if (test_name == "sram_turnaround") test_turnaround();
     else if (test_name == "sram_clock_hold_low") test_clock_hold_low();
