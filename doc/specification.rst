@@ -2549,8 +2549,9 @@ alignment FIFO        2,048      reflected: 512 + 32 slots, plus the
 SRAM write queue      16 groups  one entry per 100 ns, drained within a group
 SRAM read queue       16         up to 12 reads in a group where all four
                                  windows step (section 7.1), at least 8.33
-                                 served per group beside the writes; about 6
-                                 entries used at the worst burst
+                                 served per group beside the writes; up to
+                                 10 entries filled in the SRAM unit tests
+                                 of window steps inside a group
 SRAM response queue   16         limited by the credit rule of section 7.5
 slot line             64 slots   32 slots of prefetch (800 ns) against a
                                  round trip of about 20 sram_clk cycles
