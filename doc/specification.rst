@@ -3119,12 +3119,13 @@ netlist smoke test                       smoke passes on the synthesized       p
                                                                                finish)
 four-state run                           short Icarus run, no unknown control  smoke, 20 us after acquisition
                                          output after reset                    (``make sim-icarus``)
-clocks met                               every clock of 12.1, hold too, on     not met; netlist R7 routed on
-                                         the committed seed and on at least    seeds 1 and 4 with every clock
-                                         one of three others, all four         but corr_clk met (91.89 and
-                                         reported, with no allow-fail or       85.43 MHz), not on the committed
-                                         allow-unconstrained option            seed 2 or seed 3
-                                                                               (``runs/pnr-7/record.md``)
+clocks met                               every clock of 12.1, hold too, on     met on netlist R8 (router1):
+                                         the committed seed and on at least    every clock on seeds 2 and 4
+                                         one of three others, all four         (corr_clk 122.93 and 126.66 MHz),
+                                         reported, with no allow-fail or       all but corr_clk on seeds 1 and
+                                         allow-unconstrained option            3 (119.40 and 119.70 MHz), no
+                                                                               hold violation reported
+                                                                               (``runs/pnr-8/record.md``)
 crossing bounds                          routed delays of section 12.3         ``scripts/check_crossings.py``
                                                                                after each routed run; holds
                                                                                each domain pair's longest
@@ -3135,12 +3136,12 @@ synchronizer inputs                      every first stage fed by a flip-flop  p
                                                                                stages
 ports                                    every port on its pin and I/O         in CI (``scripts/check_lpf.py``)
                                          standard
-input pins                               setup and hold at the pins within     setup met on r7-s1 and r7-s4
-                                         the interface budgets of the QSPI     (QSPI 2.23 and 3.17 ns, front
-                                         port and the front ends               ends 0.21 ns); hold not found,
-                                                                               because nextpnr gives the global
-                                                                               clock networks no delay
-                                                                               (``runs/pnr-7/record.md``)
+input pins                               setup and hold at the pins within     not met: setup met on every R8
+                                         the interface budgets of the QSPI     seed (QSPI 2.48 to 3.78 ns,
+                                         port and the front ends               front ends 0.21 ns); hold not
+                                                                               found, because nextpnr gives the
+                                                                               global clock networks no delay
+                                                                               (``runs/pnr-8/record.md``)
 full-length runs                         whole seconds at the stated rates in  ``make sim-long`` written, not
                                          Verilator                             run (about 8.8 h of simulation
                                                                                at the best measured speed)

@@ -88,7 +88,7 @@ means it did not run or did not pass.
 | Raw snapshot through the pins | met | 8 cases pass (offset 0, run-on into the next second, missed arm, re-arm during a read, front-end stop, cancel, arms at a boundary, read collision), all 8,192 words and SNAP_STATUS against the model; unit test 90,149 checks | `make test`, CI run of b9128fb; `tb/unit/snap` |
 | Lag array RTL against its synthesized netlist | met | lockstep at 128 and 140 lags, 0 failed | `make unit`, CI run of b9128fb |
 | Register folding against the unfolded netlist | met | two probes, every fold as listed and 30,000 compares each without a difference; shown failing on ten planted faults of the script | `tb/unit/pack`, CI run of b9128fb |
-| SRAM delay line unit tests | met | 22 pass, among them five window steps inside a slot group (sram_window_step_in_group, sram_step_in_group_0 to _3); the bench's planted faults: 44 of 45 caught, select_in_reset equivalent (commit c55a94d, not rerun since) | `make unit`, CI run of b9128fb; `tb/unit/sram/run.sh --faults` |
+| SRAM delay line unit tests | met | 27 pass, among them five window steps inside a slot group (sram_window_step_in_group, sram_step_in_group_0 to _3) and five double steps around a restart (sram_double_step, sram_double_step_0 to _3: five asks in a row, at most three requests waiting); the double steps fail with a request buffer of three or two in scratch copies; the bench's planted faults: 44 of 45 caught, select_in_reset equivalent (commit c55a94d, not rerun since) | `make unit`, CI run of CIREF; `tb/unit/sram/README.rst` section 5 |
 | Synchronizer inputs | met | every two-flop synchronizer's first flip-flop fed straight by a flip-flop of its source domain, 104 first stages; a copy with a planted decode fails at the planted stage | `make sync-check`, CI run of b9128fb |
 | Four-state run (Icarus), no unknown control output after reset | met | smoke, 20 us after acquisition | `make sim-icarus`, CI run of b9128fb |
 | Line coverage of the RTL over every top-level case (target 90%) | met | 98.3% (2,851 of 2,901 lines) over 45 top-level cases, counters on the RTL alone; uncovered lines per file in `build/coverage/uncovered.txt` | `make regression`, CI run of b9128fb |
@@ -100,12 +100,12 @@ means it did not run or did not pass.
 | PLL and oscillator settings against the clock table | met | both PLLs as ecppll writes them for 10 to 120/60 MHz and 120 to 133.33 MHz; OSCG 310/5 = 62 MHz nominal, timed at 77.5 MHz; a wrong divider, a 62 MHz timing entry and a missing nominal each fail | `scripts/check_plls.py` in `make mutants`, CI run of b9128fb |
 | Planted faults caught | met | M01 to M24, drawn from every RTL folder, the LPF's pins and clock lines, synth.ys, route_settings.py, route_clocks.py, floorplan.py and pack_registers.py: 18 caught, each by its row's short check, and every check passes on an unmodified copy; M02, M07 and M13 shown equivalent, M23 listed as missed with its reason (it survived pps_step again), M15 and M19 retired because later changes removed their lines | `make mutants`, CI run of b9128fb |
 | Units timed out of context a third above their clocks | met | lag array 186.05 MHz (127ffdf, seed 1); track DSP 162.13, 164.85 and 162.95 MHz corr and 134.97, 137.31 and 139.70 MHz ctrl (4e94a28, seeds 1 to 3, before the map hold of 4241ebf); alignment 171.79/164.88 MHz (8a622df); SRAM delay line 168.7/173.9 MHz corr and 175.9/186.6 MHz sram (6dc86ea); steering 216.1/224.9 MHz corr (b3169a6); host 139.0/147.2 MHz ctrl and 188.9/187.0 MHz qspi, clock monitor 267.1/255.1 MHz and held configuration 128.4/124.0 MHz against 103 MHz mon (48a6aaa); snapshot 192.2/190.8 MHz corr and 162.5/171.9 MHz ctrl (7c7da7d) | `runs/ooc-*.md` |
-| Reset plan: datapath without reset, every reset net bounded | partly met | flip-flops with a set/reset 32,908 (e9645e4) to 11,499 (356560d), largest asynchronous reset net 3,138 to 66; `make reset-stats` fails on 315 synchronous clears that synthesis drives from LUTs, four of them at 90 flip-flops, and the host's global reset at 66 | `scripts/reset_stats.py`, netlist of 356560d, specification 13.4; not rerun on R7 |
-| Full-image place and route on four seeds, no allow-fail option | not met | netlist R7 (3c1a2d6) at 77.7% TRELLIS_COMB and 65.2% flip-flops, 136 EBR, 72 MULT18X18D: routed with bitstreams on seeds 1 and 4; on the committed seed 2 and on seed 3 router2 did not converge (lowest 31 and 151 overused wires, then rising) and the runs were stopped; `make pnr` fails (corr_clk on both routed seeds, the committed seed unrouted). The committed seed did not route with netlists P2, P3 and dad5902 either | `make pnr`, `runs/pnr-7/record.md`; earlier series `runs/pnr-5/record.md`, `runs/pnr-6/record.md` |
-| sram_clk 133.33, ctrl_clk 60, fe_up_clk and fe_dn_clk 40, qspi_sck 50, mon_clk 77.5 (the oscillator's fast end), ref_10m 10 MHz, with hold | met on the routed seeds | r7-s1: sram_clk 154.06, ctrl_clk 91.38, qspi_sck 103.65, mon_clk 92.06, fe_up_clk 151.42, fe_dn_clk 173.73 MHz; r7-s4: 133.67, 78.84, 126.74, 86.47, 198.22 and 206.78 MHz; no hold violation reported by nextpnr; the committed seed 2 did not route | `runs/pnr-7/record.md` |
-| corr_clk 120 MHz | open | 91.89 and 85.43 MHz on r7-s1 and r7-s4 (137 and 102 endpoints after 8.33 ns, none and one after 11 ns); best of any netlist 105.01 MHz (P2, seed 4, `runs/pnr-5/record.md`) | `runs/pnr-7/record.md`, known issue 1 |
-| Crossing delays against their bounds from routed delays | met on the routed seeds | every pair of clock domains within the smallest bound of its crossings; into mon (12.9 ns) at most 2.32 ns (r7-s1) and 3.30 ns (r7-s4); corr to sram 6.00 and 5.15 ns against 7.50 ns | `scripts/check_crossings.py` in `make pnr`, `runs/pnr-7/record.md`; `make crossings-check` in CI |
-| Input timing at the pins against the interface budgets (QSPI 2.4, front ends 7.1) | not met | setup at the pins: QSPI 2.23 and 3.17 ns of 6.8 ns on r7-s1 and r7-s4, front ends 0.21 ns of 18.7 ns; every hold figure not found, because nextpnr gives the global clock networks 0 ns, so the check fails on every routed seed (known issues 5 and 21) | `scripts/io_timing.py` in `make pnr`, `runs/pnr-7/record.md`; `make io-timing-check` in CI |
+| Reset plan: datapath without reset, every reset net bounded | partly met | flip-flops with a set/reset 32,908 (e9645e4) to 11,499 (356560d), largest asynchronous reset net 3,138 to 66; `make reset-stats` fails on 315 synchronous clears that synthesis drives from LUTs, four of them at 90 flip-flops, and the host's global reset at 66 | `scripts/reset_stats.py`, netlist of 356560d, specification 13.4; not rerun on R8 |
+| Full-image place and route on four seeds, no allow-fail option | partly met | netlist R8 (2c00944) routed with router1 on all four seeds with bitstreams, at 77.7% TRELLIS_COMB and 65.3% flip-flops, 136 EBR, 72 MULT18X18D; every clock met with no hold violation reported on the committed seed 2 and on seed 4, and on seeds 1 and 3 all but corr_clk (one endpoint each); `make pnr` fails only because the input pin check cannot find the hold figures (known issue 21) | `make pnr`, `runs/pnr-8/record.md`; router2 and router1 on netlist R7 in `runs/pnr-7/record.md` |
+| sram_clk 133.33, ctrl_clk 60, fe_up_clk and fe_dn_clk 40, qspi_sck 50, mon_clk 77.5 (the oscillator's fast end), ref_10m 10 MHz, with hold | met | on every seed of R8; committed seed 2: sram_clk 173.34, ctrl_clk 125.80, qspi_sck 141.16, mon_clk 104.57, fe_up_clk 183.96, fe_dn_clk 243.19 MHz; lowest over the four seeds: sram_clk 153.26, ctrl_clk 109.87, qspi_sck 141.16, mon_clk 96.44 MHz; no hold violation reported by nextpnr | `runs/pnr-8/record.md` |
+| corr_clk 120 MHz | met on the committed seed and one other | R8: 122.93 MHz on the committed seed 2 and 126.66 MHz on seed 4 (worst endpoints 8.14 and 7.89 ns), 119.40 and 119.70 MHz on seeds 1 and 3 (one endpoint late on each); R7 with router1 on seed 1 122.49 MHz | `runs/pnr-8/record.md`, `runs/pnr-7/record.md` section 6, known issue 1 |
+| Crossing delays against their bounds from routed delays | met | every pair of clock domains within the smallest bound of its crossings on all four R8 seeds; into mon (12.9 ns) at most 4.82 ns (seed 3), corr to sram at most 4.30 ns against 7.50 ns | `scripts/check_crossings.py` in `make pnr`, `runs/pnr-8/record.md`; `make crossings-check` in CI |
+| Input timing at the pins against the interface budgets (QSPI 2.4, front ends 7.1) | not met | setup at the pins on R8: QSPI 2.48 to 3.78 ns of 6.8 ns over the four seeds, front ends 0.21 ns of 18.7 ns; every hold figure not found, because nextpnr gives the global clock networks 0 ns, so the check fails on every routed seed (known issues 5 and 21) | `scripts/io_timing.py` in `make pnr`, `runs/pnr-8/record.md`; `make io-timing-check` in CI |
 | Full-length two-second run in Verilator at the stated rates | open | not run: does not fit in a working day; 240.2 M corr_clk cycles at 7,023 to 8,111 cycles per CPU second (-O2, one thread, under load) is about 8.8 h of simulation, plus 108 s of expansion and 299 s of comparison; about 15,200 cycles/s would be needed for 4.5 h, and two threads were slower | `make sim-long-speed`, `tb/README.rst` section 6.3, commit 0db307d |
 | Netlist smoke test of the whole image | partly | smoke 12 of 12 maps on the synthesized netlist of 165cd7c; the netlist with folded registers did not finish building in 2.5 h and was stopped | `make sim-netlist` (outside CI), `tb/README.rst` section 10 |
 | CI time (aim twenty minutes) | met | 17 min 35 s (1,055 s) on a clean clone; the regression's 45 top-level cases and 27 unit jobs take 848 s (8,931 s of CPU) and the image's synthesis and packing 1,050 s beside them | `.ci/run`, commit b9128fb |
@@ -116,39 +116,35 @@ means it did not run or did not pass.
 This is the one list of known issues: missed targets, failing tests, parts
 not built and weaknesses found by tests or by reasoning.
 
-1. **corr_clk misses 120 MHz on the device.** Seven recorded netlists have
-   missed it: run fK (73.72 MHz, `runs/pnr-3/record.md`), R with the reset
-   plan (best 93.82 MHz) and R2 (best 89.86 MHz, `runs/pnr-4/record.md`),
-   H+M with the multiplier registers folded (88.02 MHz), P2 with the
-   control decodes registered (best 105.01 MHz, seed 4) and P3 with the
-   held configuration (101.06 MHz, `runs/pnr-5/record.md`), and R7 with the
-   repairs of the seventh series (91.89 and 85.43 MHz on seeds 1 and 4,
-   `runs/pnr-7/record.md`). The endpoint analysis of each routed run
-   (`scripts/endpoints.py`) shows what limits it: 44 to 137 endpoints
-   arrive after 8.33 ns and at most one after 11 ns, and they are decodes
-   of two or three LUT levels whose ends the placer puts far apart,
-   different on each seed (on r7-s1 mostly the alignment streams, on r7-s4
-   mostly the track DSPs). Every unit met a third above its clocks out of
-   context when last timed (status table), so the loss is in the full
-   device's placement at 77.7% logic.
-2. **The committed seed does not route, and nextpnr's placers keep units
-   apart at this fill.** On seed 2 router2 did not converge with P2
-   (lowest 223 overused wires), dad5902 (633) or R7 (31, then rising to
-   596 over 270 iterations); seed 3 did not converge with R7 either. The
-   static placer stalls in strict legalisation with any plan that
-   constrains more than the hard blocks (full, wide, units, free, dsp),
-   and the heap placer placed neither the column plan nor the full plan
-   (`runs/pnr-4/record.md`, section 2). With the EBR read registers folded
-   into the block RAMs the static placer left 17 to 34% of the block RAMs
-   overlapping for hundreds of iterations, and the one placement that
-   spread them routed at 67.42 MHz, so the EBR read registers stay in the
-   fabric and NOREG reads keep their 4.26 ns (`runs/pnr-5/record.md`,
-   section 2). The causes were not found. `make pnr` therefore fails.
+1. **corr_clk meets 120 MHz on two seeds of four, with little margin.**
+   Netlist R8 routed with router1 meets it on the committed seed 2
+   (122.93 MHz, worst endpoint 8.14 ns) and on seed 4 (126.66 MHz), and
+   misses by one endpoint on seeds 1 and 3 (119.40 and 119.70 MHz: the
+   snapshot's `result_missed` reset and the alignment's `outside_near`,
+   `runs/pnr-8/record.md`). Every earlier netlist, routed with router2,
+   missed it (best 105.01 MHz, netlist P2 seed 4, `runs/pnr-5/record.md`),
+   and on the R7 placements router2 gave 91.89 and 85.43 MHz where router1
+   gave 122.49 and 118.26 MHz (`runs/pnr-7/record.md`, section 6). The
+   margin on the committed seed is 0.19 ns, so a change to any corr_clk
+   unit can lose it, and the placer's estimates (81 to 93 MHz) do not
+   predict the routed figure.
+2. **nextpnr's placers keep units apart at this fill.** With router2 the
+   committed seed did not converge on P2, dad5902 or R7, which router1
+   removes (all eight router1 runs of R7 and R8 converged in 517 to
+   2,032 s). The static placer still stalls in strict legalisation with
+   any plan that constrains more than the hard blocks (full, wide, units,
+   free, dsp), and the heap placer placed neither the column plan nor the
+   full plan (`runs/pnr-4/record.md`, section 2). With the EBR read
+   registers folded into the block RAMs the static placer left 17 to 34%
+   of the block RAMs overlapping for hundreds of iterations, and the one
+   placement that spread them routed at 67.42 MHz, so the EBR read
+   registers stay in the fabric and NOREG reads keep their 4.26 ns
+   (`runs/pnr-5/record.md`, section 2). The causes were not found.
 3. **The reset statistics check fails.** Synthesis forms 315 synchronous
    clears from logic and drives them from LUTs, the NCO's phase clear
    reaches 90 flip-flops in each track, and the host's global reset copy
    reaches 66 since the held configuration was added (`make reset-stats`
-   on the netlist of 356560d, specification 13.4; not rerun on R7).
+   on the netlist of 356560d, specification 13.4; not rerun on R8).
 4. **Read-to-write turnaround.** With the assumed SRAM figures (tCHZ 3.0 ns)
    the bus overlaps by up to 0.31 ns at the FPGA pads (`doc/sram_budget.rst`),
    and the budget uses the speed-grade database's I/O delays rather than
@@ -156,7 +152,7 @@ not built and weaknesses found by tests or by reasoning.
 5. **QSPI pin timing is shown for input setup only.** The interface budget
    (section 2.4) takes the SCK low time down to 9.0 ns and bounds the IO
    setup at the pins at 6.8 ns. With the IO pins loading flip-flops only,
-   routed runs give 2.23 ns (r7-s1) and 3.17 ns (r7-s4), made of the
+   the four R8 seeds give 2.48 to 3.78 ns (`runs/pnr-8/record.md`), made of the
    LVCMOS33 input buffer (0.97 ns in the speed grade 8 database) and
    routing, less the SCK buffer and the 0.25 ns from the SCK pin to its
    DCCA. The hold figure (bound 8.8 ns) needs the delay of the SCK global
@@ -203,7 +199,7 @@ not built and weaknesses found by tests or by reasoning.
     latch slot inside the 133 ns bank copy, is not forced by a case.
 11. **Resources against the requirements' estimates.** The image uses 136
     EBR (the ceiling) and 72 MULT18X18D against the estimates of 136 and
-    108, and 64,983 TRELLIS_COMB cells (77.7%) on r7-s1 against the
+    108, and 64,961 TRELLIS_COMB cells (77.7%) in netlist R8 against the
     estimate of 50,500 LUTs: the four lag arrays take about 34,500 of them,
     8,256 for their accumulator rings.
 12. **Several planted faults are caught only by their unit checks.** Rows
@@ -263,7 +259,9 @@ not built and weaknesses found by tests or by reasoning.
     a boundary takes the wrong status the same way. The map of a second cut
     by a restart is compared in its header only. The hold's behaviour
     across a corr reset was not simulated. Out of context the track DSP was
-    last timed before the hold (4e94a28).
+    last timed before the hold (4e94a28); the hold's limit compare is
+    registered since 2c00944 (`hold_over`, checked against the counter in
+    simulation only).
 19. **Marker counts and monitor edges.** The write count that each marker
     carries wraps after 2^32 samples (107.4 s), so after a PPS absence of
     more than that the marker-to-marker count wraps instead of stopping at
@@ -284,18 +282,19 @@ not built and weaknesses found by tests or by reasoning.
     FREQUENCY line would be timed at nextpnr's default. G3, G5, G6 and G9
     (low) concern wording and a 50 ns threshold. G1 and G7 are answered
     (held count, slip_before_decision). Section 6: K1 to K6 are items 18,
-    19 and 7 above. K7: a restart step two slots after an interval start
-    makes a reader ask five words in a row, which the specification (7.1,
-    16.2, 16.4) now counts to a request buffer peak of three, by reasoning
-    only: no unit test, top-level case or Murphi run has two steps that
-    close together. K8: after a relock a write issued as
+    19 and 7 above. K7 is answered: a restart step two slots after an
+    interval start makes a reader ask five words in a row, and the SRAM
+    unit tests sram_double_step and sram_double_step_0 to _3 show every
+    sample delivered with at most three requests waiting (specification
+    7.1, 16.2 and 16.4 restated); no top-level case or Murphi run has two
+    steps that close together. K8: after a relock a write issued as
     soon as STATUS shows no loss can still be refused, for up to 0.80 us
     after the release at the slow end of mon_clk (interface section 6
     now gives that range); UNLOCKED is not held until writes are served.
-    None of K1 to K8 has a test.
+    K1 to K6 and K8 have no test.
 21. **Input hold at the pins is not shown.** Every front-end data pin is
-    captured in its IOLOGIC input register, 0.05 ns from its pad on r7-s1
-    and r7-s4, so the setup at the pins is 0.21 ns against the budget's
+    captured in its IOLOGIC input register, 0.05 ns from its pad on every
+    routed seed of R7 and R8, so the setup at the pins is 0.21 ns against the budget's
     18.7 ns (interface 7.1). The hold at the pins is 0.55 ns plus the delay
     of fe_up_clk and fe_dn_clk from the DCCA over the global network to the
     IOLOGIC registers, and the budget's 1.7 ns allows that delay up to
