@@ -2883,12 +2883,13 @@ yet.
      - pass (29,415 checks, Verilator and Icarus)
    * - tb/unit/sram
      - R5, D2 to D5
-     - 22 tests: every line sample against the reference, the 106-cycle
+     - 27 tests: every line sample against the reference, the 106-cycle
        latency, the SRAM pin rules, drops and per-second counts, the
        counterexamples C1 to C3, resets of either domain in mid-traffic,
        four readers each needing three words in one slot group, at each
-       of the four slot positions
-     - 22 pass (CI run of b9128fb)
+       of the four slot positions, and two steps around a restart that
+       ask five words in a row
+     - 27 pass (CI run of 2c1d141)
    * - Murphi models (``make model``)
      - D2 to D4
      - ordering, data, credit, resets and deadlock of section 7, and the
@@ -3111,7 +3112,7 @@ their state on the current image.
 Check                                    Rule                                  State
 =======================================  ====================================  ===============================
 line coverage                            testbench covers 90% of the RTL's     98.3% over 45 top-level cases
-                                         lines (Verilator)                     (CI run of b9128fb)
+                                         lines (Verilator)                     (CI run of 2c1d141)
 netlist smoke test                       smoke passes on the synthesized       passed on the netlist of
                                          netlist                               165cd7c; the netlist with
                                                                                folded registers was not

@@ -68,37 +68,36 @@ inputs changes, never because of a file date.
 
 The figures below come from the commit named in each row and from the runs
 named there; every run can be repeated from the committed files with the
-target shown. The rows at commit b9128fb come from one `.ci/run` on a
-clean clone with an empty HOME, which passed in 17 min 35 s (1,055 s) on
-this machine (two place-and-route processes shared it for its first four
-minutes); the later commits change only the README, the run records and
-the specification's table of release checks. The place-and-route rows come
-from the seventh series (`runs/pnr-7/record.md`, netlist R7: the RTL,
-synthesis script and constraints of 3c1a2d6, unchanged since) and the
-earlier series named in them. "Met" means the check ran and passed; "open"
-means it did not run or did not pass.
+target shown. The rows at commit 2c1d141 come from one `.ci/run` on a
+clean clone with an empty HOME, which passed in 14 min 16 s (856 s) on
+this machine; the later commits change only the README, the run records
+and the specification's release checks. The place-and-route rows come
+from the eighth series (`runs/pnr-8/record.md`, netlist R8: the RTL,
+synthesis script and constraints of 2c00944, unchanged since, routed with
+router1) and the earlier series named in them. "Met" means the check ran
+and passed; "open" means it did not run or did not pass.
 
 | Item | State | Figure | Source |
 |---|---|---|---|
-| Main path at full size (8 beams, 4 tracks, 128 lags, 16 bins) through the pins, every map bit for bit against the model | met | main_path 16 of 16 maps; commit_latch, saturation, smoke, delay_steps, falling_delay, qspi_cut_frame and pps_at_sample_edge pass with every map compared | `make test`, CI run of b9128fb |
-| Fault cases through the pins (front-end gap, runt, stop and late return, skewed return, worst-case slips, slips between a marker and its decision, window steps inside a slot group, PPS steps early and late, PPS edges outside their window, glitches and ringing, reference loss fast, slow and with a missing PPS, relocks shortly after a PPS edge) | met | 17 of 17 cases pass with the flags of the damaged seconds checked and every other map bit for bit: fe_up_gap4, fe_up_runt, fe_up_stop, fe_dn_return_after_pps, skew_return_s3, runt_worst_case, slip_before_decision, window_step_in_group, pps_step, pps_step_late, pps_outside_edges, pps_ringing, reference_loss, reference_loss_slow, reference_loss_no_pps, relock_after_pps and relock_after_pps_long; `tests/known_misses.csv` lists none | `make test`, CI run of b9128fb |
-| Each domain's reset alone in mid-traffic, with the first access after it (fe_up, fe_dn, corr, ctrl, ctrl between request and answer, sram, qspi; mon has no reset) | met | 7 of 7 cases pass with every map compared; reset_ctrl reads FAULTS as 0 after the power-up release and after a ctrl reset (`tb/README.rst` section 8.1) | `make test`, CI run of b9128fb |
-| Configuration and second count held on mon_clk through a PLL relock (review S5) | met | pll_relock (PLL A, 20% overshoot settling over 400 us, host writes refused during the loss) and pll_relock_b pass, every map after the relock bit for bit with no register rewritten; power_shift_mid_run passes with the boundary rule of specification 2.2 | `make test`, CI run of b9128fb; specification 13.5 |
-| Steering commits around a ctrl reset and four commits in one second (review F2, F3, F4) | met | commit_after_ctrl_reset and commit_four_per_second pass with every map compared | `make test`, CI run of b9128fb |
-| Raw snapshot through the pins | met | 8 cases pass (offset 0, run-on into the next second, missed arm, re-arm during a read, front-end stop, cancel, arms at a boundary, read collision), all 8,192 words and SNAP_STATUS against the model; unit test 90,149 checks | `make test`, CI run of b9128fb; `tb/unit/snap` |
-| Lag array RTL against its synthesized netlist | met | lockstep at 128 and 140 lags, 0 failed | `make unit`, CI run of b9128fb |
-| Register folding against the unfolded netlist | met | two probes, every fold as listed and 30,000 compares each without a difference; shown failing on ten planted faults of the script | `tb/unit/pack`, CI run of b9128fb |
-| SRAM delay line unit tests | met | 27 pass, among them five window steps inside a slot group (sram_window_step_in_group, sram_step_in_group_0 to _3) and five double steps around a restart (sram_double_step, sram_double_step_0 to _3: five asks in a row, at most three requests waiting); the double steps fail with a request buffer of three or two in scratch copies; the bench's planted faults: 44 of 45 caught, select_in_reset equivalent (commit c55a94d, not rerun since) | `make unit`, CI run of CIREF; `tb/unit/sram/README.rst` section 5 |
-| Synchronizer inputs | met | every two-flop synchronizer's first flip-flop fed straight by a flip-flop of its source domain, 104 first stages; a copy with a planted decode fails at the planted stage | `make sync-check`, CI run of b9128fb |
-| Four-state run (Icarus), no unknown control output after reset | met | smoke, 20 us after acquisition | `make sim-icarus`, CI run of b9128fb |
-| Line coverage of the RTL over every top-level case (target 90%) | met | 98.3% (2,851 of 2,901 lines) over 45 top-level cases, counters on the RTL alone; uncovered lines per file in `build/coverage/uncovered.txt` | `make regression`, CI run of b9128fb |
-| Bit-exact model | met | one full second (40,000,000 samples, four tracks) in 2.7 s on 15 processes (commit d3fbe50); 95 unit tests pass | `model/bench_second.py`, `make model-test`, CI run of b9128fb |
+| Main path at full size (8 beams, 4 tracks, 128 lags, 16 bins) through the pins, every map bit for bit against the model | met | main_path 16 of 16 maps; commit_latch, saturation, smoke, delay_steps, falling_delay, qspi_cut_frame and pps_at_sample_edge pass with every map compared | `make test`, CI run of 2c1d141 |
+| Fault cases through the pins (front-end gap, runt, stop and late return, skewed return, worst-case slips, slips between a marker and its decision, window steps inside a slot group, PPS steps early and late, PPS edges outside their window, glitches and ringing, reference loss fast, slow and with a missing PPS, relocks shortly after a PPS edge) | met | 17 of 17 cases pass with the flags of the damaged seconds checked and every other map bit for bit: fe_up_gap4, fe_up_runt, fe_up_stop, fe_dn_return_after_pps, skew_return_s3, runt_worst_case, slip_before_decision, window_step_in_group, pps_step, pps_step_late, pps_outside_edges, pps_ringing, reference_loss, reference_loss_slow, reference_loss_no_pps, relock_after_pps and relock_after_pps_long; `tests/known_misses.csv` lists none | `make test`, CI run of 2c1d141 |
+| Each domain's reset alone in mid-traffic, with the first access after it (fe_up, fe_dn, corr, ctrl, ctrl between request and answer, sram, qspi; mon has no reset) | met | 7 of 7 cases pass with every map compared; reset_ctrl reads FAULTS as 0 after the power-up release and after a ctrl reset (`tb/README.rst` section 8.1) | `make test`, CI run of 2c1d141 |
+| Configuration and second count held on mon_clk through a PLL relock (review S5) | met | pll_relock (PLL A, 20% overshoot settling over 400 us, host writes refused during the loss) and pll_relock_b pass, every map after the relock bit for bit with no register rewritten; power_shift_mid_run passes with the boundary rule of specification 2.2 | `make test`, CI run of 2c1d141; specification 13.5 |
+| Steering commits around a ctrl reset and four commits in one second (review F2, F3, F4) | met | commit_after_ctrl_reset and commit_four_per_second pass with every map compared | `make test`, CI run of 2c1d141 |
+| Raw snapshot through the pins | met | 8 cases pass (offset 0, run-on into the next second, missed arm, re-arm during a read, front-end stop, cancel, arms at a boundary, read collision), all 8,192 words and SNAP_STATUS against the model; unit test 90,149 checks | `make test`, CI run of 2c1d141; `tb/unit/snap` |
+| Lag array RTL against its synthesized netlist | met | lockstep at 128 and 140 lags, 0 failed | `make unit`, CI run of 2c1d141 |
+| Register folding against the unfolded netlist | met | two probes, every fold as listed and 30,000 compares each without a difference; shown failing on ten planted faults of the script | `tb/unit/pack`, CI run of 2c1d141 |
+| SRAM delay line unit tests | met | 27 pass, among them five window steps inside a slot group (sram_window_step_in_group, sram_step_in_group_0 to _3) and five double steps around a restart (sram_double_step, sram_double_step_0 to _3: five asks in a row, at most three requests waiting); the double steps fail with a request buffer of three or two in scratch copies; the bench's planted faults: 44 of 45 caught, select_in_reset equivalent (commit c55a94d, not rerun since) | `make unit`, CI run of 2c1d141; `tb/unit/sram/README.rst` section 5 |
+| Synchronizer inputs | met | every two-flop synchronizer's first flip-flop fed straight by a flip-flop of its source domain, 104 first stages; a copy with a planted decode fails at the planted stage | `make sync-check`, CI run of 2c1d141 |
+| Four-state run (Icarus), no unknown control output after reset | met | smoke, 20 us after acquisition | `make sim-icarus`, CI run of 2c1d141 |
+| Line coverage of the RTL over every top-level case (target 90%) | met | 98.3% (2,858 of 2,908 lines) over 45 top-level cases, counters on the RTL alone; uncovered lines per file in `build/coverage/uncovered.txt` | `make regression`, CI run of 2c1d141 |
+| Bit-exact model | met | one full second (40,000,000 samples, four tracks) in 2.7 s on 15 processes (commit d3fbe50); 95 unit tests pass | `model/bench_second.py`, `make model-test`, CI run of 2c1d141 |
 | Peak-delay error against SNR from the bit-exact model | met for 10 ms maps | 90% of maps at the right lag and bin from -41 dB for whole-sample delays and -39 dB for half-sample delays, 168 maps a point; the full 1 s map is extrapolated, not run | `make delay-table`, specification 16.5, commit e337f57 |
 | SRAM ordering model-checked in Murphi | met | 2 models, 8 correct configurations (4 with the request buffer of four and the request scan) and 23 broken variants: 31 of 31 runs ended as expected in 23 min, the longest (msg_main) in 287 s | `make model`, commit 959703f; `formal/murphi/FINDINGS.md` section 3 |
-| Primitive counts against the specification | met | 136 EBR (the snapshot's 16 included) and 72 MULT18X18D in the image, 1 and 0 in the lag array; a lag array with a `*` product gives 42 MULT18X18D and fails | `make primitives primitives-star`, CI run of b9128fb |
-| Every port on its pin and I/O standard | met | 142 ports, 60 SRAM signals on the 60 pins of banks 0 and 1 | `make constraints pack`, CI run of b9128fb |
-| PLL and oscillator settings against the clock table | met | both PLLs as ecppll writes them for 10 to 120/60 MHz and 120 to 133.33 MHz; OSCG 310/5 = 62 MHz nominal, timed at 77.5 MHz; a wrong divider, a 62 MHz timing entry and a missing nominal each fail | `scripts/check_plls.py` in `make mutants`, CI run of b9128fb |
-| Planted faults caught | met | M01 to M24, drawn from every RTL folder, the LPF's pins and clock lines, synth.ys, route_settings.py, route_clocks.py, floorplan.py and pack_registers.py: 18 caught, each by its row's short check, and every check passes on an unmodified copy; M02, M07 and M13 shown equivalent, M23 listed as missed with its reason (it survived pps_step again), M15 and M19 retired because later changes removed their lines | `make mutants`, CI run of b9128fb |
+| Primitive counts against the specification | met | 136 EBR (the snapshot's 16 included) and 72 MULT18X18D in the image, 1 and 0 in the lag array; a lag array with a `*` product gives 42 MULT18X18D and fails | `make primitives primitives-star`, CI run of 2c1d141 |
+| Every port on its pin and I/O standard | met | 142 ports, 60 SRAM signals on the 60 pins of banks 0 and 1 | `make constraints pack`, CI run of 2c1d141 |
+| PLL and oscillator settings against the clock table | met | both PLLs as ecppll writes them for 10 to 120/60 MHz and 120 to 133.33 MHz; OSCG 310/5 = 62 MHz nominal, timed at 77.5 MHz; a wrong divider, a 62 MHz timing entry and a missing nominal each fail | `scripts/check_plls.py` in `make mutants`, CI run of 2c1d141 |
+| Planted faults caught | met | M01 to M24, drawn from every RTL folder, the LPF's pins and clock lines, synth.ys, route_settings.py, route_clocks.py, floorplan.py and pack_registers.py: 18 caught, each by its row's short check, and every check passes on an unmodified copy; M02, M07 and M13 shown equivalent, M23 listed as missed with its reason (it survived pps_step again), M15 and M19 retired because later changes removed their lines | `make mutants`, CI run of 2c1d141 |
 | Units timed out of context a third above their clocks | met | lag array 186.05 MHz (127ffdf, seed 1); track DSP 162.13, 164.85 and 162.95 MHz corr and 134.97, 137.31 and 139.70 MHz ctrl (4e94a28, seeds 1 to 3, before the map hold of 4241ebf); alignment 171.79/164.88 MHz (8a622df); SRAM delay line 168.7/173.9 MHz corr and 175.9/186.6 MHz sram (6dc86ea); steering 216.1/224.9 MHz corr (b3169a6); host 139.0/147.2 MHz ctrl and 188.9/187.0 MHz qspi, clock monitor 267.1/255.1 MHz and held configuration 128.4/124.0 MHz against 103 MHz mon (48a6aaa); snapshot 192.2/190.8 MHz corr and 162.5/171.9 MHz ctrl (7c7da7d) | `runs/ooc-*.md` |
 | Reset plan: datapath without reset, every reset net bounded | partly met | flip-flops with a set/reset 32,908 (e9645e4) to 11,499 (356560d), largest asynchronous reset net 3,138 to 66; `make reset-stats` fails on 315 synchronous clears that synthesis drives from LUTs, four of them at 90 flip-flops, and the host's global reset at 66 | `scripts/reset_stats.py`, netlist of 356560d, specification 13.4; not rerun on R8 |
 | Full-image place and route on four seeds, no allow-fail option | partly met | netlist R8 (2c00944) routed with router1 on all four seeds with bitstreams, at 77.7% TRELLIS_COMB and 65.3% flip-flops, 136 EBR, 72 MULT18X18D; every clock met with no hold violation reported on the committed seed 2 and on seed 4, and on seeds 1 and 3 all but corr_clk (one endpoint each); `make pnr` fails only because the input pin check cannot find the hold figures (known issue 21) | `make pnr`, `runs/pnr-8/record.md`; router2 and router1 on netlist R7 in `runs/pnr-7/record.md` |
@@ -108,7 +107,7 @@ means it did not run or did not pass.
 | Input timing at the pins against the interface budgets (QSPI 2.4, front ends 7.1) | not met | setup at the pins on R8: QSPI 2.48 to 3.78 ns of 6.8 ns over the four seeds, front ends 0.21 ns of 18.7 ns; every hold figure not found, because nextpnr gives the global clock networks 0 ns, so the check fails on every routed seed (known issues 5 and 21) | `scripts/io_timing.py` in `make pnr`, `runs/pnr-8/record.md`; `make io-timing-check` in CI |
 | Full-length two-second run in Verilator at the stated rates | open | not run: does not fit in a working day; 240.2 M corr_clk cycles at 7,023 to 8,111 cycles per CPU second (-O2, one thread, under load) is about 8.8 h of simulation, plus 108 s of expansion and 299 s of comparison; about 15,200 cycles/s would be needed for 4.5 h, and two threads were slower | `make sim-long-speed`, `tb/README.rst` section 6.3, commit 0db307d |
 | Netlist smoke test of the whole image | partly | smoke 12 of 12 maps on the synthesized netlist of 165cd7c; the netlist with folded registers did not finish building in 2.5 h and was stopped | `make sim-netlist` (outside CI), `tb/README.rst` section 10 |
-| CI time (aim twenty minutes) | met | 17 min 35 s (1,055 s) on a clean clone; the regression's 45 top-level cases and 27 unit jobs take 848 s (8,931 s of CPU) and the image's synthesis and packing 1,050 s beside them | `.ci/run`, commit b9128fb |
+| CI time (aim twenty minutes) | met | 14 min 16 s (856 s) on a clean clone; the regression's 45 top-level cases and 32 unit jobs take 852 s (8,979 s of CPU) and the image's synthesis and packing 648 s beside them; 17 min 35 s at b9128fb and 18 min 18 s at 074d510 with four place-and-route processes beside it | `.ci/run`, commit 2c1d141 |
 | 140-lag configuration | partly | lag array and DSP elaborate with the planned memories (track DSP 37 EBR); DSP at 140 lags meets 160 MHz on seed 1 and misses on seed 2 (before the status copies) | `runs/ooc-dsp.md`, `runs/ooc-lag-array.md` |
 
 ## Known issues
