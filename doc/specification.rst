@@ -554,7 +554,9 @@ marker set.
 
 The corr domain synchronizes the PPS input in two flip-flops and accepts a
 level only after it has held for 8 corr_clk cycles (66.7 ns), so a shorter
-glitch is ignored there. The figures that decide how a deglitched PPS edge
+glitch is ignored there. The filtered level starts high after a reset, so
+the first edge needs a real low level, except after a relock reset that the
+monitor released on a low PPS level, where it starts low (section 13.5). The figures that decide how a deglitched PPS edge
 is used are given in the following table.
 
 =============================  ==============================================
@@ -1139,16 +1141,33 @@ each track, so no stage enable is shared between tracks.
 
 The per-second status (align_status_t and path_status_t) describes the
 second whose reflected timeline ended at the last second start and is held
-until the next second start. The track_dsp unit stores a copy when it
-queues the request that completes a second's map, which is at the last lag
-sum of the second's last interval, or, for a second that a restart cuts
-short, at the first lag sum of the restarted second. The header is written
-from that copy, so a restart or a relock reset that replaces the status
-while the last pass runs does not change it. The copy is taken about 226
-slots (5.6 us) after the second ends, so the next second must last longer
-than that. A restart sooner after a boundary gives the second before it
-the cut second's status, and a cut second without a whole block (200
-slots) has no map.
+until the next second start. The alignment updates its part at that start
+and the SRAM path its own 32 slots later, when the second's last slot
+leaves the slot line (section 7.4), and each raises an update strobe. Every
+track_dsp keeps the status of the last 16 seconds in a history indexed by
+the low four bits of the tag. It writes the alignment's part at its strobe,
+and the path's part at the next path strobe into the entry that waits
+longest, since the two strobes come in pairs and in order. A corr reset
+drops the pairs that it cuts.
+
+The track_dsp unit queues the request that completes a second's map at the
+last lag sum of the second's last interval, or, for a second that a restart
+cuts short, at the first lag sum of the restarted second. The request
+carries the second's tag, and the power detection copies that second's
+history entry, found by the tag's low eight bits, for the header. A restart
+or a relock reset that replaces the live status before the last pass
+therefore does not change the header. A second closed by a relock before
+its end reached the history takes the live status under its own tag, with
+REFERENCE and PPS state 4.
+
+A second that a restart cuts before it holds a whole block (200 slots) has
+no lag sum. When the next second opens with a tag two above the last, the
+track queues a header-only request for the tag between, a cycle after that
+open. The map is flagged PARTIAL and takes its own second's status from the
+history, and words 10 to 13 of the second that follows, whose first
+interval the restart evaluated. Its bins are those that its buffer last
+held. A header-only request waits in DRAIN until its status copy is in
+place, three cycles after the request.
 
 The power detection's read-modify-write takes two cycles of one EBR port
 per bin, 4,096 cycles per interval, so the smallest interval is 8 blocks
@@ -2120,13 +2139,19 @@ loss     PLL A's lock is seen lost, 2 to 3 cycles  The PLL domains run on whatev
                                                    corr count and counts seconds. The ctrl
                                                    domain refuses every write from its third
                                                    ctrl_clk edge after the loss.
-arm      both locks have been held for 256 cycles  The held count is frozen and the relock level
-         (4.1 us)                                  rises, which keeps writes refused.
-reset    4 cycles later                            corr and sram are reset for 16 cycles, and
-                                                   the SRAM path with them. The steering unit,
-                                                   the track DSPs' request queues and power
-                                                   detection and the ctrl domain are not
-                                                   reset.
+arm      both locks have been held for 256 cycles  The relock level rises, which keeps writes
+         (4.1 us)                                  refused. The held count stays open.
+reset    4 cycles later                            corr and sram are reset, and the SRAM path
+                                                   with them. The steering unit, the track DSPs'
+                                                   request queues and power detection and the
+                                                   ctrl domain are not reset. A PPS edge that the
+                                                   monitor takes restarts the step. The step
+                                                   ends after 16 cycles once the PPS level has
+                                                   held for 7 cycles (at most 255 cycles later),
+                                                   and the held count closes.
+tail     at the end of the reset step              corr and sram stay in reset for 3 more
+                                                   cycles, while corr synchronizes whether the
+                                                   PPS level was low at the end of the reset.
 reload   release, 3 corr_clk edges                 Within 8 corr_clk cycles corr takes the held
                                                    count as its second count, and steering takes
                                                    the bank named last as pending.
@@ -2138,31 +2163,39 @@ follow   32 cycles after the monitor sees the      The monitor takes the corr co
 
 From the loss to the follow step the corr domain sees the reference lost
 (X18), so the slots between the release and the follow step still count as
-a loss. The relock takes 0.9 us from the arm step to the follow step at
-62 MHz and 1.2 us with the oscillator 25% slow. A further loss before the
+a loss. The relock takes 0.95 us from the arm step to the follow step at
+62 MHz and 1.3 us with the oscillator 25% slow, and a PPS edge in the
+reset step adds the rest of that step and the edge's high level. A further loss before the
 follow step starts the sequence again at the loss step. PLL B's lock alone
 does not start it, since PLL B clocks only the sram domain, which is held
 in reset while PLL B is unlocked (section 14.3).
 
 The monitor samples PPS through two flip-flops and takes a rising edge
-after a low when the level has been high for 4 cycles. At the loss it adds
-one for an edge taken in the last 96 cycles whose boundary has not yet
-reached the held copy, which still shows the count taken at that edge.
-From then until the arm step every edge adds one, and so does every
-boundary of the corr count that no edge accounts for, that is a boundary
-that the flywheel set without a PPS edge (section 6.3). The first boundary
-to reach the copy after an edge is taken as that edge's own. A step of the
+after 7 low samples followed by 7 high samples, at least 77 ns each at
+the oscillator's fast end and so longer than the corr domain's deglitch
+(section 6.3). The monitor therefore takes only edges that corr takes too,
+and a ringing edge once. At the loss it adds one for an edge taken in the
+last 96 cycles whose boundary has not yet reached the held copy, which
+still shows the count taken at that edge. From then until the end of the
+reset step every edge adds one, and so does every boundary of the corr
+count that no edge accounts for, that is a boundary that the flywheel set
+without a PPS edge (section 6.3) or one of an edge that corr took and the
+monitor did not, such as a pulse of 67 to 77 ns. The first boundary to
+reach the copy after an edge is taken as that edge's own. A step of the
 copy by 1 to 3 counts as that many boundaries, because an edge just after
 the flywheel's expected edge sets its boundary a slot after the
 flywheel's, and the two can reach the copy together. A larger step, such
-as a corr reset, is not counted. The held count therefore equals the corr
-count at the arm step, so every map takes its own tag and the tags go on
-counting seconds across the loss. A boundary that corr does not set,
-because its clock has stopped, is not counted, and neither is one that
-reaches the copy after the arm step (within about 0.2 us of it). An edge
-during the arm, reset and reload steps is counted by neither domain, and
-one between the release and the follow step is taken by corr as its
-acquisition.
+as a corr reset, is not counted. A boundary that corr does not set,
+because its clock has stopped or its reset came first, is not counted,
+and neither is one that reaches the copy after the corr reset asserts.
+
+The held count that corr reloads therefore counts every PPS edge and
+flywheel boundary up to the end of the reset step. An edge that rises after
+the monitor's last sample of that step is left to corr. When the reset
+step ended on a low PPS level, corr starts its PPS filter low after the
+release instead of high (section 6.3), so it takes that edge as its
+acquisition. When it ended on a high level, that level's edge was counted
+before, and the filter starts high as after any other reset.
 
 A pass or header that a track DSP has queued before the reset completes
 through it, and its map is swapped in with the status copy taken for it
@@ -2172,12 +2205,18 @@ is accumulating has already been ended by a boundary on the direct
 timeline, the track closes that second's map without the interval still
 open. This is the case when the reset falls after that boundary and before
 the track has taken the second's last lag sum, about 738 slots (18.4 us)
-after the boundary. A second still running at the reset is not closed, and
-its slots are lost.
+after the boundary. A second still running at the reset is kept pending.
+When the first second after the release opens with the next tag, because
+the held count includes the PPS edge that ended the pending second (an
+edge that the monitor took before the reset and whose boundary corr had
+not set, or one in the arm and reset steps), the track closes the pending
+second in the same way, a cycle after that open. Otherwise the relock's
+second takes the pending second's tag, and its slots before the reset are
+lost.
 
 The seconds around a relock are given in the following table. The lock is
-lost in the second with tag L and returns in the second with tag K, the
-held count at the arm step. Flags not named are clear. A second whose PPS
+lost in the second with tag L and returns in the second with tag K, one
+above the held count that corr reloads. Flags not named are clear. A second whose PPS
 edge came before the loss is below L. Its bins are compared bit for bit,
 and it carries REFERENCE when the loss is seen before its reflected
 timeline ends, 512 slots after its boundary. It takes the row K - 1 closed
@@ -2336,12 +2375,10 @@ PPS early or late by more than 4 slots, once  ignored with its marker; the flywh
 PPS step (for example 100 us)                 the first stepped edge is recorded; the   PPS_MISSING and state 3 in the
                                               second, P +/- 1 slots later, moves the    second after the step; REACQUIRED,
                                               flywheel to the PPS, restarts the         PARTIAL, INVALID and state 3 in
-                                              timeline and re-acquires all streams; a   the second of the move
-                                              move during the last pass of the second
-                                              after the step leaves that pass whole,
-                                              and a move less than 226 slots after the
-                                              flywheel's boundary is outside this row
-                                              (section 9.3)
+                                              timeline and re-acquires all streams; a   the second of the move, which is a
+                                              move during the last pass of the second   header-only map when the move cuts
+                                              after the step leaves that pass whole     it before its first whole block
+                                                                                        (section 9.3)
 PPS glitch shorter than 66.7 ns               ignored in corr; in a front-end domain    a deviation beyond one slot
                                               it can mark a sample, which counts only   re-acquires and flags REACQUIRED
                                               if written within 48 slots of a

@@ -17,6 +17,7 @@ module align_timing
   input  logic        ref_lost,
   input  logic        second_load,
   input  logic [31:0] second_base,
+  input  logic        pps_start_low,
 
   // slot timing for the streams
   output logic [1:0]  phase,
@@ -34,6 +35,7 @@ module align_timing
   output logic [31:0] second,
   output logic [2:0]  pps_state,
 
+  output logic        status_update,
   output logic [15:0] status_flags,
   output logic [3:0]  status_pps_state,
   output logic [31:0] status_second
@@ -87,10 +89,14 @@ module align_timing
 
   // ---------------------------------------------------------------- PPS deglitch
   // The synchronizer and the filtered level reset high, so the first edge
-  // needs a real low level after reset.
+  // needs a real low level after reset. After a relock reset that the
+  // monitor released on a low PPS, the level starts low in the first cycle
+  // instead, so an edge that rose after the monitor's last sample and
+  // before the release is taken here (specification 13.5).
   logic [1:0] pps_sync;
   logic [3:0] glitch_count;
   logic       pps_level, pps_edge, pps_flag, pps_now;
+  logic       pps_first;
 
   wire glitch_done = glitch_count == 4'(DEGLITCH - 1);
 
@@ -99,10 +105,14 @@ module align_timing
       pps_sync  <= '1;
       pps_level <= 1'b1;
       pps_edge  <= 1'b0;
+      pps_first <= 1'b1;
     end else begin
-      pps_sync <= {pps_sync[0], pps};
-      pps_edge <= 1'b0;
-      if (pps_sync[1] != pps_level && glitch_done) begin
+      pps_sync  <= {pps_sync[0], pps};
+      pps_edge  <= 1'b0;
+      pps_first <= 1'b0;
+      if (pps_first && pps_start_low) begin
+        pps_level <= 1'b0;
+      end else if (pps_sync[1] != pps_level && glitch_done) begin
         pps_level <= pps_sync[1];
         pps_edge  <= pps_sync[1];
       end
@@ -644,13 +654,17 @@ module align_timing
 
   always_ff @(posedge clk or posedge reset[5])
     if (reset[5]) begin
+      status_update    <= 1'b0;
       status_flags     <= '0;
       status_pps_state <= '0;
       status_second    <= '0;
-    end else if (slot_end && second_start) begin
-      status_flags     <= flags_acc;
-      status_pps_state <= {1'b0, second_state};
-      status_second    <= tag_current;
+    end else begin
+      status_update <= slot_end && second_start;
+      if (slot_end && second_start) begin
+        status_flags     <= flags_acc;
+        status_pps_state <= {1'b0, second_state};
+        status_second    <= tag_current;
+      end
     end
 
 endmodule

@@ -26,6 +26,7 @@ module beam_align
   input  logic                 dn_lost,
   input  logic                 second_load,
   input  logic [31:0]          second_base,
+  input  logic                 pps_start_low,
 
   output logic                 direct_strobe,
   output logic [31:0]          direct_slot,
@@ -36,6 +37,7 @@ module beam_align
   output sample_t [3:0]        reflected,
 
   output align_status_t [3:0]  align_status,
+  output logic                 status_update,
   output logic [31:0]          second,
   output logic [2:0]           pps_state,
   output logic [7:0]           stream_locked
@@ -62,6 +64,7 @@ module beam_align
     .ref_lost         (ref_lost),
     .second_load      (second_load),
     .second_base      (second_base),
+    .pps_start_low    (pps_start_low),
     .phase            (phase),
     .slot             (slot),
     .decide           (decide),
@@ -74,6 +77,7 @@ module beam_align
     .timeline         (timeline),
     .second           (second),
     .pps_state        (pps_state),
+    .status_update    (status_update),
     .status_flags     (common_flags),
     .status_pps_state (common_pps_state),
     .status_second    (common_second)

@@ -34,6 +34,9 @@ module dsp_power #(
   input  logic                      status_write,
   input  logic                      status_relock,
   input  logic [31:0]               status_tag,
+  input  logic                      status_update,
+  input  logic                      path_update,
+  input  logic                      pair_rst_n,
 
   output logic [ENTRY_BITS-1:0]     pass_addr,
   input  logic [47:0]               pass_data [8],
@@ -77,6 +80,7 @@ module dsp_power #(
 
   logic                  launch, last_bin;
   logic                  header_write;
+  logic                  store_ready;
 
   assign request_pop = (state == IDLE) && request_valid;
   assign launch      = (state == RUN) && !bin_phase;
@@ -121,7 +125,7 @@ module dsp_power #(
 
         RUN: if (launch && last_bin) state <= DRAIN;
 
-        DRAIN: if (stage_valid == '0) begin
+        DRAIN: if (stage_valid == '0 && (store_ready || !run_complete)) begin
           if (run_launched) map_fresh <= 1'b0;
           if (run_complete) state <= HEADER;
           else              state <= IDLE;
@@ -371,53 +375,160 @@ module dsp_power #(
 
   initial for (int i = 0; i < 32; i++) header_store[i] = '0;
 
-  // ---------------------------------------------------------------- second status
+  // ---------------------------------------------------------------- second history
   // The status inputs come from units across the device and describe the
   // last second to end, which a restart or a relock reset can replace
-  // before that second's header is written. Each completing request
-  // therefore stores a copy, taken from local registers one cycle old, and
-  // every header reads the oldest copy. A header-only request passes
-  // through DRAIN, so its copy is in place before HEADER. A second closed
-  // by a relock takes its own tag and is reported as lost reference.
-  localparam int STATUS_BITS = $bits(irc_pkg::align_status_t) + $bits(irc_pkg::path_status_t);
+  // before that second's map completes. Each second's status is therefore
+  // kept from its end, the alignment's part at its update and the SRAM
+  // path's part at its own, 32 slots later. Updates of the two come in
+  // pairs, in order, and a corr reset drops pairs that it cut.
+  localparam int ALIGN_BITS = $bits(irc_pkg::align_status_t);
+  localparam int PATH_BITS  = $bits(irc_pkg::path_status_t);
 
-  irc_pkg::align_status_t live_align, store_align, status_align;
-  irc_pkg::path_status_t  live_path, status_path;
-  logic                   store_write, store_relock;
-  logic [31:0]            store_tag;
-  logic [1:0]             store_in, store_out;
-  logic [STATUS_BITS-1:0] status_store [4];
+  irc_pkg::align_status_t live_align;
+  irc_pkg::path_status_t  live_path;
+  logic                   live_update, live_path_update;
+  logic [ALIGN_BITS-1:0]  history_align [16];
+  logic [PATH_BITS+7:0]   history_path  [16];
+  logic [7:0]             pair_tag      [4];
+  logic [2:0]             pair_in, pair_out;
+  logic                   pair_reset;
+  logic [15:0]            align_valid, path_valid;
 
   always_ff @(posedge corr_clk) begin
-    live_align   <= align_status;
-    live_path    <= path_status;
-    store_relock <= status_relock;
-    store_tag    <= status_tag;
+    live_align       <= align_status;
+    live_path        <= path_status;
+    live_update      <= status_update;
+    live_path_update <= path_update;
+  end
+
+  (* keep *)
+  always_ff @(posedge corr_clk or negedge pair_rst_n)
+    if (!pair_rst_n) pair_reset <= 1'b1;
+    else             pair_reset <= 1'b0;
+
+  // entries written before a corr reset are never looked up again
+  always_ff @(posedge corr_clk or posedge pair_reset) begin
+    if (pair_reset) begin
+      pair_in     <= '0;
+      pair_out    <= '0;
+      align_valid <= '0;
+      path_valid  <= '0;
+    end else begin
+      if (live_update) begin
+        pair_in                              <= pair_in + 3'd1;
+        align_valid[live_align.second[3:0]]  <= 1'b1;
+      end
+      if (live_path_update && pair_in != pair_out) begin
+        pair_out                                  <= pair_out + 3'd1;
+        path_valid[pair_tag[pair_out[1:0]][3:0]]  <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge corr_clk) begin
+    if (live_update) begin
+      history_align[live_align.second[3:0]] <= live_align;
+      pair_tag[pair_in[1:0]]                <= live_align.second[7:0];
+    end
+    if (live_path_update && pair_in != pair_out)
+      history_path[pair_tag[pair_out[1:0]][3:0]] <= {pair_tag[pair_out[1:0]], live_path};
+  end
+
+  // synthesis translate_off
+  always_ff @(posedge corr_clk)
+    if (live_update && pair_in - pair_out == 3'd4)
+      $error("dsp_power: more than four status updates wait for their path update");
+    else if (live_path_update && pair_in == pair_out)
+      $error("dsp_power: a path update with no status update waiting");
+  // synthesis translate_on
+
+  // ---------------------------------------------------------------- second status
+  // Each completing request stores a copy for its header. The copy is its
+  // own second's entry of the history, found by tag, or where that is
+  // missing the live status, as for a second before the first acquisition.
+  // A second closed by a relock takes its own tag and is reported as lost
+  // reference. The copy is in place three cycles after the request, and a
+  // header-only request waits in DRAIN for it.
+  localparam int STATUS_BITS = ALIGN_BITS + PATH_BITS;
+
+  irc_pkg::align_status_t found_align, status_align;
+  irc_pkg::path_status_t  found_path, status_path;
+  logic                   store_look, store_write, store_relock, look_relock;
+  logic [31:0]            store_tag, look_tag;
+  logic [1:0]             store_in, store_out;
+  logic [STATUS_BITS-1:0] status_store [4];
+  logic [3:0]             align_found, path_found;
+
+  irc_pkg::align_status_t history_out;
+  logic [PATH_BITS+7:0]   path_out;
+  logic                   align_hit, path_hit;
+
+  assign history_out = history_align[store_tag[3:0]];
+  assign path_out    = history_path[store_tag[3:0]];
+
+  always_ff @(posedge corr_clk) begin
+    store_relock     <= status_relock;
+    store_tag        <= status_tag;
+    look_relock      <= store_relock;
+    look_tag         <= store_tag;
+    found_align      <= history_out;
+    found_path       <= path_out[PATH_BITS-1:0];
+  end
+
+  // The tag compares are made on the history's outputs and kept as four
+  // copies of each select, one per quarter of the copy's bits.
+  assign align_hit   = !store_relock && align_valid[store_tag[3:0]] && history_out.second[7:0] == store_tag[7:0];
+  assign path_hit    = align_hit && path_valid[store_tag[3:0]] && path_out[PATH_BITS+7:PATH_BITS] == store_tag[7:0];
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_found
+    (* keep *)
+    always_ff @(posedge corr_clk) begin
+      align_found[copy] <= align_hit;
+      path_found[copy]  <= path_hit;
+    end
+  end
+
+  logic [ALIGN_BITS-1:0]  chosen_align;
+  logic [PATH_BITS-1:0]   chosen_path;
+  irc_pkg::align_status_t copy_align;
+  irc_pkg::path_status_t  copy_path;
+
+  always_comb begin
+    for (int b = 0; b < ALIGN_BITS; b++)
+      chosen_align[b] = align_found[b % 4] ? found_align[b] : live_align[b];
+    for (int b = 0; b < PATH_BITS; b++)
+      chosen_path[b] = path_found[b % 4] ? found_path[b] : live_path[b];
   end
 
   always_comb begin
-    store_align = live_align;
-    if (store_relock) begin
-      store_align.second                         = store_tag;
-      store_align.pps_state                      = irc_pkg::PPS_REFERENCE;
-      store_align.flags[irc_pkg::FLAG_REFERENCE] = 1'b1;
+    copy_align = chosen_align;
+    copy_path  = chosen_path;
+    if (look_relock) begin
+      copy_align.second                         = look_tag;
+      copy_align.pps_state                      = irc_pkg::PPS_REFERENCE;
+      copy_align.flags[irc_pkg::FLAG_REFERENCE] = 1'b1;
     end
   end
 
   always_ff @(posedge corr_clk or posedge reset_corr) begin
     if (reset_corr) begin
+      store_look  <= 1'b0;
       store_write <= 1'b0;
+      store_ready <= 1'b0;
       store_in    <= '0;
       store_out   <= '0;
     end else begin
-      store_write <= status_write;
+      store_look  <= status_write;
+      store_write <= store_look;
+      store_ready <= store_in != store_out;
       if (store_write)                      store_in  <= store_in + 2'd1;
       if (state == SWAP && !header_write)   store_out <= store_out + 2'd1;
     end
   end
 
   always_ff @(posedge corr_clk) begin
-    if (store_write) status_store[store_in] <= {store_align, live_path};
+    if (store_write) status_store[store_in] <= {copy_align, copy_path};
     {status_align, status_path} <= status_store[store_out];
   end
 

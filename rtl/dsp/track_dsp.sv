@@ -18,6 +18,8 @@ module track_dsp #(
   input  irc_pkg::lagsum_t       lagsum,
   input  irc_pkg::align_status_t align_status,
   input  irc_pkg::path_status_t  path_status,
+  input  logic                   status_update,
+  input  logic                   path_update,
   input  logic                   relock,
   input  logic [1:0]             direct_second,
 
@@ -342,10 +344,14 @@ module track_dsp #(
   // carries the next tag. Tag 0 is a second before the first acquisition.
   logic [31:0] next_tag, open_tag;
   logic        next_tagged, open_tagged;
+  logic        tag_step_one, tag_step_two;
 
+  // the steps compare the next tag with the last open one, a cycle ahead
   always_ff @(posedge corr_clk) begin
-    next_tag    <= align_status.second + 32'd1;
-    next_tagged <= align_status.second != '0;
+    next_tag     <= align_status.second + 32'd1;
+    next_tagged  <= align_status.second != '0;
+    tag_step_one <= align_status.second == open_tag;
+    tag_step_two <= align_status.second == open_tag + 32'd1;
     if (load && open_second) begin
       open_tag    <= next_tag;
       open_tagged <= next_tagged;
@@ -383,9 +389,13 @@ module track_dsp #(
   logic [$clog2(QUEUE_DEPTH)-1:0] head_slot, tail_slot;
   logic [1:0]                  bank_busy, pass_busy;
   logic                        relock_handled, relock_close, relock_first;
+  logic                        late_close, late_relock, late_first;
+  logic                        header_push;
+  logic [31:0]                 status_tag;
 
-  assign push_load = load && ((open_interval && (interval_open || (open_second && second_open))) || close_last);
-  assign push      = push_load || relock_close;
+  assign push_load   = load && ((open_interval && (interval_open || (open_second && second_open))) || close_last);
+  assign header_push = relock_close || late_close;
+  assign push        = push_load || header_push;
 
   assign push_pass     = close_last || interval_open;
   assign push_complete = close_last ? head.last_interval : open_second;
@@ -409,13 +419,13 @@ module track_dsp #(
 
   always_ff @(posedge corr_clk) begin
     if (push) begin
-      queue_pass[tail_slot]     <= !relock_close && push_pass;
-      queue_skip[tail_slot]     <= open_interval && conflict;
+      queue_pass[tail_slot]     <= !header_push && push_pass;
+      queue_skip[tail_slot]     <= !header_push && open_interval && conflict;
       queue_bank[tail_slot]     <= bank;
-      queue_first[tail_slot]    <= relock_close ? relock_first : push_pass && interval_first;
-      queue_complete[tail_slot] <= relock_close || push_complete;
-      queue_partial[tail_slot]  <= relock_close || push_partial;
-      queue_ptr[tail_slot]      <= second_ptr;
+      queue_first[tail_slot]    <= relock_close ? relock_first : late_close ? late_first : push_pass && interval_first;
+      queue_complete[tail_slot] <= header_push || push_complete;
+      queue_partial[tail_slot]  <= header_push || push_partial;
+      queue_ptr[tail_slot]      <= late_relock ? second_ptr - 2'd1 : second_ptr;
     end
   end
 
@@ -459,6 +469,58 @@ module track_dsp #(
   always_ff @(posedge corr_clk) begin
     relock_first <= interval_open && interval_first;
   end
+
+  // ---------------------------------------------------------------- late closes
+  // Two seconds get their map only when the next second opens, a cycle
+  // after that open, when no lag sum can push. A second cut by a restart
+  // before it held a whole block has no lag sum, so a tag that skips one
+  // closes it as a header-only map with the record of the second that
+  // follows, whose first interval the restart evaluated. A second still
+  // open at a relock reset is kept pending, and if the relock's second
+  // takes the next tag, because the held count included the PPS edge that
+  // ended it, it is closed as a relock would have closed it.
+  logic relock_pending, pending_first;
+
+  // A tag is compared with the last one only while both come from one run
+  // of the corr count, which a corr reset ends.
+  logic second_tracked;
+
+  always_ff @(posedge corr_clk or posedge reset_front) begin
+    if (reset_front)               second_tracked <= 1'b0;
+    else if (load && open_second)  second_tracked <= 1'b1;
+  end
+
+  always_ff @(posedge corr_clk or posedge reset_hold) begin
+    if (reset_hold) begin
+      relock_pending <= 1'b0;
+      late_close     <= 1'b0;
+      late_relock    <= 1'b0;
+    end else begin
+      late_close  <= 1'b0;
+      late_relock <= 1'b0;
+      if (relock && !relock_handled && !load && second_open && open_tagged && direct_second == open_tag[1:0])
+        relock_pending <= 1'b1;
+      if (load && open_second) begin
+        relock_pending <= 1'b0;
+        if (open_tagged && next_tagged) begin
+          if (relock_pending && tag_step_one) begin
+            late_close  <= 1'b1;
+            late_relock <= 1'b1;
+          end else if (!relock_pending && second_tracked && tag_step_two) begin
+            late_close  <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge corr_clk) begin
+    if (relock && !relock_handled && !load) pending_first <= interval_open && interval_first;
+    late_first <= !relock_pending || pending_first;
+  end
+
+  // the tag of a late close is the one before the second just opened
+  assign status_tag = late_close ? open_tag - 32'd1 : open_tag;
 
   // The power unit takes the record a cycle after the pop, when the head
   // has moved on, so the popped entry's record pointer is kept.
@@ -559,9 +621,12 @@ module track_dsp #(
     .record_pre_shift     (head_record.pre_shift),
     .record_post_shift    (head_record.post_shift),
     .pass_busy            (pass_busy),
-    .status_write         (relock_close || (push_load && push_complete)),
-    .status_relock        (relock_close),
-    .status_tag           (open_tag),
+    .status_write         (header_push || (push_load && push_complete)),
+    .status_relock        (relock_close || late_relock),
+    .status_tag           (status_tag),
+    .status_update        (status_update),
+    .path_update          (path_update),
+    .pair_rst_n           (corr_rst_n),
     .pass_addr            (pass_addr),
     .pass_data            (pass_data),
     .align_status         (align_status),

@@ -7,6 +7,8 @@ module clock_monitor #(
   parameter int LOCK_CYCLES   = 256,
   parameter int ARM_CYCLES    = 4,
   parameter int RESET_CYCLES  = 16,
+  parameter int TAIL_CYCLES   = 3,
+  parameter int SETTLE_CYCLES = 255,
   parameter int FOLLOW_CYCLES = 32
 ) (
   input  logic mon_clk,
@@ -20,6 +22,11 @@ module clock_monitor #(
   input  logic sram_clk,
   input  logic pll_a_lock,
   input  logic pll_b_lock,
+
+  // ---------------------------------------------------------------- PPS as the held count takes it
+  input  logic pps_taken,
+  input  logic pps_settled,
+  input  logic pps_low,
 
   // ---------------------------------------------------------------- domain resets
   output logic fe_up_rst_n,
@@ -47,7 +54,9 @@ module clock_monitor #(
   // ---------------------------------------------------------------- relock, mon domain
   output logic following,
   output logic counting,
-  output logic relock
+  output logic relock_counting,
+  output logic relock,
+  output logic release_low
 );
 
   // ---------------------------------------------------------------- presence
@@ -161,18 +170,29 @@ module clock_monitor #(
   // refreshed from the held copy when the level falls. The level is a
   // flip-flop behind the state decode, because corr and ctrl synchronize
   // it and the decode can glitch where RESET steps to RELOAD.
-  typedef enum logic [2:0] {RUN, LOST, ARM, RESET, RELOAD} relock_t;
+  //
+  // The held count stays open through ARM and RESET. An edge taken there
+  // restarts RESET, so the count holds still for RESET_CYCLES before corr
+  // can read it. The release is decided on a settled PPS level and
+  // recorded in release_low. After a low one, corr starts its PPS filter
+  // low, so an edge that rises during TAIL or just before it, too late for
+  // the count, is taken by corr as its acquisition.
+  typedef enum logic [2:0] {RUN, LOST, ARM, RESET, TAIL, RELOAD} relock_t;
 
-  localparam int STEP_BITS = $clog2(FOLLOW_CYCLES + 1);
+  localparam int STEP_BITS   = $clog2(FOLLOW_CYCLES + 1);
+  localparam int SETTLE_BITS = $clog2(SETTLE_CYCLES + 1);
 
-  relock_t              relock_state;
-  logic [STEP_BITS-1:0] step_count;
-  logic                 relock_reset;
+  relock_t                relock_state;
+  logic [STEP_BITS-1:0]   step_count;
+  logic [SETTLE_BITS-1:0] settle_count;
+  logic                   relock_reset;
 
   initial begin
     relock_state = RUN;
     step_count   = '0;
+    settle_count = '0;
     relock       = 1'b0;
+    release_low  = 1'b0;
   end
 
   always_ff @(posedge mon_clk) begin
@@ -186,16 +206,32 @@ module clock_monitor #(
           if (pll_a_locked && pll_b_locked) begin
             relock_state <= ARM;
             step_count   <= '0;
+            release_low  <= 1'b0;
           end
 
         ARM:
           if (step_count == STEP_BITS'(ARM_CYCLES - 1)) begin
             relock_state <= RESET;
             step_count   <= '0;
+            settle_count <= '0;
           end
 
         RESET:
-          if (step_count == STEP_BITS'(RESET_CYCLES - 1)) begin
+          if (pps_taken) begin
+            step_count <= '0;
+          end else if (step_count == STEP_BITS'(RESET_CYCLES - 1)) begin
+            step_count <= step_count;
+            if (pps_settled || settle_count == SETTLE_BITS'(SETTLE_CYCLES)) begin
+              relock_state <= TAIL;
+              step_count   <= '0;
+              release_low  <= pps_low;
+            end else begin
+              settle_count <= settle_count + 1'b1;
+            end
+          end
+
+        TAIL:
+          if (step_count == STEP_BITS'(TAIL_CYCLES - 1)) begin
             relock_state <= RELOAD;
             step_count   <= '0;
           end
@@ -210,12 +246,13 @@ module clock_monitor #(
         default: ;
       endcase
 
-    relock <= relock_state == ARM || relock_state == RESET || relock_state == RELOAD;
+    relock <= relock_state == ARM || relock_state == RESET || relock_state == TAIL || relock_state == RELOAD;
   end
 
-  assign following    = relock_state == RUN;
-  assign counting     = relock_state == LOST;
-  assign relock_reset = relock_state == RESET;
+  assign following       = relock_state == RUN;
+  assign counting        = relock_state == LOST;
+  assign relock_counting = relock_state == ARM || relock_state == RESET;
+  assign relock_reset    = relock_state == RESET || relock_state == TAIL;
 
   // ---------------------------------------------------------------- requests and status
   always_ff @(posedge mon_clk) begin

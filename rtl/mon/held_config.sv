@@ -7,14 +7,20 @@ module held_config
 #(
   parameter int RECENT_CYCLES = 96,
   parameter int OPEN_CYCLES   = 64,
-  parameter int LOAD_DELAY    = 7
+  parameter int LOAD_DELAY    = 7,
+  parameter int PPS_CYCLES    = 7
 ) (
   // ---------------------------------------------------------------- monitor domain
   input  logic        mon_clk,
   input  logic        pps,
   input  logic        following,
   input  logic        counting,
+  input  logic        relock_counting,
   input  logic        relock,
+  input  logic        release_low,
+  output logic        pps_taken,
+  output logic        pps_settled,
+  output logic        pps_low,
 
   // ---------------------------------------------------------------- ctrl domain
   input  logic        ctrl_clk,
@@ -31,7 +37,8 @@ module held_config
   output frame_cfg_t  frame_cfg,
   output logic        relock_corr,
   output logic        second_load,
-  output logic [31:0] second_base
+  output logic [31:0] second_base,
+  output logic        pps_start_low
 );
 
   // The raw frame word is {COH_BLOCKS, SEC_INTERVALS, post-shift, pre-shift}.
@@ -186,30 +193,42 @@ module held_config
   );
 
   // ---------------------------------------------------------------- PPS on mon_clk
-  // A rising edge counts when the level has been high for four cycles
-  // after a low, which ignores glitches shorter than about 50 ns.
-  logic [1:0] pps_sync;
-  logic [1:0] high_count;
-  logic       pps_armed;
-  logic       pps_rise;
+  // A rising edge is taken after PPS_CYCLES low samples and then
+  // PPS_CYCLES high ones, at least 77 ns each at the oscillator's fast end,
+  // which is longer than the corr domain's deglitch. Every edge taken here
+  // is then one that corr takes too, and a ringing edge counts once. An
+  // edge that only corr takes reaches the copy as a boundary that no edge
+  // accounts for, and is counted as such.
+  localparam int RUN_BITS = $clog2(PPS_CYCLES + 1);
+
+  logic [1:0]          pps_sync;
+  logic [RUN_BITS-1:0] low_run, high_run;
+  logic                pps_armed;
+  logic                pps_rise;
 
   initial begin
-    pps_sync   = '1;
-    high_count = '0;
-    pps_armed  = 1'b0;
+    pps_sync  = '1;
+    low_run   = '0;
+    high_run  = '0;
+    pps_armed = 1'b0;
   end
 
-  assign pps_rise = pps_armed && pps_sync[1] && high_count == 2'd3;
+  assign pps_rise    = pps_armed && high_run == RUN_BITS'(PPS_CYCLES - 1) && pps_sync[1];
+  assign pps_taken   = pps_rise;
+  assign pps_low     = low_run == RUN_BITS'(PPS_CYCLES);
+  assign pps_settled = pps_low || high_run == RUN_BITS'(PPS_CYCLES);
 
   always_ff @(posedge mon_clk) begin
     pps_sync <= {pps_sync[0], pps};
 
-    if (!pps_sync[1]) begin
-      high_count <= '0;
-      pps_armed  <= 1'b1;
+    if (pps_sync[1]) begin
+      low_run <= '0;
+      if (high_run != RUN_BITS'(PPS_CYCLES)) high_run <= high_run + 1'b1;
+      if (pps_rise)                          pps_armed <= 1'b0;
     end else begin
-      if (high_count != 2'd3) high_count <= high_count + 1'b1;
-      if (pps_rise)           pps_armed  <= 1'b0;
+      high_run <= '0;
+      if (low_run != RUN_BITS'(PPS_CYCLES)) low_run <= low_run + 1'b1;
+      if (low_run == RUN_BITS'(PPS_CYCLES - 1)) pps_armed <= 1'b1;
     end
   end
 
@@ -250,6 +269,11 @@ module held_config
     edge_owed       = 1'b0;
   end
 
+  // The count stays open through the relock's arm and reset steps, until
+  // the monitor decides the release.
+  logic count_open;
+
+  assign count_open    = counting || relock_counting;
   assign edge_unseen   = recent != '0 && second_copy == count_at_edge;
   assign copy_step     = second_copy - copy_last;
   assign boundaries    = entering ? 2'd0 : step_boundaries;
@@ -269,7 +293,7 @@ module held_config
     end
 
     // edge whose boundary has not yet reached the copy
-    if (!counting)               edge_owed <= 1'b0;
+    if (!count_open)             edge_owed <= 1'b0;
     else if (was_following)      edge_owed <= edge_unseen || pps_rise;
     else if (pps_rise)           edge_owed <= 1'b1;
     else if (boundaries != 2'd0) edge_owed <= 1'b0;
@@ -278,7 +302,7 @@ module held_config
       held_second <= second_copy;
     else if (was_following && counting)
       held_second <= second_copy + 32'(edge_unseen) + 32'(pps_rise);
-    else if (counting)
+    else if (count_open)
       held_second <= held_second + 32'(seconds_added);
   end
 
@@ -288,17 +312,23 @@ module held_config
   localparam int DELAY_BITS = $clog2(LOAD_DELAY + 1);
 
   logic [1:0]            relock_sync;
+  logic [1:0]            low_sync;
   logic [DELAY_BITS-1:0] load_count;
   logic                  loaded;
 
-  initial relock_sync = '0;
+  initial begin
+    relock_sync = '0;
+    low_sync    = '0;
+  end
 
   always_ff @(posedge corr_clk) begin
     relock_sync <= {relock_sync[0], relock};
+    low_sync    <= {low_sync[0], release_low};
     second_base <= held_second;
   end
 
-  assign relock_corr = relock_sync[1];
+  assign relock_corr   = relock_sync[1];
+  assign pps_start_low = relock_sync[1] && low_sync[1];
 
   always_ff @(posedge corr_clk or posedge corr_reset)
     if (corr_reset) begin

@@ -31,6 +31,7 @@ module sram_core
   output sample_t [3:0]      track_line,
   output steer_t             track_steer [4],
   output path_status_t [3:0] path_status,
+  output logic               path_update,
 
   // pad registers, sram_clk
   output logic               pad_rst,
@@ -639,7 +640,8 @@ module sram_core
     .line_invalid (line_invalid),
     .refl_invalid (refl_invalid),
     .drop         (response_drop),
-    .path_status  (path_status)
+    .path_status  (path_status),
+    .path_update  (path_update)
   );
 
   // ==========================================================================

@@ -28,6 +28,7 @@ module sram_delay
   output sample_t [3:0]      track_line,
   output steer_t             track_steer [4],
   output path_status_t [3:0] path_status,
+  output logic               path_update,
 
   output logic               sram_clk_pin,
   output logic [19:0]        sram_a,
@@ -65,6 +66,7 @@ module sram_delay
     .track_line      (track_line),
     .track_steer     (track_steer),
     .path_status     (path_status),
+    .path_update     (path_update),
     .pad_rst         (pad_rst),
     .cmd_addr        (cmd_addr),
     .cmd_ce_n        (cmd_ce_n),

@@ -15,7 +15,8 @@ module sram_status
   input  logic [3:0]         refl_invalid,
   input  logic [3:0]         drop,
 
-  output path_status_t [3:0] path_status
+  output path_status_t [3:0] path_status,
+  output logic               path_update
 );
 
   // A second holds at most 40,000,000 slots, and a track counts at most
@@ -66,12 +67,14 @@ module sram_status
 
   always_ff @(posedge clk or posedge rst_control)
     if (rst_control) begin
-      second_now <= 1'b0;
-      armed      <= 1'b0;
-      reported   <= 1'b0;
+      second_now  <= 1'b0;
+      armed       <= 1'b0;
+      reported    <= 1'b0;
+      path_update <= 1'b0;
     end else begin
-      second_now <= second_start;
-      armed      <= 1'b1;
+      second_now  <= second_start;
+      armed       <= 1'b1;
+      path_update <= second_now;
       if (second_now)
         reported <= 1'b1;
     end

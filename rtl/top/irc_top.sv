@@ -163,7 +163,12 @@ module irc_top
   logic ctrl_held;
   logic following;
   logic counting;
+  logic relock_counting;
   logic relock;
+  logic release_low;
+  logic pps_taken;
+  logic pps_settled;
+  logic pps_low;
 
   clock_monitor monitor (
     .mon_clk,
@@ -175,6 +180,9 @@ module irc_top
     .sram_clk     (sram_pll_clk),
     .pll_a_lock,
     .pll_b_lock,
+    .pps_taken,
+    .pps_settled,
+    .pps_low,
     .fe_up_rst_n,
     .fe_dn_rst_n,
     .corr_rst_n,
@@ -194,7 +202,9 @@ module irc_top
     .ctrl_held,
     .following,
     .counting,
-    .relock
+    .relock_counting,
+    .relock,
+    .release_low
   );
 
   // ==========================================================================
@@ -204,6 +214,9 @@ module irc_top
   frame_cfg_t          frame_cfg;
   logic                second_load;
   logic [31:0]         second_base;
+  logic                pps_start_low;
+  logic                status_update;
+  logic                path_update;
   logic                frame_write;
   logic [73:0]         frame_raw;
   logic                reload;
@@ -387,6 +400,7 @@ module irc_top
     .dn_lost,
     .second_load,
     .second_base,
+    .pps_start_low,
     .direct_strobe,
     .direct_slot,
     .direct,
@@ -394,6 +408,7 @@ module irc_top
     .timeline,
     .reflected,
     .align_status,
+    .status_update,
     .second,
     .pps_state,
     .stream_locked
@@ -417,6 +432,7 @@ module irc_top
     .track_line,
     .track_steer,
     .path_status,
+    .path_update,
     .sram_clk_pin  (sram_clk),
     .sram_a,
     .sram_dq,
@@ -516,6 +532,8 @@ module irc_top
       .lagsum         (lagsum[t]),
       .align_status   (align_status[t]),
       .path_status    (path_status[t]),
+      .status_update,
+      .path_update,
       .relock         (in_relock),
       .direct_second  (in_second),
       .map_rd         (map_rd_q),
@@ -620,7 +638,12 @@ module irc_top
     .pps,
     .following,
     .counting,
+    .relock_counting,
     .relock,
+    .release_low,
+    .pps_taken,
+    .pps_settled,
+    .pps_low,
     .ctrl_clk,
     .ctrl_rst_n    (ctrl_reset_copy[TRACKS+2]),
     .frame_write,
@@ -633,7 +656,8 @@ module irc_top
     .frame_cfg,
     .relock_corr,
     .second_load,
-    .second_base
+    .second_base,
+    .pps_start_low
   );
 
 endmodule

@@ -21,6 +21,7 @@ module beam_align_ooc
   input  logic                dn_lost,
   input  logic                second_load,
   input  logic [31:0]         second_base,
+  input  logic                pps_start_low,
 
   output logic                direct_strobe,
   output logic [31:0]         direct_slot,
@@ -29,6 +30,7 @@ module beam_align_ooc
   output timeline_t           timeline,
   output sample_t [3:0]       reflected,
   output align_status_t [3:0] align_status,
+  output logic                status_update,
   output logic [31:0]         second,
   output logic [2:0]          pps_state,
   output logic [7:0]          stream_locked
@@ -40,6 +42,7 @@ module beam_align_ooc
   logic        ref_lost_q, up_lost_q, dn_lost_q;
   logic        second_load_q;
   logic [31:0] second_base_q;
+  logic        pps_start_low_q;
 
   always_ff @(posedge fe_up_clk) up_q <= fe_up_d;
   always_ff @(posedge fe_dn_clk) dn_q <= fe_dn_d;
@@ -51,6 +54,7 @@ module beam_align_ooc
     dn_lost_q   <= dn_lost;
     second_load_q <= second_load;
     second_base_q <= second_base;
+    pps_start_low_q <= pps_start_low;
   end
 
   // ---------------------------------------------------------------- unit
@@ -61,6 +65,7 @@ module beam_align_ooc
   logic [3:0]          direct_realign_d;
   timeline_t           timeline_d;
   align_status_t [3:0] align_status_d;
+  logic                status_update_d;
   logic [2:0]          pps_state_d;
   logic [7:0]          stream_locked_d;
 
@@ -82,6 +87,7 @@ module beam_align_ooc
     .dn_lost        (dn_lost_q),
     .second_load    (second_load_q),
     .second_base    (second_base_q),
+    .pps_start_low  (pps_start_low_q),
     .direct_strobe  (direct_strobe_d),
     .direct_slot    (direct_slot_d),
     .direct         (direct_d),
@@ -89,6 +95,7 @@ module beam_align_ooc
     .timeline       (timeline_d),
     .reflected      (reflected_d),
     .align_status   (align_status_d),
+    .status_update  (status_update_d),
     .second         (second_d),
     .pps_state      (pps_state_d),
     .stream_locked  (stream_locked_d)
@@ -103,6 +110,7 @@ module beam_align_ooc
     timeline       <= timeline_d;
     reflected      <= reflected_d;
     align_status   <= align_status_d;
+    status_update  <= status_update_d;
     second         <= second_d;
     pps_state      <= pps_state_d;
     stream_locked  <= stream_locked_d;

@@ -14,6 +14,8 @@ module track_dsp_ooc #(
   input  irc_pkg::lagsum_t       lagsum,
   input  irc_pkg::align_status_t align_status,
   input  irc_pkg::path_status_t  path_status,
+  input  logic                   status_update,
+  input  logic                   path_update,
   input  logic                   relock,
   input  logic [1:0]             direct_second,
   input  logic                   map_rd,
@@ -25,6 +27,7 @@ module track_dsp_ooc #(
   irc_pkg::lagsum_t       lagsum_q;
   irc_pkg::align_status_t align_status_q;
   irc_pkg::path_status_t  path_status_q;
+  logic                   status_update_q, path_update_q;
   logic                   relock_q;
   logic [1:0]             direct_second_q;
   logic                   map_rd_q;
@@ -36,6 +39,8 @@ module track_dsp_ooc #(
     lagsum_q       <= lagsum;
     align_status_q <= align_status;
     path_status_q  <= path_status;
+    status_update_q <= status_update;
+    path_update_q  <= path_update;
     relock_q       <= relock;
     direct_second_q <= direct_second;
   end
@@ -59,6 +64,8 @@ module track_dsp_ooc #(
     .lagsum       (lagsum_q),
     .align_status (align_status_q),
     .path_status  (path_status_q),
+    .status_update (status_update_q),
+    .path_update  (path_update_q),
     .relock       (relock_q),
     .direct_second (direct_second_q),
     .map_rd       (map_rd_q),

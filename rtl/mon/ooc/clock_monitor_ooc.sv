@@ -12,6 +12,7 @@ module clock_monitor_ooc (
   input  logic        sram_clk,
   input  logic        pll_a_lock,
   input  logic        pll_b_lock,
+  input  logic [2:0]  pps_levels,
   output logic        fe_up_rst_n,
   output logic        fe_dn_rst_n,
   output logic        corr_rst_n,
@@ -19,13 +20,16 @@ module clock_monitor_ooc (
   output logic        sram_rst_n,
   output logic        qspi_rst_n,
   output logic [2:0]  lost,
-  output logic [10:0] levels
+  output logic [12:0] levels
 );
 
   logic [4:0]  rst_d;
   logic        qspi_rst_n_d;
   logic [2:0]  lost_d;
-  logic [10:0] levels_d;
+  logic [12:0] levels_d;
+  logic [2:0]  pps_levels_q;
+
+  always_ff @(posedge mon_clk) pps_levels_q <= pps_levels;
 
   clock_monitor unit (
     .mon_clk,
@@ -37,6 +41,9 @@ module clock_monitor_ooc (
     .sram_clk,
     .pll_a_lock,
     .pll_b_lock,
+    .pps_taken    (pps_levels_q[0]),
+    .pps_settled  (pps_levels_q[1]),
+    .pps_low      (pps_levels_q[2]),
     .fe_up_rst_n  (rst_d[0]),
     .fe_dn_rst_n  (rst_d[1]),
     .corr_rst_n   (rst_d[2]),
@@ -56,7 +63,9 @@ module clock_monitor_ooc (
     .following    (levels_d[7]),
     .counting     (levels_d[8]),
     .relock       (levels_d[9]),
-    .unlocked     (levels_d[10])
+    .unlocked     (levels_d[10]),
+    .relock_counting (levels_d[11]),
+    .release_low  (levels_d[12])
   );
 
   // ---------------------------------------------------------------- output registers

@@ -7,7 +7,7 @@ module held_config_ooc
 (
   input  logic        mon_clk,
   input  logic        pps,
-  input  logic [2:0]  relock_levels,
+  input  logic [4:0]  relock_levels,
   input  logic        ctrl_clk,
   input  logic        ctrl_rst_n,
   input  logic        frame_write,
@@ -20,11 +20,13 @@ module held_config_ooc
   output frame_cfg_t  frame_cfg,
   output logic        relock_corr,
   output logic        second_load,
-  output logic [31:0] second_base
+  output logic [31:0] second_base,
+  output logic [2:0]  pps_levels,
+  output logic        pps_start_low
 );
 
   // ---------------------------------------------------------------- input registers
-  logic [2:0]  relock_levels_q;
+  logic [4:0]  relock_levels_q;
   logic        frame_write_q;
   logic [73:0] frame_raw_q;
   logic [31:0] second_q;
@@ -44,6 +46,8 @@ module held_config_ooc
   logic        relock_corr_d;
   logic        second_load_d;
   logic [31:0] second_base_d;
+  logic [2:0]  pps_levels_d;
+  logic        pps_start_low_d;
 
   held_config unit (
     .mon_clk,
@@ -51,6 +55,11 @@ module held_config_ooc
     .following    (relock_levels_q[0]),
     .counting     (relock_levels_q[1]),
     .relock       (relock_levels_q[2]),
+    .relock_counting (relock_levels_q[3]),
+    .release_low  (relock_levels_q[4]),
+    .pps_taken    (pps_levels_d[0]),
+    .pps_settled  (pps_levels_d[1]),
+    .pps_low      (pps_levels_d[2]),
     .ctrl_clk,
     .ctrl_rst_n,
     .frame_write  (frame_write_q),
@@ -63,7 +72,8 @@ module held_config_ooc
     .frame_cfg    (frame_cfg_d),
     .relock_corr  (relock_corr_d),
     .second_load  (second_load_d),
-    .second_base  (second_base_d)
+    .second_base  (second_base_d),
+    .pps_start_low (pps_start_low_d)
   );
 
   // ---------------------------------------------------------------- output registers
@@ -77,6 +87,9 @@ module held_config_ooc
     relock_corr <= relock_corr_d;
     second_load <= second_load_d;
     second_base <= second_base_d;
+    pps_start_low <= pps_start_low_d;
   end
+
+  always_ff @(posedge mon_clk) pps_levels <= pps_levels_d;
 
 endmodule

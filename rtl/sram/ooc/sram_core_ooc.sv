@@ -26,6 +26,7 @@ module sram_core_ooc
   output sample_t [3:0]      track_line,
   output steer_t [3:0]       track_steer,
   output path_status_t [3:0] path_status,
+  output logic               path_update,
 
   output logic               pad_rst,
   output logic [19:0]        cmd_addr,
@@ -60,6 +61,7 @@ module sram_core_ooc
   sample_t [3:0]      core_refl, core_line;
   steer_t             core_steer [4];
   path_status_t [3:0] core_status;
+  logic               core_path_update;
   logic               core_pad_rst;
   logic [19:0]        core_addr;
   logic               core_ce_n, core_we_n, core_drive;
@@ -82,6 +84,7 @@ module sram_core_ooc
     .track_line      (core_line),
     .track_steer     (core_steer),
     .path_status     (core_status),
+    .path_update     (core_path_update),
     .pad_rst         (core_pad_rst),
     .cmd_addr        (core_addr),
     .cmd_ce_n        (core_ce_n),
@@ -97,6 +100,7 @@ module sram_core_ooc
     track_refl     <= core_refl;
     track_line     <= core_line;
     path_status    <= core_status;
+    path_update    <= core_path_update;
     for (int track = 0; track < 4; track++)
       track_steer[track] <= core_steer[track];
   end

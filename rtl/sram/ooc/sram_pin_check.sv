@@ -78,6 +78,7 @@ module sram_pin_check
   sample_t [3:0]      track_refl, track_line;
   steer_t             track_steer [4];
   path_status_t [3:0] path_status;
+  logic               path_update;
 
   sram_delay unit (
     .corr_clk       (corr_clk),
@@ -96,6 +97,7 @@ module sram_pin_check
     .track_line     (track_line),
     .track_steer    (track_steer),
     .path_status    (path_status),
+    .path_update    (path_update),
     .sram_clk_pin   (sram_clk_pin),
     .sram_a         (sram_a),
     .sram_dq        (sram_dq),
@@ -120,6 +122,6 @@ module sram_pin_check
   end
 
   always_ff @(posedge corr_clk)
-    status <= ^{track_timeline, track_refl, track_line, steer_fold, path_status};
+    status <= ^{track_timeline, track_refl, track_line, steer_fold, path_status, path_update};
 
 endmodule

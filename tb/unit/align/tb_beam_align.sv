@@ -49,6 +49,7 @@ module tb_beam_align;
   beam_align #(.IOLOGIC(1'b0)) dut (
     .fe_up_clk, .fe_up_rst_n, .fe_up_d, .fe_dn_clk, .fe_dn_rst_n, .fe_dn_d, .pps,
     .corr_clk, .corr_rst_n, .frame_cfg, .ref_lost (1'b0), .up_lost (1'b0), .dn_lost (1'b0),
+    .pps_start_low (1'b0), .status_update (),
     .direct_strobe, .direct_slot, .direct, .direct_realign, .timeline, .reflected,
     .align_status, .second, .pps_state, .stream_locked);
 

@@ -27,6 +27,7 @@ module tb_dsp_fifo;
   track_dsp #(.TRACK(0), .LAGS(LAGS)) dut (
     .corr_clk, .corr_rst_n, .hold_rst_n, .ctrl_clk, .ctrl_rst_n,
     .frame_cfg, .lagsum, .align_status, .path_status,
+    .status_update (1'b0), .path_update (1'b0),
     .relock, .direct_second,
     .map_rd (1'b0), .map_addr (12'd0), .map_data);
 

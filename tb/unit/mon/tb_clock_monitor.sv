@@ -14,7 +14,8 @@ module tb_clock_monitor;
   logic fe_up_rst_n, fe_dn_rst_n, corr_rst_n, ctrl_rst_n, sram_rst_n, qspi_rst_n;
   logic ref_lost, up_lost, dn_lost;
   logic up_present, dn_present, ref_present, pll_a_locked, pll_b_locked, unlocked, corr_held, ctrl_held;
-  logic following, counting, relock;
+  logic following, counting, relock_counting, relock, release_low;
+  logic pps_taken, pps_settled, pps_low, pps_start_low;
   logic pps = 1'b0;
 
   always #8.065 mon_clk  = !mon_clk;
@@ -42,7 +43,12 @@ module tb_clock_monitor;
     .pps,
     .following,
     .counting,
+    .relock_counting,
     .relock,
+    .release_low,
+    .pps_taken,
+    .pps_settled,
+    .pps_low,
     .ctrl_clk,
     .ctrl_rst_n,
     .frame_write (1'b0),
@@ -55,7 +61,8 @@ module tb_clock_monitor;
     .frame_cfg,
     .relock_corr,
     .second_load,
-    .second_base
+    .second_base,
+    .pps_start_low
   );
 
   logic boundary = 1'b0;
