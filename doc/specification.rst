@@ -2147,7 +2147,7 @@ reset    4 cycles later                            corr and sram are reset, and 
                                                    ctrl domain are not reset. A PPS edge that the
                                                    monitor takes restarts the step. The step
                                                    ends after 16 cycles once the PPS level has
-                                                   held for 7 cycles (at most 255 cycles later),
+                                                   held for 8 cycles (at most 255 cycles later),
                                                    and the held count closes.
 tail     at the end of the reset step              corr and sram stay in reset for 3 more
                                                    cycles, while corr synchronizes whether the
@@ -2171,16 +2171,17 @@ does not start it, since PLL B clocks only the sram domain, which is held
 in reset while PLL B is unlocked (section 14.3).
 
 The monitor samples PPS through two flip-flops and takes a rising edge
-after 7 low samples followed by 7 high samples, at least 77 ns each at
-the oscillator's fast end and so longer than the corr domain's deglitch
-(section 6.3). The monitor therefore takes only edges that corr takes too,
+after 8 low samples followed by 8 high samples. Either level must then
+hold for at least seven periods, 90 ns at the oscillator's fast end, which
+is longer than the corr domain's deglitch (section 6.3) with corr_clk 20%
+slow (80 ns). The monitor therefore takes only edges that corr takes too,
 and a ringing edge once. At the loss it adds one for an edge taken in the
 last 96 cycles whose boundary has not yet reached the held copy, which
 still shows the count taken at that edge. From then until the end of the
 reset step every edge adds one, and so does every boundary of the corr
 count that no edge accounts for, that is a boundary that the flywheel set
 without a PPS edge (section 6.3) or one of an edge that corr took and the
-monitor did not, such as a pulse of 67 to 77 ns. The first boundary to
+monitor did not, such as a pulse of 67 to 90 ns. The first boundary to
 reach the copy after an edge is taken as that edge's own. A step of the
 copy by 1 to 3 counts as that many boundaries, because an edge just after
 the flywheel's expected edge sets its boundary a slot after the

@@ -8,7 +8,7 @@ module held_config
   parameter int RECENT_CYCLES = 96,
   parameter int OPEN_CYCLES   = 64,
   parameter int LOAD_DELAY    = 7,
-  parameter int PPS_CYCLES    = 7
+  parameter int PPS_CYCLES    = 8
 ) (
   // ---------------------------------------------------------------- monitor domain
   input  logic        mon_clk,
@@ -194,11 +194,11 @@ module held_config
 
   // ---------------------------------------------------------------- PPS on mon_clk
   // A rising edge is taken after PPS_CYCLES low samples and then
-  // PPS_CYCLES high ones, at least 77 ns each at the oscillator's fast end,
-  // which is longer than the corr domain's deglitch. Every edge taken here
-  // is then one that corr takes too, and a ringing edge counts once. An
-  // edge that only corr takes reaches the copy as a boundary that no edge
-  // accounts for, and is counted as such.
+  // PPS_CYCLES high ones. Seven periods at the oscillator's fast end
+  // (90 ns) are longer than the corr deglitch with corr_clk 20% slow
+  // (80 ns), so every edge taken here is one that corr takes too, and a
+  // ringing edge counts once. An edge that only corr takes reaches the copy
+  // as a boundary that no edge accounts for, and is counted as such.
   localparam int RUN_BITS = $clog2(PPS_CYCLES + 1);
 
   logic [1:0]          pps_sync;
