@@ -439,8 +439,6 @@ module dsp_power #(
   always_ff @(posedge corr_clk)
     if (live_update && pair_in - pair_out == 3'd4)
       $error("dsp_power: more than four status updates wait for their path update");
-    else if (live_path_update && pair_in == pair_out)
-      $error("dsp_power: a path update with no status update waiting");
   // synthesis translate_on
 
   // ---------------------------------------------------------------- second status

@@ -332,7 +332,6 @@ module tb_sram_delay;
     .track_line     (track_line),
     .track_steer    (track_steer),
     .path_status    (path_status),
-    .path_update    (),
     .sram_a         (sram_a),
     .sram_dq        (sram_dq),
     .sram_ce_n      (sram_ce_n),
