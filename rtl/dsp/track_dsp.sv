@@ -490,34 +490,35 @@ module track_dsp #(
     else if (load && open_second)  second_tracked <= 1'b1;
   end
 
+  // The open and the values it saw are registered, and the close is
+  // decided from those flops in the cycle after the open.
+  logic opened, opened_tagged, opened_after, opened_pending, opened_step_one, opened_step_two;
+
   always_ff @(posedge corr_clk or posedge reset_hold) begin
     if (reset_hold) begin
       relock_pending <= 1'b0;
-      late_close     <= 1'b0;
-      late_relock    <= 1'b0;
+      opened         <= 1'b0;
     end else begin
-      late_close  <= 1'b0;
-      late_relock <= 1'b0;
+      opened <= load && open_second;
       if (relock && !relock_handled && !load && second_open && open_tagged && direct_second == open_tag[1:0])
         relock_pending <= 1'b1;
-      if (load && open_second) begin
+      else if (load && open_second)
         relock_pending <= 1'b0;
-        if (open_tagged && next_tagged) begin
-          if (relock_pending && tag_step_one) begin
-            late_close  <= 1'b1;
-            late_relock <= 1'b1;
-          end else if (!relock_pending && second_tracked && tag_step_two) begin
-            late_close  <= 1'b1;
-          end
-        end
-      end
     end
   end
 
   always_ff @(posedge corr_clk) begin
+    opened_tagged   <= open_tagged && next_tagged;
+    opened_after    <= second_tracked;
+    opened_pending  <= relock_pending;
+    opened_step_one <= tag_step_one;
+    opened_step_two <= tag_step_two;
     if (relock && !relock_handled && !load) pending_first <= interval_open && interval_first;
-    late_first <= !relock_pending || pending_first;
   end
+
+  assign late_relock = opened && opened_tagged && opened_pending && opened_step_one;
+  assign late_close  = late_relock || (opened && opened_tagged && !opened_pending && opened_after && opened_step_two);
+  assign late_first  = !opened_pending || pending_first;
 
   // the tag of a late close is the one before the second just opened
   assign status_tag = late_close ? open_tag - 32'd1 : open_tag;
