@@ -48,7 +48,7 @@ def check_alignment(output, seconds, stream=sys.stdout):
             if not path.exists():
                 continue
             words = read_words(path)
-            if len(words) != MAP_WORDS or int(words[FLAGS_WORD]) & ~DATA_FLAGS:
+            if len(words) not in (MAP_WORDS, HEADER_WORDS) or int(words[FLAGS_WORD]) & ~DATA_FLAGS:
                 continue
             direct = signed_field(int(words[MARKER_WORD]) & 3)
             reflected = signed_field((int(words[MARKER_WORD]) >> 2) & 3)

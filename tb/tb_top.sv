@@ -1084,6 +1084,10 @@ module tb_top;
   string brief_tags;
   int    tags_ahead = 0;
 
+  // +header_reads=1 reads only the 16 header words of every map, as soon as
+  // MAP_SECOND shows its tag, for frames too short to read four maps whole.
+  bit    header_reads;
+
   function automatic int expected_tag(input int second);
     if (map_tags == "") return second + tags_ahead;
     if (second > list_count(map_tags)) begin
@@ -1095,12 +1099,14 @@ module tb_top;
 
   task automatic read_maps(input int second);
     logic [31:0] value;
-    realtime     deadline, read_time;
-    int          attempt, tag;
+    realtime     deadline, read_time, poll_step;
+    int          attempt, tag, length;
 
     tag       = expected_tag(second);
-    read_time = 4.0 * host.frame_time(2 + 6 + 16 + 2 + 8 * MAP_LENGTH) + 20000.0;
+    length    = header_reads ? HEADER_LENGTH : MAP_LENGTH;
+    read_time = 4.0 * host.frame_time(2 + 6 + 16 + 2 + 8 * length) + 20000.0;
     deadline  = pps_edge_time(second + 1) - read_time;
+    poll_step = header_reads ? 1000.0 : 2000.0;
 
     // headers of a short-lived map, read as soon as MAP_SECOND shows it
     if (list_has(brief_tags, tag)) begin
@@ -1131,26 +1137,31 @@ module tb_top;
         tb_error("tb", $sformatf("maps of second tag %0d not complete in time (MAP_SECOND %0d)", tag, value));
         return;
       end
-      #(2000.0);
+      #(poll_step);
     end
     if (value != 32'(tag))
       tb_error("tb", $sformatf("MAP_SECOND is %0d while tag %0d was expected", value, tag));
 
-    // Reread a map read across a swap or refused near a fault.
+    // Reread a map read across a swap or refused near a fault. A header
+    // read has no trailer, so its first word alone is checked.
     for (int track = 0; track < 4; track++) begin
-      logic [7:0] status;
+      logic [7:0]  status;
+      logic [31:0] last_tag;
       for (attempt = 0; attempt < 8; attempt++) begin
-        read_words(MAP_BASE + 24'(track) * 24'h1000, MAP_LENGTH, $sformatf("map %0d", track), status);
-        if (!status[STATUS_REFUSED] && status[STATUS_READY] && host.buffer[0] === host.buffer[TRAILER]) break;
+        read_words(MAP_BASE + 24'(track) * 24'h1000, length, $sformatf("map %0d", track), status);
+        last_tag = header_reads ? 32'(tag) : host.buffer[TRAILER];
+        if (!status[STATUS_REFUSED] && status[STATUS_READY] && host.buffer[0] === last_tag) break;
         tb_info("tb", $sformatf("map %0d status %02h, tags %0d and %0d, read again",
-                                track, status, host.buffer[0], host.buffer[TRAILER]));
+                                track, status, host.buffer[0], last_tag));
         if ($realtime > deadline + read_time / 2.0) break;
-        #(2000.0);
+        #(poll_step);
       end
-      if (host.buffer[0] !== 32'(tag) || host.buffer[TRAILER] !== 32'(tag))
+      if (header_reads && host.buffer[0] !== 32'(tag))
+        tb_error("tb", $sformatf("header %0d tag %0d, expected %0d", track, host.buffer[0], tag));
+      else if (host.buffer[0] !== 32'(tag) || last_tag !== 32'(tag))
         tb_error("tb", $sformatf("map %0d tags %0d and %0d, expected %0d",
-                                 track, host.buffer[0], host.buffer[TRAILER], tag));
-      save_map(track, map_tags == "" ? host.buffer[0] : 32'(second));
+                                 track, host.buffer[0], last_tag, tag));
+      save_map(track, map_tags == "" ? host.buffer[0] : 32'(second), length);
     end
     if ($realtime > pps_edge_time(second + 1))
       tb_error("tb", $sformatf("map reads of second %0d overran the next PPS edge", second));
@@ -1194,15 +1205,17 @@ module tb_top;
     cut_times      = plus_string("cut_frame_at_ns", "");
     map_tags       = plus_string("map_tags", "");
     brief_tags     = plus_string("brief_tags", "");
+    header_reads   = plus_int("header_reads", 0) != 0;
     snap_steps     = plus_string("snap_steps", "");
     read_checks    = plus_string("read_checks", "");
     if (snap_steps != "") snap_log = $fopen({out_dir, "/snapshot_log.txt"}, "w");
 
     // Four maps are read through QSPI in every second, so a second shorter
-    // than that cannot be checked at all.
+    // than that cannot be checked at all. The 100 us margin also covers the
+    // map swap, about 60 us after the PPS edge in the shortest frames.
     begin
       realtime needed;
-      needed = 4.0 * host.frame_time(2 + 6 + 16 + 2 + 8 * MAP_LENGTH) + 100000.0;
+      needed = 4.0 * host.frame_time(2 + 6 + 16 + 2 + 8 * (header_reads ? HEADER_LENGTH : MAP_LENGTH)) + 100000.0;
       if (real'(period_samples) * up.mean_period < needed && plus_real("short_us", 0.0) == 0.0)
         tb_error("tb", $sformatf("a second of %0d samples (%0.1f us) is shorter than the %0.1f us that four map reads need",
                                  period_samples, real'(period_samples) * up.mean_period / 1000.0, needed / 1000.0));

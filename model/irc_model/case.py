@@ -12,7 +12,7 @@ import numpy as np
 from .correlator import Beam
 from .engine import ReferenceModel
 from .faults import (FAULT_PLUSARGS, FaultPlan, fault_plusargs, flags_word, header_care, invalid_before,
-                     parse_faults, served_writes, shifted)
+                     parse_faults, read_after, served_writes, shifted)
 from .hexio import pack_samples, read_words, unpack_samples, write_words
 from .host import (COH_BLOCKS_RANGE, SEC_INTERVALS_RANGE, TRACKS, Frame, format_timed_writes, format_writes,
                    frame_writes, model_writes, parse_timed_writes, parse_writes, timed_model_writes)
@@ -364,9 +364,13 @@ def expected_results(folder, workers=None, markers=None):
     of them in every map.
     """
     case = Case(folder)
+    # A frame too short to read four maps whole is read in its headers alone.
+    care_limit = FULL_CARE.copy()
+    if case.settings.get("testbench", {}).get("header_reads"):
+        care_limit[HEADER_WORDS:] = 0
     if not case.faults:
         _, maps = expected_maps(folder, workers, markers)
-        return case, [("single outcome", {key: (words, FULL_CARE) for key, words in maps.items()}, None)]
+        return case, [("single outcome", {key: (words, care_limit) for key, words in maps.items()}, None)]
 
     check_stimulus(case)
     direct = load_beams(case.folder / "direct.hex")
@@ -385,11 +389,15 @@ def expected_results(folder, workers=None, markers=None):
 
     runs = {}
 
-    def run_for(shift, valid_from):
-        key = (shift, valid_from)
+    def run_for(shift, valid_from, cut=None):
+        key = (shift, valid_from, cut)
         if key not in runs:
-            model = ReferenceModel([invalid_before(shifted(beam, shift), valid_from) for beam in view_direct],
-                                   [shifted(beam, shift) for beam in view_reflected], writes, case.seconds,
+            beams = [invalid_before(shifted(beam, shift), valid_from) for beam in view_direct]
+            if cut is not None:
+                # the window of a steady model, the only kind that a cut second allows
+                beams = [read_after(beam, cut - shift, int(plan.windows[track][0]))
+                         for track, beam in enumerate(beams)]
+            model = ReferenceModel(beams, [shifted(beam, shift) for beam in view_reflected], writes, case.seconds,
                                    None, slot_ns)
             model.coherent(workers)
             runs[key] = model
@@ -412,7 +420,7 @@ def expected_results(folder, workers=None, markers=None):
                 deviation_seconds_reflected=down.count & 0xFF,
             )
             if second_plan.compare in ("map", "brief"):
-                model = run_for(shift, variant.valid_from[second] - shift)
+                model = run_for(shift, variant.valid_from[second] - shift, variant.cut_from[second])
             else:
                 model = run_for(0, 0)
             for track in range(TRACKS):
@@ -431,9 +439,10 @@ def expected_results(folder, workers=None, markers=None):
                         if count is not None:
                             words[word] = count
                             care[word] = 0xFFFFFFFF
-                maps[(track, second + 1)] = (words, care)
+                maps[(track, second + 1)] = (words, care & care_limit)
         if plan.restart is not None:
             maps.update(_restarted(plan, variant, maps, direct, reflected, writes, workers))
+            maps = {key: (words, care & care_limit) for key, (words, care) in maps.items()}
         results.append((variant.label, maps, variant.plans))
     return case, results
 

@@ -34,6 +34,7 @@ LATE_SLIP_SLOTS = (4, 20)       # a slip this far after a PPS edge falls between
 PPS_GUARD_NS = 2000             # least distance from a return to a PPS edge
 EDGE_GUARD_NS = 1.0             # least distance from a fault edge to a clock edge
 STEP_MIN_SLOTS = 200            # a smaller PPS step leaves a marker fresh
+LATE_STEP_MIN = BOUNDARY_OFFSET + 2  # a later step's edge comes after the flywheel's boundary
 WINDOW_SLOTS = 4                # PPS window around the flywheel's expected edge
 RING_SLOTS = 16                 # a second marker this close is edge ringing
 GLITCH_GUARD_NS = 20_000        # least distance from a glitch to a decision
@@ -76,6 +77,15 @@ REFUSE_GUARD_NS = 20_000
 # that gains half of that within one second is refused, so that every
 # boundary of the loss comes from a PPS edge.
 FLYWHEEL_SHARE = 64
+FLYWHEEL_WAIT = 32
+
+# A PLL free-runs from about four missing reference periods after the stop
+# until eight good periods after the return (the testbench's PLL model). A
+# PPS edge within FAST_GUARD slots of the moved expected edge, its decision
+# or the flywheel's boundary has no defined order with them.
+FREE_FROM_NS = 500
+FREE_UNTIL_NS = 1000
+FAST_GUARD = 8
 
 # Testbench plusargs that place a fault. A case with a faults list declares
 # its faults there, so that the model knows every one of them.
@@ -156,6 +166,11 @@ def fault_plusargs(faults, case=None):
         elif fault.kind == "reference_stop":
             lists.setdefault("ref_stop_at_ns", []).append(fault.at_ns)
             lists.setdefault("ref_stop_ns", []).append(fault.length_ns)
+            # The flywheel's second before each short one is replaced by it
+            # within microseconds, so only its headers are read.
+            if case is not None:
+                for number, edge in enumerate(flywheel_edges(case, fault)):
+                    lists.setdefault("brief_tags", []).append(edge + number)
         elif fault.kind == "pps_step":
             lists.setdefault("pps_step_second", []).append(fault.second)
             lists.setdefault("pps_step_ns", []).append(fault.step_ns)
@@ -190,6 +205,38 @@ def fault_plusargs(faults, case=None):
         if tags:
             lists["map_tags"] = [tags]
     return [(name, ",".join(str(value) for value in values)) for name, values in sorted(lists.items())]
+
+
+def flywheel_edges(case, fault, pps_ns=None):
+    """PPS edges of a reference loss that the flywheel's own boundary precedes.
+
+    While the reference is lost the PLL outputs free-run pll_free_ppm fast.
+    A PPS edge that comes more than P/32 slots after the flywheel's expected
+    edge finds the flywheel boundary already set, and then sets a short
+    second of its own (6.3). Edges too close to that limit are refused.
+    """
+    settings = case.settings
+    sample_ns = case.period_ps / 1000.0 * (1.0 + settings["front_ends"]["up"]["ppm"] * 1e-6)
+    if pps_ns is None:
+        def pps_ns(edge):
+            return edge * case.period * sample_ns
+    ppm = float(settings.get("testbench", {}).get("pll_free_ppm", 10000))
+    free_from, free_until = fault.at_ns + FREE_FROM_NS, fault.at_ns + fault.length_ns + FREE_UNTIL_NS
+    wait = case.period // FLYWHEEL_WAIT
+    edges = []
+    for edge in range(1, case.seconds + 2):
+        if pps_ns(edge) >= fault.at_ns + fault.length_ns:
+            break
+        fast = max(0.0, min(pps_ns(edge), free_until) - max(pps_ns(edge - 1), free_from))
+        late = fast * ppm * 1e-6 / sample_ns
+        if wait - FAST_GUARD < late < wait + BOUNDARY_OFFSET + FAST_GUARD:
+            raise ValueError(f"PPS edge {edge} comes {late:.0f} slots after the flywheel's expected edge during "
+                             f"the reference loss, within {FAST_GUARD} slots of the moved edge at P/32 = {wait} "
+                             f"or of the flywheel's boundary {BOUNDARY_OFFSET} slots later, so their order is not "
+                             f"defined")
+        if late >= wait + BOUNDARY_OFFSET + FAST_GUARD:
+            edges.append(edge)
+    return edges
 
 
 # ---------------------------------------------------------------- per-second expectation
@@ -241,6 +288,7 @@ class Variant:
     plans: list
     valid_from: list
     fields: dict
+    cut_from: list = field(default_factory=list)
 
 
 class FaultPlan:
@@ -266,8 +314,14 @@ class FaultPlan:
 
         self.starts = [s * self.period + REFLECTED_OFFSET for s in range(self.seconds + 1)]
         self.step = None
-        self.shift = 0
+        self.shifts = [0] * self.seconds
         self.moved_second = None
+        # seconds whose last slots read after a realignment, by that realignment's index
+        self.cut_reads = {}
+        # PPS edges of a fast reference loss that the flywheel's boundary precedes,
+        # and each model second's (PPS second, part) once they are inserted
+        self.extras = []
+        self.second_map = None
         self.plans = [SecondPlan() for _ in range(self.seconds)]
         # markers judged other than by their deviation, by PPS edge: unwritten,
         # stale, reacquire, late, provisional, forced or unknown
@@ -314,6 +368,8 @@ class FaultPlan:
                 from .resets import plan_reset
                 plan_reset(self, fault)
         self._check_spans()
+        if self.extras:
+            self._insert_extras()
 
     # ------------------------------------------------------------ settings
     def _check_setting(self, writes):
@@ -610,6 +666,10 @@ class FaultPlan:
         # lock returns re-acquires every stream.
         start, end = fault.at_ns, fault.at_ns + fault.length_ns
         lock_ns = float(self.testbench.get("pll_lock_ns", 10000))
+        self.extras = flywheel_edges(self.case, fault, self.pps_ns)
+        if self.extras and self.skips:
+            raise ValueError("faults: a skipped PPS edge in a loss whose clock runs more than P/32 fast is not "
+                             "modelled")
         decided = self._lock_loss(start, end, end + lock_ns + LOCK_SEEN_NS, "reference")
         self.count_restarts.add(decided + 1)
 
@@ -709,13 +769,18 @@ class FaultPlan:
             raise ValueError(f"pps_step of {fault.step_ns} ns is not a whole number of sample periods")
         step = round(step)
         late = step > 0
-        # A late move must cut the reflected timeline of the second after
-        # the flywheel boundary, not that of the second before it.
-        least = REFLECTED_OFFSET + EVENT_GUARD_SLOTS if late else STEP_MIN_SLOTS
+        # A later edge must come after the flywheel's boundary, so that it is
+        # recorded for the second after the step. One before that boundary is
+        # taken for the second that the boundary ends, and the flywheel's next
+        # boundary then comes without a decision of its own.
+        if late and WINDOW_SLOTS < step < LATE_STEP_MIN:
+            raise ValueError(f"pps_step of {step} slots: a later edge within {LATE_STEP_MIN} slots of the flywheel's "
+                             f"expected edge comes before its boundary, and the second that the flywheel then ends "
+                             f"without a decision is not modelled")
+        least = LATE_STEP_MIN if late else STEP_MIN_SLOTS
         if not least <= abs(step) <= self.period // 4:
             raise ValueError(f"pps_step of {step} slots: only an earlier step of {STEP_MIN_SLOTS} slots or a later "
-                             f"one of {REFLECTED_OFFSET + EVENT_GUARD_SLOTS} slots, up to a quarter second, is "
-                             f"modelled")
+                             f"one of {LATE_STEP_MIN} slots, up to a quarter second, is modelled")
         if not 1 <= edge <= self.seconds - (3 if late else 2):
             raise ValueError(f"pps_step at edge {edge} leaves no compared second after the move")
         self.step = (edge, step)
@@ -725,10 +790,12 @@ class FaultPlan:
         # second, so the second after it ends on the flywheel too and the
         # move cuts the one after that.
         moved_second = edge + 1 if late else edge
-        self.shift = step - self.period if late else step
+        shift = step - self.period if late else step
         self.moved_second = moved_second
         for second in range(moved_second + 1, self.seconds + 1):
-            self.starts[second] += self.shift
+            self.starts[second] += shift
+            if second < self.seconds:
+                self.shifts[second] = shift
 
         before = self.plans[edge - 1]
         before.require(FLAG_PPS_MISSING, "PPS_MISSING: the flywheel sets the boundary after the step (14.2)")
@@ -742,6 +809,14 @@ class FaultPlan:
             after.pps_state = PPS_OUTSIDE
             after.rules.append("PPS state 3 in the second after the step (14.2)")
             self.open_counts.add(moved_second)
+            # The move's boundary comes before this second's reflected
+            # timeline ends, so its last slots read direct samples older than
+            # the realignment (5.1).
+            cut = REFLECTED_OFFSET - step
+            if cut > 0:
+                after.require(FLAG_INVALID, f"INVALID: its last {cut} slots read direct samples older than the "
+                                            f"move's realignment (5.1)")
+                self.cut_reads[edge] = (edge + 1) * self.period + step
         else:
             before.pps_state = PPS_OUTSIDE
             before.rules.append("PPS state 3 in the second after the step (14.2)")
@@ -803,14 +878,79 @@ class FaultPlan:
 
     def ending_edge(self, second):
         """PPS edge whose marker ends a second, or None for a second that the
-        flywheel ends between a late stepped edge and the move."""
+        flywheel ends between a late stepped edge and the move, or before the
+        short second of a fast reference loss."""
+        if self.second_map is not None:
+            pps_second, part = self.second_map[second]
+            return None if part == "long" else pps_second + 1
         if self.step and self.step[1] > 0 and second >= self.step[0]:
             return None if second == self.step[0] else second
         return second + 1
 
+    def edge_before(self, second):
+        """PPS edge whose marker last ended a second before this one."""
+        if self.second_map is not None:
+            return self.second_map[second][0]
+        if self.step and self.step[1] > 0 and second > self.step[0]:
+            return second - 1
+        return second
+
     def shift_of(self, second):
-        """Index shift of a map second's streams after a PPS step."""
-        return self.shift if self.step and second > self.moved_second else 0
+        """Index shift of a map second's streams after a PPS step or a fast loss."""
+        return self.shifts[second]
+
+    def _insert_extras(self):
+        # Specification 2.1 and 6.3: every boundary adds a tag. The plans
+        # so far count one second per PPS edge, and each PPS edge that the
+        # flywheel's boundary precedes is split here into the second that
+        # the flywheel ends and the short second that the edge ends.
+        order = []
+        for pps_second in range(self.seconds + 1):
+            if pps_second + 1 in self.extras:
+                order += [(pps_second, "long"), (pps_second, "short")]
+            else:
+                order.append((pps_second, "whole"))
+        order = order[:self.seconds + 1]
+        plans, starts, shifts, open_counts = [], [], [], set()
+        for second, (pps_second, part) in enumerate(order):
+            inserted = sum(1 for edge in self.extras if edge <= pps_second)
+            if part == "short":
+                starts.append(self.starts[pps_second + 1] - 1)
+            else:
+                starts.append(self.starts[pps_second])
+            if second == self.seconds:
+                break
+            shifts.append(-inserted * self.period if part == "whole" else 0)
+            source = self.plans[pps_second]
+            plan = SecondPlan(source.compare, source.flags, source.free, source.pps_state, dict(source.m2m),
+                              list(source.rules))
+            if part == "long":
+                plan.rules.append(f"ended by the flywheel P/32 slots after its expected edge, before PPS edge "
+                                  f"{pps_second + 1} (6.3)")
+                plan.require(FLAG_PPS_MISSING, "PPS_MISSING: no PPS edge before the moved expected edge, so the "
+                                               "flywheel sets the boundary (6.3, 14.2)")
+                plan.require(FLAG_PARTIAL, "PARTIAL: the second runs on past its last interval and is cut by the "
+                                           "flywheel's restart (6.3)")
+                open_counts.add(second)
+            elif part == "short":
+                plan.rules.append(f"set by PPS edge {pps_second + 1} after the flywheel's boundary, a tag of its "
+                                  f"own (2.1, 6.3)")
+                plan.require(FLAG_PARTIAL, "PARTIAL: the PPS edge cuts the second short (6.3)")
+            if pps_second in self.open_counts:
+                open_counts.add(second)
+            plans.append(plan)
+        self.second_map = order[:self.seconds]
+        self.plans = plans
+        self.starts = starts
+        self.shifts = shifts
+        self.open_counts = open_counts
+        first_extra = self.second_map.index((self.extras[0] - 1, "long"))
+        self.ended_before_loss = [second for second in self.ended_before_loss if second < first_extra]
+        last = max(second for second, (pps_second, _) in enumerate(self.second_map)
+                   if any(pps_second in seconds for seconds in self.touched))
+        if not any(plan.compare == "map" for plan in self.plans[last + 1:]):
+            raise ValueError("faults: no second after the reference loss is compared once the flywheel's seconds "
+                             "are counted; add seconds")
 
     def _check_spans(self):
         # both front ends lost and set by one marker form one span
@@ -981,7 +1121,8 @@ class FaultPlan:
         by_second = []
         for second in range(self.seconds):
             edge = self.ending_edge(second)
-            by_second.append(MarkerField(0, fields[second - 1].count, 0) if edge is None else fields[edge - 1])
+            by_second.append(MarkerField(0, fields[self.edge_before(second) - 1].count, 0) if edge is None
+                             else fields[edge - 1])
         return by_second
 
     # ------------------------------------------------------------ variants
@@ -1019,19 +1160,22 @@ class FaultPlan:
             # A realignment applies to a whole second when it comes before the
             # second's first read, the line history included.
             valid_from = []
+            cut_from = []
             for second in range(self.seconds):
                 first_read = self.starts[second] - HISTORY
                 taken = [r.index for r in self.realigns if not r.choice or chosen[r.choice[0]] == r.choice[1]]
                 applied = [index for index in taken if index <= first_read]
                 inside = [index for index in taken if first_read < index < self.starts[second + 1]]
-                if inside and plans[second].compare != "header":
+                cut = self.cut_reads.get(second)
+                if inside and plans[second].compare != "header" and inside != [cut]:
                     raise ValueError(f"second {second} is compared as a whole map across a realignment")
                 valid_from.append(max(applied, default=0))
+                cut_from.append(cut if inside == [cut] else None)
             label = ", ".join([f"marker {edge} of fe_{front} {pick}s" for (front, edge), pick in chosen.items()]
                               + [f"tag {second + 1} " + {"map": "bit for bit", "map_reference": "bit for bit with "
                                                            "REFERENCE", "loss": "with the loss"}[ending]
                                  for second, ending in zip(self.ended_before_loss, endings)])
-            variants.append(Variant(label or "single outcome", plans, valid_from, fields))
+            variants.append(Variant(label or "single outcome", plans, valid_from, fields, cut_from))
         return variants
 
     # ------------------------------------------------------------ streams
@@ -1094,6 +1238,18 @@ def invalid_before(beam, index):
         return beam
     valid = beam.valid.copy()
     valid[:index] = False
+    return Beam(beam.i, beam.q, valid)
+
+
+def read_after(beam, index, window):
+    """Beam as a second reads it across a realignment at slot index.
+
+    The reader takes a sample as valid only 512 + w slots after the last
+    realignment (5.1), and direct index i is read at slot i + 512 + w, so
+    the indices read from the realignment on, up to it, are invalid.
+    """
+    valid = beam.valid.copy()
+    valid[max(0, index - REFLECTED_OFFSET - window):max(0, index)] = False
     return Beam(beam.i, beam.q, valid)
 
 

@@ -12,7 +12,7 @@ import pytest
 from conftest import MODEL_DIR, REPO_DIR
 from irc_model import Beam, Case, ReferenceModel, expected_results, generate
 from irc_model.case import load_beams
-from irc_model.faults import FaultPlan, fault_plusargs, header_care, parse_faults
+from irc_model.faults import FaultPlan, fault_plusargs, flywheel_edges, header_care, parse_faults
 from irc_model.host import parse_writes
 from irc_model.maps import (FLAG_ANY, FLAG_DN_CLOCK, FLAG_INVALID, FLAG_NOT_LOCKED, FLAG_PARTIAL,
                             FLAG_PPS_MISSING, FLAG_PROVISIONAL, FLAG_REACQUIRED, FLAG_REFERENCE, FLAG_UP_CLOCK,
@@ -435,8 +435,84 @@ def test_late_pps_step_leaves_two_flywheel_seconds_before_the_move(tmp_path):
 
     with pytest.raises(ValueError, match="no compared second after the move"):
         plan_of(make_case(tmp_path / "end", [{"kind": "pps_step", "second": 3, "step_ns": 16000}], seconds=5))
-    with pytest.raises(ValueError, match="a later one of 592 slots"):
-        plan_of(make_case(tmp_path / "short", [{"kind": "pps_step", "second": 2, "step_ns": 10000}], seconds=6))
+
+
+def test_short_late_pps_step_gives_the_cut_second_a_tag_of_its_own(tmp_path):
+    step = 188
+    folder = make_case(tmp_path / "short", [{"kind": "pps_step", "second": 2, "step_ns": step * 25}], seconds=6)
+    plan = plan_of(folder)
+    variant, = plan.variants(None)
+    assert [p.compare for p in variant.plans] == ["map", "map", "brief", "header", "map", "map"]
+    assert variant.plans[1].flags == bits(FLAG_PPS_MISSING) and variant.plans[1].pps_state == 2
+    # the move's boundary comes 324 slots before the flywheel's second ends on the reflected timeline
+    assert variant.plans[2].flags == bits(FLAG_PPS_MISSING, FLAG_INVALID) and variant.plans[2].pps_state == 3
+    assert variant.plans[3].flags == bits(FLAG_REACQUIRED, FLAG_PARTIAL, FLAG_INVALID)
+    assert variant.plans[3].pps_state == 3 and variant.plans[3].m2m == {"up": None, "dn": None}
+    assert variant.cut_from == [None, None, 3 * PERIOD + step, None, None, None]
+    assert variant.valid_from[4] == 3 * PERIOD + step and plan.shift_of(4) == step - PERIOD
+    assert ("brief_tags", "3") in fault_plusargs(plan.faults)
+
+    # every track's tag 3 counts the slots read after the realignment, and tag 4 bit for bit from the move
+    _, variants = expected_results(folder, workers=1)
+    (_, maps, _), = variants
+    for track in range(4):
+        words, care = maps[(track, 3)]
+        assert words[3] == 512 - step and words[2] == bits(FLAG_ANY, FLAG_PPS_MISSING, FLAG_INVALID)
+        assert care[:16].all() and not care[16:].any()
+        words, care = maps[(track, 5)]
+        assert care.all() and words[3] == int(plan.windows[track][0])
+
+    # a step whose edge comes before the flywheel's boundary is refused, one just after it is not
+    with pytest.raises(ValueError, match="comes before its boundary"):
+        plan_of(make_case(tmp_path / "early", [{"kind": "pps_step", "second": 2, "step_ns": 500}], seconds=6))
+    assert plan_of(make_case(tmp_path / "least", [{"kind": "pps_step", "second": 2, "step_ns": 850}],
+                             seconds=6)).cut_reads == {2: 3 * PERIOD + 34}
+    # from 512 slots on no direct read of the flywheel's second follows the move
+    plan = plan_of(make_case(tmp_path / "long", [{"kind": "pps_step", "second": 2, "step_ns": 12800}], seconds=6))
+    assert plan.cut_reads == {} and plan.plans[2].flags == bits(FLAG_PPS_MISSING)
+
+
+def test_fast_reference_loss_gives_every_boundary_a_tag(tmp_path):
+    # 6% fast gains 192 slots a second, past the flywheel's wait of P/32 = 100 and its boundary
+    loss = [{"kind": "reference_stop", "at_ns": 210000, "length_ns": 210000}]
+    folder = make_case(tmp_path / "fast", loss, seconds=10, testbench={"pll_free_ppm": 60000})
+    plan = plan_of(folder)
+    assert plan.extras == [4, 5]
+    assert flywheel_edges(Case(folder), plan.faults[0]) == [4, 5]
+    assert ("brief_tags", "4,6") in fault_plusargs(plan.faults, Case(folder))
+    variant, = plan.variants(None)
+    assert [p.compare for p in variant.plans] == ["map"] * 2 + ["header"] * 6 + ["map"] * 2
+    for second in range(2, 8):
+        assert variant.plans[second].pps_state == 4 and variant.plans[second].flags & bits(FLAG_REFERENCE)
+    for second in (3, 5):
+        assert variant.plans[second].flags == bits(FLAG_REFERENCE, FLAG_PPS_MISSING, FLAG_PARTIAL)
+        assert plan.ending_edge(second) is None and variant.plans[second].m2m == {"up": None, "dn": None}
+    for second in (4, 6):
+        assert variant.plans[second].flags == bits(FLAG_REFERENCE, FLAG_PARTIAL)
+        assert not variant.plans[second].free & bits(FLAG_PARTIAL, FLAG_REFERENCE)
+    assert variant.plans[7].flags == bits(FLAG_REFERENCE, FLAG_REACQUIRED, FLAG_INVALID)
+    assert [plan.ending_edge(second) for second in (2, 4, 6, 7, 8, 9)] == [3, 4, 5, 6, 7, 8]
+    assert plan.shift_of(8) == -2 * PERIOD and variant.valid_from[8] == 6 * PERIOD
+    assert variant.fields["up"][8].m2m == PERIOD and variant.fields["up"][7].m2m == 0
+
+    # the maps after the loss are those of the PPS seconds two below their tags
+    _, variants = expected_results(folder, workers=1)
+    (_, maps, _), = variants
+    plain = make_case(tmp_path / "slow", loss, seconds=10)
+    _, slow_variants = expected_results(plain, workers=1)
+    (_, slow_maps, _), = slow_variants
+    for track in range(4):
+        assert (maps[(track, 9)][0][16:2064] == slow_maps[(track, 7)][0][16:2064]).all()
+        assert maps[(track, 9)][0][0] == 9 and maps[(track, 5)][0][0] == 5
+
+    # 1% fast keeps one second per PPS edge, and a gain near the limits is refused
+    variant, = plan_of(plain).variants(None)
+    assert plan_of(plain).extras == [] and [p.compare for p in variant.plans][:6] == ["map"] * 2 + ["header"] * 4
+    with pytest.raises(ValueError, match="within 8 slots of the moved edge"):
+        plan_of(make_case(tmp_path / "edge", loss, seconds=10, testbench={"pll_free_ppm": 40000}))
+    with pytest.raises(ValueError, match="skipped PPS edge"):
+        plan_of(make_case(tmp_path / "skip", loss + [{"kind": "pps_skip", "second": 5}], seconds=10,
+                          testbench={"pll_free_ppm": 60000}))
 
 
 # ---------------------------------------------------------------- comparison
@@ -526,6 +602,55 @@ def test_comparison_takes_one_outcome_for_every_map(tmp_path):
     write_maps(mixed, confirm, flag_change({2}, add=bits(FLAG_REACQUIRED)))
     code, lines = compare(case, mixed)
     assert code == 1 and lines[-1] == "12 passed, 4 failed"
+
+
+def test_header_reads_compare_the_sixteen_header_words(tmp_path):
+    step = [{"kind": "pps_step", "second": 2, "step_ns": 4700}]
+    case = make_case(tmp_path / "headers", step, seconds=6, testbench={"header_reads": 1})
+    logs = [0, PERIOD] + [s * PERIOD + 188 for s in range(2, 8)]
+    _, variants = expected_results(case, workers=2)
+    (_, maps, _), = variants
+    assert all(not care[16:].any() for _, care in maps.values())
+
+    good = tmp_path / "good"
+    write_logs(good, logs, logs)
+    write_maps(good, maps)
+    for path in good.glob("map_*.hex"):
+        path.write_text("".join(path.read_text().splitlines(keepends=True)[:16]))
+    code, lines = compare(case, good)
+    assert code == 0 and lines[-1] == "24 passed, 0 failed", lines
+
+    # a direct invalid count off by one in the flywheel's second, and the cut second's map missing
+    def change(track, tag, words):
+        if tag == 3 and track == 2:
+            words[3] += 1
+        return words
+
+    bad = tmp_path / "bad"
+    write_logs(bad, logs, logs)
+    write_maps(bad, maps, change)
+    for path in bad.glob("map_*.hex"):
+        path.write_text("".join(path.read_text().splitlines(keepends=True)[:16]))
+    (bad / "map_t0_tag4.hex").unlink()
+    code, lines = compare(case, bad)
+    assert code == 1 and lines[-1] == "22 passed, 2 failed", lines
+    assert "FAIL track 0 tag 4 (header only): map_t0_tag4.hex missing" in lines
+    assert any("track 2 tag 3 word 3 (header 3 (direct invalid count)): expected 0x00000144" in line for line in lines)
+
+    # deviations of +1 and -2 in a header read without an alignment flag leave the streams 3 slots apart
+    def deviate(track, tag, words):
+        if tag == 1 and track == 0:
+            words[7] = 0b1001
+        return words
+
+    apart = tmp_path / "apart"
+    write_logs(apart, logs, logs)
+    write_maps(apart, maps, deviate)
+    for path in apart.glob("map_*.hex"):
+        path.write_text("".join(path.read_text().splitlines(keepends=True)[:16]))
+    code, lines = compare(case, apart)
+    assert code == 1 and lines[-1] == "23 passed, 2 failed", lines
+    assert any(line.startswith("FAIL alignment track 0 tag 1: no alignment flag") for line in lines)
 
 
 def test_committed_fault_cases_are_valid():

@@ -132,7 +132,11 @@ aligned streams that the map seconds see. A header second is compared in
 words 0, 1, 2 and 10 to 15, in the trailer, and in words 8 and 9 where the
 rules fix the marker-to-marker count. A brief second is a map second whose
 map the next one replaces within microseconds, so the testbench reads its 16
-header words alone and they are compared word for word. Every other flag of word 2 must be
+header words alone and they are compared word for word. A case whose
+`testbench` object sets `header_reads` has every map read in its 16 header
+words alone, because its seconds are too short to read four maps whole, so
+a map second is then compared as a brief second and a header second without
+its trailer. Every other flag of word 2 must be
 clear unless the following table leaves it open, so SRAM_DROP and SATURATED
 stay clear outside a reference loss. The power shifts of the committed fault
 cases leave the largest bin about eight times below 2^32.
@@ -149,8 +153,9 @@ ends at B + 512.
 | `fe_runt` | 14.2 runt edge, 6.2 | header second that ends at the next marker: REACQUIRED, and INVALID for fe_up; marker-to-marker count P + 1 |
 | `fe_runt` or a one-pulse `fe_stop` 4 to 20 slots after a PPS edge | 14.2, 6.5, 6.6 | header seconds that end at that edge's marker and at the next: REACQUIRED in both; INVALID in the first for fe_up; in the second the flags of a slip (NOT_LOCKED and INVALID for a lost pulse, INVALID for a fe_up runt); counts P and P plus the slip |
 | `reference_stop` | 14.2 reference lost, 6.3, 13.5 | header seconds from the loss to the first PPS after lock returns; REFERENCE and PPS state 4 in every second with the loss; REACQUIRED and INVALID in the second that this PPS ends; NOT_LOCKED, REACQUIRED, MARKER_MISS, PPS_MISSING, PARTIAL, INVALID, SRAM_DROP and SATURATED open during the loss; a second whose PPS edge came before the loss starts is either a map second or a second with the loss (two variants, `ENDED_BEFORE_LOSS` in `faults.py`) |
+| `reference_stop`, clock more than P/32 fast | 2.1, 6.3, 14.2 | as above, with two seconds for every PPS edge that comes more than P/32 + 40 slots after the flywheel's expected edge (`pll_free_ppm` of the testbench, free-running from 0.5 us after the stop to 1 us after the return): the one that the flywheel ends, with PPS_MISSING and PARTIAL and its marker-to-marker counts open, and the short one that the edge ends, with PARTIAL; each takes a tag, so every later tag is one higher per such edge and its second starts that many P slots earlier; an edge from 8 slots before the moved expected edge to 8 slots after the flywheel's boundary is refused |
 | `pps_step`, earlier | 14.2 PPS step, 6.3 | PPS_MISSING and state 3 in the second that the flywheel ends after the first stepped edge (a map second, marker-to-marker counts 0); REACQUIRED, PARTIAL, INVALID and state 3 in the second of the move (header), with counts of 2P plus the step; later seconds start P slots after the moved marker |
-| `pps_step`, later | 14.2 PPS step and PPS missing, 6.3 | PPS_MISSING and state 2 in the second that the first stepped edge misses (a map second); PPS_MISSING and state 3 in the next, which the flywheel ends too (a brief second); REACQUIRED, PARTIAL, INVALID and state 3 in the second that the move cuts (header, marker-to-marker counts open); later seconds start P slots after the moved marker, each ended by the marker of the edge before its tag |
+| `pps_step`, later | 14.2 PPS step and PPS missing, 6.3, 5.1 | PPS_MISSING and state 2 in the second that the first stepped edge misses (a map second); PPS_MISSING and state 3 in the next, which the flywheel ends too (a brief second), with INVALID for a step under 512 slots, whose move comes before that second's reflected timeline ends, so that its last 512 minus step slots read direct samples older than the realignment; REACQUIRED, PARTIAL, INVALID and state 3 in the second that the move cuts, however short (header, marker-to-marker counts open); later seconds start P slots after the moved marker, each ended by the marker of the edge before its tag |
 
 Where the specification leaves a choice, the model reads it as follows.
 
@@ -173,9 +178,17 @@ Where the specification leaves a choice, the model reads it as follows.
 5. The second that a reference loss ends by re-acquiring every stream is a
    second with the loss, so it reports PPS state 4.
 6. "The second after the step" of a PPS step is the second that ends at the
-   flywheel boundary following the first stepped edge. A later step moves
-   the flywheel only at least 592 slots after that boundary, so the move
-   cuts the reflected timeline of the second after it.
+   flywheel boundary following the first stepped edge. A later step is
+   modelled from 34 slots on, where its edge comes after the flywheel's
+   boundary and is recorded for the second after the step. An edge 5 to 33
+   slots late comes before that boundary, and the second that the flywheel
+   then ends before the move has no decision of its own, which the
+   specification does not settle, so such a step is refused.
+7. A decision at a boundary B is reported in the second that ends at
+   B + 512 (14.2), also when it comes before the reflected timeline of the
+   second before that one has ended, as the move of a later step under 520
+   slots does. Every second's status is copied when that second ends, so a
+   second cut short by a restart keeps its own status and tag.
 
 A provisional alignment is right to within one sample, so the marker after it
 either confirms it or corrects it. The model gives both outcomes as variants:
@@ -272,7 +285,9 @@ must not place a fault through `testbench` as well.
 | `reference_stop` | `at_ns`, `length_ns`                | `ref_stop_at_ns`, `ref_stop_ns`            |
 | `pps_step`       | `second` (first stepped edge), `step_ns` (negative is earlier) | `pps_step_second`, `pps_step_ns` |
 
-A later PPS step also writes `brief_tags`, the tag of its brief second.
+A later PPS step also writes `brief_tags`, the tag of its brief second, and
+a reference stop with a clock more than P/32 fast the tag of every second
+that the flywheel ends before a short one.
 
 Two entries with the same `second` give two commits in one second, and only
 the later is used. A timed entry says only when its commit is issued. The
