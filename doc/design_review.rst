@@ -620,8 +620,10 @@ was read only to name covers. The following table lists the faults found.
        reports no boundary, and the tags after the relock then run one low
        per missed edge (README known issues).
      - directed/reference_loss_no_pps (one missing edge inside a loss,
-       every tag once) and the clock monitor bench; a long outage is not
-       run
+       every tag once) and the clock monitor bench;
+       directed/reference_loss_fast (corr_clk 4% fast, two tags per
+       edge), which fails on the RTL of commit fc4399b; a long outage is
+       not run
    * - G2
      - A WRITE frame from address 0x04 delivers COH_BLOCKS, SEC_INTERVALS
        and POWER_SHIFT eight SCK cycles (160 ns) apart, and the two-flop
@@ -880,7 +882,9 @@ table lists the faults found.
      - The alignment publishes each second's status with its second count
        and keeps the last two. The track DSP copies the entry whose count
        is the map's tag, so every header describes its own second.
-     - none
+     - directed/pps_step_short_76, pps_step_short_144,
+       pps_step_short_188 and pps_step_short_188_maps, which fail on the
+       RTL of commit fc4399b
    * - K3
      - Clocks present, a runt edge on fe_up_clk (u = +1) and a lost
        fe_dn_clk pulse (v = -1) in second s, and PPS edge s + 1 missing.

@@ -90,6 +90,12 @@ MEASURED_SECONDS = {
     "directed/reference_loss_no_pps":   215,
     "directed/slip_before_decision":    175,
     "directed/pps_ringing":             141,
+    # measured on the coverage model of this tree, two jobs at a time
+    "directed/pps_step_short_188_maps": 335,
+    "directed/reference_loss_fast":      42,
+    "directed/pps_step_short_188":       37,
+    "directed/pps_step_short_76":        36,
+    "directed/pps_step_short_144":       35,
 }
 CYCLES_PER_SECOND = 3300
 

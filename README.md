@@ -290,7 +290,8 @@ not built and weaknesses found by tests or by reasoning.
     soon as STATUS shows no loss can still be refused, for up to 0.80 us
     after the release at the slow end of mon_clk (interface section 6
     now gives that range); UNLOCKED is not held until writes are served.
-    K1 to K6 and K8 have no test.
+    K1, K3 to K6 and K8 have no test. K2 has the short-step cases
+    (`directed/pps_step_short_*`), which fail as item 18 says.
 21. **Input hold at the pins is not shown.** Every front-end data pin is
     captured in its IOLOGIC input register, 0.05 ns from its pad on every
     routed seed of R7 and R8, so the setup at the pins is 0.21 ns against the budget's
