@@ -1165,8 +1165,9 @@ no lag sum. When the next second opens with a tag two above the last, the
 track queues a header-only request for the tag between, a cycle after that
 open. The map is flagged PARTIAL and takes its own second's status from the
 history, and words 10 to 13 of the second that follows, whose first
-interval the restart evaluated. Its bins are those that its buffer last
-held. A header-only request waits in DRAIN until its status copy is in
+interval the restart evaluated. Its header goes to a third header set, and
+it is shown over the bins of the map before it, so no pass needs a buffer
+for it. A header-only request waits in DRAIN until its status copy is in
 place, three cycles after the request.
 
 The power detection's read-modify-write takes two cycles of one EBR port
@@ -1183,7 +1184,12 @@ held, and only its header is defined.
 A map completed within 65,535 corr_clk cycles (546 us) of the previous
 swap is held in the buffer that the host does not read. It is swapped in
 when the next request is taken, before that request writes the buffer, or
-when the 65,535 cycles have passed, whichever comes first.
+when the 65,535 cycles have passed, whichever comes first. The header-only
+map of a second without a block is held in the same way, but is shown at
+the second request taken after it, or when the next map is due, so the map
+before it stays readable for about one interval (40 us at the smallest
+frame, where the last pass of a second leaves only about 8 us before the
+next one).
 The map of a second cut short within a power pass of its start is then
 swapped in about one interval after the restart, and the map before it
 stays readable until then. The hold and the buffer select

@@ -20,6 +20,7 @@ module dsp_power #(
   input  logic                      request_partial,
   input  logic                      request_skip,
   input  logic                      request_bank,
+  input  logic                      request_extra,
   output logic                      request_pop,
 
   input  logic [17:0]               record_window,
@@ -64,7 +65,7 @@ module dsp_power #(
   logic [BIN_BITS-1:0]   bin;
   logic                  bin_phase;
   logic [3:0]            wait_count;
-  logic                  run_bank, run_complete, run_launched;
+  logic                  run_bank, run_complete, run_launched, run_extra;
   logic [PIPE_STAGES-1:0] stage_valid;
   logic                  host_sel;
 
@@ -149,6 +150,7 @@ module dsp_power #(
       IDLE: if (request_valid) begin
         run_bank     <= request_bank;
         run_complete <= request_complete;
+        run_extra    <= request_extra;
         run_launched <= 1'b0;
         wait_count   <= '0;
       end
@@ -369,11 +371,11 @@ module dsp_power #(
 
   logic [12:1] flags;
   logic        flagged;
-  logic [4:0]  header_addr;
+  logic [5:0]  header_addr;
   logic [31:0] header_data;
-  logic [31:0] header_store [32];
+  logic [31:0] header_store [48];
 
-  initial for (int i = 0; i < 32; i++) header_store[i] = '0;
+  initial for (int i = 0; i < 48; i++) header_store[i] = '0;
 
   // ---------------------------------------------------------------- second history
   // The status inputs come from units across the device and describe the
@@ -551,7 +553,7 @@ module dsp_power #(
   end
 
   always_ff @(posedge corr_clk) begin
-    header_addr <= {!host_sel, wait_count};
+    header_addr <= run_extra ? {2'd2, wait_count} : {1'b0, !host_sel, wait_count};
     case (wait_count)
       4'd0:    header_data <= status_align.second;
       4'd1:    header_data <= {8'd0, status_align.pps_state, 2'd0, 2'(TRACK), map_seq};
@@ -582,39 +584,63 @@ module dsp_power #(
   //
   // A map completed within SWAP_HOLD cycles of the previous swap is held and
   // swapped in at the next request's pop, before that request writes the
-  // buffer, or when the hold runs out. A short cut second then leaves the
-  // map before it readable until the next pass needs its buffer. The hold
-  // keeps its state through a corr reset, as host_sel does, so a held map
-  // is still swapped in by the first request after the release.
+  // buffer, or when the hold runs out. The hold keeps its state through a
+  // corr reset, as host_sel does, so a held map is still swapped in by the
+  // first request after the release.
+  //
+  // The header-only map of a second that held no block writes a third
+  // header set and is shown over the bins of the map before it, so no
+  // request needs its buffer. Unless the hold has run out it is shown at the
+  // second pop after it, or when the next map is due, which leaves the map
+  // before it readable for about one interval.
   localparam int HOLD_BITS = 16;
 
   logic                 map_tagged;
   logic                 swap_due, swap_held, swap_release, swap_now;
+  logic                 extra_due, extra_held, extra_release, extra_now, host_extra;
+  logic                 extra_popped;
   logic [HOLD_BITS-1:0] since_swap;
   logic                 hold_over;
 
   // hold_over is since_swap == '1, registered, to keep the 16-bit compare
   // off the swap decision's path
-  assign swap_due     = (state == SWAP) && !header_write && map_tagged;
-  assign swap_release = swap_held && (hold_over || request_pop);
-  assign swap_now     = (swap_due && hold_over) || swap_release;
+  assign swap_due      = (state == SWAP) && !header_write && map_tagged && !run_extra;
+  assign extra_due     = (state == SWAP) && !header_write && map_tagged && run_extra;
+  assign swap_release  = swap_held && (hold_over || request_pop);
+  assign swap_now      = (swap_due && hold_over && !extra_held) || swap_release;
+  assign extra_release = extra_held && (swap_due || (request_pop && extra_popped));
+  assign extra_now     = (extra_due && hold_over) || extra_release;
 
   initial begin
-    host_sel   = 1'b0;
-    swap_held  = 1'b0;
-    since_swap = '1;
-    hold_over  = 1'b1;
+    host_sel     = 1'b0;
+    host_extra   = 1'b0;
+    swap_held    = 1'b0;
+    extra_held   = 1'b0;
+    extra_popped = 1'b0;
+    since_swap   = '1;
+    hold_over    = 1'b1;
   end
 
   always_ff @(posedge corr_clk) begin
     if (state == HEADER && wait_count == 4'd0) map_tagged <= status_align.second != '0;
 
-    if (swap_now) host_sel <= !host_sel;
-
-    if (swap_due && !hold_over) swap_held <= 1'b1;
-    else if (swap_release)      swap_held <= 1'b0;
-
     if (swap_now) begin
+      host_sel   <= !host_sel;
+      host_extra <= 1'b0;
+    end else if (extra_now) begin
+      host_extra <= 1'b1;
+    end
+
+    if (swap_due && (!hold_over || extra_held)) swap_held <= 1'b1;
+    else if (swap_release)                       swap_held <= 1'b0;
+
+    if (extra_due && !hold_over) extra_held <= 1'b1;
+    else if (extra_release)      extra_held <= 1'b0;
+
+    if (!extra_held)      extra_popped <= 1'b0;
+    else if (request_pop) extra_popped <= 1'b1;
+
+    if (swap_now || extra_now) begin
       since_swap <= '0;
       hold_over  <= 1'b0;
     end else if (!hold_over) begin
@@ -633,14 +659,17 @@ module dsp_power #(
   // Host read port (ctrl_clk)
   // ============================================================================
 
-  // Clock crossing: host_sel enters the ctrl domain through two flops. The
-  // header set and the bins a read uses both follow host_select, so they
-  // switch together. Header words are written at least one corr cycle before
+  // Clock crossing: host_sel and host_extra enter the ctrl domain through
+  // two flops each. The header set and the bins a read uses both follow
+  // host_select, so they switch together. A swap after a header-only map
+  // changes both selects, and a read in the ctrl cycle between them takes
+  // the third header set over the new bins. Header words are written at least one corr cycle before
   // the swap, and the buffer given up by the host is first written no sooner
   // than SETTLE_CYCLES + PIPE_STAGES corr cycles after it, longer than the
   // synchronizer's three ctrl cycles. A host read that straddles a swap mixes
   // two maps and sees different tags in the header and the trailer.
   logic       select_meta;
+  logic       extra_meta, extra_select;
   logic       read_pending;
   logic [11:0] read_word;
   logic       read_select;
@@ -648,11 +677,13 @@ module dsp_power #(
 
   // The synchronizer is left out of the ctrl reset, so a read in the first
   // cycle after that reset already sees the current buffer.
-  initial {select_meta, host_select} = 2'b00;
+  initial {select_meta, host_select, extra_meta, extra_select} = 4'b0000;
 
   always_ff @(posedge ctrl_clk) begin
-    select_meta <= host_sel;
-    host_select <= select_meta;
+    select_meta  <= host_sel;
+    host_select  <= select_meta;
+    extra_meta   <= host_extra;
+    extra_select <= extra_meta;
   end
 
   // read_pending leaves reset with the copy, so a read in the first ctrl
@@ -666,7 +697,7 @@ module dsp_power #(
     if (map_rd) begin
       read_word   <= map_addr;
       read_select <= host_select;
-      read_header <= header_store[{host_select, map_addr[3:0]}];
+      read_header <= header_store[extra_select ? {2'd2, map_addr[3:0]} : {1'b0, host_select, map_addr[3:0]}];
     end
   end
 

@@ -381,7 +381,7 @@ module track_dsp #(
   // restart cut then gives up its bank, its pass is skipped and its map is
   // flagged PARTIAL, so a queued pass always runs whole.
   logic [QUEUE_DEPTH-1:0]      queue_pass, queue_bank, queue_first, queue_complete;
-  logic [QUEUE_DEPTH-1:0]      queue_partial, queue_skip, queued;
+  logic [QUEUE_DEPTH-1:0]      queue_partial, queue_skip, queue_extra, queued;
   logic [1:0]                  queue_ptr [QUEUE_DEPTH];
   logic [$clog2(QUEUE_DEPTH):0] queue_head, queue_tail, queue_count;
   logic                        push, push_load, push_pass, push_complete, push_partial;
@@ -425,6 +425,7 @@ module track_dsp #(
       queue_first[tail_slot]    <= relock_close ? relock_first : late_close ? late_first : push_pass && interval_first;
       queue_complete[tail_slot] <= header_push || push_complete;
       queue_partial[tail_slot]  <= header_push || push_partial;
+      queue_extra[tail_slot]    <= late_close && !late_relock;
       queue_ptr[tail_slot]      <= late_relock ? second_ptr - 2'd1 : second_ptr;
     end
   end
@@ -613,6 +614,7 @@ module track_dsp #(
     .request_partial      (queue_partial[head_slot]),
     .request_skip         (queue_skip[head_slot]),
     .request_bank         (queue_bank[head_slot]),
+    .request_extra        (queue_extra[head_slot]),
     .request_pop          (request_pop),
     .record_window        (head_record.window),
     .record_doppler       (head_record.doppler),
