@@ -1084,6 +1084,51 @@ module tb_top;
   string brief_tags;
   int    tags_ahead = 0;
 
+  // +header_reads reads the 16 header words of every map instead of the
+  // whole map, for a frame whose second is too short for four map reads.
+  // The tags are then followed on MAP_SECOND, which must show each one in
+  // turn. +late_tags lists tags whose maps a relock closes: the swap rule of
+  // specification 9.3 holds such a map until the next power request, which
+  // comes only after the next PPS edge, so in a short frame it may first
+  // show in the next second.
+  bit    header_reads;
+  string late_tags;
+  int    header_tag = 1;
+
+  task automatic read_headers(input int second);
+    logic [31:0] value;
+    logic [7:0]  status;
+    realtime     deadline;
+    deadline = pps_edge_time(second + 1) - 4.0 * host.frame_time(2 + 6 + 16 + 2 + 8 * HEADER_LENGTH) - 20000.0;
+    while (header_tag <= second) begin
+      read_register(REG_MAP_SECOND, value);
+      if (value == 32'(header_tag)) begin
+        for (int track = 0; track < 4; track++) begin
+          read_words(MAP_BASE + 24'(track) * 24'h1000, HEADER_LENGTH, $sformatf("header %0d", track), status);
+          if (status[STATUS_REFUSED] || !status[STATUS_READY] || host.buffer[0] !== 32'(header_tag))
+            tb_error("tb", $sformatf("header %0d of tag %0d: status %02h, tag %0d", track, header_tag, status,
+                                     host.buffer[0]));
+          save_map(track, 32'(header_tag), HEADER_LENGTH);
+        end
+        read_register(REG_MAP_SECOND, value);
+        if (value != 32'(header_tag))
+          tb_error("tb", $sformatf("MAP_SECOND moved from %0d to %0d during the header reads", header_tag, value));
+        header_tag++;
+      end else if (value > 32'(header_tag)) begin
+        tb_error("tb", $sformatf("MAP_SECOND is %0d while tag %0d was expected", value, header_tag));
+        header_tag = int'(value);
+      end else if ($realtime > deadline) begin
+        if (header_tag == second && list_has(late_tags, header_tag)) break;
+        tb_error("tb", $sformatf("maps of second tag %0d not complete in time (MAP_SECOND %0d)", header_tag, value));
+        header_tag++;
+      end else begin
+        #(1000.0);
+      end
+    end
+    if ($realtime > pps_edge_time(second + 1))
+      tb_error("tb", $sformatf("header reads of second %0d overran the next PPS edge", second));
+  endtask
+
   function automatic int expected_tag(input int second);
     if (map_tags == "") return second + tags_ahead;
     if (second > list_count(map_tags)) begin
@@ -1156,6 +1201,21 @@ module tb_top;
       tb_error("tb", $sformatf("map reads of second %0d overran the next PPS edge", second));
   endtask
 
+  // ---------------------------------------------------------------- corr reset times
+  // Every corr reset after the acquisition is logged against the nearest
+  // PPS edge, which places a relock reset against the PPS in the log.
+`ifndef TB_NETLIST
+  always @(dut.corr_rst_n)
+    if (pps_scheduled && $realtime > pps_first) begin
+      int      nearest;
+      realtime offset;
+      nearest = int'($floor(($realtime - pps_first) / pps_period + 0.5));
+      offset  = $realtime - pps_edge_time(nearest);
+      tb_info("tb", $sformatf("corr reset %s %s%0.3f us from PPS edge %0d", dut.corr_rst_n ? "released" : "asserted",
+                              offset < 0.0 ? "-" : "+", (offset < 0.0 ? -offset : offset) / 1000.0, nearest));
+    end
+`endif
+
   // ---------------------------------------------------------------- unknown outputs
   int unknown_reports = 0;
 
@@ -1194,6 +1254,8 @@ module tb_top;
     cut_times      = plus_string("cut_frame_at_ns", "");
     map_tags       = plus_string("map_tags", "");
     brief_tags     = plus_string("brief_tags", "");
+    header_reads   = plus_int("header_reads", 0) != 0;
+    late_tags      = plus_string("late_tags", "");
     snap_steps     = plus_string("snap_steps", "");
     read_checks    = plus_string("read_checks", "");
     if (snap_steps != "") snap_log = $fopen({out_dir, "/snapshot_log.txt"}, "w");
@@ -1202,7 +1264,7 @@ module tb_top;
     // than that cannot be checked at all.
     begin
       realtime needed;
-      needed = 4.0 * host.frame_time(2 + 6 + 16 + 2 + 8 * MAP_LENGTH) + 100000.0;
+      needed = 4.0 * host.frame_time(2 + 6 + 16 + 2 + 8 * (header_reads ? HEADER_LENGTH : MAP_LENGTH)) + 100000.0;
       if (real'(period_samples) * up.mean_period < needed && plus_real("short_us", 0.0) == 0.0)
         tb_error("tb", $sformatf("a second of %0d samples (%0.1f us) is shorter than the %0.1f us that four map reads need",
                                  period_samples, real'(period_samples) * up.mean_period / 1000.0, needed / 1000.0));
@@ -1246,7 +1308,8 @@ module tb_top;
       if ($realtime > pps_edge_time(second) + 20000.0 && writes_in(second) > 0)
         tb_error("tb", $sformatf("writes of second %0d ended %0.3f us after the PPS", second,
                                  ($realtime - pps_edge_time(second)) / 1000.0));
-      if (second >= 1 && second <= seconds - list_count(brief_tags)) read_maps(second);
+      if (second >= 1 && header_reads) read_headers(second);
+      else if (second >= 1 && second <= seconds - list_count(brief_tags)) read_maps(second);
       timed_writes(second);
       if (snap_steps != "") begin
         snap_second = second;

@@ -364,9 +364,14 @@ def expected_results(folder, workers=None, markers=None):
     of them in every map.
     """
     case = Case(folder)
+    # With testbench.header_reads the testbench reads the 16 header words of
+    # each map alone, so nothing after them is compared.
+    read_care = FULL_CARE.copy()
+    if case.settings.get("testbench", {}).get("header_reads", 0):
+        read_care[HEADER_WORDS:] = 0
     if not case.faults:
         _, maps = expected_maps(folder, workers, markers)
-        return case, [("single outcome", {key: (words, FULL_CARE) for key, words in maps.items()}, None)]
+        return case, [("single outcome", {key: (words, read_care) for key, words in maps.items()}, None)]
 
     check_stimulus(case)
     direct = load_beams(case.folder / "direct.hex")
@@ -434,6 +439,7 @@ def expected_results(folder, workers=None, markers=None):
                 maps[(track, second + 1)] = (words, care)
         if plan.restart is not None:
             maps.update(_restarted(plan, variant, maps, direct, reflected, writes, workers))
+        maps = {key: (words, care & read_care) for key, (words, care) in maps.items()}
         results.append((variant.label, maps, variant.plans))
     return case, results
 

@@ -39,6 +39,31 @@ RING_SLOTS = 16                 # a second marker this close is edge ringing
 GLITCH_GUARD_NS = 20_000        # least distance from a glitch to a decision
 GLITCH_MAX_NS = 65              # longest pulse under the corr domain's 66.7 ns deglitch
 
+# ---------------------------------------------------------------- relock timing
+# The arm step after a reference return, as the testbench's models place it
+# (13.5, 14.1): PLL A takes eight good input periods and pll_lock_ns, in
+# steps of LOCK_STEP_NS, and the monitor enters the arm step 257 to 258
+# mon_clk cycles after LOCK rises (two synchronizer stages, 255 cycles of
+# held lock and the state step). Without +ref_restart the reference comes
+# back on its own grid, up to one period after the stop ends.
+REFERENCE_NS = 100.0
+LOCK_PERIODS = 8
+LOCK_STEP_NS = 10.0
+ARM_CYCLES = (257, 258)
+MON_NS = 1000.0 / 62.0
+# A PPS edge this close to the arm step is counted by the monitor while
+# corr sets no boundary for it before the relock reset: from EDGE_BEFORE_ARM_NS
+# before the arm step (its boundary, 0.86 us after the edge, comes after the
+# reset asserts) to EDGE_IN_RESET_NS after it (the monitor sees the level
+# before the reset step ends). Outside that span and within PPS_GUARD_NS of
+# the return or of the lock seen, an edge has no defined outcome.
+EDGE_BEFORE_ARM_NS = 700
+EDGE_IN_RESET_NS = 250
+# A relock reset this soon after a PPS edge of the loss closes the edge's
+# second (13.5, K - 1 closed): the boundary comes 0.94 us after the edge,
+# and the track takes the second's last lag sum 738 slots after that.
+CLOSE_AFTER_EDGE_NS = 20_000
+
 # Flags that only the data decide, or that a wrong clock can raise at will.
 DATA_FLAGS = 1 << FLAG_INVALID | 1 << FLAG_SRAM_DROP | 1 << FLAG_SATURATED
 LOSS_FREE = (1 << FLAG_NOT_LOCKED | 1 << FLAG_REACQUIRED | 1 << FLAG_MARKER_MISS | 1 << FLAG_PPS_MISSING
@@ -85,7 +110,8 @@ FAULT_PLUSARGS = ("fe_up_stop_at_ns", "fe_up_stop_ns", "fe_dn_stop_at_ns", "fe_d
                   "pll_stop_ns", "pps_skip", "pps_step_second", "pps_step_ns", "reset_domain", "reset_at_ns",
                   "reset_ns", "reset_after_ns", "reset_window_us", "map_tags", "brief_tags", "pll_relock_mhz",
                   "pll_relock_at_ns", "pll_relock_ns", "pll_overshoot_pct", "pll_settle_ns", "pps_move_second",
-                  "pps_move_ns", "pps_glitch_at_ns", "pps_glitch_ns", "pps_ring_high_ns", "pps_ring_low_ns")
+                  "pps_move_ns", "pps_glitch_at_ns", "pps_glitch_ns", "pps_ring_high_ns", "pps_ring_low_ns",
+                  "late_tags")
 
 
 @dataclass(frozen=True)
@@ -189,7 +215,38 @@ def fault_plusargs(faults, case=None):
         tags = map_tags(case, faults)
         if tags:
             lists["map_tags"] = [tags]
+        lists.update(late_tags(case, faults))
     return [(name, ",".join(str(value) for value in values)) for name, values in sorted(lists.items())]
+
+
+def arm_window(settings, end):
+    """Earliest and latest arm step of the relock after a reference stop ending at end (ns)."""
+    testbench = settings.get("testbench", {})
+    reference_ns = REFERENCE_NS / (1.0 + settings["reference"]["ppm"] * 1e-6)
+    mon_ns = MON_NS / (1.0 + float(testbench.get("osc_ppm", 0)) * 1e-6)
+    lock_ns = float(testbench.get("pll_lock_ns", 10000))
+    late_return = 0.0 if testbench.get("ref_restart", 0) else reference_ns
+    earliest = end + LOCK_PERIODS * reference_ns + lock_ns + ARM_CYCLES[0] * mon_ns
+    latest = end + late_return + LOCK_PERIODS * reference_ns + lock_ns + LOCK_STEP_NS + ARM_CYCLES[1] * mon_ns
+    return earliest, latest
+
+
+def late_tags(case, faults):
+    """+late_tags of a case read in its headers: the tags of seconds that a
+    relock closes, whose maps the swap rule holds until after the next PPS
+    edge (9.3, 13.5)."""
+    if not case.settings.get("testbench", {}).get("header_reads", 0):
+        return {}
+    second_ns = case.period * case.period_ps / 1000.0 * (1.0 + case.settings["front_ends"]["up"]["ppm"] * 1e-6)
+    tags = []
+    for fault in faults:
+        if fault.kind != "reference_stop":
+            continue
+        earliest, _ = arm_window(case.settings, fault.at_ns + fault.length_ns)
+        tags += [edge for edge in range(1, case.seconds + 1)
+                 if fault.at_ns < edge * second_ns
+                 and earliest - CLOSE_AFTER_EDGE_NS <= edge * second_ns <= earliest + EDGE_IN_RESET_NS]
+    return {"late_tags": tags} if tags else {}
 
 
 # ---------------------------------------------------------------- per-second expectation
@@ -318,12 +375,17 @@ class FaultPlan:
     # ------------------------------------------------------------ settings
     def _check_setting(self, writes):
         kinds = [fault.kind for fault in self.faults]
-        # A skipped edge is modelled only inside a reference loss (6.3).
+        # A skipped edge is modelled only inside a reference loss (6.3), and
+        # ringing edges and glitches ride along with one, because the held
+        # count must pass them through as corr does (13.5).
         alone = [kind for kind in kinds if kind != "pps_skip"]
-        if any(kind in ("pps_step", "reference_stop", "reset", "pll_relock") for kind in kinds) and len(alone) > 1:
+        major = [kind for kind in alone if kind in ("pps_step", "reference_stop", "reset", "pll_relock")]
+        riders = [kind for kind in alone if kind not in major]
+        if major and (len(major) > 1 or riders and (major != ["reference_stop"]
+                                                    or set(riders) - {"pps_ring", "pps_glitch"})):
             raise ValueError("faults: a PPS step, a reference stop, a reset or a PLL relock must be the case's "
-                             "only fault")
-        if "pps_skip" in kinds and alone != ["reference_stop"]:
+                             "only fault, except for ringing and glitches with a reference stop")
+        if "pps_skip" in kinds and major != ["reference_stop"]:
             raise ValueError("faults: a skipped PPS edge is modelled only together with one reference stop")
         late = [write for write in writes if write.second >= 0]
         # A ctrl reset realigns nothing, and the commits after it are what
@@ -607,11 +669,17 @@ class FaultPlan:
     def _reference(self, fault):
         # Specification 14.2 and 6.3, reference lost: every PPS edge sets a
         # boundary, one map comes per PPS second, and the first PPS after
-        # lock returns re-acquires every stream.
+        # lock returns re-acquires every stream. The relock resets corr, so
+        # the second that this edge ends is not locked (13.5).
         start, end = fault.at_ns, fault.at_ns + fault.length_ns
         lock_ns = float(self.testbench.get("pll_lock_ns", 10000))
-        decided = self._lock_loss(start, end, end + lock_ns + LOCK_SEEN_NS, "reference")
+        decided = self._lock_loss(start, end, end + lock_ns + LOCK_SEEN_NS, "reference", self.arm_window(end))
+        self.plans[decided].require(FLAG_NOT_LOCKED, "NOT_LOCKED: the second restarts at the relock reset's "
+                                                     "release (13.5)")
         self.count_restarts.add(decided + 1)
+
+    def arm_window(self, end):
+        return arm_window(self.case.settings, end)
 
     def _relock(self, fault):
         # Specification 13.5 and 14.2, PLL relock: the seconds follow the
@@ -653,17 +721,31 @@ class FaultPlan:
                                  f"{edge + 1}, over P/{FLYWHEEL_SHARE} = {limit:.0f}, so the flywheel may set a "
                                  f"boundary")
 
-    def _lock_loss(self, start, end, back, what):
+    def _lock_loss(self, start, end, back, what, arm=None):
         """Seconds of a loss from start to end, seen back at back; returns the
-        second that the re-acquiring PPS edge ends."""
+        second that the re-acquiring PPS edge ends. arm bounds the relock's
+        arm step, for the rule of an edge at the arm step."""
         self._steady_steering()
-        edge = self.next_edge(back + PPS_GUARD_NS)
-        self.within_a_second(end, edge, f"{what} return")
+        near = self._edge_at_arm(arm) if arm else None
         for candidate in range(1, self.seconds + 2):
-            if end - PPS_GUARD_NS < self.pps_ns(candidate) < back + PPS_GUARD_NS:
+            if candidate != near and end - PPS_GUARD_NS < self.pps_ns(candidate) < back + PPS_GUARD_NS:
                 raise ValueError(f"PPS edge {candidate} lies between the {what} return and the lock seen")
-        lost = self.seconds_between(self.slot(start), self.slot(back), f"{what} loss")
+        if near is None:
+            edge = self.next_edge(back + PPS_GUARD_NS)
+            self.within_a_second(end, edge, f"{what} return")
+        else:
+            # The edge at the arm step cannot re-acquire, so the next one does,
+            # up to a second and the relock time (about 15 us) after the
+            # return, which is more than the requirement allows.
+            edge = near + 1
+            if edge > self.seconds:
+                raise ValueError(f"PPS edge {near} at the {what} relock's arm step leaves no compared second for "
+                                 f"the relock")
         decided = edge - 1
+        if near is None:
+            lost = self.seconds_between(self.slot(start), self.slot(back), f"{what} loss")
+        else:
+            lost = range(self.second_of(self.slot(start), self.slot(start), f"{what} loss"), decided + 1)
         if lost[-1] != decided:
             raise ValueError(f"the {what} returns in second {lost[-1]}, but marker {edge} ends second "
                              f"{decided}; the second between has no defined PPS state")
@@ -678,9 +760,18 @@ class FaultPlan:
         plan = self.plans[decided]
         plan.require(FLAG_REACQUIRED, "REACQUIRED: the first PPS after lock returns re-acquires (14.2)")
         plan.require(FLAG_INVALID, "INVALID: direct reads older than the realignment (5.1)")
+        if near is not None:
+            # 13.5: the held count holds the edge, so the relock's second
+            # takes the next tag, and the second that the edge ended, which
+            # no boundary closed, is closed after the release.
+            closed = self.plans[near - 1]
+            closed.require(FLAG_PARTIAL, f"PARTIAL: PPS edge {near} at the arm step, its second closed by the "
+                                         f"relock (13.5, K - 1 closed)")
+            self.open_counts.add(near - 1)
         for front in FRONT_ENDS:
             for candidate in range(1, edge):
-                if start < self.pps_ns(candidate) + (BOUNDARY_OFFSET - DECIDE_LEAD) * self.sample_ns < back:
+                if start < self.pps_ns(candidate) + (BOUNDARY_OFFSET - DECIDE_LEAD) * self.sample_ns < back \
+                        or candidate == near:
                     self.special[front][candidate] = "unknown"
             self.special[front][edge] = "forced"
         # A skipped edge inside the loss: the flywheel sets that boundary
@@ -697,6 +788,21 @@ class FaultPlan:
                 self.special[front][skipped] = "unwritten"
         self.realigns.append(Realign(edge * self.period))
         return decided
+
+    def _edge_at_arm(self, arm):
+        """PPS edge that comes at the relock's arm step (13.5), or None.
+
+        The monitor counts such an edge, while corr sets its boundary
+        neither before the relock reset nor after it. An edge just outside
+        that span is left to the guard of _lock_loss.
+        """
+        earliest, latest = arm
+        for edge in range(1, self.seconds + 2):
+            if latest - EDGE_BEFORE_ARM_NS <= self.pps_ns(edge) <= earliest + EDGE_IN_RESET_NS:
+                if edge in self.skips:
+                    raise ValueError(f"pps_skip of edge {edge} at the relock's arm step is not modelled")
+                return edge
+        return None
 
     def _pps_step(self, fault):
         # Specification 14.2 and 6.3, PPS step: the first stepped edge is

@@ -318,7 +318,7 @@ def test_reference_loss_flags_every_second_of_the_loss(tmp_path):
     for second in (1, 2, 3):
         assert variant.plans[second].pps_state == 4
         assert variant.plans[second].flags & bits(FLAG_REFERENCE)
-    assert variant.plans[3].flags == bits(FLAG_REFERENCE, FLAG_REACQUIRED, FLAG_INVALID)
+    assert variant.plans[3].flags == bits(FLAG_REFERENCE, FLAG_REACQUIRED, FLAG_NOT_LOCKED, FLAG_INVALID)
     assert not variant.plans[1].free & bits(FLAG_UP_CLOCK, FLAG_DN_CLOCK, FLAG_PROVISIONAL, FLAG_REFERENCE)
     assert variant.valid_from[4] == 4 * PERIOD
 
@@ -339,7 +339,7 @@ def test_loss_just_after_a_pps_edge_leaves_that_second_open_between_three_outcom
     assert flagged.plans[1].pps_state == 1
     assert lost.plans[1].compare == "header" and lost.plans[1].flags == bits(FLAG_REFERENCE)
     for variant in (kept, flagged, lost):
-        assert variant.plans[2].flags == bits(FLAG_REFERENCE, FLAG_REACQUIRED, FLAG_INVALID)
+        assert variant.plans[2].flags == bits(FLAG_REFERENCE, FLAG_REACQUIRED, FLAG_NOT_LOCKED, FLAG_INVALID)
         assert variant.plans[3].compare == "map"
 
     # a loss that begins before the edge leaves no choice
@@ -404,6 +404,129 @@ def test_skipped_edge_in_a_reference_loss_keeps_counting(tmp_path):
 
     with pytest.raises(ValueError, match="only together with one reference stop"):
         plan_of(make_case(tmp_path / "alone", [{"kind": "pps_skip", "second": 2}], seconds=4))
+
+
+def test_ringing_and_glitches_ride_along_with_a_reference_stop(tmp_path):
+    stop = {"kind": "reference_stop", "at_ns": 120000, "length_ns": 150000}
+    plain, = plan_of(make_case(tmp_path / "plain", [stop], seconds=6)).variants(None)
+    for extra in ({"kind": "pps_ring", "high_ns": 150, "low_ns": 40},
+                  {"kind": "pps_glitch", "at_ns": 200000, "length_ns": 55}):
+        variant, = plan_of(make_case(tmp_path / extra["kind"], [stop, extra], seconds=6)).variants(None)
+        assert [(p.compare, p.flags, p.free, p.pps_state) for p in variant.plans] == \
+            [(p.compare, p.flags, p.free, p.pps_state) for p in plain.plans]
+
+    # the glitch's markers take part in no decision, in the loss as elsewhere
+    glitched = plan_of(make_case(tmp_path / "pps_glitch", [stop, {"kind": "pps_glitch", "at_ns": 200000,
+                                                                  "length_ns": 55}], seconds=6))
+    logs = tmp_path / "logs"
+    markers = [0, PERIOD, 2 * PERIOD, 8000, 3 * PERIOD, 4 * PERIOD, 5 * PERIOD, 6 * PERIOD, 7 * PERIOD]
+    write_logs(logs, markers, markers)
+    variant, = glitched.variants(logs)
+    assert variant.fields["up"][5].m2m == PERIOD
+
+    # ringing or a glitch with any other fault is still refused
+    with pytest.raises(ValueError, match="only fault, except for ringing and glitches with a reference stop"):
+        plan_of(make_case(tmp_path / "step", [{"kind": "pps_step", "second": 2, "step_ns": -10000},
+                                              {"kind": "pps_ring", "high_ns": 150, "low_ns": 40}], seconds=5))
+
+
+# Edge 3 lies at 240 us. With ref_restart the arm step comes 14.945 to
+# 14.971 us after the return (8 reference periods, 10 us of lock, 257 to 258
+# mon_clk cycles).
+EDGE_3_NS = 3 * SECOND_NS
+ARM_NS = 14958
+
+
+def stop_before(edge_to_arm_ns, restart=1):
+    """A reference stop from 120 us whose arm step falls that far after PPS edge 3."""
+    end = round(EDGE_3_NS - edge_to_arm_ns - ARM_NS)
+    return [{"kind": "reference_stop", "at_ns": 120000, "length_ns": end - 120000}], {"ref_restart": restart}
+
+
+def test_arm_window_follows_the_pll_and_monitor_models(tmp_path):
+    faults, testbench = stop_before(-500)
+    plan = plan_of(make_case(tmp_path / "restart", faults, seconds=5, testbench=testbench))
+    end = 120000 + faults[0]["length_ns"]
+    earliest, latest = plan.arm_window(end)
+    assert earliest - end == pytest.approx(800 + 10000 + 257 * 1000 / 62)
+    assert latest - end == pytest.approx(800 + 10000 + 10 + 258 * 1000 / 62)
+    # without the restart the reference may come back a period late
+    grid = plan_of(make_case(tmp_path / "grid", faults, seconds=5, testbench={"ref_restart": 0}))
+    assert grid.arm_window(end) == (pytest.approx(earliest), pytest.approx(latest + 100))
+
+
+@pytest.mark.parametrize("edge_to_arm_ns", [-600, 177])
+def test_edge_at_the_arm_step_closes_its_second_and_the_relock_takes_the_next_tag(tmp_path, edge_to_arm_ns):
+    # An edge 0.6 us before the arm step (its boundary after the reset) or
+    # 0.18 us after it (in the reset): the monitor counts it, the second it
+    # ends is closed after the release, and the next edge re-acquires.
+    faults, testbench = stop_before(edge_to_arm_ns)
+    plan = plan_of(make_case(tmp_path / "near", faults, seconds=5, testbench=testbench))
+    variant, = plan.variants(None)
+    assert [p.compare for p in variant.plans] == ["map", "header", "header", "header", "map"]
+    assert [p.pps_state for p in variant.plans] == [1, 4, 4, 4, 1]
+    closed, relock = variant.plans[2], variant.plans[3]
+    assert closed.flags == bits(FLAG_REFERENCE, FLAG_PARTIAL)
+    assert closed.m2m == {"up": None, "dn": None}
+    assert relock.flags == bits(FLAG_REFERENCE, FLAG_REACQUIRED, FLAG_NOT_LOCKED, FLAG_INVALID)
+    assert not relock.free & bits(FLAG_UP_CLOCK, FLAG_DN_CLOCK, FLAG_PROVISIONAL)
+    assert plan.special["up"][3] == "unknown" and plan.special["up"][4] == "forced"
+    assert variant.valid_from[4] == 4 * PERIOD
+
+
+@pytest.mark.parametrize("edge_to_arm_ns", [-1000, 400, 2500])
+def test_edge_beside_the_arm_step_is_refused(tmp_path, edge_to_arm_ns):
+    # before the span the boundary may beat the reset, after it the edge
+    # meets the release or the follow step
+    faults, testbench = stop_before(edge_to_arm_ns)
+    with pytest.raises(ValueError, match="PPS edge 3 lies between the reference return and the lock seen"):
+        plan_of(make_case(tmp_path / "beside", faults, seconds=5, testbench=testbench))
+
+
+def test_edge_at_the_arm_step_without_the_restart_needs_a_period_of_margin(tmp_path):
+    # 0.65 us before the arm step is inside the span with the reference
+    # back at the stop's end, and outside it when it may come a period later
+    faults, _ = stop_before(-650)
+    plan_of(make_case(tmp_path / "restart", faults, seconds=5, testbench={"ref_restart": 1}))
+    with pytest.raises(ValueError, match="PPS edge 3 lies between"):
+        plan_of(make_case(tmp_path / "grid", faults, seconds=5))
+
+
+@pytest.mark.parametrize("edge_to_arm_ns, late", [(-600, "3"), (177, "3"), (-17760, "3"), (-60000, None),
+                                                   (-21000, None)])
+def test_late_tags_name_the_seconds_that_a_relock_closes(tmp_path, edge_to_arm_ns, late):
+    faults, testbench = stop_before(edge_to_arm_ns)
+    folder = make_case(tmp_path / "headers", faults, seconds=5, testbench={**testbench, "header_reads": 1})
+    assert dict(Case(folder).plusargs()).get("late_tags") == late
+    # whole maps are read within their own second, so nothing is late
+    folder = make_case(tmp_path / "maps", faults, seconds=5, testbench=testbench)
+    assert "late_tags" not in dict(Case(folder).plusargs())
+
+
+def test_header_reads_compare_the_header_words_alone(tmp_path):
+    case = make_case(tmp_path / "headers", [{"kind": "reference_stop", "at_ns": 120000, "length_ns": 150000}],
+                     seconds=6, testbench={"header_reads": 1})
+    _, variants = expected_results(case, workers=2)
+    (_, maps, plans), = variants
+    for (track, tag), (words, care) in maps.items():
+        assert not care[16:].any()
+        if plans[tag - 1].compare == "map":
+            assert (care[:16] == 0xFFFFFFFF).all()
+
+    # maps of 16 words pass, and a flipped bit of a compared header word fails
+    folder = tmp_path / "run"
+    logs = [s * PERIOD for s in range(8)]
+    write_logs(folder, logs, logs)
+    for (track, tag), (words, care) in maps.items():
+        (folder / map_file_name(track, tag)).write_text("".join(f"{int(w):08x}\n" for w in words[:16]))
+    code, lines = compare(case, folder)
+    assert code == 0 and lines[-1] == "24 passed, 0 failed", lines
+    words = maps[(2, 5)][0][:16].copy()
+    words[13] ^= 1
+    (folder / map_file_name(2, 5)).write_text("".join(f"{int(w):08x}\n" for w in words))
+    code, lines = compare(case, folder)
+    assert code == 1 and lines[-1] == "23 passed, 1 failed"
+    assert any("track 2 tag 5 word 13" in line for line in lines)
 
 
 def test_slips_between_a_marker_and_its_decision_are_remapped_at_the_next_marker(tmp_path):
