@@ -927,8 +927,8 @@ table lists the faults found.
        corr_clk up to 20% slow (80 ns). A pulse that only corr takes (up
        to 172 ns at the slow end, against the 1 us level of interface
        section 7.2) is counted as a boundary without an edge, as now.
-     - none (pps_ringing runs without a loss, reference_loss_no_pps
-       without ringing)
+     - relock_ringing, relock_ringing_two_edges, relock_glitch and the
+       monitor unit testbench, failing on the RTL of fc4399b
    * - K6
      - After a reference loss both locks have been held for 256 cycles,
        and a PPS edge reaches the monitor 0.3 us before the arm step. The
@@ -943,7 +943,8 @@ table lists the faults found.
        boundary in the held copy (at most 96 cycles, 1.5 us at 62 MHz).
        The boundary then ends tag s, and the reset that follows closes it
        as the row "K - 1 closed".
-     - none
+     - relock_edge_before_arm, relock_edge_in_reset and the monitor unit
+       testbench, failing on the RTL of fc4399b
    * - K7
      - Section 16.4 gives the read queue up to 8 reads a group, drained
        within 13 of 13.33 cycles, and section 16.2 names only the interval

@@ -90,6 +90,12 @@ MEASURED_SECONDS = {
     "directed/reference_loss_no_pps":   215,
     "directed/slip_before_decision":    175,
     "directed/pps_ringing":             141,
+    # 8 x 4 frame, headers read, on the coverage model under a load of 13 to 17
+    "directed/relock_ringing_two_edges":  41,
+    "directed/relock_edge_before_arm":    38,
+    "directed/relock_edge_in_reset":      38,
+    "directed/relock_ringing":            28,
+    "directed/relock_glitch":             26,
 }
 CYCLES_PER_SECOND = 3300
 

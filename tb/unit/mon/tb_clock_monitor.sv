@@ -86,6 +86,24 @@ module tb_clock_monitor;
     corr_boundaries(count);
   endtask
 
+  // A pulse of the given width at a given time before the next mon_clk edge.
+  task automatic pps_pulse(input realtime width, input realtime before_edge);
+    @(posedge mon_clk);
+    #(16.13 - before_edge);
+    pps = 1'b1;
+    #(width);
+    pps = 1'b0;
+  endtask
+
+  // The monitor's release of corr after an edge in the relock must wait for
+  // PPS to have been low, so the edge's fall and the release are timed.
+  realtime     pps_fell   = 0;
+  realtime     corr_freed = 0;
+  logic [31:0] count_before;
+
+  always @(negedge pps)       pps_fell   = $realtime;
+  always @(posedge corr_rst_n) corr_freed = $realtime;
+
   int passed = 0;
   int failed = 0;
 
@@ -230,6 +248,88 @@ module tb_clock_monitor;
     #1000;
     report(second_base === 32'd7 && second === 32'd7,
            $sformatf("held count %0d and corr count %0d after the follow step, expected 7", second_base, second));
+
+    // PLL A lost again. corr takes a ringing edge as one edge and sets one
+    // boundary for it, so the held count must add one. Each check below
+    // counts from the held count before its step.
+    #2000 pll_a_lock = 1'b0;
+    #1000;
+    count_before = second_base;
+    pps = 1'b1;
+    #150 pps = 1'b0;
+    #40  pps = 1'b1;
+    #310 pps = 1'b0;
+    #500;
+    corr_boundaries(1);
+    #1000;
+    report(second_base - count_before === 32'd1,
+           $sformatf("held count up by %0d for a ringing edge in the loss, expected 1", second_base - count_before));
+
+    // 55 ns pulses, under corr's 66.7 ns deglitch, at eight phases against
+    // mon_clk: corr sets no boundary, so the held count must not move.
+    count_before = second_base;
+    for (int phase = 0; phase < 8; phase++) begin
+      pps_pulse(55.0, 1.0 + 2.0 * phase);
+      #1000;
+    end
+    report(second_base === count_before,
+           $sformatf("held count up by %0d for eight 55 ns glitches in the loss, expected 0",
+                     second_base - count_before));
+
+    // 70 ns pulses, which corr takes, each with its boundary, whether the
+    // monitor takes the pulse as an edge or counts the boundary alone.
+    count_before = second_base;
+    for (int phase = 0; phase < 4; phase++) begin
+      pps_pulse(70.0, 2.0 + 4.0 * phase);
+      #930;
+      corr_boundaries(1);
+      #1000;
+    end
+    report(second_base - count_before === 32'd4,
+           $sformatf("held count up by %0d for four 70 ns pulses and their boundaries, expected 4",
+                     second_base - count_before));
+
+    // An edge at the arm step is taken in the reset step, whose release
+    // waits for PPS to fall. corr sets no boundary for it, so the held count
+    // holds it and corr loads it.
+    count_before = second_base;
+    pll_a_lock = 1'b1;
+    wait (relock === 1'b1);
+    pps = 1'b1;
+    #500 pps = 1'b0;
+    wait (loaded && relock === 1'b0);
+    #100;
+    report(second_base - count_before === 32'd1 && second === second_base,
+           $sformatf("held count up by %0d and corr count %0d after an edge at the arm step, expected 1 and %0d",
+                     second_base - count_before, second, count_before + 1));
+    report(corr_freed > pps_fell + 2 * 16.13,
+           $sformatf("corr released %0.1f ns after PPS fell, not after it had been low", corr_freed - pps_fell));
+
+    // the same with the edge 50 ns into the relock reset
+    #2000 pll_a_lock = 1'b0;
+    #2000;
+    count_before = second_base;
+    pll_a_lock = 1'b1;
+    wait (relock === 1'b1);
+    @(negedge corr_rst_n);
+    #50 pps = 1'b1;
+    #500 pps = 1'b0;
+    wait (loaded && relock === 1'b0);
+    #100;
+    report(second_base - count_before === 32'd1 && second === second_base,
+           $sformatf("held count up by %0d and corr count %0d after an edge in the relock reset, expected 1 and %0d",
+                     second_base - count_before, second, count_before + 1));
+    report(corr_freed > pps_fell + 2 * 16.13,
+           $sformatf("corr released %0.1f ns after PPS fell, not after it had been low", corr_freed - pps_fell));
+
+    // following again, the next edge and its boundary count once
+    #2000;
+    count_before = second;
+    pps_second(1'b1, 1000);
+    #1000;
+    report(second - count_before === 32'd1 && second_base === second,
+           $sformatf("corr count up by %0d and held count %0d after the next edge, expected 1 and %0d",
+                     second - count_before, second_base, count_before + 1));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

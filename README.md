@@ -270,7 +270,11 @@ not built and weaknesses found by tests or by reasoning.
     one to the held count that corr does not, and every tag after the
     relock is then high by one per such edge (K5). An edge 0.3 us before
     the arm step is counted while its boundary falls after the reset, so
-    one tag is skipped (K6).
+    one tag is skipped (K6). The cases relock_ringing,
+    relock_ringing_two_edges and relock_glitch (K5), relock_edge_before_arm
+    and relock_edge_in_reset (K6, and an edge in the relock reset) and the
+    relock checks of the monitor unit testbench show these and fail on this
+    RTL (`tests/known_misses.csv`).
 20. **Review findings left open** (`doc/design_review.rst`, sections 5 and
     6). Section 5: G2, G4, G8 and G10 (medium) — a burst WRITE can be
     served faster than the X28 transfer to the held copy; steering's
@@ -290,7 +294,8 @@ not built and weaknesses found by tests or by reasoning.
     soon as STATUS shows no loss can still be refused, for up to 0.80 us
     after the release at the slow end of mon_clk (interface section 6
     now gives that range); UNLOCKED is not held until writes are served.
-    K1 to K6 and K8 have no test.
+    K1 to K4 and K8 have no test, and K5 and K6 have the failing cases
+    of item 19.
 21. **Input hold at the pins is not shown.** Every front-end data pin is
     captured in its IOLOGIC input register, 0.05 ns from its pad on every
     routed seed of R7 and R8, so the setup at the pins is 0.21 ns against the budget's

@@ -132,7 +132,10 @@ aligned streams that the map seconds see. A header second is compared in
 words 0, 1, 2 and 10 to 15, in the trailer, and in words 8 and 9 where the
 rules fix the marker-to-marker count. A brief second is a map second whose
 map the next one replaces within microseconds, so the testbench reads its 16
-header words alone and they are compared word for word. Every other flag of word 2 must be
+header words alone and they are compared word for word. A case with
+`testbench.header_reads` has a second too short for four map reads, so the
+testbench reads only the 16 header words of every map and nothing after them
+is compared. Every other flag of word 2 must be
 clear unless the following table leaves it open, so SRAM_DROP and SATURATED
 stay clear outside a reference loss. The power shifts of the committed fault
 cases leave the largest bin about eight times below 2^32.
@@ -148,7 +151,9 @@ ends at B + 512.
 | `fe_stop` of 1 us or more (loss) | 14.2 clock lost, 6.2, 13.2 | UP_CLOCK or DN_CLOCK in every second with the loss; NOT_LOCKED from the loss to the provisional target; INVALID in every second that holds a lost sample; PROVISIONAL from the return to the next marker's decision; header seconds up to that decision; a marker-to-marker count of 0 for a marker missed or first after the reset |
 | `fe_runt` | 14.2 runt edge, 6.2 | header second that ends at the next marker: REACQUIRED, and INVALID for fe_up; marker-to-marker count P + 1 |
 | `fe_runt` or a one-pulse `fe_stop` 4 to 20 slots after a PPS edge | 14.2, 6.5, 6.6 | header seconds that end at that edge's marker and at the next: REACQUIRED in both; INVALID in the first for fe_up; in the second the flags of a slip (NOT_LOCKED and INVALID for a lost pulse, INVALID for a fe_up runt); counts P and P plus the slip |
-| `reference_stop` | 14.2 reference lost, 6.3, 13.5 | header seconds from the loss to the first PPS after lock returns; REFERENCE and PPS state 4 in every second with the loss; REACQUIRED and INVALID in the second that this PPS ends; NOT_LOCKED, REACQUIRED, MARKER_MISS, PPS_MISSING, PARTIAL, INVALID, SRAM_DROP and SATURATED open during the loss; a second whose PPS edge came before the loss starts is either a map second or a second with the loss (two variants, `ENDED_BEFORE_LOSS` in `faults.py`) |
+| `reference_stop` | 14.2 reference lost, 6.3, 13.5 | header seconds from the loss to the first PPS after lock returns; REFERENCE and PPS state 4 in every second with the loss; REACQUIRED, NOT_LOCKED and INVALID in the second that this PPS ends (the relock's second); NOT_LOCKED, REACQUIRED, MARKER_MISS, PPS_MISSING, PARTIAL, INVALID, SRAM_DROP and SATURATED open during the loss; a second whose PPS edge came before the loss starts is either a map second or a second with the loss (two variants, `ENDED_BEFORE_LOSS` in `faults.py`) |
+| `reference_stop` with a PPS edge at the arm step | 13.5 | an edge from 0.70 us before to 0.25 us after the relock's arm step is counted by the monitor and sets no corr boundary; the second that it ends is closed after the release with REFERENCE, PARTIAL and PPS state 4 and its marker-to-marker counts open, and the next edge ends the relock's second and re-acquires |
+| `pps_ring`, `pps_glitch` with one `reference_stop` | 6.3, 6.4, 13.5 | as the reference stop alone, since corr takes a ringing edge once and no glitch under 66.7 ns, and the held count must follow it |
 | `pps_step`, earlier | 14.2 PPS step, 6.3 | PPS_MISSING and state 3 in the second that the flywheel ends after the first stepped edge (a map second, marker-to-marker counts 0); REACQUIRED, PARTIAL, INVALID and state 3 in the second of the move (header), with counts of 2P plus the step; later seconds start P slots after the moved marker |
 | `pps_step`, later | 14.2 PPS step and PPS missing, 6.3 | PPS_MISSING and state 2 in the second that the first stepped edge misses (a map second); PPS_MISSING and state 3 in the next, which the flywheel ends too (a brief second); REACQUIRED, PARTIAL, INVALID and state 3 in the second that the move cuts (header, marker-to-marker counts open); later seconds start P slots after the moved marker, each ended by the marker of the edge before its tag |
 
@@ -192,10 +197,22 @@ only: the bins and invalid counts of any second that holds shifted, lost or
 provisionally aligned samples or a realignment; everything that a wrong clock
 decides while the reference is lost; and the deviation field of word 7 in a
 second whose marker re-acquired its stream. Two faults in the same or
-neighbouring seconds, a PPS step or reference stop with any other fault, a
-steering model that changes the window in a PPS-step or reference case, a host
-write after second -1, and a realignment that would come more than a second
-after a return are refused.
+neighbouring seconds, a PPS step or reference stop with any other fault
+(ringing and glitches apart, with a reference stop), a steering model that
+changes the window in a PPS-step or reference case, a host write after second
+-1, and a realignment that would come more than a second after a return are
+refused. A PPS edge at the relock's arm step is the one exception to the last
+rule: the streams then realign at the edge after it, up to a second and
+the relock time (about 15 us) after the return.
+
+The arm step is placed as the testbench's models place it. PLL A locks
+`pll_lock_ns` (in steps of 10 ns) after eight good reference periods, and
+the monitor enters the arm step 257 to 258 mon_clk cycles after LOCK rises,
+so 14.945 to 14.971 us after the return with the defaults. Without
+`testbench.ref_restart` the reference comes back on its own grid, up to one
+period after the stop ends, and the window widens by that period. Any other
+edge from 2 us before the return until 2 us after the lock is seen
+(`pll_lock_ns` plus 6 us) is refused.
 
 ## 2 Running
 
@@ -272,7 +289,13 @@ must not place a fault through `testbench` as well.
 | `reference_stop` | `at_ns`, `length_ns`                | `ref_stop_at_ns`, `ref_stop_ns`            |
 | `pps_step`       | `second` (first stepped edge), `step_ns` (negative is earlier) | `pps_step_second`, `pps_step_ns` |
 
-A later PPS step also writes `brief_tags`, the tag of its brief second.
+A later PPS step also writes `brief_tags`, the tag of its brief second. A
+reference stop in a case with `testbench.header_reads` writes `late_tags`,
+the tags of the seconds that its relock closes: an edge of the loss up to
+20 us before the arm step (the boundary and the second's last lag sum) or in
+the arm and reset steps. The swap rule of specification 9.3 holds such a map
+until the next power request, which after a relock comes only with the next
+PPS edge, so in a short frame the testbench may find it in the next second.
 
 Two entries with the same `second` give two commits in one second, and only
 the later is used. A timed entry says only when its commit is issued. The
@@ -364,11 +387,12 @@ are given in the last column.
 | 2     | after the latch of second 2, replaced by one before the latch of second 3  | 1, 1, 1, 1, 3, 3    |
 | 3     | after the latch of second 0, write slot of second 2, before the latch of second 4 | 1, 1, 2, 3, 3, 4 |
 
-The fault cases are directed testbench cases under `tb/directed/`. They all
-use 8 x 40 blocks (P = 64,000), steady windows of 236, 636, 1,436 and 2,536
-samples on tracks 0 to 3, and no host write after second -1. They are given
-in the following table, with their header-only tags. Every other tag is
-compared word for word.
+The fault cases are directed testbench cases under `tb/directed/`. They
+use 8 x 40 blocks (P = 64,000), or 8 x 4 (P = 6,400) for the relock cases
+read in their headers, steady windows of 236, 636, 1,436 and 2,536 samples on
+tracks 0 to 3, and no host write after second -1. They are given in the
+following table, with their header-only tags. Every other tag is compared
+word for word, in its 16 header words alone in the cases of 8 x 4 blocks.
 
 | Case                     | Seconds | Fault                                                   | Header-only tags |
 |--------------------------|---------|---------------------------------------------------------|------------------|
@@ -382,6 +406,11 @@ compared word for word.
 | `relock_after_pps_long`  | 6       | reference stops from 800 us after PPS edge 2 to 2.8 us after PPS edge 4 | 3 to 5 |
 | `reference_loss`         | 8       | reference stops for 4.8 ms, PLL model 1% fast           | 3 to 6           |
 | `reference_loss_slow`    | 8       | the same stop with the PLL model 1% slow                | 3 to 6           |
+| `relock_ringing`         | 6       | reference stops from 45 us after PPS edge 2 to 85 us after edge 3, every edge rings | 3, 4 |
+| `relock_ringing_two_edges` | 7     | as relock_ringing, back 2.8 us after edge 4             | 3 to 5           |
+| `relock_glitch`          | 6       | as relock_ringing without ringing, a 55 ns glitch 40 us after edge 3 | 3, 4 |
+| `relock_edge_before_arm` | 7       | reference back 145.642 us after edge 3, arm step 0.6 us after edge 4 | 3 to 5 |
+| `relock_edge_in_reset`   | 7       | reference back 144.865 us after edge 3, edge 4 in the relock reset | 3 to 5 |
 
 ## 4 Interface
 
