@@ -96,6 +96,12 @@ MEASURED_SECONDS = {
     "directed/pps_step_short_188":       37,
     "directed/pps_step_short_76":        36,
     "directed/pps_step_short_144":       35,
+    # 8 x 4 frame, headers read, on the coverage model under a load of 13 to 17
+    "directed/relock_ringing_two_edges":  41,
+    "directed/relock_edge_before_arm":    38,
+    "directed/relock_edge_in_reset":      38,
+    "directed/relock_ringing":            28,
+    "directed/relock_glitch":             26,
 }
 CYCLES_PER_SECOND = 3300
 

@@ -1084,9 +1084,50 @@ module tb_top;
   string brief_tags;
   int    tags_ahead = 0;
 
-  // +header_reads=1 reads only the 16 header words of every map, as soon as
-  // MAP_SECOND shows its tag, for frames too short to read four maps whole.
+  // +header_reads reads the 16 header words of every map instead of the
+  // whole map, for a frame whose second is too short for four map reads.
+  // The tags are then followed on MAP_SECOND, which must show each one in
+  // turn. +late_tags lists tags whose maps a relock closes: the swap rule of
+  // specification 9.3 holds such a map until the next power request, which
+  // comes only after the next PPS edge, so in a short frame it may first
+  // show in the next second.
   bit    header_reads;
+  string late_tags;
+  int    header_tag = 1;
+
+  task automatic read_headers(input int second);
+    logic [31:0] value;
+    logic [7:0]  status;
+    realtime     deadline;
+    deadline = pps_edge_time(second + 1) - 4.0 * host.frame_time(2 + 6 + 16 + 2 + 8 * HEADER_LENGTH) - 20000.0;
+    while (header_tag <= second) begin
+      read_register(REG_MAP_SECOND, value);
+      if (value == 32'(header_tag)) begin
+        for (int track = 0; track < 4; track++) begin
+          read_words(MAP_BASE + 24'(track) * 24'h1000, HEADER_LENGTH, $sformatf("header %0d", track), status);
+          if (status[STATUS_REFUSED] || !status[STATUS_READY] || host.buffer[0] !== 32'(header_tag))
+            tb_error("tb", $sformatf("header %0d of tag %0d: status %02h, tag %0d", track, header_tag, status,
+                                     host.buffer[0]));
+          save_map(track, 32'(header_tag), HEADER_LENGTH);
+        end
+        read_register(REG_MAP_SECOND, value);
+        if (value != 32'(header_tag))
+          tb_error("tb", $sformatf("MAP_SECOND moved from %0d to %0d during the header reads", header_tag, value));
+        header_tag++;
+      end else if (value > 32'(header_tag)) begin
+        tb_error("tb", $sformatf("MAP_SECOND is %0d while tag %0d was expected", value, header_tag));
+        header_tag = int'(value);
+      end else if ($realtime > deadline) begin
+        if (header_tag == second && list_has(late_tags, header_tag)) break;
+        tb_error("tb", $sformatf("maps of second tag %0d not complete in time (MAP_SECOND %0d)", header_tag, value));
+        header_tag++;
+      end else begin
+        #(1000.0);
+      end
+    end
+    if ($realtime > pps_edge_time(second + 1))
+      tb_error("tb", $sformatf("header reads of second %0d overran the next PPS edge", second));
+  endtask
 
   function automatic int expected_tag(input int second);
     if (map_tags == "") return second + tags_ahead;
@@ -1099,14 +1140,12 @@ module tb_top;
 
   task automatic read_maps(input int second);
     logic [31:0] value;
-    realtime     deadline, read_time, poll_step;
-    int          attempt, tag, length;
+    realtime     deadline, read_time;
+    int          attempt, tag;
 
     tag       = expected_tag(second);
-    length    = header_reads ? HEADER_LENGTH : MAP_LENGTH;
-    read_time = 4.0 * host.frame_time(2 + 6 + 16 + 2 + 8 * length) + 20000.0;
+    read_time = 4.0 * host.frame_time(2 + 6 + 16 + 2 + 8 * MAP_LENGTH) + 20000.0;
     deadline  = pps_edge_time(second + 1) - read_time;
-    poll_step = header_reads ? 1000.0 : 2000.0;
 
     // headers of a short-lived map, read as soon as MAP_SECOND shows it
     if (list_has(brief_tags, tag)) begin
@@ -1137,35 +1176,45 @@ module tb_top;
         tb_error("tb", $sformatf("maps of second tag %0d not complete in time (MAP_SECOND %0d)", tag, value));
         return;
       end
-      #(poll_step);
+      #(2000.0);
     end
     if (value != 32'(tag))
       tb_error("tb", $sformatf("MAP_SECOND is %0d while tag %0d was expected", value, tag));
 
-    // Reread a map read across a swap or refused near a fault. A header
-    // read has no trailer, so its first word alone is checked.
+    // Reread a map read across a swap or refused near a fault.
     for (int track = 0; track < 4; track++) begin
-      logic [7:0]  status;
-      logic [31:0] last_tag;
+      logic [7:0] status;
       for (attempt = 0; attempt < 8; attempt++) begin
-        read_words(MAP_BASE + 24'(track) * 24'h1000, length, $sformatf("map %0d", track), status);
-        last_tag = header_reads ? 32'(tag) : host.buffer[TRAILER];
-        if (!status[STATUS_REFUSED] && status[STATUS_READY] && host.buffer[0] === last_tag) break;
+        read_words(MAP_BASE + 24'(track) * 24'h1000, MAP_LENGTH, $sformatf("map %0d", track), status);
+        if (!status[STATUS_REFUSED] && status[STATUS_READY] && host.buffer[0] === host.buffer[TRAILER]) break;
         tb_info("tb", $sformatf("map %0d status %02h, tags %0d and %0d, read again",
-                                track, status, host.buffer[0], last_tag));
+                                track, status, host.buffer[0], host.buffer[TRAILER]));
         if ($realtime > deadline + read_time / 2.0) break;
-        #(poll_step);
+        #(2000.0);
       end
-      if (header_reads && host.buffer[0] !== 32'(tag))
-        tb_error("tb", $sformatf("header %0d tag %0d, expected %0d", track, host.buffer[0], tag));
-      else if (host.buffer[0] !== 32'(tag) || last_tag !== 32'(tag))
+      if (host.buffer[0] !== 32'(tag) || host.buffer[TRAILER] !== 32'(tag))
         tb_error("tb", $sformatf("map %0d tags %0d and %0d, expected %0d",
-                                 track, host.buffer[0], last_tag, tag));
-      save_map(track, map_tags == "" ? host.buffer[0] : 32'(second), length);
+                                 track, host.buffer[0], host.buffer[TRAILER], tag));
+      save_map(track, map_tags == "" ? host.buffer[0] : 32'(second));
     end
     if ($realtime > pps_edge_time(second + 1))
       tb_error("tb", $sformatf("map reads of second %0d overran the next PPS edge", second));
   endtask
+
+  // ---------------------------------------------------------------- corr reset times
+  // Every corr reset after the acquisition is logged against the nearest
+  // PPS edge, which places a relock reset against the PPS in the log.
+`ifndef TB_NETLIST
+  always @(dut.corr_rst_n)
+    if (pps_scheduled && $realtime > pps_first) begin
+      int      nearest;
+      realtime offset;
+      nearest = int'($floor(($realtime - pps_first) / pps_period + 0.5));
+      offset  = $realtime - pps_edge_time(nearest);
+      tb_info("tb", $sformatf("corr reset %s %s%0.3f us from PPS edge %0d", dut.corr_rst_n ? "released" : "asserted",
+                              offset < 0.0 ? "-" : "+", (offset < 0.0 ? -offset : offset) / 1000.0, nearest));
+    end
+`endif
 
   // ---------------------------------------------------------------- unknown outputs
   int unknown_reports = 0;
@@ -1206,6 +1255,7 @@ module tb_top;
     map_tags       = plus_string("map_tags", "");
     brief_tags     = plus_string("brief_tags", "");
     header_reads   = plus_int("header_reads", 0) != 0;
+    late_tags      = plus_string("late_tags", "");
     snap_steps     = plus_string("snap_steps", "");
     read_checks    = plus_string("read_checks", "");
     if (snap_steps != "") snap_log = $fopen({out_dir, "/snapshot_log.txt"}, "w");
@@ -1259,7 +1309,8 @@ module tb_top;
       if ($realtime > pps_edge_time(second) + 20000.0 && writes_in(second) > 0)
         tb_error("tb", $sformatf("writes of second %0d ended %0.3f us after the PPS", second,
                                  ($realtime - pps_edge_time(second)) / 1000.0));
-      if (second >= 1 && second <= seconds - list_count(brief_tags)) read_maps(second);
+      if (second >= 1 && header_reads) read_headers(second);
+      else if (second >= 1 && second <= seconds - list_count(brief_tags)) read_maps(second);
       timed_writes(second);
       if (snap_steps != "") begin
         snap_second = second;
