@@ -2212,18 +2212,18 @@ is accumulating has already been ended by a boundary on the direct
 timeline, the track closes that second's map without the interval still
 open. This is the case when the reset falls after that boundary and before
 the track has taken the second's last lag sum, about 738 slots (18.4 us)
-after the boundary. A second still running at the reset is kept pending.
-When the first second after the release opens with the next tag, because
-the held count includes the PPS edge that ended the pending second (an
-edge that the monitor took before the reset and whose boundary corr had
-not set, or one in the arm and reset steps), the track closes the pending
-second in the same way, a cycle after that open. Otherwise the relock's
-second takes the pending second's tag, and its slots before the reset are
-lost.
+after the boundary. A second still running at the reset is kept pending
+with its tag. When the reloaded corr count has moved past that tag,
+because the held count includes the PPS edge that ended the pending second
+(an edge that the monitor took before the reset and whose boundary corr
+had not set, or one in the arm and reset steps), the track closes the
+pending second in the same way, a cycle after the first second after the
+release opens. Otherwise the relock's second takes the pending second's
+tag, and its slots before the reset are lost.
 
 The seconds around a relock are given in the following table. The lock is
-lost in the second with tag L and returns in the second with tag K, one
-above the held count that corr reloads. Flags not named are clear. A second whose PPS
+lost in the second with tag L and returns in the second with tag K, the
+held count that corr reloads. Flags not named are clear. A second whose PPS
 edge came before the loss is below L. Its bins are compared bit for bit,
 and it carries REFERENCE when the loss is seen before its reflected
 timeline ends, 512 slots after its boundary. It takes the row K - 1 closed
@@ -2397,7 +2397,10 @@ SRAM word stale or late                       dropped by the address compare, sa
 
 An event is reported in the map of the second on the reflected timeline
 during which it is seen, so a marker decision at a boundary B flags the
-second that ends at B + 512.
+second that ends at B + 512. When B comes less than 520 slots after the
+boundary before it, as at a late PPS step of under 512 slots, the decision
+falls while the reflected timeline still runs the second before, and its
+flags, counts and PPS state are held until the next second starts there.
 
 14.3 Settled rules
 ------------------

@@ -1100,7 +1100,9 @@ module tb_top;
     logic [7:0]  status;
     realtime     deadline;
     deadline = pps_edge_time(second + 1) - 4.0 * host.frame_time(2 + 6 + 16 + 2 + 8 * HEADER_LENGTH) - 20000.0;
-    while (header_tag <= second) begin
+    // Tags that come ahead of their second, as after the extra seconds of a
+    // fast clock in a loss, are read as they appear, until the deadline.
+    while (header_tag <= second || $realtime < deadline) begin
       read_register(REG_MAP_SECOND, value);
       if (value == 32'(header_tag)) begin
         for (int track = 0; track < 4; track++) begin

@@ -16,6 +16,7 @@ module align_stream
   input  logic [1:0]    phase,
   input  logic [11:0]   slot,
   input  logic          decide,
+  input  logic          decide_next,
   input  logic          force_acquire,
   input  logic          pps_present,
   input  logic          second_start,
@@ -570,14 +571,20 @@ module align_stream
 
   // ---------------------------------------------------------------- per-second status
   // Decision events are held from the phase-0 edge to the slot end, where
-  // they join the flags of the slot.
+  // they join the flags of the slot. An event of a decision marked
+  // decide_next waits instead for the next second start and joins the
+  // second that starts there.
   logic        event_reacquired, event_miss, event_confirm, event_interval;
+  logic        event_next;
   logic [1:0]  event_deviation;
   logic [31:0] event_interval_count;
   logic [15:0] flags_acc, flags_now;
   logic [1:0]  deviation_acc;
   logic [31:0] interval_acc;
   logic [7:0]  deviation_count;
+  logic        next_reacquired, next_miss, next_confirm, next_interval;
+  logic [1:0]  next_deviation;
+  logic [31:0] next_interval_count;
 
   always_ff @(posedge clk or posedge reset[0])
     if (reset[0]) begin
@@ -585,16 +592,19 @@ module align_stream
       event_miss       <= 1'b0;
       event_confirm    <= 1'b0;
       event_interval   <= 1'b0;
+      event_next       <= 1'b0;
     end else if (decision) begin
       event_reacquired <= reacquire;
       event_miss       <= missing;
       event_confirm    <= confirm && !provisional;
       event_interval   <= taken;
+      event_next       <= decide_next;
     end else if (slot_end) begin
       event_reacquired <= 1'b0;
       event_miss       <= 1'b0;
       event_confirm    <= 1'b0;
       event_interval   <= 1'b0;
+      event_next       <= 1'b0;
     end
 
   // the deviation is read only under event_confirm, the interval under
@@ -606,15 +616,66 @@ module align_stream
       event_interval_count <= (stamp_diff | {32{count_stop}}) & {32{taken_valid}};
     end
 
+  // events of a decide_next decision, until the second start
+  always_ff @(posedge clk or posedge reset[0])
+    if (reset[0]) begin
+      next_reacquired <= 1'b0;
+      next_miss       <= 1'b0;
+      next_confirm    <= 1'b0;
+      next_interval   <= 1'b0;
+    end else if (slot_end) begin
+      if (event_next && !second_start) begin
+        next_reacquired <= event_reacquired;
+        next_miss       <= event_miss;
+        next_confirm    <= event_confirm;
+        next_interval   <= event_interval;
+      end else if (second_start) begin
+        next_reacquired <= 1'b0;
+        next_miss       <= 1'b0;
+        next_confirm    <= 1'b0;
+        next_interval   <= 1'b0;
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (slot_end && event_next && !second_start) begin
+      next_deviation      <= event_deviation;
+      next_interval_count <= event_interval_count;
+    end
+
+  // the events that join the slot's flags; a decide_next event in the
+  // slot of the second start joins the second that starts there
+  logic        join_reacquired, join_miss, join_confirm, join_interval, event_now;
+  logic [1:0]  join_deviation;
+  logic [31:0] join_interval_count;
+
+  always_comb begin
+    event_now           = !event_next || second_start;
+    join_reacquired     = event_reacquired && event_now;
+    join_miss           = event_miss && event_now;
+    join_confirm        = event_confirm && event_now;
+    join_interval       = event_interval && event_now;
+    join_deviation      = event_deviation;
+    join_interval_count = event_interval_count;
+    if (second_start && next_confirm && !event_confirm) join_deviation = next_deviation;
+    if (second_start && next_interval && !event_interval) join_interval_count = next_interval_count;
+    if (second_start) begin
+      join_reacquired = join_reacquired || next_reacquired;
+      join_miss       = join_miss || next_miss;
+      join_confirm    = join_confirm || next_confirm;
+      join_interval   = join_interval || next_interval;
+    end
+  end
+
   always_comb begin
     flags_now                   = '0;
-    flags_now[FLAG_REACQUIRED]  = event_reacquired;
+    flags_now[FLAG_REACQUIRED]  = join_reacquired;
     flags_now[FLAG_PROVISIONAL] = provisional && (mode != UNLOCKED);
-    flags_now[FLAG_MARKER_MISS] = event_miss;
+    flags_now[FLAG_MARKER_MISS] = join_miss;
     flags_now[CLOCK_FLAG]       = fault;
   end
 
-  wire dev_nonzero = event_confirm && (event_deviation != '0);
+  wire dev_nonzero = join_confirm && (join_deviation != '0);
 
   // ---------------------------------------------------------------- not-locked flag
   // Gathered in the cycle after each slot end from the registered delivery,
@@ -660,14 +721,14 @@ module align_stream
 
       if (second_start) begin
         flags_acc              <= flags_now;
-        deviation_acc          <= event_confirm ? event_deviation : '0;
-        interval_acc           <= event_interval ? event_interval_count : '0;
+        deviation_acc          <= join_confirm ? join_deviation : '0;
+        interval_acc           <= join_interval ? join_interval_count : '0;
       end else begin
         flags_acc <= flags_acc | flags_now;
-        if (event_confirm)
-          deviation_acc <= event_deviation;
-        if (event_interval)
-          interval_acc <= event_interval_count;
+        if (join_confirm)
+          deviation_acc <= join_deviation;
+        if (join_interval)
+          interval_acc <= join_interval_count;
       end
     end
 

@@ -23,6 +23,7 @@ module align_timing
   output logic [1:0]  phase,
   output logic [11:0] slot,
   output logic        decide,
+  output logic        decide_next,
   output logic        force_acquire,
   output logic        pps_present,
   output logic        second_start,
@@ -300,13 +301,21 @@ module align_timing
   // apply a decision at the next phase-0 edge, so they get it registered.
   wire decision = force_decide || (flywheel_decide && !force_pending);
 
+  // A decision whose boundary comes before the reflected timeline has
+  // started the second of the boundary before it belongs to the second after
+  // the one running there, which is the second that ends 512 slots after
+  // its boundary (section 14.2). decide_next marks it.
+  logic pending_start;
+
   always_ff @(posedge clk or posedge reset[0])
     if (reset[0]) begin
       decide        <= 1'b0;
+      decide_next   <= 1'b0;
       force_acquire <= 1'b0;
       pps_present   <= 1'b0;
     end else if (slot_end) begin
       decide        <= decision;
+      decide_next   <= decision && pending_start;
       force_acquire <= force_decide;
       pps_present   <= force_decide || pps_in_window;
     end
@@ -446,6 +455,8 @@ module align_timing
     shifted_valid = next_refl_start ? {1'b0, refl_valid[1]} : refl_valid;
     free_entry    = shifted_valid[0];
   end
+
+  assign pending_start = refl_valid[0];
 
   always_ff @(posedge clk or posedge reset[0])
     if (reset[0])                         refl_valid <= '0;
@@ -631,8 +642,31 @@ module align_timing
   always_comb begin
     flags_now                   = '0;
     flags_now[FLAG_REFERENCE]   = ref_lost;
-    flags_now[FLAG_PPS_MISSING] = pps_missing_event;
+    flags_now[FLAG_PPS_MISSING] = pps_missing_event && !pending_start;
   end
+
+  // a decision for the second after the running one, held until it starts
+  logic [15:0] flags_next;
+  logic [2:0]  state_next;
+  logic        state_next_valid;
+
+  always_ff @(posedge clk or posedge reset[4])
+    if (reset[4]) begin
+      flags_next       <= '0;
+      state_next_valid <= 1'b0;
+    end else if (slot_end) begin
+      if (decision && pending_start) begin
+        flags_next[FLAG_PPS_MISSING] <= pps_missing_event;
+        state_next_valid             <= 1'b1;
+      end else if (second_start) begin
+        flags_next       <= '0;
+        state_next_valid <= 1'b0;
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (slot_end && decision && pending_start)
+      state_next <= ref_lost ? 3'(PPS_REFERENCE) : decided_state;
 
   always_ff @(posedge clk or posedge reset[4])
     if (reset[4]) begin
@@ -640,11 +674,12 @@ module align_timing
       second_state <= 3'(PPS_FREE);
       tag_current  <= '0;
     end else if (slot_end) begin
-      if (decision) second_state <= ref_lost ? 3'(PPS_REFERENCE) : decided_state;
+      if (decision && !pending_start) second_state <= ref_lost ? 3'(PPS_REFERENCE) : decided_state;
 
       if (second_start) begin
         if (start_from_boundary) tag_current <= start_tag;
-        flags_acc <= flags_now;
+        flags_acc <= flags_now | flags_next;
+        if (state_next_valid) second_state <= state_next;
       end else begin
         flags_acc <= flags_acc | flags_now;
       end

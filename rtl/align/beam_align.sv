@@ -48,7 +48,7 @@ module beam_align
   // ---------------------------------------------------------------- corr timing
   logic [1:0]  phase;
   logic [11:0] slot;
-  logic        decide, force_acquire, pps_present, second_start, running;
+  logic        decide, decide_next, force_acquire, pps_present, second_start, running;
   logic [15:0] common_flags;
   logic [3:0]  common_pps_state;
   logic [31:0] common_second;
@@ -68,6 +68,7 @@ module beam_align
     .phase            (phase),
     .slot             (slot),
     .decide           (decide),
+    .decide_next      (decide_next),
     .force_acquire    (force_acquire),
     .pps_present      (pps_present),
     .second_start     (second_start),
@@ -150,6 +151,7 @@ module beam_align
       .phase                  (phase),
       .slot                   (slot),
       .decide                 (decide),
+      .decide_next            (decide_next),
       .force_acquire          (force_acquire),
       .pps_present            (pps_present),
       .second_start           (second_start),

@@ -598,12 +598,13 @@ module dsp_power #(
   logic                 map_tagged;
   logic                 swap_due, swap_held, swap_release, swap_now;
   logic                 extra_due, extra_held, extra_release, extra_now, host_extra;
-  logic                 extra_popped;
+  logic                 extra_popped, swapped;
   logic [HOLD_BITS-1:0] since_swap;
   logic                 hold_over;
 
   // hold_over is since_swap == '1, registered, to keep the 16-bit compare
-  // off the swap decision's path
+  // off the swap decision's path. The count restarts a cycle after the
+  // swap, from a register, since no swap can follow within that cycle.
   assign swap_due      = (state == SWAP) && !header_write && map_tagged && !run_extra;
   assign extra_due     = (state == SWAP) && !header_write && map_tagged && run_extra;
   assign swap_release  = swap_held && (hold_over || request_pop);
@@ -617,6 +618,7 @@ module dsp_power #(
     swap_held    = 1'b0;
     extra_held   = 1'b0;
     extra_popped = 1'b0;
+    swapped      = 1'b0;
     since_swap   = '1;
     hold_over    = 1'b1;
   end
@@ -640,7 +642,9 @@ module dsp_power #(
     if (!extra_held)      extra_popped <= 1'b0;
     else if (request_pop) extra_popped <= 1'b1;
 
-    if (swap_now || extra_now) begin
+    swapped <= swap_now || extra_now;
+
+    if (swapped) begin
       since_swap <= '0;
       hold_over  <= 1'b0;
     end else if (!hold_over) begin

@@ -344,13 +344,12 @@ module track_dsp #(
   // carries the next tag. Tag 0 is a second before the first acquisition.
   logic [31:0] next_tag, open_tag;
   logic        next_tagged, open_tagged;
-  logic        tag_step_one, tag_step_two;
+  logic        tag_step_two;
 
   // the steps compare the next tag with the last open one, a cycle ahead
   always_ff @(posedge corr_clk) begin
     next_tag     <= align_status.second + 32'd1;
     next_tagged  <= align_status.second != '0;
-    tag_step_one <= align_status.second == open_tag;
     tag_step_two <= align_status.second == open_tag + 32'd1;
     if (load && open_second) begin
       open_tag    <= next_tag;
@@ -477,10 +476,12 @@ module track_dsp #(
   // before it held a whole block has no lag sum, so a tag that skips one
   // closes it as a header-only map with the record of the second that
   // follows, whose first interval the restart evaluated. A second still
-  // open at a relock reset is kept pending, and if the relock's second
-  // takes the next tag, because the held count included the PPS edge that
-  // ended it, it is closed as a relock would have closed it.
-  logic relock_pending, pending_first;
+  // open at a relock reset is kept pending with its tag. If the reloaded
+  // corr count has moved past that tag, because the held count included
+  // the PPS edge that ended it, it is closed as a relock would have closed
+  // it when the first second after the release opens.
+  logic        relock_pending, pending_first;
+  logic [31:0] pending_tag;
 
   // A tag is compared with the last one only while both come from one run
   // of the corr count, which a corr reset ends.
@@ -493,7 +494,7 @@ module track_dsp #(
 
   // The open and the values it saw are registered, and the close is
   // decided from those flops in the cycle after the open.
-  logic opened, opened_tagged, opened_after, opened_pending, opened_step_one, opened_step_two;
+  logic opened, opened_tagged, opened_after, opened_pending, opened_ended, opened_step_two;
 
   always_ff @(posedge corr_clk or posedge reset_hold) begin
     if (reset_hold) begin
@@ -512,17 +513,20 @@ module track_dsp #(
     opened_tagged   <= open_tagged && next_tagged;
     opened_after    <= second_tracked;
     opened_pending  <= relock_pending;
-    opened_step_one <= tag_step_one;
+    opened_ended    <= direct_second != pending_tag[1:0];
     opened_step_two <= tag_step_two;
-    if (relock && !relock_handled && !load) pending_first <= interval_open && interval_first;
+    if (relock && !relock_handled && !load) begin
+      pending_first <= interval_open && interval_first;
+      pending_tag   <= open_tag;
+    end
   end
 
-  assign late_relock = opened && opened_tagged && opened_pending && opened_step_one;
+  assign late_relock = opened && opened_pending && opened_ended;
   assign late_close  = late_relock || (opened && opened_tagged && !opened_pending && opened_after && opened_step_two);
   assign late_first  = !opened_pending || pending_first;
 
-  // the tag of a late close is the one before the second just opened
-  assign status_tag = late_close ? open_tag - 32'd1 : open_tag;
+  // the tag of a skipped second is the one before the second just opened
+  assign status_tag = late_relock ? pending_tag : late_close ? open_tag - 32'd1 : open_tag;
 
   // The power unit takes the record a cycle after the pop, when the head
   // has moved on, so the popped entry's record pointer is kept.
