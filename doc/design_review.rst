@@ -879,12 +879,14 @@ table lists the faults found.
        short second's tag appear nowhere. Any late step of 5 to 225 slots
        (0.13 to 5.6 us) does this.
      - low
-     - The alignment publishes each second's status with its second count
-       and keeps the last two. The track DSP copies the entry whose count
-       is the map's tag, so every header describes its own second.
+     - Fixed differently: each track keeps the status of the last 16
+       seconds from their ends and every map copies its own tag's entry; a
+       second without a whole block gets a header-only map shown over the
+       bins of the map before it, and a decision for the second after the
+       running one waits for that second's start (sections 9.3 and 14.2).
      - directed/pps_step_short_76, pps_step_short_144,
-       pps_step_short_188 and pps_step_short_188_maps, which fail on the
-       RTL of commit fc4399b
+       pps_step_short_188, pps_step_short_188_maps and
+       reference_loss_fast
    * - K3
      - Clocks present, a runt edge on fe_up_clk (u = +1) and a lost
        fe_dn_clk pulse (v = -1) in second s, and PPS edge s + 1 missing.
@@ -925,14 +927,13 @@ table lists the faults found.
        single 52 to 58 ns glitch at mon_clk 77.5 MHz (taken after 51.6 ns,
        rejected by corr) adds one in the same way.
      - medium
-     - The monitor deglitches both levels and takes a level only after 8
-       mon_clk cycles, so the shortest pulse it can take (seven periods,
-       90 ns at 77.5 MHz) is longer than any that corr rejects with
-       corr_clk up to 20% slow (80 ns). A pulse that only corr takes (up
-       to 172 ns at the slow end, against the 1 us level of interface
-       section 7.2) is counted as a boundary without an edge, as now.
+     - Fixed as proposed with 8 samples a level: the monitor takes a rising
+       edge after 8 low and 8 high mon_clk samples (seven periods, 90 ns at
+       77.5 MHz, over the 80 ns corr deglitch at corr_clk 20% slow), and a
+       pulse that only corr takes is counted as a boundary without an edge
+       (section 13.5).
      - relock_ringing, relock_ringing_two_edges, relock_glitch and the
-       monitor unit testbench, failing on the RTL of fc4399b
+       monitor unit testbench
    * - K6
      - After a reference loss both locks have been held for 256 cycles,
        and a PPS edge reaches the monitor 0.3 us before the arm step. The
@@ -943,12 +944,14 @@ table lists the faults found.
        MAP_SECOND skips it, against the row "L to K - 1" of section 13.5.
        The window is about 0.8 us per relock.
      - low
-     - The arm step waits while an edge taken in the last 96 cycles has no
-       boundary in the held copy (at most 96 cycles, 1.5 us at 62 MHz).
-       The boundary then ends tag s, and the reset that follows closes it
-       as the row "K - 1 closed".
+     - Fixed differently: the track keeps the second open at the reset
+       pending with its tag and closes it as the row "K - 1 closed" when the
+       reloaded count has passed that tag. The monitor also counts edges
+       through the arm and reset steps, an edge there restarts the reset
+       step, and after a release on a low PPS level corr's filter starts
+       low, so an edge at the release is taken by corr (section 13.5).
      - relock_edge_before_arm, relock_edge_in_reset and the monitor unit
-       testbench, failing on the RTL of fc4399b
+       testbench
    * - K7
      - Section 16.4 gives the read queue up to 8 reads a group, drained
        within 13 of 13.33 cycles, and section 16.2 names only the interval

@@ -1101,8 +1101,9 @@ module tb_top;
     realtime     deadline;
     deadline = pps_edge_time(second + 1) - 4.0 * host.frame_time(2 + 6 + 16 + 2 + 8 * HEADER_LENGTH) - 20000.0;
     // Tags that come ahead of their second, as after the extra seconds of a
-    // fast clock in a loss, are read as they appear, until the deadline.
-    while (header_tag <= second || $realtime < deadline) begin
+    // fast clock in a loss, are read as they appear, until the deadline,
+    // and no tag beyond the case's seconds is read.
+    while ((header_tag <= second || $realtime < deadline) && header_tag <= seconds) begin
       read_register(REG_MAP_SECOND, value);
       if (value == 32'(header_tag)) begin
         for (int track = 0; track < 4; track++) begin
