@@ -622,7 +622,7 @@ was read only to name covers. The following table lists the faults found.
      - directed/reference_loss_no_pps (one missing edge inside a loss,
        every tag once) and the clock monitor bench;
        directed/reference_loss_fast (corr_clk 4% fast, two tags per
-       edge), which fails on the RTL of commit fc4399b; a long outage is
+       edge); a long outage is
        not run
    * - G2
      - A WRITE frame from address 0x04 delivers COH_BLOCKS, SEC_INTERVALS

@@ -2900,6 +2900,13 @@ yet.
        move with REACQUIRED and PARTIAL, MAP_SECOND stepping by one
      - pass (a listed miss before the map hold of section 9.3: MAP_SECOND
        went from 3 to 5)
+   * - directed/pps_step_short_76, _144, _188, _188_maps
+     - K2
+     - PPS 76, 144 and 188 slots later from edge 3 on (frame 8 x 4, headers
+       read, and 8 x 40 with maps): every tag once, tag 4 PPS_MISSING,
+       INVALID and state 3 with its own counts, tag 5, the short second of
+       the move, a header-only map with REACQUIRED, PARTIAL and INVALID
+     - pass
    * - directed/reference_loss
      - R6
      - reference stopped for 4.8 ms with the PLL model 1% fast: one map
@@ -2908,6 +2915,26 @@ yet.
    * - directed/reference_loss_slow
      - R6
      - the same with the PLL model 1% slow
+     - pass
+   * - directed/reference_loss_fast
+     - G1, K2
+     - reference lost with the PLL model 4% fast (frame 8 x 4, headers
+       read): a tag for every boundary, the flywheel's second with
+       PPS_MISSING and PARTIAL and the 56-slot second of the late edge
+       with PARTIAL
+     - pass
+   * - directed/relock_ringing, directed/relock_ringing_two_edges, directed/relock_glitch
+     - K5
+     - every PPS edge rings (150 ns high, 40 ns low) or one 55 ns glitch
+       during a reference loss over one or two edges (frame 8 x 4, headers
+       read): MAP_SECOND steps through every tag, each edge counted once
+     - pass
+   * - directed/relock_edge_before_arm, directed/relock_edge_in_reset
+     - K6
+     - the relock's arm step 0.6 us after PPS edge 4 and 0.19 us before it
+       (the edge in the reset step): tag 4 closed with REFERENCE and
+       PARTIAL, the relock's second tag 5, every later tag the count of PPS
+       edges
      - pass
    * - directed/relock_after_pps, directed/relock_after_pps_long
      - --

@@ -158,24 +158,30 @@ not built and weaknesses found by tests or by reasoning.
    network, which nextpnr gives as 0 ns, so it is not found and the input
    check fails (item 21). The output side (IO valid after falling SCK,
    bound 6.0 ns) has not been compared with a routed image.
-6. **Limits of the relock rule** (specification 13.5). A PPS edge during
-   the arm, reset and reload steps is counted by neither domain, a
-   boundary that reaches the held copy after the arm step (within about
-   0.2 us of it) is not counted, a boundary that corr does not set because
-   its clock has stopped is not counted, and an edge between the release
-   and the follow step is taken as the acquisition. A second still running
-   at the relock reset is not closed and its slots are lost. A second
-   relock inside the second of a relock was not simulated. The simulation
-   has no delays, so an out-of-range clock corrupts nothing, and the relock
-   cases show the rules that prevent damage (writes refused, frame values
-   and second count held, streams re-acquired) rather than the damage.
-   FAULTS is not read in pll_relock. The steering reset gate is
-   glitch-free only because the relock level rises four mon_clk cycles
-   before the reset, and the track DSPs' relock close rests on the same
-   lead. Without the relock plusargs a PLL model
+6. **Limits of the relock rule** (specification 13.5). A flywheel
+   boundary without a PPS edge that corr sets within about 0.1 us of the
+   relock reset can miss the held copy, which the reset then clears, so
+   the relock's second would repeat the tag of the second that the
+   boundary ended; no case places a boundary there. A boundary that corr
+   does not set because its clock has stopped is not counted, and an edge
+   between the release and the follow step is taken as the acquisition.
+   A PPS input that never holds a level for 8 mon_clk cycles holds the
+   reset step for 255 more cycles, and corr's filter then starts high. A
+   second still running at the relock reset, whose ending edge the held
+   count does not include, loses its slots before the reset. The streams
+   realign at the first PPS edge after the release, which after an edge in
+   the arm step is the next second's, about 1 s later at the default
+   frame. A second relock inside the second of a relock was not
+   simulated. The simulation has no delays, so an out-of-range clock
+   corrupts nothing, and the relock cases show the rules that prevent
+   damage (writes refused, frame values and second count held, streams
+   re-acquired) rather than the damage. FAULTS is not read in pll_relock.
+   The steering reset gate is glitch-free only because the relock level
+   rises four mon_clk cycles before the reset, and the track DSPs' relock
+   close rests on the same lead. Without the relock plusargs a PLL model
    whose input changes frequency for good never retunes, and the relock
-   setup repeats the model's output test inline because calling it crashes
-   Icarus 13.
+   setup repeats the model's output test inline because calling it
+   crashes Icarus 13.
 7. **Slips the fill check does not see.** Clock slips that cancel between
    two markers can leave a stream off without a flag, and a slip in a
    second whose decision takes no marker (a missing PPS or an edge outside
@@ -186,9 +192,13 @@ not built and weaknesses found by tests or by reasoning.
    simulated. The model refuses a runt or lost pulse within 80 slots of a
    PPS edge unless it falls 4 to 20 slots after the edge; no planted fault
    has shown the RTL's fill check failing.
-8. **A clock more than P/32 fast during a reference loss** still gives a
-   short extra map, and a loss that starts within 32 slots after an
-   expected edge can give one too (specification 6.3).
+8. **A clock more than P/32 fast during a reference loss** gives a tag
+   to every boundary, so a PPS second of the loss can take two tags, the
+   flywheel's and the short one that the late edge ends (specification
+   6.3 and 2.1, reference_loss_fast at 4%). A late edge within 8 slots of
+   the moved expected edge or of the flywheel's boundary has no defined
+   order with it and is not modelled, and a loss that starts within 32
+   slots after an expected edge can give an extra map too.
 9. **Snapshot words read within 0.4 us of their capture write** are
    undefined (review F9) and not compared, so a mixed word there is not
    seen; snap_arm_at_boundary takes about 740 s in Verilator.
@@ -251,30 +261,18 @@ not built and weaknesses found by tests or by reasoning.
     at the default frame a late PPS step can swap two maps in 546 us apart
     while four maps take 1.33 ms of a 50 MHz host port, and a host that
     starts reading at the MAP_SECOND change loses tracks of the first
-    (review K1). A late step of 5 to 225 slots cuts a second shorter than
-    the 226 slots after which the status copy is taken, so the second
-    ended by the flywheel carries the short second's status and the short
-    second's tag appears nowhere (K2). A restart fewer than 226 slots after
-    a boundary takes the wrong status the same way. The map of a second cut
-    by a restart is compared in its header only. The hold's behaviour
-    across a corr reset was not simulated. Out of context the track DSP was
-    last timed before the hold (4e94a28); the hold's limit compare is
-    registered since 2c00944 (`hold_over`, checked against the counter in
-    simulation only).
-19. **Marker counts and monitor edges.** The write count that each marker
-    carries wraps after 2^32 samples (107.4 s), so after a PPS absence of
-    more than that the marker-to-marker count wraps instead of stopping at
-    2^32 - 1 (review K4). The monitor takes a PPS edge after a level high
-    for 4 mon_clk cycles, while corr deglitches over 8 corr_clk cycles, so
-    during a reference loss a ringing edge or a 52 to 58 ns glitch can add
-    one to the held count that corr does not, and every tag after the
-    relock is then high by one per such edge (K5). An edge 0.3 us before
-    the arm step is counted while its boundary falls after the reset, so
-    one tag is skipped (K6). The cases relock_ringing,
-    relock_ringing_two_edges and relock_glitch (K5), relock_edge_before_arm
-    and relock_edge_in_reset (K6, and an edge in the relock reset) and the
-    relock checks of the monitor unit testbench show these and fail on this
-    RTL (`tests/known_misses.csv`).
+    (review K1). The header-only map of a second cut before its first
+    whole block is shown over the bins of the map before it from a third
+    header set, at the second request after it, so at the smallest frame
+    the map before it is readable for about one interval (38 to 40 us). A
+    read in the one ctrl cycle between the two selects' synchronizers at
+    the swap after such a map takes the third header over the new bins.
+    The map of a second cut by a restart is compared in its header only,
+    and the hold's behaviour across a corr reset was not simulated.
+19. **Marker counts wrap.** The write count that each marker carries
+    wraps after 2^32 samples (107.4 s), so after a PPS absence of more
+    than that the marker-to-marker count wraps instead of stopping at
+    2^32 - 1 (review K4).
 20. **Review findings left open** (`doc/design_review.rst`, sections 5 and
     6). Section 5: G2, G4, G8 and G10 (medium) — a burst WRITE can be
     served faster than the X28 transfer to the held copy; steering's
@@ -284,8 +282,9 @@ not built and weaknesses found by tests or by reasoning.
     whatever targets the placing run reported, so a clock without its
     FREQUENCY line would be timed at nextpnr's default. G3, G5, G6 and G9
     (low) concern wording and a 50 ns threshold. G1 and G7 are answered
-    (held count, slip_before_decision). Section 6: K1 to K6 are items 18,
-    19 and 7 above. K7 is answered: a restart step two slots after an
+    (held count, slip_before_decision). Section 6: K1, K3 and K4 are items
+    18, 7 and 19 above, and K2, K5 and K6 are fixed (specification 9.3,
+    13.5 and 14.2) with the cases of the status table. K7 is answered: a restart step two slots after an
     interval start makes a reader ask five words in a row, and the SRAM
     unit tests sram_double_step and sram_double_step_0 to _3 show every
     sample delivered with at most three requests waiting (specification
