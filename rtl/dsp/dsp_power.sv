@@ -373,6 +373,7 @@ module dsp_power #(
   logic        flagged;
   logic [5:0]  header_addr;
   logic [31:0] header_data;
+  (* ram_style = "distributed" *)
   logic [31:0] header_store [48];
 
   initial for (int i = 0; i < 48; i++) header_store[i] = '0;
