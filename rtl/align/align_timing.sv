@@ -223,7 +223,7 @@ module align_timing
   wire ref_mode = ref_lost || ref_recover;
 
   // compares for this slot, registered in phase 0
-  logic flywheel_decide, flywheel_next, force_decide, force_next;
+  logic flywheel_decide, flywheel_next, force_decide, force_next, flywheel_first;
   logic in_window, on_edge, before_edge, outside_near;
   logic next_refl_start, natural_end;
 
@@ -249,6 +249,7 @@ module align_timing
       flywheel_decide <= flywheel_valid && (to_boundary == 26'(DECIDE_SLOTS));
       flywheel_next   <= flywheel_valid && (to_boundary == 26'd1);
       force_decide    <= force_pending && (force_count == 6'(DECIDE_SLOTS));
+      flywheel_first  <= flywheel_valid && (to_boundary < 26'(DECIDE_SLOTS));
       force_next      <= force_pending && (force_count == 6'd1);
       in_window       <= flywheel_valid && (to_boundary >= WINDOW_LOW) &&
                          (to_boundary <= WINDOW_HIGH);
@@ -304,8 +305,12 @@ module align_timing
   // A decision whose boundary comes before the reflected timeline has
   // started the second of the boundary before it belongs to the second after
   // the one running there, which is the second that ends 512 slots after
-  // its boundary (section 14.2). decide_next marks it.
-  logic pending_start;
+  // its boundary (section 14.2). decide_next marks it. That boundary before
+  // it is either pending already or the flywheel's, still to come ahead of
+  // a late PPS edge's forced boundary.
+  logic pending_start, decide_later;
+
+  assign decide_later = pending_start || (force_decide && flywheel_first);
 
   always_ff @(posedge clk or posedge reset[0])
     if (reset[0]) begin
@@ -315,7 +320,7 @@ module align_timing
       pps_present   <= 1'b0;
     end else if (slot_end) begin
       decide        <= decision;
-      decide_next   <= decision && pending_start;
+      decide_next   <= decision && decide_later;
       force_acquire <= force_decide;
       pps_present   <= force_decide || pps_in_window;
     end
@@ -335,7 +340,9 @@ module align_timing
       decided_state = 3'(PPS_FLYWHEEL);
   end
 
-  wire pps_missing_event = flywheel_decide && !force_pending && !pps_in_window;
+  // A flywheel boundary whose decision a pending PPS boundary takes over
+  // still ends its second without an edge.
+  wire pps_missing_event = flywheel_decide && !pps_in_window;
 
   wire load_done = load_pending && load_count == 3'(LOAD_SLOTS - 1);
 
@@ -642,7 +649,7 @@ module align_timing
   always_comb begin
     flags_now                   = '0;
     flags_now[FLAG_REFERENCE]   = ref_lost;
-    flags_now[FLAG_PPS_MISSING] = pps_missing_event && !pending_start;
+    flags_now[FLAG_PPS_MISSING] = pps_missing_event && !decide_later;
   end
 
   // a decision for the second after the running one, held until it starts
@@ -655,7 +662,7 @@ module align_timing
       flags_next       <= '0;
       state_next_valid <= 1'b0;
     end else if (slot_end) begin
-      if (decision && pending_start) begin
+      if (decision && decide_later) begin
         flags_next[FLAG_PPS_MISSING] <= pps_missing_event;
         state_next_valid             <= 1'b1;
       end else if (second_start) begin
@@ -665,7 +672,7 @@ module align_timing
     end
 
   always_ff @(posedge clk)
-    if (slot_end && decision && pending_start)
+    if (slot_end && decision && decide_later)
       state_next <= ref_lost ? 3'(PPS_REFERENCE) : decided_state;
 
   always_ff @(posedge clk or posedge reset[4])
@@ -674,7 +681,8 @@ module align_timing
       second_state <= 3'(PPS_FREE);
       tag_current  <= '0;
     end else if (slot_end) begin
-      if (decision && !pending_start) second_state <= ref_lost ? 3'(PPS_REFERENCE) : decided_state;
+      if ((decision || flywheel_decide) && !decide_later)
+        second_state <= ref_lost ? 3'(PPS_REFERENCE) : decided_state;
 
       if (second_start) begin
         if (start_from_boundary) tag_current <= start_tag;
