@@ -34,7 +34,8 @@ LATE_SLIP_SLOTS = (4, 20)       # a slip this far after a PPS edge falls between
 PPS_GUARD_NS = 2000             # least distance from a return to a PPS edge
 EDGE_GUARD_NS = 1.0             # least distance from a fault edge to a clock edge
 STEP_MIN_SLOTS = 200            # a smaller PPS step leaves a marker fresh
-LATE_STEP_MIN = BOUNDARY_OFFSET + 2  # a later step's edge comes after the flywheel's boundary
+LATE_STEP_MIN = 5               # the least later step, one slot outside the window
+DECISION_STEP = BOUNDARY_OFFSET - DECIDE_LEAD  # a later step that puts the edge on the decision slot
 WINDOW_SLOTS = 4                # PPS window around the flywheel's expected edge
 RING_SLOTS = 16                 # a second marker this close is edge ringing
 GLITCH_GUARD_NS = 20_000        # least distance from a glitch to a decision
@@ -769,14 +770,17 @@ class FaultPlan:
             raise ValueError(f"pps_step of {fault.step_ns} ns is not a whole number of sample periods")
         step = round(step)
         late = step > 0
-        # A later edge must come after the flywheel's boundary, so that it is
-        # recorded for the second after the step. One before that boundary is
-        # taken for the second that the boundary ends, and the flywheel's next
-        # boundary then comes without a decision of its own.
-        if late and WINDOW_SLOTS < step < LATE_STEP_MIN:
-            raise ValueError(f"pps_step of {step} slots: a later edge within {LATE_STEP_MIN} slots of the flywheel's "
-                             f"expected edge comes before its boundary, and the second that the flywheel then ends "
-                             f"without a decision is not modelled")
+        # A later edge on the flywheel's decision slot meets that decision,
+        # which then drops the move's pending marker. One on the slot before
+        # the flywheel's boundary or on the boundary slot meets the boundary,
+        # and the second that the edge is recorded for is not defined.
+        if late and step == DECISION_STEP:
+            raise ValueError(f"pps_step of {step} slots puts every later edge on the flywheel's decision slot, "
+                             f"{DECIDE_LEAD} slots before its boundary, where the order of the decision and the "
+                             f"move is not defined")
+        if late and BOUNDARY_OFFSET - 1 <= step <= BOUNDARY_OFFSET:
+            raise ValueError(f"pps_step of {step} slots puts every later edge within a slot of the flywheel's "
+                             f"boundary, and the second that the edge is recorded for is not defined")
         least = LATE_STEP_MIN if late else STEP_MIN_SLOTS
         if not least <= abs(step) <= self.period // 4:
             raise ValueError(f"pps_step of {step} slots: only an earlier step of {STEP_MIN_SLOTS} slots or a later "
@@ -786,9 +790,9 @@ class FaultPlan:
         self.step = (edge, step)
 
         # An early edge moves the flywheel within the second that its
-        # boundary ends. A late one comes after the flywheel has ended that
-        # second, so the second after it ends on the flywheel too and the
-        # move cuts the one after that.
+        # boundary ends. A late one never cancels the flywheel's boundary,
+        # so the flywheel ends the second after the step too and the move
+        # cuts the one after that, step slots long (2.1).
         moved_second = edge + 1 if late else edge
         shift = step - self.period if late else step
         self.moved_second = moved_second
@@ -800,14 +804,34 @@ class FaultPlan:
         before = self.plans[edge - 1]
         before.require(FLAG_PPS_MISSING, "PPS_MISSING: the flywheel sets the boundary after the step (14.2)")
         if late:
-            before.pps_state = PPS_FLYWHEEL
-            before.rules.append("PPS state 2: no edge before the decision (14.2, PPS missing)")
+            # Both stepped edges lie alike against the flywheel's decision
+            # and boundary, so the step alone places them.
+            early = step < DECISION_STEP
+            past = step > BOUNDARY_OFFSET
+            if early:
+                before.pps_state = PPS_OUTSIDE
+                before.rules.append("PPS state 3: the stepped edge comes outside the window before the decision "
+                                    "(6.3)")
+            else:
+                before.pps_state = PPS_FLYWHEEL
+                before.rules.append("PPS state 2: no edge before the decision (14.2, PPS missing)")
             after = self.plans[edge]
             after.compare = "brief"
             after.rules.append("header read only: the map of the move replaces it within microseconds")
-            after.require(FLAG_PPS_MISSING, "PPS_MISSING: the flywheel sets the boundary after the late edge (14.2)")
-            after.pps_state = PPS_OUTSIDE
-            after.rules.append("PPS state 3 in the second after the step (14.2)")
+            if early:
+                after.require(FLAG_PPS_MISSING, "PPS_MISSING: the move's edge comes before the decision and "
+                                                "leaves the flywheel's boundary, which ends this second with no "
+                                                "decision of its own (3.4)")
+            else:
+                after.require(FLAG_PPS_MISSING, "PPS_MISSING: the flywheel sets the boundary after the late edge "
+                                                "(14.2)")
+            if early or past:
+                after.pps_state = PPS_OUTSIDE
+                after.rules.append("PPS state 3: an edge outside the window before this second's decision (6.3)")
+            else:
+                after.pps_state = PPS_FLYWHEEL
+                after.rules.append("PPS state 2: both stepped edges come after their decisions, and the move "
+                                   "reports in its own second (6.3, 14.2)")
             self.open_counts.add(moved_second)
             # The move's boundary comes before this second's reflected
             # timeline ends, so its last slots read direct samples older than

@@ -462,14 +462,48 @@ def test_short_late_pps_step_gives_the_cut_second_a_tag_of_its_own(tmp_path):
         words, care = maps[(track, 5)]
         assert care.all() and words[3] == int(plan.windows[track][0])
 
-    # a step whose edge comes before the flywheel's boundary is refused, one just after it is not
-    with pytest.raises(ValueError, match="comes before its boundary"):
-        plan_of(make_case(tmp_path / "early", [{"kind": "pps_step", "second": 2, "step_ns": 500}], seconds=6))
     assert plan_of(make_case(tmp_path / "least", [{"kind": "pps_step", "second": 2, "step_ns": 850}],
                              seconds=6)).cut_reads == {2: 3 * PERIOD + 34}
     # from 512 slots on no direct read of the flywheel's second follows the move
     plan = plan_of(make_case(tmp_path / "long", [{"kind": "pps_step", "second": 2, "step_ns": 12800}], seconds=6))
     assert plan.cut_reads == {} and plan.plans[2].flags == bits(FLAG_PPS_MISSING)
+
+
+@pytest.mark.parametrize("step, states", [(5, (3, 3)), (20, (3, 3)), (23, (3, 3)), (25, (2, 2)), (28, (2, 2)),
+                                          (30, (2, 2)), (33, (2, 3))])
+def test_step_under_the_boundary_offset_places_both_edges_against_the_flywheel(tmp_path, step, states):
+    # Before the decision (24 slots) edge 2 is recorded for tag 2 and edge 3 ends the flywheel's tag 3 with no
+    # decision; after it both go unreported; from 33 slots edge 2 falls after the flywheel's boundary.
+    folder = make_case(tmp_path / "step", [{"kind": "pps_step", "second": 2, "step_ns": step * 25}], seconds=6)
+    plan = plan_of(folder)
+    variant, = plan.variants(None)
+    assert [p.compare for p in variant.plans] == ["map", "map", "brief", "header", "map", "map"]
+    assert variant.plans[1].flags == bits(FLAG_PPS_MISSING)
+    assert variant.plans[2].flags == bits(FLAG_PPS_MISSING, FLAG_INVALID)
+    assert (variant.plans[1].pps_state, variant.plans[2].pps_state) == states
+    assert variant.plans[3].flags == bits(FLAG_REACQUIRED, FLAG_PARTIAL, FLAG_INVALID)
+    assert variant.plans[3].pps_state == 3 and variant.plans[3].m2m == {"up": None, "dn": None}
+    assert variant.fields["up"][2].m2m == 0 and variant.fields["dn"][2].m2m == 0
+    assert variant.cut_from[2] == 3 * PERIOD + step and variant.valid_from[4] == 3 * PERIOD + step
+    assert plan.starts[4] - plan.starts[3] == step and plan.shift_of(4) == step - PERIOD
+    assert ("brief_tags", "3") in fault_plusargs(plan.faults)
+
+    # the flywheel's second counts every slot read after the move's realignment, in every track
+    _, variants = expected_results(folder, workers=1)
+    (_, maps, _), = variants
+    for track in range(4):
+        words, care = maps[(track, 3)]
+        assert words[3] == 512 - step and words[2] == bits(FLAG_ANY, FLAG_PPS_MISSING, FLAG_INVALID)
+        assert (words[1] >> 20) & 0xF == states[1] and words[8] == 0 and words[9] == 0
+        assert care[:16].all() and not care[16:].any()
+
+
+@pytest.mark.parametrize("step, reason", [(4, "only an earlier step"), (24, "decision slot"),
+                                          (31, "within a slot of the flywheel's boundary"),
+                                          (32, "within a slot of the flywheel's boundary")])
+def test_step_on_the_decision_or_the_boundary_is_refused(tmp_path, step, reason):
+    with pytest.raises(ValueError, match=reason):
+        plan_of(make_case(tmp_path / "open", [{"kind": "pps_step", "second": 2, "step_ns": step * 25}], seconds=6))
 
 
 def test_fast_reference_loss_gives_every_boundary_a_tag(tmp_path):
