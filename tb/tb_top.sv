@@ -1084,6 +1084,10 @@ module tb_top;
   string brief_tags;
   int    tags_ahead = 0;
 
+  // +brief_tracks lists the tracks whose headers a brief tag reads. A map
+  // held for a few microseconds leaves time for one header read alone.
+  string brief_tracks;
+
   // +header_reads=1 reads only the 16 header words of every map, as soon as
   // MAP_SECOND shows its tag, for frames too short to read four maps whole.
   bit    header_reads;
@@ -1120,6 +1124,7 @@ module tb_top;
       else
         for (int track = 0; track < 4; track++) begin
           logic [7:0] status;
+          if (!list_has(brief_tracks, track)) continue;
           read_words(MAP_BASE + 24'(track) * 24'h1000, HEADER_LENGTH, $sformatf("header %0d", track), status);
           if (status[STATUS_REFUSED] || !status[STATUS_READY] || host.buffer[0] !== 32'(tag))
             tb_error("tb", $sformatf("header %0d of tag %0d: status %02h, tag %0d", track, tag, status,
@@ -1205,6 +1210,7 @@ module tb_top;
     cut_times      = plus_string("cut_frame_at_ns", "");
     map_tags       = plus_string("map_tags", "");
     brief_tags     = plus_string("brief_tags", "");
+    brief_tracks   = plus_string("brief_tracks", "0,1,2,3");
     header_reads   = plus_int("header_reads", 0) != 0;
     snap_steps     = plus_string("snap_steps", "");
     read_checks    = plus_string("read_checks", "");
@@ -1292,7 +1298,8 @@ module tb_top;
       $fclose(snap_log);
     end
     status_check("last map");
-    finish_run(error_count == 0 && maps_read == 4 * seconds);
+    finish_run(error_count == 0 &&
+               maps_read == 4 * seconds - list_count(brief_tags) * (4 - list_count(brief_tracks)));
   end
 
   // The process that called finish_run must not go on within its time step.

@@ -353,6 +353,20 @@ def expected_maps(folder, workers=None, markers=None):
 FULL_CARE = np.full(MAP_WORDS, 0xFFFFFFFF, dtype=np.uint32)
 
 
+def brief_tracks(case):
+    """Tracks whose headers the testbench reads for a short-lived map (testbench.brief_tracks)."""
+    value = case.settings.get("testbench", {}).get("brief_tracks")
+    if value is None:
+        return list(range(TRACKS))
+    try:
+        tracks = [int(item) for item in str(value).split(",")]
+    except ValueError:
+        raise ValueError(f"testbench.brief_tracks: {value!r} is not a list of tracks") from None
+    if not tracks or any(not 0 <= track < TRACKS for track in tracks) or len(set(tracks)) != len(tracks):
+        raise ValueError(f"testbench.brief_tracks: {value!r} must list distinct tracks 0 to {TRACKS - 1}")
+    return tracks
+
+
 def expected_results(folder, workers=None, markers=None):
     """(case, variants) of a generated case.
 
@@ -404,6 +418,7 @@ def expected_results(folder, workers=None, markers=None):
         return runs[key]
 
     results = []
+    read_briefly = brief_tracks(case)
     for variant in variants:
         maps = {}
         for second, second_plan in enumerate(variant.plans):
@@ -424,6 +439,8 @@ def expected_results(folder, workers=None, markers=None):
             else:
                 model = run_for(0, 0)
             for track in range(TRACKS):
+                if second_plan.compare == "brief" and track not in read_briefly:
+                    continue
                 words = assemble(second + 1, track, model.frames[second], status,
                                  model.second_result(track, second))
                 care = FULL_CARE

@@ -687,6 +687,48 @@ def test_header_reads_compare_the_sixteen_header_words(tmp_path):
     assert any(line.startswith("FAIL alignment track 0 tag 1: no alignment flag") for line in lines)
 
 
+def test_brief_tracks_compare_the_flywheel_second_of_one_track(tmp_path):
+    step = 20
+    case = make_case(tmp_path / "brief", [{"kind": "pps_step", "second": 2, "step_ns": step * 25}], seconds=6,
+                     testbench={"header_reads": 1, "brief_tracks": "1"})
+    logs = [0, PERIOD] + [s * PERIOD + step for s in range(2, 8)]
+    _, variants = expected_results(case, workers=2)
+    (_, maps, _), = variants
+    assert sorted(track for track, tag in maps if tag == 3) == [1] and len(maps) == 21
+
+    good = tmp_path / "good"
+    write_logs(good, logs, logs)
+    write_maps(good, maps)
+    for path in good.glob("map_*.hex"):
+        path.write_text("".join(path.read_text().splitlines(keepends=True)[:16]))
+    code, lines = compare(case, good)
+    assert code == 0 and lines[-1] == "21 passed, 0 failed", lines
+
+    # the move's decision reported in the flywheel's second, with its counts, and not in the cut second
+    def reported_early(track, tag, words):
+        if tag == 3:
+            words[2] = (int(words[2]) & ~bits(FLAG_PPS_MISSING)) | bits(FLAG_REACQUIRED)
+            words[8] = words[9] = 2 * PERIOD + step
+        if tag == 4:
+            words[2] = int(words[2]) & ~bits(FLAG_REACQUIRED)
+        return words
+
+    early = tmp_path / "early"
+    write_logs(early, logs, logs)
+    write_maps(early, maps, reported_early)
+    for path in early.glob("map_*.hex"):
+        path.write_text("".join(path.read_text().splitlines(keepends=True)[:16]))
+    code, lines = compare(case, early)
+    assert code == 1 and lines[-1] == "16 passed, 5 failed", lines
+    assert "FAIL track 1 tag 3 (header read): 3 of 16 compared words differ" in lines
+    assert any("track 1 tag 3 word 2 (header 2 (flags)): expected 0x00000301 (ANY PPS_MISSING INVALID), got "
+               "0x00000205 (ANY REACQUIRED INVALID)" in line for line in lines), lines
+
+    with pytest.raises(ValueError, match="brief_tracks"):
+        expected_results(make_case(tmp_path / "wrong", [{"kind": "pps_step", "second": 2, "step_ns": 500}],
+                                   seconds=6, testbench={"brief_tracks": "4"}), workers=1)
+
+
 def test_committed_fault_cases_are_valid():
     folders = sorted(path.parent for path in (REPO_DIR / "tb" / "directed").glob("*/case.json"))
     fault_cases = [folder for folder in folders if "faults" in json.loads((folder / "case.json").read_text())]
