@@ -96,6 +96,10 @@ MEASURED_SECONDS = {
     "directed/pps_step_short_188":       37,
     "directed/pps_step_short_76":        36,
     "directed/pps_step_short_144":       35,
+    "directed/pps_step_short_20":        41,
+    "directed/pps_step_short_28":        39,
+    "directed/pps_step_short_6":         38,
+    "directed/pps_step_short_33":        38,
 }
 CYCLES_PER_SECOND = 3300
 
