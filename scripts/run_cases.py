@@ -102,6 +102,10 @@ MEASURED_SECONDS = {
     "directed/relock_edge_in_reset":      38,
     "directed/relock_ringing":            28,
     "directed/relock_glitch":             26,
+    "directed/pps_step_short_20":        41,
+    "directed/pps_step_short_28":        39,
+    "directed/pps_step_short_6":         38,
+    "directed/pps_step_short_33":        38,
 }
 CYCLES_PER_SECOND = 3300
 

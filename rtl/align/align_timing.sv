@@ -326,6 +326,9 @@ module align_timing
     end
 
   logic [2:0] decided_state;
+  logic       move_pending;
+
+  assign move_pending = force_pending && force_kind == FORCE_MOVE;
 
   always_comb begin
     if (ref_mode || (force_decide && force_kind == FORCE_RECOVER))
@@ -334,15 +337,15 @@ module align_timing
       decided_state = (force_kind == FORCE_MOVE) ? 3'(PPS_OUTSIDE) : 3'(PPS_LOCKED);
     else if (pps_in_window)
       decided_state = 3'(PPS_LOCKED);
-    else if (pps_outside_seen)
+    else if (pps_outside_seen || move_pending)
       decided_state = 3'(PPS_OUTSIDE);
     else
       decided_state = 3'(PPS_FLYWHEEL);
   end
 
-  // A flywheel boundary whose decision a pending PPS boundary takes over
-  // still ends its second without an edge.
-  wire pps_missing_event = flywheel_decide && !pps_in_window;
+  // A flywheel boundary whose decision a pending move takes over still ends
+  // its second without an edge in the window, and with one outside it.
+  wire pps_missing_event = flywheel_decide && !pps_in_window && (!force_pending || move_pending);
 
   wire load_done = load_pending && load_count == 3'(LOAD_SLOTS - 1);
 
@@ -681,7 +684,7 @@ module align_timing
       second_state <= 3'(PPS_FREE);
       tag_current  <= '0;
     end else if (slot_end) begin
-      if ((decision || flywheel_decide) && !decide_later)
+      if ((decision || (flywheel_decide && move_pending)) && !decide_later)
         second_state <= ref_lost ? 3'(PPS_REFERENCE) : decided_state;
 
       if (second_start) begin
