@@ -573,7 +573,11 @@ While reference or lock lost   every edge sets a boundary, and the flywheel
 
 A PPS edge inside the window confirms the flywheel and changes nothing. An
 edge outside it is recorded and otherwise ignored, and the second reports
-PPS state 3. Its marker takes part in no decision, so every mapping is
+PPS state 3. A late move never cancels the flywheel's boundary, so the
+flywheel ends its second first and the move cuts a second as long as the
+step. When the moving edge comes before the flywheel's decision slot (a
+step under 24 slots), the flywheel's second still reports PPS_MISSING and
+state 3. Its marker takes part in no decision, so every mapping is
 kept.
 An edge that comes after the decision slot is not reported, and the
 second that the flywheel ends shows PPS_MISSING and state 2.
@@ -2401,6 +2405,8 @@ second that ends at B + 512. When B comes less than 520 slots after the
 boundary before it, as at a late PPS step of under 512 slots, the decision
 falls while the reflected timeline still runs the second before, and its
 flags, counts and PPS state are held until the next second starts there.
+The same holds when the decision of a late move comes before the
+flywheel's boundary that precedes the move's (a step under 8 slots).
 
 14.3 Settled rules
 ------------------

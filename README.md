@@ -306,27 +306,12 @@ not built and weaknesses found by tests or by reasoning.
     limit is derived, not compared with a measured delay.
     `scripts/io_timing.py` fails on them, so every routed seed fails and
     `make pnr` cannot pass until a figure for the network is found.
-22. **The move of a late PPS step reports in the flywheel's second.** The
-    move's decision comes 8 slots before the move's boundary, which
-    follows the flywheel's own boundary by the step. For a step under 520
-    slots the decision therefore lies in the reflected timeline of the
-    flywheel's second, and the RTL of b3ee301 puts REACQUIRED, the move's
-    marker-to-marker counts (2P plus the step) and PPS state 3 into that
-    second's map, while the cut second of the move carries PARTIAL and
-    INVALID without REACQUIRED (specification 3.4 and the PPS step row of
-    14.2 place them in the second of the move). A step under 24 slots puts
-    the move's edge before the flywheel's decision, which is then skipped,
-    so the flywheel's second has no PPS_MISSING although its boundary came
-    from the flywheel alone (3.4). A step of exactly 24 slots puts the
-    move's edge on the decision slot. That decision is taken without the
-    edge and clears the markers already pending, so the move's decision
-    finds none for one or both streams, which carry MARKER_MISS and
-    NOT_LOCKED until the next marker re-acquires them. The model refuses
-    that step and steps of 31 and 32 slots, whose edges meet the flywheel's
-    boundary. pps_step_short_6 and _20 fail on the first two points, and
-    pps_step_short_28, _33, _76, _144 and _188 on the first. In the 8 x 4
-    frame the flywheel's map is readable for 5.6 us plus the step, which
-    leaves one header read, so the cases of steps under 34 slots read it
-    in one track each. A second header read crosses the swap, which the
-    testbench's check of the first word does not see (track 2 of
-    pps_step_short_144 read word 9 from tag 5).
+22. **Late PPS steps on the flywheel's decision or boundary slot.** A
+    late step of exactly 24 slots puts the moving edge on the flywheel's
+    decision slot, and steps of 31 and 32 slots put it on the boundary;
+    the specification leaves their order open and the model refuses them.
+    In scratch runs at commit b3ee301, before the repairs of this series,
+    the 24-slot decision cleared the pending markers, so one or both
+    streams carried MARKER_MISS and NOT_LOCKED until the next marker; those
+    runs were not repeated on the repaired RTL and are not cases.
+

@@ -254,7 +254,32 @@ Yosys) to 2,860, 446, 163 and 5,222. nextpnr counts 4,737 LUT4 and 5,655
 flip-flops in the shell. flop_census.py gives the local resets 40 loads
 (reset_front), 11 (reset_hold) and 61 (dsp_power's corr copy).
 
-## 7 Not met or not checked
+## 7 Status history and late closes
+
+Commit 297fd2c adds the 16-second status history (LUT RAM), the late
+closes of a skipped second and of a relock-pending second, and a third
+header set. The unit was run with `rtl/dsp/ooc/run_ooc.sh 128 SEED` on
+seeds 1 to 3, with the same region and clock targets.
+
+| Seed | corr_clk Fmax | ctrl_clk Fmax | Worst corr_clk path |
+|------|---------------|---------------|---------------------|
+| 1    | 155.88 MHz (fails 160) | 130.96 MHz | 6.41 ns, lane 1 operand register to MULT18X18D to product register, 2.95 ns of routing |
+| 2    | 160.46 MHz    | 131.86 MHz    | 6.23 ns, the same path in lane 3 |
+| 3    | 158.33 MHz (fails 160) | 133.90 MHz | 6.32 ns, the same path in lane 0 |
+
+Resources: 3,367 LUT4, 486 CCU2C, 232 TRELLIS_DPR16X4, 6,041 TRELLIS_FF,
+25 DP16KD and 18 MULT18X18D (5,731 LUT4s and 6,041 DFFs after packing).
+The new logic is off the worst paths. Earlier runs of the same changes
+showed two of its paths as worst, and both were changed: the history's tag
+compare and 232-bit select (6.72 ns, seed 1 of 6d49bc6), now compared at the
+history's read and selected by four registered copies, and the open to
+late-close decision (6.37 ns, seed 3 of 6277d8f), now taken from
+registered copies of the open. The worst path is the multiplier path of
+section 3, whose routing grew by 0.1 to 0.3 ns with the larger unit. In
+the image that path is folded into the MULT18X18D's own registers (section
+11.5 of the specification), so it is not the image's path.
+
+## 8 Not met or not checked
 
 - The control path changes of section 5 were run out of context on seed 1
   only, and their effect in the full image is not measured here. The
@@ -297,3 +322,6 @@ flip-flops in the shell. flop_census.py gives the local resets 40 loads
   asserts it only then. The 140-lag build was not rerun. The
   operand, pipeline and output registers of the MULT18X18D were not tried.
 - On seed 2 the corr_clk margin is now 0.08 ns.
+- With the status history (section 7) seeds 1 and 3 miss 160 MHz by 0.16
+  and 0.07 ns on the multiplier path, which the register folding of the
+  image replaces; the folded unit was not timed out of context.
