@@ -74,7 +74,7 @@ place-and-route processes beside it; the later commits change only the
 README, the specification's wording and the run records. The
 place-and-route rows come from the ninth series (`runs/pnr-9/record.md`,
 netlist R9: the RTL, synthesis script and constraints of 206acf8, unchanged
-since, routed with router1), of which two seeds had finished, and the
+since, routed with router1), of which three seeds had finished, and the
 earlier series named in them. "Met" means the check ran and passed; "open"
 means it did not run or did not pass.
 
@@ -102,11 +102,11 @@ means it did not run or did not pass.
 | Planted faults caught | met | M01 to M24, drawn from every RTL folder, the LPF's pins and clock lines, synth.ys, route_settings.py, route_clocks.py, floorplan.py and pack_registers.py: 18 caught, each by its row's short check, and every check passes on an unmodified copy; M02, M07 and M13 shown equivalent, M23 listed as missed with its reason (it survived pps_step again), M15 and M19 retired because later changes removed their lines | `make mutants`, CI run of f7275a1 |
 | Units timed out of context a third above their clocks | partly met | lag array 186.05 MHz (127ffdf, seed 1); track DSP with the status history 155.88, 160.46 and 158.33 MHz corr and 130.96, 131.86 and 133.90 MHz ctrl (297fd2c, seeds 1 to 3; seeds 1 and 3 miss 160 MHz on the multiplier path, which the image folds into the MULT18X18D, known issue 23); alignment 171.79/164.88 MHz (8a622df); SRAM delay line 168.7/173.9 MHz corr and 175.9/186.6 MHz sram (6dc86ea); steering 216.1/224.9 MHz corr (b3169a6); host 139.0/147.2 MHz ctrl and 188.9/187.0 MHz qspi (48a6aaa); clock monitor 242.07/216.54 MHz and held configuration 135.03/130.82 MHz against 103 MHz mon (09d9c2c); snapshot 192.2/190.8 MHz corr and 162.5/171.9 MHz ctrl (7c7da7d) | `runs/ooc-*.md`, `runs/map-tags/record.md` |
 | Reset plan: datapath without reset, every reset net bounded | partly met | flip-flops with a set/reset 32,908 (e9645e4) to 11,499 (356560d), largest asynchronous reset net 3,138 to 66; `make reset-stats` fails on 315 synchronous clears that synthesis drives from LUTs, four of them at 90 flip-flops, and the host's global reset at 66 | `scripts/reset_stats.py`, netlist of 356560d, specification 13.4; not rerun on R8 |
-| Full-image place and route on four seeds, no allow-fail option | partly met | netlist R9 (206acf8) at 82.5% TRELLIS_COMB and 67.1% flip-flops, 136 EBR, 72 MULT18X18D: seed 3 routed with every clock met and no hold violation reported, seed 1 routed with every clock but corr_clk (one endpoint), both with bitstreams; the committed seed 2 was still routing and seed 4 still placing when this README was written, so `make pnr` gave no verdict; R8 (2c00944) met every clock on seeds 2 and 4 | `make pnr`, `runs/pnr-9/record.md`, `runs/pnr-8/record.md` |
-| sram_clk 133.33, ctrl_clk 60, fe_up_clk and fe_dn_clk 40, qspi_sck 50, mon_clk 77.5 (the oscillator's fast end), ref_10m 10 MHz, with hold | met on the routed seeds | R9 seeds 1 and 3: sram_clk 157.65 and 155.84, ctrl_clk 116.65 and 118.67, qspi_sck 134.10 and 145.90, mon_clk 103.83 and 113.47, fe_up_clk 177.94 and 222.37, fe_dn_clk 242.48 and 260.42 MHz; no hold violation reported by nextpnr | `runs/pnr-9/record.md` |
-| corr_clk 120 MHz | met on one routed seed of R9 | R9: 125.09 MHz on seed 3 (worst arrival 7.99 ns), 115.79 MHz on seed 1 (one endpoint, 8.64 ns); the committed seed 2 not finished; R8: 122.93 MHz on seed 2 and 126.66 MHz on seed 4 | `runs/pnr-9/record.md`, `runs/pnr-8/record.md`, known issue 1 |
-| Crossing delays against their bounds from routed delays | met | every pair of clock domains within the smallest bound of its crossings on R9 seeds 1 and 3; into mon at most 7.70 ns to qspi_cs (bound 10.0 ns), sram to corr at most 4.27 ns against 7.50 ns | `scripts/check_crossings.py` in `make pnr`, `runs/pnr-9/record.md`; `make crossings-check` in CI |
-| Input timing at the pins against the interface budgets (QSPI 2.4, front ends 7.1) | not met | setup at the pins on R9: QSPI 3.25 and 3.26 ns of 6.8 ns on seeds 3 and 1, front ends 0.21 ns of 18.7 ns; every hold figure not found, because nextpnr gives the global clock networks 0 ns, so the check fails on every routed seed (known issues 5 and 21) | `scripts/io_timing.py` in `make pnr`, `runs/pnr-9/record.md`; `make io-timing-check` in CI |
+| Full-image place and route on four seeds, no allow-fail option | partly met | netlist R9 (206acf8) at 82.5% TRELLIS_COMB and 67.1% flip-flops, 136 EBR, 72 MULT18X18D, routed with bitstreams on seeds 2, 1 and 3: seed 3 with every clock met and no hold violation reported, the committed seed 2 and seed 1 with every clock but corr_clk; seed 4 still placing when this README was written, so `make pnr` gave no verdict; R8 (2c00944) met every clock on seeds 2 and 4 | `make pnr`, `runs/pnr-9/record.md`, `runs/pnr-8/record.md` |
+| sram_clk 133.33, ctrl_clk 60, fe_up_clk and fe_dn_clk 40, qspi_sck 50, mon_clk 77.5 (the oscillator's fast end), ref_10m 10 MHz, with hold | met | on every routed seed of R9; committed seed 2: sram_clk 174.76, ctrl_clk 106.72, qspi_sck 141.60, mon_clk 105.10, fe_up_clk 210.00, fe_dn_clk 242.37 MHz; lowest over seeds 2, 1 and 3: sram_clk 155.84, ctrl_clk 106.72, qspi_sck 134.10, mon_clk 103.83 MHz; no hold violation reported by nextpnr | `runs/pnr-9/record.md` |
+| corr_clk 120 MHz | not met on the committed seed | R9: 125.09 MHz on seed 3 (worst arrival 7.99 ns), 115.79 MHz on seed 1 (one endpoint, 8.64 ns) and 109.75 MHz on the committed seed 2 (nine endpoints in the snapshot unit, 9.11 ns); R8: 122.93 MHz on seed 2 and 126.66 MHz on seed 4 | `runs/pnr-9/record.md`, `runs/pnr-8/record.md`, known issue 1 |
+| Crossing delays against their bounds from routed delays | met | every pair of clock domains within the smallest bound of its crossings on R9 seeds 2, 1 and 3; into mon at most 7.70 ns to qspi_cs (bound 10.0 ns), sram to corr at most 4.27 ns against 7.50 ns | `scripts/check_crossings.py` in `make pnr`, `runs/pnr-9/record.md`; `make crossings-check` in CI |
+| Input timing at the pins against the interface budgets (QSPI 2.4, front ends 7.1) | not met | setup at the pins on R9: QSPI 3.15, 3.26 and 3.25 ns of 6.8 ns on seeds 2, 1 and 3, front ends 0.21 ns of 18.7 ns; every hold figure not found, because nextpnr gives the global clock networks 0 ns, so the check fails on every routed seed (known issues 5 and 21) | `scripts/io_timing.py` in `make pnr`, `runs/pnr-9/record.md`; `make io-timing-check` in CI |
 | Full-length two-second run in Verilator at the stated rates | open | not run: does not fit in a working day; 240.2 M corr_clk cycles at 7,023 to 8,111 cycles per CPU second (-O2, one thread, under load) is about 8.8 h of simulation, plus 108 s of expansion and 299 s of comparison; about 15,200 cycles/s would be needed for 4.5 h, and two threads were slower | `make sim-long-speed`, `tb/README.rst` section 6.3, commit 0db307d |
 | Netlist smoke test of the whole image | partly | smoke 12 of 12 maps on the synthesized netlist of 165cd7c; the netlist with folded registers did not finish building in 2.5 h and was stopped | `make sim-netlist` (outside CI), `tb/README.rst` section 10 |
 | CI time (aim twenty minutes) | not shown | 43 min 51 s on a clean clone of f7275a1 with four place-and-route processes placing beside it (load average 17 to 24 on 15 cores); the regression's 59 top-level cases and 32 unit jobs took 2,072 s and the image's synthesis and packing 2,623 s beside them; not timed alone at this commit (14 min 16 s alone at 2c1d141, before the 14 new cases) | `.ci/run`, commit f7275a1 |
@@ -117,18 +117,18 @@ means it did not run or did not pass.
 This is the one list of known issues: missed targets, failing tests, parts
 not built and weaknesses found by tests or by reasoning.
 
-1. **corr_clk at 120 MHz is shown on one routed seed of R9, and the
-   committed seed's run did not finish.** Netlist R9 (206acf8, 82.5%
-   TRELLIS_COMB) reaches 125.09 MHz on seed 3 and 115.79 MHz on seed 1,
-   where one endpoint is late: the write enable of a track DSP's request
-   queue entry (`queue_extra`), 8.64 ns with 7.34 ns of routing. The
-   committed seed 2 was still routing with about 10,500 overused wires
-   after 2,060 s and seed 4 still placing when this README was written, so
-   the release rule (the committed seed and one other) is not shown for R9.
-   R8 (2c00944) met it on seeds 2 and 4 (122.93 and 126.66 MHz) and missed
-   by one endpoint on seeds 1 and 3 (`runs/pnr-8/record.md`). The margin is
-   small on every seed, and the placer's estimates (77 to 91 MHz) do not
-   predict the routed figure.
+1. **corr_clk misses 120 MHz on the committed seed of R9.** Netlist R9
+   (206acf8, 82.5% TRELLIS_COMB against R8's 77.7%) reaches 125.09 MHz on
+   seed 3, 115.79 MHz on seed 1 (one late endpoint, the write enable of a
+   track DSP's request queue entry `queue_extra`, 8.64 ns with 7.34 ns of
+   routing) and 109.75 MHz on the committed seed 2 (nine late endpoints,
+   all in the snapshot unit, worst 9.11 ns). Seed 4 was still placing when
+   this README was written. The release rule (the committed seed and one
+   other) is therefore not met by R9. R8 (2c00944) met it on seeds 2 and 4
+   (122.93 and 126.66 MHz, `runs/pnr-8/record.md`). The margin is small on
+   every seed, and the placer's estimates (77 to 91 MHz) do not predict
+   the routed figure. Next: the snapshot's result and multiplicand paths
+   and the queue enable, or a committed seed chosen from the routed ones.
 2. **nextpnr's placers keep units apart at this fill.** With router2 the
    committed seed did not converge on P2, dad5902 or R7, which router1
    removes (all eight router1 runs of R7 and R8 converged in 517 to
@@ -153,7 +153,7 @@ not built and weaknesses found by tests or by reasoning.
 5. **QSPI pin timing is shown for input setup only.** The interface budget
    (section 2.4) takes the SCK low time down to 9.0 ns and bounds the IO
    setup at the pins at 6.8 ns. With the IO pins loading flip-flops only,
-   the four R8 seeds give 2.48 to 3.78 ns and the routed R9 seeds 3.25 and 3.26 ns (`runs/pnr-9/record.md`), made of the
+   the four R8 seeds give 2.48 to 3.78 ns and the routed R9 seeds 3.15 to 3.26 ns (`runs/pnr-9/record.md`), made of the
    LVCMOS33 input buffer (0.97 ns in the speed grade 8 database) and
    routing, less the SCK buffer and the 0.25 ns from the SCK pin to its
    DCCA. The hold figure (bound 8.8 ns) needs the delay of the SCK global

@@ -26,26 +26,29 @@ placement, which took about 40 min.
 
 ## 2 Clocks
 
-From each seed's `summary.md` (seeds 2 and 4 had not finished when this
+From each seed's `summary.md` (seed 4 had not finished placing when this
 record was written; see section 5):
 
-| Clock | Target MHz | Seed 1 | Seed 3 |
-|---|---|---|---|
-| corr_clk | 120.00 | 115.79 FAIL | 125.09 |
-| ctrl_clk | 60.00 | 116.65 | 118.67 |
-| sram_clk | 133.35 | 157.65 | 155.84 |
-| fe_up_clk | 40.00 | 177.94 | 222.37 |
-| fe_dn_clk | 40.00 | 242.48 | 260.42 |
-| qspi_sck | 50.00 | 134.10 | 145.90 |
-| mon_clk | 77.50 | 103.83 | 113.47 |
-| ref_10m | 10.00 | 1154.73 | 1154.73 |
-| placement estimate, corr_clk | | 88.63 | 90.52 |
-| router1 time | | 2,024 s | 1,671 s |
+| Clock | Target MHz | Seed 2 (committed) | Seed 1 | Seed 3 |
+|---|---|---|---|---|
+| corr_clk | 120.00 | 109.75 FAIL | 115.79 FAIL | 125.09 |
+| ctrl_clk | 60.00 | 106.72 | 116.65 | 118.67 |
+| sram_clk | 133.35 | 174.76 | 157.65 | 155.84 |
+| fe_up_clk | 40.00 | 210.00 | 177.94 | 222.37 |
+| fe_dn_clk | 40.00 | 242.37 | 242.48 | 260.42 |
+| qspi_sck | 50.00 | 141.60 | 134.10 | 145.90 |
+| mon_clk | 77.50 | 105.10 | 103.83 | 113.47 |
+| ref_10m | 10.00 | 1154.73 | 1154.73 | 1154.73 |
+| placement estimate, corr_clk | | 76.85 | 88.63 | 90.52 |
+| router1 time | | 2,161 s | 2,024 s | 1,671 s |
 
     Info: Max frequency for clock                '$glbnet$corr_clk': 125.09 MHz (PASS at 120.00 MHz)   (seed 3)
     ERROR: Max frequency for clock                '$glbnet$corr_clk': 115.79 MHz (FAIL at 120.00 MHz)   (seed 1)
 
-Seed 3 meets every clock with no hold violation reported. Seed 1 misses
+Seed 3 meets every clock with no hold violation reported. The committed
+seed 2 misses corr_clk on 9 endpoints of 141,581, all in the snapshot unit
+(`result_status`, `blocks` and the `multiplicand` register), worst 9.11 ns;
+its placement estimate was the lowest of the three (76.85 MHz). Seed 1 misses
 corr_clk by one endpoint of 141,591: the write enable of the track DSP's
 request queue entry for `queue_extra` (track 2) at 8.64 ns, 7.34 ns of it
 routing from the NCO's lookup flag through the push decision. Seed 3's
@@ -53,16 +56,16 @@ worst corr_clk arrival is 7.99 ns.
 
 ## 3 Crossings, input pins and resources
 
-`scripts/check_crossings.py` passed on seeds 1 and 3. Into mon the longest
+`scripts/check_crossings.py` passed on seeds 2, 1 and 3. Into mon the longest
 is 7.70 ns to qspi_cs (X17, bound 10.0 ns) and 2.05 ns from corr; corr to
 sram 2.44 ns (seed 3) against 7.50 ns, and sram to corr 4.27 ns (seed 3)
 and 2.43 ns (seed 1) against 7.50 ns.
 
-`scripts/io_timing.py` passed every setup figure (QSPI 3.26 and 3.25 ns
+`scripts/io_timing.py` passed every setup figure (QSPI 3.15, 3.26 and 3.25 ns
 against 6.8 ns, front ends 0.21 ns against 18.7 ns) and failed every hold
 figure, which needs the delay of the global clock networks that nextpnr
-gives as 0 ns (README known issue 21). Bitstreams were packed on seeds 1
-and 3.
+gives as 0 ns (README known issue 21). Bitstreams were packed on seeds 2,
+1 and 3.
 
 ## 4 Placement
 
@@ -71,9 +74,9 @@ and 3.
 
 ## 5 Not finished or not checked
 
-The committed seed 2 was still routing with about 10,500 overused wires
-after 2,060 s, and seed 4 was still in the placer's annealing refinement,
-when this record was written, so `make pnr` had not written `seeds.md`
-and its release verdict is not given. Without seed 2 the rule of a pass on
-the committed seed and one other is not met by this series. The netlist
-was not simulated.
+Seed 4 was still in the placer's annealing refinement when this record
+was written, so `make pnr` had not written `seeds.md`. The committed seed
+misses corr_clk, so the release rule (the committed seed and one other) is
+not met by R9 whatever seed 4 gives, and the input hold check fails on
+every seed as before. The snapshot's late paths were not worked on in this
+series. The netlist was not simulated.
