@@ -132,7 +132,7 @@ module snapshot
 
   // ---------------------------------------------------------------- period
   // P = 200 x COH_BLOCKS x SEC_INTERVALS by shift and add, redone every 11
-  // cycles, so the clamp is ready before the capture needs it.
+  // cycles, so the clamp is ready long before the capture needs it.
   function automatic logic [7:0] clamp_blocks(logic [7:0] value);
     if (value < 8'd8)   return 8'd8;
     if (value > 8'd200) return 8'd200;
@@ -145,14 +145,19 @@ module snapshot
     return value;
   endfunction
 
-  logic [7:0]  blocks;
-  logic [9:0]  intervals, multiplier;
-  logic [25:0] multiplicand, product, period;
+  // The frame fields come from across the device, so they are registered
+  // before the clamp, and the scaled block count before the product.
+  logic [7:0]  frame_blocks, blocks;
+  logic [9:0]  frame_intervals, intervals, multiplier;
+  logic [25:0] scaled_blocks, multiplicand, product, period;
   logic [3:0]  step;
 
   always_ff @(posedge corr_clk) begin
-    blocks    <= clamp_blocks(frame_cfg.coh_blocks);
-    intervals <= clamp_intervals(frame_cfg.sec_intervals);
+    frame_blocks    <= frame_cfg.coh_blocks;
+    frame_intervals <= frame_cfg.sec_intervals;
+    blocks          <= clamp_blocks(frame_blocks);
+    intervals       <= clamp_intervals(frame_intervals);
+    scaled_blocks   <= 26'({blocks, 7'd0}) + 26'({blocks, 6'd0}) + 26'({blocks, 3'd0});
   end
 
   always_ff @(posedge corr_clk or posedge corr_reset)
@@ -161,7 +166,7 @@ module snapshot
 
   always_ff @(posedge corr_clk)
     if (step == 4'd0) begin
-      multiplicand <= 26'({blocks, 7'd0}) + 26'({blocks, 6'd0}) + 26'({blocks, 3'd0});
+      multiplicand <= scaled_blocks;
       multiplier   <= intervals;
       product      <= '0;
       period       <= product;
@@ -179,6 +184,7 @@ module snapshot
   logic [25:0] first_slot, skip;
   logic [12:0] position;
   logic [7:0]  invalid;
+  logic        skip_done, position_last, finish;
 
   wire reached = second >= target_second;
 
@@ -213,15 +219,17 @@ module snapshot
         CAPTURE:
           if (!requested) begin
             state <= IDLE;
-          end else if (direct_strobe && skip == '0 && position == 13'(LAST_WRITE)) begin
-            state       <= ANSWER;
-            acknowledge <= 1'b1;
+          end else if (direct_strobe && skip_done && position_last) begin
+            state <= ANSWER;
           end
 
+        // after a capture the acknowledge rises with the result, a cycle later
         ANSWER:
           if (!requested) begin
             state       <= IDLE;
             acknowledge <= 1'b0;
+          end else begin
+            acknowledge <= 1'b1;
           end
 
         default: state <= IDLE;
@@ -246,18 +254,24 @@ module snapshot
       reflected_invalid[beam] = !reflected[beam].valid;
     end
 
-  wire take_slot = state == CAPTURE && direct_strobe && skip == '0;
+  // The skip and position tests are kept as flags, so the slot take is one
+  // LUT from registers.
+  wire take_slot = state == CAPTURE && direct_strobe && skip_done;
 
   always_ff @(posedge corr_clk) begin
     if (state == WAIT) begin
-      skip     <= first_slot;
-      position <= '0;
-      invalid  <= '0;
+      skip          <= first_slot;
+      skip_done     <= first_slot == '0;
+      position      <= '0;
+      position_last <= 1'b0;
+      invalid       <= '0;
     end else if (state == CAPTURE && direct_strobe) begin
-      if (skip != '0) begin
-        skip <= skip - 26'd1;
+      if (!skip_done) begin
+        skip      <= skip - 26'd1;
+        skip_done <= skip == 26'd1;
       end else begin
-        position <= position + 13'd1;
+        position      <= position + 13'd1;
+        position_last <= position == 13'(LAST_WRITE - 1);
         if (position < 13'(SLOTS))       invalid[3:0] <= invalid[3:0] | direct_invalid;
         if (position >= 13'(REFL_OFFSET)) invalid[7:4] <= invalid[7:4] | reflected_invalid;
       end
@@ -275,14 +289,18 @@ module snapshot
 
   // Held from the acknowledge until the next request is taken. No reset,
   // so a corr reset just after the acknowledge cannot change a result that
-  // the ctrl side may already be taking.
+  // the ctrl side may already be taking. The status is taken a cycle after
+  // the last slot, when invalid holds that slot too.
+  always_ff @(posedge corr_clk)
+    finish <= take_slot && position_last;
+
   always_ff @(posedge corr_clk)
     if (state == CHECK) begin
       result_missed <= reached || stale;
       result_status <= '0;
-    end else if (take_slot && position == 13'(LAST_WRITE)) begin
+    end else if (finish) begin
       result_missed <= 1'b0;
-      result_status <= invalid | {reflected_invalid, 4'd0};
+      result_status <= invalid;
     end
 
   snap_ram buffer (

@@ -113,3 +113,32 @@ acknowledge's enable logic, and both crossings stay far inside the bounds
 of X25 and X26. The cancel input is not yet driven in the image, so the
 image's figures are unchanged by it.
 
+
+## 6 Flags for the slot take and a registered result
+
+In the full image (netlist R9, seed 2) nine corr_clk endpoints of this unit
+arrived late, worst 9.11 ns: the slot take's 26-bit skip test through four
+LUTs and 3.94 ns of routing to the enable of `result_status`, and the
+period product's operand `multiplicand` loaded from the clamped block count
+through two adders, with the frame fields coming from across the device.
+
+The skip and position tests are now flags (`skip_done`, `position_last`)
+set a slot ahead, so the take is one LUT from registers. The status is
+written a cycle after the last slot from `invalid`, which holds that slot by
+then, and the acknowledge rises in the same cycle, so the result is still
+stable whenever the acknowledge is high. The frame fields are registered
+before the clamp, and the scaled block count before the product, which
+only delays the period by two cycles. The snapshot unit test passed
+(`unit/snap`) and lint is clean. The shell was run with
+`scripts/ooc.sh snapshot snapshot_ooc 160 SEED ...` (every clock at
+160 MHz, against ctrl_clk's own target of 80 MHz), giving 226 LUT4, 97
+CCU2C, 746 TRELLIS_FF and 16 DP16KD.
+
+| Seed | corr_clk before (7c7da7d) | corr_clk after | ctrl_clk after |
+|------|---------------------------|----------------|----------------|
+| 1    | 192.16 MHz                | 203.42 MHz     | 169.06 MHz     |
+| 2    | 190.77 MHz                | 225.78 MHz     | 170.47 MHz     |
+
+The worst corr_clk path is now the 32-bit comparison of the running second
+with the target second, which the capture needs in the cycle of a strobe,
+so it is left as it is.
