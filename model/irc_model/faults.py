@@ -876,17 +876,6 @@ class FaultPlan:
             raise ValueError(f"pps_step of {fault.step_ns} ns is not a whole number of sample periods")
         step = round(step)
         late = step > 0
-        # A later edge on the flywheel's decision slot meets that decision,
-        # which then drops the move's pending marker. One on the slot before
-        # the flywheel's boundary or on the boundary slot meets the boundary,
-        # and the second that the edge is recorded for is not defined.
-        if late and step == DECISION_STEP:
-            raise ValueError(f"pps_step of {step} slots puts every later edge on the flywheel's decision slot, "
-                             f"{DECIDE_LEAD} slots before its boundary, where the order of the decision and the "
-                             f"move is not defined")
-        if late and BOUNDARY_OFFSET - 1 <= step <= BOUNDARY_OFFSET:
-            raise ValueError(f"pps_step of {step} slots puts every later edge within a slot of the flywheel's "
-                             f"boundary, and the second that the edge is recorded for is not defined")
         least = LATE_STEP_MIN if late else STEP_MIN_SLOTS
         if not least <= abs(step) <= self.period // 4:
             raise ValueError(f"pps_step of {step} slots: only an earlier step of {STEP_MIN_SLOTS} slots or a later "
@@ -911,9 +900,12 @@ class FaultPlan:
         before.require(FLAG_PPS_MISSING, "PPS_MISSING: the flywheel sets the boundary after the step (14.2)")
         if late:
             # Both stepped edges lie alike against the flywheel's decision
-            # and boundary, so the step alone places them.
-            early = step < DECISION_STEP
-            past = step > BOUNDARY_OFFSET
+            # and boundary, so the step alone places them. An edge on the
+            # decision slot counts as before the decision (6.3), and one on
+            # the slot before the boundary is recorded for the second that
+            # the boundary starts, like every later one.
+            early = step <= DECISION_STEP
+            past = step >= BOUNDARY_OFFSET - 1
             if early:
                 before.pps_state = PPS_OUTSIDE
                 before.rules.append("PPS state 3: the stepped edge comes outside the window before the decision "

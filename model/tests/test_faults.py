@@ -592,11 +592,12 @@ def test_short_late_pps_step_gives_the_cut_second_a_tag_of_its_own(tmp_path):
     assert plan.cut_reads == {} and plan.plans[2].flags == bits(FLAG_PPS_MISSING)
 
 
-@pytest.mark.parametrize("step, states", [(5, (3, 3)), (20, (3, 3)), (23, (3, 3)), (25, (2, 2)), (28, (2, 2)),
-                                          (30, (2, 2)), (33, (2, 3))])
+@pytest.mark.parametrize("step, states", [(5, (3, 3)), (20, (3, 3)), (23, (3, 3)), (24, (3, 3)), (25, (2, 2)),
+                                          (28, (2, 2)), (30, (2, 2)), (31, (2, 3)), (32, (2, 3)), (33, (2, 3))])
 def test_step_under_the_boundary_offset_places_both_edges_against_the_flywheel(tmp_path, step, states):
-    # Before the decision (24 slots) edge 2 is recorded for tag 2 and edge 3 ends the flywheel's tag 3 with no
-    # decision; after it both go unreported; from 33 slots edge 2 falls after the flywheel's boundary.
+    # Up to the decision slot (24 slots) edge 2 is recorded for tag 2 and edge 3 ends the flywheel's tag 3 with
+    # no decision; after it both go unreported; from the slot before the boundary (31 slots) edge 2 is recorded
+    # for the second that the flywheel's boundary starts.
     folder = make_case(tmp_path / "step", [{"kind": "pps_step", "second": 2, "step_ns": step * 25}], seconds=6)
     plan = plan_of(folder)
     variant, = plan.variants(None)
@@ -621,12 +622,9 @@ def test_step_under_the_boundary_offset_places_both_edges_against_the_flywheel(t
         assert care[:16].all() and not care[16:].any()
 
 
-@pytest.mark.parametrize("step, reason", [(4, "only an earlier step"), (24, "decision slot"),
-                                          (31, "within a slot of the flywheel's boundary"),
-                                          (32, "within a slot of the flywheel's boundary")])
-def test_step_on_the_decision_or_the_boundary_is_refused(tmp_path, step, reason):
-    with pytest.raises(ValueError, match=reason):
-        plan_of(make_case(tmp_path / "open", [{"kind": "pps_step", "second": 2, "step_ns": step * 25}], seconds=6))
+def test_late_step_inside_the_window_is_refused(tmp_path):
+    with pytest.raises(ValueError, match="only an earlier step"):
+        plan_of(make_case(tmp_path / "open", [{"kind": "pps_step", "second": 2, "step_ns": 4 * 25}], seconds=6))
 
 
 def test_fast_reference_loss_gives_every_boundary_a_tag(tmp_path):

@@ -157,7 +157,7 @@ ends at B + 512.
 | `reference_stop` with a PPS edge at the arm step | 13.5 | an edge from 0.70 us before to 0.25 us after the relock's arm step is counted by the monitor and sets no corr boundary; the second that it ends is closed after the release with REFERENCE, PARTIAL and PPS state 4 and its marker-to-marker counts open, and the next edge ends the relock's second and re-acquires |
 | `pps_ring`, `pps_glitch` with one `reference_stop` | 6.3, 6.4, 13.5 | as the reference stop alone, since corr takes a ringing edge once and no glitch under 66.7 ns, and the held count must follow it |
 | `pps_step`, earlier | 14.2 PPS step, 6.3 | PPS_MISSING and state 3 in the second that the flywheel ends after the first stepped edge (a map second, marker-to-marker counts 0); REACQUIRED, PARTIAL, INVALID and state 3 in the second of the move (header), with counts of 2P plus the step; later seconds start P slots after the moved marker |
-| `pps_step`, later | 14.2 PPS step and PPS missing, 6.3, 5.1 | PPS_MISSING and state 2 in the second that the first stepped edge misses (a map second); PPS_MISSING and state 3 in the next, which the flywheel ends too (a brief second), with INVALID for a step under 512 slots, whose move comes before that second's reflected timeline ends, so that its last 512 minus step slots read direct samples older than the realignment; REACQUIRED, PARTIAL, INVALID and state 3 in the second that the move cuts, however short (header, marker-to-marker counts open); later seconds start P slots after the moved marker, each ended by the marker of the edge before its tag |
+| `pps_step`, later | 14.2 PPS step and PPS missing, 6.3, 5.1 | PPS_MISSING in the two seconds that the flywheel ends after the first stepped edge, the one due to end at that edge (a map second) and the next (a brief second), with the PPS states of 6.3 (3 and 3 for a step of 5 to 24 slots, 2 and 2 for 25 to 30 slots, 2 and 3 from 31 slots), and INVALID in the second one for a step under 512 slots, whose move comes before that second's reflected timeline ends, so that its last 512 minus step slots read direct samples older than the realignment; REACQUIRED, PARTIAL, INVALID and state 3 in the second that the move cuts, however short (header, marker-to-marker counts open); later seconds start P slots after the moved marker, each ended by the marker of the edge before its tag |
 
 Where the specification leaves a choice, the model reads it as follows.
 
@@ -180,12 +180,10 @@ Where the specification leaves a choice, the model reads it as follows.
 5. The second that a reference loss ends by re-acquiring every stream is a
    second with the loss, so it reports PPS state 4.
 6. "The second after the step" of a PPS step is the second that ends at the
-   flywheel boundary following the first stepped edge. A later step is
-   modelled from 34 slots on, where its edge comes after the flywheel's
-   boundary and is recorded for the second after the step. An edge 5 to 33
-   slots late comes before that boundary, and the second that the flywheel
-   then ends before the move has no decision of its own, which the
-   specification does not settle, so such a step is refused.
+   flywheel boundary following the first stepped edge. A later edge on the
+   slot before the flywheel's boundary (a step of 31 slots) is taken as one
+   after that boundary, as the image records it (6.3). A later step is
+   modelled from 5 slots, one slot outside the window, to a quarter second.
 7. A decision at a boundary B is reported in the second that ends at
    B + 512 (14.2), also when it comes before the reflected timeline of the
    second before that one has ended, as the move of a later step under 520
