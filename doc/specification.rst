@@ -573,14 +573,33 @@ While reference or lock lost   every edge sets a boundary, and the flywheel
 
 A PPS edge inside the window confirms the flywheel and changes nothing. An
 edge outside it is recorded and otherwise ignored, and the second reports
-PPS state 3. A late move never cancels the flywheel's boundary, so the
-flywheel ends its second first and the move cuts a second as long as the
-step. When the moving edge comes before the flywheel's decision slot (a
-step under 24 slots), the flywheel's second still reports PPS_MISSING and
-state 3. Its marker takes part in no decision, so every mapping is
-kept.
-An edge that comes after the decision slot is not reported, and the
-second that the flywheel ends shows PPS_MISSING and state 2.
+PPS state 3. An edge on the flywheel's decision slot counts as one before
+it. One that sets a boundary of its own there, or earlier, takes over the
+flywheel's decision, so the streams keep its marker for the boundary's own
+decision. A later edge up to the flywheel's boundary is not reported, and
+the second that the flywheel ends shows PPS_MISSING and state 2. An edge on
+the slot before the boundary, the last slot of the second, is recorded for
+the second that the boundary starts, as an edge after the boundary is.
+
+A late move never cancels the flywheel's boundary, so the flywheel ends its
+second first and the move cuts a second as long as the step. Both stepped
+edges lie alike against the flywheel, so the step alone gives the PPS state
+of the two seconds that the flywheel ends, the one due to end at the first
+stepped edge and the one due to end at the moving edge, as the following
+table shows. Both carry PPS_MISSING.
+
+=================  ===========================  ==========================
+Late step          Second due to end at the     Second due to end at the
+                   first stepped edge           moving edge
+=================  ===========================  ==========================
+5 to 24 slots      state 3                      state 3
+25 to 30 slots     state 2                      state 2
+31 slots or more   state 2                      state 3
+=================  ===========================  ==========================
+
+Up to 24 slots the move takes over the decision of the second due to end at
+the moving edge. No decision of the flywheel takes a marker, so every
+mapping is kept until the move.
 
 While the reference or a PLL lock is lost, and until the first PPS edge
 after lock returns, slots are counted on a free-running clock and the

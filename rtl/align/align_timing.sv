@@ -298,9 +298,14 @@ module align_timing
   wire force_enter     = force_next;
   assign enter_boundary = flywheel_enter || force_enter;
 
-  // A flywheel decision is left to the pending PPS boundary. The streams
-  // apply a decision at the next phase-0 edge, so they get it registered.
-  wire decision = force_decide || (flywheel_decide && !force_pending);
+  // A flywheel decision is left to the pending PPS boundary. An edge that
+  // forces a boundary in the decision slot sets force_pending only at the
+  // slot end, so it counts as pending here. Otherwise the flywheel's
+  // decision would clear the streams' markers before the forced one. The
+  // streams apply a decision at the next phase-0 edge, so they get it
+  // registered.
+  wire force_held = force_pending || pps_force;
+  wire decision   = force_decide || (flywheel_decide && !force_held);
 
   // A decision whose boundary comes before the reflected timeline has
   // started the second of the boundary before it belongs to the second after
@@ -326,10 +331,12 @@ module align_timing
     end
 
   logic [2:0] decided_state;
-  logic       move_pending;
+  logic       move_pending, move_held;
 
   assign move_pending = force_pending && force_kind == FORCE_MOVE;
+  assign move_held    = move_pending || (pps_force && pps_force_kind == FORCE_MOVE);
 
+  // an edge recorded in the decision slot counts for that decision
   always_comb begin
     if (ref_mode || (force_decide && force_kind == FORCE_RECOVER))
       decided_state = 3'(PPS_REFERENCE);
@@ -337,15 +344,15 @@ module align_timing
       decided_state = (force_kind == FORCE_MOVE) ? 3'(PPS_OUTSIDE) : 3'(PPS_LOCKED);
     else if (pps_in_window)
       decided_state = 3'(PPS_LOCKED);
-    else if (pps_outside_seen || move_pending)
+    else if (pps_outside_seen || pps_record_outside || move_held)
       decided_state = 3'(PPS_OUTSIDE);
     else
       decided_state = 3'(PPS_FLYWHEEL);
   end
 
-  // A flywheel boundary whose decision a pending move takes over still ends
-  // its second without an edge in the window, and with one outside it.
-  wire pps_missing_event = flywheel_decide && !pps_in_window && (!force_pending || move_pending);
+  // A flywheel boundary whose decision a move takes over still ends its
+  // second without an edge in the window, and with one outside it.
+  wire pps_missing_event = flywheel_decide && !pps_in_window && (!force_held || move_held);
 
   wire load_done = load_pending && load_count == 3'(LOAD_SLOTS - 1);
 
@@ -684,7 +691,7 @@ module align_timing
       second_state <= 3'(PPS_FREE);
       tag_current  <= '0;
     end else if (slot_end) begin
-      if ((decision || (flywheel_decide && move_pending)) && !decide_later)
+      if ((decision || (flywheel_decide && move_held)) && !decide_later)
         second_state <= ref_lost ? 3'(PPS_REFERENCE) : decided_state;
 
       if (second_start) begin

@@ -24,6 +24,7 @@ module tb_beam_align;
   localparam int     LATE_EDGE     = 3;
   localparam int     RING_EDGE     = 5;
   localparam int     GLITCH_SECOND = 6;
+  localparam int     DECISION_EDGE = 6;
   localparam int     EARLY_EDGE    = 8;
 
   logic fe_up_clk = 1'b0, fe_dn_clk = 1'b0, corr_clk = 1'b0;
@@ -81,8 +82,9 @@ module tb_beam_align;
   end
 
   // PPS 7 ns before fe_up edge MARKER + kP, so 16.3 ns before the fe_dn
-  // edge. Edge LATE_EDGE comes 15 slots late and edge EARLY_EDGE 19 slots
-  // early, both outside the window. Edge RING_EDGE rings (high 150 ns, low
+  // edge. Edge LATE_EDGE comes 15 slots late, edge DECISION_EDGE 24 slots
+  // late on the flywheel's decision slot and edge EARLY_EDGE 19 slots
+  // early, all outside the window. Edge RING_EDGE rings (high 150 ns, low
   // 30 ns, high again), and second GLITCH_SECOND carries a 30 ns glitch in
   // its middle. Each of them marks samples in the front ends only.
   initial begin
@@ -95,7 +97,7 @@ module tb_beam_align;
     fe_dn_rst_n = 1'b1;
     corr_rst_n  = 1'b1;
     for (int k = 0; k <= SECONDS; k++) begin
-      shift = (k == LATE_EDGE) ? 15 * FE : (k == EARLY_EDGE) ? -19 * FE : 0;
+      shift = (k == LATE_EDGE) ? 15 * FE : (k == DECISION_EDGE) ? 24 * FE : (k == EARLY_EDGE) ? -19 * FE : 0;
       #(HALF_FE + FE * (MARKER + longint'(k) * P) - 7000 + shift - $time);
       pps = 1'b1;
       if (k == RING_EDGE) begin
@@ -148,15 +150,15 @@ module tb_beam_align;
     have_marker = 1'b1;
   end
 
-  // status of the second whose decision took marker k: count and flags
-  function automatic logic [31:0] expected_count(input int k);
-    if (k == LATE_EDGE || k == EARLY_EDGE)         return 0;
-    if (k == LATE_EDGE + 1 || k == EARLY_EDGE + 1) return 2 * P;
-    return P;
+  function automatic bit outside(input int k);
+    return k == LATE_EDGE || k == DECISION_EDGE || k == EARLY_EDGE;
   endfunction
 
-  function automatic bit outside(input int k);
-    return k == LATE_EDGE || k == EARLY_EDGE;
+  // status of the second whose decision took marker k: count and flags
+  function automatic logic [31:0] expected_count(input int k);
+    if (outside(k))                                                        return 0;
+    if (k == LATE_EDGE + 1 || k == DECISION_EDGE + 1 || k == EARLY_EDGE + 1) return 2 * P;
+    return P;
   endfunction
 
   int status_checks = 0;

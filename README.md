@@ -308,14 +308,16 @@ not built and weaknesses found by tests or by reasoning.
     limit is derived, not compared with a measured delay.
     `scripts/io_timing.py` fails on them, so every routed seed fails and
     `make pnr` cannot pass until a figure for the network is found.
-22. **Late PPS steps on the flywheel's decision or boundary slot.** A
-    late step of exactly 24 slots puts the moving edge on the flywheel's
-    decision slot, and steps of 31 and 32 slots put it on the boundary;
-    the specification leaves their order open and the model refuses them.
-    In scratch runs at commit b3ee301, before the repairs of this series,
-    the 24-slot decision cleared the pending markers, so one or both
-    streams carried MARKER_MISS and NOT_LOCKED until the next marker; those
-    runs were not repeated on the repaired RTL and are not cases.
+22. **Late PPS edges on the flywheel's decision slot outside a step.** The
+    timing unit takes an edge on the flywheel's decision slot as one before
+    it for every kind of forced boundary (specification 6.3), but only the
+    late step of 24 slots exercises that. An edge of a reference loss on
+    that slot is not simulated, and the model refuses it (item 8). A
+    single edge 25 slots late or more comes after its second's decision,
+    so that second shows PPS state 2, where the model and the row of
+    specification 14.2 for an edge early or late once give state 3.
+    Scratch runs of one edge 28 and 40 slots late showed it, and no case
+    has such an edge.
 23. **The track DSP misses a third above corr_clk out of context on two
     seeds.** With the status history, the unit reaches 155.88 and 158.33 MHz
     on seeds 1 and 3 against 160 MHz (160.46 MHz on seed 2) at commit
