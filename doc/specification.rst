@@ -2403,12 +2403,16 @@ PPS early or late by more than 4 slots, once  ignored with its marker; the flywh
                                               sets the boundary and every mapping is
                                               kept
 PPS step (for example 100 us)                 the first stepped edge is recorded; the   PPS_MISSING and state 3 in the
-                                              second, P +/- 1 slots later, moves the    second after the step; REACQUIRED,
-                                              flywheel to the PPS, restarts the         PARTIAL, INVALID and state 3 in
-                                              timeline and re-acquires all streams; a   the second of the move, which is a
-                                              move during the last pass of the second   header-only map when the move cuts
-                                              after the step leaves that pass whole     it before its first whole block
-                                                                                        (section 9.3)
+                                              second, P +/- 1 slots later, moves the    second after the step (state 2
+                                              flywheel to the PPS, restarts the         when a late step puts both stepped
+                                              timeline and re-acquires all streams; a   edges after their decision slots
+                                              move during the last pass of the second   and more than a slot before the
+                                              after the step leaves that pass whole     flywheel's boundaries, section
+                                                                                        6.3); REACQUIRED, PARTIAL, INVALID
+                                                                                        and state 3 in the second of the
+                                                                                        move, which is a header-only map
+                                                                                        when the move cuts it before its
+                                                                                        first whole block (section 9.3)
 PPS glitch shorter than 66.7 ns               ignored in corr; in a front-end domain    a deviation beyond one slot
                                               it can mark a sample, which counts only   re-acquires and flags REACQUIRED
                                               if written within 48 slots of a
