@@ -3,7 +3,7 @@
 ## 1 Result
 
 The beam_align unit meets its out-of-context targets on seeds 1 and 2 at
-commit 8a622df: corr_clk at 160 MHz (a third above 120 MHz) and both
+commits 8a622df and 8ee7259: corr_clk at 160 MHz (a third above 120 MHz) and both
 front-end clocks at 54 MHz (a third above 40 MHz). The following table gives
 the figures of that commit and of commit 4042e92 before it, run on the same
 day, and those of commits e04bcd8 and e9645e4, the last one before the
@@ -20,6 +20,13 @@ section 3.
 | 4042e92 | 2 | 177.43 MHz | 232.72 MHz | 203.05 MHz | 5.64 ns, alignment memory read into the lanes register |
 | 8a622df | 1 | 171.79 MHz | 280.03 MHz | 253.94 MHz | 5.82 ns, outside age through its compare into outside_near |
 | 8a622df | 2 | 164.88 MHz | 279.56 MHz | 301.75 MHz | 6.07 ns, same path |
+| 8ee7259 | 1 | 176.71 MHz | 257.86 MHz | 320.92 MHz | 5.66 ns, outside age through its compare into outside_near |
+| 8ee7259 | 2 | 173.19 MHz | 272.11 MHz | 287.03 MHz | 5.78 ns, dn_lost through the marker check into a target count |
+
+Commit 8ee7259 holds off the flywheel's decision for an edge classified in
+the decision slot (specification 6.3). The decision logic is on neither
+seed's worst path, and synthesis gives 1,585 LUT4, 500 CCU2C, 2,852
+TRELLIS_FF and 8 DP16KD.
 
 Commit 8a622df adds the front ends' 32-bit write counts and marker stamps,
 the count between taken markers and the fill change record of the streams
