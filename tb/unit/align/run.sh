@@ -8,16 +8,28 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root"
 out=build/tb_unit_align
 mkdir -p "$out"
-rm -f "$out/sim.log"
 
-iverilog -g2012 -s tb_beam_align -o "$out/tb.vvp" rtl/common/irc_pkg.sv rtl/align/*.sv rtl/mon/reset_copy.sv \
-  tb/unit/align/tb_beam_align.sv > "$out/build.log" 2>&1 \
-  || { tail -20 "$out/build.log"; echo "0 passed, 1 failed"; exit 1; }
-vvp -n "$out/tb.vvp" > "$out/sim.log" 2>&1
-grep -E "^FAIL" "$out/sim.log" | head -20
-grep -E "samples, .* seconds" "$out/sim.log"
-result=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/sim.log" | tail -1)
-[ -n "$result" ] || { tail -5 "$out/sim.log"; echo "run.sh: no result line ($out/sim.log)"; echo "0 passed, 1 failed"; exit 1; }
-echo "$result"
-read -r passed _ failed _ <<< "${result//,/}"
-[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
+total_passed=0
+total_failed=0
+for bench in tb_beam_align tb_align_loss; do
+  rm -f "$out/$bench.log"
+  if ! iverilog -g2012 -s "$bench" -o "$out/$bench.vvp" rtl/common/irc_pkg.sv rtl/align/*.sv rtl/mon/reset_copy.sv \
+       "tb/unit/align/$bench.sv" > "$out/build_$bench.log" 2>&1; then
+    tail -20 "$out/build_$bench.log"; echo "$bench: build failed"; total_failed=$((total_failed + 1)); continue
+  fi
+  vvp -n "$out/$bench.vvp" > "$out/$bench.log" 2>&1
+  grep -E "^FAIL" "$out/$bench.log" | head -20
+  grep -E "samples, .* seconds|seconds' status checked" "$out/$bench.log"
+  result=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/$bench.log" | tail -1)
+  if [ -z "$result" ]; then
+    tail -5 "$out/$bench.log"; echo "$bench: no result line ($out/$bench.log)"; total_failed=$((total_failed + 1)); continue
+  fi
+  echo "$bench: $result"
+  read -r passed _ failed _ <<< "${result//,/}"
+  [ "$passed" -gt 0 ] || total_failed=$((total_failed + 1))
+  total_passed=$((total_passed + passed))
+  total_failed=$((total_failed + failed))
+done
+
+echo "$total_passed passed, $total_failed failed"
+[ "$total_failed" -eq 0 ] && [ "$total_passed" -gt 0 ]

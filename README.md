@@ -308,16 +308,23 @@ not built and weaknesses found by tests or by reasoning.
     limit is derived, not compared with a measured delay.
     `scripts/io_timing.py` fails on them, so every routed seed fails and
     `make pnr` cannot pass until a figure for the network is found.
-22. **Late PPS edges on the flywheel's decision slot outside a step.** The
-    timing unit takes an edge on the flywheel's decision slot as one before
-    it for every kind of forced boundary (specification 6.3), but only the
-    late step of 24 slots exercises that. An edge of a reference loss on
-    that slot is not simulated, and the model refuses it (item 8). A
-    single edge 25 slots late or more comes after its second's decision,
-    so that second shows PPS state 2, where the model and the row of
-    specification 14.2 for an edge early or late once give state 3.
+22. **Late PPS edges against the flywheel's decision slot outside a
+    step.** A single edge 25 slots late or more comes after its second's
+    decision, so that second shows PPS state 2, where the model and the row
+    of specification 14.2 for an edge early or late once give state 3.
     Scratch runs of one edge 28 and 40 slots late showed it, and no case
-    has such an edge.
+    has such an edge. During a reference loss, an edge that comes after the
+    moved expected edge does not cancel the flywheel's boundary, although
+    specification 6.3 says that every edge of a loss cancels a boundary not
+    yet reached. When it comes up to the flywheel's decision slot it takes
+    over that decision, so the second that the flywheel ends reports
+    REFERENCE with the PPS state of the decision before it and no
+    PPS_MISSING, against the state 4 of specification 14.2 (state 1 in
+    scratch runs of the align unit bench's loss with the edge 122, 123 and
+    124 slots late; at 124 slots, on the decision slot, commit ccd49ff gave
+    state 4 and PPS_MISSING but lost the markers). The model refuses such
+    an edge (item 8), and only the unit bench places one, on the decision
+    slot, where it checks the markers and counts but not the PPS state.
 23. **The track DSP misses a third above corr_clk out of context on two
     seeds.** With the status history, the unit reaches 155.88 and 158.33 MHz
     on seeds 1 and 3 against 160 MHz (160.46 MHz on seed 2) at commit
