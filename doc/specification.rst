@@ -573,14 +573,33 @@ While reference or lock lost   every edge sets a boundary, and the flywheel
 
 A PPS edge inside the window confirms the flywheel and changes nothing. An
 edge outside it is recorded and otherwise ignored, and the second reports
-PPS state 3. A late move never cancels the flywheel's boundary, so the
-flywheel ends its second first and the move cuts a second as long as the
-step. When the moving edge comes before the flywheel's decision slot (a
-step under 24 slots), the flywheel's second still reports PPS_MISSING and
-state 3. Its marker takes part in no decision, so every mapping is
-kept.
-An edge that comes after the decision slot is not reported, and the
-second that the flywheel ends shows PPS_MISSING and state 2.
+PPS state 3. An edge on the flywheel's decision slot counts as one before
+it. One that sets a boundary of its own there, or earlier, takes over the
+flywheel's decision, so the streams keep its marker for the boundary's own
+decision. A later edge up to the flywheel's boundary is not reported, and
+the second that the flywheel ends shows PPS_MISSING and state 2. An edge on
+the slot before the boundary, the last slot of the second, is recorded for
+the second that the boundary starts, as an edge after the boundary is.
+
+A late move never cancels the flywheel's boundary, so the flywheel ends its
+second first and the move cuts a second as long as the step. Both stepped
+edges lie alike against the flywheel, so the step alone gives the PPS state
+of the two seconds that the flywheel ends, the one due to end at the first
+stepped edge and the one due to end at the moving edge, as the following
+table shows. Both carry PPS_MISSING.
+
+=================  ===========================  ==========================
+Late step          Second due to end at the     Second due to end at the
+                   first stepped edge           moving edge
+=================  ===========================  ==========================
+5 to 24 slots      state 3                      state 3
+25 to 30 slots     state 2                      state 2
+31 slots or more   state 2                      state 3
+=================  ===========================  ==========================
+
+Up to 24 slots the move takes over the decision of the second due to end at
+the moving edge. No decision of the flywheel takes a marker, so every
+mapping is kept until the move.
 
 While the reference or a PLL lock is lost, and until the first PPS edge
 after lock returns, slots are counted on a free-running clock and the
@@ -2384,12 +2403,16 @@ PPS early or late by more than 4 slots, once  ignored with its marker; the flywh
                                               sets the boundary and every mapping is
                                               kept
 PPS step (for example 100 us)                 the first stepped edge is recorded; the   PPS_MISSING and state 3 in the
-                                              second, P +/- 1 slots later, moves the    second after the step; REACQUIRED,
-                                              flywheel to the PPS, restarts the         PARTIAL, INVALID and state 3 in
-                                              timeline and re-acquires all streams; a   the second of the move, which is a
-                                              move during the last pass of the second   header-only map when the move cuts
-                                              after the step leaves that pass whole     it before its first whole block
-                                                                                        (section 9.3)
+                                              second, P +/- 1 slots later, moves the    second after the step (state 2
+                                              flywheel to the PPS, restarts the         when a late step puts both stepped
+                                              timeline and re-acquires all streams; a   edges after their decision slots
+                                              move during the last pass of the second   and more than a slot before the
+                                              after the step leaves that pass whole     flywheel's boundaries, section
+                                                                                        6.3); REACQUIRED, PARTIAL, INVALID
+                                                                                        and state 3 in the second of the
+                                                                                        move, which is a header-only map
+                                                                                        when the move cuts it before its
+                                                                                        first whole block (section 9.3)
 PPS glitch shorter than 66.7 ns               ignored in corr; in a front-end domain    a deviation beyond one slot
                                               it can mark a sample, which counts only   re-acquires and flags REACQUIRED
                                               if written within 48 slots of a
