@@ -69,8 +69,9 @@ Flywheel period P      200 x COH_BLOCKS x SEC_INTERVALS slots    40,000,000
 =====================  ========================================  ==============
 
 Every stream inside the corr domain carries a timeline tag with its data:
-slot (0 to 199), block, interval, and the flags first_block, last_block,
-first_interval, last_interval and restart (``timeline_t`` in
+slot (0 to 199), block, interval, the flags first_block, last_block,
+first_interval, last_interval and restart, and the low three bits of the
+second tag of the second that the slot belongs to (``timeline_t`` in
 ``rtl/common/irc_pkg.sv``). Units act on these tags and never on a local
 count, so a restart of the timeline at any slot ends the current block,
 interval and second early and never makes two units disagree.
@@ -1154,7 +1155,15 @@ and the path's part at the next path strobe into the entry that waits
 longest, since the two strobes come in pairs and in order. A corr reset
 drops the pairs that it cuts.
 
-The track_dsp unit queues the request that completes a second's map at the
+The track_dsp unit takes a second's tag when the first lag sum of its first
+whole block opens it. The tag is the value nearest the live status tag plus
+one, from four below to three above it, whose low three bits are those that
+the block carries. A restart between the block's first slot and that lag
+sum has already replaced the live status, but it does not change the tag.
+While the live status tag is 0, before the first acquisition after a corr
+reset, the second opened takes tag 1.
+
+The track queues the request that completes a second's map at the
 last lag sum of the second's last interval, or, for a second that a restart
 cuts short, at the first lag sum of the restarted second. The request
 carries the second's tag, and the power detection copies that second's

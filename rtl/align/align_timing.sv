@@ -584,6 +584,7 @@ module align_timing
   logic [7:0]  stage_slot, stage_block;
   logic [9:0]  stage_interval;
   logic        stage_first_block, stage_last_block, stage_first_interval, stage_last_interval;
+  logic [TAG_BITS-1:0] stage_tag;
   timeline_t   tl_stage;
   logic [31:0] slot_stage;
 
@@ -611,9 +612,18 @@ module align_timing
       stage_last_interval  <= (tl_interval == {1'b0, interval_last}) && !run_on;
     end
 
+  // The slot staged here takes the tag that tag_current is given at the
+  // same slot end, so the first slot of a second carries its own tag.
+  always_ff @(posedge clk)
+    if (slot_end) begin
+      if (base_pending)                              stage_tag <= second_base[TAG_BITS-1:0];
+      else if (second_start && start_from_boundary)  stage_tag <= start_tag[TAG_BITS-1:0];
+      else                                           stage_tag <= tag_current[TAG_BITS-1:0];
+    end
+
   assign tl_stage = {stage_strobe, stage_slot, stage_block, stage_interval, stage_first_block,
                      stage_last_block, stage_first_interval, stage_last_interval,
-                     stage_restart, stage_prepare};
+                     stage_restart, stage_tag, stage_prepare};
 
   logic timeline_strobe, timeline_restart, timeline_prepare;
 

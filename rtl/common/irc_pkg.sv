@@ -35,18 +35,24 @@ package irc_pkg;
   } sample_t;
 
   // ---------------------------------------------------------------- timeline
-  // Travels with every reflected-timeline stream, one strobe per slot.
+  // Travels with every reflected-timeline stream, one strobe per slot. The
+  // tag holds the low bits of the tag of the second that the slot belongs
+  // to. It is three bits wide because a fourth would take the SRAM delay
+  // line's slot word past the 108 bits of its three EBRs.
+  localparam int TAG_BITS = 3;
+
   typedef struct packed {
-    logic        strobe;
-    logic [7:0]  slot;
-    logic [7:0]  block;
-    logic [9:0]  interval;
-    logic        first_block;
-    logic        last_block;
-    logic        first_interval;
-    logic        last_interval;
-    logic        restart;
-    logic        prepare;
+    logic                strobe;
+    logic [7:0]          slot;
+    logic [7:0]          block;
+    logic [9:0]          interval;
+    logic                first_block;
+    logic                last_block;
+    logic                first_interval;
+    logic                last_interval;
+    logic                restart;
+    logic [TAG_BITS-1:0] tag;
+    logic                prepare;
   } timeline_t;
 
   // ---------------------------------------------------------------- steering values of one interval
@@ -59,18 +65,19 @@ package irc_pkg;
   // ---------------------------------------------------------------- lag sums
   // One lag per valid cycle, at most one every fourth cycle.
   typedef struct packed {
-    logic               valid;
-    logic [7:0]         lag;
-    logic signed [15:0] i;
-    logic signed [15:0] q;
-    logic [7:0]         block;
-    logic [9:0]         interval;
-    logic               first_block;
-    logic               last_block;
-    logic               first_interval;
-    logic               last_interval;
-    logic               restart;
-    steer_t             steer;
+    logic                valid;
+    logic [7:0]          lag;
+    logic signed [15:0]  i;
+    logic signed [15:0]  q;
+    logic [7:0]          block;
+    logic [9:0]          interval;
+    logic                first_block;
+    logic                last_block;
+    logic                first_interval;
+    logic                last_interval;
+    logic                restart;
+    logic [TAG_BITS-1:0] tag;
+    steer_t              steer;
   } lagsum_t;
 
   // ---------------------------------------------------------------- frame

@@ -4,7 +4,7 @@
 
 module lag_correlator
   import irc_pkg::timeline_t, irc_pkg::sample_t, irc_pkg::steer_t, irc_pkg::lagsum_t;
-  import irc_pkg::BLOCK_SLOTS;
+  import irc_pkg::BLOCK_SLOTS, irc_pkg::TAG_BITS;
 #(
   parameter int LAGS = 128
 ) (
@@ -114,14 +114,15 @@ module lag_correlator
   // if its first slot came after reset. A restart starts a new block, so a
   // partial block never reaches its last slot.
   typedef struct packed {
-    logic [7:0] block;
-    logic [9:0] interval;
-    logic       first_block;
-    logic       last_block;
-    logic       first_interval;
-    logic       last_interval;
-    logic       restart;
-    steer_t     steer;
+    logic [7:0]          block;
+    logic [9:0]          interval;
+    logic                first_block;
+    logic                last_block;
+    logic                first_interval;
+    logic                last_interval;
+    logic                restart;
+    logic [TAG_BITS-1:0] tag;
+    steer_t              steer;
   } block_tags_t;
 
   block_tags_t running, finished;
@@ -145,6 +146,7 @@ module lag_correlator
     arriving.first_interval <= timeline.first_interval;
     arriving.last_interval  <= timeline.last_interval;
     arriving.restart        <= timeline.restart;
+    arriving.tag            <= timeline.tag;
     arriving.steer          <= steer;
   end
 
@@ -163,6 +165,7 @@ module lag_correlator
       running.first_interval <= arriving.first_interval;
       running.last_interval  <= arriving.last_interval;
       running.restart        <= arriving.restart;
+      running.tag            <= arriving.tag;
     end
     if (first_load[1]) running.steer.window  <= arriving.steer.window;
     if (first_load[1]) running.steer.seq_num <= arriving.steer.seq_num;

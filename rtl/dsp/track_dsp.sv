@@ -32,6 +32,7 @@ module track_dsp #(
   localparam int ENTRY_BITS  = LAG_BITS + 2;
   localparam int FIFO_DEPTH  = 16;
   localparam int QUEUE_DEPTH = 4;
+  localparam int TAG_BITS    = irc_pkg::TAG_BITS;
 
   typedef struct packed {
     logic signed [15:0]  i;
@@ -45,6 +46,7 @@ module track_dsp #(
     logic                first_interval;
     logic                last_interval;
     logic                restart;
+    logic [TAG_BITS-1:0] tag;
     irc_pkg::steer_t     steer;
   } entry_t;
 
@@ -103,13 +105,13 @@ module track_dsp #(
 
   // A block is exactly LAGS lag sums in any lag order. A change of tags also
   // starts a block, so a shortened readout cannot shift the count.
-  logic [22:0]         arriving_tags, previous_tags;
+  logic [22+TAG_BITS:0] arriving_tags, previous_tags;
   logic [LAG_BITS:0]   received;
   logic                new_block, block_last, input_set;
   entry_t              written;
 
   assign arriving_tags = {lagsum.block, lagsum.interval, lagsum.first_block, lagsum.last_block,
-                          lagsum.first_interval, lagsum.last_interval, lagsum.restart};
+                          lagsum.first_interval, lagsum.last_interval, lagsum.restart, lagsum.tag};
 
   // ---------------------------------------------------------------- block start, a stage ahead
   // The tag compare is made as the lag sum enters the input register, and
@@ -160,7 +162,7 @@ module track_dsp #(
   assign written = {incoming.i, incoming.q, incoming.lag[LAG_BITS-1:0],
                     new_block, block_last, new_block ? !input_set : input_set,
                     incoming.first_block, incoming.last_block, incoming.first_interval,
-                    incoming.last_interval, incoming.restart, incoming.steer};
+                    incoming.last_interval, incoming.restart, incoming.tag, incoming.steer};
 
   // ============================================================================
   // Doppler NCO
@@ -256,10 +258,10 @@ module track_dsp #(
   always_ff @(posedge corr_clk) begin
     if (head_load[0]) {head.i, head.q} <= {oldest.i, oldest.q};
     if (head_load[1]) {head.lag, head.block_start, head.block_last, head.set, head.first_block,
-                       head.last_block, head.first_interval, head.last_interval, head.restart}
+                       head.last_block, head.first_interval, head.last_interval, head.restart, head.tag}
                         <= {oldest.lag, oldest.block_start, oldest.block_last, oldest.set,
                             oldest.first_block, oldest.last_block, oldest.first_interval,
-                            oldest.last_interval, oldest.restart};
+                            oldest.last_interval, oldest.restart, oldest.tag};
     if (head_load[2]) {head.steer.window, head.steer.seq_num} <= {oldest.steer.window, oldest.steer.seq_num};
     if (head_load[3]) head.steer.doppler <= oldest.steer.doppler;
   end
@@ -340,22 +342,47 @@ module track_dsp #(
   end
 
   // ---------------------------------------------------------------- second tags
-  // The status names the last second to end, so the second opened after it
-  // carries the next tag. Tag 0 is a second before the first acquisition.
-  logic [31:0] next_tag, open_tag;
-  logic        next_tagged, open_tagged;
-  logic        tag_step_two;
+  // The status names the last second to end, and a restart can replace it
+  // between a block's first slot and its first lag sum. A second's tag is
+  // therefore the value nearest the status tag plus one, from 4 below to 3
+  // above it, that ends in the low bits its blocks carry. Tag 0 is a second
+  // before the first acquisition, and while the status tag is 0 the second
+  // opened takes tag 1, untagged.
+  logic [31:0]         tag_base, next_tag, open_tag;
+  logic [TAG_BITS-1:0] tag_offset;
+  logic                base_tagged, next_tagged, open_tagged;
+  logic                tag_step_two;
 
-  // the steps compare the next tag with the last open one, a cycle ahead
+  assign tag_offset = head.tag - tag_base[TAG_BITS-1:0];
+
+  // next_tag follows the head a cycle behind, and tag_step_two compares it
+  // with the last open tag a cycle later, so a block's first lag sum must
+  // wait in the head for two cycles before it opens a second. It waits at
+  // least three, behind the NCO or the lanes, and the simulation check
+  // below flags a shorter wait.
   always_ff @(posedge corr_clk) begin
-    next_tag     <= align_status.second + 32'd1;
-    next_tagged  <= align_status.second != '0;
-    tag_step_two <= align_status.second == open_tag + 32'd1;
+    tag_base     <= align_status.second + 32'd1;
+    base_tagged  <= align_status.second != '0;
+    next_tag     <= base_tagged ? tag_base + 32'($signed(tag_offset)) : tag_base;
+    next_tagged  <= base_tagged;
+    tag_step_two <= next_tag == open_tag + 32'd2;
     if (load && open_second) begin
       open_tag    <= next_tag;
       open_tagged <= next_tagged;
     end
   end
+
+`ifndef SYNTHESIS
+  logic [1:0] head_recent;
+
+  always_ff @(posedge corr_clk or posedge reset_front)
+    if (reset_front) head_recent <= '0;
+    else             head_recent <= {head_recent[0], head_load[1]};
+
+  always_ff @(posedge corr_clk)
+    if (load && open_second && head_recent != '0)
+      $error("track_dsp: a second opened within two cycles of its head load");
+`endif
 
   // ---------------------------------------------------------------- second records
   record_t records [4];

@@ -302,7 +302,7 @@ module steering
   // Only the slot, block and second-edge flags matter here.
   logic unused_tags;
   assign unused_tags = ^{timeline.interval, timeline.first_block, timeline.last_block,
-                         timeline.first_interval};
+                         timeline.first_interval, timeline.tag};
   // verilator lint_on UNUSEDSIGNAL
 
 endmodule

@@ -179,7 +179,10 @@ module tb_beam_align;
   endtask
 
   // reflected: value is the position on the reflected timeline
-  int reflected_count = 0;
+  int                  reflected_count = 0;
+  int                  tag_checks = 0;
+  logic [TAG_BITS-1:0] first_tag;
+  bit                  have_first_tag = 1'b0;
 
   always @(posedge corr_clk) if (timeline.strobe && all_valid(reflected)) begin
     int position;
@@ -191,6 +194,19 @@ module tb_beam_align;
     report(direct_strobe && all_valid(direct) && word(direct) - word(reflected) == 32'(REFL_OFFSET),
            $sformatf("direct %0d and reflected %0d are not %0d apart", word(direct), word(reflected), REFL_OFFSET));
     // the status of marker k holds from the second start 512 slots after its boundary
+    // every slot of a second carries the tag that its status will give it
+    if (position == 0) begin
+      first_tag      = timeline.tag;
+      have_first_tag = 1'b1;
+    end else if (have_first_tag) begin
+      report(timeline.tag == first_tag,
+             $sformatf("slot %0d carries tag %0d, the second's first slot %0d", position, timeline.tag, first_tag));
+    end
+    if (position == 100 && align_status[0].second != '0) begin
+      report(timeline.tag == TAG_BITS'(align_status[0].second + 32'd1),
+             $sformatf("tag %0d after status tag %0d", timeline.tag, align_status[0].second));
+      tag_checks++;
+    end
     if (position == 100) begin
       int k;
       k = int'(($time - (HALF_FE + FE * MARKER)) / (FE * P));
@@ -211,6 +227,7 @@ module tb_beam_align;
     report(second_starts >= SECONDS - 3, $sformatf("only %0d reflected seconds started", second_starts));
     report(stream_locked === 8'hFF, $sformatf("streams locked %b", stream_locked));
     report(status_checks >= SECONDS - 3, $sformatf("only %0d seconds' status checked", status_checks));
+    report(tag_checks >= SECONDS - 3, $sformatf("only %0d seconds' tags checked", tag_checks));
     $display("%0d direct and %0d reflected samples, %0d seconds", direct_count, reflected_count, second_starts);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

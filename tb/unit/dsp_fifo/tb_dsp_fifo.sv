@@ -97,6 +97,7 @@ module tb_dsp_fifo;
         lagsum.last_block     <= (block % 8) == 7;
         lagsum.first_interval <= (block / 8) == 0;
         lagsum.last_interval  <= (block / 8) == 1;
+        lagsum.tag            <= TAG_BITS'(6);
         lagsum.steer.window   <= 18'd100;
         lagsum.steer.doppler  <= 32'sd26844;
         lagsum.steer.seq_num  <= 16'd1;

@@ -123,7 +123,7 @@ module tb_lag_lockstep #(
   endfunction
 
   task automatic build_plan();
-    int     slot, block, interval;
+    int     slot, block, interval, second;
     steer_t current;
     sample_t refl_pattern [EXTREMES];
     sample_t line_pattern [EXTREMES];
@@ -131,6 +131,7 @@ module tb_lag_lockstep #(
     slot     = 150;
     block    = 5;
     interval = 1;
+    second   = 6;
     current  = random_steer();
 
     for (int position = 0; position < SLOTS; position++) begin
@@ -139,6 +140,7 @@ module tb_lag_lockstep #(
         slot     = 0;
         block    = 0;
         interval = 0;
+        second++;
       end
       if (slot == 0 && block == 0) current = random_steer();
 
@@ -152,6 +154,7 @@ module tb_lag_lockstep #(
       tag.first_interval = interval == 0;
       tag.last_interval  = interval == SEC_INTERVALS - 1;
       tag.restart        = is_restart(position);
+      tag.tag            = TAG_BITS'(second);
       tag.prepare        = is_restart(position + PREPARE_LEAD);
 
       plan_timeline[position] = tag;
@@ -166,6 +169,7 @@ module tb_lag_lockstep #(
         if (block == COH_BLOCKS) begin
           block = 0;
           interval = (interval + 1) % SEC_INTERVALS;
+          if (interval == 0) second++;
         end
       end
     end
@@ -282,6 +286,7 @@ module tb_lag_lockstep #(
       block_tags.first_interval = tag.first_interval;
       block_tags.last_interval  = tag.last_interval;
       block_tags.restart        = tag.restart;
+      block_tags.tag            = tag.tag;
       block_tags.steer          = plan_steer[position];
     end
 
@@ -372,10 +377,10 @@ module tb_lag_lockstep #(
   endfunction
 
   function automatic string describe(input lagsum_t value);
-    return $sformatf("valid %b lag %0d I %0d Q %0d block %0d interval %0d flags %b%b%b%b%b steer %h",
+    return $sformatf("valid %b lag %0d I %0d Q %0d block %0d interval %0d flags %b%b%b%b%b tag %0d steer %h",
                      value.valid, value.lag, $signed(value.i), $signed(value.q), value.block,
                      value.interval, value.first_block, value.last_block, value.first_interval,
-                     value.last_interval, value.restart, value.steer);
+                     value.last_interval, value.restart, value.tag, value.steer);
   endfunction
 
   function automatic string differences(input lagsum_t a, input lagsum_t b);
@@ -389,6 +394,7 @@ module tb_lag_lockstep #(
     if ({a.first_block, a.last_block, a.first_interval, a.last_interval, a.restart} !==
         {b.first_block, b.last_block, b.first_interval, b.last_interval, b.restart})
       fields = {fields, " flags"};
+    if (a.tag !== b.tag)               fields = {fields, " tag"};
     if (a.steer !== b.steer)           fields = {fields, " steer"};
     if ($isunknown(a) || $isunknown(b)) fields = {fields, " unknown"};
     return fields;
@@ -494,7 +500,7 @@ module tb_lag_lockstep #(
           accept(position, cycle);
         end
       end else begin
-        timeline        = timeline_t'(33'({draw(), draw()}));
+        timeline        = timeline_t'($bits(timeline_t)'({draw(), draw()}));
         timeline.strobe = 1'b0;
         refl            = sample_t'(9'(draw()));
         line            = sample_t'(9'(draw()));

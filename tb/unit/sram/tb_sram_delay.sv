@@ -256,6 +256,7 @@ module tb_sram_delay;
     timeline.first_interval = (interval_in_second == 0);
     timeline.last_interval  = (interval_in_second == intervals - 1);
     timeline.restart        = restart_request;
+    timeline.tag            = TAG_BITS'(position / second_slots);
     timeline.prepare        = 1'b0;
     restart_request         = 1'b0;
 
