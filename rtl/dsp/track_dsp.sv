@@ -418,6 +418,9 @@ module track_dsp #(
   logic                        late_close, late_relock, late_first;
   logic                        header_push;
   logic [31:0]                 status_tag;
+  logic                        pushed, pushed_pass, pushed_skip, pushed_bank, pushed_first;
+  logic                        pushed_complete, pushed_partial, pushed_extra;
+  logic [1:0]                  pushed_ptr;
 
   assign push_load   = load && ((open_interval && (interval_open || (open_second && second_open))) || close_last);
   assign header_push = relock_close || late_close;
@@ -439,26 +442,46 @@ module track_dsp #(
       queue_tail <= '0;
     end else begin
       if (request_pop) queue_head <= queue_head + 1'b1;
-      if (push)        queue_tail <= queue_tail + 1'b1;
+      if (pushed)      queue_tail <= queue_tail + 1'b1;
     end
   end
 
+  // A push is registered with its fields and enters the queue a cycle
+  // later, so the NCO's busy flag and the launch decision stay off the
+  // entries' write enables.
+  always_ff @(posedge corr_clk or posedge reset_hold) begin
+    if (reset_hold) pushed <= 1'b0;
+    else            pushed <= push;
+  end
+
   always_ff @(posedge corr_clk) begin
-    if (push) begin
-      queue_pass[tail_slot]     <= !header_push && push_pass;
-      queue_skip[tail_slot]     <= !header_push && open_interval && conflict;
-      queue_bank[tail_slot]     <= bank;
-      queue_first[tail_slot]    <= relock_close ? relock_first : late_close ? late_first : push_pass && interval_first;
-      queue_complete[tail_slot] <= header_push || push_complete;
-      queue_partial[tail_slot]  <= header_push || push_partial;
-      queue_extra[tail_slot]    <= late_close && !late_relock;
-      queue_ptr[tail_slot]      <= late_relock ? second_ptr - 2'd1 : second_ptr;
+    pushed_pass     <= !header_push && push_pass;
+    pushed_skip     <= !header_push && open_interval && conflict;
+    pushed_bank     <= bank;
+    pushed_first    <= relock_close ? relock_first : late_close ? late_first : push_pass && interval_first;
+    pushed_complete <= header_push || push_complete;
+    pushed_partial  <= header_push || push_partial;
+    pushed_extra    <= late_close && !late_relock;
+    pushed_ptr      <= late_relock ? second_ptr - 2'd1 : second_ptr;
+  end
+
+  always_ff @(posedge corr_clk) begin
+    if (pushed) begin
+      queue_pass[tail_slot]     <= pushed_pass;
+      queue_skip[tail_slot]     <= pushed_skip;
+      queue_bank[tail_slot]     <= pushed_bank;
+      queue_first[tail_slot]    <= pushed_first;
+      queue_complete[tail_slot] <= pushed_complete;
+      queue_partial[tail_slot]  <= pushed_partial;
+      queue_extra[tail_slot]    <= pushed_extra;
+      queue_ptr[tail_slot]      <= pushed_ptr;
     end
   end
 
   // ---------------------------------------------------------------- bank use
-  // The flags are a cycle late, which no interval start sees, because a
-  // pass is queued at least a block before the next interval starts.
+  // The flags are two cycles behind the push, which no interval start sees,
+  // because a pass is queued at least a block before an interval that could
+  // take its bank starts.
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queued
     logic [$clog2(QUEUE_DEPTH)-1:0] offset;
 
