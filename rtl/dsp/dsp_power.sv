@@ -478,9 +478,11 @@ module dsp_power #(
   end
 
   // The tag compares are made on the history's outputs and kept as four
-  // copies of each select, one per quarter of the copy's bits.
+  // copies of each select, one per quarter of the copy's bits. The path's
+  // part is taken only with the alignment's, and the two selects are
+  // combined at the mux, so neither compare waits for the other.
   assign align_hit   = !store_relock && align_valid[store_tag[3:0]] && history_out.second[7:0] == store_tag[7:0];
-  assign path_hit    = align_hit && path_valid[store_tag[3:0]] && path_out[PATH_BITS+7:PATH_BITS] == store_tag[7:0];
+  assign path_hit    = path_valid[store_tag[3:0]] && path_out[PATH_BITS+7:PATH_BITS] == store_tag[7:0];
 
   for (genvar copy = 0; copy < 4; copy++) begin : g_found
     (* keep *)
@@ -499,7 +501,7 @@ module dsp_power #(
     for (int b = 0; b < ALIGN_BITS; b++)
       chosen_align[b] = align_found[b % 4] ? found_align[b] : live_align[b];
     for (int b = 0; b < PATH_BITS; b++)
-      chosen_path[b] = path_found[b % 4] ? found_path[b] : live_path[b];
+      chosen_path[b] = (align_found[b % 4] && path_found[b % 4]) ? found_path[b] : live_path[b];
   end
 
   always_comb begin

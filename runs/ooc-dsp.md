@@ -279,7 +279,64 @@ section 3, whose routing grew by 0.1 to 0.3 ns with the larger unit. In
 the image that path is folded into the MULT18X18D's own registers (section
 11.5 of the specification), so it is not the image's path.
 
-## 8 Not met or not checked
+## 8 Second tags in the blocks and the registered queue push
+
+In the full-image route of R9 on seed 1 the one late corr_clk endpoint
+was the write enable of a request queue entry (`queue_extra`, 8.64 ns,
+7.34 ns of routing), reached from the NCO's busy flag through `load`,
+`push_load` and `push`. The push and its entry fields are now registered,
+and the queue entry and tail are written from those flops a cycle later.
+The same change carries a three-bit second tag in every lag sum, so the
+unit grows by the tag's FIFO and head bits and by the registers that turn
+it into a full tag. The unit was run with `rtl/dsp/ooc/run_ooc.sh 128 1`,
+and seed 2 with the same nextpnr command on the same synthesis.
+
+The following table gives the runs, first with the registered push alone
+and then with the status history's selects split as well (dsp_power, see
+below).
+
+| RTL                      | Seed | corr_clk Fmax          | ctrl_clk Fmax | Worst corr_clk path |
+|--------------------------|------|------------------------|---------------|---------------------|
+| registered push          | 1    | 153.99 MHz (fails 160) | 130.53 MHz    | 6.49 ns, `store_tag` through the history LUT RAM, the alignment tag compare and `path_hit` to `path_found` |
+| registered push          | 2    | 161.19 MHz             | 143.29 MHz    | 6.20 ns, lane 2 operand register to MULT18X18D to product register |
+| and split history select | 1    | 158.35 MHz (fails 160) | 132.26 MHz    | 6.32 ns, the multiplier path in lane 1 |
+| and split history select | 2    | 155.26 MHz (fails 160) | 133.98 MHz    | 6.44 ns, the multiplier path in lane 2 |
+
+The seed 1 path of the first run ended in `path_hit`, which included the
+alignment's tag compare, so the path's select waited for both compares:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_dsp.u_power.store_tag_TRELLIS_FF_Q_1.Q
+Info:    routing  1.02  1.41 Net u_dsp.u_power.store_tag[0] (40,9) -> (40,12)
+Info:      logic  0.18  5.46 Source u_dsp.u_power.align_hit_LUT4_Z.F
+Info:    routing  0.53  5.99 Net u_dsp.u_power.align_hit (39,14) -> (39,16)
+Info:      setup  0.00  6.49 Source u_dsp.u_power.path_found_TRELLIS_FF_Q_1.M
+```
+
+`path_found` now registers the path's own compare, and the mux takes the
+AND of the two registered selects in the LUT that already selects each
+bit, so each compare ends in its own flops. With it both seeds end on the
+multiplier path, which the image folds into the MULT18X18D (known issue
+23). The queue path is the worst path on neither seed. nextpnr reports one
+path per clock, so the queue path's own slack was not measured.
+
+The synthesized unit (shell included) changed as the following table
+gives.
+
+| Resource        | 297fd2c (ccd49ff) | Now   |
+|-----------------|-------------------|-------|
+| LUT4            | 3,367             | 3,400 |
+| CCU2C           | 486               | 502   |
+| TRELLIS_DPR16X4 | 232               | 232   |
+| TRELLIS_FF      | 6,041             | 6,096 |
+| DP16KD          | 25                | 25    |
+| MULT18X18D      | 18                | 18    |
+
+The lag array alone (synth_ecp5 of `lag_correlator`) went from 779 to 780
+LUT4 and from 6,557 to 6,569 flip-flops, with 2,732 CCU2C, 344
+TRELLIS_DPR16X4 and one DP16KD before and after.
+
+## 9 Not met or not checked
 
 - The control path changes of section 5 were run out of context on seed 1
   only, and their effect in the full image is not measured here. The
