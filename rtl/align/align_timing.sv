@@ -92,8 +92,9 @@ module align_timing
   // The synchronizer and the filtered level reset high, so the first edge
   // needs a real low level after reset. After a relock reset that the
   // monitor released on a low PPS, the level starts low in the first cycle
-  // instead, so an edge that rose after the monitor's last sample and
-  // before the release is taken here (specification 13.5).
+  // instead, so an edge that rises as soon as the filter runs is taken here.
+  // The monitor counts every edge that rises before that (specification
+  // 13.5).
   logic [1:0] pps_sync;
   logic [3:0] glitch_count;
   logic       pps_level, pps_edge, pps_flag, pps_now;
@@ -216,7 +217,8 @@ module align_timing
   logic        outside_valid;
   logic [26:0] outside_since;
   logic [2:0]  state;
-  logic        ref_recover, deferred, run_on;
+  logic        ref_recover, relock_taken, deferred, run_on;
+  logic [1:0]  window_gone;
   logic [25:0] defer_lead;
   logic [31:0] second_count;
 
@@ -267,19 +269,24 @@ module align_timing
   // In order of precedence: a PPS after the reference returned recovers, a
   // first PPS acquires, one during a reference loss is the boundary on its
   // edge and forced off it, then the window, a move after a second PPS off
-  // the window, and otherwise the PPS is recorded as outside.
+  // the window, and otherwise the PPS is recorded as outside. The relock
+  // still reports the loss from the release to the follow step, so a first
+  // PPS there, which the filter started low can only take then, recovers
+  // too (specification 13.5).
   logic pps_taken, class_recover, class_acquire, class_reference, class_normal;
-  logic force_reference, force_move;
+  logic force_reference, force_move, relock_take;
 
   always_comb begin
     pps_taken       = pps_now && !force_pending;
-    class_recover   = ref_recover && !ref_lost;
+    class_recover   = ref_recover && (!ref_lost || (pps_start_low && !acquired));
     class_acquire   = !class_recover && !acquired;
     class_reference = !class_recover && acquired && ref_lost;
     class_normal    = !class_recover && acquired && !ref_lost;
     force_reference = class_reference && !on_edge;
     force_move      = class_normal && !in_window && outside_near;
   end
+
+  assign relock_take = pps_force && pps_force_kind == FORCE_RECOVER && ref_lost;
 
   always_ff @(posedge clk)
     if (at_phase1) begin
@@ -369,6 +376,8 @@ module align_timing
       outside_valid    <= 1'b0;
       state            <= 3'(PPS_FREE);
       ref_recover      <= 1'b0;
+      relock_taken     <= 1'b0;
+      window_gone      <= '0;
       deferred         <= 1'b0;
       second_count     <= '0;
     end else if (slot_end) begin
@@ -409,9 +418,18 @@ module align_timing
         outside_valid    <= 1'b1;
       end
 
+      // A recovery in the relock's window ends the loss for the flywheel.
+      // The level that still reports it is ignored until it falls, or until
+      // the window has been gone for two slot ends, after which a loss that
+      // is still reported is a new one.
+      window_gone <= {window_gone[0], !pps_start_low};
+
+      if (relock_take)                      relock_taken <= 1'b1;
+      else if (!ref_lost || &window_gone)   relock_taken <= 1'b0;
+
       if (ref_lost) begin
-        state       <= 3'(PPS_REFERENCE);
-        ref_recover <= 1'b1;
+        state <= 3'(PPS_REFERENCE);
+        if (!relock_take && !relock_taken) ref_recover <= 1'b1;
       end else if (decision) begin
         state <= decided_state;
       end

@@ -9,6 +9,8 @@ module clock_monitor #(
   parameter int RESET_CYCLES  = 16,
   parameter int TAIL_CYCLES   = 3,
   parameter int SETTLE_CYCLES = 255,
+  parameter int WATCH_CYCLES  = 8,
+  parameter int RESTARTS      = 3,
   parameter int FOLLOW_CYCLES = 32
 ) (
   input  logic mon_clk,
@@ -175,25 +177,43 @@ module clock_monitor #(
   // restarts RESET, so the count holds still for RESET_CYCLES before corr
   // can read it. The release is decided on a settled PPS level and
   // recorded in release_low. After a low one, corr starts its PPS filter
-  // low, so an edge that rises during TAIL or just before it, too late for
-  // the count, is taken by corr as its acquisition.
+  // low, so an edge that rises once that filter runs is taken by corr as
+  // its acquisition.
+  //
+  // corr can time an edge only if it rises after its filter runs, several
+  // corr_clk edges after the release. The level is therefore watched from
+  // the end of RESET until WATCH_CYCLES after the corr release is seen,
+  // and a change there returns to RESET, where the monitor counts the edge.
+  // At most RESTARTS returns are made, so a PPS that never settles cannot
+  // hold the relock.
   typedef enum logic [2:0] {RUN, LOST, ARM, RESET, TAIL, RELOAD} relock_t;
 
   localparam int STEP_BITS   = $clog2(FOLLOW_CYCLES + 1);
   localparam int SETTLE_BITS = $clog2(SETTLE_CYCLES + 1);
+  localparam int RETURN_BITS = $clog2(RESTARTS + 1);
 
   relock_t                relock_state;
   logic [STEP_BITS-1:0]   step_count;
   logic [SETTLE_BITS-1:0] settle_count;
+  logic [RETURN_BITS-1:0] returns;
+  logic                   release_settled;
+  logic                   watching;
+  logic                   pps_moved;
   logic                   relock_reset;
 
   initial begin
-    relock_state = RUN;
-    step_count   = '0;
-    settle_count = '0;
-    relock       = 1'b0;
-    release_low  = 1'b0;
+    relock_state    = RUN;
+    step_count      = '0;
+    settle_count    = '0;
+    returns         = '0;
+    release_settled = 1'b0;
+    relock          = 1'b0;
+    release_low     = 1'b0;
   end
+
+  assign watching  = relock_state == TAIL ||
+                     (relock_state == RELOAD && (corr_rst_seen[1] || step_count < STEP_BITS'(WATCH_CYCLES)));
+  assign pps_moved = watching && release_settled && !pps_settled && returns != RETURN_BITS'(RESTARTS);
 
   always_ff @(posedge mon_clk) begin
     step_count <= step_count + 1'b1;
@@ -206,6 +226,7 @@ module clock_monitor #(
           if (pll_a_locked && pll_b_locked) begin
             relock_state <= ARM;
             step_count   <= '0;
+            returns      <= '0;
             release_low  <= 1'b0;
           end
 
@@ -222,26 +243,36 @@ module clock_monitor #(
           end else if (step_count == STEP_BITS'(RESET_CYCLES - 1)) begin
             step_count <= step_count;
             if (pps_settled || settle_count == SETTLE_BITS'(SETTLE_CYCLES)) begin
-              relock_state <= TAIL;
-              step_count   <= '0;
-              release_low  <= pps_low;
+              relock_state    <= TAIL;
+              step_count      <= '0;
+              release_low     <= pps_low;
+              release_settled <= pps_settled;
             end else begin
               settle_count <= settle_count + 1'b1;
             end
           end
 
         TAIL:
-          if (step_count == STEP_BITS'(TAIL_CYCLES - 1)) begin
+          if (pps_moved) begin
+            relock_state <= RESET;
+            step_count   <= '0;
+            returns      <= returns + 1'b1;
+          end else if (step_count == STEP_BITS'(TAIL_CYCLES - 1)) begin
             relock_state <= RELOAD;
             step_count   <= '0;
           end
 
         // counted from the first cycle that sees corr out of reset
         RELOAD:
-          if (corr_rst_seen[1])
+          if (pps_moved) begin
+            relock_state <= RESET;
+            step_count   <= '0;
+            returns      <= returns + 1'b1;
+          end else if (corr_rst_seen[1]) begin
             step_count <= '0;
-          else if (step_count == STEP_BITS'(FOLLOW_CYCLES - 1))
+          end else if (step_count == STEP_BITS'(FOLLOW_CYCLES - 1)) begin
             relock_state <= RUN;
+          end
 
         default: ;
       endcase

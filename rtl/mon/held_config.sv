@@ -181,12 +181,33 @@ module held_config
   // ==========================================================================
 
   // ---------------------------------------------------------------- copy of the corr count
+  // The link's source is never reset and sends a count that keeps its value
+  // through the relock reset, so a boundary that corr set before that reset
+  // still reaches the copy. While the relock level is up the source takes
+  // only forward steps of up to three and the reloaded count, because the
+  // reset clears the corr count asynchronously and an edge during that
+  // clear can capture any value at or below the last one.
+  logic [1:0]  relock_sync;
+  logic        loaded;
+  logic [31:0] second_source;
+  logic [31:0] source_step;
   logic [31:0] second_copy;
+
+  initial begin
+    relock_sync   = '0;
+    second_source = '0;
+  end
+
+  assign source_step = second - second_source;
+
+  always_ff @(posedge corr_clk)
+    if (!relock_sync[1] || source_step < 32'd4 || (loaded && second == second_base))
+      second_source <= second;
 
   push_link #(.WIDTH(32)) second_link (
     .src_clk   (corr_clk),
-    .src_reset (corr_reset),
-    .src_data  (second),
+    .src_reset (1'b0),
+    .src_data  (second_source),
     .dst_clk   (mon_clk),
     .dst_reset (1'b0),
     .dst_data  (second_copy)
@@ -243,7 +264,9 @@ module held_config
   // and larger ones (a corr reset or reload) are not. Steps are counted a
   // cycle late to keep the subtraction off the adder's path, and the one
   // counted in the cycle after the loss is dropped, because the count taken
-  // at the loss already holds it.
+  // at the loss already holds it. Once the reset step has ended, the copy
+  // moves only by the reload, so a reset step restarted after that counts
+  // edges alone.
   localparam int RECENT_BITS = $clog2(RECENT_CYCLES + 1);
 
   logic [RECENT_BITS-1:0] recent;
@@ -255,6 +278,7 @@ module held_config
   logic [31:0]            copy_step;
   logic [1:0]             step_boundaries;
   logic                   entering;
+  logic                   steps_closed;
   logic [1:0]             boundaries;
   logic [2:0]             seconds_added;
   logic                   edge_owed;
@@ -266,6 +290,7 @@ module held_config
     copy_last       = '0;
     step_boundaries = '0;
     entering        = 1'b0;
+    steps_closed    = 1'b0;
     edge_owed       = 1'b0;
   end
 
@@ -276,7 +301,7 @@ module held_config
   assign count_open    = counting || relock_counting;
   assign edge_unseen   = recent != '0 && second_copy == count_at_edge;
   assign copy_step     = second_copy - copy_last;
-  assign boundaries    = entering ? 2'd0 : step_boundaries;
+  assign boundaries    = entering || steps_closed ? 2'd0 : step_boundaries;
   assign seconds_added = 3'(boundaries) + 3'(pps_rise) - 3'(edge_owed && boundaries != 2'd0);
 
   always_ff @(posedge mon_clk) begin
@@ -284,6 +309,9 @@ module held_config
     copy_last       <= second_copy;
     step_boundaries <= copy_step[31:2] == '0 ? copy_step[1:0] : 2'd0;
     entering        <= was_following && counting;
+
+    if (following || counting) steps_closed <= 1'b0;
+    else if (!count_open)      steps_closed <= 1'b1;
 
     if (following && pps_rise) begin
       recent        <= RECENT_BITS'(RECENT_CYCLES);
@@ -311,15 +339,10 @@ module held_config
   // leave reset, then takes the held count once.
   localparam int DELAY_BITS = $clog2(LOAD_DELAY + 1);
 
-  logic [1:0]            relock_sync;
   logic [1:0]            low_sync;
   logic [DELAY_BITS-1:0] load_count;
-  logic                  loaded;
 
-  initial begin
-    relock_sync = '0;
-    low_sync    = '0;
-  end
+  initial low_sync = '0;
 
   always_ff @(posedge corr_clk) begin
     relock_sync <= {relock_sync[0], relock};

@@ -173,6 +173,78 @@ module tb_clock_monitor;
   always @(posedge corr_clk) if (second_load) loaded = 1'b1;
   always @(negedge corr_rst_n) loaded = 1'b0;
 
+  // ---------------------------------------------------------------- relock trials
+  // Each trial loses PLL A for 1 us and places one event against the rise
+  // of the relock level, which comes 4 mon_clk cycles before the corr reset.
+  // corr's PPS filter runs from the third corr_clk edge after corr_rst_n
+  // rises, past the top level's two copies and the unit's own.
+  localparam realtime FILTER_RUNS = 3 * 8.333;
+
+  realtime second_stepped = 0;
+  int      boundary_checks = 0;
+  int      edges_counted   = 0;
+  int      edges_live      = 0;
+  realtime corr_reset_at  = 0;
+
+  always @(negedge corr_rst_n) corr_reset_at = $realtime;
+
+  task automatic relock_start();
+    #2000 pll_a_lock = 1'b0;
+    #1000;
+    count_before = second_base;
+    pll_a_lock = 1'b1;
+    wait (pll_a_locked === 1'b1);
+  endtask
+
+  task automatic relock_end();
+    wait (relock === 1'b1);
+    wait (loaded && relock === 1'b0);
+    #100;
+  endtask
+
+  // A PPS edge from the reset step to after the release must be counted by
+  // the monitor, with corr released after it on a high level, or rise once
+  // corr's filter runs, started low.
+  task automatic edge_trial(input realtime after_relock);
+    realtime rose;
+    bit      counted, live;
+    relock_start();
+    wait (relock === 1'b1);
+    #(after_relock) pps = 1'b1;
+    rose = $realtime;
+    relock_end();
+    counted = second_base - count_before === 32'd1 && second === second_base &&
+              start_low_freed === 1'b0 && corr_freed > rose;
+    live    = second_base === count_before && second === second_base &&
+              start_low_freed === 1'b1 && rose > corr_freed + FILTER_RUNS;
+    edges_counted += int'(counted);
+    edges_live    += int'(live);
+    report(counted || live,
+           $sformatf("edge %0.1f ns after the relock level: held count up by %0d, PPS filter starting %0s, rise %0.1f ns after the corr release; neither counted nor live",
+                     after_relock, second_base - count_before, start_low_freed ? "low" : "high", rose - corr_freed));
+    #1900 pps = 1'b0;
+    #1000;
+  endtask
+
+  // A boundary that corr sets at least one corr_clk cycle before its reset
+  // must reach the held count, and corr must load it. The arm step follows
+  // the held lock by one mon_clk cycle.
+  task automatic boundary_trial(input realtime after_lock);
+    realtime lead;
+    relock_start();
+    #(after_lock);
+    @(posedge corr_clk) boundary <= 1'b1;
+    @(posedge corr_clk) boundary <= 1'b0;
+    second_stepped = $realtime;
+    relock_end();
+    lead = corr_reset_at - second_stepped;
+    if (lead >= 8.4) boundary_checks++;
+    if (lead >= 8.4)
+      report(second_base - count_before === 32'd1 && second === second_base,
+             $sformatf("boundary %0.1f ns before the relock reset: held count up by %0d and corr count %0d, expected 1 and %0d",
+                       lead, second_base - count_before, second, count_before + 1));
+  endtask
+
   // ---------------------------------------------------------------- registered levels
   // unlocked is the registered OR of the three loss levels
   logic unlocked_expected = 1'b1;
@@ -183,10 +255,10 @@ module tb_clock_monitor;
     unlocked_expected <= !ref_present || !pll_a_locked || !pll_b_locked;
   end
 
-  // the whole sequence takes about 135 us
+  // the whole sequence takes about 560 us
   initial begin
-    #300000;
-    $display("FAIL watchdog: the sequence did not finish within 300 us");
+    #1000000;
+    $display("FAIL watchdog: the sequence did not finish within 1000 us");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
   end
@@ -347,6 +419,23 @@ module tb_clock_monitor;
     report(second - count_before === 32'd1 && second_base === second,
            $sformatf("corr count up by %0d and held count %0d after the next edge, expected 1 and %0d",
                      second - count_before, second_base, count_before + 1));
+
+    // edges from the reset step to 0.4 us after the release, one mon_clk
+    // period apart
+    for (int step = 0; step < 30; step++)
+      edge_trial(250.0 + 16.13 * step);
+
+    report(edges_counted > 0 && edges_live > 0,
+           $sformatf("edge trials: %0d counted and %0d live, expected both", edges_counted, edges_live));
+    $display("edge trials: %0d counted by the monitor, %0d left to corr", edges_counted, edges_live);
+
+    // boundaries from 80 ns before to 10 ns after the relock reset
+    for (int step = 0; step < 30; step++) begin
+      boundary_trial(5.0 + 3.0 * step);
+      #1000;
+    end
+    report(boundary_checks > 20, $sformatf("only %0d boundaries placed before the relock reset", boundary_checks));
+    $display("boundary trials: %0d at least one corr_clk cycle before the relock reset", boundary_checks);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
