@@ -556,7 +556,8 @@ The corr domain synchronizes the PPS input in two flip-flops and accepts a
 level only after it has held for 8 corr_clk cycles (66.7 ns), so a shorter
 glitch is ignored there. The filtered level starts high after a reset, so
 the first edge needs a real low level, except after a relock reset that the
-monitor released on a low PPS level, where it starts low (section 13.5). The figures that decide how a deglitched PPS edge
+monitor released on a low PPS level, where it starts low, and its first edge
+recovers every stream also before the relock's follow step (section 13.5). The figures that decide how a deglitched PPS edge
 is used are given in the following table.
 
 =============================  ==============================================
@@ -1763,7 +1764,9 @@ X28  frame registers (COH_BLOCKS,        ctrl to mon             toggle handshak
      SEC_INTERVALS, POWER_SHIFT, 74                              way, data held until the
      bits) on a served write                                     acknowledge
 X29  second count (32 bits)              corr to mon             push handshake, two flops each      12.9 ns
-                                                                 way, data held
+                                                                 way, data held; the source is not
+                                                                 reset and keeps its count through
+                                                                 the relock reset (13.5)
 X30  relock reload: relock level, held   mon to corr, mon to     level, two flops; values held from  8.33 ns (corr),
      second count, held frame registers  ctrl                    4 mon_clk cycles before the relock  16.67 ns (ctrl)
                                                                  reset until the monitor follows
@@ -2161,10 +2164,15 @@ reset    4 cycles later                            corr and sram are reset, and 
                                                    and the held count closes.
 tail     at the end of the reset step              corr and sram stay in reset for 3 more
                                                    cycles, while corr synchronizes whether the
-                                                   PPS level was low at the end of the reset.
+                                                   PPS level was low at the end of the reset. A
+                                                   change of the PPS level returns to the reset
+                                                   step.
 reload   release, 3 corr_clk edges                 Within 8 corr_clk cycles corr takes the held
                                                    count as its second count, and steering takes
-                                                   the bank named last as pending.
+                                                   the bank named last as pending. Until 8
+                                                   cycles after the monitor sees the release, a
+                                                   change of the PPS level returns to the reset
+                                                   step, which resets corr and sram again.
 follow   32 cycles after the monitor sees the      The monitor takes the corr count again. The
          corr release                              relock level falls, and the ctrl domain
                                                    loads the held frame registers and serves
@@ -2175,7 +2183,9 @@ From the loss to the follow step the corr domain sees the reference lost
 (X18), so the slots between the release and the follow step still count as
 a loss. The relock takes 0.95 us from the arm step to the follow step at
 62 MHz and 1.3 us with the oscillator 25% slow, and a PPS edge in the
-reset step adds the rest of that step and the edge's high level. A further loss before the
+reset step or in the watched part of the tail and reload steps adds the
+time from the edge to the end of the reset step after it, at least 16
+cycles and the edge's high level. A further loss before the
 follow step starts the sequence again at the loss step. PLL B's lock alone
 does not start it, since PLL B clocks only the sram domain, which is held
 in reset while PLL B is unlocked (section 14.3).
@@ -2197,16 +2207,46 @@ copy by 1 to 3 counts as that many boundaries, because an edge just after
 the flywheel's expected edge sets its boundary a slot after the
 flywheel's, and the two can reach the copy together. A larger step, such
 as a corr reset, is not counted. A boundary that corr does not set,
-because its clock has stopped or its reset came first, is not counted,
-and neither is one that reaches the copy after the corr reset asserts.
+because its clock has stopped or its reset came first, is not counted.
+
+The source of the corr count's crossing (X29) is not reset, and it keeps
+its value through the relock reset. While the relock level is up it takes
+only forward steps of 1 to 3 and the reloaded count, because the reset
+clears the corr count asynchronously, and a corr_clk edge during that
+clear can capture any value up to the last one. A boundary that corr sets
+at least one corr_clk cycle before its reset asserts is therefore taken
+by the source and reaches the held count within 8 mon_clk and 4 corr_clk
+cycles: two flops each way for one transfer that waits for the one before
+it and for its own, and the two registers of the step count. The reset
+step still counts steps for 15 cycles after the corr reset asserts, which
+covers that time for any corr_clk above 3/7 of mon_clk, and with an extra
+cycle in each of the three synchronizers for any corr_clk above 4/5 of
+mon_clk. A
+boundary set in the last corr_clk cycle before the reset can be cleared
+before the source takes it, and is then lost with the count that the reset
+clears. Once the reset step has ended, the copy moves only by the reload,
+so a reset step entered again from the tail or reload step counts edges
+alone.
 
 The held count that corr reloads therefore counts every PPS edge and
-flywheel boundary up to the end of the reset step. An edge that rises after
-the monitor's last sample of that step is left to corr. When the reset
-step ended on a low PPS level, corr starts its PPS filter low after the
-release instead of high (section 6.3), so it takes that edge as its
-acquisition. When it ended on a high level, that level's edge was counted
-before, and the filter starts high as after any other reset.
+flywheel boundary up to the end of the reset step. corr can time an edge
+only if it rises after its PPS filter runs, from the third corr_clk edge
+after corr_rst_n rises. The monitor therefore watches its filtered PPS
+level from the end of the reset step until 8 cycles after it sees the
+corr release, about 31 cycles after the arm step (0.5 us at 62 MHz), and
+a change of the level there returns the sequence to the reset step, where
+the monitor counts the edge. At most three such returns are made in one
+relock, so a PPS that keeps changing cannot hold it. The last sample that
+the watch acts on is taken at least 5 cycles after corr_rst_n rises, after
+corr's filter runs for any corr_clk faster than 0.6 times mon_clk, so
+every edge is either in the held count or rises after corr's filter runs.
+When the reset step ended on a low PPS level, corr starts its filter low
+after the release instead of high (section 6.3). The first edge that it
+takes, before the follow step or after it, is the relock's acquisition and
+recovers every stream at that edge and on its markers, while the relock
+still reports the loss. When the reset step ended on a high level, that
+level's edge was counted before, and the filter starts high as after any
+other reset.
 
 A pass or header that a track DSP has queued before the reset completes
 through it, and its map is swapped in with the status copy taken for it
@@ -2218,11 +2258,12 @@ open. This is the case when the reset falls after that boundary and before
 the track has taken the second's last lag sum, about 738 slots (18.4 us)
 after the boundary. A second still running at the reset is kept pending
 with its tag. When the reloaded corr count has moved past that tag,
-because the held count includes the PPS edge that ended the pending second
-(an edge that the monitor took before the reset and whose boundary corr
-had not set, or one in the arm and reset steps), the track closes the
-pending second in the same way, a cycle after the first second after the
-release opens. Otherwise the relock's second takes the pending second's
+because the held count includes the boundary that ended the pending second
+(a PPS edge that the monitor took before the reset and whose boundary corr
+had not set, one in the arm, reset and watched steps, or a boundary that
+corr set after the relock level had reached the track), the track closes
+the pending second in the same way, a cycle after the first second after
+the release opens. Otherwise the relock's second takes the pending second's
 tag, and its slots before the reset are lost.
 
 The seconds around a relock are given in the following table. The lock is

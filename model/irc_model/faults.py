@@ -56,11 +56,26 @@ MON_NS = 1000.0 / 62.0
 # A PPS edge this close to the arm step is counted by the monitor while
 # corr sets no boundary for it before the relock reset: from EDGE_BEFORE_ARM_NS
 # before the arm step (its boundary, 0.86 us after the edge, comes after the
-# reset asserts) to EDGE_IN_RESET_NS after it (the monitor sees the level
-# before the reset step ends). Outside that span and within PPS_GUARD_NS of
-# the return or of the lock seen, an edge has no defined outcome.
+# reset asserts) to EDGE_COUNTED_NS after it. The monitor watches the level
+# until about 31 mon_clk cycles after the arm step (0.5 us), 8 cycles after
+# it sees the corr release. An edge from EDGE_LIVE_NS after the arm step
+# rises once corr's filter runs and is the relock's acquisition, before the
+# follow step or after it. Between the two, and from the return to
+# EDGE_BEFORE_ARM_NS before the arm step, an edge has no defined outcome.
 EDGE_BEFORE_ARM_NS = 700
-EDGE_IN_RESET_NS = 250
+EDGE_COUNTED_NS = 450
+EDGE_LIVE_NS = 600
+# The relock reset asserts 5 mon_clk cycles after the arm step. A boundary
+# that corr sets at least one corr_clk cycle before it reaches the held
+# count. The flywheel's boundary for a missing edge is placed from the edge
+# before it, found by corr about EDGE_FOUND_NS after its rise, to within
+# FLYWHEEL_GUARD_NS. The track closes a second that its boundary has ended
+# when the reset comes before the second's last lag sum, 738 slots later.
+RESET_AFTER_ARM_CYCLES = 5
+CORR_CYCLE_NS = 8.4
+EDGE_FOUND_NS = 80
+FLYWHEEL_GUARD_NS = 25
+LAST_SUM_SLOTS = 738
 # A relock reset this soon after a PPS edge of the loss closes the edge's
 # second (13.5, K - 1 closed): the boundary comes 0.94 us after the edge,
 # and the track takes the second's last lag sum 738 slots after that.
@@ -293,7 +308,7 @@ def late_tags(case, faults):
         earliest, _ = arm_window(case.settings, fault.at_ns + fault.length_ns)
         tags += [edge for edge in range(1, case.seconds + 1)
                  if fault.at_ns < edge * second_ns
-                 and earliest - CLOSE_AFTER_EDGE_NS <= edge * second_ns <= earliest + EDGE_IN_RESET_NS]
+                 and earliest - CLOSE_AFTER_EDGE_NS <= edge * second_ns <= earliest + EDGE_COUNTED_NS]
     return {"late_tags": tags} if tags else {}
 
 
@@ -788,12 +803,22 @@ class FaultPlan:
         arm step, for the rule of an edge at the arm step."""
         self._steady_steering()
         near = self._edge_at_arm(arm) if arm else None
+        # With the arm step known, an edge from EDGE_LIVE_NS after it is the
+        # acquisition wherever it falls against the follow step.
+        live = arm[1] + EDGE_LIVE_NS if arm else back + PPS_GUARD_NS
         for candidate in range(1, self.seconds + 2):
-            if candidate != near and end - PPS_GUARD_NS < self.pps_ns(candidate) < back + PPS_GUARD_NS:
+            if candidate != near and candidate not in self.skips and \
+                    end - PPS_GUARD_NS < self.pps_ns(candidate) < live:
                 raise ValueError(f"PPS edge {candidate} lies between the {what} return and the lock seen")
+        early = False
         if near is None:
-            edge = self.next_edge(back + PPS_GUARD_NS)
-            self.within_a_second(end, edge, f"{what} return")
+            edge = self.next_edge(live)
+            # A missing edge after the return puts the next one more than a
+            # second away, and the loss runs on to it.
+            missing = any(end < self.pps_ns(skipped) < self.pps_ns(edge) for skipped in self.skips)
+            early = missing or self.pps_ns(edge) < back + PPS_GUARD_NS
+            if not missing:
+                self.within_a_second(end, edge, f"{what} return")
         else:
             # The edge at the arm step cannot re-acquire, so the next one does,
             # up to a second and the relock time (about 15 us) after the
@@ -803,7 +828,7 @@ class FaultPlan:
                 raise ValueError(f"PPS edge {near} at the {what} relock's arm step leaves no compared second for "
                                  f"the relock")
         decided = edge - 1
-        if near is None:
+        if near is None and not early:
             lost = self.seconds_between(self.slot(start), self.slot(back), f"{what} loss")
         else:
             lost = range(self.second_of(self.slot(start), self.slot(start), f"{what} loss"), decided + 1)
@@ -842,13 +867,44 @@ class FaultPlan:
             if not lost[0] <= skipped - 1 < decided:
                 raise ValueError(f"pps_skip of edge {skipped} lies outside the {what} loss, or ends its "
                                  f"last second")
-            self.plans[skipped - 1].require(FLAG_PPS_MISSING, "PPS_MISSING: the flywheel sets the boundary of a "
-                                                              "missing edge (6.3)")
+            if arm and self._flywheel_closed(skipped, start, end, arm):
+                self.plans[skipped - 1].require(FLAG_PARTIAL, f"PARTIAL: the flywheel's boundary for missing "
+                                                              f"edge {skipped} before the relock reset, its second "
+                                                              f"closed by the relock (13.5, K - 1 closed)")
+            else:
+                self.plans[skipped - 1].require(FLAG_PPS_MISSING, "PPS_MISSING: the flywheel sets the boundary of "
+                                                                  "a missing edge (6.3)")
             self.open_counts.update((skipped - 1, skipped))
             for front in FRONT_ENDS:
                 self.special[front][skipped] = "unwritten"
         self.realigns.append(Realign(edge * self.period))
         return decided
+
+    def _flywheel_closed(self, skipped, start, end, arm):
+        """Whether the relock closes the second that the flywheel's boundary
+        for a missing edge ends (13.5); refuses a boundary that has no
+        defined order with the relock reset, or that comes after it."""
+        ppm = float(self.testbench.get("pll_free_ppm", 10000)) * 1e-6
+        free_from, free_until = start + FREE_FROM_NS, end + FREE_UNTIL_NS
+        origin = self.pps_ns(skipped - 1) + EDGE_FOUND_NS
+        length = (BOUNDARY_OFFSET + self.period + self.period // FLYWHEEL_WAIT) * self.sample_ns
+        boundary = origin + length
+        for _ in range(4):
+            boundary = origin + length - ppm * max(0.0, min(boundary, free_until) - max(origin, free_from))
+        mon_ns = MON_NS / (1.0 + float(self.testbench.get("osc_ppm", 0)) * 1e-6)
+        earliest, latest = (step + RESET_AFTER_ARM_CYCLES * mon_ns for step in arm)
+        if boundary + FLYWHEEL_GUARD_NS > earliest - CORR_CYCLE_NS:
+            if boundary - FLYWHEEL_GUARD_NS > latest:
+                raise ValueError(f"the flywheel's boundary for missing PPS edge {skipped} comes after the relock "
+                                 f"reset, which is not modelled")
+            raise ValueError(f"the flywheel's boundary for missing PPS edge {skipped} ({boundary:.0f} ns) lies "
+                             f"within {FLYWHEEL_GUARD_NS} ns of the relock reset ({earliest:.0f} to {latest:.0f} "
+                             f"ns), so whether it is counted is not defined")
+        last_sum = boundary + LAST_SUM_SLOTS * self.sample_ns
+        if abs(latest - last_sum) < PPS_GUARD_NS:
+            raise ValueError(f"the relock reset comes within {PPS_GUARD_NS} ns of the last lag sum of the second "
+                             f"that missing PPS edge {skipped} ends")
+        return latest < last_sum
 
     def _edge_at_arm(self, arm):
         """PPS edge that comes at the relock's arm step (13.5), or None.
@@ -859,9 +915,9 @@ class FaultPlan:
         """
         earliest, latest = arm
         for edge in range(1, self.seconds + 2):
-            if latest - EDGE_BEFORE_ARM_NS <= self.pps_ns(edge) <= earliest + EDGE_IN_RESET_NS:
+            if latest - EDGE_BEFORE_ARM_NS <= self.pps_ns(edge) <= earliest + EDGE_COUNTED_NS:
                 if edge in self.skips:
-                    raise ValueError(f"pps_skip of edge {edge} at the relock's arm step is not modelled")
+                    continue
                 return edge
         return None
 

@@ -455,11 +455,12 @@ def test_arm_window_follows_the_pll_and_monitor_models(tmp_path):
     assert grid.arm_window(end) == (pytest.approx(earliest), pytest.approx(latest + 100))
 
 
-@pytest.mark.parametrize("edge_to_arm_ns", [-600, 177])
+@pytest.mark.parametrize("edge_to_arm_ns", [-600, 177, 400])
 def test_edge_at_the_arm_step_closes_its_second_and_the_relock_takes_the_next_tag(tmp_path, edge_to_arm_ns):
-    # An edge 0.6 us before the arm step (its boundary after the reset) or
-    # 0.18 us after it (in the reset): the monitor counts it, the second it
-    # ends is closed after the release, and the next edge re-acquires.
+    # An edge 0.6 us before the arm step (its boundary after the reset),
+    # 0.18 us after it (in the reset) or 0.4 us after it (in the tail or
+    # reload step, watched by the monitor): the monitor counts it, the second
+    # it ends is closed after the release, and the next edge re-acquires.
     faults, testbench = stop_before(edge_to_arm_ns)
     plan = plan_of(make_case(tmp_path / "near", faults, seconds=5, testbench=testbench))
     variant, = plan.variants(None)
@@ -474,13 +475,30 @@ def test_edge_at_the_arm_step_closes_its_second_and_the_relock_takes_the_next_ta
     assert variant.valid_from[4] == 4 * PERIOD
 
 
-@pytest.mark.parametrize("edge_to_arm_ns", [-1000, 400, 2500])
+@pytest.mark.parametrize("edge_to_arm_ns", [-1000, 460, 590])
 def test_edge_beside_the_arm_step_is_refused(tmp_path, edge_to_arm_ns):
     # before the span the boundary may beat the reset, after it the edge
-    # meets the release or the follow step
+    # meets the end of the monitor's watch
     faults, testbench = stop_before(edge_to_arm_ns)
     with pytest.raises(ValueError, match="PPS edge 3 lies between the reference return and the lock seen"):
         plan_of(make_case(tmp_path / "beside", faults, seconds=5, testbench=testbench))
+
+
+@pytest.mark.parametrize("edge_to_arm_ns", [620, 900, 2500])
+def test_edge_after_the_watch_is_the_relock_acquisition(tmp_path, edge_to_arm_ns):
+    # An edge that rises once corr's filter runs, before the follow step
+    # (0.62 and 0.9 us) or after it (2.5 us), is the relock's acquisition:
+    # the second it ends is K, and the streams are acquired at it.
+    faults, testbench = stop_before(edge_to_arm_ns)
+    plan = plan_of(make_case(tmp_path / "live", faults, seconds=5, testbench=testbench))
+    variant, = plan.variants(None)
+    assert [p.compare for p in variant.plans] == ["map", "header", "header", "map", "map"]
+    assert [p.pps_state for p in variant.plans] == [1, 4, 4, 1, 1]
+    assert variant.plans[2].flags == bits(FLAG_REFERENCE, FLAG_REACQUIRED, FLAG_NOT_LOCKED, FLAG_INVALID)
+    assert plan.special["up"][3] == "forced"
+    assert variant.valid_from[3] == 3 * PERIOD
+    folder = make_case(tmp_path / "headers", faults, seconds=5, testbench={**testbench, "header_reads": 1})
+    assert "late_tags" not in dict(Case(folder).plusargs())
 
 
 def test_edge_at_the_arm_step_without_the_restart_needs_a_period_of_margin(tmp_path):
@@ -492,8 +510,33 @@ def test_edge_at_the_arm_step_without_the_restart_needs_a_period_of_margin(tmp_p
         plan_of(make_case(tmp_path / "grid", faults, seconds=5))
 
 
-@pytest.mark.parametrize("edge_to_arm_ns, late", [(-600, "3"), (177, "3"), (-17760, "3"), (-60000, None),
-                                                   (-21000, None)])
+# With edge 3 missing and the reference lost from 120 us, a stop of about
+# 107,670 ns puts the relock reset on the flywheel's boundary for edge 3.
+@pytest.mark.parametrize("length_ns, outcome", [(107745, "closed"), (130000, "missing"),
+                                                (107680, "within"), (107600, "after")])
+def test_flywheel_boundary_before_the_relock_reset_is_counted(tmp_path, length_ns, outcome):
+    faults = [{"kind": "reference_stop", "at_ns": 120000, "length_ns": length_ns}, {"kind": "pps_skip", "second": 3}]
+    folder = make_case(tmp_path / "skip", faults, seconds=5, testbench={"ref_restart": 1, "header_reads": 1})
+    if outcome in ("within", "after"):
+        with pytest.raises(ValueError, match="not defined" if outcome == "within" else "after the relock reset"):
+            plan_of(folder)
+        return
+    variant, = plan_of(folder).variants(None)
+    assert [p.compare for p in variant.plans] == ["map", "header", "header", "header", "map"]
+    assert [p.pps_state for p in variant.plans] == [1, 4, 4, 4, 1]
+    ended = variant.plans[2]
+    if outcome == "closed":
+        # the relock closes the second that the boundary ended, and the
+        # relock's second takes the next tag
+        assert ended.flags == bits(FLAG_REFERENCE, FLAG_PARTIAL)
+        assert dict(Case(folder).plusargs()).get("late_tags") == "3"
+    else:
+        assert ended.flags == bits(FLAG_REFERENCE, FLAG_PPS_MISSING)
+    assert variant.plans[3].flags == bits(FLAG_REFERENCE, FLAG_REACQUIRED, FLAG_NOT_LOCKED, FLAG_INVALID)
+
+
+@pytest.mark.parametrize("edge_to_arm_ns, late", [(-600, "3"), (177, "3"), (400, "3"), (-17760, "3"),
+                                                   (-60000, None), (-21000, None)])
 def test_late_tags_name_the_seconds_that_a_relock_closes(tmp_path, edge_to_arm_ns, late):
     faults, testbench = stop_before(edge_to_arm_ns)
     folder = make_case(tmp_path / "headers", faults, seconds=5, testbench={**testbench, "header_reads": 1})

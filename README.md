@@ -161,20 +161,23 @@ not built and weaknesses found by tests or by reasoning.
    check fails (item 21). The output side (IO valid after falling SCK,
    bound 6.0 ns) has not been compared with a routed image.
 6. **Limits of the relock rule** (specification 13.5). A flywheel
-   boundary without a PPS edge that corr sets within about 0.1 us of the
-   relock reset can miss the held copy, which the reset then clears, so
-   the relock's second would repeat the tag of the second that the
-   boundary ended; no case places a boundary there. A boundary that corr
-   does not set because its clock has stopped is not counted, and an edge
-   between the release and the follow step is taken as the acquisition.
-   A PPS input that never holds a level for 8 mon_clk cycles holds the
-   reset step for 255 more cycles, and corr's filter then starts high. A
-   second still running at the relock reset, whose ending edge the held
-   count does not include, loses its slots before the reset. The streams
-   realign at the first PPS edge after the release, which after an edge in
-   the arm step is the next second's, about 1 s later at the default
-   frame. A second relock inside the second of a relock was not
-   simulated. The simulation has no delays, so an out-of-range clock
+   boundary without a PPS edge that corr sets in the last corr_clk cycle
+   before the relock reset can be cleared before the count crossing takes
+   it, so the relock's second would repeat the tag of the second that the
+   boundary ended. The model refuses a flywheel boundary within 25 ns of
+   that limit, or after the reset, and an edge from 0.45 to 0.6 us after
+   the arm step, where the monitor's watch ends. A boundary that corr does
+   not set because its clock has stopped is not counted. A PPS input that
+   never holds a level for 8 mon_clk cycles holds the reset step for 255
+   more cycles, and corr's filter then starts high. A level that changes
+   more than three times between the end of the reset step and the end of
+   the watch leaves the later changes to corr's filter, whose boundary can
+   then come late. A second still running at the relock reset, whose
+   ending boundary the held count does not include, loses its slots before
+   the reset. The streams realign at the first PPS edge after the release,
+   which after an edge in the arm, reset or watched steps is the next
+   second's, about 1 s later at the default frame. A second relock inside
+   the second of a relock was not simulated. The simulation has no delays, so an out-of-range clock
    corrupts nothing, and the relock cases show the rules that prevent
    damage (writes refused, frame values and second count held, streams
    re-acquired) rather than the damage. FAULTS is not read in pll_relock.

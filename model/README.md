@@ -154,7 +154,9 @@ ends at B + 512.
 | `fe_runt` or a one-pulse `fe_stop` 4 to 20 slots after a PPS edge | 14.2, 6.5, 6.6 | header seconds that end at that edge's marker and at the next: REACQUIRED in both; INVALID in the first for fe_up; in the second the flags of a slip (NOT_LOCKED and INVALID for a lost pulse, INVALID for a fe_up runt); counts P and P plus the slip |
 | `reference_stop` | 14.2 reference lost, 6.3, 13.5 | header seconds from the loss to the first PPS after lock returns; REFERENCE and PPS state 4 in every second with the loss; REACQUIRED, NOT_LOCKED and INVALID in the second that this PPS ends (the relock's second); NOT_LOCKED, REACQUIRED, MARKER_MISS, PPS_MISSING, PARTIAL, INVALID, SRAM_DROP and SATURATED open during the loss; a second whose PPS edge came before the loss starts is either a map second or a second with the loss (two variants, `ENDED_BEFORE_LOSS` in `faults.py`) |
 | `reference_stop`, clock more than P/32 fast | 2.1, 6.3, 14.2 | as above, with two seconds for every PPS edge that comes more than P/32 + 40 slots after the flywheel's expected edge (`pll_free_ppm` of the testbench, free-running from 0.5 us after the stop to 1 us after the return): the one that the flywheel ends, with PPS_MISSING and PARTIAL and its marker-to-marker counts open, and the short one that the edge ends, with PARTIAL; each takes a tag, so every later tag is one higher per such edge and its second starts that many P slots earlier; an edge from 8 slots before the moved expected edge to 8 slots after the flywheel's boundary is refused |
-| `reference_stop` with a PPS edge at the arm step | 13.5 | an edge from 0.70 us before to 0.25 us after the relock's arm step is counted by the monitor and sets no corr boundary; the second that it ends is closed after the release with REFERENCE, PARTIAL and PPS state 4 and its marker-to-marker counts open, and the next edge ends the relock's second and re-acquires |
+| `reference_stop` with a PPS edge at the arm step | 13.5 | an edge from 0.70 us before to 0.45 us after the relock's arm step is counted by the monitor and sets no corr boundary; the second that it ends is closed after the release with REFERENCE, PARTIAL and PPS state 4 and its marker-to-marker counts open, and the next edge ends the relock's second and re-acquires |
+| `reference_stop` with a PPS edge soon after the arm step | 13.5 | an edge from 0.6 us after the arm step, before the follow step or after it, rises after corr's PPS filter runs and is the relock's acquisition: the second that it ends is the relock's second, and the streams are acquired at it |
+| `reference_stop` with a `pps_skip` whose flywheel boundary comes just before the relock reset | 13.5, 6.3 | the boundary, placed P + P/32 slots after the boundary of the edge before (found 80 ns after that edge's rise, `pll_free_ppm` fast during the loss), at least 33.4 ns before the earliest relock reset (5 mon_clk cycles after the arm step) is counted; when the reset comes before that second's last lag sum, 738 slots after the boundary, the second is closed after the release with REFERENCE, PARTIAL and PPS state 4 and PPS_MISSING open; a boundary closer to the reset or after it is refused |
 | `pps_ring`, `pps_glitch` with one `reference_stop` | 6.3, 6.4, 13.5 | as the reference stop alone, since corr takes a ringing edge once and no glitch under 66.7 ns, and the held count must follow it |
 | `pps_step`, earlier | 14.2 PPS step, 6.3 | PPS_MISSING and state 3 in the second that the flywheel ends after the first stepped edge (a map second, marker-to-marker counts 0); REACQUIRED, PARTIAL, INVALID and state 3 in the second of the move (header), with counts of 2P plus the step; later seconds start P slots after the moved marker |
 | `pps_step`, later | 14.2 PPS step and PPS missing, 6.3, 5.1 | PPS_MISSING and state 2 in the second that the first stepped edge misses (a map second); PPS_MISSING and state 3 in the next, which the flywheel ends too (a brief second), with INVALID for a step under 512 slots, whose move comes before that second's reflected timeline ends, so that its last 512 minus step slots read direct samples older than the realignment; REACQUIRED, PARTIAL, INVALID and state 3 in the second that the move cuts, however short (header, marker-to-marker counts open); later seconds start P slots after the moved marker, each ended by the marker of the edge before its tag |
@@ -211,9 +213,10 @@ neighbouring seconds, a PPS step or reference stop with any other fault
 (ringing and glitches apart, with a reference stop), a steering model that
 changes the window in a PPS-step or reference case, a host write after second
 -1, and a realignment that would come more than a second after a return are
-refused. A PPS edge at the relock's arm step is the one exception to the last
-rule: the streams then realign at the edge after it, up to a second and
-the relock time (about 15 us) after the return.
+refused. A PPS edge at the relock's arm step, and a missing edge after the
+return, are the exceptions to the last rule: the streams then realign at the
+next edge, up to a second and the relock time (about 15 us) after the
+return.
 
 The arm step is placed as the testbench's models place it. PLL A locks
 `pll_lock_ns` (in steps of 10 ns) after eight good reference periods, and
@@ -221,8 +224,10 @@ the monitor enters the arm step 257 to 258 mon_clk cycles after LOCK rises,
 so 14.945 to 14.971 us after the return with the defaults. Without
 `testbench.ref_restart` the reference comes back on its own grid, up to one
 period after the stop ends, and the window widens by that period. Any other
-edge from 2 us before the return until 2 us after the lock is seen
-(`pll_lock_ns` plus 6 us) is refused.
+edge from 2 us before the return until 0.6 us after the latest arm step is
+refused. A `pll_relock` fault has no arm window in the model, and any edge
+from 2 us before its lock returns until 2 us after the lock is seen (6 us
+later) is refused.
 
 ## 2 Running
 
@@ -304,8 +309,8 @@ a reference stop with a clock more than P/32 fast the tag of every second
 that the flywheel ends before a short one. A
 reference stop in a case with `testbench.header_reads` writes `late_tags`,
 the tags of the seconds that its relock closes: an edge of the loss up to
-20 us before the arm step (the boundary and the second's last lag sum) or in
-the arm and reset steps. The swap rule of specification 9.3 holds such a map
+20 us before the arm step (the boundary and the second's last lag sum) or up
+to 0.45 us after it. The swap rule of specification 9.3 holds such a map
 until the next power request, which after a relock comes only with the next
 PPS edge, so in a short frame the testbench may find it in the next second.
 
