@@ -2263,7 +2263,9 @@ because the held count includes the boundary that ended the pending second
 had not set, one in the arm, reset and watched steps, or a boundary that
 corr set after the relock level had reached the track), the track closes
 the pending second in the same way, a cycle after the first second after
-the release opens. Otherwise the relock's second takes the pending second's
+the release opens. The track takes the corr count only while the relock
+level is up, so the boundary of an acquisition edge that comes before that
+open does not count as such a move. Otherwise the relock's second takes the pending second's
 tag, and its slots before the reset are lost.
 
 The seconds around a relock are given in the following table. The lock is

@@ -483,6 +483,11 @@ module irc_top
     logic         in_relock;
     logic [1:0]   in_second;
 
+    // The track reads the count only for its relock close, and compares it
+    // with a pending tag when its first second after the release opens. The
+    // count is therefore taken only while the relock level is up, so that
+    // it still holds the reloaded count there, after an acquisition edge
+    // soon after the release has stepped the live count.
     (* keep *)
     always_ff @(posedge corr_clk) begin
       in_timeline[0]  <= track_timeline;
@@ -491,7 +496,8 @@ module irc_top
       in_steer[0]     <= track_steer[t];
       in_frame_cfg    <= boundary_frame;
       in_relock       <= relock_corr;
-      in_second       <= second[1:0];
+      if (relock_corr)
+        in_second <= second[1:0];
     end
 
     for (genvar stage = 1; stage < TRACK_STAGES; stage++) begin : g_stage
