@@ -2221,10 +2221,9 @@ it and for its own, and the two registers of the step count. The reset
 step still counts steps for 15 cycles after the corr reset asserts, which
 covers that time for any corr_clk above 3/7 of mon_clk, and with an extra
 cycle in each of the three synchronizers for any corr_clk above 4/5 of
-mon_clk. A
-boundary set in the last corr_clk cycle before the reset can be cleared
-before the source takes it, and is then lost with the count that the reset
-clears. Once the reset step has ended, the copy moves only by the reload,
+mon_clk. A boundary set in the last corr_clk cycle before the reset can be
+cleared before the source takes it, and is then lost with the count that
+the reset clears. Once the reset step has ended, the copy moves only by the reload,
 so a reset step entered again from the tail or reload step counts edges
 alone.
 
@@ -2236,7 +2235,7 @@ level from the end of the reset step until 8 cycles after it sees the
 corr release, about 31 cycles after the arm step (0.5 us at 62 MHz), and
 a change of the level there returns the sequence to the reset step, where
 the monitor counts the edge. At most three such returns are made in one
-relock, so a PPS that keeps changing cannot hold it. The last sample that
+relock, and later changes are left to corr. The last sample that
 the watch acts on is taken at least 5 cycles after corr_rst_n rises, after
 corr's filter runs for any corr_clk faster than 0.6 times mon_clk, so
 every edge is either in the held count or rises after corr's filter runs.

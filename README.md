@@ -164,9 +164,13 @@ not built and weaknesses found by tests or by reasoning.
    boundary without a PPS edge that corr sets in the last corr_clk cycle
    before the relock reset can be cleared before the count crossing takes
    it, so the relock's second would repeat the tag of the second that the
-   boundary ended. The model refuses a flywheel boundary within 25 ns of
-   that limit, or after the reset, and an edge from 0.45 to 0.6 us after
-   the arm step, where the monitor's watch ends. A boundary that corr does
+   boundary ended. The model refuses a flywheel boundary that its estimate
+   places less than 33.4 ns before the earliest relock reset, or after the
+   reset, and an edge from 0.45 to 0.6 us after the arm step, where the
+   monitor's watch ends. A return to the reset step after the corr release
+   resets corr and sram a second time, and no committed case makes one. A
+   reference loss that begins before the follow step while PLL A keeps its
+   lock was not simulated. A boundary that corr does
    not set because its clock has stopped is not counted. A PPS input that
    never holds a level for 8 mon_clk cycles holds the reset step for 255
    more cycles, and corr's filter then starts high. A level that changes
