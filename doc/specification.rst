@@ -2215,15 +2215,15 @@ only forward steps of 1 to 3 and the reloaded count, because the reset
 clears the corr count asynchronously, and a corr_clk edge during that
 clear can capture any value up to the last one. A boundary that corr sets
 at least one corr_clk cycle before its reset asserts is therefore taken
-by the source and reaches the held count within 8 mon_clk and 5 corr_clk
-cycles: the count's input register and the source, two flops each way for
-one transfer that waits for the one before it and for its own, and the
-two registers of the step count. The reset step still counts steps for 15
-cycles after the corr reset asserts, which covers that time for any
-corr_clk above 4/7 of mon_clk, and with an extra cycle in each of the
-three synchronizers for any corr_clk above mon_clk. A boundary set in the
-last corr_clk cycle before the reset can be cleared before the input
-register takes it, and is then lost with the count that the reset clears. Once the reset step has ended, the copy moves only by the reload,
+by the source and reaches the held count within 8 mon_clk and 4 corr_clk
+cycles: two flops each way for one transfer that waits for the one before
+it and for its own, and the two registers of the step count. The reset
+step still counts steps for 15 cycles after the corr reset asserts, which
+covers that time for any corr_clk above 3/7 of mon_clk, and with an extra
+cycle in each of the three synchronizers for any corr_clk above 4/5 of
+mon_clk. A boundary set in the last corr_clk cycle before the reset can be
+cleared before the source takes it, and is then lost with the count that
+the reset clears. Once the reset step has ended, the copy moves only by the reload,
 so a reset step entered again from the tail or reload step counts edges
 alone.
 

@@ -186,28 +186,23 @@ module held_config
   // still reaches the copy. While the relock level is up the source takes
   // only forward steps of up to three and the reloaded count, because the
   // reset clears the corr count asynchronously and an edge during that
-  // clear can capture any value at or below the last one. The count is
-  // registered here first, so the route from the alignment ends in a flop.
+  // clear can capture any value at or below the last one.
   logic [1:0]  relock_sync;
   logic        loaded;
-  logic [31:0] second_in;
   logic [31:0] second_source;
   logic [31:0] source_step;
   logic [31:0] second_copy;
 
   initial begin
     relock_sync   = '0;
-    second_in     = '0;
     second_source = '0;
   end
 
-  assign source_step = second_in - second_source;
+  assign source_step = second - second_source;
 
-  always_ff @(posedge corr_clk) begin
-    second_in <= second;
-    if (!relock_sync[1] || source_step < 32'd4 || (loaded && second_in == second_base))
-      second_source <= second_in;
-  end
+  always_ff @(posedge corr_clk)
+    if (!relock_sync[1] || source_step < 32'd4 || (loaded && second == second_base))
+      second_source <= second;
 
   push_link #(.WIDTH(32)) second_link (
     .src_clk   (corr_clk),
