@@ -31,6 +31,7 @@ that commit accepts.
 | 9e8a2ff | monitor watches its PPS level from the end of the reset step until 8 cycles after it sees the corr release and returns to the reset step on a change (three times at most); a first edge before the follow step recovers and the loss level no longer sets ref_recover until it falls; the count crossing's source is not reset, holds its count through the relock reset and takes only forward steps of 1 to 3 and the reloaded count while the relock level is up |
 | bc5bc1f | model: edges up to 0.45 us after the arm step counted, from 0.6 us the acquisition; a flywheel boundary at least 33.4 ns before the relock reset counted |
 | 3b32a3b | the track inputs take the corr count only while the relock level is up |
+| 9b965d8 | the held copy registers the corr count before the source's filter; reverted, see section 3 |
 
 ## 3 Runs
 
@@ -65,6 +66,12 @@ track 0 tag 4 word 2 (header 2 (flags)): expected 0x00000287 (ANY NOT_LOCKED REA
 The monitor bench (`tb/unit/mon`) gives 48,673 passed on 9e8a2ff and 15
 failed on ccd49ff (`tb/unit/mon/README.rst`, section 3).
 
+On 9b965d8 the same cases and every copy of the case above passed except
+the flywheel boundary before the reset, which lost the boundary again
+(tags 5 to 7 not complete in time, MAP_SECOND one low). The commit was
+reverted without its cause being found, and the RTL returned to that of
+3b32a3b.
+
 On 3b32a3b, `scripts/run_cases.py -j 3` on the plain model passed the
 relock and reference-loss cases and smoke (16 jobs in 1,114 s, no listed
 miss): relock_after_pps, relock_after_pps_long, relock_edge_before_arm,
@@ -81,17 +88,20 @@ stages as on ccd49ff, `make lint` is clean, and the four-state smoke run
 `runs/ooc-host.md`, section 9 (static placer, `rtl/mon/ooc/clocks.py`).
 The ccd49ff figures equal those recorded there for 09d9c2c.
 
-| Unit | Clock | Target MHz | ccd49ff, seed 1 | ccd49ff, seed 2 | 9e8a2ff, seed 1 | 9e8a2ff, seed 2 |
-|---|---|---|---|---|---|---|
-| held_config | mon_clk | 103 | 135.03 | 130.82 | 125.14 | 125.69 |
-| held_config | corr_clk | 160 | 372.02 | 352.98 | 166.89 | 172.15 |
-| held_config | ctrl_clk | 80 | 372.86 | 289.77 | 308.26 | 390.93 |
-| clock_monitor | mon_clk | 103 | 242.07 | 216.54 | 211.46 | 216.22 |
+| Unit | Clock | Target MHz | ccd49ff, seed 1 | ccd49ff, seed 2 | 9e8a2ff, seed 1 | 9e8a2ff, seed 2 | 9b965d8, seed 1 | 9b965d8, seed 2 |
+|---|---|---|---|---|---|---|---|---|
+| held_config | mon_clk | 103 | 135.03 | 130.82 | 125.14 | 125.69 | 135.17 | 134.05 |
+| held_config | corr_clk | 160 | 372.02 | 352.98 | 166.89 | 172.15 | 174.13 | 170.27 |
+| held_config | ctrl_clk | 80 | 372.86 | 289.77 | 308.26 | 390.93 | 327.87 | 340.25 |
+| clock_monitor | mon_clk | 103 | 242.07 | 216.54 | 211.46 | 216.22 | 211.46 | 216.22 |
 
-The new corr_clk path of the held copy runs from the corr count through the
-subtraction from the crossing's source and its compare into the source's
-enable (6.0 ns on seed 1). The image was neither synthesized nor placed
-with these changes.
+The new corr_clk path of the held copy runs from the corr count through
+the subtraction from the crossing's source and its compare into the
+source's enable (6.0 ns on seed 1). In the image that count comes across
+the device. 9b965d8 registered it in the held copy first, which gave the
+figures of the last two columns, but it was reverted (section 3), so the
+held copy of the final RTL is that of 9e8a2ff. The image was neither
+synthesized nor placed with these changes.
 
 ## 5 Not checked
 
