@@ -1210,24 +1210,20 @@ smallest frame is 8 blocks per interval and 2 intervals per second (3,200
 slots). Only a restart or a relock release can start an interval while a
 pass still reads the other coherent bank. The new interval then takes the
 bank of the interval that the restart cut, whose pass is skipped and whose
-map is flagged PARTIAL, so a pass once queued is never cut. The bins of a
-map none of whose intervals was passed are those that its buffer last
-held, and only its header is defined.
+map is flagged PARTIAL, so a pass once queued is never cut. A second whose
+only interval is cut that way has no bins, so its request is header-only
+too, and its header goes to the third header set.
 
 A map completed within 65,535 corr_clk cycles (546 us) of the previous
 swap is held in the buffer that the host does not read. It is swapped in
 when the next request is taken, before that request writes the buffer, or
-when the 65,535 cycles have passed, whichever comes first. The header-only
-map of a second without a block is held in the same way, but is shown at
-the second request taken after it, or when the next map is due, so the map
-before it stays readable for about one interval (40 us at the smallest
-frame, where the last pass of a second leaves only about 8 us before the
-next one).
-The map of a second cut short within a power pass of its start is then
-swapped in about one interval after the restart, and the map before it
-stays readable until then. The hold and the buffer select
-keep their state through a corr reset, so a held map is swapped in by the
-first request after the release.
+when the 65,535 cycles have passed, whichever comes first. A header-only
+map is held in the same way, but is shown at the second request taken
+after it, or when the next map is due, so the map before it stays readable
+for about one interval (40 us at the smallest frame, where the last pass of
+a second leaves only about 8 us before the next one). The hold and the
+buffer select keep their state through a corr reset, so a held map is
+swapped in by the first request after the release.
 
 9.4 Unit properties
 -------------------

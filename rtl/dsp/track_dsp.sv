@@ -405,7 +405,9 @@ module track_dsp #(
   // reads it. A pass is shorter than 8 blocks, so only a restart or a
   // relock release can start an interval that soon. The interval that the
   // restart cut then gives up its bank, its pass is skipped and its map is
-  // flagged PARTIAL, so a queued pass always runs whole.
+  // flagged PARTIAL, so a queued pass always runs whole. A second whose
+  // only interval is cut that way has no bins, so its map is header-only,
+  // like that of a second without a whole block.
   logic [QUEUE_DEPTH-1:0]      queue_pass, queue_bank, queue_first, queue_complete;
   logic [QUEUE_DEPTH-1:0]      queue_partial, queue_skip, queue_extra, queued;
   logic [1:0]                  queue_ptr [QUEUE_DEPTH];
@@ -461,7 +463,8 @@ module track_dsp #(
     pushed_first    <= relock_close ? relock_first : late_close ? late_first : push_pass && interval_first;
     pushed_complete <= header_push || push_complete;
     pushed_partial  <= header_push || push_partial;
-    pushed_extra    <= late_close && !late_relock;
+    pushed_extra    <= (late_close && !late_relock)
+                       || (!header_push && open_interval && conflict && interval_first && open_second);
     pushed_ptr      <= late_relock ? second_ptr - 2'd1 : second_ptr;
   end
 
