@@ -884,9 +884,13 @@ table lists the faults found.
        second without a whole block gets a header-only map shown over the
        bins of the map before it, and a decision for the second after the
        running one waits for that second's start (sections 9.3 and 14.2).
+       The low three bits of each second's tag travel with its blocks, so a
+       restart between a second's first whole block and its first lag sum
+       no longer moves its tag, and a second whose only interval such a
+       restart cuts gets a header-only map as well.
      - directed/pps_step_short_76, pps_step_short_144,
-       pps_step_short_188, pps_step_short_188_maps and
-       reference_loss_fast
+       pps_step_short_188, pps_step_short_188_maps, pps_step_short_200,
+       pps_step_short_208, pps_step_short_250 and reference_loss_fast
    * - K3
      - Clocks present, a runt edge on fe_up_clk (u = +1) and a lost
        fe_dn_clk pulse (v = -1) in second s, and PPS edge s + 1 missing.
@@ -949,9 +953,15 @@ table lists the faults found.
        reloaded count has passed that tag. The monitor also counts edges
        through the arm and reset steps, an edge there restarts the reset
        step, and after a release on a low PPS level corr's filter starts
-       low, so an edge at the release is taken by corr (section 13.5).
-     - relock_edge_before_arm, relock_edge_in_reset and the monitor unit
-       testbench
+       low. The monitor watches the PPS level through the tail and reload
+       steps and returns to the reset step on a change, the first edge
+       that corr takes after the release recovers every stream, and the
+       count crossing's source keeps its count through the relock reset,
+       so a flywheel boundary set just before it is counted (section 13.5).
+     - relock_edge_before_arm, relock_edge_in_reset,
+       relock_edge_reset_end, relock_edge_in_tail,
+       relock_edge_after_release, relock_flywheel_at_reset and the monitor
+       unit testbench
    * - K7
      - Section 16.4 gives the read queue up to 8 reads a group, drained
        within 13 of 13.33 cycles, and section 16.2 names only the interval

@@ -73,9 +73,47 @@ The monitor's shells on 09d9c2c, static placer: held_config mon_clk 135.03
 and 130.82 MHz on seeds 1 and 2, clock_monitor 242.07 and 216.54 MHz,
 against 103 MHz.
 
-## 5 Not checked
+## 5 Late steps of 24 to 250 slots
 
-Late steps of 6 to 33 slots, where the move comes before the flywheel's
-boundary, were not part of these cases. No case places a flywheel
-boundary within 0.1 us of a relock reset. The cases read headers only at
-the 8 x 4 frame, so no bin of those seconds is compared.
+Three more cases of the late step were found after these repairs. A step
+of 200 to 250 slots cuts a second that holds one whole block. The track DSP
+took that second's tag when its first lag sum arrived, about 255 slots
+after the boundary, by which time the restart had advanced the status, so
+the second opened with the tag after its own. The step of two then queued a
+header-only map under the right tag, whose pop released the map before it
+0.33 us after its swap, and the second's own map followed under the same
+tag. The low three bits of each second's tag now travel with its blocks
+from the alignment's timeline through the lag arrays, and the track takes
+the tag from them (specification 9.3). The cut second's only interval is
+then skipped, because the last pass of the second before it still reads
+the other bank, so its map has no bins: it is now header-only as well,
+which keeps the map before it readable about one interval. Before that
+change the map before it was shown for about 10 us, and the header reads
+of pps_step_short_200, _208 and _250 failed on track 3.
+
+A step of exactly 24 slots puts the moving edge on the flywheel's decision
+slot. The flywheel's decision went out in the slot where the move was
+classified, every stream dropped its pending marker, and the move's
+decision found none, so the first whole second after the move was lost.
+An edge classified in a decision slot now counts as one before it
+(specification 6.3). Steps of 31 and 32 slots already gave the result of
+33 slots and are now modelled.
+
+| Case | ccd49ff | ade6279 |
+|---|---|---|
+| pps_step_short_200, _208, _250 | MAP_SECOND 3 then 5, tag 4 not read (4 failed each) | pass (32 of 32) |
+| pps_step_short_24 | model refuses; RTL: tag 6 NOT_LOCKED, REACQUIRED, INVALID | pass (32 of 32) |
+| pps_step_short_31, _32 | model refuses; RTL as at 33 slots | pass (32 of 32) |
+
+The ccd49ff column is from `scripts/run_cases.py` on that commit with the
+cases added. A copy of the 24-slot case, run against the mended model on
+the RTL of ccd49ff, gave 12 passed and 20 failed. The alignment's out-of-context
+figures are in `runs/ooc-align.md` and the track DSP's in `runs/ooc-dsp.md`,
+section 8. The relock cases of the same round are recorded in
+`runs/relock-edges/record.md`.
+
+## 6 Not checked
+
+The cases read headers only at the 8 x 4 frame, so no bin of those seconds
+is compared, except pps_step_short_188_maps. No case places a step between
+33 and 76 slots or between 188 and 200 slots.
