@@ -7,7 +7,8 @@ module align_timing
 #(
   parameter int DEGLITCH     = 8,
   parameter int WINDOW       = 4,
-  parameter int DECIDE_SLOTS = 8
+  parameter int DECIDE_SLOTS = 8,
+  parameter int STREAMS      = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -22,10 +23,10 @@ module align_timing
   // slot timing for the streams
   output logic [1:0]  phase,
   output logic [11:0] slot,
-  output logic        decide,
-  output logic        decide_next,
-  output logic        force_acquire,
-  output logic        pps_present,
+  output logic [STREAMS-1:0] decide,
+  output logic [STREAMS-1:0] decide_next,
+  output logic [STREAMS-1:0] force_acquire,
+  output logic [STREAMS-1:0] pps_present,
   output logic        second_start,
   output logic        running,
 
@@ -151,7 +152,7 @@ module align_timing
     return (value & {10{!low && !high}}) | (10'd2 & {10{low}}) | (10'd1000 & {10{high}});
   endfunction
 
-  logic [25:0] period, multiplicand, product;
+  logic [25:0] period, period_low, period_high, multiplicand, product;
   logic [9:0]  multiplier;
   logic        multiply_busy, enter_boundary;
 
@@ -176,11 +177,15 @@ module align_timing
   always_ff @(posedge clk or posedge reset[2])
     if (reset[2]) begin
       period        <= 26'd40_000_000;
+      period_low    <= 26'd39_999_999;
+      period_high   <= 26'd40_000_001;
       multiply_busy <= 1'b0;
     end else if (slot_end && enter_boundary) begin
       multiply_busy <= 1'b1;
     end else if (multiply_busy && multiplier == '0) begin
       period        <= product;
+      period_low    <= product - 26'd1;
+      period_high   <= product + 26'd1;
       multiply_busy <= 1'b0;
     end
 
@@ -229,8 +234,12 @@ module align_timing
   logic in_window, on_edge, before_edge, outside_near;
   logic next_refl_start, natural_end;
 
-  logic [26:0] outside_diff;
-  assign outside_diff = outside_since - {1'b0, period};
+  // An age within a slot of P: P - 1 and P + 1 are kept beside P, so the
+  // test is three equalities on registers. P is at least 3,200 and below
+  // 2^26, so neither neighbour wraps.
+  wire outside_at_period = (outside_since == {1'b0, period_low}) ||
+                           (outside_since == {1'b0, period}) ||
+                           (outside_since == {1'b0, period_high});
 
   // The age changes only at a slot end, so its saturation test is taken a
   // cycle ahead and the count enable is one LUT from registers.
@@ -257,8 +266,7 @@ module align_timing
                          (to_boundary <= WINDOW_HIGH);
       on_edge         <= flywheel_valid && (to_boundary == 26'(EDGE_LEAD));
       before_edge     <= !flywheel_valid || (to_boundary > 26'(EDGE_LEAD));
-      outside_near    <= outside_valid && ((outside_diff == '1) || (outside_diff == '0) ||
-                                           (outside_diff == 27'd1));
+      outside_near    <= outside_valid && outside_at_period;
     end
 
   // PPS of this slot, classified at the phase-1 edge
@@ -310,7 +318,8 @@ module align_timing
   // slot end, so it counts as pending here. Otherwise the flywheel's
   // decision would clear the streams' markers before the forced one. The
   // streams apply a decision at the next phase-0 edge, so they get it
-  // registered.
+  // registered, each stream from kept registers of its own that the placer
+  // can put beside it.
   wire force_held = force_pending || pps_force;
   wire decision   = force_decide || (flywheel_decide && !force_held);
 
@@ -324,18 +333,21 @@ module align_timing
 
   assign decide_later = pending_start || (force_decide && flywheel_first);
 
-  always_ff @(posedge clk or posedge reset[0])
-    if (reset[0]) begin
-      decide        <= 1'b0;
-      decide_next   <= 1'b0;
-      force_acquire <= 1'b0;
-      pps_present   <= 1'b0;
-    end else if (slot_end) begin
-      decide        <= decision;
-      decide_next   <= decision && decide_later;
-      force_acquire <= force_decide;
-      pps_present   <= force_decide || pps_in_window;
-    end
+  for (genvar n = 0; n < STREAMS; n++) begin : g_stream
+    (* keep *)
+    always_ff @(posedge clk or posedge reset[0])
+      if (reset[0]) begin
+        decide[n]        <= 1'b0;
+        decide_next[n]   <= 1'b0;
+        force_acquire[n] <= 1'b0;
+        pps_present[n]   <= 1'b0;
+      end else if (slot_end) begin
+        decide[n]        <= decision;
+        decide_next[n]   <= decision && decide_later;
+        force_acquire[n] <= force_decide;
+        pps_present[n]   <= force_decide || pps_in_window;
+      end
+  end
 
   logic [2:0] decided_state;
   logic       move_pending, move_held;

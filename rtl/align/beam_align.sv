@@ -48,7 +48,8 @@ module beam_align
   // ---------------------------------------------------------------- corr timing
   logic [1:0]  phase;
   logic [11:0] slot;
-  logic        decide, decide_next, force_acquire, pps_present, second_start, running;
+  logic [1:0]  decide, decide_next, force_acquire, pps_present;
+  logic        second_start, running;
   logic [15:0] common_flags;
   logic [3:0]  common_pps_state;
   logic [31:0] common_second;
@@ -150,10 +151,10 @@ module beam_align
       .rst_n                  (corr_rst_n),
       .phase                  (phase),
       .slot                   (slot),
-      .decide                 (decide),
-      .decide_next            (decide_next),
-      .force_acquire          (force_acquire),
-      .pps_present            (pps_present),
+      .decide                 (decide[fe]),
+      .decide_next            (decide_next[fe]),
+      .force_acquire          (force_acquire[fe]),
+      .pps_present            (pps_present[fe]),
       .second_start           (second_start),
       .running                (running),
       .lost                   (fe_lost[fe]),

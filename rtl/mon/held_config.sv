@@ -190,19 +190,31 @@ module held_config
   logic [1:0]  relock_sync;
   logic        loaded;
   logic [31:0] second_source;
-  logic [31:0] source_step;
+  logic [31:0] source_next [1:3];
   logic [31:0] second_copy;
 
   initial begin
-    relock_sync   = '0;
-    second_source = '0;
+    relock_sync    = '0;
+    second_source  = '0;
+    source_next[1] = 32'd1;
+    source_next[2] = 32'd2;
+    source_next[3] = 32'd3;
   end
 
-  assign source_step = second - second_source;
+  // A forward step of one to three is found by equality with the source
+  // plus one, two and three, kept beside it. A step of zero loads the
+  // value the source holds, so leaving it out changes nothing.
+  wire source_load = !relock_sync[1] ||
+                     (second == source_next[1]) || (second == source_next[2]) ||
+                     (second == source_next[3]) || (loaded && second == second_base);
 
   always_ff @(posedge corr_clk)
-    if (!relock_sync[1] || source_step < 32'd4 || (loaded && second == second_base))
-      second_source <= second;
+    if (source_load) begin
+      second_source  <= second;
+      source_next[1] <= second + 32'd1;
+      source_next[2] <= second + 32'd2;
+      source_next[3] <= second + 32'd3;
+    end
 
   push_link #(.WIDTH(32)) second_link (
     .src_clk   (corr_clk),

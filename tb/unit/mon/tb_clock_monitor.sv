@@ -127,6 +127,26 @@ module tb_clock_monitor;
     end
   endtask
 
+  // ---------------------------------------------------------------- count source
+  // The held copy finds the source's forward step of one to three by
+  // equality with its value plus one to three. A shadow of the form by
+  // difference (step below four, or the reloaded count) runs beside it and
+  // must hold the same value on every corr_clk edge. The steps it refused
+  // while the relock level was up are counted, so the check is seen to be
+  // exercised.
+  logic [31:0] source_shadow = '0;
+  int          source_edges = 0, source_mismatch = 0, source_refused = 0;
+
+  always @(posedge corr_clk) begin
+    if (source_shadow != held.second_source) source_mismatch++;
+    source_edges++;
+    if (!held.relock_sync[1] || (second - source_shadow) < 32'd4 ||
+        (held.loaded && second == second_base))
+      source_shadow <= second;
+    else
+      source_refused++;
+  end
+
   // ---------------------------------------------------------------- power-up
   // Until the PLLs are up (256 mon_clk cycles, then both locks held for 256
   // cycles) every domain must see its reset asserted on each of its edges.
@@ -436,6 +456,12 @@ module tb_clock_monitor;
     end
     report(boundary_checks > 20, $sformatf("only %0d boundaries placed before the relock reset", boundary_checks));
     $display("boundary trials: %0d at least one corr_clk cycle before the relock reset", boundary_checks);
+
+    report(source_mismatch == 0 && source_refused > 0,
+           $sformatf("count source: %0d of %0d edges differ from the shadow, %0d steps refused",
+                     source_mismatch, source_edges, source_refused));
+    $display("count source: %0d corr_clk edges, %0d differ from the shadow, %0d steps refused",
+             source_edges, source_mismatch, source_refused);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
