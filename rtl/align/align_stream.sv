@@ -497,23 +497,32 @@ module align_stream
   //
   // Each lane pair has its own kept copies of the delivery and of the
   // marker check flag, so its mask is formed from its own registers and the
-  // lanes, and shares no decode with the delivery update.
-  (* keep *) logic [1:0] deliver_q, check_copy;
-  logic [1:0]            deliver_now;
+  // lanes, and shares no decode with the delivery update. The valid bits
+  // take the same term from a second pair of kept copies, so the decode
+  // that masks the data is not packed beside a valid flip-flop that its
+  // loads far away pull across the device.
+  (* keep *) logic [1:0] deliver_q, check_copy, valid_deliver, valid_check;
+  logic [1:0]            deliver_now, valid_now;
+
+  wire marker_bits = lanes[8] && lanes[17] && lanes[26] && lanes[35];
 
   for (genvar pair = 0; pair < 2; pair++) begin : g_deliver
     (* keep *)
     always_ff @(posedge clk or posedge reset[0])
       if (reset[0]) begin
-        deliver_q[pair]  <= 1'b0;
-        check_copy[pair] <= 1'b0;
+        deliver_q[pair]     <= 1'b0;
+        check_copy[pair]    <= 1'b0;
+        valid_deliver[pair] <= 1'b0;
+        valid_check[pair]   <= 1'b0;
       end else if (slot_end) begin
-        deliver_q[pair]  <= deliver;
-        check_copy[pair] <= check_marker_n;
+        deliver_q[pair]     <= deliver;
+        check_copy[pair]    <= check_marker_n;
+        valid_deliver[pair] <= deliver;
+        valid_check[pair]   <= check_marker_n;
       end
 
-    assign deliver_now[pair] = deliver_q[pair] &&
-                               (!check_copy[pair] || (lanes[8] && lanes[17] && lanes[26] && lanes[35]));
+    assign deliver_now[pair] = deliver_q[pair] && (!check_copy[pair] || marker_bits);
+    assign valid_now[pair]   = valid_deliver[pair] && (!valid_check[pair] || marker_bits);
   end
 
   logic [3:0]      sample_valid;
@@ -524,7 +533,7 @@ module align_stream
       sample_valid <= '0;
       realign      <= 1'b0;
     end else if (at_phase0) begin
-      sample_valid <= {{2{deliver_now[1]}}, {2{deliver_now[0]}}};
+      sample_valid <= {{2{valid_now[1]}}, {2{valid_now[0]}}};
       realign      <= realign_q;
     end
 

@@ -154,7 +154,7 @@ module align_timing
 
   logic [25:0] period, period_low, period_high, multiplicand, product;
   logic [9:0]  multiplier;
-  logic        multiply_busy, enter_boundary;
+  logic        multiplier_more, multiply_busy, enter_boundary;
 
   // frame_cfg is steady, so the clamp and the x200 product are registered.
   // The interval count takes a local register before its clamp, because it
@@ -182,7 +182,7 @@ module align_timing
       multiply_busy <= 1'b0;
     end else if (slot_end && enter_boundary) begin
       multiply_busy <= 1'b1;
-    end else if (multiply_busy && multiplier == '0) begin
+    end else if (multiply_busy && !multiplier_more) begin
       period        <= product;
       period_low    <= product - 26'd1;
       period_high   <= product + 26'd1;
@@ -192,13 +192,17 @@ module align_timing
   // operands, used only while multiply_busy is set
   wire multiply_start = slot_end && enter_boundary;
 
+  // multiplier_more is set while the multiplier is not zero. It is loaded
+  // with the multiplier from the value that the multiplier takes, so the
+  // step enable does not wait for a 10-bit test.
   always_ff @(posedge clk)
-    if (multiply_start || (multiply_busy && multiplier != '0)) begin
-      multiplicand <= ((multiplicand << 1) & {26{!multiply_start}}) |
-                      ({10'd0, blocks_x200} & {26{multiply_start}});
-      multiplier   <= ((multiplier >> 1) & {10{!multiply_start}}) |
-                      (clamped_intervals & {10{multiply_start}});
-      product      <= (product + (multiplicand & {26{multiplier[0]}})) & {26{!multiply_start}};
+    if (multiply_start || (multiply_busy && multiplier_more)) begin
+      multiplicand    <= ((multiplicand << 1) & {26{!multiply_start}}) |
+                         ({10'd0, blocks_x200} & {26{multiply_start}});
+      multiplier      <= ((multiplier >> 1) & {10{!multiply_start}}) |
+                         (clamped_intervals & {10{multiply_start}});
+      multiplier_more <= multiply_start ? (clamped_intervals != '0) : (multiplier[9:1] != '0);
+      product         <= (product + (multiplicand & {26{multiplier[0]}})) & {26{!multiply_start}};
     end
 
   // ---------------------------------------------------------------- flywheel
