@@ -19,7 +19,7 @@ SEED    ?= 1
 JOBS    ?= 4
 STAGE   := scripts/stage.sh
 
-.PHONY: all ci regression synth-image lint test model-test unit cases sim coverage sim-icarus sim-long sim-long-speed synth \
+.PHONY: sat-source all ci regression synth-image lint test model-test unit cases sim coverage sim-icarus sim-long sim-long-speed synth \
         primitives primitives-image primitives-lag primitives-star pack constraints model pnr \
         pnr-seed pnr-diagnostic synth-hier crossings-check sync-check io-timing-check reset-stats delay-table mutants \
         mutant-check-rtl mutant-check-constraints sim-netlist clean
@@ -177,6 +177,11 @@ pack: synth constraints
 
 model:
 	$(MAKE) -C formal model
+
+# SAT induction of the held copy's count source against its form by
+# difference, and the same proof failing on a bad copy (outside CI)
+sat-source:
+	formal/sat/run.sh
 
 # peak delay error against SNR, specification section 16.5 (about 15 min on
 # two processes)

@@ -57,6 +57,7 @@ Other targets are listed in the following table.
 | `make sim-netlist` | the smoke case on the synthesized netlist (outside CI) |
 | `make delay-table` | the peak-delay error against SNR of specification 16.5 from the bit-exact model (outside CI, about 15 min) |
 | `make model` | Murphi model checks of the SRAM ordering (outside CI) |
+| `make sat-source` | SAT induction (Yosys `sat`) of the held copy's count source, step by equality against step by difference, and the same proof on a bad copy that must fail (outside CI) |
 | `make synth-hier` | the image synthesized with every unit kept apart (`build/synth_hier/`) |
 | `make mutants` | the planted faults of `tests/mutants.csv`, each with its row's check in a faulty copy of the tree, and each check on an unmodified copy (`MUTANT_JOBS` side by side) |
 | `make ci` | everything CI runs (`.ci/run` installs the Python packages first) |
@@ -68,47 +69,47 @@ inputs changes, never because of a file date.
 
 The figures below come from the commit named in each row and from the runs
 named there; every run can be repeated from the committed files with the
-target shown. The rows at commit ade6279 come from one `make ci JOBS=6` in
-the working tree (not a clean clone), which passed with four
-place-and-route processes beside it; the later commits change only the
-README, the design review and the run records. The place-and-route rows
-come from the tenth series (`runs/pnr-10/record.md`, netlist R10: the RTL,
-synthesis script and constraints of ade6279, routed with router1 on all
-four seeds) and the earlier series named in them. "Met" means the check
+target shown. The rows at commit 8722171 come from one `make ci JOBS=6` in
+the working tree (not a clean clone), which passed with place-and-route
+processes beside it; the later commits change only the README and the run
+records. The place-and-route rows come from the twelfth series
+(`runs/pnr-12/record.md`, netlist R12: the RTL, synthesis script and
+constraints of 8722171, routed with router1 on all four seeds in a clean
+checkout) and the earlier series named in them. "Met" means the check
 ran and passed; "open" means it did not run or did not pass.
 
 | Item | State | Figure | Source |
 |---|---|---|---|
-| Main path at full size (8 beams, 4 tracks, 128 lags, 16 bins) through the pins, every map bit for bit against the model | met | main_path 16 of 16 maps; commit_latch, saturation, smoke, delay_steps, falling_delay, qspi_cut_frame and pps_at_sample_edge pass with every map compared | `make test`, `make ci` of ade6279 |
-| Fault cases through the pins (front-end gap, runt, stop and late return, skewed return, worst-case slips, slips between a marker and its decision, window steps inside a slot group, PPS steps early and late, PPS edges outside their window, glitches and ringing, reference loss fast, slow and with a missing PPS, relocks shortly after a PPS edge) | met | 17 of 17 cases pass with the flags of the damaged seconds checked and every other map bit for bit: fe_up_gap4, fe_up_runt, fe_up_stop, fe_dn_return_after_pps, skew_return_s3, runt_worst_case, slip_before_decision, window_step_in_group, pps_step, pps_step_late, pps_outside_edges, pps_ringing, reference_loss, reference_loss_slow, reference_loss_no_pps, relock_after_pps and relock_after_pps_long; `tests/known_misses.csv` lists none | `make test`, `make ci` of ade6279 |
-| Map tags around a short restart and around a relock (each map under its own tag, every tag once) | met | 24 of 24 cases pass, 23 in the 8 x 4 frame with every header read as MAP_SECOND shows it and one in the 8 x 40 frame bit for bit: late PPS steps of 6, 20, 24, 28, 31, 32, 33, 76, 144, 188, 200, 208 and 250 slots (pps_step_short_*, and _188_maps), a reference loss with the clock 4% fast (reference_loss_fast), ringing and a 55 ns glitch in a loss (relock_ringing, relock_ringing_two_edges, relock_glitch), a PPS edge 0.6 us before the arm step, in the relock reset, at the end of the reset step, in the tail step and after the release (relock_edge_before_arm, relock_edge_in_reset, relock_edge_reset_end, relock_edge_in_tail, relock_edge_after_release) and a flywheel boundary 28 ns before the relock's reset step (relock_flywheel_at_reset); the monitor bench passes 48,673 checks | `make test`, `make ci` of ade6279; `runs/map-tags/record.md`, `runs/relock-edges/record.md` |
-| Each domain's reset alone in mid-traffic, with the first access after it (fe_up, fe_dn, corr, ctrl, ctrl between request and answer, sram, qspi; mon has no reset) | met | 7 of 7 cases pass with every map compared; reset_ctrl reads FAULTS as 0 after the power-up release and after a ctrl reset (`tb/README.rst` section 8.1) | `make test`, `make ci` of ade6279 |
-| Configuration and second count held on mon_clk through a PLL relock (review S5) | met | pll_relock (PLL A, 20% overshoot settling over 400 us, host writes refused during the loss) and pll_relock_b pass, every map after the relock bit for bit with no register rewritten; power_shift_mid_run passes with the boundary rule of specification 2.2 | `make test`, `make ci` of ade6279; specification 13.5 |
-| Steering commits around a ctrl reset and four commits in one second (review F2, F3, F4) | met | commit_after_ctrl_reset and commit_four_per_second pass with every map compared | `make test`, `make ci` of ade6279 |
-| Raw snapshot through the pins | met | 8 cases pass (offset 0, run-on into the next second, missed arm, re-arm during a read, front-end stop, cancel, arms at a boundary, read collision), all 8,192 words and SNAP_STATUS against the model; unit test 90,149 checks | `make test`, `make ci` of ade6279; `tb/unit/snap` |
-| Lag array RTL against its synthesized netlist | met | lockstep at 128 and 140 lags, 0 failed | `make unit`, `make ci` of ade6279 |
-| Register folding against the unfolded netlist | met | two probes, every fold as listed and 30,000 compares each without a difference; shown failing on ten planted faults of the script | `tb/unit/pack`, `make ci` of ade6279 |
-| SRAM delay line unit tests | met | 27 pass, among them five window steps inside a slot group (sram_window_step_in_group, sram_step_in_group_0 to _3) and five double steps around a restart (sram_double_step, sram_double_step_0 to _3: five asks in a row, at most three requests waiting); the double steps fail with a request buffer of three or two in scratch copies; the bench's planted faults: 44 of 45 caught, select_in_reset equivalent (commit c55a94d, not rerun since) | `make unit`, `make ci` of ade6279; `tb/unit/sram/README.rst` section 5 |
-| Synchronizer inputs | met | every two-flop synchronizer's first flip-flop fed straight by a flip-flop of its source domain, 109 first stages; a copy with a planted decode fails at the planted stage | `make sync-check`, `make ci` of ade6279 |
-| Four-state run (Icarus), no unknown control output after reset | met | smoke, 20 us after acquisition | `make sim-icarus`, `make ci` of ade6279 |
-| Line coverage of the RTL over every top-level case (target 90%) | met | 98.4% (3,095 of 3,144 lines) over 69 top-level cases, counters on the RTL alone; uncovered lines per file in `build/coverage/uncovered.txt` | `make regression`, `make ci` of ade6279 (101 jobs: 69 cases and 32 unit jobs passed) |
-| Bit-exact model | met | one full second (40,000,000 samples, four tracks) in 2.7 s on 15 processes (commit d3fbe50); 132 unit tests pass | `model/bench_second.py`, `make model-test`, `make ci` of ade6279 |
+| Main path at full size (8 beams, 4 tracks, 128 lags, 16 bins) through the pins, every map bit for bit against the model | met | main_path 16 of 16 maps; commit_latch, saturation, smoke, delay_steps, falling_delay, qspi_cut_frame and pps_at_sample_edge pass with every map compared | `make test`, `make ci` of 8722171 |
+| Fault cases through the pins (front-end gap, runt, stop and late return, skewed return, worst-case slips, slips between a marker and its decision, window steps inside a slot group, PPS steps early and late, PPS edges outside their window, glitches and ringing, reference loss fast, slow and with a missing PPS, relocks shortly after a PPS edge) | met | 17 of 17 cases pass with the flags of the damaged seconds checked and every other map bit for bit: fe_up_gap4, fe_up_runt, fe_up_stop, fe_dn_return_after_pps, skew_return_s3, runt_worst_case, slip_before_decision, window_step_in_group, pps_step, pps_step_late, pps_outside_edges, pps_ringing, reference_loss, reference_loss_slow, reference_loss_no_pps, relock_after_pps and relock_after_pps_long; `tests/known_misses.csv` lists none | `make test`, `make ci` of 8722171 |
+| Map tags around a short restart and around a relock (each map under its own tag, every tag once) | met | 24 of 24 cases pass, 23 in the 8 x 4 frame with every header read as MAP_SECOND shows it and one in the 8 x 40 frame bit for bit: late PPS steps of 6, 20, 24, 28, 31, 32, 33, 76, 144, 188, 200, 208 and 250 slots (pps_step_short_*, and _188_maps), a reference loss with the clock 4% fast (reference_loss_fast), ringing and a 55 ns glitch in a loss (relock_ringing, relock_ringing_two_edges, relock_glitch), a PPS edge 0.6 us before the arm step, in the relock reset, at the end of the reset step, in the tail step and after the release (relock_edge_before_arm, relock_edge_in_reset, relock_edge_reset_end, relock_edge_in_tail, relock_edge_after_release) and a flywheel boundary 28 ns before the relock's reset step (relock_flywheel_at_reset); the monitor bench passes 48,674 checks | `make test`, `make ci` of 8722171; `runs/map-tags/record.md`, `runs/relock-edges/record.md` |
+| Each domain's reset alone in mid-traffic, with the first access after it (fe_up, fe_dn, corr, ctrl, ctrl between request and answer, sram, qspi; mon has no reset) | met | 7 of 7 cases pass with every map compared; reset_ctrl reads FAULTS as 0 after the power-up release and after a ctrl reset (`tb/README.rst` section 8.1) | `make test`, `make ci` of 8722171 |
+| Configuration and second count held on mon_clk through a PLL relock (review S5) | met | pll_relock (PLL A, 20% overshoot settling over 400 us, host writes refused during the loss) and pll_relock_b pass, every map after the relock bit for bit with no register rewritten; power_shift_mid_run passes with the boundary rule of specification 2.2 | `make test`, `make ci` of 8722171; specification 13.5 |
+| Steering commits around a ctrl reset and four commits in one second (review F2, F3, F4) | met | commit_after_ctrl_reset and commit_four_per_second pass with every map compared | `make test`, `make ci` of 8722171 |
+| Raw snapshot through the pins | met | 8 cases pass (offset 0, run-on into the next second, missed arm, re-arm during a read, front-end stop, cancel, arms at a boundary, read collision), all 8,192 words and SNAP_STATUS against the model; unit test 90,149 checks | `make test`, `make ci` of 8722171; `tb/unit/snap` |
+| Lag array RTL against its synthesized netlist | met | lockstep at 128 and 140 lags, 0 failed | `make unit`, `make ci` of 8722171 |
+| Register folding against the unfolded netlist | met | two probes, every fold as listed and 30,000 compares each without a difference; shown failing on ten planted faults of the script | `tb/unit/pack`, `make ci` of 8722171 |
+| SRAM delay line unit tests | met | 27 pass, among them five window steps inside a slot group (sram_window_step_in_group, sram_step_in_group_0 to _3) and five double steps around a restart (sram_double_step, sram_double_step_0 to _3: five asks in a row, at most three requests waiting); the double steps fail with a request buffer of three or two in scratch copies; the bench's planted faults: 44 of 45 caught, select_in_reset equivalent (commit c55a94d, not rerun since) | `make unit`, `make ci` of 8722171; `tb/unit/sram/README.rst` section 5 |
+| Synchronizer inputs | met | every two-flop synchronizer's first flip-flop fed straight by a flip-flop of its source domain, 109 first stages; a copy with a planted decode fails at the planted stage | `make sync-check`, `make ci` of 8722171 |
+| Four-state run (Icarus), no unknown control output after reset | met | smoke, 20 us after acquisition | `make sim-icarus`, `make ci` of 8722171 |
+| Line coverage of the RTL over every top-level case (target 90%) | met | 98.4% (3,111 of 3,160 lines) over 69 top-level cases, counters on the RTL alone; uncovered lines per file in `build/coverage/uncovered.txt` | `make regression`, `make ci` of 8722171 (101 jobs: 69 cases and 32 unit jobs passed) |
+| Bit-exact model | met | one full second (40,000,000 samples, four tracks) in 2.7 s on 15 processes (commit d3fbe50); 132 unit tests pass | `model/bench_second.py`, `make model-test`, `make ci` of 8722171 |
 | Peak-delay error against SNR from the bit-exact model | met for 10 ms maps | 90% of maps at the right lag and bin from -41 dB for whole-sample delays and -39 dB for half-sample delays, 168 maps a point; the full 1 s map is extrapolated, not run | `make delay-table`, specification 16.5, commit e337f57 |
 | SRAM ordering model-checked in Murphi | met | 2 models, 8 correct configurations (4 with the request buffer of four and the request scan) and 23 broken variants: 31 of 31 runs ended as expected in 23 min, the longest (msg_main) in 287 s | `make model`, commit 959703f; `formal/murphi/FINDINGS.md` section 3 |
-| Primitive counts against the specification | met | 136 EBR (the snapshot's 16 included) and 72 MULT18X18D in the image, 1 and 0 in the lag array; a lag array with a `*` product gives 42 MULT18X18D and fails | `make primitives primitives-star`, `make ci` of ade6279 |
-| Every port on its pin and I/O standard | met | 142 ports, 60 SRAM signals on the 60 pins of banks 0 and 1 | `make constraints pack`, `make ci` of ade6279 |
-| PLL and oscillator settings against the clock table | met | both PLLs as ecppll writes them for 10 to 120/60 MHz and 120 to 133.33 MHz; OSCG 310/5 = 62 MHz nominal, timed at 77.5 MHz; a wrong divider, a 62 MHz timing entry and a missing nominal each fail | `scripts/check_plls.py` in `make mutants`, `make ci` of ade6279 |
-| Planted faults caught | met | M01 to M24, drawn from every RTL folder, the LPF's pins and clock lines, synth.ys, route_settings.py, route_clocks.py, floorplan.py and pack_registers.py: 18 caught, each by its row's short check, and every check passes on an unmodified copy; M02, M07 and M13 shown equivalent, M23 listed as missed with its reason (it survived pps_step again), M15 and M19 retired because later changes removed their lines | `make mutants`, `make ci` of ade6279 |
-| Units timed out of context a third above their clocks | partly met | lag array 186.05 MHz (127ffdf, seed 1); track DSP with the second tags and the registered queue write 158.35 and 155.26 MHz corr (862e2a1, seeds 1 and 2; both miss 160 MHz on the multiplier path, which the image folds into the MULT18X18D, known issue 23); alignment 176.71/173.19 MHz (8ee7259); SRAM delay line 168.7/173.9 MHz corr and 175.9/186.6 MHz sram (6dc86ea); steering 216.1/224.9 MHz corr (b3169a6); host 139.0/147.2 MHz ctrl and 188.9/187.0 MHz qspi (48a6aaa); clock monitor 211.46/216.22 MHz and held configuration 125.14/125.69 MHz mon (against 103 MHz) and 166.89/172.15 MHz corr (9e8a2ff); snapshot 203.42/225.78 MHz corr and 169.06/170.47 MHz ctrl (464c759) | `runs/ooc-*.md`, `runs/relock-edges/record.md` |
+| Primitive counts against the specification | met | 136 EBR (the snapshot's 16 included) and 72 MULT18X18D in the image, 1 and 0 in the lag array; a lag array with a `*` product gives 42 MULT18X18D and fails | `make primitives primitives-star`, `make ci` of 8722171 |
+| Every port on its pin and I/O standard | met | 142 ports, 60 SRAM signals on the 60 pins of banks 0 and 1 | `make constraints pack`, `make ci` of 8722171 |
+| PLL and oscillator settings against the clock table | met | both PLLs as ecppll writes them for 10 to 120/60 MHz and 120 to 133.33 MHz; OSCG 310/5 = 62 MHz nominal, timed at 77.5 MHz; a wrong divider, a 62 MHz timing entry and a missing nominal each fail | `scripts/check_plls.py` in `make mutants`, `make ci` of 8722171 |
+| Planted faults caught | met | M01 to M24, drawn from every RTL folder, the LPF's pins and clock lines, synth.ys, route_settings.py, route_clocks.py, floorplan.py and pack_registers.py: 18 caught, each by its row's short check, and every check passes on an unmodified copy; M02, M07 and M13 shown equivalent, M23 listed as missed with its reason (it survived pps_step again), M15 and M19 retired because later changes removed their lines | `make mutants`, `make ci` of 8722171 |
+| Units timed out of context a third above their clocks | partly met | lag array 186.05 MHz (127ffdf, seed 1); track DSP with the second tags and the registered queue write 158.35 and 155.26 MHz corr (862e2a1, seeds 1 and 2; both miss 160 MHz on the multiplier path, which the image folds into the MULT18X18D, known issue 23); alignment 183.35/180.70 MHz (8722171); SRAM delay line 168.7/173.9 MHz corr and 175.9/186.6 MHz sram (6dc86ea); steering 216.1/224.9 MHz corr (b3169a6); host 139.0/147.2 MHz ctrl and 188.9/187.0 MHz qspi (48a6aaa); clock monitor 211.46/216.22 MHz and held configuration 131.77/131.01 MHz mon (against 103 MHz) and 163.83/173.97 MHz corr (219c712); snapshot 203.42/225.78 MHz corr and 169.06/170.47 MHz ctrl (464c759) | `runs/ooc-*.md`, `runs/relock-edges/record.md` |
 | Reset plan: datapath without reset, every reset net bounded | partly met | flip-flops with a set/reset 32,908 (e9645e4) to 11,499 (356560d), largest asynchronous reset net 3,138 to 66; `make reset-stats` fails on 315 synchronous clears that synthesis drives from LUTs, four of them at 90 flip-flops, and the host's global reset at 66 | `scripts/reset_stats.py`, netlist of 356560d, specification 13.4; not rerun on R8 |
-| Full-image place and route on four seeds, no allow-fail option | partly met | netlist R10 (ade6279) at 82% TRELLIS_COMB and 67% flip-flops, 136 EBR, 72 MULT18X18D, routed with bitstreams on all four seeds: the committed seed 2 meets every clock with no hold violation reported; seeds 1, 3 and 4 miss corr_clk, so the release rule is not met and `make pnr` fails | `make pnr`, `runs/pnr-10/record.md` |
-| sram_clk 133.33, ctrl_clk 60, fe_up_clk and fe_dn_clk 40, qspi_sck 50, mon_clk 77.5 (the oscillator's fast end), ref_10m 10 MHz, with hold | met | on every routed seed of R10; committed seed 2: sram_clk 152.00, ctrl_clk 122.91, qspi_sck 137.59, mon_clk 108.59, fe_up_clk 225.94, fe_dn_clk 199.80 MHz; lowest over the four seeds: sram_clk 152.00, ctrl_clk 115.14, qspi_sck 137.59, mon_clk 94.89 MHz; no hold violation reported by nextpnr | `runs/pnr-10/record.md` |
-| corr_clk 120 MHz | met on the committed seed only | R10: 125.85 MHz on the committed seed 2 (worst arrival 7.95 ns), 114.69, 117.01 and 111.05 MHz on seeds 1, 3 and 4 (1, 2 and 27 late endpoints in the alignment and the held copy's count source) | `runs/pnr-10/record.md`, known issue 1 |
-| Crossing delays against their bounds from routed delays | met | every pair of clock domains within the smallest bound of its crossings on all four seeds of R10, sram to corr at most 4.45 ns against 7.50 ns on seed 2 | `scripts/check_crossings.py` in `make pnr`, `runs/pnr-10/record.md`; `make crossings-check` in CI |
-| Input timing at the pins against the interface budgets (QSPI 2.4, front ends 7.1) | not met | setup at the pins on R10: QSPI 2.33, 3.73, 3.06 and 2.90 ns of 6.8 ns on seeds 2, 1, 3 and 4, front ends 0.21 ns of 18.7 ns; every hold figure not found, because nextpnr gives the global clock networks 0 ns, so the check fails on every routed seed (known issues 5 and 21) | `scripts/io_timing.py` in `make pnr`, `runs/pnr-10/record.md`; `make io-timing-check` in CI |
+| Full-image place and route on four seeds, no allow-fail option | partly met | netlist R12 (8722171) at 83.2% TRELLIS_COMB and 67.7% flip-flops, 136 EBR, 72 MULT18X18D, routed with bitstreams on all four seeds: seeds 1 and 3 meet every clock with no hold violation reported; the committed seed 2 and seed 4 miss corr_clk, so the release rule is not met and `make pnr` fails (R11 of 219c712: seed 4 met every clock, seed 3 missed corr_clk, and the committed seed 2 and seed 1 stalled in placement, `runs/pnr-11/record.md`) | `make pnr`, `runs/pnr-12/record.md` |
+| sram_clk 133.33, ctrl_clk 60, fe_up_clk and fe_dn_clk 40, qspi_sck 50, mon_clk 77.5 (the oscillator's fast end), ref_10m 10 MHz, with hold | met | on every routed seed of R12; committed seed 2: sram_clk 133.35 (no margin), ctrl_clk 124.77, qspi_sck 127.84, mon_clk 110.23, fe_up_clk 183.12, fe_dn_clk 208.42 MHz; lowest over the four seeds: sram_clk 133.35, ctrl_clk 103.67, qspi_sck 121.80, mon_clk 104.44 MHz; no hold violation reported by nextpnr | `runs/pnr-12/record.md` |
+| corr_clk 120 MHz | not met on the committed seed | R12: 109.42 MHz on the committed seed 2 (6 late endpoints, worst 9.14 ns, a track's power unit and an alignment stream), 122.87 and 126.23 MHz on seeds 1 and 3, 116.85 MHz on seed 4 (6 late endpoints in an alignment stream's slip test); R10 met it on the committed seed only | `runs/pnr-12/record.md`, known issue 1 |
+| Crossing delays against their bounds from routed delays | met | every pair of clock domains within the smallest bound of its crossings on all four seeds of R12, sram to corr at most 4.20 ns against 7.50 ns on seed 3 | `scripts/check_crossings.py` in `make pnr`, `runs/pnr-12/record.md`; `make crossings-check` in CI |
+| Input timing at the pins against the interface budgets (QSPI 2.4, front ends 7.1) | not met | setup at the pins on R12: QSPI 3.95, 3.66, 3.06 and 3.26 ns of 6.8 ns on seeds 2, 1, 3 and 4, front ends 0.21 ns of 18.7 ns; every hold figure not found, because nextpnr gives the global clock networks 0 ns, so the check fails on every routed seed (known issues 5 and 21) | `scripts/io_timing.py` in `make pnr`, `runs/pnr-12/record.md`; `make io-timing-check` in CI |
 | Full-length two-second run in Verilator at the stated rates | open | not run: does not fit in a working day; 240.2 M corr_clk cycles at 7,023 to 8,111 cycles per CPU second (-O2, one thread, under load) is about 8.8 h of simulation, plus 108 s of expansion and 299 s of comparison; about 15,200 cycles/s would be needed for 4.5 h, and two threads were slower | `make sim-long-speed`, `tb/README.rst` section 6.3, commit 0db307d |
 | Netlist smoke test of the whole image | partly | smoke 12 of 12 maps on the synthesized netlist of 165cd7c; the netlist with folded registers did not finish building in 2.5 h and was stopped | `make sim-netlist` (outside CI), `tb/README.rst` section 10 |
-| CI time (aim twenty minutes) | not shown | `make ci JOBS=6` of ade6279 ran beside four place-and-route processes, its regression taking 3,536 s and mutants 1,258 s; `.ci/run` on a clean clone was not timed at this commit (14 min 16 s alone at 2c1d141, before 24 new cases) | `make ci`, commit ade6279 |
+| CI time (aim twenty minutes) | not met | `.ci/run` on a clean checkout of 5cf2afe (the RTL of ade6279) took 1,910 s in the CI run that landed it; `make ci JOBS=6` of 8722171 ran beside place and route, its regression taking 3,761 s and mutants 1,209 s | CI run of 5cf2afe; `make ci`, commit 8722171 |
 | 140-lag configuration | partly | lag array and DSP elaborate with the planned memories (track DSP 37 EBR); DSP at 140 lags meets 160 MHz on seed 1 and misses on seed 2 (before the status copies) | `runs/ooc-dsp.md`, `runs/ooc-lag-array.md` |
 
 ## Known issues
@@ -116,19 +117,23 @@ ran and passed; "open" means it did not run or did not pass.
 This is the one list of known issues: missed targets, failing tests, parts
 not built and weaknesses found by tests or by reasoning.
 
-1. **corr_clk meets 120 MHz on the committed seed of R10 only.** Netlist
-   R10 (ade6279, 82% TRELLIS_COMB) reaches 125.85 MHz on the committed
-   seed 2, and 114.69, 117.01 and 111.05 MHz on seeds 1, 3 and 4, so the
-   release rule (the committed seed and one of three others) is not met.
-   The late endpoints are the alignment's `outside_near` (a 27-bit
-   difference of the outside age and P into three equality tests, seeds 1
-   and 4, worst 9.01 ns), two stream enables of the alignment (seed 3) and
-   the held copy's count source (seed 4, item 25). The snapshot and queue
-   paths that failed R9 are off every list (`runs/pnr-10/record.md`). The
-   margin is small on every seed, and the placer's estimates (88 to
-   95 MHz) do not predict the routed figure. Next: compare the age with
-   P - 1, P and P + 1 kept beside P, and find the source's forward step by
-   equality with its value plus one to three; neither was run.
+1. **corr_clk misses 120 MHz on the committed seed.** Netlist R12
+   (8722171, 83.2% TRELLIS_COMB) reaches 109.42 MHz on the committed seed 2,
+   122.87 and 126.23 MHz on seeds 1 and 3 and 116.85 MHz on seed 4, so the
+   release rule (the committed seed and one of three others) is not met;
+   R10 met it on the committed seed alone and R11 on seed 4 alone, with
+   the committed seed and seed 1 of R11 stalled in the placer's refinement
+   for 2 h 50 min, cause not found (`runs/pnr-10/record.md`,
+   `runs/pnr-11/record.md`, `runs/pnr-12/record.md`). Each series moves the
+   late endpoints: the three paths of R10 (the outside age, two stream
+   enables, the held copy's source) and the two of R11 (a data mask packed
+   beside a far valid flip-flop, the period multiplier's enable) are off
+   every list of R12, whose late paths are a track power unit's select
+   updates into flip-flops beside the map port (seed 2, 9.14 ns), a
+   stream's `dev_small` enable (seed 2, 8.69 ns) and a stream's slip test
+   into `fill_lead_map` (seed 4, 8.56 ns). The placer's estimates (64 to
+   97 MHz) do not predict the routed figure. Next: the select updates and
+   the slip test from registers a cycle ahead; neither was made.
 2. **nextpnr's placers keep units apart at this fill.** With router2 the
    committed seed did not converge on P2, dad5902 or R7, which router1
    removes (all eight router1 runs of R7 and R8 converged in 517 to
@@ -153,7 +158,7 @@ not built and weaknesses found by tests or by reasoning.
 5. **QSPI pin timing is shown for input setup only.** The interface budget
    (section 2.4) takes the SCK low time down to 9.0 ns and bounds the IO
    setup at the pins at 6.8 ns. With the IO pins loading flip-flops only,
-   the four R10 seeds give 2.33 to 3.73 ns (`runs/pnr-10/record.md`), made of the
+   the four R12 seeds give 3.06 to 3.95 ns (`runs/pnr-12/record.md`), made of the
    LVCMOS33 input buffer (0.97 ns in the speed grade 8 database) and
    routing, less the SCK buffer and the 0.25 ns from the SCK pin to its
    DCCA. The hold figure (bound 8.8 ns) needs the delay of the SCK global
@@ -350,14 +355,21 @@ not built and weaknesses found by tests or by reasoning.
     planted fault, but the lag array's and the SRAM bench's tag compares
     were not.
 25. **The held copy's corr count filter is a long corr_clk path.** The
-    source of the count crossing takes a 32-bit difference of the corr
-    count and its own value into the enable of 32 flip-flops, with the
-    count coming from the alignment, 166.89 and 172.15 MHz out of context
-    against 160 MHz (`runs/relock-edges/record.md`, section 4). A version
-    that registered the count first lost the flywheel boundary of
-    relock_flywheel_at_reset, because the extra cycle lets a boundary set
-    one cycle before the relock reset reach the source after the reset
-    has cleared the count, so it was not kept.
+    source of the count crossing takes the corr count, which comes from
+    the alignment, through four 32-bit equality tests (its own value plus
+    one, two and three, and the reloaded count) into the enable of its
+    flip-flops: 163.83 and 173.97 MHz out of context against 160 MHz at
+    219c712 (`runs/relock-edges/record.md`, section 4); it is on no late
+    list of R12. A version that registered the count first lost the
+    flywheel boundary of relock_flywheel_at_reset, because the extra cycle
+    lets a boundary set one cycle before the relock reset reach the source
+    after the reset has cleared the count, so it was not kept. The monitor
+    bench compares the source with a shadow of the earlier form by
+    difference on every corr_clk edge, but it never steps the count by two
+    or three while the relock level is up, so copies with the plus-two or
+    plus-three register wrong pass it. `make sat-source` proves the two
+    forms equal by induction, on a copy of the two expressions
+    (`formal/sat/source_step.sv`), not on the RTL file itself.
 26. **What the header reads do not see.** The testbench reads each tag's
     header once as MAP_SECOND shows it, so a second map under a tag already
     read is caught only where it differs from the model's header or moves

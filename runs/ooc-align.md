@@ -22,6 +22,18 @@ section 3.
 | 8a622df | 2 | 164.88 MHz | 279.56 MHz | 301.75 MHz | 6.07 ns, same path |
 | 8ee7259 | 1 | 176.71 MHz | 257.86 MHz | 320.92 MHz | 5.66 ns, outside age through its compare into outside_near |
 | 8ee7259 | 2 | 173.19 MHz | 272.11 MHz | 287.03 MHz | 5.78 ns, dn_lost through the marker check into a target count |
+| 219c712 | 1 | 183.92 MHz | 245.34 MHz | 259.00 MHz | 5.44 ns, a stream's read index into in_range |
+| 219c712 | 2 | 171.97 MHz | 259.40 MHz | 297.89 MHz | 5.81 ns, same path |
+| 8722171 | 1 | 183.35 MHz | 273.37 MHz | 267.52 MHz | 5.45 ns, a stream's read index into in_range |
+| 8722171 | 2 | 180.70 MHz | 267.67 MHz | 265.32 MHz | 5.53 ns, an alignment memory read into the lanes register |
+
+Commit 219c712 tests the outside age against P - 1, P and P + 1 kept
+beside P by equality, where it formed their difference first, and gives
+each stream its own kept copies of the decision outputs; outside_near is off
+both seeds' worst paths. Commit 8722171 gives the valid bits their own kept
+delivery copies and the period multiplier a registered not-zero flag.
+Synthesis of 8722171 gives 1,704 LUT4, 512 CCU2C, 2,929 TRELLIS_FF and
+8 DP16KD.
 
 Commit 8ee7259 holds off the flywheel's decision for an edge classified in
 the decision slot (specification 6.3). The decision logic is on neither

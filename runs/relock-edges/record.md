@@ -103,6 +103,15 @@ figures of the last two columns, but it was reverted (section 3), so the
 held copy of the final RTL is that of 9e8a2ff. The image was neither
 synthesized nor placed with these changes.
 
+Commit 219c712 finds the source's forward step by equality with its value
+plus one, two and three, kept beside it, instead of the difference, with
+the same loads. With the same shell and flow it gives 131.77 and
+131.01 MHz on mon_clk, 163.83 and 173.97 MHz on corr_clk and 356.89 and
+390.93 MHz on ctrl_clk on seeds 1 and 2. The worst corr_clk path on seed 1
+is now the corr count through the equality tests into the source's enable
+(6.1 ns, seven LUT levels); the full image's figures are in
+`runs/pnr-11/record.md` and `runs/pnr-12/record.md`.
+
 ## 5 Not checked
 
 The copies of the case compare headers only, at the 8 x 4 frame, and are
