@@ -402,7 +402,6 @@ module align_timing
       relock_taken     <= 1'b0;
       window_gone      <= '0;
       deferred         <= 1'b0;
-      second_count     <= '0;
     end else if (slot_end) begin
       if (pps_defer) deferred <= 1'b1;
 
@@ -424,7 +423,6 @@ module align_timing
         load_pending     <= 1'b1;
         pps_in_window    <= 1'b0;
         pps_outside_seen <= 1'b0;
-        second_count     <= second_count + 32'd1;
         if (force_enter) force_pending <= 1'b0;
       end else if (load_done) begin
         flywheel_valid <= 1'b1;
@@ -456,9 +454,33 @@ module align_timing
       end else if (decision) begin
         state <= decided_state;
       end
-
-      if (base_pending) second_count <= second_base;
     end
+
+  // ---------------------------------------------------------------- second count
+  // A copy of the reset is sampled as a level and clears the count a cycle
+  // later, never by its own assertion, so a boundary set at the last edge
+  // before a relock reset is held for a full cycle and reaches every reader
+  // of the count, the crossing's source among them. The reset clears the
+  // slot end that enables every step at once, so the count holds until the
+  // clear.
+  logic count_reset, count_clear;
+
+  reset_copy count_copy (.clk, .reset_n(rst_n), .reset(count_reset));
+
+  initial begin
+    count_clear  = 1'b1;
+    second_count = '0;
+  end
+
+  always_ff @(posedge clk) begin
+    count_clear <= count_reset;
+    if (count_clear)
+      second_count <= '0;
+    else if (slot_end) begin
+      if (!flywheel_cancel && enter_boundary) second_count <= second_count + 32'd1;
+      if (base_pending)                       second_count <= second_base;
+    end
+  end
 
   // Flywheel values without a reset: the countdown is read only while
   // flywheel_valid is set and is loaded where that is set, the force count

@@ -183,10 +183,10 @@ module held_config
   // ---------------------------------------------------------------- copy of the corr count
   // The link's source is never reset and sends a count that keeps its value
   // through the relock reset, so a boundary that corr set before that reset
-  // still reaches the copy. While the relock level is up the source takes
-  // only forward steps of up to three and the reloaded count, because the
-  // reset clears the corr count asynchronously and an edge during that
-  // clear can capture any value at or below the last one.
+  // still reaches the copy. The corr count holds for a cycle after the
+  // reset asserts, so the source sees every boundary set before it. While
+  // the relock level is up the source takes only forward steps of up to
+  // three and the reloaded count, so the cleared count is refused.
   logic [1:0]  relock_sync;
   logic        loaded;
   logic [31:0] second_source;
@@ -348,7 +348,11 @@ module held_config
 
   // ---------------------------------------------------------------- reload into corr
   // After the relock reset, corr waits LOAD_DELAY cycles for its units to
-  // leave reset, then takes the held count once.
+  // leave reset, then takes the held count once. A reset released with the
+  // relock level low (power-up among them) marks the count loaded as soon
+  // as the level is seen low, so the level's rise ahead of the next relock
+  // reset never loads the held count, which lags the corr count by the
+  // crossing, over a boundary that the source has not yet sent.
   localparam int DELAY_BITS = $clog2(LOAD_DELAY + 1);
 
   logic [1:0]            low_sync;
@@ -378,6 +382,8 @@ module held_config
         loaded      <= 1'b1;
         second_load <= 1'b1;
       end
+
+      if (!relock_sync[1]) loaded <= 1'b1;
     end
 
 endmodule
