@@ -376,11 +376,15 @@ module align_stream
   // slip, so it re-maps the stream even when the marker lies within one
   // slot. A decision uses its marker only when the timing unit took the PPS
   // edge, so a marker of an edge outside the window is ignored.
+  //
+  // The mapping's part of the confirm test is registered at the slot end
+  // from the values that the slot end loads, since the decision comes at
+  // the next edge and nothing else changes them in between.
+  logic confirm_map;
+
   wire decision   = (at_phase0) && decide && !fault;
-  wire locked_now = (mode == LOCKED) && !realign_q;
   wire taken      = marker_ok && pps_present;
-  wire confirm    = taken && locked_now && !force_acquire &&
-                    (provisional ? dev_zero : dev_small && fill_same);
+  wire confirm    = taken && !force_acquire && confirm_map;
   wire reacquire  = taken && !confirm;
   wire missing    = !marker_ok && pps_present;
 
@@ -389,9 +393,19 @@ module align_stream
   wire map_set = (at_phase0 && realign_q && !provisional) || (decision && confirm && provisional);
 
   // A change seen once the write pointer had passed the marker sample. The
-  // marker that set the mapping is the last one that a decision took.
-  wire [11:0] change_after = change_ptr - taken_stamp[11:0];
-  wire        slip_after   = lead_valid && (change_age != '1) && !change_after[11] && (change_after != '0);
+  // marker that set the mapping is the last one that a decision took. The
+  // difference is registered from the values the next cycle holds, a
+  // stamp taken at this edge included, so the fill load reads a flag. The
+  // change pointer never moves in the cycle before a fill load.
+  logic after_marker;
+
+  wire [11:0] stamp_next   = (decision && taken) ? pend_stamp[11:0] : taken_stamp[11:0];
+  wire [11:0] change_after = change_ptr - stamp_next;
+
+  always_ff @(posedge clk)
+    after_marker <= !change_after[11] && (change_after != '0);
+
+  wire slip_after = lead_valid && (change_age != '1) && after_marker;
 
   // fill_load comes with the compare of the take's own sample
   always_ff @(posedge clk)
@@ -467,6 +481,26 @@ module align_stream
         provisional  <= 1'b0;
       end
     end
+
+  always_ff @(posedge clk or posedge reset[0])
+    if (reset[0])
+      confirm_map <= 1'b0;
+    else if (slot_end)
+      confirm_map <= (mode_n == LOCKED) && !realign_n &&
+                     (provisional_n ? dev_zero
+                                    : dev_small && (!fill_known_map || fill_lead == fill_lead_map));
+
+`ifndef SYNTHESIS
+  wire [11:0] after_now = change_ptr - taken_stamp[11:0];
+
+  always_ff @(posedge clk) begin
+    if (at_phase0 && confirm_map != ((mode == LOCKED) && !realign_q &&
+                                     (provisional ? dev_zero : dev_small && fill_same)))
+      $error("align_stream: confirm_map %0b differs from the mapping's state", confirm_map);
+    if (fill_load && after_marker != (!after_now[11] && after_now != '0))
+      $error("align_stream: after_marker %0b differs from the change pointer", after_marker);
+  end
+`endif
 
   // Mapping values without a reset. The offset and targets are read only in
   // PENDING and LOCKED, which are entered only where they are loaded, the

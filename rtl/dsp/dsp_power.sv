@@ -596,12 +596,17 @@ module dsp_power #(
   // request needs its buffer. Unless the hold has run out it is shown at the
   // second pop after it, or when the next map is due, which leaves the map
   // before it readable for about one interval.
+  //
+  // The selects change a cycle after the decision, from registers, because
+  // their flip-flops sit beside the map port and the crossing, far from
+  // the request queue. The first write of a popped request comes
+  // SETTLE_CYCLES later.
   localparam int HOLD_BITS = 16;
 
   logic                 map_tagged;
   logic                 swap_due, swap_held, swap_release, swap_now;
   logic                 extra_due, extra_held, extra_release, extra_now, host_extra;
-  logic                 extra_popped, swapped;
+  logic                 extra_popped, swap_go, extra_go;
   logic [HOLD_BITS-1:0] since_swap;
   logic                 hold_over;
 
@@ -621,7 +626,8 @@ module dsp_power #(
     swap_held    = 1'b0;
     extra_held   = 1'b0;
     extra_popped = 1'b0;
-    swapped      = 1'b0;
+    swap_go      = 1'b0;
+    extra_go     = 1'b0;
     since_swap   = '1;
     hold_over    = 1'b1;
   end
@@ -629,10 +635,13 @@ module dsp_power #(
   always_ff @(posedge corr_clk) begin
     if (state == HEADER && wait_count == 4'd0) map_tagged <= status_align.second != '0;
 
-    if (swap_now) begin
+    swap_go  <= swap_now;
+    extra_go <= extra_now;
+
+    if (swap_go) begin
       host_sel   <= !host_sel;
       host_extra <= 1'b0;
-    end else if (extra_now) begin
+    end else if (extra_go) begin
       host_extra <= 1'b1;
     end
 
@@ -645,9 +654,7 @@ module dsp_power #(
     if (!extra_held)      extra_popped <= 1'b0;
     else if (request_pop) extra_popped <= 1'b1;
 
-    swapped <= swap_now || extra_now;
-
-    if (swapped) begin
+    if (swap_go || extra_go) begin
       since_swap <= '0;
       hold_over  <= 1'b0;
     end else if (!hold_over) begin
@@ -657,9 +664,18 @@ module dsp_power #(
   end
 
 `ifndef SYNTHESIS
-  always_ff @(posedge corr_clk)
+  int unsigned select_age;
+
+  initial select_age = 1000;
+
+  always_ff @(posedge corr_clk) begin
     if (hold_over != (since_swap == '1))
       $error("dsp_power: hold_over %0b with since_swap %0d", hold_over, since_swap);
+
+    select_age <= swap_go ? 1 : (select_age < 1000 ? select_age + 1 : select_age);
+    if (map_write && select_age < SETTLE_CYCLES + PIPE_STAGES - 1)
+      $error("dsp_power: buffer written %0d cycles after the swap", select_age);
+  end
 `endif
 
   // ============================================================================
@@ -670,10 +686,10 @@ module dsp_power #(
   // two flops each. The header set and the bins a read uses both follow
   // host_select, so they switch together. A swap after a header-only map
   // changes both selects, and a read in the ctrl cycle between them takes
-  // the third header set over the new bins. Header words are written at least one corr cycle before
-  // the swap, and the buffer given up by the host is first written no sooner
-  // than SETTLE_CYCLES + PIPE_STAGES corr cycles after it, longer than the
-  // synchronizer's three ctrl cycles. A host read that straddles a swap mixes
+  // the third header set over the new bins. Header words are written at
+  // least two corr cycles before the swap, and the buffer given up by the
+  // host is first written no sooner than SETTLE_CYCLES + PIPE_STAGES - 1
+  // corr cycles after it, longer than the synchronizer's three ctrl cycles. A host read that straddles a swap mixes
   // two maps and sees different tags in the header and the trailer.
   logic       select_meta;
   logic       extra_meta, extra_select;
