@@ -26,6 +26,11 @@ for bench in tb_beam_align tb_align_loss; do
   fi
   echo "$bench: $result"
   read -r passed _ failed _ <<< "${result//,/}"
+  checks=$(grep -c "^ERROR" "$out/$bench.log")
+  if [ "$checks" -gt 0 ]; then
+    grep -m 5 "^ERROR" "$out/$bench.log"; echo "$bench: $checks RTL check messages"
+    failed=$((failed + checks))
+  fi
   [ "$passed" -gt 0 ] || total_failed=$((total_failed + 1))
   total_passed=$((total_passed + passed))
   total_failed=$((total_failed + failed))

@@ -19,4 +19,9 @@ result=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/sim.log" | tail -1)
 [ -n "$result" ] || { tail -5 "$out/sim.log"; echo "run.sh: no result line ($out/sim.log)"; echo "0 passed, 1 failed"; exit 1; }
 echo "$result"
 read -r passed _ failed _ <<< "${result//,/}"
+checks=$(grep -c "^ERROR" "$out/sim.log")
+if [ "$checks" -gt 0 ]; then
+  grep -m 5 "^ERROR" "$out/sim.log"; echo "run.sh: $checks RTL check messages"
+  failed=$((failed + checks))
+fi
 [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
