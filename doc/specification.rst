@@ -2234,22 +2234,26 @@ as a corr reset, is not counted. A boundary that corr does not set,
 because its clock has stopped or its reset came first, is not counted.
 
 The source of the corr count's crossing (X29) is not reset, and it keeps
-its value through the relock reset. While the relock level is up it takes
-only forward steps of 1 to 3 and the reloaded count, because the reset
-clears the corr count asynchronously, and a corr_clk edge during that
-clear can capture any value up to the last one. A boundary that corr sets
-at least one corr_clk cycle before its reset asserts is therefore taken
-by the source and reaches the held count within 8 mon_clk and 4 corr_clk
-cycles: two flops each way for one transfer that waits for the one before
+its value through the relock reset. The corr count is cleared at the
+second corr_clk edge after its reset asserts, never by the assertion
+itself, and the reset stops its steps at once, so the source, a cycle
+behind the count, sees every value that the count takes. While the relock
+level is up the source takes only forward steps of 1 to 3 and the
+reloaded count, so the cleared count is refused. A boundary that corr sets
+before its reset asserts is therefore taken by the source and reaches the
+held count within 8 mon_clk and 4 corr_clk cycles: two flops each way for one transfer that waits for the one before
 it and for its own, and the two registers of the step count. The reset
 step still counts steps for 15 cycles after the corr reset asserts, which
 covers that time for any corr_clk above 3/7 of mon_clk, and with an extra
 cycle in each of the three synchronizers for any corr_clk above 4/5 of
-mon_clk. A boundary set in the last corr_clk cycle before the reset can be
-cleared before the source takes it, and is then lost with the count that
-the reset clears. Once the reset step has ended, the copy moves only by the reload,
-so a reset step entered again from the tail or reload step counts edges
-alone.
+mon_clk. Once the reset step has ended, the copy moves only by the
+reload, so a reset step entered again from the tail or reload step counts
+edges alone. corr takes the held count only after a reset that it leaves
+with the relock level up. After any other reset, the power-up reset among
+them, the count is marked loaded once the level is seen low, so the
+level's rise a few cycles before a relock reset never loads the held
+count, which lags the corr count by the crossing, over a boundary that the
+source has not yet sent.
 
 The held count that corr reloads therefore counts every PPS edge and
 flywheel boundary up to the end of the reset step. corr can time an edge
