@@ -581,7 +581,8 @@ flywheel's decision, so the streams keep its marker for the boundary's own
 decision. A later edge up to the flywheel's boundary is not reported, and
 the second that the flywheel ends shows PPS_MISSING and state 2. An edge on
 the slot before the boundary, the last slot of the second, is recorded for
-the second that the boundary starts, as an edge after the boundary is.
+the second that the boundary starts, as an edge after the boundary is; that
+second still reports state 1 when its own edge lies in the window.
 
 A late move never cancels the flywheel's boundary, so the flywheel ends its
 second first and the move cuts a second as long as the step. Both stepped
@@ -2446,9 +2447,9 @@ reference lost or a PLL unlocked              the PLL clocks run on at whatever 
                                               ended before the relock reset is
                                               delivered (13.5)
 PPS missing                                   the flywheel sets the boundary            PPS_MISSING, PPS state 2
-PPS early or late by more than 4 slots, once  ignored with its marker; the flywheel     PPS_MISSING, PPS state 3
-                                              sets the boundary and every mapping is
-                                              kept
+PPS early or late by more than 4 slots, once  ignored with its marker; the flywheel     PPS_MISSING, PPS state 3 (state 2
+                                              sets the boundary and every mapping is    for an edge more than 24 slots
+                                              kept                                      late, section 6.3)
 PPS step (for example 100 us)                 the first stepped edge is recorded; the   PPS_MISSING and state 3 in the
                                               second, P +/- 1 slots later, moves the    second after the step (state 2
                                               flywheel to the PPS, restarts the         when a late step puts both stepped

@@ -1013,8 +1013,8 @@ class FaultPlan:
 
     def _pps_move(self, fault):
         # Specification 6.3 and 14.2, PPS early or late by more than the
-        # window, once: the edge is recorded and otherwise ignored, the
-        # flywheel sets the boundary, and the mapping is kept.
+        # window, once: the flywheel sets the boundary and the mapping is
+        # kept.
         edge = fault.second
         slots = fault.step_ns / self.sample_ns
         if abs(slots - round(slots)) > 1e-3:
@@ -1030,8 +1030,21 @@ class FaultPlan:
         plan = self.plans[edge - 1]
         plan.require(FLAG_PPS_MISSING, "PPS_MISSING: the flywheel sets the boundary of an edge outside the window "
                                        "(14.2)")
-        plan.pps_state = PPS_OUTSIDE
-        plan.rules.append("PPS state 3 in the second that the outside edge ends (6.3)")
+        # A late edge after the decision slot is seen by no decision of its
+        # second, as the first edge of a later step is. From the slot before
+        # the boundary on it is recorded for the next second, whose own edge
+        # in the window decides ahead of it.
+        if slots <= DECISION_STEP:
+            plan.pps_state = PPS_OUTSIDE
+            plan.rules.append("PPS state 3: the edge comes outside the window before the decision (6.3)")
+        else:
+            plan.pps_state = PPS_FLYWHEEL
+            plan.rules.append("PPS state 2: no edge before the decision (6.3, 14.2)")
+        if slots >= BOUNDARY_OFFSET - 1:
+            after = self.plans[edge]
+            after.pps_state = PPS_LOCKED
+            after.rules.append("PPS state 1: the late edge is recorded for this second, and its own edge in the "
+                               "window decides ahead of it (6.3)")
         for front in FRONT_ENDS:
             self.special[front][edge] = "ignored"
 

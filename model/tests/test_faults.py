@@ -395,6 +395,26 @@ def test_outside_edges_glitch_and_ringing_keep_the_mapping(tmp_path):
         ringing.variants(logs)
 
 
+@pytest.mark.parametrize("slots, state", [(-40, 3), (-5, 3), (5, 3), (24, 3), (25, 2), (30, 2), (31, 2), (32, 2),
+                                          (40, 2), (199, 2)])
+def test_single_outside_edge_reports_as_the_first_edge_of_a_step(tmp_path, slots, state):
+    # Up to the decision slot (24 slots late) edge 2 is recorded for tag 2. After it tag 2 has no edge before its
+    # decision, and from the slot before the boundary (31 slots) the edge is recorded for tag 3, whose own edge in
+    # the window decides ahead of it.
+    folder = make_case(tmp_path / "moved", [{"kind": "pps_move", "second": 2, "step_ns": slots * 25}])
+    variant, = plan_of(folder).variants(None)
+    assert [p.compare for p in variant.plans] == ["map"] * 4
+    assert [(p.flags, p.pps_state) for p in variant.plans] == [(0, 1), (bits(FLAG_PPS_MISSING), state), (0, 1),
+                                                                (0, 1)]
+    assert [field.m2m for field in variant.fields["up"]] == [PERIOD, 0, 2 * PERIOD, PERIOD]
+
+    # header word 1 of every track
+    _, variants = expected_results(folder, workers=1)
+    (_, maps, _), = variants
+    for track in range(4):
+        assert [maps[(track, tag)][0][1] >> 20 & 0xF for tag in (2, 3)] == [state, 1]
+
+
 def test_skipped_edge_in_a_reference_loss_keeps_counting(tmp_path):
     faults = [{"kind": "reference_stop", "at_ns": 120000, "length_ns": 150000}, {"kind": "pps_skip", "second": 2}]
     variant, = plan_of(make_case(tmp_path / "skip", faults, seconds=6)).variants(None)

@@ -321,12 +321,8 @@ not built and weaknesses found by tests or by reasoning.
     limit is derived, not compared with a measured delay.
     `scripts/io_timing.py` fails on them, so every routed seed fails and
     `make pnr` cannot pass until a figure for the network is found.
-22. **Late PPS edges against the flywheel's decision slot outside a
-    step.** A single edge 25 slots late or more comes after its second's
-    decision, so that second shows PPS state 2, where the model and the row
-    of specification 14.2 for an edge early or late once give state 3.
-    Scratch runs of one edge 28 and 40 slots late showed it, and no case
-    has such an edge. During a reference loss, an edge that comes after the
+22. **A late PPS edge during a reference loss keeps the flywheel's
+    boundary.** During a reference loss, an edge that comes after the
     moved expected edge does not cancel the flywheel's boundary, although
     specification 6.3 says that every edge of a loss cancels a boundary not
     yet reached. When it comes up to the flywheel's decision slot it takes
