@@ -99,6 +99,10 @@ FAULT_KEYS = {
     "reset": ("domain", "at_ns", "length_ns"),
     "pll_relock": ("pll", "at_ns", "length_ns", "overshoot_pct", "settle_ns"),
 }
+# A skipped edge may give the time from the flywheel's boundary for it to the
+# relock's corr reset, measured in a run of the case, where the estimate of
+# _flywheel_closed is too coarse to order the two.
+FAULT_OPTIONAL_KEYS = {"pps_skip": ("reset_after_ps",)}
 RESET_DOMAINS = ("fe_up", "fe_dn", "corr", "ctrl", "sram", "qspi")
 PLL_OUTPUTS = {"a": "120", "b": "133.33"}
 
@@ -154,6 +158,7 @@ class Fault:
     settle_ns: int = 0
     high_ns: int = 0
     low_ns: int = 0
+    reset_after_ps: int = 0
 
 
 def parse_faults(entries):
@@ -166,11 +171,12 @@ def parse_faults(entries):
         if not isinstance(entry, dict) or entry.get("kind") not in FAULT_KEYS:
             raise ValueError(f"{where}: kind must be one of {sorted(FAULT_KEYS)}")
         keys = FAULT_KEYS[entry["kind"]]
-        extra = sorted(set(entry) - set(keys) - {"kind"})
+        optional = FAULT_OPTIONAL_KEYS.get(entry["kind"], ())
+        extra = sorted(set(entry) - set(keys) - set(optional) - {"kind"})
         missing = sorted(set(keys) - set(entry))
         if extra or missing:
             raise ValueError(f"{where}: missing keys {missing}, unknown keys {extra}")
-        for key in keys:
+        for key in keys + tuple(key for key in optional if key in entry):
             value = entry[key]
             if key == "front_end":
                 if value not in FRONT_ENDS:
@@ -192,6 +198,9 @@ def parse_faults(entries):
             raise ValueError(f"{where}: overshoot_pct must lie in 0 to 25 and settle_ns in 1 to length_ns")
         if entry.get("at_ns", 0) < 0:
             raise ValueError(f"{where}.at_ns must not be negative")
+        if entry.get("reset_after_ps", 1) <= 0:
+            raise ValueError(f"{where}.reset_after_ps must be positive, since a boundary after the reset is "
+                             f"not modelled")
         faults.append(Fault(**entry))
     return faults
 
@@ -412,6 +421,8 @@ class FaultPlan:
         # single edges moved out of the window, skipped edges, glitches, ringing
         self.moves = {}
         self.skips = {fault.second for fault in faults if fault.kind == "pps_skip"}
+        self.reset_after = {fault.second: fault.reset_after_ps / 1000.0 for fault in faults
+                            if fault.kind == "pps_skip" and fault.reset_after_ps}
         self.glitches = [fault for fault in faults if fault.kind == "pps_glitch"]
         self.ring = next((fault for fault in faults if fault.kind == "pps_ring"), None)
         # PPS edges whose decision follows a corr reset, so no earlier marker is counted from
@@ -883,7 +894,8 @@ class FaultPlan:
     def _flywheel_closed(self, skipped, start, end, arm):
         """Whether the relock closes the second that the flywheel's boundary
         for a missing edge ends (13.5); refuses a boundary that has no
-        defined order with the relock reset, or that comes after it."""
+        defined order with the relock reset, or that comes after it, unless
+        the case gives the order measured in a run (reset_after_ps)."""
         ppm = float(self.testbench.get("pll_free_ppm", 10000)) * 1e-6
         free_from, free_until = start + FREE_FROM_NS, end + FREE_UNTIL_NS
         origin = self.pps_ns(skipped - 1) + EDGE_FOUND_NS
@@ -893,7 +905,11 @@ class FaultPlan:
             boundary = origin + length - ppm * max(0.0, min(boundary, free_until) - max(origin, free_from))
         mon_ns = MON_NS / (1.0 + float(self.testbench.get("osc_ppm", 0)) * 1e-6)
         earliest, latest = (step + RESET_AFTER_ARM_CYCLES * mon_ns for step in arm)
-        if boundary + FLYWHEEL_GUARD_NS > earliest - CORR_CYCLE_NS:
+        if skipped in self.reset_after:
+            # Measured in a run: corr sets the boundary before its reset, so
+            # it reaches the held count in any corr_clk cycle.
+            boundary = earliest - self.reset_after[skipped]
+        elif boundary + FLYWHEEL_GUARD_NS > earliest - CORR_CYCLE_NS:
             if boundary - FLYWHEEL_GUARD_NS > latest:
                 raise ValueError(f"the flywheel's boundary for missing PPS edge {skipped} comes after the relock "
                                  f"reset, which is not modelled")

@@ -535,6 +535,29 @@ def test_flywheel_boundary_before_the_relock_reset_is_counted(tmp_path, length_n
     assert variant.plans[3].flags == bits(FLAG_REFERENCE, FLAG_REACQUIRED, FLAG_NOT_LOCKED, FLAG_INVALID)
 
 
+@pytest.mark.parametrize("length_ns", [107680, 107600])
+def test_measured_boundary_before_the_relock_reset_is_counted(tmp_path, length_ns):
+    # A placement that the estimate refuses, given from a run as 4 ns before
+    # the reset, is counted like any boundary that corr sets before it.
+    faults = [{"kind": "reference_stop", "at_ns": 120000, "length_ns": length_ns},
+              {"kind": "pps_skip", "second": 3, "reset_after_ps": 4000}]
+    folder = make_case(tmp_path / "skip", faults, seconds=5, testbench={"ref_restart": 1, "header_reads": 1})
+    variant, = plan_of(folder).variants(None)
+    assert [p.compare for p in variant.plans] == ["map", "header", "header", "header", "map"]
+    assert variant.plans[2].flags == bits(FLAG_REFERENCE, FLAG_PARTIAL)
+    assert variant.plans[3].flags == bits(FLAG_REFERENCE, FLAG_REACQUIRED, FLAG_NOT_LOCKED, FLAG_INVALID)
+    assert dict(Case(folder).plusargs()).get("late_tags") == "3"
+
+
+@pytest.mark.parametrize("entry", [{"kind": "pps_skip", "second": 3, "reset_after_ps": 0},
+                                   {"kind": "pps_skip", "second": 3, "reset_after_ps": -4000},
+                                   {"kind": "pps_skip", "second": 3, "reset_after_ps": 4.0},
+                                   {"kind": "pps_glitch", "at_ns": 100, "length_ns": 50, "reset_after_ps": 4000}])
+def test_measured_placement_is_checked(entry):
+    with pytest.raises(ValueError):
+        parse_faults([entry])
+
+
 @pytest.mark.parametrize("edge_to_arm_ns, late", [(-600, "3"), (177, "3"), (400, "3"), (-17760, "3"),
                                                    (-60000, None), (-21000, None)])
 def test_late_tags_name_the_seconds_that_a_relock_closes(tmp_path, edge_to_arm_ns, late):

@@ -173,6 +173,7 @@ module tb_clock_monitor;
   int      relock_falls = 0;
   bit      loaded       = 1'b0;
   realtime relock_rose  = 0;
+  bit      corr_forced  = 1'b0;
 
   always @(posedge relock) begin
     relock_rises++;
@@ -185,13 +186,39 @@ module tb_clock_monitor;
   end
 
   always @(negedge corr_rst_n)
-    if (!power_up && relock_rises > 0)
+    if (!power_up && relock_rises > 0 && !corr_forced)
       report(relock === 1'b1 && $realtime - relock_rose >= 3 * 16.13,
              "relock level not up 3 mon_clk cycles before the relock reset");
 
   // a load in the arm step is undone by the reset, so only a later one counts
   always @(posedge corr_clk) if (second_load) loaded = 1'b1;
   always @(negedge corr_rst_n) loaded = 1'b0;
+
+  // ---------------------------------------------------------------- reload rule
+  // corr takes the held count once after a reset asserted and released with
+  // the relock level up. A reset released with the level low, power-up
+  // among them, never loads, so the level's rise ahead of the next relock
+  // reset must not load either.
+  bit relock_reset = 1'b0;
+  bit load_taken   = 1'b0;
+  int relock_loads = 0;
+
+  always @(negedge corr_rst_n) begin
+    relock_reset = relock === 1'b1;
+    load_taken   = 1'b0;
+  end
+
+  always @(posedge corr_rst_n) relock_reset = relock_reset && relock === 1'b1;
+
+  always @(posedge corr_clk)
+    if (second_load === 1'b1) begin
+      report(relock_reset && !load_taken,
+             $sformatf("second_load %0s (relock level %b, corr_rst_n %b)",
+                       relock_reset ? "twice after one relock reset" : "without a relock reset before it",
+                       relock, corr_rst_n));
+      relock_loads += int'(relock_reset && !load_taken);
+      load_taken = 1'b1;
+    end
 
   // ---------------------------------------------------------------- relock trials
   // Each trial loses PLL A for 1 us and places one event against the rise
@@ -440,6 +467,15 @@ module tb_clock_monitor;
            $sformatf("corr count up by %0d and held count %0d after the next edge, expected 1 and %0d",
                      second - count_before, second_base, count_before + 1));
 
+    // corr reset alone, released with the relock level low: the relocks
+    // that follow load only after their own resets
+    corr_forced = 1'b1;
+    force corr_rst_n = 1'b0;
+    #1000 release corr_rst_n;
+    #10 corr_forced = 1'b0;
+    #2000;
+    report(corr_rst_n === 1'b1 && relock === 1'b0, "corr reset alone not released, or the relock level raised");
+
     // edges from the reset step to 0.4 us after the release, one mon_clk
     // period apart
     for (int step = 0; step < 30; step++)
@@ -456,6 +492,9 @@ module tb_clock_monitor;
     end
     report(boundary_checks > 20, $sformatf("only %0d boundaries placed before the relock reset", boundary_checks));
     $display("boundary trials: %0d at least one corr_clk cycle before the relock reset", boundary_checks);
+
+    report(relock_loads > 60, $sformatf("only %0d loads after a relock reset", relock_loads));
+    $display("reload rule: %0d loads, each once after a relock reset", relock_loads);
 
     report(source_mismatch == 0 && source_refused > 0,
            $sformatf("count source: %0d of %0d edges differ from the shadow, %0d steps refused",

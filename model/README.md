@@ -156,7 +156,7 @@ ends at B + 512.
 | `reference_stop`, clock more than P/32 fast | 2.1, 6.3, 14.2 | as above, with two seconds for every PPS edge that comes more than P/32 + 40 slots after the flywheel's expected edge (`pll_free_ppm` of the testbench, free-running from 0.5 us after the stop to 1 us after the return): the one that the flywheel ends, with PPS_MISSING and PARTIAL and its marker-to-marker counts open, and the short one that the edge ends, with PARTIAL; each takes a tag, so every later tag is one higher per such edge and its second starts that many P slots earlier; an edge from 8 slots before the moved expected edge to 8 slots after the flywheel's boundary is refused |
 | `reference_stop` with a PPS edge at the arm step | 13.5 | an edge from 0.70 us before to 0.45 us after the relock's arm step is counted by the monitor and sets no corr boundary; the second that it ends is closed after the release with REFERENCE, PARTIAL and PPS state 4 and its marker-to-marker counts open, and the next edge ends the relock's second and re-acquires |
 | `reference_stop` with a PPS edge soon after the arm step | 13.5 | an edge from 0.6 us after the arm step, before the follow step or after it, rises after corr's PPS filter runs and is the relock's acquisition: the second that it ends is the relock's second, and the streams are acquired at it |
-| `reference_stop` with a `pps_skip` whose flywheel boundary comes just before the relock reset | 13.5, 6.3 | the boundary, placed P + P/32 slots after the boundary of the edge before (found 80 ns after that edge's rise, `pll_free_ppm` fast during the loss), at least 33.4 ns before the earliest relock reset (5 mon_clk cycles after the arm step) is counted; when the reset comes before that second's last lag sum, 738 slots after the boundary, the second is closed after the release with REFERENCE, PARTIAL and PPS state 4 and PPS_MISSING open; a boundary closer to the reset or after it is refused |
+| `reference_stop` with a `pps_skip` whose flywheel boundary comes just before the relock reset | 13.5, 6.3 | the boundary, placed P + P/32 slots after the boundary of the edge before (found 80 ns after that edge's rise, `pll_free_ppm` fast during the loss), at least 33.4 ns before the earliest relock reset (5 mon_clk cycles after the arm step) is counted; when the reset comes before that second's last lag sum, 738 slots after the boundary, the second is closed after the release with REFERENCE, PARTIAL and PPS state 4 and PPS_MISSING open; a boundary closer to the reset or after it is refused, unless the `pps_skip` entry gives `reset_after_ps` (section 3.1), and the boundary is then counted in any corr_clk cycle before the reset |
 | `pps_ring`, `pps_glitch` with one `reference_stop` | 6.3, 6.4, 13.5 | as the reference stop alone, since corr takes a ringing edge once and no glitch under 66.7 ns, and the held count must follow it |
 | `pps_step`, earlier | 14.2 PPS step, 6.3 | PPS_MISSING and state 3 in the second that the flywheel ends after the first stepped edge (a map second, marker-to-marker counts 0); REACQUIRED, PARTIAL, INVALID and state 3 in the second of the move (header), with counts of 2P plus the step; later seconds start P slots after the moved marker |
 | `pps_step`, later | 14.2 PPS step and PPS missing, 6.3, 5.1 | PPS_MISSING in the two seconds that the flywheel ends after the first stepped edge, the one due to end at that edge (a map second) and the next (a brief second), with the PPS states of 6.3 (3 and 3 for a step of 5 to 24 slots, 2 and 2 for 25 to 30 slots, 2 and 3 from 31 slots), and INVALID in the second one for a step under 512 slots, whose move comes before that second's reflected timeline ends, so that its last 512 minus step slots read direct samples older than the realignment; REACQUIRED, PARTIAL, INVALID and state 3 in the second that the move cuts, however short (header, marker-to-marker counts open); later seconds start P slots after the moved marker, each ended by the marker of the edge before its tag |
@@ -301,6 +301,16 @@ must not place a fault through `testbench` as well.
 | `fe_runt`        | `front_end`, `at_ns`                | `fe_<fe>_runt_at_ns`                       |
 | `reference_stop` | `at_ns`, `length_ns`                | `ref_stop_at_ns`, `ref_stop_ns`            |
 | `pps_step`       | `second` (first stepped edge), `step_ns` (negative is earlier) | `pps_step_second`, `pps_step_ns` |
+
+A `pps_skip` entry may add `reset_after_ps`, the time from the flywheel's
+boundary for that edge to the relock's corr reset, as measured in a run of
+the case. The model estimates that boundary without the phase of the slot
+grid, and in the relock tag cases of the testbench the estimate came 8 to
+32 ns before the simulated boundary, so a boundary that the estimate puts
+within 33.4 ns of the reset is refused. With the measured time the model
+takes the boundary as set before the reset (the value must be positive).
+The time is checked only by the outcome, because a boundary that comes
+after the reset is not counted and fails the case.
 
 A later PPS step also writes `brief_tags`, the tag of its brief second, and
 a reference stop with a clock more than P/32 fast the tag of every second
