@@ -394,18 +394,23 @@ module align_stream
 
   // A change seen once the write pointer had passed the marker sample. The
   // marker that set the mapping is the last one that a decision took. The
-  // difference is registered from the values the next cycle holds, a
-  // stamp taken at this edge included, so the fill load reads a flag. The
-  // change pointer never moves in the cycle before a fill load.
-  logic after_marker;
+  // differences from the taken stamp and from the pending one, which a take
+  // at this edge makes the taken stamp, are registered, and the fill load
+  // picks one by the registered take. The change pointer never moves in the
+  // cycle before a fill load.
+  logic after_taken, after_pending, took_marker;
 
-  wire [11:0] stamp_next   = (decision && taken) ? pend_stamp[11:0] : taken_stamp[11:0];
-  wire [11:0] change_after = change_ptr - stamp_next;
+  wire [11:0] after_taken_now   = change_ptr - taken_stamp[11:0];
+  wire [11:0] after_pending_now = change_ptr - pend_stamp[11:0];
 
-  always_ff @(posedge clk)
-    after_marker <= !change_after[11] && (change_after != '0);
+  always_ff @(posedge clk) begin
+    after_taken   <= !after_taken_now[11] && (after_taken_now != '0);
+    after_pending <= !after_pending_now[11] && (after_pending_now != '0);
+    took_marker   <= decision && taken;
+  end
 
-  wire slip_after = lead_valid && (change_age != '1) && after_marker;
+  wire after_marker = took_marker ? after_pending : after_taken;
+  wire slip_after   = lead_valid && (change_age != '1) && after_marker;
 
   // fill_load comes with the compare of the take's own sample
   always_ff @(posedge clk)
@@ -491,13 +496,11 @@ module align_stream
                                     : dev_small && (!fill_known_map || fill_lead == fill_lead_map));
 
 `ifndef SYNTHESIS
-  wire [11:0] after_now = change_ptr - taken_stamp[11:0];
-
   always_ff @(posedge clk) begin
     if (at_phase0 && confirm_map != ((mode == LOCKED) && !realign_q &&
                                      (provisional ? dev_zero : dev_small && fill_same)))
       $error("align_stream: confirm_map %0b differs from the mapping's state", confirm_map);
-    if (fill_load && after_marker != (!after_now[11] && after_now != '0))
+    if (fill_load && after_marker != (!after_taken_now[11] && after_taken_now != '0))
       $error("align_stream: after_marker %0b differs from the change pointer", after_marker);
   end
 `endif
