@@ -956,12 +956,17 @@ table lists the faults found.
        low. The monitor watches the PPS level through the tail and reload
        steps and returns to the reset step on a change, the first edge
        that corr takes after the release recovers every stream, and the
-       count crossing's source keeps its count through the relock reset,
-       so a flywheel boundary set just before it is counted (section 13.5).
+       count crossing's source keeps its count through the relock reset.
+       The corr count clears two edges after its reset asserts, and corr
+       loads the held count only after a relock reset, so a flywheel
+       boundary set at any corr_clk edge before the reset is counted
+       (section 13.5).
      - relock_edge_before_arm, relock_edge_in_reset,
        relock_edge_reset_end, relock_edge_in_tail,
-       relock_edge_after_release, relock_flywheel_at_reset and the monitor
-       unit testbench
+       relock_edge_after_release, relock_flywheel_at_reset,
+       relock_flywheel_before_reset, relock_flywheel_before_reset_21,
+       relock_flywheel_before_reset_11, relock_flywheel_last_cycle and the
+       monitor unit testbench
    * - K7
      - Section 16.4 gives the read queue up to 8 reads a group, drained
        within 13 of 13.33 cycles, and section 16.2 names only the interval
