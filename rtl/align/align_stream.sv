@@ -379,7 +379,9 @@ module align_stream
   //
   // The mapping's part of the confirm test is registered at the slot end
   // from the values that the slot end loads, since the decision comes at
-  // the next edge and nothing else changes them in between.
+  // the next edge and nothing else changes them in between. The stream is
+  // locked after the slot end only if it was locked and kept its delivery,
+  // which leaves its provisional flag as it was and sets no realign.
   logic confirm_map;
 
   wire decision   = (at_phase0) && decide && !fault;
@@ -491,9 +493,9 @@ module align_stream
     if (reset[0])
       confirm_map <= 1'b0;
     else if (slot_end)
-      confirm_map <= (mode_n == LOCKED) && !realign_n &&
-                     (provisional_n ? dev_zero
-                                    : dev_small && (!fill_known_map || fill_lead == fill_lead_map));
+      confirm_map <= !fault && (mode == LOCKED) && in_range && !marker_bad &&
+                     (provisional ? dev_zero
+                                  : dev_small && (!fill_known_map || fill_lead == fill_lead_map));
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin

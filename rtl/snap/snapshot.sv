@@ -133,31 +133,31 @@ module snapshot
   // ---------------------------------------------------------------- period
   // P = 200 x COH_BLOCKS x SEC_INTERVALS by shift and add, redone every 11
   // cycles, so the clamp is ready long before the capture needs it.
-  function automatic logic [7:0] clamp_blocks(logic [7:0] value);
-    if (value < 8'd8)   return 8'd8;
-    if (value > 8'd200) return 8'd200;
-    return value;
-  endfunction
-
-  function automatic logic [9:0] clamp_intervals(logic [9:0] value);
-    if (value < 10'd2)    return 10'd2;
-    if (value > 10'd1000) return 10'd1000;
-    return value;
-  endfunction
-
   // The frame fields come from across the device, so they are registered
-  // before the clamp, and the scaled block count before the product.
-  logic [7:0]  frame_blocks, blocks;
+  // before the clamp. The clamp's compares, the first sum of the scaled
+  // block count and the scaled count itself each take a register stage of
+  // their own, a few cycles of latency on values that change only with a
+  // frame write.
+  logic [7:0]  frame_blocks, blocks, blocks_held;
   logic [9:0]  frame_intervals, intervals, multiplier;
-  logic [25:0] scaled_blocks, multiplicand, product, period;
+  logic        blocks_low, blocks_high, intervals_low, intervals_high;
+  logic [25:0] blocks_partial, scaled_blocks, multiplicand, product, period;
   logic [3:0]  step;
 
   always_ff @(posedge corr_clk) begin
     frame_blocks    <= frame_cfg.coh_blocks;
     frame_intervals <= frame_cfg.sec_intervals;
-    blocks          <= clamp_blocks(frame_blocks);
-    intervals       <= clamp_intervals(frame_intervals);
-    scaled_blocks   <= 26'({blocks, 7'd0}) + 26'({blocks, 6'd0}) + 26'({blocks, 3'd0});
+    blocks_low      <= frame_cfg.coh_blocks < 8'd8;
+    blocks_high     <= frame_cfg.coh_blocks > 8'd200;
+    intervals_low   <= frame_cfg.sec_intervals < 10'd2;
+    intervals_high  <= frame_cfg.sec_intervals > 10'd1000;
+
+    blocks    <= blocks_low ? 8'd8 : blocks_high ? 8'd200 : frame_blocks;
+    intervals <= intervals_low ? 10'd2 : intervals_high ? 10'd1000 : frame_intervals;
+
+    blocks_partial <= 26'({blocks, 7'd0}) + 26'({blocks, 6'd0});
+    blocks_held    <= blocks;
+    scaled_blocks  <= blocks_partial + 26'({blocks_held, 3'd0});
   end
 
   always_ff @(posedge corr_clk or posedge corr_reset)
