@@ -26,6 +26,8 @@ section 3.
 | 219c712 | 2 | 171.97 MHz | 259.40 MHz | 297.89 MHz | 5.81 ns, same path |
 | 8722171 | 1 | 183.35 MHz | 273.37 MHz | 267.52 MHz | 5.45 ns, a stream's read index into in_range |
 | 8722171 | 2 | 180.70 MHz | 267.67 MHz | 265.32 MHz | 5.53 ns, an alignment memory read into the lanes register |
+| da8d8e9 | 1 | 188.04 MHz | 293.94 MHz | 250.19 MHz | 5.32 ns, a stream's phase flag into the candidate stamp's load |
+| da8d8e9 | 2 | 183.76 MHz | 292.40 MHz | 298.51 MHz | 5.44 ns, a stream's write pointer into the candidate stamp's load |
 
 Commit 219c712 tests the outside age against P - 1, P and P + 1 kept
 beside P by equality, where it formed their difference first, and gives

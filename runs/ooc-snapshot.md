@@ -142,3 +142,19 @@ CCU2C, 746 TRELLIS_FF and 16 DP16KD.
 The worst corr_clk path is now the 32-bit comparison of the running second
 with the target second, which the capture needs in the cycle of a strobe,
 so it is left as it is.
+
+## 7 Clamp compares and a two-stage block count
+
+In the full image (netlist R14, seed 2) two endpoints of the period
+arrived late: the clamp of COH_BLOCKS, which synthesis mapped onto the
+set/reset input of `blocks` (8.85 ns), and the three-term sum into
+`scaled_blocks` (8.34 ns). The clamp's compares are now registered from the
+frame fields, and the sum takes two stages, one more cycle of
+latency on a period that is recomputed every 11 cycles (commit da8d8e9).
+The snapshot unit test passed (90,149 checks). The shell was placed and
+routed with the targets of `rtl/snap/ooc/clocks.py`:
+
+| Seed | corr_clk | ctrl_clk |
+|------|----------|----------|
+| 1    | 221.48 MHz | 166.86 MHz |
+| 2    | 216.97 MHz | 168.24 MHz |
