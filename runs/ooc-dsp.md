@@ -336,7 +336,25 @@ The lag array alone (synth_ecp5 of `lag_correlator`) went from 779 to 780
 LUT4 and from 6,557 to 6,569 flip-flops, with 2,732 CCU2C, 344
 TRELLIS_DPR16X4 and one DP16KD before and after.
 
-## 9 Not met or not checked
+## 9 Registered buffer selects
+
+The power unit's host_sel and host_extra now change a cycle after
+registered swap and extra decisions (commit 725cd0c), after the full image's
+seed 2 of R12 missed corr_clk on them. The unit was run with
+`rtl/dsp/ooc/run_ooc.sh 128 1` at commit da8d8e9, and seed 2 with the same
+nextpnr command on the same synthesis.
+
+| Seed | corr_clk | ctrl_clk | Worst corr_clk path |
+|------|----------|----------|---------------------|
+| 1 | 159.08 MHz | 131.54 MHz | 6.29 ns, the stored tag through the status history's LUT RAM and tag compare into path_found |
+| 2 | 155.88 MHz | 132.94 MHz | 6.41 ns, a lane's operand register through the MULT18X18D into the product register |
+
+Both miss 160 MHz. The multiplier path of seed 2 is the one that the
+image's register folding replaces. The history compare of seed 1 is new on
+the list; it was 8.07 ns of the 8.33 ns period in the full image (R13,
+seed 1).
+
+## 10 Not met or not checked
 
 - The control path changes of section 5 were run out of context on seed 1
   only, and their effect in the full image is not measured here. The

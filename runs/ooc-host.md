@@ -336,3 +336,15 @@ of the host port stay within section 3 (ctrl_clk to qspi_sck 4.94 (5.03)
 ns, qspi_sck to ctrl_clk 4.07 (3.84) ns). Not checked: the full image was
 neither synthesized nor placed with these changes, and hold was not
 reported.
+
+## 10 Reload only after a relock reset
+
+The held copy sets its loaded flag whenever the relock level is seen low,
+so only the reload after a relock reset fires (commit d4039c9). The shell
+was placed and routed at commit da8d8e9 with the flow and targets of
+section 9:
+
+| Unit | Clock | Target MHz | Seed 1 | Seed 2 |
+|------|-------|------------|--------|--------|
+| held_config | mon_clk | 103 | 132.07 | 135.50 |
+| held_config | corr_clk | 160 | 161.39 | 173.49 |
