@@ -1750,8 +1750,8 @@ X11  steering commit (commit_bank,       ctrl to corr            toggle handshak
      store (LUT RAM, 4 banks of 8 words                          acknowledge, bank words until two
      per track)                                                  later commits are sent
 X12  map buffer select (host_sel)        corr to ctrl            level, two flops; the buffer given  16.67 ns
-                                                                 up is first written 24 corr_clk
-                                                                 cycles (200 ns) after the swap
+                                                                 up is first written 25 corr_clk
+                                                                 cycles (208 ns) after the swap
 X13  map buffers and header store        corr to ctrl            dual-clock EBR and LUT RAM guarded  16.67 ns
                                                                  by X12
 X14  host requests (req_write,           qspi to ctrl            toggle per channel, two flops,      16.67 ns

@@ -69,44 +69,45 @@ inputs changes, never because of a file date.
 
 The figures below come from the commit named in each row and from the runs
 named there; every run can be repeated from the committed files with the
-target shown. The rows at commit 8722171 come from one `make ci JOBS=6` in
-the working tree (not a clean clone), which passed with place-and-route
-processes beside it; the later commits change only the README and the run
-records. The place-and-route rows come from the twelfth series
-(`runs/pnr-12/record.md`, netlist R12: the RTL, synthesis script and
-constraints of 8722171, routed with router1 on all four seeds in a clean
-checkout) and the earlier series named in them. "Met" means the check
+target shown. The rows at commit da8d8e9 come from one `make ci JOBS=5` in
+the working tree (not a clean clone) with the RTL, tests and model of that
+commit, which passed with place-and-route processes beside it; the later
+commits change only documents and run records. The place-and-route
+rows come from the fifteenth series (`runs/pnr-15/record.md`, netlist R15:
+the RTL, synthesis script and constraints of da8d8e9, routed with router1
+on all four seeds in a clean checkout) and the earlier series named in
+them. "Met" means the check
 ran and passed; "open" means it did not run or did not pass.
 
 | Item | State | Figure | Source |
 |---|---|---|---|
-| Main path at full size (8 beams, 4 tracks, 128 lags, 16 bins) through the pins, every map bit for bit against the model | met | main_path 16 of 16 maps; commit_latch, saturation, smoke, delay_steps, falling_delay, qspi_cut_frame and pps_at_sample_edge pass with every map compared | `make test`, `make ci` of 8722171 |
-| Fault cases through the pins (front-end gap, runt, stop and late return, skewed return, worst-case slips, slips between a marker and its decision, window steps inside a slot group, PPS steps early and late, PPS edges outside their window, glitches and ringing, reference loss fast, slow and with a missing PPS, relocks shortly after a PPS edge) | met | 17 of 17 cases pass with the flags of the damaged seconds checked and every other map bit for bit: fe_up_gap4, fe_up_runt, fe_up_stop, fe_dn_return_after_pps, skew_return_s3, runt_worst_case, slip_before_decision, window_step_in_group, pps_step, pps_step_late, pps_outside_edges, pps_ringing, reference_loss, reference_loss_slow, reference_loss_no_pps, relock_after_pps and relock_after_pps_long; `tests/known_misses.csv` lists none | `make test`, `make ci` of 8722171 |
-| Map tags around a short restart and around a relock (each map under its own tag, every tag once) | met | 24 of 24 cases pass, 23 in the 8 x 4 frame with every header read as MAP_SECOND shows it and one in the 8 x 40 frame bit for bit: late PPS steps of 6, 20, 24, 28, 31, 32, 33, 76, 144, 188, 200, 208 and 250 slots (pps_step_short_*, and _188_maps), a reference loss with the clock 4% fast (reference_loss_fast), ringing and a 55 ns glitch in a loss (relock_ringing, relock_ringing_two_edges, relock_glitch), a PPS edge 0.6 us before the arm step, in the relock reset, at the end of the reset step, in the tail step and after the release (relock_edge_before_arm, relock_edge_in_reset, relock_edge_reset_end, relock_edge_in_tail, relock_edge_after_release) and a flywheel boundary 28 ns before the relock's reset step (relock_flywheel_at_reset); the monitor bench passes 48,674 checks | `make test`, `make ci` of 8722171; `runs/map-tags/record.md`, `runs/relock-edges/record.md` |
-| Each domain's reset alone in mid-traffic, with the first access after it (fe_up, fe_dn, corr, ctrl, ctrl between request and answer, sram, qspi; mon has no reset) | met | 7 of 7 cases pass with every map compared; reset_ctrl reads FAULTS as 0 after the power-up release and after a ctrl reset (`tb/README.rst` section 8.1) | `make test`, `make ci` of 8722171 |
-| Configuration and second count held on mon_clk through a PLL relock (review S5) | met | pll_relock (PLL A, 20% overshoot settling over 400 us, host writes refused during the loss) and pll_relock_b pass, every map after the relock bit for bit with no register rewritten; power_shift_mid_run passes with the boundary rule of specification 2.2 | `make test`, `make ci` of 8722171; specification 13.5 |
-| Steering commits around a ctrl reset and four commits in one second (review F2, F3, F4) | met | commit_after_ctrl_reset and commit_four_per_second pass with every map compared | `make test`, `make ci` of 8722171 |
-| Raw snapshot through the pins | met | 8 cases pass (offset 0, run-on into the next second, missed arm, re-arm during a read, front-end stop, cancel, arms at a boundary, read collision), all 8,192 words and SNAP_STATUS against the model; unit test 90,149 checks | `make test`, `make ci` of 8722171; `tb/unit/snap` |
-| Lag array RTL against its synthesized netlist | met | lockstep at 128 and 140 lags, 0 failed | `make unit`, `make ci` of 8722171 |
-| Register folding against the unfolded netlist | met | two probes, every fold as listed and 30,000 compares each without a difference; shown failing on ten planted faults of the script | `tb/unit/pack`, `make ci` of 8722171 |
-| SRAM delay line unit tests | met | 27 pass, among them five window steps inside a slot group (sram_window_step_in_group, sram_step_in_group_0 to _3) and five double steps around a restart (sram_double_step, sram_double_step_0 to _3: five asks in a row, at most three requests waiting); the double steps fail with a request buffer of three or two in scratch copies; the bench's planted faults: 44 of 45 caught, select_in_reset equivalent (commit c55a94d, not rerun since) | `make unit`, `make ci` of 8722171; `tb/unit/sram/README.rst` section 5 |
-| Synchronizer inputs | met | every two-flop synchronizer's first flip-flop fed straight by a flip-flop of its source domain, 109 first stages; a copy with a planted decode fails at the planted stage | `make sync-check`, `make ci` of 8722171 |
-| Four-state run (Icarus), no unknown control output after reset | met | smoke, 20 us after acquisition | `make sim-icarus`, `make ci` of 8722171 |
-| Line coverage of the RTL over every top-level case (target 90%) | met | 98.4% (3,111 of 3,160 lines) over 69 top-level cases, counters on the RTL alone; uncovered lines per file in `build/coverage/uncovered.txt` | `make regression`, `make ci` of 8722171 (101 jobs: 69 cases and 32 unit jobs passed) |
-| Bit-exact model | met | one full second (40,000,000 samples, four tracks) in 2.7 s on 15 processes (commit d3fbe50); 132 unit tests pass | `model/bench_second.py`, `make model-test`, `make ci` of 8722171 |
+| Main path at full size (8 beams, 4 tracks, 128 lags, 16 bins) through the pins, every map bit for bit against the model | met | main_path 16 of 16 maps; commit_latch, saturation, smoke, delay_steps, falling_delay, qspi_cut_frame and pps_at_sample_edge pass with every map compared | `make test`, `make ci` of da8d8e9 |
+| Fault cases through the pins (front-end gap, runt, stop and late return, skewed return, worst-case slips, slips between a marker and its decision, window steps inside a slot group, PPS steps early and late, PPS edges outside their window, glitches and ringing, reference loss fast, slow and with a missing PPS, relocks shortly after a PPS edge) | met | 17 of 17 cases pass with the flags of the damaged seconds checked and every other map bit for bit: fe_up_gap4, fe_up_runt, fe_up_stop, fe_dn_return_after_pps, skew_return_s3, runt_worst_case, slip_before_decision, window_step_in_group, pps_step, pps_step_late, pps_outside_edges, pps_ringing, reference_loss, reference_loss_slow, reference_loss_no_pps, relock_after_pps and relock_after_pps_long; `tests/known_misses.csv` lists none | `make test`, `make ci` of da8d8e9 |
+| Map tags around a short restart and around a relock (each map under its own tag, every tag once) | met | 28 of 28 cases pass, 27 in the 8 x 4 frame with every header read as MAP_SECOND shows it and one in the 8 x 40 frame bit for bit: late PPS steps of 6, 20, 24, 28, 31, 32, 33, 76, 144, 188, 200, 208 and 250 slots (pps_step_short_*, and _188_maps), a reference loss with the clock 4% fast (reference_loss_fast), ringing and a 55 ns glitch in a loss (relock_ringing, relock_ringing_two_edges, relock_glitch), a PPS edge 0.6 us before the arm step, in the relock reset, at the end of the reset step, in the tail step and after the release (relock_edge_before_arm, relock_edge_in_reset, relock_edge_reset_end, relock_edge_in_tail, relock_edge_after_release) and the flywheel's boundary for a missing edge 43.7, 27.5, 21.4 and 11.2 ns before the relock's corr reset and at the last corr_clk edge before it, 3.9 ns before (relock_flywheel_at_reset, relock_flywheel_before_reset, _21 and _11, relock_flywheel_last_cycle); the monitor bench passes 48,931 checks, among them a reload only after a reset with the relock level up | `make test`, `make ci` of da8d8e9; `runs/map-tags/record.md`, `runs/relock-edges/record.md` |
+| Each domain's reset alone in mid-traffic, with the first access after it (fe_up, fe_dn, corr, ctrl, ctrl between request and answer, sram, qspi; mon has no reset) | met | 7 of 7 cases pass with every map compared; reset_ctrl reads FAULTS as 0 after the power-up release and after a ctrl reset (`tb/README.rst` section 8.1) | `make test`, `make ci` of da8d8e9 |
+| Configuration and second count held on mon_clk through a PLL relock (review S5) | met | pll_relock (PLL A, 20% overshoot settling over 400 us, host writes refused during the loss) and pll_relock_b pass, every map after the relock bit for bit with no register rewritten; power_shift_mid_run passes with the boundary rule of specification 2.2 | `make test`, `make ci` of da8d8e9; specification 13.5 |
+| Steering commits around a ctrl reset and four commits in one second (review F2, F3, F4) | met | commit_after_ctrl_reset and commit_four_per_second pass with every map compared | `make test`, `make ci` of da8d8e9 |
+| Raw snapshot through the pins | met | 8 cases pass (offset 0, run-on into the next second, missed arm, re-arm during a read, front-end stop, cancel, arms at a boundary, read collision), all 8,192 words and SNAP_STATUS against the model; unit test 90,149 checks | `make test`, `make ci` of da8d8e9; `tb/unit/snap` |
+| Lag array RTL against its synthesized netlist | met | lockstep at 128 and 140 lags, 0 failed | `make unit`, `make ci` of da8d8e9 |
+| Register folding against the unfolded netlist | met | two probes, every fold as listed and 30,000 compares each without a difference; shown failing on ten planted faults of the script | `tb/unit/pack`, `make ci` of da8d8e9 |
+| SRAM delay line unit tests | met | 27 pass, among them five window steps inside a slot group (sram_window_step_in_group, sram_step_in_group_0 to _3) and five double steps around a restart (sram_double_step, sram_double_step_0 to _3: five asks in a row, at most three requests waiting); the double steps fail with a request buffer of three or two in scratch copies; the bench's planted faults: 44 of 45 caught, select_in_reset equivalent (commit c55a94d, not rerun since) | `make unit`, `make ci` of da8d8e9; `tb/unit/sram/README.rst` section 5 |
+| Synchronizer inputs | met | every two-flop synchronizer's first flip-flop fed straight by a flip-flop of its source domain, 109 first stages; a copy with a planted decode fails at the planted stage | `make sync-check`, `make ci` of da8d8e9 |
+| Four-state run (Icarus), no unknown control output after reset | met | smoke, 20 us after acquisition | `make sim-icarus`, `make ci` of da8d8e9 |
+| Line coverage of the RTL over every top-level case (target 90%) | met | 98.5% (3,135 of 3,184 lines) over 73 top-level cases, counters on the RTL alone; uncovered lines per file in `build/coverage/uncovered.txt` | `make regression`, `make ci` of da8d8e9 (105 jobs: 73 cases and 32 unit jobs passed) |
+| Bit-exact model | met | one full second (40,000,000 samples, four tracks) in 2.7 s on 15 processes (commit d3fbe50); 148 unit tests pass | `model/bench_second.py`, `make model-test`, `make ci` of da8d8e9 |
 | Peak-delay error against SNR from the bit-exact model | met for 10 ms maps | 90% of maps at the right lag and bin from -41 dB for whole-sample delays and -39 dB for half-sample delays, 168 maps a point; the full 1 s map is extrapolated, not run | `make delay-table`, specification 16.5, commit e337f57 |
 | SRAM ordering model-checked in Murphi | met | 2 models, 8 correct configurations (4 with the request buffer of four and the request scan) and 23 broken variants: 31 of 31 runs ended as expected in 23 min, the longest (msg_main) in 287 s | `make model`, commit 959703f; `formal/murphi/FINDINGS.md` section 3 |
-| Primitive counts against the specification | met | 136 EBR (the snapshot's 16 included) and 72 MULT18X18D in the image, 1 and 0 in the lag array; a lag array with a `*` product gives 42 MULT18X18D and fails | `make primitives primitives-star`, `make ci` of 8722171 |
-| Every port on its pin and I/O standard | met | 142 ports, 60 SRAM signals on the 60 pins of banks 0 and 1 | `make constraints pack`, `make ci` of 8722171 |
-| PLL and oscillator settings against the clock table | met | both PLLs as ecppll writes them for 10 to 120/60 MHz and 120 to 133.33 MHz; OSCG 310/5 = 62 MHz nominal, timed at 77.5 MHz; a wrong divider, a 62 MHz timing entry and a missing nominal each fail | `scripts/check_plls.py` in `make mutants`, `make ci` of 8722171 |
-| Planted faults caught | met | M01 to M24, drawn from every RTL folder, the LPF's pins and clock lines, synth.ys, route_settings.py, route_clocks.py, floorplan.py and pack_registers.py: 18 caught, each by its row's short check, and every check passes on an unmodified copy; M02, M07 and M13 shown equivalent, M23 listed as missed with its reason (it survived pps_step again), M15 and M19 retired because later changes removed their lines | `make mutants`, `make ci` of 8722171 |
-| Units timed out of context a third above their clocks | partly met | lag array 186.05 MHz (127ffdf, seed 1); track DSP with the second tags and the registered queue write 158.35 and 155.26 MHz corr (862e2a1, seeds 1 and 2; both miss 160 MHz on the multiplier path, which the image folds into the MULT18X18D, known issue 23); alignment 183.35/180.70 MHz (8722171); SRAM delay line 168.7/173.9 MHz corr and 175.9/186.6 MHz sram (6dc86ea); steering 216.1/224.9 MHz corr (b3169a6); host 139.0/147.2 MHz ctrl and 188.9/187.0 MHz qspi (48a6aaa); clock monitor 211.46/216.22 MHz and held configuration 131.77/131.01 MHz mon (against 103 MHz) and 163.83/173.97 MHz corr (219c712); snapshot 203.42/225.78 MHz corr and 169.06/170.47 MHz ctrl (464c759) | `runs/ooc-*.md`, `runs/relock-edges/record.md` |
+| Primitive counts against the specification | met | 136 EBR (the snapshot's 16 included) and 72 MULT18X18D in the image, 1 and 0 in the lag array; a lag array with a `*` product gives 42 MULT18X18D and fails | `make primitives primitives-star`, `make ci` of da8d8e9 |
+| Every port on its pin and I/O standard | met | 142 ports, 60 SRAM signals on the 60 pins of banks 0 and 1 | `make constraints pack`, `make ci` of da8d8e9 |
+| PLL and oscillator settings against the clock table | met | both PLLs as ecppll writes them for 10 to 120/60 MHz and 120 to 133.33 MHz; OSCG 310/5 = 62 MHz nominal, timed at 77.5 MHz; a wrong divider, a 62 MHz timing entry and a missing nominal each fail | `scripts/check_plls.py` in `make mutants`, `make ci` of da8d8e9 |
+| Planted faults caught | met | M01 to M24, drawn from every RTL folder, the LPF's pins and clock lines, synth.ys, route_settings.py, route_clocks.py, floorplan.py and pack_registers.py: 18 caught, each by its row's short check, and every check passes on an unmodified copy; M02, M07 and M13 shown equivalent, M23 listed as missed with its reason (it survived pps_step again), M15 and M19 retired because later changes removed their lines | `make mutants`, `make ci` of da8d8e9 |
+| Units timed out of context a third above their clocks | partly met | lag array 186.05 MHz (127ffdf, seed 1); track DSP 159.08 and 155.88 MHz corr (da8d8e9, seeds 1 and 2; both miss 160 MHz, seed 2 on the multiplier path, which the image folds into the MULT18X18D, and seed 1 on the status history's tag compare, known issue 23); alignment 188.04/183.76 MHz (da8d8e9); SRAM delay line 168.7/173.9 MHz corr and 175.9/186.6 MHz sram (6dc86ea); steering 216.1/224.9 MHz corr (b3169a6); host 139.0/147.2 MHz ctrl and 188.9/187.0 MHz qspi (48a6aaa); clock monitor 211.46/216.22 MHz and held configuration 132.07/135.50 MHz mon (against 103 MHz) and 161.39/173.49 MHz corr (da8d8e9); snapshot 221.48/216.97 MHz corr and 166.86/168.24 MHz ctrl (da8d8e9) | `runs/ooc-*.md`, `runs/relock-edges/record.md` |
 | Reset plan: datapath without reset, every reset net bounded | partly met | flip-flops with a set/reset 32,908 (e9645e4) to 11,499 (356560d), largest asynchronous reset net 3,138 to 66; `make reset-stats` fails on 315 synchronous clears that synthesis drives from LUTs, four of them at 90 flip-flops, and the host's global reset at 66 | `scripts/reset_stats.py`, netlist of 356560d, specification 13.4; not rerun on R8 |
-| Full-image place and route on four seeds, no allow-fail option | partly met | netlist R12 (8722171) at 83.2% TRELLIS_COMB and 67.7% flip-flops, 136 EBR, 72 MULT18X18D, routed with bitstreams on all four seeds: seeds 1 and 3 meet every clock with no hold violation reported; the committed seed 2 and seed 4 miss corr_clk, so the release rule is not met and `make pnr` fails (R11 of 219c712: seed 4 met every clock, seed 3 missed corr_clk, and the committed seed 2 and seed 1 stalled in placement, `runs/pnr-11/record.md`) | `make pnr`, `runs/pnr-12/record.md` |
-| sram_clk 133.33, ctrl_clk 60, fe_up_clk and fe_dn_clk 40, qspi_sck 50, mon_clk 77.5 (the oscillator's fast end), ref_10m 10 MHz, with hold | met | on every routed seed of R12; committed seed 2: sram_clk 133.35 (no margin), ctrl_clk 124.77, qspi_sck 127.84, mon_clk 110.23, fe_up_clk 183.12, fe_dn_clk 208.42 MHz; lowest over the four seeds: sram_clk 133.35, ctrl_clk 103.67, qspi_sck 121.80, mon_clk 104.44 MHz; no hold violation reported by nextpnr | `runs/pnr-12/record.md` |
-| corr_clk 120 MHz | not met on the committed seed | R12: 109.42 MHz on the committed seed 2 (6 late endpoints, worst 9.14 ns, a track's power unit and an alignment stream), 122.87 and 126.23 MHz on seeds 1 and 3, 116.85 MHz on seed 4 (6 late endpoints in an alignment stream's slip test); R10 met it on the committed seed only | `runs/pnr-12/record.md`, known issue 1 |
-| Crossing delays against their bounds from routed delays | met | every pair of clock domains within the smallest bound of its crossings on all four seeds of R12, sram to corr at most 4.20 ns against 7.50 ns on seed 3 | `scripts/check_crossings.py` in `make pnr`, `runs/pnr-12/record.md`; `make crossings-check` in CI |
-| Input timing at the pins against the interface budgets (QSPI 2.4, front ends 7.1) | not met | setup at the pins on R12: QSPI 3.95, 3.66, 3.06 and 3.26 ns of 6.8 ns on seeds 2, 1, 3 and 4, front ends 0.21 ns of 18.7 ns; every hold figure not found, because nextpnr gives the global clock networks 0 ns, so the check fails on every routed seed (known issues 5 and 21) | `scripts/io_timing.py` in `make pnr`, `runs/pnr-12/record.md`; `make io-timing-check` in CI |
+| Full-image place and route on four seeds, no allow-fail option | partly met | netlist R15 (da8d8e9) at 83.3% TRELLIS_COMB and 67.8% flip-flops, 136 EBR, 72 MULT18X18D, routed with bitstreams on all four seeds: the committed seed 2 and seeds 1 and 3 meet every clock with no hold violation reported by nextpnr and pass the crossing check, and seed 4 misses corr_clk, so the clock and hold part of the release rule is met; `make pnr` still fails, on the input hold figures at the pins alone (known issue 21) | `make pnr`, `runs/pnr-15/record.md` |
+| sram_clk 133.33, ctrl_clk 60, fe_up_clk and fe_dn_clk 40, qspi_sck 50, mon_clk 77.5 (the oscillator's fast end), ref_10m 10 MHz, with hold | met | on every routed seed of R15; committed seed 2: sram_clk 161.11, ctrl_clk 121.46, qspi_sck 123.67, mon_clk 110.36, fe_up_clk 187.69, fe_dn_clk 242.13 MHz; lowest over the four seeds: sram_clk 150.29, ctrl_clk 116.74, qspi_sck 119.90, mon_clk 98.32 MHz; no hold violation reported by nextpnr | `runs/pnr-15/record.md` |
+| corr_clk 120 MHz | met on the committed seed and two others | R15: 127.21 MHz on the committed seed 2, 121.94 and 134.17 MHz on seeds 1 and 3, 108.21 MHz on seed 4 (36 late endpoints, most of them the held copy's count source filter) | `runs/pnr-15/record.md`, known issue 1 |
+| Crossing delays against their bounds from routed delays | met | every pair of clock domains within the smallest bound of its crossings on all four seeds of R15, sram to corr at most 3.12 ns against 7.50 ns on seed 3 | `scripts/check_crossings.py` in `make pnr`, `runs/pnr-15/record.md`; `make crossings-check` in CI |
+| Input timing at the pins against the interface budgets (QSPI 2.4, front ends 7.1) | not met | setup at the pins on R15: QSPI 2.92, 3.01, 3.39 and 3.89 ns of 6.8 ns on seeds 2, 1, 3 and 4, front ends 0.21 ns of 18.7 ns; every hold figure not found, because nextpnr gives the global clock networks 0 ns, so the check fails on every routed seed (known issues 5 and 21) | `scripts/io_timing.py` in `make pnr`, `runs/pnr-15/record.md`; `make io-timing-check` in CI |
 | Full-length two-second run in Verilator at the stated rates | open | not run: does not fit in a working day; 240.2 M corr_clk cycles at 7,023 to 8,111 cycles per CPU second (-O2, one thread, under load) is about 8.8 h of simulation, plus 108 s of expansion and 299 s of comparison; about 15,200 cycles/s would be needed for 4.5 h, and two threads were slower | `make sim-long-speed`, `tb/README.rst` section 6.3, commit 0db307d |
 | Netlist smoke test of the whole image | partly | smoke 12 of 12 maps on the synthesized netlist of 165cd7c; the netlist with folded registers did not finish building in 2.5 h and was stopped | `make sim-netlist` (outside CI), `tb/README.rst` section 10 |
 | CI time (aim twenty minutes) | not met | `.ci/run` on a clean clone of 82a9f30 with an empty HOME, alone on the machine, passed in 1,942 s, its regression stage (every top-level case and unit job, longest first) taking 1,932 s of it; the CI run that landed 5cf2afe took 1,910 s | `.ci/run`, commit 82a9f30 |
@@ -117,23 +118,20 @@ ran and passed; "open" means it did not run or did not pass.
 This is the one list of known issues: missed targets, failing tests, parts
 not built and weaknesses found by tests or by reasoning.
 
-1. **corr_clk misses 120 MHz on the committed seed.** Netlist R12
-   (8722171, 83.2% TRELLIS_COMB) reaches 109.42 MHz on the committed seed 2,
-   122.87 and 126.23 MHz on seeds 1 and 3 and 116.85 MHz on seed 4, so the
-   release rule (the committed seed and one of three others) is not met;
-   R10 met it on the committed seed alone and R11 on seed 4 alone, with
-   the committed seed and seed 1 of R11 stalled in the placer's refinement
-   for 2 h 50 min, cause not found (`runs/pnr-10/record.md`,
-   `runs/pnr-11/record.md`, `runs/pnr-12/record.md`). Each series moves the
-   late endpoints: the three paths of R10 (the outside age, two stream
-   enables, the held copy's source) and the two of R11 (a data mask packed
-   beside a far valid flip-flop, the period multiplier's enable) are off
-   every list of R12, whose late paths are a track power unit's select
-   updates into flip-flops beside the map port (seed 2, 9.14 ns), a
-   stream's `dev_small` enable (seed 2, 8.69 ns) and a stream's slip test
-   into `fill_lead_map` (seed 4, 8.56 ns). The placer's estimates (64 to
-   97 MHz) do not predict the routed figure. Next: the select updates and
-   the slip test from registers a cycle ahead; neither was made.
+1. **corr_clk margin and seed spread.** Netlist R15 (da8d8e9, 83.3%
+   TRELLIS_COMB) meets corr_clk on the committed seed 2 (127.21 MHz) and
+   on seeds 1 and 3 (121.94 and 134.17 MHz), and misses it on seed 4
+   (108.21 MHz, 36 endpoints: the held copy's count source filter, the
+   monitor's corr release request into a reset copy at 9.24 ns, a steering
+   result and a stream's lead_valid), `runs/pnr-15/record.md`. Each series
+   from R10 to R14 moved the late endpoints, and of the series R10 to R15
+   the committed seed met corr_clk in R10 and R15 (`runs/pnr-10/record.md`
+   to `runs/pnr-14/record.md`). R13's seed 3 and R11's seeds 1 and 2 stalled in
+   the placer's refinement after its fifth iteration and were stopped; the
+   cause was not found. The placer's estimates (70 to 98 MHz on R15) do
+   not predict the routed figure. The count source filter (known issue 25)
+   is the path that comes closest on seeds 1 and 2 of R15 (7.89 and
+   7.86 ns) and the most common on seed 4.
 2. **nextpnr's placers keep units apart at this fill.** With router2 the
    committed seed did not converge on P2, dad5902 or R7, which router1
    removes (all eight router1 runs of R7 and R8 converged in 517 to
@@ -158,7 +156,7 @@ not built and weaknesses found by tests or by reasoning.
 5. **QSPI pin timing is shown for input setup only.** The interface budget
    (section 2.4) takes the SCK low time down to 9.0 ns and bounds the IO
    setup at the pins at 6.8 ns. With the IO pins loading flip-flops only,
-   the four R12 seeds give 3.06 to 3.95 ns (`runs/pnr-12/record.md`), made of the
+   the four R15 seeds give 2.92 to 3.89 ns (`runs/pnr-15/record.md`), made of the
    LVCMOS33 input buffer (0.97 ns in the speed grade 8 database) and
    routing, less the SCK buffer and the 0.25 ns from the SCK pin to its
    DCCA. The hold figure (bound 8.8 ns) needs the delay of the SCK global
@@ -166,13 +164,19 @@ not built and weaknesses found by tests or by reasoning.
    check fails (item 21). The output side (IO valid after falling SCK,
    bound 6.0 ns) has not been compared with a routed image.
 6. **Limits of the relock rule** (specification 13.5). A flywheel
-   boundary without a PPS edge that corr sets in the last corr_clk cycle
-   before the relock reset can be cleared before the count crossing takes
-   it, so the relock's second would repeat the tag of the second that the
-   boundary ended. The model refuses a flywheel boundary that its estimate
-   places less than 33.4 ns before the earliest relock reset, or after the
-   reset, and an edge from 0.45 to 0.6 us after the arm step, where the
-   monitor's watch ends. A return to the reset step after the corr release
+   boundary for a missing PPS edge that would fall after the relock reset
+   asserts is never set, so it is not counted, and every later tag is one
+   below the count of seconds: a return of the reference 10.635 to
+   10.660 us before the missing edge's nominal time in the frame of
+   relock_flywheel_before_reset does this, and the model refuses such
+   placements. The model's estimate of the flywheel's boundary came 8 to
+   32 ns before the simulated one in the relock cases, beyond its own
+   25 ns guard, so it refuses a boundary that it places less than 33.4 ns
+   before the earliest relock reset unless the case gives the measured
+   time from the boundary to the reset (`reset_after_ps`, read off a probe
+   run and checked only by the case's result). The model also refuses an
+   edge from 0.45 to 0.6 us after the arm step, where the monitor's watch
+   ends. A return to the reset step after the corr release
    resets corr and sram a second time, and no committed case makes one. A
    reference loss that begins before the follow step while PLL A keeps its
    lock was not simulated. A boundary that corr does
@@ -336,12 +340,15 @@ not built and weaknesses found by tests or by reasoning.
     slot, where it checks the markers and counts but not the PPS state.
 23. **The track DSP misses a third above corr_clk out of context.** With
     the second tags and the registered queue write, the unit reaches
-    158.35 MHz on seed 1 and 155.26 MHz on seed 2 against 160 MHz at commit
-    862e2a1 (155.88 to 160.46 MHz on seeds 1 to 3 at 297fd2c). The worst
-    path on both seeds is the multiplier's operand register, the MULT18X18D
-    and the product register (6.32 and 6.44 ns), which the image folds into
-    the block's own registers; the folded unit was not timed out of context
-    (`runs/ooc-dsp.md`, section 8).
+    159.08 MHz on seed 1 and 155.88 MHz on seed 2 against 160 MHz at
+    commit da8d8e9 (158.35 and 155.26 MHz at 862e2a1). The worst path of
+    seed 2 is the multiplier's operand register, the MULT18X18D and the
+    product register (6.41 ns), which the image folds into the block's own
+    registers; the folded unit was not timed out of context
+    (`runs/ooc-dsp.md`, section 8). That of seed 1 is the status history's
+    tag compare, from the stored tag through the LUT RAM read into the
+    path's found flags (6.29 ns), which also came within 0.3 ns of the
+    period in the image (seed 1 of R13).
 24. **Second tags from three bits.** A second takes the tag nearest the
     live status tag plus one, from four below to three above it, whose
     low three bits its first block carries (specification 9.3). The
@@ -355,11 +362,13 @@ not built and weaknesses found by tests or by reasoning.
     the alignment, through four 32-bit equality tests (its own value plus
     one, two and three, and the reloaded count) into the enable of its
     flip-flops: 163.83 and 173.97 MHz out of context against 160 MHz at
-    219c712 (`runs/relock-edges/record.md`, section 4); it is on no late
-    list of R12. A version that registered the count first lost the
-    flywheel boundary of relock_flywheel_at_reset, because the extra cycle
-    lets a boundary set one cycle before the relock reset reach the source
-    after the reset has cleared the count, so it was not kept. The monitor
+    219c712 (`runs/relock-edges/record.md`, section 4); on seed 1 of R13 its
+    enable arrives at 8.04 ns of the 8.33 ns period, and on seed 4 of R15
+    at 8.45 ns on 29 endpoints, which fail. A version that registered the count first lost the
+    flywheel boundary of relock_flywheel_at_reset at commit 219c712,
+    because the reset then cleared the count at its assertion. The count
+    now clears two edges after the reset asserts (d4039c9), so a registered
+    copy would keep such a boundary, but it was not tried. The monitor
     bench compares the source with a shadow of the earlier form by
     difference on every corr_clk edge, but it never steps the count by two
     or three while the relock level is up, so copies with the plus-two or
@@ -374,3 +383,17 @@ not built and weaknesses found by tests or by reasoning.
     current RTL), the second that the relock closed
     carried header words 3 to 9 equal to those of the second before it and
     no PPS_MISSING, which specification 13.5 does not define.
+27. **Rules checked at one level only.** The monitor bench clears its model
+    of the corr count when the reset asserts, so a boundary at the last
+    corr_clk edge before a relock reset is checked only by the top-level
+    case relock_flywheel_last_cycle. The alignment stream's slip test
+    selects the pending stamp's difference when a decision takes a marker
+    at the edge before a fill load; no test makes that coincidence (a copy
+    without the select passed the align bench and slip_before_decision),
+    so the select rests on reasoning and on the simulation check that
+    compares the registered flag with the difference at every fill load,
+    which fires on a copy with the flag inverted. No committed top-level
+    case has a single PPS edge more than 24 slots late; the states of
+    specification 6.3 for it are checked by the model's tests, and by a
+    scratch case of edges 25, 31, 40 and 150 slots late on the image
+    (36 of 36 maps), which is not committed.

@@ -121,3 +121,42 @@ places a PPS edge between 0.45 and 0.6 us after the arm step, a level that
 changes more than three times in the watch, or a flywheel boundary within
 33 ns of the reset. A reference loss that starts before the follow step
 with PLL A keeping its lock was not simulated.
+
+## 6 Flywheel boundary within 40 ns of the relock reset
+
+Two further causes lost the second that a flywheel boundary ends when the
+boundary came shortly before the first relock reset after power-up. The
+held copy's loaded flag was cleared by every corr reset and set only by a
+reload, so after the power-up reset the relock level, which reaches corr
+a few cycles before the relock reset, fired a reload at once. The held
+count lags the corr count by the crossing, and its load at the next slot
+end undid a boundary set in the last ~100 ns; the source then took the
+lower value as the reloaded count. Independently, the corr count was
+cleared by the reset's asynchronous assertion, so a boundary set at the
+last corr_clk edge before the reset was gone before the source, a cycle
+behind the count, could take it. The flag is now set whenever the relock
+level is seen low, and the count clears two edges after the reset asserts
+(d4039c9).
+
+Four cases place the boundary of the missing edge 4 before the reset by
+moving the reference's return and the start of its stop. The times come
+from a probe of the corr count and the testbench's reset log
+(`tb/README.rst`, section 8.5).
+
+| Case | Reset after the boundary | 225ea9b | d4039c9 with the old align_timing.sv | d4039c9 |
+|---|---|---|---|---|
+| relock_flywheel_at_reset | 43.7 ns | pass | pass | pass |
+| relock_flywheel_before_reset | 27.5 ns | fail | pass | pass |
+| relock_flywheel_before_reset_21 | 21.4 ns | fail | pass | pass |
+| relock_flywheel_before_reset_11 | 11.2 ns | fail | pass | pass |
+| relock_flywheel_last_cycle | 3.9 ns | fail | fail | pass |
+
+Each failure is the same: tags 5 to 7 are never shown, MAP_SECOND stays one
+below the second, and 12 of 28 header comparisons fail. The monitor bench
+now checks that a reload follows only a corr reset with the relock level
+up; it fails twice on 225ea9b and passes 48,931 checks on d4039c9. All
+five cases pass in `make ci` of da8d8e9. The model's estimate of the
+boundary came 8 to 32 ns before the simulated one, so the two closest
+cases give the measured time in their pps_skip entries. A boundary that
+would fall after the reset is never set and is still lost (README known
+issue 6).
