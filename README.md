@@ -110,7 +110,7 @@ ran and passed; "open" means it did not run or did not pass.
 | Input timing at the pins against the interface budgets (QSPI 2.4, front ends 7.1) | not met | setup at the pins on R15: QSPI 2.92, 3.01, 3.39 and 3.89 ns of 6.8 ns on seeds 2, 1, 3 and 4, front ends 0.21 ns of 18.7 ns; every hold figure not found, because nextpnr gives the global clock networks 0 ns, so the check fails on every routed seed (known issues 5 and 21) | `scripts/io_timing.py` in `make pnr`, `runs/pnr-15/record.md`; `make io-timing-check` in CI |
 | Full-length two-second run in Verilator at the stated rates | open | not run: does not fit in a working day; 240.2 M corr_clk cycles at 7,023 to 8,111 cycles per CPU second (-O2, one thread, under load) is about 8.8 h of simulation, plus 108 s of expansion and 299 s of comparison; about 15,200 cycles/s would be needed for 4.5 h, and two threads were slower | `make sim-long-speed`, `tb/README.rst` section 6.3, commit 0db307d |
 | Netlist smoke test of the whole image | partly | smoke 12 of 12 maps on the synthesized netlist of 165cd7c; the netlist with folded registers did not finish building in 2.5 h and was stopped | `make sim-netlist` (outside CI), `tb/README.rst` section 10 |
-| CI time (aim twenty minutes) | not met | `.ci/run` on a clean clone of 82a9f30 with an empty HOME, alone on the machine, passed in 1,942 s, its regression stage (every top-level case and unit job, longest first) taking 1,932 s of it; the CI run that landed 5cf2afe took 1,910 s | `.ci/run`, commit 82a9f30 |
+| CI time (aim twenty minutes) | not met | `.ci/run` on a clean clone of b84f974 with an empty HOME, alone on the machine, passed in 1,980 s, its regression stage (73 top-level cases and 32 unit jobs, longest first) taking 1,968 s of it; at 82a9f30, with 69 cases, 1,942 s | `.ci/run`, commit b84f974 |
 | 140-lag configuration | partly | lag array and DSP elaborate with the planned memories (track DSP 37 EBR); DSP at 140 lags meets 160 MHz on seed 1 and misses on seed 2 (before the status copies) | `runs/ooc-dsp.md`, `runs/ooc-lag-array.md` |
 
 ## Known issues
