@@ -130,8 +130,9 @@ not built and weaknesses found by tests or by reasoning.
    the placer's refinement after its fifth iteration and were stopped; the
    cause was not found. The placer's estimates (70 to 98 MHz on R15) do
    not predict the routed figure. The count source filter (known issue 25)
-   is the path that comes closest on seeds 1 and 2 of R15 (7.89 and
-   7.86 ns) and the most common on seed 4.
+   is the most common late path on seed 4 and comes within 0.5 ns of the
+   period on seeds 1 and 2 (7.89 and 7.86 ns, with a stream's lead_valid
+   enable at 8.20 ns on seed 1).
 2. **nextpnr's placers keep units apart at this fill.** With router2 the
    committed seed did not converge on P2, dad5902 or R7, which router1
    removes (all eight router1 runs of R7 and R8 converged in 517 to
